@@ -1,0 +1,530 @@
+Firebrat-SST specification
+==========================
+
+Firebrat-SST is an eight-tile systolic stream array for a small-cell radio baseband. Complex samples
+enter from the SoC fabric into ingress SRAMs, travel around a ring of eight tiles at one sample per
+compute cycle, and leave through egress SRAMs. Each tile forwards the stream, consumes it into its
+multiply-accumulate lanes, or does both. The block is hardened on ASAP7 in two levels: the tile
+(``firebrat_tile``), built once and placed eight times, and the top (``firebrat``), which holds the
+tiles, six SRAM macros and the fabric-side logic.
+
+This guide describes how the array works and how it is built. The ports, registers and every
+outcome that a verification engineer needs are in the interface specification (``doc/interface.rst``).
+The review findings and the tests that cover them are in the design review table
+(``doc/design_review.rst``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Serves
+   * - ``clk_core``
+     - 1.1 GHz
+     - 909 ps
+     - tiles, ingress feeder, egress packer, core side of the configuration bridge, SRAM read or write
+       pins on the core side
+   * - ``clk_fab``
+     - 600 MHz
+     - 1,667 ps
+     - ingress writer, egress reader, register block, fabric side of the bridge, SRAM fabric pins
+
+The two clocks are asynchronous. Two modes are timed: ``func`` at the clock rates above, and
+``shift`` (scan shift) with both clocks at 200 MHz. Timing is signed off at SS 0.63 V 100 C with
+5% on-chip variation, and hold also at FF. Setup uncertainty is 27 ps on ``clk_core`` and 50 ps on
+``clk_fab``, and hold uncertainty is 10 ps.
+
+Data flow
+---------
+
+A ring sample is 34 bits: the tag in bits 33 and 32, I in bits 31 to 16 and Q in bits 15 to 0, both
+two's complement. The SRAMs hold 32-bit samples, two to a 64-bit word, with the earlier sample in bits
+63 to 32.
+
+.. list-table:: Tag codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - DATA
+     - a data sample
+   * - 1
+     - EOB
+     - a data sample that ends a block
+   * - 2
+     - FILL
+     - a local-store word (I is the coefficient's real part, Q its imaginary part)
+   * - 3
+     - CMT
+     - a commit marker with I and Q zero; every tile forwards it and loads its active configuration
+       from its shadow registers as it passes
+
+The fabric writes frames into the ingress SRAMs at up to two samples per fabric cycle
+(1.2 Gsample/s). The ingress feeder reads one word every two compute cycles and sends one sample per
+cycle (1.1 Gsample/s) into tile 0, adding the tags from the frame registers. The ring runs from tile 0
+to tile 7. Tile 7 feeds the egress packer, which writes one word every two compute cycles. The egress
+reader streams one word per fabric cycle, faster than the packer fills. The egress port has no ready
+input. Setting ``EGR_PAUSE`` stops the stream, after which the packer stops returning credits to tile 7
+once its free space is used, so the ring backs up without loss.
+
+Links
+-----
+
+Every link (feeder to tile 0, tile to tile, tile 7 to packer) carries ``valid`` and a 34-bit sample,
+with a one-cycle credit pulse in the other direction. The sender starts with 8 credits after reset,
+spends one for each sample and gets one back for each credit pulse. The receiver has an 8-entry FIFO
+and returns a registered credit pulse in the cycle after each pop. The round trip from a send to the
+returned credit is five cycles (output register, FIFO write, pop, credit register, counter update),
+so 8 credits cover it and a link runs at one sample per cycle. Credit return is registered once per
+hop, so it is the FIFO depth, not extra pipelining, that covers the round trip.
+
+Tile
+----
+
+.. list-table:: Tile units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Link in
+     - ``tile_link_in``
+     - 8-entry FIFO for ``in_``, one credit pulse per pop
+   * - Link out
+     - ``tile_link_out``
+     - credit counter and output register for ``out_``, result queue, ordered merge of forwarded
+       samples and results
+   * - Local store
+     - ``tile_local_store``
+     - two banks of 16 words of 32 bits in flops, one filled from the stream while the lanes read the
+       other
+   * - Sequencer
+     - ``tile_sequencer``
+     - 16-entry kernel table sequencing, loop counters, token counters and the fire decision
+   * - MAC lane
+     - ``tile_mac_lane``
+     - a 16x16 signed multiplier and a 40-bit accumulator with a wrap count, ``LANES`` instances
+   * - Readout
+     - ``tile_readout``
+     - combines lane pairs, shifts with round half to even, saturates to 16 bits
+   * - Configuration
+     - ``tile_config``
+     - shadow and active registers, status and monitoring counters
+
+Modes
+~~~~~
+
+``CTRL.MODE`` selects what the tile does with the sample at the head of its FIFO.
+
+* In forward mode every sample goes east unchanged. A forwarding tile adds two cycles: the FIFO write
+  and the output register.
+* In consume mode DATA and EOB samples are consumed by the kernel, one step each, and the results go
+  east.
+* In both mode DATA and EOB samples are consumed and also forwarded. The decision is made in the
+  cycle before the pop, so a both-mode tile adds three cycles.
+
+In every mode a CMT marker is forwarded and loads the active configuration. A FILL sample is taken
+into the local store when ``CTRL.FILL_EN`` is set and the tile has taken fewer than 16 in the current
+fill run. Otherwise it is forwarded.
+
+Output order
+~~~~~~~~~~~~
+
+The order of everything that a tile sends east depends only on its input and configuration, never on
+timing, so that the reference model can predict it exactly.
+
+* In consume mode results leave in fire order as soon as a credit is present. A forwarded FILL or CMT
+  waits until every result of every earlier step has left.
+* In both mode, let sample k be the k-th DATA or EOB sample that the tile pops. All results of the
+  step that sample k fired leave directly after the forwarded copy of sample k+8. The distance of 8
+  covers the pipeline from the pop to the result queue, so at full rate a result is always ready when
+  it is due. Later samples wait behind a due result.
+* A forwarded EOB, FILL or CMT first lets out every result that is still pending, including the EOB's
+  own. A block's results therefore always leave before its EOB, and no result falls into the next
+  block.
+
+In consume mode the last result of the step that consumed an EOB carries the EOB tag and every other
+result is DATA. In both mode every result is DATA, because the forwarded EOB marks the end of the
+block.
+
+Fire rule
+~~~~~~~~~
+
+A step that emits results fires only when its input sample is present, a downstream credit is
+present and the result queue has a free slot for each of its results. The slots are reserved when the
+step fires. The downstream credit is spent only when a result moves from the queue into the output
+register, which keeps the link's credit loop at five cycles.
+
+The decision is made one cycle ahead from registered counters. It counts the FIFO's tokens, the
+credits and the free slots less the pops, sends and fires that are already decided and not yet
+applied. Without that bypass, a FIFO with one sample left fires twice, and a neighbour with one credit
+left receives two results. In both mode a single decision per FIFO head covers the fire, its queue
+slots and the forward credit together, so a sample is never consumed twice or skipped.
+
+Result queue depth
+~~~~~~~~~~~~~~~~~~
+
+A queue slot is held from the fire decision until its result moves into the output register, and the
+freed slot is seen by the next decision one cycle later. To stream the scale kernel at one result per
+cycle the queue needs one slot for every cycle of that loop. The loop length and the resulting depth
+are given with the tile's pipeline in the table below, as built.
+
+.. list-table:: Fire-to-dequeue loop (scale kernel)
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - decision to pop and operand load
+     - 1
+   * - lane pipeline (``LANE_LATENCY``)
+     - see ``tile_pkg``
+   * - readout (``READOUT_LATENCY`` less ``LANE_LATENCY``)
+     - see ``tile_pkg``
+   * - queue write to output register
+     - 1
+   * - freed slot seen by the decision
+     - 1
+
+Kernels
+~~~~~~~
+
+A tile runs a program from its 16-entry kernel table. Each entry names an operation, its first
+coefficient address in the local store, a loop count, the readout shift, the next entry, and whether
+it emits a result at the end of its loop. The tile keeps the current entry and the iteration within
+it. Each consumed DATA or EOB sample is one step. The loop ends after ``COUNT`` + 1 steps or at an EOB
+sample. At the end of the loop the next entry starts, except after an EOB, when the program restarts at
+entry 0 for the next block.
+
+A step clears the accumulators before it adds its products when it is the first step after an emit,
+after an EOB or after reset. Otherwise it adds to them, so an entry without ``EMIT`` carries its sum
+into the next entry. A step that ends its loop on an EOB always emits, whatever ``EMIT`` says, so every
+block produces at least one result.
+
+The coefficient word w holds wI in bits 31 to 16 and wQ in bits 15 to 0. Lanes come in pairs. Lane
+2p is the I lane of pair p and lane 2p+1 its Q lane.
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - Operation
+     - Each step
+     - Result
+   * - CMAC (complex MAC)
+     - w = LS[(COEF + n) mod 16], I += xI·wI − xQ·wQ, Q += xI·wQ + xQ·wI. Pair 0 takes xI·wI and
+       xI·wQ, pair 1 takes −xQ·wQ and xQ·wI.
+     - at the end of the loop when ``EMIT`` is set, or at an EOB
+   * - FIR (real tap)
+     - h = wI of LS[(COEF + n) mod 16], I += xI·h, Q += xQ·h on pair 0
+     - at the end of the loop when ``EMIT`` is set, or at an EOB
+   * - BFLY (radix-2 butterfly)
+     - even n holds sample a. Odd n forms t = W·b with W = LS[(COEF + n/2) mod 16] on pairs 0 and 1
+     - two results on consecutive cycles, a·2^15 + t and then a·2^15 − t
+   * - SCALE
+     - h = wI of LS[COEF], I = xI·h, Q = xQ·h on pair 0, cleared every step
+     - one result per step
+
+The butterfly's held sample a reaches the readout as a third term, shifted by 15 to match the Q15
+twiddle. An EOB on an even step ends a butterfly without b, and then b is taken as zero.
+
+Lanes in pairs
+~~~~~~~~~~~~~~
+
+``LANES`` is 4 as built. The RTL also supports 2 and 6.
+
+.. list-table:: Rates in samples per cycle
+   :header-rows: 1
+
+   * - Operation
+     - LANES = 2
+     - LANES = 4
+     - LANES = 6
+   * - CMAC
+     - 0.5 (two cycles on one pair)
+     - 1
+     - 1
+   * - FIR, SCALE
+     - 1
+     - 1
+     - 1
+   * - BFLY
+     - 0.67 (three cycles for two samples)
+     - 1
+     - 1
+
+With ``LANES`` = 2 a complex product takes two cycles on the only pair. The first cycle adds the xI
+terms and the second the xQ terms, with the I lane negated. With ``LANES`` = 6 and ``DUAL`` set on a
+CMAC entry, pair 2 runs a real FIR tap on the same sample with coefficients from ``COEF2``, and its
+result follows the CMAC's. The peak rate of one real MAC per lane per cycle is reached by CMAC with
+``LANES`` = 2 or 4, and by CMAC with ``DUAL`` with ``LANES`` = 6.
+
+Lane pipeline and arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - OP
+     - operand registers, loaded only when the lane is issued, so an idle lane holds its operands
+   * - M1
+     - radix-4 Booth partial products, compressed to two rows
+   * - M2
+     - the two rows and the accumulator through a 3:2 row and one adder, sign-extended to 41 bits, with
+       clear and hold. This is the single-cycle loop.
+   * - after M2
+     - the wrap count, updated beside the loop from the registered overflow flags
+   * - R1 to R3
+     - pair combine, shift with round half to even, saturate and pack
+
+The product of two 16-bit signed operands is 32 bits wide, and (−32768)·(−32768) = 2^30 fits. M2 adds
+the accumulator and the product at 41 bits. When bits 40 and 39 of the sum differ, the 40-bit
+accumulator has wrapped. The accumulator keeps bits 39 to 0, and the lane's wrap count steps up for a
+positive wrap (bit 40 clear) or down for a negative one. The true lane value is acc + wrap·2^40. The
+wrap count is 4 bits, signed, and saturates at +7 and −8.
+
+A full-scale complex MAC adds up to 2^30 per cycle to a lane, so a 40-bit accumulator wraps after 512
+samples. A 3:2 row drops its top carry, so the overflow test is made on the 41-bit sum, not on the
+carries into and out of bit 39. The readout combines whole lane values (acc + wrap·2^40) at full
+width before it rounds and saturates once. Two lanes that have both wrapped therefore still give
+the right difference.
+
+The readout rounds v·2^−SHIFT half to even: with q = floor(v/2^SHIFT) and remainder r, q grows by one
+when r is more than half, or exactly half and q is odd. It then saturates q to −32768 and 32767. Any
+saturation sets the tile's sticky ``STATUS.SAT`` bit.
+
+Local store
+~~~~~~~~~~~
+
+The local store has two banks of 16 words. The kernel reads the active bank while FILL samples write
+the other. A tile with ``CTRL.FILL_EN`` takes FILL samples at addresses 0, 1, 2 and on, up to 16 in a
+fill run, and forwards any further ones. The fill run ends at the first DATA, EOB or CMT sample that
+the tile pops after it has taken at least one FILL. The banks then swap and the fill address returns
+to zero. The feeder puts FILL samples only at the start of a frame, so a swap never falls inside a
+block. When several tiles have ``FILL_EN`` set, the first 16 FILL samples of a frame go to the first
+of them, the next 16 to the next, and so on. After reset both banks are zero and bank 0 is active.
+
+Configuration
+~~~~~~~~~~~~~
+
+Registers that a running kernel reads (the kernel table and ``CTRL``) are shadowed. A write lands in
+the shadow copy and sets ``STATUS.PENDING``. The active set is loaded from the shadow set when a CMT
+marker is popped, so all eight tiles change configuration at the same point of the stream, whatever
+the clock phase and back-pressure. A step carries every configuration value that it needs down the
+pipeline, so a commit never changes a step in flight. A ``COMMIT`` write to the top makes the feeder
+send one CMT marker at its next block boundary.
+
+Top
+---
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+   * - Ingress writer
+     - ``ingress_writer``
+     - ``clk_fab``
+   * - Ingress feeder
+     - ``ingress_feeder``
+     - ``clk_core``
+   * - Egress packer
+     - ``egress_packer``
+     - ``clk_core``
+   * - Egress reader
+     - ``egress_reader``
+     - ``clk_fab``
+   * - Register block
+     - ``reg_block``
+     - ``clk_fab``
+   * - Configuration bridge
+     - ``cfg_bridge``
+     - both, across the crossing
+   * - Synchronizers
+     - ``sync_bit``, ``sync_reset``
+     - each domain
+   * - SRAM wrapper
+     - ``sram_2clk_128x64``
+     - write and read clock
+   * - Clock gate wrapper
+     - ``clock_gate``
+     - any
+
+Ingress
+~~~~~~~
+
+The four ingress SRAMs form two halves of 512 samples. Half 0 is SRAM 0 and SRAM 1, and half 1 is
+SRAM 2 and SRAM 3. The fabric fills one half while the feeder drains the other. A frame of
+``FRAME_LEN`` samples starts at the first word of the next half and, if it is longer than 512 samples,
+continues in the following half. When the fabric writes the last word that the frame uses in a half,
+the writer hands the half over to the core together with a descriptor (word count, part of the frame,
+frame registers). The fabric fills a half in 427 ns and the feeder drains one in 465 ns, and
+``EGR_PAUSE`` can hold the feeder for long. A write to a half that the fabric does not own is
+therefore dropped, counted in ``DROPS`` and flagged on ``reg_irq``.
+
+The feeder tags samples by their index k in the frame. The first ``FILL_LEN`` samples are FILL. After
+them, every ``BLOCK_LEN``-th data sample and the frame's last sample are EOB, and the others DATA.
+When the feeder has sent a half's last sample it returns the half to the fabric, which raises an
+interrupt.
+
+Egress
+~~~~~~
+
+The two egress SRAMs are two halves of 128 words (256 samples). The packer takes samples from tile 7
+through an 8-entry link FIFO, drops FILL and CMT samples, and packs DATA and EOB samples two to a word.
+A word that ends a block with one sample has zero in its second half. The packer hands a half to the
+fabric when it is full or right after a word that ends a block. The reader streams the half's words on
+``egr_data``, one per fabric cycle while ``EGR_PAUSE`` is clear, marks the word that ends a block with
+``egr_last``, and returns the half.
+
+Crossings
+~~~~~~~~~
+
+Ownership of each SRAM half passes between the domains by a request and acknowledge toggle pair
+through two-flop synchronizers. The SRAM contents cross inside the macro, and the owner's descriptor
+is held stable while the other side reads it. Configuration accesses cross through ``cfg_bridge`` as
+a held bus qualified by a synchronized toggle, and are applied to one tile, or to all eight as a
+broadcast, by a one-cycle ``cfg_valid``. Nothing else crosses, apart from the reset flags and the
+tiles' busy bits, which are synchronized bit by bit as quasi-static status.
+
+Resets
+~~~~~~
+
+Each reset pin is sampled by a two-flop synchronizer in its own domain and used as a synchronous
+reset, because the ASAP7 scan flops have no asynchronous reset. A pulse must last at least two cycles
+of its domain's clock.
+
+A domain in reset raises an in-reset flag. The other domain synchronizes the flag, returns its own
+ends of every toggle pair with that domain to idle while it sees the flag, and returns an
+acknowledge one flop later. The domain in reset then drops its flag, waits for the acknowledge to
+fall, and holds its internal reset for two more cycles before it leaves reset. A reset pulse of any
+length therefore ends only when both ends of every toggle pair are idle and every toggle
+synchronizer has settled. The extra two cycles matter because two synchronizers that see inputs
+change on one edge can resolve a cycle apart.
+
+A core reset alone resets the tiles (stream, kernel state and configuration), the feeder, the packer
+and the core side of the bridge. The fabric returns every ingress half to itself with its contents
+discarded, abandons the egress half it is reading, and answers register accesses that need the core
+with ``reg_err``. Ingress writes are dropped and counted while it sees the core in reset.
+
+A fabric reset alone resets the register block, the writer, the reader and the fabric side of the
+bridge. While the core sees the fabric in reset it also holds its own stream reset, so the tiles
+(configuration included), the feeder and the packer start again empty and no partial block survives.
+Software reprograms the tiles after either reset.
+
+No port accepts a transfer while the logic behind it is in reset. The outcome of each access during
+and right after a reset is given in the interface specification.
+
+Size
+----
+
+.. list-table:: Size estimates
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - flops per tile
+     - about 3,500 (FIFO 272, local store 1,024, kernel table shadow and active 1,024, lanes about 800,
+       result queue about 340, counters and control)
+   * - cells per tile
+     - about 23,000, with ``LANES`` = 4
+   * - top's own cells
+     - about 12,000
+   * - whole array
+     - about 196,000 cells and six SRAM macros
+
+The cell counts measured at synthesis and placement, and the choice of ``LANES`` that follows from
+them, are recorded in the run records.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is square at 58% utilization, about 70 um on a side, snapped to the 0.27 um row height and
+the M5 and M6 pitches. Link in is on the west edge and link out on the east edge, at the same heights,
+so facing tiles connect straight across a channel. Configuration, status, clock, reset and scan pins
+are on the south edge. The lanes and readout sit in the middle, the local store between link in and
+the lanes, and the sequencer and configuration along the south edge. The tile routes on M1 to M6.
+
+Tile port budgets are 30% of the period inside the tile on each side of a link (273 ps), which
+leaves 40% (364 ps) for the channel, including the long hop from tile 3 down to tile 4. All link and
+configuration outputs come from flops, and all inputs go to flops through at most a buffer and the
+input mux.
+
+Top
+~~~
+
+.. list-table:: Top floorplan, north up
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West column, about 45 um wide
+     - upper half: the four ingress SRAMs in two columns of two, pins facing an 18 um logic channel
+       that holds the ingress writer and feeder. Lower half: the two egress SRAMs on each side of the
+       channel that holds the packer and reader. ``ing_`` pins on the west edge at the upper row's
+       height, ``egr_`` pins at the lower row's
+   * - Upper tile row
+     - ``u_tile_0`` to ``u_tile_3``, west to east, orientation R0
+   * - Lower tile row
+     - ``u_tile_4`` to ``u_tile_7``, east to west, orientation MY, so tile 3 feeds tile 4 down the east
+       side and tile 7 ends beside the egress SRAMs
+   * - Channels
+     - at most 10 um between tiles and between the rows, for links, configuration and clock spines
+   * - South strip, about 15 um
+     - register block, bridge, reset synchronizers, with the ``reg_``, ``clk_``, ``rst_`` and
+       ``scan_`` pins on the south edge
+
+The SRAM pins are on one edge on M4, so the SRAMs are placed R0 or MY only. The top routes to M7,
+and M8 and M9 carry power. The top die is about 380 by 175 um.
+
+Clocking
+--------
+
+``clk_core`` enters at the middle of the south edge. A balanced trunk feeds two spines, one in the
+south strip for the lower row's clock pins and one in the middle channel for the upper row's, and the
+top's own compute flops and SRAM pins. The top's tree is balanced against each tile's internal
+insertion delay as its timing view gives it. The budget is 595 ps from the port to any flop, flat,
+with at most 100 ps of skew, so that the array balances with the neighbouring channel decoder on the
+chip's tree. The planned split is about 300 ps at the top and 230 ps inside the tile, which leaves
+65 ps. ``clk_fab`` serves only the west column and the south strip.
+
+Every register group is gated by a ``clock_gate`` wrapper around an ASAP7 ICG. Its enable comes
+straight from a flop, because the token counters decide one cycle ahead, and a gate drives at most
+about 64 flops. The test enable of every gate is ``scan_en``. At least 90% of flops must be behind a
+gate, and 95% is planned, because each point of ungated flops costs about half a point of idle
+power. Each SRAM clock pin has a gate that is open only in cycles with an access.
+
+Power
+-----
+
+The tile grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, and block pins on the M6
+straps. The top grid repeats this in its standard-cell areas, adds M7 vertical straps over the whole
+die that land on the tiles' M6 pins, and an M8 and M9 mesh that carries the supply. Static IR drop is
+limited to 3% per rail, shared as 0.5% inside the tile and 2.5% at the top because the two drops add.
+Feed points are the SoC's bumps on a 50 um grid, each spread over the M9 straps under its pad. Each
+SRAM counts 2 mW, so the four ingress SRAMs put 8 mW (about 3.4 W/mm²) in the north-west corner. A VDD
+and a VSS bump sit over that group.
+
+Flops and clock cells use RVT, logic LVT, and SLVT only where timing repair needs it, with a swap back
+by slack. SLVT stays at most 28% of cells. Standard-cell power at idle (clocks running, no tokens) is
+at most 15% of full load, and at partial load (two tiles computing, six forwarding) at most 45%.
+
+Scan
+----
+
+Full scan uses synchronous reset. Each tile has four chains of about 800 flops on ``clk_core``,
+stitched by location after global placement, with their ports declared in the RTL. At the top,
+``scan_in`` and ``scan_out`` are 18 bits wide. Bits 0 to 15 thread the tile chains in pairs (top
+chain j runs through chains 2·(j mod 2) and 2·(j mod 2)+1 of tile j/2), about 1,600 flops and 8 us
+to load at 200 MHz. Bits 16 and 17 carry the top's own flops on ``clk_core`` and ``clk_fab``. No
+chain ends on a synchronizer's first stage.

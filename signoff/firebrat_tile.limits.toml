@@ -1,0 +1,25 @@
+# Firebrat-SST tile: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 46000                      # twice the tile's estimate of 23,000 cells
+
+[limits]
+ir_drop_pct = 0.5                  # the tile's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# compute clock, 1.1 GHz
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.027]
+
+# scan shift, 200 MHz
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.027]
