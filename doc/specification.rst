@@ -129,9 +129,9 @@ Modes
 * In both mode DATA and EOB samples are consumed and also forwarded. The decision is made in the
   cycle before the pop, so a both-mode tile adds three cycles.
 
-In every mode a CMT marker is forwarded and loads the active configuration. A FILL sample is taken
-into the local store when ``CTRL.FILL_EN`` is set and the tile has taken fewer than 16 in the current
-fill run. Otherwise it is forwarded.
+In every mode a CMT marker is forwarded and loads the active configuration. In consume and both
+mode a FILL sample is taken into the local store when ``CTRL.FILL_EN`` is set and the tile has taken
+fewer than 16 in the current fill run. Otherwise, and always in forward mode, it is forwarded.
 
 Output order
 ~~~~~~~~~~~~
@@ -203,7 +203,9 @@ entry 0 for the next block.
 
 A step clears the accumulators before it adds its products when it is the first step after an emit,
 after an EOB or after reset. Otherwise it adds to them, so an entry without ``EMIT`` carries its sum
-into the next entry. A step that ends its loop on an EOB always emits, whatever ``EMIT`` says, so every
+into the next entry. Chain entries in one sum only when they have the same operation, because the
+readout combines the lanes as the emitting step's operation does. SCALE and the odd BFLY step always
+start a new sum. A step that ends its loop on an EOB always emits, whatever ``EMIT`` says, so every
 block produces at least one result.
 
 The coefficient word w holds wI in bits 31 to 16 and wQ in bits 15 to 0. Lanes come in pairs. Lane
