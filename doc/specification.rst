@@ -289,7 +289,8 @@ The product of two 16-bit signed operands is 32 bits wide, and (−32768)·(−3
 the accumulator and the product at 41 bits. When bits 40 and 39 of the sum differ, the 40-bit
 accumulator has wrapped. The accumulator keeps bits 39 to 0, and the lane's wrap count steps up for a
 positive wrap (bit 40 clear) or down for a negative one. The true lane value is acc + wrap·2^40. The
-wrap count is 4 bits, signed, and saturates at +7 and −8.
+wrap count is 4 bits, signed, and saturates at +7 and −7, so that the lane value always fits the 44
+bits that the readout takes.
 
 A full-scale complex MAC adds up to 2^30 per cycle to a lane, so a 40-bit accumulator wraps after 512
 samples. A 3:2 row drops its top carry, so the overflow test is made on the 41-bit sum, not on the

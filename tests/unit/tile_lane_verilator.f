@@ -1,0 +1,4 @@
+--assert
+--timescale 1ps/1ps
+-Wno-SPECIFYIGN
+-f tests/unit/tile_lane.f
