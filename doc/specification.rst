@@ -170,26 +170,14 @@ slots and the forward credit together, so a sample is never consumed twice or sk
 Result queue depth
 ~~~~~~~~~~~~~~~~~~
 
-A queue slot is held from the fire decision until its result moves into the output register, and the
-freed slot is seen by the next decision one cycle later. To stream the scale kernel at one result per
-cycle the queue needs one slot for every cycle of that loop. The loop length and the resulting depth
-are given with the tile's pipeline in the table below, as built.
+A queue slot is held from the fire decision until the decision that moves its result into the output
+register. For the scale kernel that is ``READOUT_LATENCY`` + 2 = 8 cycles (``LANE_LATENCY`` is 3 and
+``READOUT_LATENCY`` is 6), so 8 slots stream one result per cycle.
 
-.. list-table:: Fire-to-dequeue loop (scale kernel)
-   :header-rows: 1
-
-   * - Step
-     - Cycles
-   * - decision to pop and operand load
-     - 1
-   * - lane pipeline (``LANE_LATENCY``)
-     - see ``tile_pkg``
-   * - readout (``READOUT_LATENCY`` less ``LANE_LATENCY``)
-     - see ``tile_pkg``
-   * - queue write to output register
-     - 1
-   * - freed slot seen by the decision
-     - 1
+Both mode sets the depth. A result falls due only after the forwarded copy of the sample 8 pops later,
+so when step k is decided, the steps k−8 to k all hold their slots. Nine butterfly steps hold up to 10
+results, and with ``LANES`` = 6 nine dual CMAC steps hold 18. The queue is therefore 10 entries deep
+with ``LANES`` = 2 or 4, and 18 with ``LANES`` = 6. With fewer slots a both-mode tile deadlocks.
 
 Kernels
 ~~~~~~~

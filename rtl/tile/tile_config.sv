@@ -1,0 +1,247 @@
+// Tile configuration registers
+
+module tile_config (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [6:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic [31:0] cfg_rdata,
+  input  logic        commit,
+  input  logic        busy,
+  input  logic        bank,
+  input  logic        result_saturated,
+  input  logic        sample_popped,
+  input  logic        result_sent,
+  output logic [30:0] kernel [16],
+  output logic [1:0]  mode,
+  output logic        fill_enable
+);
+
+  localparam int KERNELS     = 16;
+  localparam int CTRL        = 16;
+  localparam int STATUS      = 17;
+  localparam int SELECTS     = 18;
+  localparam int CTRL_BITS   = 3;
+
+  logic                access_valid;
+  logic                access_write;
+  logic [6:0]          access_addr;
+  logic [31:0]         access_data;
+  logic                access_clk;
+  logic [SELECTS-1:0]  write_select;
+  logic [31:0]         write_data;
+  logic                write_clk;
+  logic                write_any;
+  logic [30:0]         kernel_shadow [KERNELS];
+  logic [KERNELS-1:0]  shadow_clk;
+  logic [KERNELS-1:0]  active_clk;
+  logic [CTRL_BITS-1:0] ctrl_shadow;
+  logic [CTRL_BITS-1:0] ctrl_active;
+  logic                ctrl_shadow_clk;
+  logic                pending;
+  logic                saturated;
+  logic [31:0]         samples;
+  logic [31:0]         results;
+  logic                samples_clk;
+  logic                results_clk;
+  logic [31:0]         status;
+  logic [31:0]         read_value;
+  logic                read_clk;
+
+  // Register the access
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      access_write <= 1'b0;
+    end else begin
+      access_valid <= cfg_valid;
+      access_write <= cfg_write;
+    end
+  end
+
+  clock_gate u_access_gate (
+    .clk         (clk_core),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_addr <= cfg_addr;
+    access_data <= cfg_wdata;
+  end
+
+  // Decode the write into one select per register
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      write_select <= '0;
+    end else begin
+      for (int i = 0; i < SELECTS; i++) begin
+        write_select[i] <= access_valid && access_write && (access_addr == 7'(i));
+      end
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk_core),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= access_data;
+  end
+
+  assign write_any = |write_select[CTRL:0];
+
+  // Write the kernel shadow entries
+  for (genvar i = 0; i < KERNELS; i++) begin : g_kernel
+    clock_gate u_shadow_gate (
+      .clk         (clk_core),
+      .enable      (write_select[i] | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk[i])
+    );
+
+    always_ff @(posedge shadow_clk[i]) begin
+      if (!rst_n) begin
+        kernel_shadow[i] <= '0;
+      end else begin
+        kernel_shadow[i] <= write_data[30:0];
+      end
+    end
+
+    // Copy the entry to the active set at commit
+    clock_gate u_active_gate (
+      .clk         (clk_core),
+      .enable      (commit | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (active_clk[i])
+    );
+
+    always_ff @(posedge active_clk[i]) begin
+      if (!rst_n) begin
+        kernel[i] <= '0;
+      end else begin
+        kernel[i] <= kernel_shadow[i];
+      end
+    end
+  end
+
+  // Write and commit the control register
+  clock_gate u_ctrl_gate (
+    .clk         (clk_core),
+    .enable      (write_select[CTRL] | commit | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ctrl_shadow_clk)
+  );
+
+  always_ff @(posedge ctrl_shadow_clk) begin
+    if (!rst_n) begin
+      ctrl_shadow <= '0;
+      ctrl_active <= '0;
+    end else begin
+      if (write_select[CTRL]) begin
+        ctrl_shadow <= write_data[CTRL_BITS-1:0];
+      end
+      if (commit) begin
+        ctrl_active <= ctrl_shadow;
+      end
+    end
+  end
+
+  assign mode        = ctrl_active[1:0];
+  assign fill_enable = ctrl_active[2];
+
+  // Keep a write made with a commit pending for the next one
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (write_any) begin
+      pending <= 1'b1;
+    end else if (commit) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // Hold saturation until written one to clear
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (result_saturated) begin
+      saturated <= 1'b1;
+    end else if (write_select[STATUS] && write_data[3]) begin
+      saturated <= 1'b0;
+    end
+  end
+
+  // Count popped samples and sent results
+  clock_gate u_samples_gate (
+    .clk         (clk_core),
+    .enable      (sample_popped | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (samples_clk)
+  );
+
+  always_ff @(posedge samples_clk) begin
+    if (!rst_n) begin
+      samples <= '0;
+    end else begin
+      samples <= samples + 32'd1;
+    end
+  end
+
+  clock_gate u_results_gate (
+    .clk         (clk_core),
+    .enable      (result_sent | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (results_clk)
+  );
+
+  always_ff @(posedge results_clk) begin
+    if (!rst_n) begin
+      results <= '0;
+    end else begin
+      results <= results + 32'd1;
+    end
+  end
+
+  // Select the read value
+  assign status = {26'd0, ctrl_active[1:0], saturated, bank, busy, pending};
+
+  always_comb begin
+    read_value = '0;
+    if (cfg_addr[6:4] == 3'd0) begin
+      read_value = {1'b0, kernel_shadow[cfg_addr[3:0]]};
+    end else if (cfg_addr == 7'h10) begin
+      read_value = {29'd0, ctrl_shadow};
+    end else if (cfg_addr == 7'h11) begin
+      read_value = status;
+    end else if (cfg_addr == 7'h12) begin
+      read_value = samples;
+    end else if (cfg_addr == 7'h13) begin
+      read_value = results;
+    end
+  end
+
+  // Capture read data on each access
+  clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (cfg_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else if (!cfg_write) begin
+      cfg_rdata <= read_value;
+    end
+  end
+
+endmodule

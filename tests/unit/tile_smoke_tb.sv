@@ -1,0 +1,531 @@
+// Tile smoke testbench
+
+`timescale 1ns / 1ps
+
+module tile_smoke_tb #(
+  parameter int LANES = 4
+);
+
+  localparam logic [1:0] DATA = 2'b00;
+  localparam logic [1:0] EOB = 2'b01;
+  localparam logic [1:0] FILL = 2'b10;
+  localparam logic [1:0] CMT = 2'b11;
+  localparam logic [1:0] CMAC = 2'd0;
+  localparam logic [1:0] FIR = 2'd1;
+  localparam logic [1:0] SCALE = 2'd3;
+
+  // Ports
+  logic        clk_core = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic [33:0] in_data = '0;
+  logic        in_credit;
+  logic        out_valid;
+  logic [33:0] out_data;
+  logic        out_credit = 1'b0;
+  logic        cfg_valid = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic [6:0]  cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic [31:0] cfg_rdata;
+  logic        sts_busy;
+  logic        scan_en = 1'b0;
+  logic [3:0]  scan_in = '0;
+  logic [3:0]  scan_out;
+
+  // Bench state
+  int          cycle = 0;
+  int          passed = 0;
+  int          failed = 0;
+  int          mismatches = 0;
+  int          send_credits = 8;
+  int          gap_percent = 0;
+  int          stall_percent = 0;
+  int          held_items = 0;
+  int          last_in_cycle = 0;
+  int          received = 0;
+  logic [33:0] send_queue [$];
+  logic [33:0] expect_queue [$];
+  int          arrival [$];
+  int          out_cycles [$];
+  int          in_cycles [$];
+  logic [31:0] store [16];
+  logic [30:0] kernel_program [16];
+  logic        sink_open = 1'b1;
+
+  firebrat_tile #(
+    .LANES (LANES)
+  ) dut (
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
+    .in_credit  (in_credit),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_credit (out_credit),
+    .cfg_valid  (cfg_valid),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata),
+    .sts_busy   (sts_busy),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run the compute clock
+  always #0.5 clk_core = !clk_core;
+
+  // Drive the west link under credits
+  always @(negedge clk_core) begin
+    cycle <= cycle + 1;
+    if (in_credit) begin
+      send_credits = send_credits + 1;
+    end
+    in_valid = 1'b0;
+    if (rst_n && send_queue.size() != 0 && send_credits > 0 && $urandom_range(99) >= gap_percent) begin
+      in_valid = 1'b1;
+      in_data = send_queue.pop_front();
+      send_credits = send_credits - 1;
+      in_cycles.push_back(cycle);
+      last_in_cycle = cycle;
+    end
+  end
+
+  // Receive on the east link and return credits after a random stall
+  always @(negedge clk_core) begin
+    out_credit = 1'b0;
+    if (rst_n && out_valid) begin
+      received = received + 1;
+      out_cycles.push_back(cycle);
+      arrival.push_back(cycle);
+      held_items = held_items + 1;
+      if (held_items > 8) begin
+        failed = failed + 1;
+        $display("FAIL cycle %0d: east receiver holds %0d samples, above its 8 credits", cycle, held_items);
+      end
+      if (expect_queue.size() == 0) begin
+        mismatches = mismatches + 1;
+        $display("FAIL cycle %0d: unexpected output %h", cycle, out_data);
+      end else begin
+        if (out_data !== expect_queue[0]) begin
+          mismatches = mismatches + 1;
+          if (mismatches < 10) begin
+            $display("FAIL cycle %0d: output %h, expected %h", cycle, out_data, expect_queue[0]);
+          end
+        end
+        void'(expect_queue.pop_front());
+      end
+    end
+    if (rst_n && arrival.size() != 0 && arrival[0] <= cycle - 2 && sink_open && $urandom_range(99) >= stall_percent) begin
+      void'(arrival.pop_front());
+      held_items = held_items - 1;
+      out_credit = 1'b1;
+    end
+  end
+
+  // Wait a number of cycles
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // Reset the tile and the link models
+  task automatic reset_tile();
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    send_queue.delete();
+    expect_queue.delete();
+    arrival.delete();
+    held_items = 0;
+    send_credits = 8;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // Write a tile register
+  task automatic write_register(input logic [6:0] address, input logic [31:0] value);
+    @(negedge clk_core);
+    cfg_valid = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = value;
+    @(negedge clk_core);
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+    wait_cycles(3);
+  endtask
+
+  // Read a tile register
+  task automatic read_register(input logic [6:0] address, output logic [31:0] value);
+    @(negedge clk_core);
+    cfg_valid = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = address;
+    @(negedge clk_core);
+    cfg_valid = 1'b0;
+    value = cfg_rdata;
+  endtask
+
+  // Record a check
+  task automatic check(input logic condition, input string name);
+    if (condition) begin
+      passed = passed + 1;
+      $display("PASS %s", name);
+    end else begin
+      failed = failed + 1;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // Wait for the expected output to drain
+  task automatic drain(input string name);
+    int limit;
+    limit = 0;
+    while ((expect_queue.size() != 0 || send_queue.size() != 0) && limit < 20000) begin
+      @(negedge clk_core);
+      limit = limit + 1;
+    end
+    wait_cycles(30);
+    check(expect_queue.size() == 0 && mismatches == 0, name);
+    if (expect_queue.size() != 0) begin
+      $display("  %0d outputs missing", expect_queue.size());
+    end
+    mismatches = 0;
+  endtask
+
+  // Build a kernel entry
+  function automatic logic [30:0] kernel_entry(input logic [1:0] op, input int coef, input int count,
+                                               input int shift, input int next, input logic emit);
+    return {4'd0, 1'b0, emit, 4'(next), 5'(shift), 10'(count), 4'(coef), op};
+  endfunction
+
+  // Round half to even and saturate
+  function automatic logic [15:0] round_saturate(input longint value, input int shift);
+    longint quotient;
+    longint remainder;
+    longint half;
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    if (shift > 0) begin
+      half = longint'(1) <<< (shift - 1);
+      if (remainder > half || (remainder == half && quotient[0])) begin
+        quotient = quotient + 1;
+      end
+    end
+    if (quotient > 32767) begin
+      quotient = 32767;
+    end else if (quotient < -32768) begin
+      quotient = -32768;
+    end
+    return quotient[15:0];
+  endfunction
+
+  function automatic longint part(input logic [15:0] value);
+    return longint'(signed'(value));
+  endfunction
+
+  function automatic logic [33:0] sample(input logic [1:0] tag, input logic [31:0] value);
+    return {tag, value};
+  endfunction
+
+  // Model the kernel program on a sample stream
+  int     model_entry;
+  int     model_iteration;
+  logic   model_clear;
+  longint model_i;
+  longint model_q;
+
+  task automatic model_reset();
+    model_entry = 0;
+    model_iteration = 0;
+    model_clear = 1'b1;
+    model_i = 0;
+    model_q = 0;
+  endtask
+
+  task automatic model_step(input logic [33:0] x, input logic tag_eob_result, output int results,
+                            output logic [33:0] result);
+    logic [30:0] f;
+    logic [1:0]  op;
+    int          coef;
+    int          count;
+    int          shift;
+    logic        emit_flag;
+    logic        eob;
+    logic        loop_end;
+    logic        emit;
+    logic [31:0] w;
+    longint      xi;
+    longint      xq;
+    longint      wi;
+    longint      wq;
+    f = kernel_program[model_entry];
+    op = f[1:0];
+    coef = int'(f[5:2]);
+    count = int'(f[15:6]);
+    shift = int'(f[20:16]);
+    emit_flag = f[25];
+    eob = x[33:32] == EOB;
+    loop_end = (model_iteration == count) || eob;
+    xi = part(x[31:16]);
+    xq = part(x[15:0]);
+    if (op == SCALE) begin
+      w = store[coef];
+    end else begin
+      w = store[(coef + model_iteration) % 16];
+    end
+    wi = part(w[31:16]);
+    wq = part(w[15:0]);
+    if (model_clear || op == SCALE) begin
+      model_i = 0;
+      model_q = 0;
+    end
+    if (op == CMAC) begin
+      model_i = model_i + xi * wi - xq * wq;
+      model_q = model_q + xi * wq + xq * wi;
+    end else begin
+      model_i = model_i + xi * wi;
+      model_q = model_q + xq * wi;
+    end
+    emit = (op == SCALE) || (loop_end && (emit_flag || eob));
+    results = emit ? 1 : 0;
+    result = {1'b0, eob && tag_eob_result, round_saturate(model_i, shift), round_saturate(model_q, shift)};
+    model_clear = emit;
+    if (loop_end) begin
+      model_iteration = 0;
+      model_entry = eob ? 0 : int'(f[24:21]);
+    end else begin
+      model_iteration = model_iteration + 1;
+    end
+  endtask
+
+  // Configure a kernel program and commit it with a marker
+  task automatic configure(input logic [1:0] mode, input logic fill_enable);
+    for (int i = 0; i < 16; i++) begin
+      write_register(7'(i), {1'b0, kernel_program[i]});
+    end
+    write_register(7'h10, {29'd0, fill_enable, mode});
+    send_queue.push_back(sample(CMT, 32'd0));
+    expect_queue.push_back(sample(CMT, 32'd0));
+  endtask
+
+  // Load sixteen random coefficients
+  task automatic fill_store(input int extra);
+    for (int i = 0; i < 16; i++) begin
+      store[i] = {16'($urandom_range(65535)), 16'($urandom_range(65535))};
+      send_queue.push_back(sample(FILL, store[i]));
+    end
+    for (int i = 0; i < extra; i++) begin
+      send_queue.push_back(sample(FILL, 32'h0bad_0000 + 32'(i)));
+      expect_queue.push_back(sample(FILL, 32'h0bad_0000 + 32'(i)));
+    end
+  endtask
+
+  function automatic logic [31:0] random_value(input int range);
+    logic [15:0] i;
+    logic [15:0] q;
+    i = 16'($urandom_range(2 * range) - range);
+    q = 16'($urandom_range(2 * range) - range);
+    return {i, q};
+  endfunction
+
+  // Stream blocks through a consuming tile
+  task automatic consume_blocks(input int blocks, input int block_max, input int range);
+    int          length;
+    int          results;
+    logic [33:0] x;
+    logic [33:0] result;
+    for (int b = 0; b < blocks; b++) begin
+      length = $urandom_range(block_max, 1);
+      for (int k = 0; k < length; k++) begin
+        x = sample((k == length - 1) ? EOB : DATA, random_value(range));
+        send_queue.push_back(x);
+        model_step(x, 1'b1, results, result);
+        if (results != 0) begin
+          expect_queue.push_back(result);
+        end
+      end
+    end
+  endtask
+
+  // Stream blocks through a tile in both mode
+  task automatic both_blocks(input int blocks, input int block_max, input int range);
+    int          length;
+    int          results;
+    int          step;
+    int          owed_step [$];
+    logic [33:0] owed_result [$];
+    logic [33:0] x;
+    logic [33:0] result;
+    for (int b = 0; b < blocks; b++) begin
+      length = $urandom_range(block_max, 1);
+      step = 0;
+      for (int k = 0; k < length; k++) begin
+        x = sample((k == length - 1) ? EOB : DATA, random_value(range));
+        send_queue.push_back(x);
+        model_step(x, 1'b0, results, result);
+        if (results != 0) begin
+          owed_step.push_back(step);
+          owed_result.push_back(result);
+        end
+        if (x[33:32] == DATA) begin
+          expect_queue.push_back(x);
+          while (owed_step.size() != 0 && owed_step[0] <= step - 8) begin
+            void'(owed_step.pop_front());
+            expect_queue.push_back(owed_result.pop_front());
+          end
+        end else begin
+          while (owed_step.size() != 0) begin
+            void'(owed_step.pop_front());
+            expect_queue.push_back(owed_result.pop_front());
+          end
+          expect_queue.push_back(x);
+        end
+        step = step + 1;
+      end
+    end
+  endtask
+
+  // Measure the cycles between a lone sample and its output
+  task automatic measure_latency(input logic [33:0] x, input bit expect_it, output int latency);
+    int first_output;
+    wait_cycles(20);
+    first_output = out_cycles.size();
+    in_cycles.delete();
+    send_queue.push_back(x);
+    if (expect_it) begin
+      expect_queue.push_back(x);
+    end
+    wait_cycles(12);
+    latency = (out_cycles.size() > first_output && in_cycles.size() != 0) ? out_cycles[first_output] - in_cycles[0] : -1;
+  endtask
+
+  logic [31:0] value;
+  int          latency;
+  int          first;
+  int          window;
+
+  initial begin
+    $display("tile_smoke_tb: LANES = %0d", LANES);
+    for (int i = 0; i < 16; i++) begin
+      kernel_program[i] = '0;
+      store[i] = '0;
+    end
+
+    // Forward mode
+    $display("Forward mode");
+    reset_tile();
+    read_register(7'h11, value);
+    check(value == 32'd0, "status after reset");
+    measure_latency(sample(DATA, 32'h1234_5678), 1'b1, latency);
+    $display("FIGURE forward_hop_latency %0d", latency);
+    check(latency == 2, "forward hop latency is 2");
+    gap_percent = 20;
+    stall_percent = 40;
+    for (int k = 0; k < 400; k++) begin
+      value = $urandom();
+      send_queue.push_back(sample(2'($urandom_range(2)), value));
+      expect_queue.push_back(sample(send_queue[send_queue.size() - 1][33:32], value));
+    end
+    drain("forward stream with stalls");
+    read_register(7'h12, value);
+    check(value == 32'd401, "SAMPLES counts popped samples");
+
+    // Consume mode, scale kernel, full rate
+    $display("Consume mode, scale");
+    reset_tile();
+    gap_percent = 0;
+    stall_percent = 0;
+    kernel_program[0] = kernel_entry(SCALE, 3, 0, 6, 0, 1'b0);
+    configure(2'd1, 1'b1);
+    fill_store(1);
+    drain("marker and fill in consume mode");
+    read_register(7'h0, value);
+    check(value == {1'b0, kernel_program[0]}, "KERNEL0 reads back");
+    model_reset();
+    out_cycles.delete();
+    consume_blocks(1, 1, 20000);
+    first = out_cycles.size();
+    for (int k = 0; k < 300; k++) begin
+      logic [33:0] x;
+      int results;
+      logic [33:0] result;
+      x = sample((k == 299) ? EOB : DATA, random_value(32767));
+      send_queue.push_back(x);
+      model_step(x, 1'b1, results, result);
+      expect_queue.push_back(result);
+    end
+    drain("scale results at full rate");
+    window = out_cycles[first + 250] - out_cycles[first + 50];
+    $display("FIGURE consume_rate %0.3f", 200.0 / window);
+    check(window == 200, "scale sustains one result per cycle");
+    read_register(7'h11, value);
+    check(value[2] == 1'b1 && value[5:4] == 2'd1, "STATUS shows bank 1 and consume mode");
+    read_register(7'h13, value);
+    check(value == 32'd301, "RESULTS counts sent results");
+    gap_percent = 30;
+    stall_percent = 50;
+    consume_blocks(20, 40, 32767);
+    drain("scale blocks with stalls");
+
+    // Consume mode, complex MAC and FIR program
+    $display("Consume mode, complex MAC");
+    reset_tile();
+    kernel_program[0] = kernel_entry(CMAC, 5, 7, 12, 1, 1'b1);
+    kernel_program[1] = kernel_entry(FIR, 0, 3, 8, 2, 1'b1);
+    kernel_program[2] = kernel_entry(CMAC, 9, 4, 14, 0, 1'b0);
+    configure(2'd1, 1'b1);
+    fill_store(0);
+    model_reset();
+    consume_blocks(30, 50, 32767);
+    drain("complex MAC and FIR blocks with stalls");
+
+    // Both mode
+    $display("Both mode");
+    reset_tile();
+    gap_percent = 0;
+    stall_percent = 0;
+    kernel_program[0] = kernel_entry(SCALE, 2, 2, 5, 1, 1'b0);
+    kernel_program[1] = kernel_entry(CMAC, 7, 3, 13, 0, 1'b1);
+    configure(2'd2, 1'b1);
+    fill_store(2);
+    model_reset();
+    drain("marker and fill in both mode");
+    measure_latency(sample(DATA, 32'h0001_0002), 1'b1, latency);
+    $display("FIGURE both_hop_latency %0d", latency);
+    check(latency == 3, "both hop latency is 3");
+    begin
+      int results;
+      logic [33:0] result;
+      model_step(sample(DATA, 32'h0001_0002), 1'b0, results, result);
+      send_queue.push_back(sample(EOB, 32'h0003_0004));
+      expect_queue.push_back(result);
+      model_step(sample(EOB, 32'h0003_0004), 1'b0, results, result);
+      expect_queue.push_back(result);
+      expect_queue.push_back(sample(EOB, 32'h0003_0004));
+    end
+    drain("both mode block of two");
+    gap_percent = 20;
+    stall_percent = 40;
+    both_blocks(25, 40, 32767);
+    drain("both mode blocks with stalls");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "tile_smoke_tb failed");
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #200000;
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "tile_smoke_tb timed out");
+  end
+
+endmodule
