@@ -84,9 +84,10 @@ is in bits 63 to 32. One write per ``clk_fab`` cycle is accepted. There is no re
 A frame of F = ``FRAME_LEN`` samples starts at word 0 of the next half. It fills min(F, 512)/2 words of
 that half and, when F is more than 512, (F − 512)/2 words of the following half. Halves are used
 alternately, starting with half 0 after reset. You must write each half in ascending address order.
-The write to the last word that the frame uses in a half hands the half to the core. The frame
-registers are captured when a frame's first half is handed over, so you may change them for the next
-frame at any time.
+The write to the last word that the frame uses in a half hands the half to the core. The writer
+finds that word from ``FRAME_LEN`` as it stands at each write, and the frame registers are captured
+with the frame's first half. Change them only after that handover and before the next frame's first
+write.
 
 A write is dropped (``DROPS`` counts it, saturating at 65,535, and ``IRQ_STATUS.DROP`` is set) when
 its half is not owned by the fabric, or while the fabric sees the core in reset. The SRAM is then not
@@ -194,7 +195,12 @@ Top registers
      - ``reg_err``, no effect
 
 An access marked "needs the core" answers ``reg_err`` with no effect while the fabric sees the core in
-reset.
+reset. The one exception is a read of ``COMMIT``, which then returns 0 without an error. A write to a
+read-only register, and a write of a length outside its range to ``FRAME_LEN``, ``BLOCK_LEN`` or
+``FILL_LEN``, answers ``reg_err`` with no effect.
+
+``IRQ_STATUS.EGR_BLOCK`` is set when the word with ``egr_last`` leaves the port. A half that a reset
+returns raises no interrupt.
 
 Collisions in the top registers:
 

@@ -1,7 +1,7 @@
 // Firebrat stream tile
 
 module firebrat_tile #(
-  parameter int LANES = 4
+  parameter int LANES = tile_pkg::TILE_LANES
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

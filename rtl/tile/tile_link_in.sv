@@ -101,10 +101,10 @@ module tile_link_in (
   assign full         = occupancy[3];
 
   // Check the link protocol
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(in_valid && full))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(in_valid && full))
     else $error("tile_link_in: write to a full FIFO");
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(pop && !head_valid))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(pop && !head_valid))
     else $error("tile_link_in: pop from an empty FIFO");
 
 endmodule

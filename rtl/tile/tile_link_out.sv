@@ -223,19 +223,19 @@ module tile_link_out #(
   end
 
   // Check the output schedule
-  assert property (@(posedge clk_core) disable iff (!rst_n) $onehot0({forward_now, forward_next, dequeue_now}))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) $onehot0({forward_now, forward_next, dequeue_now}))
     else $error("tile_link_out: two sends decided in one cycle");
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(dequeue_pending && (forward_now || forward_pending)))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(dequeue_pending && (forward_now || forward_pending)))
     else $error("tile_link_out: result and forward in one cycle");
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(send && !credit_one))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(send && !credit_one))
     else $error("tile_link_out: send without a credit");
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(credit_in && credits == 4'd8 && !send_spent))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(credit_in && credits == 4'd8 && !send_spent))
     else $error("tile_link_out: credit above eight");
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(result_valid && queued == COUNT_BITS'(QUEUE_DEPTH)))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(result_valid && queued == COUNT_BITS'(QUEUE_DEPTH)))
     else $error("tile_link_out: result queue overflow");
 
 endmodule

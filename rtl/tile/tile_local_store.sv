@@ -92,7 +92,7 @@ module tile_local_store #(
   end
 
   // Check the fill rule
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(fill_take && (fill_full || fill_end)))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(fill_take && (fill_full || fill_end)))
     else $error("tile_local_store: fill beyond sixteen words");
 
 endmodule

@@ -254,7 +254,7 @@ module tile_mac_lane (
   assign value = {wrap_next + {4{acc[39]}}, acc};
 
   // Check the constant product bits
-  product_rows_constant: assert property (@(posedge clk_core) disable iff (!rst_n)
+  product_rows_constant: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     op_valid |-> (tree_sum[40:31] == '1) && (tree_carry[40:31] == '0) && (tree_carry[3:0] == '0));
 
 endmodule

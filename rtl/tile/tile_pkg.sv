@@ -14,6 +14,9 @@ package tile_pkg;
   localparam logic [1:0] OP_BFLY = 2'd2;
   localparam logic [1:0] OP_SCALE = 2'd3;
 
+  // MAC lanes per tile, set from trial synthesis
+  localparam int TILE_LANES = 4;
+
   // Pipeline latencies in clk_core cycles
   localparam int LANE_LATENCY = 3;
   localparam int READOUT_LATENCY = LANE_LATENCY + 3;

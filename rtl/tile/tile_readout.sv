@@ -302,7 +302,7 @@ module tile_readout
   end
 
   // Check the start spacing of two-result steps
-  single_result_per_cycle: assert property (@(posedge clk_core) disable iff (!rst_n)
+  single_result_per_cycle: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     delay_two[1] |-> !start);
 
 endmodule

@@ -1,0 +1,20 @@
+// Bit synchronizer
+
+module sync_bit #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic [STAGES-1:0] stage;
+
+  // Shift through the synchronizer chain
+  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], data_in};
+  end
+
+  assign data_out = stage[STAGES-1];
+
+endmodule
