@@ -1,0 +1,52 @@
+# Continuous integration steps
+
+CI_OUT ?= $(BUILD)/ci
+CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
+CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-model
+
+# Bench and design checks of both levels
+ci-signoff:
+	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TILE)"
+	signoff run signoff/$(TILE).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TILE)
+	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)"
+	signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)
+
+# Tile flow through global placement, then equivalence of its netlist
+ci-flow:
+	@echo "ci: tile flow through placement"
+	$(MAKE) place-tile
+	@echo "ci: equivalence of the placed tile netlist"
+	$(MAKE) eqcheck-tile
+
+# Constraints and taps of every level
+ci-early: ci-flow
+	@echo "ci: early sign-off of $(TILE) on $(CI_PLACED_TILE)"
+	signoff run signoff/$(TILE).toml --early $(CI_PLACED_TILE) --out $(CI_OUT)/early/$(TILE)
+	@echo "ci: synthesis of $(TOP)"
+	$(MAKE) synth-top
+	@echo "ci: early sign-off of $(TOP) on $(CI_SYNTH_TOP)"
+	signoff run signoff/$(TOP).toml --early $(CI_SYNTH_TOP) --out $(CI_OUT)/early/$(TOP)
+
+# Floorplan and scan plan of the placed tile
+# The hand-written bad input must fail, so a check that cannot fail is caught here.
+ci-floorplan: ci-flow
+	@echo "ci: floorplan check of the placed tile"
+	python3 scripts/check_floorplan.py --level tile --def $(CI_PLACED_TILE) --settings flow/$(TILE).tcl
+	@echo "ci: floorplan check of a bad input, which must fail"
+	@mkdir -p $(CI_OUT)
+	@if python3 scripts/check_floorplan.py --level tile --def tests/cases/floorplan_bad_tile.def \
+	    --settings flow/$(TILE).tcl > $(CI_OUT)/floorplan_bad.log 2>&1; then \
+	  cat $(CI_OUT)/floorplan_bad.log; echo "ci: the floorplan check passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  pins west" $(CI_OUT)/floorplan_bad.log || { cat $(CI_OUT)/floorplan_bad.log; echo "ci: the bad input failed for the wrong reason"; exit 1; }
+	@echo "ci: the bad input failed as it should"
+
+# Reference model tests
+ci-model:
+	@echo "ci: model tests"
+	python3 -m pytest -q model
+
+ci: ci-signoff ci-flow ci-early ci-floorplan ci-model
+	@echo "ci: all steps passed"

@@ -1,0 +1,155 @@
+# Firebrat-SST array sign-off configuration
+include = "signoff/firebrat.limits.toml"
+design = "designs/firebrat.json"
+
+[files]
+synth = "build/firebrat/synth.v"
+def = "build/firebrat/final.def"
+gds = "build/firebrat/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/firebrat.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/firebrat_shift.sdc"]
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
+
+# Handshake toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request", "u_cfg_bridge.ack", "u_ingress_writer.half_request", "u_ingress_feeder.half_ack", "u_egress_packer.half_request", "u_egress_reader.half_ack"]
+reason = "request and acknowledge toggles of the configuration bridge and of each SRAM half"
+
+# Reset flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.in_reset", "u_core_reset.ack", "u_fabric_reset.in_reset", "u_fabric_reset.ack"]
+reason = "in-reset flag of each domain and the other domain's returned acknowledge"
+
+# Tile status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tile_*"]
+reason = "quasi-static sts_busy output of each tile, synchronized bit by bit for the TILE_BUSY register"
+
+# Held buses and SRAM descriptors
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.bus_kind", "u_cfg_bridge.bus_tile", "u_cfg_bridge.bus_address", "u_cfg_bridge.bus_write_data"]
+reason = "configuration command, held by the fabric until the core acknowledges its request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.read_data"]
+reason = "tile read data, held by the core until the fabric has seen the acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_writer.half_last_word", "u_ingress_writer.half_frame_length", "u_ingress_writer.half_block_length", "u_ingress_writer.half_fill_length"]
+reason = "ingress half descriptor, held while the core owns the half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_packer.half_last_word", "u_egress_packer.half_ends_block"]
+reason = "egress half descriptor, held while the fabric owns the half"
+
+# Scan ports in functional mode, budgets of the constraints
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.182]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.273]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.273]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched by location after global placement, and scan_out 16 and 17 are tied low in the RTL"
+
+# SRAMs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Hardened tile
+[[macro]]
+name = "firebrat_tile"
+lef = "build/firebrat_tile/firebrat_tile.lef"
+gds = "build/firebrat_tile/final.gds"
+lib = { slow = "build/firebrat_tile/firebrat_tile_ss.lib", typical = "build/firebrat_tile/firebrat_tile_tt.lib", fast = "build/firebrat_tile/firebrat_tile_ff.lib" }
+
+# Power feed
+# Bumps sit on a 50 um grid for each rail, VSS rows 25 um above VDD rows, with a pair over the ingress SRAMs.
+# Each bump feeds the M9 straps of its rail under its 16 um pad; the straps of each rail are 8 um apart.
+[power]
+sources.VDD = [
+  ["M9", 20.0, 25.0], ["M9", 28.0, 25.0],
+  ["M9", 68.0, 25.0], ["M9", 76.0, 25.0],
+  ["M9", 124.0, 25.0], ["M9", 132.0, 25.0],
+  ["M9", 172.0, 25.0], ["M9", 180.0, 25.0],
+  ["M9", 220.0, 25.0], ["M9", 228.0, 25.0],
+  ["M9", 268.0, 25.0], ["M9", 276.0, 25.0],
+  ["M9", 324.0, 25.0], ["M9", 332.0, 25.0],
+  ["M9", 372.0, 25.0], ["M9", 380.0, 25.0],
+  ["M9", 20.0, 75.0], ["M9", 28.0, 75.0],
+  ["M9", 68.0, 75.0], ["M9", 76.0, 75.0],
+  ["M9", 124.0, 75.0], ["M9", 132.0, 75.0],
+  ["M9", 172.0, 75.0], ["M9", 180.0, 75.0],
+  ["M9", 220.0, 75.0], ["M9", 228.0, 75.0],
+  ["M9", 268.0, 75.0], ["M9", 276.0, 75.0],
+  ["M9", 324.0, 75.0], ["M9", 332.0, 75.0],
+  ["M9", 372.0, 75.0], ["M9", 380.0, 75.0],
+  ["M9", 20.0, 125.0], ["M9", 28.0, 125.0],
+  ["M9", 68.0, 125.0], ["M9", 76.0, 125.0],
+  ["M9", 124.0, 125.0], ["M9", 132.0, 125.0],
+  ["M9", 172.0, 125.0], ["M9", 180.0, 125.0],
+  ["M9", 220.0, 125.0], ["M9", 228.0, 125.0],
+  ["M9", 268.0, 125.0], ["M9", 276.0, 125.0],
+  ["M9", 324.0, 125.0], ["M9", 332.0, 125.0],
+  ["M9", 372.0, 125.0], ["M9", 380.0, 125.0],
+]
+sources.VSS = [
+  ["M9", 24.0, 50.0], ["M9", 32.0, 50.0],
+  ["M9", 72.0, 50.0], ["M9", 80.0, 50.0],
+  ["M9", 120.0, 50.0], ["M9", 128.0, 50.0],
+  ["M9", 168.0, 50.0], ["M9", 176.0, 50.0],
+  ["M9", 224.0, 50.0], ["M9", 232.0, 50.0],
+  ["M9", 272.0, 50.0], ["M9", 280.0, 50.0],
+  ["M9", 320.0, 50.0], ["M9", 328.0, 50.0],
+  ["M9", 368.0, 50.0], ["M9", 376.0, 50.0],
+  ["M9", 24.0, 100.0], ["M9", 32.0, 100.0],
+  ["M9", 72.0, 100.0], ["M9", 80.0, 100.0],
+  ["M9", 120.0, 100.0], ["M9", 128.0, 100.0],
+  ["M9", 168.0, 100.0], ["M9", 176.0, 100.0],
+  ["M9", 224.0, 100.0], ["M9", 232.0, 100.0],
+  ["M9", 272.0, 100.0], ["M9", 280.0, 100.0],
+  ["M9", 320.0, 100.0], ["M9", 328.0, 100.0],
+  ["M9", 368.0, 100.0], ["M9", 376.0, 100.0],
+  ["M9", 24.0, 150.0], ["M9", 32.0, 150.0],
+  ["M9", 72.0, 150.0], ["M9", 80.0, 150.0],
+  ["M9", 120.0, 150.0], ["M9", 128.0, 150.0],
+  ["M9", 168.0, 150.0], ["M9", 176.0, 150.0],
+  ["M9", 224.0, 150.0], ["M9", 232.0, 150.0],
+  ["M9", 272.0, 150.0], ["M9", 280.0, 150.0],
+  ["M9", 320.0, 150.0], ["M9", 328.0, 150.0],
+  ["M9", 368.0, 150.0], ["M9", 376.0, 150.0],
+]
