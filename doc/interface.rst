@@ -31,7 +31,8 @@ Top ports
      - in
      - 1 each
      - asynchronous
-     - active low, at least two cycles of their domain's clock
+     - active low, at least two cycles of their domain's clock, and at power-up both low together
+       for at least 16 ``clk_fab`` cycles
    * - ``ing_valid``, ``ing_addr``, ``ing_data``
      - in
      - 1, 9, 64
@@ -58,7 +59,7 @@ Top ports
      - both
      - shift mode only, 200 MHz
 
-The parameter ``LANES`` (2, 4 or 6, default 4) is passed to every tile.
+The tiles are built with ``LANES`` = 6, set in the tile package. ``ID`` reads 0x46425306.
 
 Register port
 ~~~~~~~~~~~~~
@@ -262,8 +263,9 @@ Tile ports
      - four chains, stitched in the layout
 
 A link sender starts with 8 credits after reset and sends only with a credit. A write into a full FIFO
-is a protocol error. ``cfg_rdata`` holds the value of a read from the cycle after its ``cfg_valid``
-until the next read. ``sts_busy`` is high while a sample is in the FIFO, a step is in flight or a
+is a protocol error. The tile registers each access before it decodes it. A write reaches its register two cycles after
+``cfg_valid``, and ``cfg_rdata`` holds the value of a read from the second cycle after its
+``cfg_valid`` until the next read. ``sts_busy`` is high while a sample is in the FIFO, a step is in flight or a
 result is queued.
 
 Tile registers

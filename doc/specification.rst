@@ -225,7 +225,7 @@ twiddle. An EOB on an even step ends a butterfly without b, and then b is taken 
 Lanes in pairs
 ~~~~~~~~~~~~~~
 
-``LANES`` is 4 as built. The RTL also supports 2 and 6.
+``LANES`` is 6 as built, set in ``tile_pkg`` from trial synthesis. The RTL also supports 2 and 4.
 
 .. list-table:: Rates in samples per cycle
    :header-rows: 1
@@ -390,7 +390,8 @@ Resets
 
 Each reset pin is sampled by a two-flop synchronizer in its own domain and used as a synchronous
 reset, because the ASAP7 scan flops have no asynchronous reset. A pulse must last at least two cycles
-of its domain's clock.
+of its domain's clock. At power-up, hold both pins low together for at least 16 ``clk_fab`` cycles,
+so that every synchronizer has filled before the reset sequence starts.
 
 A domain in reset raises an in-reset flag. The other domain synchronizes the flag, returns its own
 ends of every toggle pair with that domain to idle while it sees the flag, and returns an
@@ -416,23 +417,27 @@ and right after a reset is given in the interface specification.
 Size
 ----
 
-.. list-table:: Size estimates
+.. list-table:: Cells per tile at synthesis (slow corner, LVT and RVT)
    :header-rows: 1
 
-   * - Item
-     - Estimate
-   * - flops per tile
-     - about 3,500 (FIFO 272, local store 1,024, kernel table shadow and active 1,024, lanes about 800,
-       result queue about 340, counters and control)
-   * - cells per tile
-     - about 23,000, with ``LANES`` = 4
-   * - top's own cells
-     - about 12,000
-   * - whole array
-     - about 196,000 cells and six SRAM macros
+   * - ``LANES``
+     - Cells
+     - Area (um²)
+   * - 2
+     - 11,434
+     - 1,718
+   * - 4
+     - 14,392
+     - 2,049
+   * - 6
+     - 19,074
+     - 2,584
 
-The cell counts measured at synthesis and placement, and the choice of ``LANES`` that follows from
-them, are recorded in the run records.
+The requirements estimate about 23,000 cells per tile as placed and about 12,000 of the top's own.
+With ``LANES`` = 4 the placed tile had 14,576 cells, so ``LANES`` = 6, the nearest to the estimate, is
+built. The tile is still below the estimate, and nothing is added to reach it. The top's own logic
+synthesizes to about 4,300 cells, a third of its estimate, because its SRAM halves need little
+control. The run records give the counts at each stage.
 
 Floorplan
 ---------

@@ -47,7 +47,6 @@ module firebrat_tile #(
   logic               slot_one;
   logic               slot_two;
   logic               due_zero;
-  logic               result_sent;
   logic               link_active;
   logic               forward_now;
   logic               forward_next;
@@ -244,8 +243,7 @@ module firebrat_tile #(
     .owed_zero    (owed_zero),
     .slot_one     (slot_one),
     .slot_two     (slot_two),
-    .due_zero     (due_zero),
-    .result_sent  (result_sent)
+    .due_zero     (due_zero)
   );
 
   tile_config u_config (
@@ -262,7 +260,8 @@ module firebrat_tile #(
     .bank             (bank),
     .result_saturated (result_valid & saturated),
     .sample_popped    (in_credit),
-    .result_sent      (result_sent),
+    .sample_arrived   (in_valid),
+    .item_sent        (out_valid),
     .kernel           (kernel),
     .mode             (mode),
     .fill_enable      (fill_enable)

@@ -14,7 +14,8 @@ module tile_config (
   input  logic        bank,
   input  logic        result_saturated,
   input  logic        sample_popped,
-  input  logic        result_sent,
+  input  logic        sample_arrived,
+  input  logic        item_sent,
   output logic [30:0] kernel [16],
   output logic [1:0]  mode,
   output logic        fill_enable
@@ -44,9 +45,14 @@ module tile_config (
   logic                pending;
   logic                saturated;
   logic [31:0]         samples;
-  logic [31:0]         results;
+  logic [31:0]         sent;
   logic                samples_clk;
-  logic                results_clk;
+  logic                sent_clk;
+  logic [31:0]         cycles;
+  logic [31:0]         cycles_snapshot;
+  logic [31:0]         arrival;
+  logic                arrival_clk;
+  logic                read_counter;
   logic [31:0]         status;
   logic [31:0]         read_value;
   logic                read_clk;
@@ -179,7 +185,7 @@ module tile_config (
     end
   end
 
-  // Count popped samples and sent results
+  // Count popped samples and items sent east
   clock_gate u_samples_gate (
     .clk         (clk_core),
     .enable      (sample_popped | !rst_n),
@@ -195,43 +201,73 @@ module tile_config (
     end
   end
 
-  clock_gate u_results_gate (
+  clock_gate u_sent_gate (
     .clk         (clk_core),
-    .enable      (result_sent | !rst_n),
+    .enable      (item_sent | !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (results_clk)
+    .gated_clk   (sent_clk)
   );
 
-  always_ff @(posedge results_clk) begin
+  always_ff @(posedge sent_clk) begin
     if (!rst_n) begin
-      results <= '0;
+      sent <= '0;
     end else begin
-      results <= results + 32'd1;
+      sent <= sent + 32'd1;
     end
   end
 
-  // Select the read value
+  // Count cycles since reset
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cycles <= '0;
+    end else begin
+      cycles <= cycles + 32'd1;
+    end
+  end
+
+  // Stamp the latest FIFO write
+  clock_gate u_arrival_gate (
+    .clk         (clk_core),
+    .enable      (sample_arrived | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    if (!rst_n) begin
+      arrival <= '0;
+    end else begin
+      arrival <= cycles;
+    end
+  end
+
+  // Select the read value from the registered access
   assign status = {26'd0, ctrl_active[1:0], saturated, bank, busy, pending};
+  assign read_counter = access_addr == 7'h12 || access_addr == 7'h13;
 
   always_comb begin
     read_value = '0;
-    if (cfg_addr[6:4] == 3'd0) begin
-      read_value = {1'b0, kernel_shadow[cfg_addr[3:0]]};
-    end else if (cfg_addr == 7'h10) begin
+    if (access_addr[6:4] == 3'd0) begin
+      read_value = {1'b0, kernel_shadow[access_addr[3:0]]};
+    end else if (access_addr == 7'h10) begin
       read_value = {29'd0, ctrl_shadow};
-    end else if (cfg_addr == 7'h11) begin
+    end else if (access_addr == 7'h11) begin
       read_value = status;
-    end else if (cfg_addr == 7'h12) begin
+    end else if (access_addr == 7'h12) begin
       read_value = samples;
-    end else if (cfg_addr == 7'h13) begin
-      read_value = results;
+    end else if (access_addr == 7'h13) begin
+      read_value = sent;
+    end else if (access_addr == 7'h14) begin
+      read_value = cycles_snapshot;
+    end else if (access_addr == 7'h15) begin
+      read_value = arrival;
     end
   end
 
-  // Capture read data on each access
+  // Capture read data and the cycle snapshot on each read
   clock_gate u_read_gate (
     .clk         (clk_core),
-    .enable      (cfg_valid | !rst_n),
+    .enable      ((access_valid && !access_write) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -239,8 +275,12 @@ module tile_config (
   always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       cfg_rdata <= '0;
-    end else if (!cfg_write) begin
+      cycles_snapshot <= '0;
+    end else begin
       cfg_rdata <= read_value;
+      if (read_counter) begin
+        cycles_snapshot <= cycles;
+      end
     end
   end
 

@@ -26,8 +26,7 @@ module tile_link_out #(
   output logic        owed_zero,
   output logic        slot_one,
   output logic        slot_two,
-  output logic        due_zero,
-  output logic        result_sent
+  output logic        due_zero
 );
 
   // A scale result reserves its slot at fire and frees it when its dequeue is decided, READOUT_LATENCY + 2
@@ -193,8 +192,6 @@ module tile_link_out #(
       output_active   <= link_active | !owed_zero;
     end
   end
-
-  assign result_sent = dequeue_pending;
 
   // Load the output register
   always_ff @(posedge clk_core) begin

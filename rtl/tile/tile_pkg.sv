@@ -15,7 +15,7 @@ package tile_pkg;
   localparam logic [1:0] OP_SCALE = 2'd3;
 
   // MAC lanes per tile, set from trial synthesis
-  localparam int TILE_LANES = 4;
+  localparam int TILE_LANES = 6;
 
   // Pipeline latencies in clk_core cycles
   localparam int LANE_LATENCY = 3;

@@ -113,7 +113,7 @@ module cfg_bridge (
     .gated_clk   (control_clk)
   );
 
-  // Apply the command for one cycle, then collect the read data
+  // Apply the command for one cycle, then collect the read data two cycles later
   always_ff @(posedge control_clk) begin
     if (!core_reset_n) begin
       ack <= 1'b0;
@@ -137,6 +137,9 @@ module cfg_bridge (
         end
         2'd1: begin
           step <= 2'd2;
+        end
+        2'd2: begin
+          step <= 2'd3;
         end
         default: begin
           step <= 2'd0;
@@ -165,7 +168,7 @@ module cfg_bridge (
   );
 
   always_ff @(posedge read_clk) begin
-    if (step == 2'd2) begin
+    if (step == 2'd3) begin
       if (core_kind == KIND_TILE_READ)
         read_data <= cfg_rdata[core_tile];
       else if (core_kind == KIND_COMMIT_READ)

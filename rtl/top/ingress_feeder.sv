@@ -30,23 +30,34 @@ module ingress_feeder (
   logic        control_clk;
   logic        data_clk;
 
-  logic        current_half;
-  logic        draining;
+  // Read side
+  logic        reading;
+  logic        read_half;
   logic [7:0]  read_pointer;
-  logic        reads_done;
   logic [7:0]  last_word;
-  logic [10:0] frame_length;
-  logic [10:0] block_length;
-  logic [10:0] fill_length;
+
+  // Read in flight
+  logic        issue_first;
+  logic        issue_last;
+  logic        issue_half;
+
+  // Word at the SRAM output
   logic        word_valid;
+  logic        word_last;
+  logic        word_half;
   logic        low_next;
   logic [1:0]  read_select;
+
+  // Sample side
   logic        load_sample;
   logic        load_marker;
   logic [3:0]  credits;
   logic [10:0] sample_index;
   logic [10:0] block_position;
   logic        at_boundary;
+  logic [10:0] frame_length;
+  logic [10:0] block_length;
+  logic [10:0] fill_length;
 
   logic        start;
   logic        half_done;
@@ -56,11 +67,10 @@ module ingress_feeder (
   logic        frame_end;
   logic        block_end;
 
-  logic        draining_next;
-  logic        current_half_next;
+  logic        reading_base;
   logic [7:0]  read_pointer_base;
-  logic        reads_done_base;
-  logic [7:0]  last_word_next;
+  logic [7:0]  last_word_base;
+  logic        read_last;
   logic        word_valid_next;
   logic        low_next_next;
   logic [3:0]  credits_next;
@@ -97,14 +107,15 @@ module ingress_feeder (
 
   // Compute the state of the next cycle
   always_comb begin
-    start = !draining && request_seen[current_half] != half_ack[current_half];
-    half_done = load_sample && low_next && reads_done && sram_read_enable == 4'b0000;
+    // A one-word half can still sit at the SRAM output when the read side returns to it, and its
+    // acknowledge toggles only after its last sample, so the start waits for that word to leave.
+    start = !reading && request_seen[read_half] != half_ack[read_half] && !(word_valid && word_half == read_half);
+    half_done = load_sample && low_next && word_last;
 
-    draining_next = (draining && !half_done) || start;
-    current_half_next = half_done ? !current_half : current_half;
+    reading_base = reading || start;
     read_pointer_base = start ? 8'd0 : read_pointer;
-    reads_done_base = start ? 1'b0 : reads_done;
-    last_word_next = start ? half_last_word[current_half] : last_word;
+    last_word_base = start ? half_last_word[read_half] : last_word;
+    read_last = read_pointer_base == last_word_base;
 
     if (sram_read_enable != 4'b0000)
       word_valid_next = 1'b1;
@@ -120,7 +131,7 @@ module ingress_feeder (
 
     load_marker_next = commit_pending_next && at_boundary_next && credits_next != 4'd0;
     load_sample_next = word_valid_next && credits_next != 4'd0 && !load_marker_next;
-    read_next = draining_next && !reads_done_base && (!word_valid_next || (load_sample_next && low_next_next));
+    read_next = reading_base && (!word_valid_next || (load_sample_next && low_next_next));
   end
 
   // Hold the marker request outside the gated group
@@ -136,7 +147,8 @@ module ingress_feeder (
     if (!reset_n)
       active <= 1'b1;
     else
-      active <= draining_next || commit_pending_next || credits_next != 4'd8 || out_valid
+      active <= reading_base || word_valid_next || load_sample_next || load_marker_next || load_sample
+             || load_marker || out_valid || commit_pending_next || credits_next != 4'd8
              || request_seen != half_ack;
   end
 
@@ -150,14 +162,15 @@ module ingress_feeder (
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       half_ack <= 2'b00;
-      current_half <= 1'b0;
-      draining <= 1'b0;
+      reading <= 1'b0;
+      read_half <= 1'b0;
       read_pointer <= 8'd0;
-      reads_done <= 1'b0;
+      sram_read_enable <= 4'b0000;
       word_valid <= 1'b0;
+      word_last <= 1'b0;
+      word_half <= 1'b0;
       low_next <= 1'b0;
       read_select <= 2'd0;
-      sram_read_enable <= 4'b0000;
       load_sample <= 1'b0;
       load_marker <= 1'b0;
       credits <= 4'd8;
@@ -168,9 +181,7 @@ module ingress_feeder (
     end
     else begin
       if (half_done)
-        half_ack[current_half] <= !half_ack[current_half];
-      current_half <= current_half_next;
-      draining <= draining_next;
+        half_ack[word_half] <= !half_ack[word_half];
       word_valid <= word_valid_next;
       low_next <= low_next_next;
       credits <= credits_next;
@@ -179,22 +190,26 @@ module ingress_feeder (
       load_marker <= load_marker_next;
       out_valid <= load_sample || load_marker;
 
-      // Issue the next word read
+      // Issue the next word read, and after a half's last word go on to the other half
       for (int s = 0; s < 4; s++)
-        sram_read_enable[s] <= read_next && {current_half_next, read_pointer_base[7]} == 2'(s);
+        sram_read_enable[s] <= read_next && {read_half, read_pointer_base[7]} == 2'(s);
       if (read_next) begin
-        sram_read_address <= read_pointer_base[6:0];
         read_pointer <= read_pointer_base + 8'd1;
-        reads_done <= read_pointer_base == last_word_next;
+        reading <= !read_last;
+        if (read_last)
+          read_half <= !read_half;
       end
       else begin
         read_pointer <= read_pointer_base;
-        reads_done <= reads_done_base;
+        reading <= reading_base;
       end
 
       // Follow the SRAM that drives the output
-      if (sram_read_enable != 4'b0000)
+      if (sram_read_enable != 4'b0000) begin
         read_select <= {sram_read_enable[3] || sram_read_enable[2], sram_read_enable[3] || sram_read_enable[1]};
+        word_last <= issue_last;
+        word_half <= issue_half;
+      end
 
       // Advance the frame position
       if (load_sample) begin
@@ -207,13 +222,28 @@ module ingress_feeder (
     end
   end
 
-  // Capture the half's descriptor at its start
+  // Capture the half's last word at its start
   always_ff @(posedge control_clk) begin
-    if (start) begin
-      last_word <= half_last_word[current_half];
-      frame_length <= half_frame_length[current_half];
-      block_length <= half_block_length[current_half];
-      fill_length <= half_fill_length[current_half];
+    if (start)
+      last_word <= half_last_word[read_half];
+  end
+
+  // Mark the read in flight
+  always_ff @(posedge control_clk) begin
+    if (read_next) begin
+      sram_read_address <= read_pointer_base[6:0];
+      issue_first <= read_pointer_base == 8'd0;
+      issue_last <= read_last;
+      issue_half <= read_half;
+    end
+  end
+
+  // Take the frame settings of a half as its first word is read
+  always_ff @(posedge control_clk) begin
+    if (sram_read_enable != 4'b0000 && issue_first) begin
+      frame_length <= half_frame_length[issue_half];
+      block_length <= half_block_length[issue_half];
+      fill_length <= half_fill_length[issue_half];
     end
   end
 

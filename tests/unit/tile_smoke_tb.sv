@@ -140,6 +140,7 @@ module tile_smoke_tb #(
     arrival.delete();
     held_items = 0;
     send_credits = 8;
+    received = 0;
     wait_cycles(3);
     rst_n = 1'b1;
     wait_cycles(2);
@@ -166,6 +167,7 @@ module tile_smoke_tb #(
     cfg_addr = address;
     @(negedge clk_core);
     cfg_valid = 1'b0;
+    @(negedge clk_core);
     value = cfg_rdata;
   endtask
 
@@ -465,7 +467,7 @@ module tile_smoke_tb #(
     read_register(7'h11, value);
     check(value[2] == 1'b1 && value[5:4] == 2'd1, "STATUS shows bank 1 and consume mode");
     read_register(7'h13, value);
-    check(value == 32'd301, "RESULTS counts sent results");
+    check(value == received, "SENT counts every item sent east");
     gap_percent = 30;
     stall_percent = 50;
     consume_blocks(20, 40, 32767);

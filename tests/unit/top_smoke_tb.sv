@@ -4,7 +4,7 @@
 
 module top_smoke_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = tile_pkg::TILE_LANES;
 
   logic        clk_core = 1'b0;
   logic        clk_fab = 1'b0;
@@ -38,6 +38,8 @@ module top_smoke_tb;
   int          lasts = 0;
   bit          next_half = 1'b0;
   int          frame_number = 0;
+  int          halves_started = 0;
+  bit          register_busy = 1'b0;
 
   // Clocks
   always #454.5 clk_core = !clk_core;
@@ -103,6 +105,9 @@ module top_smoke_tb;
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data, output bit error);
     int cycles;
+    while (register_busy)
+      @(negedge clk_fab);
+    register_busy = 1'b1;
     @(negedge clk_fab);
     reg_req = 1'b1;
     reg_we = write;
@@ -117,6 +122,7 @@ module top_smoke_tb;
     error = reg_err || !reg_ack;
     @(negedge clk_fab);
     reg_req = 1'b0;
+    register_busy = 1'b0;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data, input string name);
@@ -190,6 +196,7 @@ module top_smoke_tb;
         read_register(12'h006, status);
         polls++;
       end while (status[next_half] && polls < 5000);
+      halves_started++;
       for (int w = 0; w < words; w++) begin
         @(negedge clk_fab);
         ing_valid = 1'b1;
@@ -228,6 +235,37 @@ module top_smoke_tb;
     write_register(12'h002, frame_length, "write FRAME_LEN");
     write_register(12'h003, block_length, "write BLOCK_LEN");
     write_register(12'h004, fill_length, "write FILL_LEN");
+  endtask
+
+  // Read tile 7's sent items with the cycle count captured by that read
+  task automatic read_sent(output logic [31:0] sent, output logic [31:0] cycles);
+    read_register(12'h400 + 12'h80 * 7 + 12'h13, sent);
+    read_register(12'h400 + 12'h80 * 7 + 12'h14, cycles);
+  endtask
+
+  // Stream four frames back to back and measure tile 7's rate in the middle
+  task automatic measure_ring_rate();
+    logic [31:0] first_sent;
+    logic [31:0] first_cycles;
+    logic [31:0] last_sent;
+    logic [31:0] last_cycles;
+    halves_started = 0;
+    fork
+      begin
+        for (int f = 0; f < 4; f++)
+          send_frame(1024, 1024, 0, 1'b1);
+      end
+      begin
+        wait (halves_started == 3);
+        read_sent(first_sent, first_cycles);
+        wait (halves_started == 7);
+        read_sent(last_sent, last_cycles);
+      end
+    join
+    $display("tile 7 sent %0d items in %0d cycles", last_sent - first_sent, last_cycles - first_cycles);
+    check(last_cycles - first_cycles > 32'd1500 && last_sent - first_sent == last_cycles - first_cycles,
+          "ring sustains one sample per cycle across halves and frames");
+    wait_drained("streamed frames drained in order");
   endtask
 
   // Stimulus
@@ -296,6 +334,10 @@ module top_smoke_tb;
     read_register(12'h400 + 12'h11, data);
     check(data[0] == 1'b0, "tile 0 STATUS.PENDING cleared by the marker");
     check(expected.size() == 0, "marker not seen at egress");
+
+    $display("top smoke test: sustained rate over several frames");
+    configure(1024, 1024, 0);
+    measure_ring_rate();
 
     $display("top smoke test: drop into a core-owned half");
     configure(1024, 1024, 0);
