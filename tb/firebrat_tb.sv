@@ -1,0 +1,818 @@
+// Firebrat array testbench
+
+`timescale 1ns / 1ps
+
+module firebrat_tb;
+
+  // Command codes, as written by the case generator
+  localparam logic [7:0] OP_HEADER = 8'hF0;
+  localparam logic [7:0] OP_END = 8'hFF;
+  localparam logic [7:0] OP_NOTE = 8'h01;
+  localparam logic [7:0] OP_WRITE = 8'h10;
+  localparam logic [7:0] OP_READ = 8'h11;
+  localparam logic [7:0] OP_SAVE = 8'h12;
+  localparam logic [7:0] OP_POLL = 8'h13;
+  localparam logic [7:0] OP_WAIT_FAB = 8'h20;
+  localparam logic [7:0] OP_WAIT_CORE = 8'h21;
+  localparam logic [7:0] OP_ING_WORD = 8'h30;
+  localparam logic [7:0] OP_ING_FRAME = 8'h31;
+  localparam logic [7:0] OP_ING_OWN = 8'h32;
+  localparam logic [7:0] OP_ING_IDLE = 8'h33;
+  localparam logic [7:0] OP_ING_MARK = 8'h34;
+  localparam logic [7:0] OP_ING_HOLD = 8'h35;
+  localparam logic [7:0] OP_WAIT_MARK = 8'h36;
+  localparam logic [7:0] OP_ING_DRAIN = 8'h37;
+  localparam logic [7:0] OP_ING_GATE = 8'h38;
+  localparam logic [7:0] OP_OPEN_GATE = 8'h39;
+  localparam logic [7:0] OP_EXPECT = 8'h40;
+  localparam logic [7:0] OP_EGR_WAIT = 8'h41;
+  localparam logic [7:0] OP_EGR_LOOSE = 8'h42;
+  localparam logic [7:0] OP_EGR_COUNT = 8'h43;
+  localparam logic [7:0] OP_RESET_CORE = 8'h50;
+  localparam logic [7:0] OP_RESET_FAB = 8'h51;
+  localparam logic [7:0] OP_HOLD_DROPS = 8'h52;
+  localparam logic [7:0] OP_PAUSER = 8'h60;
+  localparam logic [7:0] OP_FIG_RATE = 8'h70;
+  localparam logic [7:0] OP_FIG_HOP = 8'h71;
+  localparam logic [7:0] OP_FIG_TIME = 8'h72;
+  localparam logic [7:0] OP_CHECK_IRQ = 8'h80;
+
+  // Top register addresses
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h001;
+  localparam logic [11:0] ADDR_ING_STATUS = 12'h006;
+  localparam logic [11:0] ADDR_DROPS = 12'h007;
+  localparam logic [11:0] ADDR_TILE0_STATUS = 12'h411;
+
+  localparam int COMMAND_DEPTH = 65536;
+  localparam int MAX_ERRORS = 20;
+  localparam int REGISTER_TIMEOUT = 400;
+
+  typedef struct packed {
+    logic [7:0] op;
+    logic [7:0] flags;
+    logic [15:0] a;
+    logic [31:0] b;
+    logic [63:0] c;
+  } command_t;
+
+  // Ports
+  logic clk_core = 1'b0;
+  logic clk_fab = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fab_n = 1'b0;
+  logic ing_valid = 1'b0;
+  logic [8:0] ing_addr = '0;
+  logic [63:0] ing_data = '0;
+  logic egr_valid;
+  logic egr_last;
+  logic [63:0] egr_data;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic reg_err;
+  logic [31:0] reg_rdata;
+  logic reg_irq;
+  logic scan_en = 1'b0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+
+  firebrat dut (
+    .clk_core   (clk_core),
+    .clk_fab    (clk_fab),
+    .rst_core_n (rst_core_n),
+    .rst_fab_n  (rst_fab_n),
+    .ing_valid  (ing_valid),
+    .ing_addr   (ing_addr),
+    .ing_data   (ing_data),
+    .egr_valid  (egr_valid),
+    .egr_last   (egr_last),
+    .egr_data   (egr_data),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_err    (reg_err),
+    .reg_rdata  (reg_rdata),
+    .reg_irq    (reg_irq),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Bench state
+  logic [127:0] commands [COMMAND_DEPTH];
+  logic [127:0] ingress_queue [$];
+  logic [64:0] expected_queue [$];
+  logic [31:0] slots [64];
+  string test_name;
+  real core_period_ns;
+  real fab_period_ns = 1.667;
+  int error_count = 0;
+  int lanes = 0;
+  longint unsigned fab_cycles = 0;
+  longint unsigned core_cycles = 0;
+  longint unsigned watchdog_limit = 200000;
+  int command_index = 0;
+  bit checks_on = 1'b0;
+  bit register_busy = 1'b0;
+  realtime register_release_time = -1.0;
+  bit egress_loose = 1'b0;
+  int unsigned egress_beats = 0;
+  int unsigned egress_checked = 0;
+  int unsigned egress_mismatches = 0;
+  bit ingress_idle = 1'b1;
+  int unsigned ingress_mark = 0;
+  int unsigned ingress_gate = 0;
+  int unsigned ingress_writes = 0;
+  bit ingress_half = 1'b0;
+  bit probe_done = 1'b0;
+  bit probe_answered = 1'b0;
+  int unsigned hold_writes = 0;
+  int unsigned hold_writes_after_probe = 0;
+  bit pauser_on = 1'b0;
+  bit pauser_active = 1'b0;
+  bit pause_state = 1'b0;
+  int unsigned pauser_min = 50;
+  int unsigned pauser_max = 400;
+  int unsigned pause_toggles = 0;
+  logic [31:0] random_state = 32'h1234_5678;
+  int hop_latency = -1;
+  int fab_reset_low = 0;
+  logic previous_ack = 1'b0;
+
+  // Report an error, and stop after too many
+  task automatic fail(input string message);
+    error_count++;
+    $display("ERROR %t: %s", $realtime, message);
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL (%0d errors, stopped)", error_count);
+      $finish;
+      #1;
+    end
+  endtask
+
+  // End the run with its verdict
+  task automatic finish_run();
+    $display("Egress words checked: %0d, ingress words written: %0d", egress_checked, ingress_writes);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+    #1;
+  endtask
+
+  // Draw a number from the bench's own generator
+  function automatic int unsigned draw(input int unsigned low, input int unsigned high);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return low + (random_state % (high - low + 1));
+  endfunction
+
+  // Generate the clocks
+  initial begin
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.909;
+    end
+    period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #(high_ps * 1ps) clk_core = 1'b1;
+      #((period_ps - high_ps) * 1ps) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      #0.833 clk_fab = 1'b1;
+      #0.834 clk_fab = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) core_cycles <= core_cycles + 1;
+
+  // Count cycles and run the watchdog
+  always @(posedge clk_fab) begin
+    fab_cycles <= fab_cycles + 1;
+    fab_reset_low <= rst_fab_n ? 0 : fab_reset_low + 1;
+    if (fab_cycles > watchdog_limit) begin
+      $display("ERROR %t: watchdog expired at command %0d", $realtime, command_index);
+      $display("BENCH FAIL (watchdog)");
+      $finish;
+    end
+  end
+
+  // Check the register port protocol
+  always @(posedge clk_fab) begin
+    if (checks_on) begin
+      if ($isunknown({reg_ack, reg_irq, egr_valid})) begin
+        fail("control output unknown after reset");
+      end
+      if (reg_ack === 1'b1 && previous_ack === 1'b1) begin
+        fail("reg_ack high in two consecutive cycles");
+      end
+      if (reg_ack === 1'b1 && reg_req !== 1'b1) begin
+        fail("reg_ack without a request");
+      end
+      if (reg_ack === 1'b1 && (reg_err === 1'b1 || reg_we === 1'b1) && reg_rdata !== 32'h0) begin
+        fail($sformatf("reg_rdata 0x%08x not zero for a write or an error", reg_rdata));
+      end
+      if (reg_ack === 1'b1 && fab_reset_low >= 5) begin
+        fail("reg_ack while the fabric is in reset");
+      end
+      if (egr_valid === 1'b1 && fab_reset_low >= 5) begin
+        fail("egr_valid while the fabric is in reset");
+      end
+    end
+    previous_ack <= reg_ack;
+  end
+
+  // Check every egress word in order
+  always @(posedge clk_fab) begin
+    logic [64:0] expected;
+    if (checks_on && egr_valid === 1'b1) begin
+      egress_beats++;
+      if (!egress_loose) begin
+        if (expected_queue.size() == 0) begin
+          fail($sformatf("unexpected egress word 0x%016x last %b", egr_data, egr_last));
+        end else begin
+          expected = expected_queue.pop_front();
+          egress_checked++;
+          if ({egr_last, egr_data} !== expected) begin
+            egress_mismatches++;
+            fail($sformatf("egress word %0d is 0x%016x last %b, expected 0x%016x last %b",
+                           egress_checked - 1, egr_data, egr_last, expected[63:0], expected[64]));
+          end
+        end
+      end
+    end
+  end
+
+  // Run one register transfer, shared by every process
+  task automatic register_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data, output bit error);
+    int waited;
+    while (register_busy) @(posedge clk_fab);
+    register_busy = 1'b1;
+
+    // Drive at the falling edge, unless a transfer just ended here
+    if ($realtime != register_release_time) begin
+      @(negedge clk_fab);
+    end
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'hA5A5_5A5A;
+
+    // Sample the answer at the rising edge
+    waited = 0;
+    do begin
+      @(posedge clk_fab);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("no reg_ack for %s of 0x%03x", write ? "write" : "read", address));
+      read_data = 'x;
+      error = 1'b1;
+    end else begin
+      read_data = reg_rdata;
+      error = reg_err;
+    end
+
+    // Take the request away just after the edge that showed reg_ack
+    #0.1;
+    reg_req = 1'b0;
+    register_release_time = $realtime;
+    register_busy = 1'b0;
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
+    logic [31:0] read_data;
+    bit error;
+    register_transfer(1'b1, address, data, read_data, error);
+    if (error !== expect_error) begin
+      fail($sformatf("write 0x%08x to 0x%03x: reg_err %b, expected %b", data, address, error, expect_error));
+    end
+  endtask
+
+  // Read, retrying while the core is seen in reset when asked to
+  task automatic register_read(input logic [11:0] address, input bit retry, output logic [31:0] read_data,
+                               output bit error);
+    int tries;
+    tries = 0;
+    do begin
+      if (tries > 0) begin
+        repeat (2) @(posedge clk_fab);
+      end
+      register_transfer(1'b0, address, 32'h0, read_data, error);
+      tries++;
+    end while (retry && error && tries < 200);
+  endtask
+
+  // Reset both domains at the start
+  task automatic start_up();
+    logic [31:0] value;
+    bit error;
+    repeat (8) @(posedge clk_fab);
+    #0.2 rst_fab_n = 1'b1;
+    rst_core_n = 1'b1;
+    @(posedge clk_fab);
+    register_read(ADDR_ID, 1'b0, value, error);
+    checks_on = 1'b1;
+    if (error || value[31:8] !== 24'h464253 || !(value[7:0] inside {8'd2, 8'd4, 8'd6})) begin
+      fail($sformatf("ID reads 0x%08x, error %b", value, error));
+      lanes = 4;
+    end else begin
+      lanes = value[7:0];
+    end
+    register_read(ADDR_TILE0_STATUS, 1'b1, value, error);
+    if (error) begin
+      fail("tile registers still answer reg_err after reset");
+    end
+    $display("Reset done at %t, LANES %0d", $realtime, lanes);
+  endtask
+
+  // Write ingress words from the queue, one per cycle
+  initial begin : ingress_writer
+    command_t item;
+    logic [31:0] status;
+    bit error;
+    int polls;
+    forever begin
+      @(negedge clk_fab);
+      ing_valid = 1'b0;
+      if (ingress_queue.size() == 0) begin
+        ingress_idle = 1'b1;
+      end else begin
+        ingress_idle = 1'b0;
+        item = command_t'(ingress_queue.pop_front());
+        case (item.op)
+          OP_ING_WORD: begin
+            ing_valid = 1'b1;
+            ing_addr = item.flags[0] ? {ingress_half ^ item.a[8], item.a[7:0]} : item.a[8:0];
+            ing_data = item.c;
+            ingress_writes++;
+          end
+          OP_ING_FRAME: begin
+            register_read(ADDR_ING_STATUS, 1'b0, status, error);
+            ingress_half = status[2];
+          end
+          OP_ING_OWN: begin
+            polls = 0;
+            do begin
+              if (polls > 0) begin
+                @(posedge clk_fab);
+              end
+              register_read(ADDR_ING_STATUS, 1'b0, status, error);
+              polls++;
+            end while (status[item.flags[0] ? ingress_half ^ item.a[0] : item.a[0]] && polls < 20000);
+            if (polls >= 20000) begin
+              fail("ingress half never returned to the fabric");
+            end
+          end
+          OP_ING_IDLE: begin
+            repeat (item.b) @(negedge clk_fab);
+          end
+          OP_ING_MARK: begin
+            ingress_mark = item.a;
+          end
+          OP_ING_GATE: begin
+            while (ingress_gate < item.a) @(negedge clk_fab);
+          end
+          OP_ING_HOLD: begin
+            hold_writes = 0;
+            hold_writes_after_probe = 0;
+            while (!probe_done) begin
+              ing_valid = 1'b1;
+              ing_addr = item.flags[0] ? {ingress_half ^ item.a[8], item.a[7:0]} : item.a[8:0];
+              ing_data = item.c;
+              hold_writes++;
+              if (probe_answered) begin
+                hold_writes_after_probe++;
+              end
+              @(negedge clk_fab);
+            end
+            ing_valid = 1'b0;
+          end
+          default: begin
+            fail($sformatf("bad ingress item 0x%032x", item));
+          end
+        endcase
+      end
+    end
+  end
+
+  // Toggle EGR_PAUSE at random intervals
+  initial begin : pauser
+    int unsigned wait_cycles;
+    forever begin
+      @(posedge clk_fab);
+      if (pauser_on) begin
+        pauser_active = 1'b1;
+        wait_cycles = draw(pauser_min, pauser_max);
+        repeat (wait_cycles) @(posedge clk_fab);
+        if (pauser_on) begin
+          pause_state = !pause_state;
+          register_write(ADDR_CTRL, {31'h0, pause_state}, 1'b0);
+          pause_toggles++;
+        end
+        pauser_active = 1'b0;
+      end
+    end
+  end
+
+  // Pulse rst_core_n and probe the first accesses after it
+  task automatic pulse_core_reset(input command_t command);
+    logic [31:0] value;
+    bit error;
+    int errors_seen;
+    int stale;
+    probe_done = 1'b0;
+    probe_answered = 1'b0;
+    @(posedge clk_core);
+    #0.1 rst_core_n = 1'b0;
+    $display("Core reset asserted at %t for %0d cycles", $realtime, command.b);
+    fork
+      begin
+        repeat (command.b) @(posedge clk_core);
+        #0.1 rst_core_n = 1'b1;
+      end
+      begin
+        if (command.flags[1]) begin
+          repeat (command.b / 3) @(posedge clk_core);
+          register_transfer(1'b0, command.a[11:0], 32'h0, value, error);
+          if (error !== 1'b1) begin
+            fail($sformatf("read of 0x%03x during the core reset answered without reg_err", command.a[11:0]));
+          end
+        end
+      end
+    join
+    $display("Core reset released at %t", $realtime);
+
+    // Read back to back until the core answers
+    errors_seen = 0;
+    stale = 0;
+    if (command.flags[0]) begin
+      forever begin
+        register_transfer(1'b0, command.a[11:0], 32'h0, value, error);
+        if (error) begin
+          errors_seen++;
+          if (errors_seen > 400) begin
+            fail("core never left reset as seen from the register port");
+            break;
+          end
+        end else if (value === command.c[31:0]) begin
+          break;
+        end else if (errors_seen == 0 && stale < 8) begin
+          stale++;
+        end else begin
+          fail($sformatf("first read of 0x%03x after the core reset gives 0x%08x, expected 0x%08x",
+                         command.a[11:0], value, command.c[31:0]));
+          break;
+        end
+      end
+      probe_answered = 1'b1;
+      $display("Core answers again at %t after %0d reg_err answers", $realtime, errors_seen);
+      if (command.flags[1] && errors_seen == 0 && stale > 0) begin
+        fail("register reads after a long core reset answered before the reset was seen");
+      end
+    end else begin
+      probe_done = 1'b1;
+    end
+  endtask
+
+  // Pulse rst_fab_n, with a register read held across its end
+  task automatic pulse_fab_reset(input command_t command);
+    logic [31:0] value;
+    bit error;
+    probe_done = 1'b0;
+    probe_answered = 1'b0;
+    while (register_busy) @(posedge clk_fab);
+    @(posedge clk_fab);
+    #0.1 rst_fab_n = 1'b0;
+    $display("Fabric reset asserted at %t for %0d cycles", $realtime, command.b);
+    fork
+      begin
+        repeat (command.b) @(posedge clk_fab);
+        #0.1 rst_fab_n = 1'b1;
+        $display("Fabric reset released at %t", $realtime);
+      end
+      begin
+        if (command.flags[0]) begin
+          // Start the read once the pin has passed its synchronizer
+          repeat ((command.b > 4 ? command.b : 4) - 1) @(posedge clk_fab);
+          register_transfer(1'b0, command.a[11:0], 32'h0, value, error);
+          probe_answered = 1'b1;
+          if (error || value !== command.c[31:0]) begin
+            fail($sformatf("first read of 0x%03x after the fabric reset gives 0x%08x error %b, expected 0x%08x",
+                           command.a[11:0], value, error, command.c[31:0]));
+          end
+          $display("Fabric answers again at %t", $realtime);
+        end else begin
+          probe_done = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // Check the drop count of the writes held across a reset
+  task automatic check_hold_drops(input command_t command);
+    logic [31:0] value;
+    bit error;
+    probe_done = 1'b1;
+    repeat (2) @(posedge clk_fab);
+    register_read(ADDR_DROPS, 1'b0, value, error);
+    $display("Held ingress writes %0d, %0d after the first answer, DROPS %0d",
+             hold_writes, hold_writes_after_probe, value);
+    if (command.flags[0]) begin
+      if (value == 0 || value > hold_writes - hold_writes_after_probe) begin
+        fail($sformatf("DROPS %0d after the core reset, expected 1 to %0d", value,
+                       hold_writes - hold_writes_after_probe));
+      end
+    end else if (value != 0) begin
+      fail($sformatf("DROPS %0d after the fabric reset, expected 0", value));
+    end
+  endtask
+
+  // Name a figure by its code
+  function automatic string figure_name(input int code);
+    case (code)
+      0: return "ring_rate";
+      1: return "consume_rate";
+      2: return "lane_rate";
+      3: return "hop_latency";
+      4: return "butterfly_rate";
+      5: return "partial_lane_rate";
+      6: return "workload_from_ns";
+      7: return "workload_to_ns";
+      8: return "partial_from_ns";
+      9: return "partial_to_ns";
+      10: return "idle_from_ns";
+      11: return "idle_to_ns";
+      default: return "unnamed";
+    endcase
+  endfunction
+
+  // Compute a rate figure from saved counter pairs
+  task automatic figure_rate(input command_t command);
+    longint unsigned count_delta;
+    longint unsigned cycle_delta;
+    real value;
+    real lowest;
+    int pairs;
+    lowest = 1.0e9;
+    pairs = (command.flags[7:4] == 0) ? 1 : command.flags[7:4];
+    for (int p = 0; p < pairs; p++) begin
+      count_delta = 32'(slots[command.c[7:0] + 4 * p] - slots[command.c[15:8] + 4 * p]);
+      cycle_delta = 32'(slots[command.c[23:16] + 4 * p] - slots[command.c[31:24] + 4 * p]);
+      if (cycle_delta == 0) begin
+        fail($sformatf("figure %s has an empty window", figure_name(command.a)));
+        return;
+      end
+      value = real'(count_delta) * real'(command.b[15:0]) / real'(cycle_delta);
+      if (command.flags[0]) begin
+        value = value / real'(lanes);
+      end
+      $display("Window %0d: %0d counts in %0d cycles", p, count_delta, cycle_delta);
+      if (value < lowest) begin
+        lowest = value;
+      end
+    end
+    if (lowest <= 0.0 || lowest > 1.001) begin
+      fail($sformatf("figure %s is %0.4f, outside (0, 1]", figure_name(command.a), lowest));
+    end
+    $display("FIGURE %s %0.4f", figure_name(command.a), lowest);
+  endtask
+
+  // Compute the hop latency from eight saved ARRIVAL values
+  task automatic figure_hop(input command_t command);
+    int difference;
+    for (int t = 0; t < 7; t++) begin
+      difference = int'(slots[command.c[7:0] + t + 1] - slots[command.c[7:0] + t]);
+      $display("Tile %0d adds %0d cycles", t, difference);
+      if (difference <= 0 || difference > 1000) begin
+        fail($sformatf("ARRIVAL of tile %0d less tile %0d is %0d", t + 1, t, difference));
+      end
+      if (difference > hop_latency) begin
+        hop_latency = difference;
+      end
+    end
+    if (command.flags[0]) begin
+      $display("FIGURE hop_latency %0d", hop_latency);
+    end
+  endtask
+
+  // Wait for a condition in fabric cycles
+  task automatic wait_egress_empty(input int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while (expected_queue.size() != 0 && waited < limit) begin
+      @(posedge clk_fab);
+      waited++;
+    end
+    if (expected_queue.size() != 0) begin
+      fail($sformatf("%0d expected egress words never came", expected_queue.size()));
+      expected_queue.delete();
+    end
+  endtask
+
+  // Run the case's commands
+  initial begin : sequencer
+    command_t command;
+    logic [31:0] value;
+    bit error;
+    string file_name;
+    string note;
+    int unsigned waited;
+    int unsigned target;
+    int polls;
+
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test=NAME given");
+      $display("BENCH FAIL (no test)");
+      $finish;
+    end
+    file_name = {"tests/cases/", test_name, "/commands.hex"};
+    for (int i = 0; i < COMMAND_DEPTH; i++) begin
+      commands[i] = '0;
+    end
+    $readmemh(file_name, commands);
+    command = command_t'(commands[0]);
+    if (command.op !== OP_HEADER) begin
+      $display("ERROR: %s does not start with a header", file_name);
+      $display("BENCH FAIL (no case file)");
+      $finish;
+    end
+    random_state = command.c[31:0] | 32'h1;
+    watchdog_limit = command.b;
+    $display("Run %s: %s, clk_core period %0.3f ns, watchdog %0d clk_fab cycles", test_name, file_name,
+             core_period_ns, watchdog_limit);
+    start_up();
+    if (command.a != 0 && command.a != lanes) begin
+      fail($sformatf("the case was generated for LANES %0d, the design has %0d", command.a, lanes));
+      finish_run();
+    end
+
+    note = "";
+    for (command_index = 1; command_index < COMMAND_DEPTH; command_index++) begin
+      command = command_t'(commands[command_index]);
+      case (command.op)
+        OP_NOTE: begin
+          for (int k = 11; k >= 0; k--) begin
+            if ({command.b, command.c} >> (8 * k) & 96'hFF) begin
+              note = $sformatf("%s%c", note, 8'({command.b, command.c} >> (8 * k)));
+            end
+          end
+          if (!command.flags[0]) begin
+            $display("Step at %t: %s", $realtime, note);
+            note = "";
+          end
+        end
+        OP_WRITE: begin
+          register_write(command.a[11:0], command.b, command.flags[0]);
+        end
+        OP_READ: begin
+          register_read(command.a[11:0], command.flags[1], value, error);
+          if (error !== command.flags[0]) begin
+            fail($sformatf("read of 0x%03x: reg_err %b, expected %b", command.a[11:0], error, command.flags[0]));
+          end else if (!error && (value & command.c[31:0]) !== (command.b & command.c[31:0])) begin
+            fail($sformatf("read of 0x%03x gives 0x%08x, expected 0x%08x under mask 0x%08x", command.a[11:0],
+                           value, command.b, command.c[31:0]));
+          end
+        end
+        OP_SAVE: begin
+          register_read(command.a[11:0], command.flags[1], value, error);
+          if (error) begin
+            fail($sformatf("read of 0x%03x answered reg_err", command.a[11:0]));
+          end
+          slots[command.c[5:0]] = value;
+        end
+        OP_POLL: begin
+          polls = 0;
+          // Leave the port free between polls for the other processes
+          do begin
+            if (polls > 0) begin
+              repeat (2) @(posedge clk_fab);
+            end
+            register_read(command.a[11:0], 1'b1, value, error);
+            polls++;
+          end while ((value & command.c[31:0]) !== (command.b & command.c[31:0]) && polls < command.c[63:32]);
+          if ((value & command.c[31:0]) !== (command.b & command.c[31:0])) begin
+            fail($sformatf("0x%03x never read 0x%08x under mask 0x%08x (last 0x%08x)", command.a[11:0],
+                           command.b, command.c[31:0], value));
+          end
+        end
+        OP_WAIT_FAB: begin
+          repeat (command.b) @(posedge clk_fab);
+        end
+        OP_WAIT_CORE: begin
+          repeat (command.b) @(posedge clk_core);
+          @(posedge clk_fab);
+        end
+        OP_ING_WORD, OP_ING_FRAME, OP_ING_OWN, OP_ING_IDLE, OP_ING_MARK, OP_ING_HOLD, OP_ING_GATE: begin
+          ingress_queue.push_back(command);
+        end
+        OP_OPEN_GATE: begin
+          ingress_gate = command.a;
+        end
+        OP_WAIT_MARK: begin
+          waited = 0;
+          while (ingress_mark < command.a && waited < 100000) begin
+            @(posedge clk_fab);
+            waited++;
+          end
+          if (ingress_mark < command.a) begin
+            fail($sformatf("ingress mark %0d never reached", command.a));
+          end
+        end
+        OP_ING_DRAIN: begin
+          while (ingress_queue.size() != 0 || !ingress_idle) @(posedge clk_fab);
+        end
+        OP_EXPECT: begin
+          expected_queue.push_back({command.flags[0], command.c});
+        end
+        OP_EGR_WAIT: begin
+          wait_egress_empty(command.b);
+        end
+        OP_EGR_LOOSE: begin
+          egress_loose = command.flags[0];
+          if (!egress_loose && expected_queue.size() != 0) begin
+            fail("expected words left when strict checking resumes");
+          end
+          $display("Egress check %s at %t (%0d words seen so far)", egress_loose ? "suspended" : "resumed",
+                   $realtime, egress_beats);
+        end
+        OP_EGR_COUNT: begin
+          waited = 0;
+          target = egress_beats + command.b;
+          while (egress_beats < target && waited < 200000) begin
+            @(posedge clk_fab);
+            waited++;
+          end
+          if (egress_beats < target) begin
+            fail($sformatf("egress never gave %0d more words", command.b));
+          end
+        end
+        OP_RESET_CORE: begin
+          pulse_core_reset(command);
+        end
+        OP_RESET_FAB: begin
+          pulse_fab_reset(command);
+        end
+        OP_HOLD_DROPS: begin
+          check_hold_drops(command);
+        end
+        OP_PAUSER: begin
+          if (command.flags[0]) begin
+            pauser_min = command.a;
+            pauser_max = command.b;
+            pause_state = 1'b0;
+            pauser_on = 1'b1;
+          end else begin
+            pauser_on = 1'b0;
+            while (pauser_active) @(posedge clk_fab);
+            register_write(ADDR_CTRL, 32'h0, 1'b0);
+            pause_state = 1'b0;
+            $display("EGR_PAUSE toggled %0d times", pause_toggles);
+          end
+        end
+        OP_FIG_RATE: begin
+          figure_rate(command);
+        end
+        OP_FIG_HOP: begin
+          figure_hop(command);
+        end
+        OP_FIG_TIME: begin
+          $display("FIGURE %s %0.1f", figure_name(command.a), $realtime);
+        end
+        OP_CHECK_IRQ: begin
+          if (reg_irq !== command.flags[0]) begin
+            fail($sformatf("reg_irq is %b, expected %b", reg_irq, command.flags[0]));
+          end
+        end
+        OP_END: begin
+          while (ingress_queue.size() != 0 || !ingress_idle) @(posedge clk_fab);
+          wait_egress_empty(command.b);
+          repeat (200) @(posedge clk_fab);
+          finish_run();
+        end
+        default: begin
+          fail($sformatf("bad command %0d: 0x%032x", command_index, commands[command_index]));
+          finish_run();
+        end
+      endcase
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,832 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+"""Write the command files that the top testbench runs, one folder per run.
+
+Each run's tests/cases/NAME/commands.hex holds one 128-bit command per line
+(op, flags, a, b, c), read with $readmemh. Expected egress words come from the
+reference model. Run from anywhere: python3 tests/cases/gen_cases.py
+"""
+
+import argparse
+import os
+import random
+import sys
+
+CASES = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(CASES))
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import firebrat_model as fm  # noqa: E402
+
+# Command codes, as the testbench decodes them
+OP_HEADER = 0xF0
+OP_END = 0xFF
+OP_NOTE = 0x01
+OP_WRITE = 0x10
+OP_READ = 0x11
+OP_SAVE = 0x12
+OP_POLL = 0x13
+OP_WAIT_FAB = 0x20
+OP_WAIT_CORE = 0x21
+OP_ING_WORD = 0x30
+OP_ING_FRAME = 0x31
+OP_ING_OWN = 0x32
+OP_ING_IDLE = 0x33
+OP_ING_MARK = 0x34
+OP_ING_HOLD = 0x35
+OP_WAIT_MARK = 0x36
+OP_ING_DRAIN = 0x37
+OP_ING_GATE = 0x38
+OP_OPEN_GATE = 0x39
+OP_EXPECT = 0x40
+OP_EGR_WAIT = 0x41
+OP_EGR_LOOSE = 0x42
+OP_EGR_COUNT = 0x43
+OP_RESET_CORE = 0x50
+OP_RESET_FAB = 0x51
+OP_HOLD_DROPS = 0x52
+OP_PAUSER = 0x60
+OP_FIG_RATE = 0x70
+OP_FIG_HOP = 0x71
+OP_FIG_TIME = 0x72
+OP_CHECK_IRQ = 0x80
+
+# Figure codes
+FIG_RING_RATE = 0
+FIG_CONSUME_RATE = 1
+FIG_LANE_RATE = 2
+FIG_BUTTERFLY_RATE = 4
+FIG_PARTIAL_LANE_RATE = 5
+FIG_WORKLOAD_FROM = 6
+FIG_WORKLOAD_TO = 7
+FIG_PARTIAL_FROM = 8
+FIG_PARTIAL_TO = 9
+FIG_IDLE_FROM = 10
+FIG_IDLE_TO = 11
+
+# Top registers
+ID = 0x000
+CTRL = 0x001
+FRAME_LEN = 0x002
+BLOCK_LEN = 0x003
+FILL_LEN = 0x004
+COMMIT = 0x005
+ING_STATUS = 0x006
+DROPS = 0x007
+IRQ_STATUS = 0x008
+IRQ_ENABLE = 0x009
+EGR_STATUS = 0x00A
+TILE_BUSY = 0x00B
+
+# Tile registers
+T_KERNEL0 = 0x00
+T_CTRL = 0x10
+T_STATUS = 0x11
+T_SAMPLES = 0x12
+T_SENT = 0x13
+T_CYCLES = 0x14
+T_ARRIVAL = 0x15
+
+LANES = 4
+FULL_MASK = 0xFFFFFFFF
+
+
+def tile_address(tile, register):
+    return 0x400 + 0x80 * tile + register
+
+
+def broadcast_address(register):
+    return 0x800 + register
+
+
+def pack_samples(samples):
+    """Ingress words of a frame as (part, word index, 64-bit data)."""
+    words = []
+    for index in range(len(samples) // 2):
+        first = fm.Sample(fm.TAG_DATA, *samples[2 * index]).data32
+        second = fm.Sample(fm.TAG_DATA, *samples[2 * index + 1]).data32
+        words.append((index // 256, index % 256, (first << 32) | second))
+    return words
+
+
+class Case:
+    """Commands of one run, kept in step with the reference model."""
+
+    def __init__(self, name, seed, watchdog):
+        self.name = name
+        self.random = random.Random(seed)
+        self.array = fm.Array(lanes=LANES)
+        self.lines = []
+        self.expected_count = 0
+        self.expected_total = 0
+        self.mark = 0
+        self.gate = 0
+        self.written_tiles = set()
+        self.frame_len = 1024
+        self.command(OP_HEADER, a=LANES, b=watchdog, c=seed)
+
+    # Encoding
+
+    def command(self, op, flags=0, a=0, b=0, c=0):
+        value = (op << 120) | (flags << 112) | ((a & 0xFFFF) << 96) | ((b & FULL_MASK) << 64) | (c & (2**64 - 1))
+        self.lines.append("%032x" % value)
+
+    def note(self, text):
+        """Print a progress line in the run."""
+        data = text.encode("ascii")
+        chunks = [data[i:i + 12] for i in range(0, len(data), 12)] or [b""]
+        for position, chunk in enumerate(chunks):
+            value = int.from_bytes(chunk.ljust(12, b"\0"), "big")
+            more = 1 if position < len(chunks) - 1 else 0
+            self.command(OP_NOTE, flags=more, b=value >> 64, c=value & (2**64 - 1))
+
+    # Register port
+
+    def write(self, address, value, error=False, model=True):
+        self.command(OP_WRITE, flags=int(error), a=address, b=value)
+        if model and not error:
+            if address == FRAME_LEN:
+                self.frame_len = value & 0x7FF
+            if 0x400 <= address < 0x800:
+                self.written_tiles.add((address - 0x400) // 0x80)
+            if 0x800 <= address < 0x880:
+                self.written_tiles.add(7)
+            if address == COMMIT:
+                return
+            if address in (IRQ_STATUS, IRQ_ENABLE, DROPS):
+                return
+            self.array.write_register(address, value)
+
+    def read(self, address, value, mask=FULL_MASK, error=False, retry=False):
+        self.command(OP_READ, flags=int(error) | int(retry) << 1, a=address, b=value, c=mask)
+
+    def read_model(self, tile, register, mask=FULL_MASK, retry=False):
+        """Read a tile register and compare it with the model's value."""
+        if register == T_SENT:
+            # SENT counts forwarded samples and results, every item the tile sent east
+            value = len(self.array.tile_output(tile)) & FULL_MASK
+        else:
+            value = self.array.read_tile_register(tile, register)
+        self.read(tile_address(tile, register), value, mask, retry=retry)
+
+    def save(self, address, slot):
+        self.command(OP_SAVE, flags=2, a=address, c=slot)
+
+    def poll(self, address, value, mask=FULL_MASK, tries=2000):
+        self.command(OP_POLL, a=address, b=value, c=(tries << 32) | mask)
+
+    def wait_fab(self, cycles):
+        self.command(OP_WAIT_FAB, b=cycles)
+
+    def wait_core(self, cycles):
+        self.command(OP_WAIT_CORE, b=cycles)
+
+    # Configuration
+
+    def frame_registers(self, frame_len=None, block_len=None, fill_len=None):
+        """Write frame registers once every earlier frame is handed over."""
+        self.drain()
+        if frame_len is not None:
+            self.write(FRAME_LEN, frame_len)
+        if block_len is not None:
+            self.write(BLOCK_LEN, block_len)
+        if fill_len is not None:
+            self.write(FILL_LEN, fill_len)
+
+    def tile_write(self, tile, register, value):
+        address = broadcast_address(register) if tile is None else tile_address(tile, register)
+        self.write(address, value)
+
+    def commit(self):
+        """Send a CMT marker with the feeder idle and wait until it has passed the tiles."""
+        self.write(COMMIT, 1)
+        self.array.commit()
+        self.poll(COMMIT, 0, 1)
+        if self.written_tiles:
+            last = max(self.written_tiles)
+            self.poll(tile_address(last, T_STATUS), 0, 1)
+        self.written_tiles = set()
+
+    def configure(self, modes, kernels=None, fill_enable=()):
+        """Program every tile: modes[t], kernels[t] = list of entries, then commit."""
+        for tile in range(fm.TILES):
+            for entry, word in enumerate((kernels or {}).get(tile, [])):
+                self.tile_write(tile, T_KERNEL0 + entry, word)
+            self.tile_write(tile, T_CTRL, modes[tile] | (4 if tile in fill_enable else 0))
+        self.commit()
+
+    # Stream
+
+    def ingress(self, op, flags=0, a=0, b=0, c=0):
+        self.command(op, flags=flags, a=a, b=b, c=c)
+
+    def write_frame_words(self, samples, gate_before_part1=None, mark_after_part0=False, idle_before_part1=0):
+        """Queue the ingress writes of one frame; return the mark after its last word."""
+        words = pack_samples(samples)
+        self.ingress(OP_ING_FRAME)
+        part = -1
+        for part_index, word_index, data in words:
+            if part_index != part:
+                if part_index == 1:
+                    if mark_after_part0:
+                        self.mark += 1
+                        self.ingress(OP_ING_MARK, a=self.mark)
+                    if gate_before_part1 is not None:
+                        self.ingress(OP_ING_GATE, a=gate_before_part1)
+                    if idle_before_part1:
+                        self.ingress(OP_ING_IDLE, b=idle_before_part1)
+                part = part_index
+                self.ingress(OP_ING_OWN, flags=1, a=part)
+            self.ingress(OP_ING_WORD, flags=1, a=(part_index << 8) | word_index, c=data)
+        self.mark += 1
+        self.ingress(OP_ING_MARK, a=self.mark)
+        return self.mark
+
+    def frame(self, samples, commit_after_blocks=(), **options):
+        """Write one frame, run it through the model and expect its egress words."""
+        assert len(samples) == self.frame_len
+        mark = self.write_frame_words(samples, **options)
+        self.array.frame(samples, commit_after_blocks)
+        self.expect_new()
+        return mark
+
+    def expect_new(self):
+        words = self.array.egress_words()
+        for word, last in words[self.expected_count:]:
+            self.command(OP_EXPECT, flags=int(last), c=word)
+            self.expected_total += 1
+        self.expected_count = len(words)
+
+    def new_words(self):
+        return self.array.egress_words()[self.expected_count:]
+
+    def wait_mark(self, mark):
+        self.command(OP_WAIT_MARK, a=mark)
+
+    def open_gate(self):
+        self.gate += 1
+        self.command(OP_OPEN_GATE, a=self.gate)
+        return self.gate
+
+    def next_gate(self):
+        return self.gate + 1
+
+    def drain(self):
+        self.command(OP_ING_DRAIN)
+
+    def egress_wait(self, limit=100000):
+        self.command(OP_EGR_WAIT, b=limit)
+
+    def loose(self, on):
+        self.command(OP_EGR_LOOSE, flags=int(on))
+
+    def model_reset_core(self):
+        self.array.reset_core()
+        self.expected_count = len(self.array.egress_words())
+
+    def model_reset_fab(self):
+        self.array.reset()
+        self.expected_count = 0
+        self.frame_len = 1024
+
+    # Figures
+
+    def save_pair(self, tile, register, slot):
+        """Save a counter and the cycle count it captured."""
+        self.save(tile_address(tile, register), slot)
+        self.save(tile_address(tile, T_CYCLES), slot + 1)
+
+    def figure_rate(self, figure, end, start, cycles_end, cycles_start, multiplier=1, per_lane=False, pairs=1):
+        flags = int(per_lane) | (pairs << 4)
+        self.command(OP_FIG_RATE, flags=flags, a=figure, b=multiplier,
+                     c=end | start << 8 | cycles_end << 16 | cycles_start << 24)
+
+    def figure_time(self, figure):
+        self.command(OP_FIG_TIME, a=figure)
+
+    # Samples
+
+    def random_samples(self, count, scale=32767):
+        return [(self.random.randint(-scale - 1, scale), self.random.randint(-scale - 1, scale)) for _ in range(count)]
+
+    def fill_frame(self, coefficients, data_count):
+        """A frame of FILL words followed by data samples."""
+        return list(coefficients) + self.random_samples(data_count)
+
+    def finish(self, limit=200000):
+        self.drain()
+        self.command(OP_END, b=limit)
+        path = os.path.join(CASES, self.name)
+        os.makedirs(path, exist_ok=True)
+        with open(os.path.join(path, "commands.hex"), "w") as handle:
+            handle.write("// Generated by tests/cases/gen_cases.py from model/firebrat_model.py; do not edit\n")
+            handle.write("\n".join(self.lines) + "\n")
+        print("%-12s %6d commands, %5d egress words" % (self.name, len(self.lines), self.expected_total))
+
+
+def kernel(op, coef=0, count=0, shift=0, next_entry=0, emit=False, dual=False, coef2=0):
+    return fm.kernel_word(op, coef=coef, count=count, shift=shift, next_entry=next_entry, emit=emit, dual=dual,
+                          coef2=coef2)
+
+
+FORWARD = [fm.MODE_FORWARD] * fm.TILES
+
+
+def measure_hop(case, samples, final):
+    """Send a 1024-sample frame whose second half waits, and read ARRIVAL of every tile."""
+    gate = case.next_gate()
+    mark = case.frame(samples, gate_before_part1=gate, mark_after_part0=True)
+    case.wait_mark(mark - 1)
+    case.wait_core(900)
+    for tile in range(fm.TILES):
+        case.save(tile_address(tile, T_ARRIVAL), tile)
+    case.command(OP_FIG_HOP, flags=int(final), c=0)
+    case.open_gate()
+    return mark
+
+
+def forward_case():
+    case = Case("forward", seed=101, watchdog=60000)
+    case.note("forward mode, hop latency")
+    case.configure(FORWARD)
+    case.frame_registers(frame_len=1024, block_len=1024)
+    measure_hop(case, case.random_samples(1024), final=False)
+    case.egress_wait()
+
+    # Stream frames back to back
+    case.note("long stream, ring rate")
+    case.frame_registers(block_len=256)
+    marks = [case.frame(case.random_samples(1024), mark_after_part0=True) for _ in range(4)]
+    case.wait_mark(marks[2] - 1)
+    case.wait_core(100)
+    case.save_pair(7, T_SENT, 10)
+    case.wait_core(500)
+    case.save_pair(7, T_SENT, 12)
+    case.figure_rate(FIG_RING_RATE, 12, 10, 13, 11)
+    case.egress_wait()
+
+    # Both mode with a kernel that emits only at the end of the block
+    case.note("both mode, hop latency")
+    case.frame_registers(block_len=1024)
+    quiet = kernel(fm.OP_CMAC, count=1023, shift=20, emit=False)
+    case.configure([fm.MODE_BOTH] * fm.TILES, {t: [quiet] for t in range(fm.TILES)})
+    measure_hop(case, case.random_samples(1024), final=True)
+    case.egress_wait()
+    case.read(TILE_BUSY, 0)
+    case.finish()
+
+
+def consume_case():
+    case = Case("consume", seed=202, watchdog=60000)
+    case.note("tile 3 consumes with SCALE")
+    modes = list(FORWARD)
+    modes[3] = fm.MODE_CONSUME
+    scale = kernel(fm.OP_SCALE, coef=5, shift=14)
+    case.configure(modes, {3: [scale]}, fill_enable=(3,))
+    coefficients = case.random_samples(16)
+    case.frame_registers(frame_len=1024, block_len=128, fill_len=16)
+    case.frame(case.fill_frame(coefficients, 1008))
+    case.frame_registers(fill_len=0)
+    case.egress_wait()
+    case.read_model(3, T_STATUS, mask=0x3D)
+    marks = [case.frame(case.random_samples(1024), mark_after_part0=True) for _ in range(4)]
+    case.wait_mark(marks[2] - 1)
+    case.wait_core(100)
+    case.save_pair(3, T_SENT, 10)
+    case.wait_core(500)
+    case.save_pair(3, T_SENT, 12)
+    case.figure_rate(FIG_CONSUME_RATE, 12, 10, 13, 11)
+    case.egress_wait()
+    case.read_model(3, T_SENT)
+    case.read_model(3, T_SAMPLES)
+    case.read(TILE_BUSY, 0)
+    case.finish()
+
+
+def computing_case(name, seed, computing, measured, frames, figure_from, figure_to, lane_figure):
+    """Tiles in `computing` run CMAC in both mode, one result per block; the rest forward."""
+    case = Case(name, seed=seed, watchdog=80000)
+    case.note("%d tiles computing" % len(computing))
+    modes = [fm.MODE_BOTH if t in computing else fm.MODE_FORWARD for t in range(fm.TILES)]
+    # Reach the peak lane rate with pair 2's FIR tap when there are six lanes
+    dual = LANES == 6
+    cmac = kernel(fm.OP_CMAC, coef=0, count=1023, shift=22, emit=True, dual=dual, coef2=8)
+    case.configure(modes, {t: [cmac] for t in computing}, fill_enable=computing)
+    coefficients = case.random_samples(16 * len(computing))
+    case.frame_registers(frame_len=1024, block_len=1024, fill_len=16 * len(computing))
+    case.frame(case.fill_frame(coefficients, 1024 - 16 * len(computing)))
+    case.frame_registers(fill_len=0)
+    marks = [case.frame(case.random_samples(1024), mark_after_part0=True) for _ in range(frames)]
+
+    # Measure computing tiles inside one block, after every tile has passed the block's start
+    case.wait_mark(marks[2] - 1)
+    case.wait_core(120)
+    case.figure_time(figure_from)
+    for position, tile in enumerate(measured):
+        case.save_pair(tile, T_SAMPLES, 20 + 4 * position)
+    case.wait_core(200)
+    for position, tile in enumerate(measured):
+        case.save_pair(tile, T_SAMPLES, 22 + 4 * position)
+    case.figure_time(figure_to)
+    case.figure_rate(lane_figure, 22, 20, 23, 21, multiplier=6 if dual else 4, per_lane=True, pairs=len(measured))
+    case.egress_wait()
+    for tile in computing:
+        case.read_model(tile, T_SAMPLES)
+        case.read_model(tile, T_SENT)
+    case.read(TILE_BUSY, 0)
+    case.finish()
+
+
+def idle_case():
+    case = Case("idle", seed=505, watchdog=30000)
+    case.note("configure, then idle")
+    cmac = kernel(fm.OP_CMAC, count=255, shift=20, emit=True)
+    case.configure([fm.MODE_BOTH] * fm.TILES, {t: [cmac] for t in range(fm.TILES)})
+    case.wait_fab(100)
+
+    # Write configuration without a commit and let the clocks run
+    case.tile_write(None, T_KERNEL0 + 1, kernel(fm.OP_FIR, count=7, emit=True))
+    case.figure_time(FIG_IDLE_FROM)
+    case.wait_fab(3000)
+    case.figure_time(FIG_IDLE_TO)
+    case.read(TILE_BUSY, 0)
+    for tile in range(fm.TILES):
+        case.read_model(tile, T_STATUS)
+        case.read_model(tile, T_SAMPLES)
+        case.read_model(tile, T_SENT)
+    case.read(ING_STATUS, 0, 3)
+    case.read(EGR_STATUS, 0)
+    case.read(DROPS, 0)
+    case.finish()
+
+
+def reset_core_case():
+    case = Case("reset_core", seed=606, watchdog=80000)
+    case.note("frame before the resets")
+    case.write(IRQ_ENABLE, 0x1)
+    case.frame_registers(frame_len=512, block_len=128)
+    case.configure(FORWARD)
+    case.frame(case.random_samples(512))
+    case.egress_wait()
+
+    for pulse, where in ((300, "traffic"), (2, "handover"), (2, "traffic"), (200, "handover")):
+        case.note("core reset of %d cycles in %s" % (pulse, where))
+
+        # Make the probe register differ from its reset value
+        case.tile_write(0, T_KERNEL0, 0x1234)
+        case.read(tile_address(0, T_KERNEL0), 0x1234)
+        case.loose(True)
+        mark = case.write_frame_words(case.random_samples(512))
+        if where == "traffic":
+            case.wait_mark(mark)
+            case.wait_core(150)
+        else:
+            case.wait_mark(mark)
+
+        # Hold an ingress write and a register read across the end of the reset
+        first = pack_samples(case.random_samples(512))
+        case.ingress(OP_ING_FRAME)
+        case.ingress(OP_ING_HOLD, flags=1, a=0, c=first[0][2])
+        case.write(DROPS, 0, model=False)
+        case.command(OP_RESET_CORE, flags=1 | (2 if pulse > 100 else 0), a=tile_address(0, T_KERNEL0),
+                     b=pulse, c=0)
+        case.model_reset_core()
+        case.tile_write(None, T_CTRL, 0)
+        case.command(OP_HOLD_DROPS, flags=1)
+        case.wait_fab(20)
+        case.loose(False)
+
+        # Check the specified state after the reset
+        case.read(ING_STATUS, 0, 3)
+        case.read(EGR_STATUS, 0)
+        case.read(FRAME_LEN, 512)
+        case.read(IRQ_STATUS, 1, 1)
+        case.read(tile_address(3, T_SAMPLES), 0)
+        case.write(IRQ_STATUS, 0xF)
+        case.write(DROPS, 0, model=False)
+        case.commit()
+        case.frame(first_samples_of(first))
+        case.egress_wait()
+        case.read(DROPS, 0)
+
+    # Core reset while the egress reader holds its halves
+    case.note("core reset with egress paused")
+    case.write(CTRL, 1)
+    case.loose(True)
+    mark = case.write_frame_words(case.random_samples(512))
+    case.wait_mark(mark)
+    case.poll(EGR_STATUS, 3, 3)
+    case.command(OP_RESET_CORE, flags=1 | 2, a=tile_address(0, T_KERNEL0), b=100, c=0)
+    case.model_reset_core()
+    case.wait_fab(20)
+    case.loose(False)
+    case.read(EGR_STATUS, 0)
+    case.read(CTRL, 1)
+    case.write(CTRL, 0)
+    case.wait_fab(50)
+    case.commit()
+    case.frame(case.random_samples(512))
+    case.egress_wait()
+    case.finish()
+
+
+def reset_fab_case():
+    case = Case("reset_fab", seed=707, watchdog=80000)
+    case.note("frame before the resets")
+    case.frame_registers(frame_len=512, block_len=100)
+    case.write(IRQ_ENABLE, 0xF)
+    both = kernel(fm.OP_FIR, count=3, shift=12, emit=True)
+    case.configure([fm.MODE_BOTH if t == 2 else fm.MODE_FORWARD for t in range(fm.TILES)], {2: [both]})
+    case.frame(case.random_samples(512))
+    case.egress_wait()
+
+    for pulse, where in ((40, "traffic"), (2, "handover"), (3, "egress")):
+        case.note("fabric reset of %d cycles in %s" % (pulse, where))
+        case.tile_write(4, T_KERNEL0, 0x55)
+        case.loose(True)
+        mark = case.write_frame_words(case.random_samples(512))
+        case.wait_mark(mark)
+        if where == "traffic":
+            case.wait_core(200)
+        if where == "egress":
+            case.command(OP_EGR_COUNT, b=1)
+
+        # Hold a write to half 0 and a read of FRAME_LEN across the end of the reset
+        first = pack_samples(case.random_samples(512))
+        case.ingress(OP_ING_HOLD, flags=0, a=0, c=first[0][2])
+        case.command(OP_RESET_FAB, flags=1, a=FRAME_LEN, b=pulse, c=1024)
+        case.loose(False)
+        case.write(FRAME_LEN, 512, model=False)
+        case.command(OP_HOLD_DROPS, flags=0)
+        case.model_reset_fab()
+
+        # Check that registers and tiles are back at their reset values
+        for address, value in ((CTRL, 0), (BLOCK_LEN, 1024), (FILL_LEN, 0), (IRQ_ENABLE, 0), (IRQ_STATUS, 0),
+                               (ING_STATUS, 0), (EGR_STATUS, 0), (COMMIT, 0)):
+            case.read(address, value)
+        case.frame_registers(frame_len=512, block_len=100)
+        case.read(tile_address(4, T_KERNEL0), 0, retry=True)
+        for tile in (0, 2, 7):
+            case.read(tile_address(tile, T_CTRL), 0, retry=True)
+            case.read(tile_address(tile, T_STATUS), 0, retry=True)
+            case.read(tile_address(tile, T_SAMPLES), 0, retry=True)
+        case.write(IRQ_ENABLE, 0xF)
+        case.configure([fm.MODE_BOTH if t == 2 else fm.MODE_FORWARD for t in range(fm.TILES)], {2: [both]})
+        case.frame(first_samples_of(first))
+        case.egress_wait()
+    case.read(DROPS, 0)
+    case.finish()
+
+
+def first_samples_of(words):
+    """Recover the samples of packed ingress words."""
+    samples = []
+    for _, _, data in words:
+        for value in (data >> 32, data & FULL_MASK):
+            samples.append((fm.to_signed(value >> 16, 16), fm.to_signed(value, 16)))
+    return samples
+
+
+def both_stalls_case():
+    case = Case("both_stalls", seed=808, watchdog=40000)
+    case.note("both mode with egress pauses")
+    modes = list(FORWARD)
+    kernels = {}
+    for tile, op, count in ((0, fm.OP_CMAC, 7), (2, fm.OP_FIR, 2), (5, fm.OP_BFLY, 15), (6, fm.OP_CMAC, 3)):
+        modes[tile] = fm.MODE_BOTH
+        kernels[tile] = [kernel(op, coef=tile, count=count, shift=16, emit=True)]
+    fills = sorted(kernels)
+    case.configure(modes, kernels, fill_enable=fills)
+    case.frame_registers(frame_len=512, block_len=200, fill_len=16 * len(fills))
+    case.frame(case.fill_frame(case.random_samples(16 * len(fills)), 512 - 16 * len(fills)))
+    case.frame_registers(frame_len=512, block_len=96, fill_len=0)
+    case.command(OP_PAUSER, flags=1, a=40, b=400)
+    case.frame(case.random_samples(512))
+
+    # Feed one frame twice, the second time with its second half late
+    case.frame_registers(frame_len=640, block_len=300)
+    repeated = case.random_samples(640)
+    before = len(case.array.egress_words())
+    case.frame(repeated)
+    first_words = case.array.egress_words()[before:]
+    before = len(case.array.egress_words())
+    case.frame(repeated, idle_before_part1=1500)
+    second_words = case.array.egress_words()[before:]
+    assert first_words == second_words, "the model gives different output for the same frame"
+    case.drain()
+    case.command(OP_PAUSER, flags=0)
+    case.egress_wait()
+    case.read(TILE_BUSY, 0)
+    case.finish()
+
+
+def edges_case():
+    case = Case("edges", seed=909, watchdog=120000)
+
+    # Fill three tiles in ring order, with FILL words left over
+    case.note("fill of several tiles")
+    modes = list(FORWARD)
+    kernels = {}
+    for tile, op in ((1, fm.OP_FIR), (3, fm.OP_CMAC), (6, fm.OP_FIR)):
+        modes[tile] = fm.MODE_BOTH
+        kernels[tile] = [kernel(op, coef=2, count=15, shift=15, emit=True)]
+    case.configure(modes, kernels, fill_enable=(1, 3, 6))
+    case.frame_registers(frame_len=256, block_len=64, fill_len=64)
+    case.frame(case.fill_frame(case.random_samples(64), 192))
+    case.frame_registers(fill_len=0)
+    case.frame(case.random_samples(256))
+    case.egress_wait()
+    for tile in (1, 3, 6):
+        case.read_model(tile, T_STATUS, mask=0x3D)
+
+    # Short frames and one-sample blocks through consuming tiles
+    case.note("one-sample ends, stalled neighbours")
+    modes = list(FORWARD)
+    modes[2] = fm.MODE_CONSUME
+    modes[4] = fm.MODE_CONSUME
+    modes[5] = fm.MODE_BOTH
+    kernels = {
+        2: [kernel(fm.OP_SCALE, coef=1, shift=13)],
+        4: [kernel(fm.OP_CMAC, coef=0, count=0, shift=15, emit=True)],
+        5: [kernel(fm.OP_FIR, coef=3, count=1, shift=14, emit=True)],
+    }
+    case.configure(modes, kernels, fill_enable=(2, 4, 5))
+    case.frame_registers(frame_len=50, block_len=7, fill_len=48)
+    case.frame(case.fill_frame(case.random_samples(48), 2))
+    case.frame_registers(fill_len=0)
+    case.command(OP_PAUSER, flags=1, a=3, b=60)
+    for frame_len, block_len in ((2, 1), (2, 3), (4, 3), (10, 3), (6, 1), (2, 2), (34, 11), (8, 7), (2, 1)):
+        case.frame_registers(frame_len=frame_len, block_len=block_len)
+        case.frame(case.random_samples(frame_len))
+    case.frame_registers(frame_len=512, block_len=5)
+    case.frame(case.random_samples(512))
+    case.drain()
+    case.command(OP_PAUSER, flags=0)
+    case.egress_wait()
+    case.read(TILE_BUSY, 0)
+    for tile in (2, 4, 5):
+        case.read_model(tile, T_SENT)
+    case.finish()
+
+
+def arith_case():
+    case = Case("arith", seed=1010, watchdog=120000)
+
+    # Butterfly on tile 2, checked at the egress
+    case.note("butterfly on tile 2")
+    modes = list(FORWARD)
+    modes[2] = fm.MODE_CONSUME
+    butterfly = kernel(fm.OP_BFLY, coef=0, count=31, shift=15)
+    case.configure(modes, {2: [butterfly]}, fill_enable=(2,))
+    case.frame_registers(frame_len=1024, block_len=1024, fill_len=16)
+    case.frame(case.fill_frame(case.random_samples(16), 1008))
+    case.frame_registers(fill_len=0, block_len=511)
+    marks = [case.frame(case.random_samples(1024, scale=16000), mark_after_part0=True) for _ in range(3)]
+    case.wait_mark(marks[1] - 1)
+    case.wait_core(100)
+    case.save_pair(2, T_SENT, 10)
+    case.wait_core(400)
+    case.save_pair(2, T_SENT, 12)
+    case.figure_rate(FIG_BUTTERFLY_RATE, 12, 10, 13, 11)
+    case.egress_wait()
+
+    # Full-scale negative CMAC over 512 and 1024 samples on tile 5
+    case.note("full-scale CMAC overflow")
+    modes[2] = fm.MODE_FORWARD
+    modes[5] = fm.MODE_CONSUME
+    overflow = kernel(fm.OP_CMAC, coef=0, count=1023, shift=31, emit=False)
+    case.configure(modes, {5: [overflow]}, fill_enable=(5,))
+    case.frame_registers(frame_len=18, block_len=1024, fill_len=16)
+    case.frame([(-32768, -32768)] * 16 + case.random_samples(2))
+    case.frame_registers(frame_len=1024, block_len=512, fill_len=0)
+    case.frame([(-32768, -32768)] * 1024)
+    case.frame_registers(block_len=1024)
+    case.frame([(-32768, -32768)] * 1024)
+    case.frame([(-32768, 32767)] * 1024)
+
+    # Sums that reach 2^38 and then step back by one, and the saturating readout
+    case.note("sums near 2^38")
+    near = [(-32768, -32768)] * 256 + [(1, 0)] * 16 + [(-32768, -32768)] * 256 + [(-1, -1)] * 496
+    case.frame(near)
+    for shift in (0, 8, 24):
+        case.tile_write(5, T_KERNEL0, kernel(fm.OP_CMAC, coef=0, count=255, shift=shift, emit=True))
+        case.commit()
+        case.frame_registers(block_len=300)
+        case.frame([(-32768, -32768)] * 256 + case.random_samples(768))
+    case.egress_wait()
+    case.read_model(5, T_STATUS, mask=0x3D)
+    case.write(tile_address(5, T_STATUS), 8)
+    case.read_model(5, T_STATUS, mask=0x3D)
+    case.finish()
+
+
+def ownership_case():
+    case = Case("ownership", seed=1111, watchdog=80000)
+    case.note("writes into a half the core owns")
+    case.configure(FORWARD)
+    case.write(IRQ_ENABLE, 0xF)
+    case.write(CTRL, 1)
+    case.frame_registers(frame_len=512, block_len=512)
+    case.frame(case.random_samples(512))
+    case.frame(case.random_samples(512))
+    case.poll(ING_STATUS, 2, 3)
+    case.wait_fab(100)
+    case.poll(ING_STATUS, 2, 3)
+    case.read(DROPS, 0)
+    case.write(IRQ_STATUS, 0xF)
+
+    # Write four words into half 1 while the feeder holds it
+    for word in range(200, 204):
+        case.ingress(OP_ING_WORD, flags=0, a=0x100 | word, c=0xDEAD_BEEF_0000_0000 | word)
+    case.drain()
+    case.wait_fab(4)
+    case.read(DROPS, 4)
+    case.read(IRQ_STATUS, 1, 1)
+    case.command(OP_CHECK_IRQ, flags=1)
+    case.write(IRQ_STATUS, 0xF)
+    case.wait_fab(3)
+    case.command(OP_CHECK_IRQ, flags=0)
+    case.read(IRQ_STATUS, 0)
+
+    # Let half 1 return and write into it at once
+    case.note("first write after the return")
+    case.frame_registers(frame_len=1024)
+    mark = case.frame(case.random_samples(1024), mark_after_part0=True)
+    case.wait_mark(mark - 1)
+    case.read(ING_STATUS, 3, 3)
+    case.write(CTRL, 0)
+    case.egress_wait()
+    case.read(DROPS, 4)
+    case.read(IRQ_STATUS, 0x6, 0x7)
+    case.finish()
+
+
+def commit_case():
+    case = Case("commit", seed=1212, watchdog=120000)
+    case.note("fill every tile")
+    fir = kernel(fm.OP_FIR, coef=0, count=7, shift=12, emit=True)
+    case.configure([fm.MODE_BOTH] * fm.TILES, {t: [fir] for t in range(fm.TILES)}, fill_enable=range(fm.TILES))
+    case.frame_registers(frame_len=1024, block_len=512, fill_len=128)
+    case.frame(case.fill_frame(case.random_samples(128), 896))
+    case.frame_registers(fill_len=0)
+    case.egress_wait()
+
+    # Change scale and mode in the middle of a block
+    changes = (
+        ("new scale, tile 3 consumes",
+         [(None, T_KERNEL0, kernel(fm.OP_FIR, coef=4, count=7, shift=14, emit=True)),
+          (3, T_CTRL, fm.MODE_CONSUME)]),
+        ("all tiles forward", [(None, T_CTRL, fm.MODE_FORWARD)]),
+        ("all tiles both, new scale",
+         [(None, T_KERNEL0, kernel(fm.OP_FIR, coef=8, count=3, shift=13, emit=True)),
+          (None, T_CTRL, fm.MODE_BOTH)]),
+    )
+    for text, writes in changes:
+        case.note(text)
+        gate = case.next_gate()
+        samples = case.random_samples(1024)
+        mark = case.write_frame_words(samples, gate_before_part1=gate, mark_after_part0=True)
+        for tile, register, value in writes:
+            case.array.write_register(broadcast_address(register) if tile is None else tile_address(tile, register),
+                                      value)
+        case.array.frame(samples, commit_after_blocks=(0,))
+        case.expect_new()
+        case.wait_mark(mark - 1)
+        case.wait_core(100)
+        for tile, register, value in writes:
+            case.write(broadcast_address(register) if tile is None else tile_address(tile, register), value,
+                       model=False)
+        case.read(tile_address(3, T_STATUS), 1, 1)
+        case.write(COMMIT, 1)
+        case.poll(COMMIT, 0, 1)
+        case.open_gate()
+        case.egress_wait()
+        case.read(tile_address(3, T_STATUS), 0, 1)
+    case.finish()
+
+
+def main():
+    global LANES
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("--lanes", type=int, default=4, help="LANES of the design (default 4)")
+    LANES = parser.parse_args().lanes
+    print("Cases for LANES %d" % LANES)
+    forward_case()
+    consume_case()
+    computing_case("workload", 303, list(range(fm.TILES)), [0, 3, 7], 5, FIG_WORKLOAD_FROM, FIG_WORKLOAD_TO,
+                   FIG_LANE_RATE)
+    computing_case("partial", 404, [0, 1], [0, 1], 5, FIG_PARTIAL_FROM, FIG_PARTIAL_TO, FIG_PARTIAL_LANE_RATE)
+    idle_case()
+    reset_core_case()
+    reset_fab_case()
+    both_stalls_case()
+    edges_case()
+    arith_case()
+    ownership_case()
+    commit_case()
+
+
+if __name__ == "__main__":
+    main()

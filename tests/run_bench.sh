@@ -1,0 +1,69 @@
+#!/bin/bash
+# Run every testbench run
+#
+# Usage: tests/run_bench.sh [--poppy] [--seed N] [RUN ...]
+
+set -u
+
+cd "$(dirname "$0")/.."
+
+simulator=verilator
+seed=1
+runs=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --poppy) simulator=poppy ;;
+    --seed) seed="$2"; shift ;;
+    *) runs+=("$1") ;;
+  esac
+  shift
+done
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(forward consume workload partial idle reset_core reset_fab both_stalls edges arith ownership commit)
+fi
+
+build=build/bench
+period_ns=0.909
+mkdir -p "$build/logs"
+
+# Build once with Verilator
+if [ "$simulator" = verilator ]; then
+  echo "Building the bench in $build/obj"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --top-module firebrat_tb \
+      -Mdir "$build/obj" -o firebrat_tb -f tb/firebrat_tb.f > "$build/logs/build.log" 2>&1; then
+    tail -20 "$build/logs/build.log"
+    echo "Build failed"
+    exit 1
+  fi
+fi
+
+# Run each case and keep its log
+passed=0
+failed=0
+start_all=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  log="$build/logs/$run.$simulator.log"
+  start=$(date +%s.%N)
+  if [ "$simulator" = verilator ]; then
+    "$build/obj/firebrat_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  else
+    poppy sim -f tb/firebrat_tb.f --top firebrat_tb --seed "$seed" \
+      "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  fi
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+  if [ "$last" = "BENCH PASS" ] && [ $status -eq 0 ] && ! grep -q 'BENCH FAIL\|^%Error\|Assertion failed\|\$error' "$log"; then
+    passed=$((passed + 1))
+    verdict=pass
+  else
+    failed=$((failed + 1))
+    verdict=FAIL
+  fi
+  grep '^FIGURE' "$log" | sed "s/^/  $run: /"
+  printf "%-12s %-4s %6.1f s  %s\n" "$run" "$verdict" "$seconds" "$last"
+done
+total=$(echo "$(date +%s.%N) - $start_all" | bc)
+printf "Total run time %.1f s\n" "$total"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
