@@ -378,8 +378,11 @@ fabric when it is full or right after a word that ends a block. The reader strea
 Crossings
 ~~~~~~~~~
 
-Ownership of each SRAM half passes between the domains by a request and acknowledge toggle pair
-through two-flop synchronizers. The SRAM contents cross inside the macro, and the owner's descriptor
+Ownership of each SRAM half passes between the domains by a request and acknowledge toggle pair.
+Each toggle synchronizer has three flops, one more than the in-reset flag synchronizers, so a domain
+always sees the other's reset no later than the toggle changes that the reset causes. With equal
+depths the core could see a half's request withdrawn a cycle before it saw the fabric's reset, and
+take the stale half again. The SRAM contents cross inside the macro, and the owner's descriptor
 is held stable while the other side reads it. Configuration accesses cross through ``cfg_bridge`` as
 a held bus qualified by a synchronized toggle, and are applied to one tile, or to all eight as a
 broadcast, by a one-cycle ``cfg_valid``. Nothing else crosses, apart from the reset flags and the
@@ -411,8 +414,37 @@ bridge. While the core sees the fabric in reset it also holds its own stream res
 (configuration included), the feeder and the packer start again empty and no partial block survives.
 Software reprograms the tiles after either reset.
 
+After either reset the writer, feeder, packer and reader all start again at half 0, so halves are
+drained in the order in which they were filled. A half handed over just before a fabric reset may
+still be drained in the cycles before the core sees the flag. Its data is complete, and the core then
+discards it with the rest of the stream state. A request made after the fabric saw the core leave
+reset can reach the core in its last reset cycles. It is kept, and the half is drained after the
+reset. A reset pin asserted again while its own reset sequence runs starts the sequence again.
+
 No port accepts a transfer while the logic behind it is in reset. The outcome of each access during
 and right after a reset is given in the interface specification.
+
+Protocol models
+---------------
+
+Two Murphi models check the link and handover protocol and the sequencer before and beside the RTL.
+You run them with ``make model``, outside CI, in about half a minute.
+
+* The link model has a sender, a receiver with a 2-entry FIFO and its credits, the registered credit
+  return, a tile in each of the three modes, a downstream that stalls at will, and the handover of two
+  ingress halves by toggle pairs. Either domain can be reset at any time. It checks that no FIFO
+  overflows, credits are conserved, no sample is lost, repeated or reordered, each half has exactly
+  one owner, and the protocol cannot deadlock.
+* The sequencer model follows the fire decision cycle by cycle, with token counters written one cycle
+  after their event, result-queue slots reserved at fire, credits spent at dequeue, and the bypass of
+  decisions not yet applied. It checks that no step fires without its sample, credit or slot, that no
+  sample is consumed twice or skipped, and that the pipeline cannot deadlock. Without the bypass it
+  fails in five cycles.
+
+The models leave out the egress handover, the configuration bridge, FILL and CMT samples, frames
+longer than one half, two-result steps and the kernel table. The both-mode order rule is not model
+checked, and rests on the testbench. The link model found the two faults that the reset rules above
+now prevent: a reset racing a handover toggle, and a half pointer kept through a core reset.
 
 Size
 ----
