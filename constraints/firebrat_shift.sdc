@@ -53,6 +53,9 @@ set_output_delay {*}$fab_outside -max 2000 [get_ports {scan_out[17]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[17]}]
 
 # Reset pins
+# Give each reset pin an arrival at its own clock, so the bounds below have a path to act on.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
 # Bound the compute reset pin, which is asynchronous and enters a two-flop synchronizer.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
 # Drop its hold check, which means nothing for an asynchronous pin.

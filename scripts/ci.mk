@@ -19,7 +19,7 @@ ci-flow:
 	@echo "ci: tile flow through placement"
 	$(MAKE) place-tile
 	@echo "ci: equivalence of the placed tile netlist"
-	$(MAKE) eqcheck-tile
+	$(MAKE) equivalence-tile
 
 # Constraints and taps of every level
 ci-early: ci-flow

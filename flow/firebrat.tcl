@@ -1,0 +1,70 @@
+# Top settings by stage
+
+# Libraries
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHL* DLL*
+  DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+set derate_early 0.95
+set derate_late 1.05
+
+# Supply metal above the tiles, which the platform leaves without resistance
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Floorplan
+set site_name asap7sc7p5t
+set core_margin 1.08
+set west_column_width 45.0
+set sram_channel 18.0
+set sram_inset 5.0
+set tile_channel 10.0
+set south_strip 15.0
+set east_margin 10.0
+set north_margin 5.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 24
+
+# Pins
+set edge_pin_layer M4
+set south_pin_layer M5
+set ingress_pins {ing_*}
+set egress_pins {egr_*}
+set south_pins {reg_* clk_fab rst_* scan_*}
+
+# Power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.3
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set strap_m7_offset 2.0
+set strap_m8_width 1.6
+set strap_m8_pitch 21.6
+set strap_m8_offset 4.0
+set strap_m9_width 1.6
+set strap_m9_pitch 21.6
+set strap_m9_offset 4.0
+
+# Scan
+set scan_chains {clk_core {16} clk_fab {17}}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_swap {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+               DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+               DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set scan_not_last {*sync*stage*0*}
+
+# Global placement
+set place_density 0.6
+set routing_layers M2-M7
+
+# Repair
+set max_fanout 24
+set setup_margin 0

@@ -1,0 +1,108 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] open.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Find the tiles and the SRAMs by their masters
+set tiles [dict create]
+set ingress_srams [list]
+set egress_srams [list]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "firebrat_tile"} {
+    regexp {u_tile_([0-9]+)} [$inst getName] -> index
+    dict set tiles $index $inst
+    set tile_width [expr {double([$master getWidth]) / $dbu}]
+    set tile_height [expr {double([$master getHeight]) / $dbu}]
+  } elseif {[$master getType] eq "BLOCK"} {
+    set sram_width [expr {double([$master getWidth]) / $dbu}]
+    set sram_height [expr {double([$master getHeight]) / $dbu}]
+    if {[string match *ingress* [$inst getName]]} {
+      lappend ingress_srams [$inst getName]
+    } else {
+      lappend egress_srams [$inst getName]
+    }
+  }
+}
+set ingress_srams [lsort -dictionary $ingress_srams]
+set egress_srams [lsort -dictionary $egress_srams]
+puts [format "floorplan: %d tiles of %.3f x %.3f um, %d ingress and %d egress SRAMs" \
+  [dict size $tiles] $tile_width $tile_height [llength $ingress_srams] [llength $egress_srams]]
+
+# Size the die from the west column, two rows of four tiles and the south strip
+set tiles_left [expr {$west_column_width + $tile_channel}]
+set lower_row_y $south_strip
+set upper_row_y [expr {$south_strip + $tile_height + $tile_channel}]
+set die_width [expr {$tiles_left + 4 * $tile_width + 3 * $tile_channel + $east_margin}]
+set die_height [expr {$upper_row_y + $tile_height + $north_margin}]
+set die_width [expr {ceil($die_width / 0.432) * 0.432}]
+set die_height [expr {ceil($die_height / 0.27) * 0.27}]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Place the upper row west to east in R0 and the lower row east to west in MY, closing the ring
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$tiles_left + $column * ($tile_width + $tile_channel)}]
+  place_macro -macro_name [[dict get $tiles $column] getName] -location [list $x $upper_row_y] -orientation R0
+  place_macro -macro_name [[dict get $tiles [expr {7 - $column}]] getName] -location [list $x $lower_row_y] -orientation MY
+}
+
+# Place the ingress SRAMs in two columns of two with pins facing the logic channel
+set west_sram_x $sram_inset
+set east_sram_x [expr {$sram_inset + $sram_width + $sram_channel}]
+set sram_gap [expr {$tile_height - 2 * $sram_height}]
+foreach name $ingress_srams slot {0 1 2 3} {
+  set x [expr {$slot < 2 ? $west_sram_x : $east_sram_x}]
+  set orientation [expr {$slot < 2 ? "MY" : "R0"}]
+  set y [expr {$upper_row_y + ($slot % 2 == 0 ? $tile_height - $sram_height : 0)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# Place the egress SRAMs one each side of the channel beside the lower row
+foreach name $egress_srams slot {0 1} {
+  set x [expr {$slot == 0 ? $west_sram_x : $east_sram_x}]
+  set orientation [expr {$slot == 0 ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list $x [expr {$lower_row_y + $tile_height - $sram_height}]] -orientation $orientation
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+  }
+}
+
+# Place ingress pins at the upper row's height and egress pins at the lower row's, on the west edge
+set ingress_ports [list]
+foreach port [get_ports $ingress_pins] {
+  lappend ingress_ports [get_full_name $port]
+}
+set egress_ports [list]
+foreach port [get_ports $egress_pins] {
+  lappend egress_ports [get_full_name $port]
+}
+set_io_pin_constraint -pin_names $ingress_ports -region left:$upper_row_y-[expr {$upper_row_y + $tile_height}]
+set_io_pin_constraint -pin_names $egress_ports -region left:$lower_row_y-[expr {$lower_row_y + $tile_height}]
+
+# Place the compute clock at the middle of the south edge, the other pins along it
+place_pin -pin_name clk_core -layer $south_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+set south_ports [list]
+foreach pattern $south_pins {
+  foreach port [get_ports $pattern] {
+    lappend south_ports [get_full_name $port]
+  }
+}
+set_io_pin_constraint -pin_names $south_ports -region bottom:*
+place_pins -hor_layers $edge_pin_layer -ver_layers $south_pin_layer \
+  -exclude right:* -exclude top:* -min_distance 2 -min_distance_in_tracks
+
+# Insert well taps, keeping rows clear of the macros' halos
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source [file join [file dirname [info script]] save.tcl]
