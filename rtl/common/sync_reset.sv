@@ -12,11 +12,12 @@ module sync_reset (
   output logic link_reset_n
 );
 
-  typedef enum logic [1:0] {
-    HOLD   = 2'd0,
-    CLEAR  = 2'd1,
-    SETTLE = 2'd2,
-    RUN    = 2'd3
+  typedef enum logic [2:0] {
+    HOLD    = 3'd0,
+    CLEAR   = 3'd1,
+    SETTLE  = 3'd2,
+    RUN     = 3'd3,
+    RESTART = 3'd4
   } state_t;
 
   logic   pin_n;
@@ -57,6 +58,10 @@ module sync_reset (
         if (!ack_seen)
           state_next = SETTLE;
       end
+      RESTART: begin
+        if (!ack_seen)
+          state_next = HOLD;
+      end
       SETTLE: begin
         if (settle_count)
           state_next = RUN;
@@ -65,8 +70,16 @@ module sync_reset (
         state_next = RUN;
       end
     endcase
-    if (!pin_n)
+
+    // Restart on the pin. While the acknowledge of the last flag can still be high, the flag stays low
+    // until that acknowledge falls, so that the next one is fresh and the sequence cannot end early.
+    if (!pin_n) begin
       state_next = HOLD;
+      if (state == CLEAR)
+        state_next = RESTART;
+      if (state == RESTART && ack_seen)
+        state_next = RESTART;
+    end
   end
 
   always_ff @(posedge clk) begin

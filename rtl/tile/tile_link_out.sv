@@ -31,9 +31,10 @@ module tile_link_out #(
 
   // A scale result reserves its slot at fire and frees it when its dequeue is decided, READOUT_LATENCY + 2
   // cycles later, so that many slots stream one result per cycle. In both mode the nine steps from k - 8 to k
-  // hold their slots together, which is 10 results with the butterfly and 18 with dual outputs on six lanes.
+  // hold their slots together. Without dual outputs that is 11 results at most: a butterfly pair, seven
+  // one-result steps and a butterfly ended by an EOB on its even step. With dual outputs it is 18.
   localparam int STREAM_DEPTH = tile_pkg::READOUT_LATENCY + 2;
-  localparam int ORDER_DEPTH  = (LANES == 6) ? 18 : 10;
+  localparam int ORDER_DEPTH  = (LANES == 6) ? 18 : 11;
   localparam int QUEUE_DEPTH  = (STREAM_DEPTH > ORDER_DEPTH) ? STREAM_DEPTH : ORDER_DEPTH;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
@@ -125,7 +126,8 @@ module tile_link_out #(
     end
   end
 
-  assign queue_head = slot[read_pointer];
+  // Guard the read, since the pointer is wider than the queue, although it wraps at the last slot
+  assign queue_head = (read_pointer < POINTER_BITS'(QUEUE_DEPTH)) ? slot[read_pointer] : '0;
 
   // Decide a dequeue one cycle ahead
   assign result_available = result_valid | (dequeue_pending ? (queued > COUNT_BITS'(1)) : (queued != '0));

@@ -27,7 +27,7 @@ module tile_readout
   // Step fields
   typedef struct packed {
     logic               butterfly;
-    logic               pair_sum;
+    logic [1:0]         pair_sum;
     logic [4:0]         shift;
     logic               eob;
     logic signed [15:0] held_i;
@@ -36,12 +36,14 @@ module tile_readout
 
   step_t step_in;
 
+  // Zero the held sample outside butterflies and keep one pair flag per part
+  // Both keep the selects off the late adder inputs in the combine stage.
   assign step_in.butterfly = op == OP_BFLY;
-  assign step_in.pair_sum = LANES >= 4 && (op == OP_CMAC || op == OP_BFLY);
+  assign step_in.pair_sum = {2{LANES >= 4 && (op == OP_CMAC || op == OP_BFLY)}};
   assign step_in.shift = shift;
   assign step_in.eob = eob;
-  assign step_in.held_i = held_i;
-  assign step_in.held_q = held_q;
+  assign step_in.held_i = step_in.butterfly ? held_i : '0;
+  assign step_in.held_q = step_in.butterfly ? held_q : '0;
 
   // Hold step fields until the lane values are final
   logic  start_two;
@@ -120,10 +122,10 @@ module tile_readout
     logic signed [15:0]          held;
 
     assign held = c == 0 ? ready_step.held_i : ready_step.held_q;
-    assign held_term = ready_step.butterfly ? SUM_WIDTH'(held) <<< 15 : '0;
+    assign held_term = SUM_WIDTH'(held) <<< 15;
 
     if (LANES >= 4) begin : g_pair
-      assign partner_term = ready_step.pair_sum ? lane_wide[c+2] : '0;
+      assign partner_term = ready_step.pair_sum[c] ? lane_wide[c+2] : '0;
     end else begin : g_single
       assign partner_term = '0;
     end

@@ -69,6 +69,7 @@ module tile_sequencer
   logic        pair_first;
   logic        pair_second;
   logic        two_result_start;
+  logic        deferred_two;
   logic [2:0]  issue_pair;
   logic        pair_operands;
   logic        clear_issue;
@@ -170,7 +171,7 @@ module tile_sequencer
   // Check slots, credits and the readout spacing
   assign slots_ok       = !emit || (two_results ? slot_two : slot_one);
   assign credit_ok      = !emit || credit_two || (credit_one && !dequeue_now);
-  assign start_conflict = (LANES != 2) && two_results && two_result_start;
+  assign start_conflict = emit && !two_cycle && two_result_start;
 
   // Decide the head one cycle ahead
   assign take_fill   = is_fill && fill_enable && !fill_full;
@@ -278,6 +279,7 @@ module tile_sequencer
       pair_first       <= 1'b0;
       pair_second      <= 1'b0;
       two_result_start <= 1'b0;
+      deferred_two     <= 1'b0;
       start            <= 1'b0;
       start_deferred   <= 1'b0;
       held_from_head   <= 1'b0;
@@ -288,7 +290,8 @@ module tile_sequencer
       issue_pair[2]    <= fire && dual;
       pair_first       <= fire && two_cycle;
       pair_second      <= pair_first;
-      two_result_start <= fire && two_results;
+      two_result_start <= (fire && two_results && !two_cycle) || (start_deferred && deferred_two);
+      deferred_two     <= fire && two_results && two_cycle;
       start            <= (fire && emit && !two_cycle) || start_deferred;
       start_deferred   <= fire && emit && two_cycle;
       held_from_head   <= fire && emit && (op == OP_BFLY) && !odd && !two_cycle;
@@ -297,6 +300,8 @@ module tile_sequencer
   end
 
   // Carry the operand and readout settings of the fired step
+  // They are used only in the cycle after a fire, so they load in every cycle but the
+  // first of a two-cycle pair, and the late fire decision never reaches a clock gate enable.
   always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       pair_operands <= 1'b0;
@@ -308,7 +313,7 @@ module tile_sequencer
       start_shift   <= '0;
       start_dual    <= 1'b0;
       start_eob     <= 1'b0;
-    end else if (fire) begin
+    end else if (!pair_first) begin
       pair_operands <= pair_op;
       clear_issue   <= (op == OP_SCALE) || (op == OP_BFLY) || clear_pending;
       zero_sample   <= (op == OP_BFLY) && !odd;

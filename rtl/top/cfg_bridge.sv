@@ -65,14 +65,17 @@ module cfg_bridge (
     end
   end
 
-  // Toggle the request and wait for the acknowledge
-  sync_bit u_ack_sync (
+  // Toggle the request and wait for the acknowledge. Both toggles are synchronized one stage deeper
+  // than the reset flags, so that a reset is always seen before the toggles that it returns to idle.
+  sync_bit #(
+    .STAGES (3)
+  ) u_ack_sync (
     .clk      (clk_fab),
     .data_in  (ack),
     .data_out (ack_seen)
   );
 
-  always_ff @(posedge clk_fab) begin
+  always_ff @(posedge bus_clk) begin
     if (!fabric_reset_n) begin
       request <= 1'b0;
       busy <= 1'b0;
@@ -90,7 +93,9 @@ module cfg_bridge (
   end
 
   // Synchronize the request into the core
-  sync_bit u_request_sync (
+  sync_bit #(
+    .STAGES (3)
+  ) u_request_sync (
     .clk      (clk_core),
     .data_in  (request),
     .data_out (request_seen)

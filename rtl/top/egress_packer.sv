@@ -52,13 +52,22 @@ module egress_packer (
   logic        write_word;
 
   logic        active;
+  logic        link_clk;
   logic        control_clk;
   logic        sample_clk;
   logic        word_clk;
 
-  // Link FIFO from tile 7
+  // Gate the link FIFO from tile 7. An arrival cannot be known a cycle ahead, so tile 7's valid, which
+  // comes straight from its output flop, opens the gate beside the control group's enable.
+  clock_gate u_link_gate (
+    .clk         (clk_core),
+    .enable      (in_valid || active),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
   tile_link_in u_link_in (
-    .clk_core     (clk_core),
+    .clk_core     (link_clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
     .in_valid     (in_valid),
@@ -72,9 +81,12 @@ module egress_packer (
     .occupancy    (occupancy)
   );
 
-  // Synchronize the fabric's acknowledge toggles
+  // Synchronize the fabric's acknowledge toggles one stage deeper than the reset flags, so that a fabric
+  // reset is always seen before the toggles that it returns to idle
   for (genvar h = 0; h < 2; h++) begin : g_ack_sync
-    sync_bit u_ack_sync (
+    sync_bit #(
+      .STAGES (3)
+    ) u_ack_sync (
       .clk      (clk_core),
       .data_in  (half_ack[h]),
       .data_out (ack_seen[h])

@@ -36,9 +36,12 @@ module egress_reader (
   logic       control_clk;
   logic       output_clk;
 
-  // Synchronize the core's request toggles
+  // Synchronize the core's request toggles one stage deeper than the reset flags, so that a core reset
+  // is always seen before the toggles that it returns to idle
   for (genvar h = 0; h < 2; h++) begin : g_request_sync
-    sync_bit u_request_sync (
+    sync_bit #(
+      .STAGES (3)
+    ) u_request_sync (
       .clk      (clk_fab),
       .data_in  (half_request[h]),
       .data_out (request_seen[h])

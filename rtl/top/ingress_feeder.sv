@@ -37,7 +37,7 @@ module ingress_feeder (
   logic [7:0]  last_word;
 
   // Read in flight
-  logic        issue_first;
+  logic        first_issued;
   logic        issue_last;
   logic        issue_half;
 
@@ -51,6 +51,7 @@ module ingress_feeder (
   // Sample side
   logic        load_sample;
   logic        load_marker;
+  logic        credit_return;
   logic [3:0]  credits;
   logic [10:0] sample_index;
   logic [10:0] block_position;
@@ -80,9 +81,12 @@ module ingress_feeder (
   logic        load_sample_next;
   logic        load_marker_next;
 
-  // Synchronize the fabric's request toggles
+  // Synchronize the fabric's request toggles one stage deeper than the reset flags, so that a fabric
+  // reset is always seen before the toggles that it returns to idle
   for (genvar h = 0; h < 2; h++) begin : g_request_sync
-    sync_bit u_request_sync (
+    sync_bit #(
+      .STAGES (3)
+    ) u_request_sync (
       .clk      (clk_core),
       .data_in  (half_request[h]),
       .data_out (request_seen[h])
@@ -125,7 +129,7 @@ module ingress_feeder (
       word_valid_next = word_valid;
     low_next_next = load_sample ? !low_next : low_next;
 
-    credits_next = credits - 4'(load_sample || load_marker) + 4'(out_credit);
+    credits_next = credits - 4'(load_sample || load_marker) + 4'(credit_return);
     at_boundary_next = load_sample ? tag == TAG_EOB : at_boundary;
     commit_pending_next = (commit_pending && !load_marker) || commit_request;
 
@@ -166,6 +170,7 @@ module ingress_feeder (
       read_half <= 1'b0;
       read_pointer <= 8'd0;
       sram_read_enable <= 4'b0000;
+      first_issued <= 1'b0;
       word_valid <= 1'b0;
       word_last <= 1'b0;
       word_half <= 1'b0;
@@ -173,6 +178,7 @@ module ingress_feeder (
       read_select <= 2'd0;
       load_sample <= 1'b0;
       load_marker <= 1'b0;
+      credit_return <= 1'b0;
       credits <= 4'd8;
       sample_index <= 11'd0;
       block_position <= 11'd0;
@@ -185,6 +191,10 @@ module ingress_feeder (
       word_valid <= word_valid_next;
       low_next <= low_next_next;
       credits <= credits_next;
+
+      // Register tile 0's credit before the counter to keep its pin off the send decision. The
+      // extra cycle makes the credit loop six cycles, which the 8 credits still cover.
+      credit_return <= out_credit;
       at_boundary <= at_boundary_next;
       load_sample <= load_sample_next;
       load_marker <= load_marker_next;
@@ -193,6 +203,7 @@ module ingress_feeder (
       // Issue the next word read, and after a half's last word go on to the other half
       for (int s = 0; s < 4; s++)
         sram_read_enable[s] <= read_next && {read_half, read_pointer_base[7]} == 2'(s);
+      first_issued <= read_next && read_pointer_base == 8'd0;
       if (read_next) begin
         read_pointer <= read_pointer_base + 8'd1;
         reading <= !read_last;
@@ -232,7 +243,6 @@ module ingress_feeder (
   always_ff @(posedge control_clk) begin
     if (read_next) begin
       sram_read_address <= read_pointer_base[6:0];
-      issue_first <= read_pointer_base == 8'd0;
       issue_last <= read_last;
       issue_half <= read_half;
     end
@@ -240,7 +250,7 @@ module ingress_feeder (
 
   // Take the frame settings of a half as its first word is read
   always_ff @(posedge control_clk) begin
-    if (sram_read_enable != 4'b0000 && issue_first) begin
+    if (first_issued) begin
       frame_length <= half_frame_length[issue_half];
       block_length <= half_block_length[issue_half];
       fill_length <= half_fill_length[issue_half];

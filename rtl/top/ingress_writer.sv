@@ -71,9 +71,12 @@ module ingress_writer (
     write_data <= ing_data;
   end
 
-  // Synchronize the core's acknowledge toggles
+  // Synchronize the core's acknowledge toggles one stage deeper than the reset flags, so that a core
+  // reset is always seen before the toggles that it returns to idle
   for (genvar h = 0; h < 2; h++) begin : g_ack_sync
-    sync_bit u_ack_sync (
+    sync_bit #(
+      .STAGES (3)
+    ) u_ack_sync (
       .clk      (clk_fab),
       .data_in  (half_ack[h]),
       .data_out (ack_seen[h])
@@ -97,7 +100,7 @@ module ingress_writer (
   end
 
   // Register the index for the next write, since settings change rarely
-  always_ff @(posedge clk_fab) begin
+  always_ff @(posedge input_clk) begin
     if (handover)
       last_index <= (!part && frame_length > 11'd512) ? part1_index : part0_index;
     else
@@ -121,24 +124,6 @@ module ingress_writer (
     sram_write_data <= write_data;
   end
 
-  always_ff @(posedge clk_fab) begin
-    if (!reset_n) begin
-      sram_write_enable <= 4'b0000;
-    end
-    else begin
-      for (int s = 0; s < 4; s++)
-        sram_write_enable[s] <= accept && write_address[8:7] == 2'(s);
-    end
-  end
-
-  // Report drops
-  always_ff @(posedge clk_fab) begin
-    if (!reset_n)
-      drop_event <= 1'b0;
-    else
-      drop_event <= write_valid && !accept;
-  end
-
   // Keep the control group clocked while anything can change
   always_ff @(posedge clk_fab) begin
     if (!link_reset_n)
@@ -153,6 +138,19 @@ module ingress_writer (
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
+
+  // Write the SRAM and report drops
+  always_ff @(posedge control_clk) begin
+    if (!reset_n) begin
+      sram_write_enable <= 4'b0000;
+      drop_event <= 1'b0;
+    end
+    else begin
+      for (int s = 0; s < 4; s++)
+        sram_write_enable[s] <= accept && write_address[8:7] == 2'(s);
+      drop_event <= write_valid && !accept;
+    end
+  end
 
   // Hand a half to the core after its last word is written
   always_ff @(posedge control_clk) begin

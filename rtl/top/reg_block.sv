@@ -240,13 +240,14 @@ module reg_block #(
       event_hold <= events;
   end
 
-  // Keep the register groups clocked while anything can change
+  // Keep the register groups clocked while anything can change. The bridge's fabric side shares this
+  // enable and is reset together with the core, so a core reset also holds it open.
   always_ff @(posedge clk_fab) begin
     if (!reset_n)
       active <= 1'b1;
     else
       active <= reg_req || request || waiting || bridge_start || recover != 2'd0 || reg_ack
-             || events != 4'd0 || event_hold != 4'd0;
+             || events != 4'd0 || event_hold != 4'd0 || core_in_reset;
   end
 
   assign bridge_enable = active;
@@ -258,7 +259,8 @@ module reg_block #(
     .gated_clk   (control_clk)
   );
 
-  // Answer and then ignore the request for two cycles
+  // Answer and then ignore the registered request for three cycles. It lags reg_req by a cycle, so this
+  // covers reg_req up to the cycle right after reg_ack.
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       waiting <= 1'b0;
@@ -277,7 +279,7 @@ module reg_block #(
         waiting <= 1'b0;
       end
       if (respond)
-        recover <= 2'd2;
+        recover <= 2'd3;
       else if (recover != 2'd0)
         recover <= recover - 2'd1;
       reg_ack <= respond;

@@ -268,6 +268,33 @@ module top_smoke_tb;
     wait_drained("streamed frames drained in order");
   endtask
 
+  // Pulse the core reset, pulse it again once the core drops its in-reset flag, and check that the
+  // fabric never sees the core in reset after the core has left it
+  task automatic reassert_core_reset(int delay);
+    logic [31:0] data;
+    bit          error;
+    bit          seen_late;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (2) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait (dut.core_in_reset);
+    wait (!dut.core_in_reset);
+    repeat (delay) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (2) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait (dut.core_link_reset_n);
+    seen_late = 1'b0;
+    repeat (40) begin
+      @(posedge clk_fab);
+      seen_late |= dut.fabric_sees_core_reset;
+    end
+    check(!seen_late, $sformatf("core reset again after %0d cycles ends once", delay));
+    register_access(1'b0, 12'h400 + 12'h80 * 5 + 12'd1, 32'd0, data, error);
+    check(!error && data == 32'd0, $sformatf("tile access after core reset again after %0d cycles", delay));
+  endtask
+
   // Stimulus
   initial begin
     logic [31:0] data;
@@ -415,6 +442,13 @@ module top_smoke_tb;
     checking = 1'b1;
     send_frame(512, 64, 0, 1'b1);
     wait_drained("frame after core reset drained in order");
+
+    $display("top smoke test: core reset asserted again while its sequence runs");
+    for (int delay = 0; delay < 8; delay++)
+      reassert_core_reset(delay);
+    next_half = 1'b0;
+    send_frame(512, 64, 0, 1'b1);
+    wait_drained("frame after repeated core resets drained in order");
 
     $display("top smoke test: fabric reset alone in mid-traffic");
     write_register(12'h400 + 12'h80 * 3 + 12'd5, 32'h7777_0000, "tile 3 write before fabric reset");
