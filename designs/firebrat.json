@@ -24,18 +24,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "clk_fab", "period_ns": 1.667, "target_ns": 1.667}
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 1.667,
+      "target_ns": 1.667
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fab_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "firebrat_tb",
-    "files": ["tb/firebrat_tb.sv"],
+    "files": [
+      "tb/firebrat_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=forward",
       "+test=consume",
@@ -44,14 +64,32 @@
       "+test=idle",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=both_stalls"
+      "+test=both_stalls",
+      "+test=edges",
+      "+test=arith",
+      "+test=ownership",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/firebrat_model.py",
-  "macros": ["fakeregfile_128x64", "firebrat_tile"],
+  "macros": [
+    "fakeregfile_128x64",
+    "firebrat_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/firebrat.tcl", "sdc": ["constraints/firebrat.sdc"]},
-  "goal": {"figure": "bench_ring_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/firebrat.tcl",
+    "sdc": [
+      "constraints/firebrat.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ring_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

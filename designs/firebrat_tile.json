@@ -53,7 +53,11 @@
       "+test=idle",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=both_stalls"
+      "+test=both_stalls",
+      "+test=edges",
+      "+test=arith",
+      "+test=ownership",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

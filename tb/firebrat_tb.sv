@@ -12,6 +12,8 @@ module firebrat_tb;
   localparam logic [7:0] OP_READ = 8'h11;
   localparam logic [7:0] OP_SAVE = 8'h12;
   localparam logic [7:0] OP_POLL = 8'h13;
+  localparam logic [7:0] OP_POLL_MIN = 8'h14;
+  localparam logic [7:0] OP_REQ_HOLD = 8'h15;
   localparam logic [7:0] OP_WAIT_FAB = 8'h20;
   localparam logic [7:0] OP_WAIT_CORE = 8'h21;
   localparam logic [7:0] OP_ING_WORD = 8'h30;
@@ -112,6 +114,7 @@ module firebrat_tb;
   real core_period_ns;
   real fab_period_ns = 1.667;
   int error_count = 0;
+  int timing_seed = 1;
   int lanes = 0;
   longint unsigned fab_cycles = 0;
   longint unsigned core_cycles = 0;
@@ -190,8 +193,14 @@ module firebrat_tb;
     end
   end
 
+  // Start clk_fab at a phase of clk_core that the seed selects
   initial begin
-    #0.3;
+    int phase_ps;
+    if (!$value$plusargs("seed=%d", timing_seed)) begin
+      timing_seed = 1;
+    end
+    phase_ps = 300 + ((timing_seed - 1) * 613) % 1667;
+    #(phase_ps * 1ps);
     forever begin
       #0.833 clk_fab = 1'b1;
       #0.834 clk_fab = 1'b0;
@@ -319,7 +328,7 @@ module firebrat_tb;
   endtask
 
   // Reset both domains at the start
-  task automatic start_up();
+  task automatic start_up(input logic [31:0] expected_id);
     logic [31:0] value;
     bit error;
     repeat (8) @(posedge clk_fab);
@@ -328,11 +337,9 @@ module firebrat_tb;
     @(posedge clk_fab);
     register_read(ADDR_ID, 1'b0, value, error);
     checks_on = 1'b1;
-    if (error || value[31:8] !== 24'h464253 || !(value[7:0] inside {8'd2, 8'd4, 8'd6})) begin
-      fail($sformatf("ID reads 0x%08x, error %b", value, error));
-      lanes = 4;
-    end else begin
-      lanes = value[7:0];
+    lanes = expected_id[7:0];
+    if (error || value !== expected_id) begin
+      fail($sformatf("ID reads 0x%08x, error %b, expected 0x%08x", value, error, expected_id));
     end
     register_read(ADDR_TILE0_STATUS, 1'b1, value, error);
     if (error) begin
@@ -543,6 +550,66 @@ module firebrat_tb;
     end
   endtask
 
+  // Hold reg_req through the cycle after reg_ack, alone and back to back
+  task automatic request_hold(input command_t command);
+    int waited;
+    int gap;
+    while (register_busy) @(posedge clk_fab);
+    register_busy = 1'b1;
+    repeat (2) @(posedge clk_fab);
+
+    // Keep one request high for one cycle after its answer
+    @(negedge clk_fab);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = command.a[11:0];
+    waited = 0;
+    do begin
+      @(posedge clk_fab);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    if (reg_ack !== 1'b1 || reg_err !== 1'b0 || reg_rdata !== command.c[31:0]) begin
+      fail($sformatf("held read of 0x%03x: ack %b err %b data 0x%08x, expected 0x%08x", command.a[11:0],
+                     reg_ack, reg_err, reg_rdata, command.c[31:0]));
+    end
+    @(posedge clk_fab);
+    #0.1 reg_req = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      @(posedge clk_fab);
+      if (reg_ack === 1'b1) begin
+        fail($sformatf("a request held only in the cycle after reg_ack started a transfer (%0d cycles later)",
+                       k + 1));
+      end
+    end
+
+    // Change the inputs in that cycle and keep the request high
+    @(negedge clk_fab);
+    reg_req = 1'b1;
+    reg_addr = command.a[11:0];
+    waited = 0;
+    do begin
+      @(posedge clk_fab);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    #0.1 reg_addr = command.b[11:0];
+    gap = 0;
+    do begin
+      @(posedge clk_fab);
+      gap++;
+    end while (reg_ack !== 1'b1 && gap < REGISTER_TIMEOUT);
+    if (reg_ack !== 1'b1 || reg_err !== 1'b0 || reg_rdata !== command.c[63:32]) begin
+      fail($sformatf("back-to-back read of 0x%03x: ack %b err %b data 0x%08x, expected 0x%08x", command.b[11:0],
+                     reg_ack, reg_err, reg_rdata, command.c[63:32]));
+    end
+    if (gap != 4) begin
+      fail($sformatf("back-to-back read answered %0d cycles after the first reg_ack, expected 4", gap));
+    end
+    #0.1 reg_req = 1'b0;
+    $display("Request held through the cycle after reg_ack: second answer %0d cycles after the first", gap);
+    register_release_time = $realtime;
+    register_busy = 1'b0;
+  endtask
+
   // Name a figure by its code
   function automatic string figure_name(input int code);
     case (code)
@@ -589,6 +656,9 @@ module firebrat_tb;
     end
     if (lowest <= 0.0 || lowest > 1.001) begin
       fail($sformatf("figure %s is %0.4f, outside (0, 1]", figure_name(command.a), lowest));
+    end else if (lowest < real'(command.b[31:16]) / 1000.0) begin
+      fail($sformatf("figure %s is %0.4f, below %0.3f", figure_name(command.a), lowest,
+                     real'(command.b[31:16]) / 1000.0));
     end
     $display("FIGURE %s %0.4f", figure_name(command.a), lowest);
   endtask
@@ -601,6 +671,8 @@ module firebrat_tb;
       $display("Tile %0d adds %0d cycles", t, difference);
       if (difference <= 0 || difference > 1000) begin
         fail($sformatf("ARRIVAL of tile %0d less tile %0d is %0d", t + 1, t, difference));
+      end else if (command.flags[1] && difference != int'(command.b)) begin
+        fail($sformatf("tile %0d adds %0d cycles, expected %0d", t, difference, command.b));
       end
       if (difference > hop_latency) begin
         hop_latency = difference;
@@ -653,13 +725,21 @@ module firebrat_tb;
       $display("BENCH FAIL (no case file)");
       $finish;
     end
-    random_state = command.c[31:0] | 32'h1;
+    if (!$value$plusargs("seed=%d", timing_seed)) begin
+      timing_seed = 1;
+    end
+    random_state = (command.c[31:0] ^ (32'(timing_seed - 1) * 32'h9E37_79B9)) | 32'h1;
     watchdog_limit = command.b;
-    $display("Run %s: %s, clk_core period %0.3f ns, watchdog %0d clk_fab cycles", test_name, file_name,
-             core_period_ns, watchdog_limit);
-    start_up();
-    if (command.a != 0 && command.a != lanes) begin
-      fail($sformatf("the case was generated for LANES %0d, the design has %0d", command.a, lanes));
+    $display("Run %s: %s, clk_core period %0.3f ns, seed %0d, watchdog %0d clk_fab cycles", test_name, file_name,
+             core_period_ns, timing_seed, watchdog_limit);
+    if (command.c[63:40] !== 24'h464253 || command.c[39:32] != command.a || !(command.a inside {2, 4, 6})) begin
+      $display("ERROR: %s has a bad header 0x%032x", file_name, commands[0]);
+      $display("BENCH FAIL (bad case file)");
+      $finish;
+    end
+    start_up(command.c[63:32]);
+    if (error_count != 0) begin
+      fail($sformatf("the case was generated for LANES %0d, and ID does not match", command.a));
       finish_run();
     end
 
@@ -711,6 +791,26 @@ module firebrat_tb;
             fail($sformatf("0x%03x never read 0x%08x under mask 0x%08x (last 0x%08x)", command.a[11:0],
                            command.b, command.c[31:0], value));
           end
+        end
+        OP_POLL_MIN: begin
+          polls = 0;
+          do begin
+            if (polls > 0) begin
+              repeat (2) @(posedge clk_fab);
+            end
+            register_read(command.a[11:0], 1'b1, value, error);
+            polls++;
+          end while (value < command.b && polls < command.c[63:32]);
+          if (value < command.b || value > command.c[31:0]) begin
+            fail($sformatf("0x%03x reads %0d after %0d polls, expected %0d to %0d", command.a[11:0], value, polls,
+                           command.b, command.c[31:0]));
+          end else begin
+            $display("Window opens with 0x%03x at %0d (from %0d) at %t", command.a[11:0], value, command.b,
+                     $realtime);
+          end
+        end
+        OP_REQ_HOLD: begin
+          request_hold(command);
         end
         OP_WAIT_FAB: begin
           repeat (command.b) @(posedge clk_fab);

@@ -9,8 +9,10 @@ reference model. Run from anywhere: python3 tests/cases/gen_cases.py
 """
 
 import argparse
+import copy
 import os
 import random
+import re
 import sys
 
 CASES = os.path.dirname(os.path.abspath(__file__))
@@ -28,6 +30,8 @@ OP_WRITE = 0x10
 OP_READ = 0x11
 OP_SAVE = 0x12
 OP_POLL = 0x13
+OP_POLL_MIN = 0x14
+OP_REQ_HOLD = 0x15
 OP_WAIT_FAB = 0x20
 OP_WAIT_CORE = 0x21
 OP_ING_WORD = 0x30
@@ -89,8 +93,14 @@ T_SENT = 0x13
 T_CYCLES = 0x14
 T_ARRIVAL = 0x15
 
-LANES = 4
+LANES = 6
 FULL_MASK = 0xFFFFFFFF
+
+# Rate windows, in items of the measured frame and in clk_core cycles
+WINDOW_OPEN = 560
+WINDOW_SLACK = 80
+WINDOW_CYCLES = 150
+TILE_PACKAGE = os.path.join(ROOT, "rtl", "tile", "tile_pkg.sv")
 
 
 def tile_address(tile, register):
@@ -125,7 +135,8 @@ class Case:
         self.gate = 0
         self.written_tiles = set()
         self.frame_len = 1024
-        self.command(OP_HEADER, a=LANES, b=watchdog, c=seed)
+        identification = self.array.read_register(ID)
+        self.command(OP_HEADER, a=LANES, b=watchdog, c=identification << 32 | seed)
 
     # Encoding
 
@@ -164,11 +175,7 @@ class Case:
 
     def read_model(self, tile, register, mask=FULL_MASK, retry=False):
         """Read a tile register and compare it with the model's value."""
-        if register == T_SENT:
-            # SENT counts forwarded samples and results, every item the tile sent east
-            value = len(self.array.tile_output(tile)) & FULL_MASK
-        else:
-            value = self.array.read_tile_register(tile, register)
+        value = self.array.read_tile_register(tile, register)
         self.read(tile_address(tile, register), value, mask, retry=retry)
 
     def save(self, address, slot):
@@ -176,6 +183,15 @@ class Case:
 
     def poll(self, address, value, mask=FULL_MASK, tries=2000):
         self.command(OP_POLL, a=address, b=value, c=(tries << 32) | mask)
+
+    def poll_min(self, address, minimum, maximum, tries=4000):
+        """Poll a counter until it reaches `minimum`; fail if it has passed `maximum`."""
+        self.command(OP_POLL_MIN, a=address, b=minimum, c=(tries << 32) | maximum)
+
+    def request_hold(self, first, second):
+        """Read `first` with reg_req held past reg_ack, then `first` and `second` back to back."""
+        values = [self.array.read_register(address) for address in (first, second)]
+        self.command(OP_REQ_HOLD, a=first, b=second, c=values[1] << 32 | values[0])
 
     def wait_fab(self, cycles):
         self.command(OP_WAIT_FAB, b=cycles)
@@ -201,6 +217,8 @@ class Case:
 
     def commit(self):
         """Send a CMT marker with the feeder idle and wait until it has passed the tiles."""
+        self.drain()
+        self.egress_wait()
         self.write(COMMIT, 1)
         self.array.commit()
         self.poll(COMMIT, 0, 1)
@@ -298,10 +316,38 @@ class Case:
         self.save(tile_address(tile, register), slot)
         self.save(tile_address(tile, T_CYCLES), slot + 1)
 
-    def figure_rate(self, figure, end, start, cycles_end, cycles_start, multiplier=1, per_lane=False, pairs=1):
+    def figure_rate(self, figure, end, start, cycles_end, cycles_start, multiplier=1, per_lane=False, pairs=1,
+                    minimum=0.0):
         flags = int(per_lane) | (pairs << 4)
-        self.command(OP_FIG_RATE, flags=flags, a=figure, b=multiplier,
+        self.command(OP_FIG_RATE, flags=flags, a=figure, b=round(minimum * 1000) << 16 | multiplier,
                      c=end | start << 8 | cycles_end << 16 | cycles_start << 24)
+
+    def counter(self, tile, register):
+        """The model's SAMPLES or SENT of one tile."""
+        model_tile = self.array.tiles[tile]
+        return model_tile.samples_count if register == T_SAMPLES else model_tile.sent_count
+
+    def measure_rate(self, figure, tiles, register, bases, multiplier=1, per_lane=False, minimum=1.0,
+                     figure_from=None, figure_to=None, slot=20):
+        """Read a counter of each tile twice inside one frame and print the lowest rate.
+
+        `bases` holds each tile's counter at the start of the measured frame. The window opens once the
+        last tile has counted WINDOW_OPEN items of the frame, past the ingress half boundary, and
+        closes well before the frame's end, where the egress packer waits for a free half.
+        """
+        last = max(tiles)
+        self.poll_min(tile_address(last, register), bases[last] + WINDOW_OPEN, bases[last] + WINDOW_OPEN + WINDOW_SLACK)
+        if figure_from is not None:
+            self.figure_time(figure_from)
+        for position, tile in enumerate(tiles):
+            self.save_pair(tile, register, slot + 4 * position)
+        self.wait_core(WINDOW_CYCLES)
+        for position, tile in enumerate(tiles):
+            self.save_pair(tile, register, slot + 2 + 4 * position)
+        if figure_to is not None:
+            self.figure_time(figure_to)
+        self.figure_rate(figure, slot + 2, slot, slot + 3, slot + 1, multiplier=multiplier, per_lane=per_lane,
+                         pairs=len(tiles), minimum=minimum)
 
     def figure_time(self, figure):
         self.command(OP_FIG_TIME, a=figure)
@@ -334,7 +380,17 @@ def kernel(op, coef=0, count=0, shift=0, next_entry=0, emit=False, dual=False, c
 FORWARD = [fm.MODE_FORWARD] * fm.TILES
 
 
-def measure_hop(case, samples, final):
+def measured_frames(case, count, measured, tiles, register):
+    """Queue `count` frames; return each tile's counter at the start of frame `measured`."""
+    bases = {}
+    for index in range(count):
+        if index == measured:
+            bases = {tile: case.counter(tile, register) for tile in tiles}
+        case.frame(case.random_samples(1024), mark_after_part0=True)
+    return bases
+
+
+def measure_hop(case, samples, final, expected):
     """Send a 1024-sample frame whose second half waits, and read ARRIVAL of every tile."""
     gate = case.next_gate()
     mark = case.frame(samples, gate_before_part1=gate, mark_after_part0=True)
@@ -342,7 +398,7 @@ def measure_hop(case, samples, final):
     case.wait_core(900)
     for tile in range(fm.TILES):
         case.save(tile_address(tile, T_ARRIVAL), tile)
-    case.command(OP_FIG_HOP, flags=int(final), c=0)
+    case.command(OP_FIG_HOP, flags=int(final) | 2, b=expected, c=0)
     case.open_gate()
     return mark
 
@@ -352,19 +408,14 @@ def forward_case():
     case.note("forward mode, hop latency")
     case.configure(FORWARD)
     case.frame_registers(frame_len=1024, block_len=1024)
-    measure_hop(case, case.random_samples(1024), final=False)
+    measure_hop(case, case.random_samples(1024), final=False, expected=2)
     case.egress_wait()
 
     # Stream frames back to back
     case.note("long stream, ring rate")
     case.frame_registers(block_len=256)
-    marks = [case.frame(case.random_samples(1024), mark_after_part0=True) for _ in range(4)]
-    case.wait_mark(marks[2] - 1)
-    case.wait_core(100)
-    case.save_pair(7, T_SENT, 10)
-    case.wait_core(500)
-    case.save_pair(7, T_SENT, 12)
-    case.figure_rate(FIG_RING_RATE, 12, 10, 13, 11)
+    bases = measured_frames(case, 4, 2, [7], T_SENT)
+    case.measure_rate(FIG_RING_RATE, [7], T_SENT, bases)
     case.egress_wait()
 
     # Both mode with a kernel that emits only at the end of the block
@@ -372,7 +423,7 @@ def forward_case():
     case.frame_registers(block_len=1024)
     quiet = kernel(fm.OP_CMAC, count=1023, shift=20, emit=False)
     case.configure([fm.MODE_BOTH] * fm.TILES, {t: [quiet] for t in range(fm.TILES)})
-    measure_hop(case, case.random_samples(1024), final=True)
+    measure_hop(case, case.random_samples(1024), final=True, expected=3)
     case.egress_wait()
     case.read(TILE_BUSY, 0)
     case.finish()
@@ -391,13 +442,12 @@ def consume_case():
     case.frame_registers(fill_len=0)
     case.egress_wait()
     case.read_model(3, T_STATUS, mask=0x3D)
-    marks = [case.frame(case.random_samples(1024), mark_after_part0=True) for _ in range(4)]
-    case.wait_mark(marks[2] - 1)
-    case.wait_core(100)
-    case.save_pair(3, T_SENT, 10)
-    case.wait_core(500)
-    case.save_pair(3, T_SENT, 12)
-    case.figure_rate(FIG_CONSUME_RATE, 12, 10, 13, 11)
+    case.frame(case.random_samples(1024))
+
+    # Measure with one egress half per block
+    case.frame_registers(block_len=256)
+    bases = measured_frames(case, 4, 2, [3], T_SENT)
+    case.measure_rate(FIG_CONSUME_RATE, [3], T_SENT, bases)
     case.egress_wait()
     case.read_model(3, T_SENT)
     case.read_model(3, T_SAMPLES)
@@ -418,19 +468,12 @@ def computing_case(name, seed, computing, measured, frames, figure_from, figure_
     case.frame_registers(frame_len=1024, block_len=1024, fill_len=16 * len(computing))
     case.frame(case.fill_frame(coefficients, 1024 - 16 * len(computing)))
     case.frame_registers(fill_len=0)
-    marks = [case.frame(case.random_samples(1024), mark_after_part0=True) for _ in range(frames)]
 
-    # Measure computing tiles inside one block, after every tile has passed the block's start
-    case.wait_mark(marks[2] - 1)
-    case.wait_core(120)
-    case.figure_time(figure_from)
-    for position, tile in enumerate(measured):
-        case.save_pair(tile, T_SAMPLES, 20 + 4 * position)
-    case.wait_core(200)
-    for position, tile in enumerate(measured):
-        case.save_pair(tile, T_SAMPLES, 22 + 4 * position)
-    case.figure_time(figure_to)
-    case.figure_rate(lane_figure, 22, 20, 23, 21, multiplier=6 if dual else 4, per_lane=True, pairs=len(measured))
+    # Measure computing tiles inside one block
+    bases = measured_frames(case, frames, 2, measured, T_SAMPLES)
+    macs = {2: 4, 4: 4, 6: 6}[LANES]
+    case.measure_rate(lane_figure, measured, T_SAMPLES, bases, multiplier=macs, per_lane=True,
+                      minimum=1.0, figure_from=figure_from, figure_to=figure_to)
     case.egress_wait()
     for tile in computing:
         case.read_model(tile, T_SAMPLES)
@@ -589,6 +632,13 @@ def first_samples_of(words):
     return samples
 
 
+def busy_after(array, samples, count):
+    """TILE_BUSY once the first `count` samples of a frame have drained through a copy of the model."""
+    probe = copy.deepcopy(array)
+    probe._run(probe.feeder.tag_frame(samples)[:count])
+    return sum(1 << tile for tile in range(fm.TILES) if probe.tiles[tile].busy)
+
+
 def both_stalls_case():
     case = Case("both_stalls", seed=808, watchdog=40000)
     case.note("both mode with egress pauses")
@@ -612,9 +662,15 @@ def both_stalls_case():
     case.frame(repeated)
     first_words = case.array.egress_words()[before:]
     before = len(case.array.egress_words())
-    case.frame(repeated, idle_before_part1=1500)
+    busy = busy_after(case.array, repeated, 512)
+    gate = case.next_gate()
+    case.frame(repeated, gate_before_part1=gate)
     second_words = case.array.egress_words()[before:]
     assert first_words == second_words, "the model gives different output for the same frame"
+
+    # Hold the second half until the ring has stopped with results waiting in the both-mode tiles
+    case.poll(TILE_BUSY, busy, tries=3000)
+    case.open_gate()
     case.drain()
     case.command(OP_PAUSER, flags=0)
     case.egress_wait()
@@ -683,13 +739,11 @@ def arith_case():
     case.frame_registers(frame_len=1024, block_len=1024, fill_len=16)
     case.frame(case.fill_frame(case.random_samples(16), 1008))
     case.frame_registers(fill_len=0, block_len=511)
-    marks = [case.frame(case.random_samples(1024, scale=16000), mark_after_part0=True) for _ in range(3)]
-    case.wait_mark(marks[1] - 1)
-    case.wait_core(100)
-    case.save_pair(2, T_SENT, 10)
-    case.wait_core(400)
-    case.save_pair(2, T_SENT, 12)
-    case.figure_rate(FIG_BUTTERFLY_RATE, 12, 10, 13, 11)
+    case.frame(case.random_samples(1024, scale=16000), mark_after_part0=True)
+    bases = {2: case.counter(2, T_SENT)}
+    case.frame(case.random_samples(1024, scale=16000), mark_after_part0=True)
+    case.frame(case.random_samples(1024, scale=16000), mark_after_part0=True)
+    case.measure_rate(FIG_BUTTERFLY_RATE, [2], T_SENT, bases, minimum=0.66 if LANES == 2 else 1.0)
     case.egress_wait()
 
     # Full-scale negative CMAC over 512 and 1024 samples on tile 5
@@ -724,6 +778,10 @@ def arith_case():
 
 def ownership_case():
     case = Case("ownership", seed=1111, watchdog=80000)
+    case.note("reg_req held through the cycle after reg_ack")
+    case.request_hold(ID, FRAME_LEN)
+    case.request_hold(FRAME_LEN, ID)
+
     case.note("writes into a half the core owns")
     case.configure(FORWARD)
     case.write(IRQ_ENABLE, 0xF)
@@ -807,11 +865,32 @@ def commit_case():
     case.finish()
 
 
+def package_lanes(path=TILE_PACKAGE):
+    """Read TILE_LANES from the tile package, or stop."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        sys.exit("cannot read %s: %s" % (path, error))
+    text = re.sub(r"//[^\n]*", "", text)
+    found = re.findall(r"\blocalparam\s+(?:int\s+)?TILE_LANES\s*=\s*(\d+)\s*;", text)
+    if len(found) != 1:
+        sys.exit("cannot find one TILE_LANES = <number>; in %s" % path)
+    return int(found[0])
+
+
 def main():
     global LANES
     parser = argparse.ArgumentParser(description="Write the testbench cases")
-    parser.add_argument("--lanes", type=int, default=4, help="LANES of the design (default 4)")
-    LANES = parser.parse_args().lanes
+    parser.add_argument("--lanes", type=int, help="LANES of the design (default: TILE_LANES of the tile package)")
+    arguments = parser.parse_args()
+    if arguments.lanes is None:
+        LANES = package_lanes()
+        print("LANES %d from %s" % (LANES, os.path.relpath(TILE_PACKAGE, ROOT)))
+    else:
+        LANES = arguments.lanes
+    if LANES not in (2, 4, 6):
+        sys.exit("LANES must be 2, 4 or 6, not %d" % LANES)
     print("Cases for LANES %d" % LANES)
     forward_case()
     consume_case()
