@@ -1,7 +1,5 @@
 #!/bin/bash
-# Run every testbench run
-#
-# Usage: tests/run_bench.sh [--poppy] [--seed N] [RUN ...]
+# Testbench runs
 
 set -u
 
@@ -12,8 +10,9 @@ seed=1
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --poppy) simulator=poppy ;;
+    --four-state) simulator=poppy ;;
     --seed) seed="$2"; shift ;;
+    -*) echo "usage: tools/bench.sh [--four-state] [--seed N] [RUN ...]"; exit 2 ;;
     *) runs+=("$1") ;;
   esac
   shift
@@ -42,13 +41,13 @@ passed=0
 failed=0
 start_all=$(date +%s.%N)
 for run in "${runs[@]}"; do
-  log="$build/logs/$run.$simulator.log"
+  log="$build/logs/$run.$simulator.seed$seed.log"
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
-    "$build/obj/firebrat_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+    "$build/obj/firebrat_tb" "+test=$run" "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
   else
     poppy sim -f tb/firebrat_tb.f --top firebrat_tb --seed "$seed" \
-      "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+      "+test=$run" "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
   fi
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
