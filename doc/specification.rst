@@ -222,7 +222,8 @@ The coefficient word w holds wI in bits 31 to 16 and wQ in bits 15 to 0. Lanes c
      - one result per step
 
 The butterfly's held sample a reaches the readout as a third term, shifted by 15 to match the Q15
-twiddle. An EOB on an even step ends a butterfly without b, and then b is taken as zero.
+twiddle. A butterfly without b, because an EOB or the end of the entry's loop falls on an even step, takes b
+as zero and gives a·2^15 twice.
 
 Lanes in pairs
 ~~~~~~~~~~~~~~
@@ -376,6 +377,12 @@ A word that ends a block with one sample has zero in its second half. The packer
 fabric when it is full or right after a word that ends a block. The reader streams the half's words on
 ``egr_data``, one per fabric cycle while ``EGR_PAUSE`` is clear, marks the word that ends a block with
 ``egr_last``, and returns the half.
+
+Every handover costs a round trip through the synchronizers of both domains on top of the reader's
+stream. With blocks of 256 samples or more, a half holds enough words to
+hide it, and the array sustains one sample per cycle. With short blocks the halves are handed over
+after few words, and the ring waits for the reader. The bench measured 0.985 samples per cycle with
+128-sample blocks.
 
 Crossings
 ~~~~~~~~~
