@@ -1,0 +1,66 @@
+Runs
+====
+
+Every layout run that decided something has a row here, and a record beside this file where it
+changed the design or the flow. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's
+uncertainties. Before the clock tree, clocks are ideal and hold is shown unrepaired. Overflow and
+router DRC counts appear once a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Cells placed
+     - Record
+   * - P1
+     - tile
+     - detailed placement
+     - −60.0
+     - −2,126.6
+     - −8.7
+     - 
+     - 
+     - 
+     - 14,337
+     - ``placement_trial.rst``
+   * - P2
+     - tile
+     - detailed placement
+     - −9.9
+     - −65.5
+     - −8.7
+     - 
+     - 
+     - 
+     - 14,171
+     - ``placement_trial.rst``
+   * - P3
+     - tile
+     - detailed placement
+     - +41.5
+     - 0
+     - −8.7
+     - 
+     - 
+     - 3,145
+     - 18,347
+     - ``placement_trial.rst``
+   * - P3
+     - top
+     - detailed placement
+     - +30.3
+     - 0
+     - −8.5
+     - 
+     - 
+     - 
+     - 6,548
+     - ``placement_trial.rst``
