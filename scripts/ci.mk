@@ -3,7 +3,7 @@
 CI_OUT ?= $(BUILD)/ci
 CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
 CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-model
 
