@@ -175,11 +175,9 @@ register. For the scale kernel that is ``READOUT_LATENCY`` + 2 = 8 cycles (``LAN
 ``READOUT_LATENCY`` is 6), so 8 slots stream one result per cycle.
 
 Both mode sets the depth. A result falls due only after the forwarded copy of the sample 8 pops later,
-so when step k is decided, the steps k−8 to k all hold their slots. Without dual steps the worst case
-over those nine steps is 11 results: a butterfly pair, seven one-result steps, and a butterfly ended
-by an EOB on its even step. With ``LANES`` = 6 nine dual CMAC steps hold 18. The queue is therefore 11
-entries deep with ``LANES`` = 2 or 4, and 18 with ``LANES`` = 6. With fewer slots a both-mode tile
-deadlocks.
+so when step k is decided, the steps k−8 to k all hold their slots. Each of them can give two results,
+as a one-step butterfly or a dual CMAC step does, so the queue is 18 entries deep. With fewer slots a
+both-mode tile deadlocks.
 
 Kernels
 ~~~~~~~

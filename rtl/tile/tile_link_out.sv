@@ -31,10 +31,9 @@ module tile_link_out #(
 
   // A scale result reserves its slot at fire and frees it when its dequeue is decided, READOUT_LATENCY + 2
   // cycles later, so that many slots stream one result per cycle. In both mode the nine steps from k - 8 to k
-  // hold their slots together. Without dual outputs that is 11 results at most: a butterfly pair, seven
-  // one-result steps and a butterfly ended by an EOB on its even step. With dual outputs it is 18.
+  // hold their slots together, and each can give two results (a one-step butterfly or a dual step), so 18.
   localparam int STREAM_DEPTH = tile_pkg::READOUT_LATENCY + 2;
-  localparam int ORDER_DEPTH  = (LANES == 6) ? 18 : 11;
+  localparam int ORDER_DEPTH  = 18;
   localparam int QUEUE_DEPTH  = (STREAM_DEPTH > ORDER_DEPTH) ? STREAM_DEPTH : ORDER_DEPTH;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);

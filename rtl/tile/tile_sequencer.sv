@@ -154,14 +154,14 @@ module tile_sequencer
   assign loop_end       = (iteration == count) || is_eob;
   assign odd            = iteration[0];
   assign dual           = (LANES == 6) && dual_flag && (op == OP_CMAC);
-  assign butterfly_hold = (op == OP_BFLY) && !odd && !is_eob;
+  assign butterfly_hold = (op == OP_BFLY) && !odd && !loop_end;
   assign pair_op        = (op == OP_CMAC) || (op == OP_BFLY);
   assign two_cycle      = (LANES == 2) && pair_op && !butterfly_hold;
 
   always_comb begin
     unique case (op)
       OP_SCALE: emit = 1'b1;
-      OP_BFLY:  emit = odd || is_eob;
+      OP_BFLY:  emit = odd || loop_end;
       default:  emit = loop_end && (emit_flag || is_eob);
     endcase
   end

@@ -359,7 +359,7 @@ module tile_smoke_tb #(
 
     // Apply the operation
     if (op == BFLY) begin
-      if (!odd && !eob) begin
+      if (!odd && !loop_end) begin
         model_held = x[31:0];
         hold = 1'b1;
       end else begin
@@ -544,6 +544,88 @@ module tile_smoke_tb #(
         step = step + 1;
       end
     end
+  endtask
+
+  // Stream one block with hand-computed results, checking the bench model against them
+  task automatic literal_block(input logic [31:0] values [$], input int counts [$], input logic [31:0] results [$],
+                               input logic both, input string name);
+    int          next_result;
+    int          model_results;
+    int          disagreements;
+    int          owed_step [$];
+    logic [33:0] owed_result [$];
+    logic [33:0] x;
+    logic [33:0] expected;
+    logic [33:0] model_result [2];
+    next_result = 0;
+    disagreements = 0;
+    for (int k = 0; k < values.size(); k++) begin
+      x = sample((k == values.size() - 1) ? EOB : DATA, values[k]);
+      send_queue.push_back(x);
+      model_step(x, !both, model_results, model_result);
+      if (model_results != counts[k]) begin
+        disagreements = disagreements + 1;
+      end
+
+      // Tag the results as the mode does and queue them in output order
+      for (int r = 0; r < counts[k]; r++) begin
+        expected = sample((!both && x[33:32] == EOB && r == counts[k] - 1) ? EOB : DATA, results[next_result]);
+        if (r < model_results && model_result[r] !== expected) begin
+          disagreements = disagreements + 1;
+        end
+        if (both) begin
+          owed_step.push_back(k);
+          owed_result.push_back(expected);
+        end else begin
+          expect_queue.push_back(expected);
+        end
+        next_result = next_result + 1;
+      end
+      if (both && x[33:32] == DATA) begin
+        expect_queue.push_back(x);
+        while (owed_step.size() != 0 && owed_step[0] <= k - 8) begin
+          void'(owed_step.pop_front());
+          expect_queue.push_back(owed_result.pop_front());
+        end
+      end else if (both) begin
+        while (owed_step.size() != 0) begin
+          void'(owed_step.pop_front());
+          expect_queue.push_back(owed_result.pop_front());
+        end
+        expect_queue.push_back(x);
+      end
+    end
+    check(disagreements == 0 && next_result == results.size(),
+          $sformatf("bench model agrees with the hand-computed results of %s", name));
+  endtask
+
+  // Run the even-step butterfly program on hand-computed blocks
+  // The store holds 0.5 everywhere, so W times b is b/2. Entry 0 is a butterfly of three steps, entry 1 a
+  // scale, entries 2 and 3 butterflies of one step with shifts 16 and 14.
+  task automatic even_step_blocks(input logic both);
+    logic [31:0] values [$];
+    int          counts [$];
+    logic [31:0] results [$];
+
+    // Send a block that walks the whole program and a pair ended by its EOB
+    values = '{32'h0064_ff38, 32'h0040_0020, 32'h1234_fffb, 32'h0007_fff7, 32'h0003_fff9, 32'h5000_ff9c,
+               32'h8000_0001, 32'h000a_0014};
+    counts = '{0, 2, 2, 1, 2, 2, 0, 2};
+    results = '{32'h0084_ff48, 32'h0044_ff28, 32'h1234_fffb, 32'h1234_fffb, 32'h0004_fffc, 32'h0002_fffc,
+                32'h0002_fffc, 32'h7fff_ff38, 32'h7fff_ff38, 32'h8005_000b, 32'h8000_fff7};
+    literal_block(values, counts, results, both, "the program walk");
+
+    // Send a one-sample block, a butterfly ended by its EOB
+    values = '{32'hffff_0001};
+    counts = '{2};
+    results = '{32'hffff_0001, 32'hffff_0001};
+    literal_block(values, counts, results, both, "the one-sample block");
+
+    // Send a block whose butterfly ends its loop on an even step before the scale entry
+    values = '{32'h0002_0004, 32'h0006_0008, 32'h0001_0001, 32'h0010_0020};
+    counts = '{0, 2, 2, 1};
+    results = '{32'h0005_0008, 32'hffff_0000, 32'h0001_0001, 32'h0001_0001, 32'h0008_0010};
+    literal_block(values, counts, results, both, "the short block");
   endtask
 
   // Measure the cycles between a lone sample and its output
@@ -750,6 +832,91 @@ module tile_smoke_tb #(
     stall_percent = 40;
     both_blocks(30, 20, 32767);
     drain("butterfly in both mode with stalls");
+
+    // Butterfly whose loop ends on an even step
+    for (int both = 0; both < 2; both++) begin
+      string mode_name;
+      mode_name = both ? "both mode" : "consume mode";
+      $display("Butterfly ending its loop on an even step, %s", mode_name);
+      reset_tile();
+      model_saturated = 1'b0;
+      gap_percent = 0;
+      stall_percent = 0;
+      clear_program();
+      kernel_program[0] = kernel_entry(BFLY, 0, 2, 15, 1, 1'b0);
+      kernel_program[1] = kernel_entry(SCALE, 0, 0, 15, 2, 1'b0);
+      kernel_program[2] = kernel_entry(BFLY, 0, 0, 16, 3, 1'b0);
+      kernel_program[3] = kernel_entry(BFLY, 0, 0, 14, 0, 1'b0);
+      configure(both ? 2'd2 : 2'd1, 1'b1);
+      fill_constant(32'h4000_0000);
+      model_reset();
+      drain($sformatf("marker and fill for the even-step program in %s", mode_name));
+      even_step_blocks(1'(both));
+      drain($sformatf("even-step butterfly gives a twice and the next entry follows, %s", mode_name));
+      check_saturation($sformatf("STATUS.SAT after the even-step blocks in %s", mode_name));
+      gap_percent = 20;
+      stall_percent = 40;
+      even_step_blocks(1'(both));
+      drain($sformatf("even-step butterfly with stalls, %s", mode_name));
+
+      // Mix even-step butterflies with pairs, FIR, scale and random coefficients
+      reset_tile();
+      model_saturated = 1'b0;
+      gap_percent = 0;
+      stall_percent = 0;
+      clear_program();
+      kernel_program[0] = kernel_entry(BFLY, 3, 2, 15, 1, 1'b0);
+      kernel_program[1] = kernel_entry(FIR, 6, 1, 15, 2, 1'b1);
+      kernel_program[2] = kernel_entry(BFLY, 9, 0, 16, 3, 1'b0);
+      kernel_program[3] = kernel_entry(BFLY, 1, 0, 14, 4, 1'b0);
+      kernel_program[4] = kernel_entry(SCALE, 5, 0, 15, 5, 1'b0);
+      kernel_program[5] = kernel_entry(BFLY, 12, 4, 15, 0, 1'b0);
+      configure(both ? 2'd2 : 2'd1, 1'b1);
+      fill_store(0);
+      model_reset();
+      drain($sformatf("marker and fill for the mixed even-step program in %s", mode_name));
+      if (both) begin
+        both_blocks(30, 30, 32767);
+      end else begin
+        consume_blocks(30, 30, 32767);
+      end
+      drain($sformatf("mixed even-step program at full rate, %s", mode_name));
+      gap_percent = 20;
+      stall_percent = 40;
+      if (both) begin
+        both_blocks(30, 30, 32767);
+      end else begin
+        consume_blocks(30, 30, 32767);
+      end
+      drain($sformatf("mixed even-step program with stalls, %s", mode_name));
+      check_saturation($sformatf("STATUS.SAT after the mixed even-step program in %s", mode_name));
+
+      // Run one-step butterflies back to back, two results for every sample
+      reset_tile();
+      model_saturated = 1'b0;
+      gap_percent = 0;
+      stall_percent = 0;
+      clear_program();
+      kernel_program[0] = kernel_entry(BFLY, 0, 0, 16, 0, 1'b0);
+      configure(both ? 2'd2 : 2'd1, 1'b1);
+      fill_store(0);
+      model_reset();
+      drain($sformatf("marker and fill for the one-step butterfly in %s", mode_name));
+      if (both) begin
+        both_blocks(20, 40, 32767);
+      end else begin
+        consume_blocks(20, 40, 32767);
+      end
+      drain($sformatf("one-step butterflies at full rate, %s", mode_name));
+      gap_percent = 20;
+      stall_percent = 40;
+      if (both) begin
+        both_blocks(20, 40, 32767);
+      end else begin
+        consume_blocks(20, 40, 32767);
+      end
+      drain($sformatf("one-step butterflies with stalls, %s", mode_name));
+    end
 
     // Sticky saturation flag
     $display("Saturation status");
