@@ -5,7 +5,7 @@ CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
 CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-model
+.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-model check-placed-tile check-placed-top
 
 # Bench and design checks of both levels
 ci-signoff:
@@ -14,10 +14,24 @@ ci-signoff:
 	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)"
 	signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)
 
+# Constraint coverage, supplies and macros of a placed level
+# A constraint that matches nothing shows only as a warning when the SDC is read, so the log is searched.
+define check_placed_template
+check-placed-$(2): $(BUILD)/$(1)/7_place.odb
+	@mkdir -p $(CI_OUT)
+	$$(call run_stage,$(1),flow/check_placed.tcl,$(BUILD)/$(1)/7_place.odb,$(CI_OUT)/check_$(1))
+	@if grep -E "WARNING STA-[0-9]+\].* not found" $(CI_OUT)/check_$(1).log; then \
+	  echo "ci: a constraint of $(1) matches nothing"; exit 1; fi
+endef
+$(eval $(call check_placed_template,$(TILE),tile))
+$(eval $(call check_placed_template,$(TOP),top))
+
 # Tile flow through global placement, then equivalence of its netlist
 ci-flow:
 	@echo "ci: tile flow through placement"
 	$(MAKE) place-tile
+	@echo "ci: placed tile checks"
+	$(MAKE) check-placed-tile
 	@echo "ci: equivalence of the placed tile netlist"
 	$(MAKE) equivalence-tile
 
@@ -25,8 +39,8 @@ ci-flow:
 ci-early: ci-flow
 	@echo "ci: early sign-off of $(TILE) on $(CI_PLACED_TILE)"
 	signoff run signoff/$(TILE).toml --early $(CI_PLACED_TILE) --out $(CI_OUT)/early/$(TILE)
-	@echo "ci: synthesis of $(TOP)"
-	$(MAKE) synth-top
+	@echo "ci: synthesis of $(TOP), with the tile's views of every corner"
+	$(MAKE) abstract-tile synth-top
 	@echo "ci: early sign-off of $(TOP) on $(CI_SYNTH_TOP)"
 	signoff run signoff/$(TOP).toml --early $(CI_SYNTH_TOP) --out $(CI_OUT)/early/$(TOP)
 
