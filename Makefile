@@ -176,3 +176,4 @@ env-%:
 	@echo export DESIGN=$* BUILD_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=$(SDC_$*) \
 	  MACRO_LEFS=\"$(MACRO_LEFS_$*)\" MACRO_LIBS=\"$(MACRO_LIBS_$*)\" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  TECH_LEF=$(TECH_LEF) CELL_LEFS=\"$(CELL_LEFS)\" LIBS_SLOW=\"$(LIBS_SLOW)\"
+include flow/top.mk

@@ -21,6 +21,12 @@ set south_strip 15.0
 set east_margin 10.0
 set north_margin 5.0
 set macro_halo 2.0
+set region_modules {
+  ingress_channel {u_ingress_writer u_ingress_feeder}
+  egress_channel {u_egress_packer u_egress_reader}
+}
+set region_rounds 3
+set region_net_limit 16
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
 
@@ -45,11 +51,30 @@ set strap_m7_width 0.544
 set strap_m7_pitch 10.8
 set strap_m7_offset 2.0
 set strap_m8_width 1.6
-set strap_m8_pitch 21.6
-set strap_m8_offset 4.0
+set strap_m8_pitch 8.0
 set strap_m9_width 1.6
-set strap_m9_pitch 21.6
-set strap_m9_offset 4.0
+set strap_m9_pitch 8.0
+
+# Space the M6 to M7 cuts 78 nm apart, the pitch of the technology's own via rule, because pdngen's
+# default leaves 34 nm between them where the rule deck wants 45. M8 to M9 cuts are spaced for the GDS check.
+set via_m6_m7_pitch 0.078
+set via_m8_m9_pitch 0.114
+
+# Each rail's M8 and M9 straps lie 8 um apart, VDD at 4 + 8k um and VSS at 8k um from the die's
+# origin, so that every 16 um pad of the bump grid covers two straps of its own rail.
+set supply_strap_first 4.0
+
+# Floorplan IR drop
+set power_net VDD
+set supply_voltage 0.7
+set ir_share_pct 2.5
+set sram_master fakeregfile_128x64
+set sram_power 2e-3
+set ingress_sram_pattern {*ingress*}
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_origin {VDD {25.0 25.0} VSS {25.0 50.0}}
+set ir_picture_resolution 0.12
 
 # Scan
 set scan_chains {clk_core {16} clk_fab {17}}

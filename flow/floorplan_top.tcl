@@ -77,6 +77,128 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Check that each SRAM is unrotated and faces its signal pins to the logic channel
+set channel_middle [expr {round(($west_sram_x + $sram_width + $east_sram_x) / 2 * $dbu)}]
+foreach name [concat $ingress_srams $egress_srams] {
+  set inst [$block findInst $name]
+  set bbox [$inst getBBox]
+  set pin_sum 0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      incr pin_sum [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      incr pin_count
+    }
+  }
+  set pin_distance [expr {abs($pin_sum / $pin_count - $channel_middle)}]
+  set body_distance [expr {abs(([$bbox xMin] + [$bbox xMax]) / 2 - $channel_middle)}]
+  if {[$inst getOrient] ni {R0 MY} || $pin_distance >= $body_distance} {
+    error "floorplan: $name in [$inst getOrient] does not face its pins to the channel"
+  }
+}
+puts "floorplan: every SRAM is in R0 or MY with its pins facing the channel"
+
+# Hold the ingress and egress logic in the west column's channel beside their SRAMs. Repair adds
+# the buffers of a region's drivers to its group, so only these short links get regions.
+set channel_left [expr {$west_sram_x + $sram_width + $macro_halo}]
+set channel_right [expr {$east_sram_x - $macro_halo}]
+set region_boxes [dict create \
+  ingress_channel [list $channel_left $upper_row_y $channel_right [expr {$upper_row_y + $tile_height}]] \
+  egress_channel [list $channel_left $lower_row_y $channel_right [expr {$lower_row_y + $tile_height}]]]
+set groups [dict create]
+foreach {region_name box} $region_boxes {
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $region_name]
+  dict set groups $region_name $group
+}
+
+# Assign the named registers and clock gates by module
+set group_of [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set module [lindex [split [$inst getName] .] 0]
+  foreach {region_name modules} $region_modules {
+    if {$module in $modules} {
+      dict set group_of [$inst getName] $region_name
+    }
+  }
+}
+
+# Let each unnamed gate join the region of all the named cells that it shares a net with
+for {set round 0} {$round < $region_rounds} {incr round} {
+  set joined [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $group_of [$inst getName]]} {
+      continue
+    }
+    set neighbours [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $region_net_limit} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {[dict exists $group_of $name]} {
+          dict set neighbours [dict get $group_of $name] 1
+        } elseif {[string first . $name] > 0 && ![[[$other getInst] getMaster] isBlock]} {
+          dict set neighbours free 1
+        }
+      }
+    }
+    if {[dict size $neighbours] == 1 && ![dict exists $neighbours free]} {
+      dict set joined [$inst getName] [lindex [dict keys $neighbours] 0]
+    }
+  }
+  set group_of [dict merge $group_of $joined]
+}
+dict for {name region_name} $group_of {
+  [dict get $groups $region_name] addInst [$block findInst $name]
+}
+foreach region_name [dict keys $region_boxes] {
+  puts [format "floorplan: region %s at %s holds %d cells" $region_name \
+    [dict get $region_boxes $region_name] [llength [[dict get $groups $region_name] getInsts]]]
+}
+
+# Keep global placement out of the tile channels, so that the register block, bridge and reset
+# synchronizers settle in the south strip by their pins; repair may still buffer in the channels
+set tile_boxes [list]
+dict for {index inst} $tiles {
+  set bbox [$inst getBBox]
+  lappend tile_boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+}
+set tile_boxes [lsort -integer -index 0 $tile_boxes]
+set rows_bottom [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 1}]]
+set rows_top [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 3}]]
+set columns_left [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 0}]]
+set columns_right [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 2}]]
+set lower_top [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 3}]]
+set upper_bottom [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 1}]]
+set channel_boxes [list \
+  [list [expr {round(($west_sram_x + $west_column_width - $sram_inset) * $dbu)}] $rows_bottom $columns_left $rows_top] \
+  [list $columns_left $lower_top $columns_right $upper_bottom]]
+foreach box $tile_boxes {
+  lassign $box x0 y0 x1 y1
+  foreach other $tile_boxes {
+    lassign $other u0 v0 u1 v1
+    if {$v0 == $y0 && $u0 > $x1 && $u0 - $x1 <= round($tile_channel * $dbu) + 100} {
+      lappend channel_boxes [list $x1 $y0 $u0 $y1]
+    }
+  }
+}
+foreach box $channel_boxes {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+puts "floorplan: [llength $channel_boxes] soft blockages over the tile channels"
+
 # Place ingress pins at the upper row's height and egress pins at the lower row's, on the west edge
 set ingress_ports [list]
 foreach port [get_ports $ingress_pins] {

@@ -99,57 +99,58 @@ lib = { slow = "build/firebrat_tile/firebrat_tile_ss.lib", typical = "build/fire
 
 # Power feed
 # Bumps sit on a 50 um grid for each rail, VSS rows 25 um above VDD rows, with a pair over the ingress SRAMs.
-# Each bump feeds the M9 straps of its rail under its 16 um pad; the straps of each rail are 8 um apart.
+# Each bump feeds the crossings of its rail's M8 and M9 straps under its 16 um pad. The points below are
+# written by flow/ir_floorplan.tcl into build/firebrat/ir_floorplan/sources.toml and copied here.
 [power]
 sources.VDD = [
-  ["M9", 20.0, 25.0], ["M9", 28.0, 25.0],
-  ["M9", 68.0, 25.0], ["M9", 76.0, 25.0],
-  ["M9", 124.0, 25.0], ["M9", 132.0, 25.0],
-  ["M9", 172.0, 25.0], ["M9", 180.0, 25.0],
-  ["M9", 220.0, 25.0], ["M9", 228.0, 25.0],
-  ["M9", 268.0, 25.0], ["M9", 276.0, 25.0],
-  ["M9", 324.0, 25.0], ["M9", 332.0, 25.0],
-  ["M9", 372.0, 25.0], ["M9", 380.0, 25.0],
-  ["M9", 20.0, 75.0], ["M9", 28.0, 75.0],
-  ["M9", 68.0, 75.0], ["M9", 76.0, 75.0],
-  ["M9", 124.0, 75.0], ["M9", 132.0, 75.0],
-  ["M9", 172.0, 75.0], ["M9", 180.0, 75.0],
-  ["M9", 220.0, 75.0], ["M9", 228.0, 75.0],
-  ["M9", 268.0, 75.0], ["M9", 276.0, 75.0],
-  ["M9", 324.0, 75.0], ["M9", 332.0, 75.0],
-  ["M9", 372.0, 75.0], ["M9", 380.0, 75.0],
-  ["M9", 20.0, 125.0], ["M9", 28.0, 125.0],
-  ["M9", 68.0, 125.0], ["M9", 76.0, 125.0],
-  ["M9", 124.0, 125.0], ["M9", 132.0, 125.0],
-  ["M9", 172.0, 125.0], ["M9", 180.0, 125.0],
-  ["M9", 220.0, 125.0], ["M9", 228.0, 125.0],
-  ["M9", 268.0, 125.0], ["M9", 276.0, 125.0],
-  ["M9", 324.0, 125.0], ["M9", 332.0, 125.0],
-  ["M9", 372.0, 125.0], ["M9", 380.0, 125.0],
+  ["M9", 20.0, 20.0], ["M9", 20.0, 28.0], ["M9", 28.0, 20.0], ["M9", 28.0, 28.0],
+  ["M9", 20.0, 68.0], ["M9", 20.0, 76.0], ["M9", 28.0, 68.0], ["M9", 28.0, 76.0],
+  ["M9", 20.0, 124.0], ["M9", 20.0, 132.0], ["M9", 28.0, 124.0], ["M9", 28.0, 132.0],
+  ["M9", 68.0, 20.0], ["M9", 68.0, 28.0], ["M9", 76.0, 20.0], ["M9", 76.0, 28.0],
+  ["M9", 68.0, 68.0], ["M9", 68.0, 76.0], ["M9", 76.0, 68.0], ["M9", 76.0, 76.0],
+  ["M9", 68.0, 124.0], ["M9", 68.0, 132.0], ["M9", 76.0, 124.0], ["M9", 76.0, 132.0],
+  ["M9", 124.0, 20.0], ["M9", 124.0, 28.0], ["M9", 132.0, 20.0], ["M9", 132.0, 28.0],
+  ["M9", 124.0, 68.0], ["M9", 124.0, 76.0], ["M9", 132.0, 68.0], ["M9", 132.0, 76.0],
+  ["M9", 124.0, 124.0], ["M9", 124.0, 132.0], ["M9", 132.0, 124.0], ["M9", 132.0, 132.0],
+  ["M9", 172.0, 20.0], ["M9", 172.0, 28.0], ["M9", 180.0, 20.0], ["M9", 180.0, 28.0],
+  ["M9", 172.0, 68.0], ["M9", 172.0, 76.0], ["M9", 180.0, 68.0], ["M9", 180.0, 76.0],
+  ["M9", 172.0, 124.0], ["M9", 172.0, 132.0], ["M9", 180.0, 124.0], ["M9", 180.0, 132.0],
+  ["M9", 220.0, 20.0], ["M9", 220.0, 28.0], ["M9", 228.0, 20.0], ["M9", 228.0, 28.0],
+  ["M9", 220.0, 68.0], ["M9", 220.0, 76.0], ["M9", 228.0, 68.0], ["M9", 228.0, 76.0],
+  ["M9", 220.0, 124.0], ["M9", 220.0, 132.0], ["M9", 228.0, 124.0], ["M9", 228.0, 132.0],
+  ["M9", 268.0, 20.0], ["M9", 268.0, 28.0], ["M9", 276.0, 20.0], ["M9", 276.0, 28.0],
+  ["M9", 268.0, 68.0], ["M9", 268.0, 76.0], ["M9", 276.0, 68.0], ["M9", 276.0, 76.0],
+  ["M9", 268.0, 124.0], ["M9", 268.0, 132.0], ["M9", 276.0, 124.0], ["M9", 276.0, 132.0],
+  ["M9", 324.0, 20.0], ["M9", 324.0, 28.0], ["M9", 332.0, 20.0], ["M9", 332.0, 28.0],
+  ["M9", 324.0, 68.0], ["M9", 324.0, 76.0], ["M9", 332.0, 68.0], ["M9", 332.0, 76.0],
+  ["M9", 324.0, 124.0], ["M9", 324.0, 132.0], ["M9", 332.0, 124.0], ["M9", 332.0, 132.0],
+  ["M9", 372.0, 20.0], ["M9", 372.0, 28.0], ["M9", 380.0, 20.0], ["M9", 380.0, 28.0],
+  ["M9", 372.0, 68.0], ["M9", 372.0, 76.0], ["M9", 380.0, 68.0], ["M9", 380.0, 76.0],
+  ["M9", 372.0, 124.0], ["M9", 372.0, 132.0], ["M9", 380.0, 124.0], ["M9", 380.0, 132.0],
 ]
 sources.VSS = [
-  ["M9", 24.0, 50.0], ["M9", 32.0, 50.0],
-  ["M9", 72.0, 50.0], ["M9", 80.0, 50.0],
-  ["M9", 120.0, 50.0], ["M9", 128.0, 50.0],
-  ["M9", 168.0, 50.0], ["M9", 176.0, 50.0],
-  ["M9", 224.0, 50.0], ["M9", 232.0, 50.0],
-  ["M9", 272.0, 50.0], ["M9", 280.0, 50.0],
-  ["M9", 320.0, 50.0], ["M9", 328.0, 50.0],
-  ["M9", 368.0, 50.0], ["M9", 376.0, 50.0],
-  ["M9", 24.0, 100.0], ["M9", 32.0, 100.0],
-  ["M9", 72.0, 100.0], ["M9", 80.0, 100.0],
-  ["M9", 120.0, 100.0], ["M9", 128.0, 100.0],
-  ["M9", 168.0, 100.0], ["M9", 176.0, 100.0],
-  ["M9", 224.0, 100.0], ["M9", 232.0, 100.0],
-  ["M9", 272.0, 100.0], ["M9", 280.0, 100.0],
-  ["M9", 320.0, 100.0], ["M9", 328.0, 100.0],
-  ["M9", 368.0, 100.0], ["M9", 376.0, 100.0],
-  ["M9", 24.0, 150.0], ["M9", 32.0, 150.0],
-  ["M9", 72.0, 150.0], ["M9", 80.0, 150.0],
-  ["M9", 120.0, 150.0], ["M9", 128.0, 150.0],
-  ["M9", 168.0, 150.0], ["M9", 176.0, 150.0],
-  ["M9", 224.0, 150.0], ["M9", 232.0, 150.0],
-  ["M9", 272.0, 150.0], ["M9", 280.0, 150.0],
-  ["M9", 320.0, 150.0], ["M9", 328.0, 150.0],
-  ["M9", 368.0, 150.0], ["M9", 376.0, 150.0],
+  ["M9", 24.0, 48.0], ["M9", 24.0, 56.0], ["M9", 32.0, 48.0], ["M9", 32.0, 56.0],
+  ["M9", 24.0, 96.0], ["M9", 24.0, 104.0], ["M9", 32.0, 96.0], ["M9", 32.0, 104.0],
+  ["M9", 24.0, 144.0], ["M9", 24.0, 152.0], ["M9", 32.0, 144.0], ["M9", 32.0, 152.0],
+  ["M9", 72.0, 48.0], ["M9", 72.0, 56.0], ["M9", 80.0, 48.0], ["M9", 80.0, 56.0],
+  ["M9", 72.0, 96.0], ["M9", 72.0, 104.0], ["M9", 80.0, 96.0], ["M9", 80.0, 104.0],
+  ["M9", 72.0, 144.0], ["M9", 72.0, 152.0], ["M9", 80.0, 144.0], ["M9", 80.0, 152.0],
+  ["M9", 120.0, 48.0], ["M9", 120.0, 56.0], ["M9", 128.0, 48.0], ["M9", 128.0, 56.0],
+  ["M9", 120.0, 96.0], ["M9", 120.0, 104.0], ["M9", 128.0, 96.0], ["M9", 128.0, 104.0],
+  ["M9", 120.0, 144.0], ["M9", 120.0, 152.0], ["M9", 128.0, 144.0], ["M9", 128.0, 152.0],
+  ["M9", 168.0, 48.0], ["M9", 168.0, 56.0], ["M9", 176.0, 48.0], ["M9", 176.0, 56.0],
+  ["M9", 168.0, 96.0], ["M9", 168.0, 104.0], ["M9", 176.0, 96.0], ["M9", 176.0, 104.0],
+  ["M9", 168.0, 144.0], ["M9", 168.0, 152.0], ["M9", 176.0, 144.0], ["M9", 176.0, 152.0],
+  ["M9", 224.0, 48.0], ["M9", 224.0, 56.0], ["M9", 232.0, 48.0], ["M9", 232.0, 56.0],
+  ["M9", 224.0, 96.0], ["M9", 224.0, 104.0], ["M9", 232.0, 96.0], ["M9", 232.0, 104.0],
+  ["M9", 224.0, 144.0], ["M9", 224.0, 152.0], ["M9", 232.0, 144.0], ["M9", 232.0, 152.0],
+  ["M9", 272.0, 48.0], ["M9", 272.0, 56.0], ["M9", 280.0, 48.0], ["M9", 280.0, 56.0],
+  ["M9", 272.0, 96.0], ["M9", 272.0, 104.0], ["M9", 280.0, 96.0], ["M9", 280.0, 104.0],
+  ["M9", 272.0, 144.0], ["M9", 272.0, 152.0], ["M9", 280.0, 144.0], ["M9", 280.0, 152.0],
+  ["M9", 320.0, 48.0], ["M9", 320.0, 56.0], ["M9", 328.0, 48.0], ["M9", 328.0, 56.0],
+  ["M9", 320.0, 96.0], ["M9", 320.0, 104.0], ["M9", 328.0, 96.0], ["M9", 328.0, 104.0],
+  ["M9", 320.0, 144.0], ["M9", 320.0, 152.0], ["M9", 328.0, 144.0], ["M9", 328.0, 152.0],
+  ["M9", 368.0, 48.0], ["M9", 368.0, 56.0], ["M9", 376.0, 48.0], ["M9", 376.0, 56.0],
+  ["M9", 368.0, 96.0], ["M9", 368.0, 104.0], ["M9", 376.0, 96.0], ["M9", 376.0, 104.0],
+  ["M9", 368.0, 144.0], ["M9", 368.0, 152.0], ["M9", 376.0, 144.0], ["M9", 376.0, 152.0],
 ]
