@@ -64,3 +64,14 @@ router DRC counts appear once a run reaches global and detailed routing.
      - 
      - 6,548
      - ``placement_trial.rst``
+   * - P4
+     - top
+     - detailed placement
+     - +25.6
+     - 0
+     - −8.5
+     - 
+     - 
+     - 
+     - 
+     - ``ir_floorplan.rst``
