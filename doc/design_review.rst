@@ -83,7 +83,8 @@ run on the design as it stands.
      - serious
      - The 3% budget is split 0.5% tile and 2.5% top. Bumps are spread over the straps under each pad,
        with a VDD and a VSS bump over the SRAM group.
-     - static IR at both levels, and an IR run on the top's floorplan grid (not run yet)
+     - the IR run on the top's floorplan grid reads 1.76% on VDD and 1.24% on VSS, with the SRAM pins
+       at about 0.6%. Sign-off's static IR at both levels is not run yet
    * - RC-1
      - In both mode the order of results and forwarded samples depended on when the fabric handed over
        the second half, and an EOB could overtake queued results.
