@@ -14,6 +14,7 @@ include scripts/ci.mk
 
 .DEFAULT_GOAL := place-top
 .PHONY: FORCE synth-tile floorplan-tile pdn-tile scan-tile place-tile abstract-tile equivalence-tile \
+        cts-tile route-tile final-tile gds-tile views-tile \
         synth-top floorplan-top pdn-top scan-top place-top equivalence-top pictures clean-tile clean-top
 FORCE:
 
@@ -72,7 +73,7 @@ define run_stage
 	@$(5) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v STAGE_IN=$(3) STAGE_OUT=$(4) \
 	  SDC=$(SDC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
 	  $(LAYOUT_RUN) $(2) > $(4).log 2>&1 || (tail -30 $(4).log; exit 1)
-	@grep -h "^placed:\|^scan:\|^floorplan:\|^worst slack\|^tns" $(4).log || true
+	@grep -h "^placed:\|^scan:\|^floorplan:\|^clock:\|^route:\|^final:\|^worst slack\|^tns" $(4).log || true
 endef
 
 # Synthesis of a level
@@ -109,6 +110,57 @@ $(eval $(call stage_template,$(TILE),4_gpl,global_place,$(TILE_DIR)/3_scan.odb))
 $(eval $(call stage_template,$(TILE),5_stitch,scan_stitch,$(TILE_DIR)/4_gpl.odb))
 $(eval $(call stage_template,$(TILE),6_repair,repair,$(TILE_DIR)/5_stitch.odb))
 $(eval $(call stage_template,$(TILE),7_place,detail_place,$(TILE_DIR)/6_repair.odb))
+
+# Tile stages from the clock tree to the final layout, which repair hold at the fast corner too
+define late_stage_template
+$(BUILD)/$(1)/$(2).hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_FAST) $(CELL_LEFS)
+$(BUILD)/$(1)/$(2).hash: flow/$(3).tcl $(FLOW_COMMON) flow/$(1).tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
+	$$(call run_stage,$(1),flow/$(3).tcl,$(4),$(BUILD)/$(1)/$(2),HOLD_LIBS="$(LIBS_FAST)")
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
+endef
+$(eval $(call late_stage_template,$(TILE),8_cts,clock_tree,$(TILE_DIR)/7_place.odb))
+$(eval $(call late_stage_template,$(TILE),9_groute,global_route,$(TILE_DIR)/8_cts.odb))
+$(eval $(call late_stage_template,$(TILE),10_droute,detail_route,$(TILE_DIR)/9_groute.odb))
+$(eval $(call late_stage_template,$(TILE),final,finish,$(TILE_DIR)/10_droute.odb))
+
+# Tile GDS: the final DEF with the cells' layouts, streamed by the platform's layer map
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,$(LAYOUT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(TILE_DIR)/gds.hash: STAMP_TEXT = $(CELL_LEFS) $(CELL_GDS)
+$(TILE_DIR)/gds.hash: flow/stream_gds.py $(TILE_DIR)/final.def $(LAYER_MAP) FORCE
+	$(stamp)
+$(TILE_DIR)/final.gds: $(TILE_DIR)/gds.hash
+	@echo "layout: GDS of $(TILE)"
+	@$(KLAYOUT) -zz -rd design=$(TILE) -rd def_file=$(TILE_DIR)/final.def -rd gds=$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" -r flow/stream_gds.py > $(TILE_DIR)/gds.log 2>&1 \
+	  || (tail -30 $(TILE_DIR)/gds.log; exit 1)
+	@grep "^gds:" $(TILE_DIR)/gds.log
+
+# Tile views for the top from the routed tile, one session a corner
+VIEWS_DIR := $(TILE_DIR)/views
+$(VIEWS_DIR)/views.hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(CELL_LEFS)
+$(VIEWS_DIR)/views.hash: flow/abstract.tcl $(FLOW_COMMON) flow/$(TILE).tcl $(SDC_$(TILE)) $(TILE_DIR)/final.odb FORCE
+	$(stamp)
+define routed_view_template
+$(VIEWS_DIR)/$(TILE)_$(1).lib: $(VIEWS_DIR)/views.hash $(TILE_DIR)/abstract.sdc
+	$$(call run_stage,$(TILE),flow/abstract.tcl,$(TILE_DIR)/final.odb,$(VIEWS_DIR)/$(TILE)_$(1),VIEW_CORNER=$(1) CORNER_LIBS="$(2)" VIEW_SDC=$(TILE_DIR)/abstract.sdc ROUTED=1)
+endef
+$(eval $(call routed_view_template,ss,$(LIBS_SLOW)))
+$(eval $(call routed_view_template,tt,$(LIBS_TYPICAL)))
+$(eval $(call routed_view_template,ff,$(LIBS_FAST)))
+$(VIEWS_DIR)/$(TILE).lef: $(VIEWS_DIR)/$(TILE)_ss.lib ;
+
+# Picture of the routed tile
+$(TILE_DIR)/routed_picture.hash: $(TILE_DIR)/final.def scripts/picture.tcl FORCE
+	$(stamp)
+$(TILE_DIR)/routed.png: $(TILE_DIR)/routed_picture.hash
+	@echo "picture of the routed $(TILE)"
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE_DIR)/final.def PICTURE=$@ PICTURE_RESOLUTION=0.05 MACRO_LEFS="" \
+	  $(VIEWER) -no_init -no_splash -exit scripts/picture.tcl > $(TILE_DIR)/routed_picture.log 2>&1
+
 $(eval $(call stage_template,$(TOP),1_floorplan,floorplan_top,$(TOP_DIR)/synth.v))
 $(eval $(call stage_template,$(TOP),2_pdn,pdn_top,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call stage_template,$(TOP),3_scan,scan_swap,$(TOP_DIR)/2_pdn.odb))
@@ -156,6 +208,11 @@ floorplan-tile: $(TILE_DIR)/1_floorplan.odb
 pdn-tile: $(TILE_DIR)/2_pdn.odb
 scan-tile: $(TILE_DIR)/5_stitch.odb
 place-tile: $(TILE_DIR)/7_place.odb
+cts-tile: $(TILE_DIR)/8_cts.odb
+route-tile: $(TILE_DIR)/10_droute.odb
+final-tile: $(TILE_DIR)/final.odb $(TILE_DIR)/routed.png
+gds-tile: $(TILE_DIR)/final.gds
+views-tile: $(VIEWS_DIR)/$(TILE).lef $(VIEWS_DIR)/$(TILE)_ss.lib $(VIEWS_DIR)/$(TILE)_tt.lib $(VIEWS_DIR)/$(TILE)_ff.lib
 abstract-tile: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/1_floorplan.odb

@@ -1,10 +1,20 @@
 # Tile abstract for one corner
 
+# Time a routed tile through its tree on extracted wires, a placed one on estimates
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+set ::clock_tree_built $routed
 source [file join [file dirname [info script]] open.tcl]
 
 set corner $::env(VIEW_CORNER)
 set_routing_layers -signal $routing_layers
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(STAGE_OUT).spef
+  read_spef $::env(STAGE_OUT).spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view of this corner
 write_timing_model -library_name ${design}_$corner $::env(STAGE_OUT).lib
@@ -12,6 +22,6 @@ puts "abstract: timing view $corner"
 
 # Write the physical view once, from the slow session
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_abstract_lef -bloat_occupied_layers [file dirname $::env(STAGE_OUT)]/$design.lef
   puts "abstract: LEF"
 }

@@ -1,9 +1,11 @@
 # Tile settings by stage
 
 # Libraries
+# Clock gates stay ICGx1: the larger ones need about 50 ps more enable setup, which late enables can't spare.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHL* DLL*
   DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L
-  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+  ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*}
 set derate_early 0.95
 set derate_late 1.05
 
@@ -51,3 +53,29 @@ set routing_layers M2-M6
 # Repair
 set max_fanout 24
 set setup_margin 0
+
+# Ports
+set clock_ports {clk_core}
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree
+# Clock wires are priced on M5, where the trunks run, not at the platform's average of 51 ohm/um.
+set clock_layers M4-M6
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_small_buffer BUFx4_ASAP7_75t_R
+set clock_small_registers 10
+
+# Hold repair
+# Hold inside the tile reads a few ps worse in flat timing than alone, so the tile keeps that in hand.
+set hold_margin 6
+
+# Global route
+set layer_adjustment 0.25
+
+# Fill
+# Every threshold voltage gets its own fill, so that implants stay continuous along a row
+set fill_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
+  FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -16,11 +16,22 @@ set corner_libs $::env(LIBS_SLOW)
 if {[info exists ::env(CORNER_LIBS)]} {
   set corner_libs $::env(CORNER_LIBS)
 }
-foreach lib $corner_libs {
-  read_liberty $lib
-}
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+if {[info exists ::env(HOLD_LIBS)]} {
+  # Load the fast corner beside the slow one, so that hold is repaired at both
+  define_corners slow fast
+  foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(HOLD_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $corner_libs {
+    read_liberty $lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # Read the design from the netlist or the previous stage

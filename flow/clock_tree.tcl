@@ -1,0 +1,115 @@
+# Clock tree
+
+source [file join [file dirname [info script]] open.tcl]
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Buffer ports that meet logic, and hold port nets that reach only buffers so that repairs keep them so
+# An input may reach buffers, inverters and register data pins. An output comes from a buffer or an inverter.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set plain 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|INV)} [$master getName]] && !([$master isSequential] && ![string match ICG* [$master getName]])} {
+        set plain 0
+      }
+    }
+    if {!$plain} {
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+        -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers
+    }
+  } else {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {![regexp {^(BUF|INV)} $driver]} {
+      insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers
+    }
+  }
+  set port_net [$bterm getNet]
+  set held 1
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set held 0
+    }
+  }
+  if {$held} {
+    set_dont_touch [get_nets [$port_net getName]]
+  }
+}
+puts "clock: buffered $port_buffers ports that met logic"
+
+# Buffer small gated clocks ahead of the tree, which would leave them bare
+# The buffers are held, so that the tree balances the other branches against them.
+set small 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0 && $registers <= $clock_small_registers} {
+    set buffer [insert_buffer -buffer_cell $clock_small_buffer -net [$net getName] \
+      -buffer_name clock_small_[incr small] -net_name clock_small_net_$small]
+    set_dont_touch $buffer
+  }
+}
+puts "clock: buffered $small gated clocks of $clock_small_registers registers or fewer"
+detailed_placement
+
+# Build the tree through the clock gates, bounded in skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# Time the ports against the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes slow -digits 1
+puts [format "clock: mean insertion delay %.1f ps" [mean_clock_arrival clk_core slow]]
+
+# Repair setup, then hold at both corners
+set_opt_config -copy_registers off
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the tree and timing
+estimate_parasitics -placement
+set reports $::env(STAGE_OUT)
+report_cts -out_file $reports.cts.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} -format full_clock_expanded > $reports.setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports.hold.rpt
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner -digits 1
+  report_clock_skew -scenes $corner -digits 1
+}
+puts [format "clock: mean insertion delay %.1f ps slow, %.1f ps fast" \
+  [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+source [file join [file dirname [info script]] save.tcl]
