@@ -103,3 +103,9 @@ reason = "the chains are stitched by location after global placement, and scan_o
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[31]"]
+reason = "no tile register has a bit 31, so the bus's top bit is never stored"
