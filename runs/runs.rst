@@ -75,3 +75,25 @@ router DRC counts appear once a run reaches global and detailed routing.
      - 
      - 
      - ``ir_floorplan.rst``
+   * - R1
+     - tile
+     - GDS, sign-off
+     - +0.25
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,501
+     - 21,199
+     - ``tile_backend.rst``
+   * - R2
+     - tile
+     - GDS, sign-off
+     - +11.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,464
+     - 20,461
+     - ``tile_backend.rst``
