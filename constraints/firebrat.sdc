@@ -43,11 +43,9 @@ set_output_delay {*}$fab_outside -max 670 [get_ports {reg_ack reg_err reg_rdata[
 set_output_delay {*}$fab_outside -min 0 [get_ports {reg_ack reg_err reg_rdata[*] reg_irq}]
 
 # Scan enable
-# It reaches every flop and clock gate on both clocks, so only 20% of each period is left outside for the tester's driver.
+# It reaches every flop and clock gate, so only 20% of the compute period is left outside for the tester's driver.
 set_input_delay {*}$core_outside -max 182 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$fab_outside -max 333 -add_delay [get_ports scan_en]
-set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_en]
 
 # Scan chains on the compute clock, through the tiles and the top's own compute flops
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
@@ -81,6 +79,11 @@ set_false_path -hold -from [get_ports rst_fab_n]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # Drop their hold checks, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+
+# Scan enable into the fabric flops
+# Bound it to one fabric period from its compute-clock arrival. In functional mode it is a static level, so the crossing
+# bound below, which also counts the compute clock's reference latency into the arrival, would only measure that latency.
+set_max_delay 1667 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_fab]
 
 # Crossings from the compute clock to the fabric clock
 # Bound them to one compute period. Toggles, reset flags and the tiles' busy bits enter two-flop synchronizers, and egress descriptors and tile read data are held until a synchronized toggle.
