@@ -235,3 +235,4 @@ env-%:
 	  TECH_LEF=$(TECH_LEF) CELL_LEFS=\"$(CELL_LEFS)\" LIBS_SLOW=\"$(LIBS_SLOW)\"
 include flow/top.mk
 include flow/pictures.mk
+include flow/flat.mk
