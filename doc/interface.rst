@@ -69,8 +69,9 @@ You must hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`
 answers with ``reg_ack`` high for exactly one cycle, with ``reg_err`` and ``reg_rdata`` valid in that
 cycle. ``reg_rdata`` is zero for writes and for errors. The block ignores ``reg_req`` in the cycle
 right after ``reg_ack``, so you may keep ``reg_req`` high for back-to-back transfers and change the
-other inputs in that cycle. Only one transfer is in progress at a time, so two register requests never
-meet.
+other inputs in that cycle. The block takes the inputs in the cycle in which a transfer starts, so you may also drop
+``reg_req`` after that cycle and wait for ``reg_ack``. Only one transfer is in progress at a time,
+so two register requests never meet.
 
 A top register answers two cycles after the transfer starts. A tile register or a ``COMMIT`` write
 crosses to ``clk_core`` and back and answers within about 12 ``clk_fab`` cycles.

@@ -14,6 +14,8 @@ module firebrat_tb;
   localparam logic [7:0] OP_POLL = 8'h13;
   localparam logic [7:0] OP_POLL_MIN = 8'h14;
   localparam logic [7:0] OP_REQ_HOLD = 8'h15;
+  localparam logic [7:0] OP_REQ_PULSE = 8'h16;
+  localparam logic [7:0] OP_COMPARE = 8'h17;
   localparam logic [7:0] OP_WAIT_FAB = 8'h20;
   localparam logic [7:0] OP_WAIT_CORE = 8'h21;
   localparam logic [7:0] OP_ING_WORD = 8'h30;
@@ -610,6 +612,72 @@ module firebrat_tb;
     register_busy = 1'b0;
   endtask
 
+  // Start a write with a one-cycle request, then queue a read of the same register behind it
+  task automatic request_pulse(input command_t command);
+    int waited;
+    logic [31:0] expected;
+    while (register_busy) @(posedge clk_fab);
+    register_busy = 1'b1;
+    repeat (4) @(posedge clk_fab);
+    expected = command.b & command.c[31:0];
+
+    // Hold the write request over one rising edge only
+    @(negedge clk_fab);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = command.a[11:0];
+    reg_wdata = command.b;
+    @(negedge clk_fab);
+    reg_req = 1'b0;
+
+    // Raise the read with other write data while the write is in flight
+    @(negedge clk_fab);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_wdata = ~command.b;
+    waited = 0;
+    do begin
+      @(posedge clk_fab);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    if (reg_ack !== 1'b1 || reg_err !== 1'b0) begin
+      fail($sformatf("pulsed write of 0x%03x: ack %b err %b", command.a[11:0], reg_ack, reg_err));
+    end
+
+    // Take the answer of the read that waited
+    waited = 0;
+    do begin
+      @(posedge clk_fab);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    if (reg_ack !== 1'b1 || reg_err !== 1'b0 || (reg_rdata & command.c[31:0]) !== expected) begin
+      fail($sformatf("read after a pulsed write of 0x%03x: ack %b err %b data 0x%08x, expected 0x%08x",
+                     command.a[11:0], reg_ack, reg_err, reg_rdata, expected));
+    end
+    #0.1 reg_req = 1'b0;
+    register_release_time = $realtime;
+    register_busy = 1'b0;
+  endtask
+
+  // Compare two saved values: equal, or their difference within a range that may wrap through zero
+  task automatic compare_slots(input command_t command);
+    logic [31:0] difference;
+    logic [31:0] above_low;
+    logic [31:0] width;
+    difference = slots[command.a[5:0]] - slots[command.b[5:0]];
+    above_low = difference - command.c[31:0];
+    width = command.c[63:32] - command.c[31:0];
+    if (command.flags[0]) begin
+      if (above_low > width) begin
+        fail($sformatf("saved value %0d less saved value %0d is %0d, expected %0d to %0d", command.a[5:0],
+                       command.b[5:0], $signed(difference), $signed(command.c[31:0]), $signed(command.c[63:32])));
+      end
+    end else if (difference != 32'd0) begin
+      fail($sformatf("saved values %0d and %0d differ: 0x%08x and 0x%08x", command.a[5:0], command.b[5:0],
+                     slots[command.a[5:0]], slots[command.b[5:0]]));
+    end
+  endtask
+
   // Name a figure by its code
   function automatic string figure_name(input int code);
     case (code)
@@ -811,6 +879,12 @@ module firebrat_tb;
         end
         OP_REQ_HOLD: begin
           request_hold(command);
+        end
+        OP_REQ_PULSE: begin
+          request_pulse(command);
+        end
+        OP_COMPARE: begin
+          compare_slots(command);
         end
         OP_WAIT_FAB: begin
           repeat (command.b) @(posedge clk_fab);

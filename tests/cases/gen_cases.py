@@ -32,6 +32,8 @@ OP_SAVE = 0x12
 OP_POLL = 0x13
 OP_POLL_MIN = 0x14
 OP_REQ_HOLD = 0x15
+OP_REQ_PULSE = 0x16
+OP_COMPARE = 0x17
 OP_WAIT_FAB = 0x20
 OP_WAIT_CORE = 0x21
 OP_ING_WORD = 0x30
@@ -95,6 +97,10 @@ T_ARRIVAL = 0x15
 
 LANES = 6
 FULL_MASK = 0xFFFFFFFF
+
+# Results that a consuming tile stopped by its neighbour may hold: those decided in the readout latency
+# while its last credit was present
+STOPPED_RESULTS = 12
 
 # Rate windows, in items of the measured frame and in clk_core cycles
 WINDOW_OPEN = 560
@@ -192,6 +198,20 @@ class Case:
         """Read `first` with reg_req held past reg_ack, then `first` and `second` back to back."""
         values = [self.array.read_register(address) for address in (first, second)]
         self.command(OP_REQ_HOLD, a=first, b=second, c=values[1] << 32 | values[0])
+
+    def request_pulse(self, address, value, mask=FULL_MASK):
+        """Write `address` with a one-cycle request and read it back with a request queued behind it."""
+        self.command(OP_REQ_PULSE, a=address, b=value, c=mask)
+        self.written_tiles.add((address - 0x400) // 0x80)
+        self.array.write_register(address, value)
+
+    def compare(self, first, second):
+        """Fail unless two saved values are equal."""
+        self.command(OP_COMPARE, a=first, b=second)
+
+    def compare_range(self, first, second, low, high):
+        """Fail unless saved value `first` less `second` lies in [low, high]."""
+        self.command(OP_COMPARE, flags=1, a=first, b=second, c=((high & FULL_MASK) << 32) | (low & FULL_MASK))
 
     def wait_fab(self, cycles):
         self.command(OP_WAIT_FAB, b=cycles)
@@ -502,11 +522,87 @@ def idle_case():
     case.read(ING_STATUS, 0, 3)
     case.read(EGR_STATUS, 0)
     case.read(DROPS, 0)
+
+    # Write shadowed tile registers with their own values and read them back, each entry in two tiles
+    case.note("tile register read-back")
+    for tile in range(fm.TILES):
+        for entry in (tile, tile + 8):
+            case.tile_write(tile, T_KERNEL0 + entry, case.random.getrandbits(32))
+        case.tile_write(tile, T_CTRL, case.random.choice([1, 2, 5, 6]))
+    for tile in range(fm.TILES):
+        for entry in (tile, tile + 8):
+            case.read_model(tile, T_KERNEL0 + entry)
+
+    # Write CTRL again without a commit, which leaves the active mode alone
+    case.tile_write(None, T_CTRL, 3)
+    for tile in range(fm.TILES):
+        case.read_model(tile, T_STATUS)
+
+    # Capture CYCLES only on reads of SAMPLES and SENT
+    case.note("cycle snapshot")
+    for tile in range(fm.TILES):
+        case.read_model(tile, T_SAMPLES if tile % 2 else T_SENT)
+        case.save(tile_address(tile, T_CYCLES), 0)
+        for register in (T_KERNEL0 + tile, T_ARRIVAL):
+            case.read(tile_address(tile, register), 0, mask=0)
+        case.save(tile_address(tile, T_CYCLES), 1)
+        case.compare(1, 0)
+        case.read_model(tile, T_SENT if tile % 2 else T_SAMPLES)
+        case.save(tile_address(tile, T_CYCLES), 2)
+        case.compare_range(2, 1, 1, 100000)
+
+    # Read back the interrupt enables
+    case.note("interrupt enable read-back")
+    for value in (0x5, 0xA, 0xF, 0x0):
+        case.write(IRQ_ENABLE, value)
+        for gap in (0, 1, 2, 3):
+            case.wait_fab(gap)
+            case.read(IRQ_ENABLE, value)
+        case.command(OP_CHECK_IRQ, flags=0)
+
+    # Start tile writes with a one-cycle request and queue a read behind each
+    case.note("one-cycle requests")
+    for tile in (0, 3, 6):
+        case.request_pulse(tile_address(tile, T_KERNEL0 + 2 * tile), case.random.getrandbits(31), mask=0x7FFFFFFF)
+        case.read_model(tile, T_KERNEL0 + 2 * tile)
     case.finish()
+
+
+STORE_TAPS = kernel(fm.OP_FIR, coef=0, count=15, shift=15, emit=True)
+
+
+def store_after_reset(case, short_fill_tiles):
+    """Run every tile on the local store that reset left, bank 0 and then bank 1 after a two-word fill.
+
+    In the frame for tile k the tiles before it take 16 FILL words each and tile k takes the last two,
+    so its sixteen taps read the two new words and fourteen words that reset cleared.
+    """
+    case.configure([fm.MODE_BOTH] * fm.TILES, {t: [STORE_TAPS] for t in range(fm.TILES)},
+                   fill_enable=range(fm.TILES))
+    case.frame_registers(frame_len=64, block_len=32, fill_len=0)
+    case.frame(case.random_samples(64))
+    for tile in short_fill_tiles:
+        fill = 16 * tile + 2
+        case.frame_registers(frame_len=fill + 32, block_len=32, fill_len=fill)
+        case.frame(case.fill_frame(case.random_samples(fill), 32))
+    case.egress_wait()
+
+
+def fill_both_banks(case):
+    """Fill all sixteen words of both banks of every tile."""
+    for _ in range(2):
+        case.frame_registers(frame_len=160, block_len=32, fill_len=128)
+        case.frame(case.fill_frame(case.random_samples(128), 32))
+    case.frame_registers(fill_len=0)
+    case.egress_wait()
 
 
 def reset_core_case():
     case = Case("reset_core", seed=606, watchdog=80000)
+    case.note("local store after power-up")
+    store_after_reset(case, range(fm.TILES))
+    fill_both_banks(case)
+
     case.note("frame before the resets")
     case.write(IRQ_ENABLE, 0x1)
     case.frame_registers(frame_len=512, block_len=128)
@@ -553,6 +649,13 @@ def reset_core_case():
         case.frame(first_samples_of(first))
         case.egress_wait()
         case.read(DROPS, 0)
+
+        # Check that the reset cleared the local stores that were full before it
+        if pulse == 300:
+            case.note("local store after a core reset")
+            store_after_reset(case, [0])
+            case.configure(FORWARD)
+            case.frame_registers(frame_len=512, block_len=128)
 
     # Core reset while the egress reader holds its halves
     case.note("core reset with egress paused")
@@ -724,6 +827,31 @@ def edges_case():
     case.read(TILE_BUSY, 0)
     for tile in (2, 4, 5):
         case.read_model(tile, T_SENT)
+
+    # Chain SCALE on every tile and stop the egress until the whole ring stands
+    case.note("consume chain stopped by EGR_PAUSE")
+    scale = kernel(fm.OP_SCALE, coef=0, shift=15)
+    case.configure([fm.MODE_CONSUME] * fm.TILES, {t: [scale] for t in range(fm.TILES)},
+                   fill_enable=range(fm.TILES))
+    gains = [(case.random.choice([-1, 1]) * case.random.randint(24000, 32767), 0) for _ in range(128)]
+    case.frame_registers(frame_len=160, block_len=32, fill_len=128)
+    case.frame(case.fill_frame(gains, 32))
+    case.frame_registers(frame_len=768, block_len=100, fill_len=0)
+    case.egress_wait()
+    case.write(CTRL, 1)
+    held = [case.counter(t, T_SAMPLES) - case.counter(t, T_SENT) for t in range(fm.TILES)]
+    case.frame(case.random_samples(768))
+    case.poll(EGR_STATUS, 3, 3, tries=3000)
+    case.wait_core(400)
+
+    # A stopped tile holds only the results it decided while its last credit was present
+    for tile in range(fm.TILES):
+        case.save(tile_address(tile, T_SAMPLES), 2 * tile)
+        case.save(tile_address(tile, T_SENT), 2 * tile + 1)
+        case.compare_range(2 * tile, 2 * tile + 1, held[tile] + 1, held[tile] + STOPPED_RESULTS)
+    case.write(CTRL, 0)
+    case.egress_wait()
+
     case.finish()
 
 
@@ -746,14 +874,13 @@ def arith_case():
     case.measure_rate(FIG_BUTTERFLY_RATE, [2], T_SENT, bases, minimum=0.66 if LANES == 2 else 1.0)
     case.egress_wait()
 
-    # Full-scale negative CMAC over 512 and 1024 samples on tile 5
+    # Full-scale negative CMAC over 512 and 1024 samples with pair 2 on every tile, all results at the egress
     case.note("full-scale CMAC overflow")
-    modes[2] = fm.MODE_FORWARD
-    modes[5] = fm.MODE_CONSUME
-    overflow = kernel(fm.OP_CMAC, coef=0, count=1023, shift=31, emit=False)
-    case.configure(modes, {5: [overflow]}, fill_enable=(5,))
-    case.frame_registers(frame_len=18, block_len=1024, fill_len=16)
-    case.frame([(-32768, -32768)] * 16 + case.random_samples(2))
+    modes = [fm.MODE_BOTH] * fm.TILES
+    overflow = kernel(fm.OP_CMAC, coef=0, count=1023, shift=31, emit=False, dual=LANES == 6, coef2=0)
+    case.configure(modes, {t: [overflow] for t in range(fm.TILES)}, fill_enable=range(fm.TILES))
+    case.frame_registers(frame_len=130, block_len=1024, fill_len=128)
+    case.frame([(-32768, -32768)] * 128 + case.random_samples(2))
     case.frame_registers(frame_len=1024, block_len=512, fill_len=0)
     case.frame([(-32768, -32768)] * 1024)
     case.frame_registers(block_len=1024)
@@ -765,14 +892,16 @@ def arith_case():
     near = [(-32768, -32768)] * 256 + [(1, 0)] * 16 + [(-32768, -32768)] * 256 + [(-1, -1)] * 496
     case.frame(near)
     for shift in (0, 8, 24):
-        case.tile_write(5, T_KERNEL0, kernel(fm.OP_CMAC, coef=0, count=255, shift=shift, emit=True))
+        case.tile_write(None, T_KERNEL0, kernel(fm.OP_CMAC, coef=0, count=255, shift=shift, emit=True,
+                                                dual=LANES == 6))
         case.commit()
         case.frame_registers(block_len=300)
         case.frame([(-32768, -32768)] * 256 + case.random_samples(768))
     case.egress_wait()
-    case.read_model(5, T_STATUS, mask=0x3D)
-    case.write(tile_address(5, T_STATUS), 8)
-    case.read_model(5, T_STATUS, mask=0x3D)
+    for tile in range(fm.TILES):
+        case.read_model(tile, T_STATUS, mask=0x3D)
+        case.write(tile_address(tile, T_STATUS), 8)
+        case.read_model(tile, T_STATUS, mask=0x3D)
     case.finish()
 
 
@@ -821,10 +950,51 @@ def ownership_case():
     case.finish()
 
 
+def chain_program(rng):
+    """A kernel program that visits all sixteen entries in a random order.
+
+    About one step in seven emits, so that a stream through eight tiles in both mode grows about threefold.
+    """
+    order = [0] + rng.sample(range(1, 16), 15)
+    ops = [fm.OP_CMAC] * 6 + [fm.OP_FIR] * 6 + [fm.OP_BFLY] * 2 + [fm.OP_SCALE] * 2
+    rng.shuffle(ops)
+    # Reach a butterfly early in every block, and end one butterfly loop on an even step
+    second = ops.index(fm.OP_BFLY)
+    ops[1], ops[second] = ops[second], ops[1]
+    butterfly_counts = [rng.choice((0, 2)), rng.choice((1, 3))]
+    duals = [op == fm.OP_CMAC and rng.random() < 0.5 for op in ops]
+    words = [0] * 16
+    for position, entry in enumerate(order):
+        op = ops[position]
+        following = (position + 1) % 16
+        if op in (fm.OP_CMAC, fm.OP_FIR):
+            count = rng.randint(4, 12)
+            # Carry a sum only into an entry of the same operation and lane pairs
+            emit = ops[following] != op or duals[following] != duals[position] or rng.random() < 0.5
+        elif op == fm.OP_BFLY:
+            count = butterfly_counts.pop(0)
+            emit = rng.random() < 0.5
+        else:
+            count = 0
+            emit = rng.random() < 0.5
+        words[entry] = kernel(op, coef=rng.randrange(16), count=count, shift=rng.randint(13, 18),
+                              next_entry=order[following], emit=emit, dual=duals[position],
+                              coef2=rng.randrange(16))
+    return words
+
+
+def run_programs(case, frames):
+    """Stream frames of odd and even block lengths through the active programs."""
+    for frame_len, block_len in frames:
+        case.frame_registers(frame_len=frame_len, block_len=block_len)
+        case.frame(case.random_samples(frame_len))
+    case.egress_wait()
+
+
 def commit_case():
     case = Case("commit", seed=1212, watchdog=120000)
     case.note("fill every tile")
-    fir = kernel(fm.OP_FIR, coef=0, count=7, shift=12, emit=True)
+    fir = kernel(fm.OP_FIR, coef=0, count=15, shift=12, emit=True)
     case.configure([fm.MODE_BOTH] * fm.TILES, {t: [fir] for t in range(fm.TILES)}, fill_enable=range(fm.TILES))
     case.frame_registers(frame_len=1024, block_len=512, fill_len=128)
     case.frame(case.fill_frame(case.random_samples(128), 896))
@@ -862,6 +1032,26 @@ def commit_case():
         case.open_gate()
         case.egress_wait()
         case.read(tile_address(3, T_STATUS), 0, 1)
+
+    # Fill the other bank and run a sixteen-entry program on every tile
+    case.note("programs over all kernel entries")
+    case.frame_registers(frame_len=256, block_len=256, fill_len=128)
+    case.frame(case.fill_frame(case.random_samples(128), 128))
+    case.frame_registers(fill_len=0)
+    for entry, word in enumerate(chain_program(case.random)):
+        case.tile_write(None, T_KERNEL0 + entry, word)
+    case.tile_write(None, T_CTRL, fm.MODE_BOTH)
+    case.commit()
+    run_programs(case, ((256, 97),))
+
+    # Write the next program into the shadow set, which must not act before the commit
+    case.note("shadow program before the commit")
+    for entry, word in enumerate(chain_program(case.random)):
+        case.tile_write(None, T_KERNEL0 + entry, word)
+    case.tile_write(7, T_CTRL, fm.MODE_CONSUME)
+    run_programs(case, ((128, 75),))
+    case.commit()
+    run_programs(case, ((192, 111),))
     case.finish()
 
 
