@@ -68,29 +68,29 @@ module firebrat_tile #(
   logic [31:0]        read_data2;
 
   // Configuration
-  logic [30:0]        kernel [16];
+  logic [15:0][30:0]  kernel;
   logic [1:0]         mode;
   logic               fill_enable;
   logic               commit;
   logic               busy;
 
   // Lanes and readout
-  logic               lane_issue [LANES];
-  logic signed [15:0] lane_x [LANES];
-  logic signed [15:0] lane_w [LANES];
-  logic               lane_negate [LANES];
-  logic               lane_clear [LANES];
-  logic signed [43:0] lane_value [LANES];
-  logic               start;
-  logic [1:0]         start_op;
-  logic [4:0]         start_shift;
-  logic               start_dual;
-  logic               start_eob;
-  logic signed [15:0] held_i;
-  logic signed [15:0] held_q;
-  logic               result_valid;
-  logic [33:0]        result;
-  logic               saturated;
+  logic [LANES-1:0]       lane_issue;
+  logic [LANES-1:0][15:0] lane_x;
+  logic [LANES-1:0][15:0] lane_w;
+  logic [LANES-1:0]       lane_negate;
+  logic [LANES-1:0]       lane_clear;
+  logic [LANES-1:0][43:0] lane_value;
+  logic                   start;
+  logic [1:0]             start_op;
+  logic [4:0]             start_shift;
+  logic                   start_dual;
+  logic                   start_eob;
+  logic signed [15:0]     held_i;
+  logic signed [15:0]     held_q;
+  logic                   result_valid;
+  logic [33:0]            result;
+  logic                   saturated;
 
   // Tie off the scan chains, stitched in the layout
   assign scan_out = '0;

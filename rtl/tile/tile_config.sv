@@ -1,23 +1,23 @@
 // Tile configuration registers
 
 module tile_config (
-  input  logic        clk_core,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        cfg_valid,
-  input  logic        cfg_write,
-  input  logic [6:0]  cfg_addr,
-  input  logic [31:0] cfg_wdata,
-  output logic [31:0] cfg_rdata,
-  input  logic        commit,
-  input  logic        busy,
-  input  logic        bank,
-  input  logic        result_saturated,
-  input  logic        sample_popped,
-  input  logic        sample_arrived,
-  input  logic        item_sent,
-  output logic [30:0] kernel [16],
-  output logic [1:0]  mode,
+  input  logic              clk_core,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              cfg_valid,
+  input  logic              cfg_write,
+  input  logic [6:0]        cfg_addr,
+  input  logic [31:0]       cfg_wdata,
+  output logic [31:0]       cfg_rdata,
+  input  logic              commit,
+  input  logic              busy,
+  input  logic              bank,
+  input  logic              result_saturated,
+  input  logic              sample_popped,
+  input  logic              sample_arrived,
+  input  logic              item_sent,
+  output logic [15:0][30:0] kernel,
+  output logic [1:0]        mode,
   output logic        fill_enable
 );
 
@@ -27,35 +27,35 @@ module tile_config (
   localparam int SELECTS     = 18;
   localparam int CTRL_BITS   = 3;
 
-  logic                access_valid;
-  logic                access_write;
-  logic [6:0]          access_addr;
-  logic [31:0]         access_data;
-  logic                access_clk;
-  logic [SELECTS-1:0]  write_select;
-  logic [31:0]         write_data;
-  logic                write_clk;
-  logic                write_any;
-  logic [30:0]         kernel_shadow [KERNELS];
-  logic [KERNELS-1:0]  shadow_clk;
-  logic [KERNELS-1:0]  active_clk;
-  logic [CTRL_BITS-1:0] ctrl_shadow;
-  logic [CTRL_BITS-1:0] ctrl_active;
-  logic                ctrl_shadow_clk;
-  logic                pending;
-  logic                saturated;
-  logic [31:0]         samples;
-  logic [31:0]         sent;
-  logic                samples_clk;
-  logic                sent_clk;
-  logic [31:0]         cycles;
-  logic [31:0]         cycles_snapshot;
-  logic [31:0]         arrival;
-  logic                arrival_clk;
-  logic                read_counter;
-  logic [31:0]         status;
-  logic [31:0]         read_value;
-  logic                read_clk;
+  logic                     access_valid;
+  logic                     access_write;
+  logic [6:0]               access_addr;
+  logic [31:0]              access_data;
+  logic                     access_clk;
+  logic [SELECTS-1:0]       write_select;
+  logic [31:0]              write_data;
+  logic                     write_clk;
+  logic                     write_any;
+  logic [KERNELS-1:0][30:0] kernel_shadow;
+  logic [KERNELS-1:0]       shadow_clk;
+  logic [KERNELS-1:0]       active_clk;
+  logic [CTRL_BITS-1:0]     ctrl_shadow;
+  logic [CTRL_BITS-1:0]     ctrl_active;
+  logic                     ctrl_shadow_clk;
+  logic                     pending;
+  logic                     saturated;
+  logic [31:0]              samples;
+  logic [31:0]              sent;
+  logic                     samples_clk;
+  logic                     sent_clk;
+  logic [31:0]              cycles;
+  logic [31:0]              cycles_snapshot;
+  logic [31:0]              arrival;
+  logic                     arrival_clk;
+  logic                     read_counter;
+  logic [31:0]              status;
+  logic [31:0]              read_value;
+  logic                     read_clk;
 
   // Register the access
   always_ff @(posedge clk_core) begin

@@ -18,15 +18,15 @@ module tile_link_in (
 
   localparam int DEPTH = 8;
 
-  logic [3:0]       write_pointer;
-  logic [DEPTH-1:0] write_select;
-  logic [3:0]       read_pointer;
-  logic [3:0]       read_pointer_next;
-  logic [DEPTH-1:0] read_select;
-  logic [DEPTH-1:0] read_select_next;
-  logic [33:0]      entry [DEPTH];
-  logic [DEPTH-1:0] entry_clk;
-  logic             full;
+  logic [3:0]             write_pointer;
+  logic [DEPTH-1:0]       write_select;
+  logic [3:0]             read_pointer;
+  logic [3:0]             read_pointer_next;
+  logic [DEPTH-1:0]       read_select;
+  logic [DEPTH-1:0]       read_select_next;
+  logic [DEPTH-1:0][33:0] entry;
+  logic [DEPTH-1:0]       entry_clk;
+  logic                   full;
 
   // Advance the write side on each arriving sample
   always_ff @(posedge clk_core) begin
@@ -101,10 +101,11 @@ module tile_link_in (
   assign full         = occupancy[3];
 
   // Check the link protocol
-  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(in_valid && full))
+  // Skip the first 26.6 ns, within the power-up reset, since a two-state start leaves the reset flops random
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $realtime < 26.6ns) !(in_valid && full))
     else $error("tile_link_in: write to a full FIFO");
 
-  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(pop && !head_valid))
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $realtime < 26.6ns) !(pop && !head_valid))
     else $error("tile_link_in: pop from an empty FIFO");
 
 endmodule

@@ -20,10 +20,10 @@ module tile_local_store #(
 
   localparam int WORDS = 16;
 
-  logic [4:0]       fill_count;
-  logic [WORDS-1:0] write_enable [2];
-  logic [31:0]      word [2][WORDS];
-  logic [WORDS-1:0] word_clk [2];
+  logic [4:0]                  fill_count;
+  logic [1:0][WORDS-1:0]       write_enable;
+  logic [1:0][WORDS-1:0][31:0] word;
+  logic [1:0][WORDS-1:0]       word_clk;
 
   // Count the words of the current fill run
   always_ff @(posedge clk_core) begin
@@ -92,7 +92,8 @@ module tile_local_store #(
   end
 
   // Check the fill rule
-  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(fill_take && (fill_full || fill_end)))
+  // Skip the first 26.6 ns, within the power-up reset, since a two-state start leaves the reset flops random
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $realtime < 26.6ns) !(fill_take && (fill_full || fill_end)))
     else $error("tile_local_store: fill beyond sixteen words");
 
 endmodule

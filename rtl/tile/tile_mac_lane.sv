@@ -67,9 +67,9 @@ module tile_mac_lane (
   end
 
   // Partial products
-  logic [16:0] x_one;
-  logic [16:0] x_two;
-  logic [16:0] multiple [8];
+  logic [16:0]      x_one;
+  logic [16:0]      x_two;
+  logic [7:0][16:0] multiple;
 
   assign x_one = {op_x[15], op_x};
   assign x_two = {op_x, 1'b0};
@@ -84,7 +84,7 @@ module tile_mac_lane (
   // Each row holds its multiple with the sign bit inverted and the ones that
   // replace sign extension up to bit 40. The +1 of a negative digit sits in a
   // free low bit of the next row, and that of digit 7 in a row of its own.
-  logic [WIDTH-1:0] pp_row [9];
+  logic [8:0][WIDTH-1:0] pp_row;
 
   always_comb begin
     for (int i = 0; i < 9; i++) begin
@@ -117,14 +117,14 @@ module tile_mac_lane (
   endfunction
 
   // Compress nine rows to two
-  logic [WIDTH-1:0] level1_sum [3];
-  logic [WIDTH-1:0] level1_carry [3];
-  logic [WIDTH-1:0] level2_sum [2];
-  logic [WIDTH-1:0] level2_carry [2];
-  logic [WIDTH-1:0] level3_sum;
-  logic [WIDTH-1:0] level3_carry;
-  logic [WIDTH-1:0] tree_sum;
-  logic [WIDTH-1:0] tree_carry;
+  logic [2:0][WIDTH-1:0] level1_sum;
+  logic [2:0][WIDTH-1:0] level1_carry;
+  logic [1:0][WIDTH-1:0] level2_sum;
+  logic [1:0][WIDTH-1:0] level2_carry;
+  logic [WIDTH-1:0]      level3_sum;
+  logic [WIDTH-1:0]      level3_carry;
+  logic [WIDTH-1:0]      tree_sum;
+  logic [WIDTH-1:0]      tree_carry;
 
   assign level1_sum[0] = pp_row[0] ^ pp_row[1] ^ pp_row[5];
   assign level1_carry[0] = carry_row(pp_row[0], pp_row[1], pp_row[5]);
@@ -180,9 +180,9 @@ module tile_mac_lane (
   assign row_carry = carry_row(acc_term, product_sum, product_carry);
 
   // Kogge-Stone prefix
-  logic [WIDTH-1:0] group_generate [7];
-  logic [WIDTH-1:0] group_propagate [7];
-  logic [WIDTH-1:0] total;
+  logic [6:0][WIDTH-1:0] group_generate;
+  logic [6:0][WIDTH-1:0] group_propagate;
+  logic [WIDTH-1:0]      total;
 
   always_comb begin
     group_generate[0] = row_sum & row_carry;
@@ -254,7 +254,8 @@ module tile_mac_lane (
   assign value = {wrap_next + {4{acc[39]}}, acc};
 
   // Check the constant product bits
-  product_rows_constant: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  // Skip the first 26.6 ns, within the power-up reset, since a two-state start leaves the reset flops random
+  product_rows_constant: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $realtime < 26.6ns)
     op_valid |-> (tree_sum[40:31] == '1) && (tree_carry[40:31] == '0) && (tree_carry[3:0] == '0));
 
 endmodule

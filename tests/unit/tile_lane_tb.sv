@@ -48,8 +48,9 @@ module tile_lane_tb;
   logic               result_valid [CONFIGS];
   logic [33:0]        result [CONFIGS];
   logic               saturated [CONFIGS];
-  logic signed [43:0] values_two [2];
-  logic signed [43:0] values_four [4];
+  logic [1:0][43:0]       values_two;
+  logic [3:0][43:0]       values_four;
+  logic [LANES-1:0][43:0] values_six;
 
   assign values_two[0] = value[0];
   assign values_two[1] = value[1];
@@ -57,6 +58,10 @@ module tile_lane_tb;
   assign values_four[1] = value[1];
   assign values_four[2] = value[2];
   assign values_four[3] = value[3];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_values_six
+    assign values_six[lane] = value[lane];
+  end
 
   tile_readout #(.LANES(2)) u_readout_two (
     .clk_core     (clk_core),
@@ -103,7 +108,7 @@ module tile_lane_tb;
     .eob          (eob),
     .held_i       (held_i),
     .held_q       (held_q),
-    .lane_value   (value),
+    .lane_value   (values_six),
     .result_valid (result_valid[2]),
     .result       (result[2]),
     .saturated    (saturated[2])
