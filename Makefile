@@ -236,3 +236,5 @@ env-%:
 include flow/top.mk
 include flow/pictures.mk
 include flow/flat.mk
+include flow/signoff.mk
+include flow/power.mk
