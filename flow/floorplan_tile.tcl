@@ -24,9 +24,15 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cell area after scan swap %.1f um2" $cell_area]
 
 # Size a square core for the utilization, snapped to the site, rows and strap pitches
+# The outline frozen with the RTL takes the place of the computed one, so the top's floorplan stays put.
 set core_side [expr {sqrt($cell_area / $core_utilization)}]
 set die_width [expr {round(($core_side + 2 * $core_margin) / $die_step_x) * $die_step_x}]
 set die_height [expr {round(($core_side + 2 * $core_margin) / $die_step_y) * $die_step_y}]
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+  puts [format "floorplan: frozen outline, %.1f%% of the core at the floorplan" \
+    [expr {100.0 * $cell_area / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin))}]]
+}
 set core_top [expr {$core_margin + floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
 set core_right [expr {$die_width - $core_margin}]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
