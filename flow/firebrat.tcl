@@ -14,8 +14,11 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set site_name asap7sc7p5t
 set core_margin 1.08
 set west_column_width 45.0
-set sram_channel 18.0
-set sram_inset 5.0
+# The west SRAMs stand 24 nm east of a round inset, so that their mirrored pin edge falls between two M5
+# tracks as the east column's does. A track over the 24 nm pins made the router end wires inside them,
+# within spacing of the macro's supply stripes.
+set sram_channel 17.976
+set sram_inset 5.024
 set tile_channel 10.0
 set south_strip 15.0
 set east_margin 10.0
@@ -93,3 +96,44 @@ set routing_layers M2-M7
 # Repair
 set max_fanout 24
 set setup_margin 0
+# Close every end within reach after the tree. Repair by the worst end alone left the tiles' read-back
+# paths into the configuration bridge 30 ps short at global route.
+set close_reachable 1
+
+# Ports
+set clock_ports {clk_core clk_fab}
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree
+# Clock gates stay as synthesized, because the larger ICGs need up to 110 ps more enable setup, which
+# scan_en and the late enables can't spare. Clock wires are priced on M5, where the trunks run.
+set clock_dont_use {ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*}
+set clock_layers M4-M7
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30
+# Give the non-default rule to the upper levels only. The nets into the tiles took it too by default,
+# and at the tiles' south pin rows its double spacing overflowed the gcells.
+set clock_ndr half
+set clock_small_buffer BUFx4_ASAP7_75t_R
+set clock_small_registers 10
+set sram_clock_pins {wclk rclk}
+
+# Hold repair
+set hold_margin 5
+
+# Global route
+set layer_adjustment 0.25
+
+# Detailed route
+# SRAM signal pins lie on M4 at a 0.144 um pitch between the macro's supply stripes. Vias dropped onto them
+# or right beside them break cut spacing and end-of-line rules, so M3 and M5 are kept out of a strip along
+# the pin edge while the router runs, and the wires leave each pin on M4 first.
+set sram_pin_keepout 0.4
+set sram_pin_keepout_layers {M3 M5}
+
+# Fill
+# Every threshold voltage gets its own fill, so that implants stay continuous along a row
+set fill_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
+  FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

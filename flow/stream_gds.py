@@ -1,5 +1,7 @@
 # GDS stream of a routed level
 
+import sys
+
 import klayout.db as db
 
 PIN_DATATYPE = 251
@@ -32,8 +34,10 @@ for cell in list(layout.top_cells()):
 # Stop on a cell that found no layout
 empty = [cell.name for cell in layout.each_cell()
          if cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith("VIA")]
+# A SystemExit with text leaves KLayout's exit code at 0, so print and exit with 1.
 if empty:
-    raise SystemExit(f"gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
+    print(f"gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
+    sys.exit(1)
 
 # Copy the block's pin shapes to the drawing datatype, so that wires from above reach them
 copied = 0

@@ -36,3 +36,69 @@ $(IR_DIR)/ir.rpt: $(IR_DIR)/ir.hash
 	done
 
 ir-floorplan: $(IR_DIR)/ir.rpt
+
+# Top stages from the clock tree to GDS
+
+# Tile views: the routed ones once they exist, else the placed ones
+TOP_VIEWS_DIR := $(if $(wildcard $(VIEWS_DIR)/$(TILE)_ss.lib),$(VIEWS_DIR),$(TILE_DIR))
+TOP_LATE_LEFS := $(SRAM_LEF) $(TOP_VIEWS_DIR)/$(TILE).lef
+TOP_LATE_LIBS_SLOW := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ss.lib
+TOP_LATE_LIBS_FAST := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ff.lib
+TOP_LATE_VIEWS := $(TOP_LATE_LEFS) $(TOP_LATE_LIBS_SLOW) $(TOP_LATE_LIBS_FAST)
+TOP_LATE_COMMON := flow/open_top.tcl flow/save.tcl flow/reports_top.tcl flow/$(TOP).tcl $(SDC_$(TOP))
+
+# The tile's views are stamped by content, not made prerequisites, so that these stages never rebuild the tile.
+# The placement stages read the placed tile views: place the top against the routed ones before these stages,
+# since the clock stage stops where the placed tile pins differ from the views.
+define top_late_stage
+$(TOP_DIR)/$(1).hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS) $$(shell cat $(TOP_LATE_VIEWS) | sha256sum)
+$(TOP_DIR)/$(1).hash: flow/$(2).tcl $(TOP_LATE_COMMON) $(3) FORCE
+	$$(stamp)
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).hash
+	@echo "layout: $(1) of $(TOP) with views from $(TOP_VIEWS_DIR)"
+	@DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) STAGE_IN=$(3) STAGE_OUT=$(TOP_DIR)/$(1) SDC=$(SDC_$(TOP)) \
+	  LIBS_FAST="$(LIBS_FAST)" MACRO_LEFS="$(TOP_LATE_LEFS)" MACRO_LIBS="$(TOP_LATE_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_LATE_LIBS_FAST)" \
+	  $(LAYOUT_RUN) flow/$(2).tcl > $(TOP_DIR)/$(1).log 2>&1 || (tail -30 $(TOP_DIR)/$(1).log; exit 1)
+	@grep -h "^clock:\|^route:\|^final:\|^worst slack\|^tns\|GRT-0096\|GRT-0118" $(TOP_DIR)/$(1).log || true
+$(TOP_DIR)/$(1).def: $(TOP_DIR)/$(1).odb ;
+endef
+$(eval $(call top_late_stage,8_cts,clock_tree_top,$(TOP_DIR)/7_place.odb))
+$(eval $(call top_late_stage,9_groute,global_route_top,$(TOP_DIR)/8_cts.odb))
+$(eval $(call top_late_stage,10_droute,detail_route_top,$(TOP_DIR)/9_groute.odb))
+$(eval $(call top_late_stage,final,finish_top,$(TOP_DIR)/10_droute.odb))
+
+# Top GDS: the final DEF with the cells' layouts and the tile's GDS merged into its eight instances
+# The SRAM view has no layout, so its cell stays an empty abstract.
+TOP_MACRO_GDS := $(TILE_DIR)/final.gds
+TOP_EMPTY_CELLS := fakeregfile_*
+$(TOP_DIR)/gds.hash: STAMP_TEXT = $(CELL_LEFS) $(CELL_GDS) $(TOP_LATE_LEFS) $(TOP_EMPTY_CELLS) $(shell cat $(TOP_MACRO_GDS) $(TOP_LATE_LEFS) | sha256sum)
+$(TOP_DIR)/gds.hash: flow/stream_gds_top.py $(TOP_DIR)/final.def $(LAYER_MAP) FORCE
+	$(stamp)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.hash
+	@echo "layout: GDS of $(TOP)"
+	@$(KLAYOUT) -zz -rd design=$(TOP) -rd def_file=$(TOP_DIR)/final.def -rd gds=$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_LATE_LEFS))" -rd cell_gds="$(CELL_GDS)" -rd macro_gds="$(TOP_MACRO_GDS)" \
+	  -rd empty_cells="$(TOP_EMPTY_CELLS)" -r flow/stream_gds_top.py > $(TOP_DIR)/gds.log 2>&1 \
+	  || (tail -30 $(TOP_DIR)/gds.log; exit 1)
+	@grep "^gds:" $(TOP_DIR)/gds.log
+
+# Picture of the routed top
+$(TOP_DIR)/routed_picture.hash: $(TOP_DIR)/final.def scripts/picture.tcl FORCE
+	$(stamp)
+$(TOP_DIR)/routed.png: $(TOP_DIR)/routed_picture.hash
+	@echo "picture of the routed $(TOP)"
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_DIR)/final.def PICTURE=$@ PICTURE_RESOLUTION=0.12 MACRO_LEFS="$(TOP_LATE_LEFS)" \
+	  $(VIEWER) -no_init -no_splash -exit scripts/picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1
+
+# Whole sign-off of the top, once the tile's own whole run exists
+TOP_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_full
+.PHONY: cts-top groute-top route-top final-top gds-top signoff-top
+cts-top: $(TOP_DIR)/8_cts.odb
+groute-top: $(TOP_DIR)/9_groute.odb
+route-top: $(TOP_DIR)/10_droute.odb
+final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/routed.png
+gds-top: $(TOP_DIR)/final.gds
+signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png
+	@test -f $(BUILD)/signoff/$(TILE)_full/report.json || { echo "signoff: the tile has no whole sign-off run yet"; exit 1; }
+	@if pgrep -f "signoff run" > /dev/null; then echo "signoff: another whole run is going, wait for it"; exit 1; fi
+	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF_OUT) > $(TOP_SIGNOFF_OUT).log 2>&1; tail -40 $(TOP_SIGNOFF_OUT).log

@@ -93,9 +93,9 @@ model = ["models/fakeregfile_128x64.v"]
 # Hardened tile
 [[macro]]
 name = "firebrat_tile"
-lef = "build/firebrat_tile/firebrat_tile.lef"
+lef = "build/firebrat_tile/views/firebrat_tile.lef"
 gds = "build/firebrat_tile/final.gds"
-lib = { slow = "build/firebrat_tile/firebrat_tile_ss.lib", typical = "build/firebrat_tile/firebrat_tile_tt.lib", fast = "build/firebrat_tile/firebrat_tile_ff.lib" }
+lib = { slow = "build/firebrat_tile/views/firebrat_tile_ss.lib", typical = "build/firebrat_tile/views/firebrat_tile_tt.lib", fast = "build/firebrat_tile/views/firebrat_tile_ff.lib" }
 
 # Power feed
 # Bumps sit on a 50 um grid for each rail, VSS rows 25 um above VDD rows, with a pair over the ingress SRAMs.
