@@ -35,14 +35,18 @@ own-checks: signoff-layouts
 	@python3 scripts/vt_share.py $(TOP_DIR)/final.v $(TILE_DIR)/final.v > $(OWN_OUT)/vt.log 2>&1 || echo vt >> $(OWN_OUT)/failed
 	@tail -2 $(OWN_OUT)/vt.log
 	@echo "own checks: scan shift through every chain of the tile and the top"
-	@tools/scan_shift.sh $(TILE_DIR)/final.v > $(OWN_OUT)/scan_tile.log 2>&1 || echo scan_tile >> $(OWN_OUT)/failed
+	@cp $(TOP_DIR)/final.v $(OWN_OUT)/$(TOP)_final.v
+	@cp $(TILE_DIR)/final.v $(OWN_OUT)/$(TILE)_final.v
+	@tools/scan_shift.sh $(OWN_OUT)/$(TILE)_final.v > $(OWN_OUT)/scan_tile.log 2>&1 || echo scan_tile >> $(OWN_OUT)/failed
 	@tail -2 $(OWN_OUT)/scan_tile.log
-	@tools/scan_shift.sh $(TOP_DIR)/final.v $(TILE_DIR)/final.v > $(OWN_OUT)/scan_top.log 2>&1 || echo scan_top >> $(OWN_OUT)/failed
+	@tools/scan_shift.sh $(OWN_OUT)/$(TOP)_final.v $(OWN_OUT)/$(TILE)_final.v > $(OWN_OUT)/scan_top.log 2>&1 \
+	  || echo scan_top >> $(OWN_OUT)/failed
 	@tail -2 $(OWN_OUT)/scan_top.log
 	@echo "own checks: four-state reset of the routed netlists"
-	@tools/four_state.sh --tile --netlist $(TILE_DIR)/final.v > $(OWN_OUT)/four_state_tile.log 2>&1 || echo four_state_tile >> $(OWN_OUT)/failed
+	@tools/four_state.sh --tile --netlist $(OWN_OUT)/$(TILE)_final.v > $(OWN_OUT)/four_state_tile.log 2>&1 \
+	  || echo four_state_tile >> $(OWN_OUT)/failed
 	@tail -2 $(OWN_OUT)/four_state_tile.log
-	@tools/four_state.sh --netlist $(TOP_DIR)/final.v --netlist $(TILE_DIR)/final.v > $(OWN_OUT)/four_state_top.log 2>&1 \
+	@tools/four_state.sh --netlist $(OWN_OUT)/$(TOP)_final.v --netlist $(OWN_OUT)/$(TILE)_final.v > $(OWN_OUT)/four_state_top.log 2>&1 \
 	  || echo four_state_top >> $(OWN_OUT)/failed
 	@tail -2 $(OWN_OUT)/four_state_top.log
 	@echo "own checks: tile floorplan and scan plan"

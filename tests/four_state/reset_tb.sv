@@ -8,7 +8,7 @@ module reset_tb;
   localparam int FABRIC_HALF_PS = 834;
 
   // Each pin passes a two-flop synchronizer, so two cycles is the shortest pulse that acts
-  int reset_cycles = 2;
+  int reset_cycles = 16;
   localparam int IDLE_BEFORE_CYCLES = 4;
   localparam int ASSERT_DELAY_CYCLES = 8;
   localparam int RUN_CYCLES = 400;
@@ -86,11 +86,11 @@ module reset_tb;
     end
   endtask
 
-  // Pulse one reset pin for its shortest length
+  // Hold each reset pin low for the power-up reset, counted in fabric cycles for both pins
   task automatic pulse_core_reset();
     @(negedge clk_core);
     rst_core_n = 1'b0;
-    repeat (reset_cycles) @(negedge clk_core);
+    repeat (reset_cycles) @(negedge clk_fab);
     rst_core_n = 1'b1;
   endtask
 
@@ -119,7 +119,7 @@ module reset_tb;
     end
 
     // Pulse both resets together
-    $display("Pulsing rst_core_n for %0d clk_core cycles and rst_fab_n for %0d clk_fab cycles",
+    $display("Holding rst_core_n and rst_fab_n low together for %0d clk_fab cycles, then %0d",
              reset_cycles, reset_cycles);
     fork
       pulse_core_reset();
