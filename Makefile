@@ -238,3 +238,4 @@ include flow/pictures.mk
 include flow/flat.mk
 include flow/signoff.mk
 include flow/power.mk
+include flow/handoff.mk

@@ -1,6 +1,6 @@
 # Pictures for the documents
 
-DOC_PICTURES := doc/pictures/$(TOP)_placed.png doc/pictures/$(TILE)_placed.png doc/pictures/$(TILE)_routed.png
+DOC_PICTURES := $(foreach name,placed routed,doc/pictures/$(TOP)_$(name).png doc/pictures/$(TILE)_$(name).png)
 .PHONY: doc-pictures
 
 # Shrink the layout pictures to the sizes the documents show

@@ -102,3 +102,25 @@ signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png
 	@test -f $(BUILD)/signoff/$(TILE)_full/report.json || { echo "signoff: the tile has no whole sign-off run yet"; exit 1; }
 	@if pgrep -f "signoff run" > /dev/null; then echo "signoff: another whole run is going, wait for it"; exit 1; fi
 	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF_OUT) > $(TOP_SIGNOFF_OUT).log 2>&1; tail -40 $(TOP_SIGNOFF_OUT).log
+
+# Top views for chip integration from the routed top, one session a corner
+TOP_VIEWS_OUT := $(TOP_DIR)/views
+.PHONY: views-top
+$(TOP_VIEWS_OUT)/views.hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS)
+$(TOP_VIEWS_OUT)/views.hash: flow/abstract.tcl $(FLOW_COMMON) flow/$(TOP).tcl $(SDC_$(TOP)) $(TOP_DIR)/final.odb FORCE
+	$(stamp)
+$(TOP_DIR)/abstract.sdc: $(SDC_$(TOP))
+	grep -v set_driving_cell $< > $@
+define top_view_template
+$(TOP_VIEWS_OUT)/$(TOP)_$(1).lib: $(TOP_VIEWS_OUT)/views.hash $(TOP_DIR)/abstract.sdc
+	@mkdir -p $(TOP_VIEWS_OUT)
+	@echo "layout: $(TOP) view at $(1)"
+	@DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) STAGE_IN=$(TOP_DIR)/final.odb STAGE_OUT=$(TOP_VIEWS_OUT)/$(TOP)_$(1) SDC=$(SDC_$(TOP)) \
+	  VIEW_CORNER=$(1) CORNER_LIBS="$(2)" VIEW_SDC=$(TOP_DIR)/abstract.sdc ROUTED=1 \
+	  MACRO_LEFS="$(TOP_LATE_LEFS)" MACRO_LIBS="$(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_$(1).lib" \
+	  $(LAYOUT_RUN) flow/abstract.tcl > $(TOP_VIEWS_OUT)/$(TOP)_$(1).log 2>&1 || (tail -30 $(TOP_VIEWS_OUT)/$(TOP)_$(1).log; exit 1)
+endef
+$(eval $(call top_view_template,ss,$(LIBS_SLOW)))
+$(eval $(call top_view_template,tt,$(LIBS_TYPICAL)))
+$(eval $(call top_view_template,ff,$(LIBS_FAST)))
+views-top: $(foreach corner,ss tt ff,$(TOP_VIEWS_OUT)/$(TOP)_$(corner).lib)
