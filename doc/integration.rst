@@ -8,7 +8,8 @@ carrier group, each an instance of ``firebrat``.
 Hand-off views
 --------------
 
-``make`` builds every view under ``build/``. The views are not committed.
+``make handoff`` builds both levels and collects their views under ``build/handoff/``. The views are
+not committed.
 
 .. list-table::
    :header-rows: 1
@@ -16,38 +17,38 @@ Hand-off views
    * - View
      - Top (``firebrat``)
      - Tile (``firebrat_tile``)
-     - State
-   * - Netlist
-     - ``build/firebrat/7_place.v``
-     - ``build/firebrat_tile/7_place.v``
-     - placed, not yet routed
+   * - GDS
+     - ``firebrat.gds``, with the eight tile instances merged in
+     - ``firebrat_tile.gds``
    * - LEF
-     - not yet written
-     - ``build/firebrat_tile/firebrat_tile.lef``
-     - tile abstract from placement
-   * - Liberty (SS, TT, FF)
-     - not yet written
-     - ``build/firebrat_tile/firebrat_tile_{ss,tt,ff}.lib``
-     - from the placed tile with ideal clocks, one corner a session
+     - ``firebrat.lef``
+     - ``firebrat_tile.lef``
+   * - Liberty at SS, TT and FF
+     - ``firebrat_{ss,tt,ff}.lib``
+     - ``firebrat_tile_{ss,tt,ff}.lib``
+   * - Netlist
+     - ``firebrat.v``
+     - ``firebrat_tile.v``
+   * - SPEF
+     - ``firebrat.spef``
+     - ``firebrat_tile.spef``
    * - SDC
-     - ``constraints/firebrat.sdc``, ``constraints/firebrat_shift.sdc``
-     - ``constraints/firebrat_tile.sdc``, ``constraints/firebrat_tile_shift.sdc``
-     - final
-   * - GDS, SPEF
-     - not yet written
-     - not yet written
-     - needs routing
+     - ``firebrat.sdc``, ``firebrat_shift.sdc``
+     - ``firebrat_tile.sdc``, ``firebrat_tile_shift.sdc``
 
-The views are not signed off. The README's target table says which targets are met.
+Each Liberty view is written from the routed layout in a session of its own, from the SDC without its
+driving cell, so that the fast view carries fast clock-to-output delays. The top's views read the
+tile's view of the same corner. The SRAM macro has no layout in the kit, so its cell stays empty in
+the top's GDS. The README's target table says which targets are met. The design is not signed off.
 
 Outline and pins
 ----------------
 
-The top die is 397.4 by 181.7 um as placed, with the SRAM column on the west, two rows of tiles and a
-south strip. The ingress pins (``ing_``) are on the west edge at the height of the ingress SRAMs, the
+The top die is 397.440 by 181.710 um, with the SRAM column on the west, two rows of tiles and a
+south strip. The tile is 75.600 by 75.776 um. The ingress pins (``ing_``) are on the west edge at the height of the ingress SRAMs, the
 egress pins (``egr_``) on the west edge at the height of the egress SRAMs, and ``reg_``, ``clk_``,
-``rst_`` and ``scan_`` pins on the south edge. Signals route up to M7, and M8 and M9 carry power. The
-outline becomes a limit at RTL freeze and may still change until then.
+``rst_`` and ``scan_`` pins on the south edge. Signals route up to M7, and M8 and M9 carry power. Both
+outlines are frozen with the RTL.
 
 Clocks
 ------
