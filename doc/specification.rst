@@ -473,10 +473,12 @@ Size
      - 2,584
 
 The requirements estimate about 23,000 cells per tile as placed and about 12,000 of the top's own.
-With ``LANES`` = 4 the placed tile had 14,576 cells, so ``LANES`` = 6, the nearest to the estimate, is
-built. The tile is still below the estimate, and nothing is added to reach it. The top's own logic
-synthesizes to about 4,300 cells, a third of its estimate, because its SRAM halves need little
-control. The run records give the counts at each stage.
+With ``LANES`` = 4 the placed tile had 14,337 cells (run P1), so ``LANES`` = 6, the nearest to the
+estimate, is built. Routed, the six-lane tile has 20,912 cells (run F1), still below the estimate,
+and nothing is added to reach it. The top's own logic synthesizes to 3,790 cells and has 10,570
+placed, most of the difference being buffers on long wires, against an estimate of 12,000, because
+its SRAM halves need little control. The table above comes from a rough synthesis of each setting,
+and the run records give the counts at each stage.
 
 Floorplan
 ---------
