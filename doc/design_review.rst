@@ -76,7 +76,8 @@ run on the design as it stands.
      - 32 tile chains threaded in pairs filled all 16 scan ports and left the top's flops out of scan.
      - minor
      - ``scan_in`` and ``scan_out`` are 18 bits wide, with one chain for each top clock.
-     - the project's shift simulation through every chain (not built yet)
+     - the project's shift simulation passes through the tile's four chains and all 18 of the top's,
+       with the top's own flops on chains 16 and 17
    * - DR-10
      - Four ingress SRAMs at 2 mW each in one corner read 4 to 6% of static drop against a top share of
        2%.
@@ -84,7 +85,7 @@ run on the design as it stands.
      - The 3% budget is split 0.5% tile and 2.5% top. Bumps are spread over the straps under each pad,
        with a VDD and a VSS bump over the SRAM group.
      - the IR run on the top's floorplan grid reads 1.76% on VDD and 1.24% on VSS, with the SRAM pins
-       at about 0.6%. Sign-off's static IR at both levels is not run yet
+       at about 0.6%. Sign-off's static IR reads 0.28% in the tile and 1.08% at the top
    * - RC-1
      - In both mode the order of results and forwarded samples depended on when the fabric handed over
        the second half, and an EOB could overtake queued results.

@@ -97,3 +97,25 @@ router DRC counts appear once a run reaches global and detailed routing.
      - 3,464
      - 20,461
      - ``tile_backend.rst``
+   * - F1
+     - tile
+     - GDS, SIGNOFF PASS
+     - +16.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 3,472
+     - 20,912
+     - ``final_signoff.rst``
+   * - F1
+     - top
+     - GDS, SIGNOFF PASS
+     - +34.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,316
+     - 10,556
+     - ``final_signoff.rst``
