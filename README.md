@@ -42,7 +42,7 @@ scripts.
 | Coverage | 90% of lines and branches | tile 100% and 98.5%, top 98.6% and 97.0% | sign-off |
 | Cells per tile | about 23,000 | 20,912 placed, 17,473 at synthesis (`LANES` = 6) | sign-off F1 |
 | Top's own cells | about 12,000 | 10,556 placed, 3,790 at synthesis | sign-off F1 |
-| Tile utilization | 58% | 58% at the floorplan, 64.9% routed | sign-off F1 |
+| Tile utilization | 58% | 58.1% at the floorplan, 64.9% routed | F1 floorplan log, sign-off F1 |
 | Scan shift through every chain | every chain | 4 tile chains, 18 top chains pass | `tools/scan_shift.sh` |
 | No control output unknown after reset | every control output | RTL and tile netlist pass, top netlist fails | `tools/four_state.sh`, `signoff/pending` |
 
