@@ -100,3 +100,8 @@ max = 4
 [[goal]]
 figure = "bench_lane_rate"
 min = 1.0
+
+# frozen outline: west SRAM column, two rows of four tiles with 10 um channels, south strip
+[[goal]]
+figure = "die_area_um2"
+max = 72219

@@ -23,3 +23,15 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.027]
+
+# frozen outline: the 73.44 um square core that holds the cells at 58% utilization, with 1.08 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 5716
+
+# tiles are square
+[[goal]]
+figure = "tile_aspect"
+value = "die_width_um / die_height_um"
+min = 0.999
+max = 1.001
