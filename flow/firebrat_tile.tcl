@@ -12,7 +12,7 @@ set derate_late 1.05
 # Floorplan
 set core_utilization 0.58
 set core_margin 1.08
-set frozen_die {75.600 75.776}
+set frozen_die {75.600 75.600}
 set site_name asap7sc7p5t
 set row_height 0.27
 set die_step_x 0.432
