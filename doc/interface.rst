@@ -100,9 +100,11 @@ Egress port
 ~~~~~~~~~~~
 
 ``egr_valid`` is high for one ``clk_fab`` cycle for each word. A word holds two samples, the earlier in
-bits 63 to 32, without their tags. ``egr_last`` is high with the word that ends a block. When a block
-ends on the first sample of a word, bits 31 to 0 of that word are zero. Words of one half come on
-consecutive cycles unless ``EGR_PAUSE`` is set. A ``CTRL`` write that sets ``EGR_PAUSE`` stops the
+bits 63 to 32, without their tags. ``egr_last`` is high with each word that ends a block. When a block
+ends on the first sample of a word, bits 31 to 0 of that word are zero, and the next block starts in
+the next word. The packer hands a half over when it is full, or when its last word ends a block and
+the other half is free, so one half can carry several blocks under load and a lone block leaves as
+soon as it ends. Words of one half come on consecutive cycles unless ``EGR_PAUSE`` is set. A ``CTRL`` write that sets ``EGR_PAUSE`` stops the
 stream after the word in flight, and clearing it resumes with the next word. FILL samples that no tile
 took and CMT markers do not appear on the egress port.
 
@@ -393,7 +395,7 @@ Resets
      - all return to the fabric, contents discarded
      - all owned by the fabric, empty
    * - Egress halves
-     - the half being read is abandoned without ``egr_last``, both return to the packer, empty
+     - the rest of the half being read is abandoned, both return to the packer, empty
      - both owned by the packer, empty
    * - Register port
      - accesses that need the core answer ``reg_err``, others normally
@@ -407,7 +409,9 @@ Resets
 
 A domain leaves reset only after the other domain has acknowledged its in-reset flag and the flag's
 return has settled, so the internal reset lasts longer than the pin's pulse by a few cycles of both
-clocks. In the first ``clk_fab`` cycle after the fabric's internal reset ends, a register access is
+clocks. A domain whose own pin is held low gives no acknowledge, so if you reset the fabric while
+``rst_core_n`` is held low, the fabric leaves reset only after ``rst_core_n`` rises, and the other way
+round. In the first ``clk_fab`` cycle after the fabric's internal reset ends, a register access is
 answered normally and an ingress write is accepted into half 0. Accesses that need the core are
 answered normally from the first cycle in which the fabric no longer sees the core in reset. After
 either reset the tiles are in forward mode with a cleared kernel table, and you must program them

@@ -370,17 +370,33 @@ Egress
 ~~~~~~
 
 The two egress SRAMs are two halves of 128 words (256 samples). The packer takes samples from tile 7
-through an 8-entry link FIFO, drops FILL and CMT samples, and packs DATA and EOB samples two to a word.
-A word that ends a block with one sample has zero in its second half. The packer hands a half to the
-fabric when it is full or right after a word that ends a block. The reader streams the half's words on
-``egr_data``, one per fabric cycle while ``EGR_PAUSE`` is clear, marks the word that ends a block with
-``egr_last``, and returns the half.
+through an 8-entry link FIFO, drops FILL and CMT samples, and packs DATA and EOB samples two to a word,
+the earlier in bits 63 to 32. A word that ends a block with one sample has zero in its second half, and
+the next block starts in a new word. For each word written, the packer also records in a block-end map
+of one flop per word whether the word ends a block. The map belongs to the half's owner in the same way
+as the SRAM words.
 
-Every handover costs a round trip through the synchronizers of both domains on top of the reader's
-stream. With blocks of 256 samples or more, a half holds enough words to
-hide it, and the array sustains one sample per cycle. With short blocks the halves are handed over
-after few words, and the ring waits for the reader. The bench measured 0.985 samples per cycle with
-128-sample blocks.
+The packer fills one half at a time and hands it to the fabric in two cases.
+
+* The half is full. Its 128th word has been written.
+* Its last word ends a block, and the other half is with the packer. This hands each block over as soon
+  as it ends while the reader keeps up, so that a short block does not wait for the next one.
+
+While the reader still holds the other half, the packer goes on filling the open half after a block end,
+so a half can hold several blocks. When the other half comes back, the packer hands the open half over at
+once if its last word ends a block, and otherwise at the next block end or when the half is full. The
+reader streams the half's words on ``egr_data``, one per fabric cycle while ``EGR_PAUSE`` is clear, marks
+every word whose map bit is set with ``egr_last``, and returns the half after its last word.
+
+Each handover costs about 12 ns on top of the reader's stream, mostly the request and acknowledge
+through the three-flop synchronizers of both domains. The fabric port carries two samples per fabric
+cycle, 1.2 Gsample/s against the ring's 1.1 Gsample/s, and a half of w words keeps up only if
+w / 0.6 + 12 ns is no more than 2w / 1.1 ns, that is for w of about 80 words or more. Under full load the
+reader is busy, so halves fill to 128 words whatever the block length, and the array sustains one sample
+per cycle with any even block length and with odd lengths of 11 samples or more. An odd block leaves half
+of its last word empty, so the port needs (L + 1) / 2 words for L samples. Below 11 samples this is more
+than the fabric's bandwidth allows, and the array is limited to 1.2 L / (L + 1) samples per cycle, 0.6
+for blocks of one sample and 0.9 for blocks of three.
 
 Crossings
 ~~~~~~~~~
@@ -408,7 +424,9 @@ ends of every toggle pair with that domain to idle while it sees the flag, and r
 acknowledge one flop later. The domain in reset then drops its flag, waits for the acknowledge to
 fall, and holds its internal reset for two more cycles before it leaves reset. A reset pulse of any
 length therefore ends only when both ends of every toggle pair are idle and every toggle
-synchronizer has settled. The extra two cycles matter because two synchronizers that see inputs
+synchronizer has settled. A domain whose own pin is low returns no acknowledge, so a reset of the
+other domain that starts while the pin is held ends only after it rises. This keeps the power-up
+sequence free of unknown states, since both controllers then start from the pins alone. The extra two cycles matter because two synchronizers that see inputs
 change on one edge can resolve a cycle apart.
 
 A core reset alone resets the tiles (stream, kernel state and configuration), the feeder, the packer
@@ -486,8 +504,8 @@ Floorplan
 Tile
 ~~~~
 
-The tile is square at 58% utilization, about 70 um on a side, snapped to the 0.27 um row height and
-the M5 and M6 pitches. Link in is on the west edge and link out on the east edge, at the same heights,
+The tile is a 75.6 um square, frozen with the RTL. Its 73.44 um square core of 272 rows holds the
+cells at 58% utilization at the floorplan, inside 1.08 um margins. Link in is on the west edge and link out on the east edge, at the same heights,
 so facing tiles connect straight across a channel. Configuration, status, clock, reset and scan pins
 are on the south edge. The lanes and readout sit in the middle, the local store between link in and
 the lanes, and the sequencer and configuration along the south edge. The tile routes on M1 to M6.
