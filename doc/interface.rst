@@ -103,8 +103,8 @@ Egress port
 bits 63 to 32, without their tags. ``egr_last`` is high with each word that ends a block. When a block
 ends on the first sample of a word, bits 31 to 0 of that word are zero, and the next block starts in
 the next word. The packer hands a half over when it is full, or when its last word ends a block and
-the other half is free, so one half can carry several blocks under load and a lone block leaves as
-soon as it ends. Words of one half come on consecutive cycles unless ``EGR_PAUSE`` is set. A ``CTRL`` write that sets ``EGR_PAUSE`` stops the
+the other half is free, so one half can carry several blocks under load. A block leaves as soon as it ends if the other
+half is free, and otherwise as soon as the other half comes back. Words of one half come on consecutive cycles unless ``EGR_PAUSE`` is set. A ``CTRL`` write that sets ``EGR_PAUSE`` stops the
 stream after the word in flight, and clearing it resumes with the next word. FILL samples that no tile
 took and CMT markers do not appear on the egress port.
 
@@ -165,7 +165,8 @@ Top registers
      - W1C
      - 0
      - bit 0 ``DROP``, bit 1 ``ING_HALF0`` returned to the fabric, bit 2 ``ING_HALF1`` returned, bit 3
-       ``EGR_BLOCK`` (a half that ends a block was handed to the fabric)
+       ``EGR_BLOCK`` (a word with ``egr_last`` left the port), bit 4 ``EGR_ABORT`` (a core reset cut a
+       block on the port)
    * - 0x009
      - ``IRQ_ENABLE``
      - RW
@@ -203,8 +204,12 @@ reset. The one exception is a read of ``COMMIT``, which then returns 0 without a
 read-only register, and a write of a length outside its range to ``FRAME_LEN``, ``BLOCK_LEN`` or
 ``FILL_LEN``, answers ``reg_err`` with no effect.
 
-``IRQ_STATUS.EGR_BLOCK`` is set when the word with ``egr_last`` leaves the port. A half that a reset
-returns raises no interrupt.
+``IRQ_STATUS.EGR_BLOCK`` is set when a word with ``egr_last`` leaves the port, once for each block
+end. A half that a reset returns raises no ``EGR_BLOCK``. ``IRQ_STATUS.EGR_ABORT`` is set when the
+fabric sees the core enter reset while a block is open on the port, that is after a word without
+``egr_last`` and before the word that ends its block. The words of that block after the last
+``egr_last`` are then a cut block that you should discard, and the next word on the port starts a new
+block.
 
 Collisions in the top registers:
 
@@ -404,14 +409,12 @@ Resets
      - dropped and counted
      - ignored, not counted
    * - Egress port
-     - stops at once
+     - stops within four ``clk_core`` and four ``clk_fab`` cycles of the pin, and ``EGR_ABORT`` is set if a block was open
      - ``egr_valid`` low
 
 A domain leaves reset only after the other domain has acknowledged its in-reset flag and the flag's
 return has settled, so the internal reset lasts longer than the pin's pulse by a few cycles of both
-clocks. A domain whose own pin is held low gives no acknowledge, so if you reset the fabric while
-``rst_core_n`` is held low, the fabric leaves reset only after ``rst_core_n`` rises, and the other way
-round. In the first ``clk_fab`` cycle after the fabric's internal reset ends, a register access is
+clocks. Both clocks must run while either pin is low. In the first ``clk_fab`` cycle after the fabric's internal reset ends, a register access is
 answered normally and an ingress write is accepted into half 0. Accesses that need the core are
 answered normally from the first cycle in which the fabric no longer sees the core in reset. After
 either reset the tiles are in forward mode with a cleared kernel table, and you must program them

@@ -68,8 +68,9 @@ two's complement. The SRAMs hold 32-bit samples, two to a 64-bit word, with the 
 The fabric writes frames into the ingress SRAMs at up to two samples per fabric cycle
 (1.2 Gsample/s). The ingress feeder reads one word every two compute cycles and sends one sample per
 cycle (1.1 Gsample/s) into tile 0, adding the tags from the frame registers. The ring runs from tile 0
-to tile 7. Tile 7 feeds the egress packer, which writes one word every two compute cycles. The egress
-reader streams one word per fabric cycle, faster than the packer fills. The egress port has no ready
+to tile 7. Tile 7 feeds the egress packer, which writes one word every two compute cycles, or more often when
+blocks of odd length leave half-empty words. The egress reader streams one word per fabric cycle,
+faster than the packer fills except with odd blocks shorter than 15 samples (see Egress). The egress port has no ready
 input. Setting ``EGR_PAUSE`` stops the stream, after which the packer stops returning credits to tile 7
 once its free space is used, so the ring backs up without loss.
 
@@ -388,15 +389,25 @@ once if its last word ends a block, and otherwise at the next block end or when 
 reader streams the half's words on ``egr_data``, one per fabric cycle while ``EGR_PAUSE`` is clear, marks
 every word whose map bit is set with ``egr_last``, and returns the half after its last word.
 
-Each handover costs about 12 ns on top of the reader's stream, mostly the request and acknowledge
-through the three-flop synchronizers of both domains. The fabric port carries two samples per fabric
-cycle, 1.2 Gsample/s against the ring's 1.1 Gsample/s, and a half of w words keeps up only if
-w / 0.6 + 12 ns is no more than 2w / 1.1 ns, that is for w of about 80 words or more. Under full load the
-reader is busy, so halves fill to 128 words whatever the block length, and the array sustains one sample
-per cycle with any even block length and with odd lengths of 11 samples or more. An odd block leaves half
-of its last word empty, so the port needs (L + 1) / 2 words for L samples. Below 11 samples this is more
-than the fabric's bandwidth allows, and the array is limited to 1.2 L / (L + 1) samples per cycle, 0.6
-for blocks of one sample and 0.9 for blocks of three.
+The reader needs 130 fabric cycles for a full half, 128 words and two cycles to start the next half,
+so the port carries at most 0.591 words per ns. Each handover that the reader waits for costs a
+round trip of about eight ``clk_core`` and six ``clk_fab`` cycles (17 ns): the returned half's
+acknowledge through the core's three-flop synchronizer, the packer's decision, and the request
+through the fabric's three-flop synchronizer. While the reader keeps up it waits for that round trip
+after each half, and the packer meanwhile fills the open half further, so halves settle at about 110
+words with even blocks. A half that fills up is handed over at once, without a wait. Halves therefore
+never settle above 128 words as long as the round trip stays below 19 ns, and the reader is never
+what holds the ring back while the ring needs fewer than 0.591 words per ns.
+
+The ring delivers 1.1 samples per ns. A block of L samples needs L / 2 words when L is even and
+(L + 1) / 2 when L is odd, because its last word then holds one sample. Even blocks need 0.55 words
+per ns, and the array sustains one sample per ``clk_core`` cycle with every even block length. Odd
+blocks of 15 samples or more need at most 0.587 words per ns and are sustained too. Shorter odd
+blocks are limited by the port to 1.074 L / (L + 1) samples per ``clk_core`` cycle, for example 0.537
+for single-sample blocks, 0.806 for three and 0.985 for eleven. What counts is the blocks that leave
+tile 7, averaged over the stream. A frame whose last block is short, or a consume-mode kernel that
+emits fewer results per block, lowers the average of samples per word, and the same bound applies to
+that average: one sample per cycle needs at least 1.862 samples per word.
 
 Crossings
 ~~~~~~~~~
@@ -406,10 +417,11 @@ Each toggle synchronizer has three flops, one more than the in-reset flag synchr
 always sees the other's reset no later than the toggle changes that the reset causes. With equal
 depths the core could see a half's request withdrawn a cycle before it saw the fabric's reset, and
 take the stale half again. The SRAM contents cross inside the macro, and the owner's descriptor
-is held stable while the other side reads it. Configuration accesses cross through ``cfg_bridge`` as
+is held stable while the other side reads it. For an egress half the descriptor is the word count and
+the block-end map, which the packer writes only while it owns the half. Configuration accesses cross through ``cfg_bridge`` as
 a held bus qualified by a synchronized toggle, and are applied to one tile, or to all eight as a
-broadcast, by a one-cycle ``cfg_valid``. Nothing else crosses, apart from the reset flags and the
-tiles' busy bits, which are synchronized bit by bit as quasi-static status.
+broadcast, by a one-cycle ``cfg_valid``. Nothing else crosses, apart from the reset pins, the reset flags and the
+tiles' busy bits, which are synchronized bit by bit.
 
 Resets
 ~~~~~~
@@ -419,15 +431,21 @@ reset, because the ASAP7 scan flops have no asynchronous reset. A pulse must las
 of its domain's clock. At power-up, hold both pins low together for at least 16 ``clk_fab`` cycles,
 so that every synchronizer has filled before the reset sequence starts.
 
-A domain in reset raises an in-reset flag. The other domain synchronizes the flag, returns its own
-ends of every toggle pair with that domain to idle while it sees the flag, and returns an
-acknowledge one flop later. The domain in reset then drops its flag, waits for the acknowledge to
-fall, and holds its internal reset for two more cycles before it leaves reset. A reset pulse of any
-length therefore ends only when both ends of every toggle pair are idle and every toggle
-synchronizer has settled. A domain whose own pin is low returns no acknowledge, so a reset of the
-other domain that starts while the pin is held ends only after it rises. This keeps the power-up
-sequence free of unknown states, since both controllers then start from the pins alone. The extra two cycles matter because two synchronizers that see inputs
+A domain in reset raises an in-reset flag and keeps it raised while its pin is low. The other domain
+synchronizes the flag in two flops, returns its own ends of every toggle pair with that domain to
+idle while it sees the flag, and returns an acknowledge one flop later. Once its pin is high, the
+domain in reset drops its flag when the acknowledge arrives (through two flops), waits for the
+acknowledge to fall, and holds its internal reset for two more cycles before it leaves reset. A reset
+pulse of any length therefore ends only when both ends of every toggle pair are idle and every toggle
+synchronizer has settled. The extra two cycles matter because two synchronizers that see inputs
 change on one edge can resolve a cycle apart.
+
+If the pin falls again while the flag is down and the acknowledge is still up, the flag stays down
+until the acknowledge falls and is then raised again. Every acknowledge that ends a sequence
+therefore answers a flag raised in that sequence. A domain still acknowledges the other while its own
+pin is held low. Only while both pins are low, as each domain sees them through its own
+synchronizers, is the acknowledge held low. This gives both controllers a known state from the pins
+alone at power-up, when their flags and acknowledges start unknown.
 
 A core reset alone resets the tiles (stream, kernel state and configuration), the feeder, the packer
 and the core side of the bridge. The fabric returns every ingress half to itself with its contents
