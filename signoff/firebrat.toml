@@ -21,7 +21,7 @@ sdc = ["constraints/firebrat_shift.sdc"]
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain and, for the acknowledge, in the other"
 
 # Handshake toggles
 [[crossing]]
@@ -59,8 +59,8 @@ reason = "ingress half descriptor, held while the core owns the half"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_egress_packer.half_last_word", "u_egress_packer.half_ends_block"]
-reason = "egress half descriptor, held while the fabric owns the half"
+from = ["u_egress_packer.half_last_word", "u_egress_packer.half_block_end"]
+reason = "egress half descriptor and block-end map, held while the fabric owns the half"
 
 # Scan ports in functional mode, budgets of the constraints
 [[timing.port]]

@@ -3,6 +3,7 @@
 module sync_reset (
   input  logic clk,
   input  logic reset_pin_n,
+  input  logic peer_pin_n,
   input  logic peer_in_reset,
   input  logic peer_ack,
   output logic in_reset,
@@ -21,6 +22,7 @@ module sync_reset (
   } state_t;
 
   logic   pin_n;
+  logic   peer_pin_seen;
   logic   peer_seen;
   logic   ack_seen;
   logic   settle_count;
@@ -32,6 +34,12 @@ module sync_reset (
     .clk      (clk),
     .data_in  (reset_pin_n),
     .data_out (pin_n)
+  );
+
+  sync_bit u_peer_pin_sync (
+    .clk      (clk),
+    .data_in  (peer_pin_n),
+    .data_out (peer_pin_seen)
   );
 
   sync_bit u_peer_sync (
@@ -71,13 +79,13 @@ module sync_reset (
       end
     endcase
 
-    // Restart on the pin. While the acknowledge of the last flag can still be high, the flag stays low
+    // Restart on the pin. While the acknowledge of the last flag is still high, the flag stays low
     // until that acknowledge falls, so that the next one is fresh and the sequence cannot end early.
+    // Only a raised flag keeps its acknowledge, so that a pin held low from power-up settles the
+    // state from the acknowledge alone.
     if (!pin_n) begin
       state_next = HOLD;
-      if (state == CLEAR)
-        state_next = RESTART;
-      if (state == RESTART && ack_seen)
+      if (ack_seen && state != HOLD)
         state_next = RESTART;
     end
   end
@@ -98,9 +106,12 @@ module sync_reset (
   end
 
   // Return the peer's flag once its handshake ends are idle
+  // While both pins are low the acknowledge stays low. This breaks the loop through both controllers,
+  // which would otherwise keep an unknown power-up state, and a domain held in reset alone still
+  // acknowledges the other.
   always_ff @(posedge clk) begin
-    peer_reset <= peer_seen;
-    ack <= peer_reset;
+    peer_reset <= peer_seen && (pin_n || peer_pin_seen);
+    ack <= peer_reset && (pin_n || peer_pin_seen);
   end
 
 endmodule

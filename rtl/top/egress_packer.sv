@@ -13,7 +13,7 @@ module egress_packer (
   output logic [1:0]      half_request,
   input  logic [1:0]      half_ack,
   output logic [1:0][6:0] half_last_word,
-  output logic [1:0]      half_ends_block
+  output logic [1:0][127:0] half_block_end
 );
 
   localparam logic [1:0] TAG_EOB  = 2'b01;
@@ -32,24 +32,33 @@ module egress_packer (
   logic [1:0]  ack_seen;
   logic [1:0]  ack_previous;
   logic [1:0]  free;
-  logic        pop_half;
+  logic        open_half;
   logic [7:0]  allocated;
   logic        pending_high;
+  logic        open_ends_block;
+  logic        hand_over_open;
+  logic        target_half;
+  logic [7:0]  words;
+  logic        pending;
+  logic        data_pop;
+  logic        full;
   logic        close;
+  logic        close_half;
 
   logic        sample_valid;
   logic [31:0] sample;
   logic        sample_eob;
-  logic        sample_last;
+  logic [6:0]  sample_address;
   logic        sample_half;
+  logic        sample_close;
+  logic        sample_close_half;
 
   logic        high_valid;
   logic [31:0] high;
-  logic [6:0]  write_pointer;
-  logic        write_last;
   logic        write_eob;
-  logic        write_half;
   logic        write_word;
+  logic        write_close;
+  logic        write_close_half;
 
   logic        active;
   logic        link_clk;
@@ -93,12 +102,20 @@ module egress_packer (
     );
   end
 
-  // Pop markers and fill words freely, data only into a free half
+  // Hand the open half over once its last word ends a block and the other half is free, and take the
+  // head sample into the other half in the same cycle
   always_comb begin
     discard = head_data[33:32] == TAG_FILL || head_data[33:32] == TAG_CMT;
     head_eob = head_data[33:32] == TAG_EOB;
-    pop = head_valid && (discard || free[pop_half]);
-    close = head_eob || (pending_high && allocated == 8'd128);
+    hand_over_open = open_ends_block && free[!open_half];
+    target_half = hand_over_open ? !open_half : open_half;
+    words = hand_over_open ? 8'd0 : allocated;
+    pending = hand_over_open ? 1'b0 : pending_high;
+    pop = head_valid && (discard || free[target_half]);
+    data_pop = pop && !discard;
+    full = pending ? words == 8'd128 : head_eob && words == 8'd127;
+    close = hand_over_open || (data_pop && full);
+    close_half = hand_over_open ? open_half : target_half;
   end
 
   // Keep the control group clocked while anything can change
@@ -106,7 +123,8 @@ module egress_packer (
     if (!reset_n)
       active <= 1'b1;
     else
-      active <= in_valid || head_valid || pop || sample_valid || write_word || ack_seen != ack_previous;
+      active <= in_valid || head_valid || pop || hand_over_open || sample_valid || sample_close || write_close
+        || ack_seen != ack_previous;
   end
 
   clock_gate u_control_gate (
@@ -121,35 +139,49 @@ module egress_packer (
     if (!reset_n) begin
       ack_previous <= 2'b00;
       free <= 2'b11;
-      pop_half <= 1'b0;
+      open_half <= 1'b0;
       allocated <= 8'd0;
       pending_high <= 1'b0;
+      open_ends_block <= 1'b0;
       sample_valid <= 1'b0;
+      sample_close <= 1'b0;
     end
     else begin
       ack_previous <= ack_seen;
-      sample_valid <= pop && !discard;
-      if (pop && !discard) begin
-        if (close) begin
-          pop_half <= !pop_half;
-          allocated <= 8'd0;
-          pending_high <= 1'b0;
-        end
-        else if (pending_high) begin
-          pending_high <= 1'b0;
-        end
-        else begin
-          allocated <= allocated + 8'd1;
-          pending_high <= 1'b1;
-        end
+      sample_valid <= data_pop;
+      sample_close <= close;
+      sample_close_half <= close_half;
+      if (data_pop && full) begin
+        open_half <= !target_half;
+        allocated <= 8'd0;
+        pending_high <= 1'b0;
+        open_ends_block <= 1'b0;
+      end
+      else if (data_pop) begin
+        open_half <= target_half;
+        allocated <= pending ? words : words + 8'd1;
+        pending_high <= !pending && !head_eob;
+        open_ends_block <= head_eob;
+      end
+      else if (hand_over_open) begin
+        open_half <= !open_half;
+        allocated <= 8'd0;
+        pending_high <= 1'b0;
+        open_ends_block <= 1'b0;
       end
       for (int h = 0; h < 2; h++) begin
-        if (pop && !discard && close && pop_half == h)
+        if (close && close_half == 1'(h))
           free[h] <= 1'b0;
         else if (ack_seen[h] != ack_previous[h])
           free[h] <= 1'b1;
       end
     end
+  end
+
+  // Hold each half's word count while the fabric owns it
+  always_ff @(posedge control_clk) begin
+    if (close)
+      half_last_word[close_half] <= hand_over_open ? 7'(allocated - 8'd1) : 7'd127;
   end
 
   // Register the popped sample
@@ -164,8 +196,8 @@ module egress_packer (
     if (pop) begin
       sample <= head_data[31:0];
       sample_eob <= head_eob;
-      sample_last <= close;
-      sample_half <= pop_half;
+      sample_address <= pending ? 7'(words - 8'd1) : 7'(words);
+      sample_half <= target_half;
     end
   end
 
@@ -176,7 +208,7 @@ module egress_packer (
     if (!reset_n) begin
       high_valid <= 1'b0;
       sram_write_enable <= 2'b00;
-      write_pointer <= 7'd0;
+      write_close <= 1'b0;
       half_request <= 2'b00;
     end
     else begin
@@ -184,10 +216,10 @@ module egress_packer (
         high_valid <= !write_word;
       sram_write_enable[0] <= write_word && !sample_half;
       sram_write_enable[1] <= write_word && sample_half;
-      if (write_word)
-        write_pointer <= sample_last ? 7'd0 : write_pointer + 7'd1;
-      if (sram_write_enable != 2'b00 && write_last)
-        half_request[write_half] <= !half_request[write_half];
+      write_close <= sample_close;
+      write_close_half <= sample_close_half;
+      if (write_close)
+        half_request[write_close_half] <= !half_request[write_close_half];
     end
   end
 
@@ -204,18 +236,29 @@ module egress_packer (
     end
     else begin
       sram_write_data <= high_valid ? {high, sample} : {sample, 32'd0};
-      sram_write_address <= write_pointer;
-      write_last <= sample_last;
+      sram_write_address <= sample_address;
       write_eob <= sample_eob;
-      write_half <= sample_half;
     end
   end
 
-  // Hold each half's descriptor while the fabric owns it
-  always_ff @(posedge control_clk) begin
-    if (sram_write_enable != 2'b00 && write_last) begin
-      half_last_word[write_half] <= sram_write_address;
-      half_ends_block[write_half] <= write_eob;
+  // Mark each written word that ends a block, in groups of eight words
+  for (genvar h = 0; h < 2; h++) begin : g_map_half
+    for (genvar g = 0; g < 16; g++) begin : g_map_group
+      logic group_clk;
+
+      clock_gate u_map_gate (
+        .clk         (clk_core),
+        .enable      (sram_write_enable[h] && sram_write_address[6:3] == 4'(g)),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        for (int i = 0; i < 8; i++) begin
+          if (sram_write_address[2:0] == 3'(i))
+            half_block_end[h][8 * g + i] <= write_eob;
+        end
+      end
     end
   end
 

@@ -8,7 +8,7 @@ module egress_reader (
   input  logic [1:0]      half_request,
   output logic [1:0]      half_ack,
   input  logic [1:0][6:0] half_last_word,
-  input  logic [1:0]      half_ends_block,
+  input  logic [1:0][127:0] half_block_end,
   output logic [1:0]      sram_read_enable,
   output logic [6:0]      sram_read_address,
   input  logic [1:0][63:0] sram_read_data,
@@ -25,7 +25,7 @@ module egress_reader (
   logic [6:0] read_pointer;
   logic       reads_done;
   logic [6:0] last_word;
-  logic       ends_block;
+  logic       read_ends_block;
   logic       start;
   logic       read_next;
   logic       read_valid;
@@ -78,6 +78,7 @@ module egress_reader (
       read_pointer <= 7'd0;
       reads_done <= 1'b0;
       sram_read_enable <= 2'b00;
+      read_ends_block <= 1'b0;
       read_valid <= 1'b0;
       read_half <= 1'b0;
       read_last <= 1'b0;
@@ -99,6 +100,9 @@ module egress_reader (
       sram_read_enable[1] <= read_next && current_half;
       sram_read_address <= read_pointer;
 
+      // Read the word's block-end mark beside the word
+      read_ends_block <= read_next && half_block_end[current_half][read_pointer];
+
       // Return the half once its last word is read
       if (returning) begin
         half_ack[current_half] <= !half_ack[current_half];
@@ -108,7 +112,7 @@ module egress_reader (
 
       read_valid <= sram_read_enable != 2'b00;
       read_half <= current_half;
-      read_last <= returning && ends_block;
+      read_last <= read_ends_block;
       egr_valid <= read_valid;
       egr_last <= read_valid && read_last;
       block_event <= read_valid && read_last;
@@ -119,7 +123,6 @@ module egress_reader (
   always_ff @(posedge control_clk) begin
     if (start) begin
       last_word <= half_last_word[current_half];
-      ends_block <= half_ends_block[current_half];
     end
   end
 

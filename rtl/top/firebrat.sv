@@ -70,7 +70,7 @@ module firebrat (
   logic [1:0]       egress_request;
   logic [1:0]       egress_ack;
   logic [1:0][6:0]  egress_last_word;
-  logic [1:0]       egress_ends_block;
+  logic [1:0][127:0] egress_block_end;
 
   // Configuration
   logic             bridge_enable;
@@ -101,6 +101,7 @@ module firebrat (
   sync_reset u_core_reset (
     .clk           (clk_core),
     .reset_pin_n   (rst_core_n),
+    .peer_pin_n    (rst_fab_n),
     .peer_in_reset (fabric_in_reset),
     .peer_ack      (fabric_ack),
     .in_reset      (core_in_reset),
@@ -113,6 +114,7 @@ module firebrat (
   sync_reset u_fabric_reset (
     .clk           (clk_fab),
     .reset_pin_n   (rst_fab_n),
+    .peer_pin_n    (rst_core_n),
     .peer_in_reset (core_in_reset),
     .peer_ack      (core_ack),
     .in_reset      (fabric_in_reset),
@@ -149,6 +151,8 @@ module firebrat (
     .drop_event             (drop_event),
     .ingress_returned_event (ingress_returned_event),
     .egress_block_event     (egress_block_event),
+    .egress_word            (egr_valid),
+    .egress_word_last       (egr_last),
     .bridge_enable          (bridge_enable),
     .bridge_start           (bridge_start),
     .bridge_kind            (bridge_kind),
@@ -259,7 +263,7 @@ module firebrat (
     .half_request       (egress_request),
     .half_ack           (egress_ack),
     .half_last_word     (egress_last_word),
-    .half_ends_block    (egress_ends_block)
+    .half_block_end     (egress_block_end)
   );
 
   for (genvar s = 0; s < 2; s++) begin : g_egress_sram
@@ -285,7 +289,7 @@ module firebrat (
     .half_request       (egress_request),
     .half_ack           (egress_ack),
     .half_last_word     (egress_last_word),
-    .half_ends_block    (egress_ends_block),
+    .half_block_end     (egress_block_end),
     .sram_read_enable   (egress_read_enable),
     .sram_read_address  (egress_read_address),
     .sram_read_data     (egress_read_data),

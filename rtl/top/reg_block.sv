@@ -26,6 +26,8 @@ module reg_block #(
   input  logic        drop_event,
   input  logic [1:0]  ingress_returned_event,
   input  logic        egress_block_event,
+  input  logic        egress_word,
+  input  logic        egress_word_last,
   output logic        bridge_enable,
   output logic        bridge_start,
   output logic [2:0]  bridge_kind,
@@ -63,8 +65,10 @@ module reg_block #(
   logic [31:0] write_data;
   logic        input_clk;
   logic [7:0]  busy_seen;
-  logic [3:0]  events;
-  logic [3:0]  event_hold;
+  logic [4:0]  events;
+  logic [4:0]  event_hold;
+  logic        block_open;
+  logic        abort_event;
   logic        active;
   logic        control_clk;
   logic        waiting;
@@ -72,8 +76,8 @@ module reg_block #(
   logic [1:0]  recover;
 
   logic [15:0] drops;
-  logic [3:0]  irq_status;
-  logic [3:0]  irq_enable;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
 
   logic        accept;
   logic        is_tile;
@@ -165,10 +169,10 @@ module reg_block #(
         local_data = {16'd0, drops};
       end
       ADDR_IRQ_STATUS: begin
-        local_data = {28'd0, irq_status};
+        local_data = {27'd0, irq_status};
       end
       ADDR_IRQ_ENABLE: begin
-        local_data = {28'd0, irq_enable};
+        local_data = {27'd0, irq_enable};
       end
       ADDR_EGR_STATUS: begin
         local_ok = !write;
@@ -230,12 +234,22 @@ module reg_block #(
     end
   end
 
+  // Note a block left open on the port when the core enters reset, which cuts it
+  always_ff @(posedge clk_fab) begin
+    if (!reset_n || core_in_reset)
+      block_open <= 1'b0;
+    else if (egress_word)
+      block_open <= !egress_word_last;
+  end
+
+  assign abort_event = block_open && core_in_reset;
+
   // Collect events
-  assign events = {egress_block_event, ingress_returned_event, drop_event};
+  assign events = {abort_event, egress_block_event, ingress_returned_event, drop_event};
 
   always_ff @(posedge clk_fab) begin
     if (!reset_n)
-      event_hold <= 4'd0;
+      event_hold <= 5'd0;
     else
       event_hold <= events;
   end
@@ -247,7 +261,7 @@ module reg_block #(
       active <= 1'b1;
     else
       active <= reg_req || request || waiting || bridge_start || recover != 2'd0 || reg_ack
-             || events != 4'd0 || event_hold != 4'd0 || core_in_reset;
+             || events != 5'd0 || event_hold != 5'd0 || core_in_reset;
   end
 
   assign bridge_enable = active;
@@ -295,7 +309,7 @@ module reg_block #(
       frame_length <= 11'd1024;
       block_length <= 11'd1024;
       fill_length <= 11'd0;
-      irq_enable <= 4'd0;
+      irq_enable <= 5'd0;
     end
     else if (accept && write && local_ok && !needs_core) begin
       case (address)
@@ -303,7 +317,7 @@ module reg_block #(
         ADDR_FRAME_LEN: frame_length <= write_data[10:0];
         ADDR_BLOCK_LEN: block_length <= write_data[10:0];
         ADDR_FILL_LEN: fill_length <= write_data[10:0];
-        ADDR_IRQ_ENABLE: irq_enable <= write_data[3:0];
+        ADDR_IRQ_ENABLE: irq_enable <= write_data[4:0];
         default: begin
         end
       endcase
@@ -314,7 +328,7 @@ module reg_block #(
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       drops <= 16'd0;
-      irq_status <= 4'd0;
+      irq_status <= 5'd0;
       reg_irq <= 1'b0;
     end
     else begin
@@ -323,10 +337,10 @@ module reg_block #(
       else if (event_hold[0] && drops != 16'hFFFF)
         drops <= drops + 16'd1;
       if (accept && write && address == ADDR_IRQ_STATUS)
-        irq_status <= (irq_status & ~write_data[3:0]) | event_hold;
+        irq_status <= (irq_status & ~write_data[4:0]) | event_hold;
       else
         irq_status <= irq_status | event_hold;
-      reg_irq <= (irq_status & irq_enable) != 4'd0;
+      reg_irq <= (irq_status & irq_enable) != 5'd0;
     end
   end
 
