@@ -241,24 +241,20 @@ module egress_packer (
     end
   end
 
-  // Mark each written word that ends a block, in groups of eight words
-  for (genvar h = 0; h < 2; h++) begin : g_map_half
-    for (genvar g = 0; g < 16; g++) begin : g_map_group
-      logic group_clk;
+  // Shift each written word's block-end mark into its half's map, so that the mark of word i of a half
+  // of n words sits at position n - 1 - i
+  for (genvar h = 0; h < 2; h++) begin : g_map
+    logic map_clk;
 
-      clock_gate u_map_gate (
-        .clk         (clk_core),
-        .enable      (sram_write_enable[h] && sram_write_address[6:3] == 4'(g)),
-        .test_enable (scan_en),
-        .gated_clk   (group_clk)
-      );
+    clock_gate u_map_gate (
+      .clk         (clk_core),
+      .enable      (sram_write_enable[h]),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
 
-      always_ff @(posedge group_clk) begin
-        for (int i = 0; i < 8; i++) begin
-          if (sram_write_address[2:0] == 3'(i))
-            half_block_end[h][8 * g + i] <= write_eob;
-        end
-      end
+    always_ff @(posedge map_clk) begin
+      half_block_end[h] <= {half_block_end[h][126:0], write_eob};
     end
   end
 

@@ -25,6 +25,7 @@ module egress_reader (
   logic [6:0] read_pointer;
   logic       reads_done;
   logic [6:0] last_word;
+  logic [6:0] map_index;
   logic       read_ends_block;
   logic       start;
   logic       read_next;
@@ -90,18 +91,20 @@ module egress_reader (
       if (start) begin
         streaming <= 1'b1;
         read_pointer <= 7'd0;
+        map_index <= half_last_word[current_half];
         reads_done <= 1'b0;
       end
       else if (read_next) begin
         read_pointer <= read_pointer + 7'd1;
+        map_index <= map_index - 7'd1;
         reads_done <= read_pointer == last_word;
       end
       sram_read_enable[0] <= read_next && !current_half;
       sram_read_enable[1] <= read_next && current_half;
       sram_read_address <= read_pointer;
 
-      // Read the word's block-end mark beside the word
-      read_ends_block <= read_next && half_block_end[current_half][read_pointer];
+      // Read the word's block-end mark beside the word. The map holds the half's last word at position 0.
+      read_ends_block <= read_next && half_block_end[current_half][map_index];
 
       // Return the half once its last word is read
       if (returning) begin
