@@ -1,6 +1,7 @@
 # Whole sign-off of both levels
 
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FLAGS ?= --record
 OWN_OUT := $(BUILD)/own_checks
 CHECK_LIBS = $(LIBS_SLOW) $(SRAM_LIB)
 .PHONY: signoff signoff-layouts signoff-runs own-checks
@@ -14,8 +15,10 @@ signoff-layouts:
 signoff-runs: signoff-layouts
 	@mkdir -p $(OWN_OUT)
 	@rm -f $(OWN_OUT)/verdicts
-	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE) || echo $(TILE) >> $(OWN_OUT)/verdicts
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) || echo $(TOP) >> $(OWN_OUT)/verdicts
+	signoff run signoff/$(TILE).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TILE) \
+	  || echo $(TILE) >> $(OWN_OUT)/verdicts
+	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) \
+	  || echo $(TOP) >> $(OWN_OUT)/verdicts
 
 # Run the project's own checks, each to the end, and fail afterwards if any failed
 own-checks: signoff-layouts
