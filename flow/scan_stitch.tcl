@@ -34,40 +34,64 @@ proc clock_source {net} {
   return ""
 }
 
-# Order flops up the west half of a region and down its east half
-proc chain_order {flops} {
-  set by_x [lsort -real -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set west [lrange $by_x 0 [expr {$half - 1}]]
-  set east [lrange $by_x $half end]
-  set band 2000
-  set order [list]
-  foreach side [list $west $east] direction {increasing decreasing} {
-    set keyed [list]
-    foreach flop $side {
-      lassign $flop inst x y
-      set row [expr {$y / $band}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $inst $row $along]
+# Find the clock gate behind a clock pin, through buffers and inverters, or else the clock's driver
+proc clock_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
-    set keyed [lsort -real -index 2 $keyed]
-    set keyed [lsort -integer -$direction -index 1 $keyed]
-    foreach item $keyed {
-      lappend order [lindex $item 0]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
     }
   }
-  return $order
+  return [$net getName]
 }
 
-# Collect scan flops by clock
+# Order flops from a start point, each next one the nearest left
+proc nearest_order {flops x y} {
+  set order [list]
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $flops $best] inst x y
+    lappend order $inst
+    set flops [lreplace $flops $best $best]
+  }
+  return [list $order $x $y]
+}
+
+# Collect scan flops by clock and by clock gate
 set flops_by_clock [dict create]
+set flops_by_gate [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_source $clock_net]
+  set gate [clock_gate $clock_net]
   lassign [$inst getLocation] x y
   dict lappend flops_by_clock $clock [list $inst $x $y]
+  dict lappend flops_by_gate [list $clock $gate] [list $inst $x $y]
 }
 dict for {clock flops} $flops_by_clock {
   puts "scan: [llength $flops] flops on $clock"
@@ -76,15 +100,48 @@ dict for {clock flops} $flops_by_clock {
   }
 }
 
-# Split each clock's flops into stripes by x, one chain a stripe
+# Order each clock's flops gate by gate, the gates in columns up and down the core
+# A scan link between flops behind different clock gates sees the skew between their branches, and half of
+# such links needed a hold buffer at the fast corner. Links within one gate's branch needed almost none.
+set core [$block getCoreArea]
 foreach {clock chains} $scan_chains {
-  set flops [lsort -real -index 1 [dict get $flops_by_clock $clock]]
-  set count [llength $flops]
   set chain_count [llength $chains]
+  set column_width [expr {max(1, [$core dx] / (2 * $chain_count))}]
+  set keyed [list]
+  dict for {key flops} $flops_by_gate {
+    lassign $key gate_clock gate
+    if {$gate_clock ne $clock} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set column [expr {int(($sum_x / [llength $flops] - [$core xMin]) / $column_width)}]
+    set along [expr {$sum_y / [llength $flops]}]
+    if {$column % 2} {
+      set along [expr {-$along}]
+    }
+    lappend keyed [list $key $column $along]
+  }
+  set keyed [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+  set sequence [list]
+  set x [$core xMin]
+  set y [$core yMin]
+  foreach item $keyed {
+    lassign [nearest_order [dict get $flops_by_gate [lindex $item 0]] $x $y] order x y
+    set sequence [concat $sequence $order]
+  }
+  puts "scan: [llength $keyed] clock gates or roots on $clock in one sequence"
+
+  # Cut the sequence into balanced chains
+  set count [llength $sequence]
   for {set k 0} {$k < $chain_count} {incr k} {
     set first [expr {$k * $count / $chain_count}]
     set last [expr {($k + 1) * $count / $chain_count - 1}]
-    set order [chain_order [lrange $flops $first $last]]
+    set order [lrange $sequence $first $last]
 
     # Keep a synchronizer's first stage off the chain's end
     set end [expr {[llength $order] - 1}]
