@@ -102,10 +102,24 @@ FULL_MASK = 0xFFFFFFFF
 # while its last credit was present
 STOPPED_RESULTS = 12
 
+# Frame of the readout shift sweep: 16 FILL words, then 15 samples for each kernel entry
+SWEEP_FRAME = 256
+
+# Longest wait, in clk_fab cycles, for a short block that nothing follows to leave the egress port
+LONE_BLOCK_CYCLES = 200
+
 # Rate windows, in items of the measured frame and in clk_core cycles
 WINDOW_OPEN = 560
 WINDOW_SLACK = 80
 WINDOW_CYCLES = 150
+
+# Ring rate: block lengths with the frames streamed at each, and the window in the last frame. The lengths
+# are 128 and the shortest even and odd lengths that the array must sustain. The egress halves buffer up to
+# 256 words, so the window waits until they have filled: one frame with even blocks, two with odd ones.
+RING_BLOCKS = ((128, 2), (2, 2), (41, 3))
+RING_OPEN = 100
+RING_CYCLES = 600
+RING_SLOT = 20
 TILE_PACKAGE = os.path.join(ROOT, "rtl", "tile", "tile_pkg.sv")
 
 
@@ -369,6 +383,17 @@ class Case:
         self.figure_rate(figure, slot + 2, slot, slot + 3, slot + 1, multiplier=multiplier, per_lane=per_lane,
                          pairs=len(tiles), minimum=minimum)
 
+    def measure_window(self, tile, register, bases, slot, opening, cycles):
+        """Save a counter of one tile and its CYCLES at both ends of a window inside the current frame.
+
+        The window opens once the tile has counted `opening` items of the frame, and stays open for `cycles`
+        clk_core cycles.
+        """
+        self.poll_min(tile_address(tile, register), bases[tile] + opening, bases[tile] + opening + WINDOW_SLACK)
+        self.save_pair(tile, register, slot)
+        self.wait_core(cycles)
+        self.save_pair(tile, register, slot + 2)
+
     def figure_time(self, figure):
         self.command(OP_FIG_TIME, a=figure)
 
@@ -431,12 +456,15 @@ def forward_case():
     measure_hop(case, case.random_samples(1024), final=False, expected=2)
     case.egress_wait()
 
-    # Stream frames back to back
-    case.note("long stream, ring rate")
-    case.frame_registers(block_len=256)
-    bases = measured_frames(case, 4, 2, [7], T_SENT)
-    case.measure_rate(FIG_RING_RATE, [7], T_SENT, bases)
-    case.egress_wait()
+    # Stream frames back to back at each block length and keep the lowest rate
+    for position, (block_len, frames) in enumerate(RING_BLOCKS):
+        case.note("ring rate, %d-sample blocks, window %d" % (block_len, position))
+        case.frame_registers(block_len=block_len)
+        bases = measured_frames(case, frames, frames - 1, [7], T_SENT)
+        case.measure_window(7, T_SENT, bases, RING_SLOT + 4 * position, RING_OPEN, RING_CYCLES)
+        case.egress_wait()
+    case.figure_rate(FIG_RING_RATE, RING_SLOT + 2, RING_SLOT, RING_SLOT + 3, RING_SLOT + 1, pairs=len(RING_BLOCKS),
+                     minimum=1.0)
 
     # Both mode with a kernel that emits only at the end of the block
     case.note("both mode, hop latency")
@@ -675,6 +703,27 @@ def reset_core_case():
     case.commit()
     case.frame(case.random_samples(512))
     case.egress_wait()
+
+    # Leave sums in all four CMAC lanes of tile 0 and reset the core
+    case.note("accumulators after a core reset")
+    modes = list(FORWARD)
+    modes[0] = fm.MODE_CONSUME
+    cmac = kernel(fm.OP_CMAC, coef=0, count=7, shift=20, emit=True)
+    case.configure(modes, {0: [cmac]}, fill_enable=(0,))
+    case.frame_registers(frame_len=48, block_len=1024, fill_len=16)
+    case.frame(case.fill_frame(case.random_samples(16), 32))
+    case.egress_wait()
+    case.command(OP_RESET_CORE, flags=1, a=tile_address(0, T_KERNEL0), b=20, c=0)
+    case.model_reset_core()
+
+    # Start the first sum after the reset on pair 0 alone, so that pair 1 joins it at the second step
+    # without a clear and adds to whatever reset left in its accumulators
+    chain = [kernel(fm.OP_FIR, coef=0, count=0, shift=15, next_entry=1),
+             kernel(fm.OP_CMAC, coef=1, count=0, shift=15, emit=True)]
+    case.configure(modes, {0: chain}, fill_enable=(0,))
+    case.frame_registers(frame_len=18, block_len=1024, fill_len=16)
+    case.frame(case.random_samples(16) + case.random_samples(2, scale=4000))
+    case.egress_wait()
     case.finish()
 
 
@@ -902,7 +951,38 @@ def arith_case():
         case.read_model(tile, T_STATUS, mask=0x3D)
         case.write(tile_address(tile, T_STATUS), 8)
         case.read_model(tile, T_STATUS, mask=0x3D)
+
+    # Round at every readout shift
+    case.note("readout shifts 0 to 31 on tile 0")
+    shift_sweep(case)
     case.finish()
+
+
+def sweep_coefficient(rng, shift):
+    """A SCALE coefficient whose products fill the bits that a readout shift of `shift` rounds away."""
+    if shift == 0:
+        magnitude = 1
+    elif shift < 16:
+        magnitude = rng.randint(1 << (shift - 1), (1 << shift) - 1)
+    else:
+        magnitude = rng.randint(16384, 32767)
+    return magnitude * rng.choice((-1, 1))
+
+
+def shift_sweep(case):
+    """Run SCALE on tile 0 with each readout shift from 0 to 31, one kernel entry per shift."""
+    modes = list(FORWARD)
+    modes[0] = fm.MODE_CONSUME
+    for first in (0, 16):
+        program = [kernel(fm.OP_SCALE, coef=entry, shift=first + entry, next_entry=(entry + 1) % 16)
+                   for entry in range(16)]
+        case.configure(modes, {0: program}, fill_enable=(0,))
+        coefficients = [(sweep_coefficient(case.random, first + entry), case.random.randint(-32768, 32767))
+                        for entry in range(16)]
+        case.frame_registers(frame_len=SWEEP_FRAME, block_len=1024, fill_len=16)
+        case.frame(case.fill_frame(coefficients, SWEEP_FRAME - 16))
+    case.frame_registers(fill_len=0)
+    case.egress_wait()
 
 
 def ownership_case():
@@ -911,8 +991,35 @@ def ownership_case():
     case.request_hold(ID, FRAME_LEN)
     case.request_hold(FRAME_LEN, ID)
 
-    case.note("writes into a half the core owns")
+    # Send lone short blocks, which the packer must hand over at once, the second of the pair as soon as
+    # the first one's half comes back. The halves go 0, 1, 0.
+    case.note("lone short block")
     case.configure(FORWARD)
+    for frame_len, block_len in ((6, 6), (2, 1)):
+        case.frame_registers(frame_len=frame_len, block_len=block_len)
+        case.frame(case.random_samples(frame_len))
+        case.drain()
+        case.egress_wait(limit=LONE_BLOCK_CYCLES)
+
+    # Hold half 1 in the paused reader and fill half 0 with four blocks that each end on a first sample
+    case.note("several blocks in one egress half")
+    case.write(CTRL, 1)
+    case.frame_registers(frame_len=4, block_len=4)
+    case.frame(case.random_samples(4))
+    case.poll(EGR_STATUS, 2)
+    case.frame_registers(frame_len=12, block_len=3)
+    case.frame(case.random_samples(12))
+    case.drain()
+    case.poll(tile_address(7, T_SENT), case.counter(7, T_SENT))
+    case.wait_fab(LONE_BLOCK_CYCLES)
+    case.read(EGR_STATUS, 2)
+
+    # Resume, so that half 0 leaves as soon as half 1 comes back
+    case.write(CTRL, 0)
+    case.egress_wait(limit=LONE_BLOCK_CYCLES)
+    case.read(EGR_STATUS, 0)
+
+    case.note("writes into a half the core owns")
     case.write(IRQ_ENABLE, 0xF)
     case.write(CTRL, 1)
     case.frame_registers(frame_len=512, block_len=512)
