@@ -7,12 +7,14 @@ cd "$(dirname "$0")/.."
 
 simulator=verilator
 seed=1
+build="${BENCH_BUILD:-build/bench}"
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --four-state) simulator=poppy ;;
     --seed) seed="$2"; shift ;;
-    -*) echo "usage: tools/bench.sh [--four-state] [--seed N] [RUN ...]"; exit 2 ;;
+    --build) build="$2"; shift ;;
+    -*) echo "usage: tools/bench.sh [--four-state] [--seed N] [--build DIR] [RUN ...]"; exit 2 ;;
     *) runs+=("$1") ;;
   esac
   shift
@@ -21,7 +23,6 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=(forward consume workload partial idle reset_core reset_fab both_stalls edges arith ownership commit)
 fi
 
-build=build/bench
 period_ns=0.909
 mkdir -p "$build/logs"
 
