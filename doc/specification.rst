@@ -70,7 +70,8 @@ The fabric writes frames into the ingress SRAMs at up to two samples per fabric 
 cycle (1.1 Gsample/s) into tile 0, adding the tags from the frame registers. The ring runs from tile 0
 to tile 7. Tile 7 feeds the egress packer, which writes one word every two compute cycles, or more often when
 blocks of odd length leave half-empty words. The egress reader streams one word per fabric cycle,
-faster than the packer fills except with odd blocks shorter than 15 samples (see Egress). The egress port has no ready
+faster than the packer fills except with odd blocks shorter than 15 samples, and it needs two idle cycles
+per half (see Egress). The egress port has no ready
 input. Setting ``EGR_PAUSE`` stops the stream, after which the packer stops returning credits to tile 7
 once its free space is used, so the ring backs up without loss.
 
@@ -192,8 +193,9 @@ entry 0 for the next block.
 
 A step clears the accumulators before it adds its products when it is the first step after an emit,
 after an EOB or after reset. Otherwise it adds to them, so an entry without ``EMIT`` carries its sum
-into the next entry. Chain entries in one sum only when they have the same operation, because the
-readout combines the lanes as the emitting step's operation does. SCALE and the odd BFLY step always
+into the next entry. Chain entries in one sum only when they have the same operation and the same
+``DUAL`` setting, because the readout combines the lanes as the emitting step's operation does, and
+a lane is cleared only by a step that uses it at the start of a sum. SCALE and the odd BFLY step always
 start a new sum. A step that ends its loop on an EOB always emits, whatever ``EMIT`` says, so every
 block produces at least one result.
 
@@ -402,12 +404,15 @@ what holds the ring back while the ring needs fewer than 0.591 words per ns.
 The ring delivers 1.1 samples per ns. A block of L samples needs L / 2 words when L is even and
 (L + 1) / 2 when L is odd, because its last word then holds one sample. Even blocks need 0.55 words
 per ns, and the array sustains one sample per ``clk_core`` cycle with every even block length. Odd
-blocks of 15 samples or more need at most 0.587 words per ns and are sustained too. Shorter odd
-blocks are limited by the port to 1.074 L / (L + 1) samples per ``clk_core`` cycle, for example 0.537
-for single-sample blocks, 0.806 for three and 0.985 for eleven. What counts is the blocks that leave
-tile 7, averaged over the stream. A frame whose last block is short, or a consume-mode kernel that
-emits fewer results per block, lowers the average of samples per word, and the same bound applies to
-that average: one sample per cycle needs at least 1.862 samples per word.
+blocks need more words, so a full half takes the packer less time, and the round trip after a full
+half is no longer hidden. Bench run ``forward`` measures 1.000 with blocks of 128, 2 and 41 samples,
+and the same window measured 0.983 for 15-sample blocks, 0.995 for 31 and 1.000 for 39 and longer.
+Odd blocks shorter than 39 samples are therefore not sustained. Below 15 samples the port's bandwidth
+alone limits the array to 1.074 L / (L + 1) samples per ``clk_core`` cycle, for example 0.537 for
+single-sample blocks and 0.806 for three. Two more egress regions in flight would hide the round
+trip, and are left for a later revision. What counts is the blocks that leave tile 7, averaged over
+the stream. A frame whose last block is short, or a consume-mode kernel that emits fewer results per
+block, lowers the average of samples per word.
 
 Crossings
 ~~~~~~~~~
