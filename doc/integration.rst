@@ -1,90 +1,560 @@
-Integration notes
-=================
+Firebrat-SST integration guide
+==============================
 
-These notes are for the chip integrator who places Firebrat-SST. The block's behaviour at its ports
-is in the interface specification (``doc/interface.rst``). The SoC carries four arrays, one per
-carrier group, each an instance of ``firebrat``.
+Firebrat-SST is an eight-tile systolic stream array for the small-cell baseband SoC. You receive it as
+one hard macro, ``firebrat``, which holds eight placed instances of the tile ``firebrat_tile``, six
+SRAM macros and the fabric-side logic. The SoC carries four arrays, one per carrier group, and you
+place ``firebrat`` four times. Both levels are delivered, because the top's netlist refers to the tile
+and the top's views are built on the tile's. What the block does at its ports and registers is given
+in the interface specification.
+
+The design is not signed off. Both levels gave SIGNOFF PASS in run F1, but the power ratios and the
+four-state reset check of the top's netlist are still open (see Known limits).
+
+Measured figures name their source in parentheses. Run F1 is the clean build of commit 262ec48 in the
+table of runs. Figures marked 4b24f43 come from the layout built from that commit, which has had no
+sign-off run yet.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels and collects their views under ``build/handoff/``. The views are
-not committed.
+``make handoff`` builds both levels to GDS and collects the views of each level in a separate folder
+under ``build/handoff/``, with a ``MANIFEST`` that names the commit and how each file was made. The
+views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Top (``firebrat``)
-     - Tile (``firebrat_tile``)
+     - Top
+     - Tile
+     - Contents
    * - GDS
-     - ``firebrat.gds``, with the eight tile instances merged in
+     - ``firebrat.gds``
      - ``firebrat_tile.gds``
+     - the routed layout. The top's holds the eight tile instances, and its SRAM cells are empty
    * - LEF
      - ``firebrat.lef``
      - ``firebrat_tile.lef``
-   * - Liberty at SS, TT and FF
-     - ``firebrat_{ss,tt,ff}.lib``
-     - ``firebrat_tile_{ss,tt,ff}.lib``
+     - outline, pins and obstructions
+   * - Liberty
+     - ``firebrat_ss.lib``, ``firebrat_tt.lib``, ``firebrat_ff.lib``
+     - ``firebrat_tile_ss.lib``, ``firebrat_tile_tt.lib``, ``firebrat_tile_ff.lib``
+     - port timing at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
    * - Netlist
-     - ``firebrat.v``
-     - ``firebrat_tile.v``
+     - ``firebrat.v``, ``firebrat_physical.v``
+     - ``firebrat_tile.v``, ``firebrat_tile_physical.v``
+     - the routed netlist, without and with fill, decap and tap cells
    * - SPEF
-     - ``firebrat.spef``
-     - ``firebrat_tile.spef``
+     - ``firebrat_ss.spef``, ``firebrat_tt.spef``, ``firebrat_ff.spef``
+     - ``firebrat_tile_ss.spef``, ``firebrat_tile_tt.spef``, ``firebrat_tile_ff.spef``
+     - extracted wires, one file for each Liberty view
    * - SDC
      - ``firebrat.sdc``, ``firebrat_shift.sdc``
      - ``firebrat_tile.sdc``, ``firebrat_tile_shift.sdc``
+     - functional and scan-shift constraints
 
-Each Liberty view is written from the routed layout in a session of its own, from the SDC without its
-driving cell, so that the fast view carries fast clock-to-output delays. The top's views read the
-tile's view of the same corner. The SRAM macro has no layout in the kit, so its cell stays empty in
-the top's GDS. The README's target table says which targets are met. The design is not signed off.
+Timing is closed at SS with 5% on-chip variation, and hold also at FF. The top's Liberty views
+read the tile's view of the same corner.
+
+``make handoff-check`` is the intake check of a delivery. It compares the views of each level with
+each other and with the routed layout. It checks that the Liberty view, LEF and netlist name the same
+pins and supplies, that each GDS has the LEF's outline and a labelled shape on each LEF pin, and that
+the top's GDS holds the eight tiles and six SRAMs where the routed DEF places them. It also times the
+routed netlist with its SPEF at SS and FF and requires each Liberty view's port figures to agree within
+3 ps or 1%, whichever is more. It lists each miss, and it fails when a view is missing or a
+comparison cannot run. Run it on the delivery before you use the views.
 
 Outline and pins
 ----------------
 
-The top die is 397.440 by 181.710 um, with the SRAM column on the west, two rows of tiles and a
-south strip. The tile is 75.600 by 75.776 um. The ingress pins (``ing_``) are on the west edge at the height of the ingress SRAMs, the
-egress pins (``egr_``) on the west edge at the height of the egress SRAMs, and ``reg_``, ``clk_``,
-``rst_`` and ``scan_`` pins on the south edge. Signals route up to M7, and M8 and M9 carry power. Both
-outlines are frozen with the RTL.
+Both outlines are frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Signal routing
+     - Supply pins
+   * - ``firebrat``
+     - 397.440 x 181.440
+     - M1 to M7
+     - ``VDD`` and ``VSS`` on the M9 straps
+   * - ``firebrat_tile``
+     - 75.600 x 75.600, with a core of 73.44 um square (272 rows)
+     - M1 to M6
+     - ``VDD`` and ``VSS`` on the M6 straps
+
+The top's LEF obstructs the layers that it routes on, and its M8 and M9 carry the supply mesh over the
+whole die. Route chip signals around the array.
+
+Inside the top, the upper row holds tiles 0 to 3 from west to east. The lower row holds tiles 7 to 4,
+mirrored, so that tile 3 feeds tile 4 down the east side and tile 7 ends beside the egress SRAMs. The
+west column holds the SRAMs with the ingress and egress logic between them, and a 15 um strip along the
+south edge holds the register block, the configuration bridge and the reset synchronizers. The
+specification gives the reasons in its section Floorplan.
+
+.. list-table:: Macros inside the top, lower left corners (4b24f43)
+   :header-rows: 1
+
+   * - Instances
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_tile_0`` to ``u_tile_3``
+     - R0
+     - 55.008, 140.640, 226.224, 311.808
+     - 100.608
+   * - ``u_tile_7`` to ``u_tile_4``
+     - MY
+     - 55.032, 140.616, 226.200, 311.832
+     - 15.024
+   * - ingress SRAMs 0 and 1
+     - MY
+     - 5.024
+     - 142.608, 100.608
+   * - ingress SRAMs 2 and 3
+     - R0
+     - 31.360
+     - 142.608, 100.608
+   * - egress SRAMs 0 and 1
+     - MY, R0
+     - 5.024, 31.360
+     - 57.024
+
+.. list-table:: Top pins (4b24f43)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place along the edge (um)
+   * - ``ing_valid``, ``ing_addr[8:0]``, ``ing_data[63:0]``
+     - west
+     - M4
+     - y from 108.3 to 137.5, beside the ingress SRAMs and tile 0
+   * - ``egr_valid``, ``egr_last``, ``egr_data[63:0]``
+     - west
+     - M4
+     - y from 55.0 to 90.3, beside the egress SRAMs and tile 7
+   * - ``clk_core``
+     - south
+     - M5
+     - x 198.732, the middle of the edge
+   * - ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
+     - south
+     - M5
+     - x from 27.9 to 29.6
+   * - ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_err``,
+       ``reg_rdata[31:0]``, ``reg_irq``
+     - south
+     - M5
+     - x from 27.6 to 217.9
+   * - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - south
+     - M5
+     - x from 0.7 to 386.7
+   * - ``VDD``, ``VSS``
+     - whole die
+     - M9
+     - straps, see Power
+
+The top's floorplan fixes the edge of each pin, the height band of the ingress and egress groups and
+the place of ``clk_core``. The pin placer chooses the rest, and those places can move between layouts.
+Take exact places from the delivered LEF.
+
+.. list-table:: Tile pins (4b24f43)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place along the edge (um)
+   * - ``in_valid``, ``in_credit``, ``in_data[33:0]``
+     - west
+     - M4
+     - y from 34.332 to 41.052
+   * - ``out_valid``, ``out_credit``, ``out_data[33:0]``
+     - east
+     - M4
+     - the heights of their west partners
+   * - ``clk_core``, ``rst_n``, ``cfg_valid``, ``cfg_write``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]``,
+       ``cfg_rdata[31:0]``, ``sts_busy``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - south
+     - M5
+     - x from 0.7 to 74.8
+   * - ``VDD``, ``VSS``
+     - whole tile
+     - M6
+     - straps at a 5.4 um pitch
+
+Link pins are placed in pairs at equal heights, 0.192 um apart, so that facing tiles connect straight
+across a channel.
 
 Clocks
 ------
 
-``clk_core`` (1.1 GHz) and ``clk_fab`` (600 MHz) are asynchronous. The array's compute tree is
-budgeted at 595 ps of insertion delay from the ``clk_core`` port to any flop, with at most 100 ps of
-skew, so that it balances with the neighbouring channel decoder on the chip's tree. Timing is closed
-with 27 ps of setup uncertainty on ``clk_core``, 50 ps on ``clk_fab`` and 10 ps of hold uncertainty.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Rate
+     - Serves
+     - Insertion at SS, port to flop
+     - Skew at SS
+     - Limit
+   * - ``clk_core``
+     - 1.1 GHz (909 ps)
+     - tiles, ingress feeder, egress packer, core side of the SRAMs and the bridge
+     - 487.9 to 563.6 ps (F1)
+     - 75.7 ps (F1)
+     - insertion 595 ps, skew 100 ps
+   * - ``clk_fab``
+     - 600 MHz (1,667 ps)
+     - ingress writer, egress reader, register block, fabric side of the SRAMs and the bridge
+     - 300.5 to 350.1 ps (4b24f43)
+     - 49.6 ps (4b24f43)
+     - none
+
+``clk_core`` enters at the middle of the south edge. A balanced trunk feeds one spine in the south strip
+for the lower row and one in the middle channel for the upper row, and the top's tree is balanced
+against the tile's internal insertion delay. The insertion above counts from the ``clk_core`` pin to
+each flop of the array, through the tiles, and was measured by the flat timing check (``make
+flat-timing``). Balance your tree so that the array's flops line up with the neighbouring channel
+decoder's. The Liberty views give each corner's insertion as clock-tree path arcs on the clock pins,
+for a tool that balances on pin insertion.
+
+The skew figure is the spread of the latest arrivals. With on-chip variation applied both ways (latest
+arrival less earliest early arrival) it reads 148.4 ps (F1). The 100 ps limit is read as the first.
+
+The ``clk_fab`` figures come from the final stage of the 4b24f43 layout, because run F1 did not
+measure them. ``clk_fab`` has no insertion limit, but your flops on the fabric ports must be clocked to
+match it (see Port budgets).
+
+The block is closed with 27 ps of setup uncertainty on ``clk_core``, 50 ps on ``clk_fab`` and 10 ps
+of hold uncertainty on both. The two clocks are asynchronous. Each port is timed on one of them, and
+the block's constraints bound the crossings inside it. Declare the two clocks asynchronous at the chip
+level. Scan has no separate clock. In shift the tester drives both clock pins at 200 MHz.
 
 Port budgets
 ------------
 
-All fabric ports are timed on ``clk_fab`` from the mean clock arrival at the port registers:
-750 ps of input delay on ``ing_``, 830 ps of output delay on ``egr_``, and 670 ps each way on ``reg_``.
-Every output comes straight from a flop and every input goes to a flop, so the remaining time is
-the SoC's.
+Each budget is the time outside the block, counted from the clock edge as it reaches the block's
+registers on average. The constraints take as reference the register whose clock arrives nearest the
+mean arrival of all registers on that clock, not the clock pin. Your flops at the other end of a port
+should therefore get their clock at about that time, for ``clk_fab`` about 331.8 ps after the pin at SS
+(4b24f43). The minimum of each budget is 0 ps, which means that your data must not change before that
+edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. Each
+output comes straight from a flop and each input goes to a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Functional mode
+     - Scan shift
+   * - Ingress
+     - ``ing_valid``, ``ing_addr``, ``ing_data``
+     - ``clk_fab``
+     - 750 ps input delay
+     - 2,000 ps
+   * - Egress
+     - ``egr_valid``, ``egr_last``, ``egr_data``
+     - ``clk_fab``
+     - 830 ps output delay
+     - 2,000 ps
+   * - Register port, requests
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``clk_fab``
+     - 670 ps input delay
+     - 2,000 ps
+   * - Register port, answers
+     - ``reg_ack``, ``reg_err``, ``reg_rdata``, ``reg_irq``
+     - ``clk_fab``
+     - 670 ps output delay
+     - 2,000 ps
+   * - Scan enable
+     - ``scan_en``
+     - ``clk_core``
+     - 182 ps input delay
+     - held high
+   * - Scan chains 0 to 16
+     - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - ``clk_core``
+     - 273 ps each way
+     - 2,000 ps each way
+   * - Scan chain 17
+     - ``scan_in[17]``, ``scan_out[17]``
+     - ``clk_fab``
+     - 500 ps each way
+     - 2,000 ps each way
+
+The reset pins are asynchronous and have no budget outside the block. Inside, each is bounded to one
+period of its clock up to its synchronizer. The handshakes on the register, ingress and egress
+ports are described in the interface specification.
 
 Resets
 ------
 
-Both resets are asynchronous at the pins and synchronized inside. Hold both low together for at
-least 16 ``clk_fab`` cycles at power-up, with both clocks running. Later, either reset alone may be
-pulsed for two cycles of its own clock or longer. The block lengthens the pulse internally until both
-domains have agreed on it. The interface specification gives what each reset does.
+Both reset pins are active low. Each is sampled by a two-flop synchronizer in its domain and used as a
+synchronous reset inside. Both clocks must run while either pin is low, because each domain leaves
+reset only after the other domain has acknowledged it, and a stopped clock keeps the other domain in
+reset.
+
+At power-up, with both clocks running, hold ``rst_core_n`` and ``rst_fab_n`` low together for at least
+16 ``clk_fab`` cycles (26.7 ns), then release them. Later, either pin alone may be pulsed low for at
+least two cycles of its clock. The block lengthens each pulse internally, by a few cycles of each
+clock, until both domains have settled.
+
+The register port answers from the first ``clk_fab`` cycle after the fabric's internal reset ends.
+Accesses that need the core (tile registers, broadcasts and ``COMMIT`` writes) answer ``reg_err``
+until the fabric sees the core out of reset. Read a tile register until it answers without
+``reg_err``, then program the tiles and write ``COMMIT`` before the first frame.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - Item
+     - ``rst_core_n`` alone
+     - ``rst_fab_n`` alone
+   * - Logic reset
+     - tiles (stream, kernel state and configuration), ingress feeder, egress packer, core side of the
+       bridge
+     - register block, ingress writer, egress reader, fabric side of the bridge, and also the tiles,
+       feeder and packer while the core sees the fabric in reset
+   * - Top registers
+     - kept
+     - back to their reset values
+   * - Stream data
+     - ingress halves discarded, the egress half being read abandoned, ``EGR_ABORT`` set when a block
+       was open on the port
+     - the ingress and egress halves emptied
+   * - Register port
+     - accesses that need the core answer ``reg_err``, the others as usual
+     - no answer until the fabric leaves reset
+   * - Ingress writes
+     - dropped and counted in ``DROPS``
+     - ignored
+   * - Afterwards
+     - program the tiles and write ``COMMIT``
+     - program the top registers and the tiles, and write ``COMMIT``
+
+The outcome of each access during and right after a reset is given in the interface specification,
+section Resets.
 
 Scan
 ----
 
-Eighteen chains. Chains 0 to 15 run through the tiles, two tile chains each, and chains 16 and 17 hold
-the top's own flops on ``clk_core`` and ``clk_fab``. Shift at 200 MHz with ``scan_en`` high. The scan
-flops have an inverted output, so a chain may invert.
+The block has full scan with mux-D scan flops. Every flop is a scan flop, and ``scan_en`` drives the
+test enable of each clock gate, which opens all gates while it is high. Chain j runs from
+``scan_in[j]`` to ``scan_out[j]``.
+
+.. list-table:: Scan chains (4b24f43)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+     - Flops
+     - Polarity
+   * - even j, 0 to 14
+     - ``clk_core``
+     - tile chains 0 and 1 of tile j/2
+     - 2,341
+     - inverting
+   * - odd j, 1 to 15
+     - ``clk_core``
+     - tile chains 2 and 3 of tile (j−1)/2
+     - 2,342
+     - non-inverting
+   * - 16
+     - ``clk_core``
+     - the top's compute flops
+     - 996
+     - non-inverting
+   * - 17
+     - ``clk_fab``
+     - the top's fabric flops
+     - 639
+     - inverting
+   * - tile chains 0 to 3
+     - ``clk_core``
+     - one tile
+     - 1,170, 1,171, 1,171, 1,171
+     - non-inverting, then three inverting
+
+Run F1 had the same tile chains of 1,170 or 1,171 flops.
+
+Shift at 200 MHz on both clocks with ``scan_en`` held high. One load of the longest chain takes 2,342
+cycles (11.7 us). No chain crosses between the two clocks, and their phase in shift is free. The
+shift constraints hold ``scan_en`` at 1 and give each port 2,000 ps of the 5,000 ps period outside the
+block.
+
+To capture, drop ``scan_en`` and clock the design. Capture is timed as functional mode, in which
+``scan_en`` is a ``clk_core`` input with 182 ps outside the block, and its paths into the ``clk_fab``
+flops are bounded to one fabric period (1,667 ps).
+
+The ASAP7 scan flop has only an inverted output, and each flop inverts what it passes on. A chain
+inverts when its flops and the inverters on its links invert an odd number of times in total. Each
+layout can change the polarities above. Take them from the delivered netlists::
+
+    python3 scripts/scan_chains.py firebrat.v firebrat_tile.v --top firebrat --table chains.txt
+
+The chains are stitched in the layout. The RTL ties each ``scan_out`` low, and a simulation of the RTL
+shows no chain.
 
 Power
 -----
 
-The top is fed from the SoC's bumps on a 50 um grid through its M9 straps. Static IR drop is budgeted
-at 3% per rail in total, of which 2.5% may be spent at the top and 0.5% inside each tile. Each SRAM
-counts 2 mW. A VDD and a VSS bump must sit over the ingress SRAM group in the north-west corner, which
-draws 8 mW in about 2,350 um².
+The top is fed from the SoC's bumps through an M8 and M9 mesh over the whole die. Each rail has a
+1.6 um strap every 8 um on both layers, with VDD at 4 + 8k um and VSS at 8k um from the top's origin.
+A 16 um pad anywhere over the block therefore covers a strap of its rail. M7 straps land on the tiles' M6
+supply pins, and the SRAMs' M4 supply pins join the M5 straps that cross them.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - one row
+     - cell rows of both levels
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - tile, and the top's cell areas
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - tile (its supply pins), and the top's cell areas
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - whole top, onto the tiles' M6 pins
+   * - M8
+     - horizontal
+     - 1.6
+     - 8 for each rail
+     - whole top
+   * - M9
+     - vertical
+     - 1.6
+     - 8 for each rail
+     - whole top, its supply pins
+
+The sign-off IR analysis assumes the bumps below, in the top's coordinates with the origin at its lower
+left corner. Each bump is a 16 um pad that feeds the four crossings of its rail's M8 and M9 straps
+under it. The VDD bump at (25, 125) and the VSS bump at (25, 150) sit over the ingress SRAMs, which
+count 8 mW in about 2,350 um². Give each array at least these bumps, because the IR figures below hold
+only for them.
+
+.. list-table:: Bumps assumed at sign-off
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Bumps
+   * - VDD
+     - 25, 75, 125 and on to 375
+     - 25, 75, 125
+     - 24
+   * - VSS
+     - 25, 75, 125 and on to 375
+     - 50, 100, 150
+     - 24
+
+Static IR drop is limited to 3% per rail for the array as a whole, counted from the bumps to the cells.
+The tile and the top share it, because their drops add. The drop in your package and bumps comes on
+top of it.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+   * - tile
+     - 0.5%
+     - 0.28% (F1)
+   * - top
+     - 2.5%
+     - 1.08% (F1)
+   * - both
+     - 3%
+     - 1.36% (F1)
+
+The analysis counts each SRAM at 2 mW. On the full-load bench window the top draws 66.2 mW, SRAMs and
+tiles included, and one tile 5.84 mW (F1). The top's figure rests on the SRAMs' typical-only view and
+is an estimate.
+
+What the views model
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Modelled
+     - Left out
+   * - Tile and top, Liberty
+     - port timing of each corner from the routed layout, with extracted wires, propagated clocks and
+       5% on-chip variation, and clock-tree insertion on the clock pins
+     - internal paths, scan-shift timing (the views are written from the functional constraints), and
+       power of any kind
+   * - The six ``fakeregfile_128x64`` SRAMs
+     - one typical view at 0.70 V 25 C for timing and power, used at each corner with a 10% timing
+       derate each way
+     - other corners, and the layout (their GDS cells are empty)
+   * - Wires
+     - one RC corner, from the kit's only extraction rules, used with all three cell corners
+     - slow and fast RC corners
+   * - Power
+     - the full-load figures above (F1)
+     - a power view
+
+The Liberty views were written with the 5% derate in place. Do not derate their arcs again. The
+timing and power of the six SRAMs are estimates until you replace their views with the final SRAM's.
+For shift-mode timing, use the netlist with its SPEF and the shift constraints.
+
+Known limits
+------------
+
+* The power ratios have no trusted figure. Gate-level simulation of the whole array did not finish
+  building within 35 minutes, and RTL activity mapped onto the netlists annotates only 12% of the pins
+  (F1).
+* In run F1 the top's routed netlist left ``reg_irq``, ``egr_valid`` and ``egr_last`` unknown after the
+  power-up reset in a four-state simulation from an all-unknown start. Commit be16d4a chooses the reset
+  controller's restart from the acknowledge alone, and the RTL passes that check again, but no routed
+  netlist has been checked since.
+* Run F1 was built before the tile became a 75.600 um square (it was 75.776 um high and the top
+  181.710 um high), and before the reset and egress changes of commit be16d4a. Its figures stand until
+  the next clean run replaces them.
+* The insertion margin is small. The array's flops reach 563.6 ps (F1), 31.4 ps inside the 595 ps
+  limit. The final stage of the 4b24f43 layout reports the top's ``clk_core`` flops at up to
+  603.2 ps at SS, which the flat timing check has not yet judged.
+* The array sustains one sample per ``clk_core`` cycle with all even block lengths and with odd blocks
+  of 39 samples or more. Odd blocks measured 0.983 at 15 samples and 0.995 at 31 (bench run
+  ``forward``, commit 088108f). Below 15 samples the egress port's bandwidth limits the rate to
+  1.074 L / (L + 1) samples per cycle for blocks of L samples, for example 0.537 for single samples.
+  The specification explains the cause in its section Egress.
+* The register block, the bridge and the reset synchronizers are not fenced into the south strip. In
+  run P4 a fence let placement pull the configuration bus buffers up to 206 um back from tile 3, which
+  cost up to 282 ps on ``clk_core``. Without the fence about half the register block's flops lay in the
+  west column, and their places can change from one layout to the next.
+* The SDC files source the sign-off installation's clock-arrival procedures, which set the port budgets
+  from the mean clock arrival at the registers. Your timing tool needs them to read the constraints as
+  delivered.
+* DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break, 15,193
+  in the tile and 109,260 in the top (F1).
