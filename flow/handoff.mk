@@ -1,18 +1,71 @@
 # Hand-off views for chip integration
 
 HANDOFF_DIR := $(BUILD)/handoff
-.PHONY: handoff
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SESSIONS ?= 2
+PYTHON_EXE ?= python3
+STA ?= sta
+.PHONY: handoff handoff-check handoff-check-cases
 
-# Collect each level's GDS, LEF, Liberty by corner, netlist, SPEF and constraints
-handoff: gds-tile views-tile gds-top views-top
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/$(TILE).gds
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(VIEWS_DIR)/$(TILE).lef $(TOP_DIR)/views/$(TOP).lef $(HANDOFF_DIR)/
-	cp $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TILE)_$(corner).lib $(TOP_DIR)/views/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(TILE_DIR)/final.v $(HANDOFF_DIR)/$(TILE).v
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(TILE_DIR)/final.spef $(HANDOFF_DIR)/$(TILE).spef
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp constraints/$(TILE).sdc constraints/$(TILE)_shift.sdc constraints/$(TOP).sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+# Sources of each level's views
+HANDOFF_GDS_$(TILE) := $(TILE_DIR)/final.gds
+HANDOFF_GDS_$(TOP) := $(TOP_DIR)/final.gds
+HANDOFF_VIEWS_$(TILE) := $(VIEWS_DIR)
+HANDOFF_VIEWS_$(TOP) := $(TOP_VIEWS_OUT)
+HANDOFF_GDS_MAKER_$(TILE) := final DEF streamed with the kit's cell layouts by flow/stream_gds.py (make gds-tile)
+HANDOFF_GDS_MAKER_$(TOP) := final DEF streamed with the kit's cell layouts and $(TILE).gds merged into its eight instances by flow/stream_gds_top.py (make gds-top), SRAM cells empty
+HANDOFF_VIEWS_MAKER_$(TILE) := make views-tile
+HANDOFF_VIEWS_MAKER_$(TOP) := make views-top
+
+# Copy one level's views and write its manifest
+# Each corner's SPEF comes from the session that wrote that corner's Liberty view. The kit has one set of
+# extraction rules, so the three files hold the same extraction and differ only in rounding.
+define handoff_level
+	@echo "handoff: $(1)"
+	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	@cp $(HANDOFF_GDS_$(1)) $(HANDOFF_DIR)/$(1)/$(1).gds
+	@cp $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF_DIR)/$(1)/
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_VIEWS_$(1))/$(1)_$$corner.lib $(HANDOFF_VIEWS_$(1))/$(1)_$$corner.spef $(HANDOFF_DIR)/$(1)/ || exit 1; \
+	done
+	@cp $(BUILD)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1)_physical.v
+	@$(PYTHON_EXE) scripts/logic_netlist.py $(BUILD)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	@cp constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+	@{ echo "$(1) hand-off views, source $$(git describe --always --dirty)"; \
+	  echo "$(1).gds: $(HANDOFF_GDS_MAKER_$(1))"; \
+	  echo "$(1).lef: abstract of the routed layout, written in the SS session of $(HANDOFF_VIEWS_MAKER_$(1)) (flow/abstract.tcl)"; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "$(1)_$$corner.lib: timing model of the routed netlist with its extracted wires, $$corner cells, one session a corner ($(HANDOFF_VIEWS_MAKER_$(1)), flow/abstract.tcl)"; \
+	  done; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "$(1)_$$corner.spef: extracted in the $$corner session of $(HANDOFF_VIEWS_MAKER_$(1)) with the kit's only extraction rules (rcx_patterns.rules), so the same RC as the other corners' files, not an RC corner of its own"; \
+	  done; \
+	  echo "$(1)_physical.v: routed netlist with fill, decap and tap cells (flow/finish.tcl)"; \
+	  echo "$(1).v: routed netlist without fill, decap and tap cells, tie cells kept (scripts/logic_netlist.py)"; \
+	  echo "$(1).sdc: functional mode constraints (constraints/$(1).sdc)"; \
+	  echo "$(1)_shift.sdc: scan shift mode constraints (constraints/$(1)_shift.sdc)"; \
+	  echo "Both SDC files source /opt/signoff/sdc.tcl, installed with the sign-off command, for the port budgets at the mean clock arrival."; \
+	} > $(HANDOFF_DIR)/$(1)/MANIFEST
+endef
+
+# Build both levels and their views, then collect each level's GDS, LEF, Liberty and SPEF by corner,
+# netlists and constraints
+# The top is built in a make of its own, which finds the tile's routed views.
+handoff:
+	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory views-top
+	$(call handoff_level,$(TILE))
+	$(call handoff_level,$(TOP))
+	@ls $(HANDOFF_DIR)/*
+
+# Intake check of the collected views
+HANDOFF_CHECK_ARGUMENTS = --libs-ss "$(LIBS_SLOW)" --libs-ff "$(LIBS_FAST)" --sram-lib $(SRAM_LIB) --sram-lef $(SRAM_LEF) \
+  --layer-map $(LAYER_MAP) --floorplan-def $(TOP_DIR)/final.def --sta $(STA) --sessions $(HANDOFF_SESSIONS)
+handoff-check:
+	$(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_ARGUMENTS)
+
+# The check on broken copies of the views, each of which must fail
+handoff-check-cases:
+	$(PYTHON_EXE) tests/cases/handoff_cases.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR)/cases \
+	  -- $(HANDOFF_CHECK_ARGUMENTS)
