@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+# Broken hand-off views for the intake check
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+TOP = "firebrat"
+TILE = "firebrat_tile"
+CHECK = Path(__file__).resolve().parents[2] / "scripts" / "handoff_check.py"
+
+
+# Find the end of the braced group that opens at start
+def group_end(text, start, name):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError(f"group {name} does not close")
+
+
+def move_lef_pin(folder):
+    path = folder / TILE / f"{TILE}.lef"
+    text = path.read_text()
+    start = text.index("  PIN in_valid\n")
+    end = text.index("  END in_valid\n", start)
+
+    # Shift the pin's rectangles up by 1 um, off its GDS label and shapes
+    def shift(found):
+        left, bottom, right, top = (float(value) for value in found.groups())
+        return f"RECT  {left:g} {bottom + 1:g} {right:g} {top + 1:g} ;"
+    moved = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", shift, text[start:end])
+    if moved == text[start:end]:
+        raise ValueError("in_valid has no rectangle in the LEF")
+    path.write_text(text[:start] + moved + text[end:])
+    return "moved the LEF pin in_valid of the tile up by 1 um"
+
+
+def drop_liberty_pin(folder):
+    path = folder / TILE / f"{TILE}_ss.lib"
+    text = path.read_text()
+    start = text.index('pin("in_valid")')
+    end = group_end(text, start, "in_valid")
+    path.write_text(text[:start] + text[end:])
+    return "dropped pin in_valid from the tile's SS Liberty view"
+
+
+def slow_liberty_arc(folder):
+    path = folder / TILE / f"{TILE}_ss.lib"
+    text = path.read_text()
+    start = text.index('pin("sts_busy")')
+    end = group_end(text, start, "sts_busy")
+
+    # Add 20 ps to every cell delay of the pin, leaving its transitions
+    def later(found):
+        values = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group()) + 20:.2f}", found.group(2))
+        return found.group(1) + values
+    group = re.sub(r"(cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\()([^;]*)", later, text[start:end])
+    path.write_text(text[:start] + group + text[end:])
+    return "added 20 ps to the clock-to-output delays of sts_busy in the tile's SS Liberty view"
+
+
+def drop_spef_net(folder):
+    path = folder / TILE / f"{TILE}_ss.spef"
+    text = path.read_text()
+
+    # Remove the first net whose connections hold a load
+    for found in re.finditer(r"^\*D_NET .*?^\*END\n", text, re.MULTILINE | re.DOTALL):
+        if re.search(r"^\*I \S+ I\b", found.group(), re.MULTILINE):
+            net = found.group().split()[1]
+            mapped = re.search(rf"^{re.escape(net)} (\S+)$", text, re.MULTILINE)
+            net = mapped.group(1) if mapped else net
+            path.write_text(text[:found.start()] + text[found.end():])
+            return f"removed the parasitics of net {net} from the tile's SS SPEF"
+    raise ValueError("no loaded net in the SPEF")
+
+
+def move_gds_tile(folder):
+    import klayout.db as db
+
+    path = folder / TOP / f"{TOP}.gds"
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.cell(TOP)
+
+    # Move the first tile instance east by 1 um
+    tiles = [instance for instance in top.each_inst() if instance.cell.name == TILE]
+    if not tiles:
+        raise ValueError("no tile instance in the top's GDS")
+    before = tiles[0].dcplx_trans
+    tiles[0].dcplx_trans = db.DCplxTrans(1.0, before.angle, before.is_mirror(), before.disp + db.DVector(1.0, 0.0))
+    layout.write(str(path))
+    return f"moved the tile instance at {before} east by 1 um in the top's GDS"
+
+
+def remove_top_lef(folder):
+    (folder / TOP / f"{TOP}.lef").unlink()
+    return "removed the top's LEF"
+
+
+# Name, the view that the patch edits, the patch, the check's options, and a text that its report must hold
+CASES = [
+    ("lef_pin_moved", (TILE, f"{TILE}.lef"), move_lef_pin, ["--only", "views", "--levels", TILE],
+     "in_valid: no label in firebrat_tile.gds lies on its LEF shapes"),
+    ("liberty_pin_dropped", (TILE, f"{TILE}_ss.lib"), drop_liberty_pin, ["--only", "views", "--levels", TILE],
+     "in_valid is in firebrat_tile.lef but not in firebrat_tile_ss.lib"),
+    ("gds_tile_moved", (TOP, f"{TOP}.gds"), move_gds_tile, ["--only", "placement"],
+     "no GDS instance at"),
+    ("liberty_arc_slowed", (TILE, f"{TILE}_ss.lib"), slow_liberty_arc,
+     ["--only", "timing", "--levels", TILE, "--corners", "ss"], "clock_to_output_max of sts_busy to clk_core"),
+    ("spef_net_dropped", (TILE, f"{TILE}_ss.spef"), drop_spef_net,
+     ["--only", "timing", "--levels", TILE, "--corners", "ss"], "loaded nets of firebrat_tile_ss.spef have no parasitics"),
+    ("top_lef_missing", None, remove_top_lef, ["--only", "views"],
+     "firebrat/firebrat.lef is missing"),
+]
+
+
+# Link every view into a case's folder, so that only the patched file is a copy
+def link_views(source, folder):
+    for level in (TILE, TOP):
+        (folder / level).mkdir(parents=True)
+        for view in sorted((source / level).iterdir()):
+            (folder / level / view.name).symlink_to(view.resolve())
+
+
+def copy_view(folder, level, name):
+    link = folder / level / name
+    target = link.resolve()
+    link.unlink()
+    shutil.copyfile(target, link)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the hand-off check on broken copies of the views.")
+    parser.add_argument("--handoff", required=True, help="the hand-off folder")
+    parser.add_argument("--work", required=True, help="a folder for the broken copies")
+    parser.add_argument("--case", action="append", help="run only this case")
+    parser.add_argument("check_arguments", nargs=argparse.REMAINDER, help="-- then the check's kit options")
+    arguments = parser.parse_args()
+    check_arguments = [word for word in arguments.check_arguments if word != "--"]
+    source = Path(arguments.handoff)
+    work = Path(arguments.work)
+
+    failures = []
+    cases = [case for case in CASES if not arguments.case or case[0] in arguments.case]
+    if not cases:
+        sys.exit(f"cases: none of {arguments.case} is a case")
+    for name, edited, patch, options, expected in cases:
+        started = time.time()
+        folder = work / name / "handoff"
+        shutil.rmtree(work / name, ignore_errors=True)
+        link_views(source, folder)
+
+        # Break one view
+        if edited:
+            copy_view(folder, *edited)
+        change = patch(folder)
+        print(f"case {name}: {change}", flush=True)
+
+        # Run the check, which must fail with the expected miss
+        command = [sys.executable, str(CHECK), "--handoff", str(folder), "--work", str(work / name / "check")]
+        result = subprocess.run(command + check_arguments + options, capture_output=True, text=True)
+        report = result.stdout + result.stderr
+        (work / name / "check.log").write_text(report)
+        misses = [line.strip() for line in report.splitlines() if line.strip().startswith("MISS")]
+        for line in misses[:5]:
+            print(f"  {line}")
+        verdict = next((line for line in reversed(report.splitlines()) if line.startswith("handoff: ")), "no verdict")
+        print(f"  {verdict} (exit {result.returncode}, {time.time() - started:.0f} s)")
+        if result.returncode != 1 or expected not in report:
+            failures.append(name)
+            print(f"case {name}: WRONG, the check should fail with '{expected}'", flush=True)
+        else:
+            print(f"case {name}: failed as it should", flush=True)
+
+    # Report the result
+    print(f"cases: {len(cases) - len(failures)} of {len(cases)} broken inputs failed the check")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
