@@ -5,7 +5,7 @@ CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
 CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-model check-placed-tile check-placed-top
+.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
 
 # Bench and design checks of both levels
 ci-signoff:
@@ -57,10 +57,37 @@ ci-floorplan: ci-flow
 	@grep -q "^FAIL  pins west" $(CI_OUT)/floorplan_bad.log || { cat $(CI_OUT)/floorplan_bad.log; echo "ci: the bad input failed for the wrong reason"; exit 1; }
 	@echo "ci: the bad input failed as it should"
 
+# Unit benches of the lane, the tile and the top, each failing on any failed check
+# The top bench runs again from a random start for each order of the power-up pins.
+UNIT_BENCHES := tile_lane_tb:tests/unit/tile_lane_verilator.f tile_smoke_tb:tests/unit/tile_smoke_tb.f \
+  top_smoke_tb:tests/unit/top_smoke_tb.f
+UNIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_POWER_UP_ORDERS := 0 1 2
+ci-unit:
+	@mkdir -p $(CI_OUT)/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  top=$${bench%%:*}; list=$${bench#*:}; \
+	  echo "ci: unit bench $$top"; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique -j $(NUM_THREADS) \
+	    --top-module $$top -Mdir $(CI_OUT)/unit/$$top -o $$top $(UNIT_CELLS) -f $$list \
+	    > $(CI_OUT)/unit/$$top.build.log 2>&1 || { tail -20 $(CI_OUT)/unit/$$top.build.log; exit 1; }; \
+	  $(CI_OUT)/unit/$$top/$$top > $(CI_OUT)/unit/$$top.log 2>&1 || { tail -20 $(CI_OUT)/unit/$$top.log; exit 1; }; \
+	  grep -q " 0 failed" $(CI_OUT)/unit/$$top.log || { tail -20 $(CI_OUT)/unit/$$top.log; exit 1; }; \
+	  grep " passed, " $(CI_OUT)/unit/$$top.log | tail -1; \
+	done
+	@for order in $(UNIT_POWER_UP_ORDERS); do \
+	  log=$(CI_OUT)/unit/top_smoke_tb.order$$order.log; \
+	  echo "ci: unit bench top_smoke_tb, power-up order $$order, random start"; \
+	  $(CI_OUT)/unit/top_smoke_tb/top_smoke_tb +power_up_order=$$order +verilator+rand+reset+2 \
+	    +verilator+seed+$$((order + 1)) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -q " 0 failed" $$log || { tail -20 $$log; exit 1; }; \
+	  grep " passed, " $$log | tail -1; \
+	done
+
 # Reference model tests
 ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q model
 
-ci: ci-signoff ci-flow ci-early ci-floorplan ci-model
+ci: ci-signoff ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"

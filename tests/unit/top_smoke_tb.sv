@@ -40,6 +40,24 @@ module top_smoke_tb;
   int          frame_number = 0;
   int          halves_started = 0;
   bit          register_busy = 1'b0;
+  bit          last_ack = 1'b0;
+  int          received_lasts = 0;
+  bit          quiet_check = 1'b0;
+  time         quiet_after = 0;
+  int          late_words = 0;
+  int          restart_delays [5] = '{1, 2, 4, 8, 16};
+  bit          answer_core_pin = 1'b0;
+  bit          monitor_armed = 1'b0;
+  int          core_early_raises = 0;
+  int          fabric_early_raises = 0;
+  int          core_restarts = 0;
+  int          fabric_restarts = 0;
+  bit          core_restart_open = 1'b0;
+  bit          fabric_restart_open = 1'b0;
+  bit          core_fresh_ack = 1'b0;
+  bit          fabric_fresh_ack = 1'b0;
+  int          core_stale_ends = 0;
+  int          fabric_stale_ends = 0;
 
   // Clocks
   always #454.5 clk_core = !clk_core;
@@ -84,6 +102,10 @@ module top_smoke_tb;
   always @(posedge clk_fab) begin
     if (egr_valid)
       received++;
+    if (egr_valid && egr_last)
+      received_lasts++;
+    if (egr_valid && quiet_check && $time > quiet_after)
+      late_words++;
     if (egr_valid && checking) begin
       if (egr_last)
         lasts++;
@@ -119,6 +141,7 @@ module top_smoke_tb;
       cycles++;
     end while (!reg_ack && cycles < 2000);
     read_data = reg_rdata;
+    last_ack = reg_ack;
     error = reg_err || !reg_ack;
     @(negedge clk_fab);
     reg_req = 1'b0;
@@ -295,18 +318,430 @@ module top_smoke_tb;
     check(!error && data == 32'd0, $sformatf("tile access after core reset again after %0d cycles", delay));
   endtask
 
+  // Pulse the fabric reset, pulse it again once the fabric drops its in-reset flag, and check that an
+  // access raised right after the second pulse is answered normally once the sequence ends
+  task automatic reassert_fabric_reset(int delay);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b0;
+    repeat (2) @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    wait (dut.fabric_in_reset);
+    wait (!dut.fabric_in_reset);
+    repeat (delay) @(negedge clk_fab);
+    rst_fab_n = 1'b0;
+    repeat (2) @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    first_access(12'h002, 32'd1024, $sformatf("first access after fabric reset again after %0d cycles reads FRAME_LEN reset value", delay));
+    wait_core_answers($sformatf("tile access after fabric reset again after %0d cycles reads reset value", delay));
+  endtask
+
+  // Raise a read before the fabric leaves reset and check its first answer
+  task automatic first_access(input logic [11:0] address, input logic [31:0] value, input string name);
+    int cycles;
+    bit early;
+    while (register_busy)
+      @(negedge clk_fab);
+    register_busy = 1'b1;
+    @(negedge clk_fab);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = address;
+    reg_wdata = 32'd0;
+    cycles = 0;
+    early = 1'b0;
+    do begin
+      @(posedge clk_fab);
+      cycles++;
+      early |= reg_ack && !rst_fab_n;
+    end while (!reg_ack && cycles < 3000);
+    answer_core_pin = rst_core_n;
+    check(reg_ack && !reg_err && reg_rdata == value && !early,
+          $sformatf("%s (%h, ack %b, error %b, %0d cycles after the request)", name, reg_rdata, reg_ack, reg_err, cycles));
+    @(negedge clk_fab);
+    reg_req = 1'b0;
+    register_busy = 1'b0;
+  endtask
+
+  // Release both pins in the given order while a first read waits
+  task automatic release_pins(input int order, input string name);
+    fork
+      begin
+        repeat (2) @(negedge clk_fab);
+        case (order)
+          0: begin
+            rst_core_n = 1'b1;
+            rst_fab_n = 1'b1;
+          end
+          1: begin
+            rst_core_n = 1'b1;
+            repeat (100) @(negedge clk_fab);
+            rst_fab_n = 1'b1;
+          end
+          default: begin
+            rst_fab_n = 1'b1;
+            repeat (100) @(negedge clk_fab);
+            rst_core_n = 1'b1;
+          end
+        endcase
+      end
+      first_access(12'h000, 32'h4642_5300 + LANES, name);
+    join
+
+    // The core acknowledges the fabric while its own pin is still low
+    if (order == 2)
+      check(answer_core_pin == 1'b0, $sformatf("%s answered while the core pin was still low", name));
+  endtask
+
+  function automatic string order_name(int order);
+    case (order)
+      0: return "both pins together";
+      1: return "core pin first, fabric pin 100 cycles later";
+      default: return "fabric pin first, core pin 100 cycles later";
+    endcase
+  endfunction
+
+  // Mark tile 5 so that its reset value shows a core reset
+  task automatic mark_tile(input string name);
+    write_register(12'h400 + 12'h80 * 5 + 12'd1, 32'h0000_0ABC, name);
+  endtask
+
+  // Poll a tile register until the core answers, and check that it reads its reset value
+  task automatic wait_core_answers(input string name);
+    logic [31:0] data;
+    bit          error;
+    int          polls;
+    repeat (4) @(posedge clk_core);
+    repeat (4) @(posedge clk_fab);
+    polls = 0;
+    do begin
+      register_access(1'b0, 12'h400 + 12'h80 * 5 + 12'd1, 32'd0, data, error);
+      polls++;
+    end while (error && polls < 500);
+    check(!error && data == 32'd0, $sformatf("%s (%h after %0d polls)", name, data, polls));
+  endtask
+
+  // Pulse the core pin for the given number of core cycles
+  task automatic pulse_core_reset(int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Send a checked frame from half 0, counting block ends on the port
+  task automatic checked_frame(int frame_length, int block_length, int fill_length, input string name);
+    int blocks;
+    blocks = (frame_length - fill_length + block_length - 1) / block_length;
+    expected.delete();
+    next_half = 1'b0;
+    checking = 1'b1;
+    lasts = 0;
+    send_frame(frame_length, block_length, fill_length, 1'b1);
+    wait_drained(name);
+    check(lasts == blocks, $sformatf("egr_last once per block (%0d of %0d)", lasts, blocks));
+  endtask
+
+  // Send a checked frame and check that each block end sets IRQ_STATUS.EGR_BLOCK once
+  task automatic frame_with_block_interrupts(int frame_length, int block_length, input string name);
+    logic [31:0] data;
+    bit          error;
+    int          blocks;
+    int          base;
+    int          cycles;
+    int          set_count;
+    int          clear_count;
+    int          overlaps;
+    blocks = (frame_length + block_length - 1) / block_length;
+    register_access(1'b1, 12'h008, 32'h1F, data, error);
+    read_register(12'h008, data);
+    check(data[4:3] == 2'b00, $sformatf("IRQ_STATUS bits 4 and 3 clear before the frame (%h)", data));
+    expected.delete();
+    next_half = 1'b0;
+    checking = 1'b1;
+    lasts = 0;
+    base = received_lasts;
+    set_count = 0;
+    clear_count = 0;
+    overlaps = 0;
+    fork
+      send_frame(frame_length, block_length, 0, 1'b1);
+      for (int b = 1; b <= blocks; b++) begin
+        cycles = 0;
+        while (received_lasts < base + b && cycles < 20000) begin
+          @(posedge clk_fab);
+          cycles++;
+        end
+        repeat (4) @(posedge clk_fab);
+        read_register(12'h008, data);
+        set_count += data[3];
+        register_access(1'b1, 12'h008, 32'h8, data, error);
+        read_register(12'h008, data);
+        clear_count += !data[3];
+        overlaps += received_lasts != base + b;
+      end
+    join
+    wait_drained(name);
+    check(lasts == blocks, $sformatf("egr_last once per block (%0d of %0d)", lasts, blocks));
+    check(set_count == blocks && clear_count == blocks && overlaps == 0,
+          $sformatf("IRQ_STATUS.EGR_BLOCK set by each of %0d block ends (%0d set, %0d cleared, %0d overlapping)",
+                    blocks, set_count, clear_count, overlaps));
+  endtask
+
+  // Cut an open block by a core reset while the port is paused
+  task automatic abort_paused_block();
+    logic [31:0] data;
+    int          words;
+    int          block_ends;
+    configure(1024, 1024, 0);
+    write_register(12'h008, 32'h1F, "IRQ_STATUS cleared");
+    write_register(12'h009, 32'h10, "IRQ_ENABLE.EGR_ABORT");
+    mark_tile("tile 5 write before the reset");
+    write_register(12'h001, 32'h1, "EGR_PAUSE set");
+    checking = 1'b0;
+    received = 0;
+    block_ends = received_lasts;
+    send_frame(1024, 1024, 0, 1'b0);
+    repeat (300) @(posedge clk_fab);
+    check(received == 0, $sformatf("no words while paused (%0d)", received));
+
+    // Let about 20 words of the single block out, then pause again
+    write_register(12'h001, 32'h0, "EGR_PAUSE clear");
+    wait (received >= 20);
+    write_register(12'h001, 32'h1, "EGR_PAUSE set in mid-block");
+    repeat (10) @(posedge clk_fab);
+    words = received;
+    repeat (100) @(posedge clk_fab);
+    check(received == words && words > 0 && received_lasts == block_ends,
+          $sformatf("block open on the paused port (%0d words, none with egr_last)", words));
+    read_register(12'h008, data);
+    check(data[4:3] == 2'b00, $sformatf("IRQ_STATUS bits 4 and 3 clear while the block is open (%h)", data));
+    check(reg_irq == 1'b0, "reg_irq low while the block is open");
+
+    // Reset the core with the block open
+    pulse_core_reset(4);
+    wait_core_answers("tile access after the core reset reads reset value");
+    read_register(12'h008, data);
+    check(data[4] == 1'b1, $sformatf("IRQ_STATUS.EGR_ABORT set by the cut block (%h)", data));
+    check(data[3] == 1'b0, $sformatf("no IRQ_STATUS.EGR_BLOCK from the abandoned half (%h)", data));
+    check(reg_irq == 1'b1, "reg_irq raised by EGR_ABORT");
+
+    // Clear the bit, first with a zero, then with a one
+    write_register(12'h008, 32'h0, "IRQ_STATUS write of 0");
+    read_register(12'h008, data);
+    check(data[4] == 1'b1, $sformatf("IRQ_STATUS.EGR_ABORT kept by a write of 0 (%h)", data));
+    write_register(12'h008, 32'h10, "IRQ_STATUS write of 1 to bit 4");
+    read_register(12'h008, data);
+    check(data[4] == 1'b0, $sformatf("IRQ_STATUS.EGR_ABORT cleared by a write of 1 (%h)", data));
+    repeat (4) @(posedge clk_fab);
+    check(reg_irq == 1'b0, "reg_irq dropped after the clear");
+
+    // Resume the port and check that the abandoned half stays abandoned
+    expect_register(12'h001, 32'h1, "CTRL kept over the core reset");
+    write_register(12'h001, 32'h0, "EGR_PAUSE clear after the reset");
+    repeat (400) @(posedge clk_fab);
+    check(received == words, $sformatf("no words from the abandoned half (%0d after reset)", received - words));
+    configure(512, 64, 0);
+    frame_with_block_interrupts(512, 64, "frame after the cut block drained in order");
+    write_register(12'h009, 32'h0, "IRQ_ENABLE cleared");
+  endtask
+
+  // Cut an open block by a core reset while words stream, with the interrupt masked
+  task automatic abort_streaming_block();
+    logic [31:0] data;
+    int          block_ends;
+    int          words;
+    time         pin_fall;
+    configure(1024, 1024, 0);
+    write_register(12'h008, 32'h1F, "IRQ_STATUS cleared");
+    mark_tile("tile 5 write before the reset");
+    checking = 1'b0;
+    received = 0;
+    block_ends = received_lasts;
+    late_words = 0;
+    send_frame(1024, 1024, 0, 1'b0);
+    wait (received > 100);
+
+    // Reset the core while the block streams
+    @(negedge clk_core);
+    pin_fall = $time;
+    quiet_after = pin_fall + 4 * 909 + 4 * 1667;
+    quiet_check = 1'b1;
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    words = received;
+    check(received_lasts == block_ends && words < 512, $sformatf("block open when the pin fell (%0d words)", words));
+    wait_core_answers("tile access after the core reset reads reset value");
+    repeat (300) @(posedge clk_fab);
+    quiet_check = 1'b0;
+    check(late_words == 0, $sformatf("port stopped within four core and four fabric cycles of the pin (%0d late words)", late_words));
+    read_register(12'h008, data);
+    check(data[4] == 1'b1, $sformatf("IRQ_STATUS.EGR_ABORT set by the cut block (%h)", data));
+    check(data[3] == 1'b0, $sformatf("no IRQ_STATUS.EGR_BLOCK from the abandoned half (%h)", data));
+    check(reg_irq == 1'b0, "reg_irq stays low with IRQ_ENABLE.EGR_ABORT clear");
+    write_register(12'h008, 32'h10, "IRQ_STATUS write of 1 to bit 4");
+    read_register(12'h008, data);
+    check(data[4] == 1'b0, $sformatf("IRQ_STATUS.EGR_ABORT cleared by a write of 1 (%h)", data));
+    configure(512, 64, 0);
+    checked_frame(512, 64, 0, "frame after the streaming cut block drained in order");
+  endtask
+
+  // Reset the core between blocks while words stream, with a block end in every word
+  task automatic reset_between_blocks();
+    logic [31:0] data;
+    int          words;
+    int          block_ends;
+    configure(1024, 2, 0);
+    write_register(12'h008, 32'h1F, "IRQ_STATUS cleared");
+    write_register(12'h009, 32'h10, "IRQ_ENABLE.EGR_ABORT");
+    mark_tile("tile 5 write before the reset");
+    checking = 1'b0;
+    received = 0;
+    block_ends = received_lasts;
+    send_frame(1024, 2, 0, 1'b0);
+    wait (received > 100);
+    pulse_core_reset(4);
+    wait_core_answers("tile access after the core reset reads reset value");
+    repeat (100) @(posedge clk_fab);
+    words = received;
+    check(received_lasts - block_ends == words && words < 512,
+          $sformatf("every word before the reset ended a block (%0d words, %0d block ends)", words, received_lasts - block_ends));
+    read_register(12'h008, data);
+    check(data[4] == 1'b0, $sformatf("IRQ_STATUS.EGR_ABORT stays clear with no block open (%h)", data));
+    check(reg_irq == 1'b0, "reg_irq stays low with no block open");
+    configure(512, 64, 0);
+    checked_frame(512, 64, 0, "frame after the reset between blocks drained in order");
+  endtask
+
+  // Reset the core with the port idle after a complete frame
+  task automatic reset_idle_port();
+    logic [31:0] data;
+    write_register(12'h008, 32'h1F, "IRQ_STATUS cleared");
+    write_register(12'h009, 32'h10, "IRQ_ENABLE.EGR_ABORT");
+    mark_tile("tile 5 write before the reset");
+    pulse_core_reset(4);
+    wait_core_answers("tile access after the core reset reads reset value");
+    read_register(12'h008, data);
+    check(data[4] == 1'b0, $sformatf("IRQ_STATUS.EGR_ABORT stays clear with the port idle (%h)", data));
+    check(reg_irq == 1'b0, "reg_irq stays low with the port idle");
+    write_register(12'h009, 32'h0, "IRQ_ENABLE cleared");
+  endtask
+
+  // Hold the core pin low for 2000 fabric cycles and pulse the fabric pin during it
+  task automatic fabric_pulse_under_held_core();
+    logic [31:0] data;
+    bit          error;
+    time         hold_start;
+    write_register(12'h002, 32'd512, "FRAME_LEN set before the resets");
+    mark_tile("tile 5 write before the resets");
+    expected.delete();
+    checking = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    hold_start = $time;
+    repeat (100) @(negedge clk_fab);
+    rst_fab_n = 1'b0;
+    repeat (4) @(negedge clk_fab);
+    fork
+      begin
+        repeat (2) @(negedge clk_fab);
+        rst_fab_n = 1'b1;
+      end
+      first_access(12'h002, 32'd1024, "first access after the fabric pulse reads FRAME_LEN reset value");
+    join
+
+    // Access the top registers and the tiles with the core pin still low
+    expect_register(12'h000, 32'h4642_5300 + LANES, "ID with the core pin held low");
+    write_register(12'h002, 32'd256, "FRAME_LEN write with the core pin held low");
+    expect_register(12'h002, 32'd256, "FRAME_LEN read back with the core pin held low");
+    register_access(1'b0, 12'h400 + 12'h80 * 5 + 12'd1, 32'd0, data, error);
+    check(error && last_ack, "tile read with the core pin held low answers reg_err");
+    register_access(1'b1, 12'h800 + 12'd1, 32'h1, data, error);
+    check(error && last_ack, "broadcast write with the core pin held low answers reg_err");
+    register_access(1'b0, 12'h005, 32'd0, data, error);
+    check(!error && data == 32'd0, "COMMIT read with the core pin held low returns 0");
+    @(negedge clk_fab);
+    ing_valid = 1'b1;
+    ing_addr = 9'd0;
+    @(negedge clk_fab);
+    ing_valid = 1'b0;
+    repeat (4) @(posedge clk_fab);
+    expect_register(12'h007, 32'd1, "ingress write with the core pin held low dropped and counted");
+    write_register(12'h007, 32'h0, "DROPS cleared");
+    check(rst_core_n == 1'b0 && $time < hold_start + 2000 * 1667,
+          $sformatf("fabric answered within the core pin's hold (%0d fabric cycles in)", ($time - hold_start) / 1667));
+
+    // Release the core pin after 2000 fabric cycles
+    while ($time < hold_start + 2000 * 1667)
+      @(negedge clk_fab);
+    rst_core_n = 1'b1;
+    wait_core_answers("tile access after the held core pin reads reset value");
+    configure(256, 32, 0);
+    checked_frame(256, 32, 0, "frame after the held core pin drained in order");
+  endtask
+
+  // Hold the fabric pin low for 2000 fabric cycles and pulse the core pin during it
+  task automatic core_pulse_under_held_fabric();
+    write_register(12'h002, 32'd512, "FRAME_LEN set before the resets");
+    mark_tile("tile 5 write before the resets");
+    expected.delete();
+    checking = 1'b1;
+    @(negedge clk_fab);
+    rst_fab_n = 1'b0;
+    repeat (500) @(negedge clk_fab);
+    pulse_core_reset(4);
+    repeat (1480) @(negedge clk_fab);
+    fork
+      begin
+        repeat (20) @(negedge clk_fab);
+        rst_fab_n = 1'b1;
+      end
+      first_access(12'h002, 32'd1024, "first access after the held fabric pin reads FRAME_LEN reset value");
+    join
+    wait_core_answers("tile access after the held fabric pin reads reset value");
+    configure(256, 32, 0);
+    checked_frame(256, 32, 0, "frame after the held fabric pin drained in order");
+  endtask
+
+  // Pulse the core pin again a few core cycles after its release
+  task automatic restart_core_reset(int delay);
+    mark_tile($sformatf("tile 5 write before the restart after %0d cycles", delay));
+    pulse_core_reset(2);
+    repeat (delay) @(negedge clk_core);
+    pulse_core_reset(2);
+    wait_core_answers($sformatf("tile access after the restart after %0d cycles reads reset value", delay));
+    checked_frame(128, 32, 0, $sformatf("frame after the restart after %0d cycles drained in order", delay));
+  endtask
+
+  // Hold both pins low together for 16 fabric cycles and release them in the given order
+  task automatic power_up(int order);
+    mark_tile($sformatf("tile 5 write before power-up, %s", order_name(order)));
+    @(negedge clk_fab);
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    repeat (16) @(negedge clk_fab);
+    release_pins(order, $sformatf("first access after %s reads ID", order_name(order)));
+    wait_core_answers($sformatf("tile access after %s reads reset value", order_name(order)));
+    configure(64, 16, 0);
+    checked_frame(64, 16, 0, $sformatf("frame after %s drained in order", order_name(order)));
+  endtask
+
   // Stimulus
   initial begin
     logic [31:0] data;
     bit          error;
     int          cycles;
     time         start_time;
+    int          power_order;
 
-    $display("top smoke test: reset");
-    repeat (6) @(negedge clk_fab);
-    rst_core_n = 1'b1;
-    rst_fab_n = 1'b1;
-    wait_reset_done();
+    // Hold both pins low for 16 fabric cycles from time 0
+    if (!$value$plusargs("power_up_order=%d", power_order))
+      power_order = 0;
+    $display("top smoke test: power-up, %s", order_name(power_order));
+    repeat (16) @(negedge clk_fab);
+    release_pins(power_order, "first access after power-up reads ID");
+    wait_core_answers("first tile access after power-up reads reset value");
+    monitor_armed = 1'b1;
     checking = 1'b1;
 
     $display("top smoke test: registers");
@@ -486,6 +921,42 @@ module top_smoke_tb;
     send_frame(128, 30, 2, 1'b1);
     wait_drained("frame after fabric reset drained in order");
 
+    $display("top smoke test: core reset with a block open on the paused port");
+    abort_paused_block();
+
+    $display("top smoke test: core reset with a block open on the streaming port");
+    abort_streaming_block();
+
+    $display("top smoke test: core reset between blocks on the streaming port");
+    reset_between_blocks();
+
+    $display("top smoke test: core reset with the port idle");
+    reset_idle_port();
+    configure(256, 32, 0);
+    checked_frame(256, 32, 0, "frame after the idle reset drained in order");
+
+    $display("top smoke test: fabric pulse while the core pin is held low");
+    fabric_pulse_under_held_core();
+
+    $display("top smoke test: core pulse while the fabric pin is held low");
+    core_pulse_under_held_fabric();
+
+    $display("top smoke test: core pin pulsed again after its release");
+    configure(128, 32, 0);
+    foreach (restart_delays[i])
+      restart_core_reset(restart_delays[i]);
+
+    $display("top smoke test: fabric reset asserted again while its sequence runs");
+    for (int delay = 0; delay < 8; delay++)
+      reassert_fabric_reset(delay);
+    configure(128, 32, 0);
+    checked_frame(128, 32, 0, "frame after repeated fabric resets drained in order");
+    check_restarts();
+
+    $display("top smoke test: power-up orders");
+    for (int order = 0; order < 3; order++)
+      power_up(order);
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "top smoke test failed");
@@ -505,6 +976,63 @@ module top_smoke_tb;
       $display("[%0t] FAIL port active during fabric reset", $time);
     end
   end
+
+  // Check that a reset flag rises only while the other domain's acknowledge is low, that a pin falling
+  // while the flag is down and the acknowledge still up raises the flag again, and that every sequence
+  // ends on an acknowledge raised after its own flag
+  always @(posedge dut.core_in_reset) begin
+    if (monitor_armed && dut.fabric_ack !== 1'b0)
+      core_early_raises++;
+    core_restart_open = 1'b0;
+    core_fresh_ack = 1'b0;
+  end
+
+  always @(posedge dut.fabric_in_reset) begin
+    if (monitor_armed && dut.core_ack !== 1'b0)
+      fabric_early_raises++;
+    fabric_restart_open = 1'b0;
+    fabric_fresh_ack = 1'b0;
+  end
+
+  // Count sequences that end on an acknowledge raised before their own flag
+  always @(posedge dut.fabric_ack)
+    if (dut.core_in_reset)
+      core_fresh_ack = 1'b1;
+
+  always @(posedge dut.core_ack)
+    if (dut.fabric_in_reset)
+      fabric_fresh_ack = 1'b1;
+
+  always @(negedge dut.core_in_reset)
+    if (monitor_armed && !core_fresh_ack)
+      core_stale_ends++;
+
+  always @(negedge dut.fabric_in_reset)
+    if (monitor_armed && !fabric_fresh_ack)
+      fabric_stale_ends++;
+
+  always @(posedge clk_core) begin
+    if (monitor_armed && !rst_core_n && !dut.core_in_reset && dut.fabric_ack && !core_restart_open) begin
+      core_restarts++;
+      core_restart_open = 1'b1;
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    if (monitor_armed && !rst_fab_n && !dut.fabric_in_reset && dut.core_ack && !fabric_restart_open) begin
+      fabric_restarts++;
+      fabric_restart_open = 1'b1;
+    end
+  end
+
+  task automatic check_restarts();
+    check(core_restarts > 0 && !core_restart_open && core_early_raises == 0 && core_stale_ends == 0,
+          $sformatf("core flag raised again after each of %0d restarts, never while the acknowledge was up (%0d early, %0d stale ends)",
+                    core_restarts, core_early_raises, core_stale_ends));
+    check(fabric_restarts > 0 && !fabric_restart_open && fabric_early_raises == 0 && fabric_stale_ends == 0,
+          $sformatf("fabric flag raised again after each of %0d restarts, never while the acknowledge was up (%0d early, %0d stale ends)",
+                    fabric_restarts, fabric_early_raises, fabric_stale_ends));
+  endtask
 
   // Stop a hung run
   initial begin
