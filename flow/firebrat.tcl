@@ -12,6 +12,7 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
 set site_name asap7sc7p5t
+set row_height 0.27
 set core_margin 1.08
 set west_column_width 45.0
 # The west SRAMs stand 24 nm east of a round inset, so that their mirrored pin edge falls between two M5
@@ -19,7 +20,8 @@ set west_column_width 45.0
 # within spacing of the macro's supply stripes.
 set sram_channel 17.976
 set sram_inset 5.024
-set tile_channel 10.0
+# Tile channels are a 48 nm placement step under the 10 um limit, since tiles snap to that grid
+set tile_channel 9.984
 set south_strip 15.0
 set east_margin 10.0
 set north_margin 5.0
@@ -110,13 +112,15 @@ set port_buffer BUFx4_ASAP7_75t_R
 set clock_dont_use {ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*}
 set clock_layers M4-M7
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+# LVT clock buffers. With RVT ones the compute clock reached the top's last flops 648 ps after the port,
+# past the 595 ps insertion limit, and with LVT 479 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 # Give the non-default rule to the upper levels only. The nets into the tiles took it too by default,
 # and at the tiles' south pin rows its double spacing overflowed the gcells.
 set clock_ndr half
-set clock_small_buffer BUFx4_ASAP7_75t_R
+set clock_small_buffer BUFx4_ASAP7_75t_L
 set clock_small_registers 10
 set sram_clock_pins {wclk rclk}
 

@@ -32,13 +32,15 @@ puts [format "floorplan: %d tiles of %.3f x %.3f um, %d ingress and %d egress SR
   [dict size $tiles] $tile_width $tile_height [llength $ingress_srams] [llength $egress_srams]]
 
 # Size the die from the west column, two rows of four tiles and the south strip
-set tiles_left [expr {$west_column_width + $tile_channel}]
+# Start the tiles on the 48 nm grid that place_macro snaps them to, so that no channel grows
+set placement_grid 0.048
+set tiles_left [expr {ceil(($west_column_width + $tile_channel) / $placement_grid) * $placement_grid}]
 set lower_row_y $south_strip
 set upper_row_y [expr {$south_strip + $tile_height + $tile_channel}]
 set die_width [expr {$tiles_left + 4 * $tile_width + 3 * $tile_channel + $east_margin}]
 set die_height [expr {$upper_row_y + $tile_height + $north_margin}]
 set die_width [expr {ceil($die_width / 0.432) * 0.432}]
-set die_height [expr {ceil($die_height / 0.27) * 0.27}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
