@@ -21,7 +21,9 @@ PLAN = {
             "south": ["clk_core", "rst_n", "cfg_*", "sts_busy", "scan_*"],
         },
         "facing_pairs": [("in_valid", "out_valid"), ("in_credit", "out_credit"), ("in_data[*]", "out_data[*]")],
+        "die_um": (75.6, 75.6),
         "chains": 4,
+        "chains_through_tiles": 0,
         "top_layer": "M6",
         "macro_orients": {"N", "FN"},
     },
@@ -36,7 +38,10 @@ PLAN = {
         "upper_half": ["ing_*"],
         "lower_half": ["egr_*"],
         "facing_pairs": [],
+        "die_um": (397.44, 181.44),
+        # Chains 0 to 15 each run through two chains of one tile, and the flow stitches only the top's own
         "chains": 18,
+        "chains_through_tiles": 16,
         "top_layer": "M7",
         "macro_orients": {"N", "FN"},
         "upper_tiles": ["u_tile_0", "u_tile_1", "u_tile_2", "u_tile_3"],
@@ -81,9 +86,11 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO" and len(words) > 1:
                     name = words[1]
-                    macros[name] = {"class": None, "width": None, "height": None}
-                elif name and words[0] == "CLASS" and macros[name]["class"] is None:
+                    macros[name] = {"class": None, "subclass": None, "width": None, "height": None}
+                elif name and words[0] == "CLASS" and len(words) > 1 and macros[name]["class"] is None:
                     macros[name]["class"] = words[1].rstrip(";")
+                    if len(words) > 2 and words[2] != ";":
+                        macros[name]["subclass"] = words[2].rstrip(";")
                 elif name and words[0] == "SIZE" and len(words) >= 4:
                     macros[name]["width"] = float(words[1])
                     macros[name]["height"] = float(words[3])
@@ -103,6 +110,26 @@ def def_statements(text, section):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+CONNECTION = re.compile(r"\s*\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
+
+
+def net_connections(name, statement):
+    # Read the connection list, which ends at the first net option
+    # Routed wiring follows as ( x y ) points, which look like connections to a plain pattern.
+    words = statement.split(None, 2)
+    rest = words[2] if len(words) > 2 else ""
+    connections = []
+    while True:
+        match = CONNECTION.match(rest)
+        if not match:
+            break
+        connections.append((unescape(match.group(1)), match.group(2)))
+        rest = rest[match.end():]
+    if rest.strip() and not rest.lstrip().startswith("+"):
+        raise Unreadable(f"net {name}: cannot read its connections at '{rest.strip()[:40]}'")
+    return connections
 
 
 def read_def(path):
@@ -171,8 +198,14 @@ def read_def(path):
     for statement in def_statements(text, "NETS"):
         words = statement.split()
         name = unescape(words[1])
-        nets[name] = [(unescape(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        nets[name] = net_connections(name, statement)
     design["nets"] = nets
+
+    # Check that every connection names a port or a component
+    for name, connections in nets.items():
+        for instance, pin in connections:
+            if instance != "PIN" and instance not in components:
+                raise Unreadable(f"net {name} connects pin {pin} of {instance}, which is no component")
 
     # Placement blockages
     blockages = []
@@ -229,9 +262,14 @@ def matches(name, patterns):
 def check_utilization(report, design, lefs, plan, settings, settings_path):
     row_height = float(setting(settings, "row_height", settings_path))
     core_area = sum(count_x * step_x * count_y * row_height for x, y, count_x, count_y, step_x, step_y in design["rows"])
+
+    # Count standard cells only
+    # Macros stand where the rows are cut, and fill and decaps only take up what the cells left.
     cell_area = 0.0
     for name, component in design["components"].items():
         master = lefs[component["master"]]
+        if master["class"] == "BLOCK" or master["subclass"] == "SPACER":
+            continue
         cell_area += master["width"] * master["height"]
     utilization = 100.0 * cell_area / core_area
     target = plan["utilization_pct"]
@@ -254,6 +292,13 @@ def check_placed(report, design, lefs):
                 + (f": {', '.join(unplaced[:5])}" if unplaced else ""))
     if unknown or unplaced:
         raise Unreadable("the placement cannot be read further")
+
+
+def check_die(report, design, plan):
+    x0, y0, x1, y1 = design["die"]
+    width, height = plan["die_um"]
+    report.item("die outline", (x0, y0) == (0, 0) and abs(x1 - width) < 1e-3 and abs(y1 - height) < 1e-3,
+                f"({x0:g}, {y0:g}) to ({x1:.3f}, {y1:.3f}), planned {width:.3f} x {height:.3f} um")
 
 
 def check_keepouts(report, design, lefs, settings, settings_path):
@@ -403,6 +448,8 @@ def trace_chain(design, lefs, start_port, loads, drivers_of, not_last):
     # Follow a chain from its input port through buffers, scan flops and tile scan pins
     components = design["components"]
     flops = []
+    tile_chains = []
+    last = None
     net = start_port
     visited = set()
     while True:
@@ -436,25 +483,36 @@ def trace_chain(design, lefs, start_port, loads, drivers_of, not_last):
             raise Unreadable(f"chain from {start_port}: net {net} leads to {len(found)} scan elements ({what})")
         kind, item = found[0]
         if kind == "port":
-            if flops and matches(flops[-1], not_last):
-                raise Unreadable(f"chain from {start_port} ends on {flops[-1]}, a synchronizer's first stage")
-            return item, flops
+            if last and matches(last, not_last):
+                raise Unreadable(f"chain from {start_port} ends on {last}, a synchronizer's first stage")
+            return item, flops, tile_chains
         if kind == "flop":
             flops.append(item)
+            last = item
             net = drivers_of.get((item, "QN")) or drivers_of.get((item, "Q"))
         else:
             instance, pin = item
-            flops.append(f"{instance}/{pin}")
+            tile_chains.append(item)
+            last = f"{instance} {pin}"
             net = drivers_of.get((instance, pin.replace("scan_in", "scan_out")))
         if net is None:
-            raise Unreadable(f"chain from {start_port} stops at {flops[-1]}, whose output drives no net")
+            raise Unreadable(f"chain from {start_port} stops at {last}, whose output drives no net")
 
 
 def check_chains(report, design, lefs, plan, settings, settings_path):
-    chains_setting = setting(settings, "scan_chains", settings_path)
-    words = tcl_list(chains_setting)
-    planned = sum(len(tcl_list(words[index + 1])) for index in range(0, len(words), 2))
-    report.item("chains setting", planned == plan["chains"], f"{planned} chains set, {plan['chains']} planned")
+    # Read the chains that the flow stitches, clock by clock
+    words = tcl_list(setting(settings, "scan_chains", settings_path))
+    stitched = []
+    for index in range(1, len(words), 2):
+        stitched += tcl_list(words[index])
+    if len(words) % 2 or not all(re.fullmatch(r"\d+", chain) for chain in stitched):
+        raise Unreadable(f"scan_chains in {settings_path} is no list of clocks and chain numbers")
+    stitched = [int(chain) for chain in stitched]
+    planned = plan["chains"] - plan["chains_through_tiles"]
+    valid = len(set(stitched)) == len(stitched) and all(chain < plan["chains"] for chain in stitched)
+    report.item("chains setting", len(stitched) == planned and valid,
+                f"{len(stitched)} chains stitched by the flow ({' '.join(map(str, stitched))}), {planned} planned"
+                f" of {plan['chains']}, {plan['chains_through_tiles']} of them through the tiles")
     not_last = tcl_list(settings.get("scan_not_last", ""))
 
     # Index nets by their loads and drivers
@@ -462,31 +520,53 @@ def check_chains(report, design, lefs, plan, settings, settings_path):
     drivers_of = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
-            if instance == "PIN":
-                loads.setdefault(net, []).append((instance, pin))
-                continue
             loads.setdefault(net, []).append((instance, pin))
-            drivers_of[(instance, pin)] = net
+            if instance != "PIN":
+                drivers_of[(instance, pin)] = net
     inputs = sorted((name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)),
                     key=lambda name: int(re.search(r"\d+", name).group()))
     report.item("chain ports", len(inputs) == plan["chains"], f"{len(inputs)} scan inputs, {plan['chains']} planned")
 
+    # Trace each chain from its port
     on_chain = set()
+    tiles_on_chain = set()
+    through_tiles = set()
     for port in inputs:
+        number = int(re.search(r"\d+", port).group())
         net = next((name for name, connections in design["nets"].items() if ("PIN", port) in connections), None)
         if net is None:
             report.item(f"chain {port}", False, "the port drives no net")
             continue
         try:
-            end, flops = trace_chain(design, lefs, net, loads, drivers_of, not_last)
+            end, flops, tile_chains = trace_chain(design, lefs, net, loads, drivers_of, not_last)
         except Unreadable as reason:
             report.item(f"chain {port}", False, str(reason))
             continue
         expected = port.replace("scan_in", "scan_out")
-        real_flops = [name for name in flops if "/" not in name]
-        on_chain.update(real_flops)
-        report.item(f"chain {port}", end == expected and bool(flops),
-                    f"{len(real_flops)} flops and {len(flops) - len(real_flops)} tile chains to {end}")
+        on_chain.update(flops)
+        tiles_on_chain.update(tile_chains)
+        if tile_chains:
+            through_tiles.add(number)
+        report.item(f"chain {port}", end == expected and bool(flops or tile_chains),
+                    f"{len(flops)} flops and {len(tile_chains)} tile chains to {end}")
+
+    # Compare the chains through tiles with the setting
+    unstitched = set(range(plan["chains"])) - set(stitched)
+    wrong = sorted(through_tiles ^ unstitched)
+    if plan["chains_through_tiles"] or through_tiles or unstitched:
+        report.item("chains through tiles", not wrong and len(through_tiles) == plan["chains_through_tiles"],
+                    f"{len(through_tiles)} chains through tiles, {plan['chains_through_tiles']} planned"
+                    + (f"; against the setting: {' '.join(map(str, wrong))}" if wrong else ""))
+
+    # Put every tile chain on a top chain
+    tile_inputs = {(instance, pin) for connections in design["nets"].values() for instance, pin in connections
+                   if instance != "PIN" and lefs[design["components"][instance]["master"]]["class"] == "BLOCK"
+                   and pin.startswith("scan_in")}
+    if tile_inputs or plan["chains_through_tiles"]:
+        missed = sorted(f"{instance} {pin}" for instance, pin in tile_inputs - tiles_on_chain)
+        report.item("tile chains on chains", bool(tile_inputs) and not missed,
+                    f"{len(tile_inputs & tiles_on_chain)} of {len(tile_inputs)} tile scan inputs on a chain"
+                    + (f"; off chain: {', '.join(missed[:5])}" if missed else ""))
 
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
     plain_flops = {name for name, component in design["components"].items() if component["master"].startswith("DFF")}
@@ -518,6 +598,7 @@ def main():
     report = Report()
     print(f"floorplan check of {arguments.def_path} against the {arguments.level} plan and {arguments.settings}", flush=True)
 
+    # Read the views, the design and the settings
     try:
         lef_paths = arguments.lef
         if not lef_paths:
@@ -528,14 +609,26 @@ def main():
         settings = read_settings(arguments.settings)
         report.item("design", design["name"] == plan["design"], f"{design['name']}, planned {plan['design']}")
         check_placed(report, design, lefs)
-        check_utilization(report, design, lefs, plan, settings, arguments.settings)
-        check_keepouts(report, design, lefs, settings, arguments.settings)
-        check_pins(report, design, plan)
-        check_macros(report, design, lefs, plan)
-        check_chains(report, design, lefs, plan, settings, arguments.settings)
-        check_layers(report, design, plan, settings, arguments.settings)
-    except Unreadable as reason:
-        report.item("read", False, str(reason))
+    except Exception as error:
+        report.item("read", False, str(error) if isinstance(error, Unreadable) else f"stopped by {type(error).__name__}: {error}")
+        checks = []
+    else:
+        checks = [
+            lambda: check_die(report, design, plan),
+            lambda: check_utilization(report, design, lefs, plan, settings, arguments.settings),
+            lambda: check_keepouts(report, design, lefs, settings, arguments.settings),
+            lambda: check_pins(report, design, plan),
+            lambda: check_macros(report, design, lefs, plan),
+            lambda: check_chains(report, design, lefs, plan, settings, arguments.settings),
+            lambda: check_layers(report, design, plan, settings, arguments.settings),
+        ]
+
+    # Run each check on its own, so that one unreadable setting hides no other result
+    for check in checks:
+        try:
+            check()
+        except Exception as error:
+            report.item("read", False, str(error) if isinstance(error, Unreadable) else f"stopped by {type(error).__name__}: {error}")
 
     print(f"{report.passed} passed, {report.failed} failed", flush=True)
     return 1 if report.failed else 0

@@ -45,7 +45,7 @@ ci-early: ci-flow
 	signoff run signoff/$(TOP).toml --early $(CI_SYNTH_TOP) --out $(CI_OUT)/early/$(TOP)
 
 # Floorplan and scan plan of the placed tile
-# The hand-written bad input must fail, so a check that cannot fail is caught here.
+# The hand-written bad inputs of both levels must fail, so a check that cannot fail is caught here.
 ci-floorplan: ci-flow
 	@echo "ci: floorplan check of the placed tile"
 	python3 scripts/check_floorplan.py --level tile --def $(CI_PLACED_TILE) --settings flow/$(TILE).tcl
@@ -56,6 +56,13 @@ ci-floorplan: ci-flow
 	  cat $(CI_OUT)/floorplan_bad.log; echo "ci: the floorplan check passed a bad input"; exit 1; fi
 	@grep -q "^FAIL  pins west" $(CI_OUT)/floorplan_bad.log || { cat $(CI_OUT)/floorplan_bad.log; echo "ci: the bad input failed for the wrong reason"; exit 1; }
 	@echo "ci: the bad input failed as it should"
+	@echo "ci: floorplan check of a top with two tile channels too wide, which must fail"
+	@if python3 scripts/check_floorplan.py --level top --def tests/cases/floorplan_bad_top.def --settings flow/$(TOP).tcl \
+	    --lef tests/cases/floorplan_bad_top.lef > $(CI_OUT)/floorplan_bad_top.log 2>&1; then \
+	  cat $(CI_OUT)/floorplan_bad_top.log; echo "ci: the floorplan check passed a bad input"; exit 1; fi
+	@grep "^FAIL  tile channels" $(CI_OUT)/floorplan_bad_top.log || { cat $(CI_OUT)/floorplan_bad_top.log; echo "ci: the bad top input failed for the wrong reason"; exit 1; }
+	@if grep "^FAIL  read" $(CI_OUT)/floorplan_bad_top.log; then echo "ci: the bad top input could not be read"; exit 1; fi
+	@echo "ci: the bad top input failed as it should"
 
 # Unit benches of the lane, the tile and the top, each failing on any failed check
 # The top bench runs again from a random start for each order of the power-up pins.
