@@ -56,6 +56,11 @@ own-checks: signoff-layouts
 	@python3 scripts/check_floorplan.py --level tile --def $(TILE_DIR)/final.def --settings flow/$(TILE).tcl \
 	  > $(OWN_OUT)/floorplan.log 2>&1 || echo floorplan >> $(OWN_OUT)/failed
 	@tail -1 $(OWN_OUT)/floorplan.log
+	@echo "own checks: top floorplan and scan plan"
+	@python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/final.def --settings flow/$(TOP).tcl \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS_DIR)/$(TILE).lef) \
+	  > $(OWN_OUT)/floorplan_top.log 2>&1 || echo floorplan_top >> $(OWN_OUT)/failed
+	@tail -1 $(OWN_OUT)/floorplan_top.log
 	@if [ -s $(OWN_OUT)/failed ]; then echo "own checks failed: $$(tr '\n' ' ' < $(OWN_OUT)/failed)"; exit 1; fi
 	@echo "own checks: all passed"
 
