@@ -7,20 +7,24 @@ cd "$(dirname "$0")/.."
 
 top_netlist=""
 tile_netlist=""
-use_rtl=0
+libraries=""
 seed=1
 period_ns=0.909
 window_limit_ns=0
+jobs=4
+verilate="poppy verilate"
 build=build/power
 runs=()
-usage="Usage: tools/power_activity.sh --top NETLIST --tile NETLIST [--rtl] [--window-ns N] [--seed N] [--build DIR] [RUN ...]"
+usage="Usage: tools/power_activity.sh --top NETLIST --tile NETLIST --libs \"LIBERTY ...\" [--window-ns N] [--seed N] [--jobs N] [--verilate COMMAND] [--build DIR] [RUN ...]"
 while [ $# -gt 0 ]; do
   case "$1" in
-    --rtl) use_rtl=1 ;;
     --top) top_netlist="$2"; shift ;;
     --tile) tile_netlist="$2"; shift ;;
+    --libs) libraries="$2"; shift ;;
     --window-ns) window_limit_ns="$2"; shift ;;
     --seed) seed="$2"; shift ;;
+    --jobs) jobs="$2"; shift ;;
+    --verilate) verilate="$2"; shift ;;
     --build) build="$2"; shift ;;
     -*) echo "$usage"; exit 2 ;;
     *) runs+=("$1") ;;
@@ -30,30 +34,25 @@ done
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload partial idle)
 fi
-if [ -z "$top_netlist" ] || [ -z "$tile_netlist" ]; then
+if [ -z "$top_netlist" ] || [ -z "$tile_netlist" ] || [ -z "$libraries" ]; then
   echo "$usage"
   exit 2
 fi
-for file in $top_netlist $tile_netlist; do
+for file in $top_netlist $tile_netlist $libraries; do
   if [ ! -f "$file" ]; then
-    echo "Netlist $file not found"
+    echo "Input $file not found"
     exit 2
   fi
 done
-cell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
-if [ ! -d "$cell_dir" ]; then
-  echo "Cell models $cell_dir not found"
-  exit 2
-fi
-mkdir -p "$build/logs"
+mkdir -p "$build/logs" "$build/netlist"
 scope=power_tb/bench/dut
+folder="$build/netlist"
 
 # Build a bench from a file list, unless its inputs are unchanged since the last build
 build_bench() {
-  local folder="$1"
-  local list="$2"
+  local list="$1"
   local hash
-  hash=$( (verilator --version; cat "$list"; grep -v '^-' "$list" | xargs cat) | sha256sum | cut -d' ' -f1)
+  hash=$( ($verilate --version; cat "$list"; grep -v '^-' "$list" | xargs cat) | sha256sum | cut -d' ' -f1)
   if [ -x "$folder/obj/power_tb" ] && [ "$(cat "$folder/inputs.hash" 2>/dev/null)" = "$hash" ]; then
     echo "Bench in $folder is up to date"
     return 0
@@ -61,7 +60,8 @@ build_bench() {
   echo "Building the bench in $folder/obj"
   rm -rf "$folder/obj" "$folder/inputs.hash"
   local start=$SECONDS
-  if ! verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style -j 8 \
+  if ! $verilate --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+      -DPOWER_ROUTED_TILE --x-initial unique --x-assign unique \
       --top-module power_tb -Mdir "$folder/obj" -o power_tb -f "$list" > "$folder/build.log" 2>&1; then
     tail -20 "$folder/build.log"
     echo "Build of $folder failed"
@@ -74,51 +74,67 @@ build_bench() {
 # Check that a run passed, and read one of its figures
 run_passed() {
   local log="$1"
-  [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^%Error' "$log"
+  [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^%Error\|^ERROR' "$log"
 }
 figure() {
   grep "^FIGURE $2 " "$1" | tail -1 | awk '{print $3}'
 }
 
-# Build the bench on RTL, which gives each run's steady window
-mkdir -p "$build/rtl"
-grep -v '^#' tb/firebrat_tb.f | sed "s|\$FLOW_HOME|$FLOW_HOME|" > "$build/rtl/files.f"
-echo tests/power/power_tb.sv >> "$build/rtl/files.f"
-build_bench "$build/rtl" "$build/rtl/files.f" || exit 1
+# Write zero-delay models of the cells from the Liberty files of the power corner
+echo "Writing cell models"
+python3 tests/power/cell_models.py --out "$folder/cells.v" $libraries > "$build/logs/cells.log" 2>&1 || {
+  cat "$build/logs/cells.log"
+  exit 1
+}
+tail -1 "$build/logs/cells.log"
 
-# Build the bench on the netlists, with LVT and SLVT cells on the RVT models of the same function
-if [ $use_rtl -eq 0 ]; then
-  source_kind=netlist
-  folder="$build/netlist"
-  mkdir -p "$folder"
-  sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' "$top_netlist" > "$folder/top.rvt.v"
-  sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' "$tile_netlist" > "$folder/tile.rvt.v"
-  {
-    echo tests/power/netlist.vlt
-    ls "$cell_dir"/asap7sc7p5t_*_RVT_TT_*.v
-    echo "$cell_dir/empty.v"
-    echo models/fakeregfile_128x64.v
-    echo "$folder/top.rvt.v"
-    echo "$folder/tile.rvt.v"
-    echo tb/firebrat_tb.sv
-    echo tests/power/power_tb.sv
-  } > "$folder/files.f"
-  build_bench "$folder" "$folder/files.f" || exit 1
-  echo "Activity from the netlists $top_netlist and $tile_netlist"
-else
-  source_kind=rtl
-  folder="$build/rtl"
-  echo "Activity from the RTL, a quick estimate: registers, named clock gates and SRAMs get the activity of"
-  echo "their RTL names in $top_netlist and $tile_netlist, and the rest is propagated"
+# Copy the netlists without the cells that have no pins (fill, decap, tap), and rename the tile's
+tile=$(awk '/^module /{print $2; exit}' "$tile_netlist")
+top=$(awk '/^module /{print $2; exit}' "$top_netlist")
+grep -Ev '^\s*\S+\s+\S+\s*\(\);\s*$' "$top_netlist" > "$folder/top.v"
+grep -Ev '^\s*\S+\s+\S+\s*\(\);\s*$' "$tile_netlist" | sed -E "0,/^module $tile\b/s//module power_tile_routed/" > "$folder/tile.v"
+
+# Let the routed tile stand in for one copy of the tile's RTL, chosen at run time
+if ! python3 tests/power/routed_tile.py --tile-netlist "$tile_netlist" --top-netlist "$top_netlist" --scope "${scope//\//.}" \
+    --rtl-module power_tile_rtl --routed-module power_tile_routed --out "$folder/routed.sv" > "$build/logs/routed.log" 2>&1; then
+  cat "$build/logs/routed.log"
+  exit 1
 fi
+copies=($(sed -n 's/^Tile .* copies //p' "$build/logs/routed.log"))
+echo "Tile $tile in $top: ${#copies[@]} copies, ${copies[*]}"
 
-# Find each run's window on RTL
-failed=0
+# List the bench: the cell models, the RTL without the top and with the tile renamed, then the netlists
+{
+  echo tests/power/netlist.vlt
+  echo "$folder/cells.v"
+  grep -v '^#' tb/firebrat_tb.f | grep -v '^\$FLOW_HOME/' | while read -r file; do
+    if grep -Eq "^\s*module\s+$top\b" "$file"; then
+      continue
+    elif grep -Eq "^\s*module\s+$tile\b" "$file"; then
+      sed -E "s/^(\s*)module\s+$tile\b/\1module power_tile_rtl/" "$file" > "$folder/tile_rtl.sv"
+      echo "$folder/tile_rtl.sv"
+    else
+      echo "$file"
+    fi
+  done
+  echo "$folder/top.v"
+  echo "$folder/tile.v"
+  echo "$folder/routed.sv"
+  echo tests/power/power_tb.sv
+} > "$folder/files.f"
+if ! grep -q tile_rtl.sv "$folder/files.f"; then
+  echo "No RTL file of the bench defines $tile"
+  exit 1
+fi
+build_bench "$folder/files.f" || exit 1
+echo "Activity from the netlists $top_netlist and $tile_netlist"
+
+# Find each run's window on the top's netlist with the tiles in RTL
 declare -A from_ns to_ns dump_to_ns
 for run in "${runs[@]}"; do
   log="$build/logs/$run.window.log"
-  echo "Run $run on RTL for its window"
-  "$build/rtl/obj/power_tb" "+test=$run" "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
+  echo "Run $run for its window"
+  "$folder/obj/power_tb" "+test=$run" "+seed=$seed" "+period_ns=$period_ns" +verilator+rand+reset+2 > "$log" 2>&1
   from_ns[$run]=$(figure "$log" "${run}_from_ns")
   to_ns[$run]=$(figure "$log" "${run}_to_ns")
   if ! run_passed "$log" || [ -z "${from_ns[$run]}" ] || [ -z "${to_ns[$run]}" ]; then
@@ -132,68 +148,106 @@ for run in "${runs[@]}"; do
   echo "Window of $run: ${from_ns[$run]} to ${to_ns[$run]} ns, dumped to ${dump_to_ns[$run]} ns"
 done
 
-# Dump each run over its window, the runs side by side
-dump_run() {
+# Move the routed tile's scope to the copy it stood in for, and cut the dump at the window's end
+read -r -d '' rescope <<'EOF'
+!defined {
+  if ($0 ~ /\$scope module routed \$end/) {
+    count = split(path, names, "/")
+    for (level = 2; level <= count; level++)
+      print "$scope module " names[level] " $end"
+    routed = 1
+    depth = 0
+    next
+  }
+  if (routed && $0 ~ /\$scope /) {
+    depth++
+    if (depth == 1)
+      sub(/module tile /, "module " copy " ")
+  } else if (routed && $0 ~ /\$upscope/) {
+    if (depth == 0) {
+      for (level = 3; level <= count; level++)
+        print "$upscope $end"
+      routed = 0
+    } else
+      depth--
+  }
+  if ($0 ~ /\$enddefinitions/)
+    defined = 1
+  print
+  next
+}
+/^#[0-9]+$/ {
+  if (substr($0, 2) + 0 > end) {
+    print "#" end
+    ended = 1
+    exit
+  }
+}
+{ print }
+END {
+  if (!ended)
+    print "#" end
+}
+EOF
+
+# Dump one run with the routed tile in one copy
+dump_copy() {
   local run="$1"
-  local log="$build/logs/$run.$source_kind.log"
-  local dump="$build/$run.full.vcd"
+  local copy="$2"
+  local log="$build/logs/$run.$copy.log"
+  local raw="$build/$run.$copy.raw.vcd"
   local start=$SECONDS
-  "$folder/obj/power_tb" "+test=$run" "+seed=$seed" "+period_ns=$period_ns" \
-    "+dump_file=$dump" "+dump_from_ns=${from_ns[$run]}" "+dump_to_ns=${dump_to_ns[$run]}" > "$log" 2>&1
+  "$folder/obj/power_tb" "+test=$run" "+seed=$seed" "+period_ns=$period_ns" +verilator+rand+reset+2 "+routed_tile=$copy" \
+    "+dump_file=$raw" "+dump_from_ns=${from_ns[$run]}" "+dump_to_ns=${dump_to_ns[$run]}" > "$log" 2>&1
   local seconds=$((SECONDS - start))
   if ! run_passed "$log"; then
-    echo "Run $run on the $source_kind failed after $seconds s, see $log"
+    echo "Run $run with $copy routed failed after $seconds s, see $log"
+    return 1
+  fi
+  if ! grep -q "^POWER routed tile netlist in .*\.$copy$" "$log"; then
+    echo "Run $run: the routed tile did not stand in for $copy, see $log"
     return 1
   fi
   if [ "$(figure "$log" "${run}_from_ns")" != "${from_ns[$run]}" ] || [ "$(figure "$log" "${run}_to_ns")" != "${to_ns[$run]}" ]; then
-    echo "Run $run on the $source_kind has another window than on RTL, see $log"
+    echo "Run $run with $copy routed has another window, see $log"
     return 1
   fi
-
-  # Cut the dump at the window's end, which then ends its time span
   local end_ps
   end_ps=$(echo "${dump_to_ns[$run]}" | awk '{printf "%d", $1 * 1000 + 0.5}')
-  local cut="$build/$run.vcd"
-  if [ "$source_kind" = rtl ]; then
-    cut="$build/$run.rtl.vcd"
-  fi
-  awk -v end="$end_ps" '/^#[0-9]+$/ { if (substr($0, 2) + 0 > end) { print "#" end; ended = 1; exit } } { print } END { if (!ended) print "#" end }' \
-    "$dump" > "$cut"
-  rm -f "$dump"
-
-  # Give the RTL's register and wrapper activity the netlist's names
-  if [ "$source_kind" = rtl ]; then
-    if ! python3 tests/power/rtl_activity.py --vcd "$cut" --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" \
-        --scope "$scope" --out "$build/$run.vcd" > "$build/logs/$run.names.log" 2>&1; then
-      cat "$build/logs/$run.names.log"
-      echo "Run $run: RTL names could not be matched"
-      return 1
-    fi
-    grep '^Matched' "$build/logs/$run.names.log" | sed "s/^/Run $run: /"
-    rm -f "$cut"
-  fi
-  {
-    echo "activity_source $source_kind"
-    echo "window_ns ${from_ns[$run]} ${dump_to_ns[$run]}"
-    echo "steady_window_ns ${from_ns[$run]} ${to_ns[$run]}"
-    echo "scope $scope"
-    echo "netlists $top_netlist $tile_netlist"
-  } > "$build/$run.activity.txt"
-  echo "Run $run passed in $seconds s, activity in $build/$run.vcd ($(du -h "$build/$run.vcd" | cut -f1))"
+  awk -v copy="$copy" -v path="$scope" -v end="$end_ps" "$rescope" "$raw" > "$build/$run.$copy.vcd"
+  rm -f "$raw"
+  echo "Run $run with $copy routed passed in $seconds s, activity in $build/$run.$copy.vcd ($(du -h "$build/$run.$copy.vcd" | cut -f1))"
 }
-pids=()
-for run in "${runs[@]}"; do
-  rm -f "$build/$run.vcd" "$build/$run.activity.txt"
-  echo "Run $run on the $source_kind with its dump"
-  dump_run "$run" &
-  pids+=($!)
-done
-for pid in "${pids[@]}"; do
-  wait "$pid" || failed=1
-done
 
-if [ $failed -ne 0 ]; then
+# Dump every run once for each copy, side by side up to the job count
+for run in "${runs[@]}"; do
+  rm -f "$build/$run".*.vcd "$build/$run.activity.txt" "$build/logs/$run".*.failed
+  for copy in "${copies[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n
+    done
+    (dump_copy "$run" "$copy" || touch "$build/logs/$run.$copy.failed") &
+  done
+done
+wait
+if ls "$build/logs/"*.failed > /dev/null 2>&1; then
   echo "Activity FAILED for some runs"
   exit 1
 fi
+
+# Note each run's window and dumps for the power report
+for run in "${runs[@]}"; do
+  {
+    echo "activity_source netlist"
+    echo "window_ns ${from_ns[$run]} ${dump_to_ns[$run]}"
+    echo "steady_window_ns ${from_ns[$run]} ${to_ns[$run]}"
+    echo "window_cycles $(echo "${from_ns[$run]} ${dump_to_ns[$run]} $period_ns" | awk '{printf "%d", ($2 - $1) / $3 + 0.5}')"
+    echo "clock_period_ns $period_ns"
+    echo "scope $scope"
+    echo "netlists $top_netlist $tile_netlist"
+    for copy in "${copies[@]}"; do
+      echo "dump $copy $build/$run.$copy.vcd"
+    done
+  } > "$build/$run.activity.txt"
+done
 echo "Activity of ${runs[*]} written under $build"
