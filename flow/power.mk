@@ -1,6 +1,6 @@
 # Power ratios from the workload runs
 
-POWER_DIR := $(BUILD)/power
+POWER_DIR ?= $(BUILD)/power
 POWER_RUNS := workload partial idle
 .PHONY: power-ratio
 
@@ -17,19 +17,20 @@ POWER_SPEF_$(TILE) := $(POWER_DIR)/$(TILE).estimate.spef
 endif
 POWER_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CORNER_LIBS="$(LIBS_TYPICAL)"
 
-# Run the bench on both netlists over each run's steady window, or on RTL for a quick estimate (rtl)
-POWER_ACTIVITY ?= netlist
-POWER_BENCH := tb/firebrat_tb.f $(filter-out $$FLOW_HOME/%,$(shell cat tb/firebrat_tb.f)) tests/power/power_tb.sv tests/power/netlist.vlt tests/power/rtl_activity.py
-$(POWER_DIR)/activity.hash: STAMP_TEXT = $(POWER_RUNS) $(POWER_ACTIVITY) $(FLOW_HOME)
+# Run the bench once for each copy of the tile, with the routed tile in that copy, the other copies in RTL and
+# the top's own netlist, and dump the activity of both netlists over each run's steady window
+POWER_BENCH := tb/firebrat_tb.f $(filter-out $$FLOW_HOME/%,$(shell cat tb/firebrat_tb.f)) tests/power/power_tb.sv \
+  tests/power/netlist.vlt tests/power/cell_models.py tests/power/routed_tile.py
+$(POWER_DIR)/activity.hash: STAMP_TEXT = $(POWER_RUNS) $(LIBS_TYPICAL)
 $(POWER_DIR)/activity.hash: tools/power_activity.sh $(POWER_BENCH) $(foreach run,$(POWER_RUNS),tests/cases/$(run)/commands.hex) \
   $(SRAM_MODEL) $(POWER_NETLIST_$(TOP)) $(POWER_NETLIST_$(TILE)) FORCE
 	$(stamp)
 $(POWER_DIR)/activity.log: $(POWER_DIR)/activity.hash
 	@echo "power: activity of $(POWER_RUNS)"
-	@tools/power_activity.sh $(if $(filter rtl,$(POWER_ACTIVITY)),--rtl) --top $(POWER_NETLIST_$(TOP)) --tile $(POWER_NETLIST_$(TILE)) --build $(POWER_DIR) \
-	  $(POWER_RUNS) > $@.new 2>&1 || (tail -30 $@.new; exit 1)
+	@tools/power_activity.sh --top $(POWER_NETLIST_$(TOP)) --tile $(POWER_NETLIST_$(TILE)) --libs "$(LIBS_TYPICAL)" \
+	  --jobs $(NUM_THREADS) --build $(POWER_DIR) $(POWER_RUNS) > $@.new 2>&1 || (tail -30 $@.new; exit 1)
 	@mv $@.new $@
-	@grep "^Run .* passed\|^Activity from" $@
+	@grep "^Built in\|^Window of\|^Activity from" $@
 
 # Estimate each level's wires from its placement
 define power_estimate_template
@@ -55,7 +56,7 @@ $(POWER_DIR)/$(1).power.rpt: $(POWER_DIR)/$(1).power.hash
 	@rm -f $$@
 	@$(POWER_SESSION) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) SRAM=$(SRAM) \
 	  TOP_NETLIST=$(POWER_NETLIST_$(TOP)) TILE_NETLIST=$(POWER_NETLIST_$(TILE)) \
-	  TOP_SPEF=$(POWER_SPEF_$(TOP)) TILE_SPEF=$(POWER_SPEF_$(TILE)) RUN=$(1) ACTIVITY=$(POWER_DIR)/$(1).vcd \
+	  TOP_SPEF=$(POWER_SPEF_$(TOP)) TILE_SPEF=$(POWER_SPEF_$(TILE)) RUN=$(1) \
 	  ACTIVITY_INFO=$(POWER_DIR)/$(1).activity.txt POWER_REPORT=$$@ \
 	  $(LAYOUT_RUN) flow/power_ratio.tcl > $(POWER_DIR)/$(1).power.log 2>&1 || (tail -30 $(POWER_DIR)/$(1).power.log; rm -f $$@; exit 1)
 endef

@@ -65,11 +65,29 @@ def count_def(path):
     return result
 
 
+def read_areas(paths):
+    """Read each cell's area in um2 from the SIZE lines of LEF files."""
+    areas = {}
+    for path in paths:
+        try:
+            with open_text(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            raise CheckError(f"cannot read {path}: {error}")
+        for name, width, height in re.findall(r"^\s*MACRO\s+(\S+)\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                                              text, re.MULTILINE | re.DOTALL):
+            areas[name] = float(width) * float(height)
+    if not areas:
+        raise CheckError("no cell sizes found in " + ", ".join(paths))
+    return areas
+
+
 def main():
     parser = argparse.ArgumentParser(description="Share of SLVT cells")
     parser.add_argument("files", nargs="+", help="netlists (.v) of one design, or one DEF")
     parser.add_argument("--max", type=float, default=28.0, help="largest SLVT share in percent")
     parser.add_argument("--top", help="top module of the netlists")
+    parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the area by threshold voltage")
     arguments = parser.parse_args()
 
     # Count the cells
@@ -84,6 +102,8 @@ def main():
         raise CheckError("give netlists (.v) or one DEF (.def)")
 
     # Sort them by flavour
+    areas = read_areas(arguments.lef) if arguments.lef else {}
+    flavour_areas = collections.Counter()
     flavours = collections.Counter()
     physical = collections.Counter()
     blocks = collections.Counter()
@@ -93,6 +113,10 @@ def main():
             physical[cell] += number
         elif match:
             flavours[match.group(1)] += number
+            if areas:
+                if cell not in areas:
+                    raise CheckError(f"no LEF size for {cell}")
+                flavour_areas[match.group(1)] += number * areas[cell]
         else:
             blocks[cell] += number
     total = sum(flavours.values())
@@ -100,10 +124,14 @@ def main():
         raise CheckError("no standard cells found")
 
     print("Standard cells by threshold voltage:")
+    total_area = sum(flavour_areas.values())
     for flavour in ["R", "L", "SL"] + sorted(set(flavours) - {"R", "L", "SL"}):
         name = NAMES.get(flavour, flavour)
-        print(f"  _{flavour:3} {name:5} {flavours[flavour]:8}  {100.0 * flavours[flavour] / total:6.2f}%")
-    print(f"  total       {total:8}")
+        line = f"  _{flavour:3} {name:5} {flavours[flavour]:8}  {100.0 * flavours[flavour] / total:6.2f}%"
+        if total_area:
+            line += f"  {flavour_areas[flavour]:10.1f} um2  {100.0 * flavour_areas[flavour] / total_area:6.2f}%"
+        print(line)
+    print(f"  total       {total:8}" + (f"           {total_area:10.1f} um2" if total_area else ""))
     if physical:
         print("Physical cells, not counted: "
               + ", ".join(f"{number} {cell}" for cell, number in sorted(physical.items())))

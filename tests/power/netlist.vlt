@@ -1,4 +1,7 @@
 `verilator_config
 
-// Keep the tile a module of its own, built once for its eight copies
-no_inline -module "firebrat_tile"
+// Keep the routed tile a module of its own
+no_inline -module "power_tile_routed"
+
+// Leave the RTL copies of the tile out of the dump
+tracing_off -scope "*.rtl*"
