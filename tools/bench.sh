@@ -8,13 +8,15 @@ cd "$(dirname "$0")/.."
 simulator=verilator
 seed=1
 build="${BENCH_BUILD:-build/bench}"
+jobs=8
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --four-state) simulator=poppy ;;
     --seed) seed="$2"; shift ;;
     --build) build="$2"; shift ;;
-    -*) echo "usage: tools/bench.sh [--four-state] [--seed N] [--build DIR] [RUN ...]"; exit 2 ;;
+    --jobs) jobs="$2"; shift ;;
+    -*) echo "usage: tools/bench.sh [--four-state] [--seed N] [--build DIR] [--jobs N] [RUN ...]"; exit 2 ;;
     *) runs+=("$1") ;;
   esac
   shift
@@ -29,7 +31,7 @@ mkdir -p "$build/logs"
 # Build once with Verilator
 if [ "$simulator" = verilator ]; then
   echo "Building the bench in $build/obj"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --top-module firebrat_tb \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --top-module firebrat_tb \
       -Mdir "$build/obj" -o firebrat_tb -f tb/firebrat_tb.f > "$build/logs/build.log" 2>&1; then
     tail -20 "$build/logs/build.log"
     echo "Build failed"
