@@ -6,7 +6,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_SESSIONS ?= 2
 PYTHON_EXE ?= python3
 STA ?= sta
-.PHONY: handoff handoff-check handoff-check-cases
+.PHONY: handoff handoff-collect handoff-check handoff-check-cases
 
 # Sources of each level's views
 HANDOFF_GDS_$(TILE) := $(TILE_DIR)/final.gds
@@ -17,6 +17,11 @@ HANDOFF_GDS_MAKER_$(TILE) := final DEF streamed with the kit's cell layouts by f
 HANDOFF_GDS_MAKER_$(TOP) := final DEF streamed with the kit's cell layouts and $(TILE).gds merged into its eight instances by flow/stream_gds_top.py (make gds-top), SRAM cells empty
 HANDOFF_VIEWS_MAKER_$(TILE) := make views-tile
 HANDOFF_VIEWS_MAKER_$(TOP) := make views-top
+
+# Views that the constraints' session reads below each level
+HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
+HANDOFF_SDC_MACROS_$(TOP) = $(HANDOFF_DIR)/$(TILE)/$(TILE)_ss.lib $(SRAM_LIB)
+HANDOFF_SDC_MACRO_NOTE_$(TOP) := , $(TILE)_ss.lib and the kit's SRAM view
 
 # Copy one level's views and write its manifest
 # Each corner's SPEF comes from the session that wrote that corner's Liberty view. The kit has one set of
@@ -31,7 +36,9 @@ define handoff_level
 	done
 	@cp $(BUILD)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1)_physical.v
 	@$(PYTHON_EXE) scripts/logic_netlist.py $(BUILD)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	@cp constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+	@$(PYTHON_EXE) scripts/handoff_sdc.py --level $(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
+	  --spef $(HANDOFF_DIR)/$(1)/$(1)_ss.spef --corner ss --corner-libs "$(LIBS_SLOW)" --macro-libs "$(HANDOFF_SDC_MACROS_$(1))" \
+	  --constraints constraints --out $(HANDOFF_DIR)/$(1) --work $(HANDOFF_SDC_DIR)/$(1) --sta $(STA) --jobs $(HANDOFF_SESSIONS)
 	@{ echo "$(1) hand-off views, source $$(git describe --always --dirty)"; \
 	  echo "$(1).gds: $(HANDOFF_GDS_MAKER_$(1))"; \
 	  echo "$(1).lef: abstract of the routed layout, written in the SS session of $(HANDOFF_VIEWS_MAKER_$(1)) (flow/abstract.tcl)"; \
@@ -43,9 +50,11 @@ define handoff_level
 	  done; \
 	  echo "$(1)_physical.v: routed netlist with fill, decap and tap cells (flow/finish.tcl)"; \
 	  echo "$(1).v: routed netlist without fill, decap and tap cells, tie cells kept (scripts/logic_netlist.py)"; \
-	  echo "$(1).sdc: functional mode constraints (constraints/$(1).sdc)"; \
-	  echo "$(1)_shift.sdc: scan shift mode constraints (constraints/$(1)_shift.sdc)"; \
-	  echo "Both SDC files source /opt/signoff/sdc.tcl, installed with the sign-off command, for the port budgets at the mean clock arrival."; \
+	  echo "$(1).sdc: functional mode constraints (constraints/$(1).sdc), written by write_sdc with every value resolved (scripts/handoff_sdc.py)"; \
+	  echo "$(1)_shift.sdc: scan shift mode constraints (constraints/$(1)_shift.sdc), written the same way"; \
+	  echo "Both SDC files were written in an SS session that read $(1).v and $(1)_ss.spef$(HANDOFF_SDC_MACRO_NOTE_$(1)) with the project's constraints, and were read back in a plain OpenSTA session with the same figures. They source and read no file."; \
+	  echo "The SS session resolved the clock-arrival-dependent values: each port budget counts from the clock pin of the register whose SS arrival is nearest the mean SS arrival of its clock, named by -reference_pin. The arrival at that pin is timed at every corner, but the register is not chosen again at TT or FF, where it can lie a few picoseconds off that corner's mean."; \
+	  echo "Both SDC files are valid only for the routed database that these views came with."; \
 	} > $(HANDOFF_DIR)/$(1)/MANIFEST
 endef
 
@@ -55,6 +64,10 @@ endef
 handoff:
 	$(MAKE) --no-print-directory signoff-layouts
 	$(MAKE) --no-print-directory views-top
+	$(MAKE) --no-print-directory handoff-collect
+
+# Collect the views of the built levels, the tile first, whose SS view the top's constraints session reads
+handoff-collect:
 	$(call handoff_level,$(TILE))
 	$(call handoff_level,$(TOP))
 	@ls $(HANDOFF_DIR)/*

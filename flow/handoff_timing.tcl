@@ -43,10 +43,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   puts "handoff: $unannotated unannotated drivers, $loaded of them with loads"
 }
 
-# Read the constraints with the clocks propagated
-set ::clock_tree_built 1
+# Read the hand-off constraints, which propagate the clocks
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # Report the worst path of each group
 report_checks -path_delay max -digits 1 -format end -group_path_count 1

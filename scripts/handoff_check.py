@@ -15,6 +15,7 @@ TOP = "firebrat"
 TILE = "firebrat_tile"
 SRAM = "fakeregfile_128x64"
 LEVELS = [TILE, TOP]
+MODES = ["", "_shift"]
 TIMING_CORNERS = ["ss", "ff"]
 VIEW_CORNERS = ["ss", "tt", "ff"]
 TIMING_KINDS = ["setup", "hold", "clock_to_output_max", "clock_to_output_min"]
@@ -25,6 +26,13 @@ MACRO_COUNTS = {TILE: 8, SRAM: 6}
 # driving cells, so here a port's driver sees the view's lumped pin load instead of the routed port net,
 # which moves the figures by up to about 3 ps.
 TOLERANCE_PS = 5.0
+
+# A port delay's reference pin in a written SDC
+REFERENCE_PIN = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
+
+# Commands whose arguments name files
+FILE_COMMANDS = {"source", "read_sdc", "open", "load", "exec", "cd", "glob", "file", "package", "read_liberty",
+                 "read_verilog", "read_spef", "read_lef", "read_def", "read_db", "read_vcd", "read_saif"}
 
 # Place a GDS instance within one database unit of the DEF
 PLACE_TOLERANCE_UM = 0.001
@@ -432,6 +440,14 @@ def run_session(arguments, level, corner, kind):
         # The SRAM's view stays loaded, so that the constraints that name it find it.
         view_libs = [str(folder / f"{level}_{corner}.lib")] + ([arguments.sram_lib] if level == TOP else [])
         environment.update(NETLIST=str(wrapper), SPEF="", MACRO_LIBS=" ".join(view_libs), DESIGN=f"{level}_view")
+
+        # Drop the reference pins, which lie inside the view
+        # A port figure counts from its path's own start, so the reference of an input delay does not move it.
+        view_sdc = work / f"{level}_{corner}_view.sdc"
+        text, count = REFERENCE_PIN.subn("", (folder / f"{level}.sdc").read_text())
+        view_sdc.write_text(text)
+        environment.update(SDC=str(view_sdc))
+        say(f"timing: {level} {corner} view session reads {level}.sdc without its {count} reference pins")
     started = time.time()
     with open(log, "w") as output:
         status = subprocess.run([arguments.sta, "-no_init", "-threads", "1", "-exit", arguments.timing_script], env=environment,
@@ -455,6 +471,187 @@ def run_session(arguments, level, corner, kind):
 
 def port_group(port):
     return re.sub(r"\[\d+\]$", "", port)
+
+
+# Read a Tcl word from start: its text without outer braces or quotes, its end, its lines, and the commands it holds
+# Bracketed commands are split out, and so are braced bodies, so that a command inside a loop or a condition is found.
+def tcl_word(text, start, line):
+    position = start
+    parts = []
+    nested = []
+    lines = 0
+    quoted = text[position] == '"'
+    if quoted:
+        position += 1
+    while position < len(text):
+        char = text[position]
+        if char == "\\" and position + 1 < len(text):
+            lines += text[position + 1] == "\n"
+            parts.append(text[position:position + 2])
+            position += 2
+        elif quoted and char == '"':
+            position += 1
+            break
+        elif not quoted and char in " \t\n;":
+            break
+        elif char in "[{":
+            # Find the matching bracket or brace
+            opening, closing = char, "]" if char == "[" else "}"
+            depth = 0
+            end = position
+            while end < len(text):
+                if text[end] == "\\":
+                    end += 2
+                    continue
+                if text[end] == opening:
+                    depth += 1
+                elif text[end] == closing:
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            if depth:
+                raise ValueError(f"line {line + lines}: {opening} does not close")
+            inner = text[position + 1:end]
+            nested += tcl_commands(inner, line + lines)
+            parts.append(inner if char == "{" and position == start else text[position:end + 1])
+            lines += inner.count("\n")
+            position = end + 1
+        else:
+            lines += char == "\n"
+            parts.append(char)
+            position += 1
+    return "".join(parts), position, lines, nested
+
+
+# Split a Tcl script into commands, each with its first line and its words
+def tcl_commands(text, first_line=1):
+    commands = []
+    position = 0
+    line = first_line
+    while position < len(text):
+        char = text[position]
+        if char in " \t;":
+            position += 1
+        elif char == "\n":
+            line += 1
+            position += 1
+        elif char == "\\" and text[position + 1:position + 2] == "\n":
+            line += 1
+            position += 2
+        elif char == "#":
+            # Skip a comment, which a backslash continues
+            while position < len(text) and text[position] != "\n":
+                if text[position] == "\\" and text[position + 1:position + 2] == "\n":
+                    line += 1
+                    position += 1
+                position += 1
+        else:
+            start_line = line
+            words = []
+            nested = []
+            while position < len(text) and text[position] not in "\n;":
+                if text[position] in " \t":
+                    position += 1
+                elif text[position] == "\\" and text[position + 1:position + 2] == "\n":
+                    line += 1
+                    position += 2
+                else:
+                    word, position, lines, inner = tcl_word(text, position, line)
+                    words.append(word)
+                    nested += inner
+                    line += lines
+            commands.append((start_line, words))
+            commands += nested
+    return commands
+
+
+# Find the files that an SDC reads, and each one outside the hand-off folder
+def outside_references(path, root):
+    found = []
+    for line, words in tcl_commands(path.read_text()):
+        command = words[0]
+        names = []
+        if command == "package":
+            found.append((line, " ".join(words), "loads a package from outside the hand-off folder"))
+            continue
+        if command in FILE_COMMANDS:
+            names = [word for word in words[1:] if not word.startswith("-")]
+            if command == "file":
+                names = names[1:]
+        names += [word for word in words[1:] if word.startswith(("/", "~")) and word not in names]
+        for word in words:
+            if "env(" in word:
+                found.append((line, f"{command} {word}", "reads the environment"))
+        for name in names:
+            if "$" in name or "[" in name:
+                found.append((line, f"{command} {name}", "names a file that only a run can resolve"))
+                continue
+            target = (path.parent / os.path.expanduser(name)).resolve()
+            if not target.is_relative_to(root):
+                found.append((line, f"{command} {name}", "reads a file outside the hand-off folder"))
+            elif not target.exists():
+                found.append((line, f"{command} {name}", "reads a file that is missing"))
+    return found
+
+
+# Read each level's constraints of both modes in a plain session
+def read_constraints(arguments, level, mode):
+    handoff = Path(arguments.handoff).resolve()
+    folder = handoff / level
+    work = Path(arguments.work).resolve()
+    name = f"{level}{mode}"
+    figures = work / f"{name}_read.txt"
+    log = work / f"{name}_read.log"
+    figures.unlink(missing_ok=True)
+    macro_libs = [str(folder.parent / TILE / f"{TILE}_ss.lib"), arguments.sram_lib] if level == TOP else []
+    environment = dict(os.environ, DESIGN=level, CORNER_LIBS=arguments.libs_ss, MACRO_LIBS=" ".join(macro_libs),
+                       NETLIST=str(folder / f"{level}.v"), SPEF=str(folder / f"{level}_ss.spef"), SDC=str(folder / f"{name}.sdc"),
+                       RESOLVE="0", FIGURES=str(figures))
+    environment.pop("SDC_OUT", None)
+    started = time.time()
+    with open(log, "w") as output:
+        status = subprocess.run([arguments.sta, "-no_init", "-threads", "1", "-exit", arguments.constraints_script],
+                                env=environment, stdout=output, stderr=subprocess.STDOUT,
+                                timeout=arguments.session_timeout).returncode
+    text = log.read_text(errors="replace")
+    problems = [line for line in text.splitlines() if line.startswith(("Error", "[ERROR"))
+                or (line.startswith("Warning") and ".lib" not in line)]
+    if status != 0 or problems or not figures.exists():
+        raise RuntimeError(f"{name}.sdc did not read in a plain session (exit {status}): {problems[:3]}, see {log}")
+    report = figures.read_text()
+    slacks = dict(re.findall(r"^worst slack (max|min) (-?\d+\.\d+)$", report, re.MULTILINE))
+    if set(slacks) != {"max", "min"}:
+        raise RuntimeError(f"{name}.sdc: the plain session gave no worst slacks, see {figures}")
+    return slacks, time.time() - started
+
+
+# Check that each SDC reads no file outside the hand-off folder, and reads in a plain session
+def check_constraints(arguments, findings):
+    root = Path(arguments.handoff).resolve()
+    jobs = []
+    for level in arguments.levels:
+        section = f"constraints {level}"
+        for mode in MODES:
+            name = f"{level}{mode}.sdc"
+            references = outside_references(root / level / name, root)
+            for line, words, verdict in references:
+                findings.miss(section, f"{name} line {line}: {words} {verdict}")
+            say(f"constraints: {level}/{name} reads {len(references)} files outside the hand-off folder")
+            jobs.append((level, mode))
+
+    # Read them in plain sessions at SS
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.sessions) as pool:
+        futures = {pool.submit(read_constraints, arguments, *job): job for job in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            level, mode = futures[future]
+            try:
+                slacks, seconds = future.result()
+            except Exception as error:
+                findings.miss(f"constraints {level}", str(error))
+                continue
+            say(f"constraints: {level}{mode}.sdc read in a plain session at SS in {seconds:.0f} s, "
+                f"worst setup slack {float(slacks['max']):.1f} ps, hold {float(slacks['min']):.1f} ps")
 
 
 # Compare each port figure of the netlist with the view's, by level and corner
@@ -541,11 +738,13 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="the top's routed DEF")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--timing-script", default=str(Path(__file__).resolve().parent.parent / "flow" / "handoff_timing.tcl"))
+    parser.add_argument("--constraints-script", default=str(Path(__file__).resolve().parent.parent / "flow" / "handoff_sdc.tcl"))
     parser.add_argument("--sessions", type=int, default=2, help="timing sessions at once, one thread each")
     parser.add_argument("--session-timeout", type=int, default=1800)
     parser.add_argument("--levels", nargs="+", choices=LEVELS, default=LEVELS)
     parser.add_argument("--corners", nargs="+", choices=TIMING_CORNERS, default=TIMING_CORNERS, help="timing corners")
-    parser.add_argument("--only", nargs="+", choices=["timing", "views", "placement"], default=["timing", "views", "placement"])
+    groups = ["constraints", "timing", "views", "placement"]
+    parser.add_argument("--only", nargs="+", choices=groups, default=groups)
     arguments = parser.parse_args()
 
     started = time.time()
@@ -567,8 +766,9 @@ def main():
         say("handoff: FAIL, views are missing")
         return 1
 
-    # Run the three groups of checks
-    for name, check in (("views", check_views), ("placement", check_placement), ("timing", check_timing)):
+    # Run the four groups of checks
+    for name, check in (("constraints", check_constraints), ("views", check_views), ("placement", check_placement),
+                        ("timing", check_timing)):
         if name not in arguments.only:
             say(f"{name}: not run (--only)")
             continue
@@ -584,7 +784,7 @@ def main():
         for miss in findings.misses[:60]:
             say(f"  {miss}")
         return 1
-    whole = len(arguments.only) == 3 and arguments.levels == LEVELS and arguments.corners == TIMING_CORNERS
+    whole = len(arguments.only) == 4 and arguments.levels == LEVELS and arguments.corners == TIMING_CORNERS
     scope = f" for {' '.join(arguments.only)} of {' '.join(arguments.levels)} at {' '.join(arguments.corners)} only"
     say("handoff: PASS" + ("" if whole else scope))
     return 0

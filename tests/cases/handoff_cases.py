@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Broken hand-off views for the intake check
+# Broken hand-off views and constraints for the intake check and the constraints writer
 
 import argparse
 import re
@@ -11,7 +11,10 @@ from pathlib import Path
 
 TOP = "firebrat"
 TILE = "firebrat_tile"
-CHECK = Path(__file__).resolve().parents[2] / "scripts" / "handoff_check.py"
+ROOT = Path(__file__).resolve().parents[2]
+CHECK = ROOT / "scripts" / "handoff_check.py"
+WRITER = ROOT / "scripts" / "handoff_sdc.py"
+CASES_FOLDER = Path(__file__).resolve().parent
 
 
 # Find the end of the braced group that opens at start
@@ -101,6 +104,11 @@ def move_gds_tile(folder):
     return f"moved the tile instance at {before} east by 1 um in the top's GDS"
 
 
+def outside_sdc(folder):
+    shutil.copyfile(CASES_FOLDER / "handoff_sdc_outside.sdc", folder / TILE / f"{TILE}.sdc")
+    return "replaced the tile's SDC with one that sources the sign-off installation's file and reads a file beside the folder"
+
+
 def remove_top_lef(folder):
     (folder / TOP / f"{TOP}.lef").unlink()
     return "removed the top's LEF"
@@ -120,7 +128,39 @@ CASES = [
      ["--only", "timing", "--levels", TILE, "--corners", "ss"], "loaded nets of firebrat_tile_ss.spef have no parasitics"),
     ("top_lef_missing", None, remove_top_lef, ["--only", "views"],
      "firebrat/firebrat.lef is missing"),
+    ("sdc_outside", (TILE, f"{TILE}.sdc"), outside_sdc, ["--only", "constraints", "--levels", TILE],
+     "firebrat_tile.sdc line 8: source /opt/signoff/sdc.tcl reads a file outside the hand-off folder"),
 ]
+
+
+# Name, the constraints folder that the writer reads instead of the project's, and a text that its report must hold
+WRITER_CASES = [
+    ("sdc_annotated", CASES_FOLDER / "handoff_sdc_annotated", "MISS the written file times differently"),
+]
+
+
+# Write the tile's constraints from a broken folder, which the writer must refuse
+def run_writer_case(name, constraints, expected, source, work, check_arguments):
+    started = time.time()
+    shutil.rmtree(work / name, ignore_errors=True)
+    (work / name / "out").mkdir(parents=True)
+    print(f"case {name}: the tile's constraints from {constraints.relative_to(ROOT)}", flush=True)
+    corner_libs = check_arguments[check_arguments.index("--libs-ss") + 1]
+    command = [sys.executable, str(WRITER), "--level", TILE, "--netlist", str(source / TILE / f"{TILE}.v"),
+               "--spef", str(source / TILE / f"{TILE}_ss.spef"), "--corner-libs", corner_libs,
+               "--constraints", str(constraints), "--out", str(work / name / "out"), "--work", str(work / name / "work")]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    report = result.stdout + result.stderr
+    (work / name / "writer.log").write_text(report)
+    for line in [line.strip() for line in report.splitlines() if "MISS" in line or line.startswith("    ")][:6]:
+        print(f"  {line}")
+    verdict = next((line for line in reversed(report.splitlines()) if line.startswith("handoff sdc: ")), "no verdict")
+    print(f"  {verdict} (exit {result.returncode}, {time.time() - started:.0f} s)")
+    if result.returncode != 1 or expected not in report:
+        print(f"case {name}: WRONG, the writer should fail with '{expected}'", flush=True)
+        return False
+    print(f"case {name}: failed as it should", flush=True)
+    return True
 
 
 # Link every view into a case's folder, so that only the patched file is a copy
@@ -151,7 +191,8 @@ def main():
 
     failures = []
     cases = [case for case in CASES if not arguments.case or case[0] in arguments.case]
-    if not cases:
+    writer_cases = [case for case in WRITER_CASES if not arguments.case or case[0] in arguments.case]
+    if not cases and not writer_cases:
         sys.exit(f"cases: none of {arguments.case} is a case")
     for name, edited, patch, options, expected in cases:
         started = time.time()
@@ -181,8 +222,14 @@ def main():
         else:
             print(f"case {name}: failed as it should", flush=True)
 
+    # Run the constraints writer on its broken inputs
+    for name, constraints, expected in writer_cases:
+        if not run_writer_case(name, constraints, expected, source, work, check_arguments):
+            failures.append(name)
+
     # Report the result
-    print(f"cases: {len(cases) - len(failures)} of {len(cases)} broken inputs failed the check")
+    total = len(cases) + len(writer_cases)
+    print(f"cases: {total - len(failures)} of {total} broken inputs failed the check or the constraints writer")
     return 1 if failures else 0
 
 

@@ -1,0 +1,3 @@
+# Tile constraints, scan shift, as the project's
+
+read_sdc constraints/firebrat_tile_shift.sdc
