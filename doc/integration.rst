@@ -19,8 +19,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels to GDS and collects the views of each level in a separate folder
-under ``build/handoff/``, with a ``MANIFEST`` that names the commit and how each file was made. The
-views are not kept in the repository.
+under ``build/handoff/``, with a ``MANIFEST`` that names the commit and how each file was made.
+``make handoff-collect`` collects them from levels that are already built. The views are not kept in
+the repository.
 
 .. list-table::
    :header-rows: 1
@@ -52,18 +53,27 @@ views are not kept in the repository.
    * - SDC
      - ``firebrat.sdc``, ``firebrat_shift.sdc``
      - ``firebrat_tile.sdc``, ``firebrat_tile_shift.sdc``
-     - functional and scan-shift constraints
+     - functional and scan-shift constraints, with every value resolved
 
 Timing is closed at SS with 5% on-chip variation, and hold also at FF. The top's Liberty views
 read the tile's view of the same corner.
+
+The SDC files are written from the project's constraints in an SS timing session that reads the
+routed netlist and its SPEF. They source no file and read in any SDC timing tool as delivered. Each
+port budget counts from the clock arrival at one register, the one whose SS arrival is nearest the
+mean arrival of its clock, and the files name that register's clock pin with ``-reference_pin``.
+The files therefore hold only for the routed database that they came with. Your timing tool times the
+arrival at that pin at every corner, but the register is not chosen again at TT or FF, where it can
+lie a few picoseconds off that corner's mean.
 
 ``make handoff-check`` is the intake check of a delivery. It compares the views of each level with
 each other and with the routed layout. It checks that the Liberty view, LEF and netlist name the same
 pins and supplies, that each GDS has the LEF's outline and a labelled shape on each LEF pin, and that
 the top's GDS holds the eight tiles and six SRAMs where the routed DEF places them. It also times the
-routed netlist with its SPEF at SS and FF and requires each Liberty view's port figures to agree within
-3 ps or 1%, whichever is more. It lists each miss, and it fails when a view is missing or a
-comparison cannot run. Run it on the delivery before you use the views.
+routed netlist with its SPEF and the delivered functional SDC at SS and FF, and requires each Liberty
+view's port figures to agree within 5 ps. Each SDC file must read no file outside the delivery, and
+must read in a plain timing session without an error or a warning on the constraints. The check lists each miss, and it fails when a
+view is missing or a comparison cannot run. Run it on the delivery before you use the views.
 
 Outline and pins
 ----------------
@@ -553,8 +563,5 @@ Known limits
   run P4 a fence let placement pull the configuration bus buffers up to 206 um back from tile 3, which
   cost up to 282 ps on ``clk_core``. Without the fence about half the register block's flops lay in the
   west column, and their places can change from one layout to the next.
-* The SDC files source the sign-off installation's clock-arrival procedures, which set the port budgets
-  from the mean clock arrival at the registers. Your timing tool needs them to read the constraints as
-  delivered.
 * DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break, 15,193
   in the tile and 109,260 in the top (F1).

@@ -69,7 +69,7 @@ check, and the reference model's tests. It took about 15 minutes on this machine
 | `make final-top gds-top` | the top to GDS, with the tile's GDS merged in |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make flat-timing`, `make power-ratio`, `make ir-floorplan` | the flat timing, power-ratio and floorplan IR checks |
-| `make handoff`, `make handoff-check` | both levels' hand-off views in `build/handoff/`, and the check that they agree with each other |
+| `make handoff`, `make handoff-collect`, `make handoff-check` | both levels' hand-off views in `build/handoff/`, the collection alone from built levels, and the check that they agree with each other |
 | `make equivalence-tile`, `make equivalence-top` | proves the placed netlist equal to the RTL |
 | `make model` | the two protocol models (needs the `rumur` package, outside CI) |
 | `make doc-pictures` | the documents' pictures from the layout pictures (needs ImageMagick) |
