@@ -9,13 +9,14 @@ simulator=verilator
 seed=1
 build="${BENCH_BUILD:-build/bench}"
 jobs=8
+jobs_given=
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --four-state) simulator=poppy ;;
     --seed) seed="$2"; shift ;;
     --build) build="$2"; shift ;;
-    --jobs) jobs="$2"; shift ;;
+    --jobs) jobs="$2"; jobs_given=1; shift ;;
     -*) echo "usage: tools/bench.sh [--four-state] [--seed N] [--build DIR] [--jobs N] [RUN ...]"; exit 2 ;;
     *) runs+=("$1") ;;
   esac
@@ -26,6 +27,10 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 period_ns=0.909
+thread_options=()
+if [ -n "$jobs_given" ]; then
+  thread_options=(--threads "$jobs" --build-threads "$jobs")
+fi
 mkdir -p "$build/logs"
 
 # Build once with Verilator
@@ -49,7 +54,7 @@ for run in "${runs[@]}"; do
   if [ "$simulator" = verilator ]; then
     "$build/obj/firebrat_tb" "+test=$run" "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
   else
-    poppy sim -f tb/firebrat_tb.f --top firebrat_tb --seed "$seed" \
+    poppy sim -f tb/firebrat_tb.f --top firebrat_tb --seed "$seed" "${thread_options[@]}" \
       "+test=$run" "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
   fi
   status=$?
