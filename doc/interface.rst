@@ -413,12 +413,39 @@ Resets
      - ``egr_valid`` low
 
 A domain leaves reset only after the other domain has acknowledged its in-reset flag and the flag's
-return has settled, so the internal reset lasts longer than the pin's pulse by a few cycles of both
-clocks. Both clocks must run while either pin is low. In the first ``clk_fab`` cycle after the fabric's internal reset ends, a register access is
+return has settled, so the internal reset outlasts the pin's pulse. Both clocks must run while either
+pin is low. In the first ``clk_fab`` cycle after the fabric's internal reset ends, a register access is
 answered normally and an ingress write is accepted into half 0. Accesses that need the core are
 answered normally from the first cycle in which the fabric no longer sees the core in reset. After
 either reset the tiles are in forward mode with a cleared kernel table, and you must program them
 and write ``COMMIT`` before the next frame.
+
+With ``clk_core`` at 1.1 GHz and ``clk_fab`` at 600 MHz, in any phase, the register port first
+accepts a request after a reset of one domain alone at the ``clk_fab`` rising edges in the table
+below. A request is at an edge when ``reg_req`` is high at that edge and no transfer is in progress.
+After a fabric reset, a request that is high only at refused edges gets no answer. After a core reset,
+a request at a refused edge is answered with ``reg_err``. At the edges between the two columns, the
+outcome depends on the phase of the clocks.
+
+.. list-table:: First register request accepted after a reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Edge 1
+     - Refused up to
+     - Accepted from
+   * - ``rst_fab_n`` low at 5 or more ``clk_fab`` edges
+     - first edge at which ``rst_fab_n`` is high
+     - edge 9
+     - edge 11
+   * - ``rst_fab_n`` low at 2 to 4 ``clk_fab`` edges
+     - first edge at which ``rst_fab_n`` is low
+     - edge 13
+     - edge 16
+   * - ``rst_core_n`` low at 10 or more ``clk_core`` edges, for an access that needs the core
+     - first ``clk_fab`` edge after ``rst_core_n`` rises
+     - edge 3
+     - edge 5
 
 Scan
 ----

@@ -438,12 +438,23 @@ so that every synchronizer has filled before the reset sequence starts.
 
 A domain in reset raises an in-reset flag and keeps it raised while its pin is low. The other domain
 synchronizes the flag in two flops, returns its own ends of every toggle pair with that domain to
-idle while it sees the flag, and returns an acknowledge one flop later. Once its pin is high, the
-domain in reset drops its flag when the acknowledge arrives (through two flops), waits for the
-acknowledge to fall, and holds its internal reset for two more cycles before it leaves reset. A reset
-pulse of any length therefore ends only when both ends of every toggle pair are idle and every toggle
-synchronizer has settled. The extra two cycles matter because two synchronizers that see inputs
+idle while it sees the flag, and returns an acknowledge two flops after its synchronizer, so four of
+its flops after the flag. Once its pin is high, the domain in reset drops its flag when the
+acknowledge arrives (through two flops), waits for the acknowledge to fall, and holds its internal
+reset for two more cycles before it leaves reset. A reset pulse of any length therefore ends only
+when both ends of every toggle pair are idle and every toggle synchronizer has settled. The extra two cycles matter because two synchronizers that see inputs
 change on one edge can resolve a cycle apart.
+
+After a fabric reset of at least five ``clk_fab`` cycles, the flag falls at the third ``clk_fab`` edge
+that sees the pin high, two for the pin's synchronizer and one for the state. The core's acknowledge
+falls four ``clk_core`` flops later, 2.7 to 3.6 ns after the flag, so the first flop of the fabric's
+acknowledge synchronizer takes it at the second or third ``clk_fab`` edge after the flag. The second
+flop, the state and the two extra cycles add four edges, at the last of which the internal reset ends,
+and the register block accepts a request from the next edge. A shorter pulse ends when its flag's
+acknowledge has returned, not at the pin. After a core reset the fabric stops seeing the core in
+reset at the third ``clk_fab`` edge after the core's flag falls, two for the synchronizer and one for
+its own register of the flag, and accesses that need the core are accepted from that edge. The
+interface specification gives the resulting edges for each case.
 
 If the pin falls again while the flag is down and the acknowledge is still up, the flag stays down
 until the acknowledge falls and is then raised again. Every acknowledge that ends a sequence

@@ -447,6 +447,10 @@ module firebrat_tb;
     int stale;
     probe_done = 1'b0;
     probe_answered = 1'b0;
+    if (command.flags[2]) begin
+      while (register_busy) @(posedge clk_fab);
+      register_busy = 1'b1;
+    end
     @(posedge clk_core);
     #0.1 rst_core_n = 1'b0;
     $display("Core reset asserted at %t for %0d cycles", $realtime, command.b);
@@ -466,6 +470,9 @@ module firebrat_tb;
       end
     join
     $display("Core reset released at %t", $realtime);
+    if (command.flags[2]) begin
+      probe_core_bound(command);
+    end
 
     // Read back to back until the core answers
     errors_seen = 0;
@@ -499,6 +506,45 @@ module firebrat_tb;
     end
   endtask
 
+  // Read a tile register at the last clk_fab edge after rst_core_n rises at which the fabric must still see
+  // the core in reset, or at the first at which it must not
+  task automatic probe_core_bound(input command_t command);
+    int edge_number;
+    int waited;
+    bit expect_error;
+    logic [31:0] expected;
+    edge_number = command.flags[3] ? 5 : 3;
+    expect_error = !command.flags[3];
+    expected = command.flags[3] ? command.c[31:0] : 32'h0;
+
+    // Raise the request for that edge and hold it
+    repeat (edge_number - 1) @(posedge clk_fab);
+    @(negedge clk_fab);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = command.a[11:0];
+    reg_wdata = 32'hA5A5_5A5A;
+    waited = 0;
+    do begin
+      @(posedge clk_fab);
+      @(negedge clk_fab);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    if (reg_ack !== 1'b1 || reg_err !== expect_error || reg_rdata !== expected) begin
+      fail($sformatf("read of 0x%03x at clk_fab edge %0d after a core reset of %0d cycles: ack %b err %b data 0x%08x, expected err %b data 0x%08x",
+                     command.a[11:0], edge_number, command.b, reg_ack, reg_err, reg_rdata, expect_error, expected));
+    end
+    $display("Core reset of %0d cycles: read at edge %0d answered after %0d cycles with reg_err %b", command.b,
+             edge_number, waited, reg_err);
+
+    // Release as a normal transfer does
+    @(posedge clk_fab);
+    #0.1;
+    reg_req = 1'b0;
+    register_release_time = $realtime;
+    register_busy = 1'b0;
+  endtask
+
   // Pulse rst_fab_n, with a register read held across its end
   task automatic pulse_fab_reset(input command_t command);
     logic [31:0] value;
@@ -506,6 +552,9 @@ module firebrat_tb;
     probe_done = 1'b0;
     probe_answered = 1'b0;
     while (register_busy) @(posedge clk_fab);
+    if (command.flags[1]) begin
+      register_busy = 1'b1;
+    end
     @(posedge clk_fab);
     #0.1 rst_fab_n = 1'b0;
     $display("Fabric reset asserted at %t for %0d cycles", $realtime, command.b);
@@ -531,6 +580,68 @@ module firebrat_tb;
         end
       end
     join
+    if (command.flags[1]) begin
+      probe_fab_bound(command);
+    end
+  endtask
+
+  // Read at the last edge at which the port must still refuse a request after a fabric reset and at the edge
+  // from which it must take one, counting clk_fab edges from the first that sees rst_fab_n high. The first
+  // read is dropped after its edge and must get no answer.
+  task automatic probe_fab_bound(input command_t command);
+    int low_edges;
+    int refused_edge;
+    int taken_edge;
+    int waited;
+    low_edges = command.b;
+    refused_edge = (13 - low_edges > 9) ? 13 - low_edges : 9;
+    taken_edge = (16 - low_edges > 11) ? 16 - low_edges : 11;
+
+    // Raise a request over the refused edge only
+    repeat (refused_edge - 1) @(posedge clk_fab);
+    @(negedge clk_fab);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = command.a[11:0];
+    reg_wdata = 32'hA5A5_5A5A;
+    @(posedge clk_fab);
+    @(negedge clk_fab);
+    reg_req = 1'b0;
+
+    // Raise it again for the bound and keep it high
+    for (int edge_number = refused_edge + 1; edge_number <= taken_edge; edge_number++) begin
+      if (edge_number == taken_edge) begin
+        reg_req = 1'b1;
+      end
+      @(posedge clk_fab);
+      @(negedge clk_fab);
+      if (reg_ack === 1'b1) begin
+        fail($sformatf("reg_ack at clk_fab edge %0d after a fabric reset of %0d cycles, after a read at edge %0d that must get no answer",
+                       edge_number, low_edges, refused_edge));
+      end
+    end
+
+    // Expect the answer one edge later
+    @(posedge clk_fab);
+    @(negedge clk_fab);
+    if (reg_ack !== 1'b1 || reg_err !== 1'b0 || reg_rdata !== command.c[31:0]) begin
+      fail($sformatf("read at clk_fab edge %0d after a fabric reset of %0d cycles: ack %b err %b data 0x%08x, expected 0x%08x",
+                     taken_edge, low_edges, reg_ack, reg_err, reg_rdata, command.c[31:0]));
+    end
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT) begin
+      @(negedge clk_fab);
+      waited++;
+    end
+    $display("Fabric reset of %0d cycles: read at edge %0d answered %0d cycles late, edge %0d refused", low_edges,
+             taken_edge, waited, refused_edge);
+
+    // Release as a normal transfer does
+    @(posedge clk_fab);
+    #0.1;
+    reg_req = 1'b0;
+    register_release_time = $realtime;
+    register_busy = 1'b0;
   endtask
 
   // Check the drop count of the writes held across a reset

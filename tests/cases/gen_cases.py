@@ -724,6 +724,15 @@ def reset_core_case():
     case.frame_registers(frame_len=18, block_len=1024, fill_len=16)
     case.frame(case.random_samples(16) + case.random_samples(2, scale=4000))
     case.egress_wait()
+
+    # Read a tile register at the last edge that may still answer reg_err and at the first that must not,
+    # at several phases of the two clocks
+    for pulse in (10, 11, 14, 19, 30, 64, 150):
+        for edge_flag in (0, 8):
+            case.note("read at edge %d after a core reset of %d cycles" % (5 if edge_flag else 3, pulse))
+            case.tile_write(0, T_KERNEL0, 0x1234)
+            case.command(OP_RESET_CORE, flags=4 | edge_flag, a=tile_address(0, T_KERNEL0), b=pulse, c=0)
+            case.model_reset_core()
     case.finish()
 
 
@@ -771,6 +780,13 @@ def reset_fab_case():
         case.configure([fm.MODE_BOTH if t == 2 else fm.MODE_FORWARD for t in range(fm.TILES)], {2: [both]})
         case.frame(first_samples_of(first))
         case.egress_wait()
+
+    # Read at the first edge at which the port must answer, at several phases of the two clocks
+    for pulse in (2, 3, 4, 5, 6, 7, 9, 13, 20, 40):
+        case.note("first read after a fabric reset of %d cycles" % pulse)
+        case.write(FRAME_LEN, 512)
+        case.command(OP_RESET_FAB, flags=2, a=FRAME_LEN, b=pulse, c=1024)
+        case.model_reset_fab()
     case.read(DROPS, 0)
     case.finish()
 
