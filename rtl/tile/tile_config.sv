@@ -47,11 +47,16 @@ module tile_config (
   logic [31:0]              samples;
   logic [31:0]              sent;
   logic                     samples_clk;
+  logic                     samples_high_clk;
   logic                     sent_clk;
+  logic                     sent_high_clk;
   logic [31:0]              cycles;
   logic [31:0]              cycles_snapshot;
   logic [31:0]              arrival;
   logic                     arrival_clk;
+  logic                     arrival_high_clk;
+  logic                     arrival_stale;
+  logic                     cycles_high_clk;
   logic                     read_counter;
   logic [31:0]              status;
   logic [31:0]              read_value;
@@ -186,6 +191,7 @@ module tile_config (
   end
 
   // Count popped samples and items sent east
+  // The upper 28 bits of each count are clocked only when the lower four carry into them.
   clock_gate u_samples_gate (
     .clk         (clk_core),
     .enable      (sample_popped | !rst_n),
@@ -195,9 +201,24 @@ module tile_config (
 
   always_ff @(posedge samples_clk) begin
     if (!rst_n) begin
-      samples <= '0;
+      samples[3:0] <= '0;
     end else begin
-      samples <= samples + 32'd1;
+      samples[3:0] <= samples[3:0] + 4'd1;
+    end
+  end
+
+  clock_gate u_samples_high_gate (
+    .clk         (clk_core),
+    .enable      ((sample_popped & (samples[3:0] == 4'hF)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (samples_high_clk)
+  );
+
+  always_ff @(posedge samples_high_clk) begin
+    if (!rst_n) begin
+      samples[31:4] <= '0;
+    end else begin
+      samples[31:4] <= samples[31:4] + 28'd1;
     end
   end
 
@@ -210,18 +231,48 @@ module tile_config (
 
   always_ff @(posedge sent_clk) begin
     if (!rst_n) begin
-      sent <= '0;
+      sent[3:0] <= '0;
     end else begin
-      sent <= sent + 32'd1;
+      sent[3:0] <= sent[3:0] + 4'd1;
+    end
+  end
+
+  clock_gate u_sent_high_gate (
+    .clk         (clk_core),
+    .enable      ((item_sent & (sent[3:0] == 4'hF)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sent_high_clk)
+  );
+
+  always_ff @(posedge sent_high_clk) begin
+    if (!rst_n) begin
+      sent[31:4] <= '0;
+    end else begin
+      sent[31:4] <= sent[31:4] + 28'd1;
     end
   end
 
   // Count cycles since reset
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      cycles <= '0;
+      cycles[3:0] <= '0;
     end else begin
-      cycles <= cycles + 32'd1;
+      cycles[3:0] <= cycles[3:0] + 4'd1;
+    end
+  end
+
+  clock_gate u_cycles_high_gate (
+    .clk         (clk_core),
+    .enable      ((cycles[3:0] == 4'hF) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_high_clk)
+  );
+
+  always_ff @(posedge cycles_high_clk) begin
+    if (!rst_n) begin
+      cycles[31:4] <= '0;
+    end else begin
+      cycles[31:4] <= cycles[31:4] + 28'd1;
     end
   end
 
@@ -235,9 +286,35 @@ module tile_config (
 
   always_ff @(posedge arrival_clk) begin
     if (!rst_n) begin
-      arrival <= '0;
+      arrival[3:0] <= '0;
     end else begin
-      arrival <= cycles;
+      arrival[3:0] <= cycles[3:0];
+    end
+  end
+
+  // Copy the upper bits of the cycle count only at the first write after they change
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      arrival_stale <= 1'b0;
+    end else if (cycles[3:0] == 4'hF) begin
+      arrival_stale <= 1'b1;
+    end else if (sample_arrived) begin
+      arrival_stale <= 1'b0;
+    end
+  end
+
+  clock_gate u_arrival_high_gate (
+    .clk         (clk_core),
+    .enable      ((sample_arrived & arrival_stale) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_high_clk)
+  );
+
+  always_ff @(posedge arrival_high_clk) begin
+    if (!rst_n) begin
+      arrival[31:4] <= '0;
+    end else begin
+      arrival[31:4] <= cycles[31:4];
     end
   end
 

@@ -24,6 +24,8 @@ module tile_local_store #(
   logic [1:0][WORDS-1:0]       write_enable;
   logic [1:0][WORDS-1:0][31:0] word;
   logic [1:0][WORDS-1:0]       word_clk;
+  logic                        write_pending;
+  logic [31:0]                 fill_word;
 
   // Count the words of the current fill run
   always_ff @(posedge clk_core) begin
@@ -62,6 +64,19 @@ module tile_local_store #(
     end
   end
 
+  // Register that a word is written in the next cycle
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= fill_take;
+    end
+  end
+
+  // Hold the words' data pins low between writes
+  // The fill data follows the stream whether or not the tile fills, and it reaches every word's flops.
+  assign fill_word = fill_data & {32{write_pending}};
+
   // Store fill words, cleared by reset
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar i = 0; i < WORDS; i++) begin : g_word
@@ -76,7 +91,7 @@ module tile_local_store #(
         if (!rst_n) begin
           word[b][i] <= '0;
         end else begin
-          word[b][i] <= fill_data;
+          word[b][i] <= fill_word;
         end
       end
     end

@@ -364,8 +364,10 @@ module tile_sequencer
   logic signed [15:0] w_i;
   logic signed [15:0] w_q;
 
-  assign x_i = zero_sample ? 16'sd0 : head_data[31:16];
-  assign x_q = zero_sample ? 16'sd0 : head_data[15:0];
+  // Hold the lanes' sample inputs at zero in forward mode, where no lane issues
+  // Otherwise the stream toggles the data pins of every lane's operand flops.
+  assign x_i = (zero_sample || mode_forward) ? 16'sd0 : head_data[31:16];
+  assign x_q = (zero_sample || mode_forward) ? 16'sd0 : head_data[15:0];
   assign w_i = read_data[31:16];
   assign w_q = read_data[15:0];
 
