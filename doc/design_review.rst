@@ -127,3 +127,169 @@ run on the design as it stands.
      - serious
      - A signed wrap count per lane, both lanes combined at full width, rounded and saturated once.
      - the model tests, the lane's unit bench (16384 at shift 24) and bench run ``arith`` pass
+
+Closure review
+--------------
+
+The closure before the first release raised the findings CR-1 to CR-9 on the design as laid out in
+runs F1 and C1 (the trial build of commit 4b24f43). The
+changed Egress and Resets sections of the specification were then reviewed again by a reader who had
+only the requirements and the specification and worked concrete cases (ER-1 to ER-13). Run F2 is the
+clean run that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - From an all-unknown start, the top's routed netlist kept ``reg_irq``, ``egr_valid`` and
+       ``egr_last`` unknown after the power-up reset. The reset controller chose its restart state from
+       its own unknown state, and the acknowledge that would settle it came back through the other
+       controller from the flag that the state drives.
+     - serious
+     - The restart is chosen from the acknowledge alone, and the acknowledge is held low while both
+       pins are low, through a synchronizer of the other domain's pin. A domain held in reset alone
+       still acknowledges the other.
+     - the four-state reset check of the RTL and of the synthesized and routed netlists of both levels
+       (F2). The top smoke bench's repeated and restarted resets, bench runs ``reset_core`` and
+       ``reset_fab``
+   * - CR-2
+     - Gate-level simulation of the whole array did not finish building, so the power ratios had no
+       trusted figure. RTL activity mapped onto the netlists annotated 12% of the pins.
+     - serious
+     - The bench runs each load once for each tile instance, with that instance's routed netlist, the
+       other seven tiles in RTL and the top's routed netlist. One power session a load reads both
+       levels' extracted parasitics and gives each instance its own activity. Every pin is annotated.
+     - ``make power-ratio`` in ``make signoff`` (F2), and three broken reports that the check refuses
+   * - CR-3
+     - With 128-sample blocks the array ran at 0.985 samples per cycle, because every block end handed
+       an egress half over and the ring waited for each handover's round trip.
+     - serious
+     - A half is handed over when it is full, or when its last word ends a block and the other half is
+       free. A block-end map of one flop per word marks every block end for the reader.
+     - bench run ``forward``: ``ring_rate`` 1.000 with blocks of 128, 2 and 41 samples, in the sign-off
+       bench of run F2
+   * - CR-4
+     - The tile was 75.600 by 75.776 um, not square.
+     - minor
+     - The tile is a 75.6 um square with the same 272-row core.
+     - the sign-off goals ``die_area_um2`` and ``tile_aspect`` (F2)
+   * - CR-5
+     - Hold repair added about 2,000 buffers to the tile in F1, 1,649 of them on scan links between
+       flops behind different clock gates.
+     - moderate
+     - Scan chains are stitched clock gate by clock gate, and the tile's tree is built from register
+       places.
+     - run F2's cell breakdown: 405 hold buffers in the tile, 47 of them on scan links
+   * - ER-1
+     - The first text claimed one sample per cycle for odd blocks of 11 samples or more, which the
+       reader's two idle cycles per half do not allow.
+     - moderate
+     - The reader keeps up with odd blocks of 15 samples and more (128 words per 130 fabric cycles). The
+       handover round trip after a full half is stated as the second bound, and the measured rates are
+       given.
+     - bench run ``forward`` and the specification, Egress: odd blocks of 15 and 31 samples measured
+       0.983 and 0.995, 39 and longer 1.000. Odd blocks shorter than 39 samples stay listed as a miss
+   * - ER-2
+     - The limited rates were given in Gsample/s, not per ``clk_core`` cycle.
+     - minor
+     - Rates are 1.074 L / (L + 1) per ``clk_core`` cycle.
+     - specification, Egress
+   * - ER-3
+     - Halves do not fill to 128 words with short even blocks. They settle near 110 words, and the
+       claim then rests on the handover round trip staying under 19 ns, which was not stated.
+     - moderate
+     - The round trip is given in cycles of both clocks (about 17 ns), with the bound it must meet.
+     - bench run ``forward`` with 2 and 128-sample blocks (1.000)
+   * - ER-4
+     - The claim did not say which block length it meant.
+     - moderate
+     - It is judged on the blocks that leave tile 7, averaged over the stream, as samples per word.
+     - specification, Egress
+   * - ER-5
+     - A core reset in the middle of a block leaves the block cut on the port without ``egr_last``, and
+       nothing tells the receiver.
+     - serious
+     - ``IRQ_STATUS.EGR_ABORT`` is set when the fabric sees the core enter reset with a block open on
+       the port. The interface specification tells the receiver to discard the cut block.
+     - the top smoke bench: set by a block cut while streaming and while paused, clear between blocks and
+       with the port idle, kept by a write of 0, cleared by a write of 1
+   * - ER-6
+     - The register table and the text gave two definitions of ``EGR_BLOCK``.
+     - minor
+     - One definition: set when a word with ``egr_last`` leaves the port.
+     - interface specification, top registers
+   * - ER-7
+     - The block-end map and the word count cross from ``clk_core`` to ``clk_fab`` but were not listed.
+     - moderate
+     - Listed as held by ownership, like the SRAM words, and in the sign-off crossing list.
+     - the sign-off crossing check (F2)
+   * - ER-8
+     - The text did not say that the in-reset flag stays raised while the pin is low.
+     - moderate
+     - Stated.
+     - the top smoke bench's long resets
+   * - ER-9
+     - The first fix held a domain's acknowledge low while its own pin was low, so a fabric reset during
+       a held core reset would leave the register port silent until the core pin rose.
+     - moderate
+     - The acknowledge is held low only while both pins are low.
+     - the top smoke bench: the register port answers through a fabric pulse while the core pin is held
+       low, and the fabric leaves reset while the core pin is still low
+   * - ER-10
+     - A restart during the sequence could take the old acknowledge as fresh.
+     - moderate
+     - The text now gives the restart rule: the flag stays down until the old acknowledge falls. A
+       restart is a new reset, so the fabric returns every ingress half again.
+     - the top smoke bench's restarted reset and repeated core resets
+   * - ER-11
+     - The acknowledge synchronizer's depth was not stated.
+     - minor
+     - Two flops, as for the flag.
+     - specification, Resets
+   * - ER-12
+     - The data flow said that the reader is always faster than the packer.
+     - minor
+     - Qualified for odd blocks shorter than 15 samples.
+     - specification, Data flow
+   * - ER-13
+     - The interface said that a lone block leaves as soon as it ends.
+     - minor
+     - It leaves then if the other half is free, and otherwise when that half returns.
+     - bench run ``ownership`` (lone short blocks)
+   * - CR-6
+     - A CMAC entry without ``DUAL`` chained into a CMAC entry with ``DUAL`` reads its lanes out as the
+       second entry's operation does, so the sum mixes terms. The kernel table allowed the chain.
+     - moderate
+     - Entries are chained in one sum only with the same operation and the same ``DUAL`` setting.
+       Bench run ``reset_core`` still chains a FIR entry into a CMAC entry on purpose, to show that a core
+       reset clears the lanes that the first step leaves alone. The model defines that result.
+     - specification, Kernel table
+   * - CR-7
+     - The flat check of the routed array put the latest ``clk_core`` flop 648 ps after the port at SS,
+       past the 595 ps insertion limit. The tile added 249 ps on average and the top's tree reached the
+       tile pins at 304 to 318 ps.
+     - serious
+     - Both trees are built from LVT buffers. The tile's mean insertion falls to 176 ps, and the latest
+       flop sits at 440.2 ps in run F2.
+     - the flat timing check (F2)
+   * - CR-8
+     - Tiles snapped to a 48 nm grid left two channels 10.032 um wide, over the 10 um limit.
+     - minor
+     - The tiles start on that grid with 9.984 um channels.
+     - the top's floorplan check (F2)
+   * - CR-9
+     - Measured as CR-2 describes, partial load read 49.3% of full load against the 45% limit. A
+       forwarding tile drew 2.354 mW against 0.880 mW idle, because the stream toggled the data pins of
+       the 1,024 local-store word flops and of the lanes' operand flops, whose clocks were stopped, and
+       the count registers clocked all 32 bits on every sample.
+     - serious
+     - The local store holds its word data low outside a write, the lanes' sample inputs are held at
+       zero in forward mode, and the counts clock their upper 28 bits only on a carry from the lower
+       four. A forwarding tile draws 1.493 mW in run F2, and partial load reads 43.6%.
+     - ``make power-ratio`` in ``make signoff`` (F2)

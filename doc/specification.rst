@@ -526,10 +526,10 @@ Size
 
 The requirements estimate about 23,000 cells per tile as placed and about 12,000 of the top's own.
 With ``LANES`` = 4 the placed tile had 14,337 cells (run P1), so ``LANES`` = 6, the nearest to the
-estimate, is built. Routed, the six-lane tile has 20,912 cells (run F1), still below the estimate,
-and nothing is added to reach it. The top's own logic synthesizes to 3,790 cells and has 10,570
-placed, most of the difference being buffers on long wires, against an estimate of 12,000, because
-its SRAM halves need little control. The table above comes from a rough synthesis of each setting,
+estimate, is built. Routed, the six-lane tile has 19,011 cells (run F2), still below the estimate,
+and nothing is added to reach it. The top's own logic synthesizes to 4,548 cells and has 10,688
+routed (run F2), most of the difference being buffers that repair adds on nets into or over the
+tiles and SRAMs, against an estimate of 12,000, because its SRAM halves need little control. The table above comes from a rough synthesis of each setting,
 and the run records give the counts at each stage.
 
 Floorplan
@@ -568,13 +568,14 @@ Top
      - ``u_tile_4`` to ``u_tile_7``, east to west, orientation MY, so tile 3 feeds tile 4 down the east
        side and tile 7 ends beside the egress SRAMs
    * - Channels
-     - at most 10 um between tiles and between the rows, for links, configuration and clock spines
+     - 9.984 um between tiles and between the rows, for links, configuration and clock spines. Tiles
+       are placed on a 48 nm grid, so the channel is one grid step under the 10 um limit
    * - South strip, about 15 um
      - register block, bridge, reset synchronizers, with the ``reg_``, ``clk_``, ``rst_`` and
        ``scan_`` pins on the south edge
 
 The SRAM pins are on one edge on M4, so the SRAMs are placed R0 or MY only. The top routes to M7,
-and M8 and M9 carry power. The top die is about 380 by 175 um.
+and M8 and M9 carry power. The top die is 397.440 by 181.440 um, frozen with the RTL.
 
 Clocking
 --------
@@ -585,7 +586,8 @@ top's own compute flops and SRAM pins. The top's tree is balanced against each t
 insertion delay as its timing view gives it. The budget is 595 ps from the port to any flop, flat,
 with at most 100 ps of skew, so that the array balances with the neighbouring channel decoder on the
 chip's tree. The planned split is about 300 ps at the top and 230 ps inside the tile, which leaves
-65 ps. ``clk_fab`` serves only the west column and the south strip.
+65 ps. Run F2 gives about 205 ps to the tile pins and 176 ps on average inside the tile at SS.
+``clk_fab`` serves only the west column and the south strip.
 
 Every register group is gated by a ``clock_gate`` wrapper around an ASAP7 ICG. Its enable comes
 straight from a flop, because the token counters decide one cycle ahead, and a gate drives at most
@@ -604,8 +606,9 @@ Feed points are the SoC's bumps on a 50 um grid, each spread over the M9 straps 
 SRAM counts 2 mW, so the four ingress SRAMs put 8 mW (about 3.4 W/mm²) in the north-west corner. A VDD
 and a VSS bump sit over that group.
 
-Flops and clock cells use RVT, logic LVT, and SLVT only where timing repair needs it, with a swap back
-by slack. SLVT stays at most 28% of cells. Standard-cell power at idle (clocks running, no tokens) is
+Flops and clock gates use RVT, clock buffers and logic LVT, and SLVT only where timing repair needs
+it, with a swap back by slack. With RVT clock buffers the latest flop sat 648 ps after the port, past
+the insertion limit. SLVT stays at most 28% of cells. Standard-cell power at idle (clocks running, no tokens) is
 at most 15% of full load, and at partial load (two tiles computing, six forwarding) at most 45%.
 
 Scan

@@ -4,7 +4,8 @@ Runs
 Every layout run that decided something has a row here, and a record beside this file where it
 changed the design or the flow. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's
 uncertainties. Before the clock tree, clocks are ideal and hold is shown unrepaired. Overflow and
-router DRC counts appear once a run reaches global and detailed routing.
+router DRC counts appear once a run reaches global and detailed routing. Rows of routed trial runs give
+the flow's own final report, and rows marked SIGNOFF PASS the sign-off command's figures.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +120,113 @@ router DRC counts appear once a run reaches global and detailed routing.
      - 1,316
      - 10,556
      - ``final_signoff.rst``
+   * - C1
+     - tile
+     - routed, commit 4b24f43
+     - +7.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 
+     - 19,428
+     - ``closure_signoff.rst``
+   * - C1
+     - top
+     - routed, flat insertion 648.1 ps
+     - +24.5
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 
+     - 11,114
+     - ``closure_signoff.rst``
+   * - C2
+     - tile
+     - routed, LVT clock buffers
+     - +20.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 
+     - 19,143
+     - ``closure_signoff.rst``
+   * - C2
+     - top
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 2 edges
+     - 
+     - 
+     - 
+     - ``closure_signoff.rst``
+   * - C3
+     - top
+     - routed, channels as in C1
+     - +49.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 
+     - 10,937
+     - ``closure_signoff.rst``
+   * - C4
+     - top
+     - routed, flat insertion 478.7 ps
+     - +68.5
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 
+     - 10,878
+     - ``closure_signoff.rst``
+   * - C5
+     - tile
+     - routed, partial load 45.1%
+     - +16.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 
+     - 18,918
+     - ``closure_signoff.rst``
+   * - C5
+     - top
+     - routed
+     - +70.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 
+     - 11,017
+     - ``closure_signoff.rst``
+   * - F2
+     - tile
+     - GDS, SIGNOFF PASS
+     - +15.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,311
+     - 19,011
+     - ``closure_signoff.rst``
+   * - F2
+     - top
+     - GDS, SIGNOFF PASS
+     - +70.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,392
+     - 10,688
+     - ``closure_signoff.rst``
