@@ -9,46 +9,48 @@ built once and placed eight times, and the top `firebrat`, whose GDS holds the e
 
 ![The routed top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had a whole sign-off run.
-In run F1 the sign-off command gives SIGNOFF PASS at both levels, but two of the project's own
-checks still miss: the power ratios have no trusted figure, and the top's routed netlist fails the
-four-state reset check. The design is therefore not signed off.
+**Status: signed off.** Run F2, one `make signoff` call on a clean clone of commit 729c2d5, gives
+SIGNOFF PASS at `firebrat_tile` and at `firebrat`, and every check of the project's own passes. One
+requirement is met only in part and stays open in `signoff/pending`: odd egress blocks shorter than
+39 samples leave the array below one sample per cycle (see Open items).
 
 ## Targets and results
 
-The figures come from run F1 in `runs/`: a clean build of commit 262ec48 in which the tile's GDS was
-streamed by the script of commit e974192, which differs only in how a cell without layout stops the
-stream. Sign-off figures are the `signoff` command's, the others the project's own
-scripts.
+Every figure comes from run F2 (commit 729c2d5, recorded in `runs/closure_signoff.rst`). Sign-off
+figures are the `signoff` command's, the others the project's own scripts. Timing is at SS 0.63 V
+100 C with 5% OCV, power at TT. Figures marked (estimate) rest on the SRAM's typical-only timing and
+power views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock `clk_core`, setup at SS | 1.1 GHz (909 ps) | tile +16.0 ps, top +34.1 ps, flat across both levels +28.4 ps | sign-off F1; `scripts/flat_check.py` |
-| Fabric clock `clk_fab` | 600 MHz (1,667 ps) | met, flat +407.5 ps at SS | `scripts/flat_check.py` |
-| Hold at FF and SS, both modes | no violation | tile +5.7 ps, top +9.4 ps, flat +4.9 ps (FF) | sign-off F1; flat check |
-| Insertion delay, `clk_core` port to any flop | at most 595 ps | 487.9 to 563.6 ps at SS | flat check |
-| Clock skew | at most 100 ps | 75.7 ps (latest less earliest arrival at SS) | flat check |
-| SLVT share of cells | at most 28% | 4.1% | `scripts/vt_share.py` |
-| Flops behind clock gates | at least 90% | 96.9% (38,828 flops) | `scripts/gated_share.py` |
-| Idle power | at most 15% of full load | open: no trusted figure | `signoff/pending` |
-| Partial-load power | at most 45% of full load | open: no trusted figure | `signoff/pending` |
-| Static IR drop, tile share | at most 0.5% | 0.28% | sign-off F1 |
-| Static IR drop, top share | at most 2.5% | 1.08% | sign-off F1 |
-| Ring throughput (`ring_rate`) | at least 1.0 sample per cycle | 1.0 | bench `forward` |
+| Compute clock `clk_core`, setup at SS | 1.1 GHz (909 ps) | tile +15.5 ps, top +70.4 ps, flat across both levels +23.4 ps | sign-off; `scripts/flat_check.py` |
+| Fabric clock `clk_fab`, setup at SS | 600 MHz (1,667 ps) | flat +426.4 ps | `scripts/flat_check.py` |
+| Hold at FF and SS, both modes | no violation | tile +10.0 ps, top +8.0 ps, flat +9.9 ps (all at FF) | sign-off; flat check |
+| Insertion delay, `clk_core` port to any flop | at most 595 ps | 379.9 to 440.2 ps at SS | flat check |
+| Clock skew | at most 100 ps | 60.3 ps (latest less earliest arrival at SS) | flat check |
+| SLVT share of cells | at most 28% | 3.1% (5,005 of 162,776) | `scripts/vt_share.py` |
+| Flops behind clock gates | at least 90% | 97.5% (38,117 of 39,115) | `scripts/gated_share.py` |
+| Idle power | at most 15% of full load | 9.5% (6.073 of 64.201 mW) | `make power-ratio` |
+| Partial-load power | at most 45% of full load | 43.6% (27.999 of 64.201 mW) | `make power-ratio` |
+| Static IR drop, tile share | at most 0.5% | 0.32% | sign-off |
+| Static IR drop, top share (estimate) | at most 2.5% | 1.09%, with 2 mW counted for each SRAM | sign-off |
+| Ring throughput (`ring_rate`) | at least 1.0 sample per cycle | 1.0 with blocks of 128, 2 and 41 samples; odd blocks under 39 samples open | bench `forward` |
 | Consuming tile, scale (`consume_rate`) | at least 1.0 result per cycle | 1.0 | bench `consume` |
 | Added latency of a forwarding tile (`hop_latency`) | at most 4 cycles | 3 (2 in forward mode, 3 in both mode) | bench `forward` |
 | Peak lane rate (`lane_rate`) | at least 1.0 real MAC per lane per cycle | 1.0 | bench `workload` |
 | Results bit-exact against the model | every run | 12 of 12 runs pass, both simulators | bench |
-| Coverage | 90% of lines and branches | tile 100% and 98.5%, top 98.6% and 97.0% | sign-off |
-| Cells per tile | about 23,000 | 20,912 placed, 17,473 at synthesis (`LANES` = 6) | sign-off F1 |
-| Top's own cells | about 12,000 | 10,556 placed, 3,790 at synthesis | sign-off F1 |
-| Tile utilization | 58% | 58.1% at the floorplan, 64.9% routed | F1 floorplan log, sign-off F1 |
+| Coverage | 90% of lines and branches | tile 100% and 98.6%, top 98.8% and 97.4% | sign-off |
+| Cells per tile | about 23,000 | 19,011 routed, 17,542 at synthesis (`LANES` = 6) | sign-off |
+| Top's own cells | about 12,000 | 10,688 routed, 4,548 at synthesis | sign-off |
+| Tile outline and utilization | square, 58% | 75.600 um square, 58.4% at the floorplan, 61.9% routed | floorplan log, sign-off |
+| Tile channels | at most 10 um | 9.984 um | `scripts/check_floorplan.py` |
 | Scan shift through every chain | every chain | 4 tile chains, 18 top chains pass | `tools/scan_shift.sh` |
-| No control output unknown after reset | every control output | RTL and tile netlist pass, top netlist fails | `tools/four_state.sh`, `signoff/pending` |
+| No control output unknown after reset | every control output | RTL, synthesized and routed netlists of both levels pass | `tools/four_state.sh` |
 
-The RTL is frozen, with the tile's outline at 75.600 by 75.776 um (core 73.44 um square) and the
-top's at 397.440 by 181.710 um (core 395.28 by 179.55 um). Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL is frozen, with the tile's outline at 75.600 um square (core 73.44 um square) and the top's
+at 397.440 by 181.440 um (core 395.28 by 179.28 um). Later RTL changes need a reason from a report, a
+review or a failing test. The power analysis for a chip power engineer is in `doc/power.rst`, and the
+guide for the chip integrator in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -56,11 +58,17 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels (about 11 minutes),
-the tile's flow through placement with checks of constraint coverage, supplies and macros (about
-3 minutes), the equivalence check of that netlist against the RTL (under a minute), `signoff run
---early` on the placed tile and on the top's netlist (about 4 minutes), the floorplan and scan plan
-check, and the reference model's tests. It took about 15 minutes on this machine with four threads.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the unit benches of
+the lane, the tile and the top, the tile's flow through placement with checks of constraint coverage,
+supplies and macros, the equivalence check of that netlist against the RTL, `signoff run --early` on
+the placed tile and on the top's netlist, the floorplan and scan plan checks, and the reference
+model's tests. It took 18 minutes 39 seconds on this machine with four threads, on commit 729c2d5.
+
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on each with `--record`, and
+runs every own check: flat timing in both modes at SS and FF with insertion delay and skew, the power
+ratios, the gated-flop and SLVT shares, scan shift through every chain, the four-state reset of the
+RTL and the synthesized and routed netlists, and the floorplan checks of both levels. Run F2 took
+61 minutes with eight threads.
 
 | Target | What it does |
 |---|---|
@@ -69,7 +77,8 @@ check, and the reference model's tests. It took about 15 minutes on this machine
 | `make final-top gds-top` | the top to GDS, with the tile's GDS merged in |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make flat-timing`, `make power-ratio`, `make ir-floorplan` | the flat timing, power-ratio and floorplan IR checks |
-| `make handoff`, `make handoff-collect`, `make handoff-check` | both levels' hand-off views in `build/handoff/`, the collection alone from built levels, and the check that they agree with each other |
+| `make handoff`, `make handoff-collect`, `make handoff-check` | both levels' hand-off views in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
+| `make handoff-check-cases` | the intake check on broken views, each of which must fail it |
 | `make equivalence-tile`, `make equivalence-top` | proves the placed netlist equal to the RTL |
 | `make model` | the two protocol models (needs the `rumur` package, outside CI) |
 | `make doc-pictures` | the documents' pictures from the layout pictures (needs ImageMagick) |
@@ -87,15 +96,15 @@ ASAP7 platform of the OpenROAD flow scripts. CI installs what it needs beyond th
 
 ## Open items
 
-`signoff/pending` lists every miss with its figure. In short:
+`signoff/pending` lists what is open, with its figure:
 
-- The power ratios have no trusted figure. Gate-level simulation of the whole array did not finish
-  building in Verilator within 35 minutes. From RTL activity mapped to 12% of the netlist's pins the
-  ratios read 0.015 (idle) and 0.344 (partial load), but the check refuses fewer than 95% annotated
-  pins.
-- The four-state reset run of the top's routed netlist leaves `reg_irq`, `egr_valid` and `egr_last`
-  unknown. The reset controller's restart branch depends on its own state, which starts unknown, so the
-  netlist never resolves it, while the RTL does.
+- Odd egress blocks shorter than 39 samples leave the array below one sample per `clk_core` cycle
+  (0.983 with 15-sample blocks and 0.995 with 31 in bench run `forward`'s window), because a full
+  egress half then fills faster than its handover round trip through both domains' synchronizers.
+  Below 15 samples the fabric port's bandwidth bounds the rate to 1.074 L / (L + 1). Even blocks and
+  odd blocks of 39 samples or more sustain 1.000.
+- The SRAMs' views are typical only, so the SRAMs' power, the top's power and its IR drop are
+  estimates.
 
 ## Layout of the repository
 
@@ -109,6 +118,6 @@ ASAP7 platform of the OpenROAD flow scripts. CI installs what it needs beyond th
 | `flow/` | layout scripts by stage, each level's settings, and the make includes of the checks |
 | `scripts/` | the project's own checks and CI steps |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification, interface specification, design review, integration notes |
+| `doc/` | specification, interface specification, design review, integration notes, power analysis |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
