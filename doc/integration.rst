@@ -8,12 +8,13 @@ place ``firebrat`` four times. Both levels are delivered, because the top's netl
 and the top's views are built on the tile's. What the block does at its ports and registers is given
 in the interface specification.
 
-The design is not signed off. Both levels gave SIGNOFF PASS in run F1, but the power ratios and the
-four-state reset check of the top's netlist are still open (see Known limits).
+The design is signed off. Run F2, one ``make signoff NUM_THREADS=8`` on a clean clone of commit
+729c2d5, rebuilt both levels to GDS and gave SIGNOFF PASS at ``firebrat_tile`` and at ``firebrat``,
+and every check of the project's own passed on the routed databases. One requirement is met only in
+part and stays open (see Known limits).
 
-Measured figures name their source in parentheses. Run F1 is the clean build of commit 262ec48 in the
-table of runs. Figures marked 4b24f43 come from the layout built from that commit, which has had no
-sign-off run yet.
+Measured figures name their source in parentheses. (F2) is run F2 in the table of runs, and every
+figure in this guide comes from it unless another source is named.
 
 Hand-off views
 --------------
@@ -85,16 +86,18 @@ Both outlines are frozen with the RTL.
 
    * - Level
      - Outline (um)
-     - Signal routing
+     - Signal wires
      - Supply pins
    * - ``firebrat``
-     - 397.440 x 181.440
-     - M1 to M7
+     - 397.440 x 181.440, with a core of 395.28 x 179.28
+     - M2 to M7
      - ``VDD`` and ``VSS`` on the M9 straps
    * - ``firebrat_tile``
      - 75.600 x 75.600, with a core of 73.44 um square (272 rows)
-     - M1 to M6
+     - M2 to M6
      - ``VDD`` and ``VSS`` on the M6 straps
+
+M1 holds only the cells' own pins and the rails, and neither level routes a signal wire on it (F2).
 
 The top's LEF obstructs the layers that it routes on, and its M8 and M9 carry the supply mesh over the
 whole die. Route chip signals around the array.
@@ -103,9 +106,10 @@ Inside the top, the upper row holds tiles 0 to 3 from west to east. The lower ro
 mirrored, so that tile 3 feeds tile 4 down the east side and tile 7 ends beside the egress SRAMs. The
 west column holds the SRAMs with the ingress and egress logic between them, and a 15 um strip along the
 south edge holds the register block, the configuration bridge and the reset synchronizers. The
-specification gives the reasons in its section Floorplan.
+specification gives the reasons in its section Floorplan. The tiles in a row stand 85.584 um apart,
+which leaves channels of 9.984 um between them (F2).
 
-.. list-table:: Macros inside the top, lower left corners (4b24f43)
+.. list-table:: Macros inside the top, lower left corners (F2)
    :header-rows: 1
 
    * - Instances
@@ -114,11 +118,11 @@ specification gives the reasons in its section Floorplan.
      - y (um)
    * - ``u_tile_0`` to ``u_tile_3``
      - R0
-     - 55.008, 140.640, 226.224, 311.808
+     - 55.008, 140.592, 226.176, 311.760
      - 100.608
    * - ``u_tile_7`` to ``u_tile_4``
      - MY
-     - 55.032, 140.616, 226.200, 311.832
+     - 55.032, 140.616, 226.200, 311.784
      - 15.024
    * - ingress SRAMs 0 and 1
      - MY
@@ -133,7 +137,7 @@ specification gives the reasons in its section Floorplan.
      - 5.024, 31.360
      - 57.024
 
-.. list-table:: Top pins (4b24f43)
+.. list-table:: Top pins, pin centres (F2)
    :header-rows: 1
 
    * - Pins
@@ -143,11 +147,11 @@ specification gives the reasons in its section Floorplan.
    * - ``ing_valid``, ``ing_addr[8:0]``, ``ing_data[63:0]``
      - west
      - M4
-     - y from 108.3 to 137.5, beside the ingress SRAMs and tile 0
+     - y from 109.9 to 137.3, beside the ingress SRAMs and tile 0
    * - ``egr_valid``, ``egr_last``, ``egr_data[63:0]``
      - west
      - M4
-     - y from 55.0 to 90.3, beside the egress SRAMs and tile 7
+     - y from 54.7 to 90.1, beside the egress SRAMs and tile 7
    * - ``clk_core``
      - south
      - M5
@@ -155,16 +159,16 @@ specification gives the reasons in its section Floorplan.
    * - ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
      - south
      - M5
-     - x from 27.9 to 29.6
+     - x from 28.1 to 29.6
    * - ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_err``,
        ``reg_rdata[31:0]``, ``reg_irq``
      - south
      - M5
-     - x from 27.6 to 217.9
+     - x from 27.2 to 218.6
    * - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
      - south
      - M5
-     - x from 0.7 to 386.7
+     - x from 0.7 to 386.6
    * - ``VDD``, ``VSS``
      - whole die
      - M9
@@ -174,7 +178,7 @@ The top's floorplan fixes the edge of each pin, the height band of the ingress a
 the place of ``clk_core``. The pin placer chooses the rest, and those places can move between layouts.
 Take exact places from the delivered LEF.
 
-.. list-table:: Tile pins (4b24f43)
+.. list-table:: Tile pins, pin centres (F2)
    :header-rows: 1
 
    * - Pins
@@ -217,30 +221,55 @@ Clocks
    * - ``clk_core``
      - 1.1 GHz (909 ps)
      - tiles, ingress feeder, egress packer, core side of the SRAMs and the bridge
-     - 487.9 to 563.6 ps (F1)
-     - 75.7 ps (F1)
+     - 379.9 to 440.2 ps (F2)
+     - 60.3 ps (F2)
      - insertion 595 ps, skew 100 ps
    * - ``clk_fab``
      - 600 MHz (1,667 ps)
      - ingress writer, egress reader, register block, fabric side of the SRAMs and the bridge
-     - 300.5 to 350.1 ps (4b24f43)
-     - 49.6 ps (4b24f43)
+     - 290.0 to 321.0 ps (F2)
+     - 31.0 ps (F2)
      - none
 
 ``clk_core`` enters at the middle of the south edge. A balanced trunk feeds one spine in the south strip
 for the lower row and one in the middle channel for the upper row, and the top's tree is balanced
-against the tile's internal insertion delay. The insertion above counts from the ``clk_core`` pin to
-each flop of the array, through the tiles, and was measured by the flat timing check (``make
-flat-timing``). Balance your tree so that the array's flops line up with the neighbouring channel
-decoder's. The Liberty views give each corner's insertion as clock-tree path arcs on the clock pins,
-for a tool that balances on pin insertion.
+against the tile's internal insertion delay. The clock buffers of both levels are LVT. The insertion
+above counts from the ``clk_core`` pin to each of the array's 38,476 flops, through the tiles, and was
+measured by the flat timing check (``make flat-timing``) on the late arrivals with 5% on-chip
+variation. The latest flop sits 154.8 ps inside the 595 ps limit (F2). Balance your tree so that the
+array's flops line up with the neighbouring channel decoder's. The Liberty views give each corner's
+insertion as clock-tree path arcs on the clock pins, for a tool that balances on pin insertion.
 
-The skew figure is the spread of the latest arrivals. With on-chip variation applied both ways (latest
-arrival less earliest early arrival) it reads 148.4 ps (F1). The 100 ps limit is read as the first.
+.. list-table:: Parts of the ``clk_core`` insertion (F2)
+   :header-rows: 1
 
-The ``clk_fab`` figures come from the final stage of the 4b24f43 layout, because run F1 did not
-measure them. ``clk_fab`` has no insertion limit, but your flops on the fabric ports must be clocked to
-match it (see Port budgets).
+   * - Part
+     - SS
+     - FF
+   * - Port to the tiles' ``clk_core`` pins
+     - 200.9 to 210.3 ps
+     - 121.2 to 132.2 ps
+   * - Tile pin to the tile's flops, mean
+     - 176.1 ps
+     - 100.2 ps
+   * - Port to the top's own registers
+     - 368.7 to 408.4 ps, mean 386.7 ps
+     - 211.6 to 235.4 ps, mean 222.2 ps
+   * - Port to every flop of the array, flat
+     - 379.9 to 440.2 ps
+     - 222.6 to 253.2 ps
+
+The first three rows come from each level's final stage, and the top's rows give the mean of the early
+and late arrival at each pin. The flat row counts late arrivals with both levels' extracted wires, so
+the top's own flops read up to 440.2 ps there, and the latest flop of the array is one of them.
+
+The ``clk_core`` skew in the clock table is the spread of the late arrivals. With on-chip variation
+applied both ways (latest late arrival less earliest early arrival) it reads 112.1 ps at SS and
+61.0 ps at FF (F2). The 100 ps limit is read as the first, and the second is not judged.
+
+The ``clk_fab`` figures come from the top's final stage, as the mean of the early and late arrival at
+each of its 641 registers (F2). ``clk_fab`` has no insertion limit, but your flops on the fabric ports
+must be clocked to match it (see Port budgets).
 
 The block is closed with 27 ps of setup uncertainty on ``clk_core``, 50 ps on ``clk_fab`` and 10 ps
 of hold uncertainty on both. The two clocks are asynchronous. Each port is timed on one of them, and
@@ -253,10 +282,10 @@ Port budgets
 Each budget is the time outside the block, counted from the clock edge as it reaches the block's
 registers on average. The constraints take as reference the register whose clock arrives nearest the
 mean arrival of all registers on that clock, not the clock pin. Your flops at the other end of a port
-should therefore get their clock at about that time, for ``clk_fab`` about 331.8 ps after the pin at SS
-(4b24f43). The minimum of each budget is 0 ps, which means that your data must not change before that
-edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. Each
-output comes straight from a flop and each input goes to a flop.
+should therefore get their clock at about that time, at SS about 307 ps after the pin for ``clk_fab``
+and about 385 ps for ``clk_core`` (F2). The minimum of each budget is 0 ps, which means that your data
+must not change before that edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and
+10 fF on each output. Each output comes straight from a flop and each input goes to a flop.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +391,7 @@ The block has full scan with mux-D scan flops. Every flop is a scan flop, and ``
 test enable of each clock gate, which opens all gates while it is high. Chain j runs from
 ``scan_in[j]`` to ``scan_out[j]``.
 
-.. list-table:: Scan chains (4b24f43)
+.. list-table:: Scan chains (F2)
    :header-rows: 1
 
    * - Chains
@@ -373,13 +402,13 @@ test enable of each clock gate, which opens all gates while it is high. Chain j 
    * - even j, 0 to 14
      - ``clk_core``
      - tile chains 0 and 1 of tile j/2
-     - 2,341
-     - inverting
+     - 2,342
+     - non-inverting
    * - odd j, 1 to 15
      - ``clk_core``
      - tile chains 2 and 3 of tile (j−1)/2
-     - 2,342
-     - non-inverting
+     - 2,343
+     - inverting
    * - 16
      - ``clk_core``
      - the top's compute flops
@@ -393,12 +422,13 @@ test enable of each clock gate, which opens all gates while it is high. Chain j 
    * - tile chains 0 to 3
      - ``clk_core``
      - one tile
-     - 1,170, 1,171, 1,171, 1,171
-     - non-inverting, then three inverting
+     - 1,171, 1,171, 1,171, 1,172
+     - three inverting, then non-inverting
 
-Run F1 had the same tile chains of 1,170 or 1,171 flops.
+The scan shift simulation passed through all 18 chains of the top's routed netlist and all 4 chains of
+the tile's (F2).
 
-Shift at 200 MHz on both clocks with ``scan_en`` held high. One load of the longest chain takes 2,342
+Shift at 200 MHz on both clocks with ``scan_en`` held high. One load of the longest chain takes 2,343
 cycles (11.7 us). No chain crosses between the two clocks, and their phase in shift is free. The
 shift constraints hold ``scan_en`` at 1 and give each port 2,000 ps of the 5,000 ps period outside the
 block.
@@ -489,25 +519,34 @@ Static IR drop is limited to 3% per rail for the array as a whole, counted from 
 The tile and the top share it, because their drops add. The drop in your package and bumps comes on
 top of it.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop at 0.70 V (F2)
    :header-rows: 1
 
    * - Level
      - Share
-     - Measured
+     - VDD
+     - VSS
    * - tile
      - 0.5%
-     - 0.28% (F1)
+     - 0.32% (2.26 mV)
+     - 0.30% (2.07 mV)
    * - top
      - 2.5%
-     - 1.08% (F1)
+     - 1.09% (7.64 mV)
+     - 0.86% (6.04 mV)
    * - both
      - 3%
-     - 1.36% (F1)
+     - 1.42% (9.91 mV)
+     - 1.16% (8.11 mV)
 
-The analysis counts each SRAM at 2 mW. On the full-load bench window the top draws 66.2 mW, SRAMs and
-tiles included, and one tile 5.84 mW (F1). The top's figure rests on the SRAMs' typical-only view and
-is an estimate.
+The analysis counts each SRAM at 2 mW, so the top's figures are estimates. The top's worst VDD drop
+lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0.
+
+At full load (bench run ``workload``, TT corner) the array's standard cells draw 64.201 mW, of which
+each tile instance takes 7.427 to 7.601 mW and the top's own cells 3.909 mW (F2). The six SRAMs add
+6.834 mW, an estimate from their typical view (F2). Standard-cell power at idle is 9.5% of full load
+and at partial load 43.6%, inside the specification's 15% and 45% (F2). The power guide, Firebrat-SST
+power, gives the figures by level, block and load, with the gated-flop share and the threshold mix.
 
 What the views model
 --------------------
@@ -531,7 +570,7 @@ What the views model
      - one RC corner, from the kit's only extraction rules, used with all three cell corners
      - slow and fast RC corners
    * - Power
-     - the full-load figures above (F1)
+     - the full-load figures above (F2)
      - a power view
 
 The Liberty views were written with the 5% derate in place. Do not derate their arcs again. The
@@ -541,27 +580,20 @@ For shift-mode timing, use the netlist with its SPEF and the shift constraints.
 Known limits
 ------------
 
-* The power ratios have no trusted figure. Gate-level simulation of the whole array did not finish
-  building within 35 minutes, and RTL activity mapped onto the netlists annotates only 12% of the pins
-  (F1).
-* In run F1 the top's routed netlist left ``reg_irq``, ``egr_valid`` and ``egr_last`` unknown after the
-  power-up reset in a four-state simulation from an all-unknown start. Commit be16d4a chooses the reset
-  controller's restart from the acknowledge alone, and the RTL passes that check again, but no routed
-  netlist has been checked since.
-* Run F1 was built before the tile became a 75.600 um square (it was 75.776 um high and the top
-  181.710 um high), and before the reset and egress changes of commit be16d4a. Its figures stand until
-  the next clean run replaces them.
-* The insertion margin is small. The array's flops reach 563.6 ps (F1), 31.4 ps inside the 595 ps
-  limit. The final stage of the 4b24f43 layout reports the top's ``clk_core`` flops at up to
-  603.2 ps at SS, which the flat timing check has not yet judged.
 * The array sustains one sample per ``clk_core`` cycle with all even block lengths and with odd blocks
   of 39 samples or more. Odd blocks measured 0.983 at 15 samples and 0.995 at 31 (bench run
   ``forward``, commit 088108f). Below 15 samples the egress port's bandwidth limits the rate to
   1.074 L / (L + 1) samples per cycle for blocks of L samples, for example 0.537 for single samples.
-  The specification explains the cause in its section Egress.
-* The register block, the bridge and the reset synchronizers are not fenced into the south strip. In
-  run P4 a fence let placement pull the configuration bus buffers up to 206 um back from tile 3, which
-  cost up to 282 ps on ``clk_core``. Without the fence about half the register block's flops lay in the
-  west column, and their places can change from one layout to the next.
-* DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break, 15,193
-  in the tile and 109,260 in the top (F1).
+  The specification explains the cause in its section Egress. In run F2 bench run ``forward``
+  measured 1.000 with blocks of 128, 2 and 41 samples.
+* The six SRAMs have a typical view only, at 0.70 V 25 C. Their timing at SS and FF, their power and
+  the top's IR drop are therefore estimates.
+* The wires are extracted at one RC corner, from the kit's only extraction rules, and that corner is
+  used with all three cell corners. No slow or fast RC corner has been timed.
+* The register block, the bridge and the reset synchronizers are not fenced into the south strip. A
+  fence in run P4 let placement pull the configuration bus buffers far back from tile 3, which cost
+  ``clk_core`` setup slack. Without the fence 106 of the register block's 168 flops lie in the west
+  column and 61 in the south strip (F2), and their places can change from one layout to the next.
+* DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break, 14,406
+  in the tile and 109,321 in the top (F2). The sign-off DRC ran on 36 of the tile's 64 windows and 152
+  of the top's 760.
