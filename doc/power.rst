@@ -2,16 +2,13 @@ Firebrat-SST power
 ==================
 
 Firebrat-SST's standard-cell power is measured on the routed netlists of both levels, with the
-parasitics that the flow extracted from each level's routed layout, and with switching activity from
-the testbench's three power runs. You get the power of the top's own cells and of each of the eight tile
-instances, split into clock, sequential, combinational and leakage power, and the idle and
-partial-load ratios that the specification limits to 15% and 45% of full load.
+parasitics extracted from each level's routed layout and with switching activity from the testbench's
+three power runs. You get the power of the top's own cells and of each of the eight tile instances,
+split into clock, sequential, combinational and leakage power, and the idle and partial-load ratios
+that the specification limits to 15% and 45% of full load. Both ratios are met.
 
-Unless a figure names another run, it was measured on the commit 4b24f43 build, with the power
-scripts of commit c2f53b8. The layout databases (``build/firebrat_tile/final.*`` and
-``build/firebrat/final.*``) were built from commit 4b24f43. Commit 3081c06, made after that build,
-builds both clock trees from LVT buffers, so the clock figures will move with the next build. The figures will be refreshed from the clean sign-off
-run, and each table names the command that gives it again.
+Every figure in this guide comes from run F2, one ``make signoff NUM_THREADS=8`` call on a clean clone
+of commit 729c2d5, unless it names another build. Each table names the command that gives it again.
 
 Workloads and windows
 ---------------------
@@ -20,7 +17,7 @@ Each power run of the testbench marks the start and end of its window, and the a
 exactly that window. ``clk_core`` runs at 909 ps (1.1 GHz) and ``clk_fab`` at 1.667 ns, as in the
 functional constraints.
 
-.. list-table:: Power runs (measured on commit 4b24f43 build)
+.. list-table:: Power runs (run F2, ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Load
@@ -50,11 +47,11 @@ nearly the same in both.
 How the figures are made
 ------------------------
 
-A gate-level model of the whole array did not finish building in 35 minutes, so every load is
-simulated nine times from the same seed. The first run has the top's routed netlist with all eight
-tiles in RTL and finds the window. Each of the other eight runs puts the routed tile netlist in one
-tile instance, keeps the other seven in RTL, and dumps the top's netlist and that instance over the
-window. Every run must pass the testbench's own checks with the same window as the first.
+To keep the simulation model small, every load is simulated nine times from the same seed. The first
+run has the top's routed netlist with all eight tiles in RTL and finds the window. Each of the other
+eight runs puts the routed tile netlist in one tile instance, keeps the other seven in RTL, and dumps
+the top's netlist and that instance over the window. Every run must pass the testbench's own checks
+with the same window as the first.
 
 One power session a load then reads the activity at the typical corner (ASAP7 TT, 0.70 V, 25 C, NLDM
 libraries of every threshold voltage, and the SRAM's typical view). It links the top over the tile's
@@ -62,31 +59,35 @@ netlist with the hierarchy kept, reads the top's SPEF, reads the tile's SPEF onc
 instance, and reads the eight dumps, each under its own instance. Every tile instance therefore
 carries the activity of its own place in the ring.
 
-.. list-table:: Pins with activity of their own, every load (measured on commit 4b24f43 build)
+.. list-table:: Pins with activity of their own, every load (run F2, ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Level
      - Pins
      - Annotated from the dumps
    * - Top, own cells
-     - 33,963
+     - 33,108
      - 100%
    * - Each tile instance
-     - 81,707
+     - 80,874
      - 100%
    * - Whole array
-     - 687,619
+     - 680,100
      - 100%
 
-Of all drivers, 67 have no parasitics. They are the carry outputs of full adders that drive nothing,
-19 in the top and 6 in each tile. The check fails when any level is below 95% annotated, when a tile
-instance is missing or has no dump of its own, when the corner is not the typical one, or when a
+Of all drivers, 75 have no parasitics. They are the inverted carry outputs of full adders that drive
+nothing, 19 in the top and 7 in each tile. The check fails when any level is below 95% annotated, when
+a tile instance is missing or has no dump of its own, when the corner is not the typical one, or when a
 ratio is over its limit.
 
 Power by level
 --------------
 
-.. list-table:: Standard-cell power by level and group, mW (measured on commit 4b24f43 build, ``make power-ratio POWER_STAGE=final NUM_THREADS=4``)
+Clock power is that of the clock buffers and clock gates. Sequential power is that of the registers,
+including their clock pins. The three groups are dynamic power, and the leakage of all three is
+given apart.
+
+.. list-table:: Standard-cell power by level and group, mW (run F2, ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Load
@@ -98,109 +99,166 @@ Power by level
      - Total
    * - Full
      - top, own cells
-     - 1.412
-     - 1.148
-     - 1.402
-     - 0.023
-     - 3.985
+     - 1.300
+     - 1.151
+     - 1.438
+     - 0.019
+     - 3.909
    * - Full
      - one tile (mean of eight)
-     - 1.419
-     - 2.979
-     - 3.930
-     - 0.014
-     - 8.342
+     - 1.177
+     - 2.560
+     - 3.789
+     - 0.011
+     - 7.537
    * - Full
      - whole array
-     - 12.761
-     - 24.980
-     - 32.844
-     - 0.137
-     - 70.722
+     - 10.718
+     - 21.629
+     - 31.751
+     - 0.104
+     - 64.201
    * - Partial
      - top, own cells
-     - 1.405
-     - 1.153
-     - 1.437
-     - 0.023
-     - 4.018
+     - 1.292
+     - 1.156
+     - 1.470
+     - 0.020
+     - 3.938
    * - Partial
      - computing tile (mean of 0 and 1)
-     - 1.423
-     - 2.995
-     - 3.930
-     - 0.014
-     - 8.363
+     - 1.181
+     - 2.571
+     - 3.785
+     - 0.011
+     - 7.548
    * - Partial
      - forwarding tile (mean of 2 to 7)
-     - 0.869
-     - 1.005
-     - 0.465
-     - 0.016
-     - 2.354
+     - 0.652
+     - 0.554
+     - 0.275
+     - 0.012
+     - 1.494
    * - Partial
      - whole array
-     - 9.463
-     - 13.174
-     - 12.085
-     - 0.147
-     - 34.869
+     - 7.568
+     - 9.623
+     - 10.692
+     - 0.115
+     - 27.999
    * - Idle
      - top, own cells
-     - 0.571
-     - 0.098
+     - 0.512
+     - 0.097
      - 0.000
-     - 0.024
-     - 0.693
+     - 0.021
+     - 0.630
    * - Idle
      - one tile (each of eight)
-     - 0.659
-     - 0.200
-     - 0.005
-     - 0.016
-     - 0.880
+     - 0.496
+     - 0.166
+     - 0.006
+     - 0.013
+     - 0.680
    * - Idle
      - whole array
-     - 5.846
-     - 1.695
-     - 0.037
-     - 0.154
-     - 7.732
+     - 4.481
+     - 1.425
+     - 0.046
+     - 0.122
+     - 6.073
 
-Clock power is that of the clock buffers and clock gates. Sequential power is that of the registers,
-including their clock pins. At full load the eight tile instances lie between 8.234 and 8.409 mW, and
-at idle all eight draw 0.880 mW. At partial load tiles 0 and 1 draw 8.323 and 8.403 mW and each of
-tiles 2 to 7 between 2.352 and 2.357 mW. The report of each load (``build/power/*.power.rpt``) lists
-every instance, and every block of each instance.
+The whole-array rows are sums over the top and the eight instances, so their groups can differ from
+the total by 0.001 mW of rounding.
 
-At idle the clock tree takes 5.85 of the array's 7.73 mW. Each tile's tree buffers draw 0.61 mW with
-every clock gate closed, and the top's draw 0.56 mW. Nearly all of each tile's 0.20 mW of register
-power is taken by the 139 flops behind no gate, among them the free-running 32-bit cycle counter of
-the tile's status registers.
+.. list-table:: Standard-cell power by instance, mW (run F2, ``make power-ratio POWER_STAGE=final``)
+   :header-rows: 1
+
+   * - Instance
+     - Full
+     - Partial
+     - Idle
+   * - top, own cells
+     - 3.909
+     - 3.938
+     - 0.630
+   * - ``u_tile_0``
+     - 7.483
+     - 7.507
+     - 0.680
+   * - ``u_tile_1``
+     - 7.427
+     - 7.589
+     - 0.680
+   * - ``u_tile_2``
+     - 7.601
+     - 1.493
+     - 0.680
+   * - ``u_tile_3``
+     - 7.530
+     - 1.496
+     - 0.680
+   * - ``u_tile_4``
+     - 7.594
+     - 1.494
+     - 0.680
+   * - ``u_tile_5``
+     - 7.598
+     - 1.494
+     - 0.680
+   * - ``u_tile_6``
+     - 7.504
+     - 1.494
+     - 0.680
+   * - ``u_tile_7``
+     - 7.555
+     - 1.496
+     - 0.680
+   * - whole array
+     - 64.201
+     - 27.999
+     - 6.073
+
+The report of each load (``build/power/workload.power.rpt``, ``partial.power.rpt`` and
+``idle.power.rpt``) lists every instance, and every block of each instance with the part of its
+power in registers whose clock is stopped.
+
+At idle the clock trees take 4.48 of the array's 6.07 mW. Each tile's clock buffers and gates draw
+0.496 mW with every clock gate closed, and the top's draw 0.512 mW. Leakage is 2.0% of the
+standard-cell power at idle and less at the other loads, so the threshold mix barely moves the ratios.
 
 Ratios against the limits
 -------------------------
 
-.. list-table:: Ratios of standard-cell power (measured on commit 4b24f43 build, ``make power-ratio POWER_STAGE=final NUM_THREADS=4``)
+.. list-table:: Ratios of standard-cell power (run F2, ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Ratio
      - Power (mW)
      - Measured
      - Limit
+     - Headroom (mW)
      - Result
    * - Idle to full load
-     - 7.732 / 70.722
-     - 10.9%
+     - 6.073 / 64.201
+     - 9.5%
      - 15%
+     - 3.557
      - met
    * - Partial to full load
-     - 34.869 / 70.722
-     - 49.3%
+     - 27.999 / 64.201
+     - 43.6%
      - 45%
-     - missed
+     - 0.891
+     - met
 
-.. list-table:: Flops behind clock gates (measured on commit 4b24f43 build, ``scripts/gated_share.py``)
+The headroom is the power that the load could add before it reaches its limit at the same full-load
+figure.
+
+Clock gating and threshold voltages
+-----------------------------------
+
+.. list-table:: Flops behind clock gates (run F2, ``scripts/gated_share.py``)
    :header-rows: 1
 
    * - Level
@@ -208,19 +266,21 @@ Ratios against the limits
      - Share
      - Ungated
    * - Tile
-     - 4,544 of 4,683
-     - 97.0%
-     - 139 on ``clk_core``
+     - 4,572 of 4,685
+     - 97.6%
+     - 113 on ``clk_core``
    * - Top, own flops
      - 1,541 of 1,635
      - 94.3%
      - 35 on ``clk_core``, 59 on ``clk_fab``
    * - Whole array
-     - 37,893 of 39,099
-     - 96.9%
-     - 1,206
+     - 38,117 of 39,115
+     - 97.5%
+     - 998
 
-.. list-table:: Cells and area by threshold voltage (measured on commit 4b24f43 build, ``scripts/vt_share.py``)
+The specification asks for at least 90% of flops behind clock gates.
+
+.. list-table:: Cells and area by threshold voltage (run F2, ``scripts/vt_share.py``)
    :header-rows: 1
 
    * - Level
@@ -231,130 +291,128 @@ Ratios against the limits
      - LVT area
      - SLVT area
    * - Tile
-     - 17,157 (88.3%)
-     - 1,521 (7.8%)
-     - 750 (3.9%)
-     - 3,154.3 um² (93.8%)
-     - 150.8 um² (4.5%)
-     - 58.6 um² (1.7%)
+     - 16,944 (89.1%)
+     - 1,555 (8.2%)
+     - 512 (2.7%)
+     - 3,084.0 um² (93.2%)
+     - 188.1 um² (5.7%)
+     - 38.4 um² (1.2%)
    * - Top, own cells
-     - 9,063 (81.7%)
-     - 1,059 (9.5%)
-     - 978 (8.8%)
-     - 1,274.1 um² (88.7%)
-     - 68.5 um² (4.8%)
-     - 93.7 um² (6.5%)
+     - 8,323 (77.9%)
+     - 1,456 (13.6%)
+     - 909 (8.5%)
+     - 1,177.4 um² (84.6%)
+     - 132.0 um² (9.5%)
+     - 82.7 um² (5.9%)
    * - Whole array
-     - 146,319 (87.9%)
-     - 13,227 (7.9%)
-     - 6,978 (4.2%)
-     - 26,508.3 um² (93.5%)
-     - 1,274.5 um² (4.5%)
-     - 562.2 um² (2.0%)
+     - 143,875 (88.4%)
+     - 13,896 (8.5%)
+     - 5,005 (3.1%)
+     - 25,849.4 um² (92.7%)
+     - 1,637.1 um² (5.9%)
+     - 390.1 um² (1.4%)
 
-Counts leave out tap, fill and decap cells. Leakage is at most 2% of the standard-cell power at any
-load, so the threshold mix barely moves the ratios.
+The tile holds 19,011 counted cells (3,310.6 um²), the top 10,688 of its own (1,392.1 um²) and the
+whole array 162,776 (27,876.7 um²). Counts leave out tap, fill and decap cells, and the SLVT limit is
+28% of cells.
 
-Partial load over its limit
----------------------------
+Forwarding tiles
+----------------
 
-The partial-load ratio misses by 3.04 mW, or 0.51 mW in each of the six forwarding tiles. A
-forwarding tile draws 2.354 mW against 0.880 mW at idle. The table compares tile 2 in the two runs,
-block by block. A block is named by the first part of its cells' names, and cells that the layout or
-synthesis named without a block (clock buffers and most logic gates) are counted apart.
+A forwarding tile draws 1.494 mW, against 0.680 mW at idle and 7.548 mW computing. The table compares
+tile 2 in the partial and idle runs block by block. A block is named by the first part of its cells'
+names, and cells that layout or synthesis named without a block (clock buffers and most logic gates)
+are counted apart.
 
-.. list-table:: Tile 2 forwarding against idle, uW (measured on commit 4b24f43 build, block table of ``build/power/partial.power.rpt`` and ``idle.power.rpt``)
+.. list-table:: Tile 2 forwarding against idle, uW (run F2, block table of ``partial.power.rpt`` and ``idle.power.rpt``)
    :header-rows: 1
 
    * - Block
      - Idle
      - Forwarding
      - Added
-     - Added in registers with a stopped clock
-   * - ``u_local_store``
-     - 60.0
-     - 344.2
-     - 284.2
-     - 284.3
    * - ``u_link_in``
-     - 5.4
-     - 222.0
-     - 216.6
-     - −0.1
-   * - ``u_config``
-     - 96.5
-     - 247.1
-     - 150.5
-     - −1.1
+     - 4.8
+     - 226.9
+     - 222.1
    * - ``u_link_out``
      - 41.4
-     - 123.3
-     - 82.0
-     - 0
+     - 120.7
+     - 79.3
    * - ``u_sequencer``
      - 3.6
-     - 63.0
-     - 59.4
-     - 8.8
+     - 63.2
+     - 59.6
+   * - ``u_config``
+     - 64.5
+     - 103.7
+     - 39.2
+   * - ``u_local_store``
+     - 61.3
+     - 61.3
+     - 0
    * - six lanes
      - 24.4
-     - 50.8
-     - 26.5
-     - 26.4
-   * - ``u_readout``
-     - 20.2
-     - 20.2
+     - 24.4
      - 0
+   * - ``u_readout``
+     - 19.7
+     - 19.7
      - 0
    * - clock buffers and unnamed logic
-     - 628.3
-     - 1,282.3
-     - 654.0 (clock 194.7, logic 459.5)
-     - 0
+     - 460.7
+     - 873.0
+     - 412.2 (clock 144.2, logic 268.2)
    * - Tile
-     - 879.8
-     - 2,353.0
-     - 1,473.2
-     -
+     - 680.4
+     - 1,492.9
+     - 812.4
 
-The main cause is the local store's write data. The store's 1,024 data flops (two banks of 16 words
-by 32 bits) keep their clocks stopped in a forwarding tile, but every one of them takes the same fill
-data on its data pin, and the fill data follows the stream whether fill is on or off. That costs
-0.28 mW of register power in each forwarding tile, and the buffers that spread the fill data over the
-store add to the unnamed logic. The input FIFO (0.22 mW) and the output link (0.08 mW) are the
-forwarding itself. The status registers that time-stamp arrivals and count samples
-and sent samples (three 32-bit registers and their gates) change with every forwarded sample and take
-0.15 mW.
+The input FIFO and the output link are the forwarding itself. The local store and the lanes draw no
+more than at idle.
 
-Holding the fill data while fill is off would remove the 0.28 mW a tile in the store's registers,
-which alone takes the ratio to about 46.9%. The rest has to come from the buffers that spread the fill
-data and from the other blocks of a forwarding tile. The RTL is frozen, so no change
-has been made, and the miss stays on the pending list with these figures.
+On the commit 4b24f43 build, partial load read 49.3% of full load and idle 10.9%, and a forwarding
+tile drew 2.354 mW. The stream toggled the data pins of the local store's 1,024 word flops and of the
+lanes' operand flops although their clocks were stopped, and the count registers clocked all 32 bits
+on every sample. Commit 729c2d5 holds the store's word data low outside a write, holds the lanes'
+sample inputs at zero in forward mode, and clocks the counts' upper 28 bits only on a carry. The
+register values are unchanged. Between the two builds the clock trees were also rebuilt from LVT
+buffers, and the array's idle clock power fell from 5.85 to 4.48 mW.
 
 SRAMs
 -----
 
-The six ``fakeregfile_128x64`` SRAMs have a typical view only, so their figures are estimates. They
-are left out of the ratios, which count standard cells alone.
+The six ``fakeregfile_128x64`` SRAMs have a typical view only, so every SRAM figure is an estimate.
+They are left out of the ratios, which count standard cells alone.
 
-.. list-table:: SRAM power, six macros together, mW (estimates)
+.. list-table:: SRAM power, six macros together (estimates, run F2)
    :header-rows: 1
 
-   * - Source
-     - Full
-     - Partial
-     - Idle
-   * - Measured from the typical view (commit 4b24f43 build)
+   * - Figure
+     - mW
+     - Command
+   * - Full load, typical view
      - 6.834
-     - 6.914
+     - ``make power-ratio POWER_STAGE=final``
+   * - Partial load, typical view
+     - 6.913
+     - ``make power-ratio POWER_STAGE=final``
+   * - Idle, typical view
      - 0.773
+     - ``make power-ratio POWER_STAGE=final``
    * - Counted for IR drop, 2 mW each
-     - 12.0
-     - 12.0
-     - 12.0
+     - 12.00
+     - ``make signoff``
+   * - Added for IR drop, typical view over the sign-off's workload run
+     - 5.09
+     - ``make signoff``
+   * - Counted for IR drop in all
+     - 17.09
+     - ``make signoff``
 
 At idle each SRAM draws only its leakage of 0.129 mW, because its clock gate opens only in cycles with
-an access.
+an access. For IR drop, the top's sign-off counts 2 mW for each SRAM on top of the power that the
+typical view gives over the sign-off's own workload run.
 
 IR drop
 -------
@@ -362,60 +420,101 @@ IR drop
 The specification limits static IR drop to 3% per rail and shares it as 0.5% inside the tile and 2.5%
 at the top, because the two drops add. At 0.70 V these are 3.5 mV and 17.5 mV.
 
-.. list-table:: Static IR drop by level
+.. list-table:: Static IR drop by level (run F2, ``make signoff``)
    :header-rows: 1
 
    * - Level
      - Share of the 3%
-     - Commit 4b24f43 build
-     - Run F1 (commit 262ec48)
+     - VDD
+     - VSS
+     - Share used
      - Feed
    * - Tile
      - 0.5%
-     - not measured, see below
-     - 0.28%
-     - the tile's M6 supply pins, where the top's M7 straps land
-   * - Top
+     - 0.32% (2.26 mV)
+     - 0.30% (2.07 mV)
+     - 65%
+     - the tile's 42 M6 supply pins a rail, where the top's M7 straps land
+   * - Top (estimate)
      - 2.5%
-     - not measured, see below
-     - 1.08%
-     - 24 VDD and 24 VSS bumps
+     - 1.09% (7.64 mV)
+     - 0.86% (6.04 mV)
+     - 44%
+     - 96 points a rail on M9, from 24 VDD and 24 VSS bumps
    * - Sum
      - 3%
-     - not measured
-     - 1.36%
+     - 1.42% (9.91 mV)
+     - 1.16% (8.11 mV)
+     - 47%
      -
 
-**Not measured on this build.** No sign-off run has been made of the commit 4b24f43 layouts. The next
-``make signoff`` gives both levels' figures (``ir_drop_pct`` in
-``build/signoff/firebrat_tile/report.json`` and ``build/signoff/firebrat/report.json``).
+The share used is the worse rail's drop over the level's share. The tile's worst VDD drop is at a
+clock buffer near the tile's middle. The top's worst VDD drop lies at ingress SRAM 0 and its worst
+VSS drop at egress SRAM 0, both on the west edge. The top's figures are estimates, because they rest
+on the SRAM's typical-only view.
 
-The top is fed from the SoC's bumps. Each rail has a bump every 50 um in both directions, the VSS
-rows 25 um from the VDD rows, and a pair sits over the ingress SRAMs. Each bump feeds the four
-crossings of its rail's M8 and M9 straps under its 16 um pad, 96 points a rail, as listed in the top's
-sign-off configuration. The sign-off takes the standard cells' power from its own workload run, and
-adds 2 mW for each SRAM and, for each tile, the power of the tile's own sign-off run.
+Each analysis holds its feed points at the ideal supply. The top is fed from the SoC's bumps, 24 a
+rail in three rows of eight about 50 um apart, with the VSS rows offset from the VDD rows and a pair
+over the ingress SRAMs. Each bump feeds the four crossings of its rail's M8 and M9 straps under its 16 um
+pad, and the top's sign-off configuration lists the 96 points of each rail. The drop in your package
+and bumps comes on top of these figures.
+
+.. list-table:: Power that each IR-drop analysis counts (run F2, ``make signoff``)
+   :header-rows: 1
+
+   * - Level
+     - Part
+     - mW
+   * - Tile
+     - standard cells, from the tile's own sign-off workload run
+     - 5.557
+   * - Top
+     - own standard cells, from the top's sign-off workload run
+     - 2.97
+   * - Top
+     - eight tiles at 5.557 mW each
+     - 44.46
+   * - Top
+     - six SRAMs, estimate
+     - 17.09
+   * - Top
+     - total
+     - 64.52
+
+Note that the tile's 5.557 mW averages its power over the 7,751 ns of the sign-off's whole workload
+run, of which the full-load window is 382 ns, so it lies below the 7.43 to 7.60 mW that a tile draws
+in that window. If every current grew by the ratio of
+7.60 to 5.557, the drops would be about 0.44% in the tile and 1.49% at the top, still inside their
+shares. That is an estimate, not a measured figure.
 
 Regenerating the figures
 ------------------------
 
-Run these from the project's root on a routed build. ``make power-ratio`` takes about 7 minutes with
-4 threads and writes its reports under ``build/power``.
+Run these from the project's root on a routed build. ``make power-ratio`` took under 5 minutes with 8
+threads in run F2 and writes its reports under ``build/power``. ``make signoff`` runs it, and the
+gating and threshold scripts on the whole array, and writes their logs to ``build/own_checks/power.log``,
+``gated.log`` and ``vt.log``.
 
 .. list-table::
    :header-rows: 1
 
    * - Tables
      - Command
-   * - Power runs, pins annotated, power by level, ratios, tile 2 by block
-     - ``make power-ratio POWER_STAGE=final NUM_THREADS=4``
+   * - Power runs, pins annotated, power by level and instance, ratios, tile 2 by block, SRAM power
+       from the typical view
+     - ``make power-ratio POWER_STAGE=final NUM_THREADS=8``
    * - Flops behind clock gates, tile
-     - ``python3 scripts/gated_share.py build/firebrat_tile/final.v $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*``
-   * - Flops behind clock gates, top's own
-     - ``python3 scripts/gated_share.py build/firebrat/final.v build/firebrat_tile/views/firebrat_tile_ss.lib $FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*``
-   * - Flops behind clock gates, whole array
-     - the same with ``build/firebrat_tile/final.v`` in place of the tile's Liberty view, and ``--top firebrat``
+     - ``python3 scripts/gated_share.py build/firebrat_tile/final.v LIBS``
+   * - Flops behind clock gates, top's own and whole array
+     - ``python3 scripts/gated_share.py build/firebrat/final.v build/firebrat_tile/final.v LIBS --top
+       firebrat``, whose lines by module give each level
    * - Threshold voltages
-     - ``python3 scripts/vt_share.py NETLISTS --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef``, where NETLISTS is ``build/firebrat_tile/final.v``, ``build/firebrat/final.v``, or both
-   * - IR drop
-     - ``make signoff``
+     - ``python3 scripts/vt_share.py NETLISTS --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef``,
+       where NETLISTS is ``build/firebrat_tile/final.v`` for the tile, ``build/firebrat/final.v`` for
+       the top's own cells, or both with ``--top firebrat`` for the whole array
+   * - IR drop, power that it counts, SRAMs counted for IR
+     - ``make signoff``, then ``ir_drop_pct``, ``ir_drop_mv``, ``power_mw`` and ``macro_power_mw`` in
+       ``build/signoff/firebrat_tile/report.json`` and ``build/signoff/firebrat/report.json``
+
+LIBS stands for ``$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*`` and
+``$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib``.
