@@ -99,7 +99,8 @@ ASAP7 platform of the OpenROAD flow scripts. CI installs what it needs beyond th
 `signoff/pending` lists what is open, with its figure:
 
 - Odd egress blocks shorter than 39 samples leave the array below one sample per `clk_core` cycle
-  (0.983 with 15-sample blocks and 0.995 with 31 in bench run `forward`'s window), because a full
+  (0.983 with 15-sample blocks and 0.995 with 31, measured with bench run `forward`'s window on
+  commit 088108f, whose egress logic F2 keeps), because a full
   egress half then fills faster than its handover round trip through both domains' synchronizers.
   Below 15 samples the fabric port's bandwidth bounds the rate to 1.074 L / (L + 1). Even blocks and
   odd blocks of 39 samples or more sustain 1.000.
