@@ -60,6 +60,10 @@ proc clock_latency {end} {
 }
 
 # Find the worst figure of each input and clock: setup on late paths, hold on early ones
+# Every endpoint is read, because under set_max_delay -ignore_clock_latency the path with the least
+# slack need not have the largest figure: scan_en's worst figure into clk_fab ends at a clock gate
+# whose clock comes 100 ps sooner than at the flop with the least slack.
+set every_endpoint 1000000
 set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
 set inputs [lsort [lmap port [all_inputs] { get_full_name $port }]]
 set outputs [lsort [lmap port [all_outputs] { get_full_name $port }]]
@@ -74,7 +78,7 @@ foreach name $inputs {
       set worst ""
       set endpoint ""
       set ends [find_timing_paths -from [get_ports $name] -to $clock -path_delay $side \
-        -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        -group_path_count $every_endpoint -endpoint_path_count 1 -unique_paths_to_endpoint]
       foreach end $ends {
         if {![$end is_check] && ![$end is_path_delay]} continue
         if {$kind eq "setup"} {
