@@ -230,3 +230,25 @@ the flow's own final report, and rows marked SIGNOFF PASS the sign-off command's
      - 1,392
      - 10,688
      - ``closure_signoff.rst``
+   * - F3
+     - tile
+     - GDS, SIGNOFF PASS, release bars
+     - +15.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,311
+     - 19,011
+     - ``release_1_0.rst``
+   * - F3
+     - top
+     - GDS, SIGNOFF PASS, release bars
+     - +70.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,392
+     - 10,688
+     - ``release_1_0.rst``
