@@ -14,6 +14,20 @@ SIGNOFF PASS at `firebrat_tile` and at `firebrat`, and every check of the projec
 requirement is met only in part and stays open in `signoff/pending`: odd egress blocks shorter than
 39 samples leave the array below one sample per cycle (see Open items).
 
+## Release 1.0
+
+Release 1.0 holds the RTL of both levels, the testbench and unit benches, the reference and protocol
+models, the constraints by mode, the layout flow from synthesis to GDS with the hand-off targets, the
+sign-off configurations, the documents and the run records. `make handoff` builds the hand-off views
+of both levels (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without physical cells, SPEF
+by corner, SDC by mode), and `make handoff-check` is their intake check.
+
+Its figures are those of run F2 (commit 729c2d5) in the table below. The release run F3 (commit
+cdd6133, `make signoff` with the sign-off command's release bars, recorded in `runs/release_1_0.rst`)
+gave SIGNOFF PASS at both levels with every figure within the recorded tolerance of F2's, and every
+own check passed. This commit adds only this note. Open are the odd egress blocks shorter than 39
+samples and the estimates that rest on the SRAM's typical-only views (see Open items).
+
 ## Targets and results
 
 Every figure comes from run F2 (commit 729c2d5, recorded in `runs/closure_signoff.rst`). Sign-off
