@@ -102,11 +102,22 @@ Egress port
 ``egr_valid`` is high for one ``clk_fab`` cycle for each word. A word holds two samples, the earlier in
 bits 63 to 32, without their tags. ``egr_last`` is high with each word that ends a block. When a block
 ends on the first sample of a word, bits 31 to 0 of that word are zero, and the next block starts in
-the next word. The packer hands a half over when it is full, or when its last word ends a block and
-the other half is free, so one half can carry several blocks under load. A block leaves as soon as it ends if the other
-half is free, and otherwise as soon as the other half comes back. Words of one half come on consecutive cycles unless ``EGR_PAUSE`` is set. A ``CTRL`` write that sets ``EGR_PAUSE`` stops the
-stream after the word in flight, and clearing it resumes with the next word. FILL samples that no tile
-took and CMT markers do not appear on the egress port.
+the next word. FILL samples that no tile took and CMT markers do not appear on the egress port.
+
+Words pass through four regions of 64 words, which the packer fills and the reader drains in the order
+0, 1, 2, 3, 0. The packer hands a region to the fabric when its 64th word is written, or when its last
+word ends a block and the next region is with the packer, so a region can carry several blocks under
+load. A block leaves as soon as it ends if the next region is with the packer, and otherwise as soon as
+that region comes back. While ``EGR_PAUSE`` is clear, the reader sends the words of the regions that
+the fabric owns on consecutive ``clk_fab`` cycles, across region boundaries too. With all four regions
+owned by the fabric (``EGR_STATUS`` = 0xF), clearing ``EGR_PAUSE`` therefore sends 256 words on 256
+consecutive cycles, followed without a gap by any region handed over meanwhile. A ``CTRL`` write that
+sets ``EGR_PAUSE`` stops the stream after the word in flight, and clearing it resumes with the next
+word.
+
+A region returns to the packer once its last word has been read. With the link and tile 7 idle, a
+block that ends in region r is on the port within 40 ``clk_core`` and 10 ``clk_fab`` cycles, and its
+region's bit in ``EGR_STATUS`` falls within 10 ``clk_fab`` cycles after its last word.
 
 Top registers
 -------------
@@ -176,7 +187,7 @@ Top registers
      - ``EGR_STATUS``
      - RO
      - 0
-     - bit 0 egress half 0 owned by the fabric, bit 1 half 1 owned by the fabric
+     - bits 3 to 0, egress region r owned by the fabric in bit r
    * - 0x00B
      - ``TILE_BUSY``
      - RO
@@ -205,7 +216,7 @@ read-only register, and a write of a length outside its range to ``FRAME_LEN``, 
 ``FILL_LEN``, answers ``reg_err`` with no effect.
 
 ``IRQ_STATUS.EGR_BLOCK`` is set when a word with ``egr_last`` leaves the port, once for each block
-end. A half that a reset returns raises no ``EGR_BLOCK``. ``IRQ_STATUS.EGR_ABORT`` is set when the
+end. A region that a reset returns raises no ``EGR_BLOCK``. ``IRQ_STATUS.EGR_ABORT`` is set when the
 fabric sees the core enter reset while a block is open on the port, that is after a word without
 ``egr_last`` and before the word that ends its block. The words of that block after the last
 ``egr_last`` are then a cut block that you should discard, and the next word on the port starts a new
@@ -399,9 +410,9 @@ Resets
    * - Ingress halves
      - all return to the fabric, contents discarded
      - all owned by the fabric, empty
-   * - Egress halves
-     - the rest of the half being read is abandoned, both return to the packer, empty
-     - both owned by the packer, empty
+   * - Egress regions
+     - the rest of the region being read is abandoned, all four return to the packer, empty
+     - all four owned by the packer, empty
    * - Register port
      - accesses that need the core answer ``reg_err``, others normally
      - no answer: ``reg_ack`` stays low until the fabric leaves reset

@@ -70,8 +70,8 @@ The fabric writes frames into the ingress SRAMs at up to two samples per fabric 
 cycle (1.1 Gsample/s) into tile 0, adding the tags from the frame registers. The ring runs from tile 0
 to tile 7. Tile 7 feeds the egress packer, which writes one word every two compute cycles, or more often when
 blocks of odd length leave half-empty words. The egress reader streams one word per fabric cycle,
-faster than the packer fills except with odd blocks shorter than 15 samples, and it needs two idle cycles
-per half (see Egress). The egress port has no ready
+across region boundaries without a gap, which is faster than the packer fills except with odd blocks
+shorter than 11 samples (see Egress). The egress port has no ready
 input. Setting ``EGR_PAUSE`` stops the stream, after which the packer stops returning credits to tile 7
 once its free space is used, so the ring backs up without loss.
 
@@ -372,58 +372,73 @@ interrupt.
 Egress
 ~~~~~~
 
-The two egress SRAMs are two halves of 128 words (256 samples). The packer takes samples from tile 7
-through an 8-entry link FIFO, drops FILL and CMT samples, and packs DATA and EOB samples two to a word,
-the earlier in bits 63 to 32. A word that ends a block with one sample has zero in its second half, and
-the next block starts in a new word. For each word written, the packer also records in a block-end map
-of one flop per word whether the word ends a block. The map belongs to the half's owner in the same way
-as the SRAM words.
+The two egress SRAMs hold four regions of 64 words (128 samples). Region r lies in SRAM r mod 2, at
+words 64·(r div 2) to 64·(r div 2) + 63, so consecutive regions alternate between the SRAMs. The packer
+fills the regions in the order 0, 1, 2, 3, 0, and the reader drains them in the same order.
 
-The packer fills one half at a time and hands it to the fabric in two cases.
+The packer takes samples from tile 7 through an 8-entry link FIFO, drops FILL and CMT samples, and
+packs DATA and EOB samples two to a word, the earlier in bits 63 to 32. A word that ends a block with
+one sample has zero in its second half, and the next block starts in a new word. For each word written,
+the packer also records in the region's block-end map, of one flop per word, whether the word ends a
+block. The map and the region's last-word index form the region's descriptor, which belongs to the
+region's owner in the same way as the SRAM words.
 
-* The half is full. Its 128th word has been written.
-* Its last word ends a block, and the other half is with the packer. This hands each block over as soon
-  as it ends while the reader keeps up, so that a short block does not wait for the next one.
+The packer fills one region at a time and hands it to the fabric in two cases.
 
-While the reader still holds the other half, the packer goes on filling the open half after a block end,
-so a half can hold several blocks. When the other half comes back, the packer hands the open half over at
-once if its last word ends a block, and otherwise at the next block end or when the half is full. The
-reader streams the half's words on ``egr_data``, one per fabric cycle while ``EGR_PAUSE`` is clear, marks
-every word whose map bit is set with ``egr_last``, and returns the half after its last word.
+* The region is full. Its 64th word has been written.
+* Its last word ends a block, and the next region in order is with the packer. This hands each block
+  over as soon as it ends while the reader keeps up, so that a short block does not wait for the next
+  one.
 
-The reader needs 130 fabric cycles for a full half, 128 words and two cycles to start the next half,
-so the port carries at most 0.591 words per ns. Each handover that the reader waits for costs a
-round trip of about eight ``clk_core`` and six ``clk_fab`` cycles (17 ns): the returned half's
-acknowledge through the core's three-flop synchronizer, the packer's decision, and the request
-through the fabric's three-flop synchronizer. While the reader keeps up it waits for that round trip
-after each half, and the packer meanwhile fills the open half further, so halves settle at about 110
-words with even blocks. A half that fills up is handed over at once, without a wait. Halves therefore
-never settle above 128 words as long as the round trip stays below 19 ns, and the reader is never
-what holds the ring back while the ring needs fewer than 0.591 words per ns.
+While the reader still holds the next region, the packer goes on filling the open region after a block
+end, so a region can hold several blocks. When the next region comes back, the packer hands the open
+region over at once if its last word ends a block, and otherwise at the next block end or when the
+region is full. After a full region it writes on into the next region only once that region is back,
+and meanwhile it stops taking samples, so tile 7 runs out of credits and the ring backs up without
+loss.
+
+The reader streams the words of the region that it owns on ``egr_data``, one per fabric cycle while
+``EGR_PAUSE`` is clear, and marks every word whose map bit is set with ``egr_last``. It reads the next
+region's first word in the cycle after the current region's last word whenever it already owns the
+next region at that point, so words leave on consecutive fabric cycles across region boundaries. It
+returns each region in the cycle in which the SRAM reads its last word. A region that arrives while
+the reader waits starts within two fabric cycles of its request leaving the synchronizer.
+
+Each handover takes a round trip of about eight ``clk_core`` and six ``clk_fab`` cycles (17 ns): the
+returned region's acknowledge through the core's three-flop synchronizer, the packer's decision, and
+the request through the fabric's three-flop synchronizer. With four regions this round trip lies
+beside the reader's work, not in its path. The packer only waits when all four regions are with the
+fabric, and the reader then has up to 256 words to stream without a gap. The port therefore carries
+0.6 words per ns whenever words are waiting, and the reader is never what holds the ring back while the
+ring needs at most that.
 
 The ring delivers 1.1 samples per ns. A block of L samples needs L / 2 words when L is even and
 (L + 1) / 2 when L is odd, because its last word then holds one sample. Even blocks need 0.55 words
-per ns, and the array sustains one sample per ``clk_core`` cycle with every even block length. Odd
-blocks need more words, so a full half takes the packer less time, and the round trip after a full
-half is no longer hidden. Bench run ``forward`` measures 1.000 with blocks of 128, 2 and 41 samples,
-and the same window measured 0.983 for 15-sample blocks, 0.995 for 31 and 1.000 for 39 and longer.
-Odd blocks shorter than 39 samples are therefore not sustained. Below 15 samples the port's bandwidth
-alone limits the array to 1.074 L / (L + 1) samples per ``clk_core`` cycle, for example 0.537 for
-single-sample blocks and 0.806 for three. Two more egress regions in flight would hide the round
-trip, and are left for a later revision. What counts is the blocks that leave tile 7, averaged over
-the stream. A frame whose last block is short, or a consume-mode kernel that emits fewer results per
-block, lowers the average of samples per word.
+per ns. Odd blocks need 1.1 (L + 1) / (2 L) words per ns, which is at most 0.6 for L of 11 and more:
+13 samples need 0.592 (1.3% below the port's rate) and 11 need exactly 0.6. The array therefore
+sustains one sample per ``clk_core`` cycle with every even block length and every odd length of 13
+and more, and with 11 only as long as the two clocks keep exactly their nominal ratio. Below 11
+samples the port's bandwidth bounds the array to 1.091 L / (L + 1) samples per ``clk_core`` cycle, for
+example 0.982 for 9 samples, 0.818 for 3 and 0.545 for single-sample blocks. What counts is the blocks
+that leave tile 7, averaged over the stream. A frame whose last block is short, or a consume-mode
+kernel that emits fewer results per block, lowers the average of samples per word.
+
+Release 1.0 used the two SRAMs as two halves of 128 words and spent two fabric cycles starting each
+half, so the round trip after a full half was not hidden with odd blocks shorter than 39 samples. The
+four regions and the reader's gapless start replaced that scheme by a functional ECO on the routed
+release 1.0 top.
 
 Crossings
 ~~~~~~~~~
 
-Ownership of each SRAM half passes between the domains by a request and acknowledge toggle pair.
+Ownership of each ingress half and each egress region passes between the domains by a request and
+acknowledge toggle pair.
 Each toggle synchronizer has three flops, one more than the in-reset flag synchronizers, so a domain
 always sees the other's reset no later than the toggle changes that the reset causes. With equal
 depths the core could see a half's request withdrawn a cycle before it saw the fabric's reset, and
 take the stale half again. The SRAM contents cross inside the macro, and the owner's descriptor
-is held stable while the other side reads it. For an egress half the descriptor is the word count and
-the block-end map, which the packer writes only while it owns the half. Configuration accesses cross through ``cfg_bridge`` as
+is held stable while the other side reads it. For an egress region the descriptor is the last-word index and the block-end map, which the packer
+writes only while it owns the region. Configuration accesses cross through ``cfg_bridge`` as
 a held bus qualified by a synchronized toggle, and are applied to one tile, or to all eight as a
 broadcast, by a one-cycle ``cfg_valid``. Nothing else crosses, apart from the reset pins, the reset flags and the
 tiles' busy bits, which are synchronized bit by bit.
@@ -465,7 +480,7 @@ alone at power-up, when their flags and acknowledges start unknown.
 
 A core reset alone resets the tiles (stream, kernel state and configuration), the feeder, the packer
 and the core side of the bridge. The fabric returns every ingress half to itself with its contents
-discarded, abandons the egress half it is reading, and answers register accesses that need the core
+discarded, abandons the egress region it is reading and takes every region back, and answers register accesses that need the core
 with ``reg_err``. Ingress writes are dropped and counted while it sees the core in reset.
 
 A fabric reset alone resets the register block, the writer, the reader and the fabric side of the
@@ -473,8 +488,9 @@ bridge. While the core sees the fabric in reset it also holds its own stream res
 (configuration included), the feeder and the packer start again empty and no partial block survives.
 Software reprograms the tiles after either reset.
 
-After either reset the writer, feeder, packer and reader all start again at half 0, so halves are
-drained in the order in which they were filled. A half handed over just before a fabric reset may
+After either reset the writer and feeder start again at ingress half 0 and the packer and reader at
+egress region 0, so halves and regions are drained in the order in which they were filled. A half or
+region handed over just before a fabric reset may
 still be drained in the cycles before the core sees the flag. Its data is complete, and the core then
 discards it with the rest of the stream state. A request made after the fabric saw the core leave
 reset can reach the core in its last reset cycles. It is kept, and the half is drained after the
