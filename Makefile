@@ -239,3 +239,4 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/eco_source.mk
