@@ -14,8 +14,9 @@ window_limit_ns=0
 jobs=4
 verilate="poppy verilate"
 build=build/power
+bench_list=tb/firebrat_tb.f
 runs=()
-usage="Usage: tools/power_activity.sh --top NETLIST --tile NETLIST --libs \"LIBERTY ...\" [--window-ns N] [--seed N] [--jobs N] [--verilate COMMAND] [--build DIR] [RUN ...]"
+usage="Usage: tools/power_activity.sh --top NETLIST --tile NETLIST --libs \"LIBERTY ...\" [--window-ns N] [--seed N] [--jobs N] [--verilate COMMAND] [--build DIR] [--bench-list FILE] [RUN ...]"
 while [ $# -gt 0 ]; do
   case "$1" in
     --top) top_netlist="$2"; shift ;;
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
     --jobs) jobs="$2"; shift ;;
     --verilate) verilate="$2"; shift ;;
     --build) build="$2"; shift ;;
+    --bench-list) bench_list="$2"; shift ;;
     -*) echo "$usage"; exit 2 ;;
     *) runs+=("$1") ;;
   esac
@@ -107,7 +109,7 @@ echo "Tile $tile in $top: ${#copies[@]} copies, ${copies[*]}"
 {
   echo tests/power/netlist.vlt
   echo "$folder/cells.v"
-  grep -v '^#' tb/firebrat_tb.f | grep -v '^\$FLOW_HOME/' | while read -r file; do
+  grep -v '^#' "$bench_list" | grep -v '^\$FLOW_HOME/' | while read -r file; do
     if grep -Eq "^\s*module\s+$top\b" "$file"; then
       continue
     elif grep -Eq "^\s*module\s+$tile\b" "$file"; then
