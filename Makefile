@@ -240,3 +240,4 @@ include flow/signoff.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/eco_source.mk
+include flow/eco_checks.mk

@@ -1,0 +1,109 @@
+# Own checks of the release 1.1 top
+
+ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
+ECO_OWN_OUT := $(BUILD)/own_checks_eco
+ECO_FLAT_DIR := $(BUILD)/flat/eco
+ECO_POWER_DIR := $(BUILD)/power_eco
+ECO_RTL_TOP := $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+.PHONY: eco-flat-timing eco-power-ratio eco-own-checks
+
+# Flat timing of one mode at one corner, the release 1.1 top with the release 1.0 tile
+define eco_flat_template
+$(ECO_FLAT_DIR)/$(1)_$(2).hash: STAMP_TEXT = $(FLAT_LIBS_$(2))
+$(ECO_FLAT_DIR)/$(1)_$(2).hash: flow/flat_timing.tcl $(FLAT_SDC_$(1)) $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef \
+  $(TILE_DIR)/final.v $(TILE_DIR)/final.spef FORCE
+	$$(stamp)
+$(ECO_FLAT_DIR)/$(1)_$(2).summary: private NUM_THREADS = $(FLAT_THREADS)
+$(ECO_FLAT_DIR)/$(1)_$(2).summary: $(ECO_FLAT_DIR)/$(1)_$(2).hash
+	@echo "flat: timing of $(1) at $(2), $(TOP) release 1.1 with $(TILE) final"
+	@rm -f $$@
+	@CORNER_LIBS="$(FLAT_LIBS_$(2))" TOP_NETLIST=$(ECO_TOP_DIR)/final.v TILE_NETLIST=$(TILE_DIR)/final.v \
+	  TOP_SPEF=$(ECO_TOP_DIR)/final.spef TILE_SPEF=$(TILE_DIR)/final.spef \
+	  TOP_SPEF_SOURCE=extracted_final TILE_SPEF_SOURCE=extracted_final \
+	  CLOCK_TREE=1 SDC=$(FLAT_SDC_$(1)) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(ECO_FLAT_DIR)/$(1)_$(2) \
+	  $$(LAYOUT_RUN) flow/flat_timing.tcl > $(ECO_FLAT_DIR)/$(1)_$(2).log 2>&1 \
+	  || (grep "^flat:\|rror" $(ECO_FLAT_DIR)/$(1)_$(2).log | tail -30; exit 1)
+	@grep "^flat: \(setup_slack_all\|hold_slack_all\|insertion_max_ps\|skew_ps\)" $(ECO_FLAT_DIR)/$(1)_$(2).log
+endef
+$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call eco_flat_template,$(mode),$(corner)))))
+
+eco-flat-timing: $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO_FLAT_DIR)/$(mode)_$(corner).summary))
+	@python3 scripts/flat_check.py $(ECO_FLAT_DIR)
+
+# Activity of the patched bench on the release 1.1 top's routed netlist
+$(ECO_POWER_DIR)/activity.hash: STAMP_TEXT = $(POWER_RUNS) $(LIBS_TYPICAL)
+$(ECO_POWER_DIR)/activity.hash: tools/power_activity.sh $(ECO_SRC)/ready $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v \
+  tests/power/power_tb.sv tests/power/netlist.vlt tests/power/cell_models.py tests/power/routed_tile.py FORCE
+	$(stamp)
+$(ECO_POWER_DIR)/activity.log: $(ECO_POWER_DIR)/activity.hash
+	@echo "power: activity of $(POWER_RUNS) on the release 1.1 top"
+	@tools/power_activity.sh --top $(ECO_TOP_DIR)/final.v --tile $(TILE_DIR)/final.v --libs "$(LIBS_TYPICAL)" \
+	  --bench-list $(ECO_SRC)/firebrat_tb.f --jobs $(NUM_THREADS) --build $(ECO_POWER_DIR) $(POWER_RUNS) > $@.new 2>&1 \
+	  || (tail -30 $@.new; exit 1)
+	@mv $@.new $@
+	@grep "^Built in\|^Window of\|^Activity from" $@
+
+# Standard-cell power of each run at the typical corner
+define eco_power_run_template
+$(ECO_POWER_DIR)/$(1).power.hash: STAMP_TEXT = $(LIBS_TYPICAL) $(CELL_LEFS)
+$(ECO_POWER_DIR)/$(1).power.hash: flow/power_ratio.tcl $(ECO_POWER_DIR)/activity.log $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v \
+  $(ECO_TOP_DIR)/final.spef $(TILE_DIR)/final.spef $(SDC_$(TOP)) $(SRAM_LEF) $(SRAM_LIB) FORCE
+	$$(stamp)
+$(ECO_POWER_DIR)/$(1).power.rpt: $(ECO_POWER_DIR)/$(1).power.hash
+	@echo "power: run $(1) on the release 1.1 top"
+	@rm -f $$@
+	@$(POWER_SESSION) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) SRAM=$(SRAM) \
+	  TOP_NETLIST=$(ECO_TOP_DIR)/final.v TILE_NETLIST=$(TILE_DIR)/final.v \
+	  TOP_SPEF=$(ECO_TOP_DIR)/final.spef TILE_SPEF=$(TILE_DIR)/final.spef RUN=$(1) \
+	  ACTIVITY_INFO=$(ECO_POWER_DIR)/$(1).activity.txt POWER_REPORT=$$@ \
+	  $(LAYOUT_RUN) flow/power_ratio.tcl > $(ECO_POWER_DIR)/$(1).power.log 2>&1 || (tail -30 $(ECO_POWER_DIR)/$(1).power.log; rm -f $$@; exit 1)
+endef
+$(foreach run,$(POWER_RUNS),$(eval $(call eco_power_run_template,$(run))))
+
+eco-power-ratio: $(foreach run,$(POWER_RUNS),$(ECO_POWER_DIR)/$(run).power.rpt)
+	python3 scripts/power_ratio.py --full $(ECO_POWER_DIR)/workload.power.rpt --partial $(ECO_POWER_DIR)/partial.power.rpt \
+	  --idle $(ECO_POWER_DIR)/idle.power.rpt
+
+# Run every own check on the release 1.1 top, each to the end, and fail afterwards if any failed
+# The four-state runs of the RTL take the patched top modules in place of the frozen ones.
+eco-own-checks: $(ECO_SRC)/ready
+	@mkdir -p $(ECO_OWN_OUT)
+	@rm -f $(ECO_OWN_OUT)/failed
+	@echo "own checks, release 1.1: flat timing, insertion delay and skew"
+	@$(MAKE) eco-flat-timing > $(ECO_OWN_OUT)/flat.log 2>&1 || echo flat >> $(ECO_OWN_OUT)/failed
+	@tail -3 $(ECO_OWN_OUT)/flat.log
+	@echo "own checks, release 1.1: idle and partial-load power against full load"
+	@$(MAKE) eco-power-ratio > $(ECO_OWN_OUT)/power.log 2>&1 || echo power >> $(ECO_OWN_OUT)/failed
+	@tail -4 $(ECO_OWN_OUT)/power.log
+	@echo "own checks, release 1.1: clock-gated flops"
+	@python3 scripts/gated_share.py $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v $(CHECK_LIBS) --top $(TOP) \
+	  > $(ECO_OWN_OUT)/gated.log 2>&1 || echo gated >> $(ECO_OWN_OUT)/failed
+	@tail -2 $(ECO_OWN_OUT)/gated.log
+	@echo "own checks, release 1.1: SLVT share"
+	@python3 scripts/vt_share.py $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v > $(ECO_OWN_OUT)/vt.log 2>&1 || echo vt >> $(ECO_OWN_OUT)/failed
+	@tail -2 $(ECO_OWN_OUT)/vt.log
+	@echo "own checks, release 1.1: scan shift through every chain of the top"
+	@cp $(ECO_TOP_DIR)/final.v $(ECO_OWN_OUT)/$(TOP)_eco_final.v
+	@cp $(TILE_DIR)/final.v $(ECO_OWN_OUT)/$(TILE)_final.v
+	@tools/scan_shift.sh $(ECO_OWN_OUT)/$(TOP)_eco_final.v $(ECO_OWN_OUT)/$(TILE)_final.v > $(ECO_OWN_OUT)/scan_top.log 2>&1 \
+	  || echo scan_top >> $(ECO_OWN_OUT)/failed
+	@tail -2 $(ECO_OWN_OUT)/scan_top.log
+	@echo "own checks, release 1.1: four-state reset of the patched RTL and of the synthesized and routed netlists"
+	@tools/four_state.sh $(addprefix --replace ,$(ECO_RTL_TOP)) > $(ECO_OWN_OUT)/four_state_top_rtl.log 2>&1 \
+	  || echo four_state_top_rtl >> $(ECO_OWN_OUT)/failed
+	@tail -1 $(ECO_OWN_OUT)/four_state_top_rtl.log
+	@cp $(ECO_TOP_DIR)/synth.v $(ECO_OWN_OUT)/$(TOP)_eco_synth.v
+	@cp $(TILE_DIR)/synth.v $(ECO_OWN_OUT)/$(TILE)_synth.v
+	@tools/four_state.sh --netlist $(ECO_OWN_OUT)/$(TOP)_eco_synth.v --netlist $(ECO_OWN_OUT)/$(TILE)_synth.v \
+	  > $(ECO_OWN_OUT)/four_state_top_synth.log 2>&1 || echo four_state_top_synth >> $(ECO_OWN_OUT)/failed
+	@tail -1 $(ECO_OWN_OUT)/four_state_top_synth.log
+	@tools/four_state.sh --netlist $(ECO_OWN_OUT)/$(TOP)_eco_final.v --netlist $(ECO_OWN_OUT)/$(TILE)_final.v \
+	  > $(ECO_OWN_OUT)/four_state_top.log 2>&1 || echo four_state_top >> $(ECO_OWN_OUT)/failed
+	@tail -2 $(ECO_OWN_OUT)/four_state_top.log
+	@echo "own checks, release 1.1: top floorplan and scan plan"
+	@python3 scripts/check_floorplan.py --level top --def $(ECO_TOP_DIR)/final.def --settings flow/$(TOP).tcl \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS_DIR)/$(TILE).lef) \
+	  > $(ECO_OWN_OUT)/floorplan_top.log 2>&1 || echo floorplan_top >> $(ECO_OWN_OUT)/failed
+	@tail -1 $(ECO_OWN_OUT)/floorplan_top.log
+	@if [ -s $(ECO_OWN_OUT)/failed ]; then echo "own checks of release 1.1 failed: $$(tr '\n' ' ' < $(ECO_OWN_OUT)/failed)"; exit 1; fi
+	@echo "own checks, release 1.1: all passed"
