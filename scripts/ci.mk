@@ -5,7 +5,7 @@ CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
 CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
+.PHONY: ci ci-signoff ci-eco ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
 
 # Bench and design checks of both levels
 ci-signoff:
@@ -13,6 +13,14 @@ ci-signoff:
 	signoff run signoff/$(TILE).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TILE)
 	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)"
 	signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)
+
+# Release 1.1: the patched sources and their bench under the locked limits
+CI_ECO_CHECKS ?= lock,design,bench
+ci-eco:
+	@echo "ci: release 1.1 sources"
+	$(MAKE) eco-src
+	@echo "ci: signoff $(CI_ECO_CHECKS) on $(TOP)-eco"
+	signoff run signoff/$(TOP)_eco.toml --only $(CI_ECO_CHECKS) --out $(CI_OUT)/signoff/$(TOP)_eco
 
 # Constraint coverage, supplies and macros of a placed level
 # A constraint that matches nothing shows only as a warning when the SDC is read, so the log is searched.
@@ -96,5 +104,5 @@ ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q model
 
-ci: ci-signoff ci-unit ci-flow ci-early ci-floorplan ci-model
+ci: ci-signoff ci-eco ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"
