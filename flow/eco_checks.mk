@@ -107,3 +107,25 @@ eco-own-checks: $(ECO_SRC)/ready
 	@tail -1 $(ECO_OWN_OUT)/floorplan_top.log
 	@if [ -s $(ECO_OWN_OUT)/failed ]; then echo "own checks of release 1.1 failed: $$(tr '\n' ' ' < $(ECO_OWN_OUT)/failed)"; exit 1; fi
 	@echo "own checks, release 1.1: all passed"
+
+# Views of the release 1.1 top for chip integration, one session a corner
+ECO_VIEWS_OUT := $(ECO_TOP_DIR)/views
+.PHONY: eco-views
+$(ECO_VIEWS_OUT)/views.hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS)
+$(ECO_VIEWS_OUT)/views.hash: flow/abstract.tcl $(FLOW_COMMON) flow/$(TOP).tcl $(SDC_$(TOP)) $(ECO_TOP_DIR)/final.odb FORCE
+	$(stamp)
+$(ECO_TOP_DIR)/abstract.sdc: $(SDC_$(TOP))
+	grep -v set_driving_cell $< > $@
+define eco_view_template
+$(ECO_VIEWS_OUT)/$(TOP)_$(1).lib: $(ECO_VIEWS_OUT)/views.hash $(ECO_TOP_DIR)/abstract.sdc
+	@mkdir -p $(ECO_VIEWS_OUT)
+	@echo "layout: $(TOP) release 1.1 view at $(1)"
+	@DESIGN=$(TOP) BUILD_DIR=$(ECO_TOP_DIR) STAGE_IN=$(ECO_TOP_DIR)/final.odb STAGE_OUT=$(ECO_VIEWS_OUT)/$(TOP)_$(1) SDC=$(SDC_$(TOP)) \
+	  VIEW_CORNER=$(1) CORNER_LIBS="$(2)" VIEW_SDC=$(ECO_TOP_DIR)/abstract.sdc ROUTED=1 \
+	  MACRO_LEFS="$(TOP_LATE_LEFS)" MACRO_LIBS="$(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_$(1).lib" \
+	  $(LAYOUT_RUN) flow/abstract.tcl > $(ECO_VIEWS_OUT)/$(TOP)_$(1).log 2>&1 || (tail -30 $(ECO_VIEWS_OUT)/$(TOP)_$(1).log; exit 1)
+endef
+$(eval $(call eco_view_template,ss,$(LIBS_SLOW)))
+$(eval $(call eco_view_template,tt,$(LIBS_TYPICAL)))
+$(eval $(call eco_view_template,ff,$(LIBS_FAST)))
+eco-views: $(foreach corner,ss tt ff,$(ECO_VIEWS_OUT)/$(TOP)_$(corner).lib)
