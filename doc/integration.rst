@@ -335,6 +335,58 @@ The reset pins are asynchronous and have no budget outside the block. Inside, ea
 period of its clock up to its synchronizer. The handshakes on the register, ingress and egress
 ports are described in the interface specification.
 
+Timing exceptions
+-----------------
+
+The delivered SDC files are written by the timing tool, which drops the comments of the project's
+constraints. The table gives every exception in them with its reason. The same exceptions stand in
+both modes of the top, and the tile has none apart from the scan enable's case analysis in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``set_max_delay 909 -ignore_clock_latency -from rst_core_n``
+     - both
+     - The pin is asynchronous and enters a two-flop synchronizer in the ``clk_core`` domain. The bound
+       keeps the wire to the synchronizer within one period, so the synchronizer's settling time is
+       not eaten by the route.
+   * - ``set_false_path -hold -from rst_core_n``
+     - both
+     - A hold check means nothing for an asynchronous pin, which the synchronizer samples.
+   * - ``set_max_delay 1667 -ignore_clock_latency -from rst_fab_n``
+     - both
+     - The same for the fabric reset pin, bounded to one ``clk_fab`` period.
+   * - ``set_false_path -hold -from rst_fab_n``
+     - both
+     - As for ``rst_core_n``.
+   * - ``set_max_delay 909 -ignore_clock_latency -from clk_fab -to clk_core``
+     - both
+     - The clocks are asynchronous. Every path between them is a handshake toggle or reset flag into a
+       synchronizer, or a bus held stable until a synchronized toggle qualifies it. One ``clk_core``
+       period bounds the skew between the bits of a held bus and keeps each toggle's wire short.
+   * - ``set_false_path -hold -from clk_fab -to clk_core``
+     - both
+     - Hold between asynchronous clocks has no meaning. The held buses are stable for several cycles
+       of the receiving clock before they are sampled.
+   * - ``set_max_delay 909 -ignore_clock_latency -from clk_core -to clk_fab``
+     - both
+     - As above, for toggles, reset flags, the tiles' busy bits, the egress region descriptors and the
+       tiles' read data into the fabric domain.
+   * - ``set_false_path -hold -from clk_core -to clk_fab``
+     - both
+     - As above.
+   * - ``set_max_delay 1667 -ignore_clock_latency -from scan_en -to clk_fab``
+     - functional
+     - ``scan_en`` is timed on ``clk_core`` and is a static level in functional mode. Into fabric flops it
+       is bounded to one fabric period from its port, since the crossing bound would only measure the
+       ``clk_core`` reference latency.
+   * - ``set_case_analysis 1 scan_en``
+     - shift
+     - Holds every flop on its scan input and opens every clock gate, so shift times only the chains.
+
 Resets
 ------
 
