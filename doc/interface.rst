@@ -110,14 +110,12 @@ word ends a block and the next region is with the packer, so a region can carry 
 load. A block leaves as soon as it ends if the next region is with the packer, and otherwise as soon as
 that region comes back. While ``EGR_PAUSE`` is clear, the reader sends the words of the regions that
 the fabric owns on consecutive ``clk_fab`` cycles, across region boundaries too. With all four regions
-owned by the fabric (``EGR_STATUS`` = 0xF), clearing ``EGR_PAUSE`` therefore sends 256 words on 256
-consecutive cycles, followed without a gap by any region handed over meanwhile. A ``CTRL`` write that
-sets ``EGR_PAUSE`` stops the stream after the word in flight, and clearing it resumes with the next
-word.
-
-A region returns to the packer once its last word has been read. With the link and tile 7 idle, a
-block that ends in region r is on the port within 40 ``clk_core`` and 10 ``clk_fab`` cycles, and its
-region's bit in ``EGR_STATUS`` falls within 10 ``clk_fab`` cycles after its last word.
+owned by the fabric (``EGR_STATUS`` = 0xF), clearing ``EGR_PAUSE`` therefore sends the words of all
+four regions on consecutive cycles, followed without a gap by any region handed over meanwhile. With
+blocks of 128 samples or more each region holds 64 words, so that is 256 words on 256 cycles. A
+``CTRL`` write that sets ``EGR_PAUSE`` stops the stream after at most two more words, those whose
+reads had started, and clearing it resumes with the next word. A region returns to the packer once
+its last word has been read.
 
 Top registers
 -------------

@@ -70,8 +70,8 @@ The fabric writes frames into the ingress SRAMs at up to two samples per fabric 
 cycle (1.1 Gsample/s) into tile 0, adding the tags from the frame registers. The ring runs from tile 0
 to tile 7. Tile 7 feeds the egress packer, which writes one word every two compute cycles, or more often when
 blocks of odd length leave half-empty words. The egress reader streams one word per fabric cycle,
-across region boundaries without a gap, which is faster than the packer fills except with odd blocks
-shorter than 11 samples (see Egress). The egress port has no ready
+across region boundaries without a gap, which keeps up with the packer except with odd blocks shorter
+than 11 samples (see Egress). The egress port has no ready
 input. Setting ``EGR_PAUSE`` stops the stream, after which the packer stops returning credits to tile 7
 once its free space is used, so the ring backs up without loss.
 
@@ -381,7 +381,9 @@ packs DATA and EOB samples two to a word, the earlier in bits 63 to 32. A word t
 one sample has zero in its second half, and the next block starts in a new word. For each word written,
 the packer also records in the region's block-end map, of one flop per word, whether the word ends a
 block. The map and the region's last-word index form the region's descriptor, which belongs to the
-region's owner in the same way as the SRAM words.
+region's owner in the same way as the SRAM words. The descriptor flops have no reset, so that a core
+reset cannot change a descriptor while the reader still uses it. Every map bit of a word is written
+with the word, and the index when the region is handed over, so no old value is ever read.
 
 The packer fills one region at a time and hands it to the fabric in two cases.
 
@@ -401,16 +403,20 @@ The reader streams the words of the region that it owns on ``egr_data``, one per
 ``EGR_PAUSE`` is clear, and marks every word whose map bit is set with ``egr_last``. It reads the next
 region's first word in the cycle after the current region's last word whenever it already owns the
 next region at that point, so words leave on consecutive fabric cycles across region boundaries. It
-returns each region in the cycle in which the SRAM reads its last word. A region that arrives while
-the reader waits starts within two fabric cycles of its request leaving the synchronizer.
+takes each word's map bit in the cycle in which it issues the word's read, and returns the region in
+the cycle in which the SRAM reads its last word. A region that arrives while the reader waits starts
+within two fabric cycles of its request leaving the synchronizer, and its first read issues no
+earlier than the cycle after that.
 
 Each handover takes a round trip of about eight ``clk_core`` and six ``clk_fab`` cycles (17 ns): the
 returned region's acknowledge through the core's three-flop synchronizer, the packer's decision, and
 the request through the fabric's three-flop synchronizer. With four regions this round trip lies
 beside the reader's work, not in its path. The packer only waits when all four regions are with the
-fabric, and the reader then has up to 256 words to stream without a gap. The port therefore carries
-0.6 words per ns whenever words are waiting, and the reader is never what holds the ring back while the
-ring needs at most that.
+fabric, which needs a full region, so the reader then has at least 64 words to stream without a gap
+while the round trip runs. The port therefore carries 0.6 words per ns whenever words wait in regions
+that the fabric owns, and the reader is never what holds the ring back while the ring needs at most
+that. Only from idle, with very short blocks, can the reader wait a few cycles for a region that is
+still being filled.
 
 The ring delivers 1.1 samples per ns. A block of L samples needs L / 2 words when L is even and
 (L + 1) / 2 when L is odd, because its last word then holds one sample. Even blocks need 0.55 words
@@ -436,7 +442,12 @@ acknowledge toggle pair.
 Each toggle synchronizer has three flops, one more than the in-reset flag synchronizers, so a domain
 always sees the other's reset no later than the toggle changes that the reset causes. With equal
 depths the core could see a half's request withdrawn a cycle before it saw the fabric's reset, and
-take the stale half again. The SRAM contents cross inside the macro, and the owner's descriptor
+take the stale half again. Because the core returns its end of each pair one ``clk_core`` cycle after
+it raises its flag, a request toggle that a core reset returns to idle can still show at the reader's
+synchronizer one fabric edge before the reader sees the core in reset, when the two synchronizers
+resolve a cycle apart. The reader issues the first read of a region no earlier than the edge after it
+sees the request, so the reset comes first and no word of the returned region leaves. The SRAM
+contents cross inside the macro, and the owner's descriptor
 is held stable while the other side reads it. For an egress region the descriptor is the last-word index and the block-end map, which the packer
 writes only while it owns the region. Configuration accesses cross through ``cfg_bridge`` as
 a held bus qualified by a synchronized toggle, and are applied to one tile, or to all eight as a
@@ -480,7 +491,7 @@ alone at power-up, when their flags and acknowledges start unknown.
 
 A core reset alone resets the tiles (stream, kernel state and configuration), the feeder, the packer
 and the core side of the bridge. The fabric returns every ingress half to itself with its contents
-discarded, abandons the egress region it is reading and takes every region back, and answers register accesses that need the core
+discarded, abandons the egress region it is reading and returns every region to the packer, and answers register accesses that need the core
 with ``reg_err``. Ingress writes are dropped and counted while it sees the core in reset.
 
 A fabric reset alone resets the register block, the writer, the reader and the fabric side of the
@@ -489,12 +500,13 @@ bridge. While the core sees the fabric in reset it also holds its own stream res
 Software reprograms the tiles after either reset.
 
 After either reset the writer and feeder start again at ingress half 0 and the packer and reader at
-egress region 0, so halves and regions are drained in the order in which they were filled. A half or
-region handed over just before a fabric reset may
+egress region 0, so halves and regions are drained in the order in which they were filled. An ingress
+half handed over just before a fabric reset may
 still be drained in the cycles before the core sees the flag. Its data is complete, and the core then
 discards it with the rest of the stream state. A request made after the fabric saw the core leave
-reset can reach the core in its last reset cycles. It is kept, and the half is drained after the
-reset. A reset pin asserted again while its own reset sequence runs starts the sequence again.
+reset, an ingress half or a configuration access, can reach the core in its last reset cycles. It is
+kept, because the core's reset returns only the core's own end of each toggle pair to idle, and the
+half is drained or the access applied after the reset. A reset pin asserted again while its own reset sequence runs starts the sequence again.
 
 No port accepts a transfer while the logic behind it is in reset. The outcome of each access during
 and right after a reset is given in the interface specification.
