@@ -240,4 +240,5 @@ include flow/signoff.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/eco_source.mk
+include flow/eco.mk
 include flow/eco_checks.mk

@@ -1,0 +1,139 @@
+# ECO stage helpers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set eco_patch_dir $::env(ECO_PATCH_DIR)
+set eco_flow_dir [file dirname [file normalize [info script]]]
+
+# Read a tab-separated file of the patch folder
+proc eco_read {name} {
+  global eco_patch_dir
+  set rows [list]
+  set handle [open [file join $eco_patch_dir $name]]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend rows [split $line "\t"]
+    }
+  }
+  close $handle
+  return $rows
+}
+
+# Find an instance or stop
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+# Find a pin of an instance or stop
+proc eco_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin on [$inst getName]"
+  }
+  return $iterm
+}
+
+# Escape bus brackets as the database stores names
+proc eco_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+# Driver of a net, or NULL
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Centre of a pin or port in database units
+proc eco_pin_point {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Instances that the patch added: every cell with the eco prefix, and the added registers and clock gates
+proc eco_new_insts {} {
+  set names [dict create]
+  foreach row [eco_read patch.txt] {
+    if {[lindex $row 0] in {add_register add_gate add_cell}} {
+      dict set names [lindex $row 1] 1
+    }
+  }
+  set insts [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match eco_* $name] || [dict exists $names [string map {"\\" ""} $name]]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Lock every placed cell but the given ones around a legalization, so that only those move
+proc eco_legalize {movable} {
+  set keep [dict create]
+  foreach inst $movable {
+    dict set keep $inst 1
+  }
+  set locked [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $keep $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Report worst slack overall and on the paths through the patched cells, at both corners
+proc eco_report_timing {stage} {
+  set new_pins [list]
+  foreach inst [eco_new_insts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend new_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set through [get_pins -quiet $new_pins]
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set name [expr {$delay eq "max" ? "setup" : "hold"}]
+      set paths [find_timing_paths -path_delay $delay -scene $corner -group_path_count 1]
+      set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      set changed_paths [find_timing_paths -through $through -path_delay $delay -scene $corner -group_path_count 1]
+      set changed [tcl::mathfunc::min {*}[lmap path $changed_paths {get_property $path slack}] 1e9]
+      puts [format "eco: %s %s worst %s slack %.1f ps, on changed paths %.1f ps" $stage $corner $name $worst $changed]
+    }
+  }
+}
+
+# Note a net whose pins change, so that the route stage takes its old wires off
+set eco_touched [dict create]
+proc eco_touch {net} {
+  global eco_touched
+  if {$net ne "NULL"} {
+    dict set eco_touched [$net getName] 1
+  }
+}
+
+# Save the stage as database, DEF and netlist, with the nets it changed
+proc eco_save {} {
+  global eco_flow_dir eco_touched
+  set handle [open $::env(STAGE_OUT).nets w]
+  puts $handle [join [dict keys $eco_touched] "\n"]
+  close $handle
+  write_verilog $::env(STAGE_OUT).v
+  uplevel #0 [list source [file join $eco_flow_dir save.tcl]]
+}

@@ -1,0 +1,186 @@
+# ECO repair and routing
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open_top.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+set_propagated_clock [all_clocks]
+set_dont_use $clock_dont_use
+set reports $::env(STAGE_OUT)
+
+# Nets that the earlier stages changed
+set changed_nets [dict create]
+foreach stage {1_patch 3_clock 4_scan} {
+  set handle [open [file join $::env(BUILD_DIR) $stage.nets]]
+  foreach name [split [read $handle] "\n"] {
+    if {$name ne ""} {
+      dict set changed_nets $name 1
+    }
+  }
+  close $handle
+}
+
+# Hold every 1.0 cell and every unchanged net, so that repair only adds cells on the changed nets
+set new_insts [eco_new_insts]
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new $inst 1
+  foreach iterm [$inst getITerms] {
+    eco_touch [$iterm getNet]
+  }
+}
+set held_insts [list]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets [list]
+foreach net [$block getNets] {
+  if {![dict exists $changed_nets [$net getName]] && ![dict exists $eco_touched [$net getName]] \
+      && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: held [llength $held_insts] cells and [llength $held_nets] nets during repair"
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts $inst 1
+}
+
+# Route globally, then repair setup at the slow corner and hold at both
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+global_route -start_incremental -congestion_report_file $reports.congestion_start.rpt
+estimate_parasitics -global_routing
+eco_report_timing groute
+set_opt_config -copy_registers off -close_reachable $close_reachable
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the repair's buffers with the new cells, every 1.0 cell locked
+set movable $new_insts
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts $inst]} {
+    lappend movable $inst
+  }
+}
+puts "eco: repair added [expr {[llength $movable] - [llength $new_insts]}] cells"
+eco_legalize $movable
+
+# Take the old wires off every changed net
+foreach inst $movable {
+  foreach iterm [$inst getITerms] {
+    eco_touch [$iterm getNet]
+  }
+}
+set rerouted 0
+dict for {name value} [dict merge $changed_nets $eco_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+set congestion $reports.congestion.rpt
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow 0
+if {[file exists $congestion]} {
+  set overflow [regexp -all -line {^violation type} [read [open $congestion]]]
+}
+puts "eco: $overflow gcell edges overflow after the incremental global route"
+
+# Release the held cells and nets
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+estimate_parasitics -global_routing
+eco_report_timing repair
+
+# Fill the rows first, so that the router sees the fill cells
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Keep vias off the SRAM pin edges while routing
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set keepout [expr {round($sram_pin_keepout * $dbu)}]
+set keepouts [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set pin_boxes [list]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set pins_left [tcl::mathfunc::min {*}[lmap box $pin_boxes {lindex $box 0}]]
+  set pins_right [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 2}]]
+  set pins_bottom [tcl::mathfunc::min {*}[lmap box $pin_boxes {lindex $box 1}]]
+  set pins_top [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 3}]]
+  set body [$inst getBBox]
+  if {$pins_left - [$body xMin] < [$body xMax] - $pins_right} {
+    set strip [list [expr {$pins_left - $keepout}] $pins_bottom $pins_left $pins_top]
+  } else {
+    set strip [list $pins_right $pins_bottom [expr {$pins_right + $keepout}] $pins_top]
+  }
+  foreach layer_name $sram_pin_keepout_layers {
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$strip]
+  }
+}
+
+# Route in detail, and route again the nets whose pins the router could not reach
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  return [regexp -all -line {^violation type} [read [open $report]]]
+}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set failed [catch {detailed_route -output_drc $reports.drc.rpt -verbose 1} message]
+  if {!$failed} {
+    break
+  }
+  puts "eco: detailed route stopped: $message"
+  set unreachable [regexp -all -inline {net ([^ ,:]+)} $message]
+  if {![string match *DRT-1231* $message] || [llength $unreachable] == 0} {
+    error $message
+  }
+  foreach {match name} $unreachable {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: took the wires off $name"
+    }
+  }
+}
+puts "eco: [count_markers $reports.drc.rpt] router violations left"
+
+# Repair antennas where the new wires break the rule, and route the diodes in
+set antennas [check_antennas]
+puts "eco: $antennas antenna violations after routing"
+if {$antennas > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $reports.drc.rpt -verbose 1
+  puts "eco: [check_antennas] antenna violations and [count_markers $reports.drc.rpt] router violations after antenna repair"
+}
+
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
+eco_save
