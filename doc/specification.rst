@@ -468,7 +468,9 @@ idle while it sees the flag, and returns an acknowledge two flops after its sync
 its flops after the flag. Once its pin is high, the domain in reset drops its flag when the
 acknowledge arrives (through two flops), waits for the acknowledge to fall, and holds its internal
 reset for two more cycles before it leaves reset. A reset pulse of any length therefore ends only
-when both ends of every toggle pair are idle and every toggle synchronizer has settled. The extra two cycles matter because two synchronizers that see inputs
+when the domain's own ends of every toggle pair are idle and its synchronizers of the other domain's
+toggles have settled, apart from a request that the other domain issued after it stopped seeing the
+flag, which is kept. The extra two cycles matter because two synchronizers that see inputs
 change on one edge can resolve a cycle apart.
 
 After a fabric reset of at least five ``clk_fab`` cycles, the flag falls at the third ``clk_fab`` edge
@@ -503,7 +505,9 @@ After either reset the writer and feeder start again at ingress half 0 and the p
 egress region 0, so halves and regions are drained in the order in which they were filled. An ingress
 half handed over just before a fabric reset may
 still be drained in the cycles before the core sees the flag. Its data is complete, and the core then
-discards it with the rest of the stream state. A request made after the fabric saw the core leave
+discards it with the rest of the stream state. In the same way, after the core's reset pin falls the
+reader can still send words of the cut stream, including a region handed over just before the reset,
+until it sees the core's flag (see the egress row of the reset table in the interface specification). A request made after the fabric saw the core leave
 reset, an ingress half or a configuration access, can reach the core in its last reset cycles. It is
 kept, because the core's reset returns only the core's own end of each toggle pair to idle, and the
 half is drained or the access applied after the reset. A reset pin asserted again while its own reset sequence runs starts the sequence again.
@@ -514,8 +518,9 @@ and right after a reset is given in the interface specification.
 Protocol models
 ---------------
 
-Two Murphi models check the link and handover protocol and the sequencer before and beside the RTL.
-You run them with ``make model``, outside CI, in about half a minute.
+Three Murphi models check the link and ingress handover, the sequencer and the egress region handover
+before and beside the RTL. You run them with ``make model``, outside CI, in about two and a half
+minutes on two threads.
 
 * The link model has a sender, a receiver with a 2-entry FIFO and its credits, the registered credit
   return, a tile in each of the three modes, a downstream that stalls at will, and the handover of two
@@ -527,11 +532,38 @@ You run them with ``make model``, outside CI, in about half a minute.
   decisions not yet applied. It checks that no step fires without its sample, credit or slot, that no
   sample is consumed twice or skipped, and that the pipeline cannot deadlock. Without the bypass it
   fails in five cycles.
+* The egress model has three regions of two words, a packer that writes a word, or a word that ends a
+  block, at any core edge and hands regions over by the rules in Egress, a reader that sends one word
+  a fabric edge with the gapless start, ``EGR_PAUSE`` at will, toggle synchronizers of three flops and
+  flag synchronizers of two, any one of which can resolve a cycle late, and either domain's reset at
+  any step. It checks that a region has one owner at most and is written and read only by its owner,
+  that each word's block-end mark and the region's last-word index are read as written, that words
+  leave in order with none lost or repeated apart from those a reset discards, that no acknowledge
+  comes for a region the packer holds and no request is withdrawn while the fabric holds it, and that
+  from every reachable state the written words can still leave once resets and pauses stop.
 
-The models leave out the egress handover, the configuration bridge, FILL and CMT samples, frames
+The models leave out the configuration bridge, the configuration bridge, FILL and CMT samples, frames
 longer than one half, two-result steps and the kernel table. The both-mode order rule is not model
 checked, and rests on the testbench. The link model found the two faults that the reset rules above
-now prevent: a reset racing a handover toggle, and a half pointer kept through a core reset.
+now prevent: a reset racing a handover toggle, and a half pointer kept through a core reset. The egress
+model fails, as it should, on a packer that writes a region before its acknowledge, a reader that
+returns a region early, a block end handed over only in the cycle in which it is written, a region
+pointer kept through a reset and toggle synchronizers as short as the flag's (``make model-bad``). It
+leaves out the fourth region, the 64-word size, the SRAM read latency, packing two samples to a word,
+the status and interrupt bits, and a reset pin asserted again during its own sequence.
+
+Writing the egress model settled these rules, which the RTL follows.
+
+* A region whose request equals its acknowledge is with the packer. The fabric owns it only while its
+  request differs and the fabric does not see the core in reset.
+* The packer and the reader act on values registered before each edge, and a reset seen at an edge
+  overrides that edge's action.
+* When the next region comes back, the packer can hand the open region over and write the next word
+  into the returned region at the same edge.
+* The reader takes a word, its block-end mark and the region's last-word index together, and returns
+  the region at the edge at which the SRAM reads the last word.
+* Block-end marks and last-word indexes have no reset. They must stay stable through the cycles in
+  which the reader still streams after the core's reset pin falls.
 
 Size
 ----
