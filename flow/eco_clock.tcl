@@ -44,6 +44,20 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# Leaves that already clock gates, where a new gate joins its clock at the depth of its siblings
+proc gate_leaves {leaves} {
+  set result [list]
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend result $net
+        break
+      }
+    }
+  }
+  return $result
+}
+
 # Net of a leaf whose driver lies nearest to a point
 proc nearest_leaf {leaves x y} {
   set best ""
@@ -86,6 +100,9 @@ foreach row [eco_read clocks.txt] {
   if {[dict exists $new_gates $target] || [llength $leaves] == 0} {
     set leaves [list $root]
   }
+  if {[string match ICG* [[$inst getMaster] getName]] && [llength [gate_leaves $leaves]] > 0} {
+    set leaves [gate_leaves $leaves]
+  }
   lassign [eco_pin_point [eco_iterm $inst CLK]] x y
   lassign [nearest_leaf $leaves $x $y] net distance
   set clock_pin [eco_iterm $inst CLK]
@@ -95,15 +112,25 @@ foreach row [eco_read clocks.txt] {
   }
   $clock_pin connect $net
   eco_touch $net
+
+  # Free the data and scan nets of a register on a new branch for hold repair
+  foreach pin {D SI QN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      eco_touch [$iterm getNet]
+    }
+  }
   set farthest [expr {max($farthest, $distance / double($dbu))}]
   incr joined
 }
 puts [format "eco: joined %d registers and clock gates to their trees, the farthest %.1f um from its leaf driver" $joined $farthest]
 
-# Buffer each added clock gate's output, since the tree builder's own checks want a tree under every gate
+# Buffer each added clock gate's output, since the tree builder's own checks want a tree under every gate,
+# and move the gate beside its registers
 set buffers [list]
 foreach name [dict keys $new_gates] {
-  set net [[eco_iterm [eco_inst $name] GCLK] getNet]
+  set gate [eco_inst $name]
+  set net [[eco_iterm $gate GCLK] getNet]
   set registers [expr {[llength [$net getITerms]] - 1}]
   set cell [expr {$registers <= $clock_small_registers ? $clock_small_buffer : [lindex $clock_buffers end]}]
   set sum_x 0
@@ -122,7 +149,8 @@ foreach name [dict keys $new_gates] {
   }
   $buffer_inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $buffer_inst setPlacementStatus PLACED
-  lappend buffers $buffer_inst
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  lappend buffers $buffer_inst $gate
   puts "eco: buffered $name with $cell for $registers registers"
 }
 if {[llength $buffers] > 0} {

@@ -194,6 +194,67 @@ class Netlist:
         return frozenset(boundary)
 
 
+# Structure of a cone, with buffers, inverter pairs, sizes and threshold voltages left out
+
+SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d")
+
+
+def cell_class(cell_name):
+    match = re.match(r"^(\w+?)x\d+(p\d+)?(f|DC)?_ASAP7_75t_\w+$", cell_name)
+    return match.group(1) if match else cell_name
+
+
+class Shapes:
+    """Numbers equal cone structures alike across both netlists."""
+
+    def __init__(self):
+        self.numbers = {}
+        self.inverse = {}
+
+    def number(self, shape):
+        return self.numbers.setdefault(shape, len(self.numbers))
+
+    def of(self, netlist, node, point, memo):
+        if node in memo:
+            return memo[node]
+        memo[node] = self.number(("loop", node))
+        if node < 4:
+            result = self.number(("const", node))
+        else:
+            driver = netlist.drivers.get(node)
+            if driver is None:
+                result = self.number(("undriven",))
+            elif driver[0] == "port":
+                result = self.number(("port", driver[1]))
+            else:
+                index = driver[1]
+                kind = netlist.kind(index)
+                if kind != "logic":
+                    result = self.number(point(index, driver[2], kind))
+                else:
+                    cell = netlist.cell_of(index)
+                    buffer = cell.buffer_kind()
+                    inputs = [(pin, netlist.pin_node(index, pin)) for pin in sorted(cell.inputs())]
+                    shapes = [(pin, self.of(netlist, input_node, point, memo) if input_node is not None else -1)
+                              for pin, input_node in inputs]
+                    name = cell_class(netlist.leaf(index)[1])
+                    if buffer is not None and not buffer[2]:
+                        result = shapes[0][1]
+                    elif buffer is not None:
+                        result = self.number(("not", shapes[0][1]))
+                        pair = self.inverse.get(shapes[0][1])
+                        if pair is not None:
+                            result = pair
+                        else:
+                            self.inverse[result] = shapes[0][1]
+                    elif SYMMETRIC.match(name):
+                        result = self.number((name, driver[2], tuple(sorted(value for _, value in shapes))))
+                    else:
+                        result = self.number((name, driver[2], tuple(shapes)))
+        memo[node] = result
+        return result
+
+
 def main():
     parser = argparse.ArgumentParser(description="Netlist patch from a routed netlist to a resynthesized one")
     parser.add_argument("--old", required=True, help="routed netlist of the database")
@@ -322,7 +383,12 @@ def main():
     for key in [key for key in new_sinks if key[0] == "port" and key[1].startswith("scan_out")]:
         del new_sinks[key]
 
-    # Decide which sinks to rebuild
+    # Decide which sinks to rebuild, keeping those whose cone has the same structure in both
+    sys.setrecursionlimit(200000)
+    shapes = Shapes()
+    old_memo = {}
+    new_memo = {}
+    kept_alike = collections.Counter()
     changed_points = {("reg", key, "QN") for key in changed_module | set(added)}
     changed_points |= {("reg", key, "Q") for key in changed_module | set(added)}
     rebuild = {}
@@ -334,6 +400,8 @@ def main():
         new_cone_cells[key] = cone_cells
         if key not in old_sinks:
             rebuild[key] = "added"
+        elif shapes.of(new, node, new_point, new_memo) == shapes.of(old, old_sinks[key], old_point, old_memo):
+            kept_alike[key[0]] += 1
         elif key[0] == "reg" and key[1] in changed_module:
             rebuild[key] = "changed module"
         elif boundary & changed_points:
@@ -342,6 +410,8 @@ def main():
             old_boundary = old.cone(old_sinks[key], old_point, set())
             if old_boundary != boundary:
                 rebuild[key] = "inputs differ"
+    print("patch: sinks kept, their cones alike in both: " + ", ".join(f"{count} {kind}" for kind, count in
+                                                                     sorted(kept_alike.items())), flush=True)
     reasons = collections.Counter(rebuild.values())
     print("patch: sinks to build: " + ", ".join(f"{count} {reason}" for reason, count in sorted(reasons.items())),
           flush=True)
