@@ -96,6 +96,25 @@ proc eco_legalize {movable} {
   check_placement -verbose
 }
 
+# Record where every placed cell stands, and count those that have left their place since
+proc eco_positions {} {
+  set positions [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set positions $inst [$inst getLocation]
+  }
+  return $positions
+}
+proc eco_moved {positions step} {
+  set moved [list]
+  dict for {inst location} $positions {
+    if {[$inst getLocation] ne $location} {
+      lappend moved [$inst getName]
+    }
+  }
+  puts "eco: [llength $moved] cells of the stage's start moved by $step [lrange $moved 0 4]"
+  return [llength $moved]
+}
+
 # Report worst slack overall and on the paths through the patched cells, at both corners
 proc eco_report_timing {stage} {
   set new_pins [list]

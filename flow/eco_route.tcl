@@ -44,9 +44,19 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: held [llength $held_insts] cells and [llength $held_nets] nets during repair"
+set start_positions [eco_positions]
 set old_insts [dict create]
 foreach inst [$block getInsts] {
   dict set old_insts $inst 1
+}
+
+# Lock the 1.0 cells through repair too, since repair_design moves cells that it may not touch
+set locked [list]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 
 # Route globally, then repair setup at the slow corner and hold at both
@@ -57,8 +67,11 @@ estimate_parasitics -global_routing
 eco_report_timing groute
 set_opt_config -copy_registers off -close_reachable $close_reachable
 repair_design
+eco_moved $start_positions repair_design
 repair_timing -setup -setup_margin $setup_margin
+eco_moved $start_positions "setup repair"
 repair_timing -hold -hold_margin $hold_margin
+eco_moved $start_positions "hold repair"
 
 # Legalize the repair's buffers with the new cells, every 1.0 cell locked
 set movable $new_insts
@@ -69,6 +82,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: repair added [expr {[llength $movable] - [llength $new_insts]}] cells"
 eco_legalize $movable
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+eco_moved $start_positions legalization
 
 # Take the old wires off every changed net
 foreach inst $movable {
@@ -97,6 +114,8 @@ if {[file exists $congestion]} {
   set overflow [regexp -all -line {^violation type} [read [open $congestion]]]
 }
 puts "eco: $overflow gcell edges overflow after the incremental global route"
+
+eco_moved $start_positions "global route"
 
 # Release the held cells and nets
 foreach inst $held_insts {
@@ -170,6 +189,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   }
 }
 puts "eco: [count_markers $reports.drc.rpt] router violations left"
+eco_moved $start_positions "detailed route"
 
 # Repair antennas where the new wires break the rule, and route the diodes in
 set antennas [check_antennas]
