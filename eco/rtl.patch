@@ -1,5 +1,5 @@
 diff --git a/rtl/top/egress_packer.sv b/rtl/top/egress_packer.sv
-index 468c029..a8f002f 100644
+index 468c029..2d16482 100644
 --- a/rtl/top/egress_packer.sv
 +++ b/rtl/top/egress_packer.sv
 @@ -10,10 +10,10 @@ module egress_packer (
@@ -66,7 +66,7 @@ index 468c029..a8f002f 100644
  
    logic        active;
    logic        link_clk;
-@@ -92,30 +93,31 @@ module egress_packer (
+@@ -92,30 +93,33 @@ module egress_packer (
  
    // Synchronize the fabric's acknowledge toggles one stage deeper than the reset flags, so that a fabric
    // reset is always seen before the toggles that it returns to idle
@@ -87,7 +87,9 @@ index 468c029..a8f002f 100644
 -  // head sample into the other half in the same cycle
 +  // Hand the open region over once its last word ends a block and the next region is free, and take
 +  // the head sample into the next region in the same cycle. The pop looks up only the open region's
-+  // free bit, because a handover already implies a free next region.
++  // free bit, because a handover already implies a free next region, and the full check compares the
++  // open count and leaves the handover to its last gate. Both keep the later four-way lookup off the
++  // decision's longest path.
    always_comb begin
      discard = head_data[33:32] == TAG_FILL || head_data[33:32] == TAG_CMT;
      head_eob = head_data[33:32] == TAG_EOB;
@@ -109,7 +111,7 @@ index 468c029..a8f002f 100644
    end
  
    // Keep the control group clocked while anything can change
-@@ -134,13 +136,13 @@ module egress_packer (
+@@ -134,13 +138,13 @@ module egress_packer (
      .gated_clk   (control_clk)
    );
  
@@ -128,7 +130,7 @@ index 468c029..a8f002f 100644
        pending_high <= 1'b0;
        open_ends_block <= 1'b0;
        sample_valid <= 1'b0;
-@@ -150,38 +152,41 @@ module egress_packer (
+@@ -150,38 +154,41 @@ module egress_packer (
        ack_previous <= ack_seen;
        sample_valid <= data_pop;
        sample_close <= close;
@@ -150,7 +152,7 @@ index 468c029..a8f002f 100644
        else if (data_pop) begin
 -        open_half <= target_half;
 -        allocated <= pending ? words : words + 8'd1;
-+        allocated <= hand_over_open ? 7'd1 : pending_high ? allocated : allocated + 7'd1;
++        allocated <= pending ? words : words + 7'd1;
          pending_high <= !pending && !head_eob;
          open_ends_block <= head_eob;
        end
@@ -184,7 +186,7 @@ index 468c029..a8f002f 100644
    end
  
    // Register the popped sample
-@@ -196,8 +201,8 @@ module egress_packer (
+@@ -196,8 +203,8 @@ module egress_packer (
      if (pop) begin
        sample <= head_data[31:0];
        sample_eob <= head_eob;
@@ -195,7 +197,7 @@ index 468c029..a8f002f 100644
      end
    end
  
-@@ -209,17 +214,21 @@ module egress_packer (
+@@ -209,17 +216,21 @@ module egress_packer (
        high_valid <= 1'b0;
        sram_write_enable <= 2'b00;
        write_close <= 1'b0;
@@ -222,7 +224,7 @@ index 468c029..a8f002f 100644
      end
    end
  
-@@ -241,20 +250,20 @@ module egress_packer (
+@@ -241,20 +252,20 @@ module egress_packer (
      end
    end
  
