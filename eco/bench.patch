@@ -1,5 +1,5 @@
 diff --git a/tb/firebrat_tb.sv b/tb/firebrat_tb.sv
-index 5634d6e..de0ee5f 100644
+index 5634d6e..3f8928e 100644
 --- a/tb/firebrat_tb.sv
 +++ b/tb/firebrat_tb.sv
 @@ -32,6 +32,9 @@ module firebrat_tb;
@@ -75,15 +75,19 @@ index 5634d6e..de0ee5f 100644
      $display("Core reset asserted at %t for %0d cycles", $realtime, command.b);
      fork
        begin
-@@ -504,6 +535,7 @@ module firebrat_tb;
+@@ -504,6 +535,11 @@ module firebrat_tb;
      end else begin
        probe_done = 1'b1;
      end
++    if (egress_last_time > core_reset_time) begin
++      $display("Last egress word %0.3f ns after rst_core_n fell, limit %0.3f ns", egress_last_time - core_reset_time,
++               egress_stop_time - core_reset_time);
++    end
 +    egress_stop_armed = 1'b0;
    endtask
  
    // Read a tile register at the last clk_fab edge after rst_core_n rises at which the fabric must still see
-@@ -804,7 +836,7 @@ module firebrat_tb;
+@@ -804,7 +840,7 @@ module firebrat_tb;
        9: return "partial_to_ns";
        10: return "idle_from_ns";
        11: return "idle_to_ns";
@@ -92,7 +96,7 @@ index 5634d6e..de0ee5f 100644
      endcase
    endfunction
  
-@@ -876,6 +908,52 @@ module firebrat_tb;
+@@ -876,6 +912,52 @@ module firebrat_tb;
      end
    endtask
  
@@ -145,7 +149,7 @@ index 5634d6e..de0ee5f 100644
    // Run the case's commands
    initial begin : sequencer
      command_t command;
-@@ -893,7 +971,7 @@ module firebrat_tb;
+@@ -893,7 +975,7 @@ module firebrat_tb;
        $display("BENCH FAIL (no test)");
        $finish;
      end
@@ -154,7 +158,7 @@ index 5634d6e..de0ee5f 100644
      for (int i = 0; i < COMMAND_DEPTH; i++) begin
        commands[i] = '0;
      end
-@@ -1048,6 +1126,15 @@ module firebrat_tb;
+@@ -1048,6 +1130,15 @@ module firebrat_tb;
              fail($sformatf("egress never gave %0d more words", command.b));
            end
          end
@@ -171,7 +175,7 @@ index 5634d6e..de0ee5f 100644
            pulse_core_reset(command);
          end
 diff --git a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
-index 6187afd..150caee 100644
+index 6187afd..a95c79a 100644
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
 @@ -10,6 +10,7 @@ reference model. Run from anywhere: python3 tests/cases/gen_cases.py
@@ -360,7 +364,7 @@ index 6187afd..150caee 100644
      case.command(OP_RESET_CORE, flags=1 | 2, a=tile_address(0, T_KERNEL0), b=100, c=0)
      case.model_reset_core()
      case.wait_fab(20)
-@@ -704,6 +799,34 @@ def reset_core_case():
+@@ -704,6 +799,35 @@ def reset_core_case():
      case.frame(case.random_samples(512))
      case.egress_wait()
  
@@ -386,6 +390,7 @@ index 6187afd..150caee 100644
 +    case.read(FRAME_LEN, 1020)
 +    case.read(CTRL, 0)
 +    case.read(tile_address(7, T_SENT), 0)
++    case.read(tile_address(7, T_CTRL), 0)
 +    case.write(IRQ_STATUS, 0x1F)
 +    case.configure(FORWARD)
 +    case.frame_registers(frame_len=512, block_len=128)
@@ -395,7 +400,7 @@ index 6187afd..150caee 100644
      # Leave sums in all four CMAC lanes of tile 0 and reset the core
      case.note("accumulators after a core reset")
      modes = list(FORWARD)
-@@ -788,6 +911,27 @@ def reset_fab_case():
+@@ -788,6 +912,27 @@ def reset_fab_case():
          case.command(OP_RESET_FAB, flags=2, a=FRAME_LEN, b=pulse, c=1024)
          case.model_reset_fab()
      case.read(DROPS, 0)
@@ -423,7 +428,7 @@ index 6187afd..150caee 100644
      case.finish()
  
  
-@@ -906,7 +1050,7 @@ def edges_case():
+@@ -906,7 +1051,7 @@ def edges_case():
      case.write(CTRL, 1)
      held = [case.counter(t, T_SAMPLES) - case.counter(t, T_SENT) for t in range(fm.TILES)]
      case.frame(case.random_samples(768))
@@ -432,7 +437,7 @@ index 6187afd..150caee 100644
      case.wait_core(400)
  
      # A stopped tile holds only the results it decided while its last credit was present
-@@ -1007,8 +1151,8 @@ def ownership_case():
+@@ -1007,8 +1152,8 @@ def ownership_case():
      case.request_hold(ID, FRAME_LEN)
      case.request_hold(FRAME_LEN, ID)
  
@@ -443,7 +448,7 @@ index 6187afd..150caee 100644
      case.note("lone short block")
      case.configure(FORWARD)
      for frame_len, block_len in ((6, 6), (2, 1)):
-@@ -1016,24 +1160,35 @@ def ownership_case():
+@@ -1016,24 +1161,35 @@ def ownership_case():
          case.frame(case.random_samples(frame_len))
          case.drain()
          case.egress_wait(limit=LONE_BLOCK_CYCLES)
@@ -486,7 +491,7 @@ index 6187afd..150caee 100644
  
      case.note("writes into a half the core owns")
      case.write(IRQ_ENABLE, 0xF)
-@@ -1073,6 +1228,14 @@ def ownership_case():
+@@ -1073,6 +1229,14 @@ def ownership_case():
      case.finish()
  
  
