@@ -9,7 +9,8 @@ proc tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
-# Leaf nets of a tree from a net, through tree buffers and inverters and not through clock gates
+# Leaf nets of a tree from a net, through tree buffers and inverters and not through clock gates: the nets
+# that clock cells, and the last nets of the tree whose registers the patch removed
 proc leaf_nets {net} {
   set leaves [list]
   set work [list $net]
@@ -22,6 +23,7 @@ proc leaf_nets {net} {
     }
     dict set seen $net 1
     set sinks 0
+    set branches 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -31,48 +33,78 @@ proc leaf_nets {net} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend work [$output getNet]
+            incr branches
           }
         }
       } else {
         incr sinks
       }
     }
-    if {$sinks > 0} {
+    set driver [eco_driver $net]
+    if {$sinks > 0 || ($branches == 0 && $driver ne "NULL" && [tree_cell [$driver getInst]])} {
       lappend leaves $net
     }
   }
   return $leaves
 }
 
-# Leaves that already clock gates, where a new gate joins its clock at the depth of its siblings
-proc gate_leaves {leaves} {
+# Count the cells that a net clocks
+proc clock_sinks {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![tree_cell [$iterm getInst]]} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
+# Leaves that already clock cells of a kind, or none, so that a new gate joins its clock at the depth of its
+# sibling gates and a new register at that of its sibling registers, not beside a tile's or an SRAM's early pin
+proc leaves_of {leaves pattern} {
   set result [list]
   foreach net $leaves {
+    set empty 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set empty 0
+      if {[string match $pattern [[[$iterm getInst] getMaster] getName]]} {
         lappend result $net
         break
       }
+    }
+    if {$empty && $pattern ne "ICG*"} {
+      lappend result $net
     }
   }
   return $result
 }
 
-# Net of a leaf whose driver lies nearest to a point
-proc nearest_leaf {leaves x y} {
+# Net of a leaf whose driver lies nearest to a point, among those with room for one more sink
+proc nearest_leaf {leaves x y limit} {
   set best ""
   set best_distance -1
-  foreach net $leaves {
-    set driver [eco_driver $net]
-    if {$driver eq "NULL"} {
-      lassign [eco_pin_point [lindex [$net getBTerms] 0]] net_x net_y
-    } else {
-      lassign [eco_pin_point $driver] net_x net_y
+  foreach full {0 1} {
+    foreach net $leaves {
+      if {!$full && [clock_sinks $net] >= $limit} {
+        continue
+      }
+      set driver [eco_driver $net]
+      if {$driver eq "NULL"} {
+        lassign [eco_pin_point [lindex [$net getBTerms] 0]] net_x net_y
+      } else {
+        lassign [eco_pin_point $driver] net_x net_y
+      }
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$best ne ""} {
+      break
     }
   }
   return [list $best $best_distance]
@@ -100,11 +132,12 @@ foreach row [eco_read clocks.txt] {
   if {[dict exists $new_gates $target] || [llength $leaves] == 0} {
     set leaves [list $root]
   }
-  if {[string match ICG* [[$inst getMaster] getName]] && [llength [gate_leaves $leaves]] > 0} {
-    set leaves [gate_leaves $leaves]
+  set pattern [expr {[string match ICG* [[$inst getMaster] getName]] ? "ICG*" : "SDF*"}]
+  if {[llength [leaves_of $leaves $pattern]] > 0} {
+    set leaves [leaves_of $leaves $pattern]
   }
   lassign [eco_pin_point [eco_iterm $inst CLK]] x y
-  lassign [nearest_leaf $leaves $x $y] net distance
+  lassign [nearest_leaf $leaves $x $y $max_fanout] net distance
   set clock_pin [eco_iterm $inst CLK]
   if {[$clock_pin getNet] ne "NULL"} {
     eco_touch [$clock_pin getNet]
@@ -125,35 +158,64 @@ foreach row [eco_read clocks.txt] {
 }
 puts [format "eco: joined %d registers and clock gates to their trees, the farthest %.1f um from its leaf driver" $joined $farthest]
 
-# Buffer each added clock gate's output, since the tree builder's own checks want a tree under every gate,
-# and move the gate beside its registers
+# Split clock pins into groups of at most a given size, halving along the wider side
+proc clock_groups {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [clock_groups [lrange $sorted $half end] $size]]
+}
+
+# Buffer each added clock gate's output, one buffer to a group of nearby registers, since the tree
+# builder's own checks want a tree under every gate, and move the gate to the middle of its registers
+set leaf_registers 16
 set buffers [list]
 foreach name [dict keys $new_gates] {
   set gate [eco_inst $name]
-  set net [[eco_iterm $gate GCLK] getNet]
-  set registers [expr {[llength [$net getITerms]] - 1}]
-  set cell [expr {$registers <= $clock_small_registers ? $clock_small_buffer : [lindex $clock_buffers end]}]
+  set gate_net [[eco_iterm $gate GCLK] getNet]
+  set pins [list]
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [list $iterm {*}[eco_pin_point $iterm]]
+    }
+  }
+  set groups [clock_groups $pins $leaf_registers]
+  set cell [expr {[llength $pins] <= $clock_small_registers ? $clock_small_buffer : [lindex $clock_buffers 1]}]
   set sum_x 0
   set sum_y 0
-  foreach iterm [$net getITerms] {
-    lassign [eco_pin_point $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+  foreach group $groups {
+    set group_x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]))}]
+    set group_y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]))}]
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] eco_clock_buffer_$index]
+    set net [odb::dbNet_create $block eco_clock_net_$index]
+    $net setSigType CLOCK
+    foreach pin $group {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [eco_iterm $buffer A] connect $gate_net
+    [eco_iterm $buffer Y] connect $net
+    eco_touch $net
+    $buffer setLocation $group_x $group_y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    incr sum_x $group_x
+    incr sum_y $group_y
   }
-  set count [llength [$net getITerms]]
-  set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name eco_clock_buffer_[llength $buffers] \
-    -net_name eco_clock_net_[llength $buffers]]
-  set buffer_inst [eco_inst [get_full_name $buffer]]
-  foreach iterm [$buffer_inst getITerms] {
-    eco_touch [$iterm getNet]
-  }
-  $buffer_inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $buffer_inst setPlacementStatus PLACED
-  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  lappend buffers $buffer_inst $gate
-  puts "eco: buffered $name with $cell for $registers registers"
+  eco_touch $gate_net
+  $gate setLocation [expr {$sum_x / [llength $groups]}] [expr {$sum_y / [llength $groups]}]
+  lappend buffers $gate
+  puts "eco: buffered $name with [llength $groups] $cell for [llength $pins] registers"
 }
 if {[llength $buffers] > 0} {
+  global_connect
   eco_legalize $buffers
 }
 

@@ -106,12 +106,16 @@ proc eco_positions {} {
 }
 proc eco_moved {positions step} {
   set moved [list]
+  set new [dict create]
+  foreach inst [eco_new_insts] {
+    dict set new $inst 1
+  }
   dict for {inst location} $positions {
-    if {[$inst getLocation] ne $location} {
+    if {[$inst getLocation] ne $location && ![dict exists $new $inst]} {
       lappend moved [$inst getName]
     }
   }
-  puts "eco: [llength $moved] cells of the stage's start moved by $step [lrange $moved 0 4]"
+  puts "eco: [llength $moved] 1.0 cells moved by $step [lrange $moved 0 4]"
   return [llength $moved]
 }
 

@@ -79,14 +79,15 @@ proc patch_net {reference} {
 
 set rows [eco_read patch.txt]
 
-# Take removed registers out of their scan chains, joining what followed each to what fed it
+# Take removed registers out of their scan chains, joining what followed each to the net ahead of the
+# buffers that fed it alone
 set removed_registers 0
 foreach row $rows {
   if {[lindex $row 0] ne "remove_register"} {
     continue
   }
   set inst [eco_inst [lindex $row 1]]
-  set scan_net [[eco_iterm $inst SI] getNet]
+  set scan_net [patch_net [lindex $row 2]]
   set output_net [[eco_iterm $inst QN] getNet]
   foreach iterm [$inst getITerms] {
     eco_touch [$iterm getNet]

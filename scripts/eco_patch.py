@@ -566,6 +566,7 @@ def main():
     load_count = collections.Counter()
     for node, loads in old.loads.items():
         load_count[node] = len(loads)
+
     def lose_loads(index, pins=None):
         cell = old.cell_of(index)
         for pin in (pins or cell.inputs()):
@@ -599,8 +600,33 @@ def main():
         touched.extend(lose_loads(index))
     print(f"patch: swept {len(swept)} gates left without a load", flush=True)
 
+    # Join each removed register's chain successor to the first live net ahead of its scan input, past the
+    # buffers that the sweep takes out, so that runs of removed registers leave no run of scan buffers behind
+    removed_indices = {old_registers[key] for key in removed}
+
+    def scan_source(index):
+        node = old.pin_node(index, "SI")
+        for _ in range(1000):
+            driver = old.drivers.get(node)
+            if driver is None:
+                raise CheckError(f"scan input of {old.leaf(index)[0]} has no driver")
+            if driver[0] == "port":
+                return f"port:{driver[1]}"
+            if driver[1] in removed_indices:
+                return scan_source(driver[1])
+            if driver[1] not in swept:
+                return f"pin:{old.leaf(driver[1])[0]}/{driver[2]}"
+            buffer = old.cell_of(driver[1]).buffer_kind()
+            if buffer is None or buffer[2]:
+                raise CheckError(f"scan input of {old.leaf(index)[0]} comes through swept logic")
+            node = old.pin_node(driver[1], buffer[0])
+        raise CheckError(f"scan input of {old.leaf(index)[0]} runs through too many buffers")
+
+    scan_joins = {old_registers[key]: scan_source(old_registers[key]) for key in removed}
+
     for key in removed:
-        lines.append(f"remove_register\t{old.leaf(old_registers[key])[0]}")
+        index = old_registers[key]
+        lines.append(f"remove_register\t{old.leaf(index)[0]}\t{scan_joins[index]}")
     for name in removed_gates:
         for index in sorted(old_gate_tree[name]):
             lines.append(f"remove_cell\t{old.leaf(index)[0]}")
