@@ -175,7 +175,7 @@ index 5634d6e..3f8928e 100644
            pulse_core_reset(command);
          end
 diff --git a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
-index 6187afd..a95c79a 100644
+index 6187afd..a44f82a 100644
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
 @@ -10,6 +10,7 @@ reference model. Run from anywhere: python3 tests/cases/gen_cases.py
@@ -355,7 +355,18 @@ index 6187afd..a95c79a 100644
      case.frame_registers(block_len=256)
      bases = measured_frames(case, 4, 2, [3], T_SENT)
      case.measure_rate(FIG_CONSUME_RATE, [3], T_SENT, bases)
-@@ -691,7 +786,7 @@ def reset_core_case():
+@@ -685,13 +780,17 @@ def reset_core_case():
+             case.configure(FORWARD)
+             case.frame_registers(frame_len=512, block_len=128)
+ 
+-    # Core reset while the egress reader holds its halves
++    # Core reset while the egress reader holds every region
++    # The local-store step left FILL_LEN set, and FILL samples that no tile takes make the frame's last block
++    # shorter, so that region 3 would end a block at its 63rd word and stay with the packer. Clear it, so that
++    # four blocks of 128 samples fill the four regions.
+     case.note("core reset with egress paused")
++    case.frame_registers(fill_len=0)
+     case.write(CTRL, 1)
      case.loose(True)
      mark = case.write_frame_words(case.random_samples(512))
      case.wait_mark(mark)
@@ -364,7 +375,7 @@ index 6187afd..a95c79a 100644
      case.command(OP_RESET_CORE, flags=1 | 2, a=tile_address(0, T_KERNEL0), b=100, c=0)
      case.model_reset_core()
      case.wait_fab(20)
-@@ -704,6 +799,35 @@ def reset_core_case():
+@@ -704,6 +803,35 @@ def reset_core_case():
      case.frame(case.random_samples(512))
      case.egress_wait()
  
@@ -400,7 +411,7 @@ index 6187afd..a95c79a 100644
      # Leave sums in all four CMAC lanes of tile 0 and reset the core
      case.note("accumulators after a core reset")
      modes = list(FORWARD)
-@@ -788,6 +912,27 @@ def reset_fab_case():
+@@ -788,6 +916,27 @@ def reset_fab_case():
          case.command(OP_RESET_FAB, flags=2, a=FRAME_LEN, b=pulse, c=1024)
          case.model_reset_fab()
      case.read(DROPS, 0)
@@ -428,7 +439,7 @@ index 6187afd..a95c79a 100644
      case.finish()
  
  
-@@ -906,7 +1051,7 @@ def edges_case():
+@@ -906,7 +1055,7 @@ def edges_case():
      case.write(CTRL, 1)
      held = [case.counter(t, T_SAMPLES) - case.counter(t, T_SENT) for t in range(fm.TILES)]
      case.frame(case.random_samples(768))
@@ -437,7 +448,7 @@ index 6187afd..a95c79a 100644
      case.wait_core(400)
  
      # A stopped tile holds only the results it decided while its last credit was present
-@@ -1007,8 +1152,8 @@ def ownership_case():
+@@ -1007,8 +1156,8 @@ def ownership_case():
      case.request_hold(ID, FRAME_LEN)
      case.request_hold(FRAME_LEN, ID)
  
@@ -448,7 +459,7 @@ index 6187afd..a95c79a 100644
      case.note("lone short block")
      case.configure(FORWARD)
      for frame_len, block_len in ((6, 6), (2, 1)):
-@@ -1016,24 +1161,35 @@ def ownership_case():
+@@ -1016,24 +1165,35 @@ def ownership_case():
          case.frame(case.random_samples(frame_len))
          case.drain()
          case.egress_wait(limit=LONE_BLOCK_CYCLES)
@@ -491,7 +502,7 @@ index 6187afd..a95c79a 100644
  
      case.note("writes into a half the core owns")
      case.write(IRQ_ENABLE, 0xF)
-@@ -1073,6 +1229,14 @@ def ownership_case():
+@@ -1073,6 +1233,14 @@ def ownership_case():
      case.finish()
  
  
