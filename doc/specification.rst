@@ -403,10 +403,10 @@ The reader streams the words of the region that it owns on ``egr_data``, one per
 ``EGR_PAUSE`` is clear, and marks every word whose map bit is set with ``egr_last``. It reads the next
 region's first word in the cycle after the current region's last word whenever it already owns the
 next region at that point, so words leave on consecutive fabric cycles across region boundaries. It
-takes each word's map bit in the cycle in which it issues the word's read, and returns the region in
-the cycle in which the SRAM reads its last word. A region that arrives while the reader waits starts
-within two fabric cycles of its request leaving the synchronizer, and its first read issues no
-earlier than the cycle after that.
+takes each word's map bit in the cycle in which it issues the word's read, and toggles the region's
+acknowledge at the edge at which the SRAM reads the last word, so the region's bit in ``EGR_STATUS``
+falls one cycle later. A region that arrives while the reader waits is started in the cycle in which
+its request leaves the synchronizer, and its first read issues in the next cycle.
 
 Each handover takes a round trip of about eight ``clk_core`` and six ``clk_fab`` cycles (17 ns): the
 returned region's acknowledge through the core's three-flop synchronizer, the packer's decision, and
