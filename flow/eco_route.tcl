@@ -66,12 +66,52 @@ global_route -start_incremental -congestion_report_file $reports.congestion_star
 estimate_parasitics -global_routing
 eco_report_timing groute
 set_opt_config -copy_registers off -close_reachable $close_reachable
+set hold_mend_buffer BUFx2_ASAP7_75t_R
+set eco_padding 1
 repair_design
 eco_moved $start_positions repair_design
 repair_timing -setup -setup_margin $setup_margin
 eco_moved $start_positions "setup repair"
 repair_timing -hold -hold_margin $hold_margin
 eco_moved $start_positions "hold repair"
+
+# Mend the hold misses that repair leaves, a buffer ahead of each failing pin, since repair may not buffer the
+# held 1.0 nets into registers whose leaf now also clocks new ones
+set mended 0
+for {set round 1} {$round <= 4} {incr round} {
+  set pins [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+      dict set pins [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  if {[dict size $pins] == 0} {
+    break
+  }
+  foreach name [dict keys $pins] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    foreach object [list $inst $net] {
+      if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+      }
+    }
+    eco_touch $net
+    lassign [eco_pin_point $iterm] x y
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $hold_mend_buffer \
+      -buffer_name eco_hold_[incr mended] -net_name eco_hold_net_$mended]
+    set buffer_inst [eco_inst [get_full_name $buffer]]
+    $buffer_inst setLocation $x $y
+    $buffer_inst setPlacementStatus PLACED
+    foreach buffer_pin [$buffer_inst getITerms] {
+      eco_touch [$buffer_pin getNet]
+    }
+  }
+  estimate_parasitics -global_routing
+}
+puts "eco: $mended buffers mend the hold misses that repair left"
 
 # Legalize the repair's buffers with the new cells, every 1.0 cell locked
 set movable $new_insts
@@ -81,6 +121,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: repair added [expr {[llength $movable] - [llength $new_insts]}] cells"
+
+# Pad the new cells by a site on each side, so that they spread out of the channel beside the egress SRAMs,
+# where they overflowed the global routes
+set_placement_padding -instances $movable -left $eco_padding -right $eco_padding
 eco_legalize $movable
 foreach inst $locked {
   $inst setPlacementStatus PLACED
