@@ -293,3 +293,107 @@ clean run that covers them.
        zero in forward mode, and the counts clock their upper 28 bits only on a carry from the lower
        four. A forwarding tile draws 1.493 mW in run F2, and partial load reads 43.6%.
      - ``make power-ratio`` in ``make signoff`` (F2)
+
+Release 1.1 review
+------------------
+
+The changed Egress, Crossings and Resets sections of the specification and the Egress port, register and
+reset sections of the interface specification were reviewed before the RTL change by a reader who had
+only the requirements and those sections. The reader worked blocks of 1, 11, 13 and 128 samples, a frame
+that ends inside a region, ``EGR_PAUSE`` held with every region full, each domain's reset alone with
+regions in flight, and a register access in the first cycle after each reset. Findings RR-1 to RR-9 came
+from that reading, RR-10 and RR-11 from the egress protocol model and the bench. The release 1.1 run
+covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - A core reset reaches the packer at the third ``clk_core`` edge, 3 to 5 ns before the reader sees
+       the core's flag. If the descriptors were reset, the reader would take the last word of a complete
+       block without ``egr_last``, or run past the region's end into stale words.
+     - serious
+     - Descriptor flops have no reset. Each map bit is written with its word and the index at handover,
+       and the reader takes the map bit in the cycle in which it issues the word's read.
+     - egress protocol model (marks and index read as written through resets), bench run
+       ``reset_core`` (core reset with three regions with the fabric)
+   * - RR-2
+     - A configuration access accepted just after a core reset reaches the core through the bridge
+       while the core's internal reset still runs. The text did not say whether it is kept.
+     - serious
+     - Stated: the core's reset returns only its own end of each toggle pair, so a request made after
+       the fabric saw the core leave reset is kept and applied after the reset. No change to the design.
+     - bench run ``reset_core`` (reads at edges 3 and 5 after resets of 10 to 150 cycles)
+   * - RR-3
+     - The fabric sees the core in reset two flops and a register after the flag, the same depth as the
+       three-flop toggle synchronizer. A request that the core's reset returns to idle can show one edge
+       before the flag, and the reader could start a stale region.
+     - serious
+     - The core returns its end of a pair one cycle after it raises its flag, and the reader issues a
+       region's first read one edge after it sees the request, so the reset always comes first and no
+       stale word leaves. Stated in Crossings.
+     - egress protocol model (fails with toggle synchronizers as short as the flag's), bench run
+       ``reset_core`` (no stale word after the core reset with regions in flight)
+   * - RR-4
+     - With single-sample blocks and ``EGR_PAUSE`` set, three regions are handed over with one word each
+       and the fourth when full, so clearing the pause sends 67 words, not the 256 that the text stated.
+     - moderate
+     - The text says that the words of all four regions leave on consecutive cycles, 256 with blocks of
+       128 samples or more.
+     - bench run ``ownership`` (gapless drain of four full regions and the four refilled behind them)
+   * - RR-5
+     - The bound of 40 ``clk_core`` and 10 ``clk_fab`` cycles from a block's end to the port could not be
+       checked at the ports, and fails for a block that waits for a full region.
+     - moderate
+     - Removed. The gapless drain and the ring rate cover what it meant to show.
+     - bench runs ``forward`` and ``ownership``
+   * - RR-6
+     - From idle with single-sample blocks the reader waits a few cycles for a region that is still
+       being filled, so the port does not carry 0.6 words per ns whenever words wait.
+     - moderate
+     - The text says 0.6 words per ns whenever words wait in regions that the fabric owns, and names the
+       start-up wait.
+     - bench run ``forward`` (``ring_rate_odd1`` and ``ring_rate_odd3`` at their bounds)
+   * - RR-7
+     - The pause's effect was tied to no edge ("after the word in flight"), and the register edges after
+       a core reset depend on a sampling convention that the text does not give.
+     - minor
+     - The pause stops the stream after at most the two words whose reads had started. The register
+       edges stand as measured in release 1.0.
+     - bench run ``reset_core`` for the edges. The two-word bound is not checked by a test
+   * - RR-8
+     - One section said that the fabric takes every region back on a core reset, the reset table that
+       all four return to the packer, so ``EGR_STATUS`` after a core reset could read 0xF or 0.
+     - minor
+     - Every region returns to the packer, and ``EGR_STATUS`` reads 0.
+     - bench run ``reset_core`` (``EGR_STATUS`` reads 0 after the reset)
+   * - RR-9
+     - The data flow called the reader faster than the packer except below 11 samples, though 11 samples
+       need exactly the port's rate, and a sentence on halves drained before a fabric reset was applied
+       to regions, whose reader is then in reset.
+     - minor
+     - Both sentences corrected.
+     - specification, Data flow and Resets
+   * - RR-10
+     - After the core's reset pin falls, the reader can still send words of the cut stream until it sees
+       the flag, and a request made after the packer stops seeing the fabric's flag can reach the fabric
+       in its last reset cycles. The text stated both only for ingress halves.
+     - minor
+     - Stated for the egress. The reset ends when the domain's own ends are idle, apart from such a
+       request, which is kept.
+     - egress protocol model, bench runs ``reset_core`` and ``reset_fab``
+   * - RR-11
+     - A frame whose last block ends a region at its 63rd word while the next region is held stays with
+       the packer, so ``EGR_STATUS`` reads 0x7 and not 0xF after such a frame with the pause set. The
+       first bench version expected 0xF.
+     - minor
+     - None needed in the design, which follows the handover rule. The bench step now clears
+       ``FILL_LEN``, so that its blocks fill the regions, and other steps check a frame that ends inside
+       a region.
+     - bench run ``reset_core`` (paused core reset with four full regions)
