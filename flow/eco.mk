@@ -21,7 +21,6 @@ $(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.hash
 
 # Netlist patch from the routed 1.0 netlist and the patched synthesis
 ECO_PATCH_DIR := $(ECO_TOP_DIR)/patch
-ECO_LEFS := $(TECH_LEF) $(CELL_LEFS) $(TOP_LATE_LEFS)
 $(ECO_PATCH_DIR)/patch.hash: STAMP_TEXT = $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW)
 $(ECO_PATCH_DIR)/patch.hash: scripts/eco_patch.py scripts/gated_share.py flow/$(TOP).tcl $(TOP_DIR)/final.v $(ECO_TOP_DIR)/synth.v FORCE
 	$(stamp)

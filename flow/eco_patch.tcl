@@ -177,6 +177,11 @@ puts "eco: removed $removed_registers registers and $removed cells, added $added
 # Count logic left without a load or a driver, against the count before the patch
 puts "eco: $unloaded nets without a load before the patch, [unloaded_nets 1] after, [undriven_nets] without a driver"
 
+# Report the patch's own counts
+foreach row [eco_read summary.txt] {
+  puts "eco: patch [lindex $row 0]: [lindex $row 1]"
+}
+
 # Connect the supplies of the new cells
 global_connect
 set logic_cells [llength [get_cells -filter "ref_name !~ TAPCELL*"]]
