@@ -1,5 +1,6 @@
 # Release 1.1 functional ECO on the routed release 1.0 top
 
+include tools/eco.mk
 ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
 RTL_ECO := $(call design_files,$(TOP)_eco) $(SRAM_MODEL)
 .PHONY: eco-synth eco-patch eco-place eco-clock eco-scan eco-route eco-layout eco-gds eco-picture
@@ -17,17 +18,18 @@ $(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.hash
 	  SDC=$(SDC_$(TOP)) SDC_DIR=/opt/signoff MACRO_LIBS="$(SYNTH_LIBS_$(TOP))" \
 	  NUM_THREADS=$(NUM_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH_RUN) > $(ECO_TOP_DIR)/synth.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/synth.log; exit 1)
-	@grep "FLOW-040" $(ECO_TOP_DIR)/synth.log
+	@grep "$(ECO_SYNTH_SUMMARY)" $(ECO_TOP_DIR)/synth.log
 
 # Netlist patch from the routed 1.0 netlist and the patched synthesis
 ECO_PATCH_DIR := $(ECO_TOP_DIR)/patch
-$(ECO_PATCH_DIR)/patch.hash: STAMP_TEXT = $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW)
+$(ECO_PATCH_DIR)/patch.hash: STAMP_TEXT = $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW) $(ECO_INFERRED_GATES)
 $(ECO_PATCH_DIR)/patch.hash: scripts/eco_patch.py scripts/gated_share.py flow/$(TOP).tcl $(TOP_DIR)/final.v $(ECO_TOP_DIR)/synth.v FORCE
 	$(stamp)
 $(ECO_PATCH_DIR)/patch.txt: $(ECO_PATCH_DIR)/patch.hash
 	@echo "eco: netlist patch"
 	@python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --new $(ECO_TOP_DIR)/synth.v \
-	  --libs $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW) --settings flow/$(TOP).tcl --out $(ECO_PATCH_DIR) \
+	  --libs $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW) --settings flow/$(TOP).tcl --inferred-gates '$(ECO_INFERRED_GATES)' \
+	  --out $(ECO_PATCH_DIR) \
 	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || (tail -30 $(ECO_PATCH_DIR)/patch.log; exit 1)
 	@grep "^patch:" $(ECO_PATCH_DIR)/patch.log
 
@@ -42,7 +44,7 @@ $(ECO_TOP_DIR)/$(1).odb: $(ECO_TOP_DIR)/$(1).hash
 	  LIBS_FAST="$(LIBS_FAST)" MACRO_LEFS="$(TOP_LATE_LEFS)" MACRO_LIBS="$(TOP_LATE_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_LATE_LIBS_FAST)" \
 	  ECO_PATCH_DIR=$(ECO_PATCH_DIR) BASE_ODB=$(TOP_DIR)/final.odb \
 	  $(LAYOUT_RUN) flow/$(2).tcl > $(ECO_TOP_DIR)/$(1).log 2>&1 || (tail -30 $(ECO_TOP_DIR)/$(1).log; exit 1)
-	@grep -h "^eco:\|^worst slack\|^tns\|GRT-0096\|GRT-0118\|DRT-1231" $(ECO_TOP_DIR)/$(1).log || true
+	@grep -h "^eco:\|^worst slack\|^tns\|$(ECO_STAGE_SUMMARY)" $(ECO_TOP_DIR)/$(1).log || true
 $(ECO_TOP_DIR)/$(1).def: $(ECO_TOP_DIR)/$(1).odb ;
 endef
 $(eval $(call eco_stage,1_patch,eco_patch,$(TOP_DIR)/final.odb,$(ECO_PATCH_DIR)/patch.txt))

@@ -221,7 +221,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   }
   puts "eco: detailed route stopped: $message"
   set unreachable [regexp -all -inline {net ([^ ,:]+)} $message]
-  if {![string match *DRT-1231* $message] || [llength $unreachable] == 0} {
+  if {[llength $unreachable] == 0} {
     error $message
   }
   foreach {match name} $unreachable {

@@ -261,6 +261,8 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty files of cells and macros")
     parser.add_argument("--settings", required=True, help="the level's layout settings")
+    parser.add_argument("--inferred-gates", required=True,
+                        help="name prefix of the clock gates that synthesis infers, matched by their registers")
     parser.add_argument("--out", required=True, help="output folder")
     args = parser.parse_args()
 
@@ -312,14 +314,15 @@ def main():
             new_gate_registers[source[1]].add(key)
     gate_match = {}
     for name in new_gates:
-        if not name.startswith("clockgate$") and name in old_gates:
+        if not name.startswith(args.inferred_gates) and name in old_gates:
             gate_match[name] = name
     pairs = []
     for name in new_gates:
-        if name in gate_match or not name.startswith("clockgate$"):
+        if name in gate_match or not name.startswith(args.inferred_gates):
             continue
         for old_name in old_gates:
-            if old_name in gate_match.values() or (not old_name.startswith("clockgate$") and old_name in new_gates):
+            inferred = old_name.startswith(args.inferred_gates)
+            if old_name in gate_match.values() or (not inferred and old_name in new_gates):
                 continue
             overlap = len(new_gate_registers[name] & old_gate_registers[old_name])
             if overlap:
@@ -333,7 +336,9 @@ def main():
           f"{len(removed_gates)} removed", flush=True)
 
     def new_gate_in_old(name):
-        return gate_match.get(name, ECO_PREFIX + re.sub(r"\W", "_", name) if name.startswith("clockgate$") else name)
+        if name in gate_match:
+            return gate_match[name]
+        return ECO_PREFIX + re.sub(r"\W", "_", name) if name.startswith(args.inferred_gates) else name
 
     def mapped_clock(source):
         return source if source[0] == "port" else ("gate", new_gate_in_old(source[1]))
