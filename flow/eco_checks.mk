@@ -129,3 +129,13 @@ $(eval $(call eco_view_template,ss,$(LIBS_SLOW)))
 $(eval $(call eco_view_template,tt,$(LIBS_TYPICAL)))
 $(eval $(call eco_view_template,ff,$(LIBS_FAST)))
 eco-views: $(foreach corner,ss tt ff,$(ECO_VIEWS_OUT)/$(TOP)_$(corner).lib)
+
+# Frozen-layout exceptions from the ECO build, to compare with the committed list
+# The sign-off configuration includes the committed file, so a rebuild that changes more than it lists fails.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_TOP_DIR)/final.def
+	@python3 scripts/eco_frozen.py --start $(TOP_DIR)/final.v --final $(ECO_TOP_DIR)/final.v \
+	  --removed $(ECO_TOP_DIR)/patch/removed_cells.txt --out $(ECO_TOP_DIR)/frozen_except.toml
+	@if cmp -s $(ECO_TOP_DIR)/frozen_except.toml signoff/$(TOP)_eco_frozen.toml; then \
+	  echo "frozen: the committed list is current"; \
+	else echo "frozen: the list differs from signoff/$(TOP)_eco_frozen.toml; review and copy it"; fi
