@@ -66,11 +66,6 @@ global_route -start_incremental -congestion_report_file $reports.congestion_star
 estimate_parasitics -global_routing
 eco_report_timing groute
 set_opt_config -copy_registers off -close_reachable $close_reachable
-set hold_mend_buffer BUFx2_ASAP7_75t_R
-set eco_padding 1
-set overflow_reach 3.0
-set overflow_rounds 3
-set dbu [$block getDefUnits]
 repair_design
 eco_moved $start_positions repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -80,6 +75,7 @@ eco_moved $start_positions "hold repair"
 
 # Mend the hold misses that repair leaves, a buffer ahead of each failing pin, since repair may not buffer the
 # held 1.0 nets into registers whose leaf now also clocks new ones
+set hold_mend_buffer BUFx2_ASAP7_75t_R
 set mended 0
 for {set round 1} {$round <= 4} {incr round} {
   set pins [dict create]
@@ -127,6 +123,7 @@ puts "eco: repair added [expr {[llength $movable] - [llength $new_insts]}] cells
 
 # Pad the new cells by a site on each side, so that they spread out of the channel beside the egress SRAMs,
 # where they overflowed the global routes
+set eco_padding 1
 set_placement_padding -instances $movable -left $eco_padding -right $eco_padding
 eco_legalize $movable
 foreach inst $locked {
@@ -171,8 +168,11 @@ proc overflow_boxes {report} {
 }
 
 # Spread the new cells out of each overflowing gcell and its neighbours, wider each round, and route their
-# nets again
+# nets again. More than three rounds pushed the overflow back and forth.
 set overflow_padding $eco_padding
+set overflow_reach 3.0
+set overflow_rounds 3
+set dbu [$block getDefUnits]
 set boxes [overflow_boxes $congestion]
 for {set round 1} {$round <= $overflow_rounds && [llength $boxes] > 0} {incr round} {
   puts "eco: [llength $boxes] gcell edges overflow after incremental global route $round"
