@@ -101,13 +101,17 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/gds.hash
 	  || (tail -30 $(ECO_TOP_DIR)/gds.log; exit 1)
 	@grep "^gds:" $(ECO_TOP_DIR)/gds.log
 
-# Picture of the routed ECO
-$(ECO_TOP_DIR)/routed_picture.hash: $(ECO_TOP_DIR)/final.def scripts/picture.tcl FORCE
-	$(stamp)
-$(ECO_TOP_DIR)/routed.png: $(ECO_TOP_DIR)/routed_picture.hash
-	@echo "eco: picture of the routed $(TOP)"
-	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_TOP_DIR)/final.def PICTURE=$@ PICTURE_RESOLUTION=0.12 MACRO_LEFS="$(TOP_LATE_LEFS)" \
-	  $(VIEWER) -no_init -no_splash -exit scripts/picture.tcl > $(ECO_TOP_DIR)/routed_picture.log 2>&1
+# Pictures of the placed and the routed ECO
+define eco_picture
+$(ECO_TOP_DIR)/$(1)_picture.hash: $(ECO_TOP_DIR)/$(2).def scripts/picture.tcl FORCE
+	$$(stamp)
+$(ECO_TOP_DIR)/$(1).png: $(ECO_TOP_DIR)/$(1)_picture.hash
+	@echo "eco: picture of the $(1) $(TOP)"
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_TOP_DIR)/$(2).def PICTURE=$$@ PICTURE_RESOLUTION=0.12 MACRO_LEFS="$(TOP_LATE_LEFS)" \
+	  $(VIEWER) -no_init -no_splash -exit scripts/picture.tcl > $(ECO_TOP_DIR)/$(1)_picture.log 2>&1
+endef
+$(eval $(call eco_picture,placed,2_place))
+$(eval $(call eco_picture,routed,final))
 
 # Stage targets
 eco-synth: $(ECO_TOP_DIR)/synth.v
@@ -118,4 +122,4 @@ eco-scan: $(ECO_TOP_DIR)/scan_shift.pass
 eco-route: $(ECO_TOP_DIR)/5_route.odb
 eco-layout: $(ECO_TOP_DIR)/final.def
 eco-gds: $(ECO_TOP_DIR)/final.gds
-eco-picture: $(ECO_TOP_DIR)/routed.png
+eco-picture: $(ECO_TOP_DIR)/placed.png $(ECO_TOP_DIR)/routed.png
