@@ -110,53 +110,24 @@ proc nearest_leaf {leaves x y limit} {
   return [list $best $best_distance]
 }
 
-# Join each added or moved register and each added clock gate to a leaf of its tree
-set new_gates [dict create]
-foreach row [eco_read patch.txt] {
-  if {[lindex $row 0] eq "add_gate"} {
-    dict set new_gates [lindex $row 1] 1
+# Worst clock slew at the 1.0 registers, which the new clock pins must not pass
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_slews {insts} {
+  set slews [list]
+  foreach inst $insts {
+    lappend slews [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] slew_max]
+  }
+  return $slews
+}
+set old_registers [list]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend old_registers $inst
   }
 }
-set joined 0
-set farthest 0
-set dbu [$block getDefUnits]
-foreach row [eco_read clocks.txt] {
-  lassign $row name kind target
-  set inst [eco_inst $name]
-  if {$kind eq "port"} {
-    set root [[$block findBTerm $target] getNet]
-  } else {
-    set root [[eco_iterm [eco_inst $target] GCLK] getNet]
-  }
-  set leaves [leaf_nets $root]
-  if {[dict exists $new_gates $target] || [llength $leaves] == 0} {
-    set leaves [list $root]
-  }
-  set pattern [expr {[string match ICG* [[$inst getMaster] getName]] ? "ICG*" : "SDF*"}]
-  if {[llength [leaves_of $leaves $pattern]] > 0} {
-    set leaves [leaves_of $leaves $pattern]
-  }
-  lassign [eco_pin_point [eco_iterm $inst CLK]] x y
-  lassign [nearest_leaf $leaves $x $y $max_fanout] net distance
-  set clock_pin [eco_iterm $inst CLK]
-  if {[$clock_pin getNet] ne "NULL"} {
-    eco_touch [$clock_pin getNet]
-    $clock_pin disconnect
-  }
-  $clock_pin connect $net
-  eco_touch $net
-
-  # Free the data and scan nets of a register on a new branch for hold repair
-  foreach pin {D SI QN} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} {
-      eco_touch [$iterm getNet]
-    }
-  }
-  set farthest [expr {max($farthest, $distance / double($dbu))}]
-  incr joined
-}
-puts [format "eco: joined %d registers and clock gates to their trees, the farthest %.1f um from its leaf driver" $joined $farthest]
+set slew_limit [tcl::mathfunc::max {*}[clock_slews $old_registers]]
+puts [format "eco: worst clock slew at the 1.0 registers %.1f ps" $slew_limit]
 
 # Split clock pins into groups of at most a given size, halving along the wider side
 proc clock_groups {pins size} {
@@ -171,10 +142,126 @@ proc clock_groups {pins size} {
   return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [clock_groups [lrange $sorted $half end] $size]]
 }
 
+# Add a clock buffer for a group of clock pins at their centre, driven from a net
+set clock_buffer_count 0
+proc group_buffer {group cell driver_net} {
+  global block db clock_buffer_count
+  set group_x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]))}]
+  set group_y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]))}]
+  set index [incr clock_buffer_count]
+  set buffer [odb::dbInst_create $block [$db findMaster $cell] eco_clock_buffer_$index]
+  set net [odb::dbNet_create $block eco_clock_net_$index]
+  $net setSigType CLOCK
+  foreach pin $group {
+    set iterm [lindex $pin 0]
+    if {[$iterm getNet] ne "NULL"} {
+      eco_touch [$iterm getNet]
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  if {$driver_net ne "NULL"} {
+    [eco_iterm $buffer A] connect $driver_net
+    eco_touch $driver_net
+  }
+  [eco_iterm $buffer Y] connect $net
+  eco_touch $net
+  $buffer setLocation $group_x $group_y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Join a clock pin to a net, freeing its register's data and scan nets for hold repair
+proc join_clock {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    eco_touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+  foreach pin {D SI QN} {
+    set other [[$iterm getInst] findITerm $pin]
+    if {$other ne "NULL"} {
+      eco_touch [$other getNet]
+    }
+  }
+}
+
+# Group the added and moved registers by the gate or port that clocks them, and the added gates alone
+set new_gates [dict create]
+foreach row [eco_read patch.txt] {
+  if {[lindex $row 0] eq "add_gate"} {
+    dict set new_gates [lindex $row 1] 1
+  }
+}
+set targets [dict create]
+foreach row [eco_read clocks.txt] {
+  lassign $row name kind target
+  set inst [eco_inst $name]
+  set pin [eco_iterm $inst CLK]
+  dict lappend targets [list $kind $target [string match ICG* [[$inst getMaster] getName]]] \
+    [list $pin {*}[eco_pin_point $pin]]
+}
+
+# Join each group of nearby registers through a buffer of its own, and a few registers or a gate straight,
+# to the nearest leaf of the tree with room left: a leaf that clocks the same kind of cell, so that a new gate
+# sits at the depth of its sibling gates and a register at that of its sibling registers, not beside a
+# tile's or an SRAM's early pin. A new gate's own registers go onto its output, which is buffered below.
+set leaf_registers 16
+set buffered_group 4
+set joined 0
+set through 0
+set farthest 0
+set dbu [$block getDefUnits]
+set buffers [list]
+dict for {key pins} $targets {
+  lassign $key kind target is_gate
+  if {$kind eq "port"} {
+    set root [[$block findBTerm $target] getNet]
+  } else {
+    set root [[eco_iterm [eco_inst $target] GCLK] getNet]
+  }
+  if {[dict exists $new_gates $target]} {
+    foreach pin $pins {
+      join_clock [lindex $pin 0] $root
+      incr joined
+    }
+    continue
+  }
+  set leaves [leaf_nets $root]
+  if {[llength $leaves] == 0} {
+    set leaves [list $root]
+  }
+  set pattern [expr {$is_gate ? "ICG*" : "SDF*"}]
+  if {[llength [leaves_of $leaves $pattern]] > 0} {
+    set leaves [leaves_of $leaves $pattern]
+  }
+  foreach group [clock_groups $pins $leaf_registers] {
+    if {!$is_gate && [llength $group] >= $buffered_group} {
+      set buffer [group_buffer $group [lindex $clock_buffers end] NULL]
+      lappend buffers $buffer
+      foreach pin $group {
+        join_clock [lindex $pin 0] [[eco_iterm $buffer Y] getNet]
+      }
+      incr joined [llength $group]
+      incr through [llength $group]
+      set group [list [list [eco_iterm $buffer A] {*}[eco_pin_point [eco_iterm $buffer A]]]]
+    } else {
+      incr joined [llength $group]
+    }
+    foreach pin $group {
+      lassign $pin iterm x y
+      lassign [nearest_leaf $leaves $x $y $max_fanout] net distance
+      join_clock $iterm $net
+      set farthest [expr {max($farthest, $distance / double($dbu))}]
+    }
+  }
+}
+puts [format "eco: joined %d registers and gates to their trees, %d of them through %d new buffers, the farthest %.1f um from its leaf" \
+  $joined $through [llength $buffers] $farthest]
+
 # Buffer each added clock gate's output, one buffer to a group of nearby registers, since the tree
 # builder's own checks want a tree under every gate, and move the gate to the middle of its registers
-set leaf_registers 16
-set buffers [list]
 foreach name [dict keys $new_gates] {
   set gate [eco_inst $name]
   set gate_net [[eco_iterm $gate GCLK] getNet]
@@ -185,29 +272,15 @@ foreach name [dict keys $new_gates] {
     }
   }
   set groups [clock_groups $pins $leaf_registers]
-  set cell [expr {[llength $pins] <= $clock_small_registers ? $clock_small_buffer : [lindex $clock_buffers 1]}]
+  set cell [expr {[llength $pins] <= $clock_small_registers ? $clock_small_buffer : [lindex $clock_buffers end]}]
   set sum_x 0
   set sum_y 0
   foreach group $groups {
-    set group_x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]))}]
-    set group_y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]))}]
-    set index [llength $buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster $cell] eco_clock_buffer_$index]
-    set net [odb::dbNet_create $block eco_clock_net_$index]
-    $net setSigType CLOCK
-    foreach pin $group {
-      set iterm [lindex $pin 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [eco_iterm $buffer A] connect $gate_net
-    [eco_iterm $buffer Y] connect $net
-    eco_touch $net
-    $buffer setLocation $group_x $group_y
-    $buffer setPlacementStatus PLACED
+    set buffer [group_buffer $group $cell $gate_net]
     lappend buffers $buffer
-    incr sum_x $group_x
-    incr sum_y $group_y
+    lassign [$buffer getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
   }
   eco_touch $gate_net
   $gate setLocation [expr {$sum_x / [llength $groups]}] [expr {$sum_y / [llength $groups]}]
@@ -219,17 +292,19 @@ if {[llength $buffers] > 0} {
   eco_legalize $buffers
 }
 
-# Check the clock slew at the new gates' registers
-set_propagated_clock [all_clocks]
+# Check the clock slew at the new and moved registers against the 1.0 registers' worst
 estimate_parasitics -placement
-with_output_to_variable slew_report {report_check_types -max_slew -violators}
-set slow_pins 0
+set clocked [list]
 foreach row [eco_read clocks.txt] {
-  if {[string first "[lindex $row 0]/CLK" $slew_report] >= 0} {
-    incr slow_pins
+  set inst [eco_inst [lindex $row 0]]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend clocked $inst
   }
 }
-puts "eco: $slow_pins new clock pins over the slew limit"
+set slews [clock_slews $clocked]
+set over [llength [lmap slew $slews {if {$slew > $slew_limit} {set slew} else continue}]]
+puts [format "eco: %d of %d new clock pins over the 1.0 registers' worst slew, worst %.1f ps" $over [llength $slews] \
+  [tcl::mathfunc::max 0 {*}$slews]]
 foreach corner {slow fast} {
   report_clock_skew -scenes $corner -digits 1
 }

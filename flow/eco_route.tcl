@@ -154,61 +154,10 @@ set congestion $reports.congestion.rpt
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 
-# Read the overflowing gcells of a congestion report as boxes in database units
-proc overflow_boxes {report} {
-  set boxes [list]
-  if {[file exists $report]} {
-    set dbu [[ord::get_db_block] getDefUnits]
-    foreach {match x0 y0 x1 y1} [regexp -all -inline -line \
-        {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read [open $report]]] {
-      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-    }
-  }
-  return $boxes
+set overflow 0
+if {[file exists $congestion]} {
+  set overflow [regexp -all -line {^violation type} [read [open $congestion]]]
 }
-
-# Spread the new cells out of each overflowing gcell and its neighbours, wider each round, and route their
-# nets again. More than three rounds pushed the overflow back and forth.
-set overflow_padding $eco_padding
-set overflow_reach 3.0
-set overflow_rounds 3
-set dbu [$block getDefUnits]
-set boxes [overflow_boxes $congestion]
-for {set round 1} {$round <= $overflow_rounds && [llength $boxes] > 0} {incr round} {
-  puts "eco: [llength $boxes] gcell edges overflow after incremental global route $round"
-  set reach [expr {round($overflow_reach * $dbu)}]
-  set crowded [list]
-  foreach inst $movable {
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
-        lappend crowded $inst
-        break
-      }
-    }
-  }
-  if {[llength $crowded] == 0} {
-    break
-  }
-  incr overflow_padding
-  global_route -start_incremental
-  set_placement_padding -instances $crowded -left $overflow_padding -right $overflow_padding
-  eco_legalize $crowded
-  foreach inst $crowded {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  file delete $congestion
-  global_route -end_incremental -congestion_report_file $congestion
-  puts "eco: spread [llength $crowded] cells with $overflow_padding sites of padding"
-  set boxes [overflow_boxes $congestion]
-}
-set overflow [llength $boxes]
 puts "eco: $overflow gcell edges overflow after the incremental global route"
 
 eco_moved $start_positions "global route"
@@ -230,6 +179,7 @@ check_placement -verbose
 
 # Keep vias off the SRAM pin edges while routing
 set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
 set keepout [expr {round($sram_pin_keepout * $dbu)}]
 set keepouts [list]
 foreach inst [$block getInsts] {
