@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open_top.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] reports_top.tcl]
 
 # Is a cell a buffer or inverter of a clock tree
 proc tree_cell {inst} {
@@ -171,6 +172,83 @@ proc group_buffer {group cell driver_net} {
   return $buffer
 }
 
+# Every net of a tree from a net, through tree buffers and inverters and not through clock gates
+proc tree_nets {net} {
+  set nets [list]
+  set work [list $net]
+  while {[llength $work] > 0} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {$net in $nets} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [tree_cell [$iterm getInst]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend work [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock arrival at the slow corner on a net's driver, the mean of early and late
+proc net_arrival {net} {
+  set driver [eco_driver $net]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set arrival [lindex [clock_arrival $pin slow] 1]
+  return [expr {$arrival eq "" ? 0.0 : $arrival}]
+}
+
+# Mean clock arrival at the slow corner of a clock's 1.0 registers
+proc mean_arrival {clock} {
+  global old_registers
+  set arrivals [list]
+  foreach inst $old_registers {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    lassign [clock_arrival $pin slow] pin_clock arrival
+    if {$pin_clock eq $clock} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Mean clock arrival at the slow corner of a group of clock pins
+proc group_arrival {group} {
+  set arrivals [list]
+  foreach pin $group {
+    set iterm [lindex $pin 0]
+    set sta_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend arrivals [lindex [clock_arrival $sta_pin slow] 1]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Clock port behind a tree net, through gates, buffers and inverters
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+
 # Join a clock pin to a net, freeing its register's data and scan nets for hold repair
 proc join_clock {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
@@ -209,6 +287,12 @@ foreach row [eco_read clocks.txt] {
 # tile's or an SRAM's early pin. A new gate's own registers go onto its output, which is buffered below.
 set leaf_registers 16
 set buffered_group 4
+set buffer_reach 40.0
+set buffer_delay 60.0
+set buffer_tries 4
+set buffer_tolerance 15.0
+set means [dict create]
+set worst_error 0.0
 set joined 0
 set through 0
 set farthest 0
@@ -236,6 +320,19 @@ dict for {key pins} $targets {
   if {[llength [leaves_of $leaves $pattern]] > 0} {
     set leaves [leaves_of $leaves $pattern]
   }
+  set candidates [tree_nets $root]
+  if {[llength $candidates] > 1} {
+    set candidates [lrange $candidates 1 end]
+  }
+  set arrivals [dict create]
+  foreach net $candidates {
+    dict set arrivals $net [net_arrival $net]
+  }
+  set clock [expr {$kind eq "port" ? $target : [clock_port_of $root]}]
+  if {![dict exists $means $clock]} {
+    dict set means $clock [mean_arrival $clock]
+  }
+  set target_arrival [dict get $means $clock]
   foreach group [clock_groups $pins $leaf_registers] {
     if {!$is_gate && [llength $group] >= $buffered_group} {
       set buffer [group_buffer $group [lindex $clock_buffers end] NULL]
@@ -245,7 +342,68 @@ dict for {key pins} $targets {
       }
       incr joined [llength $group]
       incr through [llength $group]
-      set group [list [list [eco_iterm $buffer A] {*}[eco_pin_point [eco_iterm $buffer A]]]]
+
+      # Hang the buffer on the tree net, among those with room within reach (or anywhere, if none is), whose
+      # arrival plus the buffer's stage comes nearest the clock's mean, so that its registers line up with the
+      # 1.0 ones at the ports. The stage's delay is measured on each try and taken for the next.
+      lassign [eco_pin_point [eco_iterm $buffer A]] x y
+      set reachable [list]
+      set roomy [list]
+      foreach net $candidates {
+        set driver [eco_driver $net]
+        lassign [expr {$driver eq "NULL" ? [list $x $y] : [eco_pin_point $driver]}] net_x net_y
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+        if {[clock_sinks $net] < $max_fanout} {
+          lappend roomy [list $net $distance]
+          if {$distance <= $buffer_reach} {
+            lappend reachable [list $net $distance]
+          }
+        }
+      }
+      if {[llength $reachable] == 0} {
+        set reachable $roomy
+      }
+      set stage_delay $buffer_delay
+      set tried [list]
+      set best ""
+      for {set try 1} {$try <= $buffer_tries && [llength $reachable] > [llength $tried]} {incr try} {
+        set pick ""
+        foreach item $reachable {
+          lassign $item net distance
+          if {$net in $tried} {
+            continue
+          }
+          set error [expr {abs([dict get $arrivals $net] + $stage_delay - $target_arrival)}]
+          if {$pick eq "" || $error < $pick_error} {
+            set pick $item
+            set pick_error $error
+          }
+        }
+        lassign $pick net distance
+        lappend tried $net
+        join_clock [eco_iterm $buffer A] $net
+        estimate_parasitics -placement
+        set arrival [group_arrival $group]
+        set error [expr {abs($arrival - $target_arrival)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+          set best_distance $distance
+        }
+        set stage_delay [expr {$arrival - [dict get $arrivals $net]}]
+        if {$error <= $buffer_tolerance} {
+          break
+        }
+      }
+      if {$best ne ""} {
+        puts [format "eco: %s on %s, %d registers within %.1f ps of the mean after %d tries" [$buffer getName] [$best getName] \
+          [llength $group] $best_error [llength $tried]]
+        join_clock [eco_iterm $buffer A] $best
+        set farthest [expr {max($farthest, $best_distance)}]
+        set worst_error [expr {max($worst_error, $best_error)}]
+        continue
+      }
+      set group [list [list [eco_iterm $buffer A] $x $y]]
     } else {
       incr joined [llength $group]
     }
@@ -257,8 +415,9 @@ dict for {key pins} $targets {
     }
   }
 }
-puts [format "eco: joined %d registers and gates to their trees, %d of them through %d new buffers, the farthest %.1f um from its leaf" \
+puts [format "eco: joined %d registers and gates to their trees, %d of them through %d new buffers, the farthest %.1f um from its net" \
   $joined $through [llength $buffers] $farthest]
+puts [format "eco: the new clock buffers' registers lie within %.1f ps of their clock's mean arrival" $worst_error]
 
 # Buffer each added clock gate's output, one buffer to a group of nearby registers, since the tree
 # builder's own checks want a tree under every gate, and move the gate to the middle of its registers
@@ -305,8 +464,6 @@ set slews [clock_slews $clocked]
 set over [llength [lmap slew $slews {if {$slew > $slew_limit} {set slew} else continue}]]
 puts [format "eco: %d of %d new clock pins over the 1.0 registers' worst slew, worst %.1f ps" $over [llength $slews] \
   [tcl::mathfunc::max 0 {*}$slews]]
-foreach corner {slow fast} {
-  report_clock_skew -scenes $corner -digits 1
-}
+report_macro_clocks eco
 eco_report_timing clock
 eco_save

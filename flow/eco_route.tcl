@@ -77,39 +77,45 @@ eco_moved $start_positions "hold repair"
 # held 1.0 nets into registers whose leaf now also clocks new ones
 set hold_mend_buffer BUFx2_ASAP7_75t_R
 set mended 0
-for {set round 1} {$round <= 4} {incr round} {
-  set pins [dict create]
-  foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
-      dict set pins [get_full_name [get_property $path endpoint]] 1
-    }
-  }
-  if {[dict size $pins] == 0} {
-    break
-  }
-  foreach name [dict keys $pins] {
-    set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set net [$iterm getNet]
-    foreach object [list $inst $net] {
-      if {[$object isDoNotTouch]} {
-        $object setDoNotTouch 0
+proc mend_hold {} {
+  global hold_margin hold_mend_buffer mended
+  set added [list]
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins [dict create]
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $hold_margin -group_path_count 200 \
+          -endpoint_path_count 1] {
+        dict set pins [get_full_name [get_property $path endpoint]] 1
       }
     }
-    eco_touch $net
-    lassign [eco_pin_point $iterm] x y
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $hold_mend_buffer \
-      -buffer_name eco_hold_[incr mended] -net_name eco_hold_net_$mended]
-    set buffer_inst [eco_inst [get_full_name $buffer]]
-    $buffer_inst setLocation $x $y
-    $buffer_inst setPlacementStatus PLACED
-    foreach buffer_pin [$buffer_inst getITerms] {
-      eco_touch [$buffer_pin getNet]
+    if {[dict size $pins] == 0} {
+      break
     }
+    foreach name [dict keys $pins] {
+      set pin [get_pins $name]
+      set iterm [sta::sta_to_db_pin $pin]
+      foreach object [list [$iterm getInst] [$iterm getNet]] {
+        if {[$object isDoNotTouch]} {
+          $object setDoNotTouch 0
+        }
+      }
+      eco_touch [$iterm getNet]
+      lassign [eco_pin_point $iterm] x y
+      set buffer [insert_buffer -load_pins $pin -buffer_cell $hold_mend_buffer \
+        -buffer_name eco_hold_[incr mended] -net_name eco_hold_net_$mended]
+      set buffer_inst [eco_inst [get_full_name $buffer]]
+      $buffer_inst setLocation $x $y
+      $buffer_inst setPlacementStatus PLACED
+      foreach buffer_pin [$buffer_inst getITerms] {
+        eco_touch [$buffer_pin getNet]
+      }
+      lappend added $buffer_inst
+    }
+    estimate_parasitics -global_routing
   }
-  estimate_parasitics -global_routing
+  return $added
 }
+mend_hold
 puts "eco: $mended buffers mend the hold misses that repair left"
 
 # Legalize the repair's buffers with the new cells, every 1.0 cell locked
@@ -161,6 +167,24 @@ if {[file exists $congestion]} {
 puts "eco: $overflow gcell edges overflow after the incremental global route"
 
 eco_moved $start_positions "global route"
+
+# Mend the hold misses again on the new global routes, then legalize and route the buffers in
+estimate_parasitics -global_routing
+global_route -start_incremental
+set late_buffers [mend_hold]
+if {[llength $late_buffers] > 0} {
+  eco_legalize $late_buffers
+  foreach inst $late_buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $late_buffers] buffers mend the hold misses on the global routes"
 
 # Release the held cells and nets
 foreach inst $held_insts {

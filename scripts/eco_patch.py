@@ -543,8 +543,8 @@ def main():
     removed_cells = set()
     for key in removed:
         removed_cells.add(old_registers[key])
-    old_gate_tree = {}
-    for name in removed_gates:
+    def gate_tree(name):
+        """The gate and the buffers below it, or None where a cell other than a register hangs there."""
         index = old_gates[name]
         tree = {index}
         work = [old.pin_node(index, "GCLK")]
@@ -554,18 +554,22 @@ def main():
                 if kind != "cell":
                     continue
                 load_kind = old.kind(load)
-                if load_kind == "flop":
-                    key = register_key(old.leaf(load)[0])
-                    source = mapped_clock(new_register_clock[key]) if key in new_register_clock else None
-                    if source == ("gate", name):
-                        raise CheckError(f"register {key} stays on the removed gate {name}")
-                elif load_kind == "logic" and old.cell_of(load).buffer_kind() is not None:
+                if load_kind == "logic" and old.cell_of(load).buffer_kind() is not None:
                     tree.add(load)
                     work.append(old.pin_node(load, old.cell_of(load).buffer_kind()[1]))
                 elif load_kind != "flop":
-                    raise CheckError(f"{old.leaf(load)[0]} hangs on the removed gate {name}")
-        old_gate_tree[name] = tree
-        removed_cells |= tree
+                    return None
+        return tree
+
+    old_gate_tree = {}
+    for name in removed_gates:
+        for key in old_gate_registers[name]:
+            if key in new_register_clock and mapped_clock(new_register_clock[key]) == ("gate", name):
+                raise CheckError(f"register {key} stays on the removed gate {name}")
+        old_gate_tree[name] = gate_tree(name)
+        if old_gate_tree[name] is None:
+            raise CheckError(f"a cell other than a register hangs on the removed gate {name}")
+        removed_cells |= old_gate_tree[name]
 
     # Sweep gates left without a load, repeatedly
     load_count = collections.Counter()
