@@ -8,13 +8,18 @@ place ``firebrat`` four times. Both levels are delivered, because the top's netl
 and the top's views are built on the tile's. What the block does at its ports and registers is given
 in the interface specification.
 
-The design is signed off. Run F2, one ``make signoff NUM_THREADS=8`` on a clean clone of commit
-729c2d5, rebuilt both levels to GDS and gave SIGNOFF PASS at ``firebrat_tile`` and at ``firebrat``,
-and every check of the project's own passed on the routed databases. One requirement is met only in
-part and stays open (see Known limits).
+You receive release 1.1. Its top is release 1.0's routed top with a functional ECO in the egress
+logic: four egress regions instead of two halves, so that odd blocks of 13 samples and more leave at
+one sample per cycle. Ports, pins, outline, the place of every other cell, the tile and the 1.0 clock
+tree are unchanged. The design is signed off. Run F4, one ``make signoff NUM_THREADS=8`` on a clean
+clone of commit cd2ecf1, rebuilt both release 1.0 levels and the ECO to GDS and gave SIGNOFF PASS at
+``firebrat_tile``, at the release 1.0 ``firebrat`` and at the release 1.1 top (``firebrat-eco``), and
+every check of the project's own passed on the routed databases. One requirement is met only in part
+and stays open (see Known limits).
 
-Measured figures name their source in parentheses. (F2) is run F2 in the table of runs, and every
-figure in this guide comes from it unless another source is named.
+Measured figures name their source in parentheses. (F4) is run F4 in the table of runs. (F2) is
+release 1.0's run F2, whose figures stand for release 1.1 where the ECO cannot change them: the pins,
+the macros' places and the tile. Run F4's frozen check confirmed that those are unchanged.
 
 Hand-off views
 --------------
@@ -221,26 +226,26 @@ Clocks
    * - ``clk_core``
      - 1.1 GHz (909 ps)
      - tiles, ingress feeder, egress packer, core side of the SRAMs and the bridge
-     - 379.9 to 440.2 ps (F2)
-     - 60.3 ps (F2)
+     - 380.8 to 458.9 ps (F4)
+     - 78.1 ps (F4)
      - insertion 595 ps, skew 100 ps
    * - ``clk_fab``
      - 600 MHz (1,667 ps)
      - ingress writer, egress reader, register block, fabric side of the SRAMs and the bridge
-     - 290.0 to 321.0 ps (F2)
-     - 31.0 ps (F2)
+     - 292.5 to 322.9 ps (F4)
+     - 30.3 ps (F4)
      - none
 
 ``clk_core`` enters at the middle of the south edge. A balanced trunk feeds one spine in the south strip
 for the lower row and one in the middle channel for the upper row, and the top's tree is balanced
 against the tile's internal insertion delay. The clock buffers of both levels are LVT. The insertion
-above counts from the ``clk_core`` pin to each of the array's 38,476 flops, through the tiles, and was
-measured by the flat timing check (``make flat-timing``) on the late arrivals with 5% on-chip
-variation. The latest flop sits 154.8 ps inside the 595 ps limit (F2). Balance your tree so that the
+above counts from the ``clk_core`` pin to each of the array's flops, through the tiles, and was
+measured by the flat timing check (``make eco-flat-timing``) on the late arrivals with 5% on-chip
+variation. The latest flop, a new egress register, sits 136.1 ps inside the 595 ps limit (F4). Balance your tree so that the
 array's flops line up with the neighbouring channel decoder's. The Liberty views give each corner's
 insertion as clock-tree path arcs on the clock pins, for a tool that balances on pin insertion.
 
-.. list-table:: Parts of the ``clk_core`` insertion (F2)
+.. list-table:: Parts of the ``clk_core`` insertion (F2 for the tile, F4 for the top)
    :header-rows: 1
 
    * - Part
@@ -253,22 +258,24 @@ insertion as clock-tree path arcs on the clock pins, for a tool that balances on
      - 176.1 ps
      - 100.2 ps
    * - Port to the top's own registers
-     - 368.7 to 408.4 ps, mean 386.7 ps
-     - 211.6 to 235.4 ps, mean 222.2 ps
+     - 369.5 to 425.3 ps, mean 392.3 ps
+     - 212.1 to 244.3 ps, mean 225.1 ps
    * - Port to every flop of the array, flat
-     - 379.9 to 440.2 ps
-     - 222.6 to 253.2 ps
+     - 380.8 to 458.9 ps
+     - 223.2 to 262.4 ps
 
 The first three rows come from each level's final stage, and the top's rows give the mean of the early
 and late arrival at each pin. The flat row counts late arrivals with both levels' extracted wires, so
-the top's own flops read up to 440.2 ps there, and the latest flop of the array is one of them.
+the top's own flops read up to 458.9 ps there, and the latest flop of the array is one of them. The
+ECO hangs its new registers on the 1.0 trees through buffers of their own, which set them up to 17 ps
+later than release 1.0's latest register.
 
 The ``clk_core`` skew in the clock table is the spread of the late arrivals. With on-chip variation
-applied both ways (latest late arrival less earliest early arrival) it reads 112.1 ps at SS and
-61.0 ps at FF (F2). The 100 ps limit is read as the first, and the second is not judged.
+applied both ways (latest late arrival less earliest early arrival) it reads 129.9 ps at SS and
+69.7 ps at FF (F4). The 100 ps limit is read as the first, and the second is not judged.
 
 The ``clk_fab`` figures come from the top's final stage, as the mean of the early and late arrival at
-each of its 641 registers (F2). ``clk_fab`` has no insertion limit, but your flops on the fabric ports
+each of its 641 registers (F4). ``clk_fab`` has no insertion limit, but your flops on the fabric ports
 must be clocked to match it (see Port budgets).
 
 The block is closed with 27 ps of setup uncertainty on ``clk_core``, 50 ps on ``clk_fab`` and 10 ps
@@ -443,7 +450,7 @@ The block has full scan with mux-D scan flops. Every flop is a scan flop, and ``
 test enable of each clock gate, which opens all gates while it is high. Chain j runs from
 ``scan_in[j]`` to ``scan_out[j]``.
 
-.. list-table:: Scan chains (F2)
+.. list-table:: Scan chains (F2 for the tile chains, F4 for the top's own)
    :header-rows: 1
 
    * - Chains
@@ -464,7 +471,7 @@ test enable of each clock gate, which opens all gates while it is high. Chain j 
    * - 16
      - ``clk_core``
      - the top's compute flops
-     - 996
+     - 1,024
      - non-inverting
    * - 17
      - ``clk_fab``
@@ -477,8 +484,9 @@ test enable of each clock gate, which opens all gates while it is high. Chain j 
      - 1,171, 1,171, 1,171, 1,172
      - three inverting, then non-inverting
 
-The scan shift simulation passed through all 18 chains of the top's routed netlist and all 4 chains of
-the tile's (F2).
+The scan shift simulation passed through all 18 chains of the release 1.1 top's routed netlist (F4)
+and all 4 chains of the tile's (F2, and again in F4). The ECO inserted its new flops into chain 16 or
+17 by their clock and took the removed ones out.
 
 Shift at 200 MHz on both clocks with ``scan_en`` held high. One load of the longest chain takes 2,343
 cycles (11.7 us). No chain crosses between the two clocks, and their phase in shift is free. The
@@ -594,10 +602,10 @@ top of it.
 The analysis counts each SRAM at 2 mW, so the top's figures are estimates. The top's worst VDD drop
 lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0.
 
-At full load (bench run ``workload``, TT corner) the array's standard cells draw 64.201 mW, of which
-each tile instance takes 7.427 to 7.601 mW and the top's own cells 3.909 mW (F2). The six SRAMs add
-6.834 mW, an estimate from their typical view (F2). Standard-cell power at idle is 9.5% of full load
-and at partial load 43.6%, inside the specification's 15% and 45% (F2). The power guide, Firebrat-SST
+At full load (bench run ``workload``, TT corner) the array's standard cells draw 64.347 mW, of which
+each tile instance takes 7.427 to 7.601 mW and the top's own cells 4.053 mW (F4). The six SRAMs add
+6.806 mW, an estimate from their typical view (F4). Standard-cell power at idle is 9.5% of full load
+and at partial load 43.7%, inside the specification's 15% and 45% (F4). The power guide, Firebrat-SST
 power, gives the figures by level, block and load, with the gated-flop share and the threshold mix.
 
 What the views model
@@ -622,7 +630,7 @@ What the views model
      - one RC corner, from the kit's only extraction rules, used with all three cell corners
      - slow and fast RC corners
    * - Power
-     - the full-load figures above (F2)
+     - the full-load figures above (F4)
      - a power view
 
 The Liberty views were written with the 5% derate in place. Do not derate their arcs again. The
@@ -633,11 +641,10 @@ Known limits
 ------------
 
 * The array sustains one sample per ``clk_core`` cycle with all even block lengths and with odd blocks
-  of 39 samples or more. Odd blocks measured 0.983 at 15 samples and 0.995 at 31 (bench run
-  ``forward``, commit 088108f). Below 15 samples the egress port's bandwidth limits the rate to
-  1.074 L / (L + 1) samples per cycle for blocks of L samples, for example 0.537 for single samples.
-  The specification explains the cause in its section Egress. In run F2 bench run ``forward``
-  measured 1.000 with blocks of 128, 2 and 41 samples.
+  of 13 samples or more, measured at 1.000 with 13, 15, 21 and 31 samples (bench run ``forward``, F4).
+  Below 11 samples the egress port's 0.6 words per ns bound the rate to 1.091 L / (L + 1) samples per
+  cycle for blocks of L samples, measured 0.982 at 9 samples down to 0.547 at 1 (F4). Blocks of 11
+  samples need exactly the port's rate. The specification explains this in its section Egress.
 * The six SRAMs have a typical view only, at 0.70 V 25 C. Their timing at SS and FF, their power and
   the top's IR drop are therefore estimates.
 * The wires are extracted at one RC corner, from the kit's only extraction rules, and that corner is

@@ -589,7 +589,8 @@ With ``LANES`` = 4 the placed tile had 14,337 cells (run P1), so ``LANES`` = 6, 
 estimate, is built. Routed, the six-lane tile has 19,011 cells (run F2), still below the estimate,
 and nothing is added to reach it. The top's own logic synthesizes to 4,548 cells and has 10,688
 routed (run F2), most of the difference being buffers that repair adds on nets into or over the
-tiles and SRAMs, against an estimate of 12,000, because its SRAM halves need little control. The table above comes from a rough synthesis of each setting,
+tiles and SRAMs, against an estimate of 12,000, because its SRAM halves need little control. With the
+release 1.1 egress the top synthesizes to 4,690 cells, and the ECO'd top has 11,612 placed (run F4). The table above comes from a rough synthesis of each setting,
 and the run records give the counts at each stage.
 
 Floorplan
@@ -647,6 +648,9 @@ insertion delay as its timing view gives it. The budget is 595 ps from the port 
 with at most 100 ps of skew, so that the array balances with the neighbouring channel decoder on the
 chip's tree. The planned split is about 300 ps at the top and 230 ps inside the tile, which leaves
 65 ps. Run F2 gives about 205 ps to the tile pins and 176 ps on average inside the tile at SS.
+The release 1.1 ECO hangs each group of up to 16 new egress registers on the 1.0 tree through a
+buffer of its own, on the branch whose arrival brings the group nearest the clock's mean. The latest
+flop of the array is then one of them, at 458.9 ps flat at SS, and the skew is 78.1 ps (run F4).
 ``clk_fab`` serves only the west column and the south strip.
 
 Every register group is gated by a ``clock_gate`` wrapper around an ASAP7 ICG. Its enable comes
