@@ -7,8 +7,61 @@ three power runs. You get the power of the top's own cells and of each of the ei
 split into clock, sequential, combinational and leakage power, and the idle and partial-load ratios
 that the specification limits to 15% and 45% of full load. Both ratios are met.
 
-Every figure in this guide comes from run F2, one ``make signoff NUM_THREADS=8`` call on a clean clone
-of commit 729c2d5, unless it names another build. Each table names the command that gives it again.
+The delivered top is release 1.1, release 1.0's routed top with a functional ECO in the egress logic.
+Its figures come first, from run F4. The sections after them give the full breakdown of release 1.0
+from run F2, one ``make signoff NUM_THREADS=8`` call on a clean clone of commit 729c2d5, unless they
+name another build. The tile is the same in both releases, so its figures hold for both. Each table
+names the command that gives it again.
+
+Release 1.1
+-----------
+
+Run F4 (commit cd2ecf1) measured the release 1.1 top with the same three bench runs, windows and
+method as below, on the ECO's routed netlist and extracted parasitics with the release 1.0 tile.
+
+.. list-table:: Release 1.1 against release 1.0, mW at TT (``make eco-power-ratio`` in run F4, ``make power-ratio`` in run F2)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (F2)
+     - Release 1.1 (F4)
+     - Limit
+   * - Standard cells, full load
+     - 64.201
+     - 64.347
+     -
+   * - The top's own cells, full load
+     - 3.909
+     - 4.053
+     -
+   * - Standard cells, partial load
+     - 27.999 (43.6%)
+     - 28.137 (43.7%)
+     - 45% of full load
+   * - Standard cells, idle
+     - 6.073 (9.5%)
+     - 6.118 (9.5%)
+     - 15% of full load
+   * - Six SRAMs, full load (estimate)
+     - 6.834
+     - 6.806
+     -
+   * - Flops behind clock gates
+     - 97.5%
+     - 97.4% (38,133 of 39,143)
+     - at least 90%
+   * - SLVT share of cells
+     - 3.1%
+     - 3.1% (5,049 of 163,700)
+     - at most 28%
+   * - Static IR drop, top share (estimate)
+     - 1.09%
+     - 1.10% (7.67 mV)
+     - 2.5%
+
+The top's own cells draw 0.144 mW more at full load after the ECO, and each tile instance draws what
+it drew in release 1.0 to within 0.001 mW. The partial-load ratio keeps 1.3 points of margin to its
+limit.
 
 Workloads and windows
 ---------------------

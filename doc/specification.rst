@@ -590,7 +590,7 @@ estimate, is built. Routed, the six-lane tile has 19,011 cells (run F2), still b
 and nothing is added to reach it. The top's own logic synthesizes to 4,548 cells and has 10,688
 routed (run F2), most of the difference being buffers that repair adds on nets into or over the
 tiles and SRAMs, against an estimate of 12,000, because its SRAM halves need little control. With the
-release 1.1 egress the top synthesizes to 4,690 cells, and the ECO'd top has 11,612 placed (run F4). The table above comes from a rough synthesis of each setting,
+release 1.1 egress the top synthesizes to 4,676 cells, and the ECO'd top has 11,612 placed (run F4). The table above comes from a rough synthesis of each setting,
 and the run records give the counts at each stage.
 
 Floorplan

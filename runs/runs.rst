@@ -5,7 +5,10 @@ Every layout run that decided something has a row here, and a record beside this
 changed the design or the flow. Timing is at SS 0.63 V 100 C with 5% OCV and the specification's
 uncertainties. Before the clock tree, clocks are ideal and hold is shown unrepaired. Overflow and
 router DRC counts appear once a run reaches global and detailed routing. Rows of routed trial runs give
-the flow's own final report, and rows marked SIGNOFF PASS the sign-off command's figures.
+the flow's own final report, and rows marked SIGNOFF PASS the sign-off command's figures. Rows ECO T1 to
+ECO R11 are rounds of the release 1.1 ECO on the routed 1.0 top, T on a trial patch and R on the
+release patch. Their overflow is that of the incremental global route, which the detailed router cleared in
+every round.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +255,124 @@ the flow's own final report, and rows marked SIGNOFF PASS the sign-off command's
      - 1,392
      - 10,688
      - ``release_1_0.rst``
+   * - ECO T1
+     - top, trial patch
+     - final, flow report
+     - +32.7
+     - 0
+     - +11.4
+     - 14
+     - 0
+     - 
+     - 11,059
+     - ``release_1_1.rst``
+   * - ECO T3
+     - top, trial patch
+     - final, sign-off slack
+     - +70.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 
+     - 
+     - ``release_1_1.rst``
+   * - ECO R1
+     - top, 1.1 patch
+     - final, scan shift and clock slew fail
+     - −78.3
+     - 
+     - −312 at the clock stage
+     - 144
+     - 
+     - 
+     - 
+     - ``release_1_1.rst``
+   * - ECO R4
+     - top, 1.1 patch
+     - final, flow report
+     - +61.0
+     - 0
+     - −2.7
+     - 181
+     - 0
+     - 
+     - 
+     - ``release_1_1.rst``
+   * - ECO R5
+     - top, 1.1 patch
+     - final, sign-off slack
+     - +57.4
+     - 0
+     - +9.2
+     - 11
+     - 0
+     - 
+     - 
+     - ``release_1_1.rst``
+   * - ECO R7
+     - top, 1.1 patch
+     - final, sign-off clock slew fails
+     - +62.3
+     - 0
+     - +3.5
+     - 1
+     - 0
+     - 
+     - 
+     - ``release_1_1.rst``
+   * - ECO R9
+     - top, 1.1 patch
+     - final, sign-off port skew fails
+     - +49.4
+     - 0
+     - +9.2
+     - 9
+     - 0
+     - 
+     - 
+     - ``release_1_1.rst``
+   * - ECO R11
+     - top, 1.1 patch
+     - final, sign-off slack and clocks pass
+     - +66.7
+     - 0
+     - +9.1
+     - 2
+     - 0
+     - 1,481
+     - 11,612
+     - ``release_1_1.rst``
+   * - F4
+     - tile
+     - GDS, SIGNOFF PASS
+     - +15.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,311
+     - 19,011
+     - ``release_1_1.rst``
+   * - F4
+     - top 1.0
+     - GDS, SIGNOFF PASS
+     - +70.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,392
+     - 10,688
+     - ``release_1_1.rst``
+   * - F4
+     - top 1.1
+     - GDS, SIGNOFF PASS
+     - +66.7
+     - 0
+     - +9.1
+     - 2
+     - 0
+     - 1,481
+     - 11,612
+     - ``release_1_1.rst``
