@@ -24,8 +24,9 @@ the macros' places and the tile. Run F4's frozen check confirmed that those are 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS and collects the views of each level in a separate folder
-under ``build/handoff/``, with a ``MANIFEST`` that names the commit and how each file was made.
+``make handoff`` builds both levels to GDS, applies the release 1.1 ECO to the routed top, and collects
+the views of the tile and of the release 1.1 top in a separate folder each under ``build/handoff/``,
+with a ``MANIFEST`` that names the commit and how each file was made.
 ``make handoff-collect`` collects them from levels that are already built. The views are not kept in
 the repository.
 
@@ -579,7 +580,7 @@ Static IR drop is limited to 3% per rail for the array as a whole, counted from 
 The tile and the top share it, because their drops add. The drop in your package and bumps comes on
 top of it.
 
-.. list-table:: Static IR drop at 0.70 V (F2)
+.. list-table:: Static IR drop at 0.70 V (F4)
    :header-rows: 1
 
    * - Level
@@ -592,12 +593,12 @@ top of it.
      - 0.30% (2.07 mV)
    * - top
      - 2.5%
-     - 1.09% (7.64 mV)
-     - 0.86% (6.04 mV)
+     - 1.10% (7.67 mV)
+     - 0.87% (6.08 mV)
    * - both
      - 3%
-     - 1.42% (9.91 mV)
-     - 1.16% (8.11 mV)
+     - 1.42% (9.93 mV)
+     - 1.16% (8.15 mV)
 
 The analysis counts each SRAM at 2 mW, so the top's figures are estimates. The top's worst VDD drop
 lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0.
@@ -654,5 +655,5 @@ Known limits
   ``clk_core`` setup slack. Without the fence 106 of the register block's 168 flops lie in the west
   column and 61 in the south strip (F2), and their places can change from one layout to the next.
 * DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break, 14,406
-  in the tile and 109,321 in the top (F2). The sign-off DRC ran on 36 of the tile's 64 windows and 152
-  of the top's 760.
+  in the tile and 113,343 in the release 1.1 top (F4). The sign-off DRC ran on 36 of the tile's 64
+  windows and 152 of the top's 760 in run F2.
