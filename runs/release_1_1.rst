@@ -25,13 +25,14 @@ Verdicts::
     own checks, release 1.1: all passed
     own checks: all passed
 
-The lock check is not applicable in a clone outside the project's work tree; in the work tree
-``signoff run signoff/firebrat_eco.toml --only lock`` passes, with the locked ``firebrat`` limits binding
+The lock check is not applicable in a clone outside the project's work tree. In the work tree
+``signoff run signoff/firebrat_eco.toml --only lock`` passes, and the locked ``firebrat`` limits bind
 the ``firebrat-eco`` variant. ``record`` wrote the figures of all three configurations to
 ``runs/signoff.csv``.
 
-The routed 1.0 DEFs of both levels are byte for byte those of runs F2 and F3, and the ECO's
-databases are byte for byte those of the trial builds of the same commit.
+The routed 1.0 DEFs of both levels are byte for byte those of runs F2 and F3. The ECO's synthesized
+netlist, patch and stage DEFs are byte for byte those of an earlier build of the same flow in the work
+tree, from which the frozen exceptions were generated.
 
 Before and after
 ----------------
