@@ -7,64 +7,74 @@ it into six 16x16 multiply-accumulate lanes, or both, running a small kernel pro
 tap, radix-2 butterfly, scale). It is hardened on ASAP7 at 1.1 GHz in two levels: `firebrat_tile`,
 built once and placed eight times, and the top `firebrat`, whose GDS holds the eight tile instances.
 
-![The routed top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_routed.png)
+![The routed release 1.1 top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_eco_routed.png)
 
-**Status: signed off.** Run F2, one `make signoff` call on a clean clone of commit 729c2d5, gives
-SIGNOFF PASS at `firebrat_tile` and at `firebrat`, and every check of the project's own passes. One
-requirement is met only in part and stays open in `signoff/pending`: odd egress blocks shorter than
-39 samples leave the array below one sample per cycle (see Open items).
+**Status: signed off, release 1.1.** Run F4, one `make signoff` call on a clean clone of commit
+cd2ecf1, rebuilds both release 1.0 levels and the release 1.1 ECO on the routed top, and gives
+SIGNOFF PASS at `firebrat_tile`, at the release 1.0 top `firebrat` and at the release 1.1 top
+`firebrat-eco`. Every check of the project's own passes on both tops. One requirement stays open in
+`signoff/pending` for the lengths that the fabric port cannot carry: odd egress blocks shorter than
+11 samples (see Open items).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 holds the RTL of both levels, the testbench and unit benches, the reference and protocol
-models, the constraints by mode, the layout flow from synthesis to GDS with the hand-off targets, the
-sign-off configurations, the documents and the run records. `make handoff` builds the hand-off views
-of both levels (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without physical cells, SPEF
-by corner, SDC by mode), and `make handoff-check` is their intake check.
+Release 1.1 changes the egress only. Four regions of 64 words in the two egress SRAMs replace the two
+halves of 128, and the reader streams across region boundaries without a gap, so odd blocks of 13,
+15, 21 and 31 samples now leave the array at one sample per `clk_core` cycle (1.0 measured 0.983 at
+15 and 0.995 at 31). `EGR_STATUS` has one bit for each region. The change is a functional ECO on the
+routed release 1.0 top: the frozen RTL and scripts still rebuild release 1.0 byte for byte, the RTL and
+bench changes are the patches in `eco/`, which `make eco-src` applies to a copy, and `flow/eco.mk`
+patches, places, clocks, stitches, repairs and routes the routed 1.0 database. The ECO added 2,573
+cells and removed 1,649, moved none of the 1.0 cells and routed 5,184 nets again. The tile is
+unchanged. `signoff/firebrat_eco.toml` signs the result off under the same locked limits, with the 1.0
+layout frozen and the odd-block rates as goals. `make handoff` builds the top's views from the release
+1.1 top.
 
-Its figures are those of run F2 (commit 729c2d5) in the table below. The release run F3 (commit
-cdd6133, `make signoff` with the sign-off command's release bars, recorded in `runs/release_1_0.rst`)
-gave SIGNOFF PASS at both levels with every figure within the recorded tolerance of F2's, and every
-own check passed. This commit adds only this note. Open are the odd egress blocks shorter than 39
-samples and the estimates that rest on the SRAM's typical-only views (see Open items).
+Release 1.1's figures are those of run F4 (commit cd2ecf1), recorded with the ECO's rounds in
+`runs/release_1_1.rst`. Still open are the odd blocks shorter than 11 samples, bounded by the port,
+and the estimates that rest on the SRAM's typical-only views. Release 1.0 is commit ea19767 (tag
+v1.0), built by run F3. Run F4 rebuilt its routed databases of both levels byte for byte from this
+tree.
 
 ## Targets and results
 
-Every figure comes from run F2 (commit 729c2d5, recorded in `runs/closure_signoff.rst`). Sign-off
-figures are the `signoff` command's, the others the project's own scripts. Timing is at SS 0.63 V
-100 C with 5% OCV, power at TT. Figures marked (estimate) rest on the SRAM's typical-only timing and
-power views.
+Every figure comes from run F4 (commit cd2ecf1) and is that of the release 1.1 top unless the row
+names the tile. Sign-off figures are the `signoff` command's, the others the project's own scripts.
+Timing is at SS 0.63 V 100 C with 5% OCV, power at TT. Figures marked (estimate) rest on the SRAM's
+typical-only timing and power views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock `clk_core`, setup at SS | 1.1 GHz (909 ps) | tile +15.5 ps, top +70.4 ps, flat across both levels +23.4 ps | sign-off; `scripts/flat_check.py` |
-| Fabric clock `clk_fab`, setup at SS | 600 MHz (1,667 ps) | flat +426.4 ps | `scripts/flat_check.py` |
-| Hold at FF and SS, both modes | no violation | tile +10.0 ps, top +8.0 ps, flat +9.9 ps (all at FF) | sign-off; flat check |
-| Insertion delay, `clk_core` port to any flop | at most 595 ps | 379.9 to 440.2 ps at SS | flat check |
-| Clock skew | at most 100 ps | 60.3 ps (latest less earliest arrival at SS) | flat check |
-| SLVT share of cells | at most 28% | 3.1% (5,005 of 162,776) | `scripts/vt_share.py` |
-| Flops behind clock gates | at least 90% | 97.5% (38,117 of 39,115) | `scripts/gated_share.py` |
-| Idle power | at most 15% of full load | 9.5% (6.073 of 64.201 mW) | `make power-ratio` |
-| Partial-load power | at most 45% of full load | 43.6% (27.999 of 64.201 mW) | `make power-ratio` |
+| Compute clock `clk_core`, setup at SS | 1.1 GHz (909 ps) | tile +15.5 ps, top +66.7 ps, flat across both levels +23.4 ps | sign-off; `scripts/flat_check.py` |
+| Fabric clock `clk_fab`, setup at SS | 600 MHz (1,667 ps) | flat +400.1 ps | `scripts/flat_check.py` |
+| Hold at FF and SS, both modes | no violation | tile +10.0 ps, top +9.1 ps, flat +7.7 ps (all at FF) | sign-off; flat check |
+| Insertion delay, `clk_core` port to any flop | at most 595 ps | 380.8 to 458.9 ps at SS | flat check |
+| Clock skew | at most 100 ps | 78.1 ps (latest less earliest arrival at SS) | flat check |
+| SLVT share of cells | at most 28% | 3.1% (5,049 of 163,700) | `scripts/vt_share.py` |
+| Flops behind clock gates | at least 90% | 97.4% (38,133 of 39,143) | `scripts/gated_share.py` |
+| Idle power | at most 15% of full load | 9.5% (6.118 of 64.347 mW) | `make eco-power-ratio` |
+| Partial-load power | at most 45% of full load | 43.7% (28.137 of 64.347 mW) | `make eco-power-ratio` |
 | Static IR drop, tile share | at most 0.5% | 0.32% | sign-off |
-| Static IR drop, top share (estimate) | at most 2.5% | 1.09%, with 2 mW counted for each SRAM | sign-off |
-| Ring throughput (`ring_rate`) | at least 1.0 sample per cycle | 1.0 with blocks of 128, 2 and 41 samples; odd blocks under 39 samples open | bench `forward` |
+| Static IR drop, top share (estimate) | at most 2.5% | 1.10%, with 2 mW counted for each SRAM | sign-off |
+| Ring throughput (`ring_rate`) | at least 1.0 sample per cycle | 1.000 with blocks of 128, 2, 41, 13, 15, 21 and 31 samples | bench `forward` |
+| Odd blocks (`ring_rate_odd13` to `odd31`) | 1.0 at 13, 15, 21 and 31 samples | 1.000 each; 11 samples 1.000; 9, 7, 5, 3 and 1 samples 0.982, 0.957, 0.915, 0.819 and 0.547, at the port's bound | bench `forward` |
 | Consuming tile, scale (`consume_rate`) | at least 1.0 result per cycle | 1.0 | bench `consume` |
 | Added latency of a forwarding tile (`hop_latency`) | at most 4 cycles | 3 (2 in forward mode, 3 in both mode) | bench `forward` |
 | Peak lane rate (`lane_rate`) | at least 1.0 real MAC per lane per cycle | 1.0 | bench `workload` |
-| Results bit-exact against the model | every run | 12 of 12 runs pass, both simulators | bench |
+| Results bit-exact against the model | every run | 12 of 12 runs pass | bench |
 | Coverage | 90% of lines and branches | tile 100% and 98.6%, top 98.8% and 97.4% | sign-off |
 | Cells per tile | about 23,000 | 19,011 routed, 17,542 at synthesis (`LANES` = 6) | sign-off |
-| Top's own cells | about 12,000 | 10,688 routed, 4,548 at synthesis | sign-off |
+| Top's own cells | about 12,000 | 11,612 placed, 4,676 at synthesis | sign-off |
+| ECO against the routed 1.0 top | no 1.0 cell moved, at most 3,500 cells added | 0 moved, 0 resized, 2,573 added, 1,649 removed, 5,184 nets routed again | sign-off `frozen` |
 | Tile outline and utilization | square, 58% | 75.600 um square, 58.4% at the floorplan, 61.9% routed | floorplan log, sign-off |
 | Tile channels | at most 10 um | 9.984 um | `scripts/check_floorplan.py` |
 | Scan shift through every chain | every chain | 4 tile chains, 18 top chains pass | `tools/scan_shift.sh` |
-| No control output unknown after reset | every control output | RTL, synthesized and routed netlists of both levels pass | `tools/four_state.sh` |
+| No control output unknown after reset | every control output | patched RTL, synthesized and routed netlists of the top, and the tile's, pass | `tools/four_state.sh` |
 
-The RTL is frozen, with the tile's outline at 75.600 um square (core 73.44 um square) and the top's
-at 397.440 by 181.440 um (core 395.28 by 179.28 um). Later RTL changes need a reason from a report, a
-review or a failing test. The power analysis for a chip power engineer is in `doc/power.rst`, and the
-guide for the chip integrator in `doc/integration.rst`.
+The RTL of release 1.0 is frozen, with the tile's outline at 75.600 um square (core 73.44 um square)
+and the top's at 397.440 by 181.440 um (core 395.28 by 179.28 um). Release 1.1 changes it only through
+the patches in `eco/`. The power analysis for a chip power engineer is in `doc/power.rst`, and the guide
+for the chip integrator in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -72,34 +82,40 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the unit benches of
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the release 1.1
+configuration's lock, design and bench checks on the patched copy, the unit benches of
 the lane, the tile and the top, the tile's flow through placement with checks of constraint coverage,
 supplies and macros, the equivalence check of that netlist against the RTL, `signoff run --early` on
 the placed tile and on the top's netlist, the floorplan and scan plan checks, and the reference
-model's tests. It took 18 minutes 39 seconds on this machine with four threads, on commit 729c2d5.
+model's tests. It took 17 minutes 22 seconds on this machine with four threads, on commit ad22825.
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command on each with `--record`, and
-runs every own check: flat timing in both modes at SS and FF with insertion delay and skew, the power
-ratios, the gated-flop and SLVT shares, scan shift through every chain, the four-state reset of the
-RTL and the synthesized and routed netlists, and the floorplan checks of both levels. Run F2 took
-61 minutes with eight threads.
+`make signoff` rebuilds both levels to GDS, applies the release 1.1 ECO to the routed top, runs the
+sign-off command with `--record` on the tile, the release 1.0 top and the release 1.1 top, and runs
+every own check on both tops: flat timing in both modes at SS and FF with insertion delay and skew,
+the power ratios, the gated-flop and SLVT shares, scan shift through every chain, the four-state reset
+of the RTL and the synthesized and routed netlists, and the floorplan checks. Run F4 took 87 minutes
+with eight threads.
 
 | Target | What it does |
 |---|---|
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make final-tile gds-tile views-tile` | the tile to GDS, and its routed views for the top |
 | `make final-top gds-top` | the top to GDS, with the tile's GDS merged in |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
+| `make eco-src` | the release 1.1 sources: the frozen RTL and bench with the patches in `eco/`, in `build/eco/src` |
+| `make eco-gds eco-picture` | the release 1.1 ECO on the routed 1.0 top: synthesis of the patched top, patch, placement, clock, scan, repair and route, GDS and pictures |
+| `make eco-own-checks`, `make eco-frozen` | the own checks of the release 1.1 top, and its frozen-layout exceptions from the build |
+| `make signoff` | both levels to GDS, the ECO, the sign-off command on the tile and both tops, and the project's own checks |
 | `make flat-timing`, `make power-ratio`, `make ir-floorplan` | the flat timing, power-ratio and floorplan IR checks |
-| `make handoff`, `make handoff-collect`, `make handoff-check` | both levels' hand-off views in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
+| `make handoff`, `make handoff-collect`, `make handoff-check` | the hand-off views of the tile and of the release 1.1 top in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
 | `make handoff-check-cases` | the intake check on broken views, each of which must fail it |
 | `make equivalence-tile`, `make equivalence-top` | proves the placed netlist equal to the RTL |
-| `make model` | the two protocol models (needs the `rumur` package, outside CI) |
+| `make model`, `make model-bad` | the three protocol models, and the egress model's seeded faults, each of which must fail (needs the `rumur` package, outside CI) |
 | `make doc-pictures` | the documents' pictures from the layout pictures (needs ImageMagick) |
 | `tools/bench.sh` | the twelve bench runs outside sign-off, `--four-state` for the four-state simulator |
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when the content of its inputs
-changes.
+changes. The copies of the constraints that the timing views read and the documents' pictures are
+the exceptions: they go by file time.
 
 ## Tools
 
@@ -112,20 +128,28 @@ ASAP7 platform of the OpenROAD flow scripts. CI installs what it needs beyond th
 
 `signoff/pending` lists what is open, with its figure:
 
-- Odd egress blocks shorter than 39 samples leave the array below one sample per `clk_core` cycle
-  (0.983 with 15-sample blocks and 0.995 with 31, measured with bench run `forward`'s window on
-  commit 088108f, whose egress logic F2 keeps), because a full
-  egress half then fills faster than its handover round trip through both domains' synchronizers.
-  Below 15 samples the fabric port's bandwidth bounds the rate to 1.074 L / (L + 1). Even blocks and
-  odd blocks of 39 samples or more sustain 1.000.
+- Odd egress blocks shorter than 11 samples need more words than the fabric port carries (0.6 words
+  per ns), so the array runs at the port's bound of 1.091 L / (L + 1) samples per `clk_core` cycle:
+  0.982 at 9 samples, 0.957 at 7, 0.915 at 5, 0.819 at 3 and 0.547 at 1 (release 1.1 bench run
+  `forward`). Blocks of 11 samples need exactly the port's rate and read 1.000 in the bench's window.
+
+Known weaknesses, written down and not pending:
+
 - The SRAMs' views are typical only, so the SRAMs' power, the top's power and its IR drop are
-  estimates.
+  estimates. The wires are extracted at one RC corner.
+- The ECO leaves 19 clock buffers of the old map gates' trees placed and clocked with no sinks, and its
+  incremental global route leaves 2 gcell edges one track over beside the egress SRAMs, which the
+  detailed router clears (`runs/release_1_1.rst`).
+- The rule that `EGR_PAUSE` stops the stream within two words is not checked by a test.
+- Two mutants of the top's draw survive the bench, both in the tile's link output (numbers 10 and 95),
+  with the reasoning that they change no port or register value in `runs/closure_signoff.rst`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL: `tile/`, `top/` and `common/` wrappers (clock gate, synchronizers, SRAM) |
+| `rtl/` | the RTL of release 1.0: `tile/`, `top/` and `common/` wrappers (clock gate, synchronizers, SRAM) |
+| `eco/` | the release 1.1 patches of the RTL and the bench |
 | `models/` | the simulation model of the SRAM macro |
 | `tb/`, `tests/` | the top-level bench, its generated cases, unit benches and check inputs |
 | `model/` | the bit-exact reference model and the protocol models |
