@@ -32,6 +32,9 @@ module firebrat_tb;
   localparam logic [7:0] OP_EGR_WAIT = 8'h41;
   localparam logic [7:0] OP_EGR_LOOSE = 8'h42;
   localparam logic [7:0] OP_EGR_COUNT = 8'h43;
+  localparam logic [7:0] OP_EGR_GAPLESS = 8'h44;
+  localparam logic [7:0] OP_EGR_FLUSH = 8'h45;
+  localparam logic [7:0] OP_EGR_STATUS = 8'h46;
   localparam logic [7:0] OP_RESET_CORE = 8'h50;
   localparam logic [7:0] OP_RESET_FAB = 8'h51;
   localparam logic [7:0] OP_HOLD_DROPS = 8'h52;
@@ -46,6 +49,7 @@ module firebrat_tb;
   localparam logic [11:0] ADDR_CTRL = 12'h001;
   localparam logic [11:0] ADDR_ING_STATUS = 12'h006;
   localparam logic [11:0] ADDR_DROPS = 12'h007;
+  localparam logic [11:0] ADDR_EGR_STATUS = 12'h00A;
   localparam logic [11:0] ADDR_TILE0_STATUS = 12'h411;
 
   localparam int COMMAND_DEPTH = 65536;
@@ -129,6 +133,13 @@ module firebrat_tb;
   int unsigned egress_beats = 0;
   int unsigned egress_checked = 0;
   int unsigned egress_mismatches = 0;
+  realtime egress_last_time = 0.0;
+  int unsigned gapless_left = 0;
+  bit gapless_started = 1'b0;
+  bit gapless_broken = 1'b0;
+  bit egress_stop_armed = 1'b0;
+  realtime egress_stop_time = 0.0;
+  realtime core_reset_time = 0.0;
   bit ingress_idle = 1'b1;
   int unsigned ingress_mark = 0;
   int unsigned ingress_gate = 0;
@@ -252,6 +263,11 @@ module firebrat_tb;
     logic [64:0] expected;
     if (checks_on && egr_valid === 1'b1) begin
       egress_beats++;
+      egress_last_time = $realtime;
+      if (egress_stop_armed && $realtime > egress_stop_time) begin
+        fail($sformatf("egress word at %t, later than four clk_core and four clk_fab cycles after rst_core_n fell at %t",
+                       $realtime, core_reset_time));
+      end
       if (!egress_loose) begin
         if (expected_queue.size() == 0) begin
           fail($sformatf("unexpected egress word 0x%016x last %b", egr_data, egr_last));
@@ -264,6 +280,18 @@ module firebrat_tb;
                            egress_checked - 1, egr_data, egr_last, expected[63:0], expected[64]));
           end
         end
+      end
+    end
+
+    // Count the words that must leave on consecutive cycles
+    if (checks_on && gapless_left != 0) begin
+      if (egr_valid === 1'b1) begin
+        gapless_started = 1'b1;
+        gapless_left--;
+      end else if (gapless_started) begin
+        fail($sformatf("egress gap after clearing EGR_PAUSE, with %0d of the words still to come", gapless_left));
+        gapless_broken = 1'b1;
+        gapless_left = 0;
       end
     end
   end
@@ -453,6 +481,9 @@ module firebrat_tb;
     end
     @(posedge clk_core);
     #0.1 rst_core_n = 1'b0;
+    core_reset_time = $realtime;
+    egress_stop_time = $realtime + 4.0 * core_period_ns + 4.0 * fab_period_ns;
+    egress_stop_armed = 1'b1;
     $display("Core reset asserted at %t for %0d cycles", $realtime, command.b);
     fork
       begin
@@ -504,6 +535,11 @@ module firebrat_tb;
     end else begin
       probe_done = 1'b1;
     end
+    if (egress_last_time > core_reset_time) begin
+      $display("Last egress word %0.3f ns after rst_core_n fell, limit %0.3f ns", egress_last_time - core_reset_time,
+               egress_stop_time - core_reset_time);
+    end
+    egress_stop_armed = 1'b0;
   endtask
 
   // Read a tile register at the last clk_fab edge after rst_core_n rises at which the fabric must still see
@@ -804,7 +840,7 @@ module firebrat_tb;
       9: return "partial_to_ns";
       10: return "idle_from_ns";
       11: return "idle_to_ns";
-      default: return "unnamed";
+      default: return (code > 100) ? $sformatf("ring_rate_odd%0d", code - 100) : "unnamed";
     endcase
   endfunction
 
@@ -873,6 +909,52 @@ module firebrat_tb;
     if (expected_queue.size() != 0) begin
       fail($sformatf("%0d expected egress words never came", expected_queue.size()));
       expected_queue.delete();
+    end
+  endtask
+
+  // Clear EGR_PAUSE and check that the next words leave on consecutive clk_fab cycles
+  task automatic egress_gapless(input command_t command);
+    int unsigned waited;
+    gapless_started = 1'b0;
+    gapless_broken = 1'b0;
+    gapless_left = command.b;
+    register_write(ADDR_CTRL, 32'h0, 1'b0);
+
+    // Wait for the first word, then for the rest
+    waited = 0;
+    while (!gapless_started && waited < 100) begin
+      @(posedge clk_fab);
+      waited++;
+    end
+    while (gapless_left != 0 && gapless_started && waited < command.b + 100) begin
+      @(posedge clk_fab);
+      waited++;
+    end
+    if (!gapless_started || gapless_left != 0) begin
+      fail($sformatf("EGR_PAUSE cleared, but %0d of %0d words did not leave", gapless_left, command.b));
+      gapless_left = 0;
+    end else if (!gapless_broken) begin
+      $display("Egress resumed with %0d words on consecutive clk_fab cycles, the last at %t", command.b,
+               egress_last_time);
+    end
+  endtask
+
+  // Drop the expected words that a reset cut
+  task automatic egress_flush();
+    $display("A reset cut %0d expected egress words after %0d words", expected_queue.size(), egress_checked);
+    expected_queue.delete();
+  endtask
+
+  // Read EGR_STATUS from the eleventh clk_fab edge after the last egress word, when every region must be back
+  task automatic egress_status_after(input command_t command);
+    logic [31:0] value;
+    bit error;
+    wait_egress_empty(command.b);
+    while ($realtime < egress_last_time + 10.0 * fab_period_ns - 0.1) @(posedge clk_fab);
+    register_read(ADDR_EGR_STATUS, 1'b0, value, error);
+    if (error || value !== command.c[31:0]) begin
+      fail($sformatf("EGR_STATUS reads 0x%08x error %b ten clk_fab cycles after the last word, expected 0x%08x",
+                     value, error, command.c[31:0]));
     end
   endtask
 
@@ -1047,6 +1129,15 @@ module firebrat_tb;
           if (egress_beats < target) begin
             fail($sformatf("egress never gave %0d more words", command.b));
           end
+        end
+        OP_EGR_GAPLESS: begin
+          egress_gapless(command);
+        end
+        OP_EGR_FLUSH: begin
+          egress_flush();
+        end
+        OP_EGR_STATUS: begin
+          egress_status_after(command);
         end
         OP_RESET_CORE: begin
           pulse_core_reset(command);

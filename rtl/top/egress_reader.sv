@@ -5,63 +5,75 @@ module egress_reader (
   input  logic            reset_n,
   input  logic            scan_en,
   input  logic            pause,
-  input  logic [1:0]      half_request,
-  output logic [1:0]      half_ack,
-  input  logic [1:0][6:0] half_last_word,
-  input  logic [1:0][127:0] half_block_end,
+  input  logic [3:0]      region_request,
+  output logic [3:0]      region_ack,
+  input  logic [3:0][5:0] region_last_word,
+  input  logic [3:0][63:0] region_block_end,
   output logic [1:0]      sram_read_enable,
   output logic [6:0]      sram_read_address,
   input  logic [1:0][63:0] sram_read_data,
   output logic            egr_valid,
   output logic            egr_last,
   output logic [63:0]     egr_data,
-  output logic [1:0]      fabric_owns,
+  output logic [3:0]      fabric_owns,
   output logic            block_event
 );
 
-  logic [1:0] request_seen;
-  logic       current_half;
+  logic [3:0] request_seen;
+  logic [1:0] current_region;
+  logic [1:0] next_region;
+  logic [1:0] descriptor_region;
+  logic [1:0] returning_region;
   logic       streaming;
-  logic [6:0] read_pointer;
-  logic       reads_done;
-  logic [6:0] last_word;
-  logic [6:0] map_index;
+  logic [5:0] read_pointer;
+  logic [5:0] map_index;
   logic       read_ends_block;
   logic       start;
   logic       read_next;
-  logic       read_valid;
-  logic       read_half;
-  logic       read_last;
+  logic       read_final;
+  logic       read_onward;
   logic       returning;
+  logic       read_valid;
+  logic       read_sram;
+  logic       read_last;
   logic       active;
   logic       control_clk;
   logic       output_clk;
 
   // Synchronize the core's request toggles one stage deeper than the reset flags, so that a core reset
   // is always seen before the toggles that it returns to idle
-  for (genvar h = 0; h < 2; h++) begin : g_request_sync
+  for (genvar r = 0; r < 4; r++) begin : g_request_sync
     sync_bit #(
       .STAGES (3)
     ) u_request_sync (
       .clk      (clk_fab),
-      .data_in  (half_request[h]),
-      .data_out (request_seen[h])
+      .data_in  (region_request[r]),
+      .data_out (request_seen[r])
     );
   end
 
-  assign fabric_owns = request_seen ^ half_ack;
+  assign fabric_owns = request_seen ^ region_ack;
 
-  // Stream one word per cycle from the owned half
-  assign start = !streaming && fabric_owns[current_half];
-  assign read_next = streaming && !reads_done && !pause;
-  assign returning = streaming && reads_done && sram_read_enable != 2'b00;
+  // Stream one word per cycle from the owned region, and go on into the next region without a gap
+  // when the fabric already owns it as the last word is read
+  assign next_region = current_region + 2'd1;
+  assign start = !streaming && fabric_owns[current_region];
+  assign read_next = streaming && !pause;
+  assign read_final = read_next && map_index == 6'd0;
+  assign read_onward = read_final && fabric_owns[next_region];
+
+  // Take the descriptor of the region that starts, or of the next one while streaming
+  assign descriptor_region = streaming ? next_region : current_region;
+
+  // Find the region of the read in flight from its SRAM select and address
+  assign returning_region = {sram_read_address[6], sram_read_enable[1]};
 
   // Keep the control group clocked while anything can change
   always_ff @(posedge clk_fab) begin
     if (!reset_n)
       active <= 1'b1;
     else
-      active <= start || streaming || read_valid || egr_valid || block_event;
+      active <= start || streaming || returning || read_valid || egr_valid || block_event;
   end
 
   clock_gate u_control_gate (
@@ -73,15 +85,15 @@ module egress_reader (
 
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin
-      half_ack <= 2'b00;
-      current_half <= 1'b0;
+      region_ack <= 4'b0000;
+      current_region <= 2'd0;
       streaming <= 1'b0;
-      read_pointer <= 7'd0;
-      reads_done <= 1'b0;
+      read_pointer <= 6'd0;
       sram_read_enable <= 2'b00;
       read_ends_block <= 1'b0;
+      returning <= 1'b0;
       read_valid <= 1'b0;
-      read_half <= 1'b0;
+      read_sram <= 1'b0;
       read_last <= 1'b0;
       egr_valid <= 1'b0;
       egr_last <= 1'b0;
@@ -90,42 +102,38 @@ module egress_reader (
     else begin
       if (start) begin
         streaming <= 1'b1;
-        read_pointer <= 7'd0;
-        map_index <= half_last_word[current_half];
-        reads_done <= 1'b0;
+      end
+      else if (read_final) begin
+        streaming <= read_onward;
+        current_region <= next_region;
+      end
+      if (start || read_onward) begin
+        read_pointer <= 6'd0;
+        map_index <= region_last_word[descriptor_region];
       end
       else if (read_next) begin
-        read_pointer <= read_pointer + 7'd1;
-        map_index <= map_index - 7'd1;
-        reads_done <= read_pointer == last_word;
+        read_pointer <= read_pointer + 6'd1;
+        map_index <= map_index - 6'd1;
       end
-      sram_read_enable[0] <= read_next && !current_half;
-      sram_read_enable[1] <= read_next && current_half;
-      sram_read_address <= read_pointer;
+      sram_read_enable[0] <= read_next && !current_region[0];
+      sram_read_enable[1] <= read_next && current_region[0];
+      sram_read_address <= {current_region[1], read_pointer};
 
-      // Read the word's block-end mark beside the word. The map holds the half's last word at position 0.
-      read_ends_block <= read_next && half_block_end[current_half][map_index];
+      // Read the word's block-end mark beside the word. The map holds the region's last word at
+      // position 0, so the index counts down to zero at the last word.
+      read_ends_block <= read_next && region_block_end[current_region][map_index];
 
-      // Return the half once its last word is read
-      if (returning) begin
-        half_ack[current_half] <= !half_ack[current_half];
-        current_half <= !current_half;
-        streaming <= 1'b0;
-      end
+      // Return each region in the cycle in which the SRAM reads its last word
+      returning <= read_final;
+      if (returning)
+        region_ack[returning_region] <= !region_ack[returning_region];
 
       read_valid <= sram_read_enable != 2'b00;
-      read_half <= current_half;
+      read_sram <= sram_read_enable[1];
       read_last <= read_ends_block;
       egr_valid <= read_valid;
       egr_last <= read_valid && read_last;
       block_event <= read_valid && read_last;
-    end
-  end
-
-  // Capture the half's descriptor at its start
-  always_ff @(posedge control_clk) begin
-    if (start) begin
-      last_word <= half_last_word[current_half];
     end
   end
 
@@ -138,7 +146,7 @@ module egress_reader (
   );
 
   always_ff @(posedge output_clk) begin
-    egr_data <= sram_read_data[read_half];
+    egr_data <= sram_read_data[read_sram];
   end
 
 endmodule

@@ -44,7 +44,7 @@ module firebrat (
   logic        egress_block_event;
   logic [1:0]  ingress_core_owns;
   logic        ingress_next_half;
-  logic [1:0]  egress_fabric_owns;
+  logic [3:0]  egress_fabric_owns;
 
   // Ingress
   logic [3:0]       ingress_write_enable;
@@ -67,10 +67,10 @@ module firebrat (
   logic [1:0]       egress_read_enable;
   logic [6:0]       egress_read_address;
   logic [1:0][63:0] egress_read_data;
-  logic [1:0]       egress_request;
-  logic [1:0]       egress_ack;
-  logic [1:0][6:0]  egress_last_word;
-  logic [1:0][127:0] egress_block_end;
+  logic [3:0]       egress_request;
+  logic [3:0]       egress_ack;
+  logic [3:0][5:0]  egress_last_word;
+  logic [3:0][63:0] egress_block_end;
 
   // Configuration
   logic             bridge_enable;
@@ -260,10 +260,10 @@ module firebrat (
     .sram_write_enable  (egress_write_enable),
     .sram_write_address (egress_write_address),
     .sram_write_data    (egress_write_data),
-    .half_request       (egress_request),
-    .half_ack           (egress_ack),
-    .half_last_word     (egress_last_word),
-    .half_block_end     (egress_block_end)
+    .region_request     (egress_request),
+    .region_ack         (egress_ack),
+    .region_last_word   (egress_last_word),
+    .region_block_end   (egress_block_end)
   );
 
   for (genvar s = 0; s < 2; s++) begin : g_egress_sram
@@ -286,10 +286,10 @@ module firebrat (
     .reset_n            (fabric_link_reset_n),
     .scan_en            (scan_en),
     .pause              (egress_pause),
-    .half_request       (egress_request),
-    .half_ack           (egress_ack),
-    .half_last_word     (egress_last_word),
-    .half_block_end     (egress_block_end),
+    .region_request     (egress_request),
+    .region_ack         (egress_ack),
+    .region_last_word   (egress_last_word),
+    .region_block_end   (egress_block_end),
     .sram_read_enable   (egress_read_enable),
     .sram_read_address  (egress_read_address),
     .sram_read_data     (egress_read_data),

@@ -21,7 +21,7 @@ module reg_block #(
   output logic [10:0] fill_length,
   input  logic [1:0]  ingress_core_owns,
   input  logic        ingress_next_half,
-  input  logic [1:0]  egress_fabric_owns,
+  input  logic [3:0]  egress_fabric_owns,
   input  logic [7:0]  tile_busy,
   input  logic        drop_event,
   input  logic [1:0]  ingress_returned_event,
@@ -176,7 +176,7 @@ module reg_block #(
       end
       ADDR_EGR_STATUS: begin
         local_ok = !write;
-        local_data = {30'd0, egress_fabric_owns};
+        local_data = {28'd0, egress_fabric_owns};
       end
       ADDR_TILE_BUSY: begin
         local_ok = !write;
