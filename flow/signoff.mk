@@ -6,11 +6,10 @@ OWN_OUT := $(BUILD)/own_checks
 CHECK_LIBS = $(LIBS_SLOW) $(SRAM_LIB)
 .PHONY: signoff signoff-layouts signoff-runs own-checks
 
-# Build both levels to GDS, the tile's routed views first, then the release 1.1 ECO on the routed top
+# Build both levels to GDS, the tile's routed views first
 signoff-layouts:
 	$(MAKE) final-tile gds-tile views-tile
 	$(MAKE) final-top gds-top
-	$(MAKE) eco-gds eco-picture
 
 # Run the sign-off command on the tile, then on the top, whose levels check reads the tile's run
 signoff-runs: signoff-layouts
@@ -20,8 +19,6 @@ signoff-runs: signoff-layouts
 	  || echo $(TILE) >> $(OWN_OUT)/verdicts
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) \
 	  || echo $(TOP) >> $(OWN_OUT)/verdicts
-	signoff run signoff/$(TOP)_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco \
-	  || echo $(TOP)-eco >> $(OWN_OUT)/verdicts
 
 # Run the project's own checks, each to the end, and fail afterwards if any failed
 # The tile's utilization is planned at placement, so its floorplan check reads the placed tile. The clock
@@ -79,12 +76,9 @@ own-checks: signoff-layouts
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS_DIR)/$(TILE).lef) \
 	  > $(OWN_OUT)/floorplan_top.log 2>&1 || echo floorplan_top >> $(OWN_OUT)/failed
 	@tail -1 $(OWN_OUT)/floorplan_top.log
-	@echo "own checks: the release 1.1 top"
-	@$(MAKE) --no-print-directory eco-own-checks > $(OWN_OUT)/eco.log 2>&1 || echo eco >> $(OWN_OUT)/failed
-	@grep "^own checks\|passed\|PASS\|FAIL" $(OWN_OUT)/eco.log | tail -20
 	@if [ -s $(OWN_OUT)/failed ]; then echo "own checks failed: $$(tr '\n' ' ' < $(OWN_OUT)/failed)"; exit 1; fi
 	@echo "own checks: all passed"
 
 signoff: signoff-runs own-checks
 	@if [ -s $(OWN_OUT)/verdicts ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(OWN_OUT)/verdicts)"; exit 1; fi
-	@echo "sign-off: both levels, the release 1.1 top and the own checks ran; read each verdict above"
+	@echo "sign-off: both levels and the own checks ran; read each verdict above"

@@ -14,10 +14,10 @@ ci-signoff:
 	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)"
 	signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)
 
-# Release 1.1: the patched sources and their bench under the locked limits
+# ECO sources and their bench under the locked limits, outside ci
 CI_ECO_CHECKS ?= lock,design,bench
 ci-eco:
-	@echo "ci: release 1.1 sources"
+	@echo "ci: ECO sources"
 	$(MAKE) eco-src
 	@echo "ci: signoff $(CI_ECO_CHECKS) on $(TOP)-eco"
 	signoff run signoff/$(TOP)_eco.toml --only $(CI_ECO_CHECKS) --out $(CI_OUT)/signoff/$(TOP)_eco
@@ -104,5 +104,5 @@ ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q model
 
-ci: ci-signoff ci-eco ci-unit ci-flow ci-early ci-floorplan ci-model
+ci: ci-signoff ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"

@@ -26,8 +26,8 @@ reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in it
 # Handshake toggles
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_bridge.request", "u_cfg_bridge.ack", "u_ingress_writer.half_request", "u_ingress_feeder.half_ack", "u_egress_packer.half_request", "u_egress_reader.half_ack"]
-reason = "request and acknowledge toggles of the configuration bridge and of each SRAM half"
+from = ["u_cfg_bridge.request", "u_cfg_bridge.ack", "u_ingress_writer.half_request", "u_ingress_feeder.half_ack", "u_egress_packer.region_request", "u_egress_reader.region_ack"]
+reason = "request and acknowledge toggles of the configuration bridge, of each ingress half and of each egress region"
 
 # Reset flags
 [[crossing]]
@@ -59,8 +59,8 @@ reason = "ingress half descriptor, held while the core owns the half"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_egress_packer.half_last_word", "u_egress_packer.half_block_end"]
-reason = "egress half descriptor and block-end map, held while the fabric owns the half"
+from = ["u_egress_packer.region_last_word", "u_egress_packer.region_block_end"]
+reason = "egress region descriptor and block-end map, held while the fabric owns the region"
 
 # Scan ports in functional mode, budgets of the constraints
 [[timing.port]]
@@ -154,3 +154,20 @@ sources.VSS = [
   ["M9", 368.0, 96.0], ["M9", 368.0, 104.0], ["M9", 376.0, 96.0], ["M9", 376.0, 104.0],
   ["M9", 368.0, 144.0], ["M9", 368.0, 152.0], ["M9", 376.0, 144.0], ["M9", 376.0, 152.0],
 ]
+
+# Odd blocks of 13 to 31 samples at one sample per clk_core cycle
+[[goal]]
+figure = "bench_ring_rate_odd13"
+min = 1.0
+
+[[goal]]
+figure = "bench_ring_rate_odd15"
+min = 1.0
+
+[[goal]]
+figure = "bench_ring_rate_odd21"
+min = 1.0
+
+[[goal]]
+figure = "bench_ring_rate_odd31"
+min = 1.0
