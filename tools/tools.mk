@@ -10,6 +10,9 @@ VIEWER      ?= openroad
 # Layout runs
 LAYOUT_RUN = $(LAYOUT) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
+# Settings of the router's own, read by every layout session
+export LAYOUT_PARTS := tools/layout_parts.tcl
+
 # Synthesis of one level: make sets DESIGN, RTL_LIST, SDC, BLACKBOXES and OUT
 SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
 SYNTH_EFFORT ?= medium

@@ -1,0 +1,9 @@
+# Router settings beyond OpenROAD's commands
+
+# Turn the router's noise cures off at the top
+# They buffered 2,848 nets into or over the tiles and SRAMs at global route in runs F2 and F4, where no
+# net broke a limit of slew, capacitance or fanout, and no limit of the specification or sign-off check
+# asks for them. Repeaters at the top are planned by net class at the slew limit instead.
+if {$::env(DESIGN) eq "firebrat" && [llength [info commands set_signoff_parts]]} {
+  set_signoff_parts -noise_cures 0
+}
