@@ -59,3 +59,8 @@ set_timing_derate -late $derate_late -cell_delay
 set_timing_derate -early $derate_early -net_delay
 set_timing_derate -late $derate_late -net_delay
 set_dont_use $dont_use_cells
+
+# Read the settings of the router's own
+if {[info exists ::env(LAYOUT_PARTS)]} {
+  source $::env(LAYOUT_PARTS)
+}

@@ -45,7 +45,7 @@ TOP_LATE_LEFS := $(SRAM_LEF) $(TOP_VIEWS_DIR)/$(TILE).lef
 TOP_LATE_LIBS_SLOW := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ss.lib
 TOP_LATE_LIBS_FAST := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ff.lib
 TOP_LATE_VIEWS := $(TOP_LATE_LEFS) $(TOP_LATE_LIBS_SLOW) $(TOP_LATE_LIBS_FAST)
-TOP_LATE_COMMON := flow/open_top.tcl flow/save.tcl flow/reports_top.tcl flow/$(TOP).tcl $(SDC_$(TOP))
+TOP_LATE_COMMON := flow/open_top.tcl flow/save.tcl $(LAYOUT_PARTS) flow/reports_top.tcl flow/$(TOP).tcl $(SDC_$(TOP))
 
 # The tile's views are stamped by content, not made prerequisites, so that these stages never rebuild the tile.
 # The placement stages read the placed tile views: place the top against the routed ones before these stages,
