@@ -1,4 +1,4 @@
-# Own checks of the release 1.1 top
+# Own checks of the ECO top
 
 ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
 ECO_OWN_OUT := $(BUILD)/own_checks_eco
@@ -7,7 +7,7 @@ ECO_POWER_DIR := $(BUILD)/power_eco
 ECO_RTL_TOP := $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
 .PHONY: eco-flat-timing eco-power-ratio eco-own-checks
 
-# Flat timing of one mode at one corner, the release 1.1 top with the release 1.0 tile
+# Flat timing of one mode at one corner, the ECO top with the routed tile
 define eco_flat_template
 $(ECO_FLAT_DIR)/$(1)_$(2).hash: STAMP_TEXT = $(FLAT_LIBS_$(2))
 $(ECO_FLAT_DIR)/$(1)_$(2).hash: flow/flat_timing.tcl $(FLAT_SDC_$(1)) $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef \
@@ -15,7 +15,7 @@ $(ECO_FLAT_DIR)/$(1)_$(2).hash: flow/flat_timing.tcl $(FLAT_SDC_$(1)) $(ECO_TOP_
 	$$(stamp)
 $(ECO_FLAT_DIR)/$(1)_$(2).summary: private NUM_THREADS = $(FLAT_THREADS)
 $(ECO_FLAT_DIR)/$(1)_$(2).summary: $(ECO_FLAT_DIR)/$(1)_$(2).hash
-	@echo "flat: timing of $(1) at $(2), $(TOP) release 1.1 with $(TILE) final"
+	@echo "flat: timing of $(1) at $(2), $(TOP) ECO with $(TILE) final"
 	@rm -f $$@
 	@CORNER_LIBS="$(FLAT_LIBS_$(2))" TOP_NETLIST=$(ECO_TOP_DIR)/final.v TILE_NETLIST=$(TILE_DIR)/final.v \
 	  TOP_SPEF=$(ECO_TOP_DIR)/final.spef TILE_SPEF=$(TILE_DIR)/final.spef \
@@ -30,13 +30,13 @@ $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call eco_flat_template
 eco-flat-timing: $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO_FLAT_DIR)/$(mode)_$(corner).summary))
 	@python3 scripts/flat_check.py $(ECO_FLAT_DIR)
 
-# Activity of the patched bench on the release 1.1 top's routed netlist
+# Activity of the patched bench on the ECO top's routed netlist
 $(ECO_POWER_DIR)/activity.hash: STAMP_TEXT = $(POWER_RUNS) $(LIBS_TYPICAL)
 $(ECO_POWER_DIR)/activity.hash: tools/power_activity.sh $(ECO_SRC)/ready $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v \
   tests/power/power_tb.sv tests/power/netlist.vlt tests/power/cell_models.py tests/power/routed_tile.py FORCE
 	$(stamp)
 $(ECO_POWER_DIR)/activity.log: $(ECO_POWER_DIR)/activity.hash
-	@echo "power: activity of $(POWER_RUNS) on the release 1.1 top"
+	@echo "power: activity of $(POWER_RUNS) on the ECO top"
 	@tools/power_activity.sh --top $(ECO_TOP_DIR)/final.v --tile $(TILE_DIR)/final.v --libs "$(LIBS_TYPICAL)" \
 	  --bench-list $(ECO_SRC)/firebrat_tb.f --jobs $(NUM_THREADS) --build $(ECO_POWER_DIR) $(POWER_RUNS) > $@.new 2>&1 \
 	  || (tail -30 $@.new; exit 1)
@@ -50,7 +50,7 @@ $(ECO_POWER_DIR)/$(1).power.hash: flow/power_ratio.tcl $(ECO_POWER_DIR)/activity
   $(ECO_TOP_DIR)/final.spef $(TILE_DIR)/final.spef $(SDC_$(TOP)) $(SRAM_LEF) $(SRAM_LIB) FORCE
 	$$(stamp)
 $(ECO_POWER_DIR)/$(1).power.rpt: $(ECO_POWER_DIR)/$(1).power.hash
-	@echo "power: run $(1) on the release 1.1 top"
+	@echo "power: run $(1) on the ECO top"
 	@rm -f $$@
 	@$(POWER_SESSION) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) SRAM=$(SRAM) \
 	  TOP_NETLIST=$(ECO_TOP_DIR)/final.v TILE_NETLIST=$(TILE_DIR)/final.v \
@@ -64,31 +64,31 @@ eco-power-ratio: $(foreach run,$(POWER_RUNS),$(ECO_POWER_DIR)/$(run).power.rpt)
 	python3 scripts/power_ratio.py --full $(ECO_POWER_DIR)/workload.power.rpt --partial $(ECO_POWER_DIR)/partial.power.rpt \
 	  --idle $(ECO_POWER_DIR)/idle.power.rpt
 
-# Run every own check on the release 1.1 top, each to the end, and fail afterwards if any failed
+# Run every own check on the ECO top, each to the end, and fail afterwards if any failed
 # The four-state runs of the RTL take the patched top modules in place of the frozen ones.
 eco-own-checks: $(ECO_SRC)/ready
 	@mkdir -p $(ECO_OWN_OUT)
 	@rm -f $(ECO_OWN_OUT)/failed
-	@echo "own checks, release 1.1: flat timing, insertion delay and skew"
+	@echo "own checks, ECO: flat timing, insertion delay and skew"
 	@$(MAKE) eco-flat-timing > $(ECO_OWN_OUT)/flat.log 2>&1 || echo flat >> $(ECO_OWN_OUT)/failed
 	@tail -3 $(ECO_OWN_OUT)/flat.log
-	@echo "own checks, release 1.1: idle and partial-load power against full load"
+	@echo "own checks, ECO: idle and partial-load power against full load"
 	@$(MAKE) eco-power-ratio > $(ECO_OWN_OUT)/power.log 2>&1 || echo power >> $(ECO_OWN_OUT)/failed
 	@tail -4 $(ECO_OWN_OUT)/power.log
-	@echo "own checks, release 1.1: clock-gated flops"
+	@echo "own checks, ECO: clock-gated flops"
 	@python3 scripts/gated_share.py $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v $(CHECK_LIBS) --top $(TOP) \
 	  > $(ECO_OWN_OUT)/gated.log 2>&1 || echo gated >> $(ECO_OWN_OUT)/failed
 	@tail -2 $(ECO_OWN_OUT)/gated.log
-	@echo "own checks, release 1.1: SLVT share"
+	@echo "own checks, ECO: SLVT share"
 	@python3 scripts/vt_share.py $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v > $(ECO_OWN_OUT)/vt.log 2>&1 || echo vt >> $(ECO_OWN_OUT)/failed
 	@tail -2 $(ECO_OWN_OUT)/vt.log
-	@echo "own checks, release 1.1: scan shift through every chain of the top"
+	@echo "own checks, ECO: scan shift through every chain of the top"
 	@cp $(ECO_TOP_DIR)/final.v $(ECO_OWN_OUT)/$(TOP)_eco_final.v
 	@cp $(TILE_DIR)/final.v $(ECO_OWN_OUT)/$(TILE)_final.v
 	@tools/scan_shift.sh $(ECO_OWN_OUT)/$(TOP)_eco_final.v $(ECO_OWN_OUT)/$(TILE)_final.v > $(ECO_OWN_OUT)/scan_top.log 2>&1 \
 	  || echo scan_top >> $(ECO_OWN_OUT)/failed
 	@tail -2 $(ECO_OWN_OUT)/scan_top.log
-	@echo "own checks, release 1.1: four-state reset of the patched RTL and of the synthesized and routed netlists"
+	@echo "own checks, ECO: four-state reset of the patched RTL and of the synthesized and routed netlists"
 	@tools/four_state.sh $(addprefix --replace ,$(ECO_RTL_TOP)) > $(ECO_OWN_OUT)/four_state_top_rtl.log 2>&1 \
 	  || echo four_state_top_rtl >> $(ECO_OWN_OUT)/failed
 	@tail -1 $(ECO_OWN_OUT)/four_state_top_rtl.log
@@ -100,15 +100,15 @@ eco-own-checks: $(ECO_SRC)/ready
 	@tools/four_state.sh --netlist $(ECO_OWN_OUT)/$(TOP)_eco_final.v --netlist $(ECO_OWN_OUT)/$(TILE)_final.v \
 	  > $(ECO_OWN_OUT)/four_state_top.log 2>&1 || echo four_state_top >> $(ECO_OWN_OUT)/failed
 	@tail -2 $(ECO_OWN_OUT)/four_state_top.log
-	@echo "own checks, release 1.1: top floorplan and scan plan"
+	@echo "own checks, ECO: top floorplan and scan plan"
 	@python3 scripts/check_floorplan.py --level top --def $(ECO_TOP_DIR)/final.def --settings flow/$(TOP).tcl \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS_DIR)/$(TILE).lef) \
 	  > $(ECO_OWN_OUT)/floorplan_top.log 2>&1 || echo floorplan_top >> $(ECO_OWN_OUT)/failed
 	@tail -1 $(ECO_OWN_OUT)/floorplan_top.log
-	@if [ -s $(ECO_OWN_OUT)/failed ]; then echo "own checks of release 1.1 failed: $$(tr '\n' ' ' < $(ECO_OWN_OUT)/failed)"; exit 1; fi
-	@echo "own checks, release 1.1: all passed"
+	@if [ -s $(ECO_OWN_OUT)/failed ]; then echo "own checks of the ECO failed: $$(tr '\n' ' ' < $(ECO_OWN_OUT)/failed)"; exit 1; fi
+	@echo "own checks, ECO: all passed"
 
-# Views of the release 1.1 top for chip integration, one session a corner
+# Views of the ECO top for chip integration, one session a corner
 ECO_VIEWS_OUT := $(ECO_TOP_DIR)/views
 .PHONY: eco-views
 $(ECO_VIEWS_OUT)/views.hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS)
@@ -119,7 +119,7 @@ $(ECO_TOP_DIR)/abstract.sdc: $(SDC_$(TOP))
 define eco_view_template
 $(ECO_VIEWS_OUT)/$(TOP)_$(1).lib: $(ECO_VIEWS_OUT)/views.hash $(ECO_TOP_DIR)/abstract.sdc
 	@mkdir -p $(ECO_VIEWS_OUT)
-	@echo "layout: $(TOP) release 1.1 view at $(1)"
+	@echo "layout: $(TOP) ECO view at $(1)"
 	@DESIGN=$(TOP) BUILD_DIR=$(ECO_TOP_DIR) STAGE_IN=$(ECO_TOP_DIR)/final.odb STAGE_OUT=$(ECO_VIEWS_OUT)/$(TOP)_$(1) SDC=$(SDC_$(TOP)) \
 	  VIEW_CORNER=$(1) CORNER_LIBS="$(2)" VIEW_SDC=$(ECO_TOP_DIR)/abstract.sdc ROUTED=1 \
 	  MACRO_LEFS="$(TOP_LATE_LEFS)" MACRO_LIBS="$(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_$(1).lib" \
@@ -139,3 +139,17 @@ eco-frozen: $(ECO_TOP_DIR)/final.def
 	@if cmp -s $(ECO_TOP_DIR)/frozen_except.toml signoff/$(TOP)_eco_frozen.toml; then \
 	  echo "frozen: the committed list is current"; \
 	else echo "frozen: the list differs from signoff/$(TOP)_eco_frozen.toml; review and copy it"; fi
+
+# Frozen-layout list of a hand-written ECO whose result lost a cell that its patch kept, which must fail
+ECO_FROZEN_CASE := tests/cases/eco_frozen_unasked
+.PHONY: ci-eco-frozen
+ci-eco-frozen:
+	@mkdir -p $(CI_OUT)
+	@echo "ci: frozen-layout list of an ECO that removed a cell outside its patch, which must fail"
+	@if python3 scripts/eco_frozen.py --start $(ECO_FROZEN_CASE)/start.v --final $(ECO_FROZEN_CASE)/final.v \
+	    --removed $(ECO_FROZEN_CASE)/removed_cells.txt --out $(CI_OUT)/eco_frozen_unasked.toml \
+	    > $(CI_OUT)/eco_frozen_unasked.log 2>&1; then \
+	  cat $(CI_OUT)/eco_frozen_unasked.log; echo "ci: the frozen-layout list passed a removal outside the patch"; exit 1; fi
+	@grep "^frozen: FAIL 1 cells removed that the patch did not remove: spare_inverter$$" $(CI_OUT)/eco_frozen_unasked.log \
+	  || { cat $(CI_OUT)/eco_frozen_unasked.log; echo "ci: the case failed for the wrong reason"; exit 1; }
+	@echo "ci: the case failed as it should"
