@@ -5,7 +5,7 @@ CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
 CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-eco ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
+.PHONY: ci ci-signoff ci-eco ci-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
 
 # Bench and design checks of both levels
 ci-signoff:
@@ -99,10 +99,43 @@ ci-unit:
 	  grep " passed, " $$log | tail -1; \
 	done
 
+# Pause bound of the top bench against a reader that follows EGR_PAUSE one cycle late, which must fail
+# The ownership run holds the same steps. The case egress_pause runs them alone, so that only this test runs.
+# It took 83 s with NUM_THREADS=4, most of it in building the bench.
+BAD_BENCH_DIR := $(CI_OUT)/bench_bad
+BAD_BENCH_CASE := egress_pause
+BAD_BENCH_PATCH := tests/cases/egress_reader_late_pause.patch
+ci-bench-bad:
+	@echo "ci: top bench on a copy with $(BAD_BENCH_PATCH)"
+	@rm -rf $(BAD_BENCH_DIR)
+	@mkdir -p $(BAD_BENCH_DIR)/tests/cases
+	@cp -r rtl tb models $(BAD_BENCH_DIR)/
+	@cp -r tests/cases/$(BAD_BENCH_CASE) $(BAD_BENCH_DIR)/tests/cases/
+	@patch -p1 -s --no-backup-if-mismatch -d $(BAD_BENCH_DIR) < $(BAD_BENCH_PATCH)
+	@sed 's#^\$$FLOW_HOME#$(FLOW_HOME)#' tb/firebrat_tb.f > $(BAD_BENCH_DIR)/bench.f
+
+# Build the bench as sign-off does
+	@echo "ci: building the bench on the late reader"
+	@cd $(BAD_BENCH_DIR) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(NUM_THREADS) \
+	  --top-module firebrat_tb -Mdir obj -o bench -f bench.f > build.log 2>&1 || { tail -20 build.log; exit 1; }
+
+# Run the case alone and demand the pause bound's failure, and no other
+	@echo "ci: running +test=$(BAD_BENCH_CASE), which must fail on the pause bound"
+	@cd $(BAD_BENCH_DIR) && obj/bench +test=$(BAD_BENCH_CASE) +period_ns=0.909 > run.log 2>&1 || true
+	@grep "EGR_PAUSE set" $(BAD_BENCH_DIR)/run.log || true
+	@if grep -q "^BENCH PASS" $(BAD_BENCH_DIR)/run.log; then \
+	  echo "ci: the bench passed a reader that stops one word late"; exit 1; fi
+	@grep -q "^BENCH FAIL" $(BAD_BENCH_DIR)/run.log || { tail -20 $(BAD_BENCH_DIR)/run.log; echo "ci: the run gave no verdict"; exit 1; }
+	@grep -q "^ERROR.*EGR_PAUSE overrun" $(BAD_BENCH_DIR)/run.log || { tail -20 $(BAD_BENCH_DIR)/run.log; echo "ci: the run failed for another reason"; exit 1; }
+	@if grep "^ERROR" $(BAD_BENCH_DIR)/run.log | grep -v "EGR_PAUSE overrun"; then \
+	  echo "ci: the run failed for another reason as well"; exit 1; fi
+	@echo "ci: the late reader failed on the pause bound, as it should"
+
 # Reference model tests
 ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q model
 
-ci: ci-signoff ci-unit ci-flow ci-early ci-floorplan ci-model
+ci: ci-signoff ci-bench-bad ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"

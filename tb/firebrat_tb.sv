@@ -35,6 +35,7 @@ module firebrat_tb;
   localparam logic [7:0] OP_EGR_GAPLESS = 8'h44;
   localparam logic [7:0] OP_EGR_FLUSH = 8'h45;
   localparam logic [7:0] OP_EGR_STATUS = 8'h46;
+  localparam logic [7:0] OP_EGR_PAUSE_AT = 8'h47;
   localparam logic [7:0] OP_RESET_CORE = 8'h50;
   localparam logic [7:0] OP_RESET_FAB = 8'h51;
   localparam logic [7:0] OP_HOLD_DROPS = 8'h52;
@@ -55,6 +56,8 @@ module firebrat_tb;
   localparam int COMMAND_DEPTH = 65536;
   localparam int MAX_ERRORS = 20;
   localparam int REGISTER_TIMEOUT = 400;
+  localparam int PAUSE_WORDS = 2;
+  localparam int PAUSE_WINDOW = 40;
 
   typedef struct packed {
     logic [7:0] op;
@@ -140,6 +143,11 @@ module firebrat_tb;
   bit egress_stop_armed = 1'b0;
   realtime egress_stop_time = 0.0;
   realtime core_reset_time = 0.0;
+  bit pause_armed = 1'b0;
+  bit pause_overrun = 1'b0;
+  realtime pause_ack_time = 0.0;
+  int unsigned pause_words = 0;
+  int unsigned pause_base = 0;
   bit ingress_idle = 1'b1;
   int unsigned ingress_mark = 0;
   int unsigned ingress_gate = 0;
@@ -283,6 +291,20 @@ module firebrat_tb;
       end
     end
 
+    // Count the words that leave after the reg_ack of a write that sets EGR_PAUSE. A fabric reset clears
+    // EGR_PAUSE, so it ends the count.
+    if (rst_fab_n !== 1'b1) begin
+      pause_armed = 1'b0;
+    end
+    if (checks_on && pause_armed && egr_valid === 1'b1 && $realtime > pause_ack_time) begin
+      pause_words++;
+      if (pause_words > PAUSE_WORDS && !pause_overrun) begin
+        pause_overrun = 1'b1;
+        fail($sformatf("EGR_PAUSE overrun: word %0d after the reg_ack at %t of the write that set EGR_PAUSE, at most %0d may leave",
+                       pause_words, pause_ack_time, PAUSE_WORDS));
+      end
+    end
+
     // Count the words that must leave on consecutive cycles
     if (checks_on && gapless_left != 0) begin
       if (egr_valid === 1'b1) begin
@@ -325,6 +347,18 @@ module firebrat_tb;
     end else begin
       read_data = reg_rdata;
       error = reg_err;
+    end
+
+    // Start or end the pause count at the reg_ack of a CTRL write
+    if (write && address == ADDR_CTRL && reg_ack === 1'b1 && !error) begin
+      if (data[0] && !pause_armed) begin
+        pause_armed = 1'b1;
+        pause_overrun = 1'b0;
+        pause_ack_time = $realtime;
+        pause_words = 0;
+      end else if (!data[0]) begin
+        pause_armed = 1'b0;
+      end
     end
 
     // Take the request away just after the edge that showed reg_ack
@@ -939,6 +973,45 @@ module firebrat_tb;
     end
   endtask
 
+  // Set EGR_PAUSE once the stream has given a number of words, and report how many more left
+  // flags[0] clears EGR_PAUSE first and flags[1] starts counting words afresh. With b zero, the write that
+  // sets EGR_PAUSE starts a cycles after the one that cleared it.
+  task automatic egress_pause_at(input command_t command);
+    int unsigned waited;
+    if (command.flags[1]) begin
+      pause_base = egress_beats;
+    end
+    if (command.flags[0]) begin
+      register_write(ADDR_CTRL, 32'h0, 1'b0);
+    end
+
+    // Wait for the stream to reach the word
+    waited = 0;
+    if (command.b == 0) begin
+      repeat (command.a) @(posedge clk_fab);
+    end else begin
+      while (egress_beats - pause_base < command.b && waited < 2000) begin
+        @(posedge clk_fab);
+        waited++;
+      end
+      if (egress_beats - pause_base < command.b) begin
+        fail($sformatf("the stream stopped at word %0d before reaching word %0d", egress_beats - pause_base,
+                       command.b));
+      end
+    end
+
+    // Set EGR_PAUSE and watch the port
+    register_write(ADDR_CTRL, 32'h1, 1'b0);
+    repeat (PAUSE_WINDOW) @(posedge clk_fab);
+    if (command.b == 0) begin
+      $display("EGR_PAUSE set %0d cycles after it was cleared: %0d more words left, last word %0d", command.a,
+               pause_words, egress_beats - pause_base);
+    end else begin
+      $display("EGR_PAUSE set after word %0d: %0d more words left, last word %0d", command.b, pause_words,
+               egress_beats - pause_base);
+    end
+  endtask
+
   // Drop the expected words that a reset cut
   task automatic egress_flush();
     $display("A reset cut %0d expected egress words after %0d words", expected_queue.size(), egress_checked);
@@ -1138,6 +1211,9 @@ module firebrat_tb;
         end
         OP_EGR_STATUS: begin
           egress_status_after(command);
+        end
+        OP_EGR_PAUSE_AT: begin
+          egress_pause_at(command);
         end
         OP_RESET_CORE: begin
           pulse_core_reset(command);

@@ -54,6 +54,7 @@ OP_EGR_COUNT = 0x43
 OP_EGR_GAPLESS = 0x44
 OP_EGR_FLUSH = 0x45
 OP_EGR_STATUS = 0x46
+OP_EGR_PAUSE_AT = 0x47
 OP_RESET_CORE = 0x50
 OP_RESET_FAB = 0x51
 OP_HOLD_DROPS = 0x52
@@ -152,6 +153,12 @@ ODD_LEAD = 700
 # Words that four full regions hold
 REGION_WORDS = 64
 REGIONS = 4
+
+# EGR_PAUSE timings: cycles from clearing to setting it as the stream starts, and words before each region's
+# last word at which the pause write starts, so that the stop falls on either side of the boundary
+PAUSE_GAPS = (0, 1, 2, 3, 4)
+PAUSE_BEFORE_BOUNDARY = (7, 6, 5, 4, 3, 2, 1)
+PAUSE_MID_REGION = 40
 TILE_PACKAGE = os.path.join(ROOT, "rtl", "tile", "tile_pkg.sv")
 
 
@@ -378,6 +385,11 @@ class Case:
     def egress_status(self, value, limit=100000):
         """Wait for the expected words, then read EGR_STATUS eleven clk_fab cycles after the last one."""
         self.command(OP_EGR_STATUS, b=limit, c=value)
+
+    def pause_at(self, word=0, gap=0, resume=True, restart=False):
+        """Set EGR_PAUSE once `word` words have left since the count started, or `gap` cycles after clearing it."""
+        self.command(OP_EGR_PAUSE_AT, flags=int(resume) | int(restart) << 1, a=gap, b=word)
+        self.array.write_register(CTRL, 1)
 
     def fill_regions(self, frame_len):
         """Send a frame of one block into a paused reader. With every region back at the packer, its first 256
@@ -1195,6 +1207,9 @@ def ownership_case():
     case.gapless(2 * REGIONS * REGION_WORDS)
     case.egress_status(0)
 
+    # Stop the stream with EGR_PAUSE at several timings
+    pause_bound(case)
+
     case.note("writes into a half the core owns")
     case.write(IRQ_ENABLE, 0xF)
     case.write(CTRL, 1)
@@ -1230,6 +1245,39 @@ def ownership_case():
     case.egress_wait()
     case.read(DROPS, 4)
     case.read(IRQ_STATUS, 0x6, 0x7)
+    case.finish()
+
+
+def pause_bound(case):
+    """Set EGR_PAUSE as the stream starts, within a region and across each region boundary, and from idle."""
+    case.note("EGR_PAUSE with the stream starting")
+    case.fill_regions(1024)
+    case.hold_full()
+    for position, gap in enumerate(PAUSE_GAPS):
+        case.pause_at(gap=gap, restart=position == 0)
+
+    # Stop within a region, then a few words before each region's end, in the held regions and the refilled ones
+    case.note("EGR_PAUSE within a region")
+    case.pause_at(word=PAUSE_MID_REGION)
+    case.note("EGR_PAUSE across region boundaries")
+    for index, before in enumerate(PAUSE_BEFORE_BOUNDARY):
+        case.pause_at(word=(index + 1) * REGION_WORDS - before)
+    case.write(CTRL, 0)
+    case.egress_status(0)
+
+    # Set EGR_PAUSE on the first word of a stream that starts from idle
+    case.note("EGR_PAUSE from idle")
+    case.frame_registers(frame_len=1024, block_len=1024)
+    case.frame(case.random_samples(1024))
+    case.pause_at(word=1, resume=False, restart=True)
+    case.write(CTRL, 0)
+    case.egress_status(0)
+
+
+def egress_pause_case():
+    case = Case("egress_pause", seed=1212, watchdog=30000)
+    case.configure(FORWARD)
+    pause_bound(case)
     case.finish()
 
 
@@ -1386,6 +1434,7 @@ def main():
     arith_case()
     ownership_case()
     commit_case()
+    egress_pause_case()
 
 
 if __name__ == "__main__":
