@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "plusargs": [
       "+test=forward",

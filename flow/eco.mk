@@ -1,11 +1,11 @@
-# Release 1.1 functional ECO on the routed release 1.0 top
+# Functional ECO on the routed top
 
 include tools/eco.mk
 ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
 RTL_ECO := $(call design_files,$(TOP)_eco) $(SRAM_MODEL)
 .PHONY: eco-synth eco-patch eco-place eco-clock eco-scan eco-route eco-layout eco-gds eco-picture
 
-# Synthesis of the patched top, with the 1.0 top's script, libraries, tile view and settings
+# Synthesis of the patched top, with the start's script, libraries, tile view and settings
 # The patched sources are listed by the design file under build, so make writes them first.
 $(filter $(ECO_SRC)/%,$(RTL_ECO)): $(ECO_SRC)/ready ;
 $(ECO_TOP_DIR)/synth.hash: STAMP_TEXT = $(SYNTH_LIBS) $(BLACKBOXES_$(TOP)) $(SYNTH_EFFORT)
@@ -20,20 +20,22 @@ $(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.hash
 	  $(SYNTH_RUN) > $(ECO_TOP_DIR)/synth.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/synth.log; exit 1)
 	@grep "$(ECO_SYNTH_SUMMARY)" $(ECO_TOP_DIR)/synth.log
 
-# Netlist patch from the routed 1.0 netlist and the patched synthesis
+# Netlist patch from the routed netlist and the patched synthesis
+# The start's own synthesis tells the cones that the patch changed from those that the layout restructured.
 ECO_PATCH_DIR := $(ECO_TOP_DIR)/patch
 $(ECO_PATCH_DIR)/patch.hash: STAMP_TEXT = $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW) $(ECO_INFERRED_GATES)
-$(ECO_PATCH_DIR)/patch.hash: scripts/eco_patch.py scripts/gated_share.py flow/$(TOP).tcl $(TOP_DIR)/final.v $(ECO_TOP_DIR)/synth.v FORCE
+$(ECO_PATCH_DIR)/patch.hash: scripts/eco_patch.py scripts/gated_share.py flow/$(TOP).tcl $(TOP_DIR)/final.v $(TOP_DIR)/synth.v \
+  $(ECO_TOP_DIR)/synth.v FORCE
 	$(stamp)
 $(ECO_PATCH_DIR)/patch.txt: $(ECO_PATCH_DIR)/patch.hash
 	@echo "eco: netlist patch"
-	@python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --new $(ECO_TOP_DIR)/synth.v \
+	@python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --new $(ECO_TOP_DIR)/synth.v --old-synth $(TOP_DIR)/synth.v \
 	  --libs $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW) --settings flow/$(TOP).tcl --inferred-gates '$(ECO_INFERRED_GATES)' \
 	  --out $(ECO_PATCH_DIR) \
 	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || (tail -30 $(ECO_PATCH_DIR)/patch.log; exit 1)
 	@grep "^patch:" $(ECO_PATCH_DIR)/patch.log
 
-# ECO stages on the 1.0 views: stage, script, input, further inputs
+# ECO stages on the start's tile views: stage, script, input, further inputs
 define eco_stage
 $(ECO_TOP_DIR)/$(1).hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS) $$(shell cat $(TOP_LATE_VIEWS) | sha256sum)
 $(ECO_TOP_DIR)/$(1).hash: flow/$(2).tcl flow/eco_common.tcl $(TOP_LATE_COMMON) $(3) $(4) FORCE
@@ -77,7 +79,7 @@ $(ECO_TOP_DIR)/gated_share.pass: $(ECO_TOP_DIR)/3_clock.odb $(TILE_DIR)/final.v 
 	@tail -2 $(ECO_TOP_DIR)/gated_share.log
 	@touch $@
 
-# Final checks, netlist, parasitics and timing reports by the 1.0 finish script
+# Final checks, netlist, parasitics and timing reports by the top's finish script
 $(ECO_TOP_DIR)/final.hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS) $(shell cat $(TOP_LATE_VIEWS) | sha256sum)
 $(ECO_TOP_DIR)/final.hash: flow/finish_top.tcl $(TOP_LATE_COMMON) $(ECO_TOP_DIR)/6_fill.odb FORCE
 	$(stamp)
@@ -89,7 +91,7 @@ $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/final.hash $(ECO_TOP_DIR)/scan_shift.pa
 	@grep -h "^final:\|^worst slack\|^tns" $(ECO_TOP_DIR)/final.log || true
 $(ECO_TOP_DIR)/final.def: $(ECO_TOP_DIR)/final.odb ;
 
-# GDS with the 1.0 tile merged, as the 1.0 top's
+# GDS with the routed tile merged, as the top's
 $(ECO_TOP_DIR)/gds.hash: STAMP_TEXT = $(CELL_LEFS) $(CELL_GDS) $(TOP_LATE_LEFS) $(TOP_EMPTY_CELLS) $(shell cat $(TOP_MACRO_GDS) $(TOP_LATE_LEFS) | sha256sum)
 $(ECO_TOP_DIR)/gds.hash: flow/stream_gds_top.py $(ECO_TOP_DIR)/final.def $(LAYER_MAP) FORCE
 	$(stamp)

@@ -111,7 +111,7 @@ proc nearest_leaf {leaves x y limit} {
   return [list $best $best_distance]
 }
 
-# Worst clock slew at the 1.0 registers, which the new clock pins must not pass
+# Worst clock slew at the start's registers, which the new clock pins must not pass
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc clock_slews {insts} {
@@ -128,7 +128,7 @@ foreach inst [$block getInsts] {
   }
 }
 set slew_limit [tcl::mathfunc::max {*}[clock_slews $old_registers]]
-puts [format "eco: worst clock slew at the 1.0 registers %.1f ps" $slew_limit]
+puts [format "eco: worst clock slew at the start's registers %.1f ps" $slew_limit]
 
 # Split clock pins into groups of at most a given size, halving along the wider side
 proc clock_groups {pins size} {
@@ -207,7 +207,7 @@ proc net_arrival {net} {
   return [expr {$arrival eq "" ? 0.0 : $arrival}]
 }
 
-# Mean clock arrival at the slow corner of a clock's 1.0 registers
+# Mean clock arrival at the slow corner of a clock's registers in the start
 proc mean_arrival {clock} {
   global old_registers
   set arrivals [list]
@@ -345,7 +345,7 @@ dict for {key pins} $targets {
 
       # Hang the buffer on the tree net, among those with room within reach (or anywhere, if none is), whose
       # arrival plus the buffer's stage comes nearest the clock's mean, so that its registers line up with the
-      # 1.0 ones at the ports. The stage's delay is measured on each try and taken for the next.
+      # start's ones at the ports. The stage's delay is measured on each try and taken for the next.
       lassign [eco_pin_point [eco_iterm $buffer A]] x y
       set reachable [list]
       set roomy [list]
@@ -451,7 +451,7 @@ if {[llength $buffers] > 0} {
   eco_legalize $buffers
 }
 
-# Check the clock slew at the new and moved registers against the 1.0 registers' worst
+# Check the clock slew at the new and moved registers against the start's registers' worst
 estimate_parasitics -placement
 set clocked [list]
 foreach row [eco_read clocks.txt] {
@@ -462,7 +462,7 @@ foreach row [eco_read clocks.txt] {
 }
 set slews [clock_slews $clocked]
 set over [llength [lmap slew $slews {if {$slew > $slew_limit} {set slew} else continue}]]
-puts [format "eco: %d of %d new clock pins over the 1.0 registers' worst slew, worst %.1f ps" $over [llength $slews] \
+puts [format "eco: %d of %d new clock pins over the start's registers' worst slew, worst %.1f ps" $over [llength $slews] \
   [tcl::mathfunc::max 0 {*}$slews]]
 report_macro_clocks eco
 eco_report_timing clock

@@ -115,7 +115,7 @@ proc eco_moved {positions step} {
       lappend moved [$inst getName]
     }
   }
-  puts "eco: [llength $moved] 1.0 cells moved by $step [lrange $moved 0 4]"
+  puts "eco: [llength $moved] cells of the start moved by $step [lrange $moved 0 4]"
   return [llength $moved]
 }
 
@@ -135,9 +135,12 @@ proc eco_report_timing {stage} {
       set name [expr {$delay eq "max" ? "setup" : "hold"}]
       set paths [find_timing_paths -path_delay $delay -scene $corner -group_path_count 1]
       set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-      set changed_paths [find_timing_paths -through $through -path_delay $delay -scene $corner -group_path_count 1]
-      set changed [tcl::mathfunc::min {*}[lmap path $changed_paths {get_property $path slack}] 1e9]
-      puts [format "eco: %s %s worst %s slack %.1f ps, on changed paths %.1f ps" $stage $corner $name $worst $changed]
+      set changed "none"
+      if {[llength $through] > 0} {
+        set changed_paths [find_timing_paths -through $through -path_delay $delay -scene $corner -group_path_count 1]
+        set changed [format "%.1f ps" [tcl::mathfunc::min {*}[lmap path $changed_paths {get_property $path slack}] 1e9]]
+      }
+      puts [format "eco: %s %s worst %s slack %.1f ps, on changed paths %s" $stage $corner $name $worst $changed]
     }
   }
 }

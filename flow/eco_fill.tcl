@@ -11,7 +11,7 @@ global_connect
 check_placement -verbose
 puts "eco: added [expr {[llength [$block getInsts]] - $cells_before}] fill cells"
 
-# Report the cells of the ECO against the 1.0 layout
+# Report the cells of the ECO against the start
 set logic_cells [llength [get_cells -filter "ref_name !~ TAPCELL* && ref_name !~ FILLER* && ref_name !~ DECAP*"]]
 puts "eco: [llength [$block getInsts]] cells, $logic_cells without taps, endcaps and fill"
 eco_save

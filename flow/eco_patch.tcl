@@ -33,9 +33,14 @@ proc undriven_nets {} {
 }
 set unloaded [unloaded_nets]
 
-# Take out the fill, which the patched rows need
+# Read the patch
+set rows [eco_read patch.txt]
+
+# Take out the fill, which the patched rows need, unless the patch adds no cell
 set cells_before [llength [$block getInsts]]
-remove_fillers
+if {[llength [lsearch -all -regexp -index 0 $rows {^add_}]] > 0} {
+  remove_fillers
+}
 puts "eco: removed [expr {$cells_before - [llength [$block getInsts]]}] fill cells"
 
 # Resolve a net reference of the patch
@@ -76,8 +81,6 @@ proc patch_net {reference} {
   }
   error "eco: unknown net reference $reference"
 }
-
-set rows [eco_read patch.txt]
 
 # Take removed registers out of their scan chains, joining what followed each to the net ahead of the
 # buffers that fed it alone

@@ -63,9 +63,11 @@ for {set round 1} {[llength $pending] > 0 && $round <= 50} {incr round} {
 puts "eco: placed the new cells at their neighbours' centres"
 
 # Legalize the new cells alone, each a site apart from its neighbours, as in the route stage
-set eco_padding 1
-set_placement_padding -instances $new_insts -left $eco_padding -right $eco_padding
-eco_legalize $new_insts
+if {[llength $new_insts] > 0} {
+  set eco_padding 1
+  set_placement_padding -instances $new_insts -left $eco_padding -right $eco_padding
+  eco_legalize $new_insts
+}
 
 # Report how far legalization took the new cells
 set total 0.0

@@ -19,8 +19,16 @@ foreach stage {1_patch 3_clock 4_scan} {
   close $handle
 }
 
-# Hold every 1.0 cell and every unchanged net, so that repair only adds cells on the changed nets
+# Pass the database through when the earlier stages changed no net and added no cell
 set new_insts [eco_new_insts]
+if {[dict size $changed_nets] == 0 && [llength $new_insts] == 0} {
+  puts "eco: no net changed and no cell added, so nothing is repaired or routed"
+  puts "eco: 0 nets to route again"
+  eco_save
+  exit
+}
+
+# Hold every cell of the start and every unchanged net, so that repair only adds cells on the changed nets
 set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new $inst 1
@@ -50,7 +58,7 @@ foreach inst [$block getInsts] {
   dict set old_insts $inst 1
 }
 
-# Lock the 1.0 cells through repair too, since repair_design moves cells that it may not touch
+# Lock the start's cells through repair too, since repair_design moves cells that it may not touch
 set locked [list]
 foreach inst [$block getInsts] {
   if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -74,7 +82,7 @@ repair_timing -hold -hold_margin $hold_margin
 eco_moved $start_positions "hold repair"
 
 # Mend the hold misses that repair leaves, a buffer ahead of each failing pin, since repair may not buffer the
-# held 1.0 nets into registers whose leaf now also clocks new ones
+# held nets of the start into registers whose leaf now also clocks new ones
 set hold_mend_buffer BUFx2_ASAP7_75t_R
 set mended 0
 proc mend_hold {} {
@@ -118,7 +126,7 @@ proc mend_hold {} {
 mend_hold
 puts "eco: $mended buffers mend the hold misses that repair left"
 
-# Legalize the repair's buffers with the new cells, every 1.0 cell locked
+# Legalize the repair's buffers with the new cells, every cell of the start locked
 set movable $new_insts
 foreach inst [$block getInsts] {
   if {![dict exists $old_insts $inst]} {

@@ -35,7 +35,7 @@ proc clock_port {net} {
   return ""
 }
 
-# Collect the 1.0 scan flops by clock, and the new flops and clock gates
+# Collect the start's scan flops by clock, and the new flops and clock gates
 set new_insts [eco_new_insts]
 set is_new [dict create]
 foreach inst $new_insts {
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nearest 1.0 flop of a clock to an instance
+# Nearest flop of a clock to an instance
 proc nearest_flop {flops inst} {
   lassign [$inst getLocation] x y
   set best ""
@@ -73,7 +73,7 @@ proc nearest_flop {flops inst} {
   return $best
 }
 
-# Drive each new scan enable from the enable tree's net at the nearest 1.0 flop
+# Drive each new scan enable from the enable tree's net at the nearest flop of the start
 set all_old [concat {*}[dict values $old_flops]]
 foreach inst [concat $new_flops $new_gates] {
   set neighbour [nearest_flop $all_old $inst]
@@ -86,7 +86,7 @@ foreach inst [concat $new_flops $new_gates] {
 }
 puts "eco: joined the scan enable of [llength $new_flops] flops and [llength $new_gates] clock gates"
 
-# Insert each new flop into its clock's chain, ahead of the nearest 1.0 flop of that clock
+# Insert each new flop into its clock's chain, ahead of the nearest flop of that clock in the start
 foreach inst $new_flops {
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $scan_chains $clock]} {

@@ -1,4 +1,4 @@
-# Release 1.1 sources: the frozen RTL and bench with the ECO's patches, in a copy
+# ECO sources: the RTL and bench with the patches in eco/, in a copy
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -7,7 +7,8 @@ ECO_COPIED := rtl tb models model tests/cases
 .PHONY: eco-src eco-bench
 
 # Copy the sources, apply each patch and write the bench cases from the patched generator
-# The patched bench reads its cases from the copy, so the copy's path is part of the bench patch.
+# The bench reads its cases from tests/cases under the project's root, so a bench patch that changes the cases
+# also points the bench and designs/firebrat_eco.json at the copy's cases.
 $(ECO_SRC)/source.hash: STAMP_TEXT = $(ECO_COPIED) $(ECO_PATCHES)
 $(ECO_SRC)/source.hash: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort) FORCE
 	$(stamp)

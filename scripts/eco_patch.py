@@ -11,7 +11,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gated_share import CheckError, Design, find_top, read_liberty, read_netlists  # noqa: E402
 
 
-CHANGED_MODULES = ("u_egress_packer.", "u_egress_reader.")
 ECO_PREFIX = "eco_"
 
 
@@ -259,6 +258,7 @@ def main():
     parser = argparse.ArgumentParser(description="Netlist patch from a routed netlist to a resynthesized one")
     parser.add_argument("--old", required=True, help="routed netlist of the database")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--old-synth", required=True, help="synthesized netlist of the database's own RTL")
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty files of cells and macros")
     parser.add_argument("--settings", required=True, help="the level's layout settings")
     parser.add_argument("--inferred-gates", required=True,
@@ -276,7 +276,9 @@ def main():
     old = Netlist(args.old, cells, clock_ports)
     print(f"patch: reading {args.new}", flush=True)
     new = Netlist(args.new, cells, clock_ports)
-    for netlist in (old, new):
+    print(f"patch: reading {args.old_synth}", flush=True)
+    old_synth = Netlist(args.old_synth, cells, clock_ports)
+    for netlist in (old, new, old_synth):
         strange = {name: count for name, count in netlist.unknown.items()
                    if not re.match(r"(TAPCELL|FILLER|DECAP)", name)}
         if strange:
@@ -288,7 +290,6 @@ def main():
     added = sorted(set(new_registers) - set(old_registers))
     removed = sorted(set(old_registers) - set(new_registers))
     common = set(new_registers) & set(old_registers)
-    changed_module = {key for key in common if key.startswith(CHANGED_MODULES)}
     print(f"patch: {len(new_registers)} registers, {len(added)} added, {len(removed)} removed", flush=True)
 
     # Clock source of every register in both netlists
@@ -308,28 +309,37 @@ def main():
     for key, source in old_register_clock.items():
         if source[0] == "gate":
             old_gate_registers[source[1]].add(key)
-    new_gate_registers = collections.defaultdict(set)
-    for key, source in new_register_clock.items():
-        if source[0] == "gate":
-            new_gate_registers[source[1]].add(key)
-    gate_match = {}
-    for name in new_gates:
-        if not name.startswith(args.inferred_gates) and name in old_gates:
-            gate_match[name] = name
-    pairs = []
-    for name in new_gates:
-        if name in gate_match or not name.startswith(args.inferred_gates):
-            continue
-        for old_name in old_gates:
-            inferred = old_name.startswith(args.inferred_gates)
-            if old_name in gate_match.values() or (not inferred and old_name in new_gates):
+
+    def match_gates(netlist):
+        """Map the clock gates of a synthesized netlist onto the database's."""
+        gates = netlist.gates()
+        gate_registers = collections.defaultdict(set)
+        for key, index in netlist.registers().items():
+            source = register_clock(netlist, index)
+            if source[0] == "gate":
+                gate_registers[source[1]].add(key)
+        match = {}
+        for name in gates:
+            if not name.startswith(args.inferred_gates) and name in old_gates:
+                match[name] = name
+        pairs = []
+        for name in gates:
+            if name in match or not name.startswith(args.inferred_gates):
                 continue
-            overlap = len(new_gate_registers[name] & old_gate_registers[old_name])
-            if overlap:
-                pairs.append((overlap, name, old_name))
-    for overlap, name, old_name in sorted(pairs, key=lambda item: (-item[0], item[1], item[2])):
-        if name not in gate_match and old_name not in gate_match.values():
-            gate_match[name] = old_name
+            for old_name in old_gates:
+                inferred = old_name.startswith(args.inferred_gates)
+                if old_name in match.values() or (not inferred and old_name in gates):
+                    continue
+                overlap = len(gate_registers[name] & old_gate_registers[old_name])
+                if overlap:
+                    pairs.append((overlap, name, old_name))
+        for overlap, name, old_name in sorted(pairs, key=lambda item: (-item[0], item[1], item[2])):
+            if name not in match and old_name not in match.values():
+                match[name] = old_name
+        return match
+
+    gate_match = match_gates(new)
+    old_synth_gate_match = match_gates(old_synth)
     added_gates = sorted(name for name in new_gates if name not in gate_match)
     removed_gates = sorted(name for name in old_gates if name not in gate_match.values())
     print(f"patch: {len(new_gates)} clock gates, {len(gate_match)} matched, {len(added_gates)} added, "
@@ -383,19 +393,33 @@ def main():
 
     new_sinks = sinks(new, new_gate_in_old)
     old_sinks = sinks(old, lambda name: name)
-    for key in [key for key in old_sinks if key[0] == "port" and key[1].startswith("scan_out")]:
-        del old_sinks[key]
-    for key in [key for key in new_sinks if key[0] == "port" and key[1].startswith("scan_out")]:
-        del new_sinks[key]
+    old_synth_sinks = sinks(old_synth, lambda name: old_synth_gate_match.get(name, "unmatched " + name))
+    for sink_map in (old_sinks, new_sinks, old_synth_sinks):
+        for key in [key for key in sink_map if key[0] == "port" and key[1].startswith("scan_out")]:
+            del sink_map[key]
 
     # Decide which sinks to rebuild, keeping those whose cone has the same structure in both
     sys.setrecursionlimit(200000)
     shapes = Shapes()
     old_memo = {}
     new_memo = {}
+    old_synth_memo = {}
+    old_synth_point = boundary_of(old_synth, lambda name: old_synth_gate_match.get(name, "unmatched " + name))
+
+    # Find the sinks whose logic the patch changed: their cones differ between the two syntheses, which
+    # share one tool and its settings, so the layout's restructuring plays no part there
+    changed_logic = set()
+    for key, node in new_sinks.items():
+        if key not in old_synth_sinks or (shapes.of(new, node, new_point, new_memo)
+                                           != shapes.of(old_synth, old_synth_sinks[key], old_synth_point,
+                                                        old_synth_memo)):
+            changed_logic.add(key)
+    changed_registers = {key[1] for key in changed_logic if key[0] == "reg"} & common
+    print(f"patch: {len(changed_logic)} sinks whose logic the patch changed, {len(changed_registers)} of them "
+          "registers of the database", flush=True)
     kept_alike = collections.Counter()
-    changed_points = {("reg", key, "QN") for key in changed_module | set(added)}
-    changed_points |= {("reg", key, "Q") for key in changed_module | set(added)}
+    changed_points = {("reg", key, "QN") for key in changed_registers | set(added)}
+    changed_points |= {("reg", key, "Q") for key in changed_registers | set(added)}
     rebuild = {}
     new_cone_cells = {}
     print(f"patch: comparing the cones of {len(new_sinks)} sinks", flush=True)
@@ -407,8 +431,8 @@ def main():
             rebuild[key] = "added"
         elif shapes.of(new, node, new_point, new_memo) == shapes.of(old, old_sinks[key], old_point, old_memo):
             kept_alike[key[0]] += 1
-        elif key[0] == "reg" and key[1] in changed_module:
-            rebuild[key] = "changed module"
+        elif key in changed_logic:
+            rebuild[key] = "changed logic"
         elif boundary & changed_points:
             rebuild[key] = "reaches a changed register"
         else:

@@ -1,4 +1,4 @@
-# Firebrat-SST release 1.1 sign-off configuration, the ECO on the routed release 1.0 top
+# Firebrat-SST ECO sign-off configuration, on the routed top that make builds
 include = ["signoff/firebrat.limits.toml", "signoff/firebrat_eco_frozen.toml"]
 name = "firebrat-eco"
 design = "designs/firebrat_eco.json"
@@ -8,15 +8,14 @@ synth = "build/firebrat_eco/synth.v"
 def = "build/firebrat_eco/final.def"
 gds = "build/firebrat_eco/final.gds"
 
-# Frozen release 1.0 layout
-# The ECO may only remove the old egress logic, add the new cells with their clock branches, and route and
+# Frozen layout of the start
+# The ECO may only remove what its patch replaces, add the new cells with their clock branches, and route and
 # repair around them. Ports, pin shapes and order, outline, every remaining cell's place (tiles and SRAMs
-# included) and the 1.0 clock tree stand as in release 1.0. The exceptions are generated into the included
-# file by make eco-frozen.
+# included) and the start's clock tree stand as routed. The exceptions, with their reason, are generated into
+# the included file by make eco-frozen, which leaves them out when the ECO changes none of these.
 [frozen]
 start = "build/firebrat/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the functional ECO removes the old egress cells, adds the new egress registers with their clock gates and branches, and leaves 1.0 clock buffers whose sinks were removed"
 
 # Modes
 [[mode]]
@@ -166,24 +165,7 @@ sources.VSS = [
   ["M9", 368.0, 144.0], ["M9", 368.0, 152.0], ["M9", 376.0, 144.0], ["M9", 376.0, 152.0],
 ]
 
-# Release 1.1 goals: odd blocks of 13 to 31 samples at one sample per clk_core cycle
-[[goal]]
-figure = "bench_ring_rate_odd13"
-min = 1.0
-
-[[goal]]
-figure = "bench_ring_rate_odd15"
-min = 1.0
-
-[[goal]]
-figure = "bench_ring_rate_odd21"
-min = 1.0
-
-[[goal]]
-figure = "bench_ring_rate_odd31"
-min = 1.0
-
-# Cells that the ECO may add: about 1,500 for the new egress cones and 1,500 for repair and hold buffers
+# Cells that a small ECO may add: a few hundred in its patched cones and as many again for repair and hold
 [[goal]]
 figure = "cells_added"
-max = 3500
+max = 1000
