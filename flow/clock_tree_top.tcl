@@ -152,6 +152,106 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] reports_top.tcl]
 report_macro_clocks clock
 
+# Clock each SRAM ahead of the registers that write and address it
+# Its pins want data held 50 ps past the clock edge, which a register's clock-to-output can't give at the fast
+# corner, so each SRAM clock gate moves up the tree to the net whose fast arrival lies nearest the lead.
+proc buffer_tree_nets {net} {
+  set nets [list]
+  set work [list $net]
+  while {[llength $work] > 0} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {$net in $nets} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend work [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc driver_arrival {net corner} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [lindex [clock_arrival $pin $corner] 1]
+    }
+  }
+  return ""
+}
+set register_means [dict create]
+foreach clock {clk_core clk_fab} {
+  set arrivals [list]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro] && ![string match ICG* [get_property [$pin instance] ref_name]]} {
+      lappend arrivals [lindex [clock_arrival $pin fast] 1]
+    }
+  }
+  dict set register_means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set tree_nets [dict create]
+foreach clock {clk_core clk_fab} {
+  set candidates [list]
+  foreach net [buffer_tree_nets [[$block findBTerm $clock] getNet]] {
+    set arrival [driver_arrival $net fast]
+    if {$arrival ne ""} {
+      lappend candidates [list $net $arrival]
+    }
+  }
+  dict set tree_nets $clock $candidates
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach pin_name $sram_lead_pins {
+    set gate ""
+    set net [[$inst findITerm $pin_name] getNet]
+    while {$gate eq ""} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate $driver
+      } else {
+        set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      }
+    }
+    set gate_clock [$gate findITerm CLK]
+    set gate_pin [get_pins [$gate getName]/CLK]
+    lassign [clock_arrival $gate_pin fast] clock gate_arrival
+    set sram_arrival [lindex [clock_arrival [get_pins [$inst getName]/$pin_name] fast] 1]
+    set target [expr {$gate_arrival - ($sram_arrival - [dict get $register_means $clock] + $sram_clock_lead)}]
+    set best_net [$gate_clock getNet]
+    set best_error [expr {abs($gate_arrival - $target)}]
+    foreach candidate [dict get $tree_nets $clock] {
+      lassign $candidate net arrival
+      if {abs($arrival - $target) < $best_error} {
+        set best_net $net
+        set best_error [expr {abs($arrival - $target)}]
+      }
+    }
+    if {$best_net ne [$gate_clock getNet]} {
+      $gate_clock disconnect
+      $gate_clock connect $best_net
+      incr moved_gates
+    }
+  }
+}
+estimate_parasitics -placement
+puts "clock: $moved_gates SRAM clock gates moved up the tree, $sram_clock_lead ps ahead of the registers at the fast corner"
+report_macro_clocks clock
+
 # Repair setup, then hold at both corners
 set_opt_config -copy_registers off -close_reachable $close_reachable
 repair_design

@@ -29,11 +29,15 @@ set macro_halo 2.0
 set region_modules {
   ingress_channel {u_ingress_writer u_ingress_feeder}
   egress_channel {u_egress_packer u_egress_reader}
+  register_strip {u_reg_block u_cfg_bridge}
 }
 set region_rounds 3
 set region_net_limit 16
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
+set sram_mask_pins wmask_in
+set sram_mask_ties 2
+set sram_mask_tie_cell TIEHIx1_ASAP7_75t_R
 
 # Pins
 set edge_pin_layer M4
@@ -41,6 +45,8 @@ set south_pin_layer M5
 set ingress_pins {ing_*}
 set egress_pins {egr_*}
 set south_pins {reg_* clk_fab rst_* scan_*}
+set register_pins {reg_*}
+set register_port_width 90.0
 
 # Power grid
 set rail_width 0.018
@@ -123,12 +129,17 @@ set clock_ndr half
 set clock_small_buffer BUFx4_ASAP7_75t_L
 set clock_small_registers 10
 set sram_clock_pins {wclk rclk}
+# Lead of the SRAM clocks on the registers at the fast corner, so that the SRAMs' 50 ps hold needs no buffers
+set sram_clock_lead 45
+set sram_lead_pins {wclk}
 
 # Hold repair
 set hold_margin 5
 
 # Global route
-set layer_adjustment 0.25
+# A fifth of each layer's tracks is held back. With a quarter, the release 1.1 egress logic put seven wires
+# through a gcell edge of six at the east egress SRAM's pin edge, where the router still had free tracks.
+set layer_adjustment 0.2
 
 # Detailed route
 # SRAM signal pins lie on M4 at a 0.144 um pitch between the macro's supply stripes. Vias dropped onto them

@@ -105,9 +105,17 @@ puts "floorplan: every SRAM is in R0 or MY with its pins facing the channel"
 # the buffers of a region's drivers to its group, so only these short links get regions.
 set channel_left [expr {$west_sram_x + $sram_width + $macro_halo}]
 set channel_right [expr {$east_sram_x - $macro_halo}]
+# Hold the register block and the configuration bridge in the south strip, with the
+# register port below the middle of the rows. Held to a short stretch of the strip beside the port, every
+# wire between the west column, the tiles and the bridge crossed the stretch's end on the strip's few
+# horizontal tracks, and global routing overflowed there on 373 gcell edges.
+set tiles_middle [expr {($tiles_left + $die_width - $east_margin) / 2}]
+set register_left [expr {$tiles_middle - $register_port_width / 2}]
+set register_right [expr {$tiles_middle + $register_port_width / 2}]
 set region_boxes [dict create \
   ingress_channel [list $channel_left $upper_row_y $channel_right [expr {$upper_row_y + $tile_height}]] \
-  egress_channel [list $channel_left $lower_row_y $channel_right [expr {$lower_row_y + $tile_height}]]]
+  egress_channel [list $channel_left $lower_row_y $channel_right [expr {$lower_row_y + $tile_height}]] \
+  register_strip [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$lower_row_y - $macro_halo}]]]
 set groups [dict create]
 foreach {region_name box} $region_boxes {
   set region [odb::dbRegion_create $block $region_name]
@@ -215,15 +223,61 @@ set_io_pin_constraint -pin_names $egress_ports -region left:$lower_row_y-[expr {
 
 # Place the compute clock at the middle of the south edge, the other pins along it
 place_pin -pin_name clk_core -layer $south_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+# Place the register port below the register block's region
+set register_ports [list]
+foreach port [get_ports $register_pins] {
+  lappend register_ports [get_full_name $port]
+}
+set_io_pin_constraint -pin_names $register_ports -region bottom:$register_left-$register_right
 set south_ports [list]
 foreach pattern $south_pins {
   foreach port [get_ports $pattern] {
-    lappend south_ports [get_full_name $port]
+    if {[get_full_name $port] ni $register_ports} {
+      lappend south_ports [get_full_name $port]
+    }
   }
 }
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 place_pins -hor_layers $edge_pin_layer -ver_layers $south_pin_layer \
   -exclude right:* -exclude top:* -min_distance 2 -min_distance_in_tracks
+
+# Share the SRAMs' write-mask ties
+# Repair gives every tied pin a cell of its own, 384 ties on the six masks, so each SRAM gets a few ties
+# instead, each holding one run of its mask pins on a held net.
+set tie_master [[ord::get_db] findMaster $sram_mask_tie_cell]
+set mask_ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set mask_pins [list]
+  foreach iterm [$inst getITerms] {
+    if {[string first "$sram_mask_pins\[" [[$iterm getMTerm] getName]] == 0} {
+      lappend mask_pins [list [[$iterm getBBox] yMin] $iterm]
+    }
+  }
+  set mask_pins [lsort -integer -index 0 $mask_pins]
+  set run_length [expr {int(ceil([llength $mask_pins] / double($sram_mask_ties)))}]
+  for {set first 0} {$first < [llength $mask_pins]} {incr first $run_length} {
+    set tie [odb::dbInst_create $block $tie_master sram_mask_tie_[incr mask_ties]]
+    set net [odb::dbNet_create $block sram_mask_high_$mask_ties]
+    [$tie findITerm H] connect $net
+    foreach pin [lrange $mask_pins $first [expr {$first + $run_length - 1}]] {
+      set iterm [lindex $pin 1]
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+        set old_tie [[lindex [$old_net getITerms] 0] getInst]
+        odb::dbInst_destroy $old_tie
+        odb::dbNet_destroy $old_net
+      }
+      $iterm connect $net
+    }
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+}
+puts "floorplan: $mask_ties shared ties hold the SRAMs' write masks"
 
 # Insert well taps, keeping rows clear of the macros' halos
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
