@@ -1,10 +1,10 @@
 {
   "top": "firebrat",
   "files": [
-    "rtl/common/clock_gate.sv",
-    "rtl/common/sram_2clk_128x64.sv",
-    "rtl/common/sync_bit.sv",
-    "rtl/common/sync_reset.sv",
+    "build/eco/src/rtl/common/clock_gate.sv",
+    "build/eco/src/rtl/common/sram_2clk_128x64.sv",
+    "build/eco/src/rtl/common/sync_bit.sv",
+    "build/eco/src/rtl/common/sync_reset.sv",
     "rtl/tile/tile_pkg.sv",
     "rtl/tile/tile_config.sv",
     "rtl/tile/tile_link_in.sv",

@@ -2,11 +2,11 @@
 
 include tools/eco.mk
 ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
-RTL_ECO := $(call design_files,$(TOP)_eco) $(SRAM_MODEL)
+RTL_ECO := $(patsubst build/%,$(BUILD)/%,$(call design_files,$(TOP)_eco)) $(SRAM_MODEL)
 .PHONY: eco-synth eco-patch eco-place eco-clock eco-scan eco-route eco-layout eco-gds eco-picture
 
 # Synthesis of the patched top, with the start's script, libraries, tile view and settings
-# The patched sources are listed by the design file under build, so make writes them first.
+# The patched sources are listed by the design file under build, so make writes them first, in BUILD.
 $(filter $(ECO_SRC)/%,$(RTL_ECO)): $(ECO_SRC)/ready ;
 $(ECO_TOP_DIR)/synth.hash: STAMP_TEXT = $(SYNTH_LIBS) $(BLACKBOXES_$(TOP)) $(SYNTH_EFFORT)
 $(ECO_TOP_DIR)/synth.hash: tools/synth.tcl $(ECO_SRC)/ready $(RTL_ECO) $(SDC_$(TOP)) $(SYNTH_LIBS_$(TOP)) FORCE
@@ -21,8 +21,10 @@ $(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.hash
 	@grep "$(ECO_SYNTH_SUMMARY)" $(ECO_TOP_DIR)/synth.log
 
 # Netlist patch from the routed netlist and the patched synthesis
-# The start's own synthesis tells the cones that the patch changed from those that the layout restructured.
+# The start's own synthesis tells the cones that the patch changed from those that the layout restructured,
+# within the modules of the files that the patches change.
 ECO_PATCH_DIR := $(ECO_TOP_DIR)/patch
+ECO_PATCHED_RTL := $(addprefix $(ECO_SRC)/,$(sort $(shell sed -n 's|^+++ [^/]*/\([^\t ]*\).*|\1|p' $(ECO_PATCHES) /dev/null)))
 $(ECO_PATCH_DIR)/patch.hash: STAMP_TEXT = $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW) $(ECO_INFERRED_GATES)
 $(ECO_PATCH_DIR)/patch.hash: scripts/eco_patch.py scripts/gated_share.py flow/$(TOP).tcl $(TOP_DIR)/final.v $(TOP_DIR)/synth.v \
   $(ECO_TOP_DIR)/synth.v FORCE
@@ -30,6 +32,7 @@ $(ECO_PATCH_DIR)/patch.hash: scripts/eco_patch.py scripts/gated_share.py flow/$(
 $(ECO_PATCH_DIR)/patch.txt: $(ECO_PATCH_DIR)/patch.hash
 	@echo "eco: netlist patch"
 	@python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --new $(ECO_TOP_DIR)/synth.v --old-synth $(TOP_DIR)/synth.v \
+	  --rtl-list $(ECO_TOP_DIR)/rtl.list --patched-rtl $(ECO_PATCHED_RTL) \
 	  --libs $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW) --settings flow/$(TOP).tcl --inferred-gates '$(ECO_INFERRED_GATES)' \
 	  --out $(ECO_PATCH_DIR) \
 	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || (tail -30 $(ECO_PATCH_DIR)/patch.log; exit 1)

@@ -29,6 +29,38 @@ def read_settings(path):
     return clocks.group(1).split(), dict(zip(pairs[0::2], pairs[1::2]))
 
 
+# Modules of the sources and the instances in each
+
+def read_hierarchy(paths):
+    """Map each module to its instances (instance name -> module), and each file to its modules."""
+    texts = {}
+    for path in paths:
+        texts[path] = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(path).read(), flags=re.S)
+    file_modules = {path: re.findall(r"^\s*module\s+(\w+)", text, re.M) for path, text in texts.items()}
+    declared = {module for modules in file_modules.values() for module in modules}
+    parameters = r"(?:#\s*\((?:[^()]|\((?:[^()]|\([^()]*\))*\))*\))?"
+    instance_pattern = re.compile(r"\b(\w+)\s*" + parameters + r"\s*(\w+)\s*(?:\[[^\]]*\])?\s*\(")
+    instances = collections.defaultdict(dict)
+    for text in texts.values():
+        for body in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            for kind, instance in instance_pattern.findall(body.group(2)):
+                if kind in declared:
+                    instances[body.group(1)][instance] = kind
+    return instances, file_modules
+
+
+def module_chain(name, top, instances):
+    """Modules that hold a flat name, innermost last, through generate scopes; the top alone for its own."""
+    chain = []
+    module = top
+    for part in re.split(r"\.(?![^\[]*\])", name)[:-1]:
+        base = re.sub(r"\[.*$", "", part)
+        if base in instances.get(module, {}):
+            module = instances[module][base]
+            chain.append(module)
+    return chain or [top]
+
+
 # One flattened netlist with its cells classified
 
 class Netlist:
@@ -259,6 +291,8 @@ def main():
     parser.add_argument("--old", required=True, help="routed netlist of the database")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--old-synth", required=True, help="synthesized netlist of the database's own RTL")
+    parser.add_argument("--rtl-list", required=True, help="list of the patched RTL files, one a line")
+    parser.add_argument("--patched-rtl", nargs="*", default=[], help="RTL files that the patches change")
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty files of cells and macros")
     parser.add_argument("--settings", required=True, help="the level's layout settings")
     parser.add_argument("--inferred-gates", required=True,
@@ -406,17 +440,34 @@ def main():
     old_synth_memo = {}
     old_synth_point = boundary_of(old_synth, lambda name: old_synth_gate_match.get(name, "unmatched " + name))
 
-    # Find the sinks whose logic the patch changed: their cones differ between the two syntheses, which
-    # share one tool and its settings, so the layout's restructuring plays no part there
-    changed_logic = set()
+    # Find the modules that the patches change
+    rtl_files = [line.strip() for line in open(args.rtl_list) if line.strip()]
+    instances, file_modules = read_hierarchy([path for path in rtl_files if path.endswith((".sv", ".v"))])
+    patched_modules = set()
+    for path in args.patched_rtl:
+        if os.path.exists(path):
+            patched_modules |= set(read_hierarchy([path])[1][path])
+    print("patch: modules that the patches change: " + (" ".join(sorted(patched_modules)) or "none"), flush=True)
+
+    def sink_name(key):
+        return key[1] if key[0] in ("reg", "gate", "macro") else new.design.top + ".port"
+
+    # Find the sinks whose logic the patch changed: their cones differ between the two syntheses, which share
+    # one tool and its settings, and they lie in a changed module (macro pins also in the top's). Synthesis also restructures cones that the
+    # patch left alone, so a cone outside the changed modules that differs only in structure is kept.
+    differ = set()
     for key, node in new_sinks.items():
         if key not in old_synth_sinks or (shapes.of(new, node, new_point, new_memo)
                                            != shapes.of(old_synth, old_synth_sinks[key], old_synth_point,
                                                         old_synth_memo)):
-            changed_logic.add(key)
+            differ.add(key)
+    def sink_modules(key):
+        chain = set(module_chain(sink_name(key), new.design.top, instances))
+        return chain | {new.design.top} if key[0] == "macro" else chain
+    changed_logic = {key for key in differ if patched_modules & sink_modules(key)}
     changed_registers = {key[1] for key in changed_logic if key[0] == "reg"} & common
-    print(f"patch: {len(changed_logic)} sinks whose logic the patch changed, {len(changed_registers)} of them "
-          "registers of the database", flush=True)
+    print(f"patch: {len(differ)} sinks whose synthesized cones differ, {len(changed_logic)} of them in changed "
+          f"modules, {len(changed_registers)} of those registers of the database", flush=True)
     kept_alike = collections.Counter()
     changed_points = {("reg", key, "QN") for key in changed_registers | set(added)}
     changed_points |= {("reg", key, "Q") for key in changed_registers | set(added)}
