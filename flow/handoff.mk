@@ -10,15 +10,15 @@ STA ?= sta
 
 # Sources of each level's views
 HANDOFF_GDS_$(TILE) := $(TILE_DIR)/final.gds
-HANDOFF_GDS_$(TOP) := $(BUILD)/$(TOP)_eco/final.gds
+HANDOFF_GDS_$(TOP) := $(TOP_DIR)/final.gds
 HANDOFF_VIEWS_$(TILE) := $(VIEWS_DIR)
-HANDOFF_VIEWS_$(TOP) := $(BUILD)/$(TOP)_eco/views
+HANDOFF_VIEWS_$(TOP) := $(TOP_VIEWS_OUT)
 HANDOFF_LAYOUT_$(TILE) := $(TILE_DIR)
-HANDOFF_LAYOUT_$(TOP) := $(BUILD)/$(TOP)_eco
+HANDOFF_LAYOUT_$(TOP) := $(TOP_DIR)
 HANDOFF_GDS_MAKER_$(TILE) := final DEF streamed with the kit's cell layouts by flow/stream_gds.py (make gds-tile)
-HANDOFF_GDS_MAKER_$(TOP) := release 1.1 final DEF (the ECO on the routed release 1.0 top) streamed with the kit's cell layouts and $(TILE).gds merged into its eight instances by flow/stream_gds_top.py (make eco-gds), SRAM cells empty
+HANDOFF_GDS_MAKER_$(TOP) := final DEF streamed with the kit's cell layouts and $(TILE).gds merged into its eight instances by flow/stream_gds_top.py (make gds-top), SRAM cells empty
 HANDOFF_VIEWS_MAKER_$(TILE) := make views-tile
-HANDOFF_VIEWS_MAKER_$(TOP) := make eco-views
+HANDOFF_VIEWS_MAKER_$(TOP) := make views-top
 
 # Views that the constraints' session reads below each level
 HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
@@ -60,12 +60,12 @@ define handoff_level
 	} > $(HANDOFF_DIR)/$(1)/MANIFEST
 endef
 
-# Build both levels, the release 1.1 top and their views, then collect each level's GDS, LEF, Liberty and SPEF
+# Build both levels and their views, then collect each level's GDS, LEF, Liberty and SPEF
 # by corner, netlists and constraints
 # The top is built in a make of its own, which finds the tile's routed views.
 handoff:
 	$(MAKE) --no-print-directory signoff-layouts
-	$(MAKE) --no-print-directory eco-gds eco-views
+	$(MAKE) --no-print-directory views-top
 	$(MAKE) --no-print-directory handoff-collect
 
 # Collect the views of the built levels, the tile first, whose SS view the top's constraints session reads
@@ -76,7 +76,7 @@ handoff-collect:
 
 # Intake check of the collected views
 HANDOFF_CHECK_ARGUMENTS = --libs-ss "$(LIBS_SLOW)" --libs-ff "$(LIBS_FAST)" --sram-lib $(SRAM_LIB) --sram-lef $(SRAM_LEF) \
-  --layer-map $(LAYER_MAP) --floorplan-def $(BUILD)/$(TOP)_eco/final.def --sta $(STA) --sessions $(HANDOFF_SESSIONS)
+  --layer-map $(LAYER_MAP) --floorplan-def $(TOP_DIR)/final.def --sta $(STA) --sessions $(HANDOFF_SESSIONS)
 handoff-check:
 	$(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_ARGUMENTS)
 
