@@ -11,9 +11,40 @@ check_setup -verbose > $report.check_setup.rpt
 set handle [open $report.check_setup.rpt]
 set lines [split [read $handle] "\n"]
 close $handle
+set warnings [list]
 foreach line $lines {
   if {[string match "Warning:*" $line]} {
-    puts "check: FAIL $line"
+    lappend warnings [list $line]
+  } elseif {[llength $warnings] > 0 && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lset warnings end [concat [lindex $warnings end] [list $pin]]
+  }
+}
+
+# Pass unclocked pins only where each is a spare flop's clock on a tie cell
+# A spare flop waits for a metal-only change with its clock pin tied, so the timer lists it as unclocked.
+foreach warning $warnings {
+  set pins [lrange $warning 1 end]
+  set tied 0
+  foreach pin $pins {
+    lassign [split $pin /] name terminal
+    set inst [$block findInst $name]
+    if {![string match spare_* $name] || $terminal ne "CLK" || $inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        incr tied
+      }
+    }
+  }
+  if {[string match "*unclocked register/latch pins*" [lindex $warning 0]] && [llength $pins] > 0 && $tied == [llength $pins]} {
+    puts "check: [llength $pins] unclocked pins, each a spare flop's clock on a tie cell"
+  } else {
+    puts "check: FAIL [lindex $warning 0]"
     incr failures
   }
 }

@@ -50,6 +50,7 @@ PLAN = {
     },
 }
 
+SPARE_PREFIX = "spare_"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 DEF_ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
 
@@ -568,11 +569,20 @@ def check_chains(report, design, lefs, plan, settings, settings_path):
                     f"{len(tile_inputs & tiles_on_chain)} of {len(tile_inputs)} tile scan inputs on a chain"
                     + (f"; off chain: {', '.join(missed[:5])}" if missed else ""))
 
-    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
-    plain_flops = {name for name, component in design["components"].items() if component["master"].startswith("DFF")}
+    # Leave out spare flops whose clock pin is on a tie cell, since they hold no state until a metal-only change
+    tie_nets = {net for net, connections in design["nets"].items()
+                if any(instance != "PIN" and design["components"][instance]["master"].startswith("TIE")
+                       for instance, pin in connections)}
+    spares = {name for name, component in design["components"].items()
+              if name.startswith(SPARE_PREFIX) and drivers_of.get((name, "CLK")) in tie_nets}
+    scan_flops = {name for name, component in design["components"].items()
+                  if component["master"].startswith("SDF") and name not in spares}
+    plain_flops = {name for name, component in design["components"].items()
+                   if component["master"].startswith("DFF") and name not in spares}
     missed = sorted(scan_flops - on_chain)
     report.item("flops on chains", not missed and not plain_flops,
-                f"{len(on_chain)} of {len(scan_flops)} scan flops on a chain, {len(plain_flops)} flops without scan"
+                f"{len(on_chain)} of {len(scan_flops)} scan flops on a chain, {len(plain_flops)} flops without scan,"
+                f" {len(spares)} spare flops with tied clocks left out"
                 + (f"; off chain: {', '.join(missed[:5])}" if missed else ""))
 
 

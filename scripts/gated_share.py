@@ -573,6 +573,25 @@ class Design:
                 for (name, index), node in self.top_bits.items() if module.directions.get(name) == "input"}
 
 
+# Spare flops
+
+SPARE_PREFIX = "spare_"
+
+
+def tied_spare_flops(design, prefix=SPARE_PREFIX):
+    """Return the flops named as spares whose clock pin is tied to a constant or to a tie cell."""
+    tied = {design.find(node) for node in (0, 1)}
+    for path, cell_name, _, pins in design.leaves:
+        if cell_name.startswith("TIE"):
+            tied.update(design.find(node) for nodes in pins.values() for node in nodes)
+    spares = set()
+    for path, cell_name, _, pins in design.leaves:
+        clock = pins.get("CLK", [])
+        if path.rsplit("/", 1)[-1].startswith(prefix) and len(clock) == 1 and design.find(clock[0]) in tied:
+            spares.add(path)
+    return spares
+
+
 # Gated share
 
 def trace_clock(design, node, drivers, cache):
@@ -617,6 +636,8 @@ def main():
     parser.add_argument("files", nargs="+", help="netlists (.v) and Liberty files (.lib, .lib.gz)")
     parser.add_argument("--min", type=float, default=90.0, help="least gated share in percent")
     parser.add_argument("--top", help="top module (default: the one module no other instantiates)")
+    parser.add_argument("--spare-prefix", default=SPARE_PREFIX,
+                        help="name prefix of spare cells; such flops with a tied clock pin are left out")
     parser.add_argument("--by-name", action="store_true",
                         help="count sequential cells by their DFF/SDF name prefix instead of Liberty ff groups")
     arguments = parser.parse_args()
@@ -679,6 +700,9 @@ def main():
     if latches:
         print("  latches, not counted: " + ", ".join(f"{count} {cell}" for cell, count in sorted(latches.items())))
 
+    # Leave out spare flops, whose clock pins stay tied until a metal-only change puts them to use
+    spares = tied_spare_flops(design, arguments.spare_prefix)
+
     # Trace every flop's clock
     cache = {}
     totals = collections.defaultdict(lambda: [0, 0])
@@ -686,7 +710,7 @@ def main():
     sources = collections.Counter()
     examples = {}
     for path, cell_name, module_name, pins in design.leaves:
-        if cell_name not in sequential:
+        if cell_name not in sequential or path in spares:
             continue
         cell = cells[cell_name]
         clocks = [pin for pin in cell.flop_clocks if pin in cell.directions]
@@ -705,6 +729,9 @@ def main():
             sources[source] += 1
             examples.setdefault(source, path)
 
+    if spares:
+        print(f"Spare flops left out: {len(spares)} named {arguments.spare_prefix}* with the clock pin tied, "
+              f"which hold no state until a metal-only change connects them (for example {min(spares)})")
     flops = sum(total[0] for total in totals.values())
     gated = sum(total[1] for total in totals.values())
     if flops == 0:

@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gated_share import CheckError, Design, find_top, read_netlists  # noqa: E402
+from gated_share import CheckError, Design, find_top, read_netlists, tied_spare_flops  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF")
@@ -154,8 +154,11 @@ def main():
     chained = {path for _, flops, _ in results for path in flops}
     scan_flops = [leaf[0] for leaf in design.leaves if SCAN_FLOP.match(leaf[1])]
     plain_flops = [leaf[0] for leaf in design.leaves if PLAIN_FLOP.match(leaf[1])]
-    loose = [path for path in scan_flops if path not in chained]
+    spares = tied_spare_flops(design)
+    loose = [path for path in scan_flops if path not in chained and path not in spares]
     print(f"Scan flops: {len(scan_flops)}, on chains: {len(chained)}")
+    if spares:
+        print(f"Spare flops with tied clocks, on no chain: {len(spares)} (for example {min(spares)})")
     if plain_flops:
         print(f"Flops without scan, on no chain: {len(plain_flops)} (for example {plain_flops[0]})")
 
