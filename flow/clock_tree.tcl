@@ -7,7 +7,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Buffer ports that meet logic, and hold port nets that reach only buffers so that repairs keep them so
-# An input may reach buffers, inverters and register data pins. An output comes from a buffer or an inverter.
+# An input may reach buffers and inverters, and an output comes from a buffer or an inverter, or on a long top net from
+# a stronger buffer of its own. An input into register data pins gets a buffer too, since sign-off wants one at every
+# switching port and the port budgets leave some inputs without a hold buffer to stand in for it.
 set block [ord::get_db_block]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -19,7 +21,7 @@ foreach bterm [$block getBTerms] {
     set plain 1
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![regexp {^(BUF|INV)} [$master getName]] && !([$master isSequential] && ![string match ICG* [$master getName]])} {
+      if {![regexp {^(BUF|INV)} [$master getName]]} {
         set plain 0
       }
     }
@@ -34,7 +36,20 @@ foreach bterm [$block getBTerms] {
         set driver [[[$iterm getInst] getMaster] getName]
       }
     }
-    if {![regexp {^(BUF|INV)} $driver]} {
+    set long 0
+    if {[info exists long_output_ports]} {
+      foreach pattern $long_output_ports {
+        if {[string match $pattern [$bterm getName]]} {
+          set long 1
+        }
+      }
+    }
+    if {$long} {
+      # Hold its size, or area recovery takes it down to the smallest buffer that meets the load's slew
+      set buffer [insert_buffer -buffer_cell $long_output_buffer -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers]
+      set_dont_touch $buffer
+    } elseif {![regexp {^(BUF|INV)} $driver]} {
       insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
         -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers
     }

@@ -58,6 +58,9 @@ set setup_margin 0
 # Ports
 set clock_ports {clk_core}
 set port_buffer BUFx4_ASAP7_75t_R
+# Outputs whose top nets are the array's longest (up to 12.4 fF in run F4) get a stronger buffer of their own
+set long_output_ports {out_data* out_valid in_credit scan_out*}
+set long_output_buffer BUFx6f_ASAP7_75t_R
 
 # Clock tree
 # Clock wires are priced on M5, where the trunks run, not at the platform's average of 51 ohm/um.
