@@ -12,38 +12,65 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
+# Each output carries the largest load that its port meets in the array, pin capacitance and wire at SS, with 20% for the
+# next top's wiring. The tile's specification derives every figure here and below.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+set_load 15.0 [get_ports {out_data[*]}]
+set_load 11.5 [get_ports out_valid]
+set_load 9.0 [get_ports in_credit]
+set_load 8.0 [get_ports {cfg_rdata[*]}]
+set_load 6.5 [get_ports sts_busy]
+set_load 11.5 [get_ports {scan_out[*]}]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
-# West link, 30% of the period inside the tile
-set_input_delay {*}$core_outside -max 636.3 [get_ports {in_valid in_data[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {in_valid in_data[*]}]
-set_output_delay {*}$core_outside -max 636.3 [get_ports in_credit]
-set_output_delay {*}$core_outside -min 0 [get_ports in_credit]
+# West link
+# Data from the neighbour's link registers reaches the tile no earlier than 29 ps after its mean clock arrival, so hold
+# is fixed against that, less the margins, and not against the mean itself.
+set_input_delay {*}$core_outside -max 395.8 [get_ports {in_data[*]}]
+set_input_delay {*}$core_outside -min 17.2 [get_ports {in_data[*]}]
+set_input_delay {*}$core_outside -max 368.2 [get_ports in_valid]
+set_input_delay {*}$core_outside -min 43.7 [get_ports in_valid]
+# The credit may leave up to 60 ps later than in the routed array and no earlier, as the neighbour's budget assumes.
+set_output_delay {*}$core_outside -max 644.0 [get_ports in_credit]
+set_output_delay {*}$core_outside -min -34.1 [get_ports in_credit]
 
-# East link, 30% of the period inside the tile
-set_output_delay {*}$core_outside -max 636.3 [get_ports {out_valid out_data[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {out_valid out_data[*]}]
-set_input_delay {*}$core_outside -max 636.3 [get_ports out_credit]
-set_input_delay {*}$core_outside -min 0 [get_ports out_credit]
+# East link
+# The stream may leave up to 60 ps later than in the routed array and no earlier, as the neighbour's budget assumes.
+set_output_delay {*}$core_outside -max 614.4 [get_ports {out_data[*]}]
+set_output_delay {*}$core_outside -min -29.5 [get_ports {out_data[*]}]
+set_output_delay {*}$core_outside -max 641.1 [get_ports out_valid]
+set_output_delay {*}$core_outside -min -40.2 [get_ports out_valid]
+set_input_delay {*}$core_outside -max 322.8 [get_ports out_credit]
+set_input_delay {*}$core_outside -min 22.3 [get_ports out_credit]
 
-# Configuration and status, 30% of the period inside the tile
-set_input_delay {*}$core_outside -max 636.3 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$core_outside -max 636.3 [get_ports {cfg_rdata[*] sts_busy}]
-set_output_delay {*}$core_outside -min 0 [get_ports {cfg_rdata[*] sts_busy}]
+# Configuration and status
+set_input_delay {*}$core_outside -max 490.2 [get_ports {cfg_addr[*]}]
+set_input_delay {*}$core_outside -min 25.4 [get_ports {cfg_addr[*]}]
+set_input_delay {*}$core_outside -max 558.8 [get_ports {cfg_wdata[*]}]
+set_input_delay {*}$core_outside -min 29.0 [get_ports {cfg_wdata[*]}]
+set_input_delay {*}$core_outside -max 448.1 [get_ports cfg_valid]
+set_input_delay {*}$core_outside -min 47.8 [get_ports cfg_valid]
+set_input_delay {*}$core_outside -max 526.1 [get_ports cfg_write]
+set_input_delay {*}$core_outside -min 61.0 [get_ports cfg_write]
+set_output_delay {*}$core_outside -max 635.6 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$core_outside -min 38.1 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$core_outside -max 283.9 [get_ports sts_busy]
+set_output_delay {*}$core_outside -min 41.4 [get_ports sts_busy]
 
 # Reset and scan enable
-# Both reach every flop and clock gate, so half the period stays inside the tile for their buffer trees.
-set_input_delay {*}$core_outside -max 455 [get_ports {rst_n scan_en}]
-set_input_delay {*}$core_outside -min 0 [get_ports {rst_n scan_en}]
+# Both reach every flop and clock gate through the top's buffer trees, so they arrive late in the period.
+set_input_delay {*}$core_outside -max 543.7 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 108.8 [get_ports rst_n]
+set_input_delay {*}$core_outside -max 401.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 46.8 [get_ports scan_en]
 
 # Scan chains
-set_input_delay {*}$core_outside -max 636.3 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 636.3 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Every chain comes straight from the array's scan ports, whose own budgets count from the top's mean arrival. That is
+# earlier than this tile's, so a chain input can change just before the tile's mean.
+set_input_delay {*}$core_outside -max 485.4 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min -3.9 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 592.4 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 1.0 [get_ports {scan_out[*]}]

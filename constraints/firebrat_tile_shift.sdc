@@ -15,28 +15,54 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Drivers and loads
+# Drivers and loads, as in functional mode
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+set_load 15.0 [get_ports {out_data[*]}]
+set_load 11.5 [get_ports out_valid]
+set_load 9.0 [get_ports in_credit]
+set_load 8.0 [get_ports {cfg_rdata[*]}]
+set_load 6.5 [get_ports sts_busy]
+set_load 11.5 [get_ports {scan_out[*]}]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # Links
-set_input_delay {*}$core_outside -max 2000 [get_ports {in_valid in_data[*] out_credit}]
-set_input_delay {*}$core_outside -min 0 [get_ports {in_valid in_data[*] out_credit}]
-set_output_delay {*}$core_outside -max 2000 [get_ports {in_credit out_valid out_data[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {in_credit out_valid out_data[*]}]
+# Earliest arrivals and hold requirements are those of functional mode, since the same registers launch and capture.
+# The latest stay at 2000 ps, far beyond any arrival that the shift period can meet.
+set_input_delay {*}$core_outside -max 2000 [get_ports {in_data[*]}]
+set_input_delay {*}$core_outside -min 17.2 [get_ports {in_data[*]}]
+set_input_delay {*}$core_outside -max 2000 [get_ports in_valid]
+set_input_delay {*}$core_outside -min 43.7 [get_ports in_valid]
+set_input_delay {*}$core_outside -max 2000 [get_ports out_credit]
+set_input_delay {*}$core_outside -min 22.3 [get_ports out_credit]
+set_output_delay {*}$core_outside -max 2000 [get_ports {out_data[*]}]
+set_output_delay {*}$core_outside -min -29.5 [get_ports {out_data[*]}]
+set_output_delay {*}$core_outside -max 2000 [get_ports out_valid]
+set_output_delay {*}$core_outside -min -40.2 [get_ports out_valid]
+set_output_delay {*}$core_outside -max 2000 [get_ports in_credit]
+set_output_delay {*}$core_outside -min -34.1 [get_ports in_credit]
 
 # Configuration, status and reset
-set_input_delay {*}$core_outside -max 2000 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rst_n}]
-set_input_delay {*}$core_outside -min 0 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rst_n}]
-set_output_delay {*}$core_outside -max 2000 [get_ports {cfg_rdata[*] sts_busy}]
-set_output_delay {*}$core_outside -min 0 [get_ports {cfg_rdata[*] sts_busy}]
+set_input_delay {*}$core_outside -max 2000 [get_ports {cfg_addr[*]}]
+set_input_delay {*}$core_outside -min 25.4 [get_ports {cfg_addr[*]}]
+set_input_delay {*}$core_outside -max 2000 [get_ports {cfg_wdata[*]}]
+set_input_delay {*}$core_outside -min 29.0 [get_ports {cfg_wdata[*]}]
+set_input_delay {*}$core_outside -max 2000 [get_ports cfg_valid]
+set_input_delay {*}$core_outside -min 47.8 [get_ports cfg_valid]
+set_input_delay {*}$core_outside -max 2000 [get_ports cfg_write]
+set_input_delay {*}$core_outside -min 61.0 [get_ports cfg_write]
+set_input_delay {*}$core_outside -max 2000 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 108.8 [get_ports rst_n]
+set_output_delay {*}$core_outside -max 2000 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$core_outside -min 38.1 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$core_outside -max 2000 [get_ports sts_busy]
+set_output_delay {*}$core_outside -min 41.4 [get_ports sts_busy]
 
 # Scan chains
-set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Every chain comes straight from the array's scan ports, whose shift budgets of 2000 ps the top's buffers lengthen.
+set_input_delay {*}$core_outside -max 2212.4 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min -3.9 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 2319.4 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 1.0 [get_ports {scan_out[*]}]
