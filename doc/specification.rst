@@ -605,10 +605,283 @@ so facing tiles connect straight across a channel. Configuration, status, clock,
 are on the south edge. The lanes and readout sit in the middle, the local store between link in and
 the lanes, and the sequencer and configuration along the south edge. The tile routes on M1 to M6.
 
-Tile port budgets are 30% of the period inside the tile on each side of a link (273 ps), which
-leaves 40% (364 ps) for the channel, including the long hop from tile 3 down to tile 4. All link and
-configuration outputs come from flops, and all inputs go to flops through at most a buffer and the
-input mux.
+All link and configuration outputs come from flops, and all inputs go to flops through at most a
+buffer and the input mux. The tile's port budgets follow from the routed array, as the next section
+shows.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's port budgets come from the routed release 1.1 array (run F4, commit cd2ecf1), timed flat
+across both levels with their extracted wires, the functional constraints and 5% OCV, one corner a
+session. Every figure counts from the tile's own mean clock arrival, which lies between 365.3 and
+373.8 ps after the array's clock port at SS and between 216.6 and 227.0 ps at FF. The top's tree
+spreads its arrivals at the eight tile clock pins over 9.4 ps at SS and 11.2 ps at FF.
+
+An input's ``-min`` is its earliest arrival at FF and its ``-max`` its latest at SS, over all eight
+tiles and every bit, taken at the first cell inside the tile. From that arrival the tile alone
+must subtract what it adds to its own budget there, namely the BUFx4 driving cell, the port wire and the
+derate on the reference register's latency (-8.4 to -4.0 ps at FF, +19.7 to +40.5 ps at SS). Each budget
+then has a margin of 12 ps for the respin's own top tree and channels, which is the FF spread rounded up,
+and is rounded outward to 0.1 ps. In the table below, the budget is thus the arrival less what the tile
+alone adds, less the margin for ``-min`` and plus it for ``-max``.
+
+The links between tiles have time to spare, so 60 ps of it goes to the sending tile. Its outputs
+may leave up to 60 ps later than in run F4 and no earlier, and the receiving tile's ``-max`` adds
+those 60 ps. An output's ``-max`` and ``-min`` are otherwise the required times at its driver from the
+capturing register's setup and hold through the top's wires, with the same margin. Inputs from
+the top and the array's scan ports have only the margin.
+
+.. list-table:: Input budgets from run F4 (ps, from the tile's mean clock arrival)
+   :header-rows: 1
+
+   * - Port
+     - Corner
+     - Launched by
+     - Launch clock
+     - Clock to output
+     - Channel to tile
+     - Arrival (OCV in it)
+     - Tile alone adds
+     - Budget
+   * - ``in_data``
+     - FF, tile 1
+     - ``u_tile_0/u_link_out.out_data[31]``
+     - -24.8
+     - 39.2
+     - 9.1
+     - +23.5 (13.1)
+     - -5.8
+     - ``-min 17.2``
+   * -
+     - SS, tile 4
+     - ``u_tile_3/u_link_out.out_data[4]``
+     - +43.3
+     - 95.5
+     - 216.4
+     - +355.1 (34.4)
+     - +31.3
+     - ``-max 395.8``
+   * - ``in_valid``
+     - FF, tile 1
+     - ``u_tile_0/u_link_out.out_valid``
+     - -25.0
+     - 38.9
+     - 35.0
+     - +49.0 (14.4)
+     - -6.7
+     - ``-min 43.7``
+   * -
+     - SS, tile 4
+     - ``u_tile_3/u_link_out.out_valid``
+     - +26.2
+     - 97.4
+     - 196.3
+     - +319.9 (32.8)
+     - +23.8
+     - ``-max 368.2``
+   * - ``out_credit``
+     - FF, tile 1
+     - ``u_tile_2/u_link_in.in_credit``
+     - -27.9
+     - 40.8
+     - 13.1
+     - +26.0 (13.2)
+     - -8.4
+     - ``-min 22.3``
+   * -
+     - SS, tile 3
+     - ``u_tile_4/u_link_in.in_credit``
+     - +12.3
+     - 101.0
+     - 157.3
+     - +270.7 (30.7)
+     - +19.9
+     - ``-max 322.8``
+   * - ``cfg_addr``
+     - FF, tile 7
+     - ``u_cfg_bridge.cfg_addr[3]``
+     - -17.2
+     - 34.9
+     - 11.4
+     - +29.2 (13.1)
+     - -8.3
+     - ``-min 25.4``
+   * -
+     - SS, tile 4
+     - ``u_cfg_bridge.cfg_addr[4]``
+     - +39.0
+     - 75.0
+     - 384.4
+     - +498.4 (41.3)
+     - +20.3
+     - ``-max 490.2``
+   * - ``cfg_wdata``
+     - FF, tile 7
+     - ``u_cfg_bridge.cfg_wdata[10]``
+     - -17.2
+     - 37.9
+     - 11.9
+     - +32.7 (13.3)
+     - -8.3
+     - ``-min 29.0``
+   * -
+     - SS, tile 4
+     - ``u_cfg_bridge.cfg_wdata[2]``
+     - +42.9
+     - 101.6
+     - 422.0
+     - +566.5 (44.5)
+     - +19.8
+     - ``-max 558.8``
+   * - ``cfg_valid``
+     - FF, tile 6
+     - ``u_cfg_bridge.cfg_valid[6]``
+     - -17.7
+     - 39.0
+     - 30.2
+     - +51.5 (14.5)
+     - -8.4
+     - ``-min 47.8``
+   * -
+     - SS, tile 3
+     - ``u_cfg_bridge.cfg_valid[3]``
+     - +30.8
+     - 80.6
+     - 344.3
+     - +455.8 (39.5)
+     - +19.7
+     - ``-max 448.1``
+   * - ``cfg_write``
+     - FF, tile 7
+     - ``u_cfg_bridge.cfg_write``
+     - -17.3
+     - 39.5
+     - 42.6
+     - +64.7 (14.9)
+     - -8.4
+     - ``-min 61.0``
+   * -
+     - SS, tile 4
+     - ``u_cfg_bridge.cfg_write``
+     - +40.0
+     - 96.5
+     - 397.2
+     - +533.8 (42.9)
+     - +19.7
+     - ``-max 526.1``
+   * - ``rst_n``
+     - FF, tile 7
+     - ``u_core_reset.link_reset_n``
+     - -3.0
+     - 38.5
+     - 77.2
+     - +112.7 (17.5)
+     - -8.1
+     - ``-min 108.8``
+   * -
+     - SS, tile 4
+     - ``u_core_reset.link_reset_n``
+     - +56.6
+     - 91.9
+     - 403.6
+     - +552.1 (43.8)
+     - +20.5
+     - ``-max 543.7``
+   * - ``scan_en``
+     - FF, tile 7
+     - array port ``scan_en``, at its own budget from the top's reference register
+     - -14.8
+     - 1.1 (budget and driver)
+     - 66.5
+     - +52.9 (14.3)
+     - -6.0
+     - ``-min 46.8``
+   * -
+     - SS, tile 3
+     - array port ``scan_en``, at its own budget from the top's reference register
+     - +25.6
+     - 184.8 (budget and driver)
+     - 203.9
+     - +414.4 (37.5)
+     - +25.4
+     - ``-max 401.0``
+   * - ``scan_in``
+     - FF, tile 6
+     - array port ``scan_in[12]``, at its own budget from the top's reference register
+     - -19.0
+     - 0.5 (budget and driver)
+     - 22.7
+     - +4.2 (12.0)
+     - -4.0
+     - ``-min -3.9``
+   * -
+     - SS, tile 0
+     - array port ``scan_in[1]``, at its own budget from the top's reference register
+     - +34.0
+     - 274.3 (budget and driver)
+     - 205.5
+     - +513.9 (41.9)
+     - +40.5
+     - ``-max 485.4``
+
+.. list-table:: Output budgets and loads from run F4 (ps and fF)
+   :header-rows: 1
+
+   * - Port
+     - Captured by
+     - Capture side, as -max / -min
+     - Own run F4 output less 60 / 0 ps
+     - Budget
+     - Load
+   * - ``out_data``
+     - the next tile's link entries, or the egress packer after tile 7
+     - 367.7 / 25.2
+     - 614.3 / -29.4
+     - ``-max 614.4``, ``-min -29.5``
+     - 15.0 (12.39 at tile 3 bit 33 down the east side)
+   * - ``out_valid``
+     - the next tile's entry clock gates
+     - 339.6 / 41.7
+     - 641.1 / -40.2
+     - ``-max 641.1``, ``-min -40.2``
+     - 11.5 (9.36 at tile 3)
+   * - ``in_credit``
+     - the previous tile's credit register, or the ingress feeder
+     - 282.1 / 31.6
+     - 644.0 / -34.1
+     - ``-max 644.0``, ``-min -34.1``
+     - 9.0 (7.14 at tile 0)
+   * - ``cfg_rdata``
+     - the bridge's read data register
+     - 623.5 / 50.2
+     - not a link
+     - ``-max 635.6``, ``-min 38.1``
+     - 8.0 (6.35 at tile 7 bit 20)
+   * - ``sts_busy``
+     - the register block's busy synchronizer, bounded to one period
+     - 271.8 / 53.4
+     - not a link
+     - ``-max 283.9``, ``-min 41.4``
+     - 6.5 (5.26 at tile 2)
+   * - ``scan_out``
+     - the array's scan ports, or the tile's next chain
+     - 580.3 / 13.1
+     - not a link
+     - ``-max 592.4``, ``-min 1.0``
+     - 11.5 (9.24 at tile 7 bit 0)
+
+Each required time is given as the output delay that it amounts to, over all eight tiles. A link
+output takes the larger ``-max`` and the smaller ``-min`` of that and of the delay that holds its own
+run F4 timing to 60 ps later and no earlier, so that the receiving tile's budget holds. The capture
+side's figures then have the 12 ps margin. Each output's load is its largest net in the
+array (receivers' pin capacitance and wire at SS) with 20% added for the respin's wiring, in place of
+10 fF on every port. The links, the valid and the credit and the chain outputs drive these nets
+through a BUFx6f of their own.
+
+Scan shift keeps the functional earliest arrivals and hold requirements, since the same registers
+launch and capture. Its latest arrivals stay at 2000 ps, except the chains, which follow the
+array's shift budgets of 2000 ps through the top's buffers (``scan_in`` 2212.4, ``scan_out`` 2319.4).
 
 Top
 ~~~
