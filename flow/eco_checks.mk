@@ -153,3 +153,30 @@ ci-eco-frozen:
 	@grep "^frozen: FAIL 1 cells removed that the patch did not remove: spare_inverter$$" $(CI_OUT)/eco_frozen_unasked.log \
 	  || { cat $(CI_OUT)/eco_frozen_unasked.log; echo "ci: the case failed for the wrong reason"; exit 1; }
 	@echo "ci: the case failed as it should"
+
+# Unchanged ECO: without a patch the ECO top must equal the start byte for byte, and its stages must report
+# no cell added, removed, moved or resized and no net routed again
+# The sign-off command's frozen check refuses a start that is the final layout itself, so this check stands in.
+.PHONY: eco-unchanged ci-eco-unchanged
+eco-unchanged: $(ECO_TOP_DIR)/final.def
+	@echo "eco: unchanged against $(TOP_DIR)"
+	@python3 scripts/eco_unchanged.py --base $(TOP_DIR) --eco $(ECO_TOP_DIR)
+
+# Unchanged-ECO check on stage lines that add one cell, which must fail
+# The layout files are equal stand-ins, so that only the lines can fail it.
+ECO_UNCHANGED_CASE := tests/cases/eco_unchanged_added
+ECO_UNCHANGED_OUT := $(CI_OUT)/eco_unchanged_added
+ci-eco-unchanged:
+	@echo "ci: unchanged-ECO check on stage lines with one added cell, which must fail"
+	@rm -rf $(ECO_UNCHANGED_OUT)
+	@mkdir -p $(ECO_UNCHANGED_OUT)/base $(ECO_UNCHANGED_OUT)/eco
+	@for name in final.def final.v final.spef; do \
+	  echo "stand-in $$name" > $(ECO_UNCHANGED_OUT)/base/$$name; \
+	  cp $(ECO_UNCHANGED_OUT)/base/$$name $(ECO_UNCHANGED_OUT)/eco/$$name; \
+	done
+	@if python3 scripts/eco_unchanged.py --base $(ECO_UNCHANGED_OUT)/base --eco $(ECO_UNCHANGED_OUT)/eco \
+	    --logs $(ECO_UNCHANGED_CASE) > $(ECO_UNCHANGED_OUT)/check.log 2>&1; then \
+	  cat $(ECO_UNCHANGED_OUT)/check.log; echo "ci: the unchanged-ECO check passed an added cell"; exit 1; fi
+	@grep "^unchanged: MISS 1_patch.log: eco: removed 0 registers and 0 cells, added 1 cells" $(ECO_UNCHANGED_OUT)/check.log \
+	  || { cat $(ECO_UNCHANGED_OUT)/check.log; echo "ci: the case failed for the wrong reason"; exit 1; }
+	@echo "ci: the case failed as it should"

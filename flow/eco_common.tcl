@@ -163,3 +163,65 @@ proc eco_save {} {
   write_verilog $::env(STAGE_OUT).v
   uplevel #0 [list source [file join $eco_flow_dir save.tcl]]
 }
+
+# Write every cell with its master, place and orientation
+proc eco_write_cells {path} {
+  set handle [open $path w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    puts $handle [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]] "\t"]
+  }
+  close $handle
+}
+
+# Count the cells added, removed, moved and resized since a written list, fill apart
+proc eco_compare_cells {path fill_patterns} {
+  set start [dict create]
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {$line ne ""} {
+      set fields [split $line "\t"]
+      dict set start [lindex $fields 0] [lrange $fields 1 end]
+    }
+  }
+  close $handle
+  set counts [dict create added 0 removed 0 moved 0 resized 0 fill_added 0 fill_removed 0]
+
+  # Sort each cell of the database against the list
+  set seen [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    if {![dict exists $start $name]} {
+      dict incr counts [expr {[eco_is_fill $master $fill_patterns] ? "fill_added" : "added"}]
+      continue
+    }
+    dict set seen $name 1
+    lassign [dict get $start $name] start_master start_x start_y start_orient
+    if {$master ne $start_master} {
+      dict incr counts resized
+    }
+    if {$x != $start_x || $y != $start_y || [$inst getOrient] ne $start_orient} {
+      dict incr counts moved
+    }
+  }
+
+  # Count the listed cells that are gone
+  dict for {name fields} $start {
+    if {![dict exists $seen $name]} {
+      dict incr counts [expr {[eco_is_fill [lindex $fields 0] $fill_patterns] ? "fill_removed" : "removed"}]
+    }
+  }
+  puts [format "eco: against the start %d cells added, %d removed, %d moved, %d resized, %d fill cells added, %d removed" \
+    [dict get $counts added] [dict get $counts removed] [dict get $counts moved] [dict get $counts resized] \
+    [dict get $counts fill_added] [dict get $counts fill_removed]]
+}
+proc eco_is_fill {master patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}

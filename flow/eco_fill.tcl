@@ -14,4 +14,5 @@ puts "eco: added [expr {[llength [$block getInsts]] - $cells_before}] fill cells
 # Report the cells of the ECO against the start
 set logic_cells [llength [get_cells -filter "ref_name !~ TAPCELL* && ref_name !~ FILLER* && ref_name !~ DECAP*"]]
 puts "eco: [llength [$block getInsts]] cells, $logic_cells without taps, endcaps and fill"
+eco_compare_cells [file join $::env(BUILD_DIR) start_cells.txt] $fill_cells
 eco_save

@@ -33,6 +33,9 @@ proc undriven_nets {} {
 }
 set unloaded [unloaded_nets]
 
+# List the start's cells, which the fill stage compares with
+eco_write_cells [file join $::env(BUILD_DIR) start_cells.txt]
+
 # Read the patch
 set rows [eco_read patch.txt]
 
