@@ -117,6 +117,28 @@ with eight threads.
 changes. The copies of the constraints that the timing views read and the documents' pictures are
 the exceptions: they go by file time.
 
+## Earlier releases
+
+`make signoff` on this tree builds release 1.2 only. Releases 1.0 and 1.1 build from their own commits,
+each in a work tree of its own, with `make signoff` there.
+
+| Release | Commit | Tag | Last built by |
+|---|---|---|---|
+| 1.0 | ea19767 | `v1.0` | run F3, on commit cdd6133, which differs only in the release note and the run records |
+| 1.1 | 0649ec0 | `v1.1` | run F4, on commit cd2ecf1, which differs only in documents and the pictures' make include |
+
+    git worktree add ../firebrat-1.0 ea19767
+    cd ../firebrat-1.0 && make signoff
+
+In release 1.1, `make signoff` also applies the ECO: it builds the release 1.0 levels, writes the patched
+sources with `make eco-src`, runs the ECO on the routed 1.0 top (`make eco-gds eco-picture`) and signs off
+the tile and both tops, with `make eco-own-checks` among the own checks. `make eco-frozen` then compares
+the frozen-layout exceptions of the build with the committed list, and `make handoff` collects the views
+of the release 1.1 top. That tree's README describes these steps.
+
+    git worktree add ../firebrat-1.1 0649ec0
+    cd ../firebrat-1.1 && make signoff && make eco-frozen
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed
