@@ -422,13 +422,13 @@ def plan(args):
     print("planning the nets")
     plans = collections.defaultdict(Plan)
     reaches = {}
-    for root, name in placed_classes.items():
+    for root, name in sorted(placed_classes.items()):
         if name == "clocks":
             continue
         driver = placed.driver(root)
         if driver[0] != "PIN" and placed.layout.masters[driver[0]].startswith("TIE"):
             continue
-        sinks = placed.sinks(root)
+        sinks = sorted(placed.sinks(root))
         limit = min(library.limits.get(placed.layout.masters.get(inst, ""), cell_limit) for inst, _ in sinks)
         layer, master = choices[name]
         key = (layer, master, limit)
@@ -440,22 +440,15 @@ def plan(args):
         entry.limit = min(entry.limit, limit)
         entry.reach = min(entry.reach, span)
 
-        # Measure the farthest sink and the tree off the tiles
+        # Measure the farthest sink and the tree, both off the tiles
         points = [floorplan.point(driver)] + [floorplan.point(sink) for sink in sinks]
         paths = {}
         length = 0.0
         for parent, child in tree(points):
             paths[child] = (parent, floorplan.route(points[parent], points[child]))
             length += sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(paths[child][1], paths[child][1][1:]))
-        farthest = 0.0
-        for child in paths:
-            distance = 0.0
-            node = child
-            while node != 0:
-                parent, path = paths[node]
-                distance += sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(path, path[1:]))
-                node = parent
-            farthest = max(farthest, distance)
+        farthest = max(sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(path, path[1:]))
+                       for path in (floorplan.route(points[0], point) for point in points[1:]))
         entry.longest = max(entry.longest, farthest)
         entry.tree += length
 
@@ -539,7 +532,7 @@ def report(args, plans, choices, floorplan):
                  "", "", "", "", "", sum(plans[n].by_wire for n in names), sum(plans[n].by_fanout for n in names),
                  sum(plans[n].planned for n in names), ""])
     print_table(f"repeater plan from {args.plan_stage} in {args.folder}", rows,
-                ["class", "nets", "longest path um", "tree mm", "layer", "buffer", "slew limit ps", "reach um",
+                ["class", "nets", "farthest sink um", "tree mm", "layer", "buffer", "slew limit ps", "reach um",
                  "pitch um", "for wire", "for fanout", "planned", "where"])
 
     # Compare the outcome with the plan
