@@ -911,6 +911,127 @@ Top
 The SRAM pins are on one edge on M4, so the SRAMs are placed R0 or MY only. The top routes to M7,
 and M8 and M9 carry power. The top die is 397.440 by 181.440 um, frozen with the RTL.
 
+Repeaters at the top
+~~~~~~~~~~~~~~~~~~~~
+
+The top's repeaters are planned per net class from the placed layout. For each net the plan takes
+the pin places after placement, before the clock tree and the repairs on the global routes. It routes
+every pin pair as a vertical, a horizontal and a vertical run, with the horizontal run kept off the
+tiles, because the tiles block M1 to M6. Long horizontal runs therefore use the south strip, the
+middle channel and the north margin, and vertical runs cross the tiles on M7 or use the tile channels
+on M5. A class runs on the layer that carries most of its wire in the routed release 1.0 top, and is
+repeated with the buffer that the repair used most on it there.
+
+A buffer's reach is the longest wire that it can drive into the next equal buffer with the far-end
+slew within the limit. The slew is taken from the buffer's slow-corner tables with the layer's
+resistance and capacitance, and the load must stay within the buffer's maximum capacitance. The limit
+is the tightest one among the net's sinks: 320 ps on cells, 306.6 ps on the tile view's pins (its
+tightest pin, ``scan_in``) and 227 ps on the SRAM pins. A net gets as many repeaters as keep each
+stage's wire within reach, or as the fanout limit of 24 needs, whichever is more. The repeaters
+stand evenly along the net's tree and never over a tile. A repeater whose place falls on a tile
+moves back to where its run enters the tile.
+
+.. list-table:: Repeater plan by net class, current 1.2 build
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Farthest sink (um)
+     - Layer
+     - Buffer
+     - Reach (um)
+     - Pitch (um)
+     - Planned
+     - Where
+   * - Configuration broadcast
+     - 73
+     - 410
+     - M4
+     - BUFx3 SLVT
+     - 243
+     - 195
+     - 83
+     - tile channels (79), south strip (3), west column (1)
+   * - Tile read data and status
+     - 264
+     - 291
+     - M4
+     - BUFx2 RVT
+     - 195
+     - 111
+     - 17
+     - tile channels
+   * - Scan
+     - 55
+     - 464
+     - M3
+     - BUFx2 RVT
+     - 185
+     - 101
+     - 77, most of them for the fanout of ``scan_en``
+     - west column (42), tile channels (17), south strip (9), north margin (7), middle channel (2)
+   * - Ring ends at tiles 0 and 7
+     - 72
+     - 60
+     - M2, M4
+     - BUFx2 RVT
+     - 151, 189
+     - none
+     - 0
+     - none
+   * - Tile links
+     - 252
+     - 86
+     - M3
+     - BUFx2 RVT
+     - 185
+     - none
+     - 0
+     - none
+   * - SRAM pins
+     - 553
+     - 64
+     - M4
+     - BUFx2 RVT
+     - 146
+     - none
+     - 0
+     - none
+   * - Resets
+     - 36
+     - 377
+     - M4
+     - BUFx2 RVT
+     - 189
+     - 125
+     - 5
+     - tile channels (3), west column (2)
+   * - Top ports
+     - 221
+     - 186
+     - M3
+     - BUFx2 RVT
+     - 191
+     - none
+     - 0
+     - none
+   * - Other logic
+     - 4,152
+     - 360
+     - M3
+     - BUFx2 RVT
+     - 191
+     - 79
+     - 78
+     - west column (43), south strip (21), tile channels (10), middle channel (3), north margin (1)
+
+The pitch is the mean spacing on the nets that get repeaters, and it always stays within the reach.
+The link and SRAM nets are shorter than any reach, so the plan gives them no repeaters, and the
+clocks are left to the clock tree. In all, 260 repeaters are planned. The routed current 1.2 build has
+300 electrical repair buffers. The classes that differ from their plan by more than a quarter are
+configuration broadcast (62), tile read data and status (77), scan (32), resets (1) and top ports
+(41). You can make the plan and the comparison for any top build with ``scripts/repeater_plan.py``.
+
 Clocking
 --------
 
