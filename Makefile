@@ -94,7 +94,7 @@ $(eval $(call synth_template,$(TILE)))
 $(eval $(call synth_template,$(TOP)))
 
 # Layout stages of a level: level, stage, script, input
-FLOW_COMMON := flow/open.tcl flow/save.tcl $(LAYOUT_PARTS)
+FLOW_COMMON := flow/open.tcl flow/save.tcl flow/spare_cells.tcl $(LAYOUT_PARTS)
 define stage_template
 $(BUILD)/$(1)/$(2).hash: STAMP_TEXT = $(LIBS_SLOW) $(CELL_LEFS)
 $(BUILD)/$(1)/$(2).hash: flow/$(3).tcl $(FLOW_COMMON) flow/$(1).tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
@@ -242,3 +242,4 @@ include flow/handoff.mk
 include flow/eco_source.mk
 include flow/eco.mk
 include flow/eco_checks.mk
+include flow/spares.mk

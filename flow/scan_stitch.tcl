@@ -220,4 +220,7 @@ foreach {clock chains} $scan_chains {
   }
 }
 
+# Spare cell clusters, added after stitching so that no chain takes them
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 source [file join [file dirname [info script]] save.tcl]
