@@ -154,7 +154,7 @@ report_macro_clocks clock
 
 # Clock each SRAM ahead of the registers that write and address it
 # Its pins want data held 50 ps past the clock edge, which a register's clock-to-output can't give at the fast
-# corner, so each SRAM clock gate moves up the tree to the net whose fast arrival lies nearest the lead.
+# corner, so each SRAM clock gate moves up the tree to a net near by whose fast arrival lies nearest the lead.
 proc buffer_tree_nets {net} {
   set nets [list]
   set work [list $net]
@@ -202,7 +202,12 @@ foreach clock {clk_core clk_fab} {
   foreach net [buffer_tree_nets [[$block findBTerm $clock] getNet]] {
     set arrival [driver_arrival $net fast]
     if {$arrival ne ""} {
-      lappend candidates [list $net $arrival]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] driver_x driver_y
+        }
+      }
+      lappend candidates [list $net $arrival $driver_x $driver_y]
     }
   }
   dict set tree_nets $clock $candidates
@@ -232,18 +237,37 @@ foreach inst [$block getInsts] {
     lassign [clock_arrival $gate_pin fast] clock gate_arrival
     set sram_arrival [lindex [clock_arrival [get_pins [$inst getName]/$pin_name] fast] 1]
     set target [expr {$gate_arrival - ($sram_arrival - [dict get $register_means $clock] + $sram_clock_lead)}]
-    set best_net [$gate_clock getNet]
-    set best_error [expr {abs($gate_arrival - $target)}]
+    set desired [expr {[dict get $register_means $clock] - $sram_clock_lead}]
+    lassign [$gate getLocation] gate_x gate_y
+    set nearby [list]
     foreach candidate [dict get $tree_nets $clock] {
-      lassign $candidate net arrival
-      if {abs($arrival - $target) < $best_error} {
-        set best_net $net
-        set best_error [expr {abs($arrival - $target)}]
+      lassign $candidate net arrival driver_x driver_y
+      if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) <= $sram_clock_reach * $master_dbu} {
+        lappend nearby [list $net [expr {abs($arrival - $target)}]]
       }
     }
-    if {$best_net ne [$gate_clock getNet]} {
+
+    # Try the nearest arrivals in turn, and keep a move only if the SRAM's own arrival comes nearer the lead
+    set start_net [$gate_clock getNet]
+    set error [expr {abs($sram_arrival - $desired)}]
+    foreach candidate [lrange [lsort -real -index 1 $nearby] 0 2] {
+      set net [lindex $candidate 0]
+      if {$net eq [$gate_clock getNet]} {
+        continue
+      }
+      set last_net [$gate_clock getNet]
       $gate_clock disconnect
-      $gate_clock connect $best_net
+      $gate_clock connect $net
+      estimate_parasitics -placement
+      set new_arrival [lindex [clock_arrival [get_pins [$inst getName]/$pin_name] fast] 1]
+      if {abs($new_arrival - $desired) < $error} {
+        set error [expr {abs($new_arrival - $desired)}]
+      } else {
+        $gate_clock disconnect
+        $gate_clock connect $last_net
+      }
+    }
+    if {[$gate_clock getNet] ne $start_net} {
       incr moved_gates
     }
   }

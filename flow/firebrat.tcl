@@ -132,6 +132,7 @@ set sram_clock_pins {wclk rclk}
 # Lead of the SRAM clocks on the registers at the fast corner, so that the SRAMs' 50 ps hold needs no buffers
 set sram_clock_lead 45
 set sram_lead_pins {wclk}
+set sram_clock_reach 40.0
 
 # Hold repair
 set hold_margin 5

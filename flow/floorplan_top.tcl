@@ -105,13 +105,12 @@ puts "floorplan: every SRAM is in R0 or MY with its pins facing the channel"
 # the buffers of a region's drivers to its group, so only these short links get regions.
 set channel_left [expr {$west_sram_x + $sram_width + $macro_halo}]
 set channel_right [expr {$east_sram_x - $macro_halo}]
-# Hold the register block and the configuration bridge in the south strip, with the
-# register port below the middle of the rows. Held to a short stretch of the strip beside the port, every
-# wire between the west column, the tiles and the bridge crossed the stretch's end on the strip's few
-# horizontal tracks, and global routing overflowed there on 373 gcell edges.
-set tiles_middle [expr {($tiles_left + $die_width - $east_margin) / 2}]
-set register_left [expr {$tiles_middle - $register_port_width / 2}]
-set register_right [expr {$tiles_middle + $register_port_width / 2}]
+
+# Hold the register block and the configuration bridge in the south strip, with the register port below the
+# strip's west end, beside the west column. With the port below the middle of the tile rows, the wires between
+# the west column, the tiles and the bridge overflowed the strip's few horizontal tracks.
+set register_left $tiles_left
+set register_right [expr {$tiles_left + $register_port_width}]
 set region_boxes [dict create \
   ingress_channel [list $channel_left $upper_row_y $channel_right [expr {$upper_row_y + $tile_height}]] \
   egress_channel [list $channel_left $lower_row_y $channel_right [expr {$lower_row_y + $tile_height}]] \
