@@ -23,8 +23,10 @@ set spare_kit {
 # to the nearest cluster. Sites are chosen for the reach less an allowance, since legalization moves
 # the cells. Points are sampled, and candidate sites taken, on grids of the steps given in um.
 set spare_levels {
-  firebrat_tile {reach 22.0 allowance 2.0 clearance 1.0 row_width 3.0 sample_step 1.5 candidate_step 3.0}
-  firebrat {reach 50.0 allowance 3.0 clearance 4.0 row_width 3.0 sample_step 1.5 candidate_step 3.0}
+  firebrat_tile {reach 22.0 allowance 2.0 clearance 1.0 row_width 3.0 sample_step 1.5 candidate_step 3.0
+    avoid_regions {}}
+  firebrat {reach 50.0 allowance 3.0 clearance 4.0 row_width 3.0 sample_step 1.5 candidate_step 3.0
+    avoid_regions {ingress_channel egress_channel}}
 }
 
 # Open the level when run on its own, to report
@@ -123,9 +125,12 @@ if {[dict size $spare_existing] == 0} {
   # reaches the most points still out of reach.
   set points [spare_samples $spare_block $spare_dbu [dict get $spare_settings sample_step]]
 
-  # Keep sites clear of the macros, and out of fenced regions, whose logic crowds the SRAM pins
+  # Keep sites clear of the macros, and out of the regions named, whose logic crowds the SRAM pins
   set blocked [spare_macro_boxes $spare_block $spare_dbu [dict get $spare_settings clearance]]
   foreach region [$spare_block getRegions] {
+    if {[$region getName] ni [dict get $spare_settings avoid_regions]} {
+      continue
+    }
     foreach box [$region getBoundaries] {
       lappend blocked [list [expr {double([$box xMin]) / $spare_dbu}] [expr {double([$box yMin]) / $spare_dbu}] \
         [expr {double([$box xMax]) / $spare_dbu}] [expr {double([$box yMax]) / $spare_dbu}]]
@@ -251,6 +256,22 @@ if {[dict size $spare_existing] == 0} {
   }
   puts [format "spare: %d cluster sites reach %d core points within %.1f um" [llength $sites] [llength $points] $planned_reach]
 
+  # Find the group of the region that holds a site, so that the cluster's cells join it
+  proc spare_region_group {block x y dbu} {
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL"} {
+        continue
+      }
+      foreach box [$region getBoundaries] {
+        if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
+          return $group
+        }
+      }
+    }
+    return ""
+  }
+
   # Build each cluster in short rows around its site, inputs on shared tie cells, outputs open
   set database [ord::get_db]
   set tie_master [$database findMaster $spare_tie]
@@ -260,6 +281,7 @@ if {[dict size $spare_existing] == 0} {
   set cluster 0
   foreach site $sites {
     lassign $site site_x site_y
+    set group [spare_region_group $spare_block $site_x $site_y $spare_dbu]
     set cells [list]
     foreach {master_name count} $spare_kit {
       set master [$database findMaster $master_name]
@@ -312,6 +334,9 @@ if {[dict size $spare_existing] == 0} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       incr x $width
+      if {$group ne ""} {
+        $group addInst $inst
+      }
     }
 
     # Keep the gates through repair, but leave flops free, since the tree builder stops on a held flop
