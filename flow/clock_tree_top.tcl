@@ -247,10 +247,11 @@ foreach inst [$block getInsts] {
       }
     }
 
-    # Try the nearest arrivals in turn, and keep a move only if the SRAM's own arrival comes nearer the lead
+    # Try the nearest arrivals in turn, and keep a move only if the SRAM's own arrival comes nearer the lead,
+    # since a net far off adds its wire
     set start_net [$gate_clock getNet]
     set error [expr {abs($sram_arrival - $desired)}]
-    foreach candidate [lrange [lsort -real -index 1 $nearby] 0 2] {
+    foreach candidate [lrange [lsort -real -index 1 $nearby] 0 [expr {$sram_clock_tries - 1}]] {
       set net [lindex $candidate 0]
       if {$net eq [$gate_clock getNet]} {
         continue

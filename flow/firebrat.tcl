@@ -132,7 +132,8 @@ set sram_clock_pins {wclk rclk}
 # Lead of the SRAM clocks on the registers at the fast corner, so that the SRAMs' 50 ps hold needs no buffers
 set sram_clock_lead 45
 set sram_lead_pins {wclk}
-set sram_clock_reach 40.0
+set sram_clock_reach 120.0
+set sram_clock_tries 8
 
 # Hold repair
 set hold_margin 5
