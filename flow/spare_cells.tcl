@@ -123,9 +123,12 @@ if {[dict size $spare_existing] == 0} {
   # reaches the most points still out of reach.
   set points [spare_samples $spare_block $spare_dbu [dict get $spare_settings sample_step]]
 
-  # Keep sites clear of the macros, and out of fenced regions, whose logic crowds the SRAM pins
+  # Keep sites clear of the macros, and out of the west column's channel regions, whose logic crowds the SRAM pins
   set blocked [spare_macro_boxes $spare_block $spare_dbu [dict get $spare_settings clearance]]
   foreach region [$spare_block getRegions] {
+    if {![string match *_channel [$region getName]]} {
+      continue
+    }
     foreach box [$region getBoundaries] {
       lappend blocked [list [expr {double([$box xMin]) / $spare_dbu}] [expr {double([$box yMin]) / $spare_dbu}] \
         [expr {double([$box xMax]) / $spare_dbu}] [expr {double([$box yMax]) / $spare_dbu}]]
