@@ -15,6 +15,7 @@ STAGES = ["1_floorplan", "2_pdn", "3_scan", "4_gpl", "5_stitch", "6_repair", "7_
 NAME_KINDS = [
     ("endcap", r"^PHY_EDGE_ROW"),
     ("tap", r"^TAP_"),
+    ("spare cell", r"^spare_"),
     ("clock tree buffer", r"^(clkbuf|clkload|clock_small|cts_|eco_clock_buffer)"),
     ("hold buffer", r"^(eco_)?hold_?\d"),
     ("port buffer", r"^(port_buffer|input\d|output\d)"),
@@ -31,7 +32,7 @@ MASTER_KINDS = [
 ]
 KIND_ORDER = ["synthesis logic", "scan flop", "plain flop or latch", "clock gate", "tie cell",
               "clock tree buffer", "hold buffer", "port buffer", "electrical repair buffer",
-              "setup repair cell", "tap", "endcap", "fill", "macro"]
+              "setup repair cell", "spare cell", "tap", "endcap", "fill", "macro"]
 SYNTHESIS_NAME = re.compile(r"^(_\d+_|u_|g_|clockgate|rst_|eco_\d+$|eco_clockgate|[a-z_]+\S*\$)")
 ADDED_KINDS = ["clock tree buffer", "hold buffer", "port buffer", "electrical repair buffer", "setup repair cell"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -861,10 +862,10 @@ def report_hold_classes(design, stage):
                 (capture_clocks and launch_clocks and not launch_clocks <= capture_clocks and
                  not any(clock.startswith("port ") for clock in launch_clocks)):
             kind = "crossings"
+        elif any(point[0] == "port" for point in points) or any(clock.startswith("port ") for clock in launch_clocks):
+            kind = "top ports"
         elif any(inst.split(".")[0] in ("u_cfg_bridge", "u_reg_block") for inst, pin in sinks):
             kind = "configuration"
-        elif any(point[0] == "port" for point in points):
-            kind = "top ports"
         else:
             kind = "other"
         counts[kind] += group["buffers"]
