@@ -473,7 +473,7 @@ def trace_chain(design, lefs, start_port, loads, drivers_of, not_last):
                 master = components[instance]["master"]
                 if master.startswith("SDF") and pin == "SI":
                     found.append(("flop", instance))
-                elif master.startswith(("BUF", "INV", "HB")) and pin == "A":
+                elif master.startswith(("BUF", "INV", "CKINV", "HB")) and pin == "A":
                     output = drivers_of.get((instance, "Y"))
                     if output:
                         frontier.append(output)
