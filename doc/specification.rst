@@ -911,6 +911,92 @@ Top
 The SRAM pins are on one edge on M4, so the SRAMs are placed R0 or MY only. The top routes to M7,
 and M8 and M9 carry power. The top die is 397.440 by 181.440 um, frozen with the RTL.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for metal-only changes. Every cluster holds the same
+cells, with each input tied low through one of the cluster's own two tie cells and each output left
+open. The library has no mux cell, so an AO22 with one of the spare inverters on its select serves as
+a two-input mux.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - INVx2
+     - 2
+   * - BUFx2
+     - 1
+   * - NAND2x1, NOR2x1
+     - 2 each
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+   * - AO22x1
+     - 1
+   * - SDFHx1
+     - 1
+   * - TIELOx1
+     - 2
+
+The clusters are placed so that every point of a level's core outside its macros lies within a
+Manhattan distance of 22 um of a cluster's centre in the tile and 50 um at the top. At the top they
+stand in the west column, the south strip, the channels between the tiles and the east margin, never
+over a tile or an SRAM. They stay out of the ingress and egress regions, whose logic crowds the SRAM
+pins, and those in the south strip join the register block's region, so that they are placed inside
+it. The farthest points at the top lie in the narrow strip north of the upper tiles.
+
+The spares are added right after the scan chains are stitched, so that no chain takes them. Their
+gates and tie cells are held (dont_touch) through repair, the clock tree, hold repair and fill. The
+spare flops are left free, because a held flop stops the clock tree builder, and their clock pins are
+tied low, so that no tree reaches them. The gated-flop share, the scan chain checks and the placed
+design's constraint check leave out every flop that is named as a spare and has its clock tied, and
+count it again once a change clocks it.
+
+.. list-table:: Spare cells of the final layouts (make spares-tile, make spares-top)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area (um²)
+     - Leakage at TT (nW)
+     - Largest distance (um)
+   * - Tile, each
+     - 17
+     - 255
+     - 28.0
+     - 24.8
+     - 20.6
+   * - Top's own
+     - 27
+     - 405
+     - 44.5
+     - 39.5
+     - 47.7
+   * - Array
+     - 163
+     - 2,445
+     - 268.6
+     - 238
+     -
+
+These figures come from a development build of commit 4bd17ec with the spare script of commit
+4f40c89, and leakage is taken at the typical corner of the power sign-off. With its spares the tile
+is placed at 60.7% utilization, of which the spares take 0.5 points. The release run gives the final
+figures.
+
+To use a spare in a metal-only change:
+
+1. Pick the nearest cluster that has the cell you need. Cells are named
+   ``spare_<cluster>_<cell>_<n>``, tie cells ``spare_tie_<cluster>_<n>`` and their nets
+   ``spare_low_<cluster>_<n>``.
+2. Take the inputs that you need off the tie net and connect them and the output to the changed nets.
+   Inputs that you don't use stay tied.
+3. For a flop, connect its clock to the leaf net of the tree that clocks its neighbours, and its data
+   input. Its scan enable and scan input stay tied low unless the change also puts it on a chain.
+4. Route only the nets that you changed, as the ECO flow does, so that the base layers stay as they are.
+
 Repeaters at the top
 ~~~~~~~~~~~~~~~~~~~~
 
