@@ -212,6 +212,47 @@ foreach clock {clk_core clk_fab} {
   }
   dict set tree_nets $clock $candidates
 }
+# Move a tree sink to the net near by whose arrival brings a measured pin nearest the desired fast arrival
+# The nets are tried in order of their own arrival, and a move stays only if the pin comes nearer, since a
+# net far off adds its wire.
+proc move_sink {sink measured clock desired} {
+  global tree_nets clock_move_reach clock_move_tries master_dbu
+  set sink_pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+  set sink_arrival [lindex [clock_arrival $sink_pin fast] 1]
+  set pin_arrival [lindex [clock_arrival $measured fast] 1]
+  set target [expr {$sink_arrival - ($pin_arrival - $desired)}]
+  lassign [[$sink getInst] getLocation] sink_x sink_y
+  set nearby [list]
+  foreach candidate [dict get $tree_nets $clock] {
+    lassign $candidate net arrival driver_x driver_y
+    if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) <= $clock_move_reach * $master_dbu} {
+      lappend nearby [list $net [expr {abs($arrival - $target)}]]
+    }
+  }
+  set start_net [$sink getNet]
+  set error [expr {abs($pin_arrival - $desired)}]
+  foreach candidate [lrange [lsort -real -index 1 $nearby] 0 [expr {$clock_move_tries - 1}]] {
+    set net [lindex $candidate 0]
+    if {$net eq [$sink getNet]} {
+      continue
+    }
+    set last_net [$sink getNet]
+    $sink disconnect
+    $sink connect $net
+    estimate_parasitics -placement
+    set new_arrival [lindex [clock_arrival $measured fast] 1]
+    if {abs($new_arrival - $desired) < $error} {
+      set error [expr {abs($new_arrival - $desired)}]
+    } else {
+      $sink disconnect
+      $sink connect $last_net
+    }
+  }
+  estimate_parasitics -placement
+  return [expr {[$sink getNet] ne $start_net}]
+}
+
+# Move each SRAM clock gate, measured at the SRAM's own clock pin
 set moved_gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -232,49 +273,71 @@ foreach inst [$block getInsts] {
         set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
       }
     }
-    set gate_clock [$gate findITerm CLK]
-    set gate_pin [get_pins [$gate getName]/CLK]
-    lassign [clock_arrival $gate_pin fast] clock gate_arrival
-    set sram_arrival [lindex [clock_arrival [get_pins [$inst getName]/$pin_name] fast] 1]
-    set target [expr {$gate_arrival - ($sram_arrival - [dict get $register_means $clock] + $sram_clock_lead)}]
+    set sram_pin [get_pins [$inst getName]/$pin_name]
+    set clock [lindex [clock_arrival $sram_pin fast] 0]
     set desired [expr {[dict get $register_means $clock] - $sram_clock_lead}]
-    lassign [$gate getLocation] gate_x gate_y
-    set nearby [list]
-    foreach candidate [dict get $tree_nets $clock] {
-      lassign $candidate net arrival driver_x driver_y
-      if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) <= $sram_clock_reach * $master_dbu} {
-        lappend nearby [list $net [expr {abs($arrival - $target)}]]
-      }
-    }
-
-    # Try the nearest arrivals in turn, and keep a move only if the SRAM's own arrival comes nearer the lead,
-    # since a net far off adds its wire
-    set start_net [$gate_clock getNet]
-    set error [expr {abs($sram_arrival - $desired)}]
-    foreach candidate [lrange [lsort -real -index 1 $nearby] 0 [expr {$sram_clock_tries - 1}]] {
-      set net [lindex $candidate 0]
-      if {$net eq [$gate_clock getNet]} {
-        continue
-      }
-      set last_net [$gate_clock getNet]
-      $gate_clock disconnect
-      $gate_clock connect $net
-      estimate_parasitics -placement
-      set new_arrival [lindex [clock_arrival [get_pins [$inst getName]/$pin_name] fast] 1]
-      if {abs($new_arrival - $desired) < $error} {
-        set error [expr {abs($new_arrival - $desired)}]
-      } else {
-        $gate_clock disconnect
-        $gate_clock connect $last_net
-      }
-    }
-    if {[$gate_clock getNet] ne $start_net} {
-      incr moved_gates
-    }
+    incr moved_gates [move_sink [$gate findITerm CLK] $sram_pin $clock $desired]
   }
 }
 estimate_parasitics -placement
 puts "clock: $moved_gates SRAM clock gates moved up the tree, $sram_clock_lead ps ahead of the registers at the fast corner"
+report_macro_clocks clock
+
+# Even out the tiles' clock pins
+# Neighbouring tiles exchange data with little delay, and each tile's budgets leave about 12 ps for the spread
+# between tiles, so each tile pin moves to the tree net that narrows the tiles' spread at the fast corner most.
+proc tile_spread {pins} {
+  set arrivals [lmap pin $pins {lindex [clock_arrival $pin fast] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+set tile_sinks [list]
+set tile_pins [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "firebrat_tile"} {
+    lappend tile_sinks [$inst findITerm clk_core]
+    lappend tile_pins [get_pins [$inst getName]/clk_core]
+  }
+}
+lassign [tile_spread $tile_pins] spread tile_mean
+puts [format "clock: tile clock pins spread over %.1f ps at the fast corner" $spread]
+for {set round 0} {$round < $tile_balance_rounds} {incr round} {
+  foreach sink $tile_sinks pin $tile_pins {
+    lassign [tile_spread $tile_pins] spread tile_mean
+    set arrival [lindex [clock_arrival $pin fast] 1]
+    set target [expr {$arrival - ($arrival - $tile_mean)}]
+    set start_net [$sink getNet]
+    set nearby [list]
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set sink_arrival [lindex [clock_arrival $pin fast] 1]
+    foreach candidate [dict get $tree_nets clk_core] {
+      lassign $candidate net net_arrival driver_x driver_y
+      if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) <= $clock_move_reach * $master_dbu} {
+        lappend nearby [list $net [expr {abs($net_arrival - ([driver_arrival $start_net fast] - ($arrival - $tile_mean)))}]]
+      }
+    }
+    foreach candidate [lrange [lsort -real -index 1 $nearby] 0 [expr {$clock_move_tries - 1}]] {
+      set net [lindex $candidate 0]
+      if {$net eq [$sink getNet]} {
+        continue
+      }
+      set last_net [$sink getNet]
+      $sink disconnect
+      $sink connect $net
+      estimate_parasitics -placement
+      set new_spread [lindex [tile_spread $tile_pins] 0]
+      if {$new_spread < $spread} {
+        set spread $new_spread
+      } else {
+        $sink disconnect
+        $sink connect $last_net
+        estimate_parasitics -placement
+      }
+    }
+  }
+}
+lassign [tile_spread $tile_pins] spread tile_mean
+puts [format "clock: tile clock pins now spread over %.1f ps at the fast corner, mean %.1f ps" $spread $tile_mean]
 report_macro_clocks clock
 
 # Repair setup, then hold at both corners

@@ -132,16 +132,19 @@ set sram_clock_pins {wclk rclk}
 # Lead of the SRAM clocks on the registers at the fast corner, so that the SRAMs' 50 ps hold needs no buffers
 set sram_clock_lead 45
 set sram_lead_pins {wclk}
-set sram_clock_reach 120.0
-set sram_clock_tries 8
+# Tree nets tried for a moved clock sink, and how far off they may lie
+set clock_move_tries 8
+set clock_move_reach 120.0
+set tile_balance_rounds 2
 
 # Hold repair
 set hold_margin 5
 
 # Global route
-# A fifth of each layer's tracks is held back. With a quarter, the release 1.1 egress logic put seven wires
-# through a gcell edge of six at the east egress SRAM's pin edge, where the router still had free tracks.
-set layer_adjustment 0.2
+# Global route holds back 15% of each layer's tracks. Held at a quarter, then a fifth, one gcell edge went a
+# track over in the south strip's top row, at the east egress SRAM's pin edge or at the mouth of a tile channel,
+# with free tracks left there and 8% of the tracks used overall.
+set layer_adjustment 0.15
 
 # Detailed route
 # SRAM signal pins lie on M4 at a 0.144 um pitch between the macro's supply stripes. Vias dropped onto them
