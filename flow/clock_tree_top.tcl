@@ -283,63 +283,6 @@ estimate_parasitics -placement
 puts "clock: $moved_gates SRAM clock gates moved up the tree, $sram_clock_lead ps ahead of the registers at the fast corner"
 report_macro_clocks clock
 
-# Even out the tiles' clock pins
-# Neighbouring tiles exchange data with little delay, and each tile's budgets leave about 12 ps for the spread
-# between tiles, so each tile pin moves to the tree net that narrows the tiles' spread at the fast corner most.
-proc tile_spread {pins} {
-  set arrivals [lmap pin $pins {lindex [clock_arrival $pin fast] 1}]
-  return [list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
-}
-set tile_sinks [list]
-set tile_pins [list]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "firebrat_tile"} {
-    lappend tile_sinks [$inst findITerm clk_core]
-    lappend tile_pins [get_pins [$inst getName]/clk_core]
-  }
-}
-lassign [tile_spread $tile_pins] spread tile_mean
-puts [format "clock: tile clock pins spread over %.1f ps at the fast corner" $spread]
-for {set round 0} {$round < $tile_balance_rounds} {incr round} {
-  foreach sink $tile_sinks pin $tile_pins {
-    lassign [tile_spread $tile_pins] spread tile_mean
-    set arrival [lindex [clock_arrival $pin fast] 1]
-    set target [expr {$arrival - ($arrival - $tile_mean)}]
-    set start_net [$sink getNet]
-    set nearby [list]
-    lassign [[$sink getInst] getLocation] sink_x sink_y
-    set sink_arrival [lindex [clock_arrival $pin fast] 1]
-    foreach candidate [dict get $tree_nets clk_core] {
-      lassign $candidate net net_arrival driver_x driver_y
-      if {abs($driver_x - $sink_x) + abs($driver_y - $sink_y) <= $clock_move_reach * $master_dbu} {
-        lappend nearby [list $net [expr {abs($net_arrival - ([driver_arrival $start_net fast] - ($arrival - $tile_mean)))}]]
-      }
-    }
-    foreach candidate [lrange [lsort -real -index 1 $nearby] 0 [expr {$clock_move_tries - 1}]] {
-      set net [lindex $candidate 0]
-      if {$net eq [$sink getNet]} {
-        continue
-      }
-      set last_net [$sink getNet]
-      $sink disconnect
-      $sink connect $net
-      estimate_parasitics -placement
-      set new_spread [lindex [tile_spread $tile_pins] 0]
-      if {$new_spread < $spread} {
-        set spread $new_spread
-      } else {
-        $sink disconnect
-        $sink connect $last_net
-        estimate_parasitics -placement
-      }
-    }
-  }
-}
-lassign [tile_spread $tile_pins] spread tile_mean
-puts [format "clock: tile clock pins now spread over %.1f ps at the fast corner, mean %.1f ps" $spread $tile_mean]
-report_macro_clocks clock
-
 # Repair setup, then hold at both corners
 set_opt_config -copy_registers off -close_reachable $close_reachable
 repair_design

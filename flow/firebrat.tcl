@@ -135,7 +135,6 @@ set sram_lead_pins {wclk}
 # Tree nets tried for a moved clock sink, and how far off they may lie
 set clock_move_tries 8
 set clock_move_reach 120.0
-set tile_balance_rounds 2
 
 # Hold repair
 set hold_margin 5
