@@ -137,5 +137,21 @@ ci-model:
 	@echo "ci: model tests"
 	python3 -m pytest -q model
 
-ci: ci-signoff ci-bench-bad ci-unit ci-flow ci-early ci-floorplan ci-model
+# Analysis scripts on broken inputs, each of which must fail for its own reason
+ci-bad-inputs: ci-eco-frozen ci-eco-unchanged
+	@mkdir -p $(CI_OUT)
+	@echo "ci: cell breakdown of a layout with a cell of no known kind, which must fail"
+	@if python3 scripts/cell_breakdown.py tests/cases/cell_breakdown_unknown_kind \
+	    --lef tests/cases/cell_breakdown_unknown_kind/cells.lef --stages final > $(CI_OUT)/breakdown_bad.log 2>&1; then \
+	  cat $(CI_OUT)/breakdown_bad.log; echo "ci: the cell breakdown passed a bad input"; exit 1; fi
+	@grep -q "of no known kind" $(CI_OUT)/breakdown_bad.log || { cat $(CI_OUT)/breakdown_bad.log; echo "ci: wrong reason"; exit 1; }
+	@echo "ci: repeater plan of a truncated placed layout, which must fail"
+	@if python3 scripts/repeater_plan.py tests/cases/repeater_plan_truncated --lef tests/cases/repeater_plan_truncated/cells.lef \
+	    --liberty $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz --rc $(PLATFORM_DIR)/setRC.tcl \
+	    > $(CI_OUT)/plan_bad.log 2>&1; then \
+	  cat $(CI_OUT)/plan_bad.log; echo "ci: the repeater plan passed a bad input"; exit 1; fi
+	@grep -q "declares 3 nets, 2 read" $(CI_OUT)/plan_bad.log || { cat $(CI_OUT)/plan_bad.log; echo "ci: wrong reason"; exit 1; }
+	@echo "ci: the broken inputs failed as they should"
+
+ci: ci-signoff ci-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"
