@@ -58,8 +58,10 @@ set setup_margin 0
 # Ports
 set clock_ports {clk_core}
 set port_buffer BUFx4_ASAP7_75t_R
-# Outputs whose top nets are the array's longest (up to 12.4 fF in run F4) get a stronger buffer of their own
-set long_output_ports {out_data* out_valid in_credit scan_out*}
+# Outputs whose top nets are the array's longest get a stronger buffer of their own: the links and chains (up to
+# 12.4 fF in run F4), and the read data and busy bit, which run to the bridge in the south strip unbuffered
+# once the top's noise cures are off
+set long_output_ports {out_data* out_valid in_credit scan_out* cfg_rdata* sts_busy}
 set long_output_buffer BUFx6f_ASAP7_75t_R
 
 # Clock tree
