@@ -905,11 +905,29 @@ Top
      - 9.984 um between tiles and between the rows, for links, configuration and clock spines. Tiles
        are placed on a 48 nm grid, so the channel is one grid step under the 10 um limit
    * - South strip, about 15 um
-     - register block, bridge, reset synchronizers, with the ``reg_``, ``clk_``, ``rst_`` and
-       ``scan_`` pins on the south edge
+     - register block, bridge, reset synchronizers, with the ``reg_`` pins on a 90 um stretch of the
+       south edge below the strip's west end, and the ``clk_``, ``rst_`` and ``scan_`` pins along the
+       rest of the edge
 
 The SRAM pins are on one edge on M4, so the SRAMs are placed R0 or MY only. The top routes to M7,
 and M8 and M9 carry power. The top die is 397.440 by 181.440 um, frozen with the RTL.
+
+The register block and the bridge are held in a region over the whole south strip, so that global
+placement can't pull them into the west column or the tile channels. The register port sits below the
+strip's west end, beside the west column, whose ingress and egress logic the register block controls.
+With the port below the middle of the tile rows instead, the wires between the west column, the
+tiles and the bridge had to pass along the strip's few horizontal tracks, and global routing
+overflowed there. The tiles block M1 to M6, so long horizontal runs at the top can only use the south
+strip, the middle channel and the north margin.
+
+Each SRAM's 64 write-mask pins are tied high in its wrapper. Two shared tie cells hold each SRAM's
+mask, each on one run of 32 pins on a held net, because repair would otherwise give every pin a tie
+cell of its own (384 in release 1.0).
+
+Repair at the top buffers only for the libraries' slew, capacitance and fanout limits and for timing.
+The router's own cures against switching neighbours, which added one buffer to each of 2,848 nets into
+or over the tiles and SRAMs in release 1.0 while none of those nets broke a limit, are turned off.
+No check of this project analyses crosstalk noise, so none of these nets is checked for it.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1132,6 +1150,14 @@ The release 1.1 ECO hangs each group of up to 16 new egress registers on the 1.0
 buffer of its own, on the branch whose arrival brings the group nearest the clock's mean. The latest
 flop of the array is then one of them, at 458.9 ps flat at SS, and the skew is 78.1 ps (run F4).
 ``clk_fab`` serves only the west column and the south strip.
+
+Each SRAM pin holds data for 50 ps after its clock edge, which a register's clock-to-output can't
+give at FF. After the tree is built, each SRAM write clock's gate therefore moves to the tree net
+that brings the SRAM's clock pin nearest 45 ps before the mean arrival of its clock's registers at FF.
+A move stays only if the SRAM's own arrival comes nearer that lead. The read clocks stay balanced
+with the registers, because leading them cost more hold buffers on the read paths than it saved.
+The tiles' clock pins come out of the tree with up to about 30 ps between them at FF, more than the 12 ps
+that the tile budgets leave for it, so hold on the links between tiles is repaired at the top.
 
 Every register group is gated by a ``clock_gate`` wrapper around an ASAP7 ICG. Its enable comes
 straight from a flop, because the token counters decide one cycle ahead, and a gate drives at most
