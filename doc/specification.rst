@@ -1018,123 +1018,118 @@ To use a spare in a metal-only change:
 Repeaters at the top
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's repeaters are planned per net class from the placed layout. For each net the plan takes
-the pin places after placement, before the clock tree and the repairs on the global routes. It routes
-every pin pair as a vertical, a horizontal and a vertical run, with the horizontal run kept off the
-tiles, because the tiles block M1 to M6. Long horizontal runs therefore use the south strip, the
-middle channel and the north margin, and vertical runs cross the tiles on M7 or use the tile channels
-on M5. A class runs on the layer that carries most of its wire in the routed release 1.0 top, and is
-repeated with the buffer that the repair used most on it there.
+The top's repeaters are planned per net class from the placed layout, before the clock tree and the
+repairs on the global routes. Every pin pair of a net is routed as a vertical, a horizontal and a
+vertical run, with the horizontal run kept off the tiles, because the tiles block M1 to M6. Horizontal
+runs therefore use the south strip, the middle channel and the north margin, and vertical runs use the
+tile channels or cross the tiles on M7, the only vertical top layer above the tiles' layers.
 
-A buffer's reach is the longest wire that it can drive into the next equal buffer with the far-end
-slew within the limit. The slew is taken from the buffer's slow-corner tables with the layer's
-resistance and capacitance, and the load must stay within the buffer's maximum capacitance. The limit
-is the tightest one among the net's sinks: 320 ps on cells, 306.6 ps on the tile view's pins (its
-tightest pin, ``scan_in``) and 227 ps on the SRAM pins. A net gets as many repeaters as keep each
-stage's wire within reach, or as the fanout limit of 24 needs, whichever is more. The repeaters
-stand evenly along the net's tree and never over a tile. A repeater whose place falls on a tile
-moves back to where its run enters the tile.
+Each class gets the horizontal and vertical layer pair that holds most of its tile, SRAM and port pins.
+That is M4 and M5 for every class with such pins, and M2 and M3 for logic alone. A net's resistance
+and capacitance per um are those of its layers, weighted by its horizontal, vertical and over-tile
+wire.
 
-.. list-table:: Repeater plan by net class, current 1.2 build
+The first stage of a net is driven by its real driver at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Drive taken from
+   * - Top cell, such as a register
+     - the cell's own Liberty tables
+   * - Tile output pin
+     - the tile view's tables, which include the held BUFx6f behind ``out_data``, ``out_valid``,
+       ``in_credit``, ``scan_out``, ``cfg_rdata`` and ``sts_busy``
+   * - Input port
+     - the top's port buffer where the port meets logic, else the constraints' driving cell
+
+Every sink adds its pin capacitance, spread along the net's wire. An output port loads its net with
+the port buffer's input, or with the constraints' load where a buffer or inverter drives it. The slew
+limit is the tightest among the sinks and the repeater. A net needs no repeater when its driver alone
+meets that limit. Otherwise the driver takes the first stage as far as it can drive into a repeater,
+and equal repeaters take the rest at their settled reach.
+
+The repeater of a class is the buffer, of the RVT ones that repair may use, that gives the class the
+least total repeater area. A net past the fanout limit of 24 also gets the fanout repeaters that repair
+makes, one on the larger side of every junction that passes the limit, counted from the sinks back to
+the driver. A net gets whichever count is higher. The repeaters stand evenly along the net's tree and
+never over a tile.
+
+The routed outcome counts the electrical repair buffers on each class. Setup repair rebuffers the
+nets past the fanout limit as well, so both kinds of repair cell are listed for those nets. A class
+more than a quarter off its plan is bound by its wire length when its routed wire, cut at the planned
+pitch, needs as many repeaters as it got, within a quarter.
+
+.. list-table:: Repeater plan and routed outcome by net class, development build
    :header-rows: 1
 
    * - Class
      - Nets
-     - Farthest sink (um)
-     - Layer
-     - Buffer
-     - Reach (um)
-     - Pitch (um)
      - Planned
-     - Where
+     - Outcome
+     - Outcome over plan
+     - More than a quarter off
    * - Configuration broadcast
+     - 72
+     - 126
      - 73
-     - 410
-     - M4
-     - BUFx3 SLVT
-     - 243
-     - 195
-     - 83
-     - tile channels (79), south strip (3), west column (1)
+     - 0.58
+     - yes, not bound by its wire (186 at 148 um)
    * - Tile read data and status
      - 264
-     - 291
-     - M4
-     - BUFx2 RVT
-     - 195
-     - 111
-     - 17
-     - tile channels
+     - 1
+     - 57
+     - 57
+     - yes, not bound by its wire (116 at 140 um)
    * - Scan
-     - 55
-     - 464
-     - M3
-     - BUFx2 RVT
-     - 185
-     - 101
-     - 77, most of them for the fanout of ``scan_en``
-     - west column (42), tile channels (17), south strip (9), north margin (7), middle channel (2)
+     - 54
+     - 83
+     - 16
+     - 0.19
+     - yes, not bound by its wire (83 at 92 um)
    * - Ring ends at tiles 0 and 7
      - 72
-     - 60
-     - M2, M4
-     - BUFx2 RVT
-     - 151, 189
-     - none
      - 0
-     - none
+     - 0
+     - 1.00
+     - no
    * - Tile links
      - 252
-     - 86
-     - M3
-     - BUFx2 RVT
-     - 185
-     - none
      - 0
-     - none
+     - 0
+     - 1.00
+     - no
    * - SRAM pins
-     - 553
-     - 64
-     - M4
-     - BUFx2 RVT
-     - 146
-     - none
+     - 552
      - 0
-     - none
+     - 0
+     - 1.00
+     - no
    * - Resets
-     - 36
-     - 377
-     - M4
-     - BUFx2 RVT
-     - 189
-     - 125
-     - 5
-     - tile channels (3), west column (2)
+     - 35
+     - 8
+     - 4
+     - 0.50
+     - yes, not bound by its wire (15 at 73 um)
    * - Top ports
      - 221
-     - 186
-     - M3
-     - BUFx2 RVT
-     - 191
-     - none
      - 0
-     - none
+     - 0
+     - 1.00
+     - no
    * - Other logic
-     - 4,152
-     - 360
-     - M3
-     - BUFx2 RVT
-     - 191
-     - 79
-     - 78
-     - west column (43), south strip (21), tile channels (10), middle channel (3), north margin (1)
+     - 4,165
+     - 93
+     - 63
+     - 0.68
+     - yes, not bound by its wire (296 at 63 um)
 
-The pitch is the mean spacing on the nets that get repeaters, and it always stays within the reach.
-The link and SRAM nets are shorter than any reach, so the plan gives them no repeaters, and the
-clocks are left to the clock tree. In all, 260 repeaters are planned. The routed current 1.2 build has
-300 electrical repair buffers. The classes that differ from their plan by more than a quarter are
-configuration broadcast (62), tile read data and status (77), scan (32), resets (1) and top ports
-(41). You can make the plan and the comparison for any top build with ``scripts/repeater_plan.py``.
+The figures come from a development build of the current 1.2 top, planned with the script of commit
+c30a771. In all, 311 repeaters are planned against 213 electrical repair buffers. ``scan_en`` (1,745
+sinks) is planned 81 fanout repeaters. The routed top has 12 electrical repair buffers and 198 setup
+repair cells on it, and only the 12 count in the outcome. The release run gives the final figures.
+You can make the plan and the comparison for any top build with ``scripts/repeater_plan.py``.
 
 Clocking
 --------
