@@ -114,7 +114,8 @@ owned by the fabric (``EGR_STATUS`` = 0xF), clearing ``EGR_PAUSE`` therefore sen
 four regions on consecutive cycles, followed without a gap by any region handed over meanwhile. With
 blocks of 128 samples or more each region holds 64 words, so that is 256 words on 256 cycles. A
 ``CTRL`` write that sets ``EGR_PAUSE`` stops the stream after at most two more words, those whose
-reads had started, and clearing it resumes with the next word. A region returns to the packer once
+reads had started, counted from the ``clk_fab`` edge on which ``reg_ack`` acknowledges the write.
+Clearing it resumes with the next word. A region returns to the packer once
 its last word has been read.
 
 Top registers
