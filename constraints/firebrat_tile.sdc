@@ -12,15 +12,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-# Each output carries the largest load that its port meets in the array, pin capacitance and wire at SS, with 20% for the
-# next top's wiring. The tile's specification derives every figure here and below.
+# Each output carries the largest load that its port meets in the routed release 1.2 array, pin capacitance and wire,
+# with 20% for the next top's wiring. The budgets below come from release 1.1, whose noise cures had cut these nets short.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 15.0 [get_ports {out_data[*]}]
-set_load 11.5 [get_ports out_valid]
-set_load 9.0 [get_ports in_credit]
-set_load 8.0 [get_ports {cfg_rdata[*]}]
-set_load 6.5 [get_ports sts_busy]
-set_load 11.5 [get_ports {scan_out[*]}]
+set_load 26.6 [get_ports {out_data[*]}]
+set_load 25.1 [get_ports out_valid]
+set_load 22.2 [get_ports in_credit]
+set_load 27.4 [get_ports {cfg_rdata[*]}]
+set_load 22.6 [get_ports sts_busy]
+set_load 16.5 [get_ports {scan_out[*]}]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -17,12 +17,12 @@ set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads, as in functional mode
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 15.0 [get_ports {out_data[*]}]
-set_load 11.5 [get_ports out_valid]
-set_load 9.0 [get_ports in_credit]
-set_load 8.0 [get_ports {cfg_rdata[*]}]
-set_load 6.5 [get_ports sts_busy]
-set_load 11.5 [get_ports {scan_out[*]}]
+set_load 26.6 [get_ports {out_data[*]}]
+set_load 25.1 [get_ports out_valid]
+set_load 22.2 [get_ports in_credit]
+set_load 27.4 [get_ports {cfg_rdata[*]}]
+set_load 22.6 [get_ports sts_busy]
+set_load 16.5 [get_ports {scan_out[*]}]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -35,21 +35,21 @@ name = "in_credit"
 modes = ["func"]
 output_ns = [-0.0341, 0.644]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 9.0
+load_ff = 22.2
 
 [[timing.port]]
 name = "out_data*"
 modes = ["func"]
 output_ns = [-0.0295, 0.6144]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 15.0
+load_ff = 26.6
 
 [[timing.port]]
 name = "out_valid"
 modes = ["func"]
 output_ns = [-0.0402, 0.6411]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 11.5
+load_ff = 25.1
 
 [[timing.port]]
 name = "out_credit"
@@ -86,14 +86,14 @@ name = "cfg_rdata*"
 modes = ["func"]
 output_ns = [0.0381, 0.6356]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8.0
+load_ff = 27.4
 
 [[timing.port]]
 name = "sts_busy"
 modes = ["func"]
 output_ns = [0.0414, 0.2839]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6.5
+load_ff = 22.6
 
 [[timing.port]]
 name = "rst_n"
@@ -118,13 +118,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.001, 0.5924]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 11.5
+load_ff = 16.5
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6.5
+load_ff = 16.5
 
 # Scan shift: the functional earliest arrivals, and 2 ns or the array's shift budgets as the latest
 
@@ -145,21 +145,21 @@ name = "in_credit"
 modes = ["shift"]
 output_ns = [-0.0341, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 9.0
+load_ff = 22.2
 
 [[timing.port]]
 name = "out_data*"
 modes = ["shift"]
 output_ns = [-0.0295, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 15.0
+load_ff = 26.6
 
 [[timing.port]]
 name = "out_valid"
 modes = ["shift"]
 output_ns = [-0.0402, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 11.5
+load_ff = 25.1
 
 [[timing.port]]
 name = "out_credit"
@@ -196,14 +196,14 @@ name = "cfg_rdata*"
 modes = ["shift"]
 output_ns = [0.0381, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8.0
+load_ff = 27.4
 
 [[timing.port]]
 name = "sts_busy"
 modes = ["shift"]
 output_ns = [0.0414, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6.5
+load_ff = 22.6
 
 [[timing.port]]
 name = "rst_n"
@@ -222,13 +222,13 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.001, 2.3194]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 11.5
+load_ff = 16.5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6.5
+load_ff = 16.5
 
 # Scan
 [[inserted]]
