@@ -36,7 +36,7 @@ set region_net_limit 16
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
 set sram_mask_pins wmask_in
-set sram_mask_ties 2
+set sram_mask_ties 3
 set sram_mask_tie_cell TIEHIx1_ASAP7_75t_R
 
 # Pins
