@@ -51,25 +51,52 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Buffer ports that meet anything but a buffer, and hold port nets that reach only buffers
-# An input may reach buffers and inverters alone, since a register's data pin counts as logic at the port
-# check. An output comes from a buffer or an inverter.
+# Each input gets one buffer beside its pin. The level's timing view lumps the net between the pin and its
+# first cell into the pin's capacitance, while a flat session drives that net's wire from the outside
+# driving cell, so a long port net parts the two by its wire delay.
+# An output comes from a buffer or an inverter.
 set port_buffers 0
+set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    set plain 1
+    set loads [list]
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![regexp {^(BUF|INV)} [$master getName]]} {
-        set plain 0
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
       }
     }
-    if {!$plain} {
-      insert_buffer -buffer_cell $port_buffer -net [$net getName] \
-        -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers
+
+    # Insert a buffer unless a single buffer is the port's only load
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      set buffer [lindex $loads 0]
+    } else {
+      set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+        -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers]
+      set buffer [sta::sta_to_db_inst $buffer]
+    }
+
+    # Move it to the core point nearest the pin, where detailed placement legalizes it
+    set pin_box [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    # Join the group of a fenced region that holds that point, such as the register strip over the south edge
+    if {[$buffer getGroup] eq "NULL"} {
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            [$block findGroup [$region getName]] addInst $buffer
+          }
+        }
+      }
     }
   } else {
     set driver ""
