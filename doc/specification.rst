@@ -825,7 +825,7 @@ the top and the array's scan ports have only the margin.
      - +40.5
      - ``-max 485.4``
 
-.. list-table:: Output budgets and loads from run F4 (ps and fF)
+.. list-table:: Output budgets from run F4 and loads from run F5 (ps and fF)
    :header-rows: 1
 
    * - Port
@@ -839,45 +839,55 @@ the top and the array's scan ports have only the margin.
      - 367.7 / 25.2
      - 614.3 / -29.4
      - ``-max 614.4``, ``-min -29.5``
-     - 15.0 (12.39 at tile 3 bit 33 down the east side)
+     - 26.6 (22.14 at tile 3 bit 4 down the east side)
    * - ``out_valid``
      - the next tile's entry clock gates
      - 339.6 / 41.7
      - 641.1 / -40.2
      - ``-max 641.1``, ``-min -40.2``
-     - 11.5 (9.36 at tile 3)
+     - 25.1 (20.89 at tile 3)
    * - ``in_credit``
      - the previous tile's credit register, or the ingress feeder
      - 282.1 / 31.6
      - 644.0 / -34.1
      - ``-max 644.0``, ``-min -34.1``
-     - 9.0 (7.14 at tile 0)
+     - 22.2 (18.44 at tile 4)
    * - ``cfg_rdata``
      - the bridge's read data register
      - 623.5 / 50.2
      - not a link
      - ``-max 635.6``, ``-min 38.1``
-     - 8.0 (6.35 at tile 7 bit 20)
+     - 27.4 (22.76 at tile 5 bit 15)
    * - ``sts_busy``
      - the register block's busy synchronizer, bounded to one period
      - 271.8 / 53.4
      - not a link
      - ``-max 283.9``, ``-min 41.4``
-     - 6.5 (5.26 at tile 2)
+     - 22.6 (18.80 at tile 7)
    * - ``scan_out``
      - the array's scan ports, or the tile's next chain
      - 580.3 / 13.1
      - not a link
      - ``-max 592.4``, ``-min 1.0``
-     - 11.5 (9.24 at tile 7 bit 0)
+     - 16.5 (13.67 at tile 6 bit 0)
 
 Each required time is given as the output delay that it amounts to, over all eight tiles. A link
 output takes the larger ``-max`` and the smaller ``-min`` of that and of the delay that holds its own
 run F4 timing to 60 ps later and no earlier, so that the receiving tile's budget holds. The capture
-side's figures then have the 12 ps margin. Each output's load is its largest net in the
-array (receivers' pin capacitance and wire at SS) with 20% added for the respin's wiring, in place of
-10 fF on every port. The links, the valid and the credit and the chain outputs drive these nets
-through a BUFx6f of their own.
+side's figures then have the 12 ps margin. Each output's load is its largest net in the routed
+release 1.2 array (run F5, commit 420529e: receivers' pin capacitance and wire) with 20% added for the
+next top's wiring, in place of 10 fF on every port. Run F4's nets can't serve here, because the router's
+noise cures had cut them short with a buffer near the tile pin, which release 1.2 no longer adds: the
+read data nets grew from 6.35 to 22.76 fF. Every output drives its net through a
+held BUFx6f of its own.
+
+These budgets hold the links only while the top's tree keeps the eight tile clock pins within the
+12 ps margin of each other at FF. The release 1.2 tree spreads them over about 20 to 30 ps, so a link
+whose receiving tile is clocked later than its sender misses the receiver's ``-min`` at the tile pins,
+and the top repairs that hold in the channel (see Clocking). Each output budget also covers its port's
+worst bit only, so a link's ``-max`` and its sender's output budget add up only through flat timing.
+The flat check across both levels, which times every link with the real tree and wires, is therefore
+the judge of the links, not the tile's own sign-off.
 
 Scan shift keeps the functional earliest arrivals and hold requirements, since the same registers
 launch and capture. Its latest arrivals stay at 2000 ps, except the chains, which follow the
@@ -912,8 +922,11 @@ Top
 The SRAM pins are on one edge on M4, so the SRAMs are placed R0 or MY only. The top routes to M7,
 and M8 and M9 carry power. The top die is 397.440 by 181.440 um, frozen with the RTL.
 
-The register block and the bridge are held in a region over the whole south strip, so that global
-placement can't pull them into the west column or the tile channels. The register port sits below the
+The register block and the bridge are held in a region over the south strip below the tiles' halo,
+so that global placement can't pull them into the west column or the tile channels. Legalization
+keeps the cells of other groups out of the region. The buffers that repair adds to its members' nets,
+the port buffers at the register pins and the spare clusters in the strip join its group, and the
+strip's top 2 um, between the region and the tiles, stays open to every cell. The register port sits below the
 strip's west end, beside the west column, whose ingress and egress logic the register block controls.
 With the port below the middle of the tile rows instead, the wires between the west column, the
 tiles and the bridge had to pass along the strip's few horizontal tracks, and global routing
@@ -961,8 +974,9 @@ The clusters are placed so that every point of a level's core outside its macros
 Manhattan distance of 22 um of a cluster's centre in the tile and 50 um at the top. At the top they
 stand in the west column, the south strip, the channels between the tiles and the east margin, never
 over a tile or an SRAM. They stay out of the ingress and egress regions, whose logic crowds the SRAM
-pins, and those in the south strip join the register block's region, so that they are placed inside
-it. The farthest points at the top lie in the narrow strip north of the upper tiles.
+pins. Those in the south strip join the group of the register block's region, because legalization keeps
+cells of other groups out of a region. The farthest points at the top lie in the narrow strip north of
+the upper tiles.
 
 The spares are added right after the scan chains are stitched, so that no chain takes them. Their
 gates and tie cells are held (dont_touch) through repair, the clock tree, hold repair and fill. The
@@ -1011,8 +1025,13 @@ To use a spare in a metal-only change:
    ``spare_low_<cluster>_<n>``.
 2. Take the inputs that you need off the tie net and connect them and the output to the changed nets.
    Inputs that you don't use stay tied.
-3. For a flop, connect its clock to the leaf net of the tree that clocks its neighbours, and its data
-   input. Its scan enable and scan input stay tied low unless the change also puts it on a chain.
+3. For a flop, connect its clock to a leaf net whose arrival lies near the mean of the flops that it
+   exchanges data with, and whose clock gate is open in every cycle in which the flop must load. Never
+   use a branch that feeds a tile clock pin: it arrives about 200 ps before the top's flops at SS.
+   At the top, clusters in the tile channels and the east margin have no such leaf nearby, so a flop
+   there needs a longer clock wire. Where the flop must hold its value, build the load enable from the
+   cluster's AO22 as a multiplexer. Its scan enable and scan input stay tied low unless the change also
+   puts it on a chain.
 4. Route only the nets that you changed, as the ECO flow does, so that the base layers stay as they are.
 
 Repeaters at the top
