@@ -397,3 +397,85 @@ covers them.
        ``FILL_LEN``, so that its blocks fill the regions, and other steps check a frame that ends inside
        a region.
      - bench run ``reset_core`` (paused core reset with four full regions)
+
+Release 1.2 review
+------------------
+
+The Floorplan, Clocking, Power and Scan sections of the release 1.2 specification were reviewed by a
+reader who had only the requirements, those sections and the interface specification's port and reset
+tables, while the respin was being built. The reader recomputed the tile's port budgets from their parts,
+worked a link between two tiles with the tile clock pins up to 30 ps apart, the register region, the
+SRAM write-clock lead at both corners and in scan shift, the noise cures turned off, the spare cells in a
+metal-only change and the repeater plan. All eight findings were moderate or minor. Release run F6
+covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With the tile clock pins up to 30 ps apart at FF against the 12 ps margin of the tile budgets, a
+       link whose receiving tile is clocked later misses the receiver's ``-min`` by 6.8 to 29.2 ps at the
+       tile pins, in one direction or the other, whichever tile of the pair is later.
+     - moderate
+     - None in the budgets, which would move the hold buffers into the tile built eight times. The top
+       repairs hold on the link in the channel, and the specification says that flat timing, not the
+       tile's own sign-off, judges the links. Two ways of evening out the tile pins after the tree were
+       tried and dropped, because they lengthened the top's register tree (rounds D16 and D17).
+     - flat check of run F6 in both modes at SS and FF
+   * - SR-2
+     - The register block's region over the south strip keeps cells of other groups out, so repair
+       buffers, the clock spine and the spares could not stand in the strip.
+     - moderate
+     - The region ends 2 um below the tiles, which leaves a free row band, the buffers that repair adds
+       to the members' nets join its group, and the port buffers at the register pins and the spare
+       clusters in the strip join it too. Stated in the specification's Top section.
+     - run F6 (repair, clock and spare cells in the strip, zero overflow, placement check)
+   * - SR-3
+     - The tile's output loads came from run F4, whose noise cures had cut the top nets short. On the
+       1.2 top the read data nets carry up to 22.76 fF against a budget of 8.0 fF, so the tile was signed
+       off at a third of its real load.
+     - moderate
+     - Each output's load is now its largest net in the routed 1.2 array (run F5) with 20% added, and
+       the read data and busy outputs get the held BUFx6f too.
+     - tile sign-off in run F6, flat check of run F6
+   * - SR-4
+     - Two shared ties per SRAM hold 32 mask pins each on held nets, over the repair's fanout limit of 24,
+       which no repair can then mend.
+     - moderate
+     - Three ties per SRAM, with runs of 22, 21 and 21 pins.
+     - run F6 (sign-off electrical check)
+   * - SR-5
+     - The metal-only recipe hung a spare flop on the leaf net that clocks its neighbours. At the top a
+       nearby leaf may feed a tile pin, 160 to 230 ps early at SS, and in the tile most leaves are gated,
+       so the new flop would load only when its neighbours do.
+     - moderate
+     - The recipe now picks the leaf by arrival and by its gate, never a tile branch, says that clusters
+       in the top's channels have no such leaf near by, and builds a load enable from the AO22.
+     - specification, Spare cells (the next ECO exercises it)
+   * - SR-6
+     - With the router's noise cures off, no check looks at crosstalk on the asynchronous reset pins'
+       nets, the synchronizers' first stages and the gated SRAM clocks, where a glitch is a real fault,
+       and the tile's abstract hides its side of any coupling from a chip-level noise run.
+     - moderate
+     - Not fixed. The specification and the integration guide state that crosstalk is unchecked and name
+       these nets, so that the integrator can run a noise analysis on the flat layout.
+     - open, listed in the README
+   * - SR-7
+     - Output ``-max`` budgets cover a port's worst bit, so a link's long east-side bit may slip by up to
+       156 ps while the receiver's ``-max`` allows 72 ps, and the two budgets do not add up bit by bit.
+     - minor
+     - Stated in the specification. Flat setup closes with about 360 ps to spare on that bit.
+     - flat check of run F6
+   * - SR-8
+     - A planned repeater that falls on a tile moves back to the tile's edge, which lengthens the next
+       stage by up to the 75.6 um crossing, past the reach of the configuration and reset classes.
+     - minor
+     - Not changed in the plan. The plan is compared with the routed outcome class by class, and the
+       run record gives both.
+     - run record of release 1.2, repeater plan
