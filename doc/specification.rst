@@ -940,7 +940,10 @@ cell of its own (384 in release 1.0).
 Repair at the top buffers only for the libraries' slew, capacitance and fanout limits and for timing.
 The router's own cures against switching neighbours, which added one buffer to each of 2,848 nets into
 or over the tiles and SRAMs in release 1.0 while none of those nets broke a limit, are turned off.
-No check of this project analyses crosstalk noise, so none of these nets is checked for it.
+No check of this project analyses crosstalk noise, so none of these nets is checked for it. A glitch
+matters most where a net is not sampled at a clock edge: the nets from ``rst_core_n`` and ``rst_fab_n``
+to their synchronizers, the first stages of the crossing synchronizers, and the gated clock nets of the
+SRAMs, on which a rising glitch is a write. A noise analysis of the flat layout should cover these.
 
 Spare cells
 ~~~~~~~~~~~
