@@ -112,6 +112,7 @@ proc nearest_leaf {leaves x y limit} {
 }
 
 # Worst clock slew at the start's registers, which the new clock pins must not pass
+# Spare flops stay out, since their clock pins are on tie cells.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc clock_slews {insts} {
@@ -123,7 +124,7 @@ proc clock_slews {insts} {
 }
 set old_registers [list]
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![eco_tied_spare $inst]} {
     lappend old_registers $inst
   }
 }

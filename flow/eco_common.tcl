@@ -52,6 +52,19 @@ proc eco_driver {net} {
   return "NULL"
 }
 
+# Spare flop whose clock pin is still on a tie cell, which no clock or scan connection may take as a neighbour
+proc eco_tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [eco_driver [$clock getNet]]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Centre of a pin or port in database units
 proc eco_pin_point {object} {
   set box [$object getBBox]

@@ -98,20 +98,24 @@ foreach row $rows {
   foreach iterm [$inst getITerms] {
     eco_touch [$iterm getNet]
   }
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $scan_net
-    }
-  }
-  foreach bterm [$output_net getBTerms] {
-    $bterm disconnect
-    $bterm connect $scan_net
-  }
   $inst setDoNotTouch 0
+
+  # Hand the output's loads to the scan net, unless the output is open, as on a spare flop
+  if {$output_net ne "NULL"} {
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $scan_net
+      }
+    }
+    foreach bterm [$output_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $scan_net
+    }
+    $output_net setDoNotTouch 0
+    odb::dbNet_destroy $output_net
+  }
   odb::dbInst_destroy $inst
-  $output_net setDoNotTouch 0
-  odb::dbNet_destroy $output_net
   incr removed_registers
 }
 

@@ -36,6 +36,7 @@ proc clock_port {net} {
 }
 
 # Collect the start's scan flops by clock, and the new flops and clock gates
+# Spare flops stay out, since their scan enable is tied low.
 set new_insts [eco_new_insts]
 set is_new [dict create]
 foreach inst $new_insts {
@@ -46,6 +47,9 @@ set new_flops [list]
 set new_gates [list]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[eco_tied_spare $inst]} {
+    continue
+  }
   if {[string match SDF* $master]} {
     if {[dict exists $is_new $inst]} {
       lappend new_flops $inst

@@ -12,6 +12,11 @@ from gated_share import CheckError, Design, find_top, read_liberty, read_netlist
 
 
 ECO_PREFIX = "eco_"
+SPARE_PREFIX = "spare_"
+
+
+def spare_name(name):
+    return name.rsplit("/", 1)[-1].startswith(SPARE_PREFIX)
 
 
 def register_key(name):
@@ -100,6 +105,7 @@ class Netlist:
             elif direction == "output":
                 self.loads[node].append(("port", port, None))
         self.clock_nodes, self.clock_cells = self.clock_network(clock_ports)
+        self.spares = self.idle_spares()
 
     @staticmethod
     def direction(cell, pin, pin_bit):
@@ -119,6 +125,8 @@ class Netlist:
         cell = self.cells.get(cell_name)
         if cell is None:
             return "physical"
+        if index in self.spares:
+            return "spare"
         if cell.is_clock_gate:
             return "gate"
         if cell.flop_clocks and not cell.is_latch:
@@ -137,6 +145,36 @@ class Netlist:
             if nodes:
                 return self.design.find(nodes[len(nodes) - 1 - int(match.group(2))])
         return None
+
+    def idle_spares(self):
+        """Cells named as spares that drive no cell of the design, with their ties; flops also need a tied clock."""
+        spares = {index for index, leaf in enumerate(self.design.leaves)
+                  if spare_name(leaf[0]) and leaf[1] in self.cells}
+
+        # Take out every spare that a change put to use, until none is left to take out
+        # A tie counts among the spares only while each of its loads is an idle spare.
+        changed = True
+        while changed:
+            changed = False
+            for index in sorted(spares):
+                cell = self.cell_of(index)
+                outputs = [self.pin_node(index, pin) for pin in cell.outputs()]
+                loads = [load for node in outputs if node is not None for load in self.loads.get(node, [])]
+                used = any(kind != "cell" or load not in spares for kind, load, _ in loads)
+                if cell.flop_clocks and not self.tied(self.pin_node(index, "CLK")):
+                    used = True
+                if used:
+                    spares.discard(index)
+                    changed = True
+        return spares
+
+    def tied(self, node):
+        if node is None:
+            return False
+        if node < 2:
+            return True
+        driver = self.drivers.get(node)
+        return driver is not None and driver[0] == "cell" and self.leaf(driver[1])[1].startswith("TIE")
 
     def clock_network(self, clock_ports):
         """Nets and cells from the clock ports through buffers, inverters and clock gates."""
@@ -317,6 +355,20 @@ def main():
                    if not re.match(r"(TAPCELL|FILLER|DECAP)", name)}
         if strange:
             raise CheckError(f"{netlist.path}: cells without Liberty: {strange}")
+
+    # Report the idle spares, which the patch leaves out of matching, clock checks, cones and the sweep
+    for netlist in (old, new, old_synth):
+        if netlist.spares:
+            kinds = collections.Counter("flop" if netlist.cell_of(index).flop_clocks else
+                                        "tie" if netlist.leaf(index)[1].startswith("TIE") else "gate"
+                                        for index in netlist.spares)
+            print(f"patch: {netlist.path}: {len(netlist.spares)} idle spare cells ({kinds['gate']} gates, "
+                  f"{kinds['flop']} flops, {kinds['tie']} ties) left out of the patch and kept", flush=True)
+        used = sorted(netlist.leaf(index)[0] for index in range(len(netlist.design.leaves))
+                      if spare_name(netlist.leaf(index)[0]) and netlist.kind(index) not in ("spare", "physical"))
+        if used:
+            print(f"patch: {netlist.path}: {len(used)} cells named as spares are in use and count as logic: "
+                  + " ".join(used[:10]), flush=True)
 
     # Match registers by name
     old_registers = old.registers()
@@ -665,6 +717,7 @@ def main():
         touched.extend(lose_loads(index, [pin]))
     port_nodes = {node for direction, node in old.ports.values()}
     swept = set()
+    spared = set()
     while touched:
         node = touched.pop()
         driver = old.drivers.get(node)
@@ -680,9 +733,18 @@ def main():
             continue
         if any(load_count[out] > 0 for out in outputs if out is not None):
             continue
+
+        # Leave a spare that a change had put to use in place, since open outputs are a spare's normal state
+        if spare_name(old.leaf(index)[0]):
+            spared.add(index)
+            continue
+
         swept.add(index)
         touched.extend(lose_loads(index))
     print(f"patch: swept {len(swept)} gates left without a load", flush=True)
+    if spared:
+        print(f"patch: left {len(spared)} spare cells in place without a load: "
+              + " ".join(sorted(old.leaf(index)[0] for index in spared)), flush=True)
 
     # Join each removed register's chain successor to the first live net ahead of its scan input, past the
     # buffers that the sweep takes out, so that runs of removed registers leave no run of scan buffers behind
@@ -735,6 +797,7 @@ def main():
 
     # Write the patch, the removed cells and a summary
     removed_names = sorted({old.leaf(index)[0] for index in removed_cells | swept})
+    removed_spares = [name for name in removed_names if spare_name(name)]
     rebuilt = sorted(key[1] for key, reason in rebuild.items() if key[0] == "reg" and key[1] in common)
     with open(os.path.join(args.out, "patch.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -755,6 +818,7 @@ def main():
         ("cells added", len(added) + len(added_gates) + len(copied)),
         ("cells removed", len(removed_names)),
         ("of them swept logic", len(swept)),
+        ("of them spare cells", len(removed_spares)),
     ]
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         for label, value in summary:
@@ -769,6 +833,8 @@ def main():
         print(f"patch: added clock gate {new_gate_in_old(name)}")
     for name in removed_gates:
         print(f"patch: removed clock gate {name}")
+    for name in removed_spares:
+        print(f"patch: removed spare cell {name}")
     print(f"patch: wrote {len(lines)} lines to {os.path.join(args.out, 'patch.txt')}")
 
 
