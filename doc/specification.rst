@@ -988,6 +988,13 @@ tied low, so that no tree reaches them. The gated-flop share, the scan chain che
 design's constraint check leave out every flop that is named as a spare and has its clock tied, and
 count it again once a change clocks it.
 
+The functional ECO flow keeps every spare where it stands. Its netlist patch leaves out each spare that
+drives no cell of the design, with the ties that feed only such spares, when it matches registers and
+clock gates, checks their clocks, copies cones and removes logic left without a load. A spare flop
+counts as idle only while its clock is tied. A spare that a change has put to use counts as logic,
+and a patch that removes it lists it among its removals. The frozen-layout list fails on every cell,
+spare or not, that the ECO lost and the patch did not remove.
+
 .. list-table:: Spare cells of the final layouts (make spares-tile, make spares-top)
    :header-rows: 1
 
