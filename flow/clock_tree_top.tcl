@@ -306,7 +306,40 @@ foreach inst [$block getInsts] {
     incr moved_gates [move_sink [$gate findITerm CLK] $sram_pin $clock $desired]
   }
 }
+# Remove the tree buffers that the moves left without loads, up the tree until every buffer drives something
+set removed_buffers 0
+set swept 1
+while {$swept} {
+  set swept 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed_buffers
+      set swept 1
+    }
+  }
+}
 estimate_parasitics -placement
+puts "clock: removed $removed_buffers tree buffers left without loads"
 puts "clock: $moved_gates SRAM clock gates moved up the tree, $sram_clock_lead ps ahead of the registers at the fast corner"
 report_macro_clocks clock
 
