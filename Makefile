@@ -243,3 +243,4 @@ include flow/eco_source.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 include flow/spares.mk
+include flow/reports.mk
