@@ -8,27 +8,68 @@ place ``firebrat`` four times. Both levels are delivered, because the top's netl
 and the top's views are built on the tile's. What the block does at its ports and registers is given
 in the interface specification.
 
-You receive release 1.1. Its top is release 1.0's routed top with a functional ECO in the egress
-logic: four egress regions instead of two halves, so that odd blocks of 13 samples and more leave at
-one sample per cycle. Ports, pins, outline, the place of every other cell, the tile and the 1.0 clock
-tree are unchanged. The design is signed off. Run F4, one ``make signoff NUM_THREADS=8`` on a clean
-clone of commit cd2ecf1, rebuilt both release 1.0 levels and the ECO to GDS and gave SIGNOFF PASS at
-``firebrat_tile``, at the release 1.0 ``firebrat`` and at the release 1.1 top (``firebrat-eco``), and
-every check of the project's own passed on the routed databases. One requirement is met only in part
-and stays open (see Known limits).
+You receive release 1.2. Both levels were implemented again from synthesis on the release 1.1
+functions. Ports, outlines, macro places and functions are those of release 1.1, so your RTL and
+verification need no change. What you see change is the place of most pins, a buffer at every input
+pin, spare cells for metal-only changes, the clock figures and the tile's views. Release run F7, one
+``make signoff NUM_THREADS=8`` on a clean clone of commit e73b486, rebuilt both levels to GDS and
+gave SIGNOFF PASS at ``firebrat_tile`` and at ``firebrat``. Its flat timing check across both levels
+passed in both modes at SS and FF, and so did its check of the idle and partial-load power.
 
-Measured figures name their source in parentheses. (F4) is run F4 in the table of runs. (F2) is
-release 1.0's run F2, whose figures stand for release 1.1 where the ECO cannot change them: the pins,
-the macros' places and the tile. Run F4's frozen check confirmed that those are unchanged.
+Measured figures name their source in parentheses. (F7) is release run F7 in the table of runs, read
+from its build and reports. (F4) is run F4, which built release 1.1.
+
+Changes from release 1.1
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+     - What you do
+   * - Pins
+     - release 1.0's places
+     - most pins moved along their edges, the register port onto a 90 um stretch below the south
+       strip's west end (see Outline and pins)
+     - take the places from the delivered LEF
+   * - Top port budgets
+     - the specification's
+     - unchanged
+     - nothing
+   * - Input ports
+     - a buffer where the port met logic, placed wherever placement put it
+     - every input port other than the two clocks drives one buffer placed beside its pin
+     - nothing, each pin loads one buffer input
+   * - Tile port budgets and loads
+     - 0 and 70% of the period, 10 fF on each output
+     - derived from the routed release 1.1 array, with the loads of the routed 1.2 array
+     - nothing, they reach you only through the tile's views
+   * - Spare cells
+     - none
+     - 163 clusters of 15 cells (27 at the top, 17 in each tile)
+     - use them for metal-only changes (see Spare cells)
+   * - Router noise cures
+     - on, one buffer on each of 2,848 nets into or over the tiles and SRAMs
+     - off, and no crosstalk check has been run
+     - run a noise analysis on the flat layout (see Crosstalk)
+   * - Clock
+     - tree of release 1.0 with the ECO's buffers
+     - new tree, SRAM write clocks about 45 ps ahead of the registers at FF
+     - balance to the new insertion delay (see Clocks)
+   * - Register block
+     - placed freely, most of its flops in the west column
+     - held in a region over the south strip
+     - nothing
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS, applies the release 1.1 ECO to the routed top, and collects
-the views of the tile and of the release 1.1 top in a separate folder each under ``build/handoff/``,
-with a ``MANIFEST`` that names the commit and how each file was made.
-``make handoff-collect`` collects them from levels that are already built. The views are not kept in
-the repository.
+``make handoff`` builds both levels to GDS, writes the top's timing views (``make views-top``) and
+collects the views of each level in a folder of its own under ``build/handoff/``, with a
+``MANIFEST`` that names the commit and how each file was made. ``make handoff-collect`` collects them
+from levels that are already built. The views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -74,18 +115,56 @@ arrival at that pin at every corner, but the register is not chosen again at TT 
 lie a few picoseconds off that corner's mean.
 
 ``make handoff-check`` is the intake check of a delivery. It compares the views of each level with
-each other and with the routed layout. It checks that the Liberty view, LEF and netlist name the same
-pins and supplies, that each GDS has the LEF's outline and a labelled shape on each LEF pin, and that
-the top's GDS holds the eight tiles and six SRAMs where the routed DEF places them. It also times the
-routed netlist with its SPEF and the delivered functional SDC at SS and FF, and requires each Liberty
-view's port figures to agree within 5 ps. Each SDC file must read no file outside the delivery, and
-must read in a plain timing session without an error or a warning on the constraints. The check lists each miss, and it fails when a
-view is missing or a comparison cannot run. Run it on the delivery before you use the views.
+each other and with the routed layout. It checks that the Liberty views, LEF and netlists name the
+same pins and supplies, that each GDS has the LEF's outline and a labelled shape on each LEF pin, and
+that the top's GDS holds the eight tiles and six SRAMs where the routed DEF places them. It also times
+the routed netlist with its SPEF and the delivered functional SDC at SS and FF, and requires each
+Liberty view's port figures to agree within 5 ps. Each SDC file must read no file outside the
+delivery, and must read in a plain timing session without an error or a warning on the constraints.
+The check lists each miss, and it fails when a view is missing or a comparison cannot run. Run it on
+the delivery before you use the views. ``make handoff-check-cases`` runs the check on broken copies of
+the views, each of which must fail it.
+
+.. list-table:: Intake check of the release 1.2 views (F7)
+   :header-rows: 1
+
+   * - Item
+     - Top
+     - Tile
+   * - Views present
+     - 12 of 12
+     - 12 of 12
+   * - Liberty views and netlists against the LEF
+     - 262 of 262 pins agree
+     - 157 of 157 pins agree
+   * - LEF pins on their GDS labels and shapes
+     - 264 of 264
+     - 159 of 159
+   * - GDS outline against the LEF
+     - equal
+     - equal
+   * - Macros in the GDS where the DEF places them
+     - 8 tiles and 6 SRAMs
+     - none
+   * - SDC files reading files outside the delivery
+     - none
+     - none
+   * - Port figures compared at SS and FF
+     - 1,042, none off by more than 5 ps
+     - 620, none off by more than 5 ps
+   * - Worst view against netlist difference
+     - 1.54 ps at SS (``scan_out[15]``), 1.14 ps at FF
+     - 1.71 ps at SS (``sts_busy``), 1.52 ps at FF
+   * - Verdict
+     - PASS
+     - PASS
+
+The views above were written from run F7's routed databases with the steps of ``make handoff``.
 
 Outline and pins
 ----------------
 
-Both outlines are frozen with the RTL.
+Both outlines are frozen with the RTL and are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +182,7 @@ Both outlines are frozen with the RTL.
      - M2 to M6
      - ``VDD`` and ``VSS`` on the M6 straps
 
-M1 holds only the cells' own pins and the rails, and neither level routes a signal wire on it (F2).
+M1 holds only the cells' own pins and the rails, and neither level routes a signal wire on it.
 
 The top's LEF obstructs the layers that it routes on, and its M8 and M9 carry the supply mesh over the
 whole die. Route chip signals around the array.
@@ -113,9 +192,9 @@ mirrored, so that tile 3 feeds tile 4 down the east side and tile 7 ends beside 
 west column holds the SRAMs with the ingress and egress logic between them, and a 15 um strip along the
 south edge holds the register block, the configuration bridge and the reset synchronizers. The
 specification gives the reasons in its section Floorplan. The tiles in a row stand 85.584 um apart,
-which leaves channels of 9.984 um between them (F2).
+which leaves channels of 9.984 um between them.
 
-.. list-table:: Macros inside the top, lower left corners (F2)
+.. list-table:: Macros inside the top, lower left corners (F7, as in release 1.1)
    :header-rows: 1
 
    * - Instances
@@ -143,7 +222,7 @@ which leaves channels of 9.984 um between them (F2).
      - 5.024, 31.360
      - 57.024
 
-.. list-table:: Top pins, pin centres (F2)
+.. list-table:: Top pins, pin centres (F7)
    :header-rows: 1
 
    * - Pins
@@ -153,11 +232,15 @@ which leaves channels of 9.984 um between them (F2).
    * - ``ing_valid``, ``ing_addr[8:0]``, ``ing_data[63:0]``
      - west
      - M4
-     - y from 109.9 to 137.3, beside the ingress SRAMs and tile 0
-   * - ``egr_valid``, ``egr_last``, ``egr_data[63:0]``
+     - y from 108.4 to 135.5, beside the ingress SRAMs and tile 0
+   * - ``egr_data[63:0]``
      - west
      - M4
-     - y from 54.7 to 90.1, beside the egress SRAMs and tile 7
+     - y from 54.7 to 68.2, beside the egress SRAMs and tile 7
+   * - ``egr_valid``, ``egr_last``
+     - west
+     - M4
+     - y 27.900 and 28.092, below the egress SRAMs
    * - ``clk_core``
      - south
      - M5
@@ -165,13 +248,17 @@ which leaves channels of 9.984 um between them (F2).
    * - ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
      - south
      - M5
-     - x from 28.1 to 29.6
+     - x from 32.7 to 33.9
    * - ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_err``,
        ``reg_rdata[31:0]``, ``reg_irq``
      - south
      - M5
-     - x from 27.2 to 218.6
-   * - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - x from 55.1 to 144.9, on the stretch from 55.0 to 145.0
+   * - ``scan_en``
+     - south
+     - M5
+     - x 59.196
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - south
      - M5
      - x from 0.7 to 386.6
@@ -180,11 +267,52 @@ which leaves channels of 9.984 um between them (F2).
      - M9
      - straps, see Power
 
-The top's floorplan fixes the edge of each pin, the height band of the ingress and egress groups and
-the place of ``clk_core``. The pin placer chooses the rest, and those places can move between layouts.
-Take exact places from the delivered LEF.
+The top's floorplan fixes the edge of each pin, the height band of the ingress and egress groups, the
+90 um stretch of the register port, which starts at the west edge of the tiles, and the place of
+``clk_core``. The pin placer chooses the rest, and those places can move between layouts. Take exact
+places from the delivered LEF.
 
-.. list-table:: Tile pins, pin centres (F2)
+.. list-table:: Top pins moved since release 1.1 (F4's release 1.1 top against F7)
+   :header-rows: 1
+
+   * - Pins
+     - Moved
+     - Largest move (um)
+     - Where they are now
+   * - ``reg_`` (81)
+     - all
+     - 74.3, 29.5 on average
+     - x 55.1 to 144.9, from x 27.2 to 218.6
+   * - ``egr_valid``, ``egr_last``
+     - both
+     - 62.2
+     - below the egress SRAMs, from beside their north end (y 89.2 and 90.1)
+   * - ``egr_data`` (64)
+     - 58
+     - 1.2
+     - the same band
+   * - ``ing_`` (74)
+     - all
+     - 10.8
+     - y 108.4 to 135.5, from 109.9 to 137.3
+   * - ``scan_out`` (18)
+     - all
+     - 20.3
+     - each below the scan outputs of the tile whose chains it ends
+   * - ``scan_in`` (18)
+     - 4
+     - 1.1
+     - the same places
+   * - ``clk_fab``, ``rst_core_n``, ``rst_fab_n``, ``scan_en``
+     - all
+     - 5.9
+     - a few microns east
+   * - ``clk_core``
+     - no
+     - 0
+     - x 198.732
+
+.. list-table:: Tile pins, pin centres (F7)
    :header-rows: 1
 
    * - Pins
@@ -194,7 +322,7 @@ Take exact places from the delivered LEF.
    * - ``in_valid``, ``in_credit``, ``in_data[33:0]``
      - west
      - M4
-     - y from 34.332 to 41.052
+     - y from 34.332 to 41.052, as in release 1.1
    * - ``out_valid``, ``out_credit``, ``out_data[33:0]``
      - east
      - M4
@@ -203,7 +331,7 @@ Take exact places from the delivered LEF.
        ``cfg_rdata[31:0]``, ``sts_busy``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - south
      - M5
-     - x from 0.7 to 74.8
+     - x from 0.7 to 74.8. All but ``scan_in`` moved, by up to 61.4 um
    * - ``VDD``, ``VSS``
      - whole tile
      - M6
@@ -211,6 +339,11 @@ Take exact places from the delivered LEF.
 
 Link pins are placed in pairs at equal heights, 0.192 um apart, so that facing tiles connect straight
 across a channel.
+
+Every input port of the top other than ``clk_core`` and ``clk_fab`` drives exactly one buffer, placed
+beside its pin, and repair has resized or replaced a few of them. Each output is driven by a buffer or
+an inverter behind its flop. The buffer at each input keeps the wire from the pin into the block
+short, so that the top's timing views and a flat timing session see the same port figures.
 
 Clocks
 ------
@@ -227,57 +360,65 @@ Clocks
    * - ``clk_core``
      - 1.1 GHz (909 ps)
      - tiles, ingress feeder, egress packer, core side of the SRAMs and the bridge
-     - 380.8 to 458.9 ps (F4)
-     - 78.1 ps (F4)
+     - 360.9 to 430.1 ps (F7)
+     - 69.3 ps (F7)
      - insertion 595 ps, skew 100 ps
    * - ``clk_fab``
      - 600 MHz (1,667 ps)
      - ingress writer, egress reader, register block, fabric side of the SRAMs and the bridge
-     - 292.5 to 322.9 ps (F4)
-     - 30.3 ps (F4)
+     - 367.8 to 403.8 ps (F7)
+     - 36.0 ps (F7)
      - none
+
+Release 1.1 read 380.8 to 458.9 ps and 78.1 ps of skew for ``clk_core`` (F4).
 
 ``clk_core`` enters at the middle of the south edge. A balanced trunk feeds one spine in the south strip
 for the lower row and one in the middle channel for the upper row, and the top's tree is balanced
 against the tile's internal insertion delay. The clock buffers of both levels are LVT. The insertion
 above counts from the ``clk_core`` pin to each of the array's flops, through the tiles, and was
-measured by the flat timing check (``make eco-flat-timing``) on the late arrivals with 5% on-chip
-variation. The latest flop, a new egress register, sits 136.1 ps inside the 595 ps limit (F4). Balance your tree so that the
-array's flops line up with the neighbouring channel decoder's. The Liberty views give each corner's
-insertion as clock-tree path arcs on the clock pins, for a tool that balances on pin insertion.
+measured by the flat timing check (``make flat-timing``) on the late arrivals with 5% on-chip
+variation. The latest flop, a register of the ingress feeder, sits 164.9 ps inside the 595 ps limit
+(F7). Balance your tree so that the array's flops line up with the neighbouring channel decoder's.
+The Liberty views give each corner's insertion as clock-tree path arcs on the clock pins, for a tool
+that balances on pin insertion.
 
-.. list-table:: Parts of the ``clk_core`` insertion (F2 for the tile, F4 for the top)
+.. list-table:: Parts of the ``clk_core`` insertion
    :header-rows: 1
 
    * - Part
      - SS
      - FF
-   * - Port to the tiles' ``clk_core`` pins
-     - 200.9 to 210.3 ps
-     - 121.2 to 132.2 ps
-   * - Tile pin to the tile's flops, mean
-     - 176.1 ps
-     - 100.2 ps
-   * - Port to the top's own registers
-     - 369.5 to 425.3 ps, mean 392.3 ps
-     - 212.1 to 244.3 ps, mean 225.1 ps
-   * - Port to every flop of the array, flat
-     - 380.8 to 458.9 ps
-     - 223.2 to 262.4 ps
+   * - Port to the tiles' ``clk_core`` pins (F7)
+     - 165.0 to 192.4 ps
+     - 92.6 to 117.8 ps
+   * - Tile pin to the tile's flops, mean (F7)
+     - 199.8 ps
+     - 112.2 ps
+   * - Port to the top's own registers (F7)
+     - 361.7 to 398.8 ps, mean 371.6 ps
+     - 208.1 to 235.4 ps, mean 215.9 ps
+   * - Port to every flop of the array, flat (F7)
+     - 360.9 to 430.1 ps
+     - 205.9 to 252.2 ps
 
 The first three rows come from each level's final stage, and the top's rows give the mean of the early
-and late arrival at each pin. The flat row counts late arrivals with both levels' extracted wires, so
-the top's own flops read up to 458.9 ps there, and the latest flop of the array is one of them. The
-ECO hangs its new registers on the 1.0 trees through buffers of their own, which set them up to 17 ps
-later than release 1.0's latest register.
+and late arrival at each pin. The flat row counts late arrivals with both levels' extracted wires.
+The tiles' clock pins lie up to 27.4 ps apart at SS and 25.2 ps at FF, which is more than the tile's
+own port budgets allow for, so the top repairs hold on the links between tiles, and the flat check is
+what times those links.
 
 The ``clk_core`` skew in the clock table is the spread of the late arrivals. With on-chip variation
-applied both ways (latest late arrival less earliest early arrival) it reads 129.9 ps at SS and
-69.7 ps at FF (F4). The 100 ps limit is read as the first, and the second is not judged.
+applied both ways (latest late arrival less earliest early arrival) it reads 119.0 ps at SS and
+76.0 ps at FF (F7). The 100 ps limit is read as the first, and the second is not judged.
 
 The ``clk_fab`` figures come from the top's final stage, as the mean of the early and late arrival at
-each of its 641 registers (F4). ``clk_fab`` has no insertion limit, but your flops on the fabric ports
-must be clocked to match it (see Port budgets).
+each of its 641 registers (F7). At FF they read 215.1 to 238.8 ps. ``clk_fab`` has no insertion limit,
+but your flops on the fabric ports must be clocked to match it (see Port budgets).
+
+Each SRAM needs its inputs held for 50 ps after its clock edge. The write clock of each SRAM therefore
+arrives ahead of the registers that write it, by 40.4 to 49.3 ps at FF and 83.8 to 91.6 ps at SS
+(F7). The read clocks arrive with the registers, at most 17.7 ps after their mean at SS (F7). This lead is inside the block and needs nothing
+from you, but a chip-level tool that rebalances the top's tree must keep it.
 
 The block is closed with 27 ps of setup uncertainty on ``clk_core``, 50 ps on ``clk_fab`` and 10 ps
 of hold uncertainty on both. The two clocks are asynchronous. Each port is timed on one of them, and
@@ -287,13 +428,14 @@ level. Scan has no separate clock. In shift the tester drives both clock pins at
 Port budgets
 ------------
 
-Each budget is the time outside the block, counted from the clock edge as it reaches the block's
-registers on average. The constraints take as reference the register whose clock arrives nearest the
-mean arrival of all registers on that clock, not the clock pin. Your flops at the other end of a port
-should therefore get their clock at about that time, at SS about 307 ps after the pin for ``clk_fab``
-and about 385 ps for ``clk_core`` (F2). The minimum of each budget is 0 ps, which means that your data
+The top's port budgets are the specification's and are unchanged from release 1.1. Each budget is
+the time outside the block, counted from the clock edge as it reaches the block's registers on
+average. The constraints take as reference the register whose clock arrives nearest the mean arrival
+of all registers on that clock, not the clock pin. Your flops at the other end of a port should
+therefore get their clock at about that time, at SS about 393 ps after the pin for ``clk_fab`` and
+about 372 ps for ``clk_core`` (F7). The minimum of each budget is 0 ps, which means that your data
 must not change before that edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and
-10 fF on each output. Each output comes straight from a flop and each input goes to a flop.
+10 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -343,12 +485,17 @@ The reset pins are asynchronous and have no budget outside the block. Inside, ea
 period of its clock up to its synchronizer. The handshakes on the register, ingress and egress
 ports are described in the interface specification.
 
+The tile's own port budgets changed in release 1.2. They now come from the routed release 1.1 array,
+and each output carries the load that it meets in the routed release 1.2 array, with 20% added. They
+matter to you only through the tile's views. The specification derives them in its section Tile port
+budgets.
+
 Timing exceptions
 -----------------
 
 The delivered SDC files are written by the timing tool, which drops the comments of the project's
-constraints. The table gives every exception in them with its reason. The same exceptions stand in
-both modes of the top, and the tile has none apart from the scan enable's case analysis in shift.
+constraints. The table gives every exception in them with its reason. The tile has none apart from
+the scan enable's case analysis in shift.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +542,29 @@ both modes of the top, and the tile has none apart from the scan enable's case a
      - shift
      - Holds every flop on its scan input and opens every clock gate, so shift times only the chains.
 
+The constraints also give each reset pin an input delay of 0 ps on its own clock, only so that the
+bounds above have a path to act on. The six SRAMs are derated by 10% each way on top of the 5%,
+because their timing view is typical only.
+
+Crosstalk
+---------
+
+The router's own cures against switching neighbours are turned off at the top in release 1.2, and the
+tile keeps them. In release 1.0, whose top release 1.1 kept, they added one buffer to each of 2,848
+nets into or over the tiles and SRAMs, while none of those nets broke a slew, capacitance or fanout
+limit. Repair at the top now buffers only for the libraries' limits and for timing.
+
+No crosstalk or noise check has been run on either level or on the flat array. Neither the sign-off
+command nor any check of the project analyses it. A glitch matters most on nets that are not sampled
+at a clock edge:
+
+* the nets from ``rst_core_n`` and ``rst_fab_n`` to their two-flop synchronizers
+* the first stages of the crossing synchronizers between ``clk_core`` and ``clk_fab``
+* the gated clock nets of the six SRAMs, on which a rising glitch is a write
+
+Run a noise analysis of the flat layout, with the tile's own layout and not its abstract, and
+cover these nets. The tile's LEF hides its side of any coupling.
+
 Resets
 ------
 
@@ -428,9 +598,9 @@ until the fabric sees the core out of reset. Read a tile register until it answe
      - kept
      - back to their reset values
    * - Stream data
-     - ingress halves discarded, the egress half being read abandoned, ``EGR_ABORT`` set when a block
+     - ingress halves discarded, the egress region being read abandoned, ``EGR_ABORT`` set when a block
        was open on the port
-     - the ingress and egress halves emptied
+     - the ingress halves and egress regions emptied
    * - Register port
      - accesses that need the core answer ``reg_err``, the others as usual
      - no answer until the fabric leaves reset
@@ -447,11 +617,11 @@ section Resets.
 Scan
 ----
 
-The block has full scan with mux-D scan flops. Every flop is a scan flop, and ``scan_en`` drives the
-test enable of each clock gate, which opens all gates while it is high. Chain j runs from
-``scan_in[j]`` to ``scan_out[j]``.
+The block has full scan with mux-D scan flops. Every flop other than the spare flops is a scan flop
+on a chain, and ``scan_en`` drives the test enable of each clock gate, which opens all gates while it
+is high. Chain j runs from ``scan_in[j]`` to ``scan_out[j]``.
 
-.. list-table:: Scan chains (F2 for the tile chains, F4 for the top's own)
+.. list-table:: Scan chains (F7)
    :header-rows: 1
 
    * - Chains
@@ -485,9 +655,8 @@ test enable of each clock gate, which opens all gates while it is high. Chain j 
      - 1,171, 1,171, 1,171, 1,172
      - three inverting, then non-inverting
 
-The scan shift simulation passed through all 18 chains of the release 1.1 top's routed netlist (F4)
-and all 4 chains of the tile's (F2, and again in F4). The ECO inserted its new flops into chain 16 or
-17 by their clock and took the removed ones out.
+The chains hold 39,143 of the array's 39,306 scan flops. The other 163 are the spare flops, whose
+clocks are tied and which are on no chain (F7, ``scripts/scan_chains.py``).
 
 Shift at 200 MHz on both clocks with ``scan_en`` held high. One load of the longest chain takes 2,343
 cycles (11.7 us). No chain crosses between the two clocks, and their phase in shift is free. The
@@ -507,13 +676,66 @@ layout can change the polarities above. Take them from the delivered netlists::
 The chains are stitched in the layout. The RTL ties each ``scan_out`` low, and a simulation of the RTL
 shows no chain.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only changes. Each cluster holds two INVx2, one
+BUFx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and AO22x1, one
+SDFHx1 scan flop and two TIELOx1. Each input is tied low through one of the cluster's two tie cells
+and each output is open. The library has no mux cell, so the AO22 with a spare inverter on its select
+serves as a two-input mux.
+
+.. list-table:: Spare cells (F7)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Where
+   * - Tile, each
+     - 17
+     - 255
+     - spread over the core, every point within 22 um of a cluster
+   * - Top's own
+     - 27
+     - 405
+     - west column, south strip, middle channel, north and east margins, every point outside the
+       tiles and SRAMs within 50 um of a cluster
+   * - Array
+     - 163
+     - 2,445
+     -
+
+No top cluster stands over a tile or an SRAM or in the ingress and egress logic channels. The spare
+gates and ties are held through repair, and the spare flops have their clocks tied low, so no tree
+reaches them. The specification, section Spare cells, gives their area and leakage.
+
+To use a spare in a metal-only change:
+
+1. Pick the nearest cluster that has the cell you need. Cells are named
+   ``spare_<cluster>_<cell>_<n>``, tie cells ``spare_tie_<cluster>_<n>`` and their nets
+   ``spare_low_<cluster>_<n>``.
+2. Take the inputs that you need off the tie net and connect them and the output to the changed nets.
+   Inputs that you don't use stay tied.
+3. For a flop, connect its clock to a leaf net whose arrival lies near the mean of the flops that it
+   exchanges data with, and whose clock gate is open in every cycle in which the flop must load. Never
+   use a branch that feeds a tile clock pin, because it arrives about 200 ps before the top's flops at
+   SS. At the top, clusters in the tile channels and the east margin have no such leaf nearby, so a
+   flop there needs a longer clock wire. Where the flop must hold its value, build the load enable
+   from the cluster's AO22 as a mux. Its scan enable and scan input stay tied low unless the change
+   also puts it on a chain.
+4. Route only the nets that you changed, so that the base layers stay as they are.
+
+The project's ECO flow keeps every idle spare in place and out of its netlist patch, and counts a
+spare as logic once a change has used it.
+
 Power
 -----
 
 The top is fed from the SoC's bumps through an M8 and M9 mesh over the whole die. Each rail has a
 1.6 um strap every 8 um on both layers, with VDD at 4 + 8k um and VSS at 8k um from the top's origin.
-A 16 um pad anywhere over the block therefore covers a strap of its rail. M7 straps land on the tiles' M6
-supply pins, and the SRAMs' M4 supply pins join the M5 straps that cross them.
+A 16 um pad anywhere over the block therefore covers a strap of its rail. M7 straps land on the tiles'
+M6 supply pins, and the SRAMs' M4 supply pins join the M5 straps that cross them.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -580,7 +802,7 @@ Static IR drop is limited to 3% per rail for the array as a whole, counted from 
 The tile and the top share it, because their drops add. The drop in your package and bumps comes on
 top of it.
 
-.. list-table:: Static IR drop at 0.70 V (F4)
+.. list-table:: Static IR drop at 0.70 V (F7)
    :header-rows: 1
 
    * - Level
@@ -589,24 +811,25 @@ top of it.
      - VSS
    * - tile
      - 0.5%
-     - 0.32% (2.26 mV)
-     - 0.30% (2.07 mV)
+     - 0.25% (1.73 mV)
+     - 0.24% (1.66 mV)
    * - top
      - 2.5%
-     - 1.10% (7.67 mV)
-     - 0.87% (6.08 mV)
+     - 1.09% (7.63 mV)
+     - 0.86% (6.04 mV)
    * - both
      - 3%
-     - 1.42% (9.93 mV)
-     - 1.16% (8.15 mV)
+     - 1.34% (9.36 mV)
+     - 1.10% (7.70 mV)
 
 The analysis counts each SRAM at 2 mW, so the top's figures are estimates. The top's worst VDD drop
-lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0.
+lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0. Release 1.1 read 1.42% and 1.16% for
+both levels together (F4).
 
-At full load (bench run ``workload``, TT corner) the array's standard cells draw 64.347 mW, of which
-each tile instance takes 7.427 to 7.601 mW and the top's own cells 4.053 mW (F4). The six SRAMs add
-6.806 mW, an estimate from their typical view (F4). Standard-cell power at idle is 9.5% of full load
-and at partial load 43.7%, inside the specification's 15% and 45% (F4). The power guide, Firebrat-SST
+At full load (bench run ``workload``, TT corner) the array's standard cells draw 64.964 mW, of which
+each tile instance takes 7.582 to 7.755 mW and the top's own cells 3.360 mW (F7). The six SRAMs add
+6.796 mW, an estimate from their typical view (F7). Standard-cell power at idle is 10.7% of full load
+and at partial load 44.3%, inside the specification's 15% and 45% (F7). The power guide, Firebrat-SST
 power, gives the figures by level, block and load, with the gated-flop share and the threshold mix.
 
 What the views model
@@ -630,8 +853,11 @@ What the views model
    * - Wires
      - one RC corner, from the kit's only extraction rules, used with all three cell corners
      - slow and fast RC corners
+   * - Coupling
+     - nothing
+     - crosstalk delay and noise
    * - Power
-     - the full-load figures above (F4)
+     - the full-load figures above
      - a power view
 
 The Liberty views were written with the 5% derate in place. Do not derate their arcs again. The
@@ -642,18 +868,20 @@ Known limits
 ------------
 
 * The array sustains one sample per ``clk_core`` cycle with all even block lengths and with odd blocks
-  of 13 samples or more, measured at 1.000 with 13, 15, 21 and 31 samples (bench run ``forward``, F4).
+  of 13 samples or more, measured at 1.000 with 13, 15, 21 and 31 samples (bench run ``forward``, F7).
   Below 11 samples the egress port's 0.6 words per ns bound the rate to 1.091 L / (L + 1) samples per
-  cycle for blocks of L samples, measured 0.982 at 9 samples down to 0.547 at 1 (F4). Blocks of 11
+  cycle for blocks of L samples, measured 0.982 at 9 samples down to 0.547 at 1 (F7). Blocks of 11
   samples need exactly the port's rate. The specification explains this in its section Egress.
+* No crosstalk or noise analysis has been run (see Crosstalk).
 * The six SRAMs have a typical view only, at 0.70 V 25 C. Their timing at SS and FF, their power and
   the top's IR drop are therefore estimates.
 * The wires are extracted at one RC corner, from the kit's only extraction rules, and that corner is
   used with all three cell corners. No slow or fast RC corner has been timed.
-* The register block, the bridge and the reset synchronizers are not fenced into the south strip. A
-  fence in run P4 let placement pull the configuration bus buffers far back from tile 3, which cost
-  ``clk_core`` setup slack. Without the fence 106 of the register block's 168 flops lie in the west
-  column and 61 in the south strip (F2), and their places can change from one layout to the next.
-* DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break, 14,406
-  in the tile and 113,343 in the release 1.1 top (F4). The sign-off DRC ran on 36 of the tile's 64
-  windows and 152 of the top's 760 in run F2.
+* The tiles' clock pins lie about 25 ps apart, more than the 12 ps that the tile's port budgets leave
+  for it. The tile's own sign-off therefore does not judge the links between tiles. The flat check
+  does, and the top repairs their hold in the channels. A change of the top's tree must be timed flat.
+* DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break, 15,581
+  in 11 rules in the tile and 112,722 in 14 rules in the top (F7). The sign-off DRC ran on 36 of the
+  tile's 64 windows and 152 of the top's 760.
+* Two mutants of the tile's link output survive the bench (F7), the same two as in releases 1.0 and 1.1.
+  Both were shown in release 1.0 to change no value at any port or register.
