@@ -1,7 +1,7 @@
 # Pictures for the documents
 
-DOC_PICTURES := $(foreach name,placed routed,doc/pictures/$(TOP)_$(name).png doc/pictures/$(TILE)_$(name).png \
-  doc/pictures/$(TOP)_eco_$(name).png)
+# The release 1.1 ECO top's pictures stay as that release made them, so only the levels' own are redone
+DOC_PICTURES := $(foreach name,placed routed,doc/pictures/$(TOP)_$(name).png doc/pictures/$(TILE)_$(name).png)
 .PHONY: doc-pictures
 
 # Shrink the layout pictures to the sizes the documents show
