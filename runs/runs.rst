@@ -9,6 +9,11 @@ the flow's own final report, and rows marked SIGNOFF PASS the sign-off command's
 ECO R11 are rounds of the release 1.1 ECO on the routed 1.0 top, T on a trial patch and R on the
 release patch. Their overflow is that of the incremental global route, which the detailed router cleared in
 every round.
+Rows D1 to D22 are the release 1.2 development rounds of the top, each a rebuild from synthesis on the
+folded sources with the change that its record names. Their figures are the flow's own final report
+(or, where a round stopped at global route, the clock stage's), and their cells are counted without
+taps, endcaps, fill and macros. These rounds kept no cell area figure. Runs F5 and F7 are whole
+``make signoff`` runs of release 1.2, F7 the release run.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +381,289 @@ every round.
      - 1,481
      - 11,612
      - ``release_1_1.rst``
+   * - D1
+     - top
+     - global route, stopped
+     - +31.4
+     - 0
+     - +5.8
+     - 1
+     - —
+     - —
+     - —
+     - ``release_1_2.rst``
+   * - D2
+     - top
+     - final
+     - +55.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - —
+     - 7,427
+     - ``release_1_2.rst``
+   * - D3
+     - top
+     - final
+     - +72.6
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - —
+     - 7,156
+     - ``release_1_2.rst``
+   * - D4
+     - top
+     - final
+     - +99.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - —
+     - 6,911
+     - ``release_1_2.rst``
+   * - D5
+     - top
+     - global route, stopped
+     - +35.7
+     - 0
+     - +9.3
+     - 373
+     - —
+     - —
+     - —
+     - ``release_1_2.rst``
+   * - D6
+     - top
+     - global route, stopped
+     - −52.1
+     - —
+     - +5.0
+     - 13
+     - —
+     - —
+     - —
+     - ``release_1_2.rst``
+   * - D7
+     - top
+     - final
+     - +40.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - —
+     - 7,542
+     - ``release_1_2.rst``
+   * - D8
+     - top
+     - final
+     - +29.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - —
+     - 7,864
+     - ``release_1_2.rst``
+   * - D9
+     - top
+     - final
+     - +14.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - —
+     - 9,626
+     - ``release_1_2.rst``
+   * - D10
+     - top
+     - global route, stopped
+     - −73.9
+     - —
+     - +5.5
+     - 1
+     - —
+     - —
+     - —
+     - ``release_1_2.rst``
+   * - D11
+     - top
+     - final
+     - +64.9
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - —
+     - 6,953
+     - ``release_1_2.rst``
+   * - D12
+     - top
+     - final
+     - +67.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - —
+     - 7,859
+     - ``release_1_2.rst``
+   * - D13
+     - top
+     - global route, stopped
+     - +18.7
+     - 0
+     - +6.1
+     - 1
+     - —
+     - —
+     - —
+     - ``release_1_2.rst``
+   * - D14
+     - top
+     - global route, stopped
+     - +40.7
+     - 0
+     - +5.3
+     - 1
+     - —
+     - —
+     - —
+     - ``release_1_2.rst``
+   * - D15
+     - top
+     - final
+     - +39.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - —
+     - 7,998
+     - ``release_1_2.rst``
+   * - D16
+     - top
+     - final
+     - +64.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - —
+     - 7,860
+     - ``release_1_2.rst``
+   * - D17
+     - top
+     - final
+     - +33.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - —
+     - 7,735
+     - ``release_1_2.rst``
+   * - D18
+     - top
+     - final
+     - +41.7
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - —
+     - 7,565
+     - ``release_1_2.rst``
+   * - D19
+     - top
+     - final
+     - +14.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - —
+     - 8,692
+     - ``release_1_2.rst``
+   * - D20
+     - top
+     - final
+     - +72.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - —
+     - 7,567
+     - ``release_1_2.rst``
+   * - D21
+     - top
+     - final
+     - +93.1
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - —
+     - 7,718
+     - ``release_1_2.rst``
+   * - D22
+     - top
+     - final
+     - +63.8
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - —
+     - 7,571
+     - ``release_1_2.rst``
+   * - F5
+     - tile
+     - GDS, SIGNOFF PASS
+     - +22.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,327
+     - 19,000
+     - ``release_1_2.rst``
+   * - F5
+     - top
+     - GDS, SIGNOFF PASS
+     - +33.3
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 1,173
+     - 7,565
+     - ``release_1_2.rst``
+   * - F7
+     - tile
+     - GDS, SIGNOFF PASS
+     - +26.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,363
+     - 19,404
+     - ``release_1_2.rst``
+   * - F7
+     - top
+     - GDS, SIGNOFF PASS
+     - +63.3
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 1,186
+     - 7,571
+     - ``release_1_2.rst``
