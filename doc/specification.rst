@@ -586,12 +586,12 @@ Size
 
 The requirements estimate about 23,000 cells per tile as placed and about 12,000 of the top's own.
 With ``LANES`` = 4 the placed tile had 14,337 cells (run P1), so ``LANES`` = 6, the nearest to the
-estimate, is built. Routed, the six-lane tile has 19,011 cells (run F2), still below the estimate,
-and nothing is added to reach it. The top's own logic synthesizes to 4,548 cells and has 10,688
-routed (run F2), most of the difference being buffers that repair adds on nets into or over the
-tiles and SRAMs, against an estimate of 12,000, because its SRAM halves need little control. With the
-release 1.1 egress the top synthesizes to 4,676 cells, and the ECO'd top has 11,612 placed (run F4). The table above comes from a rough synthesis of each setting,
-and the run records give the counts at each stage.
+estimate, is built. Routed, the six-lane tile has 19,404 cells (run F7), 255 of them spare cells, still
+below the estimate, and nothing is added to reach it. The top's own logic synthesizes to 4,675 cells and
+has 7,571 routed (run F7), 405 of them spare cells, against an estimate of 12,000, because its SRAM
+regions need little control. In release 1.0 it had 10,688, most of the difference being the buffers that
+the router's noise cures added on nets into or over the tiles and SRAMs. The table above comes from a
+rough synthesis of each setting, and the run records give the counts at each stage.
 
 Floorplan
 ---------
@@ -1009,7 +1009,7 @@ spare or not, that the ECO lost and the patch did not remove.
      - 255
      - 28.0
      - 24.8
-     - 20.6
+     - 20.5
    * - Top's own
      - 27
      - 405
@@ -1023,10 +1023,9 @@ spare or not, that the ECO lost and the patch did not remove.
      - 238
      -
 
-These figures come from a development build of commit 4bd17ec with the spare script of commit
-4f40c89, and leakage is taken at the typical corner of the power sign-off. With its spares the tile
-is placed at 60.7% utilization, of which the spares take 0.5 points. The release run gives the final
-figures.
+These figures come from run F7's final layouts (``make spares-tile``, ``make spares-top``), and
+leakage is taken at the typical corner of the power sign-off. With its spares the tile is placed at
+60.7% utilization, of which the spares take 0.5 points.
 
 To use a spare in a metal-only change:
 
@@ -1090,7 +1089,7 @@ nets past the fanout limit as well, so both kinds of repair cell are listed for 
 more than a quarter off its plan is bound by its wire length when its routed wire, cut at the planned
 pitch, needs as many repeaters as it got, within a quarter.
 
-.. list-table:: Repeater plan and routed outcome by net class, development build
+.. list-table:: Repeater plan and routed outcome by net class, run F7
    :header-rows: 1
 
    * - Class
@@ -1101,22 +1100,22 @@ pitch, needs as many repeaters as it got, within a quarter.
      - More than a quarter off
    * - Configuration broadcast
      - 72
-     - 126
-     - 73
-     - 0.58
-     - yes, not bound by its wire (186 at 148 um)
+     - 125
+     - 90
+     - 0.72
+     - yes, not bound by its wire (176 at 149 um)
    * - Tile read data and status
      - 264
-     - 1
-     - 57
-     - 57
-     - yes, not bound by its wire (116 at 140 um)
+     - 0
+     - 44
+     - none planned
+     - yes, not bound by its wire (150 at 117 um)
    * - Scan
-     - 54
-     - 83
-     - 16
-     - 0.19
-     - yes, not bound by its wire (83 at 92 um)
+     - 53
+     - 82
+     - 24
+     - 0.29
+     - yes, not bound by its wire (77 at 78 um)
    * - Ring ends at tiles 0 and 7
      - 72
      - 0
@@ -1131,16 +1130,16 @@ pitch, needs as many repeaters as it got, within a quarter.
      - no
    * - SRAM pins
      - 552
+     - 1
      - 0
-     - 0
-     - 1.00
-     - no
+     - 0.00
+     - one buffer
    * - Resets
      - 35
      - 8
-     - 4
-     - 0.50
-     - yes, not bound by its wire (15 at 73 um)
+     - 1
+     - 0.12
+     - yes, not bound by its wire (14 at 92 um)
    * - Top ports
      - 221
      - 0
@@ -1148,17 +1147,17 @@ pitch, needs as many repeaters as it got, within a quarter.
      - 1.00
      - no
    * - Other logic
-     - 4,165
-     - 93
-     - 63
-     - 0.68
-     - yes, not bound by its wire (296 at 63 um)
+     - 4,160
+     - 97
+     - 65
+     - 0.67
+     - yes, not bound by its wire (314 at 59 um)
 
-The figures come from a development build of the current 1.2 top, planned with the script of commit
-c30a771. In all, 311 repeaters are planned against 213 electrical repair buffers. ``scan_en`` (1,745
-sinks) is planned 81 fanout repeaters. The routed top has 12 electrical repair buffers and 198 setup
-repair cells on it, and only the 12 count in the outcome. The release run gives the final figures.
-You can make the plan and the comparison for any top build with ``scripts/repeater_plan.py``.
+In all, run F7 (commit e73b486) plans 313 repeaters against 224 electrical repair buffers and 871
+setup repair cells. ``scan_en`` (1,745 sinks) is planned 80 fanout repeaters, and the routed top has 21
+electrical repair buffers and 121 setup repair cells on it. Five classes are more than a quarter off
+their plan. Repair meets the slew limit on weak first stages by sizing the driver and by setup repair,
+which the plan doesn't count. ``make repeater-plan`` makes the plan and the comparison for the built top.
 
 Clocking
 --------
@@ -1169,10 +1168,8 @@ top's own compute flops and SRAM pins. The top's tree is balanced against each t
 insertion delay as its timing view gives it. The budget is 595 ps from the port to any flop, flat,
 with at most 100 ps of skew, so that the array balances with the neighbouring channel decoder on the
 chip's tree. The planned split is about 300 ps at the top and 230 ps inside the tile, which leaves
-65 ps. Run F2 gives about 205 ps to the tile pins and 176 ps on average inside the tile at SS.
-The release 1.1 ECO hangs each group of up to 16 new egress registers on the 1.0 tree through a
-buffer of its own, on the branch whose arrival brings the group nearest the clock's mean. The latest
-flop of the array is then one of them, at 458.9 ps flat at SS, and the skew is 78.1 ps (run F4).
+65 ps. Run F7 gives 195 to 221 ps to the tile pins and 212 ps on average inside the tile at SS. Its
+flops lie 360.9 to 430.1 ps after the port in flat timing at SS, a skew of 69.3 ps.
 ``clk_fab`` serves only the west column and the south strip.
 
 Each SRAM pin holds data for 50 ps after its clock edge, which a register's clock-to-output can't

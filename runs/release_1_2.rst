@@ -213,8 +213,8 @@ lay inside the top view's pin capacitance while flat timing drove its wire from 
 the hand-off check's view and flat figures parted by up to 7.35 ps on a development build (limit 5 ps).
 
 **Spare cells.** 17 clusters in each tile and 27 at the top, 255 and 405 cells, are added after the scan
-stitch. In F7 every core point outside the macros lies within 20.4 um of a tile cluster (reach 22 um)
-and 47.2 um of a top cluster (reach 50 um). The tile stays in its outline at 60.7% placed.
+stitch. In F7 every core point outside the macros lies within 20.5 um of a tile cluster (reach 22 um)
+and 47.7 um of a top cluster (reach 50 um) on the final layouts. The tile stays in its outline at 60.7% placed.
 
 **Routing.** Global route holds back 15% of each layer's tracks at the top, where 25% and then 20%
 left one gcell edge a track over, with free tracks there (rounds D1, D13 and D14).
