@@ -1168,7 +1168,7 @@ top's own compute flops and SRAM pins. The top's tree is balanced against each t
 insertion delay as its timing view gives it. The budget is 595 ps from the port to any flop, flat,
 with at most 100 ps of skew, so that the array balances with the neighbouring channel decoder on the
 chip's tree. The planned split is about 300 ps at the top and 230 ps inside the tile, which leaves
-65 ps. Run F7 gives 195 to 221 ps to the tile pins and 212 ps on average inside the tile at SS. Its
+65 ps. Run F7 gives 165 to 192 ps to the tile pins and 200 ps on average inside the tile at SS. Its
 flops lie 360.9 to 430.1 ps after the port in flat timing at SS, a skew of 69.3 ps.
 ``clk_fab`` serves only the west column and the south strip.
 

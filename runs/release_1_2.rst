@@ -171,8 +171,8 @@ setup and electrical repair cells fell from 4,597 (release 1.0) to 1,095, by 76%
 The partial-load share grew by 0.6 points. Taken one at a time against run F4, the tile's port buffers
 add 0.52 points (153 a tile in place of 5) and its larger clock tree 0.62, the top's fewer cells take
 0.59 off, and the spare cells, which leak 0.24 uW in the array, add nothing measurable. The power guide
-gives the split. The tile's tree grew from 215 to 325 buffers and its mean insertion at SS from 184.5 to
-212.0 ps. This record does not trace that growth to a single change.
+gives the split. The tile's tree grew from 225 to 335 buffers and its mean insertion at SS from 176.1 to
+199.8 ps in the final stage's report. This record does not trace that growth to a single change.
 
 Causes and fixes
 ----------------
