@@ -406,7 +406,7 @@ reader who had only the requirements, those sections and the interface specifica
 tables, while the respin was being built. The reader recomputed the tile's port budgets from their parts,
 worked a link between two tiles with the tile clock pins up to 30 ps apart, the register region, the
 SRAM write-clock lead at both corners and in scan shift, the noise cures turned off, the spare cells in a
-metal-only change and the repeater plan. All eight findings were moderate or minor. Release run F6
+metal-only change and the repeater plan. All eight findings were moderate or minor. Release run F7
 covers them.
 
 .. list-table::
@@ -427,7 +427,7 @@ covers them.
        repairs hold on the link in the channel, and the specification says that flat timing, not the
        tile's own sign-off, judges the links. Two ways of evening out the tile pins after the tree were
        tried and dropped, because they lengthened the top's register tree (rounds D16 and D17).
-     - flat check of run F6 in both modes at SS and FF
+     - flat check of run F7 in both modes at SS and FF
    * - SR-2
      - The register block's region over the south strip keeps cells of other groups out, so repair
        buffers, the clock spine and the spares could not stand in the strip.
@@ -435,7 +435,7 @@ covers them.
      - The region ends 2 um below the tiles, which leaves a free row band, the buffers that repair adds
        to the members' nets join its group, and the port buffers at the register pins and the spare
        clusters in the strip join it too. Stated in the specification's Top section.
-     - run F6 (repair, clock and spare cells in the strip, zero overflow, placement check)
+     - run F7 (repair, clock and spare cells in the strip, zero overflow, placement check)
    * - SR-3
      - The tile's output loads came from run F4, whose noise cures had cut the top nets short. On the
        1.2 top the read data nets carry up to 22.76 fF against a budget of 8.0 fF, so the tile was signed
@@ -443,13 +443,13 @@ covers them.
      - moderate
      - Each output's load is now its largest net in the routed 1.2 array (run F5) with 20% added, and
        the read data and busy outputs get the held BUFx6f too.
-     - tile sign-off in run F6, flat check of run F6
+     - tile sign-off in run F7, flat check of run F7
    * - SR-4
      - Two shared ties per SRAM hold 32 mask pins each on held nets, over the repair's fanout limit of 24,
        which no repair can then mend.
      - moderate
      - Three ties per SRAM, with runs of 22, 21 and 21 pins.
-     - run F6 (sign-off electrical check)
+     - run F7 (sign-off electrical check)
    * - SR-5
      - The metal-only recipe hung a spare flop on the leaf net that clocks its neighbours. At the top a
        nearby leaf may feed a tile pin, 160 to 230 ps early at SS, and in the tile most leaves are gated,
@@ -471,7 +471,7 @@ covers them.
        156 ps while the receiver's ``-max`` allows 72 ps, and the two budgets do not add up bit by bit.
      - minor
      - Stated in the specification. Flat setup closes with about 360 ps to spare on that bit.
-     - flat check of run F6
+     - flat check of run F7
    * - SR-8
      - A planned repeater that falls on a tile moves back to the tile's edge, which lengthens the next
        stage by up to the 75.6 um crossing, past the reach of the configuration and reset classes.
