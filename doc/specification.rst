@@ -1094,67 +1094,72 @@ pitch, needs as many repeaters as it got, within a quarter.
 
    * - Class
      - Nets
+     - Layers
+     - Repeater
+     - Pitch (um)
      - Planned
-     - Outcome
-     - Outcome over plan
-     - More than a quarter off
+     - Where planned
+     - Routed outcome
    * - Configuration broadcast
      - 72
+     - M4/M5
+     - BUFx2_R
+     - 149
      - 125
-     - 90
-     - 0.72
-     - yes, not bound by its wire (176 at 149 um)
+     - tile channels 112, south strip 9, west column 2, middle channel 2
+     - 90 (tile channels 57, south strip 23, west column 10)
    * - Tile read data and status
      - 264
+     - M4/M5
+     - BUFx2_R
+     - none
      - 0
-     - 44
-     - none planned
-     - yes, not bound by its wire (150 at 117 um)
+     - none
+     - 44 (tile channels 36)
    * - Scan
      - 53
+     - M4/M5
+     - BUFx2_R
+     - 78
      - 82
+     - west column 49, tile channels 22, middle channel 6, south strip 4, east margin 1
      - 24
-     - 0.29
-     - yes, not bound by its wire (77 at 78 um)
-   * - Ring ends at tiles 0 and 7
-     - 72
+   * - Ring ends, tile links, top ports
+     - 545
+     - M4/M5
+     - BUFx2_R
+     - none
      - 0
+     - none
      - 0
-     - 1.00
-     - no
-   * - Tile links
-     - 252
-     - 0
-     - 0
-     - 1.00
-     - no
    * - SRAM pins
      - 552
+     - M4/M5
+     - BUFx2_R
+     - 42
      - 1
+     - west column 1
      - 0
-     - 0.00
-     - one buffer
    * - Resets
      - 35
+     - M4/M5
+     - BUFx2_R
+     - 92
      - 8
+     - west column 5, tile channels 3
      - 1
-     - 0.12
-     - yes, not bound by its wire (14 at 92 um)
-   * - Top ports
-     - 221
-     - 0
-     - 0
-     - 1.00
-     - no
    * - Other logic
      - 4,160
+     - M2/M3
+     - BUFx2_R
+     - 59
      - 97
+     - west column 56, south strip 32, tile channels 4, north margin 4, middle channel 1
      - 65
-     - 0.67
-     - yes, not bound by its wire (314 at 59 um)
 
 In all, run F7 (commit e73b486) plans 313 repeaters against 224 electrical repair buffers and 871
-setup repair cells. ``scan_en`` (1,745 sinks) is planned 80 fanout repeaters, and the routed top has 21
+setup repair cells. None stands over a tile. Long horizontal runs use the south strip and the middle
+channel, and the nets to the upper row's configuration pins cross the lower tiles on M7. ``scan_en`` (1,745 sinks) is planned 80 fanout repeaters, and the routed top has 21
 electrical repair buffers and 121 setup repair cells on it. Five classes are more than a quarter off
 their plan. Repair meets the slew limit on weak first stages by sizing the driver and by setup repair,
 which the plan doesn't count. ``make repeater-plan`` makes the plan and the comparison for the built top.

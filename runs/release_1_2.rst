@@ -219,6 +219,68 @@ and 47.7 um of a top cluster (reach 50 um) on the final layouts. The tile stays 
 **Routing.** Global route holds back 15% of each layer's tracks at the top, where 25% and then 20%
 left one gcell edge a track over, with free tracks there (rounds D1, D13 and D14).
 
+Added cells by net class
+------------------------
+
+``make cell-breakdown`` classes each net of the top, joined through the buffers added on it, and
+counts its routed wire and the repair cells on it. The configuration broadcast now runs from the bridge
+in the south strip through the tile channels, where 57 of its 90 repeaters stand, and the middle
+channel to the upper row. The SRAM pin nets fell from 936 to 570 with the shared mask ties.
+
+.. list-table:: Top's nets and repair cells by class, F4's 1.0 top and F7
+   :header-rows: 1
+
+   * - Class
+     - Nets, wire (mm), F4
+     - Nets, wire (mm), F7
+     - Electrical, setup repair, F4
+     - Electrical, setup repair, F7
+   * - configuration broadcast
+     - 48, 29.5
+     - 71, 31.9
+     - 379, 267
+     - 90, 267
+   * - tile read data and status
+     - 264, 23.6
+     - 264, 33.0
+     - 477, 277
+     - 44, 209
+   * - scan
+     - 53, 8.2
+     - 53, 8.1
+     - 219, 229
+     - 24, 143
+   * - ring ends at tiles 0 and 7
+     - 72, 2.9
+     - 72, 2.7
+     - 33, 75
+     - 0, 0
+   * - tile links
+     - 252, 5.8
+     - 252, 5.3
+     - 243, 48
+     - 0, 0
+   * - SRAM pins
+     - 936, 22.7
+     - 570, 15.4
+     - 288, 244
+     - 0, 2
+   * - resets
+     - 36, 1.5
+     - 35, 1.6
+     - 33, 17
+     - 1, 24
+   * - top ports
+     - 221, 4.0
+     - 221, 6.6
+     - 2, 89
+     - 0, 0
+   * - other
+     - 4,118, 57.6
+     - 4,203, 59.8
+     - 1,168, 509
+     - 65, 226
+
 Hold buffers by class
 ---------------------
 
