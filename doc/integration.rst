@@ -13,8 +13,9 @@ functions. Ports, outlines, macro places and functions are those of release 1.1,
 verification need no change. What you see change is the place of most pins, a buffer at every input
 pin, spare cells for metal-only changes, the clock figures and the tile's views. Release run F7, one
 ``make signoff NUM_THREADS=8`` on a clean clone of commit e73b486, rebuilt both levels to GDS and
-gave SIGNOFF PASS at ``firebrat_tile`` and at ``firebrat``. Its flat timing check across both levels
-passed in both modes at SS and FF, and so did its check of the idle and partial-load power.
+gave SIGNOFF PASS at ``firebrat_tile`` and at ``firebrat``, and every check of the project's own
+passed on the routed databases. The design is signed off. One requirement is met only in part and
+stays open (see Known limits).
 
 Measured figures name their source in parentheses. (F7) is release run F7 in the table of runs, read
 from its build and reports. (F4) is run F4, which built release 1.1.
@@ -159,7 +160,8 @@ the views, each of which must fail it.
      - PASS
      - PASS
 
-The views above were written from run F7's routed databases with the steps of ``make handoff``.
+The figures above come from ``make handoff handoff-check`` on run F7's build, after its sign-off.
+``make handoff-check-cases`` then failed the check on each of its 8 broken copies, as it must (F7).
 
 Outline and pins
 ----------------
@@ -656,7 +658,8 @@ is high. Chain j runs from ``scan_in[j]`` to ``scan_out[j]``.
      - three inverting, then non-inverting
 
 The chains hold 39,143 of the array's 39,306 scan flops. The other 163 are the spare flops, whose
-clocks are tied and which are on no chain (F7, ``scripts/scan_chains.py``).
+clocks are tied and which are on no chain (F7, ``scripts/scan_chains.py``). The scan shift simulation
+passed through all 18 chains of the top's routed netlist and all 4 of the tile's (F7).
 
 Shift at 200 MHz on both clocks with ``scan_en`` held high. One load of the longest chain takes 2,343
 cycles (11.7 us). No chain crosses between the two clocks, and their phase in shift is free. The
@@ -871,7 +874,8 @@ Known limits
   of 13 samples or more, measured at 1.000 with 13, 15, 21 and 31 samples (bench run ``forward``, F7).
   Below 11 samples the egress port's 0.6 words per ns bound the rate to 1.091 L / (L + 1) samples per
   cycle for blocks of L samples, measured 0.982 at 9 samples down to 0.547 at 1 (F7). Blocks of 11
-  samples need exactly the port's rate. The specification explains this in its section Egress.
+  samples need exactly the port's rate. This is the requirement that stays open. The specification
+  explains it in its section Egress.
 * No crosstalk or noise analysis has been run (see Crosstalk).
 * The six SRAMs have a typical view only, at 0.70 V 25 C. Their timing at SS and FF, their power and
   the top's IR drop are therefore estimates.
