@@ -65,7 +65,7 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[17]}]
 # Give each reset pin an arrival at its own clock, so the bounds below have a path to act on.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
-# Bound the compute reset pin, which is asynchronous and enters a two-flop synchronizer.
+# Bound the compute reset pin, which is asynchronous and enters a two-flop synchronizer in each domain.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
 # Drop its hold check, which means nothing for an asynchronous pin.
 set_false_path -hold -from [get_ports rst_core_n]
@@ -75,7 +75,8 @@ set_max_delay 1667 -ignore_clock_latency -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports rst_fab_n]
 
 # Crossings from the fabric clock to the compute clock
-# Bound them to one compute period. Toggles and reset flags enter two-flop synchronizers, and held buses are sampled only after a synchronized toggle.
+# Bound them to one compute period. Request and acknowledge toggles enter three-flop synchronizers, one flop deeper than
+# the two-flop ones of the reset pins, reset flags and their acknowledges. Held buses are sampled only after a synchronized toggle.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # Drop their hold checks, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
@@ -86,7 +87,8 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_max_delay 1667 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_fab]
 
 # Crossings from the compute clock to the fabric clock
-# Bound them to one compute period. Toggles, reset flags and the tiles' busy bits enter two-flop synchronizers, and egress descriptors and tile read data are held until a synchronized toggle.
+# Bound them to one compute period. Request and acknowledge toggles enter three-flop synchronizers, and the reset pins, reset
+# flags, their acknowledges and the tiles' busy bits two-flop ones. Egress descriptors and tile read data are held until a synchronized toggle.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # Drop their hold checks, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

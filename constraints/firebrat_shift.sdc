@@ -56,7 +56,7 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[17]}]
 # Give each reset pin an arrival at its own clock, so the bounds below have a path to act on.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
-# Bound the compute reset pin, which is asynchronous and enters a two-flop synchronizer.
+# Bound the compute reset pin, which is asynchronous and enters a two-flop synchronizer in each domain.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
 # Drop its hold check, which means nothing for an asynchronous pin.
 set_false_path -hold -from [get_ports rst_core_n]
