@@ -7,3 +7,11 @@
 if {$::env(DESIGN) eq "firebrat" && [llength [info commands set_signoff_parts]]} {
   set_signoff_parts -noise_cures 0
 }
+
+# Repair hold at the top's global routes only where it misses the margin
+# Left to pad the ends that already met the margin, that repair added 367 buffers for 3 ends under it in
+# run F7, most of them on the bridge's read data, whose gated tree the global routes estimate about 40 ps
+# later than the routed top has it.
+if {$::env(DESIGN) eq "firebrat" && [llength [info commands set_signoff_parts]]} {
+  set route_hold_options {-hold_missed_only}
+}
