@@ -138,6 +138,8 @@ set clock_move_reach 120.0
 
 # Hold repair
 set hold_margin 5
+# Options of the router's own for hold repair on the global routes, from its settings file
+set route_hold_options {}
 
 # Global route
 # Global route holds back 15% of each layer's tracks. Held at a quarter, then a fifth, one gcell edge went a

@@ -36,7 +36,7 @@ set_opt_config -copy_registers off -close_reachable $close_reachable
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$route_hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion_repaired.rpt
 check_overflow $reports.congestion_repaired.rpt
