@@ -347,7 +347,10 @@ report_macro_clocks clock
 set_opt_config -copy_registers off -close_reachable $close_reachable
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Let hold repair take the library's delay cells here, then bar them again with the other fractional drives
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose
 global_connect

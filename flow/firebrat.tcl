@@ -138,6 +138,10 @@ set clock_move_reach 120.0
 
 # Hold repair
 set hold_margin 5
+# Delay cells for the hold repair after the tree. One of them gives the 30 to 45 ps that an input port needs
+# at FF under its budget, where four BUFx2 did in run F7. Global route keeps to full buffers, because delay
+# cells that it put on the SRAM read address nets ended up to 6 ps over the slew limit once extracted.
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
 # Options of the router's own for hold repair on the global routes, from its settings file
 set route_hold_options {}
 
