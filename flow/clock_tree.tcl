@@ -93,7 +93,8 @@ detailed_placement
 # Build the tree through the clock gates, bounded in skew, from the places of the registers alone
 # Clusters chosen by the data paths followed the scan links within each clock gate's branch, and took half as
 # many leaf buffers again; by place alone the tree is as large as before the chains were ordered by gate.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_timing
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_timing \
+  -sink_clustering_size $clock_leaf_registers -sink_clustering_max_diameter $clock_leaf_span
 
 # Time the ports against the tree
 set ::clock_tree_built 1

@@ -72,6 +72,11 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
+# A leaf takes up to 64 registers within a span that covers the core, so that each clock gate's word hangs on one
+# leaf. Left to the tree's own span, words whose registers spread over 45 to 68 um were split into 5 to 9 leaves of
+# 3 to 8 registers as placement moved, 90 more buffers in run F7 than in F4 on the same flow.
+set clock_leaf_registers 64
+set clock_leaf_span 100
 set clock_small_buffer BUFx4_ASAP7_75t_L
 set clock_small_registers 10
 
