@@ -15,3 +15,10 @@ if {$::env(DESIGN) eq "firebrat" && [llength [info commands set_signoff_parts]]}
 if {$::env(DESIGN) eq "firebrat" && [llength [info commands set_signoff_parts]]} {
   set route_hold_options {-hold_missed_only}
 }
+
+# Repair hold in the tile only where it misses the margin
+# Left to pad the ends that already met the margin, that repair added 193 buffers at the tile's global routes in
+# run F7, where no end missed it, most of them between flops of one clock gate and behind the link inputs.
+if {$::env(DESIGN) eq "firebrat_tile" && [llength [info commands set_signoff_parts]]} {
+  set hold_repair_options {-hold_missed_only}
+}
