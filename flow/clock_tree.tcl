@@ -108,7 +108,7 @@ puts [format "clock: mean insertion delay %.1f ps" [mean_clock_arrival clk_core 
 set_opt_config -copy_registers off
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$hold_margin + $hold_estimate_allowance}] {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

@@ -83,6 +83,11 @@ set clock_small_registers 10
 # Hold repair
 # Hold inside the tile reads a few ps worse in flat timing than alone, so the tile keeps that in hand.
 set hold_margin 6
+# Repair aims 3 ps past the margin, since the estimates read hold up to 3 ps better than sign-off's extraction: with
+# repair held to the margin alone, the routed tile read +3.3 ps at FF in sign-off.
+set hold_estimate_allowance 3
+# Options of the router's own for hold repair, from its settings file
+set hold_repair_options {}
 
 # Global route
 set layer_adjustment 0.25

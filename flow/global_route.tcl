@@ -18,7 +18,7 @@ set_opt_config -copy_registers off
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$hold_margin + $hold_estimate_allowance}] {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion_repaired.rpt
 check_placement -verbose
