@@ -7,9 +7,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Buffer ports that meet logic, and hold port nets that reach only buffers so that repairs keep them so
-# An input may reach buffers and inverters, and an output comes from a buffer or an inverter, or on a long top net from
-# a stronger buffer of its own. An input into register data pins gets a buffer too, since sign-off wants one at every
-# switching port and the port budgets leave some inputs without a hold buffer to stand in for it.
+# An input may reach buffers and inverters, and every output comes from a held buffer of its own. An input into register
+# data pins gets a buffer too, since sign-off wants one at every switching port and the port budgets leave some inputs
+# without a hold buffer to stand in for it.
 set block [ord::get_db_block]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -30,29 +30,16 @@ foreach bterm [$block getBTerms] {
         -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers
     }
   } else {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[[$iterm getInst] getMaster] getName]
+    set buffer_cell $port_buffer
+    foreach {pattern cell} $output_buffers {
+      if {[string match $pattern [$bterm getName]]} {
+        set buffer_cell $cell
       }
     }
-    set long 0
-    if {[info exists long_output_ports]} {
-      foreach pattern $long_output_ports {
-        if {[string match $pattern [$bterm getName]]} {
-          set long 1
-        }
-      }
-    }
-    if {$long} {
-      # Hold its size, or area recovery takes it down to the smallest buffer that meets the load's slew
-      set buffer [insert_buffer -buffer_cell $long_output_buffer -load_pins [get_ports [$bterm getName]] \
-        -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers]
-      set_dont_touch $buffer
-    } elseif {![regexp {^(BUF|INV)} $driver]} {
-      insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
-        -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers
-    }
+    # Hold its size, or area recovery takes it down to the smallest buffer that meets the load's slew
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] \
+      -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers]
+    set_dont_touch $buffer
   }
   set port_net [$bterm getNet]
   set held 1

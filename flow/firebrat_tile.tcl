@@ -58,11 +58,11 @@ set setup_margin 0
 # Ports
 set clock_ports {clk_core}
 set port_buffer BUFx4_ASAP7_75t_R
-# Outputs whose top nets are the array's longest get a stronger buffer of their own: the links and chains (up to
-# 12.4 fF in run F4), and the read data and busy bit, which run to the bridge in the south strip unbuffered
-# once the top's noise cures are off
-set long_output_ports {out_data* out_valid in_credit scan_out* cfg_rdata* sts_busy}
-set long_output_buffer BUFx6f_ASAP7_75t_R
+# Every output drives its top net through a held buffer of its own, sized for the net that the routed array gives it.
+# The links and chains end on the neighbour's pins across a channel, under 8 fF in run F7's top but for the ring's turn
+# from tile 3 to tile 4 (up to 22.4 fF), which a BUFx4 drives. The read data and busy bit run to the bridge in the
+# south strip, up to 27.6 fF without the top's noise cures, and keep a BUFx6f.
+set output_buffers {cfg_rdata* BUFx6f_ASAP7_75t_R sts_busy BUFx6f_ASAP7_75t_R}
 
 # Clock tree
 # Clock wires are priced on M5, where the trunks run, not at the platform's average of 51 ohm/um.
