@@ -21,7 +21,6 @@ module tile_link_in (
   logic [3:0]             write_pointer;
   logic [DEPTH-1:0]       write_select;
   logic [3:0]             read_pointer;
-  logic [3:0]             read_pointer_next;
   logic [DEPTH-1:0]       read_select;
   logic [DEPTH-1:0]       read_select_next;
   logic [DEPTH-1:0][33:0] entry;
@@ -56,24 +55,22 @@ module tile_link_in (
   // Advance the read side on each pop
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      read_pointer      <= '0;
-      read_pointer_next <= 4'd1;
+      read_pointer <= '0;
     end else if (pop) begin
-      read_pointer      <= read_pointer_next;
-      read_pointer_next <= read_pointer_next + 4'd1;
+      read_pointer <= read_pointer + 4'd1;
     end
   end
 
-  // Keep one-hot read selects so that the tags reach the sequencer early
+  // Keep a one-hot read select so that the tags reach the sequencer early
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      read_select      <= DEPTH'(1);
-      read_select_next <= DEPTH'(2);
+      read_select <= DEPTH'(1);
     end else if (pop) begin
-      read_select      <= read_select_next;
-      read_select_next <= {read_select_next[DEPTH-2:0], read_select_next[DEPTH-1]};
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
+
+  assign read_select_next = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
 
   always_comb begin
     head_tag   = '0;
@@ -94,8 +91,9 @@ module tile_link_in (
   end
 
   // Present the head and the entry behind it
+  // With the head valid, a write position just past the read position means a single sample.
   assign head_valid   = write_pointer != read_pointer;
-  assign second_valid = head_valid & (write_pointer != read_pointer_next);
+  assign second_valid = head_valid & !(|(write_select & read_select_next));
   assign head_data    = entry[read_pointer[2:0]];
   assign occupancy    = write_pointer - read_pointer;
   assign full         = occupancy[3];
