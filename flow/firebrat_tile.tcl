@@ -86,6 +86,8 @@ set hold_margin 6
 # Repair aims 3 ps past the margin, since the estimates read hold up to 3 ps better than sign-off's extraction: with
 # repair held to the margin alone, the routed tile read +3.3 ps at FF in sign-off.
 set hold_estimate_allowance 3
+# Delay cells for the hold repair after the tree, where one gives the delay of several buffers
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
 # Options of the router's own for hold repair, from its settings file
 set hold_repair_options {}
 
