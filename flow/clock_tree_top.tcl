@@ -348,9 +348,19 @@ set_opt_config -copy_registers off -close_reachable $close_reachable
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Let hold repair take the library's delay cells here, then bar them again with the other fractional drives
+# The port buffers keep their size through it, since a delay cell in their place drives the whole port net weakly,
+# and its delay on extracted wires then falls short of the estimate (2.4 ps under at FF on reg_wdata in a trial).
+set port_buffer_cells [list]
+foreach cell [get_cells -quiet port_buffer_*] {
+  if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    lappend port_buffer_cells $cell
+  }
+}
+set_dont_touch $port_buffer_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
+unset_dont_touch $port_buffer_cells
 detailed_placement
 check_placement -verbose
 global_connect
