@@ -214,14 +214,16 @@ module tile_sequencer
     endcase
   end
 
-  // Open the step clock while samples are near
+  // Open the step clock while samples are near, outside forward mode
+  // A forwarding tile pops through forward_now alone, so its step registers keep their values. A pending
+  // commit opens the clock ahead of the cycle in which a new mode applies.
   assign link_active = in_valid || head_valid;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       sequencer_active <= 1'b0;
     end else begin
-      sequencer_active <= link_active || pair_first || start_deferred;
+      sequencer_active <= (link_active && (!mode_forward || commit_pending)) || pair_first || start_deferred;
     end
   end
 
@@ -253,15 +255,24 @@ module tile_sequencer
     end
   end
 
-  // Track the pop, commit and both-mode end of block
+  // Track the commit, which a forwarding tile also takes
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+    end else begin
+      commit_pending <= (barrier_pop && is_cmt) || (forward_now && head_is_cmt);
+    end
+  end
+
+  assign commit = commit_pending;
+
+  // Track the pop and the both-mode end of block
   always_ff @(posedge step_clk) begin
     if (!rst_n) begin
-      pop_pending    <= 1'b0;
-      commit_pending <= 1'b0;
-      eob_fired      <= 1'b0;
+      pop_pending <= 1'b0;
+      eob_fired   <= 1'b0;
     end else begin
-      pop_pending    <= pop_next;
-      commit_pending <= (barrier_pop && is_cmt) || (forward_now && head_is_cmt);
+      pop_pending <= pop_next;
       if (fire_eob) begin
         eob_fired <= 1'b1;
       end else if (pop_eob) begin
@@ -269,8 +280,6 @@ module tile_sequencer
       end
     end
   end
-
-  assign commit = commit_pending;
 
   // Register the lane issue for the next cycle
   always_ff @(posedge step_clk) begin
