@@ -135,6 +135,11 @@ In every mode a CMT marker is forwarded and loads the active configuration. In c
 mode a FILL sample is taken into the local store when ``CTRL.FILL_EN`` is set and the tile has taken
 fewer than 16 in the current fill run. Otherwise, and always in forward mode, it is forwarded.
 
+In forward mode the sequencer's step clock stays closed, because a forwarding tile pops without a
+fire decision and its step registers keep their values. The commit flag is clocked in every cycle,
+since a forwarded CMT marker sets it too, and a pending commit opens the step clock in time for the
+cycle in which a new mode applies.
+
 Output order
 ~~~~~~~~~~~~
 
