@@ -591,9 +591,9 @@ Size
 
 The requirements estimate about 23,000 cells per tile as placed and about 12,000 of the top's own.
 With ``LANES`` = 4 the placed tile had 14,337 cells (run P1), so ``LANES`` = 6, the nearest to the
-estimate, is built. Routed, the six-lane tile has 19,404 cells (run F7), 255 of them spare cells, still
-below the estimate, and nothing is added to reach it. The top's own logic synthesizes to 4,675 cells and
-has 7,571 routed (run F7), 405 of them spare cells, against an estimate of 12,000, because its SRAM
+estimate, is built. Routed, the six-lane tile has 18,745 cells (run F8), 255 of them spare cells, still
+below the estimate, and nothing is added to reach it. The top's own logic synthesizes to 4,677 cells and
+has 6,925 routed (run F8), 405 of them spare cells, against an estimate of 12,000, because its SRAM
 regions need little control. In release 1.0 it had 10,688, most of the difference being the buffers that
 the router's noise cures added on nets into or over the tiles and SRAMs. The table above comes from a
 rough synthesis of each setting, and the run records give the counts at each stage.
@@ -883,13 +883,25 @@ side's figures then have the 12 ps margin. Each output's load is its largest net
 release 1.2 array (run F5, commit 420529e: receivers' pin capacitance and wire) with 20% added for the
 next top's wiring, in place of 10 fF on every port. Run F4's nets can't serve here, because the router's
 noise cures had cut them short with a buffer near the tile pin, which release 1.2 no longer adds: the
-read data nets grew from 6.35 to 22.76 fF. Every output drives its net through a
-held BUFx6f of its own.
+read data nets grew from 6.35 to 22.76 fF.
+
+Every output drives its net through a held buffer of its own, sized for the net that the routed array
+gives it. ``cfg_rdata`` and ``sts_busy`` run to the bridge in the south strip and take a BUFx6f.
+``out_data``, ``out_valid``, ``in_credit`` and ``scan_out`` end across a channel on the neighbouring
+tile's pins, at the ring's ends or at the array's scan ports, and take a BUFx4, whose input adds 0.51 fF
+to its flop's output against 1.12 fF for a BUFx6f. At SS a BUFx4 drives the 26.6 fF load of ``out_data``
+with a slew of about 103 ps, a third of the library's 320 ps limit. In run F8's top the largest nets,
+wire and sink pins together, are 22.9 fF on ``out_data`` and 17.8 fF on ``in_credit``, both at the
+ring's turn from tile 3 to tile 4, 15.1 fF on ``scan_out`` and 8.0 fF on ``out_valid``, and every link
+within a row stays under 5 fF. ``sts_busy`` reaches 17.5 fF, and ``cfg_rdata`` 27.7 fF at tile 7, which
+is 0.3 fF over its load above. Flat timing, which drives every net with its extracted wire, covers that
+difference.
 
 These budgets hold the links only while the top's tree keeps the eight tile clock pins within the
-12 ps margin of each other at FF. The release 1.2 tree spreads them over about 20 to 30 ps, so a link
-whose receiving tile is clocked later than its sender misses the receiver's ``-min`` at the tile pins,
-and the top repairs that hold in the channel (see Clocking). Each output budget also covers its port's
+12 ps margin of each other at FF. In run F8 the tree spreads them over 15.6 ps at FF, so a link whose
+receiving tile is clocked later than its sender can miss the receiver's ``-min`` at the tile pins by up
+to 3.6 ps. The top times each link through both tiles' views and repairs its hold in the channel where
+it misses (see Clocking). Each output budget also covers its port's
 worst bit only, so a link's ``-max`` and its sender's output budget add up only through flat timing.
 The flat check across both levels, which times every link with the real tree and wires, is therefore
 the judge of the links, not the tile's own sign-off.
@@ -938,9 +950,9 @@ tiles and the bridge had to pass along the strip's few horizontal tracks, and gl
 overflowed there. The tiles block M1 to M6, so long horizontal runs at the top can only use the south
 strip, the middle channel and the north margin.
 
-Each SRAM's 64 write-mask pins are tied high in its wrapper. Two shared tie cells hold each SRAM's
-mask, each on one run of 32 pins on a held net, because repair would otherwise give every pin a tie
-cell of its own (384 in release 1.0).
+Each SRAM's 64 write-mask pins are tied high in its wrapper. Three shared tie cells hold each SRAM's
+mask, on runs of 22, 22 and 20 pins on held nets, inside the repair's fanout limit of 24, because repair
+would otherwise give every pin a tie cell of its own (384 in release 1.0).
 
 Repair at the top buffers only for the libraries' slew, capacitance and fanout limits and for timing.
 The router's own cures against switching neighbours, which added one buffer to each of 2,848 nets into
@@ -1020,7 +1032,7 @@ spare or not, that the ECO lost and the patch did not remove.
      - 405
      - 44.5
      - 39.5
-     - 47.7
+     - 47.6
    * - Array
      - 163
      - 2,445
@@ -1028,9 +1040,9 @@ spare or not, that the ECO lost and the patch did not remove.
      - 238
      -
 
-These figures come from run F7's final layouts (``make spares-tile``, ``make spares-top``), and
+These figures come from run F8's final layouts (``make spares-tile``, ``make spares-top``), and
 leakage is taken at the typical corner of the power sign-off. With its spares the tile is placed at
-60.7% utilization, of which the spares take 0.5 points.
+61.0% utilization, of which the spares take 0.5 points.
 
 To use a spare in a metal-only change:
 
@@ -1041,7 +1053,8 @@ To use a spare in a metal-only change:
    Inputs that you don't use stay tied.
 3. For a flop, connect its clock to a leaf net whose arrival lies near the mean of the flops that it
    exchanges data with, and whose clock gate is open in every cycle in which the flop must load. Never
-   use a branch that feeds a tile clock pin: it arrives about 200 ps before the top's flops at SS.
+   use a branch that feeds a tile clock pin: it arrives 171 to 196 ps before the mean of the top's
+   flops at SS in run F8.
    At the top, clusters in the tile channels and the east margin have no such leaf nearby, so a flop
    there needs a longer clock wire. Where the flop must hold its value, build the load enable from the
    cluster's AO22 as a multiplexer. Its scan enable and scan input stay tied low unless the change also
@@ -1072,8 +1085,9 @@ The first stage of a net is driven by its real driver at the slow corner:
    * - Top cell, such as a register
      - the cell's own Liberty tables
    * - Tile output pin
-     - the tile view's tables, which include the held BUFx6f behind ``out_data``, ``out_valid``,
-       ``in_credit``, ``scan_out``, ``cfg_rdata`` and ``sts_busy``
+     - the tile view's tables, which include the held port buffer behind each output: a BUFx6f
+       behind ``cfg_rdata`` and ``sts_busy``, a BUFx4 behind ``out_data``, ``out_valid``,
+       ``in_credit`` and ``scan_out``
    * - Input port
      - the top's port buffer where the port meets logic, else the constraints' driving cell
 
@@ -1094,7 +1108,7 @@ nets past the fanout limit as well, so both kinds of repair cell are listed for 
 more than a quarter off its plan is bound by its wire length when its routed wire, cut at the planned
 pitch, needs as many repeaters as it got, within a quarter.
 
-.. list-table:: Repeater plan and routed outcome by net class, run F7
+.. list-table:: Repeater plan and routed outcome by net class, run F8
    :header-rows: 1
 
    * - Class
@@ -1106,29 +1120,29 @@ pitch, needs as many repeaters as it got, within a quarter.
      - Where planned
      - Routed outcome
    * - Configuration broadcast
-     - 72
+     - 75
      - M4/M5
      - BUFx2_R
-     - 149
-     - 125
-     - tile channels 112, south strip 9, west column 2, middle channel 2
-     - 90 (tile channels 57, south strip 23, west column 10)
+     - 143
+     - 122
+     - tile channels 107, south strip 15
+     - 71 (tile channels 31, west column 28, south strip 12)
    * - Tile read data and status
      - 264
      - M4/M5
      - BUFx2_R
-     - none
-     - 0
-     - none
-     - 44 (tile channels 36)
+     - 155
+     - 2
+     - tile channels 2
+     - 37 (tile channels 33, south strip 4)
    * - Scan
-     - 53
+     - 54
      - M4/M5
      - BUFx2_R
-     - 78
-     - 82
-     - west column 49, tile channels 22, middle channel 6, south strip 4, east margin 1
-     - 24
+     - 94
+     - 83
+     - west column 51, tile channels 19, middle channel 6, south strip 5, east margin 1, north margin 1
+     - 27 (west column 19, tile channels 5, south strip 3)
    * - Ring ends, tile links, top ports
      - 545
      - M4/M5
@@ -1141,33 +1155,34 @@ pitch, needs as many repeaters as it got, within a quarter.
      - 552
      - M4/M5
      - BUFx2_R
-     - 42
-     - 1
-     - west column 1
+     - none
+     - 0
+     - none
      - 0
    * - Resets
-     - 35
+     - 36
      - M4/M5
      - BUFx2_R
-     - 92
-     - 8
-     - west column 5, tile channels 3
-     - 1
+     - 110
+     - 6
+     - west column 3, tile channels 3
+     - 4 (west column 2, south strip 1, tile channels 1)
    * - Other logic
-     - 4,160
+     - 4,148
      - M2/M3
      - BUFx2_R
-     - 59
-     - 97
-     - west column 56, south strip 32, tile channels 4, north margin 4, middle channel 1
-     - 65
+     - 61
+     - 96
+     - west column 44, south strip 40, tile channels 7, middle channel 3, north margin 2
+     - 76 (west column 32, tile channels 23, south strip 18, north margin 3)
 
-In all, run F7 (commit e73b486) plans 313 repeaters against 224 electrical repair buffers and 871
+In all, run F8 (commit 8c61688) plans 309 repeaters against 215 electrical repair buffers and 931
 setup repair cells. None stands over a tile. Long horizontal runs use the south strip and the middle
-channel, and the nets to the upper row's configuration pins cross the lower tiles on M7. ``scan_en`` (1,745 sinks) is planned 80 fanout repeaters, and the routed top has 21
-electrical repair buffers and 121 setup repair cells on it. Five classes are more than a quarter off
-their plan. Repair meets the slew limit on weak first stages by sizing the driver and by setup repair,
-which the plan doesn't count. ``make repeater-plan`` makes the plan and the comparison for the built top.
+channel, and the nets to the upper row's configuration pins cross the lower tiles on M7. ``scan_en``
+(1,742 sinks) is planned 81 fanout repeaters, and the routed top has 23 electrical repair buffers and
+132 setup repair cells on it. Four classes are more than a quarter off their plan. Repair meets the
+slew limit on weak first stages by sizing the driver and by setup repair, which the plan doesn't count.
+``make repeater-plan`` makes the plan and the comparison for the built top.
 
 Clocking
 --------
@@ -1178,17 +1193,41 @@ top's own compute flops and SRAM pins. The top's tree is balanced against each t
 insertion delay as its timing view gives it. The budget is 595 ps from the port to any flop, flat,
 with at most 100 ps of skew, so that the array balances with the neighbouring channel decoder on the
 chip's tree. The planned split is about 300 ps at the top and 230 ps inside the tile, which leaves
-65 ps. Run F7 gives 165 to 192 ps to the tile pins and 200 ps on average inside the tile at SS. Its
-flops lie 360.9 to 430.1 ps after the port in flat timing at SS, a skew of 69.3 ps.
+65 ps. Run F8 gives 224.1 to 249.8 ps to the tile pins and 170.5 ps on average inside the tile at SS.
+Its flops lie 403.7 to 470.8 ps after the port in flat timing at SS, a skew of 67.1 ps, with the
+bridge's registers in the south strip the latest, so 124 ps of the budget stay unused.
 ``clk_fab`` serves only the west column and the south strip.
+
+Inside the tile, the tree is built from LVT buffers with at most 30 ps of skew, from the places of the
+registers alone. Its leaves take up to 64 registers within a 100 um span, which covers the core, so
+that each clock gate's word hangs on one leaf. The widest words, such as the kernel table's shadow and
+active registers, the local store's words and the readout's delay words, hold 31 to 41 registers spread
+over 45 to 68 um. A shorter span splits each of them into 5 to 9 leaves of 3 to 8 registers, each leaf a
+buffer, and the split changes as placement moves. A gate with 10 registers or fewer gets a held BUFx4
+ahead of the tree, which would otherwise leave it bare. In run F8 the tile's tree has 206 buffers (196
+built, 10 under small gates), and the tile's mean insertion delay is 170.5 ps at SS and 96.2 ps at FF.
 
 Each SRAM pin holds data for 50 ps after its clock edge, which a register's clock-to-output can't
 give at FF. After the tree is built, each SRAM write clock's gate therefore moves to the tree net
 that brings the SRAM's clock pin nearest 45 ps before the mean arrival of its clock's registers at FF.
 A move stays only if the SRAM's own arrival comes nearer that lead. The read clocks stay balanced
 with the registers, because leading them cost more hold buffers on the read paths than it saved.
-The tiles' clock pins come out of the tree with up to about 30 ps between them at FF, more than the 12 ps
-that the tile budgets leave for it, so hold on the links between tiles is repaired at the top.
+
+In run F8 the tiles' clock pins lie 128.8 to 144.4 ps after the port at FF, 15.6 ps apart, more than
+the 12 ps that the tile budgets leave for it. Hold on the links between tiles is therefore judged at
+the top, which times each link through both tiles' views, and repaired there in the channel where it
+misses. In run F8 no link misses, and the top has no hold buffer on the tile links.
+
+Hold is repaired at each level after the tree and again on the global routes, and only at the ends
+under that level's margin. The tile's margin is 6 ps, which keeps in hand what flat timing reads worse
+than the tile alone, and its repair aims 3 ps past it, because the estimates read hold up to 3 ps
+better than sign-off's extraction. The top's margin is 5 ps. Only the repair after the tree may use
+the library's delay cells (HB1 to HB4xp67, RVT), one of which gives the delay of several buffers, such as
+the 30 to 45 ps that an input port of the top needs at FF under its budget. They are barred in every
+other step, global route included. The port buffers keep their size through that repair, because a
+delay cell in their place drives the whole port net weakly and reads less delay on extracted wires than
+estimated. In run F8 the tile has 51 hold buffers, 40 of them delay cells, and the top 280, of which 245
+are delay cells and 197 stand behind the top's input ports, whose budgets start at the clock edge.
 
 Every register group is gated by a ``clock_gate`` wrapper around an ASAP7 ICG. Its enable comes
 straight from a flop, because the token counters decide one cycle ahead, and a gate drives at most
@@ -1215,9 +1254,9 @@ at most 15% of full load, and at partial load (two tiles computing, six forwardi
 Scan
 ----
 
-Full scan uses synchronous reset. Each tile has four chains of about 800 flops on ``clk_core``,
+Full scan uses synchronous reset. Each tile has four chains of about 1,170 flops on ``clk_core``,
 stitched by location after global placement, with their ports declared in the RTL. At the top,
 ``scan_in`` and ``scan_out`` are 18 bits wide. Bits 0 to 15 thread the tile chains in pairs (top
-chain j runs through chains 2·(j mod 2) and 2·(j mod 2)+1 of tile j/2), about 1,600 flops and 8 us
+chain j runs through chains 2·(j mod 2) and 2·(j mod 2)+1 of tile j/2), about 2,340 flops and 11.7 us
 to load at 200 MHz. Bits 16 and 17 carry the top's own flops on ``clk_core`` and ``clk_fab``. No
 chain ends on a synchronizer's first stage.
