@@ -479,3 +479,117 @@ covers them.
      - Not changed in the plan. The plan is compared with the routed outcome class by class, and the
        run record gives both.
      - run record of release 1.2, repeater plan
+
+Release 1.3 review
+------------------
+
+Release 1.3 keeps the function, ports, outlines and testbench of release 1.2 and removes power and
+cells that do no work, without giving away timing margin. Its findings do not come from a new reading
+of the plan. They are what the release 1.2 record (run F7) left open or did not trace, and the
+constraints' crossing comments, which disagreed with the RTL (R6). Each failing case below was worked
+back to its cause on run F7's build or sources. Release run F8 (commit 8c61688) covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The tile's clock tree grew from 225 buffers in run F4 to 335 in run F7 on the same flow (325 built
+       by the tree builder, 10 held under small gates), and its mean insertion at SS from 176.1 to
+       199.8 ps. The builder's own leaf span split the widest gated words, 31 to 41 registers spread over
+       45 to 68 um (kernel table, local store and readout delay words), into 5 to 9 leaves of 3 to 8
+       registers, more or fewer as placement moved. On the placements of runs F4, F5 and F7 the tree
+       stage built 216, 209 and 325 buffers.
+     - moderate
+     - Leaves take up to 64 registers within a 100 um span, so that each clock gate's word hangs on one
+       leaf (specification, Clocking). The tree stage builds 193 to 211 buffers on the placements of
+       runs F4, F5 and F7 and of a trial build.
+     - run F8: tile tree of 206 buffers (196 built), mean insertion 170.5 ps at SS and 96.2 ps at FF.
+       Flat check of run F8: insertion 403.7 to 470.8 ps and skew 67.1 ps at SS. The tree-stage sweeps
+       on the four placements
+   * - R2
+     - Every tile output drove its top net through a held BUFx6f (SR-3), though only the read data and
+       busy bit run far, to the bridge in the south strip (up to 28.1 fF with the sink pins in run F7's
+       top). The links and the credit end on the neighbour's pins across a channel, under 6 fF within a
+       row, 8.2 fF into the egress packer and up to 23.1 fF at the ring's turn from tile 3 to tile 4,
+       and the scan outputs carry up to 14.4 fF. The release 1.2 record puts 0.52 points of the
+       partial-load share on the tile's port buffers (153 a tile against 5 in run F4).
+     - moderate
+     - A BUFx6f only on ``cfg_rdata`` and ``sts_busy``, and a BUFx4 on ``out_data``, ``out_valid``,
+       ``in_credit`` and ``scan_out`` (40 outputs), each still held and of its own (specification, Tile
+       port budgets). This supersedes the held BUFx6f on every output that SR-3 and the release 1.2
+       record give. The 78 input BUFx4 stay, because sign-off wants a buffer at every switching input,
+       and BUFx2 there needed more hold buffers (trial L2). Open: ``cfg_rdata`` of tile 7 carries 27.7 fF
+       in run F8, 0.3 fF over the tile's budgeted load of 27.4 fF, which flat timing covers.
+     - run F8: 154 port buffers a tile (33 BUFx6f, 119 BUFx4, one BUFx2, one BUFx3), tile sign-off's
+       slack and electrical checks with the specification's output loads, flat check in both modes at
+       SS and FF
+   * - R3
+     - Partial load read 44.3% of full load in run F7 (28.797 of 64.964 mW), 0.7 points under the
+       limit, with each forwarding tile at 1.654 to 1.722 mW. In a forwarding tile the link FIFO's
+       ``read_pointer_next`` and ``read_select_next`` registers drew 9.4 and 15.6 uW for values that
+       its other registers already give, and the sequencer's step clock ran in forward mode, where no
+       step fires (``u_sequencer`` 69.8 uW at placement, round R-a).
+     - moderate
+     - The FIFO's next read select is wiring, and its second-entry check compares the one-hot write
+       select with the next read select, so each FIFO, the tile's and the egress packer's copy, has 12
+       flops fewer. The sequencer's step clock stays closed in forward mode, and the commit flag moved
+       to ``clk_core``, because a forwarded CMT marker must still set it (specification, Modes).
+       ``u_sequencer`` in a forwarding tile fell to 13.8 uW at placement (round R-b). Open: the FIFO
+       entries' data pins, about 80 uW a forwarding tile, whose gating per entry costs up to 272 cells,
+       the output register and read mux, which are the forwarding itself, and the ``SAMPLES``, ``SENT``
+       and ``ARRIVAL`` counters that the interface specification defines. Tried and dropped: the sample
+       held at zero in forward mode (8 uW more), a one-hot AND-OR head mux (27 uW less for 75 more
+       cells at synthesis) and write data to half the entries (26 uW less, 27 uW more elsewhere).
+     - run F8's power ratios: partial load 41.5% of full load (26.208 of 63.133 mW), each forwarding
+       tile 1.319 to 1.389 mW, idle 9.3%. Sign-off in run F8: the twelve bench runs bit-exact at both
+       levels with ``hop_latency`` 3, mutants 30 of 30 and 19 of 20 in the tile and 29 of 30 and 19 of
+       20 at the top, lines and branches 100% and 98.6% in the tile and 98.8% and 97.4% at the top, and
+       the equivalence checks at both levels
+   * - R4
+     - The top's hold buffers rose from 735 in run F4 to 957 in run F7. On the global routes the
+       router's hold repair padded ends that already met the margin, 367 buffers for 3 ends under it,
+       which took the configuration class from 6 to 116 buffers, the tile links from 0 to 50 and the
+       top ports from 496 to 611. Behind the top's input ports, each port's hold delay under its budget
+       took about four BUFx2.
+     - moderate
+     - Hold repair on the global routes buffers only the ends under the 5 ps margin (trial M1: 957 to
+       597). The repair after the tree may use the delay cells HB1 to HB4xp67 (RVT), which stay barred
+       on the global routes, where they left SRAM address nets over the slew limit (trial M3). A port
+       then takes about 1.6 cells (trial M4: 597 to 271). The port buffers keep their size through that
+       repair, since delay cells in their place missed hold on ``reg_wdata`` at FF (trial I1). The top
+       ports stay bound by the locked budgets, which start at the clock edge. Each input's delay stands
+       on its own net with one sink, so there is nothing to share. SR-1's rule stands, and run F8 needs
+       no hold buffer on the tile links.
+     - run F8: cell breakdown, 280 top hold buffers (top ports 197, other 38, SRAM pins 29,
+       configuration 9, scan 7, tile links 0) and 688 over the array against 3,597 in run F7. Top
+       sign-off hold +3.2 ps at FF. Flat hold in both modes at SS and FF, thinnest +0.5 ps at SS and
+       +3.1 ps at FF on ``scan_en`` into the bridge, which the top's tree sets, not hold repair
+   * - R5
+     - The tile kept 61 hold buffers behind its ``in_*`` inputs in run F7, against 7 to 18 in the
+       development builds, and the release 1.2 record did not trace them.
+     - minor
+     - Traced, and the locked budgets are unchanged. The ``in_data`` budget's ``-min`` of 17.2 ps comes
+       from a reference register that takes the early derate over its whole clock path, while the entry
+       register takes the late one, with no common-path credit, about 10 ps at FF. With 10 ps of
+       uncertainty, about 4 ps of hold time and the 6 ps margin, the path from ``in_data`` through the
+       port BUFx4 to ``u_link_in``'s entry lies within about 2 ps of the margin, so the count follows
+       where the tree puts the eight entry gates against the tile's mean: none on run F5's placement
+       (trial L10), 47 on F7's with the leaves of R1 (trial L9). 12 of F7's 61 were padding on the global routes,
+       which the tile's hold repair no longer adds, and one delay cell now does what several BUFx2
+       did. The count still depends on placement.
+     - run F8: no hold buffer behind ``in_*`` (cell breakdown), tile sign-off hold +5.4 ps at FF.
+       Trial L10 on run F5's placement
+   * - R6
+     - The constraints' crossing comments gave every toggle and reset flag a two-flop synchronizer,
+       while the RTL and the specification's Crossings give the request and acknowledge toggles three
+       flops and the reset pins, reset flags, their acknowledges and the busy bits two.
+     - minor
+     - The comments in both modes' constraints now say so. No timing changed.
+     - the constraints against the RTL's synchronizer depths. No test reads comments. Run F8's crossing
+       check passes with the same constraints
