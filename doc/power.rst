@@ -4,125 +4,214 @@ Firebrat-SST power
 Firebrat-SST's standard-cell power is measured on the routed netlists of both levels, with the
 parasitics extracted from each level's routed layout and with switching activity from the testbench's
 three power runs. You get the power of the top's own cells and of each of the eight tile instances,
-split into clock, sequential, combinational and leakage power, and the idle and partial-load ratios
-that the specification limits to 15% and 45% of full load. Both ratios are met in release 1.2.
+split into clock, sequential, combinational and leakage power, and the idle and partial-load ratios that
+the specification limits to 15% and 45% of full load. Release 1.3 meets both limits and its own power
+targets.
 
-The figures are those of release 1.2 from run F7, one ``make signoff NUM_THREADS=8`` call on a clean
-clone of commit e73b486, unless a table names another run. Each table names the command that gives it
-again.
+The figures are those of release 1.3 from run F8, one ``make signoff NUM_THREADS=8`` call on a clean
+clone of commit 8c61688, unless a table names another run. Release 1.2's figures come from run F7, the
+same call on commit e73b486. Each table names the command that gives it again.
 
-Release 1.2 against release 1.1
+Release 1.3 against release 1.2
 -------------------------------
 
-Release 1.1 was the routed release 1.0 top with a functional ECO in the egress logic, over the release
-1.0 tile, and run F4 (commit cd2ecf1) measured it. Release 1.2 implements both levels again with the
-same functions, ports and outlines. These of its changes move power:
+Release 1.3 keeps release 1.2's functions, ports, outlines and testbench, and removes power that did no
+work at its cause. These of its changes move power:
 
-* The router's noise cures are off at the top. Together with the other changes, the top's own cells
-  fall from 11,612 to 7,571, not counting tap, fill and decap cells.
-* The tile drives its link, credit, scan, read data and busy outputs through held BUFx6f buffers, and
-  it is built against the output loads of the routed array.
-* The top has a port buffer behind every input pin.
-* Both levels carry clusters of spare cells, 255 in each tile and 405 in the top, 2,445 in the array.
+* The tile's clock tree puts up to 64 registers within a 100 um span on one leaf (commit f4da240), so
+  that each clock gate's word hangs on one leaf. The tree holds 206 buffers a tile in place of 335.
+* Hold repair buffers only the ends under its margin at both levels, and at the clock tree stage it
+  may use the library's delay cells (commits 1e37126, 526b84a and 8d1d7bc in the tile, 1acfc78,
+  e80a5de, a4bfb11 and d2acd44 at the top). The array holds 688 hold buffers in place of 3,597.
+* Every tile output drives its top net through a held buffer of its own, a BUFx6f on the read data and
+  busy bit and a BUFx4 on the links, the credit and the scan outputs (commit 9ec4e8d).
+* The link FIFO no longer keeps a next read pointer and a next read select, 12 flops fewer in each
+  FIFO (commit ceb0225). The sequencer keeps its step clock closed in forward mode and runs its commit
+  flag on the core clock (commit 9fb4118).
 
-.. list-table:: Release 1.2 against release 1.1, mW at TT (``make eco-power-ratio`` in run F4, ``make power-ratio`` in run F7)
+.. list-table:: Release 1.3 against release 1.2, mW at TT (``make signoff`` in runs F7 and F8)
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (F4)
      - Release 1.2 (F7)
+     - Release 1.3 (F8)
+     - Release 1.3 target
      - Limit
    * - Standard cells, full load
-     - 64.347
      - 64.964
+     - 63.133
+     - not above 64.964
      -
    * - The top's own cells, full load
-     - 4.053
      - 3.360
+     - 3.187
+     -
      -
    * - One tile, full load (mean of eight)
-     - 7.537
-     - 7.700
+     - 7.701
+     - 7.493
+     -
+     -
+   * - Forwarding tile, partial load (mean of tiles 2 to 7)
+     - 1.668
+     - 1.337
+     -
      -
    * - Standard cells, partial load
-     - 28.137 (43.7%)
      - 28.797 (44.3%)
+     - 26.208 (41.5%)
+     - below 28.797 and at most 43.0% of full load
      - 45% of full load
-   * - Partial-load headroom
-     - 0.819 (1.3 points)
+   * - Partial-load headroom to the limit
      - 0.437 (0.7 points)
+     - 2.202 (3.5 points)
+     -
      -
    * - Standard cells, idle
-     - 6.118 (9.5%)
      - 6.920 (10.7%)
+     - 5.886 (9.3%)
+     - at most 10.7% of full load
      - 15% of full load
    * - Six SRAMs, full load (estimate)
-     - 6.806
      - 6.796
+     - 6.796
+     -
      -
    * - Flops behind clock gates
      - 97.4% (38,133 of 39,143)
-     - 97.4% (38,133 of 39,143)
+     - 97.4% (38,025 of 39,043)
+     -
      - at least 90%
    * - SLVT share of cells
-     - 3.1% (5,049 of 163,700)
      - 3.5% (5,670 of 162,803)
+     - 3.2% (4,973 of 156,885)
+     -
      - at most 28%
    * - Static IR drop, tile, worse rail
-     - 0.32% (2.26 mV)
      - 0.25% (1.73 mV)
+     - 0.32% (2.21 mV)
+     -
      - 0.5%
    * - Static IR drop, top, worse rail (estimate)
-     - 1.10% (7.67 mV)
      - 1.09% (7.63 mV)
+     - 1.09% (7.60 mV)
+     -
      - 2.5%
 
-The partial-load ratio rose from 43.7% to 44.3% of full load, so its margin to the limit shrank from
-1.3 to 0.7 points. Two changes in the tile add power that a forwarding tile draws nearly as much as a
-computing one, and a smaller top takes part of it back. The table gives each change's power at both
-loads and how much the ratio would fall if that change alone were undone. The port buffers' figures
-come from a power session on run F7's and run F4's inputs that sums the cells named ``port_buffer_*``,
-and the other rows from the reports by level and group.
+Partial load fell from 44.3% to 41.5% of full load, so its headroom to the limit grew from 0.7 to 3.5
+points. It lies 0.939 mW below the release's 43.0%, and idle lies 0.869 mW below its 10.7%.
 
-.. list-table:: Causes of the partial-load ratio's rise from run F4 to run F7, mW at TT
+The next table splits the change by the cells that carry it. Its figures come from a power session that
+reads the same netlists, parasitics and activity as ``make power-ratio POWER_STAGE=final``, in run F7's
+and run F8's clones, lists every cell's power, and sums the cells by instance and name. Clock buffers
+are the cells named ``clkbuf*`` and ``clock_small*``, hold buffers ``hold*`` and port buffers
+``port_buffer_*``. Registers and logic are all other cells of a tile, the sequencer's clock gates
+included. The ratio column gives how far the partial-load ratio would move from run F7's 44.33% if that
+change alone were made, and the trial column names the trial of release 1.3 that first showed the change
+on its own.
+
+.. list-table:: Change from run F7 to run F8 by cause, mW at TT (power session on the inputs of ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Change
      - Full load
      - Partial load
+     - Idle
      - Ratio, points
-   * - Port buffers of the eight tiles, 153 a tile in place of 5
-     - +0.627
-     - +0.613
-     - +0.52
-   * - Clock buffers and gates of the eight tiles
-     - +0.550
-     - +0.644
-     - +0.62
-   * - The top's own cells
-     - -0.693
-     - -0.698
-     - -0.59
-   * - Other cells of the eight tiles
-     - +0.133
-     - +0.101
-     - +0.07
-   * - Spare cells, leakage
-     - +0.0002
-     - +0.0002
-     - 0.00
+     - Trial
+   * - Clock buffers and gates of the eight tiles, 335 to 206 buffers a tile
+     - -1.007
+     - -1.268
+     - -0.948
+     - -1.29
+     - L5
+   * - Hold buffers of the eight tiles, 330 to 51 a tile
+     - -0.530
+     - -0.514
+     - 0.000
+     - -0.43
+     - L7, I2
+   * - Input port buffers of the eight tiles, which now drive the link's entry registers
+     - +0.232
+     - +0.240
+     - 0.000
+     - +0.21
+     -
+   * - Hold buffers of the top, 957 to 280
+     - -0.120
+     - -0.127
+     - 0.000
+     - -0.11
+     - M1, M4
+   * - Output port buffers of the eight tiles, a BUFx4 on 40 outputs
+     - -0.071
+     - -0.053
+     - 0.000
+     - -0.03
+     - L9
+   * - Registers and logic of tiles 2 to 7
+     - -0.211
+     - -0.740
+     - +0.005
+     - -1.00
+     - R-a, R-b
+   * - Registers and logic of tiles 0 and 1
+     - -0.071
+     - -0.076
+     - +0.002
+     - -0.07
+     - R-a, R-b
+   * - The top's other cells
+     - -0.053
+     - -0.051
+     - -0.092
+     - -0.04
+     -
+   * - All standard cells
+     - -1.831
+     - -2.589
+     - -1.034
+     - -2.82
+     -
 
-Of the tile's 153 port buffers, 73 are the held BUFx6f buffers behind its link, credit, scan, read
-data and busy outputs, which drive the top's wires to the next tile or the bridge, and 78 are BUFx4
-buffers behind its inputs. The stream passes every tile at partial load, so these buffers switch as
-often in a forwarding tile as in a computing one. The
-tile's clock tree holds 325 buffers in run F7 against 215 in run F4, most of the added ones driving
-3 to 12 flops, and its mean insertion delay at SS went from 184.5 to 212.0 ps. Each tile's clock power
-at idle rose from 0.496 to 0.584 mW. Which change of the respin made the tree builder split the leaves
-further was not found, and this is the first place to look for partial-load margin.
-The top lost the router's noise cures and draws 0.69 mW less at both loads. The spare cells leak
-0.24 uW in the whole array and move neither ratio. The idle ratio rose from 9.5% to 10.7% for the
-same reason as the partial one, since the tiles' clock trees run at idle too.
+The tree builder's own leaf span split the tile's wide gated words (31 to 41 registers over 45 to 68 um
+in the kernel table, the local store and the readout delay words) into 5 to 9 leaves of 3 to 8
+registers, and how far it split them followed the placement. That is why the tile's tree grew from 225
+buffers in run F4 to 335 in run F7, which release 1.2 left unexplained. With leaves of up to 64
+registers in a 100 um span, the tree builds 193 to 211 buffers on the placements of runs F4, F5 and F7,
+and trial L5 on run F7's placement took it from 335 to 206. Each tile's clock buffers and gates now draw
+0.466 mW at idle against 0.584 mW, and this is the largest saving at every load.
+
+At global route the router's hold repair used to pad ends that already met the margin. In run F7 it
+added 193 buffers on 268 such ends in the tile, most of the tile's flop-to-flop hold buffers, and 367 of
+the 380 buffers that it placed at the top's global route. Hold repair now buffers only the ends under
+the margin. In the tile it aims 3 ps past the 6 ps margin, because the router's estimates read hold up
+to 3 ps better than sign-off's extraction. At the clock tree stage it may take the delay cells HB1 to
+HB4, of which one does the work of several BUFx2, while the port buffers keep their size. Trial L7 took
+the tile from 266 to 151 hold buffers after the new tree, trial I2 from 120 to 90 with the delay cells,
+and trials M1 and M4 took the top from 957 to 597 and 271. Run F8 holds 51 in each tile and 280 at the
+top.
+
+Where the link inputs' hold buffers are gone, each input's BUFx4 port buffer drives the eight entry
+registers' data pins itself. The input port buffers therefore draw 0.240 mW more at partial load, which
+gives back nearly half of what the tiles' hold buffers saved. The 40 link, credit and scan outputs
+traded their BUFx6f for a BUFx4, with 0.51 fF of input against 1.12 fF, since their top nets end on the
+next tile's pins. The read data and busy bit keep a BUFx6f, because they run to the bridge in the south
+strip.
+
+The link FIFO's next read pointer and next read select drew 9.4 and 15.6 uW in run F7's tile 2. Commit
+ceb0225 takes the next select from the registers the FIFO already has, in the tile and in the egress
+packer's copy. Commit 9fb4118 keeps the sequencer's step clock closed in forward mode, since a
+forwarding tile pops without a fire decision, and runs the commit flag on the core clock, because a
+forwarded CMT marker must still set it. At placement, before any clock tree or hold buffer, rounds R-a
+(ceb0225) and R-b (with 9fb4118) took the forwarding tile from 0.953 to 0.915 and 0.817 mW, and partial
+load from 21.556 to 21.251 and 20.631 mW (``make power-ratio POWER_STAGE=7_place``). In run F8 the
+registers and logic of the six forwarding tiles draw 0.740 mW less at partial load. That row also
+carries the lighter loads of the flops whose hold buffers were removed.
+
+The top's clock tree was built again over the new tiles, with 343 buffers against 334. Its buffers draw
+0.061 mW less at partial load and 0.093 mW less at idle, and the top's other cells changed little. Why
+the top's buffers draw less was not analysed.
 
 Workloads and windows
 ---------------------
@@ -131,7 +220,7 @@ Each power run of the testbench marks the start and end of its window, and the a
 exactly that window. ``clk_core`` runs at 909 ps (1.1 GHz) and ``clk_fab`` at 1.667 ns, as in the
 functional constraints.
 
-.. list-table:: Power runs (run F7, ``make power-ratio POWER_STAGE=final``)
+.. list-table:: Power runs (run F8, ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Load
@@ -155,54 +244,54 @@ functional constraints.
      - 623.0 to 5,623.9
      - 5,502
 
-In the full and partial runs the stream passes the top at the same rate, so the top's own power is
-nearly the same in both.
+The windows are the same as in run F7. In the full and partial runs the stream passes the top at the
+same rate, so the top's own power is nearly the same in both.
 
 How the figures are made
 ------------------------
 
-To keep the simulation model small, every load is simulated nine times from the same seed. The first
-run has the top's routed netlist with all eight tiles in RTL and finds the window. Each of the other
-eight runs puts the routed tile netlist in one tile instance, keeps the other seven in RTL, and dumps
-the top's netlist and that instance over the window. Every run must pass the testbench's own checks
-with the same window as the first.
+To keep the simulation model small, every load is simulated nine times from the same seed. The first run
+has the top's routed netlist with all eight tiles in RTL and finds the window. Each of the other eight
+runs puts the routed tile netlist in one tile instance, keeps the other seven in RTL, and dumps the
+top's netlist and that instance over the window. Every run must pass the testbench's own checks with the
+same window as the first.
 
 One power session a load then reads the activity at the typical corner (ASAP7 TT, 0.70 V, 25 C, NLDM
 libraries of every threshold voltage, and the SRAM's typical view). It links the top over the tile's
 netlist with the hierarchy kept, reads the top's SPEF, reads the tile's SPEF once under each tile
-instance, and reads the eight dumps, each under its own instance. Every tile instance therefore
-carries the activity of its own place in the ring.
+instance, and reads the eight dumps, each under its own instance. Every tile instance therefore carries
+the activity of its own place in the ring.
 
-.. list-table:: Pins with activity of their own, every load (run F7, ``make power-ratio POWER_STAGE=final``)
+.. list-table:: Pins with activity of their own, every load (run F8, ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Level
      - Pins
      - Annotated from the dumps
    * - Top, own cells
-     - 27,586
+     - 26,284
      - 100%
    * - Each tile instance
-     - 81,784
+     - 79,459
      - 100%
    * - Whole array
-     - 681,858
+     - 661,956
      - 100%
 
-Of all drivers, 2,209 have no parasitics. They are the 2,119 outputs of the spare cells, which are left
-open, and 90 unused carry and sum outputs of adders.
+Of all drivers, 2,185 have no parasitics. They are the 2,119 outputs of the spare cells, which are left
+open, and 66 unused carry outputs of adders.
 
-The check fails when any level is below 95% annotated, when a tile instance is missing or has no dump
-of its own, when the corner is not the typical one, or when a ratio is over its limit.
+The check fails when any level is below 95% annotated, when a tile instance is missing or has no dump of
+its own, when the corner is not the typical one, or when a ratio is over its limit.
 
 Power by level
 --------------
 
 Clock power is that of the clock buffers and clock gates. Sequential power is that of the registers,
-including their clock pins. The three groups are dynamic power, and the leakage of all three is
-given apart.
+including their clock pins. The three groups are dynamic power, and the leakage of all three is given
+apart.
 
-.. list-table:: Standard-cell power by level and group, mW (run F7, ``make power-ratio POWER_STAGE=final``)
+.. list-table:: Standard-cell power by level and group, mW (run F8, ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Load
@@ -214,166 +303,288 @@ given apart.
      - Total
    * - Full
      - top, own cells
-     - 1.346
-     - 1.180
-     - 0.828
-     - 0.005
-     - 3.360
+     - 1.284
+     - 1.182
+     - 0.713
+     - 0.007
+     - 3.187
    * - Full
      - one tile (mean of eight)
-     - 1.246
-     - 2.548
-     - 3.894
+     - 1.120
+     - 2.554
+     - 3.807
      - 0.012
-     - 7.700
+     - 7.493
    * - Full
      - whole array
-     - 11.314
-     - 21.564
-     - 31.980
-     - 0.105
-     - 64.964
+     - 10.247
+     - 21.616
+     - 31.166
+     - 0.104
+     - 63.133
    * - Partial
      - top, own cells
-     - 1.340
-     - 1.185
-     - 0.845
-     - 0.005
-     - 3.376
+     - 1.278
+     - 1.187
+     - 0.725
+     - 0.007
+     - 3.198
    * - Partial
      - computing tile (mean of 0 and 1)
-     - 1.250
-     - 2.560
-     - 3.884
-     - 0.013
-     - 7.706
+     - 1.124
+     - 2.565
+     - 3.792
+     - 0.012
+     - 7.493
    * - Partial
      - forwarding tile (mean of 2 to 7)
-     - 0.737
-     - 0.550
-     - 0.367
-     - 0.015
-     - 1.669
+     - 0.565
+     - 0.485
+     - 0.272
+     - 0.014
+     - 1.337
    * - Partial
      - whole array
-     - 8.261
-     - 9.601
-     - 10.816
-     - 0.118
-     - 28.797
+     - 6.919
+     - 9.228
+     - 9.943
+     - 0.117
+     - 26.208
    * - Idle
      - top, own cells
-     - 0.631
+     - 0.538
      - 0.107
      - 0.000
-     - 0.006
-     - 0.745
+     - 0.008
+     - 0.653
    * - Idle
      - one tile (each of eight)
-     - 0.584
-     - 0.167
-     - 0.006
-     - 0.015
-     - 0.772
+     - 0.466
+     - 0.170
+     - 0.005
+     - 0.014
+     - 0.654
    * - Idle
      - whole array
-     - 5.301
-     - 1.446
-     - 0.048
-     - 0.125
-     - 6.920
+     - 4.264
+     - 1.463
+     - 0.036
+     - 0.123
+     - 5.886
 
-The whole-array rows are sums over the top and the eight instances, so their groups can differ from
-the total by 0.001 mW of rounding.
+The whole-array rows are sums over the top and the eight instances, so their groups can differ from the
+total by 0.001 mW of rounding.
 
-.. list-table:: Standard-cell power by instance, mW (run F7, ``make power-ratio POWER_STAGE=final``)
+.. list-table:: Change from run F7 to run F8 by level and group, mW (``make power-ratio POWER_STAGE=final`` in both)
+   :header-rows: 1
+
+   * - Load
+     - Level
+     - Clock
+     - Sequential
+     - Combinational
+     - Leakage
+     - Total
+   * - Full
+     - top, own cells
+     - -0.062
+     - +0.002
+     - -0.115
+     - +0.002
+     - -0.173
+   * - Full
+     - one tile (mean of eight)
+     - -0.126
+     - +0.006
+     - -0.087
+     - 0.000
+     - -0.207
+   * - Full
+     - whole array
+     - -1.067
+     - +0.051
+     - -0.814
+     - -0.001
+     - -1.831
+   * - Partial
+     - top, own cells
+     - -0.062
+     - +0.002
+     - -0.120
+     - +0.002
+     - -0.178
+   * - Partial
+     - computing tile (mean of 0 and 1)
+     - -0.126
+     - +0.005
+     - -0.092
+     - 0.000
+     - -0.213
+   * - Partial
+     - forwarding tile (mean of 2 to 7)
+     - -0.171
+     - -0.064
+     - -0.095
+     - 0.000
+     - -0.331
+   * - Partial
+     - whole array
+     - -1.342
+     - -0.373
+     - -0.873
+     - -0.002
+     - -2.589
+   * - Idle
+     - top, own cells
+     - -0.093
+     - -0.001
+     - 0.000
+     - +0.002
+     - -0.092
+   * - Idle
+     - one tile (each of eight)
+     - -0.118
+     - +0.002
+     - -0.001
+     - 0.000
+     - -0.118
+   * - Idle
+     - whole array
+     - -1.037
+     - +0.017
+     - -0.011
+     - -0.002
+     - -1.034
+
+Clock power falls at every level and load, because of the tiles' smaller trees. The top's combinational
+power falls with its hold buffers. A forwarding tile also draws less sequential power, since its
+sequencer's registers no longer see the clock.
+
+.. list-table:: Standard-cell power by instance, mW (``make power-ratio POWER_STAGE=final`` in runs F7 and F8)
    :header-rows: 1
 
    * - Instance
-     - Full
-     - Partial
-     - Idle
+     - Full, F7
+     - Full, F8
+     - Partial, F7
+     - Partial, F8
+     - Idle, F7
+     - Idle, F8
    * - top, own cells
      - 3.360
+     - 3.187
      - 3.376
+     - 3.198
      - 0.745
+     - 0.653
    * - ``u_tile_0``
      - 7.636
+     - 7.426
      - 7.665
+     - 7.451
      - 0.772
+     - 0.654
    * - ``u_tile_1``
      - 7.582
+     - 7.373
      - 7.747
+     - 7.535
      - 0.772
+     - 0.654
    * - ``u_tile_2``
      - 7.755
+     - 7.545
      - 1.654
+     - 1.319
      - 0.772
+     - 0.654
    * - ``u_tile_3``
      - 7.747
+     - 7.537
      - 1.722
+     - 1.389
      - 0.772
+     - 0.654
    * - ``u_tile_4``
      - 7.749
+     - 7.538
      - 1.654
+     - 1.319
      - 0.772
+     - 0.654
    * - ``u_tile_5``
      - 7.755
+     - 7.545
      - 1.655
+     - 1.321
      - 0.772
+     - 0.654
    * - ``u_tile_6``
      - 7.657
+     - 7.448
      - 1.655
+     - 1.320
      - 0.772
+     - 0.654
    * - ``u_tile_7``
      - 7.723
+     - 7.534
      - 1.671
+     - 1.356
      - 0.772
+     - 0.654
    * - whole array
      - 64.964
+     - 63.133
      - 28.797
+     - 26.208
      - 6.920
+     - 5.886
 
 The report of each load (``build/power/workload.power.rpt``, ``partial.power.rpt`` and
-``idle.power.rpt``) lists every instance, and every block of each instance with the part of its
-power in registers whose clock is stopped.
+``idle.power.rpt``) lists every instance, and every block of each instance with the part of its power in
+registers whose clock is stopped.
 
-At idle the clock trees take 5.30 of the array's 6.92 mW. Each tile's clock buffers and gates draw
-0.584 mW with every clock gate closed, and the top's draw 0.631 mW. Leakage is 1.8% of the
-standard-cell power at idle and less at the other loads, so the threshold mix barely moves the ratios.
+At idle the clock trees take 4.264 of the array's 5.886 mW. Each tile's clock buffers and gates draw
+0.466 mW with every clock gate closed, and the top's draw 0.538 mW. Leakage is 2.1% of the standard-cell
+power at idle and less at the other loads, so the threshold mix barely moves the ratios.
 
 Ratios against the limits
 -------------------------
 
-.. list-table:: Ratios of standard-cell power (run F7, ``make power-ratio POWER_STAGE=final``)
+.. list-table:: Ratios of standard-cell power (run F8, ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Ratio
      - Power (mW)
      - Measured
+     - Release 1.3 target
      - Limit
-     - Headroom (mW)
+     - Headroom to the limit (mW)
      - Result
    * - Idle to full load
-     - 6.920 / 64.964
+     - 5.886 / 63.133
+     - 9.3%
      - 10.7%
      - 15%
-     - 2.825
+     - 3.584
      - met
    * - Partial to full load
-     - 28.797 / 64.964
-     - 44.3%
+     - 26.208 / 63.133
+     - 41.5%
+     - 43.0%
      - 45%
-     - 0.437
+     - 2.202
      - met
 
 The headroom is the power that the load could add before it reaches its limit at the same full-load
-figure.
+figure. Partial load also stays below run F7's 28.797 mW and full load below its 64.964 mW, as the
+release's targets ask.
 
 Clock gating and threshold voltages
 -----------------------------------
 
-.. list-table:: Flops behind clock gates (run F7, ``scripts/gated_share.py``)
+.. list-table:: Flops behind clock gates (run F8, ``scripts/gated_share.py``)
    :header-rows: 1
 
    * - Level
@@ -381,22 +592,23 @@ Clock gating and threshold voltages
      - Share
      - Ungated
    * - Tile
-     - 4,572 of 4,685
+     - 4,559 of 4,673
      - 97.6%
-     - 113 on ``clk_core``
+     - 114 on ``clk_core``
    * - Top, own flops
-     - 1,557 of 1,663
+     - 1,553 of 1,659
      - 93.6%
      - 41 on ``clk_core``, 65 on ``clk_fab``
    * - Whole array
-     - 38,133 of 39,143
+     - 38,025 of 39,043
      - 97.4%
-     - 1,010
+     - 1,018
 
 The specification asks for at least 90% of flops behind clock gates. The spare flops have their clock
-pins tied and are left out of these counts.
+pins tied and are left out of these counts. Against run F7 each tile lost the FIFO's 12 flops, and its
+commit flag moved from behind the step clock's gate to the core clock.
 
-.. list-table:: Cells and area by threshold voltage (run F7, ``scripts/vt_share.py``)
+.. list-table:: Cells and area by threshold voltage (run F8, ``scripts/vt_share.py``)
    :header-rows: 1
 
    * - Level
@@ -407,39 +619,38 @@ pins tied and are left out of these counts.
      - LVT area
      - SLVT area
    * - Tile
-     - 16,782 (86.5%)
-     - 1,935 (10.0%)
-     - 687 (3.5%)
-     - 3,078.8 um² (91.6%)
-     - 233.2 um² (6.9%)
-     - 50.8 um² (1.5%)
+     - 16,312 (87.0%)
+     - 1,848 (9.9%)
+     - 585 (3.1%)
+     - 3,043.2 um² (91.7%)
+     - 229.4 um² (6.9%)
+     - 45.0 um² (1.4%)
    * - Top, own cells
-     - 6,807 (89.9%)
-     - 590 (7.8%)
-     - 174 (2.3%)
-     - 1,087.3 um² (91.7%)
-     - 84.4 um² (7.1%)
-     - 14.7 um² (1.2%)
+     - 5,997 (86.6%)
+     - 635 (9.2%)
+     - 293 (4.2%)
+     - 1,025.6 um² (89.6%)
+     - 93.9 um² (8.2%)
+     - 25.7 um² (2.2%)
    * - Whole array
-     - 141,063 (86.6%)
-     - 16,070 (9.9%)
-     - 5,670 (3.5%)
-     - 25,718.0 um² (91.6%)
-     - 1,949.8 um² (6.9%)
-     - 421.4 um² (1.5%)
+     - 136,493 (87.0%)
+     - 15,419 (9.8%)
+     - 4,973 (3.2%)
+     - 25,371.2 um² (91.6%)
+     - 1,929.0 um² (7.0%)
+     - 385.4 um² (1.4%)
 
-The tile holds 19,404 counted cells (3,362.8 um²), the top 7,571 of its own (1,186.4 um²) and the whole
-array 162,803 (28,089.2 um²).
+The tile holds 18,745 counted cells (3,317.5 um²), the top 6,925 of its own (1,145.2 um²) and the whole
+array 156,885 (27,685.6 um²), against 19,404, 7,571 and 162,803 in run F7.
 
-Counts leave out tap, fill and decap cells and include the spare cells. The SLVT limit is 28% of
-cells.
+Counts leave out tap, fill and decap cells and include the spare cells. The SLVT limit is 28% of cells.
 
 Spare cells
 -----------
 
 The spare cells are idle, with every input tied low and every output open, so they draw leakage alone.
 
-.. list-table:: Spare cells of run F7's final layouts (``make spares-tile``, ``make spares-top``)
+.. list-table:: Spare cells of run F8's final layouts (``make spares-tile``, ``make spares-top``)
    :header-rows: 1
 
    * - Level
@@ -459,79 +670,156 @@ The spare cells are idle, with every input tied low and every output open, so th
      - 405
      - 44.5
      - 39.5
-     - 47.7
+     - 47.6
    * - Array
      - 163
      - 2,445
-     - 268.6
+     - 268.5
      - 238
      -
 
-The array's spares leak 0.24 uW at TT, about 0.2% of the array's standard-cell leakage at full
-load, so they move neither ratio.
+The array's spares leak 0.24 uW at TT, about 0.2% of the array's standard-cell leakage at full load, so
+they move neither ratio.
 
 Forwarding tiles
 ----------------
 
-Tile 2 draws 1.654 mW forwarding, against 0.772 mW at idle, and a computing tile 7.706 mW. The table compares
-tile 2 in the partial and idle runs block by block. A block is named by the first part of its cells'
-names, and cells that layout or synthesis named without a block (clock buffers, port buffers and most
-logic gates) are counted apart.
+Tile 2 draws 1.319 mW forwarding, against 0.654 mW at idle, and a computing tile 7.493 mW. The table
+compares tile 2 in the partial and idle runs block by block, before and after. A block is named by the
+first part of its cells' names, and cells that layout or synthesis named without a block (clock buffers,
+port buffers, hold buffers and most logic gates) are counted apart.
 
-.. list-table:: Tile 2 forwarding against idle, uW (run F7, block table of ``partial.power.rpt`` and ``idle.power.rpt``)
+.. list-table:: Tile 2 forwarding and idle, uW (runs F7 and F8, block table of ``partial.power.rpt`` and ``idle.power.rpt``)
    :header-rows: 1
 
    * - Block
-     - Idle
-     - Forwarding
-     - Added
+     - Idle, F7
+     - Forwarding, F7
+     - Idle, F8
+     - Forwarding, F8
+     - Forwarding, change
    * - ``u_link_in``
      - 5.4
      - 221.7
-     - 216.3
+     - 5.4
+     - 202.7
+     - -19.0
    * - ``u_link_out``
      - 42.0
      - 120.0
-     - 78.0
+     - 42.0
+     - 122.4
+     - +2.4
    * - ``u_sequencer``
      - 3.6
      - 64.0
-     - 60.4
+     - 5.0
+     - 13.8
+     - -50.2
    * - ``u_config``
      - 64.2
      - 103.7
-     - 39.5
+     - 64.9
+     - 104.0
+     - +0.3
    * - ``u_local_store``
      - 60.8
      - 60.8
-     - 0
+     - 61.3
+     - 61.3
+     - +0.5
    * - six lanes
-     - 24.6
-     - 24.6
-     - 0
+     - 24.4
+     - 24.4
+     - 24.4
+     - 24.4
+     - 0.0
    * - ``u_readout``
      - 20.2
      - 20.2
-     - 0
-   * - clock buffers, port buffers and unnamed logic
+     - 20.2
+     - 20.2
+     - 0.0
+   * - cells without a block
      - 551.4
      - 1,038.9
-     - 487.5
+     - 430.9
+     - 770.6
+     - -268.3
    * - Tile
-     - 772.2
-     - 1,653.9
-     - 881.7
+     - 771.9
+     - 1,653.7
+     - 654.1
+     - 1,319.4
+     - -334.3
 
-The input FIFO, the output link and the port buffers are the forwarding itself. The local store and
-the lanes draw no more than at idle.
+The next table splits the cells without a block by kind, from the power session of the causes table.
+
+.. list-table:: Cells of tile 2 without a block, uW (power session on the inputs of ``make power-ratio POWER_STAGE=final``, runs F7 and F8)
+   :header-rows: 1
+
+   * - Kind
+     - Idle, F7
+     - Forwarding, F7
+     - Idle, F8
+     - Forwarding, F8
+     - Forwarding, change
+   * - clock buffers
+     - 529.1
+     - 659.7
+     - 410.6
+     - 493.6
+     - -166.1
+   * - logic gates
+     - 12.7
+     - 193.3
+     - 11.2
+     - 142.7
+     - -50.7
+   * - port buffers
+     - 0.0
+     - 65.4
+     - 0.0
+     - 87.0
+     - +21.6
+   * - hold buffers
+     - 0.1
+     - 63.5
+     - 0.0
+     - 0.2
+     - -63.3
+   * - repair buffers
+     - 6.6
+     - 43.9
+     - 6.1
+     - 37.5
+     - -6.4
+   * - clock gates
+     - 2.9
+     - 13.1
+     - 2.9
+     - 9.6
+     - -3.5
+   * - all
+     - 551.4
+     - 1,038.9
+     - 430.9
+     - 770.6
+     - -268.3
+
+The input FIFO, the output link and the port buffers are the forwarding itself. The sequencer no longer
+steps in forward mode, and its power fell from 64.0 to 13.8 uW. The local store and the lanes draw no
+more than at idle. Of what remains in the FIFO, about 80 uW a forwarding tile is in the data pins of its
+272 entry registers, which see every sample. Holding them still entry by entry would cost up to 272
+cells, so it was not done.
 
 SRAMs
 -----
 
-The six ``fakeregfile_128x64`` SRAMs have a typical view only, so every SRAM figure is an estimate.
-They are left out of the ratios, which count standard cells alone.
+The six ``fakeregfile_128x64`` SRAMs have a typical view only, so every SRAM figure is an estimate. They
+are left out of the ratios, which count standard cells alone.
 
-.. list-table:: SRAM power, six macros together (estimates, run F7)
+.. list-table:: SRAM power, six macros together (estimates, run F8)
    :header-rows: 1
 
    * - Figure
@@ -550,10 +838,10 @@ They are left out of the ratios, which count standard cells alone.
      - 12.00
      - ``make signoff``
    * - Added for IR drop, typical view over the sign-off's workload run
-     - 5.16
+     - 5.15
      - ``make signoff``
    * - Counted for IR drop in all
-     - 17.16
+     - 17.15
      - ``make signoff``
 
 At idle each SRAM draws only its leakage of 0.129 mW, because its clock gate opens only in cycles with
@@ -563,10 +851,10 @@ typical view gives over the sign-off's own workload run.
 IR drop
 -------
 
-The specification limits static IR drop to 3% per rail and shares it as 0.5% inside the tile and 2.5%
-at the top, because the two drops add. At 0.70 V these are 3.5 mV and 17.5 mV.
+The specification limits static IR drop to 3% per rail and shares it as 0.5% inside the tile and 2.5% at
+the top, because the two drops add. At 0.70 V these are 3.5 mV and 17.5 mV.
 
-.. list-table:: Static IR drop by level (run F7, ``make signoff``)
+.. list-table:: Static IR drop by level (run F8, ``make signoff``)
    :header-rows: 1
 
    * - Level
@@ -577,37 +865,40 @@ at the top, because the two drops add. At 0.70 V these are 3.5 mV and 17.5 mV.
      - Feed
    * - Tile
      - 0.5%
-     - 0.25% (1.73 mV)
-     - 0.24% (1.66 mV)
-     - 49%
+     - 0.28% (1.93 mV)
+     - 0.32% (2.21 mV)
+     - 63%
      - the tile's 42 M6 supply pins a rail, where the top's M7 straps land
    * - Top (estimate)
      - 2.5%
-     - 1.09% (7.63 mV)
-     - 0.86% (6.04 mV)
-     - 44%
+     - 1.09% (7.60 mV)
+     - 0.86% (6.05 mV)
+     - 43%
      - 96 points a rail on M9, from 24 VDD and 24 VSS bumps
    * - Sum
      - 3%
-     - 1.34% (9.36 mV)
-     - 1.10% (7.70 mV)
+     - 1.36% (9.53 mV)
+     - 1.18% (8.26 mV)
      - 45%
      -
 
-The tile's worst VDD drop is at a logic cell in its north-east quarter and its worst VSS drop at a port
-buffer on its east edge. The top's worst VDD drop lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0,
-both on the west edge.
+The tile's worst VDD drop is at a logic cell a little north of its centre, and its worst VSS drop at a
+leaf buffer of its clock tree in the south-east quarter. The tile's worse rail rose from 0.25% to 0.32%
+while its sign-off power fell from 5.822 to 5.638 mW. Its worst point is now a clock leaf buffer, and
+the leaves now drive up to 64 registers each, but the cause of the rise was not analysed. The top's
+worst VDD drop lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0, both on the west edge, as
+in run F7.
 
-The share used is the worse rail's drop over the level's share. The top's figures are estimates,
-because they rest on the SRAM's typical-only view.
+The share used is the worse rail's drop over the level's share. The top's figures are estimates, because
+they rest on the SRAM's typical-only view.
 
-Each analysis holds its feed points at the ideal supply. The top is fed from the SoC's bumps, 24 a
-rail in three rows of eight about 50 um apart, with the VSS rows offset from the VDD rows and a pair
-over the ingress SRAMs. Each bump feeds the four crossings of its rail's M8 and M9 straps under its 16 um
-pad, and the top's sign-off configuration lists the 96 points of each rail. The drop in your package
-and bumps comes on top of these figures.
+Each analysis holds its feed points at the ideal supply. The top is fed from the SoC's bumps, 24 a rail
+in three rows of eight about 50 um apart, with the VSS rows offset from the VDD rows and a pair over the
+ingress SRAMs. Each bump feeds the four crossings of its rail's M8 and M9 straps under its 16 um pad,
+and the top's sign-off configuration lists the 96 points of each rail. The drop in your package and
+bumps comes on top of these figures.
 
-.. list-table:: Power that each IR-drop analysis counts (run F7, ``make signoff``)
+.. list-table:: Power that each IR-drop analysis counts (run F8, ``make signoff``)
    :header-rows: 1
 
    * - Level
@@ -615,41 +906,40 @@ and bumps comes on top of these figures.
      - mW
    * - Tile
      - standard cells, from the tile's own sign-off workload run
-     - 5.822
+     - 5.638
    * - Top
      - own standard cells, from the top's sign-off workload run
-     - 2.64
+     - 2.49
    * - Top
-     - eight tiles at 5.822 mW each
-     - 46.58
+     - eight tiles at 5.638 mW each
+     - 45.10
    * - Top
      - six SRAMs, estimate
-     - 17.16
+     - 17.15
    * - Top
      - total
-     - 66.38
+     - 64.75
 
-Note that the tile's 5.822 mW averages its power over the 7,629 ns of the sign-off's whole workload
-run, of which the full-load window is 382 ns, so it lies below the 7.58 to 7.76 mW that a tile draws
-in that window. If every current grew by the ratio of 7.76 to 5.822, the drops would be about 0.33% in
-the tile and 1.45% at the top, still inside their shares. That is an estimate, not a measured figure.
+Note that the tile's 5.638 mW averages its power over the 7,629 ns of the sign-off's whole workload run,
+of which the full-load window is 382 ns, so it lies below the 7.37 to 7.55 mW that a tile draws in that
+window. If every current grew by the ratio of 7.55 to 5.638, the drops would be about 0.42% in the tile
+and 1.45% at the top, still inside their shares. That is an estimate, not a measured figure.
 
 Earlier releases
 ----------------
 
-Release 1.0 (run F2, commit 729c2d5) and release 1.1 (run F4) shared the tile. The release 1.1 ECO
-added 0.144 mW to the top's own cells at full load and left every tile instance within 0.001 mW, so
-the partial-load ratio went from 43.6% to 43.7%. Before commit 729c2d5, partial load read 49.3% of full
-load, because the stream toggled the data pins of the local store's word flops and of the lanes'
-operand flops behind stopped clocks. That commit holds those inputs still outside a write or in
-forward mode, and clocks the counts' upper bits only on a carry.
+Release 1.2 (run F7, commit e73b486) read 44.3% of full load at partial load and 10.7% at idle. Release
+1.1 (run F4, commit cd2ecf1) read 43.7%, and release 1.0 (run F2, commit 729c2d5) 43.6%. The two shared
+the tile, and the release 1.1 ECO added 0.144 mW to the top's own cells at full load. Before commit
+729c2d5, partial load read 49.3% of full load, because the stream toggled the data pins of the local
+store's word flops and of the lanes' operand flops behind stopped clocks.
 
 Regenerating the figures
 ------------------------
 
-Run these from the project's root on a routed build. ``make power-ratio`` took under 5 minutes with 8
-threads in run F7 and writes its reports under ``build/power``. ``make signoff`` runs it, and the
-gating and threshold scripts on the whole array, and writes their logs to ``build/own_checks/power.log``,
+Run these from the project's root on a routed build. ``make power-ratio`` took about 4 minutes with 8
+threads in run F8 and writes its reports under ``build/power``. ``make signoff`` runs it, and the gating
+and threshold scripts on the whole array, and writes their logs to ``build/own_checks/power.log``,
 ``gated.log`` and ``vt.log``.
 
 .. list-table::
@@ -660,6 +950,9 @@ gating and threshold scripts on the whole array, and writes their logs to ``buil
    * - Power runs, pins annotated, power by level and instance, ratios, tile 2 by block, SRAM power
        from the typical view
      - ``make power-ratio POWER_STAGE=final NUM_THREADS=8``
+   * - Change by cause, cells of tile 2 without a block
+     - a power session with the inputs of ``make power-ratio POWER_STAGE=final`` that lists the power of
+       every cell, summed by instance and cell name, on each release's build
    * - Flops behind clock gates, tile
      - ``python3 scripts/gated_share.py build/firebrat_tile/final.v LIBS``
    * - Flops behind clock gates, top's own and whole array
