@@ -581,8 +581,7 @@ back to its cause on run F7's build or sources. Release run F8 (commit 8c61688) 
        port BUFx4 to ``u_link_in``'s entry lies within about 2 ps of the margin, so the count follows
        where the tree puts the eight entry gates against the tile's mean: none on run F5's placement
        (trial L10), 47 on F7's with the leaves of R1 (trial L9). 12 of F7's 61 were padding on the global routes,
-       which the tile's hold repair no longer adds, and one delay cell now does what several BUFx2
-       did. The count still depends on placement.
+       which the tile's hold repair no longer adds. The count still depends on placement.
      - run F8: no hold buffer behind ``in_*`` (cell breakdown), tile sign-off hold +5.4 ps at FF.
        Trial L10 on run F5's placement
    * - R6

@@ -592,7 +592,7 @@ Size
 The requirements estimate about 23,000 cells per tile as placed and about 12,000 of the top's own.
 With ``LANES`` = 4 the placed tile had 14,337 cells (run P1), so ``LANES`` = 6, the nearest to the
 estimate, is built. Routed, the six-lane tile has 18,745 cells (run F8), 255 of them spare cells, still
-below the estimate, and nothing is added to reach it. The top's own logic synthesizes to 4,677 cells and
+below the estimate, and nothing is added to reach it. The top's own logic synthesizes to 4,663 cells and
 has 6,925 routed (run F8), 405 of them spare cells, against an estimate of 12,000, because its SRAM
 regions need little control. In release 1.0 it had 10,688, most of the difference being the buffers that
 the router's noise cures added on nets into or over the tiles and SRAMs. The table above comes from a
