@@ -66,3 +66,24 @@ $(foreach run,$(POWER_RUNS),$(eval $(call power_run_template,$(run))))
 power-ratio: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.rpt)
 	python3 scripts/power_ratio.py --full $(POWER_DIR)/workload.power.rpt --partial $(POWER_DIR)/partial.power.rpt \
 	  --idle $(POWER_DIR)/idle.power.rpt
+
+# List every cell's power in each run of a build whose power ratios are made, without rebuilding anything
+# The sessions read the same netlists, parasitics and dumps as the reports.
+.PHONY: power-cells power-causes
+power-cells:
+	@$(foreach run,$(POWER_RUNS),grep -qx "netlists $(POWER_NETLIST_$(TOP)) $(POWER_NETLIST_$(TILE))" $(POWER_DIR)/$(run).power.rpt || \
+	  { echo "power: no $(run) report of these netlists in $(POWER_DIR), so make power-ratio POWER_STAGE=$(POWER_STAGE) first"; exit 1; };)
+	@$(foreach run,$(POWER_RUNS),echo "power: cells of run $(run)" && \
+	  $(POWER_SESSION) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) SRAM=$(SRAM) \
+	  TOP_NETLIST=$(POWER_NETLIST_$(TOP)) TILE_NETLIST=$(POWER_NETLIST_$(TILE)) \
+	  TOP_SPEF=$(POWER_SPEF_$(TOP)) TILE_SPEF=$(POWER_SPEF_$(TILE)) RUN=$(run) \
+	  ACTIVITY_INFO=$(POWER_DIR)/$(run).activity.txt POWER_REPORT=$(POWER_DIR)/$(run).cells.rpt \
+	  CELL_LIST=$(POWER_DIR)/$(run).cells.txt $(LAYOUT_RUN) flow/power_ratio.tcl > $(POWER_DIR)/$(run).cells.log 2>&1 \
+	  || { tail -30 $(POWER_DIR)/$(run).cells.log; exit 1; };)
+
+# Split the change of power from an earlier build by cause: make power-causes POWER_BASE=OTHER_BUILD
+POWER_BASE ?=
+power-causes:
+	@test -n "$(POWER_BASE)" || { echo "power: name the earlier build with POWER_BASE"; exit 1; }
+	python3 scripts/power_causes.py --base $(POWER_BASE)/power --base-tile $(POWER_BASE)/$(TILE)/final.v \
+	  --new $(POWER_DIR) --new-tile $(POWER_NETLIST_$(TILE)) --computing u_tile_0 u_tile_1

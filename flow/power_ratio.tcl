@@ -87,6 +87,10 @@ foreach level $levels {
   }
 }
 array set block_power {}
+if {[info exists ::env(CELL_LIST)]} {
+  set cell_list [open $::env(CELL_LIST) w]
+  puts $cell_list "cells of run $::env(RUN): level, group, library cell, name, total power (W)"
+}
 foreach instance [get_cells -hier -filter "is_hierarchical == 0" *] {
   set library_cell [get_lib_cells -quiet -of_objects $instance]
   if {$library_cell eq ""} {
@@ -116,6 +120,9 @@ foreach instance [get_cells -hier -filter "is_hierarchical == 0" *] {
       set group sequential
     }
   }
+  if {[info exists cell_list]} {
+    puts $cell_list [format "%s %s %s %s %.6e" $level $group [get_name $library_cell] [get_full_name $instance] $total]
+  }
   if {$group eq "macro"} {
     set level_power($level,macro) [expr {$level_power($level,macro) + $total}]
     continue
@@ -141,6 +148,11 @@ foreach instance [get_cells -hier -filter "is_hierarchical == 0" *] {
   set block_power($level,$block,$group) [expr {$block_power($level,$block,$group) + $internal + $switching}]
   set block_power($level,$block,leakage) [expr {$block_power($level,$block,leakage) + $leakage}]
   set block_power($level,$block,total) [expr {$block_power($level,$block,total) + $total}]
+}
+
+if {[info exists cell_list]} {
+  close $cell_list
+  puts "power: cells listed in $::env(CELL_LIST)"
 }
 
 # Count the pins with and without activity of their own in each level

@@ -151,6 +151,12 @@ ci-bad-inputs: ci-eco-frozen ci-eco-unchanged
 	    > $(CI_OUT)/plan_bad.log 2>&1; then \
 	  cat $(CI_OUT)/plan_bad.log; echo "ci: the repeater plan passed a bad input"; exit 1; fi
 	@grep -q "declares 3 nets, 2 read" $(CI_OUT)/plan_bad.log || { cat $(CI_OUT)/plan_bad.log; echo "ci: wrong reason"; exit 1; }
+	@echo "ci: power split by cause with a cell list cut off inside a line, which must fail"
+	@if python3 scripts/power_causes.py --base tests/cases/power_causes_bad/base --base-tile tests/cases/power_causes_bad/tile.v \
+	    --new tests/cases/power_causes_bad/new --new-tile tests/cases/power_causes_bad/tile.v --computing u_tile_0 u_tile_1 \
+	    > $(CI_OUT)/causes_bad.log 2>&1; then \
+	  cat $(CI_OUT)/causes_bad.log; echo "ci: the power split passed a bad input"; exit 1; fi
+	@grep -q "partial.cells.txt line 5 is not level" $(CI_OUT)/causes_bad.log || { cat $(CI_OUT)/causes_bad.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: the broken inputs failed as they should"
 
 ci: ci-signoff ci-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
