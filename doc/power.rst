@@ -101,16 +101,17 @@ work at its cause. These of its changes move power:
 Partial load fell from 44.3% to 41.5% of full load, so its headroom to the limit grew from 0.7 to 3.5
 points. It lies 0.939 mW below the release's 43.0%, and idle lies 0.869 mW below its 10.7%.
 
-The next table splits the change by the cells that carry it. Its figures come from a power session that
-reads the same netlists, parasitics and activity as ``make power-ratio POWER_STAGE=final``, in run F7's
-and run F8's clones, lists every cell's power, and sums the cells by instance and name. Clock buffers
-are the cells named ``clkbuf*`` and ``clock_small*``, hold buffers ``hold*`` and port buffers
-``port_buffer_*``. Registers and logic are all other cells of a tile, the sequencer's clock gates
-included. The ratio column gives how far the partial-load ratio would move from run F7's 44.33% if that
-change alone were made, and the trial column names the trial of release 1.3 that first showed the change
-on its own.
+The next table splits the change by the cells that carry it. ``make power-cells`` lists every cell's
+power in each power run of a built array, from the same netlists, parasitics and activity as
+``make power-ratio POWER_STAGE=final``, and ``make power-causes POWER_BASE=DIR`` sums the cells of this
+build and of the earlier one by level and kind and prints the change. Clock buffers and gates are the
+cells whose every output is a clock, hold buffers the cells named ``hold*``, and port buffers those named
+``port_buffer_*``, split by the tile netlist into those behind an input and those ahead of an output.
+Registers and logic are all other cells. The ratio column gives how far the partial-load ratio would
+move from run F7's 44.33% if that change alone were made, and the trial column names the trial of
+release 1.3 that first showed the change on its own.
 
-.. list-table:: Change from run F7 to run F8 by cause, mW at TT (power session on the inputs of ``make power-ratio POWER_STAGE=final``)
+.. list-table:: Change from run F7 to run F8 by cause, mW at TT (``make power-cells`` in both builds, then ``make power-causes POWER_STAGE=final POWER_BASE=`` F7's build in F8's)
    :header-rows: 1
 
    * - Change
@@ -120,17 +121,17 @@ on its own.
      - Ratio, points
      - Trial
    * - Clock buffers and gates of the eight tiles, 335 to 206 buffers a tile
-     - -1.007
-     - -1.268
+     - -1.008
+     - -1.283
      - -0.948
-     - -1.29
+     - -1.31
      - L5
    * - Hold buffers of the eight tiles, 330 to 51 a tile
      - -0.530
      - -0.514
      - 0.000
      - -0.43
-     - L7, I2
+     - L7
    * - Input port buffers of the eight tiles, which now drive the link's entry registers
      - +0.232
      - +0.240
@@ -150,10 +151,10 @@ on its own.
      - -0.03
      - L9
    * - Registers and logic of tiles 2 to 7
-     - -0.211
-     - -0.740
+     - -0.210
+     - -0.725
      - +0.005
-     - -1.00
+     - -0.98
      - R-a, R-b
    * - Registers and logic of tiles 0 and 1
      - -0.071
@@ -163,7 +164,7 @@ on its own.
      - R-a, R-b
    * - The top's other cells
      - -0.053
-     - -0.051
+     - -0.052
      - -0.092
      - -0.04
      -
@@ -188,8 +189,8 @@ the 380 buffers that it placed at the top's global route. Hold repair now buffer
 the margin. In the tile it aims 3 ps past the 6 ps margin, because the router's estimates read hold up
 to 3 ps better than sign-off's extraction. At the clock tree stage it may take the delay cells HB1 to
 HB4, of which one does the work of several BUFx2, while the port buffers keep their size. Trial L7 took
-the tile from 266 to 151 hold buffers after the new tree, trial I2 from 120 to 90 with the delay cells,
-and trials M1 and M4 took the top from 957 to 597 and 271. Run F8 holds 51 in each tile and 280 at the
+the tile from 266 to 151 hold buffers after the new tree, and trials M1 and M4 took the top from 957 to
+597 and 271. In the tile the delay cells saved no cell (trial I2 against I1, 91 to 90 hold cells). Run F8 holds 51 in each tile and 280 at the
 top.
 
 Where the link inputs' hold buffers are gone, each input's BUFx4 port buffer drives the eight entry
@@ -753,9 +754,11 @@ port buffers, hold buffers and most logic gates) are counted apart.
      - 1,319.4
      - -334.3
 
-The next table splits the cells without a block by kind, from the power session of the causes table.
+The next table splits the cells without a block by kind. It sums tile 2's cells in the cell lists that
+``make power-cells`` writes (``build/power/partial.cells.txt`` and ``idle.cells.txt``) by their names
+and by the cells' clock group.
 
-.. list-table:: Cells of tile 2 without a block, uW (power session on the inputs of ``make power-ratio POWER_STAGE=final``, runs F7 and F8)
+.. list-table:: Cells of tile 2 without a block, uW (``make power-cells`` in runs F7 and F8)
    :header-rows: 1
 
    * - Kind
@@ -951,8 +954,8 @@ and threshold scripts on the whole array, and writes their logs to ``build/own_c
        from the typical view
      - ``make power-ratio POWER_STAGE=final NUM_THREADS=8``
    * - Change by cause, cells of tile 2 without a block
-     - a power session with the inputs of ``make power-ratio POWER_STAGE=final`` that lists the power of
-       every cell, summed by instance and cell name, on each release's build
+     - ``make power-cells POWER_STAGE=final`` in each build, then ``make power-causes POWER_STAGE=final
+       POWER_BASE=`` the earlier build; tile 2's cells summed by name from the cell lists
    * - Flops behind clock gates, tile
      - ``python3 scripts/gated_share.py build/firebrat_tile/final.v LIBS``
    * - Flops behind clock gates, top's own and whole array
