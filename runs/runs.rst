@@ -14,6 +14,11 @@ folded sources with the change that its record names. Their figures are the flow
 (or, where a round stopped at global route, the clock stage's), and their cells are counted without
 taps, endcaps, fill and macros. These rounds kept no cell area figure. Runs F5 and F7 are whole
 ``make signoff`` runs of release 1.2, F7 the release run.
+Rows L1 to L10 are the release 1.3 rounds of the tile from the clock tree to GDS on a saved placement,
+rows M1 to M4 those of the top, and rows I1 and I3 integration builds of both levels from clean clones
+(``release_1_3.rst``). Their figures are the flow's own final report, with the spare cells among the
+cells, except where a row names the sign-off. Their overflow, router DRC and area were not kept, and a
+blank cell means the figure was not recorded. Run F8 is the release 1.3 run.
 
 .. list-table::
    :header-rows: 1
@@ -667,3 +672,223 @@ taps, endcaps, fill and macros. These rounds kept no cell area figure. Runs F5 a
      - 1,186
      - 7,571
      - ``release_1_2.rst``
+   * - L1
+     - tile
+     - GDS
+     - +9.8
+     - 0
+     - +11.2
+     - 
+     - 
+     - 
+     - 19,191
+     - ``release_1_3.rst``
+   * - L2
+     - tile
+     - GDS
+     - +8.0
+     - 0
+     - +10.5
+     - 
+     - 
+     - 
+     - 19,213
+     - ``release_1_3.rst``
+   * - L3
+     - tile
+     - GDS
+     - +26.9
+     - 0
+     - +5.2
+     - 
+     - 
+     - 
+     - 19,016
+     - ``release_1_3.rst``
+   * - L4
+     - tile
+     - GDS
+     - +8.1
+     - 0
+     - +6.2
+     - 
+     - 
+     - 
+     - 19,182
+     - ``release_1_3.rst``
+   * - L5
+     - tile
+     - GDS
+     - +24.4
+     - 0
+     - +9.9
+     - 
+     - 
+     - 
+     - 19,134
+     - ``release_1_3.rst``
+   * - L6
+     - tile
+     - GDS, sign-off slack and electrical
+     - +32.2
+     - 0
+     - +3.3
+     - 
+     - 
+     - 
+     - 19,007
+     - ``release_1_3.rst``
+   * - L7
+     - tile
+     - GDS
+     - +14.4
+     - 0
+     - +8.0
+     - 
+     - 
+     - 
+     - 19,019
+     - ``release_1_3.rst``
+   * - L8
+     - tile
+     - GDS
+     - +34.7
+     - 0
+     - +4.9
+     - 
+     - 
+     - 
+     - 19,063
+     - ``release_1_3.rst``
+   * - L9
+     - tile
+     - GDS, whole tile sign-off
+     - +46.3
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 
+     - 19,104
+     - ``release_1_3.rst``
+   * - L10
+     - tile
+     - GDS
+     - +16.6
+     - 0
+     - +8.1
+     - 
+     - 
+     - 
+     - 18,866
+     - ``release_1_3.rst``
+   * - M1
+     - top
+     - GDS
+     - +61.6
+     - 0
+     - +11.2
+     - 
+     - 0
+     - 
+     - 7,211
+     - ``release_1_3.rst``
+   * - M2
+     - top
+     - GDS
+     - 
+     - 
+     - +6.7
+     - 
+     - 
+     - 
+     - 7,186
+     - ``release_1_3.rst``
+   * - M3
+     - top
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,873
+     - ``release_1_3.rst``
+   * - M4
+     - top
+     - GDS, sign-off slack, electrical, clocks and DRC
+     - +53.4
+     - 0
+     - +6.6
+     - 
+     - 0
+     - 
+     - 6,883
+     - ``release_1_3.rst``
+   * - I1
+     - tile
+     - GDS
+     - +21.9
+     - 0
+     - +8.3
+     - 
+     - 
+     - 
+     - 18,975
+     - ``release_1_3.rst``
+   * - I1
+     - top
+     - GDS, flat check
+     - +31.7
+     - 0
+     - −2.4
+     - 
+     - 
+     - 
+     - 7,132
+     - ``release_1_3.rst``
+   * - I3
+     - tile
+     - GDS, sign-off slack, electrical and clocks
+     - +42.6
+     - 0
+     - +5.4
+     - 
+     - 
+     - 
+     - 18,745
+     - ``release_1_3.rst``
+   * - I3
+     - top
+     - GDS, sign-off slack, electrical and clocks
+     - +79.2
+     - 0
+     - +3.2
+     - 
+     - 
+     - 
+     - 6,925
+     - ``release_1_3.rst``
+   * - F8
+     - tile
+     - GDS, SIGNOFF PASS
+     - +42.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,318
+     - 18,745
+     - ``release_1_3.rst``
+   * - F8
+     - top
+     - GDS, SIGNOFF PASS
+     - +79.2
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 1,145
+     - 6,925
+     - ``release_1_3.rst``
