@@ -8,61 +8,86 @@ place ``firebrat`` four times. Both levels are delivered, because the top's netl
 and the top's views are built on the tile's. What the block does at its ports and registers is given
 in the interface specification.
 
-You receive release 1.2. Both levels were implemented again from synthesis on the release 1.1
-functions. Ports, outlines, macro places and functions are those of release 1.1, so your RTL and
-verification need no change. What you see change is the place of most pins, a buffer at every input
-pin, spare cells for metal-only changes, the clock figures and the tile's views. Release run F7, one
-``make signoff NUM_THREADS=8`` on a clean clone of commit e73b486, rebuilt both levels to GDS and
-gave SIGNOFF PASS at ``firebrat_tile`` and at ``firebrat``, and every check of the project's own
-passed on the routed databases. The design is signed off. One requirement is met only in part and
-stays open (see Known limits).
+You receive release 1.3, which recovers power and area on release 1.2. The tile's link FIFO and
+sequencer drop registers and clock pulses that did no work, the tile's clock tree needs fewer
+buffers, and hold repair at both levels pads only the paths that need it, with the library's delay
+cells where one does the work of several buffers. Function, ports, outlines and macro places are those
+of release 1.2, so your RTL and verification need no change, and the unchanged testbench passes on the
+new RTL. What you see change is the place of many pins along their edges, a later clock arrival at the
+tiles and at the top's registers, fewer cells, the tile's output drivers and views, and lower power.
+Release run F8, one ``make signoff NUM_THREADS=8`` on a clean clone of commit 8c61688, rebuilt both
+levels to GDS and gave SIGNOFF PASS at ``firebrat_tile`` and at ``firebrat``, and every check of the
+project's own passed on the routed databases. The design is signed off. One requirement is met only in
+part and stays open (see Known limits).
 
-Measured figures name their source in parentheses. (F7) is release run F7 in the table of runs, read
-from its build and reports. (F4) is run F4, which built release 1.1.
+Measured figures name their source in parentheses. (F8) is release run F8, read from its build and
+reports. (F7) is run F7, which built release 1.2.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1
      - Release 1.2
+     - Release 1.3
      - What you do
-   * - Pins
-     - release 1.0's places
-     - most pins moved along their edges, the register port onto a 90 um stretch below the south
-       strip's west end (see Outline and pins)
-     - take the places from the delivered LEF
-   * - Top port budgets
-     - the specification's
+   * - Function, ports, outlines, macro places, top port budgets
+     - as the specifications give them
      - unchanged
      - nothing
-   * - Input ports
-     - a buffer where the port met logic, placed wherever placement put it
-     - every input port other than the two clocks drives one buffer placed beside its pin
-     - nothing, each pin loads one buffer input
-   * - Tile port budgets and loads
-     - 0 and 70% of the period, 10 fF on each output
-     - derived from the routed release 1.1 array, with the loads of the routed 1.2 array
-     - nothing, they reach you only through the tile's views
-   * - Spare cells
-     - none
-     - 163 clusters of 15 cells (27 at the top, 17 in each tile)
-     - use them for metal-only changes (see Spare cells)
-   * - Router noise cures
-     - on, one buffer on each of 2,848 nets into or over the tiles and SRAMs
-     - off, and no crosstalk check has been run
-     - run a noise analysis on the flat layout (see Crosstalk)
+   * - Pins
+     - run F7's places
+     - same edges, layers and bands, but 221 of the top's 262 signal pins moved along their edges, by
+       up to 74.7 um inside the register port's stretch, and 80 of the tile's 157, all on its south
+       edge, by up to 35.5 um (see Outline and pins)
+     - take the places from the delivered LEF
+   * - Tile outputs
+     - a BUFx6f behind every output
+     - a buffer of its own behind every output, a BUFx4 on ``out_data``, ``out_valid``, ``in_credit``
+       and ``scan_out``, and a BUFx6f only on ``cfg_rdata`` and ``sts_busy``, whose nets run to the
+       bridge in the south strip
+     - nothing, they drive only nets inside the top
+   * - Tile views
+     - ``clk_core`` pin 8.09 fF, ``scan_en`` pin 2.48 fF, clock-tree arcs 157.2 to 249.9 ps at SS
+       (F7)
+     - same pin names and directions, ``clk_core`` pin 4.67 fF, ``scan_en`` pin 5.37 fF, clock-tree
+       arcs 136.5 to 236.7 ps at SS (F8)
+     - nothing, the top's views already read them
+   * - Top views
+     - ``clk_core`` pin 6.14 fF, ``clk_fab`` pin 4.91 fF, clock-tree arcs 309.1 to 448.7 ps on
+       ``clk_core`` and 346.8 to 469.7 ps on ``clk_fab`` at SS (F7)
+     - same pin names, directions, layers, supply pins and obstructions. ``clk_core`` pin 10.97 fF,
+       with a longer wire to its root buffer, and ``clk_fab`` pin 6.35 fF. Clock-tree arcs 335.0 to
+       489.2 ps on ``clk_core`` and 294.3 to 433.2 ps on ``clk_fab`` at SS. ``reg_rdata[13]`` takes at
+       most 46.1 fF of load, like ``reg_rdata[6]`` (F8)
+     - drive the clock pins for their new loads, and balance to the new arcs
    * - Clock
-     - tree of release 1.0 with the ECO's buffers
-     - new tree, SRAM write clocks about 45 ps ahead of the registers at FF
-     - balance to the new insertion delay (see Clocks)
-   * - Register block
-     - placed freely, most of its flops in the west column
-     - held in a region over the south strip
+     - tile pins 165.0 to 192.4 ps, the top's registers 371.6 ps on average, flat insertion up to
+       430.1 ps at SS, skew 69.3 ps (F7)
+     - tile pins 224.1 to 249.8 ps, the top's registers 420.5 ps on average, flat insertion up to
+       470.8 ps at SS, skew 67.1 ps (F8)
+     - balance to the new insertion delay, and clock your port flops to the new arrivals (see Clocks
+       and Port budgets)
+   * - Hold repair cells
+     - BUFx2 and BUFx4 buffers, 957 at the top and 330 in each tile (F7)
+     - 280 at the top and 51 in each tile, of which 245 and 40 are the library's delay cells
+       ``HB1xp67`` to ``HB4xp67`` (RVT) (F8)
+     - keep them through any netlist change, since each pads a hold path
+   * - Cells, spare cells included
+     - tile 19,404, top's own 7,571 (F7)
+     - tile 18,745, top's own 6,925 (F8)
      - nothing
+   * - Scan chains
+     - chains 0 to 15 of 2,342 and 2,343 flops, chain 16 of 1,024 (F7)
+     - chains 0 to 15 of 2,336 and 2,337 flops, chain 16 of 1,020, the top's polarities unchanged,
+       each of the tile's four chains of the opposite polarity (F8)
+     - take lengths and polarities from the delivered netlists (see Scan)
+   * - Standard-cell power at TT
+     - full load 64.964 mW, idle 10.7%, partial load 44.3% (F7)
+     - full load 63.133 mW, idle 9.3%, partial load 41.5% (F8)
+     - nothing (see Power)
 
 Hand-off views
 --------------
@@ -126,7 +151,7 @@ The check lists each miss, and it fails when a view is missing or a comparison c
 the delivery before you use the views. ``make handoff-check-cases`` runs the check on broken copies of
 the views, each of which must fail it.
 
-.. list-table:: Intake check of the release 1.2 views (F7)
+.. list-table:: Intake check of the release 1.3 views (F8)
    :header-rows: 1
 
    * - Item
@@ -154,19 +179,19 @@ the views, each of which must fail it.
      - 1,042, none off by more than 5 ps
      - 620, none off by more than 5 ps
    * - Worst view against netlist difference
-     - 1.54 ps at SS (``scan_out[15]``), 1.14 ps at FF
-     - 1.71 ps at SS (``sts_busy``), 1.52 ps at FF
+     - 2.38 ps at SS (``scan_out[9]``), 2.44 ps at FF
+     - 0.79 ps at SS (``sts_busy``), 0.74 ps at FF
    * - Verdict
      - PASS
      - PASS
 
-The figures above come from ``make handoff handoff-check`` on run F7's build, after its sign-off.
-``make handoff-check-cases`` then failed the check on each of its 8 broken copies, as it must (F7).
+The figures above come from ``make handoff handoff-check`` on run F8's build, after its sign-off.
+``make handoff-check-cases`` then failed the check on each of its 8 broken copies, as it must (F8).
 
 Outline and pins
 ----------------
 
-Both outlines are frozen with the RTL and are those of release 1.1.
+Both outlines are frozen with the RTL and are unchanged since release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +221,7 @@ south edge holds the register block, the configuration bridge and the reset sync
 specification gives the reasons in its section Floorplan. The tiles in a row stand 85.584 um apart,
 which leaves channels of 9.984 um between them.
 
-.. list-table:: Macros inside the top, lower left corners (F7, as in release 1.1)
+.. list-table:: Macros inside the top, lower left corners (F8, as in releases 1.1 and 1.2)
    :header-rows: 1
 
    * - Instances
@@ -224,7 +249,7 @@ which leaves channels of 9.984 um between them.
      - 5.024, 31.360
      - 57.024
 
-.. list-table:: Top pins, pin centres (F7)
+.. list-table:: Top pins, pin centres (F8)
    :header-rows: 1
 
    * - Pins
@@ -234,15 +259,15 @@ which leaves channels of 9.984 um between them.
    * - ``ing_valid``, ``ing_addr[8:0]``, ``ing_data[63:0]``
      - west
      - M4
-     - y from 108.4 to 135.5, beside the ingress SRAMs and tile 0
+     - y from 105.3 to 137.1, beside the ingress SRAMs and tile 0
    * - ``egr_data[63:0]``
      - west
      - M4
-     - y from 54.7 to 68.2, beside the egress SRAMs and tile 7
+     - y from 54.9 to 68.4, beside the egress SRAMs and tile 7
    * - ``egr_valid``, ``egr_last``
      - west
      - M4
-     - y 27.900 and 28.092, below the egress SRAMs
+     - y 34.620 and 34.908, below the egress SRAMs
    * - ``clk_core``
      - south
      - M5
@@ -250,7 +275,7 @@ which leaves channels of 9.984 um between them.
    * - ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
      - south
      - M5
-     - x from 32.7 to 33.9
+     - x from 38.3 to 38.5
    * - ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_err``,
        ``reg_rdata[31:0]``, ``reg_irq``
      - south
@@ -259,7 +284,7 @@ which leaves channels of 9.984 um between them.
    * - ``scan_en``
      - south
      - M5
-     - x 59.196
+     - x 59.580
    * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - south
      - M5
@@ -274,7 +299,7 @@ The top's floorplan fixes the edge of each pin, the height band of the ingress a
 ``clk_core``. The pin placer chooses the rest, and those places can move between layouts. Take exact
 places from the delivered LEF.
 
-.. list-table:: Top pins moved since release 1.1 (F4's release 1.1 top against F7)
+.. list-table:: Top pins moved since release 1.2 (F7 against F8)
    :header-rows: 1
 
    * - Pins
@@ -282,39 +307,39 @@ places from the delivered LEF.
      - Largest move (um)
      - Where they are now
    * - ``reg_`` (81)
-     - all
-     - 74.3, 29.5 on average
-     - x 55.1 to 144.9, from x 27.2 to 218.6
+     - 68
+     - 74.7, 9.4 on average
+     - x 55.1 to 144.9, the same stretch
    * - ``egr_valid``, ``egr_last``
      - both
-     - 62.2
-     - below the egress SRAMs, from beside their north end (y 89.2 and 90.1)
+     - 6.8
+     - y 34.620 and 34.908, still below the egress SRAMs
    * - ``egr_data`` (64)
-     - 58
-     - 1.2
+     - 55
+     - 0.6
      - the same band
    * - ``ing_`` (74)
-     - all
-     - 10.8
-     - y 108.4 to 135.5, from 109.9 to 137.3
+     - 73
+     - 14.5
+     - y 105.3 to 137.1, from 108.4 to 135.5
    * - ``scan_out`` (18)
      - all
-     - 20.3
-     - each below the scan outputs of the tile whose chains it ends
+     - 49.3
+     - each below the scan outputs of the tile whose chains it ends, which moved with the tile's pins
    * - ``scan_in`` (18)
-     - 4
-     - 1.1
+     - 1
+     - 1.9
      - the same places
    * - ``clk_fab``, ``rst_core_n``, ``rst_fab_n``, ``scan_en``
      - all
-     - 5.9
+     - 5.7
      - a few microns east
    * - ``clk_core``
      - no
      - 0
      - x 198.732
 
-.. list-table:: Tile pins, pin centres (F7)
+.. list-table:: Tile pins, pin centres (F8)
    :header-rows: 1
 
    * - Pins
@@ -324,7 +349,7 @@ places from the delivered LEF.
    * - ``in_valid``, ``in_credit``, ``in_data[33:0]``
      - west
      - M4
-     - y from 34.332 to 41.052, as in release 1.1
+     - y from 34.332 to 41.052, as in releases 1.1 and 1.2
    * - ``out_valid``, ``out_credit``, ``out_data[33:0]``
      - east
      - M4
@@ -333,7 +358,8 @@ places from the delivered LEF.
        ``cfg_rdata[31:0]``, ``sts_busy``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - south
      - M5
-     - x from 0.7 to 74.8. All but ``scan_in`` moved, by up to 61.4 um
+     - x from 0.7 to 74.8. All but ``scan_in`` and ``cfg_wdata[31]`` moved since release 1.2, by up to
+       35.5 um
    * - ``VDD``, ``VSS``
      - whole tile
      - M6
@@ -346,6 +372,10 @@ Every input port of the top other than ``clk_core`` and ``clk_fab`` drives exact
 beside its pin, and repair has resized or replaced a few of them. Each output is driven by a buffer or
 an inverter behind its flop. The buffer at each input keeps the wire from the pin into the block
 short, so that the top's timing views and a flat timing session see the same port figures.
+
+Inside the top, each tile output drives its net through a buffer of its own. A BUFx4 drives the
+links, the credit and the scan outputs, and a BUFx6f the read data and the busy bit, which run to the
+bridge in the south strip (F8).
 
 Clocks
 ------
@@ -362,27 +392,32 @@ Clocks
    * - ``clk_core``
      - 1.1 GHz (909 ps)
      - tiles, ingress feeder, egress packer, core side of the SRAMs and the bridge
-     - 360.9 to 430.1 ps (F7)
-     - 69.3 ps (F7)
+     - 403.7 to 470.8 ps (F8)
+     - 67.1 ps (F8)
      - insertion 595 ps, skew 100 ps
    * - ``clk_fab``
      - 600 MHz (1,667 ps)
      - ingress writer, egress reader, register block, fabric side of the SRAMs and the bridge
-     - 367.8 to 403.8 ps (F7)
-     - 36.0 ps (F7)
+     - 323.7 to 365.0 ps (F8)
+     - 41.2 ps (F8)
      - none
 
-Release 1.1 read 380.8 to 458.9 ps and 78.1 ps of skew for ``clk_core`` (F4).
+Release 1.2 read 360.9 to 430.1 ps and 69.3 ps of skew for ``clk_core``, and 367.8 to 403.8 ps for
+``clk_fab`` (F7).
 
 ``clk_core`` enters at the middle of the south edge. A balanced trunk feeds one spine in the south strip
 for the lower row and one in the middle channel for the upper row, and the top's tree is balanced
 against the tile's internal insertion delay. The clock buffers of both levels are LVT. The insertion
 above counts from the ``clk_core`` pin to each of the array's flops, through the tiles, and was
 measured by the flat timing check (``make flat-timing``) on the late arrivals with 5% on-chip
-variation. The latest flop, a register of the ingress feeder, sits 164.9 ps inside the 595 ps limit
-(F7). Balance your tree so that the array's flops line up with the neighbouring channel decoder's.
-The Liberty views give each corner's insertion as clock-tree path arcs on the clock pins, for a tool
-that balances on pin insertion.
+variation. The latest flop, a register of the configuration bridge, sits 124.2 ps inside the 595 ps
+limit (F8).
+
+The ``clk_core`` insertion is about 40 ps longer than in release 1.2. The tree builder placed the
+root buffer about 62 um west of the pin, where release 1.2 had it 22 um east, and the whole top tree
+arrives later for it, while the tile's own tree is about 29 ps shorter. Balance your tree so that the
+array's flops line up with the neighbouring channel decoder's. The Liberty views give each corner's
+insertion as clock-tree path arcs on the clock pins, for a tool that balances on pin insertion.
 
 .. list-table:: Parts of the ``clk_core`` insertion
    :header-rows: 1
@@ -390,37 +425,38 @@ that balances on pin insertion.
    * - Part
      - SS
      - FF
-   * - Port to the tiles' ``clk_core`` pins (F7)
-     - 165.0 to 192.4 ps
-     - 92.6 to 117.8 ps
-   * - Tile pin to the tile's flops, mean (F7)
-     - 199.8 ps
-     - 112.2 ps
-   * - Port to the top's own registers (F7)
-     - 361.7 to 398.8 ps, mean 371.6 ps
-     - 208.1 to 235.4 ps, mean 215.9 ps
-   * - Port to every flop of the array, flat (F7)
-     - 360.9 to 430.1 ps
-     - 205.9 to 252.2 ps
+   * - Port to the tiles' ``clk_core`` pins (F8)
+     - 224.1 to 249.8 ps
+     - 128.8 to 144.4 ps
+   * - Tile pin to the tile's flops, mean (F8)
+     - 170.5 ps
+     - 96.2 ps
+   * - Port to the top's own registers (F8)
+     - 405.2 to 436.5 ps, mean 420.5 ps
+     - 228.8 to 251.7 ps, mean 240.1 ps
+   * - Port to every flop of the array, flat (F8)
+     - 403.7 to 470.8 ps
+     - 230.2 to 269.0 ps
 
 The first three rows come from each level's final stage, and the top's rows give the mean of the early
 and late arrival at each pin. The flat row counts late arrivals with both levels' extracted wires.
-The tiles' clock pins lie up to 27.4 ps apart at SS and 25.2 ps at FF, which is more than the tile's
-own port budgets allow for, so the top repairs hold on the links between tiles, and the flat check is
-what times those links.
+The tiles' clock pins lie up to 25.7 ps apart at SS and 15.6 ps at FF, which is more than the tile's
+own port budgets allow for, so the top's hold repair covers the links between tiles, and the flat
+check is what times those links.
 
 The ``clk_core`` skew in the clock table is the spread of the late arrivals. With on-chip variation
-applied both ways (latest late arrival less earliest early arrival) it reads 119.0 ps at SS and
-76.0 ps at FF (F7). The 100 ps limit is read as the first, and the second is not judged.
+applied both ways (latest late arrival less earliest early arrival) it reads 124.9 ps at SS and
+69.8 ps at FF (F8). The 100 ps limit is read as the first, and the second is not judged.
 
 The ``clk_fab`` figures come from the top's final stage, as the mean of the early and late arrival at
-each of its 641 registers (F7). At FF they read 215.1 to 238.8 ps. ``clk_fab`` has no insertion limit,
+each of its 641 registers (F8). At FF they read 188.5 to 212.1 ps. ``clk_fab`` has no insertion limit,
 but your flops on the fabric ports must be clocked to match it (see Port budgets).
 
 Each SRAM needs its inputs held for 50 ps after its clock edge. The write clock of each SRAM therefore
-arrives ahead of the registers that write it, by 40.4 to 49.3 ps at FF and 83.8 to 91.6 ps at SS
-(F7). The read clocks arrive with the registers, at most 17.7 ps after their mean at SS (F7). This lead is inside the block and needs nothing
-from you, but a chip-level tool that rebalances the top's tree must keep it.
+arrives ahead of the registers that write it, by 27.9 to 55.0 ps at FF and 53.1 to 101.9 ps at SS
+(F8). The read clocks arrive with the registers, from 15.3 ps before to 2.2 ps after their mean at
+SS (F8). This lead is inside the block and needs nothing from you, but a chip-level tool that
+rebalances the top's tree must keep it.
 
 The block is closed with 27 ps of setup uncertainty on ``clk_core``, 50 ps on ``clk_fab`` and 10 ps
 of hold uncertainty on both. The two clocks are asynchronous. Each port is timed on one of them, and
@@ -430,14 +466,15 @@ level. Scan has no separate clock. In shift the tester drives both clock pins at
 Port budgets
 ------------
 
-The top's port budgets are the specification's and are unchanged from release 1.1. Each budget is
+The top's port budgets are the specification's and are unchanged since release 1.1. Each budget is
 the time outside the block, counted from the clock edge as it reaches the block's registers on
 average. The constraints take as reference the register whose clock arrives nearest the mean arrival
 of all registers on that clock, not the clock pin. Your flops at the other end of a port should
-therefore get their clock at about that time, at SS about 393 ps after the pin for ``clk_fab`` and
-about 372 ps for ``clk_core`` (F7). The minimum of each budget is 0 ps, which means that your data
-must not change before that edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and
-10 fF on each output.
+therefore get their clock at about that time, at SS about 350 ps after the pin for ``clk_fab`` and
+about 421 ps for ``clk_core`` (F8). Release 1.2 had 393 ps and 372 ps (F7), so clock your ``clk_core``
+port flops about 49 ps later and your ``clk_fab`` port flops about 43 ps earlier than for release
+1.2. The minimum of each budget is 0 ps, which means that your data must not change before that edge.
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +524,8 @@ The reset pins are asynchronous and have no budget outside the block. Inside, ea
 period of its clock up to its synchronizer. The handshakes on the register, ingress and egress
 ports are described in the interface specification.
 
-The tile's own port budgets changed in release 1.2. They now come from the routed release 1.1 array,
-and each output carries the load that it meets in the routed release 1.2 array, with 20% added. They
+The tile's own port budgets are those of release 1.2. They come from the routed release 1.1 array,
+and each output carries the load that it met in the routed release 1.2 array, with 20% added. They
 matter to you only through the tile's views. The specification derives them in its section Tile port
 budgets.
 
@@ -551,7 +588,7 @@ because their timing view is typical only.
 Crosstalk
 ---------
 
-The router's own cures against switching neighbours are turned off at the top in release 1.2, and the
+The router's own cures against switching neighbours are off at the top since release 1.2, and the
 tile keeps them. In release 1.0, whose top release 1.1 kept, they added one buffer to each of 2,848
 nets into or over the tiles and SRAMs, while none of those nets broke a slew, capacitance or fanout
 limit. Repair at the top now buffers only for the libraries' limits and for timing.
@@ -623,7 +660,7 @@ The block has full scan with mux-D scan flops. Every flop other than the spare f
 on a chain, and ``scan_en`` drives the test enable of each clock gate, which opens all gates while it
 is high. Chain j runs from ``scan_in[j]`` to ``scan_out[j]``.
 
-.. list-table:: Scan chains (F7)
+.. list-table:: Scan chains (F8)
    :header-rows: 1
 
    * - Chains
@@ -634,17 +671,17 @@ is high. Chain j runs from ``scan_in[j]`` to ``scan_out[j]``.
    * - even j, 0 to 14
      - ``clk_core``
      - tile chains 0 and 1 of tile j/2
-     - 2,342
+     - 2,336
      - non-inverting
    * - odd j, 1 to 15
      - ``clk_core``
      - tile chains 2 and 3 of tile (j−1)/2
-     - 2,343
+     - 2,337
      - inverting
    * - 16
      - ``clk_core``
      - the top's compute flops
-     - 1,024
+     - 1,020
      - non-inverting
    * - 17
      - ``clk_fab``
@@ -654,14 +691,14 @@ is high. Chain j runs from ``scan_in[j]`` to ``scan_out[j]``.
    * - tile chains 0 to 3
      - ``clk_core``
      - one tile
-     - 1,171, 1,171, 1,171, 1,172
-     - three inverting, then non-inverting
+     - 1,168, 1,168, 1,168, 1,169
+     - three non-inverting, then inverting
 
-The chains hold 39,143 of the array's 39,306 scan flops. The other 163 are the spare flops, whose
-clocks are tied and which are on no chain (F7, ``scripts/scan_chains.py``). The scan shift simulation
-passed through all 18 chains of the top's routed netlist and all 4 of the tile's (F7).
+The chains hold 39,043 of the array's 39,206 scan flops. The other 163 are the spare flops, whose
+clocks are tied and which are on no chain (F8, ``scripts/scan_chains.py``). The scan shift simulation
+passed through all 18 chains of the top's routed netlist and all 4 of the tile's (F8).
 
-Shift at 200 MHz on both clocks with ``scan_en`` held high. One load of the longest chain takes 2,343
+Shift at 200 MHz on both clocks with ``scan_en`` held high. One load of the longest chain takes 2,337
 cycles (11.7 us). No chain crosses between the two clocks, and their phase in shift is free. The
 shift constraints hold ``scan_en`` at 1 and give each port 2,000 ps of the 5,000 ps period outside the
 block.
@@ -688,7 +725,7 @@ SDFHx1 scan flop and two TIELOx1. Each input is tied low through one of the clus
 and each output is open. The library has no mux cell, so the AO22 with a spare inverter on its select
 serves as a two-input mux.
 
-.. list-table:: Spare cells (F7)
+.. list-table:: Spare cells (F8)
    :header-rows: 1
 
    * - Level
@@ -722,11 +759,11 @@ To use a spare in a metal-only change:
    Inputs that you don't use stay tied.
 3. For a flop, connect its clock to a leaf net whose arrival lies near the mean of the flops that it
    exchanges data with, and whose clock gate is open in every cycle in which the flop must load. Never
-   use a branch that feeds a tile clock pin, because it arrives about 200 ps before the top's flops at
-   SS. At the top, clusters in the tile channels and the east margin have no such leaf nearby, so a
-   flop there needs a longer clock wire. Where the flop must hold its value, build the load enable
-   from the cluster's AO22 as a mux. Its scan enable and scan input stay tied low unless the change
-   also puts it on a chain.
+   use a branch that feeds a tile clock pin, because it arrives 171 to 196 ps before the top's flops
+   at SS (F8). At the top, clusters in the tile channels and the east margin have no such leaf
+   nearby, so a flop there needs a longer clock wire. Where the flop must hold its value, build the
+   load enable from the cluster's AO22 as a mux. Its scan enable and scan input stay tied low unless
+   the change also puts it on a chain.
 4. Route only the nets that you changed, so that the base layers stay as they are.
 
 The project's ECO flow keeps every idle spare in place and out of its netlist patch, and counts a
@@ -805,7 +842,7 @@ Static IR drop is limited to 3% per rail for the array as a whole, counted from 
 The tile and the top share it, because their drops add. The drop in your package and bumps comes on
 top of it.
 
-.. list-table:: Static IR drop at 0.70 V (F7)
+.. list-table:: Static IR drop at 0.70 V (F8)
    :header-rows: 1
 
    * - Level
@@ -814,26 +851,28 @@ top of it.
      - VSS
    * - tile
      - 0.5%
-     - 0.25% (1.73 mV)
-     - 0.24% (1.66 mV)
+     - 0.28% (1.93 mV)
+     - 0.32% (2.21 mV)
    * - top
      - 2.5%
-     - 1.09% (7.63 mV)
-     - 0.86% (6.04 mV)
+     - 1.09% (7.60 mV)
+     - 0.86% (6.05 mV)
    * - both
      - 3%
-     - 1.34% (9.36 mV)
-     - 1.10% (7.70 mV)
+     - 1.36% (9.54 mV)
+     - 1.18% (8.27 mV)
 
 The analysis counts each SRAM at 2 mW, so the top's figures are estimates. The top's worst VDD drop
-lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0. Release 1.1 read 1.42% and 1.16% for
-both levels together (F4).
+lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0. Release 1.2 read 1.34% and 1.10% for
+both levels together (F7).
 
-At full load (bench run ``workload``, TT corner) the array's standard cells draw 64.964 mW, of which
-each tile instance takes 7.582 to 7.755 mW and the top's own cells 3.360 mW (F7). The six SRAMs add
-6.796 mW, an estimate from their typical view (F7). Standard-cell power at idle is 10.7% of full load
-and at partial load 44.3%, inside the specification's 15% and 45% (F7). The power guide, Firebrat-SST
-power, gives the figures by level, block and load, with the gated-flop share and the threshold mix.
+At full load (bench run ``workload``, TT corner) the array's standard cells draw 63.133 mW, of which
+each tile instance takes 7.373 to 7.545 mW and the top's own cells 3.187 mW (F8). The six SRAMs add
+6.796 mW, an estimate from their typical view (F8). Standard-cell power at idle is 9.3% of full load
+(5.886 mW) and at partial load 41.5% (26.208 mW), inside the specification's 15% and 45% (F8).
+Release 1.2 drew 64.964 mW at full load, 10.7% at idle and 44.3% at partial load (F7). The power
+guide, Firebrat-SST power, gives the figures by level, block and load, with the gated-flop share and
+the threshold mix.
 
 What the views model
 --------------------
@@ -871,9 +910,9 @@ Known limits
 ------------
 
 * The array sustains one sample per ``clk_core`` cycle with all even block lengths and with odd blocks
-  of 13 samples or more, measured at 1.000 with 13, 15, 21 and 31 samples (bench run ``forward``, F7).
+  of 13 samples or more, measured at 1.000 with 13, 15, 21 and 31 samples (bench run ``forward``, F8).
   Below 11 samples the egress port's 0.6 words per ns bound the rate to 1.091 L / (L + 1) samples per
-  cycle for blocks of L samples, measured 0.982 at 9 samples down to 0.547 at 1 (F7). Blocks of 11
+  cycle for blocks of L samples, measured 0.982 at 9 samples down to 0.547 at 1 (F8). Blocks of 11
   samples need exactly the port's rate. This is the requirement that stays open. The specification
   explains it in its section Egress.
 * No crosstalk or noise analysis has been run (see Crosstalk).
@@ -881,11 +920,18 @@ Known limits
   the top's IR drop are therefore estimates.
 * The wires are extracted at one RC corner, from the kit's only extraction rules, and that corner is
   used with all three cell corners. No slow or fast RC corner has been timed.
-* The tiles' clock pins lie about 25 ps apart, more than the 12 ps that the tile's port budgets leave
-  for it. The tile's own sign-off therefore does not judge the links between tiles. The flat check
-  does, and the top repairs their hold in the channels. A change of the top's tree must be timed flat.
-* DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break, 15,581
-  in 11 rules in the tile and 112,722 in 14 rules in the top (F7). The sign-off DRC ran on 36 of the
-  tile's 64 windows and 152 of the top's 760.
-* Two mutants of the tile's link output survive the bench (F7), the same two as in releases 1.0 and 1.1.
-  Both were shown in release 1.0 to change no value at any port or register.
+* The tiles' clock pins lie up to 25.7 ps apart at SS (F8), more than the 12 ps that the tile's port
+  budgets leave for it. The tile's own sign-off therefore does not judge the links between tiles. The
+  flat check does, and the top's hold repair covers them in the channels, though none needed a cell
+  in F8. A change of the top's tree must be timed flat.
+* The array's worst hold in flat timing is +0.5 ps at SS and +3.1 ps at FF in functional mode (F8),
+  both from ``scan_en`` into a register of the configuration bridge. The bridge's registers are among
+  the array's latest ``clk_core`` flops, while the ``scan_en`` budget counts from a register near the
+  mean arrival. Keep ``scan_en`` from changing before that reference edge, as the budget's 0 ps minimum
+  requires.
+* DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break,
+  15,240 in 11 rules in the tile and 110,039 in 14 rules in the top (F8). The sign-off DRC ran on
+  36 of the tile's 64 windows and 152 of the top's 760.
+* Two mutants of the tile's link output survive the top's bench (F8), the same two as in releases 1.0,
+  1.1 and 1.2. Both were shown in release 1.0 to change no value at any port or register. The tile's
+  own bench leaves one control mutant of the sequencer alive (F8), the same one as in release 1.2.
