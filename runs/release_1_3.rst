@@ -673,8 +673,17 @@ tile link needs a hold buffer.
 Pictures
 --------
 
-``doc/pictures/firebrat_routed.png`` and ``doc/pictures/firebrat_tile_routed.png`` are run F8's routed
-levels, made by ``make doc-pictures`` from the pictures that the final stages draw.
+``doc/pictures/firebrat_placed.png``, ``firebrat_routed.png``, ``firebrat_tile_placed.png`` and
+``firebrat_tile_routed.png`` are run F8's levels, made by ``make pictures doc-pictures`` on F8's build.
+The routed tile shows its clusters of registers and the spare clusters spread over the core, and the
+routed top the SRAM column on the west, with the bridge's wires along the south strip and up the tile
+channels.
+
+The hand-off of F8's build (``make handoff handoff-check``) passes, with the views and the netlists
+within 0.8 ps of each other in the tile and 2.4 ps at the top (``scan_out[9]`` at SS), against a
+tolerance of 5 ps, and ``make handoff-check-cases`` fails all 8 broken copies. Its manifest names the
+source as ``8c61688-dirty``, because the clone held ``runs/signoff.csv`` as ``--record`` rewrote it and
+the files of ``make power-cells``, copied in after the sign-off to list F8's cell power.
 
 The ECO flow without a patch
 ----------------------------
@@ -697,8 +706,11 @@ Open and unchecked
   flat check's +0.5 ps at SS and +3.1 ps at FF, the top's sign-off +3.2 ps at FF.
 * Tile 7's ``cfg_rdata[4]`` net carries 27.7 fF in F8 against the tile budget's 27.4 fF. Flat timing,
   which times the real net, passes.
-* The tile's south-edge pins moved with the new placement (80 of 159 pins: ``clk_core``, ``rst_n``, ``scan_en``, ``scan_out`` and the ``cfg_*`` and ``sts_busy`` pins, by up to 35.5 um), which the
-  integration guide lists. The top's pins did not move.
+* The pins of both levels are placed along their edges by each build's placement, so they moved: 80
+  of the tile's 159 pins, all on its south edge (``clk_core``, ``rst_n``, ``scan_en``, ``scan_out`` and
+  the ``cfg_*`` and ``sts_busy`` pins), by up to 35.5 um, and 221 of the top's 262 signal pins, each on
+  its own edge and stretch, by up to 74.7 um. Names, directions, layers and sides are unchanged. The
+  integration guide lists what moved. No target fixes pin places between releases.
 * The delay cells in the tile's hold repair saved no cells on the placement where they were compared
   (round I2 against I1).
 * No crosstalk analysis, SRAM views typical only, one RC corner, and the three surviving mutants (90 in
