@@ -104,8 +104,8 @@ a reader that stops a word late (which must fail), the project's analysis script
 (each of which must fail), the unit benches of the lane, the tile and the top, the tile's flow through
 placement with checks of constraint coverage, supplies and macros, the equivalence check of that
 netlist against the RTL, `signoff run --early` on the placed tile and on the top's netlist, the
-floorplan and scan plan checks, and the reference model's tests. It took 14 minutes 28 seconds on this machine
-with four threads, on commit 0b87f13.
+floorplan and scan plan checks, and the reference model's tests. It took 17 minutes 24 seconds on this machine
+with four threads, on commit bb473ff.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command with `--record` on the tile and
 the top, and runs every own check: flat timing in both modes at SS and FF with insertion delay and
