@@ -207,11 +207,11 @@ forwarding tile pops without a fire decision, and runs the commit flag on the co
 forwarded CMT marker must still set it. At placement, before any clock tree or hold buffer, rounds R-a
 (ceb0225) and R-b (with 9fb4118) took the forwarding tile from 0.953 to 0.915 and 0.817 mW, and partial
 load from 21.556 to 21.251 and 20.631 mW (``make power-ratio POWER_STAGE=7_place``). In run F8 the
-registers and logic of the six forwarding tiles draw 0.740 mW less at partial load. That row also
+registers and logic of the six forwarding tiles draw 0.725 mW less at partial load. That row also
 carries the lighter loads of the flops whose hold buffers were removed.
 
 The top's clock tree was built again over the new tiles, with 343 buffers against 334. Its buffers draw
-0.061 mW less at partial load and 0.093 mW less at idle, and the top's other cells changed little. Why
+0.062 mW less at partial load and 0.093 mW less at idle (clock buffers and gates), and the top's other cells changed little. Why
 the top's buffers draw less was not analysed.
 
 Workloads and windows

@@ -21,7 +21,7 @@ Verdicts::
     own checks: all passed
 
 The lock check is not applicable in a clone outside the project's work tree, as in runs F4 and F7, and
-it passes in the work tree and in CI. ``record`` wrote the figures of both levels to
+``signoff run --only lock`` passes at both levels in the work tree. ``record`` wrote the figures of both levels to
 ``runs/signoff.csv``. The integration round I3, a clean clone of the same commit built the same way,
 gave byte-equal routed DEFs, netlists and SPEF files at both levels. The commits after 8c61688 change
 documents, run records and the pictures, and add ``make power-cells`` and ``make power-causes``, which
@@ -73,7 +73,7 @@ release:
 The message of commit 8d1d7bc compares its trial with round L9 on release 1.2's RTL. Against the same
 flow without delay cells on the same placement (round I1's tile), the delay cells changed the tile's
 hold cells from 91 to 90 and its cells from 18,975 to 18,974, which is no saving. They stay, because
-F8 passes with them and they cost nothing, but the tile's gain came from the other changes.
+F8 passes with them, but the tile's gain came from the other changes.
 
 Before and after
 ----------------
@@ -238,7 +238,7 @@ F5's placement. The tree stage now builds leaves of up to 64 registers within a 
 runs F4, F5 and F7 and of one earlier development build it built 193, 211, 196 and 200 buffers, against
 216, 209, 325 and 328 before (tree-stage sweeps of round L5). In F8 the tile's tree has 206 buffers
 and its mean insertion at SS is 170.5 ps in the final stage's report, against 335 and 199.8 ps, and the
-eight tiles' trees draw 1.268 mW less at partial load (power guide). The split leaves had also clocked
+eight tiles' clock buffers and gates draw 1.283 mW less at partial load (``make power-causes``). The split leaves had also clocked
 neighbouring registers of one word from different leaf buffers: of F7's 218 flop-to-flop hold buffers,
 62 stood inside the readout's delay line and 46 between the kernel's shadow and active words.
 
