@@ -141,7 +141,45 @@ Release 1.2 figures are run F7's (commit e73b486). Cells are counted by ``make c
      - 6,520
 
 Over the array, eight tiles and the top, the cells fell from 162,803 to 156,885 and the hold buffers
-from 3,597 to 688. The top's setup repair cells rose by 60, because its placement met ``clk_core``
+from 3,597 to 688.
+
+.. list-table:: Top's repair cells by net class, F7 and F8 (``make cell-breakdown``: electrical, setup, hold)
+   :header-rows: 1
+
+   * - Class
+     - F7
+     - F8
+   * - configuration broadcast
+     - 90, 267, 4
+     - 71, 304, 0
+   * - tile read data and status
+     - 44, 209, 6
+     - 37, 206, 0
+   * - scan
+     - 24, 143, 36
+     - 27, 152, 7
+   * - ring ends at tiles 0 and 7
+     - 0, 0, 49
+     - 0, 0, 0
+   * - tile links
+     - 0, 0, 1
+     - 0, 2, 0
+   * - SRAM pins
+     - 0, 2, 58
+     - 0, 1, 29
+   * - resets
+     - 1, 24, 1
+     - 4, 22, 0
+   * - top ports
+     - 0, 0, 611
+     - 0, 0, 197
+   * - other
+     - 65, 226, 191
+     - 76, 244, 47
+
+The links, the credit and the scan outputs of the tiles now drive through a BUFx4 in place of a BUFx6f,
+and the top's repair on their nets did not come back: the tile links and ring ends carry no electrical
+repair buffer and 2 setup repair cells, and the scan class 27 electrical buffers against 24. The top's setup repair cells rose by 60, because its placement met ``clk_core``
 with −17.8 ps where F7's met it with margin: the configuration broadcast into tiles 2 and 3 runs
 behind repair buffers there, and repair at the clock-tree stage closes it.
 
