@@ -177,6 +177,10 @@ from 3,597 to 688.
      - 65, 226, 191
      - 76, 244, 47
 
+The spare cells stay as in release 1.2: 17 clusters of 255 cells in each tile and 27 of 405 at the top.
+On F8's final layouts every core point outside the macros lies within 20.5 um of a tile cluster (reach
+22 um) and 47.6 um of a top cluster (reach 50 um) (``make spares-tile``, ``make spares-top``).
+
 The links, the credit and the scan outputs of the tiles now drive through a BUFx4 in place of a BUFx6f,
 and the top's repair on their nets did not come back: the tile links and ring ends carry no electrical
 repair buffer and 2 setup repair cells, and the scan class 27 electrical buffers against 24. The top's setup repair cells rose by 60, because its placement met ``clk_core``
