@@ -73,8 +73,10 @@ other inputs in that cycle. The block takes the inputs in the cycle in which a t
 ``reg_req`` after that cycle and wait for ``reg_ack``. Only one transfer is in progress at a time,
 so two register requests never meet.
 
-A top register answers two cycles after the transfer starts. A tile register or a ``COMMIT`` write
-crosses to ``clk_core`` and back and answers within about 12 ``clk_fab`` cycles.
+A top register answers two cycles after the transfer starts. A read of it returns the value that the
+register holds in the cycle before the one in which ``reg_ack`` is high, and a write takes effect at
+the end of that cycle. A tile register or a ``COMMIT`` write crosses to ``clk_core`` and back and
+answers within about 12 ``clk_fab`` cycles.
 
 Ingress port
 ~~~~~~~~~~~~
@@ -176,12 +178,13 @@ Top registers
      - 0
      - bit 0 ``DROP``, bit 1 ``ING_HALF0`` returned to the fabric, bit 2 ``ING_HALF1`` returned, bit 3
        ``EGR_BLOCK`` (a word with ``egr_last`` left the port), bit 4 ``EGR_ABORT`` (a core reset cut a
-       block on the port)
+       block on the port), bit 5 ``EGR_FULL`` (the fabric owns all four egress regions)
    * - 0x009
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - the same bits. ``reg_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, from a flop
+     - the same bits, 5 to 0. ``reg_irq`` is high when any of bits 0 to 5 is set in both ``IRQ_STATUS``
+       and ``IRQ_ENABLE``, from a flop
    * - 0x00A
      - ``EGR_STATUS``
      - RO
@@ -221,9 +224,34 @@ fabric sees the core enter reset while a block is open on the port, that is afte
 ``egr_last`` are then a cut block that you should discard, and the next word on the port starts a new
 block.
 
+``IRQ_STATUS.EGR_FULL`` is set in every ``clk_fab`` cycle in which the fabric owns all four egress
+regions, that is in which ``EGR_STATUS`` reads 0xF. It stays set until you clear it. Take c as the first
+cycle in which ``EGR_STATUS`` reads 0xF.
+
+.. list-table:: When ``EGR_FULL`` is first seen
+   :header-rows: 1
+
+   * - Observation
+     - First cycle
+   * - a read of ``EGR_STATUS`` returns 0xF
+     - ``reg_ack`` in c + 1
+   * - a read of ``IRQ_STATUS`` returns ``EGR_FULL`` set
+     - ``reg_ack`` in c + 2 (a read with ``reg_ack`` in c + 1 returns it clear)
+   * - ``reg_irq`` is high, with ``IRQ_ENABLE.EGR_FULL`` set before c
+     - c + 2, one cycle after the bit
+
+A write that clears the bit while all four regions stay owned leaves it set, so clear it once
+``EGR_STATUS`` reads less than 0xF. A core reset returns every region to the packer, so it keeps
+``EGR_FULL`` as it stands and does not set it, and a clear after the reset takes effect.
+
+Bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is new in release 1.4, a metal-only change on the routed
+release 1.3 top. In release 1.3 bit 5 reads 0 in both registers and a write to it has no effect.
+
 Collisions in the top registers:
 
 * When an event sets an ``IRQ_STATUS`` bit in the cycle of a write that clears it, the bit stays set.
+* A write that clears ``EGR_FULL`` leaves it set when ``EGR_STATUS`` reads 0xF in the cycle before the
+  write's ``reg_ack``.
 * A drop in the cycle of a ``DROPS`` write counts after the clear, so ``DROPS`` reads 1.
 * Several ``COMMIT`` writes before the feeder sends the marker give one marker.
 * A read returns the value before any update in the same cycle.
@@ -405,6 +433,9 @@ Resets
      - reset while the core sees the fabric in reset
    * - Top registers, drop count, interrupts
      - kept
+     - reset
+   * - ``EGR_FULL``
+     - kept, and not set, since every egress region returns to the packer
      - reset
    * - Ingress halves
      - all return to the fabric, contents discarded

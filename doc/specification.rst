@@ -1235,6 +1235,11 @@ about 64 flops. The test enable of every gate is ``scan_en``. At least 90% of fl
 gate, and 95% is planned, because each point of ungated flops costs about half a point of idle
 power. Each SRAM clock pin has a gate that is open only in cycles with an access.
 
+The register block's egress-full flag (``IRQ_STATUS.EGR_FULL``, new in release 1.4) and its ``reg_irq``
+flop run on the free-running ``clk_fab``, not behind the register groups' gate. That gate opens only on
+events and register accesses, and neither the arrival of the fourth egress region nor the cycles in
+which the regions stay full open it, so a gated flag would miss them and ``reg_irq`` would not follow it.
+
 Power
 -----
 
