@@ -3,7 +3,7 @@
 include tools/eco.mk
 ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
 RTL_ECO := $(patsubst build/%,$(BUILD)/%,$(call design_files,$(TOP)_eco)) $(SRAM_MODEL)
-.PHONY: eco-synth eco-patch eco-place eco-clock eco-scan eco-route eco-layout eco-gds eco-picture
+.PHONY: eco-synth eco-rewire eco-route eco-layout eco-paths eco-gds eco-picture
 
 # Synthesis of the patched top, with the start's script, libraries, tile view and settings
 # The patched sources are listed by the design file under build, so make writes them first, in BUILD.
@@ -20,79 +20,58 @@ $(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.hash
 	  $(SYNTH_RUN) > $(ECO_TOP_DIR)/synth.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/synth.log; exit 1)
 	@grep "$(ECO_SYNTH_SUMMARY)" $(ECO_TOP_DIR)/synth.log
 
-# Netlist patch from the routed netlist and the patched synthesis
-# The start's own synthesis tells the cones that the patch changed from those that the layout restructured,
-# within the modules of the files that the patches change.
-ECO_PATCH_DIR := $(ECO_TOP_DIR)/patch
-ECO_PATCHED_RTL := $(addprefix $(ECO_SRC)/,$(sort $(shell sed -n 's|^+++ [^/]*/\([^\t ]*\).*|\1|p' $(ECO_PATCHES) /dev/null)))
-$(ECO_PATCH_DIR)/patch.hash: STAMP_TEXT = $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW) $(ECO_INFERRED_GATES)
-$(ECO_PATCH_DIR)/patch.hash: scripts/eco_patch.py scripts/gated_share.py flow/$(TOP).tcl $(TOP_DIR)/final.v $(TOP_DIR)/synth.v \
-  $(ECO_TOP_DIR)/synth.v FORCE
+# Metal-only stages on the routed top: rewire the spare cells, then route the changed nets alone
+ECO_NETLIST_PATCH := eco/spares.txt
+ECO_ROUTE_ENV = DESIGN=$(TOP) BUILD_DIR=$(ECO_TOP_DIR) SDC=$(SDC_$(TOP)) LIBS_FAST="$(LIBS_FAST)" MACRO_LEFS="$(TOP_LATE_LEFS)" \
+  MACRO_LIBS="$(TOP_LATE_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_LATE_LIBS_FAST)"
+$(ECO_TOP_DIR)/1_rewire.hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS) $(shell cat $(TOP_LATE_VIEWS) | sha256sum)
+$(ECO_TOP_DIR)/1_rewire.hash: flow/eco_rewire.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/final.odb $(ECO_NETLIST_PATCH) FORCE
 	$(stamp)
-$(ECO_PATCH_DIR)/patch.txt: $(ECO_PATCH_DIR)/patch.hash
-	@echo "eco: netlist patch"
-	@python3 scripts/eco_patch.py --old $(TOP_DIR)/final.v --new $(ECO_TOP_DIR)/synth.v --old-synth $(TOP_DIR)/synth.v \
-	  --rtl-list $(ECO_TOP_DIR)/rtl.list --patched-rtl $(ECO_PATCHED_RTL) \
-	  --libs $(LIBS_SLOW) $(TOP_LATE_LIBS_SLOW) --settings flow/$(TOP).tcl --inferred-gates '$(ECO_INFERRED_GATES)' \
-	  --out $(ECO_PATCH_DIR) \
-	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || (tail -30 $(ECO_PATCH_DIR)/patch.log; exit 1)
-	@grep "^patch:" $(ECO_PATCH_DIR)/patch.log
+$(ECO_TOP_DIR)/1_rewire.odb: $(ECO_TOP_DIR)/1_rewire.hash
+	@echo "eco: rewire the spares of $(TOP)"
+	@$(ECO_ROUTE_ENV) STAGE_IN=$(TOP_DIR)/final.odb STAGE_OUT=$(ECO_TOP_DIR)/1_rewire ECO_NETLIST_PATCH=$(ECO_NETLIST_PATCH) \
+	  $(LAYOUT_RUN) flow/eco_rewire.tcl > $(ECO_TOP_DIR)/1_rewire.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/1_rewire.log; exit 1)
+	@grep -h "^eco:" $(ECO_TOP_DIR)/1_rewire.log | grep -v "new net\|moved"
+$(ECO_TOP_DIR)/1_rewire.def $(ECO_TOP_DIR)/1_rewire.nets: $(ECO_TOP_DIR)/1_rewire.odb ;
 
-# ECO stages on the start's tile views: stage, script, input, further inputs
-define eco_stage
-$(ECO_TOP_DIR)/$(1).hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS) $$(shell cat $(TOP_LATE_VIEWS) | sha256sum)
-$(ECO_TOP_DIR)/$(1).hash: flow/$(2).tcl flow/eco_common.tcl $(TOP_LATE_COMMON) $(3) $(4) FORCE
-	$$(stamp)
-$(ECO_TOP_DIR)/$(1).odb: $(ECO_TOP_DIR)/$(1).hash
-	@echo "eco: $(1) of $(TOP)"
-	@DESIGN=$(TOP) BUILD_DIR=$(ECO_TOP_DIR) STAGE_IN=$(3) STAGE_OUT=$(ECO_TOP_DIR)/$(1) SDC=$(SDC_$(TOP)) \
-	  LIBS_FAST="$(LIBS_FAST)" MACRO_LEFS="$(TOP_LATE_LEFS)" MACRO_LIBS="$(TOP_LATE_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_LATE_LIBS_FAST)" \
-	  ECO_PATCH_DIR=$(ECO_PATCH_DIR) BASE_ODB=$(TOP_DIR)/final.odb \
-	  $(LAYOUT_RUN) flow/$(2).tcl > $(ECO_TOP_DIR)/$(1).log 2>&1 || (tail -30 $(ECO_TOP_DIR)/$(1).log; exit 1)
-	@grep -h "^eco:\|^worst slack\|^tns\|$(ECO_STAGE_SUMMARY)" $(ECO_TOP_DIR)/$(1).log || true
-$(ECO_TOP_DIR)/$(1).def: $(ECO_TOP_DIR)/$(1).odb ;
-endef
-$(eval $(call eco_stage,1_patch,eco_patch,$(TOP_DIR)/final.odb,$(ECO_PATCH_DIR)/patch.txt))
-$(eval $(call eco_stage,2_place,eco_place,$(ECO_TOP_DIR)/1_patch.odb))
-$(eval $(call eco_stage,3_clock,eco_clock,$(ECO_TOP_DIR)/2_place.odb,$(ECO_PATCH_DIR)/clocks.txt))
-$(eval $(call eco_stage,4_scan,eco_scan,$(ECO_TOP_DIR)/3_clock.odb))
-$(eval $(call eco_stage,5_route,eco_route,$(ECO_TOP_DIR)/4_scan.odb))
-$(eval $(call eco_stage,6_fill,eco_fill,$(ECO_TOP_DIR)/5_route.odb))
-$(ECO_PATCH_DIR)/clocks.txt: $(ECO_PATCH_DIR)/patch.txt ;
-
-# Scan shift through every chain of the stitched ECO netlist
-# The check names its files by the first netlist, so the copies get names of their own.
-$(ECO_TOP_DIR)/scan_shift.pass: $(ECO_TOP_DIR)/4_scan.odb $(TILE_DIR)/final.v tools/scan_shift.sh scripts/scan_chains.py
-	@echo "eco: scan shift"
-	@rm -f $@
-	@mkdir -p $(ECO_TOP_DIR)/scan
-	@cp $(ECO_TOP_DIR)/4_scan.v $(ECO_TOP_DIR)/scan/$(TOP)_eco_scan.v
-	@cp $(TILE_DIR)/final.v $(ECO_TOP_DIR)/scan/$(TILE)_final.v
-	@tools/scan_shift.sh $(ECO_TOP_DIR)/scan/$(TOP)_eco_scan.v $(ECO_TOP_DIR)/scan/$(TILE)_final.v \
-	  > $(ECO_TOP_DIR)/scan_shift.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/scan_shift.log; exit 1)
-	@tail -2 $(ECO_TOP_DIR)/scan_shift.log
-	@touch $@
-
-# Clock-gated flop share of the clock stage
-$(ECO_TOP_DIR)/gated_share.pass: $(ECO_TOP_DIR)/3_clock.odb $(TILE_DIR)/final.v scripts/gated_share.py
-	@echo "eco: gated flops"
-	@rm -f $@
-	@python3 scripts/gated_share.py $(ECO_TOP_DIR)/3_clock.v $(TILE_DIR)/final.v $(CHECK_LIBS) --top $(TOP) \
-	  > $(ECO_TOP_DIR)/gated_share.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/gated_share.log; exit 1)
-	@tail -2 $(ECO_TOP_DIR)/gated_share.log
-	@touch $@
+# Route the changed nets with every other net held as fixed wiring, then put their wires into the rewired layout
+$(ECO_TOP_DIR)/2_route.hash: STAMP_TEXT = $(CELL_LEFS) $(TOP_LATE_LEFS) $(shell cat $(TOP_LATE_LEFS) | sha256sum)
+$(ECO_TOP_DIR)/2_route.hash: flow/eco_metal_route.tcl flow/eco_load.tcl scripts/eco_splice.py flow/$(TOP).tcl $(LAYOUT_PARTS) \
+  $(ECO_TOP_DIR)/1_rewire.def $(ECO_TOP_DIR)/1_rewire.nets FORCE
+	$(stamp)
+$(ECO_TOP_DIR)/2_route.odb: $(ECO_TOP_DIR)/2_route.hash
+	@echo "eco: route the changed nets of $(TOP)"
+	@$(ECO_ROUTE_ENV) STAGE_IN=$(ECO_TOP_DIR)/1_rewire.def ECO_NETS=$(ECO_TOP_DIR)/1_rewire.nets STAGE_OUT=$(ECO_TOP_DIR)/2_route_alone \
+	  $(LAYOUT_RUN) flow/eco_metal_route.tcl > $(ECO_TOP_DIR)/2_route_alone.log 2>&1 \
+	  || (tail -30 $(ECO_TOP_DIR)/2_route_alone.log; exit 1)
+	@grep -h "^eco:" $(ECO_TOP_DIR)/2_route_alone.log
+	@python3 scripts/eco_splice.py --layout $(ECO_TOP_DIR)/1_rewire.def --routed $(ECO_TOP_DIR)/2_route_alone.def \
+	  --nets $(ECO_TOP_DIR)/1_rewire.nets --start $(TOP_DIR)/final.def --out $(ECO_TOP_DIR)/2_route_spliced.def \
+	  > $(ECO_TOP_DIR)/2_route_splice.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/2_route_splice.log; exit 1)
+	@grep -h "^splice:" $(ECO_TOP_DIR)/2_route_splice.log
+	@$(ECO_ROUTE_ENV) STAGE_IN=$(ECO_TOP_DIR)/2_route_spliced.def STAGE_OUT=$(ECO_TOP_DIR)/2_route \
+	  $(LAYOUT_RUN) flow/eco_load.tcl > $(ECO_TOP_DIR)/2_route.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/2_route.log; exit 1)
+$(ECO_TOP_DIR)/2_route.def: $(ECO_TOP_DIR)/2_route.odb ;
 
 # Final checks, netlist, parasitics and timing reports by the top's finish script
 $(ECO_TOP_DIR)/final.hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS) $(shell cat $(TOP_LATE_VIEWS) | sha256sum)
-$(ECO_TOP_DIR)/final.hash: flow/finish_top.tcl $(TOP_LATE_COMMON) $(ECO_TOP_DIR)/6_fill.odb FORCE
+$(ECO_TOP_DIR)/final.hash: flow/finish_top.tcl $(TOP_LATE_COMMON) $(ECO_TOP_DIR)/2_route.odb FORCE
 	$(stamp)
-$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/final.hash $(ECO_TOP_DIR)/scan_shift.pass $(ECO_TOP_DIR)/gated_share.pass
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/final.hash
 	@echo "eco: final of $(TOP)"
-	@DESIGN=$(TOP) BUILD_DIR=$(ECO_TOP_DIR) STAGE_IN=$(ECO_TOP_DIR)/6_fill.odb STAGE_OUT=$(ECO_TOP_DIR)/final SDC=$(SDC_$(TOP)) \
+	@DESIGN=$(TOP) BUILD_DIR=$(ECO_TOP_DIR) STAGE_IN=$(ECO_TOP_DIR)/2_route.odb STAGE_OUT=$(ECO_TOP_DIR)/final SDC=$(SDC_$(TOP)) \
 	  LIBS_FAST="$(LIBS_FAST)" MACRO_LEFS="$(TOP_LATE_LEFS)" MACRO_LIBS="$(TOP_LATE_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_LATE_LIBS_FAST)" \
 	  $(LAYOUT_RUN) flow/finish_top.tcl > $(ECO_TOP_DIR)/final.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/final.log; exit 1)
 	@grep -h "^final:\|^worst slack\|^tns" $(ECO_TOP_DIR)/final.log || true
 $(ECO_TOP_DIR)/final.def: $(ECO_TOP_DIR)/final.odb ;
+
+# Setup and hold into each flop input of the change, and the new flops' clock arrivals
+$(ECO_TOP_DIR)/paths.rpt: $(ECO_TOP_DIR)/final.odb flow/eco_paths.tcl $(ECO_NETLIST_PATCH)
+	@echo "eco: paths of the change"
+	@$(ECO_ROUTE_ENV) STAGE_IN=$(ECO_TOP_DIR)/final.odb ECO_SPEF=$(ECO_TOP_DIR)/final.spef ECO_NETLIST_PATCH=$(ECO_NETLIST_PATCH) \
+	  $(LAYOUT_RUN) flow/eco_paths.tcl > $(ECO_TOP_DIR)/paths.log 2>&1 || (tail -30 $(ECO_TOP_DIR)/paths.log; exit 1)
+	@grep "^eco path:\|^eco clock:" $(ECO_TOP_DIR)/paths.log > $@
+	@cat $@
 
 # GDS with the routed tile merged, as the top's
 $(ECO_TOP_DIR)/gds.hash: STAMP_TEXT = $(CELL_LEFS) $(CELL_GDS) $(TOP_LATE_LEFS) $(TOP_EMPTY_CELLS) $(shell cat $(TOP_MACRO_GDS) $(TOP_LATE_LEFS) | sha256sum)
@@ -115,16 +94,13 @@ $(ECO_TOP_DIR)/$(1).png: $(ECO_TOP_DIR)/$(1)_picture.hash
 	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_TOP_DIR)/$(2).def PICTURE=$$@ PICTURE_RESOLUTION=0.12 MACRO_LEFS="$(TOP_LATE_LEFS)" \
 	  $(VIEWER) -no_init -no_splash -exit scripts/picture.tcl > $(ECO_TOP_DIR)/$(1)_picture.log 2>&1
 endef
-$(eval $(call eco_picture,placed,2_place))
 $(eval $(call eco_picture,routed,final))
 
 # Stage targets
 eco-synth: $(ECO_TOP_DIR)/synth.v
-eco-patch: $(ECO_TOP_DIR)/1_patch.odb
-eco-place: $(ECO_TOP_DIR)/2_place.odb
-eco-clock: $(ECO_TOP_DIR)/gated_share.pass
-eco-scan: $(ECO_TOP_DIR)/scan_shift.pass
-eco-route: $(ECO_TOP_DIR)/5_route.odb
+eco-rewire: $(ECO_TOP_DIR)/1_rewire.odb
+eco-route: $(ECO_TOP_DIR)/2_route.odb
 eco-layout: $(ECO_TOP_DIR)/final.def
+eco-paths: $(ECO_TOP_DIR)/paths.rpt
 eco-gds: $(ECO_TOP_DIR)/final.gds
-eco-picture: $(ECO_TOP_DIR)/placed.png $(ECO_TOP_DIR)/routed.png
+eco-picture: $(ECO_TOP_DIR)/routed.png

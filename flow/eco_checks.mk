@@ -130,53 +130,16 @@ $(eval $(call eco_view_template,tt,$(LIBS_TYPICAL)))
 $(eval $(call eco_view_template,ff,$(LIBS_FAST)))
 eco-views: $(foreach corner,ss tt ff,$(ECO_VIEWS_OUT)/$(TOP)_$(corner).lib)
 
-# Frozen-layout exceptions from the ECO build, to compare with the committed list
-# The sign-off configuration includes the committed file, so a rebuild that changes more than it lists fails.
-.PHONY: eco-frozen
-eco-frozen: $(ECO_TOP_DIR)/final.def
-	@python3 scripts/eco_frozen.py --start $(TOP_DIR)/final.v --final $(ECO_TOP_DIR)/final.v \
-	  --removed $(ECO_TOP_DIR)/patch/removed_cells.txt --out $(ECO_TOP_DIR)/frozen_except.toml
-	@if cmp -s $(ECO_TOP_DIR)/frozen_except.toml signoff/$(TOP)_eco_frozen.toml; then \
-	  echo "frozen: the committed list is current"; \
-	else echo "frozen: the list differs from signoff/$(TOP)_eco_frozen.toml; review and copy it"; fi
-
-# Frozen-layout list of a hand-written ECO whose result lost a cell that its patch kept, which must fail
-ECO_FROZEN_CASE := tests/cases/eco_frozen_unasked
-.PHONY: ci-eco-frozen
-ci-eco-frozen:
+# Splice of a rewired layout in which a net outside the change differs from the start, which must fail
+ECO_SPLICE_CASE := tests/cases/eco_splice_other_net
+.PHONY: ci-eco-splice
+ci-eco-splice:
 	@mkdir -p $(CI_OUT)
-	@echo "ci: frozen-layout list of an ECO that removed a cell outside its patch, which must fail"
-	@if python3 scripts/eco_frozen.py --start $(ECO_FROZEN_CASE)/start.v --final $(ECO_FROZEN_CASE)/final.v \
-	    --removed $(ECO_FROZEN_CASE)/removed_cells.txt --out $(CI_OUT)/eco_frozen_unasked.toml \
-	    > $(CI_OUT)/eco_frozen_unasked.log 2>&1; then \
-	  cat $(CI_OUT)/eco_frozen_unasked.log; echo "ci: the frozen-layout list passed a removal outside the patch"; exit 1; fi
-	@grep "^frozen: FAIL 1 cells removed that the patch did not remove: spare_inverter$$" $(CI_OUT)/eco_frozen_unasked.log \
-	  || { cat $(CI_OUT)/eco_frozen_unasked.log; echo "ci: the case failed for the wrong reason"; exit 1; }
-	@echo "ci: the case failed as it should"
-
-# Unchanged ECO: without a patch the ECO top must equal the start byte for byte, and its stages must report
-# no cell added, removed, moved or resized and no net routed again
-# The sign-off command's frozen check refuses a start that is the final layout itself, so this check stands in.
-.PHONY: eco-unchanged ci-eco-unchanged
-eco-unchanged: $(ECO_TOP_DIR)/final.def
-	@echo "eco: unchanged against $(TOP_DIR)"
-	@python3 scripts/eco_unchanged.py --base $(TOP_DIR) --eco $(ECO_TOP_DIR)
-
-# Unchanged-ECO check on stage lines that add one cell, which must fail
-# The layout files are equal stand-ins, so that only the lines can fail it.
-ECO_UNCHANGED_CASE := tests/cases/eco_unchanged_added
-ECO_UNCHANGED_OUT := $(CI_OUT)/eco_unchanged_added
-ci-eco-unchanged:
-	@echo "ci: unchanged-ECO check on stage lines with one added cell, which must fail"
-	@rm -rf $(ECO_UNCHANGED_OUT)
-	@mkdir -p $(ECO_UNCHANGED_OUT)/base $(ECO_UNCHANGED_OUT)/eco
-	@for name in final.def final.v final.spef; do \
-	  echo "stand-in $$name" > $(ECO_UNCHANGED_OUT)/base/$$name; \
-	  cp $(ECO_UNCHANGED_OUT)/base/$$name $(ECO_UNCHANGED_OUT)/eco/$$name; \
-	done
-	@if python3 scripts/eco_unchanged.py --base $(ECO_UNCHANGED_OUT)/base --eco $(ECO_UNCHANGED_OUT)/eco \
-	    --logs $(ECO_UNCHANGED_CASE) > $(ECO_UNCHANGED_OUT)/check.log 2>&1; then \
-	  cat $(ECO_UNCHANGED_OUT)/check.log; echo "ci: the unchanged-ECO check passed an added cell"; exit 1; fi
-	@grep "^unchanged: MISS 1_patch.log: eco: removed 0 registers and 0 cells, added 1 cells" $(ECO_UNCHANGED_OUT)/check.log \
-	  || { cat $(ECO_UNCHANGED_OUT)/check.log; echo "ci: the case failed for the wrong reason"; exit 1; }
+	@echo "ci: ECO splice of a layout whose unchanged net differs from the start, which must fail"
+	@if python3 scripts/eco_splice.py --layout $(ECO_SPLICE_CASE)/rewired.def --routed $(ECO_SPLICE_CASE)/routed.def \
+	    --nets $(ECO_SPLICE_CASE)/changed.nets --start $(ECO_SPLICE_CASE)/start.def --out $(CI_OUT)/eco_splice.def \
+	    > $(CI_OUT)/eco_splice.log 2>&1; then \
+	  cat $(CI_OUT)/eco_splice.log; echo "ci: the splice passed a net that the patch does not change"; exit 1; fi
+	@grep "^splice: FAIL held differs from the start although the patch does not change it$$" $(CI_OUT)/eco_splice.log \
+	  || { cat $(CI_OUT)/eco_splice.log; echo "ci: the case failed for the wrong reason"; exit 1; }
 	@echo "ci: the case failed as it should"

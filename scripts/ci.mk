@@ -14,7 +14,7 @@ ci-signoff:
 	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)"
 	signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)
 
-# ECO sources and their bench under the locked limits, outside ci
+# ECO sources and their bench under the locked limits
 CI_ECO_CHECKS ?= lock,design,bench
 ci-eco:
 	@echo "ci: ECO sources"
@@ -138,7 +138,7 @@ ci-model:
 	python3 -m pytest -q model
 
 # Analysis scripts on broken inputs, each of which must fail for its own reason
-ci-bad-inputs: ci-eco-frozen ci-eco-unchanged
+ci-bad-inputs: ci-eco-splice
 	@mkdir -p $(CI_OUT)
 	@echo "ci: cell breakdown of a layout with a cell of no known kind, which must fail"
 	@if python3 scripts/cell_breakdown.py tests/cases/cell_breakdown_unknown_kind \
@@ -159,5 +159,5 @@ ci-bad-inputs: ci-eco-frozen ci-eco-unchanged
 	@grep -q "partial.cells.txt line 5 is not level" $(CI_OUT)/causes_bad.log || { cat $(CI_OUT)/causes_bad.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: the broken inputs failed as they should"
 
-ci: ci-signoff ci-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
+ci: ci-signoff ci-eco ci-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"

@@ -1,5 +1,5 @@
 # Firebrat-SST ECO sign-off configuration, on the routed top that make builds
-include = ["signoff/firebrat.limits.toml", "signoff/firebrat_eco_frozen.toml"]
+include = ["signoff/firebrat.limits.toml"]
 name = "firebrat-eco"
 design = "designs/firebrat_eco.json"
 
@@ -9,13 +9,14 @@ def = "build/firebrat_eco/final.def"
 gds = "build/firebrat_eco/final.gds"
 
 # Frozen layout of the start
-# The ECO may only remove what its patch replaces, add the new cells with their clock branches, and route and
-# repair around them. Ports, pin shapes and order, outline, every remaining cell's place (tiles and SRAMs
-# included) and the start's clock tree stand as routed. The exceptions, with their reason, are generated into
-# the included file by make eco-frozen, which leaves them out when the ECO changes none of these.
+# The change is in metal alone: spare cells and their tie nets rewired, five pins of the start moved (two scan
+# inputs, two register inputs and one clock pin), and only the nets that gain or lose a pin routed again.
 [frozen]
 start = "build/firebrat/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_0_SDFHx1_0", "spare_17_SDFHx1_0", "u_reg_block.reg_irq$_DFF_P_"]
+reason = "the two spare flops become the egress-full flag and enable bit 5 and join clk_fab leaves, and reg_irq moves to a free clk_fab leaf, as the ECO's function needs"
 
 # Modes
 [[mode]]
@@ -165,7 +166,19 @@ sources.VSS = [
   ["M9", 368.0, 144.0], ["M9", 368.0, 152.0], ["M9", 376.0, 144.0], ["M9", 376.0, 152.0],
 ]
 
-# Cells that a small ECO may add: a few hundred in its patched cones and as many again for repair and hold
+# A metal-only change: no cell added, removed, moved or resized
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
