@@ -25,6 +25,15 @@ HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
 HANDOFF_SDC_MACROS_$(TOP) = $(HANDOFF_DIR)/$(TILE)/$(TILE)_ss.lib $(SRAM_LIB)
 HANDOFF_SDC_MACRO_NOTE_$(TOP) := , $(TILE)_ss.lib and the kit's SRAM view
 
+# Source of the views: the commit, and the files of the work tree that differ from it
+# The sign-off command's --record rewrites runs/signoff.csv and make doc-pictures the pictures in doc/. Both are
+# records that no view is made from, so the manifest lists them apart from the other files.
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2> /dev/null)
+HANDOFF_CHANGED = $(shell git status --porcelain --untracked-files=all 2> /dev/null | cut -c4- | sed 's/.* -> //')
+HANDOFF_RECORDS = $(filter runs/% doc/%,$(HANDOFF_CHANGED))
+HANDOFF_INPUTS = $(filter-out runs/% doc/%,$(HANDOFF_CHANGED))
+handoff_changes = $(if $(1),echo "$(2): $(1)",true)
+
 # Copy one level's views and write its manifest
 # Each corner's SPEF comes from the session that wrote that corner's Liberty view. The kit has one set of
 # extraction rules, so the three files hold the same extraction and differ only in rounding.
@@ -41,7 +50,11 @@ define handoff_level
 	@$(PYTHON_EXE) scripts/handoff_sdc.py --level $(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
 	  --spef $(HANDOFF_DIR)/$(1)/$(1)_ss.spef --corner ss --corner-libs "$(LIBS_SLOW)" --macro-libs "$(HANDOFF_SDC_MACROS_$(1))" \
 	  --constraints constraints --out $(HANDOFF_DIR)/$(1) --work $(HANDOFF_SDC_DIR)/$(1) --sta $(STA) --jobs $(HANDOFF_SESSIONS)
-	@{ echo "$(1) hand-off views, source $$(git describe --always --dirty)"; \
+	@[ -n "$(HANDOFF_COMMIT)" ] || { echo "handoff: the source folder is no git work tree, so no commit can be named"; exit 1; }
+	@{ echo "$(1) hand-off views, source commit $(HANDOFF_COMMIT)"; \
+	  $(call handoff_changes,$(HANDOFF_RECORDS),Records that differ from commit $(HANDOFF_COMMIT) (no view is made from them)); \
+	  $(call handoff_changes,$(HANDOFF_INPUTS),Other files that differ from commit $(HANDOFF_COMMIT)); \
+	  [ -n "$(HANDOFF_RECORDS)$(HANDOFF_INPUTS)" ] || echo "The work tree equals commit $(HANDOFF_COMMIT)."; \
 	  echo "$(1).gds: $(HANDOFF_GDS_MAKER_$(1))"; \
 	  echo "$(1).lef: abstract of the routed layout, written in the SS session of $(HANDOFF_VIEWS_MAKER_$(1)) (flow/abstract.tcl)"; \
 	  for corner in $(HANDOFF_CORNERS); do \
