@@ -185,7 +185,7 @@ command's timing and clock checks, and the layout picture.
 Pictures
 --------
 
-.. image:: ../doc/pictures/firebrat_eco_routed.png
+.. image:: ../doc/pictures/release_1_1_eco_routed.png
 
 The routed release 1.1 top. The new egress cells lie in the west column between and beside the egress
 SRAMs, where the 1.0 egress logic was.
