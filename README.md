@@ -140,11 +140,12 @@ the exceptions: they go by file time.
 `make signoff` on this tree builds release 1.3 only. Releases 1.0, 1.1 and 1.2 build from their own
 commits, each in a work tree of its own, with `make signoff` there.
 
-| Release | Commit | Tag | Last built by |
-|---|---|---|---|
-| 1.0 | ea19767 | `v1.0` | run F3, on commit cdd6133, which differs only in the release note and the run records |
-| 1.1 | 0649ec0 | `v1.1` | run F4, on commit cd2ecf1, which differs only in documents and the pictures' make include |
-| 1.2 | 0f28d6d | `v1.2` | run F7, on commit e73b486, which differs only in documents and run records |
+| Release | Commit | Last built by |
+|---|---|---|
+| 1.0 | ea19767 | run F3, on commit cdd6133, which differs only in the release note and the run records |
+| 1.1 | 0649ec0 | run F4, on commit cd2ecf1, which differs only in documents and the pictures' make include |
+| 1.2 | 0f28d6d | run F7, on commit e73b486, which differs only in documents and run records |
+| 1.3 | b5b4576 | run F8, on commit 8c61688, which differs in documents, run records, the pictures and the added `make power-cells` and `make power-causes`, which change no layout |
 
     git worktree add ../firebrat-1.2 0f28d6d
     cd ../firebrat-1.2 && make signoff
@@ -157,6 +158,14 @@ of the release 1.1 top. That tree's README describes these steps.
 
     git worktree add ../firebrat-1.1 0649ec0
     cd ../firebrat-1.1 && make signoff && make eco-frozen
+
+A clone holds the main branch without tags, so the releases are named here by commit. To name them by
+tag in your clone, make the tags yourself:
+
+    git tag v1.0 ea19767
+    git tag v1.1 0649ec0
+    git tag v1.2 0f28d6d
+    git tag v1.3 b5b4576
 
 ## Tools
 
