@@ -73,9 +73,11 @@ def is_used(pins):
 
 def sample_points(core, macros, step):
     """Points of the core outside the macros, on a grid of about the step given."""
+    # Count the grid's steps from the core's whole microns, as the cluster builder's report does, so that
+    # both give the same figure for a level with no spare in use
     x0, y0, x1, y1 = core
-    x_count = int(math.ceil((x1 - x0) / step))
-    y_count = int(math.ceil((y1 - y0) / step))
+    x_count = int(math.ceil(math.floor(x1 - x0 + 1e-6) / step))
+    y_count = int(math.ceil(math.floor(y1 - y0 + 1e-6) / step))
     x_step = (x1 - x0) / x_count
     y_step = (y1 - y0) / y_count
     points = []
