@@ -40,7 +40,7 @@ else
   bench=tests/four_state/tile_reset_tb.sv
   top=tile_reset_tb
 fi
-build=build/checks/four_state
+build="${BUILD:-build}/checks/four_state"
 mkdir -p "$build"
 name="$level"
 sources=()

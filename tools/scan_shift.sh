@@ -26,7 +26,7 @@ if ! command -v poppy > /dev/null; then
   exit 2
 fi
 
-build=build/checks/scan
+build="${BUILD:-build}/checks/scan"
 mkdir -p "$build"
 name=$(basename "${netlists[0]}" .v)
 
