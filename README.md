@@ -123,8 +123,9 @@ minutes with eight threads.
 | `make power-cells`, `make power-causes POWER_BASE=DIR` | each cell's power in the power runs of a built array, and the change from an earlier build by cause (both with `POWER_STAGE=final`) |
 | `make cell-breakdown`, `make repeater-plan` | cells of both levels by kind, net class and hold link, and the top's repeater plan against its outcome |
 | `make spares-tile`, `make spares-top` | the spare cells of each level: count, area, leakage and largest distance; once the ECO top is built, `make spares-top` (or `make spares-eco`) lists its spares in use by cluster with the farthest pin of their nets, those left by kind, and each kind's reach against 50 um |
-| `make handoff`, `make handoff-collect`, `make handoff-check` | the hand-off views of both levels in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
+| `make handoff`, `make handoff-collect`, `make handoff-check` | the hand-off views of the tile and of the ECO top in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
 | `make handoff-check-cases` | the intake check on broken views, each of which must fail it |
+| `make handoff-frame` | the ECO top's LEF and pins against the routed top's, byte for byte (after `make views-top eco-views`) |
 | `make eco-src`, `make eco-gds`, `make eco-frozen`, `make eco-unchanged` | the next ECO: the sources with the patches in `eco/` (none now), the ECO on the routed top to GDS, its frozen-layout exceptions, and the check that an ECO without a patch leaves the top unchanged |
 | `make equivalence-tile`, `make equivalence-top` | proves the placed netlist equal to the RTL |
 | `make model`, `make model-bad` | the three protocol models, and the egress model's seeded faults, each of which must fail (needs the `rumur` package, outside CI) |
