@@ -22,20 +22,26 @@ spare_0_AOI21x1_0/A2                              _03696_                     _0
 spare_0_AOI21x1_0/B                               _00160_                     u_reg_block.write_data[5]$_DFF_P_/QN
 spare_0_AOI21x1_0/Y                               eco_full_clear              new
 
-# Flag: reset, else set by a full cycle, else kept unless cleared
+# Flag: reset, else set by a full cycle unless the core's reset flag is seen, else kept unless cleared
+# The OAI21 with both OR inputs on one net is a NAND2.
 spare_0_NOR2x1_1/A                                eco_full_flag_n             new
 spare_0_NOR2x1_1/B                                eco_full_clear              spare_0_AOI21x1_0/Y
 spare_0_NOR2x1_1/Y                                eco_full_keep               new
-spare_0_OAI21x1_0/A1                              eco_egress_full             spare_0_NOR2x1_0/Y
-spare_0_OAI21x1_0/A2                              eco_full_keep               spare_0_NOR2x1_1/Y
-spare_0_OAI21x1_0/B                               net1973                     rebuffer1973/Y
-spare_0_OAI21x1_0/Y                               eco_full_next_n             new
-spare_0_INVx2_0/A                                 eco_full_next_n             spare_0_OAI21x1_0/Y
-spare_0_INVx2_0/Y                                 eco_full_next               new
+spare_0_OAI21x1_0/A1                              net1973                     rebuffer1973/Y
+spare_0_OAI21x1_0/A2                              net1973                     rebuffer1973/Y
+spare_0_OAI21x1_0/B                               _01065_                     u_fabric_reset.u_peer_sync.stage[1]$_DFF_P_/QN
+spare_0_OAI21x1_0/Y                               eco_core_quiet_n            new
+spare_0_INVx2_0/A                                 eco_core_quiet_n            spare_0_OAI21x1_0/Y
+spare_0_INVx2_0/Y                                 eco_core_quiet              new
+spare_0_AO22x1_0/A1                               eco_core_quiet              spare_0_INVx2_0/Y
+spare_0_AO22x1_0/A2                               eco_egress_full             spare_0_NOR2x1_0/Y
+spare_0_AO22x1_0/B1                               net1973                     rebuffer1973/Y
+spare_0_AO22x1_0/B2                               eco_full_keep               spare_0_NOR2x1_1/Y
+spare_0_AO22x1_0/Y                                eco_full_next               new
 
 # Flag flop on a free clk_fab leaf, on the scan chain between the fabric reset's state bits 0 and 1
 spare_0_SDFHx1_0/CLK                              clknet_leaf_11_clk_fab      clkbuf_leaf_11_clk_fab/Y
-spare_0_SDFHx1_0/D                                eco_full_next               spare_0_INVx2_0/Y
+spare_0_SDFHx1_0/D                                eco_full_next               spare_0_AO22x1_0/Y
 spare_0_SDFHx1_0/SE                               net1324                     rebuffer1324/Y
 spare_0_SDFHx1_0/SI                               _01447_                     u_fabric_reset.state[0]$_DFF_P_/QN
 spare_0_SDFHx1_0/QN                               eco_full_flag_n             new
@@ -53,17 +59,19 @@ spare_17_SDFHx1_0/QN                              eco_irq_enable5_n           ne
 u_reg_block.irq_enable[0]$_DFFE_PP_/SI            eco_irq_enable5_n           spare_17_SDFHx1_0/QN
 
 # Interrupt output: the old OR of bits 0 to 4, or flag and enable 5 out of reset, on a free clk_fab leaf
+# The AOI22 with each AND pair on one net is a NOR2.
 spare_0_AOI22x1_0/A1                              eco_full_flag_n             spare_0_SDFHx1_0/QN
 spare_0_AOI22x1_0/A2                              eco_full_flag_n             spare_0_SDFHx1_0/QN
 spare_0_AOI22x1_0/B1                              eco_irq_enable5_n           spare_17_SDFHx1_0/QN
 spare_0_AOI22x1_0/B2                              eco_irq_enable5_n           spare_17_SDFHx1_0/QN
 spare_0_AOI22x1_0/Y                               eco_full_irq                new
-spare_0_AO22x1_0/A1                               net1973                     rebuffer1973/Y
-spare_0_AO22x1_0/A2                               eco_full_irq                spare_0_AOI22x1_0/Y
-spare_0_AO22x1_0/B1                               _05405_                     _08332_/Y
-spare_0_AO22x1_0/B2                               _05405_                     _08332_/Y
-spare_0_AO22x1_0/Y                                eco_reg_irq_next            new
-u_reg_block.reg_irq$_DFF_P_/D                     eco_reg_irq_next            spare_0_AO22x1_0/Y
+spare_17_AOI21x1_0/A1                             net1489                     fanout1489/Y
+spare_17_AOI21x1_0/A2                             eco_full_irq                spare_0_AOI22x1_0/Y
+spare_17_AOI21x1_0/B                              _05405_                     _08332_/Y
+spare_17_AOI21x1_0/Y                              eco_reg_irq_next_n          new
+spare_17_INVx2_0/A                                eco_reg_irq_next_n          spare_17_AOI21x1_0/Y
+spare_17_INVx2_0/Y                                eco_reg_irq_next            new
+u_reg_block.reg_irq$_DFF_P_/D                     eco_reg_irq_next            spare_17_INVx2_0/Y
 u_reg_block.reg_irq$_DFF_P_/CLK                   clknet_leaf_10_clk_fab      clkbuf_leaf_10_clk_fab/Y
 
 # Read data bit 5: flag at IRQ_STATUS (0x008), enable at IRQ_ENABLE (0x009), on a local read out of reset

@@ -112,6 +112,19 @@ def main():
             print("splice: FAIL " + failure)
         sys.exit(1)
 
+    # Put the supply pins after the signal pins, as the start's database holds them, since the grid adds them
+    # last. DEF lists them first, and a layout read back from it would otherwise write them first into its LEF.
+    pins_start, pins_end = section(layout, "PINS")
+    pins = re.findall(r"^\s*- \S+.*?;\s*$\n?", layout[pins_start:pins_end], re.M | re.S)
+    if "".join(pins).strip() != layout[pins_start:pins_end].strip():
+        print("splice: FAIL the PINS section holds text outside its pins")
+        sys.exit(1)
+    supply = [pin for pin in pins if re.search(r"\+ USE (POWER|GROUND)", pin)]
+    signal = [pin for pin in pins if pin not in supply]
+    layout = layout[:pins_start] + "\n" + "".join(signal + supply).rstrip("\n") + layout[pins_end:]
+    print("splice: %d signal pins, then %d supply pins" % (len(signal), len(supply)))
+    layout_nets, layout_start, layout_end = entries(layout, "NETS")
+
     # Write the layout with the spliced entries in place
     body = layout[layout_start:layout_end]
     for def_name, entry in spliced.items():
