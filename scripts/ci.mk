@@ -5,22 +5,16 @@ CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
 CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-eco ci-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
+.PHONY: ci ci-signoff ci-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
 
-# Bench and design checks of both levels
+# Bench and design checks of the tile and of the ECO top, whose sources are the patched copy
 ci-signoff:
 	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TILE)"
 	signoff run signoff/$(TILE).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TILE)
-	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)"
-	signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)
-
-# ECO sources and their bench under the locked limits
-CI_ECO_CHECKS ?= lock,design,bench
-ci-eco:
 	@echo "ci: ECO sources"
 	$(MAKE) eco-src
-	@echo "ci: signoff $(CI_ECO_CHECKS) on $(TOP)-eco"
-	signoff run signoff/$(TOP)_eco.toml --only $(CI_ECO_CHECKS) --out $(CI_OUT)/signoff/$(TOP)_eco
+	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)-eco"
+	signoff run signoff/$(TOP)_eco.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)_eco
 
 # Constraint coverage, supplies and macros of a placed level
 # A constraint that matches nothing shows only as a warning when the SDC is read, so the log is searched.
@@ -159,5 +153,5 @@ ci-bad-inputs: ci-eco-splice
 	@grep -q "partial.cells.txt line 5 is not level" $(CI_OUT)/causes_bad.log || { cat $(CI_OUT)/causes_bad.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: the broken inputs failed as they should"
 
-ci: ci-signoff ci-eco ci-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
+ci: ci-signoff ci-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"
