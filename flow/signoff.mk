@@ -6,11 +6,12 @@ OWN_OUT := $(BUILD)/own_checks
 CHECK_LIBS = $(LIBS_SLOW) $(SRAM_LIB)
 .PHONY: signoff signoff-layouts signoff-runs own-checks
 
-# Build both release 1.3 levels to GDS, the tile's routed views first, then the release 1.4 ECO on the routed top
+# Build both release 1.3 levels to GDS, the tile's routed views first, then the release 1.4 ECO: its synthesis, which
+# equiv and the own checks read, and its metal-only layout on the routed top
 signoff-layouts:
 	$(MAKE) final-tile gds-tile views-tile
 	$(MAKE) final-top gds-top
-	$(MAKE) eco-gds eco-paths eco-picture
+	$(MAKE) eco-synth eco-gds eco-paths eco-picture
 
 # Run the sign-off command on the tile, then on the ECO top, whose levels check reads the tile's run
 # The release 1.3 top is the ECO's start and was signed off as such; its own configuration still serves CI.
