@@ -4,7 +4,7 @@ ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
 ECO_OWN_OUT := $(BUILD)/own_checks_eco
 ECO_FLAT_DIR := $(BUILD)/flat/eco
 ECO_POWER_DIR := $(BUILD)/power_eco
-ECO_RTL_TOP := $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+ECO_RTL_TOP := $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv $(ECO_SRC)/rtl/common/*.sv))
 .PHONY: eco-flat-timing eco-power-ratio eco-own-checks
 
 # Flat timing of one mode at one corner, the ECO top with the routed tile
