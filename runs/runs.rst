@@ -19,6 +19,9 @@ rows M1 to M4 those of the top, and rows I1 and I3 integration builds of both le
 (``release_1_3.rst``). Their figures are the flow's own final report, with the spare cells among the
 cells, except where a row names the sign-off. Their overflow, router DRC and area were not kept, and a
 blank cell means the figure was not recorded. Run F8 is the release 1.3 run.
+Rows E1 and E2 are rounds of the release 1.4 metal-only ECO on F8's routed top, and F9 is the release
+1.4 run (``release_1_4.rst``). Their figures are the sign-off command's for the ECO top, and their
+overflow is left blank, because only the changed nets are routed again.
 
 .. list-table::
    :header-rows: 1
@@ -892,3 +895,47 @@ blank cell means the figure was not recorded. Run F8 is the release 1.3 run.
      - 1,145
      - 6,925
      - ``release_1_3.rst``
+   * - E1
+     - ECO top
+     - ECO GDS, frozen, equiv and rtl pass, bench core-reset case fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,925
+     - ``release_1_4.rst``
+   * - E2
+     - ECO top
+     - ECO GDS, frozen, equiv, rtl and crossings pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,925
+     - ``release_1_4.rst``
+   * - F9
+     - tile
+     - GDS, SIGNOFF PASS
+     - +42.6
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 3,318
+     - 18,745
+     - ``release_1_4.rst``
+   * - F9
+     - ECO top
+     - ECO GDS, sign-off verdict to be filled from F9
+     - +78.1
+     - 0
+     - +4.2
+     - 
+     - 0
+     - 1,145
+     - 6,925
+     - ``release_1_4.rst``
