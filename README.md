@@ -7,12 +7,66 @@ it into six 16x16 multiply-accumulate lanes, or both, running a small kernel pro
 tap, radix-2 butterfly, scale). It is hardened on ASAP7 at 1.1 GHz in two levels: `firebrat_tile`,
 built once and placed eight times, and the top `firebrat`, whose GDS holds the eight tile instances.
 
-![The routed release 1.3 top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_routed.png)
+![The routed release 1.4 top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_eco_routed.png)
 
-**Status: signed off, release 1.3.** Run F8, one `make signoff` call on a clean clone of commit
-8c61688, builds both levels to GDS and gives SIGNOFF PASS at `firebrat_tile` and at `firebrat`, and
-every check of the project's own passes. One requirement stays open in `signoff/pending` for the
-lengths that the fabric port cannot carry: odd egress blocks shorter than 11 samples (see Open items).
+**Status: signed off, release 1.4.** Run F9, one `make signoff` call on a clean clone of the release
+commit, builds both release 1.3 levels to GDS, applies release 1.4's metal-only change to the routed top,
+and gives SIGNOFF PASS at `firebrat_tile` and at the changed top (`firebrat-eco`), and every check of the
+project's own passes on the changed top. Two requirements stay open in `signoff/pending`: odd egress
+blocks shorter than 11 samples, which the fabric port cannot carry, and the spare cells' reach by kind
+after the change (see Open items).
+
+## Release 1.4
+
+Release 1.4 adds one interrupt to release 1.3 (commit b5b4576) as a metal-only change of the routed top.
+`IRQ_STATUS` bit 5 `EGR_FULL` is set in every `clk_fab` cycle in which the fabric owns all four egress
+regions (`EGR_STATUS` reads 0xF), is cleared by writing one, and a set in the cycle of a clearing write
+wins. `IRQ_ENABLE` bit 5 enables it onto `reg_irq`. The interface specification (Top registers) gives
+the cycle in which each observation first sees the bit. Releases 1.2, 1.1 and 1.0 are commits 0f28d6d,
+0649ec0 and ea19767.
+
+The base layers, the pins, the outline and the tile are release 1.3's. The change was made in this order:
+
+- The RTL change is a patch, `eco/rtl.patch`, with the reference model's in `eco/model.patch` and the
+  bench's in `eco/bench.patch`. `rtl/` stays release 1.3's, so that release 1.3 builds from this tree as
+  well as from its commit. `make eco-src` applies the patches to a copy, and `make eco-synth` synthesizes
+  it as the sign-off's `files.synth`.
+- The netlist change, `eco/spares.txt`, rewires 17 of the top's spare cells (12 of cluster 0, 5 of
+  cluster 17) and takes their inputs off the tie nets. The flag and enable bit 5 are the two clusters'
+  SDFHx1 flops, and `reg_irq` moves to a free-running `clk_fab` leaf, since the register group's clock
+  gate stays closed while the regions are full. The flag joins scan chain 17 (639 to 641 flops).
+- `make eco-rewire` applies the netlist change with every driver checked, and `make eco-route` routes
+  only the 44 nets that the change touches, with every other net held as fixed wiring, and splices their
+  wires into the routed top, failing if any other net differs. No cell is added, removed, moved or
+  resized, and M8, M9 and the power grid are unchanged.
+- The sign-off's `frozen` check judges the changed layout against the routed release 1.3 top, so the
+  `tool:` row that release 1.3 kept for it is closed.
+
+The tile's GDS, LEF, netlist and timing views are release 1.3's byte for byte, and so are the changed
+top's LEF and pin places. The record of run F9, with the spares used, the nets rerouted by layer, the
+change's own paths, the rounds and what stays open, is `runs/release_1_4.rst`. What changed for you
+as integrator is in `doc/integration.rst`.
+
+### Release 1.4 targets
+
+Figures are those of run F9 on the release commit, against release 1.3's run F8 (commit 8c61688).
+
+| Target | Release 1.3 (F8) | Release 1.4 (F9) |
+|---|---|---|
+| Sign-off at the tile and at the changed top | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
+| `frozen`: cells added, removed, moved, resized | not judged (`tool:` row) | 0, 0, 0, 0; 44 nets rerouted, all the change's |
+| Flat `clk_core` setup at SS, at least +15 ps | +35.0 ps | +35.0 ps |
+| Flat hold, both clocks, SS and FF, not below 0 | +0.5 ps (`clk_core`, SS) | +0.9 ps (`clk_core`, SS), `clk_fab` +6.7 ps at FF |
+| Flat `clk_fab` setup at SS | +447.2 ps | +411.4 ps |
+| The change's own paths (`clk_fab`) | none | setup at least +561 ps at SS, hold at least +27.1 ps at FF (`build/firebrat_eco/paths.rpt`) |
+| Insertion delay at most 595 ps, skew at most 100 ps | 403.7 to 470.8 ps, 67.1 ps | 403.7 to 471.5 ps, 67.8 ps |
+| Idle and partial load against full load | 9.3%, 41.5% | 9.3%, 41.5% |
+| Gated flops, SLVT share | 97.4%, 3.2% | 97.39% (38,025 of 39,045), 3.17% |
+| Scan shift, four-state, floorplan | pass | pass, 18 chains, floorplan 43 of 43 |
+| Top's LEF and pin places against release 1.3's | | byte for byte equal (`make handoff-frame`) |
+| Hand-off views (`make handoff-check`), broken copies | pass, 8 of 8 fail | see `runs/release_1_4.rst` |
+| Spare cells left (`make spares-top`) | 351, largest distance 47.6 um | 334, 47.6 um over any kind; nine kinds beyond 50 um (69.5 and 74.5 um) |
+| Bench runs, coverage and mutants of the top | 12 of 12; 98.819% and 97.37%; 29 of 30 and 19 of 20 | see `runs/release_1_4.rst` |
 
 ## Release 1.3
 
@@ -43,7 +97,8 @@ figures and what stays open in `runs/release_1_3.rst`. The power guide gives the
 
 ## Targets and results
 
-Every figure comes from run F8 (commit 8c61688). Sign-off figures are the `signoff` command's, the
+Every figure in this table comes from run F8 (commit 8c61688), the build of the release 1.3 levels
+that release 1.4 starts from. The metal-only change moves only the figures in the release 1.4 table above. Sign-off figures are the `signoff` command's, the
 others the project's own scripts. Timing is at SS 0.63 V 100 C with 5% OCV, power at TT. Figures marked
 (estimate) rest on the SRAM's typical-only timing and power views.
 
@@ -107,8 +162,9 @@ netlist against the RTL, `signoff run --early` on the placed tile and on the top
 floorplan and scan plan checks, and the reference model's tests. It took 17 minutes 24 seconds on this machine
 with four threads, on commit bb473ff.
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command with `--record` on the tile and
-the top, and runs every own check: flat timing in both modes at SS and FF with insertion delay and
+`make signoff` rebuilds both release 1.3 levels to GDS, then the release 1.4 change on the routed top
+(`make eco-synth eco-gds eco-paths eco-picture`), runs the sign-off command with `--record` on the tile
+and on the changed top, and runs every own check, those of the top on the changed top: flat timing in both modes at SS and FF with insertion delay and
 skew, the power ratios, the gated-flop and SLVT shares, scan shift through every chain, the four-state
 reset of the RTL and the synthesized and routed netlists, and the floorplan checks. Run F8 took 57
 minutes with eight threads.
@@ -118,7 +174,7 @@ minutes with eight threads.
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make final-tile gds-tile views-tile` | the tile to GDS, and its routed views for the top |
 | `make final-top gds-top` | the top to GDS, with the tile's GDS merged in |
-| `make signoff` | both levels to GDS, the sign-off command on both, and the project's own checks |
+| `make signoff` | both release 1.3 levels to GDS, the release 1.4 change on the routed top, the sign-off command on the tile and the changed top, and the project's own checks |
 | `make flat-timing`, `make power-ratio`, `make ir-floorplan` | the flat timing, power-ratio and floorplan IR checks |
 | `make power-cells`, `make power-causes POWER_BASE=DIR` | each cell's power in the power runs of a built array, and the change from an earlier build by cause (both with `POWER_STAGE=final`) |
 | `make cell-breakdown`, `make repeater-plan` | cells of both levels by kind, net class and hold link, and the top's repeater plan against its outcome |
@@ -126,7 +182,9 @@ minutes with eight threads.
 | `make handoff`, `make handoff-collect`, `make handoff-check` | the hand-off views of the tile and of the ECO top in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
 | `make handoff-check-cases` | the intake check on broken views, each of which must fail it |
 | `make handoff-frame` | the ECO top's LEF and pins against the routed top's, byte for byte (after `make views-top eco-views`) |
-| `make eco-src`, `make eco-gds`, `make eco-frozen`, `make eco-unchanged` | the next ECO: the sources with the patches in `eco/` (none now), the ECO on the routed top to GDS, its frozen-layout exceptions, and the check that an ECO without a patch leaves the top unchanged |
+| `make eco-src`, `make eco-synth` | release 1.4's sources, the patches in `eco/` applied to a copy, and their synthesis |
+| `make eco-rewire`, `make eco-route`, `make eco-gds`, `make eco-paths` | the metal-only change on the routed top: the spares rewired by `eco/spares.txt`, the changed nets routed and spliced, the GDS, and the change's own paths and clock arrivals |
+| `make eco-own-checks` | the project's own checks on the changed top |
 | `make equivalence-tile`, `make equivalence-top` | proves the placed netlist equal to the RTL |
 | `make model`, `make model-bad` | the three protocol models, and the egress model's seeded faults, each of which must fail (needs the `rumur` package, outside CI) |
 | `make doc-pictures` | the documents' pictures from the layout pictures (needs ImageMagick) |
@@ -138,7 +196,8 @@ the exceptions: they go by file time.
 
 ## Earlier releases
 
-`make signoff` on this tree builds release 1.3 only. Releases 1.0, 1.1 and 1.2 build from their own
+`make signoff` on this tree builds release 1.4, whose levels are release 1.3's with the top changed in
+metal. The release 1.3 top alone is `make final-top gds-top` here, or `make signoff` at its commit. Releases 1.0, 1.1 and 1.2 build from their own
 commits, each in a work tree of its own, with `make signoff` there.
 
 | Release | Commit | Last built by |
@@ -147,6 +206,7 @@ commits, each in a work tree of its own, with `make signoff` there.
 | 1.1 | 0649ec0 | run F4, on commit cd2ecf1, which differs only in documents and the pictures' make include |
 | 1.2 | 0f28d6d | run F7, on commit e73b486, which differs only in documents and run records |
 | 1.3 | b5b4576 | run F8, on commit 8c61688, which differs in documents, run records, the pictures and the added `make power-cells` and `make power-causes`, which change no layout |
+| 1.4 | this tree | run F9, on the release commit |
 
     git worktree add ../firebrat-1.2 0f28d6d
     cd ../firebrat-1.2 && make signoff
@@ -168,6 +228,8 @@ tag in your clone, make the tags yourself:
     git tag v1.2 0f28d6d
     git tag v1.3 b5b4576
 
+Release 1.4 is the commit that holds this README; tag it `v1.4` in your clone the same way.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed
@@ -183,18 +245,24 @@ ASAP7 platform of the OpenROAD flow scripts. CI installs what it needs beyond th
   per ns), so the array runs at the port's bound of 1.091 L / (L + 1) samples per `clk_core` cycle:
   0.982 at 9 samples, 0.957 at 7, 0.915 at 5, 0.819 at 3 and 0.547 at 1 (bench run `forward`, run F8).
   Blocks of 11 samples need exactly the port's rate and read 1.000 in the bench's window.
-- The sign-off command's `frozen` check stops on an ECO without a patch, whose layout is the routed
-  top's byte for byte (`tool:` row). It was tried again on the builds of runs F7 and F8 and stops the
-  same way. `make eco-unchanged` stands in and passes on run F8's build.
+- After the release 1.4 change, which uses 12 of spare cluster 0's 13 cells, nine kinds of spare lie
+  beyond the top's 50 um reach in its south-west corner: 69.5 um for INV, NAND2, NOR2, OAI21, AOI22 and
+  OAI22, 74.5 um for AO22, AOI21 and SDFH. Over any kind, and for BUFx2, the reach stays 47.6 um
+  (`make spares-top`). Metal alone cannot add a cluster, so the next base-layer release must place one.
 
 Known weaknesses, written down and not pending:
 
 - The top's clock tree came out about 50 ps later at SS than in release 1.2, with its root buffer 62 um
-  from the clock port, and the cause was not fixed. Flat insertion is 470.8 ps against 430.1 ps, and the
+  from the clock port. The cause is traced in `runs/release_1_4.rst` (the bridge's read-data clock gate
+  serves registers spread across the die) but not fixed, since a metal-only change cannot move cells. Flat insertion is 470.8 ps against 430.1 ps, and the
   thinnest hold of the array, `scan_en` into the bridge, is +0.5 ps at SS and +3.1 ps at FF in flat
   timing and +3.2 ps at FF in the top's sign-off (`runs/release_1_3.rst`).
 - In a forwarding tile the FIFO entries' data pins still follow the stream (about 80 uW a tile at
   placement); gating them per entry would cost up to 272 cells a tile.
+- During a core reset `EGR_STATUS` can read 0xF for a cycle or two, as in release 1.3. `EGR_FULL` is
+  masked by the core's reset flag, so it is not set then, but a read of `EGR_STATUS` still shows it.
+- `scripts/power_causes.py` and `scripts/cell_breakdown.py` still count the 17 spares in use as spares,
+  so their spare figures of the changed top overstate the unused spares by those cells.
 - Tile 7's `cfg_rdata[4]` net carries 27.7 fF against the tile budget's 27.4 fF. Flat timing, which
   times the real net, passes.
 - No crosstalk analysis was run, and the router's noise cures are off at the top. The specification
@@ -215,7 +283,7 @@ Known weaknesses, written down and not pending:
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL of release 1.3: `tile/`, `top/` and `common/` wrappers (clock gate, synchronizers, SRAM) |
-| `eco/` | the next ECO's patches for `patch -p1` on a copy, absent while there is none, as in release 1.3 |
+| `eco/` | release 1.4's patches of the RTL, model and bench for `patch -p1` on a copy, and its netlist change on the spares |
 | `models/` | the simulation model of the SRAM macro |
 | `tb/`, `tests/` | the top-level bench, its generated cases, unit benches and check inputs |
 | `model/` | the bit-exact reference model and the protocol models |
