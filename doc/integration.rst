@@ -23,6 +23,40 @@ part and stays open (see Known limits).
 Measured figures name their source in parentheses. (F8) is release run F8, read from its build and
 reports. (F7) is run F7, which built release 1.2.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds one register bit to release 1.3 by a metal-only change on the routed top.
+``IRQ_STATUS`` bit 5 ``EGR_FULL`` is set while the fabric owns all four egress regions, and
+``IRQ_ENABLE`` bit 5 enables it onto ``reg_irq`` (interface specification, Top registers). Both reset
+to 0. Every other register, port and timing of the interface is release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4 against release 1.3
+     - What you do
+   * - Tile GDS, LEF, netlist, Liberty, SPEF
+     - byte for byte release 1.3's
+     - nothing
+   * - Top LEF and pin places
+     - byte for byte release 1.3's (``make handoff-frame``)
+     - nothing
+   * - Top GDS, netlist, SPEF
+     - new: 17 spare cells wired in metal, 44 nets routed again, no cell added, moved or resized
+     - take the new files
+   * - Top Liberty views
+     - written again from the new netlist and parasitics (``make eco-views``), pins unchanged
+     - take the new files and time the top again
+   * - Software
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5
+     - mask or handle the bit, since a full-word write of ``IRQ_ENABLE`` now reaches it
+
+The base layers are release 1.3's, so only the metal masks of the top differ. ``make handoff``
+collects the ECO top with the unchanged tile. Release run F9 covers the release, and the figures of
+the ECO top are in the run record of release 1.4.
+
 Changes from release 1.2
 ------------------------
 
