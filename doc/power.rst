@@ -12,6 +12,41 @@ The figures are those of release 1.3 from run F8, one ``make signoff NUM_THREADS
 clone of commit 8c61688, unless a table names another run. Release 1.2's figures come from run F7, the
 same call on commit e73b486. Each table names the command that gives it again.
 
+Release 1.4
+-----------
+
+Release 1.4 wires 17 spare cells of the top into the egress-full interrupt in metal alone, so the cells
+and their leakage are release 1.3's and only the activity of the new nets and the two clocked spare
+flops adds power. The ECO top's own checks give these ratios (F9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (F8)
+     - Release 1.4 (F9)
+     - Limit
+   * - Idle against full load
+     - 9.3% (5.886 of 63.133 mW)
+     - 9.3% (5.889 of 63.137 mW)
+     - at most 15%
+   * - Partial load against full load
+     - 41.5% (26.208 of 63.133 mW)
+     - 41.5% (26.212 of 63.137 mW)
+     - at most 45%
+   * - Flops behind clock gates
+     - 97.4%
+     - 97.39% (38,025 of 39,045)
+     - at least 90%
+   * - SLVT share
+     - 3.2%
+     - 3.17% (4,973 of 156,885)
+     - at most 28%
+
+The flag and ``reg_irq`` run on free-running ``clk_fab`` leaves, and enable bit 5 sits behind the
+``IRQ_ENABLE`` write gate. The top's own flops are therefore 1,553 gated of 1,661 (93.50%), with 67
+ungated on ``clk_fab`` against F8's 65. The rest of this guide keeps release 1.3's figures.
+
 Release 1.3 against release 1.2
 -------------------------------
 
