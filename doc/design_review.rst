@@ -592,3 +592,61 @@ back to its cause on run F7's build or sources. Release run F8 (commit 8c61688) 
      - The comments in both modes' constraints now say so. No timing changed.
      - the constraints against the RTL's synchronizer depths. No test reads comments. Run F8's crossing
        check passes with the same constraints
+
+Release 1.4 review
+------------------
+
+Release 1.4 adds ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5 ``EGR_FULL`` as a metal-only change on the
+routed release 1.3 top. Row T1 holds the tests that the new bit needs. Rows Q1 to Q3 are the points
+that the release 1.3 record left for this release. Release run F9 covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The release 1.3 testbench holds no case of ``EGR_FULL``, so a flag that sets a cycle early,
+       loses a set to a clearing write, survives a fabric reset or never reaches ``reg_irq`` would
+       pass it. Its ``ownership`` case reads ``IRQ_STATUS`` as a full word while all four regions are
+       owned and expects bit 5 clear, and it fails on the patched top (F9).
+     - major
+     - Bench cases written against the model from the interface specification (Top registers, and the
+       collision list): the bit sets in the cycle in which the fourth region goes to the fabric and not
+       earlier, a clearing write while all four stay owned leaves it set, a clear after a region
+       returns clears it, ``IRQ_ENABLE`` bit 5 reads back and gates ``reg_irq`` both ways, the bit
+       after a fabric reset and after a core reset, and bit 5 with the events of bits 0 to 4 in one
+       cycle. The existing cases keep every check, and only the full-word expectations that bit 5
+       changes are updated.
+     - model tests of the bit on ``make eco-src``'s copy. Bench runs, coverage and mutants of the ECO
+       top: to be filled from F9
+   * - Q1
+     - The README named releases by tags that a clone of the main branch does not carry.
+     - minor
+     - The README names every release by commit and gives the ``git tag`` command that makes each tag
+       (commit f076058).
+     - reading the README against ``git log`` of a clone
+   * - Q2
+     - Run F8's hand-off manifest named its source ``8c61688-dirty``, because the sign-off's record and
+       the power cell lists had been written into the clone before the hand-off.
+     - minor
+     - The manifest names the source commit, lists apart the records that differ from it (``runs/``
+       and ``doc/``, from which no view is made) and any other changed file, and says when the work
+       tree equals the commit (commit ed9515d).
+     - run F9's hand-off manifest: to be filled from F9
+   * - Q3
+     - F8's tree builder put the ``clk_core`` root buffer 62 um west of the port (F7: 22 um east),
+       which made the top's registers later at SS (mean 441.5 ps) and left the thinnest hold of the
+       array, ``scan_en`` into ``u_cfg_bridge.core_kind`` at +0.5 ps flat at SS.
+     - moderate
+     - Traced on F8's clock-tree stage: the 32 ``u_cfg_bridge.read_data`` registers behind one read
+       gate lie from x 36 to 395 um, and the builder put the root at the start of that gate's branch.
+       A trial that moved each gate more than 100 um from its loads' median to that median brought the
+       root to 20 um east of the port and the mean arrival to 418.3 ps, and its logs are not in the
+       repository. A metal-only change cannot move cells, so the fix waits for a respin, which places
+       each clock gate at its loads before clock-tree synthesis.
+     - run record of release 1.4 (Clock root trace). F9 flat hold +0.9 ps at SS on the same path
