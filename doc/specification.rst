@@ -1005,12 +1005,8 @@ tied low, so that no tree reaches them. The gated-flop share, the scan chain che
 design's constraint check leave out every flop that is named as a spare and has its clock tied, and
 count it again once a change clocks it.
 
-The functional ECO flow keeps every spare where it stands. Its netlist patch leaves out each spare that
-drives no cell of the design, with the ties that feed only such spares, when it matches registers and
-clock gates, checks their clocks, copies cones and removes logic left without a load. A spare flop
-counts as idle only while its clock is tied. A spare that a change has put to use counts as logic,
-and a patch that removes it lists it among its removals. The frozen-layout list fails on every cell,
-spare or not, that the ECO lost and the patch did not remove.
+A spare flop counts as idle only while its clock is tied. A spare that a change has put to use counts
+as logic.
 
 .. list-table:: Spare cells of the final layouts (make spares-tile, make spares-top)
    :header-rows: 1
@@ -1060,6 +1056,37 @@ To use a spare in a metal-only change:
    cluster's AO22 as a multiplexer. Its scan enable and scan input stay tied low unless the change also
    puts it on a chain.
 4. Route only the nets that you changed, as the ECO flow does, so that the base layers stay as they are.
+
+Release 1.4 used the spares for the egress-full interrupt (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5).
+It took 12 of cluster 0's 13 cells (all but BUFx2) and 5 of cluster 17's (NOR2, AOI21, INV, AO22 and
+SDFH), both in the south strip beside the register block. The flag's flop is clocked from
+``clknet_leaf_11_clk_fab``, which no gate closes, and enable bit 5's from the ``IRQ_ENABLE`` write
+gate. Both flops joined scan chain 17 through their spare scan inputs. After the change nine kinds lie
+beyond the 50 um reach in the top's south-west corner (run F9, ``make spares-top``), and metal alone
+cannot add a cluster there.
+
+Metal-only ECO flow
+~~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the routed top of the release that it changes, which ``make signoff``
+rebuilds from unchanged sources. The change is written in three parts, all under ``eco/``: the RTL
+patch, the reference model's patch and the netlist patch ``spares.txt``, which lists each spare or
+design pin with the net that it joins and that net's driver.
+
+1. ``make eco-src`` applies the RTL and model patches to a copy of the sources, and ``make eco-synth``
+   synthesizes the patched top, which the ECO's sign-off compares the layout with.
+2. ``make eco-rewire`` connects the pins of ``spares.txt`` on the routed database. It fails when a
+   net's driver, before or after the patch, is not the one listed, or a pin or net is unknown.
+3. ``make eco-route`` routes only the changed nets on the signal layers, with every other net held as
+   fixed wiring, and splices their wires into the routed layout. The splice fails if any other net
+   differs from the start.
+4. ``make eco-gds`` writes the GDS, and ``make eco-paths`` reports the setup and hold slack at every
+   changed flop input and the clock arrival of the changed flops.
+
+The ECO top has its own sign-off configuration with the same limits, whose ``[frozen]`` table keeps
+the ports, pins, outline, placement, base layers, clock tree and the power layers, and excepts only the
+flops whose clock the change moves.
+
 
 Repeaters at the top
 ~~~~~~~~~~~~~~~~~~~~
