@@ -622,7 +622,7 @@ that the release 1.3 record left for this release. Release run F9 covers them.
        after a fabric reset and after a core reset, and bit 5 with the events of bits 0 to 4 in one
        cycle. The existing cases keep every check, and only the full-word expectations that bit 5
        changes are updated.
-     - model tests of the bit on ``make eco-src``'s copy. Bench runs, coverage and mutants of the ECO
+     - six model tests of the bit on ``make eco-src``'s copy (commit e4a3cec). Bench runs, coverage and mutants of the ECO
        top: to be filled from F9
    * - Q1
      - The README named releases by tags that a clone of the main branch does not carry.
@@ -649,4 +649,5 @@ that the release 1.3 record left for this release. Release run F9 covers them.
        root to 20 um east of the port and the mean arrival to 418.3 ps, and its logs are not in the
        repository. A metal-only change cannot move cells, so the fix waits for a respin, which places
        each clock gate at its loads before clock-tree synthesis.
-     - run record of release 1.4 (Clock root trace). F9 flat hold +0.9 ps at SS on the same path
+     - run record of release 1.4 (Clock root trace). F9: flat hold +0.9 ps at SS, and the top alone
+       +10.7 ps at SS on ``scan_en`` into ``u_cfg_bridge.core_kind[1]``

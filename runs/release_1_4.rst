@@ -32,8 +32,9 @@ of ``firebrat-eco`` and the rows marked "to be filled from F9" come from run F9'
 
 The own checks on the ECO top passed flat timing, the power ratios, the gated and SLVT shares, scan
 shift, the four-state check of both netlists and the floorplan check. The four-state check of the
-patched RTL stopped in the simulator (``sync_reset has no port peer_seen``), because it read release
-1.3's ``sync_reset`` beside the patched top. Its result is to be filled from F9.
+patched RTL stopped in the simulator (``sync_reset has no port peer_seen``). It took only
+``rtl/top/`` from the patched copy and read release 1.3's ``rtl/common/sync_reset.sv``, which the RTL
+patch also changes. Its result is to be filled from F9.
 
 The change
 ----------
