@@ -1,5 +1,5 @@
 Release 1.4: egress-full interrupt by metal-only ECO, run F9
-==========================================================
+============================================================
 
 Release 1.4 adds one interrupt to release 1.3 (commit b5b4576, built by run F8 on 8c61688) as a
 metal-only change. ``IRQ_STATUS`` bit 5 ``EGR_FULL`` is set in every ``clk_fab`` cycle in which the
