@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "plusargs": [
       "+test=forward",
