@@ -622,8 +622,10 @@ that the release 1.3 record left for this release. Release run F9 covers them.
        after a fabric reset and after a core reset, and bit 5 with the events of bits 0 to 4 in one
        cycle. The existing cases keep every check, and only the full-word expectations that bit 5
        changes are updated.
-     - six model tests of the bit on ``make eco-src``'s copy (commit e4a3cec). Bench runs, coverage and mutants of the ECO
-       top: to be filled from F9
+     - open in part: six model tests of the bit on ``make eco-src``'s copy (commit e4a3cec), and the
+       ownership case's full-word read of ``IRQ_STATUS``, which expects bit 5 set (98d859d). The
+       dedicated bench cases are not written. Run F9: 12 bench runs and 24 gate-level runs pass,
+       coverage 98.827% of lines and 97.391% of branches, mutants 29 of 30 and 19 of 20
    * - Q1
      - The README named releases by tags that a clone of the main branch does not carry.
      - minor
@@ -637,7 +639,7 @@ that the release 1.3 record left for this release. Release run F9 covers them.
      - The manifest names the source commit, lists apart the records that differ from it (``runs/``
        and ``doc/``, from which no view is made) and any other changed file, and says when the work
        tree equals the commit (commit ed9515d).
-     - run F9's hand-off manifest: to be filled from F9
+     - run F9's hand-off manifest names source commit 98d859d and says the work tree equals it
    * - Q3
      - F8's tree builder put the ``clk_core`` root buffer 62 um west of the port (F7: 22 um east),
        which made the top's registers later at SS (mean 441.5 ps) and left the thinnest hold of the

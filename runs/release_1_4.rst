@@ -10,31 +10,51 @@ are release 1.3's, and the change is wired from the top's spare cells in metal a
 Run F9
 ------
 
-Run F9 is one ``make signoff NUM_THREADS=8`` on a clean clone of the release commit. It builds the
-release 1.3 tile and top, then the ECO (``make eco-synth eco-gds eco-paths eco-picture``), signs off
-the tile and ``firebrat-eco`` and runs the own checks on the ECO top. The figures below come from a
-build of the same layout inputs, and each is labelled F9. The verdicts of the sign-off reports read:
+Run F9 is ``make signoff NUM_THREADS=8`` on a clean clone. Its first pass, on commit 5336c9e, built
+the release 1.3 tile and top from an empty build folder, then the ECO (``make eco-synth eco-gds
+eco-paths eco-picture``), and signed off the tile (PASS) and ``firebrat-eco``, which failed only in the
+``ownership`` bench case and the checks that repeat it. That case read ``IRQ_STATUS`` as a full word
+after clearing bits 3 to 0, while ``EGR_FULL`` stayed set from the four full regions before it:
 
 .. code-block:: text
 
-   firebrat_tile: PASS (27 passed; frozen, macros, antenna, rebuilt, levels, faults, record not applicable)
-   firebrat-eco:  26 passed; bench and gatesim fail, coverage and mutants stop, all on run test=ownership:
-     ERROR  8646.295 ns: read of 0x008 gives 0x00000020, expected 0x00000000 under mask 0xffffffff
-   frozen  pass  ports, pins, pin_order, outline, placement, base_layers, clock_tree: 0 changes
-   frozen  pass  layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
-   equiv   pass  1673 of 1673 registers' next states proved equal to the synthesised netlist
-   rtl     pass  1673 of 1673 registers' next states proved equal to the RTL
+   FAIL  bench        15 of 16 items passed, 146 s
+   ERROR  8646.295 ns: read of 0x008 gives 0x00000020, expected 0x00000000 under mask 0xffffffff
 
-The ``ownership`` case reads ``IRQ_STATUS`` as a full word while all four egress regions are owned,
-and its release 1.3 expectation has bit 5 clear. That expectation changes with the new bit, together
-with the bench cases of ``EGR_FULL``. Every other check of ``firebrat-eco`` passed. The final verdict
-of ``firebrat-eco`` and the rows marked "to be filled from F9" come from run F9's reports.
+``eco/bench.patch`` (98d859d) changes that one expectation to 0x20 and points the ECO top's bench at
+the cases that ``make eco-src`` writes. The second pass, ``make signoff NUM_THREADS=8`` in the same
+clone on 98d859d, redid only the stages whose inputs had changed (the patched sources, the sign-off
+runs and the own checks). Every layout stage was current, and the ECO top's final DEF, its path report
+and its flat timing summaries are byte for byte those of a separate build of the same layout inputs,
+from which the document figures labelled F9 were first read. The verdicts of the second pass:
 
-The own checks on the ECO top passed flat timing, the power ratios, the gated and SLVT shares, scan
-shift, the four-state check of both netlists and the floorplan check. The four-state check of the
-patched RTL stopped in the simulator (``sync_reset has no port peer_seen``). It took only
-``rtl/top/`` from the patched copy and read release 1.3's ``rtl/common/sync_reset.sv``, which the RTL
-patch also changes. Its result is to be filled from F9.
+.. code-block:: text
+
+   SIGNOFF PASS firebrat_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS firebrat-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   PASS  frozen       12 of 12 items passed, 34 s
+   PASS  coverage     3 of 3 items passed, 171 s
+   PASS  mutants      2 of 2 items passed, 982 s
+   own checks, ECO: all passed
+   own checks: all passed
+
+The ``lock`` check is not applicable in the clone, which stands outside the project's folder; it
+passed in the build from which the figures were first read. The own checks on the ECO top passed flat
+timing, the power ratios, the gated and SLVT shares, scan shift, the four-state check of the patched
+RTL and of both netlists, and the floorplan check. The four-state check of the patched RTL had
+stopped in a build before F9 (``sync_reset has no port peer_seen``), because it took only
+``rtl/top/`` from the patched copy. It now takes the patched common modules too (5336c9e).
+
+On the clean clone after the second pass, with ``runs/signoff.csv`` restored, ``make handoff
+handoff-check handoff-check-cases handoff-frame`` passed: the manifest names source commit 98d859d
+and says the work tree equals it, the intake check passes, 8 of 8 broken copies fail it, and the top's
+LEF (44,271 bytes), DIEAREA and PINS (1,155 lines) equal release 1.3's byte for byte.
+
+The bench patch adds no case of its own for ``EGR_FULL``. The bit is exercised by the release 1.3
+cases that fill all four egress regions, and the one changed read checks it as a full word, but
+dedicated cases for it (the set cycle of the interface specification's table, a clear while full, a clear after a region returns,
+``IRQ_ENABLE`` bit 5 gating ``reg_irq``, the bit after each reset, and bit 5 with bits 0 to 4 in one
+cycle) are not in this release. They stay open.
 
 The change
 ----------
@@ -214,7 +234,7 @@ Before and after
      - 641 flops
    * - Bench, gate-level runs, coverage and mutants of the top
      - 12 runs pass, 98.819% and 97.37%, 29 of 30 and 19 of 20
-     - to be filled from F9
+     - 12 runs pass, 24 of 24 gate-level, 98.827% (1,095 of 1,108) and 97.391% (448 of 460), 29 of 30 and 19 of 20
 
 The tile's own sign-off is unchanged (F9): setup +42.6 ps at SS, hold +5.4 ps at FF, lines 100%
 (541 of 541), branches 98.62%, mutants 30 of 30 and 19 of 20. The flat ``clk_fab`` setup fell by
@@ -336,5 +356,5 @@ What stays open
 * ``scripts/power_causes.py`` and ``scripts/cell_breakdown.py`` still count the 17 spares in use as
   spares, so their spare figures for the ECO top overstate the unused spares by those cells.
 * The open items that release 1.3 carries (run record of release 1.3).
-* The ECO top's bench, gate-level runs, coverage, mutants and four-state check of the patched RTL are
-  to be filled from F9.
+* Dedicated bench cases of ``EGR_FULL`` are not written (see Run F9). The new RTL lines
+  and branches are reached by the existing cases: ``uncovered.txt`` of F9 lists no line of the change.

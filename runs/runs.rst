@@ -930,7 +930,7 @@ overflow is left blank, because only the changed nets are routed again.
      - ``release_1_4.rst``
    * - F9
      - ECO top
-     - ECO GDS, sign-off verdict to be filled from F9
+     - ECO GDS, SIGNOFF PASS (second pass on 98d859d; the first, on 5336c9e, failed the ownership expectation)
      - +78.1
      - 0
      - +4.2

@@ -34,6 +34,41 @@ firebrat,setup_slack_ns,0.079163
 firebrat,synth_cells,4663
 firebrat,timed_endpoints,11022
 firebrat,wire_length_um,174520
+firebrat-eco,bench_butterfly_rate,1
+firebrat-eco,bench_consume_rate,1
+firebrat-eco,bench_hop_latency,3
+firebrat-eco,bench_idle_from_ns,623
+firebrat-eco,bench_idle_to_ns,5623.9
+firebrat-eco,bench_lane_rate,1
+firebrat-eco,bench_partial_from_ns,4167.1
+firebrat-eco,bench_partial_lane_rate,1
+firebrat-eco,bench_partial_to_ns,4470.5
+firebrat-eco,bench_ring_rate,1
+firebrat-eco,bench_ring_rate_odd1,0.5472
+firebrat-eco,bench_ring_rate_odd11,1
+firebrat-eco,bench_ring_rate_odd13,1
+firebrat-eco,bench_ring_rate_odd15,1
+firebrat-eco,bench_ring_rate_odd21,1
+firebrat-eco,bench_ring_rate_odd3,0.8194
+firebrat-eco,bench_ring_rate_odd31,1
+firebrat-eco,bench_ring_rate_odd5,0.9153
+firebrat-eco,bench_ring_rate_odd7,0.9569
+firebrat-eco,bench_ring_rate_odd9,0.9818
+firebrat-eco,bench_workload_from_ns,4438.8
+firebrat-eco,bench_workload_to_ns,4820.5
+firebrat-eco,cell_area_um2,1145.22
+firebrat-eco,core_area_um2,70865.8
+firebrat-eco,die_area_um2,72111.5
+firebrat-eco,excepted_endpoints,2690
+firebrat-eco,exceptions,18
+firebrat-eco,hold_slack_ns,0.004248
+firebrat-eco,max_delays_ns,2.576
+firebrat-eco,period_ns,0.909
+firebrat-eco,power_mw,64.7538
+firebrat-eco,setup_slack_ns,0.078089
+firebrat-eco,synth_cells,4765
+firebrat-eco,timed_endpoints,11032
+firebrat-eco,wire_length_um,175271
 firebrat_tile,bench_butterfly_rate,1
 firebrat_tile,bench_consume_rate,1
 firebrat_tile,bench_hop_latency,3

@@ -9,8 +9,7 @@ built once and placed eight times, and the top `firebrat`, whose GDS holds the e
 
 ![The routed release 1.4 top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_eco_routed.png)
 
-**Status: signed off, release 1.4.** Run F9, one `make signoff` call on a clean clone of the release
-commit, builds both release 1.3 levels to GDS, applies release 1.4's metal-only change to the routed top,
+**Status: signed off, release 1.4.** Run F9, `make signoff` on a clean clone of commit 98d859d, builds both release 1.3 levels to GDS, applies release 1.4's metal-only change to the routed top,
 and gives SIGNOFF PASS at `firebrat_tile` and at the changed top (`firebrat-eco`), and every check of the
 project's own passes on the changed top. Two requirements stay open in `signoff/pending`: odd egress
 blocks shorter than 11 samples, which the fabric port cannot carry, and the spare cells' reach by kind
@@ -49,7 +48,8 @@ as integrator is in `doc/integration.rst`.
 
 ### Release 1.4 targets
 
-Figures are those of run F9 on the release commit, against release 1.3's run F8 (commit 8c61688).
+Figures are those of run F9, whose sign-off ran on commit 98d859d (the layouts built on 5336c9e with the
+same layout inputs), against release 1.3's run F8 (commit 8c61688).
 
 | Target | Release 1.3 (F8) | Release 1.4 (F9) |
 |---|---|---|
@@ -64,9 +64,9 @@ Figures are those of run F9 on the release commit, against release 1.3's run F8 
 | Gated flops, SLVT share | 97.4%, 3.2% | 97.39% (38,025 of 39,045), 3.17% |
 | Scan shift, four-state, floorplan | pass | pass, 18 chains, floorplan 43 of 43 |
 | Top's LEF and pin places against release 1.3's | | byte for byte equal (`make handoff-frame`) |
-| Hand-off views (`make handoff-check`), broken copies | pass, 8 of 8 fail | see `runs/release_1_4.rst` |
+| Hand-off views (`make handoff-check`), broken copies | pass, 8 of 8 fail | pass, 8 of 8 fail; the manifest names commit 98d859d |
 | Spare cells left (`make spares-top`) | 351, largest distance 47.6 um | 334, 47.6 um over any kind; nine kinds beyond 50 um (69.5 and 74.5 um) |
-| Bench runs, coverage and mutants of the top | 12 of 12; 98.819% and 97.37%; 29 of 30 and 19 of 20 | see `runs/release_1_4.rst` |
+| Bench runs, coverage and mutants of the top | 12 of 12; 98.819% and 97.37%; 29 of 30 and 19 of 20 | 12 of 12; 98.827% and 97.391%; 29 of 30 and 19 of 20 |
 
 ## Release 1.3
 
@@ -206,7 +206,7 @@ commits, each in a work tree of its own, with `make signoff` there.
 | 1.1 | 0649ec0 | run F4, on commit cd2ecf1, which differs only in documents and the pictures' make include |
 | 1.2 | 0f28d6d | run F7, on commit e73b486, which differs only in documents and run records |
 | 1.3 | b5b4576 | run F8, on commit 8c61688, which differs in documents, run records, the pictures and the added `make power-cells` and `make power-causes`, which change no layout |
-| 1.4 | this tree | run F9, on the release commit |
+| 1.4 | this tree | run F9, on commit 98d859d, which differs only in documents and run records |
 
     git worktree add ../firebrat-1.2 0f28d6d
     cd ../firebrat-1.2 && make signoff
@@ -249,6 +249,10 @@ ASAP7 platform of the OpenROAD flow scripts. CI installs what it needs beyond th
   beyond the top's 50 um reach in its south-west corner: 69.5 um for INV, NAND2, NOR2, OAI21, AOI22 and
   OAI22, 74.5 um for AO22, AOI21 and SDFH. Over any kind, and for BUFx2, the reach stays 47.6 um
   (`make spares-top`). Metal alone cannot add a cluster, so the next base-layer release must place one.
+
+- No bench case is written for `EGR_FULL` alone. The release 1.3 cases that fill all four egress regions
+  set it, and the ownership case reads it as a full word, but the set cycle, a clear while full, the
+  enable's gating of `reg_irq` and the bit after each reset are not checked by the bench.
 
 Known weaknesses, written down and not pending:
 
