@@ -56,6 +56,15 @@ dedicated cases for it (the set cycle of the interface specification's table, a 
 ``IRQ_ENABLE`` bit 5 gating ``reg_irq``, the bit after each reset, and bit 5 with bits 0 to 4 in one
 cycle) are not in this release. They stay open.
 
+.. figure:: ../doc/pictures/firebrat_eco_spares.png
+
+   The south-west corner of the ECO top (``make eco-spares-picture``), with the spare cells in use in
+   clusters 0 and 17, the nets that ``eco/spares.txt`` creates and the cells whose pins it moves.
+
+.. figure:: ../doc/pictures/firebrat_eco_routed.png
+
+   The routed ECO top (``make eco-picture``).
+
 The change
 ----------
 
