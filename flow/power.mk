@@ -86,4 +86,5 @@ POWER_BASE ?=
 power-causes:
 	@test -n "$(POWER_BASE)" || { echo "power: name the earlier build with POWER_BASE"; exit 1; }
 	python3 scripts/power_causes.py --base $(POWER_BASE)/power --base-tile $(POWER_BASE)/$(TILE)/final.v \
-	  --new $(POWER_DIR) --new-tile $(POWER_NETLIST_$(TILE)) --computing u_tile_0 u_tile_1
+	  --base-top $(POWER_BASE)/$(TOP)/final.v --new $(POWER_DIR) --new-tile $(POWER_NETLIST_$(TILE)) \
+	  --new-top $(POWER_NETLIST_$(TOP)) --computing u_tile_0 u_tile_1

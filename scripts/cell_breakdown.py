@@ -15,7 +15,6 @@ STAGES = ["1_floorplan", "2_pdn", "3_scan", "4_gpl", "5_stitch", "6_repair", "7_
 NAME_KINDS = [
     ("endcap", r"^PHY_EDGE_ROW"),
     ("tap", r"^TAP_"),
-    ("spare cell", r"^spare_"),
     ("clock tree buffer", r"^(clkbuf|clkload|clock_small|cts_|eco_clock_buffer)"),
     ("hold buffer", r"^(eco_)?hold_?\d"),
     ("port buffer", r"^(port_buffer|input\d|output\d)"),
@@ -32,7 +31,7 @@ MASTER_KINDS = [
 ]
 KIND_ORDER = ["synthesis logic", "scan flop", "plain flop or latch", "clock gate", "tie cell",
               "clock tree buffer", "hold buffer", "port buffer", "electrical repair buffer",
-              "setup repair cell", "spare cell", "tap", "endcap", "fill", "macro"]
+              "setup repair cell", "spare cell", "spare tie cell", "tap", "endcap", "fill", "macro"]
 SYNTHESIS_NAME = re.compile(r"^(_\d+_|u_|g_|clockgate|rst_|eco_\d+$|eco_clockgate|[a-z_]+\S*\$)")
 ADDED_KINDS = ["clock tree buffer", "hold buffer", "port buffer", "electrical repair buffer", "setup repair cell"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -134,6 +133,7 @@ class Layout:
         self.loads = collections.defaultdict(list)
         self.wires = {}
         self.directions = directions
+        self.in_use = None
         self.blocks = blocks
         if not os.path.isfile(path):
             raise ParseError(f"missing DEF {path}")
@@ -229,16 +229,45 @@ class Layout:
             return direction == "OUTPUT"
         return pin in OUTPUT_PINS
 
+    def spares_in_use(self):
+        # Judge each spare by its own pins, idle while every input sits on a tie net and no output has a load
+        if self.in_use is not None:
+            return self.in_use
+        self.in_use = set()
+        for name, master in self.masters.items():
+            if not name.startswith("spare_") or master.startswith("TIE"):
+                continue
+            pins = self.directions.get(master, {})
+            inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+            if not inputs:
+                raise ParseError(f"spare {name} ({master}) has no input pin in the LEF given")
+            for pin in inputs:
+                net = self.pins[name].get(pin)
+                if net is None:
+                    raise ParseError(f"spare {name} has input {pin} on no net")
+                driver = self.drivers.get(net)
+                if driver is None or driver[0] == "PIN" or not self.masters[driver[0]].startswith("TIE"):
+                    self.in_use.add(name)
+            for pin, direction in pins.items():
+                if direction == "OUTPUT" and self.loads.get(self.pins[name].get(pin)):
+                    self.in_use.add(name)
+        return self.in_use
 
-def kind_of(name, master, blocks, original=None):
+
+def kind_of(name, master, blocks, original=None, in_use=frozenset()):
     if master in blocks:
         return "macro"
+    if name.startswith("spare_") and name not in in_use:
+        return "spare tie cell" if master.startswith("TIE") else "spare cell"
     for kind, pattern in NAME_KINDS:
         if re.match(pattern, name):
             return kind
     for kind, pattern in MASTER_KINDS:
         if re.match(pattern, master):
             return kind
+    # Count a spare wired into the logic as the logic that it now is
+    if name in in_use:
+        return "synthesis logic"
     if original is not None and name not in original:
         raise ParseError(f"added cell {name} ({master}) is of no known kind")
     if not SYNTHESIS_NAME.match(name):
@@ -350,7 +379,9 @@ def net_family(net):
 
 
 def report_hold(layout, stage):
-    holds = {name for name in layout.masters if kind_of(name, layout.masters[name], layout.blocks) == "hold buffer"}
+    in_use = layout.spares_in_use()
+    holds = {name for name in layout.masters
+             if kind_of(name, layout.masters[name], layout.blocks, in_use=in_use) == "hold buffer"}
     groups = buffer_groups(layout, holds)
     print(f"\nhold buffers at {stage}: {len(holds)} on {len(groups)} nets")
 
@@ -435,7 +466,8 @@ def report_repair(layout, stage):
     kinds = ["electrical repair buffer", "setup repair cell", "port buffer"]
     for kind in kinds:
         members = {name for name in layout.masters
-                   if kind_of(name, layout.masters[name], layout.blocks) == kind and "A" in layout.pins[name]}
+                   if kind_of(name, layout.masters[name], layout.blocks, in_use=layout.spares_in_use()) == kind
+                   and "A" in layout.pins[name]}
         if not members:
             continue
         groups = buffer_groups(layout, members)
@@ -497,7 +529,8 @@ class Design:
 
     def __init__(self, layout, sizes):
         self.layout = layout
-        self.kinds = {name: kind_of(name, master, layout.blocks) for name, master in layout.masters.items()}
+        self.kinds = {name: kind_of(name, master, layout.blocks, in_use=layout.spares_in_use())
+                      for name, master in layout.masters.items()}
         self.added = {name for name, kind in self.kinds.items() if kind in ADDED_KINDS}
         self.tiles = {name for name, master in layout.masters.items()
                       if master in layout.blocks and "in_data" in " ".join(layout.directions.get(master, {}))}
@@ -931,6 +964,7 @@ def breakdown(args):
     counts = {}
     masters = {}
     layouts = {}
+    spares_used = {}
     trace = args.trace or stages[-1]
     original = None
     for stage in stages:
@@ -939,7 +973,9 @@ def breakdown(args):
         # Count cells that no rule names as synthesis logic only where the first stage read has them
         if original is None:
             original = set(layout.masters)
-        counts[stage] = collections.Counter(kind_of(n, m, blocks, original) for n, m in layout.masters.items())
+        in_use = layout.spares_in_use()
+        counts[stage] = collections.Counter(kind_of(n, m, blocks, original, in_use) for n, m in layout.masters.items())
+        spares_used[stage] = len(in_use)
         masters[stage] = collections.Counter(layout.masters.values())
         if stage in (trace, args.stitch):
             layouts[stage] = layout
@@ -952,6 +988,13 @@ def breakdown(args):
            - counts[stage]["macro"] for stage in stages]
     rows.append(["without taps, endcaps, fill, macros"] + own)
     print_table(f"cells by kind and stage in {args.folder}", rows, ["kind"] + stages)
+
+    # Spare logic cells left and in use
+    for stage in stages:
+        left = counts[stage]["spare cell"]
+        used = spares_used[stage]
+        print(f"spare cells at {stage}: {left} of {left + used} spare logic cells unused, {used} in use and "
+              f"counted by function, {counts[stage]['spare tie cell']} spare tie cells")
 
     # Master changes between stages
     for before, after in zip(stages, stages[1:]):

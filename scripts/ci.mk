@@ -139,6 +139,12 @@ ci-bad-inputs: ci-eco-splice
 	    --lef tests/cases/cell_breakdown_unknown_kind/cells.lef --stages final > $(CI_OUT)/breakdown_bad.log 2>&1; then \
 	  cat $(CI_OUT)/breakdown_bad.log; echo "ci: the cell breakdown passed a bad input"; exit 1; fi
 	@grep -q "of no known kind" $(CI_OUT)/breakdown_bad.log || { cat $(CI_OUT)/breakdown_bad.log; echo "ci: wrong reason"; exit 1; }
+	@echo "ci: cell breakdown of a layout with a spare input on no net, which must fail"
+	@if python3 scripts/cell_breakdown.py tests/cases/cell_breakdown_spare_floating \
+	    --lef tests/cases/cell_breakdown_spare_floating/cells.lef --stages final > $(CI_OUT)/breakdown_spare.log 2>&1; then \
+	  cat $(CI_OUT)/breakdown_spare.log; echo "ci: the cell breakdown passed a bad input"; exit 1; fi
+	@grep -q "spare spare_0_NAND2_1 has input B on no net" $(CI_OUT)/breakdown_spare.log \
+	  || { cat $(CI_OUT)/breakdown_spare.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: repeater plan of a truncated placed layout, which must fail"
 	@if python3 scripts/repeater_plan.py tests/cases/repeater_plan_truncated --lef tests/cases/repeater_plan_truncated/cells.lef \
 	    --liberty $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz --rc $(PLATFORM_DIR)/setRC.tcl \
@@ -147,10 +153,19 @@ ci-bad-inputs: ci-eco-splice
 	@grep -q "declares 3 nets, 2 read" $(CI_OUT)/plan_bad.log || { cat $(CI_OUT)/plan_bad.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: power split by cause with a cell list cut off inside a line, which must fail"
 	@if python3 scripts/power_causes.py --base tests/cases/power_causes_bad/base --base-tile tests/cases/power_causes_bad/tile.v \
-	    --new tests/cases/power_causes_bad/new --new-tile tests/cases/power_causes_bad/tile.v --computing u_tile_0 u_tile_1 \
+	    --base-top tests/cases/power_causes_bad/top.v --new tests/cases/power_causes_bad/new \
+	    --new-tile tests/cases/power_causes_bad/tile.v --new-top tests/cases/power_causes_bad/top.v --computing u_tile_0 u_tile_1 \
 	    > $(CI_OUT)/causes_bad.log 2>&1; then \
 	  cat $(CI_OUT)/causes_bad.log; echo "ci: the power split passed a bad input"; exit 1; fi
 	@grep -q "partial.cells.txt line 5 is not level" $(CI_OUT)/causes_bad.log || { cat $(CI_OUT)/causes_bad.log; echo "ci: wrong reason"; exit 1; }
+	@echo "ci: power split by cause with a spare cell that the top netlist does not hold, which must fail"
+	@if python3 scripts/power_causes.py --base tests/cases/power_causes_spare_unknown/base \
+	    --base-tile tests/cases/power_causes_spare_unknown/tile.v --base-top tests/cases/power_causes_spare_unknown/top.v \
+	    --new tests/cases/power_causes_spare_unknown/new --new-tile tests/cases/power_causes_spare_unknown/tile.v \
+	    --new-top tests/cases/power_causes_spare_unknown/top.v --computing u_tile_0 u_tile_1 > $(CI_OUT)/causes_spare.log 2>&1; then \
+	  cat $(CI_OUT)/causes_spare.log; echo "ci: the power split passed a bad input"; exit 1; fi
+	@grep -q "spare cell spare_0_NOR2x1_0 of top is not in" $(CI_OUT)/causes_spare.log \
+	  || { cat $(CI_OUT)/causes_spare.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: the broken inputs failed as they should"
 
 ci: ci-signoff ci-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
