@@ -234,6 +234,7 @@ env-%:
 	  MACRO_LEFS=\"$(MACRO_LEFS_$*)\" MACRO_LIBS=\"$(MACRO_LIBS_$*)\" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  TECH_LEF=$(TECH_LEF) CELL_LEFS=\"$(CELL_LEFS)\" LIBS_SLOW=\"$(LIBS_SLOW)\"
 include flow/top.mk
+include flow/clock_root.mk
 include flow/pictures.mk
 include flow/flat.mk
 include flow/signoff.mk

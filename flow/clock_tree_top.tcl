@@ -46,6 +46,14 @@ if {$differing > 0} {
 }
 puts "clock: the placed tile abstract matches $tile_lef"
 
+# Move far clock gates to their loads, where the settings or the environment turn it on
+if {[info exists ::env(CLOCK_GATES_TO_LOADS)]} {
+  set clock_gates_to_loads $::env(CLOCK_GATES_TO_LOADS)
+}
+if {$clock_gates_to_loads} {
+  source [file join [file dirname [info script]] clock_gate_place.tcl]
+}
+
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement

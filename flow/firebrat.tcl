@@ -135,6 +135,10 @@ set sram_lead_pins {wclk}
 # Tree nets tried for a moved clock sink, and how far off they may lie
 set clock_move_tries 8
 set clock_move_reach 120.0
+# Clock gates farther than this from the median of their loads go onto it before the tree is built.
+# Releases 1.3 and 1.4 keep the move off, because their metal-only change cannot move cells.
+set clock_gates_to_loads 0
+set clock_gate_distance 100.0
 
 # Hold repair
 set hold_margin 5

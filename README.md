@@ -176,6 +176,7 @@ minutes with eight threads.
 | `make final-top gds-top` | the top to GDS, with the tile's GDS merged in |
 | `make signoff` | both release 1.3 levels to GDS, the release 1.4 change on the routed top, the sign-off command on the tile and the changed top, and the project's own checks |
 | `make flat-timing`, `make power-ratio`, `make ir-floorplan` | the flat timing, power-ratio and floorplan IR checks |
+| `make clock-root-trial` | the top's clock tree built again on a copy of the placed top with every clock gate farther than 100 um from its loads moved onto them, in `build/clock_root_trial/`, and both trees' root place, register arrival and `scan_en` hold |
 | `make power-cells`, `make power-causes POWER_BASE=DIR` | each cell's power in the power runs of a built array, and the change from an earlier build by cause (both with `POWER_STAGE=final`) |
 | `make cell-breakdown`, `make repeater-plan` | cells of both levels by kind, net class and hold link, and the top's repeater plan against its outcome |
 | `make spares-tile`, `make spares-top` | the spare cells of each level: count, area, leakage and largest distance; once the ECO top is built, `make spares-top` (or `make spares-eco`) lists its spares in use by cluster with the farthest pin of their nets, those left by kind, and each kind's reach against 50 um |
