@@ -64,6 +64,31 @@ eco-power-ratio: $(foreach run,$(POWER_RUNS),$(ECO_POWER_DIR)/$(run).power.rpt)
 	python3 scripts/power_ratio.py --full $(ECO_POWER_DIR)/workload.power.rpt --partial $(ECO_POWER_DIR)/partial.power.rpt \
 	  --idle $(ECO_POWER_DIR)/idle.power.rpt
 
+# List every cell's power in each run of the ECO top, in the sessions of its reports, without rebuilding anything
+.PHONY: eco-power-cells eco-power-causes
+eco-power-cells:
+	@$(foreach run,$(POWER_RUNS),grep -qx "netlists $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v" $(ECO_POWER_DIR)/$(run).power.rpt || \
+	  { echo "power: no $(run) report of the ECO top in $(ECO_POWER_DIR), so make eco-power-ratio first"; exit 1; };)
+	@$(foreach run,$(POWER_RUNS),echo "power: cells of run $(run) on the ECO top" && \
+	  $(POWER_SESSION) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) SRAM=$(SRAM) \
+	  TOP_NETLIST=$(ECO_TOP_DIR)/final.v TILE_NETLIST=$(TILE_DIR)/final.v \
+	  TOP_SPEF=$(ECO_TOP_DIR)/final.spef TILE_SPEF=$(TILE_DIR)/final.spef RUN=$(run) \
+	  ACTIVITY_INFO=$(ECO_POWER_DIR)/$(run).activity.txt POWER_REPORT=$(ECO_POWER_DIR)/$(run).cells.rpt \
+	  CELL_LIST=$(ECO_POWER_DIR)/$(run).cells.txt $(LAYOUT_RUN) flow/power_ratio.tcl > $(ECO_POWER_DIR)/$(run).cells.log 2>&1 \
+	  || { tail -30 $(ECO_POWER_DIR)/$(run).cells.log; exit 1; };)
+
+# Split the ECO top's change of power from release 1.3's routed top by cause
+# The base is this build's own power folder at the final stage, and each cell list is checked against the
+# netlists of its folder, because a list of the placed netlists there would otherwise be compared without notice.
+eco-power-causes:
+	@$(foreach run,$(POWER_RUNS),grep -qx "netlists $(TOP_DIR)/final.v $(TILE_DIR)/final.v" $(POWER_DIR)/$(run).cells.rpt || \
+	  { echo "power: no $(run) cell list of the routed top in $(POWER_DIR), so make power-ratio power-cells POWER_STAGE=final first"; \
+	  exit 1; };)
+	@$(foreach run,$(POWER_RUNS),grep -qx "netlists $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v" $(ECO_POWER_DIR)/$(run).cells.rpt || \
+	  { echo "power: no $(run) cell list of the ECO top in $(ECO_POWER_DIR), so make eco-power-cells first"; exit 1; };)
+	python3 scripts/power_causes.py --base $(POWER_DIR) --base-tile $(TILE_DIR)/final.v --base-top $(TOP_DIR)/final.v \
+	  --new $(ECO_POWER_DIR) --new-tile $(TILE_DIR)/final.v --new-top $(ECO_TOP_DIR)/final.v --computing u_tile_0 u_tile_1
+
 # Run every own check on the ECO top, each to the end, and fail afterwards if any failed
 # The four-state runs of the RTL take the patched top modules in place of the frozen ones.
 eco-own-checks: $(ECO_SRC)/ready

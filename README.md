@@ -186,6 +186,7 @@ minutes with eight threads.
 | `make eco-src`, `make eco-synth` | release 1.4's sources, the patches in `eco/` applied to a copy, and their synthesis |
 | `make eco-rewire`, `make eco-route`, `make eco-gds`, `make eco-paths` | the metal-only change on the routed top: the spares rewired by `eco/spares.txt`, the changed nets routed and spliced, the GDS, and the change's own paths and clock arrivals |
 | `make eco-own-checks` | the project's own checks on the changed top |
+| `make eco-power-cells`, `make eco-power-causes` | each cell's power in the ECO top's power runs (after `make eco-power-ratio`), and its change from release 1.3's routed top by cause (after `make power-ratio power-cells POWER_STAGE=final`) |
 | `make equivalence-tile`, `make equivalence-top` | proves the placed netlist equal to the RTL |
 | `make model`, `make model-bad` | the three protocol models, and the egress model's seeded faults, each of which must fail (needs the `rumur` package, outside CI) |
 | `make doc-pictures` | the documents' pictures from the layout pictures (needs ImageMagick) |
