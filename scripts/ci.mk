@@ -5,7 +5,7 @@ CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
 CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
+.PHONY: ci ci-signoff ci-bench-bad ci-eco-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
 
 # Bench and design checks of the tile and of the ECO top, whose sources are the patched copy
 ci-signoff:
@@ -126,6 +126,21 @@ ci-bench-bad:
 	  echo "ci: the run failed for another reason as well"; exit 1; fi
 	@echo "ci: the late reader failed on the pause bound, as it should"
 
+# Top bench on wrong versions of the egress-full change, each of which must fail a case on EGR_FULL or reg_irq
+# The released change must pass every case first and the release 1.3 RTL must fail every one, so that a case
+# which cannot fail, or fails for its own fault, stops the target.
+ECO_BAD_DIR := $(CI_OUT)/eco_bench_bad
+ECO_BAD_PATCHES ?= $(sort $(wildcard tests/cases/egress_full_*.patch))
+ECO_FULL_CASES := egress_full_set egress_full_clear egress_full_enable egress_full_reset egress_full_mix
+ci-eco-bench-bad:
+	@echo "ci: ECO sources"
+	$(MAKE) eco-src
+	@echo "ci: top bench on the released change, the release 1.3 RTL and $(words $(ECO_BAD_PATCHES)) wrong versions"
+	@rm -rf $(ECO_BAD_DIR)
+	python3 scripts/eco_bench_bad.py --eco-src $(ECO_SRC) --release-rtl rtl --release-models models \
+	  --bench-list tb/firebrat_tb.f --flow-home $(FLOW_HOME) --out $(ECO_BAD_DIR) --threads $(NUM_THREADS) \
+	  --period-ns 0.909 --cases $(ECO_FULL_CASES) --patches $(ECO_BAD_PATCHES)
+
 # Reference model tests
 ci-model:
 	@echo "ci: model tests"
@@ -168,5 +183,5 @@ ci-bad-inputs: ci-eco-splice
 	  || { cat $(CI_OUT)/causes_spare.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: the broken inputs failed as they should"
 
-ci: ci-signoff ci-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
+ci: ci-signoff ci-bench-bad ci-eco-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"
