@@ -22,7 +22,7 @@ $(ECO_SRC)/ready: $(ECO_SRC)/source.hash
 	done
 	@echo "eco: writing the bench cases"
 	@cd $(ECO_SRC) && python3 tests/cases/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
-	@sed -e 's#^rtl/top/#$(ECO_SRC)/rtl/top/#' -e 's#^tb/#$(ECO_SRC)/tb/#' \
+	@sed -e 's#^rtl/top/#$(ECO_SRC)/rtl/top/#' -e 's#^rtl/common/#$(ECO_SRC)/rtl/common/#' -e 's#^tb/#$(ECO_SRC)/tb/#' \
 	  tb/firebrat_tb.f > $(ECO_SRC)/firebrat_tb.f
 	@touch $@
 
