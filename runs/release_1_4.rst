@@ -247,8 +247,9 @@ Before and after
 
 The tile's own sign-off is unchanged (F9): setup +42.6 ps at SS, hold +5.4 ps at FF, lines 100%
 (541 of 541), branches 98.62%, mutants 30 of 30 and 19 of 20. The flat ``clk_fab`` setup fell by
-35.8 ps. Its worst path was not traced, and the change's own flop inputs keep at least 299.0 ps
-(below). No hold figure of either clock is under 0 at SS or FF.
+35.8 ps, because the spare patch loads ``u_reg_block.write_data[5]`` and adds an AO22 stage into
+``reg_rdata[5]/D``. The path is traced in the run record of release 1.4.1 (Flat ``clk_fab`` setup from F8
+to F9). No hold figure of either clock is under 0 at SS or FF.
 
 The change's paths
 ------------------
@@ -348,9 +349,10 @@ placement from x 36 to 395 um, and the builder placed the root at the start of t
 that gate's loads.
 
 A trial on a copy of F8's placed top moved every clock gate more than 100 um from the median of its
-loads to that median before the tree was built. The root came back to 20 um east of the port, and the
-registers' mean arrival at SS fell from 441.5 to 418.3 ps, while ``scan_en``'s hold at the clock-tree
-stage came out lower. The trial used a scratch script, and its logs are not in the repository. A
+loads to that median before the tree was built, and the root came back to about 20 um east of the port.
+That trial used a scratch script whose logs are gone, and its other figures (a mean arrival of
+418.3 ps, a lower ``scan_en`` hold) did not reproduce. The script is now in the flow, off, and its run
+on the release 1.3 placed top is recorded in the run record of release 1.4.1 (Clock root trial). A
 metal-only change cannot move cells, so release 1.4 keeps F8's tree. A respin should place each clock
 gate at its loads, or keep ``u_cfg_bridge.read_data`` together, before clock-tree synthesis.
 
@@ -363,7 +365,9 @@ What stays open
   The flag masks it.
 * The clock root fix above is not taken.
 * ``scripts/power_causes.py`` and ``scripts/cell_breakdown.py`` still count the 17 spares in use as
-  spares, so their spare figures for the ECO top overstate the unused spares by those cells.
+  spares, so their spare figures for the ECO top overstate the unused spares by those cells. Mended in
+  release 1.4.1.
 * The open items that release 1.3 carries (run record of release 1.3).
 * Dedicated bench cases of ``EGR_FULL`` are not written (see Run F9). The new RTL lines
   and branches are reached by the existing cases: ``uncovered.txt`` of F9 lists no line of the change.
+  Release 1.4.1 adds them (run record of release 1.4.1).
