@@ -598,7 +598,8 @@ Release 1.4 review
 
 Release 1.4 adds ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5 ``EGR_FULL`` as a metal-only change on the
 routed release 1.3 top. Row T1 holds the tests that the new bit needs. Rows Q1 to Q3 are the points
-that the release 1.3 record left for this release. Release run F9 covers them.
+that the release 1.3 record left for this release. Release run F9 covers them, and release 1.4.1 (run
+F10) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which release 1.4.1 answers.
 
 .. list-table::
    :header-rows: 1
@@ -622,10 +623,13 @@ that the release 1.3 record left for this release. Release run F9 covers them.
        after a fabric reset and after a core reset, and bit 5 with the events of bits 0 to 4 in one
        cycle. The existing cases keep every check, and only the full-word expectations that bit 5
        changes are updated.
-     - open in part: six model tests of the bit on ``make eco-src``'s copy (commit e4a3cec), and the
-       ownership case's full-word read of ``IRQ_STATUS``, which expects bit 5 set (98d859d). The
-       dedicated bench cases are not written. Run F9: 12 bench runs and 24 gate-level runs pass,
-       coverage 98.827% of lines and 97.391% of branches, mutants 29 of 30 and 19 of 20
+     - six model tests of the bit (commit e4a3cec) and the bench cases ``egress_full_set``,
+       ``egress_full_clear``, ``egress_full_enable``, ``egress_full_reset`` and ``egress_full_mix``
+       (commit 95cd526), whose steps run in the ``ownership``, ``reset_core`` and ``reset_fab`` runs,
+       with a ``reg_irq`` monitor in every run. Each case fails on the release 1.3 RTL, and
+       ``make ci-eco-bench-bad`` (in CI) shows each of five wrong versions failing one. Run F10: 12
+       bench runs and 24 gate-level runs pass, coverage 99.097% and 97.609%, mutants 29 of 30 and 19
+       of 20 (run record of release 1.4.1)
    * - Q1
      - The README named releases by tags that a clone of the main branch does not carry.
      - minor
@@ -647,9 +651,44 @@ that the release 1.3 record left for this release. Release run F9 covers them.
      - moderate
      - Traced on F8's clock-tree stage: the 32 ``u_cfg_bridge.read_data`` registers behind one read
        gate lie from x 36 to 395 um, and the builder put the root at the start of that gate's branch.
-       A trial that moved each gate more than 100 um from its loads' median to that median brought the
-       root to 20 um east of the port and the mean arrival to 418.3 ps, and its logs are not in the
-       repository. A metal-only change cannot move cells, so the fix waits for a respin, which places
-       each clock gate at its loads before clock-tree synthesis.
+       A trial that moves each gate more than 100 um from its loads' median to that median is in the
+       flow, off (Q5). A metal-only change cannot move cells, so the fix waits for a respin, which
+       places each clock gate at its loads before clock-tree synthesis.
      - run record of release 1.4 (Clock root trace). F9: flat hold +0.9 ps at SS, and the top alone
        +10.7 ps at SS on ``scan_en`` into ``u_cfg_bridge.core_kind[1]``
+   * - Q4
+     - Flat ``clk_fab`` setup fell from +447.2 ps (F8) to +411.4 ps (F9) untraced, while the change's
+       path report gave ``u_reg_block.reg_rdata[5]/D`` +299.0 ps at SS, and the README gave the
+       change's own paths as at least +561 ps.
+     - moderate
+     - Traced: both figures are flop-to-flop paths in the register block, not register-port paths. The
+       worst path changed to ``write_data[5]`` into ``reg_rdata[5]/D``, which the spare patch loads
+       (two spare inputs on the flop's output) and lengthens (an AO22 stage). +299.0 ps is the
+       ``clk_core`` to ``clk_fab`` crossing into the same pin under its 909 ps bound. No bound is broken,
+       so the layout stays. The README's +561 ps was ``scan_en`` into a spare flop's scan enable and is
+       corrected.
+     - run record of release 1.4.1 (Flat ``clk_fab`` setup from F8 to F9), F9a's and F10's flat timing
+   * - Q5
+     - The clock root trial rested on a scratch script whose logs were not kept.
+     - minor
+     - ``flow/clock_gate_place.tcl``, run by the top's clock-tree stage when ``clock_gates_to_loads``
+       is on (off in releases 1.3 and 1.4), and ``make clock-root-trial``, which builds the tree with
+       it on a copy of the placed release 1.3 top and measures both trees. The root place reproduces
+       (20.7 um east of the port); the mean arrival falls only from 441.5 to 436.4 ps and the
+       ``scan_en`` hold into ``u_cfg_bridge.core_kind`` rises, so the earlier 418.3 ps and "lower" are
+       withdrawn.
+     - F10's ``make clock-root-trial``; F10's layouts equal F9a's byte for byte with the setting off
+   * - Q6
+     - ``scripts/power_causes.py`` and ``scripts/cell_breakdown.py`` counted the 17 spares in use as
+       spares.
+     - minor
+     - Both judge a spare from the netlist: unused while every input is on a tie net and no output has
+       a load. Spare tie cells have a row of their own (commit 068a63e), and ``make eco-power-causes``
+       splits release 1.4's power change by cause (commit 4a6bbe6).
+     - F10: 334 of 351 spare logic cells unused on the ECO top and 351 on the release 1.3 top, from
+       both scripts. ``make ci-bad-inputs`` holds two broken inputs of the new checks
+   * - Q7
+     - The README's CI time was release 1.3's (commit bb473ff).
+     - minor
+     - Measured again on the release commit.
+     - CI on a clean clone of 1138671 with four threads: 16 minutes 9 seconds

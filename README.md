@@ -9,11 +9,64 @@ built once and placed eight times, and the top `firebrat`, whose GDS holds the e
 
 ![The routed release 1.4 top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_eco_routed.png)
 
-**Status: signed off, release 1.4.** Run F9, `make signoff` on a clean clone of commit 98d859d, builds both release 1.3 levels to GDS, applies release 1.4's metal-only change to the routed top,
-and gives SIGNOFF PASS at `firebrat_tile` and at the changed top (`firebrat-eco`), and every check of the
-project's own passes on the changed top. Two requirements stay open in `signoff/pending`: odd egress
+**Status: signed off, release 1.4.1.** Run F10, `make signoff` on a clean clone of commit 1138671,
+builds both release 1.3 levels to GDS, applies release 1.4's metal-only change to the routed top, and
+gives SIGNOFF PASS at `firebrat_tile` and at the changed top (`firebrat-eco`), with the bench cases of
+the egress-full interrupt in its bench, and every check of the project's own passes on the changed top. Two requirements stay open in `signoff/pending`: odd egress
 blocks shorter than 11 samples, which the fabric port cannot carry, and the spare cells' reach by kind
 after the change (see Open items).
+
+## Release 1.4.1
+
+Release 1.4.1 adds the bench cases of `IRQ_STATUS` and `IRQ_ENABLE` bit 5 `EGR_FULL` that release 1.4
+(commit 10ddbcb) left open. The cases found no fault, so the RTL, the spare patch and the layout are
+release 1.4's, and run F10's layouts are byte for byte those of a build of release 1.4 (run F9a). The
+integration guide is unchanged.
+
+- The cases are in the bench patch, `eco/bench.patch`, written from the interface specification's
+  table of when `EGR_FULL` is first seen, its collision list and its reset table. They check the set
+  cycle with the fourth region going last in two orders, a clear while the four regions stay owned and
+  one after a region returns, `IRQ_ENABLE` bit 5 both ways, the bit over a core reset and a fabric
+  reset, and `DROP` setting in the same cycle as `EGR_FULL`. Their steps run inside the `ownership`,
+  `reset_core` and `reset_fab` runs, so sign-off keeps its twelve runs, and a monitor compares
+  `reg_irq` with what the bench knows in every `clk_fab` cycle of every run.
+- Each case fails on the release 1.3 RTL, and `make ci-eco-bench-bad` (in CI) runs them on five wrong
+  versions of the change kept in `tests/cases` (flag set a cycle late, a clear that wins over a set,
+  enable bit 5 ignored, the core-reset mask left out, a fabric reset that keeps the flag), each of
+  which fails a case.
+- The flat `clk_fab` setup drop from release 1.3 to 1.4 is traced to the spare patch's load on one
+  write-data register and its added read-multiplexer stage, within every bound. The change's own paths
+  were given as at least +561 ps in release 1.4; they are +411.4 ps (`clk_fab`) and +299.0 ps (the
+  `clk_core` to `clk_fab` crossing into `reg_rdata[5]`).
+- The clock root fix is a flow script, off (`make clock-root-trial` runs it on a copy of the placed
+  top), and `scripts/cell_breakdown.py` and `scripts/power_causes.py` count a spare in use as the logic
+  it now is.
+
+The run record of release 1.4.1 (`runs/release_1_4_1.rst`) has the cases, the wrong versions with the
+case that fails each, run F10 and what stays open.
+
+### Release 1.4.1 targets
+
+Figures from run F10 on commit 1138671, against release 1.4's run F9.
+
+| Target | Release 1.4 (F9) | Release 1.4.1 (F10) |
+|---|---|---|
+| Sign-off at the tile and at the changed top | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
+| Bench runs and gate-level runs | 12 and 24 pass | 12 and 24 pass, with the `EGR_FULL` steps |
+| New cases on the release 1.3 RTL | | all five fail |
+| Wrong versions of the change (`make ci-eco-bench-bad`) | | each of five fails a case |
+| Coverage of the top, lines and branches | 98.827%, 97.391% | 99.097% (1,098 of 1,108), 97.609% (449 of 460) |
+| Mutants of the top, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Tile's coverage and mutants | 100%, 98.62%; 30 of 30, 19 of 20 | unchanged |
+| `frozen`: cells added, removed, moved, resized | 0, 0, 0, 0; 44 nets rerouted | 0, 0, 0, 0; 44 nets rerouted |
+| Flat `clk_core` setup at SS, at least +15 ps | +35.0 ps | +35.0 ps |
+| Flat hold, both clocks, SS and FF, not below 0 | +0.9 ps (`clk_core`, SS), `clk_fab` +6.7 ps at FF | the same |
+| Insertion delay at most 595 ps, skew at most 100 ps | 403.7 to 471.5 ps, 67.8 ps | the same |
+| Idle and partial load, gated flops, SLVT share | 9.3%, 41.5%, 97.39%, 3.17% | the same |
+| Scan shift, four-state, floorplan | pass | pass |
+| Hand-off check on a clean commit, broken copies | pass, 8 of 8 fail | pass on 1138671, 8 of 8 fail |
+| Top's LEF and pins against release 1.3's | byte for byte | byte for byte |
+| Unused spare logic cells on the changed top | 351 counted (17 in use among them) | 334, from both scripts |
 
 ## Release 1.4
 
@@ -58,7 +111,7 @@ same layout inputs), against release 1.3's run F8 (commit 8c61688).
 | Flat `clk_core` setup at SS, at least +15 ps | +35.0 ps | +35.0 ps |
 | Flat hold, both clocks, SS and FF, not below 0 | +0.5 ps (`clk_core`, SS) | +0.9 ps (`clk_core`, SS), `clk_fab` +6.7 ps at FF |
 | Flat `clk_fab` setup at SS | +447.2 ps | +411.4 ps |
-| The change's own paths (`clk_fab`) | none | setup at least +561 ps at SS, hold at least +27.1 ps at FF (`build/firebrat_eco/paths.rpt`) |
+| The change's own paths | none | setup +411.4 ps at SS in `clk_fab` and +299.0 ps on the `clk_core` crossing into `reg_rdata[5]`, hold at least +27.1 ps at FF (`build/firebrat_eco/paths.rpt`; the +561 ps given first was a scan enable, corrected in release 1.4.1) |
 | Insertion delay at most 595 ps, skew at most 100 ps | 403.7 to 470.8 ps, 67.1 ps | 403.7 to 471.5 ps, 67.8 ps |
 | Idle and partial load against full load | 9.3%, 41.5% | 9.3%, 41.5% |
 | Gated flops, SLVT share | 97.4%, 3.2% | 97.39% (38,025 of 39,045), 3.17% |
@@ -155,18 +208,19 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the `EGR_PAUSE` test on
-a reader that stops a word late (which must fail), the project's analysis scripts on broken inputs
+a reader that stops a word late (which must fail), the `EGR_FULL` cases on the release 1.3 RTL and on
+five wrong versions of the change (each must fail a case), the project's analysis scripts on broken inputs
 (each of which must fail), the unit benches of the lane, the tile and the top, the tile's flow through
 placement with checks of constraint coverage, supplies and macros, the equivalence check of that
 netlist against the RTL, `signoff run --early` on the placed tile and on the top's netlist, the
-floorplan and scan plan checks, and the reference model's tests. It took 17 minutes 24 seconds on this machine
-with four threads, on commit bb473ff.
+floorplan and scan plan checks, and the reference model's tests. It took 16 minutes 9 seconds on this machine
+with four threads, on commit 1138671.
 
 `make signoff` rebuilds both release 1.3 levels to GDS, then the release 1.4 change on the routed top
 (`make eco-synth eco-gds eco-paths eco-picture`), runs the sign-off command with `--record` on the tile
 and on the changed top, and runs every own check, those of the top on the changed top: flat timing in both modes at SS and FF with insertion delay and
 skew, the power ratios, the gated-flop and SLVT shares, scan shift through every chain, the four-state
-reset of the RTL and the synthesized and routed netlists, and the floorplan checks. Run F8 took 57
+reset of the RTL and the synthesized and routed netlists, and the floorplan checks. Run F10 took 30
 minutes with eight threads.
 
 | Target | What it does |
@@ -179,6 +233,8 @@ minutes with eight threads.
 | `make clock-root-trial` | the top's clock tree built again on a copy of the placed top with every clock gate farther than 100 um from its loads moved onto them, in `build/clock_root_trial/`, and both trees' root place, register arrival and `scan_en` hold |
 | `make power-cells`, `make power-causes POWER_BASE=DIR` | each cell's power in the power runs of a built array, and the change from an earlier build by cause (both with `POWER_STAGE=final`) |
 | `make cell-breakdown`, `make repeater-plan` | cells of both levels by kind, net class and hold link, and the top's repeater plan against its outcome |
+| `make eco-cell-breakdown` | the changed top's cells by kind, with the spares in use counted by function |
+| `make ci-eco-bench-bad` | the five `egress_full` cases on the released change (all pass), the release 1.3 RTL (all fail) and each wrong version in `tests/cases/egress_full_*.patch` (each fails one) |
 | `make spares-tile`, `make spares-top` | the spare cells of each level: count, area, leakage and largest distance; once the ECO top is built, `make spares-top` (or `make spares-eco`) lists its spares in use by cluster with the farthest pin of their nets, those left by kind, and each kind's reach against 50 um |
 | `make handoff`, `make handoff-collect`, `make handoff-check` | the hand-off views of the tile and of the ECO top in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
 | `make handoff-check-cases` | the intake check on broken views, each of which must fail it |
@@ -208,7 +264,8 @@ commits, each in a work tree of its own, with `make signoff` there.
 | 1.1 | 0649ec0 | run F4, on commit cd2ecf1, which differs only in documents and the pictures' make include |
 | 1.2 | 0f28d6d | run F7, on commit e73b486, which differs only in documents and run records |
 | 1.3 | b5b4576 | run F8, on commit 8c61688, which differs in documents, run records, the pictures and the added `make power-cells` and `make power-causes`, which change no layout |
-| 1.4 | this tree | run F9, on commit 98d859d, which differs only in documents and run records |
+| 1.4 | 10ddbcb | run F9, on commit 98d859d, which differs only in documents and run records; run F9a on 10ddbcb itself |
+| 1.4.1 | this tree | run F10, on commit 1138671, which differs only in documents and run records |
 
     git worktree add ../firebrat-1.2 0f28d6d
     cd ../firebrat-1.2 && make signoff
@@ -229,8 +286,9 @@ tag in your clone, make the tags yourself:
     git tag v1.1 0649ec0
     git tag v1.2 0f28d6d
     git tag v1.3 b5b4576
+    git tag v1.4 10ddbcb
 
-Release 1.4 is the commit that holds this README; tag it `v1.4` in your clone the same way.
+Release 1.4.1 is the commit that holds this README; tag it `v1.4.1` in your clone the same way.
 
 ## Tools
 
@@ -252,23 +310,26 @@ ASAP7 platform of the OpenROAD flow scripts. CI installs what it needs beyond th
   OAI22, 74.5 um for AO22, AOI21 and SDFH. Over any kind, and for BUFx2, the reach stays 47.6 um
   (`make spares-top`). Metal alone cannot add a cluster, so the next base-layer release must place one.
 
-- No bench case is written for `EGR_FULL` alone. The release 1.3 cases that fill all four egress regions
-  set it, and the ownership case reads it as a full word, but the set cycle, a clear while full, the
-  enable's gating of `reg_irq` and the bit after each reset are not checked by the bench.
-
 Known weaknesses, written down and not pending:
 
 - The top's clock tree came out about 50 ps later at SS than in release 1.2, with its root buffer 62 um
   from the clock port. The cause is traced in `runs/release_1_4.rst` (the bridge's read-data clock gate
-  serves registers spread across the die) but not fixed, since a metal-only change cannot move cells. Flat insertion is 470.8 ps against 430.1 ps, and the
-  thinnest hold of the array, `scan_en` into the bridge, is +0.5 ps at SS and +3.1 ps at FF in flat
-  timing and +3.2 ps at FF in the top's sign-off (`runs/release_1_3.rst`).
+  serves registers spread across the die) but not fixed, since a metal-only change cannot move cells.
+  Flat insertion is 470.8 ps against 430.1 ps, and the thinnest hold of the array, `scan_en` into the
+  bridge, is +0.5 ps at SS and +3.1 ps at FF in flat timing and +3.2 ps at FF in the top's sign-off
+  (`runs/release_1_3.rst`). The fix is in the flow, off. On a copy of the placed top it brings the root
+  20.7 um east of the port, but lowers the mean register arrival only from 441.5 to 436.4 ps and widens
+  its spread (`make clock-root-trial`, run F10), so a respin must route and check it first.
 - In a forwarding tile the FIFO entries' data pins still follow the stream (about 80 uW a tile at
   placement); gating them per entry would cost up to 272 cells a tile.
 - During a core reset `EGR_STATUS` can read 0xF for a cycle or two, as in release 1.3. `EGR_FULL` is
   masked by the core's reset flag, so it is not set then, but a read of `EGR_STATUS` still shows it.
-- `scripts/power_causes.py` and `scripts/cell_breakdown.py` still count the 17 spares in use as spares,
-  so their spare figures of the changed top overstate the unused spares by those cells.
+- The bench's `reg_irq` monitor cannot decide a cycle that depends on an enabled bit 0 to 4 that the
+  bench has not read: 30,728 of 47,621 cycles of `ownership`, 13,786 of 15,799 of `reset_core` and
+  5,618 of 8,845 of `reset_fab` stay undecided (F10). The set cycle is judged against the first cycle
+  of `reg_irq`, so `EGR_STATUS`, the flag and `reg_irq` moving together by a cycle would pass. No
+  clearing write lands at c + 1 or c + 2, and bit 5 meets only `DROP` in one cycle. The wrong
+  versions run in the functional bench at one seed. The run record of release 1.4.1 gives the detail.
 - Tile 7's `cfg_rdata[4]` net carries 27.7 fF against the tile budget's 27.4 fF. Flat timing, which
   times the real net, passes.
 - No crosstalk analysis was run, and the router's noise cures are off at the top. The specification
