@@ -599,7 +599,7 @@ Release 1.4 review
 Release 1.4 adds ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5 ``EGR_FULL`` as a metal-only change on the
 routed release 1.3 top. Row T1 holds the tests that the new bit needs. Rows Q1 to Q3 are the points
 that the release 1.3 record left for this release. Release run F9 covers them, and release 1.4.1 (run
-F10) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which release 1.4.1 answers.
+F11) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which release 1.4.1 answers.
 
 .. list-table::
    :header-rows: 1
@@ -625,9 +625,10 @@ F10) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which re
        changes are updated.
      - six model tests of the bit (commit e4a3cec) and the bench cases ``egress_full_set``,
        ``egress_full_clear``, ``egress_full_enable``, ``egress_full_reset`` and ``egress_full_mix``
-       (commit 95cd526), whose steps run in the ``ownership``, ``reset_core`` and ``reset_fab`` runs,
-       with a ``reg_irq`` monitor in every run. Each case fails on the release 1.3 RTL, and
-       ``make ci-eco-bench-bad`` (in CI) shows each of five wrong versions failing one. Run F10: 12
+       (commits 95cd526 and 4ca807e), whose steps run in the ``ownership``, ``reset_core`` and
+       ``reset_fab`` runs, with clears aimed at the set edge and a ``reg_irq`` monitor in every cycle
+       of every run. Each case fails on the release 1.3 RTL, and ``make ci-eco-bench-bad`` (in CI)
+       shows each of five wrong versions failing one. Run F11: 12
        bench runs and 24 gate-level runs pass, coverage 99.097% and 97.609%, mutants 29 of 30 and 19
        of 20 (run record of release 1.4.1)
    * - Q1
@@ -667,7 +668,7 @@ F10) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which re
        ``clk_core`` to ``clk_fab`` crossing into the same pin under its 909 ps bound. No bound is broken,
        so the layout stays. The README's +561 ps was ``scan_en`` into a spare flop's scan enable and is
        corrected.
-     - run record of release 1.4.1 (Flat ``clk_fab`` setup from F8 to F9), F9a's and F10's flat timing
+     - run record of release 1.4.1 (Flat ``clk_fab`` setup from F8 to F9), F9a's, F10's and F11's flat timing
    * - Q5
      - The clock root trial rested on a scratch script whose logs were not kept.
      - minor
@@ -677,7 +678,8 @@ F10) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which re
        (20.7 um east of the port); the mean arrival falls only from 441.5 to 436.4 ps and the
        ``scan_en`` hold into ``u_cfg_bridge.core_kind`` rises, so the earlier 418.3 ps and "lower" are
        withdrawn.
-     - F10's ``make clock-root-trial``; F10's layouts equal F9a's byte for byte with the setting off
+     - F11's ``make clock-root-trial``; F10's and F11's layouts equal F9a's byte for byte with the
+       setting off
    * - Q6
      - ``scripts/power_causes.py`` and ``scripts/cell_breakdown.py`` counted the 17 spares in use as
        spares.
@@ -685,10 +687,10 @@ F10) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which re
      - Both judge a spare from the netlist: unused while every input is on a tie net and no output has
        a load. Spare tie cells have a row of their own (commit 068a63e), and ``make eco-power-causes``
        splits release 1.4's power change by cause (commit 4a6bbe6).
-     - F10: 334 of 351 spare logic cells unused on the ECO top and 351 on the release 1.3 top, from
+     - F11: 334 of 351 spare logic cells unused on the ECO top and 351 on the release 1.3 top, from
        both scripts. ``make ci-bad-inputs`` holds two broken inputs of the new checks
    * - Q7
      - The README's CI time was release 1.3's (commit bb473ff).
      - minor
      - Measured again on the release commit.
-     - CI on a clean clone of 1138671 with four threads: 16 minutes 9 seconds
+     - CI on a clean clone of 4ca807e with four threads: 17 minutes 32 seconds

@@ -47,7 +47,7 @@ The flag and ``reg_irq`` run on free-running ``clk_fab`` leaves, and enable bit 
 ``IRQ_ENABLE`` write gate. The top's own flops are therefore 1,553 gated of 1,661 (93.50%), with 67
 ungated on ``clk_fab`` against F8's 65. The rest of this guide keeps release 1.3's figures.
 
-``make eco-power-causes`` splits the change from the routed release 1.3 top by cause (run F10). Power
+``make eco-power-causes`` splits the change from the routed release 1.3 top by cause (run F11). Power
 rises by 0.004 mW at full and partial load and by 0.003 mW at idle, all of it in the top's own cells:
 about 2 uW in its clock buffers and gates and 2 uW in its registers and logic, among them the 17
 spares in use. The tiles and the SRAMs do not change. The script counts a spare cell in use

@@ -1,13 +1,15 @@
-Release 1.4.1: bench cases of the egress-full interrupt, run F10
+Release 1.4.1: bench cases of the egress-full interrupt, run F11
 ================================================================
 
 Release 1.4.1 is release 1.4 with the bench cases of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5
 ``EGR_FULL`` that release 1.4 left open, wrong versions of the change that the cases must catch, and
 the release 1.4 review points. The cases found no fault in the change, so the RTL patch, the spare
-patch and the layout are release 1.4's. Run F10 (commit 1138671) rebuilt the layouts from an empty build
+patch and the layout are release 1.4's. Run F11 (commit 4ca807e) rebuilt the layouts from an empty build
 folder, and they came out byte for byte equal to those of run F9a, ``make signoff NUM_THREADS=8`` on a
 clean clone of release 1.4 (commit 10ddbcb), which gave SIGNOFF PASS at both levels in 27 minutes and
-whose builds served the traces below before F10.
+whose builds served the traces below. Run F10 (commit 1138671) was the first run of the cases, with a
+monitor that decided fewer cycles and no clearing write at the set edge. It passed as F11 did, and its
+layouts are F11's.
 
 The cases
 ---------
@@ -43,7 +45,11 @@ train aimed at the acknowledge still missing, and fails unless ``EGR_STATUS`` at
      - all three rows of the table
    * - ``egress_full_clear``
      - ``ownership``
-     - Writes of 0x20, 0x3F and 0x20 with all four regions owned leave bit 5 set and ``reg_irq``
+     - 12 fills, each with a write of 0x20 aimed to be acknowledged at r - 2, r - 1 or r, each of the
+       three demanded at least once. None may leave the bit clear: at r - 1 and r ``EGR_STATUS`` read
+       0xF in the cycle before the acknowledge, and at r - 2 the set in c follows the write.
+       ``reg_irq`` must be high in every cycle from r to r + 15 and bit 5 set afterwards.
+       Writes of 0x20, 0x3F and 0x20 with all four regions owned leave bit 5 set and ``reg_irq``
        high in every cycle. After 64 words leave, a write of 0x20 clears it, and ``reg_irq`` falls in
        the next cycle with ``IRQ_ENABLE`` 0x20 and stays high with 0x28 (``EGR_BLOCK`` set), until
        0x08 is cleared.
@@ -65,17 +71,34 @@ train aimed at the acknowledge still missing, and fails unless ``EGR_STATUS`` at
    * - ``egress_full_mix``
      - ``ownership``
      - One dropped ingress write is aimed so that ``DROP`` sets in the cycle in which ``EGR_FULL``
-       sets (reached in 5 of 8 fills, demanded at least once). Clears of 0x39 while full and of 0x28
-       and 0x06 after draining are judged bit by bit, with ``reg_irq`` on the enabled bits.
+       sets (demanded at least once). Clears of 0x39 while full and, after draining, of 0x28, then of
+       0x06 or of 0x02 and 0x04 apart, are judged bit by bit, with ``reg_irq`` on the enabled bits.
      - collision list item 1; register table, ``IRQ_STATUS``
 
-A monitor in every run compares ``reg_irq`` with what the bench knows in every ``clk_fab`` cycle: an
-exact copy of ``IRQ_ENABLE`` from the bench's own writes, each bit that a read showed set until the
-bench's own clear, bit 5 where the steps and the model fix it, and the reset values after a fabric
-reset. A cycle that depends on an enabled bit 0 to 4 that the bench has not read is undecided and
-counted. Every run prints its counts, and none gave a mismatch (run F10):
+A monitor in every run compares ``reg_irq`` with what the bench knows in every ``clk_fab`` cycle. It
+keeps an exact copy of ``IRQ_ENABLE`` from the bench's own writes and holds each status bit as known
+set, known clear or unknown from what the interface specification states and the ports show:
 
-.. list-table:: ``reg_irq`` monitor by run, cycles
+* A bit read set stays set until the bench's own clearing write. A clear (written, or read clear)
+  stays until an event that can set the bit, and a read of a clear bit shows it clear back to the last
+  clear, which decides earlier cycles after the fact (up to 2,048 cycles back).
+* ``EGR_BLOCK`` may set from the cycle of each word with ``egr_last`` on the port and is known set 8
+  cycles later. ``DROP`` does the same after a write that the case expects to be dropped, and cannot set
+  for a write into a half that ``ING_STATUS`` showed with the fabric.
+* ``ING_HALF0`` and ``ING_HALF1`` may set from a half's last word, which hands it to the core, until
+  ``ING_STATUS`` shows it back with the fabric. They are known set from that read on when an earlier
+  read since the last word showed the half with the core.
+* ``EGR_ABORT`` may set for 16 cycles after a core reset, and is known set then if a block was open.
+* ``EGR_FULL`` is known set from a read of ``EGR_STATUS`` that gives 0xF, cannot set before a fill's
+  fourth region is full, and is fixed by the steps and the model elsewhere.
+
+The specification gives no cycle for the events of bits 0 to 4, so the bounds of 8 and 16 cycles are
+the bench's own, twice what it measured for ``DROP``. A slower design that still met the
+specification would fail the bench there and never pass it silently. A cycle that no rule decides is
+counted as undecided. Every run prints its counts, and none gave a mismatch (run F11, the first figure
+of each pair F10's, before these rules):
+
+.. list-table:: ``reg_irq`` monitor by run, cycles (F10, then F11)
    :header-rows: 1
 
    * - Run
@@ -83,53 +106,59 @@ counted. Every run prints its counts, and none gave a mismatch (run F10):
      - Undecided
      - In a fabric reset
    * - ``forward``
-     - 33,134
-     - 0
+     - 33,134, 33,134
+     - 0, 0
      - 0
    * - ``consume``
-     - 4,466
-     - 0
+     - 4,466, 4,466
+     - 0, 0
      - 0
    * - ``workload``
-     - 4,556
-     - 0
+     - 4,556, 4,556
+     - 0, 0
      - 0
    * - ``partial``
-     - 4,189
-     - 0
+     - 4,189, 4,189
+     - 0, 0
      - 0
    * - ``idle``
-     - 5,272
-     - 69
+     - 5,272, 5,341
+     - 69, 0
      - 0
    * - ``reset_core``
-     - 2,013
-     - 13,786
+     - 2,013, 13,333
+     - 13,786, 2,466
      - 0
    * - ``reset_fab``
-     - 3,099
-     - 5,618
+     - 3,099, 6,518
+     - 5,618, 2,199
      - 128
    * - ``both_stalls``
-     - 8,134
-     - 0
+     - 8,134, 8,134
+     - 0, 0
      - 0
    * - ``edges``
-     - 4,340
-     - 0
+     - 4,340, 4,340
+     - 0, 0
      - 0
    * - ``arith``
-     - 11,037
-     - 0
+     - 11,037, 11,037
+     - 0, 0
      - 0
    * - ``ownership``
-     - 16,893
-     - 30,728
+     - 16,893, 55,819
+     - 30,728, 2,549
      - 0
    * - ``commit``
-     - 9,994
+     - 9,994, 9,994
+     - 0, 0
      - 0
-     - 0
+
+In F11 the ``ownership`` run is longer, for the clears at the set edge. Its undecided cycles are
+``EGR_FULL`` 1,885, ``ING_HALF1`` 574, ``ING_HALF0`` 323, ``DROP`` 74 and ``EGR_BLOCK`` 18 (a cycle
+counts under every unknown bit), ``reset_core``'s ``EGR_FULL`` 1,932 and ``DROP`` 534 (writes held
+over a core reset), and ``reset_fab``'s ``ING_HALF0`` 2,199, whose return no read shows. A later read
+decided 12,423 cycles of ``ownership``, 545 of ``reset_core`` and 255 of ``reset_fab``.
 
 Wrong versions of the change
 ----------------------------
@@ -140,7 +169,7 @@ It fails unless the released change passes all five cases, the release 1.3 RTL f
 each wrong version fails at least one case with an error on ``EGR_FULL`` or ``reg_irq`` and no other.
 A patch that changes only a comment made it fail ("no case fails on the egress-full bit").
 
-.. list-table:: ``make ci-eco-bench-bad`` (CI run on a clean clone of 1138671, 229 s of the target's script with four threads)
+.. list-table:: ``make ci-eco-bench-bad`` (CI run on a clean clone of 4ca807e, 310 s of the target's script with four threads)
    :header-rows: 1
 
    * - Version
@@ -151,10 +180,10 @@ A patch that changes only a comment made it fail ("no case fails on the egress-f
      - ``egress_full_enable``: bit 5 EGR_FULL of 0x009 reads 0, expected 1
    * - flag set a cycle late (``egress_full_late_set.patch``)
      - ``egress_full_set``
-     - EGR_FULL set late: EGR_STATUS reads 0xf with reg_ack in cycle r-2, r being the first cycle with reg_irq high
+     - reg_irq is 0 in clk_fab cycle 757, expected 1 from IRQ_ENABLE 0x20 and the status known in cycle 756
    * - clear wins over a set (``egress_full_clear_wins.patch``)
      - ``egress_full_clear``
-     - reg_irq is 0 in clk_fab cycle 768, expected 1 from IRQ_ENABLE 0x20 and the status known in cycle 767
+     - reg_irq is 0 in cycle r+1 after a write of 0x20 to IRQ_STATUS with reg_ack in cycle r+0, r being the first cycle with reg_irq high; EGR_FULL was cleared
    * - ``IRQ_ENABLE`` bit 5 ignored (``egress_full_enable_ignored.patch``)
      - all five
      - ``egress_full_enable``: reg_irq is 0 in clk_fab cycle 858, expected 1 from IRQ_ENABLE 0x3f
@@ -166,37 +195,40 @@ A patch that changes only a comment made it fail ("no case fails on the egress-f
      - EGR_FULL step: bit 5 EGR_FULL of 0x008 reads 1, expected 0
 
 Four of the five wrong versions fail one case only. The clear that wins over a set leaves the flag
-clear for one cycle, which no register read can land in, so only the per-cycle monitor sees it. Round E1's RTL patch (commit 25e29c2) with the release 1.3 bench and cases, built and run by hand in
+clear for one cycle, which no register read can land in, so the per-cycle checks around a clear aimed
+at the set edge see it. In F10's bench, the late flag failed first on the read train (``EGR_STATUS``
+reading 0xF at r - 2) and the clear that wins on the monitor after a later clear. In F11's they fail
+first on the monitor's rule that a read of 0xF sets ``EGR_FULL`` and on the set-edge clear. Round E1's RTL patch (commit 25e29c2) with the release 1.3 bench and cases, built and run by hand in
 the functional bench at the default seed, passes ``reset_core`` and ``reset_fab`` and fails only
 ``ownership`` on its full-word read (0x20 for 0), because the release 1.3 cases read no bit 5 after a
 core reset. The run table's note that E1 failed the core-reset case was therefore not reproduced in
 the functional bench, and E1's gate-level runs were not repeated. The new ``egress_full_reset`` case
 and the ``reset_core`` run fail on E1's set term.
 
-Run F10
+Run F11
 -------
 
-Run F10 is ``make signoff NUM_THREADS=8`` on a clean clone of commit 1138671 with an empty build folder,
-29 minutes 32 seconds for the layouts, both sign-off runs and the own checks. The layouts are release 1.4's. The top's settings gained the clock-gate move, which is off.
+Run F11 is ``make signoff NUM_THREADS=8`` on a clean clone of commit 4ca807e with an empty build folder,
+29 minutes 31 seconds for the layouts, both sign-off runs and the own checks. The layouts are release 1.4's. The top's settings gained the clock-gate move, which is off.
 
 .. code-block:: text
 
    SIGNOFF PASS firebrat_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS firebrat-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
-   PASS  frozen       12 of 12 items passed, 37 s
-   PASS  bench        16 of 16 items passed, 166 s
+   PASS  frozen       12 of 12 items passed, 33 s
+   PASS  bench        16 of 16 items passed, 145 s
    PASS  coverage     3 of 3 items passed, 166 s
-   PASS  gatesim      24 of 24 items passed, 292 s
-   PASS  mutants      2 of 2 items passed, 959 s
+   PASS  gatesim      24 of 24 items passed, 278 s
+   PASS  mutants      2 of 2 items passed, 954 s
    own checks, ECO: all passed
    own checks: all passed
 
-.. list-table:: Release 1.4 (F9) against release 1.4.1 (F10)
+.. list-table:: Release 1.4 (F9) against release 1.4.1 (F11)
    :header-rows: 1
 
    * - Figure
      - F9
-     - F10
+     - F11
    * - Final DEF, netlist, SPEF and ``paths.rpt`` of the ECO top and of the release 1.3 levels
      - 
      - byte for byte those of F9a (commit 10ddbcb, release 1.4), the GDS files apart from their time
@@ -236,7 +268,7 @@ Run F10 is ``make signoff NUM_THREADS=8`` on a clean clone of commit 1138671 wit
      - pass, chain 17 641 flops, 43 of 43
    * - Hand-off
      - pass on 98d859d, 8 of 8 broken copies fail
-     - pass, the manifest names commit 1138671 and says the work tree equals it, 8 of 8 broken copies
+     - pass, the manifest names commit 4ca807e and says the work tree equals it, 8 of 8 broken copies
        fail
    * - Top's LEF, DIEAREA and PINS against release 1.3
      - byte for byte
@@ -244,13 +276,13 @@ Run F10 is ``make signoff NUM_THREADS=8`` on a clean clone of commit 1138671 wit
 
 Coverage rose because the new steps reach three more lines and one more branch. What stays unreached
 (``uncovered.txt``) is release 1.3 code that F9 left unreached too: places in ``sync_reset`` and
-``ingress_writer``, one branch of ``reg_block`` and three branches of the tile. After F10, ``make handoff handoff-check handoff-check-cases``, ``make views-top
+``ingress_writer``, one branch of ``reg_block`` and three branches of the tile. F10 gave the same coverage and mutant figures. After F11, ``make handoff handoff-check handoff-check-cases``, ``make views-top
 eco-views handoff-frame``, ``make spares-top`` (334 left, nine kinds beyond 50 um as before, the
 pending row), ``make eco-cell-breakdown cell-breakdown``, ``make clock-root-trial``, ``make
 flat-timing``, ``make power-ratio power-cells POWER_STAGE=final`` and ``make eco-power-cells
 eco-power-causes`` ran in the same clone, and its work tree stayed equal to the commit. CI (``.ci/run``
-with four threads and an empty home folder) passed on a clean clone of 1138671 in 16 minutes 9
-seconds, beside F10.
+with four threads and an empty home folder) passed on a clean clone of 4ca807e in 17 minutes 32
+seconds, beside F11 (1138671: 16 minutes 9 seconds, beside F10).
 
 The change's own paths
 ----------------------
@@ -258,7 +290,7 @@ The change's own paths
 Release 1.4's record gave the change's own paths as at least +561 ps of setup at SS. That figure is
 ``scan_en`` into ``spare_17_SDFHx1_0/SE``. The change's own setup paths are +411.4 ps in ``clk_fab``
 (``u_reg_block.write_data[5]`` to ``reg_rdata[5]/D``) and +299.0 ps on the ``clk_core`` to ``clk_fab``
-crossing into ``reg_rdata[5]/D`` (F9 and F10).
+crossing into ``reg_rdata[5]/D`` (F9, F10 and F11).
 
 Flat ``clk_fab`` setup from F8 to F9
 ------------------------------------
@@ -297,8 +329,8 @@ under its 909 ps bound (from +417.6 ps in F8, for the same AO22 stage). The wors
 No target or budget is broken and the added loads are the patch's own connections, so the layout stays.
 The figures were made with ``make flat-timing`` on the release 1.3 top and ``make eco-flat-timing`` on
 the ECO top of F9a's build, and the path reports with a session that linked the same netlists,
-parasitics and constraints, which gave both summary figures exactly. F10's clone gave +447.2 and
-+411.4 ps again. Hold was not traced, and no flat hold figure is
+parasitics and constraints, which gave both summary figures exactly. F10's and F11's clones gave +447.2
+and +411.4 ps again. Hold was not traced, and no flat hold figure is
 below 0.
 
 Clock root trial
@@ -309,8 +341,8 @@ Release 1.4's record described a trial of the clock root fix that used a scratch
 ``clock_gates_to_loads`` is on. It moves every clock gate farther than 100 um (Manhattan) from the
 median of its loads onto that median, gates nearest the leaves first, then legalizes. Releases 1.3 and
 1.4 keep it off, and their stages rebuilt with the setting in place are byte for byte the earlier ones
-(F10). ``make clock-root-trial`` builds the tree with the move on a copy of the placed release 1.3 top
-and measures both trees with the same script. F9a's build and F10's gave the same figures:
+(F10, F11). ``make clock-root-trial`` builds the tree with the move on a copy of the placed release 1.3 top
+and measures both trees with the same script. F9a's, F10's and F11's builds gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +385,7 @@ Spare cells in use
 
 ``scripts/cell_breakdown.py`` and ``scripts/power_causes.py`` now judge a spare cell from the netlist:
 it is unused while every input is on a tie net and no output has a load. A spare in use counts as the
-logic or flop that it now is, and the spare tie cells have a row of their own. On F10's build both
+logic or flop that it now is, and the spare tie cells have a row of their own. On F11's build both
 give 334 unused spare logic cells on the ECO top, 17 in use and 54 spare tie cells, and 351 unused on
 the release 1.3 top (``make eco-cell-breakdown``, ``make eco-power-causes``). ``make eco-power-causes``
 splits release 1.4's power change by cause against the routed release 1.3 top: +0.004 mW at full and partial load and +0.003 mW idle
@@ -363,16 +395,16 @@ gates and its registers and logic, among them the 17 spares in use.
 What stays open
 ---------------
 
-* The monitor leaves cycles undecided where an enabled bit 0 to 4 has not been read, most of the
-  ``ownership`` and ``reset_core`` runs. The bench cannot predict those bits cycle by cycle from its
-  ports.
+* The monitor still leaves cycles undecided: 2,549 of ``ownership``, 2,466 of ``reset_core`` and 2,199
+  of ``reset_fab`` (F11), mostly ``EGR_FULL`` between fills and ``ING_HALF`` returns that no read
+  shows. Its bounds of 8 and 16 cycles for the events of bits 0 to 4 are the bench's own, since the
+  specification gives none.
 * The set cycle is judged against r, so a design that moved ``EGR_STATUS``, the flag and ``reg_irq``
   together by a cycle would pass. ``EGR_STATUS`` is release 1.3 logic, which the release 1.3 cases
-  check.
-* No clearing write is acknowledged at c + 1 or c + 2. The set wins is checked with writes while the
-  four regions stay owned.
+  check. The clears at the set edge are placed against the r of their own fill in the same way.
 * The coincidence of bit 5 with bits 0 to 4 is reached for ``DROP`` alone, and inferred from a delay
   measured in the same fill.
-* The wrong versions run in the functional bench at one seed and one period, not at gate level.
+* The wrong versions run in the functional bench at one seed and one period, not at gate level, and
+  four of the five fail one case only.
 * The release 1.4 items: spare reach by kind (pending list), the ``EGR_STATUS`` transient during a core
   reset, the clock root fix not taken, and the release 1.3 items.

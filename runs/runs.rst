@@ -22,8 +22,9 @@ blank cell means the figure was not recorded. Run F8 is the release 1.3 run.
 Rows E1 and E2 are rounds of the release 1.4 metal-only ECO on F8's routed top, and F9 is the release
 1.4 run (``release_1_4.rst``). Their figures are the sign-off command's for the ECO top, and their
 overflow is left blank, because only the changed nets are routed again. F9a is a second
-``make signoff`` of release 1.4 on a clean clone of its final commit, and F10 the release 1.4.1 run
-(``release_1_4_1.rst``), whose layouts equal F9a's byte for byte.
+``make signoff`` of release 1.4 on a clean clone of its final commit, F10 the first run of release
+1.4.1's cases and F11 the release 1.4.1 run (``release_1_4_1.rst``), whose layouts equal F9a's byte for
+byte.
 
 .. list-table::
    :header-rows: 1
@@ -977,6 +978,28 @@ overflow is left blank, because only the changed nets are routed again. F9a is a
    * - F10
      - ECO top
      - ECO GDS, SIGNOFF PASS (commit 1138671, 29 min 32 s, the EGR_FULL cases in the bench)
+     - +78.1
+     - 0
+     - +4.2
+     - 
+     - 0
+     - 1,145
+     - 6,925
+     - ``release_1_4_1.rst``
+   * - F11
+     - tile
+     - GDS, SIGNOFF PASS
+     - +42.6
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 3,318
+     - 18,745
+     - ``release_1_4_1.rst``
+   * - F11
+     - ECO top
+     - ECO GDS, SIGNOFF PASS (commit 4ca807e, 29 min 31 s, the monitor's rules and the set-edge clears)
      - +78.1
      - 0
      - +4.2

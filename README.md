@@ -9,7 +9,7 @@ built once and placed eight times, and the top `firebrat`, whose GDS holds the e
 
 ![The routed release 1.4 top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_eco_routed.png)
 
-**Status: signed off, release 1.4.1.** Run F10, `make signoff` on a clean clone of commit 1138671,
+**Status: signed off, release 1.4.1.** Run F11, `make signoff` on a clean clone of commit 4ca807e,
 builds both release 1.3 levels to GDS, applies release 1.4's metal-only change to the routed top, and
 gives SIGNOFF PASS at `firebrat_tile` and at the changed top (`firebrat-eco`), with the bench cases of
 the egress-full interrupt in its bench, and every check of the project's own passes on the changed top. Two requirements stay open in `signoff/pending`: odd egress
@@ -20,7 +20,7 @@ after the change (see Open items).
 
 Release 1.4.1 adds the bench cases of `IRQ_STATUS` and `IRQ_ENABLE` bit 5 `EGR_FULL` that release 1.4
 (commit 10ddbcb) left open. The cases found no fault, so the RTL, the spare patch and the layout are
-release 1.4's, and run F10's layouts are byte for byte those of a build of release 1.4 (run F9a). The
+release 1.4's, and run F11's layouts are byte for byte those of a build of release 1.4 (run F9a). The
 integration guide is unchanged.
 
 - The cases are in the bench patch, `eco/bench.patch`, written from the interface specification's
@@ -28,8 +28,9 @@ integration guide is unchanged.
   cycle with the fourth region going last in two orders, a clear while the four regions stay owned and
   one after a region returns, `IRQ_ENABLE` bit 5 both ways, the bit over a core reset and a fabric
   reset, and `DROP` setting in the same cycle as `EGR_FULL`. Their steps run inside the `ownership`,
-  `reset_core` and `reset_fab` runs, so sign-off keeps its twelve runs, and a monitor compares
-  `reg_irq` with what the bench knows in every `clk_fab` cycle of every run.
+  `reset_core` and `reset_fab` runs, so sign-off keeps its twelve runs. Clearing writes are aimed at
+  the cycles around the set, and a monitor compares `reg_irq` in every `clk_fab` cycle of every run
+  with what the specification and the ports fix.
 - Each case fails on the release 1.3 RTL, and `make ci-eco-bench-bad` (in CI) runs them on five wrong
   versions of the change kept in `tests/cases` (flag set a cycle late, a clear that wins over a set,
   enable bit 5 ignored, the core-reset mask left out, a fabric reset that keeps the flag), each of
@@ -43,13 +44,13 @@ integration guide is unchanged.
   it now is.
 
 The run record of release 1.4.1 (`runs/release_1_4_1.rst`) has the cases, the wrong versions with the
-case that fails each, run F10 and what stays open.
+case that fails each, runs F10 and F11 and what stays open.
 
 ### Release 1.4.1 targets
 
-Figures from run F10 on commit 1138671, against release 1.4's run F9.
+Figures from run F11 on commit 4ca807e, against release 1.4's run F9.
 
-| Target | Release 1.4 (F9) | Release 1.4.1 (F10) |
+| Target | Release 1.4 (F9) | Release 1.4.1 (F11) |
 |---|---|---|
 | Sign-off at the tile and at the changed top | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
 | Bench runs and gate-level runs | 12 and 24 pass | 12 and 24 pass, with the `EGR_FULL` steps |
@@ -64,7 +65,7 @@ Figures from run F10 on commit 1138671, against release 1.4's run F9.
 | Insertion delay at most 595 ps, skew at most 100 ps | 403.7 to 471.5 ps, 67.8 ps | the same |
 | Idle and partial load, gated flops, SLVT share | 9.3%, 41.5%, 97.39%, 3.17% | the same |
 | Scan shift, four-state, floorplan | pass | pass |
-| Hand-off check on a clean commit, broken copies | pass, 8 of 8 fail | pass on 1138671, 8 of 8 fail |
+| Hand-off check on a clean commit, broken copies | pass, 8 of 8 fail | pass on 4ca807e, 8 of 8 fail |
 | Top's LEF and pins against release 1.3's | byte for byte | byte for byte |
 | Unused spare logic cells on the changed top | 351 counted (17 in use among them) | 334, from both scripts |
 
@@ -213,14 +214,14 @@ five wrong versions of the change (each must fail a case), the project's analysi
 (each of which must fail), the unit benches of the lane, the tile and the top, the tile's flow through
 placement with checks of constraint coverage, supplies and macros, the equivalence check of that
 netlist against the RTL, `signoff run --early` on the placed tile and on the top's netlist, the
-floorplan and scan plan checks, and the reference model's tests. It took 16 minutes 9 seconds on this machine
-with four threads, on commit 1138671.
+floorplan and scan plan checks, and the reference model's tests. It took 17 minutes 32 seconds on this machine
+with four threads, on commit 4ca807e.
 
 `make signoff` rebuilds both release 1.3 levels to GDS, then the release 1.4 change on the routed top
 (`make eco-synth eco-gds eco-paths eco-picture`), runs the sign-off command with `--record` on the tile
 and on the changed top, and runs every own check, those of the top on the changed top: flat timing in both modes at SS and FF with insertion delay and
 skew, the power ratios, the gated-flop and SLVT shares, scan shift through every chain, the four-state
-reset of the RTL and the synthesized and routed netlists, and the floorplan checks. Run F10 took 30
+reset of the RTL and the synthesized and routed netlists, and the floorplan checks. Run F11 took 30
 minutes with eight threads.
 
 | Target | What it does |
@@ -265,7 +266,7 @@ commits, each in a work tree of its own, with `make signoff` there.
 | 1.2 | 0f28d6d | run F7, on commit e73b486, which differs only in documents and run records |
 | 1.3 | b5b4576 | run F8, on commit 8c61688, which differs in documents, run records, the pictures and the added `make power-cells` and `make power-causes`, which change no layout |
 | 1.4 | 10ddbcb | run F9, on commit 98d859d, which differs only in documents and run records; run F9a on 10ddbcb itself |
-| 1.4.1 | this tree | run F10, on commit 1138671, which differs only in documents and run records |
+| 1.4.1 | this tree | run F11, on commit 4ca807e, which differs only in documents and run records |
 
     git worktree add ../firebrat-1.2 0f28d6d
     cd ../firebrat-1.2 && make signoff
@@ -319,17 +320,18 @@ Known weaknesses, written down and not pending:
   bridge, is +0.5 ps at SS and +3.1 ps at FF in flat timing and +3.2 ps at FF in the top's sign-off
   (`runs/release_1_3.rst`). The fix is in the flow, off. On a copy of the placed top it brings the root
   20.7 um east of the port, but lowers the mean register arrival only from 441.5 to 436.4 ps and widens
-  its spread (`make clock-root-trial`, run F10), so a respin must route and check it first.
+  its spread (`make clock-root-trial`, run F11), so a respin must route and check it first.
 - In a forwarding tile the FIFO entries' data pins still follow the stream (about 80 uW a tile at
   placement); gating them per entry would cost up to 272 cells a tile.
 - During a core reset `EGR_STATUS` can read 0xF for a cycle or two, as in release 1.3. `EGR_FULL` is
   masked by the core's reset flag, so it is not set then, but a read of `EGR_STATUS` still shows it.
-- The bench's `reg_irq` monitor cannot decide a cycle that depends on an enabled bit 0 to 4 that the
-  bench has not read: 30,728 of 47,621 cycles of `ownership`, 13,786 of 15,799 of `reset_core` and
-  5,618 of 8,845 of `reset_fab` stay undecided (F10). The set cycle is judged against the first cycle
-  of `reg_irq`, so `EGR_STATUS`, the flag and `reg_irq` moving together by a cycle would pass. No
-  clearing write lands at c + 1 or c + 2, and bit 5 meets only `DROP` in one cycle. The wrong
-  versions run in the functional bench at one seed. The run record of release 1.4.1 gives the detail.
+- The bench's `reg_irq` monitor leaves 2,549 of 58,368 cycles of `ownership`, 2,466 of 15,799 of
+  `reset_core` and 2,199 of 8,845 of `reset_fab` undecided (F11), mostly `EGR_FULL` between fills and
+  half returns that no read shows, and its bounds for the events of bits 0 to 4 are its own, since
+  the specification gives none. The set cycle is judged against the first cycle of `reg_irq`, so
+  `EGR_STATUS`, the flag and `reg_irq` moving together by a cycle would pass. Bit 5 meets only `DROP`
+  in one cycle, and the wrong versions run in the functional bench at one seed. The run record of
+  release 1.4.1 gives the detail.
 - Tile 7's `cfg_rdata[4]` net carries 27.7 fF against the tile budget's 27.4 fF. Flat timing, which
   times the real net, passes.
 - No crosstalk analysis was run, and the router's noise cures are off at the top. The specification
