@@ -37,10 +37,11 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
 SRAM_MODEL := $(wildcard models/$(SRAM).v)
 
-# Sources from the design files, else by folder
+# Sources from the design files
+# The release 1.3 top's file names a copy under build, which make base-src writes.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 RTL_$(TILE) := $(or $(call design_files,$(TILE)),$(wildcard rtl/common/*.sv rtl/tile/*.sv))
-RTL_$(TOP) := $(or $(call design_files,$(TOP)),$(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv)) $(SRAM_MODEL)
+RTL_$(TOP) := $(patsubst build/%,$(BUILD)/%,$(call design_files,$(TOP))) $(SRAM_MODEL)
 BLACKBOXES_$(TILE) :=
 BLACKBOXES_$(TOP) := $(TILE) $(if $(SRAM_MODEL),$(SRAM))
 
@@ -240,7 +241,7 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/power.mk
 include flow/handoff.mk
-include flow/eco_source.mk
+include flow/base_source.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 include flow/spares.mk

@@ -1,26 +1,26 @@
 {
   "top": "firebrat",
   "files": [
-    "rtl/common/clock_gate.sv",
-    "rtl/common/sram_2clk_128x64.sv",
-    "rtl/common/sync_bit.sv",
-    "rtl/common/sync_reset.sv",
-    "rtl/tile/tile_pkg.sv",
-    "rtl/tile/tile_config.sv",
-    "rtl/tile/tile_link_in.sv",
-    "rtl/tile/tile_link_out.sv",
-    "rtl/tile/tile_local_store.sv",
-    "rtl/tile/tile_mac_lane.sv",
-    "rtl/tile/tile_readout.sv",
-    "rtl/tile/tile_sequencer.sv",
-    "rtl/tile/firebrat_tile.sv",
-    "rtl/top/cfg_bridge.sv",
-    "rtl/top/egress_packer.sv",
-    "rtl/top/egress_reader.sv",
-    "rtl/top/ingress_feeder.sv",
-    "rtl/top/ingress_writer.sv",
-    "rtl/top/reg_block.sv",
-    "rtl/top/firebrat.sv"
+    "build/base/src/rtl/common/clock_gate.sv",
+    "build/base/src/rtl/common/sram_2clk_128x64.sv",
+    "build/base/src/rtl/common/sync_bit.sv",
+    "build/base/src/rtl/common/sync_reset.sv",
+    "build/base/src/rtl/tile/tile_pkg.sv",
+    "build/base/src/rtl/tile/tile_config.sv",
+    "build/base/src/rtl/tile/tile_link_in.sv",
+    "build/base/src/rtl/tile/tile_link_out.sv",
+    "build/base/src/rtl/tile/tile_local_store.sv",
+    "build/base/src/rtl/tile/tile_mac_lane.sv",
+    "build/base/src/rtl/tile/tile_readout.sv",
+    "build/base/src/rtl/tile/tile_sequencer.sv",
+    "build/base/src/rtl/tile/firebrat_tile.sv",
+    "build/base/src/rtl/top/cfg_bridge.sv",
+    "build/base/src/rtl/top/egress_packer.sv",
+    "build/base/src/rtl/top/egress_reader.sv",
+    "build/base/src/rtl/top/ingress_feeder.sv",
+    "build/base/src/rtl/top/ingress_writer.sv",
+    "build/base/src/rtl/top/reg_block.sv",
+    "build/base/src/rtl/top/firebrat.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,10 +1,10 @@
 {
   "top": "firebrat",
   "files": [
-    "build/eco/src/rtl/common/clock_gate.sv",
-    "build/eco/src/rtl/common/sram_2clk_128x64.sv",
-    "build/eco/src/rtl/common/sync_bit.sv",
-    "build/eco/src/rtl/common/sync_reset.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_2clk_128x64.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/common/sync_reset.sv",
     "rtl/tile/tile_pkg.sv",
     "rtl/tile/tile_config.sv",
     "rtl/tile/tile_link_in.sv",
@@ -14,13 +14,13 @@
     "rtl/tile/tile_readout.sv",
     "rtl/tile/tile_sequencer.sv",
     "rtl/tile/firebrat_tile.sv",
-    "build/eco/src/rtl/top/cfg_bridge.sv",
-    "build/eco/src/rtl/top/egress_packer.sv",
-    "build/eco/src/rtl/top/egress_reader.sv",
-    "build/eco/src/rtl/top/ingress_feeder.sv",
-    "build/eco/src/rtl/top/ingress_writer.sv",
-    "build/eco/src/rtl/top/reg_block.sv",
-    "build/eco/src/rtl/top/firebrat.sv"
+    "rtl/top/cfg_bridge.sv",
+    "rtl/top/egress_packer.sv",
+    "rtl/top/egress_reader.sv",
+    "rtl/top/ingress_feeder.sv",
+    "rtl/top/ingress_writer.sv",
+    "rtl/top/reg_block.sv",
+    "rtl/top/firebrat.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,11 +50,11 @@
   "bench": {
     "top": "firebrat_tb",
     "files": [
-      "build/eco/src/tb/firebrat_tb.sv"
+      "tb/firebrat_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "plusargs": [
       "+test=forward",

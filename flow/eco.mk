@@ -5,14 +5,12 @@ ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
 RTL_ECO := $(patsubst build/%,$(BUILD)/%,$(call design_files,$(TOP)_eco)) $(SRAM_MODEL)
 .PHONY: eco-synth eco-rewire eco-route eco-layout eco-paths eco-gds eco-picture
 
-# Synthesis of the patched top, with the start's script, libraries, tile view and settings
-# The patched sources are listed by the design file under build, so make writes them first, in BUILD.
-$(filter $(ECO_SRC)/%,$(RTL_ECO)): $(ECO_SRC)/ready ;
+# Synthesis of the changed top, with the start's script, libraries, tile view and settings
 $(ECO_TOP_DIR)/synth.hash: STAMP_TEXT = $(SYNTH_LIBS) $(BLACKBOXES_$(TOP)) $(SYNTH_EFFORT)
-$(ECO_TOP_DIR)/synth.hash: tools/synth.tcl $(ECO_SRC)/ready $(RTL_ECO) $(SDC_$(TOP)) $(SYNTH_LIBS_$(TOP)) FORCE
+$(ECO_TOP_DIR)/synth.hash: tools/synth.tcl $(RTL_ECO) $(SDC_$(TOP)) $(SYNTH_LIBS_$(TOP)) FORCE
 	$(stamp)
 $(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.hash
-	@echo "synthesis of the patched $(TOP)"
+	@echo "synthesis of the changed $(TOP)"
 	@printf '%s\n' $(RTL_ECO) > $(ECO_TOP_DIR)/rtl.list
 	@LIBS_SLOW="$(SYNTH_LIBS)" DESIGN=$(TOP) OUT=$(ECO_TOP_DIR) RTL_LIST=$(ECO_TOP_DIR)/rtl.list BLACKBOXES="$(BLACKBOXES_$(TOP))" \
 	  SDC=$(SDC_$(TOP)) SDC_DIR=/opt/signoff MACRO_LIBS="$(SYNTH_LIBS_$(TOP))" \

@@ -4,7 +4,6 @@ ECO_TOP_DIR := $(BUILD)/$(TOP)_eco
 ECO_OWN_OUT := $(BUILD)/own_checks_eco
 ECO_FLAT_DIR := $(BUILD)/flat/eco
 ECO_POWER_DIR := $(BUILD)/power_eco
-ECO_RTL_TOP := $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv $(ECO_SRC)/rtl/common/*.sv))
 .PHONY: eco-flat-timing eco-power-ratio eco-own-checks
 
 # Flat timing of one mode at one corner, the ECO top with the routed tile
@@ -30,15 +29,15 @@ $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call eco_flat_template
 eco-flat-timing: $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO_FLAT_DIR)/$(mode)_$(corner).summary))
 	@python3 scripts/flat_check.py $(ECO_FLAT_DIR)
 
-# Activity of the patched bench on the ECO top's routed netlist
+# Activity of the bench on the ECO top's routed netlist
 $(ECO_POWER_DIR)/activity.hash: STAMP_TEXT = $(POWER_RUNS) $(LIBS_TYPICAL)
-$(ECO_POWER_DIR)/activity.hash: tools/power_activity.sh $(ECO_SRC)/ready $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v \
-  tests/power/power_tb.sv tests/power/netlist.vlt tests/power/cell_models.py tests/power/routed_tile.py FORCE
+$(ECO_POWER_DIR)/activity.hash: tools/power_activity.sh $(POWER_BENCH) $(foreach run,$(POWER_RUNS),tests/cases/$(run)/commands.hex) \
+  $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v FORCE
 	$(stamp)
 $(ECO_POWER_DIR)/activity.log: $(ECO_POWER_DIR)/activity.hash
 	@echo "power: activity of $(POWER_RUNS) on the ECO top"
 	@tools/power_activity.sh --top $(ECO_TOP_DIR)/final.v --tile $(TILE_DIR)/final.v --libs "$(LIBS_TYPICAL)" \
-	  --bench-list $(ECO_SRC)/firebrat_tb.f --jobs $(NUM_THREADS) --build $(ECO_POWER_DIR) $(POWER_RUNS) > $@.new 2>&1 \
+	  --bench-list tb/firebrat_tb.f --jobs $(NUM_THREADS) --build $(ECO_POWER_DIR) $(POWER_RUNS) > $@.new 2>&1 \
 	  || (tail -30 $@.new; exit 1)
 	@mv $@.new $@
 	@grep "^Built in\|^Window of\|^Activity from" $@
@@ -90,8 +89,7 @@ eco-power-causes:
 	  --new $(ECO_POWER_DIR) --new-tile $(TILE_DIR)/final.v --new-top $(ECO_TOP_DIR)/final.v --computing u_tile_0 u_tile_1
 
 # Run every own check on the ECO top, each to the end, and fail afterwards if any failed
-# The four-state runs of the RTL take the patched top modules in place of the frozen ones.
-eco-own-checks: $(ECO_SRC)/ready
+eco-own-checks:
 	@mkdir -p $(ECO_OWN_OUT)
 	@rm -f $(ECO_OWN_OUT)/failed
 	@echo "own checks, ECO: flat timing, insertion delay and skew"
@@ -113,8 +111,8 @@ eco-own-checks: $(ECO_SRC)/ready
 	@tools/scan_shift.sh $(ECO_OWN_OUT)/$(TOP)_eco_final.v $(ECO_OWN_OUT)/$(TILE)_final.v > $(ECO_OWN_OUT)/scan_top.log 2>&1 \
 	  || echo scan_top >> $(ECO_OWN_OUT)/failed
 	@tail -2 $(ECO_OWN_OUT)/scan_top.log
-	@echo "own checks, ECO: four-state reset of the patched RTL and of the synthesized and routed netlists"
-	@tools/four_state.sh $(addprefix --replace ,$(ECO_RTL_TOP)) > $(ECO_OWN_OUT)/four_state_top_rtl.log 2>&1 \
+	@echo "own checks, ECO: four-state reset of the RTL and of the synthesized and routed netlists"
+	@tools/four_state.sh > $(ECO_OWN_OUT)/four_state_top_rtl.log 2>&1 \
 	  || echo four_state_top_rtl >> $(ECO_OWN_OUT)/failed
 	@tail -1 $(ECO_OWN_OUT)/four_state_top_rtl.log
 	@cp $(ECO_TOP_DIR)/synth.v $(ECO_OWN_OUT)/$(TOP)_eco_synth.v

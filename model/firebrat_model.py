@@ -36,10 +36,17 @@ TOP_FRAME_LEN = 0x002
 TOP_BLOCK_LEN = 0x003
 TOP_FILL_LEN = 0x004
 TOP_COMMIT = 0x005
+TOP_IRQ_STATUS = 0x008
+TOP_IRQ_ENABLE = 0x009
 TOP_TILE_BASE = 0x400
 TOP_TILE_STRIDE = 0x80
 TOP_BROADCAST_BASE = 0x800
 FABRIC_STATUS_REGISTERS = range(0x006, 0x00C)
+
+# Interrupt bits
+IRQ_EGR_FULL = 1 << 5
+IRQ_BITS = 0x3F
+ALL_REGIONS = 0xF
 
 # Sizes
 TILES = 8
@@ -618,6 +625,18 @@ class Array:
       egress_words(), egress_halves()
       tile_output(tile), feeder_output()
       reset(), reset_core()
+      set_egress_owned(regions), fabric_cycles(count), irq_line   EGR_FULL
+
+    Only bit 5 (EGR_FULL) of IRQ_STATUS is modelled, and it is modelled cycle
+    by cycle on clk_fab. The caller states in `egress_owned` which egress
+    regions the fabric owns, as EGR_STATUS reads them. A write to IRQ_STATUS
+    or IRQ_ENABLE is accepted in the current cycle and ends it, a read returns
+    the current cycle's value, and fabric_cycles() ends idle cycles. Bits 0 to
+    4 of IRQ_STATUS read 0 here, so compare IRQ_STATUS under IRQ_EGR_FULL.
+
+        array.set_egress_owned(0xF)                        # EGR_STATUS reads 0xF
+        array.fabric_cycles()                              # that cycle ends
+        array.read_register(0x008) & IRQ_EGR_FULL          # 0x20
     """
 
     def __init__(self, lanes=4):
@@ -627,6 +646,10 @@ class Array:
         self.packer = Packer()
         self.egress_pause = 0
         self.next_ingress_half = 0
+        self.egress_owned = 0
+        self.egress_full = False
+        self.irq_enable = 0
+        self.irq_line = False
 
     # Resets
 
@@ -638,11 +661,38 @@ class Array:
         """Reset the core domain alone: tiles, feeder state and packer.
 
         Top registers keep their values. Egress halves already handed over stay
-        in egress_words(); the packer's unfinished word and half are lost.
+        in egress_words(); the packer's unfinished word and half are lost. The
+        fabric returns every egress region to the packer, so EGR_FULL is kept
+        but no longer set.
         """
         for tile in self.tiles:
             tile.reset()
         self.packer.reset()
+        self.egress_owned = 0
+
+    # Egress-full interrupt
+
+    def set_egress_owned(self, regions):
+        """State the regions that the fabric owns from the current clk_fab cycle on (bit r, region r)."""
+        if not 0 <= regions <= ALL_REGIONS:
+            raise ValueError("egress regions are bits 3 to 0")
+        self.egress_owned = regions
+
+    def fabric_cycles(self, count=1):
+        """End `count` clk_fab cycles without a write to IRQ_STATUS or IRQ_ENABLE."""
+        for _ in range(count):
+            self._end_fabric_cycle()
+
+    def _end_fabric_cycle(self, clear=0, enable=None):
+        # Update reg_irq from the flag and enable as they stand in the ending cycle
+        status = IRQ_EGR_FULL if self.egress_full else 0
+        self.irq_line = (status & self.irq_enable) != 0
+
+        # Let a set in the cycle of a clearing write win
+        full = self.egress_owned == ALL_REGIONS
+        self.egress_full = (self.egress_full and not (clear & IRQ_EGR_FULL)) or full
+        if enable is not None:
+            self.irq_enable = enable & IRQ_BITS
 
     # Configuration
 
@@ -688,6 +738,10 @@ class Array:
             self.broadcast_register(address - TOP_BROADCAST_BASE, value)
         elif address == TOP_ID:
             pass
+        elif address == TOP_IRQ_STATUS:
+            self._end_fabric_cycle(clear=value)
+        elif address == TOP_IRQ_ENABLE:
+            self._end_fabric_cycle(enable=value)
         elif address in FABRIC_STATUS_REGISTERS:
             raise NotImplementedError("fabric status registers are not modelled")
         else:
@@ -710,6 +764,10 @@ class Array:
         if TOP_TILE_BASE <= address < TOP_BROADCAST_BASE:
             offset = address - TOP_TILE_BASE
             return self.read_tile_register(offset // TOP_TILE_STRIDE, offset % TOP_TILE_STRIDE)
+        if address == TOP_IRQ_STATUS:
+            return IRQ_EGR_FULL if self.egress_full else 0
+        if address == TOP_IRQ_ENABLE:
+            return self.irq_enable
         if address in FABRIC_STATUS_REGISTERS:
             raise NotImplementedError("fabric status registers are not modelled")
         raise RegisterError("no readable register at 0x%03x" % address)

@@ -465,3 +465,135 @@ def test_packer_halves():
     assert [last for _, last in halves[1][1]] == [False] * 21 + [True]
     assert halves[0][1][127][0] == word(x[254], x[255])
     assert halves[1][1][21][0] == word(x[298], x[299])
+
+
+# Egress-full interrupt, IRQ_STATUS and IRQ_ENABLE bit 5
+
+IRQ_STATUS, IRQ_ENABLE = 0x008, 0x009
+EGR_FULL = 1 << 5
+
+
+def full_now(array):
+    return array.read_register(IRQ_STATUS) & EGR_FULL
+
+
+def test_egress_full_sets_in_the_cycle_after_all_four_regions():
+    print("EGR_FULL: read one clk_fab cycle after EGR_STATUS first reads 0xF, not for three regions")
+    array = Array()
+    assert full_now(array) == 0
+    for regions in (0x7, 0xB, 0xD, 0xE):
+        array.set_egress_owned(regions)
+        array.fabric_cycles(5)
+        assert full_now(array) == 0
+    array.set_egress_owned(0xF)
+    assert full_now(array) == 0
+    array.fabric_cycles()
+    assert full_now(array) == EGR_FULL
+
+
+def test_egress_full_stays_until_cleared_and_clears_once_a_region_returns():
+    print("EGR_FULL: sticky after a region returns; write-one-to-clear")
+    array = Array()
+    array.set_egress_owned(0xF)
+    array.fabric_cycles()
+    array.set_egress_owned(0xE)
+    array.fabric_cycles(10)
+    assert full_now(array) == EGR_FULL
+
+    # Clear other bits only, then bit 5
+    array.write_register(IRQ_STATUS, 0x1F)
+    assert full_now(array) == EGR_FULL
+    array.write_register(IRQ_STATUS, EGR_FULL)
+    assert full_now(array) == 0
+    array.fabric_cycles(10)
+    assert full_now(array) == 0
+
+
+def test_egress_full_clear_while_full_leaves_it_set():
+    print("EGR_FULL: a set in the cycle of a clearing write wins")
+    array = Array()
+    array.set_egress_owned(0xF)
+    array.fabric_cycles(3)
+    array.write_register(IRQ_STATUS, 0x3F)
+    assert full_now(array) == EGR_FULL
+
+    # A clear in the very first full cycle also leaves it set
+    array = Array()
+    array.set_egress_owned(0xF)
+    array.write_register(IRQ_STATUS, EGR_FULL)
+    assert full_now(array) == EGR_FULL
+
+    # A clear in the cycle in which a region returns takes effect
+    array.set_egress_owned(0x7)
+    array.write_register(IRQ_STATUS, EGR_FULL)
+    assert full_now(array) == 0
+
+
+def test_irq_enable_holds_bits_5_to_0():
+    print("IRQ_ENABLE: read/write bits 5 to 0, reset 0")
+    array = Array()
+    assert array.read_register(IRQ_ENABLE) == 0
+    array.write_register(IRQ_ENABLE, 0xFFFFFFFF)
+    assert array.read_register(IRQ_ENABLE) == 0x3F
+    array.write_register(IRQ_ENABLE, EGR_FULL)
+    assert array.read_register(IRQ_ENABLE) == EGR_FULL
+
+
+def test_reg_irq_follows_egress_full_one_cycle_later():
+    print("reg_irq: high one cycle after EGR_FULL with IRQ_ENABLE bit 5, low without it")
+    array = Array()
+    array.write_register(IRQ_ENABLE, 0x1F)
+    array.set_egress_owned(0xF)
+    array.fabric_cycles(5)
+    assert full_now(array) == EGR_FULL
+    assert not array.irq_line
+
+    # Enable bit 5: the write's own edge still uses the old enable
+    array.write_register(IRQ_ENABLE, EGR_FULL)
+    assert not array.irq_line
+    array.fabric_cycles()
+    assert array.irq_line
+
+    # From reset: flag in cycle c + 1, reg_irq in cycle c + 2
+    array = Array()
+    array.write_register(IRQ_ENABLE, EGR_FULL)
+    array.set_egress_owned(0xF)
+    array.fabric_cycles()
+    assert full_now(array) == EGR_FULL and not array.irq_line
+    array.fabric_cycles()
+    assert array.irq_line
+
+    # Cleared once a region is back: reg_irq falls one cycle after the flag
+    array.set_egress_owned(0xB)
+    array.write_register(IRQ_STATUS, EGR_FULL)
+    assert full_now(array) == 0 and array.irq_line
+    array.fabric_cycles()
+    assert not array.irq_line
+
+
+def test_egress_full_over_resets():
+    print("EGR_FULL: kept by a core reset, which returns the regions; cleared by a fabric reset")
+    array = Array()
+    array.write_register(IRQ_ENABLE, EGR_FULL)
+    array.set_egress_owned(0xF)
+    array.fabric_cycles(2)
+    assert array.irq_line
+
+    # A core reset keeps the flag, and with every region back a clear takes effect
+    array.reset_core()
+    array.fabric_cycles(4)
+    assert full_now(array) == EGR_FULL and array.irq_line
+    assert array.read_register(IRQ_ENABLE) == EGR_FULL
+    array.write_register(IRQ_STATUS, EGR_FULL)
+    assert full_now(array) == 0
+    array.fabric_cycles()
+    assert not array.irq_line
+
+    # A fabric reset clears flag, enable and reg_irq
+    array.set_egress_owned(0xF)
+    array.fabric_cycles(2)
+    assert array.irq_line
+    array.reset()
+    assert full_now(array) == 0 and array.read_register(IRQ_ENABLE) == 0 and not array.irq_line
+    array.fabric_cycles(3)
+    assert full_now(array) == 0

@@ -7,12 +7,10 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-bench-bad ci-eco-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
 
-# Bench and design checks of the tile and of the ECO top, whose sources are the patched copy
+# Bench and design checks of the tile and of the ECO top
 ci-signoff:
 	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TILE)"
 	signoff run signoff/$(TILE).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TILE)
-	@echo "ci: ECO sources"
-	$(MAKE) eco-src
 	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)-eco"
 	signoff run signoff/$(TOP)_eco.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)_eco
 
@@ -133,11 +131,11 @@ ECO_BAD_DIR := $(CI_OUT)/eco_bench_bad
 ECO_BAD_PATCHES ?= $(sort $(wildcard tests/cases/egress_full_*.patch))
 ECO_FULL_CASES := egress_full_set egress_full_clear egress_full_enable egress_full_reset egress_full_mix
 ci-eco-bench-bad:
-	@echo "ci: ECO sources"
-	$(MAKE) eco-src
+	@echo "ci: release 1.3 sources"
+	$(MAKE) base-src
 	@echo "ci: top bench on the released change, the release 1.3 RTL and $(words $(ECO_BAD_PATCHES)) wrong versions"
 	@rm -rf $(ECO_BAD_DIR)
-	python3 scripts/eco_bench_bad.py --eco-src $(ECO_SRC) --release-rtl rtl --release-models models \
+	python3 scripts/eco_bench_bad.py --sources . --release-rtl $(BASE_SRC)/rtl --release-models models \
 	  --bench-list tb/firebrat_tb.f --flow-home $(FLOW_HOME) --out $(ECO_BAD_DIR) --threads $(NUM_THREADS) \
 	  --period-ns 0.909 --cases $(ECO_FULL_CASES) --patches $(ECO_BAD_PATCHES)
 
@@ -149,6 +147,12 @@ ci-model:
 # Analysis scripts on broken inputs, each of which must fail for its own reason
 ci-bad-inputs: ci-eco-splice
 	@mkdir -p $(CI_OUT)
+	@echo "ci: release 1.3 sources held to a record that names reg_block.sv's release 1.4 version, which must fail"
+	@if $(MAKE) --no-print-directory base-src BASE_DIR=$(CI_OUT)/base_bad BASE_RECORD=tests/cases/base_record_changed.sha256 \
+	    > $(CI_OUT)/base_bad.log 2>&1; then \
+	  cat $(CI_OUT)/base_bad.log; echo "ci: the release 1.3 sources passed a wrong record"; exit 1; fi
+	@grep -q "^> .*rtl/top/reg_block.sv$$" $(CI_OUT)/base_bad.log && grep -q "base: the copy differs from" $(CI_OUT)/base_bad.log \
+	  || { cat $(CI_OUT)/base_bad.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: cell breakdown of a layout with a cell of no known kind, which must fail"
 	@if python3 scripts/cell_breakdown.py tests/cases/cell_breakdown_unknown_kind \
 	    --lef tests/cases/cell_breakdown_unknown_kind/cells.lef --stages final > $(CI_OUT)/breakdown_bad.log 2>&1; then \

@@ -53,13 +53,13 @@ class Run:
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--eco-src", required=True, help="patched copy written by make eco-src")
-    parser.add_argument("--release-rtl", required=True, help="release 1.3 RTL of the tree")
+    parser.add_argument("--sources", default=".", help="folder with the released change's rtl, tb, models and cases")
+    parser.add_argument("--release-rtl", required=True, help="release 1.3 RTL, written by make base-src")
     parser.add_argument("--release-models", required=True)
     parser.add_argument("--bench-list", required=True, help="bench file list, paths relative to a copy")
     parser.add_argument("--flow-home", required=True)
     parser.add_argument("--root", default=os.getcwd(), help="folder from which the bench runs")
-    parser.add_argument("--bench-cases", default="build/eco/src/tests/cases",
+    parser.add_argument("--bench-cases", default="tests/cases",
                         help="folder, under the root, from which the patched bench reads its cases")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, required=True)
@@ -186,8 +186,8 @@ def main():
     arguments = parse_arguments()
     os.makedirs(arguments.out, exist_ok=True)
     threads = max(1, arguments.threads)
-    tb = os.path.join(arguments.eco_src, "tb")
-    cases_folder = os.path.join(arguments.eco_src, "tests", "cases")
+    tb = os.path.join(arguments.sources, "tb")
+    cases_folder = os.path.join(arguments.sources, "tests", "cases")
 
     # Find every case before building anything, in the folder that the bench reads
     read_folder = os.path.join(arguments.root, arguments.bench_cases)
@@ -200,14 +200,14 @@ def main():
         report(f"FAIL: no case {', '.join(missing)} in {cases_folder}")
         return 1
 
-    sound = Variant("released", "sound", os.path.join(arguments.eco_src, "rtl"),
-                    os.path.join(arguments.eco_src, "models"))
+    sound = Variant("released", "sound", os.path.join(arguments.sources, "rtl"),
+                    os.path.join(arguments.sources, "models"))
     others = [Variant("release_1_3", "release", arguments.release_rtl, arguments.release_models)]
     for patch in arguments.patches:
         name = os.path.basename(patch)
         name = name[:-len(".patch")] if name.endswith(".patch") else name
-        others.append(Variant(short(name), "wrong", os.path.join(arguments.eco_src, "rtl"),
-                              os.path.join(arguments.eco_src, "models"), patch))
+        others.append(Variant(short(name), "wrong", os.path.join(arguments.sources, "rtl"),
+                              os.path.join(arguments.sources, "models"), patch))
     names = [variant.name for variant in [sound, *others]]
     repeated = sorted({name for name in names if names.count(name) > 1})
     if repeated:

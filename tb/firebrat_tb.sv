@@ -44,12 +44,25 @@ module firebrat_tb;
   localparam logic [7:0] OP_FIG_HOP = 8'h71;
   localparam logic [7:0] OP_FIG_TIME = 8'h72;
   localparam logic [7:0] OP_CHECK_IRQ = 8'h80;
+  localparam logic [7:0] OP_FULL_TRAIN = 8'h81;
+  localparam logic [7:0] OP_IRQ_WATCH = 8'h82;
+  localparam logic [7:0] OP_IRQ_BITS = 8'h83;
+  localparam logic [7:0] OP_FULL_COVER = 8'h84;
+  localparam logic [7:0] OP_FULL_KNOWN = 8'h85;
+  localparam logic [7:0] OP_IRQ_STEADY = 8'h86;
+  localparam logic [7:0] OP_MIX_TRAIN = 8'h87;
+  localparam logic [7:0] OP_MIX_COVER = 8'h88;
+  localparam logic [7:0] OP_CLEAR_TRAIN = 8'h89;
+  localparam logic [7:0] OP_CLEAR_COVER = 8'h8A;
+  localparam logic [7:0] OP_FULL_QUIET = 8'h8B;
 
   // Top register addresses
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h001;
   localparam logic [11:0] ADDR_ING_STATUS = 12'h006;
   localparam logic [11:0] ADDR_DROPS = 12'h007;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h009;
   localparam logic [11:0] ADDR_EGR_STATUS = 12'h00A;
   localparam logic [11:0] ADDR_TILE0_STATUS = 12'h411;
 
@@ -58,6 +71,15 @@ module firebrat_tb;
   localparam int REGISTER_TIMEOUT = 400;
   localparam int PAUSE_WORDS = 2;
   localparam int PAUSE_WINDOW = 40;
+  localparam int FULL_TRAIN_LIMIT = 600;
+  localparam int FULL_READS_AFTER = 3;
+  localparam int CLEAR_WATCH = 16;
+  localparam int FAB_RESET_BLIND = 6;
+  localparam int IRQ_EVENT_BOUND = 8;
+  localparam int CORE_SEEN_BOUND = 8;
+  localparam int HANDOVER_BOUND = 4;
+  localparam int PENDING_LIMIT = 2048;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   typedef struct packed {
     logic [7:0] op;
@@ -168,6 +190,78 @@ module firebrat_tb;
   int fab_reset_low = 0;
   logic previous_ack = 1'b0;
 
+  // Interrupt monitor state, in clk_fab cycles as counted by fab_cycles at each rising edge
+  logic [5:0] enable_old = 6'h0;
+  logic [5:0] enable_new = 6'h0;
+  longint enable_from = 0;
+  longint known_from [6];
+  longint known_until [6];
+  int full_declared = 0;
+  longint full_declared_from = 0;
+  longint exact_cycle = -1;
+  logic [5:0] exact_status = 6'h0;
+  longint blind_until = -1;
+  logic irq_previous = 1'b0;
+  longint unsigned irq_decided = 0;
+  longint unsigned irq_undecided = 0;
+  longint unsigned irq_blind = 0;
+  longint unsigned irq_mismatches = 0;
+  longint last_ack_cycle = -1;
+  bit irq_armed = 1'b0;
+  longint irq_rise = -1;
+
+  // What the ports tell of each bit: cycles in which it is known clear, and windows in which an event seen at a
+  // port may set it
+  longint clear_from [6];
+  longint clear_until [6];
+  bit possible_open [6];
+  longint possible_until [6];
+  longint last_clear_ack [6];
+  longint half_write [2];
+  longint half_core_seen [2];
+  longint core_fall = -1;
+  bit core_unsettled = 1'b0;
+  bit block_open = 1'b0;
+  bit abort_pending = 1'b0;
+  bit abort_definite = 1'b0;
+  longint abort_until = -1;
+  longint unsigned irq_events [6];
+  longint unsigned irq_unknown [6];
+  longint unsigned irq_late = 0;
+
+  // Undecided cycles that a later read may decide
+  longint pending_cycle [$];
+  logic [5:0] pending_unknown [$];
+  logic [5:0] pending_enable [$];
+  logic pending_irq [$];
+  int full_quiet_mark = 0;
+  longint pause_ack_cycle = -1;
+  longint egress_last_cycle = -1;
+
+  // EGR_FULL set-cycle coverage: EGR_STATUS at r - 2 and r - 1, IRQ_STATUS at r - 1 and r
+  bit full_hit [4];
+  int full_latest = -1;
+  int full_earliest = -1;
+  int full_last = -1;
+  int full_target = -1;
+  int full_misses = 0;
+  int full_covered_at = 0;
+  int full_reps = 0;
+  bit [3:0] full_last_regions = 4'h0;
+  int mix_offset = -1000;
+  int mix_delay = -1;
+  int mix_reps = 0;
+  int mix_coincident = 0;
+  int full_cover_region = -1;
+  bit clear_hit [3];
+  int clear_latest = -1;
+  int clear_earliest = -1;
+  int clear_last = -1;
+  int clear_target = -1;
+  int clear_misses = 0;
+  int clear_reps = 0;
+  bit irq_previous_reset = 1'b0;
+
   // Report an error, and stop after too many
   task automatic fail(input string message);
     error_count++;
@@ -181,7 +275,17 @@ module firebrat_tb;
 
   // End the run with its verdict
   task automatic finish_run();
+    while (pending_cycle.size() != 0) begin
+      irq_give_up();
+    end
     $display("Egress words checked: %0d, ingress words written: %0d", egress_checked, ingress_writes);
+    $display("reg_irq monitor: %0d cycles decided, %0d undecided, %0d in fabric reset windows, %0d mismatches",
+             irq_decided, irq_undecided, irq_blind, irq_mismatches);
+    $display("reg_irq monitor: port events that set DROP %0d, ING_HALF0 %0d, ING_HALF1 %0d, EGR_BLOCK %0d, EGR_ABORT %0d, EGR_FULL %0d",
+             irq_events[0], irq_events[1], irq_events[2], irq_events[3], irq_events[4], irq_events[5]);
+    $display("reg_irq monitor: %0d of the decided cycles decided by a later read", irq_late);
+    $display("reg_irq monitor: undecided cycles with bit unknown, DROP %0d, ING_HALF0 %0d, ING_HALF1 %0d, EGR_BLOCK %0d, EGR_ABORT %0d, EGR_FULL %0d",
+             irq_unknown[0], irq_unknown[1], irq_unknown[2], irq_unknown[3], irq_unknown[4], irq_unknown[5]);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -272,6 +376,7 @@ module firebrat_tb;
     if (checks_on && egr_valid === 1'b1) begin
       egress_beats++;
       egress_last_time = $realtime;
+      note_egress_word(egr_last === 1'b1);
       if (egress_stop_armed && $realtime > egress_stop_time) begin
         fail($sformatf("egress word at %t, later than four clk_core and four clk_fab cycles after rst_core_n fell at %t",
                        $realtime, core_reset_time));
@@ -318,6 +423,897 @@ module firebrat_tb;
     end
   end
 
+  // Give the interrupt monitor its reset state
+  task automatic irq_monitor_reset(input longint cycle);
+    enable_old = 6'h0;
+    enable_new = 6'h0;
+    enable_from = cycle;
+    for (int b = 0; b < 6; b++) begin
+      known_from[b] = 64'h7FFF_FFFF_FFFF_FFFF;
+      known_until[b] = -1;
+      clear_from[b] = cycle;
+      clear_until[b] = NEVER;
+      possible_open[b] = 1'b0;
+      possible_until[b] = -1;
+      last_clear_ack[b] = cycle;
+    end
+    for (int h = 0; h < 2; h++) begin
+      half_write[h] = -1;
+      half_core_seen[h] = -1;
+    end
+    block_open = 1'b0;
+    abort_pending = 1'b0;
+    core_unsettled = 1'b0;
+    full_declared = 0;
+    exact_cycle = -1;
+  endtask
+
+  // Note that an event seen at a port may make bit b read set from some cycle in [low, high], or from low on
+  // while the window is open. A clear known before stops at low - 1.
+  task automatic irq_possible(input int b, input longint low, input longint high, input bit open);
+    if (clear_until[b] >= low) begin
+      clear_until[b] = low - 1;
+    end
+    if (open) begin
+      possible_open[b] = 1'b1;
+    end else if (high > possible_until[b]) begin
+      possible_until[b] = high;
+    end
+  endtask
+
+  task automatic irq_possible_close(input int b, input longint high);
+    if (possible_open[b]) begin
+      possible_open[b] = 1'b0;
+      if (high > possible_until[b]) begin
+        possible_until[b] = high;
+      end
+    end
+  endtask
+
+  // Note an event that sets bit b in a cycle of [low, high], so that the bit reads set from high on. A clearing
+  // write acknowledged from low on may have come after the set, which leaves the bit unknown.
+  task automatic irq_definite(input int b, input longint low, input longint high);
+    irq_possible(b, low, high, 1'b0);
+    irq_events[b]++;
+    if (last_clear_ack[b] >= low) begin
+      return;
+    end
+    if (!(high >= known_from[b] && high <= known_until[b])) begin
+      known_from[b] = high;
+      known_until[b] = NEVER;
+    end
+  endtask
+
+  function automatic bit known_clear(input int b, input longint cycle);
+    if (b == 5 && full_declared == 2 && cycle >= full_declared_from) begin
+      return 1'b1;
+    end
+    return cycle >= clear_from[b] && cycle <= clear_until[b] && !known_set(b, cycle);
+  endfunction
+
+  // Decide the waiting cycles in [first, last] with bit b now known clear there. A cycle is decided low once
+  // every enabled bit in it is known clear.
+  task automatic irq_resolve_clear(input int b, input longint first, input longint last);
+    int i;
+    logic [5:0] unknown;
+    i = 0;
+    while (i < pending_cycle.size()) begin
+      unknown = pending_unknown[i];
+      if (pending_cycle[i] >= first && pending_cycle[i] <= last && unknown[b]) begin
+        unknown[b] = 1'b0;
+        pending_unknown[i] = unknown;
+        if (unknown == 6'h0) begin
+          irq_decided++;
+          irq_late++;
+          if (pending_irq[i] !== 1'b0) begin
+            irq_mismatches++;
+            fail($sformatf("reg_irq is %b in clk_fab cycle %0d, expected 0 from IRQ_ENABLE 0x%02x and the status read later",
+                           pending_irq[i], pending_cycle[i] + 1, pending_enable[i]));
+          end
+          pending_cycle.delete(i);
+          pending_unknown.delete(i);
+          pending_enable.delete(i);
+          pending_irq.delete(i);
+          continue;
+        end
+      end
+      i++;
+    end
+  endtask
+
+  // Count a cycle that stays undecided
+  task automatic irq_give_up();
+    logic [5:0] unknown;
+    irq_undecided++;
+    unknown = pending_unknown[0];
+    for (int b = 0; b < 6; b++) begin
+      if (unknown[b]) begin
+        irq_unknown[b]++;
+      end
+    end
+    void'(pending_cycle.pop_front());
+    void'(pending_unknown.pop_front());
+    void'(pending_enable.pop_front());
+    void'(pending_irq.pop_front());
+  endtask
+
+  initial irq_monitor_reset(0);
+
+  function automatic logic [5:0] enable_at(input longint cycle);
+    return (cycle >= enable_from) ? enable_new : enable_old;
+  endfunction
+
+  function automatic bit known_set(input int b, input longint cycle);
+    if (b == 5 && full_declared != 0 && cycle >= full_declared_from) begin
+      return full_declared == 1;
+    end
+    return cycle >= known_from[b] && cycle <= known_until[b];
+  endfunction
+
+  // Record what a register transfer of the bench tells about IRQ_ENABLE and IRQ_STATUS. A read returns the
+  // value of the cycle before reg_ack, and a write takes effect at the end of that cycle.
+  task automatic note_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               input logic [31:0] value, input longint ack);
+    longint settled;
+    longint first_clear;
+    if (write && address == ADDR_IRQ_ENABLE) begin
+      enable_old = enable_at(ack - 1);
+      enable_new = data[5:0];
+      enable_from = ack;
+    end
+    if (write && address == ADDR_IRQ_STATUS) begin
+      for (int b = 0; b < 6; b++) begin
+        if (data[b] && known_until[b] > ack - 1) begin
+          known_until[b] = ack - 1;
+        end
+
+        // The clear holds from the ack on unless an event may set the bit from that cycle on
+        if (data[b]) begin
+          last_clear_ack[b] = ack;
+          if (!possible_open[b] && possible_until[b] < ack) begin
+            if (!(ack >= clear_from[b] && ack <= clear_until[b])) begin
+              clear_from[b] = ack;
+            end
+            clear_until[b] = NEVER;
+          end else if (clear_until[b] >= ack) begin
+            clear_until[b] = ack - 1;
+          end
+        end
+      end
+    end
+    if (!write && address == ADDR_IRQ_STATUS && !$isunknown(value[5:0])) begin
+      exact_cycle = ack - 1;
+      exact_status = value[5:0];
+      for (int b = 0; b < 6; b++) begin
+        if (value[b] && !(ack - 1 >= known_from[b] && ack - 1 <= known_until[b])) begin
+          known_from[b] = ack - 1;
+          known_until[b] = 64'h7FFF_FFFF_FFFF_FFFF;
+        end
+
+        // A bit read clear was clear since its last clearing write, since a set bit stays set until then
+        if (!value[b]) begin
+          irq_resolve_clear(b, last_clear_ack[b], ack - 1);
+        end
+
+        // A bit read clear stays clear while no event may set it
+        if (!value[b] && !possible_open[b] && possible_until[b] < ack - 1) begin
+          if (!(ack - 1 >= clear_from[b] && ack - 1 <= clear_until[b])) begin
+            clear_from[b] = ack - 1;
+          end
+          clear_until[b] = NEVER;
+        end
+      end
+    end
+
+    // EGR_STATUS below 0xF with the reader paused since the last word was below 0xF in every cycle since then,
+    // since regions return only as they are read, so EGR_FULL was not set in that time. With every expected
+    // word out and no ingress write waiting, no region can go to the fabric until the next ingress write.
+    if (!write && address == ADDR_EGR_STATUS && !$isunknown(value[3:0]) && value[3:0] != 4'hF) begin
+      if (pause_armed && core_fall < pause_ack_cycle && pause_ack_cycle >= 0) begin
+        settled = pause_ack_cycle + PAUSE_WORDS;
+        if (egress_last_cycle > settled) begin
+          settled = egress_last_cycle;
+        end
+        settled = settled + 2;
+        if (ack - 1 >= settled && clear_until[5] >= settled && clear_from[5] <= ack - 1) begin
+          first_clear = (clear_from[5] > settled) ? clear_from[5] : settled;
+          irq_resolve_clear(5, first_clear, ack - 1);
+          if (clear_until[5] < ack - 1) begin
+            clear_until[5] = ack - 1;
+          end
+        end
+      end
+      if (!egress_loose && expected_queue.size() == 0 && ingress_queue.size() == 0 && ingress_idle && !core_unsettled) begin
+        irq_possible_close(5, ack - 1);
+      end
+    end
+
+    // EGR_STATUS at 0xF sets EGR_FULL in the cycle that the read returns, outside a core reset
+    if (!write && address == ADDR_EGR_STATUS && value[3:0] === 4'hF && !core_unsettled && rst_core_n === 1'b1) begin
+      irq_events[5]++;
+      if (!(ack >= known_from[5] && ack <= known_until[5])) begin
+        known_from[5] = ack;
+        known_until[5] = NEVER;
+      end
+    end
+
+    // A half that reads as the fabric's well after the last write into it gets no more returns until the next
+    // write. It returned, and set its ING_HALF bit, if a read since that write showed it with the core.
+    if (!write && address == ADDR_ING_STATUS && !$isunknown(value[1:0])) begin
+      for (int h = 0; h < 2; h++) begin
+        if (value[h]) begin
+          half_core_seen[h] = ack - 1;
+        end else if (possible_open[1 + h] && !core_unsettled && ack - 1 >= half_write[h] + HANDOVER_BOUND) begin
+          if (half_core_seen[h] >= 0 && half_core_seen[h] > core_fall) begin
+            irq_definite(1 + h, half_core_seen[h] + 1, ack - 1 + IRQ_EVENT_BOUND);
+          end
+          irq_possible_close(1 + h, ack - 1 + IRQ_EVENT_BOUND);
+          half_core_seen[h] = -1;
+        end
+      end
+    end
+
+    // An access that needs the core answered without reg_err shows that the fabric sees the core out of reset
+    if (core_unsettled && rst_core_n === 1'b1 && (address >= 12'h400 || (write && address == 12'h005))) begin
+      core_unsettled = 1'b0;
+    end
+  endtask
+
+  // Note an ingress write on the port in cycle fab_cycles, which the writer drives before that edge. A write
+  // that the case expects to be dropped sets DROP, and one that it expects to be taken sets nothing, unless a
+  // core reset may be seen. A taken write hands its half to the core only if it is the half's last word, and
+  // any other write may, so the half may then return and set its ING_HALF bit until a read shows it with the
+  // fabric.
+  task automatic note_ingress_word(input bit half, input bit taken, input bit dropped, input bit handover);
+    longint cycle;
+    bit settled;
+    cycle = longint'(fab_cycles);
+    settled = !core_unsettled && rst_core_n === 1'b1;
+    half_write[half] = cycle;
+    half_core_seen[half] = (taken && handover && settled) ? cycle : -1;
+    if (!taken || handover || !settled) begin
+      irq_possible(1 + half, cycle - 1, NEVER, 1'b1);
+    end
+    if (full_quiet_mark <= ingress_mark) begin
+      irq_possible(5, cycle - 1, NEVER, 1'b1);
+    end
+    if (dropped && settled) begin
+      irq_definite(0, cycle - 1, cycle + IRQ_EVENT_BOUND);
+    end else if (!taken || !settled) begin
+      irq_possible(0, cycle - 1, cycle + IRQ_EVENT_BOUND, 1'b0);
+    end
+  endtask
+
+  // Note an egress word at this edge. A word with egr_last sets EGR_BLOCK.
+  task automatic note_egress_word(input bit last);
+    longint cycle;
+    cycle = longint'(fab_cycles);
+    egress_last_cycle = cycle;
+    if (last) begin
+      irq_definite(3, cycle - 1, cycle + IRQ_EVENT_BOUND);
+      abort_definite = 1'b0;
+    end
+    block_open = !last;
+  endtask
+
+  // Note the fall of rst_core_n. EGR_ABORT may set until the fabric has seen the reset, and it sets if a
+  // block was open on the port then. The block stays open only while no word with egr_last leaves.
+  task automatic note_core_reset();
+    core_fall = longint'(fab_cycles);
+    core_unsettled = 1'b1;
+    abort_pending = 1'b1;
+    abort_definite = block_open;
+    abort_until = core_fall + CORE_SEEN_BOUND + IRQ_EVENT_BOUND;
+    irq_possible(4, core_fall - 1, abort_until, 1'b0);
+  endtask
+
+  // Compare reg_irq with what the bench knows in every clk_fab cycle. reg_irq comes from a flop, so the value
+  // of cycle k - 1 is judged from the enable and status of cycle k - 2, which every transfer has recorded by
+  // the edge that ends cycle k - 1.
+  logic irq_history [256];
+
+  always @(posedge clk_fab) begin
+    longint cycle;
+    longint state;
+    logic [5:0] enable;
+    bit decided;
+    bit any_set;
+    bit all_clear;
+    logic [5:0] unknown;
+    logic expected;
+    cycle = longint'(fab_cycles);
+    while (pending_cycle.size() != 0 && pending_cycle[0] < cycle - PENDING_LIMIT) begin
+      irq_give_up();
+    end
+    irq_history[cycle % 256] = reg_irq;
+    if (irq_armed && irq_rise < 0 && reg_irq === 1'b1) begin
+      irq_rise = cycle;
+    end
+
+    // Start a blind window at the first low edge of rst_fab_n, after which everything is at its reset value
+    if (rst_fab_n !== 1'b1 && irq_previous_reset) begin
+      blind_until = cycle + FAB_RESET_BLIND;
+      irq_monitor_reset(cycle);
+    end
+    irq_previous_reset = rst_fab_n === 1'b1;
+
+    // Settle EGR_ABORT once the fabric must have seen the core reset. A cut block is discarded, so the next
+    // word starts a new one.
+    if (abort_pending && cycle >= abort_until) begin
+      abort_pending = 1'b0;
+      if (abort_definite) begin
+        irq_definite(4, core_fall - 1, abort_until);
+      end
+      block_open = 1'b0;
+    end
+
+    if (checks_on && cycle >= 2) begin
+      state = cycle - 2;
+      if (cycle - 1 <= blind_until) begin
+        irq_blind++;
+      end else begin
+        enable = enable_at(state);
+        decided = 1'b1;
+        any_set = 1'b0;
+        all_clear = 1'b1;
+        for (int b = 0; b < 6; b++) begin
+          if (enable[b] && known_set(b, state)) begin
+            any_set = 1'b1;
+          end
+          if (enable[b] && !known_clear(b, state)) begin
+            all_clear = 1'b0;
+          end
+        end
+        if (state == exact_cycle) begin
+          expected = (exact_status & enable) != 6'h0;
+        end else if (enable == 6'h0) begin
+          expected = 1'b0;
+        end else if (any_set) begin
+          expected = 1'b1;
+        end else if (all_clear) begin
+          expected = 1'b0;
+        end else begin
+          decided = 1'b0;
+        end
+        if (!decided) begin
+          unknown = 6'h0;
+          for (int b = 0; b < 6; b++) begin
+            if (enable[b] && !known_clear(b, state)) begin
+              unknown[b] = 1'b1;
+            end
+          end
+          pending_cycle.push_back(state);
+          pending_unknown.push_back(unknown);
+          pending_enable.push_back(enable);
+          pending_irq.push_back(irq_previous);
+        end else begin
+          irq_decided++;
+          if (irq_previous !== expected) begin
+            irq_mismatches++;
+            fail($sformatf("reg_irq is %b in clk_fab cycle %0d, expected %b from IRQ_ENABLE 0x%02x and the status known in cycle %0d",
+                           irq_previous, cycle - 1, expected, enable, state));
+          end
+        end
+      end
+    end
+    irq_previous = reg_irq;
+  end
+
+  // Wait for an ingress mark at a rising edge, and give that edge's cycle
+  task automatic wait_mark_edge(input int unsigned mark, output longint mark_cycle);
+    int unsigned waited;
+    waited = 0;
+    @(posedge clk_fab);
+    while (ingress_mark < mark && waited < 100000) begin
+      @(posedge clk_fab);
+      waited++;
+    end
+    if (ingress_mark < mark) begin
+      fail($sformatf("EGR_FULL step: ingress mark %0d never reached", mark));
+    end
+    mark_cycle = longint'(fab_cycles);
+  endtask
+
+  // Arm the search for the first cycle with reg_irq high, which must not be high yet
+  task automatic arm_rise(input string what);
+    irq_rise = -1;
+    irq_armed = 1'b1;
+    if (reg_irq !== 1'b0) begin
+      fail($sformatf("EGR_FULL step: reg_irq is %b before %s", reg_irq, what));
+    end
+  endtask
+
+  task automatic wait_rise(input longint limit_cycle);
+    while (irq_rise < 0 && longint'(fab_cycles) < limit_cycle) @(posedge clk_fab);
+    irq_armed = 1'b0;
+  endtask
+
+  // Read one register back to back while the fourth egress region goes to the fabric, with IRQ_ENABLE bit 5
+  // alone set. With r the first cycle with reg_irq high, c = r - 2: EGR_STATUS reads acked up to r - 2 must
+  // read less than 0xF and from r - 1 on 0xF, IRQ_STATUS reads acked up to r - 1 must read EGR_FULL clear
+  // and from r on set. The train is aimed from the last repetition at the ack that is still missing.
+  task automatic full_train(input command_t command);
+    longint mark_cycle;
+    longint start_edge;
+    longint target_ack;
+    longint r;
+    longint acks [$];
+    logic [31:0] values [$];
+    logic [31:0] value;
+    logic [11:0] address;
+    bit error;
+    bit egress;
+    int target;
+    int offset;
+    int predicted;
+    string text;
+
+    wait_mark_edge(command.a, mark_cycle);
+    // Aim at the first ack still missing, or at each register in turn once all are hit
+    target = -1;
+    for (int t = 3; t >= 0; t--) begin
+      if (!full_hit[t]) begin
+        target = t;
+      end
+    end
+    if (target < 0) begin
+      target = (full_reps % 2 == 0) ? 0 : 2;
+    end
+    egress = target < 2;
+    address = egress ? ADDR_EGR_STATUS : ADDR_IRQ_STATUS;
+
+    // Predict r from the rises seen so far, since the phase of the two clocks moves it by a cycle. While both
+    // acks of a pair are missing, aim at the earlier one with the latest rise and at the later one with the
+    // earliest, so that a miss lands on the other ack of the pair. For the last ack of a pair, take the last
+    // rise, and the other extreme after each miss. Acks are four cycles apart.
+    full_misses = (target == full_target) ? full_misses + 1 : 0;
+    full_target = target;
+    if (!full_hit[target ^ 1]) begin
+      predicted = (target == 0 || target == 2) ? full_latest : full_earliest;
+    end else if (full_misses % 2 == 0) begin
+      predicted = full_last;
+    end else begin
+      predicted = (full_last == full_latest) ? full_earliest : full_latest;
+    end
+    start_edge = mark_cycle + 1;
+    if (full_reps > 0) begin
+      target_ack = mark_cycle + predicted + ((target == 0) ? -2 : (target == 3) ? 0 : -1);
+      while ((((target_ack - start_edge - 2) % 4) + 4) % 4 != 0) begin
+        start_edge++;
+      end
+    end
+    while (longint'(fab_cycles) < start_edge - 1) @(posedge clk_fab);
+    arm_rise("the fourth region is handed over");
+
+    // Read until a few acks after the rise
+    forever begin
+      register_transfer(1'b0, address, 32'h0, value, error);
+      if (error) begin
+        fail($sformatf("EGR_FULL step: read of 0x%03x answered reg_err", address));
+      end
+      acks.push_back(last_ack_cycle);
+      values.push_back(value);
+      if (irq_rise >= 0 && last_ack_cycle >= irq_rise + 4 * FULL_READS_AFTER) begin
+        break;
+      end
+      if (last_ack_cycle > mark_cycle + FULL_TRAIN_LIMIT) begin
+        break;
+      end
+    end
+    irq_armed = 1'b0;
+    if (irq_rise < 0) begin
+      fail($sformatf("EGR_FULL step: reg_irq never rose within %0d cycles of the last ingress word, with IRQ_ENABLE bit 5 set",
+                     FULL_TRAIN_LIMIT));
+      return;
+    end
+    r = irq_rise;
+
+    // Judge every read against r
+    text = "";
+    foreach (acks[i]) begin
+      offset = int'(acks[i] - r);
+      if (offset >= -8) begin
+        text = $sformatf("%s %0d", text, offset);
+      end
+      if (egress) begin
+        if (acks[i] <= r - 2 && value_is_full(values[i])) begin
+          fail($sformatf("EGR_FULL set late: EGR_STATUS reads 0x%0x with reg_ack in cycle r%0d, r being the first cycle with reg_irq high",
+                         values[i], offset));
+        end else if (acks[i] >= r - 1 && !value_is_full(values[i])) begin
+          fail($sformatf("EGR_FULL set early or reg_irq late: EGR_STATUS reads 0x%0x with reg_ack in cycle r%0d, expected 0xF",
+                         values[i], offset));
+        end
+        if (acks[i] <= r - 2 && $countones(values[i][3:0]) == 3) begin
+          full_last_regions = ~values[i][3:0];
+        end
+        if (offset == -2) full_hit[0] = 1'b1;
+        if (offset == -1) full_hit[1] = 1'b1;
+      end else begin
+        if (acks[i] <= r - 1 && values[i][5] !== 1'b0) begin
+          fail($sformatf("EGR_FULL set early or reg_irq late: IRQ_STATUS reads 0x%02x with reg_ack in cycle r%0d, expected bit 5 clear",
+                         values[i], offset));
+        end else if (acks[i] >= r && values[i][5] !== 1'b1) begin
+          fail($sformatf("EGR_FULL set late: IRQ_STATUS reads 0x%02x with reg_ack in cycle r+%0d, expected bit 5 set",
+                         values[i], offset));
+        end
+        if (offset == -1) full_hit[2] = 1'b1;
+        if (offset == 0) full_hit[3] = 1'b1;
+      end
+    end
+
+    // Bit 5 stays set from c + 1 = r - 1 while the regions stay full
+    if (!(r - 1 >= known_from[5] && r - 1 <= known_until[5])) begin
+      known_from[5] = r - 1;
+      known_until[5] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    if (full_reps == 0 && full_latest < 0) begin
+      full_latest = int'(r - mark_cycle);
+      full_earliest = int'(r - mark_cycle);
+    end
+    if (int'(r - mark_cycle) > full_latest) begin
+      full_latest = int'(r - mark_cycle);
+    end
+    if (int'(r - mark_cycle) < full_earliest) begin
+      full_earliest = int'(r - mark_cycle);
+    end
+    full_last = int'(r - mark_cycle);
+    full_reps++;
+    if (full_covered_at == 0 && full_hit[0] && full_hit[1] && full_hit[2] && full_hit[3]) begin
+      full_covered_at = full_reps;
+    end
+    $display("EGR_FULL set, repetition %0d: reg_irq rose %0d cycles after the last ingress word, %0d reads of %s, those near r acked at r plus%s",
+             full_reps, r - mark_cycle, acks.size(), egress ? "EGR_STATUS" : "IRQ_STATUS", text);
+  endtask
+
+  function automatic bit value_is_full(input logic [31:0] value);
+    return value[3:0] === 4'hF;
+  endfunction
+
+  // Demand that every critical ack was hit and that the fourth region was seen. flags[1] asks for a fourth
+  // region other than the last group's.
+  task automatic full_cover(input command_t command);
+    string names [4];
+    int region;
+    names[0] = "EGR_STATUS at r - 2";
+    names[1] = "EGR_STATUS at r - 1";
+    names[2] = "IRQ_STATUS at r - 1";
+    names[3] = "IRQ_STATUS at r";
+    for (int t = 0; t < 4; t++) begin
+      if (!full_hit[t]) begin
+        fail($sformatf("EGR_FULL set cycle unchecked: no read of %s in %0d repetitions", names[t], full_reps));
+      end
+    end
+    region = -1;
+    for (int b = 0; b < 4; b++) begin
+      if (full_last_regions == 4'(1 << b)) begin
+        region = b;
+      end
+    end
+    if (region < 0) begin
+      fail("EGR_FULL set cycle: the region handed over last was never seen");
+    end else if (command.flags[1] && region == full_cover_region) begin
+      fail($sformatf("EGR_FULL set cycle: region %0d was last again, where another order was wanted", region));
+    end
+    $display("EGR_FULL set cycle: %0d repetitions, reads hit r - 2 %b, r - 1 %b (EGR_STATUS), r - 1 %b, r %b (IRQ_STATUS), all four by repetition %0d, region %0d handed over last",
+             full_reps, full_hit[0], full_hit[1], full_hit[2], full_hit[3], full_covered_at, region);
+    for (int t = 0; t < 4; t++) begin
+      full_hit[t] = 1'b0;
+    end
+    full_reps = 0;
+    full_covered_at = 0;
+    full_last_regions = 4'h0;
+    full_cover_region = region;
+  endtask
+
+  // Read IRQ_STATUS back to back while the ack stays at or before a cycle, and keep the acks and values
+  task automatic status_reads(input longint last_ack, inout longint acks [$], inout logic [31:0] values [$]);
+    logic [31:0] value;
+    bit error;
+    longint next;
+    next = (acks.size() == 0) ? longint'(fab_cycles) + 3 : acks[acks.size() - 1] + 4;
+    while (next <= last_ack) begin
+      register_transfer(1'b0, ADDR_IRQ_STATUS, 32'h0, value, error);
+      if (error) begin
+        fail("EGR_FULL step: read of IRQ_STATUS answered reg_err");
+      end
+      acks.push_back(last_ack_cycle);
+      values.push_back(value);
+      next = last_ack_cycle + 4;
+    end
+  endtask
+
+  // Judge IRQ_STATUS reads against r: bit 5 clear up to r - 1 and set from r on
+  task automatic judge_status_reads(input longint acks [$], input logic [31:0] values [$], input longint r,
+                                    input string what);
+    foreach (acks[i]) begin
+      if (acks[i] <= r - 1 && values[i][5] !== 1'b0) begin
+        fail($sformatf("EGR_FULL set early or reg_irq late (%s): IRQ_STATUS reads 0x%02x with reg_ack in cycle %s, expected bit 5 clear",
+                       what, values[i], cycle_from_r(acks[i] - r)));
+      end else if (acks[i] >= r && values[i][5] !== 1'b1) begin
+        fail($sformatf("EGR_FULL set late (%s): IRQ_STATUS reads 0x%02x with reg_ack in cycle %s, expected bit 5 set",
+                       what, values[i], cycle_from_r(acks[i] - r)));
+      end
+    end
+  endtask
+
+  function automatic string cycle_from_r(input longint offset);
+    if (offset < 0) begin
+      return $sformatf("r%0d", offset);
+    end
+    return $sformatf("r+%0d", offset);
+  endfunction
+
+  // Clear EGR_FULL with a write aimed at reg_ack in r - 2, r - 1 or r of the fill, IRQ_ENABLE 0x20 alone.
+  // EGR_STATUS reads 0xF from cycle c = r - 2 on, so the write at r - 1 and r meets a cycle with 0xF before
+  // its reg_ack and must leave the bit set, and the one at r - 2 takes effect before the set of cycle c.
+  // Each leaves reg_irq low up to r - 1 and high from r on, with r as in a fill without the write.
+  task automatic clear_train(input command_t command);
+    longint mark_cycle;
+    longint target_ack;
+    longint ack;
+    longint r;
+    logic [31:0] value;
+    bit error;
+    int target;
+    int predicted;
+    int offset;
+    int rise;
+    longint acks [$];
+    logic [31:0] values [$];
+
+    wait_mark_edge(command.a, mark_cycle);
+    if (clear_latest < 0 && full_latest >= 0) begin
+      clear_latest = full_latest;
+      clear_earliest = full_earliest;
+      clear_last = full_last;
+    end
+    arm_rise("the fourth region is handed over");
+
+    // Aim at the first ack still missing, or at each in turn once all are hit. The first fill of a run only
+    // measures r.
+    target = -1;
+    for (int t = 2; t >= 0; t--) begin
+      if (!clear_hit[t]) begin
+        target = t;
+      end
+    end
+    if (target < 0) begin
+      target = clear_reps % 3;
+    end
+    clear_misses = (target == clear_target) ? clear_misses + 1 : 0;
+    clear_target = target;
+
+    // The rise moves by a cycle between fills with the phase of the two clocks, in a pattern that a fixed
+    // choice can follow in step, so after a miss the prediction is drawn from the rises seen so far
+    if (clear_misses == 0) begin
+      predicted = clear_last;
+    end else begin
+      predicted = int'(draw(clear_earliest, clear_latest));
+    end
+    ack = -1;
+    if (clear_latest >= 0) begin
+      target_ack = mark_cycle + predicted + target - 2;
+
+      // Read IRQ_STATUS up to the write, which then follows the last read's ack by four cycles
+      while ((((target_ack - longint'(fab_cycles) - 3) % 4) + 4) % 4 != 0) @(posedge clk_fab);
+      status_reads(target_ack - 4, acks, values);
+      while (longint'(fab_cycles) < target_ack - 3) @(posedge clk_fab);
+      register_transfer(1'b1, ADDR_IRQ_STATUS, 32'h20, value, error);
+      ack = last_ack_cycle;
+      if (error) begin
+        fail("EGR_FULL clear: write of 0x20 to IRQ_STATUS answered reg_err");
+      end
+    end
+    wait_rise(mark_cycle + FULL_TRAIN_LIMIT);
+    if (irq_rise < 0) begin
+      fail($sformatf("EGR_FULL clear: reg_irq never rose within %0d cycles of the last ingress word, with IRQ_ENABLE 0x20",
+                     FULL_TRAIN_LIMIT));
+      return;
+    end
+    r = irq_rise;
+    judge_status_reads(acks, values, r, "before the clearing write");
+
+    // Check reg_irq high in every cycle from r on, then read bit 5 set
+    while (longint'(fab_cycles) < r + CLEAR_WATCH) @(posedge clk_fab);
+    for (longint k = r; k < r + CLEAR_WATCH; k++) begin
+      if (irq_history[k % 256] !== 1'b1) begin
+        fail($sformatf("reg_irq is %b in cycle r+%0d after a write of 0x20 to IRQ_STATUS with reg_ack in cycle %s, r being the first cycle with reg_irq high; EGR_FULL was cleared",
+                       irq_history[k % 256], k - r, cycle_from_r(ack - r)));
+        break;
+      end
+    end
+    register_transfer(1'b0, ADDR_IRQ_STATUS, 32'h0, value, error);
+    if (error || value[5] !== 1'b1) begin
+      fail($sformatf("EGR_FULL clear: IRQ_STATUS reads 0x%02x after a write of 0x20 with reg_ack in cycle %s, expected bit 5 set",
+                     value, cycle_from_r(ack - r)));
+    end
+
+    // Bit 5 stays set from c + 1 = r - 1 while the regions stay full
+    if (!(r - 1 >= known_from[5] && r - 1 <= known_until[5])) begin
+      known_from[5] = r - 1;
+      known_until[5] = NEVER;
+    end
+    rise = int'(r - mark_cycle);
+    if (clear_latest < 0) begin
+      clear_latest = rise;
+      clear_earliest = rise;
+    end
+    if (rise > clear_latest) begin
+      clear_latest = rise;
+    end
+    if (rise < clear_earliest) begin
+      clear_earliest = rise;
+    end
+    clear_last = rise;
+    clear_reps++;
+    if (ack < 0) begin
+      $display("EGR_FULL clear, repetition %0d: reg_irq rose %0d cycles after the last ingress word, no write aimed yet",
+               clear_reps, rise);
+    end else begin
+      offset = int'(ack - r);
+      if (offset >= -2 && offset <= 0) begin
+        clear_hit[offset + 2] = 1'b1;
+      end
+      $display("EGR_FULL clear, repetition %0d: reg_irq rose %0d cycles after the last ingress word, write of 0x20 acked at %s, aimed at %s",
+               clear_reps, rise, cycle_from_r(offset), cycle_from_r(target - 2));
+    end
+  endtask
+
+  task automatic clear_cover();
+    for (int t = 0; t < 3; t++) begin
+      if (!clear_hit[t]) begin
+        fail($sformatf("EGR_FULL clear at the set edge unchecked: no write of 0x20 acked at r - %0d in %0d repetitions",
+                       2 - t, clear_reps));
+      end
+    end
+    $display("EGR_FULL clear at the set edge: %0d repetitions, writes acked at r - 2 %b, r - 1 %b, r %b",
+             clear_reps, clear_hit[0], clear_hit[1], clear_hit[2]);
+    for (int t = 0; t < 3; t++) begin
+      clear_hit[t] = 1'b0;
+    end
+    clear_reps = 0;
+  endtask
+
+  // Write a register and check reg_irq in the ack cycle W (old value) and in the next cycles (new value)
+  task automatic irq_watch(input command_t command);
+    logic [31:0] value;
+    bit error;
+    longint ack;
+    register_transfer(1'b1, command.a[11:0], command.b, value, error);
+    ack = last_ack_cycle;
+    if (error) begin
+      fail($sformatf("EGR_FULL step: write of 0x%02x to 0x%03x answered reg_err", command.b, command.a[11:0]));
+    end
+    repeat (command.c[15:0] + 1) @(posedge clk_fab);
+    for (longint k = ack; k <= ack + command.c[15:0]; k++) begin
+      if (irq_history[k % 256] !== ((k == ack) ? command.flags[0] : command.flags[1])) begin
+        fail($sformatf("reg_irq is %b in cycle W+%0d after the write of 0x%02x to 0x%03x with reg_ack in cycle W, expected %b",
+                       irq_history[k % 256], k - ack, command.b, command.a[11:0],
+                       (k == ack) ? command.flags[0] : command.flags[1]));
+        break;
+      end
+    end
+  endtask
+
+  // Check reg_irq in each of the next cycles
+  task automatic irq_steady(input command_t command);
+    for (int k = 0; k < command.b; k++) begin
+      @(posedge clk_fab);
+      if (reg_irq !== command.flags[0]) begin
+        fail($sformatf("reg_irq is %b in cycle %0d of %0d, expected %b throughout", reg_irq, k, command.b,
+                       command.flags[0]));
+        break;
+      end
+    end
+  endtask
+
+  // Read a register and judge each bit under the mask on its own
+  task automatic irq_bits(input command_t command);
+    logic [31:0] value;
+    bit error;
+    string names [6];
+    names[0] = "DROP";
+    names[1] = "ING_HALF0";
+    names[2] = "ING_HALF1";
+    names[3] = "EGR_BLOCK";
+    names[4] = "EGR_ABORT";
+    names[5] = "EGR_FULL";
+    register_read(command.a[11:0], 1'b0, value, error);
+    if (error) begin
+      fail($sformatf("EGR_FULL step: read of 0x%03x answered reg_err", command.a[11:0]));
+      return;
+    end
+    for (int b = 0; b < 32; b++) begin
+      if (command.c[b] && value[b] !== command.b[b]) begin
+        fail($sformatf("EGR_FULL step: bit %0d%s of 0x%03x reads %b, expected %b", b,
+                       (b < 6) ? {" ", names[b]} : "", command.a[11:0], value[b], command.b[b]));
+      end
+    end
+  endtask
+
+  // Bring the fourth region to the fabric with one dropped ingress write aimed at the cycle in which EGR_FULL
+  // sets, then measure the delay from a dropped write to DROP with reg_irq on DROP alone. a is the mark after
+  // the frame's last word and b the word, in the frame's second half, that the dropped writes use.
+  task automatic mix_train(input command_t command);
+    longint mark_cycle;
+    longint aim_edge;
+    longint write_edge;
+    longint r;
+    longint probe_edge;
+    logic [31:0] value;
+    bit error;
+    command_t drop;
+    int delay;
+    longint acks [$];
+    logic [31:0] values [$];
+
+    drop = '0;
+    drop.op = OP_ING_WORD;
+    drop.flags = 8'h5;  // in the frame's halves, dropped
+    drop.a = command.b[15:0];
+    drop.c = 64'hD0D0_0000_0000_0000 | command.b;
+
+    wait_mark_edge(command.a, mark_cycle);
+    arm_rise("the fourth region is handed over");
+
+    // Read IRQ_STATUS up to the aimed write and on until reg_irq has risen. A write queued at edge e is on the
+    // port at edge e + 1.
+    aim_edge = -1;
+    write_edge = -1;
+    if (mix_offset > -1000 && mix_delay >= 0) begin
+      aim_edge = mark_cycle + mix_offset - 1 - mix_delay - 1;
+      if (aim_edge > mark_cycle) begin
+        status_reads(aim_edge - 1, acks, values);
+        while (longint'(fab_cycles) < aim_edge) @(posedge clk_fab);
+        ingress_queue.push_back(128'(drop));
+        write_edge = longint'(fab_cycles) + 1;
+      end
+    end
+    while (irq_rise < 0 && longint'(fab_cycles) < mark_cycle + FULL_TRAIN_LIMIT) begin
+      status_reads(longint'(fab_cycles) + 3, acks, values);
+    end
+    wait_rise(mark_cycle + FULL_TRAIN_LIMIT);
+    if (irq_rise < 0) begin
+      fail("EGR_FULL mix: reg_irq never rose with IRQ_ENABLE bit 5 set");
+      return;
+    end
+    r = irq_rise;
+    judge_status_reads(acks, values, r, "DROP aimed at the set");
+    if (int'(r - mark_cycle) > mix_offset) begin
+      mix_offset = int'(r - mark_cycle);
+    end
+
+    // Clear DROP, enable it alone and time one more dropped write
+    register_write(ADDR_IRQ_STATUS, 32'h1, 1'b0);
+    register_write(ADDR_IRQ_ENABLE, 32'h1, 1'b0);
+    repeat (3) @(posedge clk_fab);
+    arm_rise("the dropped write that measures DROP's delay");
+    probe_edge = longint'(fab_cycles);
+    ingress_queue.push_back(128'(drop));
+    wait_rise(probe_edge + 40);
+    if (irq_rise < 0) begin
+      fail("EGR_FULL mix: reg_irq never rose for a dropped write with IRQ_ENABLE bit 0 alone");
+      return;
+    end
+    delay = int'(irq_rise - 1 - (probe_edge + 1));
+    if (mix_delay >= 0 && delay != mix_delay) begin
+      fail($sformatf("EGR_FULL mix: DROP sets %0d cycles after its write, %0d before", delay, mix_delay));
+    end
+    mix_delay = delay;
+    mix_reps++;
+    if (write_edge < 0) begin
+      $display("EGR_FULL mix, repetition %0d: EGR_FULL set in cycle %0d, DROP sets %0d cycles after a dropped write, no write aimed yet",
+               mix_reps, r - 1, delay);
+    end else begin
+      if (write_edge + delay == r - 1) begin
+        mix_coincident++;
+      end
+      $display("EGR_FULL mix, repetition %0d: EGR_FULL set in cycle %0d, DROP set in cycle %0d (write %0d + %0d)%s",
+               mix_reps, r - 1, write_edge + delay, write_edge, delay,
+               (write_edge + delay == r - 1) ? ", the same cycle" : "");
+    end
+  endtask
+
   // Run one register transfer, shared by every process
   task automatic register_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                                    output logic [31:0] read_data, output bit error);
@@ -347,6 +1343,10 @@ module firebrat_tb;
     end else begin
       read_data = reg_rdata;
       error = reg_err;
+      last_ack_cycle = longint'(fab_cycles);
+      if (!error) begin
+        note_transfer(write, address, data, read_data, last_ack_cycle);
+      end
     end
 
     // Start or end the pause count at the reg_ack of a CTRL write
@@ -355,6 +1355,7 @@ module firebrat_tb;
         pause_armed = 1'b1;
         pause_overrun = 1'b0;
         pause_ack_time = $realtime;
+        pause_ack_cycle = last_ack_cycle;
         pause_words = 0;
       end else if (!data[0]) begin
         pause_armed = 1'b0;
@@ -432,6 +1433,7 @@ module firebrat_tb;
             ing_addr = item.flags[0] ? {ingress_half ^ item.a[8], item.a[7:0]} : item.a[8:0];
             ing_data = item.c;
             ingress_writes++;
+            note_ingress_word(ing_addr[8], item.flags[1], item.flags[2], item.flags[3]);
           end
           OP_ING_FRAME: begin
             register_read(ADDR_ING_STATUS, 1'b0, status, error);
@@ -455,6 +1457,9 @@ module firebrat_tb;
           end
           OP_ING_MARK: begin
             ingress_mark = item.a;
+            if (ingress_mark == full_quiet_mark) begin
+              irq_possible(5, longint'(fab_cycles) - 2, NEVER, 1'b1);
+            end
           end
           OP_ING_GATE: begin
             while (ingress_gate < item.a) @(negedge clk_fab);
@@ -467,6 +1472,7 @@ module firebrat_tb;
               ing_addr = item.flags[0] ? {ingress_half ^ item.a[8], item.a[7:0]} : item.a[8:0];
               ing_data = item.c;
               hold_writes++;
+              note_ingress_word(ing_addr[8], 1'b0, 1'b0, 1'b0);
               if (probe_answered) begin
                 hold_writes_after_probe++;
               end
@@ -516,6 +1522,7 @@ module firebrat_tb;
     @(posedge clk_core);
     #0.1 rst_core_n = 1'b0;
     core_reset_time = $realtime;
+    note_core_reset();
     egress_stop_time = $realtime + 4.0 * core_period_ns + 4.0 * fab_period_ns;
     egress_stop_armed = 1'b1;
     $display("Core reset asserted at %t for %0d cycles", $realtime, command.b);
@@ -1251,6 +2258,48 @@ module firebrat_tb;
           if (reg_irq !== command.flags[0]) begin
             fail($sformatf("reg_irq is %b, expected %b", reg_irq, command.flags[0]));
           end
+        end
+        OP_FULL_TRAIN: begin
+          full_train(command);
+        end
+        OP_FULL_COVER: begin
+          full_cover(command);
+        end
+        OP_IRQ_WATCH: begin
+          irq_watch(command);
+        end
+        OP_IRQ_STEADY: begin
+          irq_steady(command);
+        end
+        OP_IRQ_BITS: begin
+          irq_bits(command);
+        end
+        OP_FULL_KNOWN: begin
+          @(posedge clk_fab);
+          full_declared = command.flags;
+          full_declared_from = longint'(fab_cycles);
+        end
+        OP_MIX_TRAIN: begin
+          mix_train(command);
+        end
+        OP_FULL_QUIET: begin
+          while (ingress_queue.size() != 0 || !ingress_idle) @(posedge clk_fab);
+          full_quiet_mark = command.a;
+        end
+        OP_CLEAR_TRAIN: begin
+          clear_train(command);
+        end
+        OP_CLEAR_COVER: begin
+          clear_cover();
+        end
+        OP_MIX_COVER: begin
+          if (mix_coincident == 0) begin
+            fail($sformatf("EGR_FULL mix: DROP never set in the cycle in which EGR_FULL set, in %0d repetitions", mix_reps));
+          end
+          $display("EGR_FULL mix: DROP and EGR_FULL set in the same cycle in %0d of %0d repetitions", mix_coincident,
+                   mix_reps);
+          mix_reps = 0;
+          mix_coincident = 0;
         end
         OP_END: begin
           while (ingress_queue.size() != 0 || !ingress_idle) @(posedge clk_fab);

@@ -9,6 +9,7 @@ module sync_reset (
   output logic in_reset,
   output logic ack,
   output logic peer_reset,
+  output logic peer_seen,
   output logic reset_n,
   output logic link_reset_n
 );
@@ -23,7 +24,6 @@ module sync_reset (
 
   logic   pin_n;
   logic   peer_pin_seen;
-  logic   peer_seen;
   logic   ack_seen;
   logic   settle_count;
   state_t state;

@@ -31,6 +31,7 @@ module firebrat (
   logic fabric_in_reset;
   logic fabric_ack;
   logic fabric_sees_core_reset;
+  logic fabric_sees_core_flag;
   logic fabric_reset_n;
   logic fabric_link_reset_n;
 
@@ -107,6 +108,7 @@ module firebrat (
     .in_reset      (core_in_reset),
     .ack           (core_ack),
     .peer_reset    (),
+    .peer_seen     (),
     .reset_n       (),
     .link_reset_n  (core_link_reset_n)
   );
@@ -120,6 +122,7 @@ module firebrat (
     .in_reset      (fabric_in_reset),
     .ack           (fabric_ack),
     .peer_reset    (fabric_sees_core_reset),
+    .peer_seen     (fabric_sees_core_flag),
     .reset_n       (fabric_reset_n),
     .link_reset_n  (fabric_link_reset_n)
   );
@@ -132,6 +135,7 @@ module firebrat (
     .reset_n                (fabric_reset_n),
     .scan_en                (scan_en),
     .core_in_reset          (fabric_sees_core_reset),
+    .core_flag_seen         (fabric_sees_core_flag),
     .reg_req                (reg_req),
     .reg_we                 (reg_we),
     .reg_addr               (reg_addr),

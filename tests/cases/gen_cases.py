@@ -63,6 +63,24 @@ OP_FIG_RATE = 0x70
 OP_FIG_HOP = 0x71
 OP_FIG_TIME = 0x72
 OP_CHECK_IRQ = 0x80
+OP_FULL_TRAIN = 0x81
+OP_IRQ_WATCH = 0x82
+OP_IRQ_BITS = 0x83
+OP_FULL_COVER = 0x84
+OP_FULL_KNOWN = 0x85
+OP_IRQ_STEADY = 0x86
+OP_MIX_TRAIN = 0x87
+OP_MIX_COVER = 0x88
+OP_CLEAR_TRAIN = 0x89
+OP_CLEAR_COVER = 0x8A
+OP_FULL_QUIET = 0x8B
+
+# Ingress word flags: address within the frame's halves, taken by the ingress writer, dropped by it, and the
+# last word of a half, which hands the half to the core
+WORD_IN_FRAME = 1
+WORD_TAKEN = 2
+WORD_DROPPED = 4
+WORD_HANDOVER = 8
 
 # Figure codes
 FIG_RING_RATE = 0
@@ -318,7 +336,8 @@ class Case:
         words = pack_samples(samples)
         self.ingress(OP_ING_FRAME)
         part = -1
-        for part_index, word_index, data in words:
+        for position, (part_index, word_index, data) in enumerate(words):
+            last = position == len(words) - 1 or words[position + 1][0] != part_index
             if part_index != part:
                 if part_index == 1:
                     if mark_after_part0:
@@ -330,7 +349,8 @@ class Case:
                         self.ingress(OP_ING_IDLE, b=idle_before_part1)
                 part = part_index
                 self.ingress(OP_ING_OWN, flags=1, a=part)
-            self.ingress(OP_ING_WORD, flags=1, a=(part_index << 8) | word_index, c=data)
+            flags = WORD_IN_FRAME | WORD_TAKEN | (WORD_HANDOVER if last else 0)
+            self.ingress(OP_ING_WORD, flags=flags, a=(part_index << 8) | word_index, c=data)
         self.mark += 1
         self.ingress(OP_ING_MARK, a=self.mark)
         return self.mark
@@ -403,6 +423,44 @@ class Case:
         """Wait until the fabric holds all four regions and the ring stands behind the packer."""
         self.poll(EGR_STATUS, 0xF, tries=300)
         self.poll(TILE_BUSY, 0xFF, tries=300)
+
+    # Egress-full interrupt
+
+    def irq_write(self, address, value):
+        """Write IRQ_STATUS or IRQ_ENABLE on the bench and in the model."""
+        self.command(OP_WRITE, a=address, b=value)
+        self.array.write_register(address, value)
+
+    def irq_bits(self, address, value, mask=0x20):
+        """Read a register and judge each bit under `mask` on its own. Bit 5 of IRQ_STATUS must match the model."""
+        if address == IRQ_STATUS and mask & 0x20:
+            assert value & 0x20 == self.array.read_register(IRQ_STATUS) & 0x20, "EGR_FULL differs from the model"
+        if address == IRQ_ENABLE:
+            assert value & mask == self.array.read_register(IRQ_ENABLE) & mask, "IRQ_ENABLE differs from the model"
+        self.command(OP_IRQ_BITS, a=address, b=value, c=mask)
+
+    def irq_watch(self, address, value, other=False, after_other=None, cycles=12):
+        """Write IRQ_STATUS or IRQ_ENABLE and check reg_irq in the ack cycle and the `cycles` after it.
+
+        The model gives reg_irq from bit 5; `other` and `after_other` add an enabled bit 0 to 4 that is set
+        before and after the write."""
+        self.array.write_register(address, value)
+        before = self.array.irq_line or other
+        self.array.fabric_cycles()
+        after = self.array.irq_line or (other if after_other is None else after_other)
+        self.command(OP_IRQ_WATCH, flags=int(before) | int(after) << 1, a=address, b=value, c=cycles)
+
+    def irq_steady(self, level, cycles):
+        """Check reg_irq at `level` in each of the next cycles."""
+        self.command(OP_IRQ_STEADY, flags=int(level), b=cycles)
+
+    def full_known(self, state):
+        """Tell the bench's reg_irq monitor what the model knows of EGR_FULL: 0 nothing, 1 set, 2 clear."""
+        if state == 1:
+            assert self.array.egress_full
+        if state == 2:
+            assert not self.array.egress_full and self.array.egress_owned != 0xF
+        self.command(OP_FULL_KNOWN, flags=state)
 
     def model_reset_core(self):
         self.array.reset_core()
@@ -873,6 +931,7 @@ def reset_core_case():
             case.tile_write(0, T_KERNEL0, 0x1234)
             case.command(OP_RESET_CORE, flags=4 | edge_flag, a=tile_address(0, T_KERNEL0), b=pulse, c=0)
             case.model_reset_core()
+    egress_full_core_reset_step(case)
     case.finish()
 
 
@@ -949,6 +1008,7 @@ def reset_fab_case():
     case.frame_registers(frame_len=512, block_len=128)
     case.frame(case.random_samples(512))
     case.egress_status(0)
+    egress_full_fabric_reset_step(case)
     case.finish()
 
 
@@ -1224,7 +1284,7 @@ def ownership_case():
 
     # Write four words into half 1 while the feeder holds it
     for word in range(200, 204):
-        case.ingress(OP_ING_WORD, flags=0, a=0x100 | word, c=0xDEAD_BEEF_0000_0000 | word)
+        case.ingress(OP_ING_WORD, flags=WORD_DROPPED, a=0x100 | word, c=0xDEAD_BEEF_0000_0000 | word)
     case.drain()
     case.wait_fab(4)
     case.read(DROPS, 4)
@@ -1233,7 +1293,9 @@ def ownership_case():
     case.write(IRQ_STATUS, 0xF)
     case.wait_fab(3)
     case.command(OP_CHECK_IRQ, flags=0)
-    case.read(IRQ_STATUS, 0)
+
+    # EGR_FULL stays set from the four full regions above, since bits 3 to 0 alone were cleared
+    case.read(IRQ_STATUS, 0x20)
 
     # Let half 1 return and write into it at once
     case.note("first write after the return")
@@ -1245,6 +1307,12 @@ def ownership_case():
     case.egress_wait()
     case.read(DROPS, 4)
     case.read(IRQ_STATUS, 0x6, 0x7)
+
+    # Egress-full interrupt
+    egress_full_set_step(case)
+    egress_full_clear_step(case)
+    egress_full_enable_step(case)
+    egress_full_mix_step(case)
     case.finish()
 
 
@@ -1394,6 +1462,302 @@ def commit_case():
     case.finish()
 
 
+# Egress-full interrupt, IRQ_STATUS and IRQ_ENABLE bit 5
+
+FULL_REPETITIONS = 16
+MIX_REPETITIONS = 8
+CLEAR_REPETITIONS = 12
+
+
+def full_fill(case, frame_len=512):
+    """Fill the four egress regions behind a paused reader with blocks of 128 samples, one per region."""
+    case.write(CTRL, 1)
+
+    # Tell the bench that EGR_FULL cannot set before the frame's 256th word, which ends the fourth region's
+    # block and is the last word of the frame's first half
+    first_half = frame_len > 2 * REGIONS * REGION_WORDS
+    case.command(OP_FULL_QUIET, a=case.mark + 1)
+    mark = case.frame(case.random_samples(frame_len), mark_after_part0=first_half)
+    return mark
+
+
+def full_held(case):
+    """Tell the model that the fabric holds all four regions."""
+    case.array.set_egress_owned(0xF)
+    case.array.fabric_cycles(2)
+
+
+def full_drain(case):
+    """Resume the reader and wait until every region is back with the packer."""
+    case.write(CTRL, 0)
+    case.egress_status(0)
+    case.array.set_egress_owned(0)
+    case.array.fabric_cycles(2)
+
+
+def egress_full_set_step(case, repetitions=FULL_REPETITIONS):
+    """The set cycle against the table of when EGR_FULL is first seen, for two regions handed over last."""
+    case.note("EGR_FULL set cycle")
+    case.frame_registers(frame_len=512, block_len=128, fill_len=0)
+    case.irq_write(IRQ_ENABLE, 0x20)
+    case.irq_write(IRQ_STATUS, 0x3F)
+    case.irq_bits(IRQ_STATUS, 0)
+    for order in range(2):
+        if order:
+            # Move the ring on by one region with a lone short block
+            case.note("EGR_FULL set cycle, ring moved on by one region")
+            case.frame_registers(frame_len=4, block_len=4)
+            case.frame(case.random_samples(4))
+            case.egress_status(0)
+            case.frame_registers(frame_len=512, block_len=128)
+        for _ in range(repetitions):
+            mark = full_fill(case)
+            case.command(OP_FULL_TRAIN, a=mark)
+            full_held(case)
+            case.irq_bits(IRQ_STATUS, 0x20)
+            full_drain(case)
+            case.irq_watch(IRQ_STATUS, 0x20)
+            case.irq_bits(IRQ_STATUS, 0)
+        case.command(OP_FULL_COVER, flags=2 if order else 0)
+    case.irq_write(IRQ_ENABLE, 0)
+
+
+def egress_full_clear_step(case, repetitions=CLEAR_REPETITIONS):
+    """Clearing writes at the set edge, while the four regions stay owned and after one has returned."""
+    case.note("EGR_FULL clear at the set edge")
+    case.frame_registers(frame_len=512, block_len=128, fill_len=0)
+    case.irq_write(IRQ_ENABLE, 0x20)
+    case.irq_write(IRQ_STATUS, 0x3F)
+    case.irq_bits(IRQ_STATUS, 0)
+    for _ in range(repetitions):
+        mark = full_fill(case)
+        case.command(OP_CLEAR_TRAIN, a=mark)
+        full_held(case)
+        case.irq_bits(IRQ_STATUS, 0x20)
+        full_drain(case)
+        case.irq_watch(IRQ_STATUS, 0x20)
+        case.irq_bits(IRQ_STATUS, 0)
+    case.command(OP_CLEAR_COVER)
+
+    case.note("EGR_FULL clear while the regions stay full")
+    for enable, other in ((0x20, False), (0x28, True)):
+        case.irq_write(IRQ_STATUS, 0x3F)
+        case.irq_write(IRQ_ENABLE, enable)
+        full_fill(case)
+        case.poll(EGR_STATUS, 0xF, tries=300)
+        full_held(case)
+        case.full_known(1)
+        case.irq_bits(IRQ_STATUS, 0x20)
+        for value in (0x20, 0x3F, 0x20):
+            case.irq_watch(IRQ_STATUS, value)
+            case.irq_bits(IRQ_STATUS, 0x20)
+        case.full_known(0)
+
+        # Let region by region go until the first is back, then pause with the second in flight
+        case.note("EGR_FULL clear after a region returned, IRQ_ENABLE 0x%02x" % enable)
+        case.write(CTRL, 0)
+        case.command(OP_EGR_COUNT, b=REGION_WORDS)
+        case.write(CTRL, 1)
+        case.wait_fab(20)
+        case.array.set_egress_owned(0xE)
+        case.array.fabric_cycles(2)
+        case.irq_bits(IRQ_STATUS, 0x28, mask=0x28)
+        case.irq_watch(IRQ_STATUS, 0x20, other=other)
+        case.irq_bits(IRQ_STATUS, 0x08, mask=0x28)
+        if other:
+            case.irq_watch(IRQ_STATUS, 0x08, other=True, after_other=False)
+            case.irq_bits(IRQ_STATUS, 0, mask=0x28)
+        full_drain(case)
+        case.irq_write(IRQ_STATUS, 0x3F)
+    case.irq_write(IRQ_ENABLE, 0)
+
+
+def egress_full_enable_step(case):
+    """IRQ_ENABLE bit 5 read-back, and its gating of reg_irq both ways with the flag set."""
+    case.note("IRQ_ENABLE bit 5")
+    for value in (0x20, 0x00, 0x3F, 0x1F, 0x00):
+        case.irq_write(IRQ_ENABLE, value)
+        case.irq_bits(IRQ_ENABLE, value, mask=0x3F)
+    case.frame_registers(frame_len=512, block_len=128, fill_len=0)
+    case.irq_write(IRQ_STATUS, 0x3F)
+    full_fill(case)
+    case.poll(EGR_STATUS, 0xF, tries=300)
+    full_held(case)
+    case.irq_write(IRQ_STATUS, 0x1F)
+    case.irq_bits(IRQ_STATUS, 0x20, mask=0x3F)
+    case.full_known(1)
+    case.irq_steady(False, 30)
+    for value in (0x1F, 0x3F, 0x20, 0x00, 0x20):
+        case.irq_watch(IRQ_ENABLE, value)
+        case.irq_bits(IRQ_ENABLE, value, mask=0x3F)
+    case.irq_bits(IRQ_STATUS, 0x20, mask=0x3F)
+    case.irq_steady(True, 30)
+    case.full_known(0)
+    full_drain(case)
+    case.irq_watch(IRQ_STATUS, 0x20)
+    case.irq_write(IRQ_ENABLE, 0)
+
+
+def core_reset_quiet(case, pulse):
+    """Pulse rst_core_n, wait until the tiles answer again and program them for forwarding."""
+    case.command(OP_RESET_CORE, flags=1, a=tile_address(0, T_KERNEL0), b=pulse, c=0)
+    case.model_reset_core()
+    case.wait_fab(20)
+
+
+def egress_full_core_reset_step(case):
+    """A core reset keeps EGR_FULL as it stands and never sets it, and a clear after it takes effect."""
+    case.note("EGR_FULL over core resets with the flag clear")
+    case.configure(FORWARD)
+    case.frame_registers(frame_len=512, block_len=128, fill_len=0)
+    case.irq_write(IRQ_ENABLE, 0x20)
+    case.irq_write(IRQ_STATUS, 0x3F)
+    case.irq_bits(IRQ_STATUS, 0, mask=0x20)
+
+    # Idle with every region back after one full round, then after the ring has moved on by one region
+    for stage in ("full round", "one more region"):
+        if stage == "full round":
+            full_fill(case)
+            case.poll(EGR_STATUS, 0xF, tries=300)
+            full_held(case)
+            full_drain(case)
+            case.irq_write(IRQ_STATUS, 0x20)
+        else:
+            case.frame_registers(frame_len=4, block_len=4)
+            case.frame(case.random_samples(4))
+            case.egress_status(0)
+        case.irq_bits(IRQ_STATUS, 0, mask=0x20)
+        for pulse in (20, 3):
+            case.note("core reset of %d cycles, regions idle after %s" % (pulse, stage))
+            case.full_known(2)
+            core_reset_quiet(case, pulse)
+            case.irq_bits(IRQ_STATUS, 0, mask=0x20)
+            case.irq_bits(EGR_STATUS, 0, mask=0xF)
+            case.full_known(0)
+            case.configure(FORWARD)
+        case.frame_registers(frame_len=512, block_len=128)
+
+    # Three regions held by the fabric
+    case.note("core reset with three regions held")
+    case.frame_registers(frame_len=384, block_len=128)
+    case.write(CTRL, 1)
+    case.loose(True)
+    mark = case.write_frame_words(case.random_samples(384))
+    case.wait_mark(mark)
+    case.wait_fab(300)
+    case.irq_bits(IRQ_STATUS, 0, mask=0x20)
+    case.full_known(2)
+    core_reset_quiet(case, 30)
+    case.loose(False)
+    case.irq_bits(IRQ_STATUS, 0, mask=0x20)
+    case.irq_bits(EGR_STATUS, 0, mask=0xF)
+    case.full_known(0)
+    case.write(CTRL, 0)
+    case.configure(FORWARD)
+
+    # Flag set with all four regions held: kept over the reset, then cleared
+    case.note("core reset with four regions held and EGR_FULL set")
+    case.frame_registers(frame_len=512, block_len=128)
+    case.write(CTRL, 1)
+    case.loose(True)
+    mark = case.write_frame_words(case.random_samples(512))
+    case.wait_mark(mark)
+    case.poll(EGR_STATUS, 0xF, tries=300)
+    full_held(case)
+    case.irq_bits(IRQ_STATUS, 0x20, mask=0x20)
+    case.full_known(1)
+    core_reset_quiet(case, 30)
+    case.loose(False)
+    case.irq_bits(EGR_STATUS, 0, mask=0xF)
+    case.irq_bits(IRQ_STATUS, 0x20, mask=0x20)
+    case.irq_steady(True, 20)
+    case.full_known(0)
+    case.irq_watch(IRQ_STATUS, 0x20)
+    case.irq_bits(IRQ_STATUS, 0, mask=0x20)
+    case.write(CTRL, 0)
+    case.configure(FORWARD)
+    case.frame_registers(frame_len=512, block_len=128)
+    case.frame(case.random_samples(512))
+    case.egress_status(0)
+    case.irq_write(IRQ_STATUS, 0x3F)
+    case.irq_write(IRQ_ENABLE, 0)
+
+
+def egress_full_fabric_reset_step(case):
+    """A fabric reset clears EGR_FULL and its enable, long and short."""
+    for pulse in (40, 3):
+        case.note("fabric reset of %d cycles with EGR_FULL set and enabled" % pulse)
+        case.configure(FORWARD)
+        case.frame_registers(frame_len=512, block_len=128, fill_len=0)
+        case.irq_write(IRQ_ENABLE, 0x3F)
+        case.write(CTRL, 1)
+        case.loose(True)
+        mark = case.write_frame_words(case.random_samples(512))
+        case.wait_mark(mark)
+        case.poll(EGR_STATUS, 0xF, tries=300)
+        full_held(case)
+        case.irq_bits(IRQ_STATUS, 0x20, mask=0x20)
+        case.command(OP_CHECK_IRQ, flags=1)
+        case.command(OP_RESET_FAB, flags=1, a=FRAME_LEN, b=pulse, c=1024)
+        case.loose(False)
+        case.model_reset_fab()
+        case.irq_bits(IRQ_STATUS, case.array.read_register(IRQ_STATUS), mask=0x3F)
+        case.irq_bits(IRQ_ENABLE, case.array.read_register(IRQ_ENABLE), mask=0x3F)
+        case.irq_bits(EGR_STATUS, 0, mask=0xF)
+        case.irq_steady(False, 20)
+    case.configure(FORWARD)
+
+
+def egress_full_mix_step(case, repetitions=MIX_REPETITIONS):
+    """EGR_FULL and DROP set in the same cycle, and writes that clear a mix of bits."""
+    case.note("EGR_FULL and DROP in one cycle")
+    case.frame_registers(frame_len=1024, block_len=128, fill_len=0)
+    for repetition in range(repetitions):
+        case.irq_write(IRQ_STATUS, 0x3F)
+        case.irq_write(IRQ_ENABLE, 0x20)
+        mark = full_fill(case, 1024)
+        case.command(OP_MIX_TRAIN, a=mark, b=0x100 | 200)
+        full_held(case)
+        case.array.write_register(IRQ_STATUS, 0x1)
+        case.array.write_register(IRQ_ENABLE, 0x1)
+
+        # Clear DROP, EGR_BLOCK, EGR_ABORT and EGR_FULL at once with the regions full
+        case.irq_bits(IRQ_STATUS, 0x21, mask=0x39)
+        case.irq_watch(IRQ_STATUS, 0x39, other=True, after_other=False)
+        case.irq_bits(IRQ_STATUS, 0x20, mask=0x39)
+
+        # Drain, then clear EGR_BLOCK and EGR_FULL and leave the two half bits
+        case.write(CTRL, 0)
+        case.egress_wait()
+        case.egress_status(0)
+        case.array.set_egress_owned(0)
+        case.array.fabric_cycles(2)
+        case.irq_write(IRQ_ENABLE, 0x2E)
+        case.irq_bits(IRQ_STATUS, 0x2E, mask=0x3F)
+        case.irq_watch(IRQ_STATUS, 0x28, other=True)
+        case.irq_bits(IRQ_STATUS, 0x06, mask=0x3F)
+
+        # Clear the two half bits at once, or one after the other so that each alone holds reg_irq high
+        if repetition % 2 == 0:
+            case.irq_watch(IRQ_STATUS, 0x06, other=True, after_other=False)
+        else:
+            first = 0x04 if repetition % 4 == 1 else 0x02
+            case.irq_watch(IRQ_STATUS, first, other=True)
+            case.irq_bits(IRQ_STATUS, 0x06 & ~first, mask=0x3F)
+            case.irq_watch(IRQ_STATUS, 0x06 & ~first, other=True, after_other=False)
+        case.irq_bits(IRQ_STATUS, 0x00, mask=0x3F)
+    case.command(OP_MIX_COVER)
+    case.irq_write(IRQ_ENABLE, 0)
+
+
+def egress_full_case(name, seed, steps):
+    case = Case(name, seed=seed, watchdog=80000)
+    case.configure(FORWARD)
+    for step in steps:
+        step(case)
+    case.finish()
+
+
 def package_lanes(path=TILE_PACKAGE):
     """Read TILE_LANES from the tile package, or stop."""
     try:
@@ -1435,6 +1799,11 @@ def main():
     ownership_case()
     commit_case()
     egress_pause_case()
+    egress_full_case("egress_full_set", 1313, [egress_full_set_step])
+    egress_full_case("egress_full_clear", 1414, [egress_full_clear_step])
+    egress_full_case("egress_full_enable", 1515, [egress_full_enable_step])
+    egress_full_case("egress_full_reset", 1616, [egress_full_core_reset_step, egress_full_fabric_reset_step])
+    egress_full_case("egress_full_mix", 1717, [egress_full_mix_step])
 
 
 if __name__ == "__main__":
