@@ -1069,12 +1069,17 @@ Metal-only ECO flow
 ~~~~~~~~~~~~~~~~~~~
 
 A metal-only change starts from the routed top of the release that it changes, which ``make signoff``
-rebuilds from unchanged sources. The change is written in three parts, all under ``eco/``: the RTL
-patch, the reference model's patch and the netlist patch ``spares.txt``, which lists each spare or
-design pin with the net that it joins and that net's driver.
+rebuilds from that release's sources. The change is written in three parts, all under ``eco/``: the
+RTL patch, the reference model's patch and the netlist patch ``spares.txt``, which lists each spare or
+design pin with the net that it joins and that net's driver. Once a change is released, its RTL and
+model patches are folded into ``rtl/`` and ``model/`` and kept under ``eco/`` as the means to get back
+to the base.
 
-1. ``make eco-src`` applies the RTL and model patches to a copy of the sources, and ``make eco-synth``
-   synthesizes the patched top, which the ECO's sign-off compares the layout with.
+1. ``make base-src`` copies ``rtl/`` and ``model/`` under ``build/base/src``, takes the RTL and model
+   patches out of the copy in reverse without fuzz, and compares every file with the sha256 record of
+   the base release (``eco/release_1_3.sha256``, written by ``make base-record`` from release 1.3's
+   commit). The base top is synthesized from that copy, and ``make eco-synth`` synthesizes the top from
+   ``rtl/``, which the ECO's sign-off compares the layout with.
 2. ``make eco-rewire`` connects the pins of ``spares.txt`` on the routed database. It fails when a
    net's driver, before or after the patch, is not the one listed, or a pin or net is unknown.
 3. ``make eco-route`` routes only the changed nets on the signal layers, with every other net held as
