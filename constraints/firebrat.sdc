@@ -1,12 +1,15 @@
 # Array constraints, functional mode
 
 # Compute clock
-create_clock -name clk_core -period 909 [get_ports clk_core]
+# Write every bound that follows the compute period from this one figure, so that a new period moves them together.
+set core_period 909
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Fabric clock
-create_clock -name clk_fab -period 1667 [get_ports clk_fab]
+set fabric_period 1667
+create_clock -name clk_fab -period $fabric_period [get_ports clk_fab]
 set_clock_uncertainty -setup 50 [get_clocks clk_fab]
 set_clock_uncertainty -hold 10 [get_clocks clk_fab]
 
@@ -44,15 +47,15 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {reg_ack reg_err reg_rdata[*]
 
 # Scan enable
 # It reaches every flop and clock gate, so only 20% of the compute period is left outside for the tester's driver.
-set_input_delay {*}$core_outside -max 182 [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {round(0.2 * $core_period)}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Scan chains on the compute clock, through the tiles and the top's own compute flops
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
-set_input_delay {*}$core_outside -max 273 $core_scan_in
+set_input_delay {*}$core_outside -max [expr {round(0.3 * $core_period)}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 273 $core_scan_out
+set_output_delay {*}$core_outside -max [expr {round(0.3 * $core_period)}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # Scan chain of the top's own fabric flops
@@ -66,29 +69,29 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[17]}]
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
 # Bound the compute reset pin, which is asynchronous and enters a two-flop synchronizer in each domain.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # Drop its hold check, which means nothing for an asynchronous pin.
 set_false_path -hold -from [get_ports rst_core_n]
 # Bound the fabric reset pin alike, to one fabric period.
-set_max_delay 1667 -ignore_clock_latency -from [get_ports rst_fab_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fab_n]
 # Drop its hold check as well.
 set_false_path -hold -from [get_ports rst_fab_n]
 
 # Crossings from the fabric clock to the compute clock
 # Bound them to one compute period. Request and acknowledge toggles enter three-flop synchronizers, one flop deeper than
 # the two-flop ones of the reset pins, reset flags and their acknowledges. Held buses are sampled only after a synchronized toggle.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # Drop their hold checks, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
 # Scan enable into the fabric flops
 # Bound it to one fabric period from its compute-clock arrival. In functional mode it is a static level, so the crossing
 # bound below, which also counts the compute clock's reference latency into the arrival, would only measure that latency.
-set_max_delay 1667 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_fab]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_fab]
 
 # Crossings from the compute clock to the fabric clock
 # Bound them to one compute period. Request and acknowledge toggles enter three-flop synchronizers, and the reset pins, reset
 # flags, their acknowledges and the tiles' busy bits two-flop ones. Egress descriptors and tile read data are held until a synchronized toggle.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # Drop their hold checks, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

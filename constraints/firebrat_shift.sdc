@@ -1,11 +1,15 @@
 # Array constraints, scan shift
 
 # Compute clock at the shift rate
+# Keep the functional period beside it, because the reset and crossing bounds below are those of functional mode.
+set core_period 909
 create_clock -name clk_core -period 5000 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Fabric clock at the shift rate
+# Keep the functional period here too, for the fabric reset bound.
+set fabric_period 1667
 create_clock -name clk_fab -period 5000 [get_ports clk_fab]
 set_clock_uncertainty -setup 50 [get_clocks clk_fab]
 set_clock_uncertainty -hold 10 [get_clocks clk_fab]
@@ -57,22 +61,22 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[17]}]
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
 # Bound the compute reset pin, which is asynchronous and enters a two-flop synchronizer in each domain.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # Drop its hold check, which means nothing for an asynchronous pin.
 set_false_path -hold -from [get_ports rst_core_n]
 # Bound the fabric reset pin alike, to one fabric period.
-set_max_delay 1667 -ignore_clock_latency -from [get_ports rst_fab_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fab_n]
 # Drop its hold check as well.
 set_false_path -hold -from [get_ports rst_fab_n]
 
 # Crossings from the fabric clock to the compute clock
 # Bound them as in functional mode. The clocks stay asynchronous in shift, and the chains never cross between them.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # Drop their hold checks, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
 # Crossings from the compute clock to the fabric clock
 # Bound them as in functional mode.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # Drop their hold checks, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

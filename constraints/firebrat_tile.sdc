@@ -57,6 +57,9 @@ set_input_delay {*}$core_outside -max 526.1 [get_ports cfg_write]
 set_input_delay {*}$core_outside -min 61.0 [get_ports cfg_write]
 set_output_delay {*}$core_outside -max 635.6 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$core_outside -min 38.1 [get_ports {cfg_rdata[*]}]
+# The register block's busy synchronizer takes sts_busy on clk_fab under the array's clk_core to clk_fab crossing bound
+# of one compute period. This budget is the top's share of that bound, not of the period, so it holds only while the
+# bound equals the period of clk_core above.
 set_output_delay {*}$core_outside -max 283.9 [get_ports sts_busy]
 set_output_delay {*}$core_outside -min 41.4 [get_ports sts_busy]
 
