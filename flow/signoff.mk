@@ -48,6 +48,10 @@ own-checks: signoff-layouts
 	@python3 scripts/check_floorplan.py --level tile --def $(TILE_DIR)/7_place.def --settings flow/$(TILE).tcl \
 	  > $(OWN_OUT)/floorplan.log 2>&1 || echo floorplan >> $(OWN_OUT)/failed
 	@tail -1 $(OWN_OUT)/floorplan.log
+	@echo "own checks: crossing bounds of the array's constraints"
+	@tclsh scripts/check_crossing_bounds.tcl --func constraints/$(TOP).sdc --shift constraints/$(TOP)_shift.sdc \
+	  > $(OWN_OUT)/crossing_bounds.log 2>&1 || echo crossing_bounds >> $(OWN_OUT)/failed
+	@tail -1 $(OWN_OUT)/crossing_bounds.log
 	@echo "own checks: the ECO top"
 	@$(MAKE) --no-print-directory eco-own-checks > $(OWN_OUT)/eco.log 2>&1 || echo eco >> $(OWN_OUT)/failed
 	@grep "^own checks\|passed\|PASS\|FAIL" $(OWN_OUT)/eco.log | tail -30

@@ -5,7 +5,8 @@ CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
 CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-bench-bad ci-eco-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top
+.PHONY: ci ci-signoff ci-bench-bad ci-eco-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top \
+  ci-crossing-bounds
 
 # Bench and design checks of the tile and of the ECO top
 ci-signoff:
@@ -139,6 +140,25 @@ ci-eco-bench-bad:
 	  --bench-list tb/firebrat_tb.f --flow-home $(FLOW_HOME) --out $(ECO_BAD_DIR) --threads $(NUM_THREADS) \
 	  --period-ns 0.909 --cases $(ECO_FULL_CASES) --patches $(ECO_BAD_PATCHES)
 
+# Crossing bounds of the array's constraints, then hand-written bad pairs in tests/cases
+# Each bad pair must fail on exactly one line, its own, so that a check which fails for another reason stops the target.
+define crossing_bad_case
+	@echo "ci: crossing bounds of tests/cases/crossing_bounds_$(1), which must fail"
+	@if tclsh scripts/check_crossing_bounds.tcl --func tests/cases/crossing_bounds_$(1)/$(TOP).sdc \
+	    --shift tests/cases/crossing_bounds_$(1)/$(TOP)_shift.sdc > $(CI_OUT)/crossing_$(1).log 2>&1; then \
+	  cat $(CI_OUT)/crossing_$(1).log; echo "ci: the crossing bound check passed a bad input"; exit 1; fi
+	@grep -E '^FAIL  $(2)' $(CI_OUT)/crossing_$(1).log || { cat $(CI_OUT)/crossing_$(1).log; echo "ci: wrong reason"; exit 1; }
+	@[ "$$(grep -c '^FAIL  ' $(CI_OUT)/crossing_$(1).log)" = 1 ] || { cat $(CI_OUT)/crossing_$(1).log; echo "ci: failed for another reason as well"; exit 1; }
+endef
+ci-crossing-bounds:
+	@mkdir -p $(CI_OUT)
+	@echo "ci: crossing bounds of the array's constraints"
+	tclsh scripts/check_crossing_bounds.tcl --func constraints/$(TOP).sdc --shift constraints/$(TOP)_shift.sdc
+	$(call crossing_bad_case,stale,shift line +16: clk_core to clk_fab +909 ps)
+	$(call crossing_bad_case,missing,shift: no set_max_delay bounds clk_fab to clk_core)
+	$(call crossing_bad_case,unread,read .*_shift.sdc line 13: invalid command name "set_clock_groups")
+	@echo "ci: the bad constraints failed as they should"
+
 # Reference model tests
 ci-model:
 	@echo "ci: model tests"
@@ -187,5 +207,5 @@ ci-bad-inputs: ci-eco-splice
 	  || { cat $(CI_OUT)/causes_spare.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: the broken inputs failed as they should"
 
-ci: ci-signoff ci-bench-bad ci-eco-bench-bad ci-bad-inputs ci-unit ci-flow ci-early ci-floorplan ci-model
+ci: ci-signoff ci-bench-bad ci-eco-bench-bad ci-bad-inputs ci-crossing-bounds ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"
