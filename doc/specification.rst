@@ -459,6 +459,11 @@ a held bus qualified by a synchronized toggle, and are applied to one tile, or t
 broadcast, by a one-cycle ``cfg_valid``. Nothing else crosses, apart from the reset pins, the reset flags and the
 tiles' busy bits, which are synchronized bit by bit.
 
+Every crossing between the two clocks, in either direction, and the compute reset pin ``rst_core_n`` are
+bounded to one compute period, with their hold checks dropped. The constraints of both modes write these
+bounds from the functional compute period, and ``make ci-crossing-bounds``, which also runs among the own
+checks of ``make signoff``, fails when any of them is missing or differs from that period.
+
 Resets
 ~~~~~~
 
