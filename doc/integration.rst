@@ -568,7 +568,9 @@ Timing exceptions
 
 The delivered SDC files are written by the timing tool, which drops the comments of the project's
 constraints. The table gives every exception in them with its reason. The tile has none apart from
-the scan enable's case analysis in shift.
+the scan enable's case analysis in shift. The 909 ps bounds are one ``clk_core`` period in both modes,
+and the 1,667 ps bounds one ``clk_fab`` period. The project's constraints write them from the periods,
+so a grade at another compute period gets its bounds at that period.
 
 .. list-table::
    :header-rows: 1
