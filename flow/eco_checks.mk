@@ -42,26 +42,27 @@ $(ECO_POWER_DIR)/activity.log: $(ECO_POWER_DIR)/activity.hash
 	@mv $@.new $@
 	@grep "^Built in\|^Window of\|^Activity from" $@
 
-# Standard-cell power of each run at the typical corner
+# Standard-cell power of each run at each corner
 define eco_power_run_template
-$(ECO_POWER_DIR)/$(1).power.hash: STAMP_TEXT = $(LIBS_TYPICAL) $(CELL_LEFS)
-$(ECO_POWER_DIR)/$(1).power.hash: flow/power_ratio.tcl $(ECO_POWER_DIR)/activity.log $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v \
+$(3)/$(1).power.hash: STAMP_TEXT = $(POWER_LIBS_$(2)) $(CELL_LEFS)
+$(3)/$(1).power.hash: flow/power_ratio.tcl $(ECO_POWER_DIR)/activity.log $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v \
   $(ECO_TOP_DIR)/final.spef $(TILE_DIR)/final.spef $(SDC_$(TOP)) $(SRAM_LEF) $(SRAM_LIB) FORCE
 	$$(stamp)
-$(ECO_POWER_DIR)/$(1).power.rpt: $(ECO_POWER_DIR)/$(1).power.hash
-	@echo "power: run $(1) on the ECO top"
+$(3)/$(1).power.rpt: $(3)/$(1).power.hash
+	@echo "power: run $(1) on the ECO top at $(POWER_HEADER_$(2))"
 	@rm -f $$@
-	@$(POWER_SESSION) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) SRAM=$(SRAM) \
-	  TOP_NETLIST=$(ECO_TOP_DIR)/final.v TILE_NETLIST=$(TILE_DIR)/final.v \
+	@$(call power_session,$(2)) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) \
+	  SRAM=$(SRAM) TOP_NETLIST=$(ECO_TOP_DIR)/final.v TILE_NETLIST=$(TILE_DIR)/final.v \
 	  TOP_SPEF=$(ECO_TOP_DIR)/final.spef TILE_SPEF=$(TILE_DIR)/final.spef RUN=$(1) \
 	  ACTIVITY_INFO=$(ECO_POWER_DIR)/$(1).activity.txt POWER_REPORT=$$@ \
-	  $(LAYOUT_RUN) flow/power_ratio.tcl > $(ECO_POWER_DIR)/$(1).power.log 2>&1 || (tail -30 $(ECO_POWER_DIR)/$(1).power.log; rm -f $$@; exit 1)
+	  $(LAYOUT_RUN) flow/power_ratio.tcl > $(3)/$(1).power.log 2>&1 || (tail -30 $(3)/$(1).power.log; rm -f $$@; exit 1)
 endef
-$(foreach run,$(POWER_RUNS),$(eval $(call eco_power_run_template,$(run))))
+$(foreach corner,$(POWER_CORNERS),$(foreach run,$(POWER_RUNS),\
+  $(eval $(call eco_power_run_template,$(run),$(corner),$(call power_reports,$(ECO_POWER_DIR),$(corner))))))
 
-eco-power-ratio: $(foreach run,$(POWER_RUNS),$(ECO_POWER_DIR)/$(run).power.rpt)
-	python3 scripts/power_ratio.py --full $(ECO_POWER_DIR)/workload.power.rpt --partial $(ECO_POWER_DIR)/partial.power.rpt \
-	  --idle $(ECO_POWER_DIR)/idle.power.rpt
+eco-power-ratio: $(foreach corner,$(POWER_CORNERS),$(foreach run,$(POWER_RUNS),\
+  $(call power_reports,$(ECO_POWER_DIR),$(corner))/$(run).power.rpt))
+	python3 scripts/power_ratio.py $(call power_ratio_sets,$(ECO_POWER_DIR))
 
 # List every cell's power in each run of the ECO top, in the sessions of its reports, without rebuilding anything
 .PHONY: eco-power-cells eco-power-causes

@@ -15,7 +15,20 @@ else
 POWER_SPEF_$(TOP) := $(POWER_DIR)/$(TOP).estimate.spef
 POWER_SPEF_$(TILE) := $(POWER_DIR)/$(TILE).estimate.spef
 endif
-POWER_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CORNER_LIBS="$(LIBS_TYPICAL)"
+
+# Corners of the power reports, with their cell libraries and the corner that their headers name
+# Both corners read the same activity. The typical corner's reports lie in the power folder and the slow
+# corner's, at the targets' corner, in a folder of their own below it.
+POWER_CORNERS := tt ss
+POWER_LIBS_tt := $(LIBS_TYPICAL)
+POWER_LIBS_ss := $(LIBS_SLOW)
+POWER_HEADER_tt := TT
+POWER_HEADER_ss := SS
+power_reports = $(if $(filter tt,$(2)),$(1),$(1)/$(2))
+power_session = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CORNER_LIBS="$(POWER_LIBS_$(1))"
+POWER_SESSION = $(call power_session,tt)
+power_ratio_sets = $(foreach corner,$(POWER_CORNERS),--corner $(POWER_HEADER_$(corner)) \
+  $(foreach run,$(POWER_RUNS),$(call power_reports,$(1),$(corner))/$(run).power.rpt))
 
 # Run the bench once for each copy of the tile, with the routed tile in that copy, the other copies in RTL and
 # the top's own netlist, and dump the activity of both netlists over each run's steady window
@@ -45,27 +58,27 @@ endef
 $(eval $(call power_estimate_template,$(TILE),))
 $(eval $(call power_estimate_template,$(TOP),$(SRAM_LEF) $(TILE_DIR)/$(TILE).lef))
 
-# Report the standard-cell power of each run at the typical corner
+# Report the standard-cell power of each run at each corner
 define power_run_template
-$(POWER_DIR)/$(1).power.hash: STAMP_TEXT = $(LIBS_TYPICAL) $(CELL_LEFS) $(POWER_STAGE)
-$(POWER_DIR)/$(1).power.hash: flow/power_ratio.tcl $(POWER_DIR)/activity.log $(POWER_NETLIST_$(TOP)) $(POWER_NETLIST_$(TILE)) \
+$(3)/$(1).power.hash: STAMP_TEXT = $(POWER_LIBS_$(2)) $(CELL_LEFS) $(POWER_STAGE)
+$(3)/$(1).power.hash: flow/power_ratio.tcl $(POWER_DIR)/activity.log $(POWER_NETLIST_$(TOP)) $(POWER_NETLIST_$(TILE)) \
   $(POWER_SPEF_$(TOP)) $(POWER_SPEF_$(TILE)) $(SDC_$(TOP)) $(SRAM_LEF) $(SRAM_LIB) FORCE
 	$$(stamp)
-$(POWER_DIR)/$(1).power.rpt: $(POWER_DIR)/$(1).power.hash
-	@echo "power: run $(1)"
+$(3)/$(1).power.rpt: $(3)/$(1).power.hash
+	@echo "power: run $(1) at $(POWER_HEADER_$(2))"
 	@rm -f $$@
-	@$(POWER_SESSION) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) SRAM=$(SRAM) \
-	  TOP_NETLIST=$(POWER_NETLIST_$(TOP)) TILE_NETLIST=$(POWER_NETLIST_$(TILE)) \
+	@$(call power_session,$(2)) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) \
+	  SRAM=$(SRAM) TOP_NETLIST=$(POWER_NETLIST_$(TOP)) TILE_NETLIST=$(POWER_NETLIST_$(TILE)) \
 	  TOP_SPEF=$(POWER_SPEF_$(TOP)) TILE_SPEF=$(POWER_SPEF_$(TILE)) RUN=$(1) \
 	  ACTIVITY_INFO=$(POWER_DIR)/$(1).activity.txt POWER_REPORT=$$@ \
-	  $(LAYOUT_RUN) flow/power_ratio.tcl > $(POWER_DIR)/$(1).power.log 2>&1 || (tail -30 $(POWER_DIR)/$(1).power.log; rm -f $$@; exit 1)
+	  $(LAYOUT_RUN) flow/power_ratio.tcl > $(3)/$(1).power.log 2>&1 || (tail -30 $(3)/$(1).power.log; rm -f $$@; exit 1)
 endef
-$(foreach run,$(POWER_RUNS),$(eval $(call power_run_template,$(run))))
+$(foreach corner,$(POWER_CORNERS),$(foreach run,$(POWER_RUNS),\
+  $(eval $(call power_run_template,$(run),$(corner),$(call power_reports,$(POWER_DIR),$(corner))))))
 
-# Compare idle and partial load with full load
-power-ratio: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.rpt)
-	python3 scripts/power_ratio.py --full $(POWER_DIR)/workload.power.rpt --partial $(POWER_DIR)/partial.power.rpt \
-	  --idle $(POWER_DIR)/idle.power.rpt
+# Compare idle and partial load with full load at each corner
+power-ratio: $(foreach corner,$(POWER_CORNERS),$(foreach run,$(POWER_RUNS),$(call power_reports,$(POWER_DIR),$(corner))/$(run).power.rpt))
+	python3 scripts/power_ratio.py $(call power_ratio_sets,$(POWER_DIR))
 
 # List every cell's power in each run of a build whose power ratios are made, without rebuilding anything
 # The sessions read the same netlists, parasitics and dumps as the reports.
@@ -88,3 +101,30 @@ power-causes:
 	python3 scripts/power_causes.py --base $(POWER_BASE)/power --base-tile $(POWER_BASE)/$(TILE)/final.v \
 	  --base-top $(POWER_BASE)/$(TOP)/final.v --new $(POWER_DIR) --new-tile $(POWER_NETLIST_$(TILE)) \
 	  --new-top $(POWER_NETLIST_$(TOP)) --computing u_tile_0 u_tile_1
+
+# Ratio check on broken report sets, each of which must fail with its exit code and for its own reason
+# Arguments: case, report sets, exit code, the line that gives the reason
+POWER_CASES := tests/cases
+comma := ,
+define power_ratio_case
+@echo "ci: power ratios, $(1), which must fail"
+@python3 scripts/power_ratio.py $(2) > $(CI_OUT)/power_ratio_case.log 2>&1; status=$$?; \
+  if [ $$status -ne $(3) ]; then cat $(CI_OUT)/power_ratio_case.log; echo "ci: exit $$status, expected $(3)"; exit 1; fi
+@grep -qxF "$(4)" $(CI_OUT)/power_ratio_case.log || { cat $(CI_OUT)/power_ratio_case.log; echo "ci: wrong reason"; exit 1; }
+endef
+POWER_TT_CASE = --corner TT $(addprefix $(POWER_CASES)/power_idle_high/,full.rpt partial.rpt) $(POWER_CASES)/$(1)
+POWER_SS_CASE = --corner TT $(addprefix $(POWER_CASES)/power_ss_idle_high/tt/,full.rpt partial.rpt idle.rpt) \
+  --corner SS $(addprefix $(POWER_CASES)/power_ss_idle_high/ss/,full.rpt partial.rpt) $(POWER_CASES)/$(1)
+
+.PHONY: ci-power-ratio
+ci-bad-inputs: ci-power-ratio
+ci-power-ratio:
+	@mkdir -p $(CI_OUT)
+	$(call power_ratio_case,idle at 30% of full load,$(call POWER_TT_CASE,power_idle_high/idle.rpt),1,ratio TT idle/full 0.297$(comma) limit 0.15$(comma) MISSED)
+	$(call power_ratio_case,u_tile_5 60% annotated,$(call POWER_TT_CASE,power_unannotated/idle.rpt),2,ERROR TT idle: only 60.0% of the 81707 pins of u_tile_5 have activity$(comma) below 95%)
+	$(call power_ratio_case,u_tile_6 missing,$(call POWER_TT_CASE,power_tile_missing/idle.rpt),2,ERROR $(POWER_CASES)/power_tile_missing/idle.rpt: 7 tile instances found$(comma) expected 8)
+	$(call power_ratio_case,idle at 15.6% of full load at SS alone,$(call POWER_SS_CASE,power_ss_idle_high/ss/idle.rpt),1,POWER RATIO FAIL at SS)
+	@grep -qxF "ratio SS idle/full 0.156, limit 0.15, MISSED" $(CI_OUT)/power_ratio_case.log || { cat $(CI_OUT)/power_ratio_case.log; echo "ci: wrong reason"; exit 1; }
+	$(call power_ratio_case,a TT report among the SS ones,$(call POWER_SS_CASE,power_ss_idle_high/tt/idle.rpt),2,ERROR $(POWER_CASES)/power_ss_idle_high/tt/idle.rpt: corner 'TT'$(comma) expected SS)
+	$(call power_ratio_case,an SS report of another window,$(call POWER_SS_CASE,power_ss_other_activity/idle.rpt),2,ERROR SS idle: 'window_ns' is '700.0 5700.9' against '623.0 5623.9' in the TT report of the same load)
+	@echo "ci: the broken power reports failed as they should"

@@ -1,6 +1,7 @@
 # Power of one workload run
 
-# Read technology, cells and macros at the typical corner
+# Read technology, cells at the session's corner, and macros
+# The SRAM has a typical view only, so its power at every corner comes from that view.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef

@@ -8,7 +8,8 @@ import sys
 # Targets, standard-cell power against full load
 LIMITS = {"idle": 0.15, "partial": 0.45}
 MINIMUM_ANNOTATED = 0.95
-TYPICAL_CORNER = "TT"
+LOADS = ("full", "partial", "idle")
+SHARED_HEADER = ("run", "activity_source", "window_ns", "window_cycles", "scope", "netlists", "parasitics")
 NUMBER = r"[-+]?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 GROUP_LINE = re.compile(rf"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+{NUMBER}%$")
 INSTANCE_LINE = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(\S+)$")
@@ -28,7 +29,7 @@ def close(value, reference):
     return abs(value - reference) <= max(0.005 * abs(reference), 1e-9)
 
 
-def parse_report(path, expected_srams, expected_tiles):
+def parse_report(path, expected_corner, expected_srams, expected_tiles):
     try:
         with open(path) as handle:
             lines = [line.rstrip("\n") for line in handle]
@@ -53,8 +54,8 @@ def parse_report(path, expected_srams, expected_tiles):
                 "tile_instances"):
         if key not in header:
             raise ReportError(f"{path}: no '{key}' line in the header")
-    if header["corner"] != TYPICAL_CORNER:
-        raise ReportError(f"{path}: corner '{header['corner']}', expected the typical corner {TYPICAL_CORNER}")
+    if header["corner"] != expected_corner:
+        raise ReportError(f"{path}: corner '{header['corner']}', expected {expected_corner}")
     try:
         srams = int(header["sram_instances"])
     except ValueError:
@@ -157,6 +158,8 @@ def parse_report(path, expected_srams, expected_tiles):
     if cell_power <= 0.0:
         raise ReportError(f"{path}: standard-cell power {cell_power:.4e} W is not positive")
     return {
+        "header": header,
+        "dumps": dumps,
         "run": header["run"],
         "source": header["activity_source"],
         "window_cycles": header["window_cycles"],
@@ -164,6 +167,7 @@ def parse_report(path, expected_srams, expected_tiles):
         "levels": levels,
         "unannotated_drivers": parasitics["unannotated"],
         "cell_power": cell_power,
+        "leakage": sum(leakage[group] for group in ("Clock", "Sequential", "Combinational")),
         "clock_power": groups["Clock"],
         "sram_power": sram_power,
         "annotated_share": annotated / total_pins,
@@ -173,69 +177,115 @@ def parse_report(path, expected_srams, expected_tiles):
     }
 
 
+def activity_difference(result, reference):
+    for key in SHARED_HEADER:
+        if result["header"].get(key) != reference["header"].get(key):
+            return f"'{key}' is '{result['header'].get(key)}' against '{reference['header'].get(key)}'"
+    for instance in sorted(set(result["dumps"]) | set(reference["dumps"])):
+        if result["dumps"].get(instance) != reference["dumps"].get(instance):
+            return f"the dump of {instance} is '{result['dumps'].get(instance)}' against '{reference['dumps'].get(instance)}'"
+    return None
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Check the idle and partial-load power ratios")
-    parser.add_argument("--full", required=True, help="power report of the full-load run")
-    parser.add_argument("--partial", required=True, help="power report of the partial-load run")
-    parser.add_argument("--idle", required=True, help="power report of the idle run")
+    parser = argparse.ArgumentParser(description="Check the idle and partial-load power ratios at each corner")
+    parser.add_argument("--corner", nargs=4, action="append", required=True,
+                        metavar=("CORNER", "FULL", "PARTIAL", "IDLE"),
+                        help="corner that the reports' headers name, then the power reports of the full-load, "
+                             "partial-load and idle runs at that corner; give it once for each corner")
     parser.add_argument("--srams", type=int, default=6, help="SRAM instances expected in each report")
     parser.add_argument("--tiles", type=int, default=8, help="tile instances expected in each report")
     arguments = parser.parse_args()
+    corners = [entry[0] for entry in arguments.corner]
+    if len(set(corners)) != len(corners):
+        parser.error(f"a corner is given twice: {' '.join(corners)}")
 
-    # Read the three reports
+    # Read the three reports of each corner
     results = {}
     trusted = True
-    for name in ("full", "partial", "idle"):
-        path = getattr(arguments, name)
-        print(f"Reading the {name} report {path}")
-        try:
-            results[name] = parse_report(path, arguments.srams, arguments.tiles)
-        except ReportError as error:
-            print(f"ERROR {error}")
-            trusted = False
+    for corner, *paths in arguments.corner:
+        results[corner] = {}
+        for load, path in zip(LOADS, paths):
+            print(f"Reading the {corner} {load} report {path}")
+            try:
+                results[corner][load] = parse_report(path, corner, arguments.srams, arguments.tiles)
+            except ReportError as error:
+                print(f"ERROR {error}")
+                trusted = False
     if not trusted:
         print("POWER RATIO FAIL: a report is missing or unparsable")
         return 2
 
-    # Print each run's power, then each level's
-    print(f"{'load':8} {'run':10} {'activity':10} {'cycles':>7} {'corner':>7} {'cells mW':>9} {'clock mW':>9} "
-          f"{'SRAM mW':>8} {'annotated':>10} {'no RC':>6}")
-    for name, result in results.items():
-        print(f"{name:8} {result['run']:10} {result['source']:10} {result['window_cycles']:>7} {result['corner']:>7} "
-              f"{result['cell_power'] * 1e3:9.3f} {result['clock_power'] * 1e3:9.3f} {result['sram_power'] * 1e3:8.3f} "
-              f"{result['annotated_share']:10.1%} {result['unannotated_drivers']:6d}")
-    print(f"{'load':8} {'level':10} {'clock mW':>9} {'seq mW':>9} {'comb mW':>9} {'leak mW':>9} {'total mW':>9} "
-          f"{'annotated':>10}")
-    for name, result in results.items():
-        for level, power in result["levels"].items():
-            print(f"{name:8} {level:10} " + " ".join(f"{power[group] * 1e3:9.3f}" for group in LEVEL_GROUPS)
-                  + f" {result['level_shares'][level]:10.1%}")
-    for name, result in results.items():
-        if result["annotated_share"] < MINIMUM_ANNOTATED:
-            print(f"ERROR {name}: only {result['annotated_share']:.1%} of {result['pins']} pins have activity, "
-                  f"below {MINIMUM_ANNOTATED:.0%}")
-            trusted = False
-        for level, share in result["level_shares"].items():
-            if share < MINIMUM_ANNOTATED:
-                annotated, total = result["level_pin_counts"][level]
-                print(f"ERROR {name}: only {share:.1%} of the {total} pins of {level} have activity, "
-                      f"below {MINIMUM_ANNOTATED:.0%}")
+    # Check that every corner reads the first corner's activity, netlists and parasitics
+    first = corners[0]
+    for corner in corners[1:]:
+        for load in LOADS:
+            difference = activity_difference(results[corner][load], results[first][load])
+            if difference:
+                print(f"ERROR {corner} {load}: {difference} in the {first} report of the same load")
                 trusted = False
+    if not trusted:
+        print("POWER RATIO FAIL: the corners do not share one activity")
+        return 2
 
-    # Compare the ratios with their limits
-    failed = False
-    for name, limit in LIMITS.items():
-        ratio = results[name]["cell_power"] / results["full"]["cell_power"]
-        verdict = "met" if ratio <= limit else "MISSED"
-        failed = failed or ratio > limit
-        print(f"ratio {name}/full {ratio:.3f}, limit {limit:.2f}, {verdict}")
+    # Print each run's power, then each level's
+    print(f"{'corner':6} {'load':8} {'run':10} {'activity':10} {'cycles':>7} {'cells mW':>9} {'clock mW':>9} "
+          f"{'leak mW':>8} {'SRAM mW':>8} {'annotated':>10} {'no RC':>6}")
+    for corner, loads in results.items():
+        for name, result in loads.items():
+            print(f"{corner:6} {name:8} {result['run']:10} {result['source']:10} {result['window_cycles']:>7} "
+                  f"{result['cell_power'] * 1e3:9.3f} {result['clock_power'] * 1e3:9.3f} "
+                  f"{result['leakage'] * 1e3:8.3f} {result['sram_power'] * 1e3:8.3f} "
+                  f"{result['annotated_share']:10.1%} {result['unannotated_drivers']:6d}")
+    print(f"{'corner':6} {'load':8} {'level':10} {'clock mW':>9} {'seq mW':>9} {'comb mW':>9} {'leak mW':>9} "
+          f"{'total mW':>9} {'annotated':>10}")
+    for corner, loads in results.items():
+        for name, result in loads.items():
+            for level, power in result["levels"].items():
+                print(f"{corner:6} {name:8} {level:10} " + " ".join(f"{power[group] * 1e3:9.3f}" for group in LEVEL_GROUPS)
+                      + f" {result['level_shares'][level]:10.1%}")
+
+    # Refuse activity that leaves pins without a dump of their own
+    for corner, loads in results.items():
+        for name, result in loads.items():
+            if result["annotated_share"] < MINIMUM_ANNOTATED:
+                print(f"ERROR {corner} {name}: only {result['annotated_share']:.1%} of {result['pins']} pins have "
+                      f"activity, below {MINIMUM_ANNOTATED:.0%}")
+                trusted = False
+            for level, share in result["level_shares"].items():
+                if share < MINIMUM_ANNOTATED:
+                    annotated, total = result["level_pin_counts"][level]
+                    print(f"ERROR {corner} {name}: only {share:.1%} of the {total} pins of {level} have activity, "
+                          f"below {MINIMUM_ANNOTATED:.0%}")
+                    trusted = False
+
+    # Compare the ratios with their limits at each corner
+    verdicts = {}
+    for corner, loads in results.items():
+        verdicts[corner] = "PASS"
+        for name, limit in LIMITS.items():
+            ratio = loads[name]["cell_power"] / loads["full"]["cell_power"]
+            if ratio > limit:
+                verdicts[corner] = "FAIL"
+            print(f"ratio {corner} {name}/full {ratio:.3f}, limit {limit:.2f}, {'met' if ratio <= limit else 'MISSED'}")
     if not trusted:
         print("POWER RATIO FAIL: the activity is not trustworthy")
         return 2
+
+    # Sum up each corner on one line: power, ratios and leakage share of each load
+    print(f"{'corner':6} {'idle mW':>8} {'partial mW':>10} {'full mW':>8} {'idle/full':>9} {'partial/full':>12} "
+          f"{'leak idle':>9} {'leak partial':>12} {'leak full':>9} verdict")
+    for corner, loads in results.items():
+        power = {name: loads[name]["cell_power"] for name in LOADS}
+        leakage = {name: loads[name]["leakage"] / power[name] for name in LOADS}
+        print(f"{corner:6} {power['idle'] * 1e3:8.3f} {power['partial'] * 1e3:10.3f} {power['full'] * 1e3:8.3f} "
+              f"{power['idle'] / power['full']:9.1%} {power['partial'] / power['full']:12.1%} "
+              f"{leakage['idle']:9.1%} {leakage['partial']:12.1%} {leakage['full']:9.1%} {verdicts[corner]}")
+    failed = [corner for corner, verdict in verdicts.items() if verdict != "PASS"]
     if failed:
-        print("POWER RATIO FAIL")
+        print(f"POWER RATIO FAIL at {' '.join(failed)}")
         return 1
-    print("POWER RATIO PASS")
+    print(f"POWER RATIO PASS at {' '.join(corners)}")
     return 0
 
 
