@@ -5,8 +5,9 @@ Firebrat-SST's standard-cell power is measured on the routed netlists of both le
 parasitics extracted from each level's routed layout and with switching activity from the testbench's
 three power runs. You get the power of the top's own cells and of each of the eight tile instances,
 split into clock, sequential, combinational and leakage power, and the idle and partial-load ratios that
-the specification limits to 15% and 45% of full load. Release 1.3 meets both limits and its own power
-targets.
+the specification limits to 15% and 45% of full load. The ratios are judged at the typical corner (TT
+0.70 V 25 C) and at the corner of the specification's targets (SS 0.63 V 100 C). Release 1.3 meets both
+limits and its own power targets.
 
 The figures are those of release 1.3 from run F8, one ``make signoff NUM_THREADS=8`` call on a clean
 clone of commit 8c61688, unless a table names another run. Release 1.2's figures come from run F7, the
@@ -52,6 +53,81 @@ rises by 0.004 mW at full and partial load and by 0.003 mW at idle, all of it in
 about 2 uW in its clock buffers and gates and 2 uW in its registers and logic, among them the 17
 spares in use. The tiles and the SRAMs do not change. The script counts a spare cell in use
 as the logic it has become, and finds 334 of the top's 351 spare logic cells unused.
+
+Both corners
+------------
+
+The specification states its targets at SS 0.63 V 100 C, so each power run is reported at TT and at SS
+from the same netlists, parasitics and dumps, with only the cell libraries changed. The SRAMs have a
+typical view only, so their power is the same at both corners and is an estimate. It is not
+standard-cell power and stays out of the ratios.
+
+.. list-table:: Release 1.4.1 ECO top at both corners, mW (run F11's build of commit 4ca807e, recomputed with ``make eco-power-ratio``)
+   :header-rows: 1
+
+   * - Figure
+     - TT 0.70 V 25 C
+     - SS 0.63 V 100 C
+     - Limit
+   * - Standard cells, full load
+     - 63.137
+     - 50.695
+     -
+   * - Standard cells, partial load
+     - 26.212
+     - 21.686
+     -
+   * - Standard cells, idle
+     - 5.889
+     - 5.660
+     -
+   * - Partial load against full load
+     - 41.5%
+     - 42.8%
+     - at most 45%
+   * - Idle against full load
+     - 9.3%
+     - 11.2%
+     - at most 15%
+   * - Headroom to the partial-load limit
+     - 2.200
+     - 1.127
+     -
+   * - Headroom to the idle limit
+     - 3.581
+     - 1.945
+     -
+   * - Leakage, full load
+     - 0.104 (0.2%)
+     - 0.903 (1.8%)
+     -
+   * - Leakage, partial load
+     - 0.117 (0.4%)
+     - 1.028 (4.7%)
+     -
+   * - Leakage, idle
+     - 0.123 (2.1%)
+     - 1.089 (19.2%)
+     -
+   * - Six SRAMs, full load (estimate, typical view)
+     - 6.796
+     - 6.796
+     -
+
+Both corners meet both limits. The TT figures are those of run F11's own check, unchanged. At SS the
+dynamic power falls to 79% of its TT value, close to the square of 0.63 V over 0.70 V, while leakage
+grows about nine times. Idle power is mostly the clock trees with every gate closed, so leakage takes the
+largest share there and the idle ratio rises the most, from 9.3% to 11.2%. Partial load is the nearer
+limit at SS, with 1.127 mW of headroom against 2.200 mW at TT.
+
+Note that SS leakage sets the margin. If every cell's SS leakage grew by one factor while dynamic power
+stayed, partial load would reach its limit at about 2.8 times the leakage above and idle at about 3.0
+times. That is arithmetic on this table, not a measurement. A netlist with a different threshold mix
+(the SLVT share is 3.2% of cells against a limit of 28%) must be measured again at SS.
+
+The release 1.3 top's power folder, recomputed from the same build with ``make power-ratio
+POWER_STAGE=final``, gives 50.692, 21.683 and 5.657 mW at SS (42.8% and 11.2%) and the same leakage
+to within 0.001 mW.
 
 Release 1.3 against release 1.2
 -------------------------------
@@ -298,8 +374,9 @@ runs puts the routed tile netlist in one tile instance, keeps the other seven in
 top's netlist and that instance over the window. Every run must pass the testbench's own checks with the
 same window as the first.
 
-One power session a load then reads the activity at the typical corner (ASAP7 TT, 0.70 V, 25 C, NLDM
-libraries of every threshold voltage, and the SRAM's typical view). It links the top over the tile's
+Two power sessions a load then read the activity, one at the typical corner (ASAP7 TT, 0.70 V, 25 C)
+and one at the slow corner (ASAP7 SS, 0.63 V, 100 C), each with the NLDM libraries of every threshold
+voltage and the SRAM's typical view. Each links the top over the tile's
 netlist with the hierarchy kept, reads the top's SPEF, reads the tile's SPEF once under each tile
 instance, and reads the eight dumps, each under its own instance. Every tile instance therefore carries
 the activity of its own place in the ring.
@@ -323,8 +400,13 @@ the activity of its own place in the ring.
 Of all drivers, 2,185 have no parasitics. They are the 2,119 outputs of the spare cells, which are left
 open, and 66 unused carry outputs of adders.
 
-The check fails when any level is below 95% annotated, when a tile instance is missing or has no dump of
-its own, when the corner is not the typical one, or when a ratio is over its limit.
+The check reads the three reports of each corner and prints, for each corner, the idle, partial-load
+and full-load power, both ratios, the leakage share of each load and PASS or FAIL. It fails when a ratio
+is over its limit at either corner. It also fails when any level is below 95% annotated, when a tile
+instance is missing or has no dump of its own, when a report's header names another corner than its set,
+or when the two corners' reports of one load differ in window, dumps, netlists or parasitics. The TT
+reports lie in the power folder (``build/power`` or ``build/power_eco``) and the SS reports in its
+``ss`` folder.
 
 Power by level
 --------------
@@ -589,7 +671,8 @@ registers whose clock is stopped.
 
 At idle the clock trees take 4.264 of the array's 5.886 mW. Each tile's clock buffers and gates draw
 0.466 mW with every clock gate closed, and the top's draw 0.538 mW. Leakage is 2.1% of the standard-cell
-power at idle and less at the other loads, so the threshold mix barely moves the ratios.
+power at idle and less at the other loads, so at TT the threshold mix barely moves the ratios. At SS it
+is 19.2% at idle, as the section on both corners shows.
 
 Ratios against the limits
 -------------------------
@@ -982,15 +1065,19 @@ Regenerating the figures
 ------------------------
 
 Run these from the project's root on a routed build. ``make power-ratio`` took about 4 minutes with 8
-threads in run F8 and writes its reports under ``build/power``. ``make signoff`` runs it, and the gating
-and threshold scripts on the whole array, and writes their logs to ``build/own_checks/power.log``,
-``gated.log`` and ``vt.log``.
+threads in run F8, at TT alone, and writes its reports under ``build/power`` and ``build/power/ss``. On
+run F11's build, whose activity was already made, the six sessions of both corners took 1 min 39 s with
+4 threads. ``make signoff`` runs ``make eco-power-ratio`` on the ECO top, and the gating and threshold
+scripts on the whole array, and writes their logs to ``build/own_checks_eco/power.log``, ``gated.log``
+and ``vt.log``.
 
 .. list-table::
    :header-rows: 1
 
    * - Tables
      - Command
+   * - Both corners, release 1.4.1 ECO top
+     - ``make eco-power-ratio NUM_THREADS=4``
    * - Power runs, pins annotated, power by level and instance, ratios, tile 2 by block, SRAM power
        from the typical view
      - ``make power-ratio POWER_STAGE=final NUM_THREADS=8``
