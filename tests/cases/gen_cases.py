@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # Testbench case generator
 
-"""Write the command files that the top testbench runs, one folder per run.
+"""Write the command files that the top testbench runs, one folder per run and clock period pair.
 
-Each run's tests/cases/NAME/commands.hex holds one 128-bit command per line
-(op, flags, a, b, c), read with $readmemh. Expected egress words come from the
-reference model. Run from anywhere: python3 tests/cases/gen_cases.py
+Each run's tests/cases/NAME/CORE_FAB/commands.hex, with the clk_core and clk_fab
+periods in ps (909_1667), holds one 128-bit command per line (op, flags, a, b, c),
+read with $readmemh. Expected egress words come from the reference model. Run from
+anywhere: python3 tests/cases/gen_cases.py
 """
 
 import argparse
@@ -23,8 +24,12 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import firebrat_model as fm  # noqa: E402
 
+# Clock periods in ns, clk_core and clk_fab, for which the cases are written
+PERIODS = ((0.909, 1.667), (0.833, 1.667))
+
 # Command codes, as the testbench decodes them
 OP_HEADER = 0xF0
+OP_PERIODS = 0xF1
 OP_END = 0xFF
 OP_NOTE = 0x01
 OP_WRITE = 0x10
@@ -137,33 +142,36 @@ WINDOW_OPEN = 560
 WINDOW_SLACK = 80
 WINDOW_CYCLES = 150
 
+# Ingress half, and the clk_fab cycles in which a tile register read answers
+HALF_WORDS = 256
+HALF_SAMPLES = 512
+TILE_READ_CYCLES = 12
+
 # Ring rate: block lengths with the frames streamed at each, and the window in the last frame. The lengths
-# are 128 and the shortest even and odd lengths that release 1.0 sustained. The window opens in the last
-# frame, one frame with even blocks and two with odd ones after the stream starts.
+# are 128 and the shortest even and odd lengths that release 1.0 sustained. Where the port outruns the ring,
+# the window opens in the last frame, one frame with even blocks and two with odd ones after the stream
+# starts.
 RING_BLOCKS = ((128, 2), (2, 2), (41, 3))
 RING_OPEN = 100
 RING_CYCLES = 600
 RING_SLOT = 20
 
-# Odd blocks: the lengths that the array must sustain, and the shorter ones that the port's 0.6 words per ns
-# bounds to PORT_BOUND L / (L + 1) samples per cycle. Each stream starts behind a paused reader that holds all
-# four regions full, so a reader slower than the packer holds the packer back from the first returned region
-# on, and the window opens after the 256 held words have left.
-ODD_SUSTAINED = (13, 15, 21, 31)
-ODD_BOUNDED = (11, 9, 7, 5, 3, 1)
-PORT_BOUND = 1.091
+# Odd blocks. The port's 0.6 words per ns bounds a stream of blocks of L samples to the port bound times
+# L / (L + 1) samples per cycle, and a length is sustained, held to one sample per cycle, where that less
+# ODD_TOLERANCE still reaches one. The others are held to their bound less the tolerance. Each stream starts
+# behind a paused reader that holds all four regions full, so a reader slower than the packer holds the
+# packer back from the first returned region on, and the window opens after the 256 held words have left.
+ODD_LENGTHS = (13, 15, 21, 31, 11, 9, 7, 5, 3, 1)
 ODD_TOLERANCE = 0.01
-ODD_SLOT = RING_SLOT + 4 * (len(RING_BLOCKS) + len(ODD_SUSTAINED))
 
 # A reader 1% slower than the ring costs ten samples in 1,000 cycles, several times what the count's rounding
 # and the one region's wait that a window edge can split are worth.
 ODD_CYCLES = 1000
 
-# Below 11 samples the packer fills each returned region at one sample a cycle and then waits for the next,
-# so tile 7's count swings around its mean within each region's 64 fabric cycles. Those windows are
-# lengthened until the swing is at most ODD_SWING of the count.
+# Where the reader is slower than the ring, the packer fills each returned region at one sample a cycle and
+# then waits for the next, so tile 7's count swings around its mean within each region's 64 fabric cycles.
+# Those windows are lengthened until the swing is at most ODD_SWING of the count.
 ODD_SWING = 0.008
-REGION_CORE_CYCLES = 64 * 1.667 / 0.909
 
 # Samples taken before the window: the stalled ring, the drain of the held regions and the window's reads
 ODD_LEAD = 700
@@ -172,12 +180,67 @@ ODD_LEAD = 700
 REGION_WORDS = 64
 REGIONS = 4
 
+# Periods at which the watchdogs, in clk_fab cycles, were set
+WATCHDOG_CORE_NS = 0.909
+WATCHDOG_FAB_NS = 1.667
+
 # EGR_PAUSE timings: cycles from clearing to setting it as the stream starts, and words before each region's
 # last word at which the pause write starts, so that the stop falls on either side of the boundary
 PAUSE_GAPS = (0, 1, 2, 3, 4)
 PAUSE_BEFORE_BOUNDARY = (7, 6, 5, 4, 3, 2, 1)
 PAUSE_MID_REGION = 40
 TILE_PACKAGE = os.path.join(ROOT, "rtl", "tile", "tile_pkg.sv")
+
+
+class Clocks:
+    """Figures of the cases that follow the clk_core and clk_fab periods."""
+
+    def __init__(self, core_ns, fab_ns):
+        self.core_ns = core_ns
+        self.fab_ns = fab_ns
+        self.core_ps = round(core_ns * 1000)
+        self.fab_ps = round(fab_ns * 1000)
+        self.folder = "%d_%d" % (self.core_ps, self.fab_ps)
+
+        # Samples per clk_core cycle that the egress port carries at two to a word, to the thousandth
+        self.port_bound = round(2 * core_ns / fab_ns, 3)
+
+        # clk_core cycles in which the reader streams one region
+        self.region_core_cycles = REGION_WORDS * fab_ns / core_ns
+
+        # Split the odd lengths into sustained and port-bound ones
+        self.odd_sustained = tuple(length for length in ODD_LENGTHS
+                                   if self.odd_bound(length) * (1 - ODD_TOLERANCE) >= 1.0)
+        self.odd_bounded = tuple(length for length in ODD_LENGTHS if length not in self.odd_sustained)
+        self.odd_slot = RING_SLOT + 4 * (len(RING_BLOCKS) + len(self.odd_sustained))
+
+        # A ring window spans an ingress half boundary only where the fabric writes a half in less time than
+        # the feeder drains one. Elsewhere the feeder waits for the next half at every boundary, so the window
+        # closes before tile 7 reaches the end of the half that it opens in, three tile reads early.
+        if HALF_WORDS * fab_ns < HALF_SAMPLES * core_ns:
+            self.ring_cycles = RING_CYCLES
+        else:
+            self.ring_cycles = math.floor(HALF_SAMPLES - RING_OPEN - WINDOW_SLACK
+                                          - 3 * TILE_READ_CYCLES * fab_ns / core_ns)
+
+        # Stretch the watchdogs where clk_core is slower against clk_fab than when they were set
+        self.watchdog_scale = max(1.0, (core_ns / fab_ns) / (WATCHDOG_CORE_NS / WATCHDOG_FAB_NS))
+
+    def odd_bound(self, length):
+        """Samples per clk_core cycle that the port allows with blocks of an odd length."""
+        return self.port_bound * length / (length + 1)
+
+    def ring_frames(self, block_len, frames):
+        """Frames streamed at one block length before and with the ring window, which is in the last.
+
+        Where the port carries fewer samples than the ring at this length, the regions fill up in a long
+        stream and then bound it, so the window is in the stream's first frame, while they still have room.
+        """
+        bound = self.port_bound if block_len % 2 == 0 else self.odd_bound(block_len)
+        return frames if bound > 1.0 else 1
+
+
+CLOCKS = None
 
 
 def tile_address(tile, register):
@@ -213,7 +276,9 @@ class Case:
         self.written_tiles = set()
         self.frame_len = 1024
         identification = self.array.read_register(ID)
+        watchdog = math.ceil(watchdog * CLOCKS.watchdog_scale)
         self.command(OP_HEADER, a=LANES, b=watchdog, c=identification << 32 | seed)
+        self.command(OP_PERIODS, b=CLOCKS.core_ps, c=CLOCKS.fab_ps)
 
     # Encoding
 
@@ -537,12 +602,13 @@ class Case:
     def finish(self, limit=200000):
         self.drain()
         self.command(OP_END, b=limit)
-        path = os.path.join(CASES, self.name)
+        path = os.path.join(CASES, self.name, CLOCKS.folder)
         os.makedirs(path, exist_ok=True)
         with open(os.path.join(path, "commands.hex"), "w") as handle:
             handle.write("// Generated by tests/cases/gen_cases.py from model/firebrat_model.py; do not edit\n")
             handle.write("\n".join(self.lines) + "\n")
-        print("%-12s %6d commands, %5d egress words" % (self.name, len(self.lines), self.expected_total))
+        print("%-18s %s %6d commands, %5d egress words" % (self.name, CLOCKS.folder, len(self.lines),
+                                                           self.expected_total))
 
 
 def kernel(op, coef=0, count=0, shift=0, next_entry=0, emit=False, dual=False, coef2=0):
@@ -583,9 +649,9 @@ def odd_window(case, block_len, slot, figure, minimum):
 
     # Queue frames of whole blocks that last past the window
     frame_len = 2 * block_len * (1024 // (2 * block_len))
-    rate = min(1.0, PORT_BOUND * block_len / (block_len + 1))
+    rate = min(1.0, CLOCKS.odd_bound(block_len))
     filling = REGION_WORDS * 2 * block_len / (block_len + 1)
-    swing = max(0.0, filling * (REGION_CORE_CYCLES - filling) / REGION_CORE_CYCLES)
+    swing = max(0.0, filling * (CLOCKS.region_core_cycles - filling) / CLOCKS.region_core_cycles)
     cycles = max(ODD_CYCLES, math.ceil(swing / (ODD_SWING * rate)))
     frames = -(-(ODD_LEAD + round(cycles * rate)) // frame_len)
     case.frame_registers(frame_len=frame_len, block_len=block_len)
@@ -615,20 +681,21 @@ def forward_case():
     # Stream frames back to back at each block length and keep the lowest rate
     for position, (block_len, frames) in enumerate(RING_BLOCKS):
         case.note("ring rate, %d-sample blocks, window %d" % (block_len, position))
+        frames = CLOCKS.ring_frames(block_len, frames)
         case.frame_registers(block_len=block_len)
         bases = measured_frames(case, frames, frames - 1, [7], T_SENT)
-        case.measure_window(7, T_SENT, bases, RING_SLOT + 4 * position, RING_OPEN, RING_CYCLES)
+        case.measure_window(7, T_SENT, bases, RING_SLOT + 4 * position, RING_OPEN, CLOCKS.ring_cycles)
         case.egress_wait()
-    for position, block_len in enumerate(ODD_SUSTAINED, len(RING_BLOCKS)):
+    for position, block_len in enumerate(CLOCKS.odd_sustained, len(RING_BLOCKS)):
         odd_window(case, block_len, RING_SLOT + 4 * position, FIG_ODD_RATE + block_len, 1.0)
     case.figure_rate(FIG_RING_RATE, RING_SLOT + 2, RING_SLOT, RING_SLOT + 3, RING_SLOT + 1,
-                     pairs=len(RING_BLOCKS) + len(ODD_SUSTAINED), minimum=1.0)
+                     pairs=len(RING_BLOCKS) + len(CLOCKS.odd_sustained), minimum=1.0)
 
-    # Shorter odd blocks, held to the port's bound less the tolerance
-    for block_len in ODD_BOUNDED:
-        bound = min(1.0, PORT_BOUND * block_len / (block_len + 1))
+    # Odd blocks that the port bounds, held to the bound less the tolerance
+    for block_len in CLOCKS.odd_bounded:
+        bound = min(1.0, CLOCKS.odd_bound(block_len))
         minimum = math.floor(bound * (1 - ODD_TOLERANCE) * 1000) / 1000
-        odd_window(case, block_len, ODD_SLOT, FIG_ODD_RATE + block_len, minimum)
+        odd_window(case, block_len, CLOCKS.odd_slot, FIG_ODD_RATE + block_len, minimum)
     case.frame_registers(frame_len=1024)
 
     # Both mode with a kernel that emits only at the end of the block
@@ -1772,19 +1839,12 @@ def package_lanes(path=TILE_PACKAGE):
     return int(found[0])
 
 
-def main():
-    global LANES
-    parser = argparse.ArgumentParser(description="Write the testbench cases")
-    parser.add_argument("--lanes", type=int, help="LANES of the design (default: TILE_LANES of the tile package)")
-    arguments = parser.parse_args()
-    if arguments.lanes is None:
-        LANES = package_lanes()
-        print("LANES %d from %s" % (LANES, os.path.relpath(TILE_PACKAGE, ROOT)))
-    else:
-        LANES = arguments.lanes
-    if LANES not in (2, 4, 6):
-        sys.exit("LANES must be 2, 4 or 6, not %d" % LANES)
-    print("Cases for LANES %d" % LANES)
+def write_cases(core_ns, fab_ns):
+    """Write every run's case for one pair of clock periods."""
+    global CLOCKS
+    CLOCKS = Clocks(core_ns, fab_ns)
+    print("Cases for clk_core %d ps and clk_fab %d ps: port bound %.3f, sustained odd lengths %s, ring window %d cycles"
+          % (CLOCKS.core_ps, CLOCKS.fab_ps, CLOCKS.port_bound, list(CLOCKS.odd_sustained), CLOCKS.ring_cycles))
     forward_case()
     consume_case()
     computing_case("workload", 303, list(range(fm.TILES)), [0, 3, 7], 5, FIG_WORKLOAD_FROM, FIG_WORKLOAD_TO,
@@ -1805,6 +1865,23 @@ def main():
     egress_full_case("egress_full_reset", 1616, [egress_full_core_reset_step, egress_full_fabric_reset_step])
     egress_full_case("egress_full_mix", 1717, [egress_full_mix_step])
 
+
+
+def main():
+    global LANES
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("--lanes", type=int, help="LANES of the design (default: TILE_LANES of the tile package)")
+    arguments = parser.parse_args()
+    if arguments.lanes is None:
+        LANES = package_lanes()
+        print("LANES %d from %s" % (LANES, os.path.relpath(TILE_PACKAGE, ROOT)))
+    else:
+        LANES = arguments.lanes
+    if LANES not in (2, 4, 6):
+        sys.exit("LANES must be 2, 4 or 6, not %d" % LANES)
+    print("Cases for LANES %d" % LANES)
+    for core_ns, fab_ns in PERIODS:
+        write_cases(core_ns, fab_ns)
 
 if __name__ == "__main__":
     main()
