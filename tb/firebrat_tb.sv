@@ -6,6 +6,7 @@ module firebrat_tb;
 
   // Command codes, as written by the case generator
   localparam logic [7:0] OP_HEADER = 8'hF0;
+  localparam logic [7:0] OP_PERIODS = 8'hF1;
   localparam logic [7:0] OP_END = 8'hFF;
   localparam logic [7:0] OP_NOTE = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h10;
@@ -143,7 +144,10 @@ module firebrat_tb;
   logic [31:0] slots [64];
   string test_name;
   real core_period_ns;
-  real fab_period_ns = 1.667;
+  real fab_period_ns;
+  int core_period_ps;
+  int fab_period_ps;
+  bit periods_read = 1'b0;
   int error_count = 0;
   int timing_seed = 1;
   int lanes = 0;
@@ -303,32 +307,44 @@ module firebrat_tb;
     return low + (random_state % (high - low + 1));
   endfunction
 
-  // Generate the clocks
+  // Take the clock periods, clk_core's from +period_ns= and clk_fab's from +fab_period_ns=
   initial begin
-    int period_ps;
-    int high_ps;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 0.909;
     end
-    period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
-    high_ps = period_ps / 2;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period_ns)) begin
+      fab_period_ns = 1.667;
+    end
+    core_period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    fab_period_ps = $rtoi(fab_period_ns * 1000.0 + 0.5);
+    periods_read = 1'b1;
+  end
+
+  // Generate the clocks
+  initial begin
+    int high_ps;
+    wait (periods_read);
+    high_ps = core_period_ps / 2;
     forever begin
       #(high_ps * 1ps) clk_core = 1'b1;
-      #((period_ps - high_ps) * 1ps) clk_core = 1'b0;
+      #((core_period_ps - high_ps) * 1ps) clk_core = 1'b0;
     end
   end
 
   // Start clk_fab at a phase of clk_core that the seed selects
   initial begin
     int phase_ps;
+    int high_ps;
     if (!$value$plusargs("seed=%d", timing_seed)) begin
       timing_seed = 1;
     end
-    phase_ps = 300 + ((timing_seed - 1) * 613) % 1667;
+    wait (periods_read);
+    phase_ps = 300 + ((timing_seed - 1) * 613) % fab_period_ps;
+    high_ps = fab_period_ps / 2;
     #(phase_ps * 1ps);
     forever begin
-      #0.833 clk_fab = 1'b1;
-      #0.834 clk_fab = 1'b0;
+      #(high_ps * 1ps) clk_fab = 1'b1;
+      #((fab_period_ps - high_ps) * 1ps) clk_fab = 1'b0;
     end
   end
 
@@ -1910,6 +1926,7 @@ module firebrat_tb;
         lowest = value;
       end
     end
+    $display("Minimum %s %0.3f", figure_name(command.a), real'(command.b[31:16]) / 1000.0);
     if (lowest <= 0.0 || lowest > 1.001) begin
       fail($sformatf("figure %s is %0.4f, outside (0, 1]", figure_name(command.a), lowest));
     end else if (lowest < real'(command.b[31:16]) / 1000.0) begin
@@ -2044,6 +2061,7 @@ module firebrat_tb;
     logic [31:0] value;
     bit error;
     string file_name;
+    int case_file;
     string note;
     int unsigned waited;
     int unsigned target;
@@ -2055,7 +2073,19 @@ module firebrat_tb;
       $display("BENCH FAIL (no test)");
       $finish;
     end
-    file_name = {"tests/cases/", test_name, "/commands.hex"};
+
+    // Take the case written for the clock periods of the run
+    wait (periods_read);
+    file_name = $sformatf("tests/cases/%s/%0d_%0d/commands.hex", test_name, core_period_ps, fab_period_ps);
+    case_file = $fopen(file_name, "r");
+    if (case_file == 0) begin
+      $display("ERROR: no case %s for clk_core at %0d ps and clk_fab at %0d ps: %s not found", test_name,
+               core_period_ps, fab_period_ps, file_name);
+      $display("BENCH FAIL (no case for the clock periods)");
+      $finish;
+      #1;
+    end
+    $fclose(case_file);
     for (int i = 0; i < COMMAND_DEPTH; i++) begin
       commands[i] = '0;
     end
@@ -2071,13 +2101,30 @@ module firebrat_tb;
     end
     random_state = (command.c[31:0] ^ (32'(timing_seed - 1) * 32'h9E37_79B9)) | 32'h1;
     watchdog_limit = command.b;
-    $display("Run %s: %s, clk_core period %0.3f ns, seed %0d, watchdog %0d clk_fab cycles", test_name, file_name,
-             core_period_ns, timing_seed, watchdog_limit);
+    $display("Run %s: %s, clk_core period %0.3f ns, clk_fab period %0.3f ns, seed %0d, watchdog %0d clk_fab cycles",
+             test_name, file_name, core_period_ns, fab_period_ns, timing_seed, watchdog_limit);
     if (command.c[63:40] !== 24'h464253 || command.c[39:32] != command.a || !(command.a inside {2, 4, 6})) begin
       $display("ERROR: %s has a bad header 0x%032x", file_name, commands[0]);
       $display("BENCH FAIL (bad case file)");
       $finish;
     end
+
+    // Refuse a case written for other clock periods
+    command = command_t'(commands[1]);
+    if (command.op !== OP_PERIODS) begin
+      $display("ERROR: %s names no clock periods in its second command", file_name);
+      $display("BENCH FAIL (case for other clock periods)");
+      $finish;
+      #1;
+    end
+    if (command.b !== 32'(core_period_ps) || command.c !== 64'(fab_period_ps)) begin
+      $display("ERROR: %s was written for clk_core at %0d ps and clk_fab at %0d ps, and the run has %0d ps and %0d ps",
+               file_name, command.b, command.c, core_period_ps, fab_period_ps);
+      $display("BENCH FAIL (case for other clock periods)");
+      $finish;
+      #1;
+    end
+    command = command_t'(commands[0]);
     start_up(command.c[63:32]);
     if (error_count != 0) begin
       fail($sformatf("the case was generated for LANES %0d, and ID does not match", command.a));
@@ -2085,7 +2132,7 @@ module firebrat_tb;
     end
 
     note = "";
-    for (command_index = 1; command_index < COMMAND_DEPTH; command_index++) begin
+    for (command_index = 2; command_index < COMMAND_DEPTH; command_index++) begin
       command = command_t'(commands[command_index]);
       case (command.op)
         OP_NOTE: begin
