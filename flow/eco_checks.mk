@@ -31,7 +31,7 @@ eco-flat-timing: $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO_FLAT_DIR
 
 # Activity of the bench on the ECO top's routed netlist
 $(ECO_POWER_DIR)/activity.hash: STAMP_TEXT = $(POWER_RUNS) $(LIBS_TYPICAL)
-$(ECO_POWER_DIR)/activity.hash: tools/power_activity.sh $(POWER_BENCH) $(foreach run,$(POWER_RUNS),tests/cases/$(run)/commands.hex) \
+$(ECO_POWER_DIR)/activity.hash: tools/power_activity.sh $(POWER_BENCH) $(foreach run,$(POWER_RUNS),tests/cases/$(run)/909_1667/commands.hex) \
   $(ECO_TOP_DIR)/final.v $(TILE_DIR)/final.v FORCE
 	$(stamp)
 $(ECO_POWER_DIR)/activity.log: $(ECO_POWER_DIR)/activity.hash

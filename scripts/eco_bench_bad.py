@@ -63,7 +63,8 @@ def parse_arguments():
                         help="folder, under the root, from which the patched bench reads its cases")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, required=True)
-    parser.add_argument("--period-ns", default="0.909")
+    parser.add_argument("--period-ns", default="0.909", help="clk_core period of the runs")
+    parser.add_argument("--fab-period-ns", default="1.667", help="clk_fab period of the runs")
     parser.add_argument("--run-timeout", type=float, default=600.0)
     parser.add_argument("--cases", nargs="+", required=True)
     parser.add_argument("--patches", nargs="+", required=True)
@@ -112,7 +113,7 @@ def build(variant, jobs):
 def run_case(variant, case, arguments):
     run = Run(variant.name, case, os.path.join(variant.folder, f"{case}.log"))
     command = [os.path.abspath(os.path.join(variant.folder, "obj", "bench")), f"+test={case}",
-               f"+period_ns={arguments.period_ns}"]
+               f"+fab_period_ns={arguments.fab_period_ns}", f"+period_ns={arguments.period_ns}"]
 
     # Run from the root, because the bench opens its cases by a path relative to it
     try:
@@ -194,10 +195,11 @@ def main():
     if os.path.realpath(read_folder) != os.path.realpath(cases_folder):
         report(f"FAIL: the bench reads its cases from {read_folder}, not from {cases_folder}")
         return 1
+    periods = "%d_%d" % (round(float(arguments.period_ns) * 1000), round(float(arguments.fab_period_ns) * 1000))
     missing = [case for case in arguments.cases
-               if not os.path.isfile(os.path.join(cases_folder, case, "commands.hex"))]
+               if not os.path.isfile(os.path.join(cases_folder, case, periods, "commands.hex"))]
     if missing:
-        report(f"FAIL: no case {', '.join(missing)} in {cases_folder}")
+        report(f"FAIL: no case {', '.join(missing)} for the periods {periods} in {cases_folder}")
         return 1
 
     sound = Variant("released", "sound", os.path.join(arguments.sources, "rtl"),

@@ -247,7 +247,7 @@ minutes with eight threads.
 | `make equivalence-tile`, `make equivalence-top` | proves the placed netlist equal to the RTL |
 | `make model`, `make model-bad` | the three protocol models, and the egress model's seeded faults, each of which must fail (needs the `rumur` package, outside CI) |
 | `make doc-pictures` | the documents' pictures from the layout pictures (needs ImageMagick) |
-| `tools/bench.sh` | the twelve bench runs outside sign-off, `--four-state` for the four-state simulator |
+| `tools/bench.sh` | the twelve bench runs outside sign-off, `--period NS` for the `clk_core` period (0.909 by default, 0.833 for the compute grade), `--four-state` for the four-state simulator |
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when the content of its inputs
 changes. The copies of the constraints that the timing views read and the documents' pictures are
