@@ -21,7 +21,7 @@ Top ports
      - in
      - 1
      -
-     - 1.1 GHz
+     - 1.1 GHz, or 1.2 GHz in the compute grade
    * - ``clk_fab``
      - in
      - 1
@@ -461,8 +461,8 @@ answered normally from the first cycle in which the fabric no longer sees the co
 either reset the tiles are in forward mode with a cleared kernel table, and you must program them
 and write ``COMMIT`` before the next frame.
 
-With ``clk_core`` at 1.1 GHz and ``clk_fab`` at 600 MHz, in any phase, the register port first
-accepts a request after a reset of one domain alone at the ``clk_fab`` rising edges in the table
+With ``clk_core`` at 1.1 GHz or 1.2 GHz and ``clk_fab`` at 600 MHz, in any phase, the register port
+first accepts a request after a reset of one domain alone at the ``clk_fab`` rising edges in the table
 below. A request is at an edge when ``reg_req`` is high at that edge and no transfer is in progress.
 After a fabric reset, a request that is high only at refused edges gets no answer. After a core reset,
 a request at a refused edge is answered with ``reg_err``. At the edges between the two columns, the

@@ -33,7 +33,9 @@ Clocks and modes
      - 1,667 ps
      - ingress writer, egress reader, register block, fabric side of the bridge, SRAM fabric pins
 
-The two clocks are asynchronous. Two modes are timed: ``func`` at the clock rates above, and
+The two clocks are asynchronous. The 1.2 GHz compute grade runs ``clk_core`` at 833 ps with
+``clk_fab`` and everything else unchanged, and the statements below that depend on the compute period
+name the period they hold at. Two modes are timed: ``func`` at the clock rates above, and
 ``shift`` (scan shift) with both clocks at 200 MHz. Timing is signed off at SS 0.63 V 100 C with
 5% on-chip variation, and hold also at FF. Setup uncertainty is 27 ps on ``clk_core`` and 50 ps on
 ``clk_fab``, and hold uncertainty is 10 ps.
@@ -67,11 +69,12 @@ two's complement. The SRAMs hold 32-bit samples, two to a 64-bit word, with the 
 
 The fabric writes frames into the ingress SRAMs at up to two samples per fabric cycle
 (1.2 Gsample/s). The ingress feeder reads one word every two compute cycles and sends one sample per
-cycle (1.1 Gsample/s) into tile 0, adding the tags from the frame registers. The ring runs from tile 0
-to tile 7. Tile 7 feeds the egress packer, which writes one word every two compute cycles, or more often when
-blocks of odd length leave half-empty words. The egress reader streams one word per fabric cycle,
-across region boundaries without a gap, which keeps up with the packer except with odd blocks shorter
-than 11 samples (see Egress). The egress port has no ready
+cycle (1.1 Gsample/s at 909 ps, 1.2 Gsample/s at 833 ps) into tile 0, adding the tags from the frame
+registers. The ring runs from tile 0 to tile 7. Tile 7 feeds the egress packer, which writes one word
+every two compute cycles, or more often when blocks of odd length leave half-empty words. The egress
+reader streams one word per fabric cycle, across region boundaries without a gap. At 909 ps it keeps
+up with the packer except with odd blocks shorter than 11 samples, and at 833 ps it is slightly slower
+than the packer with every block length (see Egress). The egress port has no ready
 input. Setting ``EGR_PAUSE`` stops the stream, after which the packer stops returning credits to tile 7
 once its free space is used, so the ring backs up without loss.
 
@@ -365,9 +368,23 @@ SRAM 2 and SRAM 3. The fabric fills one half while the feeder drains the other. 
 ``FRAME_LEN`` samples starts at the first word of the next half and, if it is longer than 512 samples,
 continues in the following half. When the fabric writes the last word that the frame uses in a half,
 the writer hands the half over to the core together with a descriptor (word count, part of the frame,
-frame registers). The fabric fills a half in 427 ns and the feeder drains one in 465 ns, and
-``EGR_PAUSE`` can hold the feeder for long. A write to a half that the fabric does not own is
-therefore dropped, counted in ``DROPS`` and flagged on ``reg_irq``.
+frame registers). The fabric fills a half in 427 ns. At 909 ps the feeder drains one in 465 ns, so
+the fabric is the faster side, and ``EGR_PAUSE`` can hold the feeder for long. A write to a half that
+the fabric does not own is therefore dropped, counted in ``DROPS`` and flagged on ``reg_irq``, and the
+fabric must wait for a half to return (``ING_STATUS``, ``ING_HALF0``, ``ING_HALF1``) before it writes
+into it.
+
+At 833 ps the feeder drains a half in 426.5 ns, a little faster than the fabric fills one, so the
+feeder is the side that waits. It starts a half only once the half's request has passed its
+synchronizer, which the writer toggles after the half's last word, and it sends nothing in the
+meantime. Tile 0 sees no valid sample in those cycles, and the gap travels around the ring. No sample
+is lost or sent twice, because the feeder reads only halves that the fabric has handed over and
+returns each one once, after its last sample. In the testbench's consume run at 833 ps, whose
+writer reads ``ING_STATUS`` before each half of its back-to-back frames, the feeder's output waits 14
+``clk_core`` cycles at the boundary inside a frame and 22 to 23 between frames, so the stream averages
+about 0.966 samples per cycle. The drop rule still matters at 833 ps. A half returns a synchronizer round trip after the
+feeder has sent its last sample, so a fabric that writes without waiting for the return loses its
+first writes.
 
 The feeder tags samples by their index k in the frame. The first ``FILL_LEN`` samples are FILL. After
 them, every ``BLOCK_LEN``-th data sample and the frame's last sample are EOB, and the others DATA.
@@ -413,26 +430,63 @@ acknowledge at the edge at which the SRAM reads the last word, so the region's b
 falls one cycle later. A region that arrives while the reader waits is started in the cycle in which
 its request leaves the synchronizer, and its first read issues in the next cycle.
 
-Each handover takes a round trip of about eight ``clk_core`` and six ``clk_fab`` cycles (17 ns): the
+Each handover takes a round trip of about eight ``clk_core`` and six ``clk_fab`` cycles (17 ns at
+909 ps, 16.7 ns at 833 ps): the
 returned region's acknowledge through the core's three-flop synchronizer, the packer's decision, and
 the request through the fabric's three-flop synchronizer. With four regions this round trip lies
 beside the reader's work, not in its path. The packer only waits when all four regions are with the
 fabric, which needs a full region, so the reader then has at least 64 words to stream without a gap
 while the round trip runs. The port therefore carries 0.6 words per ns whenever words wait in regions
 that the fabric owns, and the reader is never what holds the ring back while the ring needs at most
-that. Only from idle, with very short blocks, can the reader wait a few cycles for a region that is
-still being filled.
+that. At 909 ps only a stream from idle with very short blocks can make the reader wait a few cycles
+for a region that is still being filled. At 833 ps very short blocks can also make it wait under a
+backlog, as described below.
 
-The ring delivers 1.1 samples per ns. A block of L samples needs L / 2 words when L is even and
-(L + 1) / 2 when L is odd, because its last word then holds one sample. Even blocks need 0.55 words
-per ns. Odd blocks need 1.1 (L + 1) / (2 L) words per ns, which is at most 0.6 for L of 11 and more:
-13 samples need 0.592 (1.3% below the port's rate) and 11 need exactly 0.6. The array therefore
-sustains one sample per ``clk_core`` cycle with every even block length and every odd length of 13
-and more, and with 11 only as long as the two clocks keep exactly their nominal ratio. Below 11
-samples the port's bandwidth bounds the array to 1.091 L / (L + 1) samples per ``clk_core`` cycle, for
-example 0.982 for 9 samples, 0.818 for 3 and 0.545 for single-sample blocks. What counts is the blocks
-that leave tile 7, averaged over the stream. A frame whose last block is short, or a consume-mode
-kernel that emits fewer results per block, lowers the average of samples per word.
+The port carries two samples per word, so its bound in samples per ``clk_core`` cycle is
+2 T\ :sub:`core` / T\ :sub:`fab`. A block of L samples needs L / 2 words when L is even and
+(L + 1) / 2 when L is odd, because its last word then holds one sample, which lowers the bound with
+odd blocks to 2 T\ :sub:`core` L / (T\ :sub:`fab` (L + 1)). What counts is the blocks that leave tile 7,
+averaged over the stream. A frame whose last block is short, or a consume-mode kernel that emits fewer
+results per block, lowers the average of samples per word.
+
+.. list-table:: Egress port bound
+   :header-rows: 1
+
+   * - Blocks
+     - 909 ps
+     - 833 ps
+   * - Port bound, samples per ``clk_core`` cycle
+     - 1.091
+     - 0.9994
+   * - Even lengths
+     - sustained (0.55 of the port's 0.6 words per ns)
+     - bound to 0.9994
+   * - Odd lengths of 13 and more
+     - sustained (13 samples need 0.592 words per ns)
+     - bound to 0.9994 L / (L + 1), 0.928 for 13 and 0.968 for 31
+   * - Odd length 11
+     - exactly the port's rate, sustained only while the clocks keep their nominal ratio
+     - bound to 0.916
+   * - Odd lengths below 11
+     - bound to 1.091 L / (L + 1), 0.982 for 9, 0.818 for 3, 0.545 for 1
+     - bound to 0.9994 L / (L + 1), 0.899 for 9, 0.750 for 3, 0.500 for 1
+
+At 909 ps the array therefore sustains one sample per ``clk_core`` cycle with every even block length
+and every odd length of 13 and more. At 833 ps the port bounds every stream that lasts long enough to
+fill the four regions, and the packer is then the side that waits. After a full region it writes on
+only once the next region is back, and meanwhile it stops taking samples, so tile 7 runs out of
+credits and the ring backs up, hop by hop, to the feeder, which stops reading. No sample is lost or
+sent twice. The ring's output stalls in bursts of a few cycles, one at each region that the packer
+waits for, and runs at the port's bound on average. With the four regions empty at the start, the
+ring still runs at one sample per cycle until the backlog, which grows by the difference between the
+two rates, has filled them. With blocks of 41 samples that takes about 20,000 cycles.
+
+With very short blocks the handovers cost more than that at 833 ps. Each block end hands the open
+region over as soon as the next region is back, so under a backlog the regions leave less than full
+and the reader waits a few cycles for each one to cross. With the forward case's window for blocks of
+2 samples in the second frame of a stream, where the 909 ps case has it, the 833 ps run counted 299
+samples in 306 cycles (0.977), with 14 cycles of packer stall and 8 ``clk_fab`` cycles of reader idle
+in the window. The testbench holds no window to this figure.
 
 Release 1.0 used the two SRAMs as two halves of 128 words and spent two fabric cycles starting each
 half, so the round trip after a full half was not hidden with odd blocks shorter than 39 samples. The
@@ -485,8 +539,9 @@ change on one edge can resolve a cycle apart.
 
 After a fabric reset of at least five ``clk_fab`` cycles, the flag falls at the third ``clk_fab`` edge
 that sees the pin high, two for the pin's synchronizer and one for the state. The core's acknowledge
-falls four ``clk_core`` flops later, 2.7 to 3.6 ns after the flag, so the first flop of the fabric's
-acknowledge synchronizer takes it at the second or third ``clk_fab`` edge after the flag. The second
+falls four ``clk_core`` flops later, 2.7 to 3.6 ns after the flag at 909 ps, so the first flop of the
+fabric's acknowledge synchronizer takes it at the second or third ``clk_fab`` edge after the flag. At
+833 ps it falls 2.5 to 3.3 ns after the flag, which is still the second edge or later. The second
 flop, the state and the two extra cycles add four edges, at the last of which the internal reset ends,
 and the register block accepts a request from the next edge. A shorter pulse ends when its flag's
 acknowledge has returned, not at the pin. After a core reset the fabric stops seeing the core in
@@ -574,6 +629,56 @@ Writing the egress model settled these rules, which the RTL follows.
   the region at the edge at which the SRAM reads the last word.
 * Block-end marks and last-word indexes have no reset. They must stay stable through the cycles in
   which the reader still streams after the core's reset pin falls.
+
+Testbench
+---------
+
+The top testbench (``tb/firebrat_tb.sv``) runs the commands that the case generator
+(``tests/cases/gen_cases.py``) writes from the reference model, one file for each run and pair of
+clock periods, ``tests/cases/RUN/CORE_FAB/commands.hex`` with the ``clk_core`` and ``clk_fab`` periods
+in ps (``909_1667``, ``833_1667``). The generator holds the list of period pairs and writes every run
+for each of them, and the files are committed with it. The testbench takes its ``clk_core`` period
+from ``+period_ns=``, which the sign-off command puts last on every run, and its ``clk_fab`` period
+from ``+fab_period_ns=`` (1.667 ns when it is not given). It rounds both to ps and opens the case of
+that pair. The case's second command names the periods it was written for. If no case exists for the
+run's periods, or the case names others, the run stops with an ERROR line and BENCH FAIL, so a case
+never runs at periods it was not written for.
+
+The figures that depend on the clocks are derived from the two periods. The port bound B is
+2 T\ :sub:`core` / T\ :sub:`fab` samples per ``clk_core`` cycle, which the cases take to three
+decimals (1.091 at 909 ps, 0.999 at 833 ps). A window of odd blocks of L samples is bound to
+B L / (L + 1). It must reach 1 where that bound less the 1% tolerance still reaches 1, and otherwise
+the bound less 1%, rounded down to the thousandth. The ring's own rate of one sample per cycle per hop
+is measured where neither port bounds it. Each ring window lies inside one ingress half, which the
+feeder reads without a wait, unless the fabric writes a half faster than the feeder drains one (at
+909 ps). Where the port carries fewer samples than the ring at the window's block length (every
+length at 833 ps), the window is in the first frame of the stream, while the egress regions have room.
+Watchdogs count ``clk_fab`` cycles and grow where ``clk_core`` is slower against ``clk_fab`` than at
+909 ps.
+
+.. list-table:: Rate figures and their minimums
+   :header-rows: 1
+
+   * - Figure
+     - Window
+     - 909 ps
+     - 833 ps
+   * - ``ring_rate``
+     - tile 7's output with blocks of 128, 2 and 41 samples, and at 909 ps also the sustained odd
+       lengths from full regions
+     - 1, windows of 600 cycles
+     - 1, windows of 259 cycles
+   * - ``ring_rate_oddL``
+     - tile 7's output with odd blocks of L samples after four full regions are released
+     - 1 for L of 13 to 31, and 0.990, 0.972, 0.945, 0.900, 0.810, 0.540 for L of 11, 9, 7, 5, 3, 1
+     - 0.918, 0.927, 0.944, 0.958 for L of 13, 15, 21, 31, and 0.906, 0.890, 0.865, 0.824, 0.741,
+       0.494 for L of 11, 9, 7, 5, 3, 1
+   * - ``consume_rate``, ``lane_rate``, ``partial_lane_rate``, ``butterfly_rate``
+     - 150 cycles inside the second half of a frame
+     - 1
+     - 1
+
+``hop_latency``, the cycles that a tile adds (see Modes), is the same at either period.
 
 Size
 ----
