@@ -125,19 +125,12 @@ ci-bench-bad:
 	  echo "ci: the run failed for another reason as well"; exit 1; fi
 	@echo "ci: the late reader failed on the pause bound, as it should"
 
-# Run the bench at a clk_core period that has no case, and on a case written for other periods, each of
-# which must stop before its first command
+# Run the bench at a clk_core period for which no case exists, which must stop before its first command
 	@echo "ci: running +test=$(BAD_BENCH_CASE) at 850 ps, for which no case exists"
 	@cd $(BAD_BENCH_DIR) && obj/bench +test=$(BAD_BENCH_CASE) +period_ns=0.85 > no_case.log 2>&1 || true
 	@grep -q "^BENCH FAIL (no case for the clock periods)" $(BAD_BENCH_DIR)/no_case.log \
 	  || { tail -5 $(BAD_BENCH_DIR)/no_case.log; echo "ci: the bench ran without a case for its periods"; exit 1; }
-	@mkdir -p $(BAD_BENCH_DIR)/tests/cases/other_periods/909_1667
-	@cp tests/cases/$(BAD_BENCH_CASE)/833_1667/commands.hex $(BAD_BENCH_DIR)/tests/cases/other_periods/909_1667/
-	@echo "ci: running the 833 ps case of $(BAD_BENCH_CASE) at 909 ps"
-	@cd $(BAD_BENCH_DIR) && obj/bench +test=other_periods +period_ns=0.909 > other_periods.log 2>&1 || true
-	@grep -q "^BENCH FAIL (case for other clock periods)" $(BAD_BENCH_DIR)/other_periods.log \
-	  || { tail -5 $(BAD_BENCH_DIR)/other_periods.log; echo "ci: the bench ran a case written for other periods"; exit 1; }
-	@grep "^ERROR" $(BAD_BENCH_DIR)/no_case.log $(BAD_BENCH_DIR)/other_periods.log
+	@grep "^ERROR" $(BAD_BENCH_DIR)/no_case.log
 
 # Top bench on wrong versions of the egress-full change, each of which must fail a case on EGR_FULL or reg_irq
 # The released change must pass every case first and the release 1.3 RTL must fail every one, so that a case

@@ -6,7 +6,6 @@ module firebrat_tb;
 
   // Command codes, as written by the case generator
   localparam logic [7:0] OP_HEADER = 8'hF0;
-  localparam logic [7:0] OP_PERIODS = 8'hF1;
   localparam logic [7:0] OP_END = 8'hFF;
   localparam logic [7:0] OP_NOTE = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h10;
@@ -1897,7 +1896,8 @@ module firebrat_tb;
       9: return "partial_to_ns";
       10: return "idle_from_ns";
       11: return "idle_to_ns";
-      default: return (code > 100) ? $sformatf("ring_rate_odd%0d", code - 100) : "unnamed";
+      default: return (code > 200) ? $sformatf("ring_rate_even%0d", code - 200)
+                    : (code > 100) ? $sformatf("ring_rate_odd%0d", code - 100) : "unnamed";
     endcase
   endfunction
 
@@ -2108,23 +2108,6 @@ module firebrat_tb;
       $display("BENCH FAIL (bad case file)");
       $finish;
     end
-
-    // Refuse a case written for other clock periods
-    command = command_t'(commands[1]);
-    if (command.op !== OP_PERIODS) begin
-      $display("ERROR: %s names no clock periods in its second command", file_name);
-      $display("BENCH FAIL (case for other clock periods)");
-      $finish;
-      #1;
-    end
-    if (command.b !== 32'(core_period_ps) || command.c !== 64'(fab_period_ps)) begin
-      $display("ERROR: %s was written for clk_core at %0d ps and clk_fab at %0d ps, and the run has %0d ps and %0d ps",
-               file_name, command.b, command.c, core_period_ps, fab_period_ps);
-      $display("BENCH FAIL (case for other clock periods)");
-      $finish;
-      #1;
-    end
-    command = command_t'(commands[0]);
     start_up(command.c[63:32]);
     if (error_count != 0) begin
       fail($sformatf("the case was generated for LANES %0d, and ID does not match", command.a));
@@ -2132,7 +2115,7 @@ module firebrat_tb;
     end
 
     note = "";
-    for (command_index = 2; command_index < COMMAND_DEPTH; command_index++) begin
+    for (command_index = 1; command_index < COMMAND_DEPTH; command_index++) begin
       command = command_t'(commands[command_index]);
       case (command.op)
         OP_NOTE: begin

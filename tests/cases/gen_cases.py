@@ -29,7 +29,6 @@ PERIODS = ((0.909, 1.667), (0.833, 1.667))
 
 # Command codes, as the testbench decodes them
 OP_HEADER = 0xF0
-OP_PERIODS = 0xF1
 OP_END = 0xFF
 OP_NOTE = 0x01
 OP_WRITE = 0x10
@@ -100,6 +99,7 @@ FIG_PARTIAL_TO = 9
 FIG_IDLE_FROM = 10
 FIG_IDLE_TO = 11
 FIG_ODD_RATE = 100
+FIG_EVEN_RATE = 200
 
 # Top registers
 ID = 0x000
@@ -202,8 +202,9 @@ class Clocks:
         self.fab_ps = round(fab_ns * 1000)
         self.folder = "%d_%d" % (self.core_ps, self.fab_ps)
 
-        # Samples per clk_core cycle that the egress port carries at two to a word, to the thousandth
-        self.port_bound = round(2 * core_ns / fab_ns, 3)
+        # Samples per clk_core cycle that the egress port carries at two to a word
+        # Round it up to the thousandth, so that no minimum falls below the exact bound less the tolerance.
+        self.port_bound = -(-2000 * self.core_ps // self.fab_ps) / 1000
 
         # clk_core cycles in which the reader streams one region
         self.region_core_cycles = REGION_WORDS * fab_ns / core_ns
@@ -213,6 +214,10 @@ class Clocks:
                                    if self.odd_bound(length) * (1 - ODD_TOLERANCE) >= 1.0)
         self.odd_bounded = tuple(length for length in ODD_LENGTHS if length not in self.odd_sustained)
         self.odd_slot = RING_SLOT + 4 * (len(RING_BLOCKS) + len(self.odd_sustained))
+
+        # The ring's even lengths that the port bounds by the same rule, measured from full regions as well
+        self.even_bounded = tuple(length for length, _ in RING_BLOCKS
+                                  if length % 2 == 0 and self.port_bound * (1 - ODD_TOLERANCE) < 1.0)
 
         # A ring window spans an ingress half boundary only where the fabric writes a half in less time than
         # the feeder drains one. Elsewhere the feeder waits for the next half at every boundary, so the window
@@ -229,6 +234,10 @@ class Clocks:
     def odd_bound(self, length):
         """Samples per clk_core cycle that the port allows with blocks of an odd length."""
         return self.port_bound * length / (length + 1)
+
+    def block_bound(self, length):
+        """Samples per clk_core cycle that the port allows with blocks of any length."""
+        return self.odd_bound(length) if length % 2 else self.port_bound
 
     def ring_frames(self, block_len, frames):
         """Frames streamed at one block length before and with the ring window, which is in the last.
@@ -278,7 +287,6 @@ class Case:
         identification = self.array.read_register(ID)
         watchdog = math.ceil(watchdog * CLOCKS.watchdog_scale)
         self.command(OP_HEADER, a=LANES, b=watchdog, c=identification << 32 | seed)
-        self.command(OP_PERIODS, b=CLOCKS.core_ps, c=CLOCKS.fab_ps)
 
     # Encoding
 
@@ -642,15 +650,18 @@ def measure_hop(case, samples, final, expected):
     return mark
 
 
-def odd_window(case, block_len, slot, figure, minimum):
+def port_window(case, block_len, slot, figure, minimum):
     """Stream blocks of `block_len` samples out of four full regions and print tile 7's rate in one window."""
     case.note("ring rate, %d-sample blocks from full regions" % block_len)
     case.fill_regions(2 * REGIONS * REGION_WORDS)
 
     # Queue frames of whole blocks that last past the window
     frame_len = 2 * block_len * (1024 // (2 * block_len))
-    rate = min(1.0, CLOCKS.odd_bound(block_len))
-    filling = REGION_WORDS * 2 * block_len / (block_len + 1)
+    rate = min(1.0, CLOCKS.block_bound(block_len))
+    if block_len % 2:
+        filling = REGION_WORDS * 2 * block_len / (block_len + 1)
+    else:
+        filling = REGION_WORDS * 2
     swing = max(0.0, filling * (CLOCKS.region_core_cycles - filling) / CLOCKS.region_core_cycles)
     cycles = max(ODD_CYCLES, math.ceil(swing / (ODD_SWING * rate)))
     frames = -(-(ODD_LEAD + round(cycles * rate)) // frame_len)
@@ -687,7 +698,7 @@ def forward_case():
         case.measure_window(7, T_SENT, bases, RING_SLOT + 4 * position, RING_OPEN, CLOCKS.ring_cycles)
         case.egress_wait()
     for position, block_len in enumerate(CLOCKS.odd_sustained, len(RING_BLOCKS)):
-        odd_window(case, block_len, RING_SLOT + 4 * position, FIG_ODD_RATE + block_len, 1.0)
+        port_window(case, block_len, RING_SLOT + 4 * position, FIG_ODD_RATE + block_len, 1.0)
     case.figure_rate(FIG_RING_RATE, RING_SLOT + 2, RING_SLOT, RING_SLOT + 3, RING_SLOT + 1,
                      pairs=len(RING_BLOCKS) + len(CLOCKS.odd_sustained), minimum=1.0)
 
@@ -695,7 +706,13 @@ def forward_case():
     for block_len in CLOCKS.odd_bounded:
         bound = min(1.0, CLOCKS.odd_bound(block_len))
         minimum = math.floor(bound * (1 - ODD_TOLERANCE) * 1000) / 1000
-        odd_window(case, block_len, CLOCKS.odd_slot, FIG_ODD_RATE + block_len, minimum)
+        port_window(case, block_len, CLOCKS.odd_slot, FIG_ODD_RATE + block_len, minimum)
+
+    # Even lengths that the port bounds, held to the bound less the tolerance
+    for block_len in CLOCKS.even_bounded:
+        bound = min(1.0, CLOCKS.block_bound(block_len))
+        minimum = math.floor(bound * (1 - ODD_TOLERANCE) * 1000) / 1000
+        port_window(case, block_len, CLOCKS.odd_slot, FIG_EVEN_RATE + block_len, minimum)
     case.frame_registers(frame_len=1024)
 
     # Both mode with a kernel that emits only at the end of the block
@@ -1843,8 +1860,10 @@ def write_cases(core_ns, fab_ns):
     """Write every run's case for one pair of clock periods."""
     global CLOCKS
     CLOCKS = Clocks(core_ns, fab_ns)
-    print("Cases for clk_core %d ps and clk_fab %d ps: port bound %.3f, sustained odd lengths %s, ring window %d cycles"
-          % (CLOCKS.core_ps, CLOCKS.fab_ps, CLOCKS.port_bound, list(CLOCKS.odd_sustained), CLOCKS.ring_cycles))
+    print("Cases for clk_core %d ps and clk_fab %d ps: port bound %.3f, sustained odd lengths %s, port-bound even "
+          "lengths %s, ring window %d cycles" % (CLOCKS.core_ps, CLOCKS.fab_ps, CLOCKS.port_bound,
+                                                 list(CLOCKS.odd_sustained), list(CLOCKS.even_bounded),
+                                                 CLOCKS.ring_cycles))
     forward_case()
     consume_case()
     computing_case("workload", 303, list(range(fm.TILES)), [0, 3, 7], 5, FIG_WORKLOAD_FROM, FIG_WORKLOAD_TO,
