@@ -486,7 +486,9 @@ region over as soon as the next region is back, so under a backlog the regions l
 and the reader waits a few cycles for each one to cross. With the forward case's window for blocks of
 2 samples in the second frame of a stream, where the 909 ps case has it, the 833 ps run counted 299
 samples in 306 cycles (0.977), with 14 cycles of packer stall and 8 ``clk_fab`` cycles of reader idle
-in the window. The testbench holds no window to this figure.
+in the window. Streamed from four full regions, the same blocks run at the port's bound: the 833 ps
+case's window of 2-sample blocks (``ring_rate_even2``) reads 0.999. The testbench holds the windows
+from full regions to their minimums and holds no window to the figure of 0.977.
 
 Release 1.0 used the two SRAMs as two halves of 128 words and spent two fabric cycles starting each
 half, so the round trip after a full half was not hidden with odd blocks shorter than 39 samples. The
@@ -640,15 +642,18 @@ in ps (``909_1667``, ``833_1667``). The generator holds the list of period pairs
 for each of them, and the files are committed with it. The testbench takes its ``clk_core`` period
 from ``+period_ns=``, which the sign-off command puts last on every run, and its ``clk_fab`` period
 from ``+fab_period_ns=`` (1.667 ns when it is not given). It rounds both to ps and opens the case of
-that pair. The case's second command names the periods it was written for. If no case exists for the
-run's periods, or the case names others, the run stops with an ERROR line and BENCH FAIL, so a case
-never runs at periods it was not written for.
+that pair. If no case exists for the run's periods, the run stops with an ERROR line and BENCH FAIL
+before its first command. The 909 ps cases are byte for byte those of release 1.4.1, which held one
+case for each run.
 
 The figures that depend on the clocks are derived from the two periods. The port bound B is
-2 T\ :sub:`core` / T\ :sub:`fab` samples per ``clk_core`` cycle, which the cases take to three
-decimals (1.091 at 909 ps, 0.999 at 833 ps). A window of odd blocks of L samples is bound to
-B L / (L + 1). It must reach 1 where that bound less the 1% tolerance still reaches 1, and otherwise
-the bound less 1%, rounded down to the thousandth. The ring's own rate of one sample per cycle per hop
+2 T\ :sub:`core` / T\ :sub:`fab` samples per ``clk_core`` cycle, which the cases round up to the
+thousandth (1.091 at 909 ps, where it is 1.0906, and 1.000 at 833 ps, where it is 0.9994), so that no
+minimum lies below the exact bound less the tolerance. A window of odd blocks of L samples is bound to
+B L / (L + 1), and a window of even blocks to B. It must reach 1 where that bound less the 1% tolerance
+still reaches 1, and otherwise the bound less 1%, rounded down to the thousandth. Every odd length is
+measured from four full regions, and so is each even length of the ring windows that the port bounds
+by this rule (none at 909 ps, 128 and 2 at 833 ps). The ring's own rate of one sample per cycle per hop
 is measured where neither port bounds it. Each ring window lies inside one ingress half, which the
 feeder reads without a wait, unless the fabric writes a half faster than the feeder drains one (at
 909 ps). Where the port carries fewer samples than the ring at the window's block length (every
@@ -671,8 +676,12 @@ Watchdogs count ``clk_fab`` cycles and grow where ``clk_core`` is slower against
    * - ``ring_rate_oddL``
      - tile 7's output with odd blocks of L samples after four full regions are released
      - 1 for L of 13 to 31, and 0.990, 0.972, 0.945, 0.900, 0.810, 0.540 for L of 11, 9, 7, 5, 3, 1
-     - 0.918, 0.927, 0.944, 0.958 for L of 13, 15, 21, 31, and 0.906, 0.890, 0.865, 0.824, 0.741,
-       0.494 for L of 11, 9, 7, 5, 3, 1
+     - 0.919, 0.928, 0.945, 0.959 for L of 13, 15, 21, 31, and 0.907, 0.891, 0.866, 0.825, 0.742,
+       0.495 for L of 11, 9, 7, 5, 3, 1
+   * - ``ring_rate_evenL``
+     - tile 7's output with even blocks of L samples after four full regions are released
+     - not measured, since the port does not bound them
+     - 0.990 for L of 128 and 2
    * - ``consume_rate``, ``lane_rate``, ``partial_lane_rate``, ``butterfly_rate``
      - 150 cycles inside the second half of a frame
      - 1
