@@ -24,7 +24,8 @@ Rows E1 and E2 are rounds of the release 1.4 metal-only ECO on F8's routed top, 
 overflow is left blank, because only the changed nets are routed again. F9a is a second
 ``make signoff`` of release 1.4 on a clean clone of its final commit, F10 the first run of release
 1.4.1's cases and F11 the release 1.4.1 run (``release_1_4_1.rst``), whose layouts equal F9a's byte for
-byte.
+byte. F12 is a ``make signoff`` of release 1.4.2's folded sources and constraints, and F13 the release
+1.4.2 run (``release_1_4_2.rst``), whose layouts equal F11's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -1008,3 +1009,47 @@ byte.
      - 1,145
      - 6,925
      - ``release_1_4_1.rst``
+   * - F12
+     - tile
+     - GDS, SIGNOFF PASS
+     - +42.6
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 3,318
+     - 18,745
+     - ``release_1_4_2.rst``
+   * - F12
+     - ECO top
+     - ECO GDS, SIGNOFF PASS (commit 5017ee2, 31 min 7 s, the folded sources and the constraints written from the periods)
+     - +78.1
+     - 0
+     - +4.2
+     - 
+     - 0
+     - 1,145
+     - 6,925
+     - ``release_1_4_2.rst``
+   * - F13
+     - tile
+     - GDS, SIGNOFF PASS
+     - +42.6
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 3,318
+     - 18,745
+     - ``release_1_4_2.rst``
+   * - F13
+     - ECO top
+     - ECO GDS, SIGNOFF PASS (commit 45a3323, 29 min 55 s, the bench following the periods and the power ratios at SS)
+     - +78.1
+     - 0
+     - +4.2
+     - 
+     - 0
+     - 1,145
+     - 6,925
+     - ``release_1_4_2.rst``
