@@ -694,3 +694,45 @@ F11) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which re
      - minor
      - Measured again on the release commit.
      - CI on a clean clone of 4ca807e with four threads: 17 minutes 32 seconds
+   * - Q8
+     - At a 1.2 GHz compute grade (833 ps) the fabric port carries 0.9994 samples per compute cycle,
+       but the case generator wrote the 909 ps bound of 1.091 into the cases. Its odd windows of 13 to
+       31 samples demanded 1.0 where the port allows 0.928 to 0.969, so the ``forward`` run failed
+       whatever the design.
+     - serious
+     - Every clock figure of the generator and the bench follows the run's periods: the port bound,
+       which lengths are held to 1 and which to the bound less 1%, a region's length, the ring
+       windows and the watchdogs. The bench reads the case written for its periods and fails when
+       none exists. The 909 ps cases are release 1.4.1's byte for byte.
+     - run record of release 1.4.2 (The bench follows the clock periods): all 18 runs pass at 909 and
+       833 ps. ``make ci-bench-bad`` demands that the bench refuses a period without cases
+   * - Q9
+     - At 833 ps the feeder drains an ingress half (426.5 ns) faster than the fabric fills one
+       (426.8 ns), and the reader drains a region more slowly than the packer fills it. The
+       specification stated the opposite for both without naming the period, and the ring windows
+       of 600 cycles crossed a half boundary, where the feeder then waits.
+     - moderate
+     - The specification (Ingress, Egress) states both orders for each period, what waits and that no
+       sample is lost or repeated. The ring's own rate is measured inside one half and, where the
+       port binds, in the stream's first frame. Port-bound lengths are measured from four full
+       regions.
+     - run record of release 1.4.2 (The bench at 833 ps on the RTL): ``ring_rate`` 306 of 306 in each
+       window at 833 ps, ``ring_rate_even2`` 0.9990 against 0.990
+   * - Q10
+     - The constraints wrote the ``clk_core`` crossing and core reset bounds as 909 in both modes.
+       Left so under an 833 ps clock, a reset flag could land more than a cycle after its toggle, and
+       nothing would notice.
+     - moderate
+     - Both modes write the bounds from the functional compute period. An own check reads the
+       constraints and fails when a ``clk_core`` crossing bound or the ``rst_core_n`` bound differs
+       from that period or is missing.
+     - ``make ci-crossing-bounds`` in CI, with three bad pairs that must fail, and among the own checks
+       of ``make signoff`` (F13). Every resolved constraint is unchanged at 909 ps
+   * - Q11
+     - The power ratios were judged at TT 0.70 V 25 C, where an SLVT inverter leaks about 10 nW,
+       while the targets stand at SS 0.63 V 100 C, where it leaks about 78 nW.
+     - moderate
+     - Each power run is reported at both corners from the same activity, and the ratio check fails
+       if either corner misses.
+     - F13's own check: both ratios met at both corners (run record of release 1.4.2, Power at both
+       corners). ``make ci-bad-inputs`` holds three broken SS inputs

@@ -62,7 +62,7 @@ from the same netlists, parasitics and dumps, with only the cell libraries chang
 typical view only, so their power is the same at both corners and is an estimate. It is not
 standard-cell power and stays out of the ratios.
 
-.. list-table:: Release 1.4.1 ECO top at both corners, mW (run F11's build of commit 4ca807e, recomputed with ``make eco-power-ratio``)
+.. list-table:: Release 1.4.1 ECO top at both corners, mW (run F11's build of commit 4ca807e, recomputed with ``make eco-power-ratio``, and run F13's own check on commit 45a3323, which gives the same figures)
    :header-rows: 1
 
    * - Figure
@@ -114,7 +114,8 @@ standard-cell power and stays out of the ratios.
      - 6.796
      -
 
-Both corners meet both limits. The TT figures are those of run F11's own check, unchanged. At SS the
+Both corners meet both limits. The TT figures are those of run F11's own check, unchanged, and run
+F13 (release 1.4.2, the same layouts) gives the same figures at both corners. At SS the
 dynamic power falls to 79% of its TT value, close to the square of 0.63 V over 0.70 V, while leakage
 grows about nine times. Idle power is mostly the clock trees with every gate closed, so leakage takes the
 largest share there and the idle ratio rises the most, from 9.3% to 11.2%. Partial load is the nearer

@@ -9,12 +9,55 @@ built once and placed eight times, and the top `firebrat`, whose GDS holds the e
 
 ![The routed release 1.4 top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_eco_routed.png)
 
-**Status: signed off, release 1.4.1.** Run F11, `make signoff` on a clean clone of commit 4ca807e,
-builds both release 1.3 levels to GDS, applies release 1.4's metal-only change to the routed top, and
-gives SIGNOFF PASS at `firebrat_tile` and at the changed top (`firebrat-eco`), with the bench cases of
-the egress-full interrupt in its bench, and every check of the project's own passes on the changed top. Two requirements stay open in `signoff/pending`: odd egress
-blocks shorter than 11 samples, which the fabric port cannot carry, and the spare cells' reach by kind
-after the change (see Open items).
+**Status: signed off, release 1.4.2.** Run F13, `make signoff` on a clean clone of commit 45a3323,
+builds both release 1.3 levels to GDS from the release 1.3 sources that it derives, applies release
+1.4's metal-only change to the routed top, and gives SIGNOFF PASS at `firebrat_tile` and at the changed
+top (`firebrat-eco`), and every check of the project's own passes on the changed top. Its layouts are
+release 1.4.1's byte for byte. Two requirements stay open in `signoff/pending`: odd egress blocks
+shorter than 11 samples, which the fabric port cannot carry, and the spare cells' reach by kind after
+the change (see Open items).
+
+## Release 1.4.2
+
+Release 1.4.2 changes no layout. It prepares the block for a 1.2 GHz compute grade (833 ps), whose
+fabric clock, ports and other requirements are unchanged and whose testbench is locked before it is
+laid out.
+
+- The release 1.4 change is folded into `rtl/`, `model/`, `tb/` and `tests/cases`. The routed levels
+  are still release 1.3's, built from a copy that `make base-src` writes: the RTL and model patches
+  under `eco/` taken out of `rtl/` and `model/` in reverse, and every file held to the sha256 record of
+  release 1.3 (`eco/release_1_3.sha256`, written by `make base-record` from commit b5b4576).
+- The testbench and its case generator follow the clock periods of the run. The cases for each pair
+  of periods are in `tests/cases/RUN/CORE_FAB/` (`909_1667` and `833_1667`), and the bench opens those
+  of its `+period_ns=` and `+fab_period_ns=` or fails. The 909 ps cases are release 1.4.1's byte for
+  byte. At 833 ps the port bounds every block length, and every run passes on the RTL.
+- The constraints write the `clk_core` crossing bounds and the core reset bound from the compute
+  period in both modes, and `make ci-crossing-bounds` fails when one of them differs from it.
+- The power ratios are judged at SS 0.63 V 100 C, the targets' corner, as well as at TT.
+
+The run record of release 1.4.2 (`runs/release_1_4_2.rst`) has the fold's comparisons, the bench's
+clock figures before and after, the figures at 833 ps, the crossing-bound check, the power at both
+corners and run F13.
+
+### Release 1.4.2 targets
+
+Figures from run F13 on commit 45a3323, against release 1.4.1's run F11.
+
+| Target | Release 1.4.1 (F11) | Release 1.4.2 (F13) |
+|---|---|---|
+| Sign-off at the tile and at the changed top | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
+| Final DEF, netlist, SPEF and `paths.rpt` of both levels and of the changed top | | byte for byte F11's |
+| `rtl/` and `model/` against release 1.4.1's patched copy | patches in `eco/` | folded, equal file for file; release 1.3 derived and equal to its record (27 files) |
+| Bench cases at 909 ps against release 1.4.1's | | 18 of 18 byte for byte |
+| Bench runs and gate-level runs at 909 ps | 12 and 24 pass | 12 and 24 pass, the same figures |
+| Bench runs and the `EGR_FULL` cases at 833 ps on the RTL | `forward` fails (odd windows, `ring_rate` 0.9293) | 18 of 18 pass, every port-bound window above its minimum |
+| Wrong versions of the change (`make ci-eco-bench-bad`) | each of five fails a case | the same, on the folded sources |
+| `clk_core` crossing bounds and the core reset bound | written as 909 | from the compute period in both modes, held to it by `make ci-crossing-bounds` |
+| Idle and partial load at TT | 9.3%, 41.5% | 9.3%, 41.5% |
+| Idle and partial load at SS 0.63 V 100 C (at most 15% and 45%) | not judged | 11.2%, 42.8% |
+| Coverage of the top, mutants of the top | 99.097%, 97.609%; 29 of 30, 19 of 20 | the same |
+| Flat `clk_core` setup and hold at SS, insertion delay, skew | +35.0 ps, +0.9 ps, 403.7 to 471.5 ps, 67.8 ps | the same |
+| CI with four threads | 17 min 32 s (4ca807e) | 17 min 38 s (45a3323) |
 
 ## Release 1.4.1
 
@@ -23,7 +66,7 @@ Release 1.4.1 adds the bench cases of `IRQ_STATUS` and `IRQ_ENABLE` bit 5 `EGR_F
 release 1.4's, and run F11's layouts are byte for byte those of a build of release 1.4 (run F9a). The
 integration guide is unchanged.
 
-- The cases are in the bench patch, `eco/bench.patch`, written from the interface specification's
+- The cases were in the bench patch, `eco/bench.patch` (folded into the bench in release 1.4.2), written from the interface specification's
   table of when `EGR_FULL` is first seen, its collision list and its reset table. They check the set
   cycle with the fourth region going last in two orders, a clear while the four regions stay owned and
   one after a region returns, `IRQ_ENABLE` bit 5 both ways, the bit over a core reset and a fabric
@@ -81,8 +124,9 @@ the cycle in which each observation first sees the bit. Releases 1.2, 1.1 and 1.
 The base layers, the pins, the outline and the tile are release 1.3's. The change was made in this order:
 
 - The RTL change is a patch, `eco/rtl.patch`, with the reference model's in `eco/model.patch` and the
-  bench's in `eco/bench.patch`. `rtl/` stays release 1.3's, so that release 1.3 builds from this tree as
-  well as from its commit. `make eco-src` applies the patches to a copy, and `make eco-synth` synthesizes
+  bench's in `eco/bench.patch`. In release 1.4 `rtl/` stayed release 1.3's, so that release 1.3 built from
+  the tree as well as from its commit (release 1.4.2 folds the patches into the sources and derives
+  release 1.3 from them). `make eco-src` applied the patches to a copy, and `make eco-synth` synthesizes
   it as the sign-off's `files.synth`.
 - The netlist change, `eco/spares.txt`, rewires 17 of the top's spare cells (12 of cluster 0, 5 of
   cluster 17) and takes their inputs off the tie nets. The flag and enable bit 5 are the two clusters'
@@ -209,19 +253,20 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the `EGR_PAUSE` test on
-a reader that stops a word late (which must fail), the `EGR_FULL` cases on the release 1.3 RTL and on
-five wrong versions of the change (each must fail a case), the project's analysis scripts on broken inputs
-(each of which must fail), the unit benches of the lane, the tile and the top, the tile's flow through
+a reader that stops a word late (which must fail) and the bench at a period without cases (which must
+fail), the `EGR_FULL` cases on the release 1.3 RTL and on five wrong versions of the change (each must
+fail a case), the crossing-bound check on the constraints and on three bad pairs, the project's analysis
+scripts on broken inputs (each of which must fail), the unit benches of the lane, the tile and the top, the tile's flow through
 placement with checks of constraint coverage, supplies and macros, the equivalence check of that
 netlist against the RTL, `signoff run --early` on the placed tile and on the top's netlist, the
-floorplan and scan plan checks, and the reference model's tests. It took 17 minutes 32 seconds on this machine
-with four threads, on commit 4ca807e.
+floorplan and scan plan checks, and the reference model's tests. It took 17 minutes 38 seconds on this machine
+with four threads, on commit 45a3323.
 
-`make signoff` rebuilds both release 1.3 levels to GDS, then the release 1.4 change on the routed top
+`make signoff` rebuilds both release 1.3 levels to GDS from the copy that `make base-src` derives, then the release 1.4 change on the routed top
 (`make eco-synth eco-gds eco-paths eco-picture`), runs the sign-off command with `--record` on the tile
 and on the changed top, and runs every own check, those of the top on the changed top: flat timing in both modes at SS and FF with insertion delay and
-skew, the power ratios, the gated-flop and SLVT shares, scan shift through every chain, the four-state
-reset of the RTL and the synthesized and routed netlists, and the floorplan checks. Run F11 took 30
+skew, the power ratios at TT and SS, the crossing bounds, the gated-flop and SLVT shares, scan shift through every chain, the four-state
+reset of the RTL and the synthesized and routed netlists, and the floorplan checks. Run F13 took 30
 minutes with eight threads.
 
 | Target | What it does |
@@ -240,14 +285,16 @@ minutes with eight threads.
 | `make handoff`, `make handoff-collect`, `make handoff-check` | the hand-off views of the tile and of the ECO top in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
 | `make handoff-check-cases` | the intake check on broken views, each of which must fail it |
 | `make handoff-frame` | the ECO top's LEF and pins against the routed top's, byte for byte (after `make views-top eco-views`) |
-| `make eco-src`, `make eco-synth` | release 1.4's sources, the patches in `eco/` applied to a copy, and their synthesis |
+| `make base-src`, `make base-record` | the release 1.3 sources that the routed levels are built from, the patches in `eco/` taken out of a copy of `rtl/` and `model/` and held to `eco/release_1_3.sha256`, and that record written from release 1.3's commit |
+| `make eco-synth` | synthesis of the changed top from `rtl/` |
+| `make ci-crossing-bounds` | the `clk_core` crossing bounds of both modes against the compute period, and three bad constraint pairs that must fail |
 | `make eco-rewire`, `make eco-route`, `make eco-gds`, `make eco-paths` | the metal-only change on the routed top: the spares rewired by `eco/spares.txt`, the changed nets routed and spliced, the GDS, and the change's own paths and clock arrivals |
 | `make eco-own-checks` | the project's own checks on the changed top |
 | `make eco-power-cells`, `make eco-power-causes` | each cell's power in the ECO top's power runs (after `make eco-power-ratio`), and its change from release 1.3's routed top by cause (after `make power-ratio power-cells POWER_STAGE=final`) |
 | `make equivalence-tile`, `make equivalence-top` | proves the placed netlist equal to the RTL |
 | `make model`, `make model-bad` | the three protocol models, and the egress model's seeded faults, each of which must fail (needs the `rumur` package, outside CI) |
 | `make doc-pictures` | the documents' pictures from the layout pictures (needs ImageMagick) |
-| `tools/bench.sh` | the twelve bench runs outside sign-off, `--period NS` for the `clk_core` period (0.909 by default, 0.833 for the compute grade), `--four-state` for the four-state simulator |
+| `tools/bench.sh` | the twelve bench runs outside sign-off, or the runs named, `--period NS` for the `clk_core` period (0.909 by default, 0.833 for the compute grade), `--four-state` for the four-state simulator |
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when the content of its inputs
 changes. The copies of the constraints that the timing views read and the documents' pictures are
@@ -256,7 +303,8 @@ the exceptions: they go by file time.
 ## Earlier releases
 
 `make signoff` on this tree builds release 1.4, whose levels are release 1.3's with the top changed in
-metal. The release 1.3 top alone is `make final-top gds-top` here, or `make signoff` at its commit. Releases 1.0, 1.1 and 1.2 build from their own
+metal. The release 1.3 top alone is `make final-top gds-top` here, or `make signoff` at its commit. Its
+sources are the copy that `make base-src` writes, since `rtl/` holds release 1.4's. Releases 1.0, 1.1 and 1.2 build from their own
 commits, each in a work tree of its own, with `make signoff` there.
 
 | Release | Commit | Last built by |
@@ -266,7 +314,8 @@ commits, each in a work tree of its own, with `make signoff` there.
 | 1.2 | 0f28d6d | run F7, on commit e73b486, which differs only in documents and run records |
 | 1.3 | b5b4576 | run F8, on commit 8c61688, which differs in documents, run records, the pictures and the added `make power-cells` and `make power-causes`, which change no layout |
 | 1.4 | 10ddbcb | run F9, on commit 98d859d, which differs only in documents and run records; run F9a on 10ddbcb itself |
-| 1.4.1 | this tree | run F11, on commit 4ca807e, which differs only in documents and run records |
+| 1.4.1 | 2f298b0 | run F11, on commit 4ca807e, which differs only in documents and run records |
+| 1.4.2 | this tree | run F13, on commit 45a3323, which differs only in documents and run records |
 
     git worktree add ../firebrat-1.2 0f28d6d
     cd ../firebrat-1.2 && make signoff
@@ -289,7 +338,9 @@ tag in your clone, make the tags yourself:
     git tag v1.3 b5b4576
     git tag v1.4 10ddbcb
 
-Release 1.4.1 is the commit that holds this README; tag it `v1.4.1` in your clone the same way.
+    git tag v1.4.1 2f298b0
+
+Release 1.4.2 is the commit that holds this README; tag it `v1.4.2` in your clone the same way.
 
 ## Tools
 
@@ -313,6 +364,14 @@ ASAP7 platform of the OpenROAD flow scripts. CI installs what it needs beyond th
 
 Known weaknesses, written down and not pending:
 
+- At 833 ps only the functional bench has run on the RTL, at seed 1 and, for the two reset runs, seeds 1
+  to 8. The gate-level, four-state, coverage, mutant and power runs are at 909 ps only. With 2-sample
+  blocks, while the egress regions fill under a backlog, the port delivered 0.977 samples per cycle at
+  833 ps in a window of 306 cycles, below its bound of 0.9994, because each block end hands a region
+  over before it is full. From four full regions the same blocks reach 0.9990. No window holds the
+  transient (run record of release 1.4.2).
+- The crossing-bound check reads bounds given by `-from` and `-to` on ports and clocks. A bound written
+  on pins or with `-through` alone would not be seen.
 - The top's clock tree came out about 50 ps later at SS than in release 1.2, with its root buffer 62 um
   from the clock port. The cause is traced in `runs/release_1_4.rst` (the bridge's read-data clock gate
   serves registers spread across the die) but not fixed, since a metal-only change cannot move cells.
@@ -351,8 +410,8 @@ Known weaknesses, written down and not pending:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 1.3: `tile/`, `top/` and `common/` wrappers (clock gate, synchronizers, SRAM) |
-| `eco/` | release 1.4's patches of the RTL, model and bench for `patch -p1` on a copy, and its netlist change on the spares |
+| `rtl/` | the RTL of release 1.4: `tile/`, `top/` and `common/` wrappers (clock gate, synchronizers, SRAM) |
+| `eco/` | release 1.4's patches of the RTL and model, which `make base-src` takes out to get release 1.3, the sha256 record of release 1.3's sources, and the netlist change on the spares |
 | `models/` | the simulation model of the SRAM macro |
 | `tb/`, `tests/` | the top-level bench, its generated cases, unit benches and check inputs |
 | `model/` | the bit-exact reference model and the protocol models |
