@@ -197,7 +197,8 @@ figures and what stays open in `runs/release_1_3.rst`. The power guide gives the
 
 Every figure in this table comes from run F8 (commit 8c61688), the build of the release 1.3 levels
 that release 1.4 starts from. The metal-only change moves only the figures in the release 1.4 table above. Sign-off figures are the `signoff` command's, the
-others the project's own scripts. Timing is at SS 0.63 V 100 C with 5% OCV, power at TT. Figures marked
+others the project's own scripts. Timing is at SS 0.63 V 100 C with 5% OCV, power at TT (release 1.4.2
+judges the power ratios at SS as well, in its table above). Figures marked
 (estimate) rest on the SRAM's typical-only timing and power views.
 
 | Target | Limit | Measured | Source |
