@@ -40,8 +40,8 @@ SRAM_MODEL := $(wildcard models/$(SRAM).v)
 # Sources from the design files
 # The release 1.3 top's file names a copy under build, which make base-src writes.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
-RTL_$(TILE) := $(or $(call design_files,$(TILE)),$(wildcard rtl/common/*.sv rtl/tile/*.sv))
-RTL_$(TOP) := $(patsubst build/%,$(BUILD)/%,$(call design_files,$(TOP))) $(SRAM_MODEL)
+RTL_$(TILE) := $(or $(call design_files,$(TILE)_1g2),$(wildcard rtl/common/*.sv rtl/tile/*.sv))
+RTL_$(TOP) := $(call design_files,$(TOP)_1g2) $(SRAM_MODEL)
 BLACKBOXES_$(TILE) :=
 BLACKBOXES_$(TOP) := $(TILE) $(if $(SRAM_MODEL),$(SRAM))
 

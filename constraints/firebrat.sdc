@@ -2,7 +2,7 @@
 
 # Compute clock
 # Write every bound that follows the compute period from this one figure, so that a new period moves them together.
-set core_period 909
+set core_period 833
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]

@@ -2,7 +2,7 @@
 
 # Compute clock at the shift rate
 # Keep the functional period beside it, because the reset and crossing bounds below are those of functional mode.
-set core_period 909
+set core_period 833
 create_clock -name clk_core -period 5000 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]

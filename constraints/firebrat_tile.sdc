@@ -1,7 +1,7 @@
 # Tile constraints, functional mode
 
 # Compute clock
-create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_core -period 833 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -34,14 +34,14 @@ set_input_delay {*}$core_outside -min 17.2 [get_ports {in_data[*]}]
 set_input_delay {*}$core_outside -max 368.2 [get_ports in_valid]
 set_input_delay {*}$core_outside -min 43.7 [get_ports in_valid]
 # The credit may leave up to 60 ps later than in the routed array and no earlier, as the neighbour's budget assumes.
-set_output_delay {*}$core_outside -max 644.0 [get_ports in_credit]
+set_output_delay {*}$core_outside -max 568.0 [get_ports in_credit]
 set_output_delay {*}$core_outside -min -34.1 [get_ports in_credit]
 
 # East link
 # The stream may leave up to 60 ps later than in the routed array and no earlier, as the neighbour's budget assumes.
-set_output_delay {*}$core_outside -max 614.4 [get_ports {out_data[*]}]
+set_output_delay {*}$core_outside -max 538.4 [get_ports {out_data[*]}]
 set_output_delay {*}$core_outside -min -29.5 [get_ports {out_data[*]}]
-set_output_delay {*}$core_outside -max 641.1 [get_ports out_valid]
+set_output_delay {*}$core_outside -max 565.1 [get_ports out_valid]
 set_output_delay {*}$core_outside -min -40.2 [get_ports out_valid]
 set_input_delay {*}$core_outside -max 322.8 [get_ports out_credit]
 set_input_delay {*}$core_outside -min 22.3 [get_ports out_credit]
@@ -67,13 +67,13 @@ set_output_delay {*}$core_outside -min 41.4 [get_ports sts_busy]
 # Both reach every flop and clock gate through the top's buffer trees, so they arrive late in the period.
 set_input_delay {*}$core_outside -max 543.7 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 108.8 [get_ports rst_n]
-set_input_delay {*}$core_outside -max 401.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -max 386.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 46.8 [get_ports scan_en]
 
 # Scan chains
 # Every chain comes straight from the array's scan ports, whose own budgets count from the top's mean arrival. That is
 # earlier than this tile's, so a chain input can change just before the tile's mean.
-set_input_delay {*}$core_outside -max 485.4 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 462.4 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min -3.9 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 592.4 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 569.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 1.0 [get_ports {scan_out[*]}]
