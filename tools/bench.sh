@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 simulator=verilator
 seed=1
-period_ns=0.909
+period_ns=0.833
 fab_period_ns=1.667
 build="${BENCH_BUILD:-build/bench}"
 jobs=8
