@@ -4,6 +4,8 @@ NUM_THREADS ?= 8
 BUILD ?= build
 TILE := firebrat_tile
 TOP := firebrat
+# Speed grade that main builds and signs off, its compute period in the constraints
+GRADE := 1g2
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

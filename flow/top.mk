@@ -91,7 +91,7 @@ $(TOP_DIR)/routed.png: $(TOP_DIR)/routed_picture.hash
 	  $(VIEWER) -no_init -no_splash -exit scripts/picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1
 
 # Whole sign-off of the top, once the tile's own whole run exists
-TOP_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_full
+TOP_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_$(GRADE)
 .PHONY: cts-top groute-top route-top final-top gds-top signoff-top
 cts-top: $(TOP_DIR)/8_cts.odb
 groute-top: $(TOP_DIR)/9_groute.odb
@@ -99,9 +99,9 @@ route-top: $(TOP_DIR)/10_droute.odb
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/routed.png
 gds-top: $(TOP_DIR)/final.gds
 signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png
-	@test -f $(BUILD)/signoff/$(TILE)_full/report.json || { echo "signoff: the tile has no whole sign-off run yet"; exit 1; }
+	@test -f $(BUILD)/signoff/$(TILE)_$(GRADE)/report.json || { echo "signoff: the tile has no whole sign-off run yet"; exit 1; }
 	@if pgrep -f "signoff run" > /dev/null; then echo "signoff: another whole run is going, wait for it"; exit 1; fi
-	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF_OUT) > $(TOP_SIGNOFF_OUT).log 2>&1; tail -40 $(TOP_SIGNOFF_OUT).log
+	signoff run signoff/$(TOP)_$(GRADE).toml --out $(TOP_SIGNOFF_OUT) > $(TOP_SIGNOFF_OUT).log 2>&1; tail -40 $(TOP_SIGNOFF_OUT).log
 
 # Top views for chip integration from the routed top, one session a corner
 TOP_VIEWS_OUT := $(TOP_DIR)/views

@@ -8,12 +8,12 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-signoff ci-bench-bad ci-eco-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top \
   ci-crossing-bounds
 
-# Bench and design checks of the tile and of the ECO top
+# Bench and design checks of both levels of the grade
 ci-signoff:
-	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TILE)"
-	signoff run signoff/$(TILE).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TILE)
-	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)-eco"
-	signoff run signoff/$(TOP)_eco.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)_eco
+	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TILE)_$(GRADE)"
+	signoff run signoff/$(TILE)_$(GRADE).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TILE)_$(GRADE)
+	@echo "ci: signoff $(CI_SIGNOFF_CHECKS) on $(TOP)_$(GRADE)"
+	signoff run signoff/$(TOP)_$(GRADE).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff/$(TOP)_$(GRADE)
 
 # Constraint coverage, supplies and macros of a placed level
 # A constraint that matches nothing shows only as a warning when the SDC is read, so the log is searched.
@@ -39,11 +39,11 @@ ci-flow:
 # Constraints and taps of every level
 ci-early: ci-flow
 	@echo "ci: early sign-off of $(TILE) on $(CI_PLACED_TILE)"
-	signoff run signoff/$(TILE).toml --early $(CI_PLACED_TILE) --out $(CI_OUT)/early/$(TILE)
+	signoff run signoff/$(TILE)_$(GRADE).toml --early $(CI_PLACED_TILE) --out $(CI_OUT)/early/$(TILE)
 	@echo "ci: synthesis of $(TOP), with the tile's views of every corner"
 	$(MAKE) abstract-tile synth-top
 	@echo "ci: early sign-off of $(TOP) on $(CI_SYNTH_TOP)"
-	signoff run signoff/$(TOP).toml --early $(CI_SYNTH_TOP) --out $(CI_OUT)/early/$(TOP)
+	signoff run signoff/$(TOP)_$(GRADE).toml --early $(CI_SYNTH_TOP) --out $(CI_OUT)/early/$(TOP)
 
 # Floorplan and scan plan of the placed tile
 # The hand-written bad inputs of both levels must fail, so a check that cannot fail is caught here.
