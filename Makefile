@@ -248,3 +248,4 @@ include flow/eco.mk
 include flow/eco_checks.mk
 include flow/spares.mk
 include flow/reports.mk
+include flow/path_classes.mk
