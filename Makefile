@@ -244,8 +244,6 @@ include flow/signoff.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/base_source.mk
-include flow/eco.mk
-include flow/eco_checks.mk
 include flow/spares.mk
 include flow/reports.mk
 include flow/path_classes.mk

@@ -1,4 +1,4 @@
-# Release 1.3 sources, which the routed levels are built from
+# Release 1.3 sources, on which the egress-full cases must fail
 
 BASE_DIR := $(BUILD)/base
 BASE_SRC := $(BASE_DIR)/src
@@ -28,9 +28,6 @@ $(BASE_SRC)/ready: $(BASE_SRC)/source.hash
 	@echo "base: $$(wc -l < $(BASE_SRC)/sums.txt) files equal to $(BASE_RECORD)"
 	@touch $@
 base-src: $(BASE_SRC)/ready
-
-# The release 1.3 top's design file names the copy under build, so make writes it first, in BUILD
-$(filter $(BASE_SRC)/%,$(RTL_$(TOP))): $(BASE_SRC)/ready ;
 
 # Write the record from release 1.3's commit, which the clone's history holds
 base-record:

@@ -8,21 +8,20 @@ PYTHON_EXE ?= python3
 STA ?= sta
 .PHONY: handoff handoff-collect handoff-check handoff-check-cases
 
-# Sources of each level's views: the routed tile, and the top as the ECO on the routed top leaves it
-# The ECO's folders are named in its make files, read after this one.
+# Sources of each level's views: the routed tile and the routed top
 HANDOFF_GDS_$(TILE) := $(TILE_DIR)/final.gds
-HANDOFF_GDS_$(TOP) = $(ECO_TOP_DIR)/final.gds
+HANDOFF_GDS_$(TOP) := $(TOP_DIR)/final.gds
 HANDOFF_VIEWS_$(TILE) := $(VIEWS_DIR)
-HANDOFF_VIEWS_$(TOP) = $(ECO_VIEWS_OUT)
+HANDOFF_VIEWS_$(TOP) := $(TOP_VIEWS_OUT)
 HANDOFF_LAYOUT_$(TILE) := $(TILE_DIR)
-HANDOFF_LAYOUT_$(TOP) = $(ECO_TOP_DIR)
+HANDOFF_LAYOUT_$(TOP) := $(TOP_DIR)
 HANDOFF_GDS_MAKER_$(TILE) := final DEF streamed with the kit's cell layouts by flow/stream_gds.py (make gds-tile)
-HANDOFF_GDS_MAKER_$(TOP) := final DEF of the ECO on the routed top (eco/spares.txt), streamed with the kit's cell layouts and $(TILE).gds merged into its eight instances by flow/stream_gds_top.py (make eco-gds), SRAM cells empty
+HANDOFF_GDS_MAKER_$(TOP) := final DEF streamed with the kit's cell layouts and $(TILE).gds merged into its eight instances by flow/stream_gds_top.py (make gds-top), SRAM cells empty
 HANDOFF_VIEWS_MAKER_$(TILE) := make views-tile
-HANDOFF_VIEWS_MAKER_$(TOP) := make eco-views
+HANDOFF_VIEWS_MAKER_$(TOP) := make views-top
 HANDOFF_FINISH_$(TILE) := flow/finish.tcl
-HANDOFF_FINISH_$(TOP) := flow/finish_top.tcl of the ECO
-HANDOFF_FLOORPLAN_DEF = $(ECO_TOP_DIR)/final.def
+HANDOFF_FINISH_$(TOP) := flow/finish_top.tcl
+HANDOFF_FLOORPLAN_DEF := $(TOP_DIR)/final.def
 
 # Views that the constraints' session reads below each level
 HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
@@ -82,7 +81,7 @@ endef
 # The top is built in a make of its own, which finds the tile's routed views.
 handoff:
 	$(MAKE) --no-print-directory signoff-layouts
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory views-top
 	$(MAKE) --no-print-directory handoff-collect
 
 # Collect the views of the built levels, the tile first, whose SS view the top's constraints session reads
@@ -101,22 +100,3 @@ handoff-check:
 handoff-check-cases:
 	$(PYTHON_EXE) tests/cases/handoff_cases.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR)/cases \
 	  -- $(HANDOFF_CHECK_ARGUMENTS)
-
-# The ECO top's LEF and pin places against the routed top's, which the integrator's floorplan already holds
-# It reads the views of make views-top and make eco-views, and fails where one is missing.
-.PHONY: handoff-frame ci-eco-frame
-handoff-frame:
-	$(PYTHON_EXE) scripts/eco_frame.py --start-lef $(TOP_VIEWS_OUT)/$(TOP).lef --lef $(ECO_VIEWS_OUT)/$(TOP).lef \
-	  --start-def $(TOP_DIR)/final.def --def $(ECO_TOP_DIR)/final.def
-
-# Frame of an ECO top with one pin moved, which must fail
-ECO_FRAME_CASE := tests/cases/eco_frame_moved_pin
-ci-bad-inputs: ci-eco-frame
-ci-eco-frame:
-	@mkdir -p $(CI_OUT)
-	@echo "ci: frame of an ECO top with one pin moved, which must fail"
-	@if $(PYTHON_EXE) scripts/eco_frame.py --start-lef $(ECO_FRAME_CASE)/start.lef --lef $(ECO_FRAME_CASE)/eco.lef \
-	    --start-def $(ECO_FRAME_CASE)/start.def --def $(ECO_FRAME_CASE)/eco.def > $(CI_OUT)/eco_frame.log 2>&1; then \
-	  cat $(CI_OUT)/eco_frame.log; echo "ci: the frame check passed a moved pin"; exit 1; fi
-	@grep -q "^frame: MISS DEF PINS differs" $(CI_OUT)/eco_frame.log || { cat $(CI_OUT)/eco_frame.log; echo "ci: the case failed for the wrong reason"; exit 1; }
-	@echo "ci: the case failed as it should"

@@ -3,7 +3,7 @@
 REPORT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS_DIR)/$(TILE).lef
 REPORT_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz $(LIBS_SLOW) $(SRAM_LIB) $(VIEWS_DIR)/$(TILE)_ss.lib
-.PHONY: cell-breakdown eco-cell-breakdown repeater-plan
+.PHONY: cell-breakdown repeater-plan
 
 # Count each level's cells by kind and cause, with the added cells by net class and the hold buffers by link
 cell-breakdown: $(TILE_DIR)/final.def $(TOP_DIR)/final.def
@@ -14,13 +14,6 @@ cell-breakdown: $(TILE_DIR)/final.def $(TOP_DIR)/final.def
 	python3 scripts/cell_breakdown.py $(TOP_DIR) --lef $(REPORT_LEFS) --stages 1_floorplan final --classes \
 	  > $(TOP_DIR)/cell_breakdown.txt
 	@sed -n '/^cells by kind/,/^$$/p' $(TILE_DIR)/cell_breakdown.txt $(TOP_DIR)/cell_breakdown.txt
-
-# Count the ECO top's cells by kind, the spares in use by their function
-eco-cell-breakdown: $(ECO_TOP_DIR)/final.def
-	@echo "reports: cells of the $(TOP) ECO"
-	python3 scripts/cell_breakdown.py $(ECO_TOP_DIR) --lef $(REPORT_LEFS) --stages final --classes \
-	  > $(ECO_TOP_DIR)/cell_breakdown.txt
-	@sed -n '/^cells by kind/,/^$$/p' $(ECO_TOP_DIR)/cell_breakdown.txt
 
 # Plan the top's repeaters from the placed top and compare the routed one
 repeater-plan: $(TOP_DIR)/7_place.def $(TOP_DIR)/final.def

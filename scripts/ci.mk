@@ -172,7 +172,7 @@ ci-model:
 	python3 -m pytest -q model
 
 # Analysis scripts on broken inputs, each of which must fail for its own reason
-ci-bad-inputs: ci-eco-splice
+ci-bad-inputs:
 	@mkdir -p $(CI_OUT)
 	@echo "ci: release 1.3 sources held to a record that names reg_block.sv's release 1.4 version, which must fail"
 	@if $(MAKE) --no-print-directory base-src BASE_DIR=$(CI_OUT)/base_bad BASE_RECORD=tests/cases/base_record_changed.sha256 \

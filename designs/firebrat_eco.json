@@ -1,95 +1,0 @@
-{
-  "top": "firebrat",
-  "files": [
-    "rtl/common/clock_gate.sv",
-    "rtl/common/sram_2clk_128x64.sv",
-    "rtl/common/sync_bit.sv",
-    "rtl/common/sync_reset.sv",
-    "rtl/tile/tile_pkg.sv",
-    "rtl/tile/tile_config.sv",
-    "rtl/tile/tile_link_in.sv",
-    "rtl/tile/tile_link_out.sv",
-    "rtl/tile/tile_local_store.sv",
-    "rtl/tile/tile_mac_lane.sv",
-    "rtl/tile/tile_readout.sv",
-    "rtl/tile/tile_sequencer.sv",
-    "rtl/tile/firebrat_tile.sv",
-    "rtl/top/cfg_bridge.sv",
-    "rtl/top/egress_packer.sv",
-    "rtl/top/egress_reader.sv",
-    "rtl/top/ingress_feeder.sv",
-    "rtl/top/ingress_writer.sv",
-    "rtl/top/reg_block.sv",
-    "rtl/top/firebrat.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 0.909,
-      "target_ns": 0.909
-    },
-    {
-      "port": "clk_fab",
-      "period_ns": 1.667,
-      "target_ns": 1.667
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_fab_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "firebrat_tb",
-    "files": [
-      "tb/firebrat_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "plusargs": [
-      "+test=forward",
-      "+test=consume",
-      "+test=workload",
-      "+test=partial",
-      "+test=idle",
-      "+test=reset_core",
-      "+test=reset_fab",
-      "+test=both_stalls",
-      "+test=edges",
-      "+test=arith",
-      "+test=ownership",
-      "+test=commit"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/firebrat_model.py",
-  "macros": [
-    "fakeregfile_128x64",
-    "firebrat_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/firebrat.tcl",
-    "sdc": [
-      "constraints/firebrat.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_ring_rate",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

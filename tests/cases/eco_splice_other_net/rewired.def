@@ -1,12 +1,0 @@
-VERSION 5.8 ;
-DESIGN splice_case ;
-UNITS DISTANCE MICRONS 1000 ;
-PINS 1 ;
-    - clock + NET clock + DIRECTION INPUT + USE SIGNAL ;
-END PINS
-NETS 2 ;
-    - held ( u_a Y ) ( u_b A ) + USE SIGNAL
-      + ROUTED M3 ( 1000 1000 ) ( 5000 * ) ;
-    - changed ( u_c Y ) ( u_d A ) ( u_e A ) + USE SIGNAL ;
-END NETS
-END DESIGN
