@@ -1,8 +1,8 @@
 # Clock root trial on the placed top
 
-# The clock stage takes the gate move from the environment too, so the setting is stamped with the stage
-$(TOP_DIR)/8_cts.hash: flow/clock_gate_place.tcl
-$(TOP_DIR)/8_cts.hash: STAMP_TEXT += $(CLOCK_GATES_TO_LOADS)
+# The clock stage takes the gate move and the root move from the environment too, so both are stamped with the stage
+$(TOP_DIR)/8_cts.hash: flow/clock_gate_place.tcl flow/clock_root_place.tcl
+$(TOP_DIR)/8_cts.hash: STAMP_TEXT += $(CLOCK_GATES_TO_LOADS) $(CLOCK_ROOTS_AT_PORTS)
 
 # Build the top's clock tree again with far clock gates moved to their loads, then compare it with the built tree
 # The trial reads the placed top and the built tree as they stand and never makes them, so build/firebrat

@@ -160,6 +160,14 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -apply_ndr $clock_ndr
 
+# Move the roots of the named clocks to their ports, where the settings or the environment name them
+if {[info exists ::env(CLOCK_ROOTS_AT_PORTS)]} {
+  set clock_roots_at_ports $::env(CLOCK_ROOTS_AT_PORTS)
+}
+if {[llength $clock_roots_at_ports] > 0} {
+  source [file join [file dirname [info script]] clock_root_place.tcl]
+}
+
 # Take the non-default rule off the nets into SRAM clock pins, whose double width can't pass the macro's
 # supply stripe 24 nm beside each pin
 set plain_clock_nets 0

@@ -139,6 +139,10 @@ set clock_move_reach 120.0
 # Releases 1.3 and 1.4 keep the move off, because their metal-only change cannot move cells.
 set clock_gates_to_loads 0
 set clock_gate_distance 100.0
+# Clock ports whose root buffer is moved beside the port once the tree is built. None are, because with the
+# clk_core root at its port the four east tiles were clocked about 25 ps earlier against the top's registers at
+# SS, and the flat scan_en hold at SS fell from 25.5 to 3.6 ps in the routed trial on the 833 ps placement.
+set clock_roots_at_ports {}
 
 # Hold repair
 set hold_margin 5
