@@ -2,7 +2,7 @@
 
 POWER_DIR ?= $(BUILD)/power
 POWER_RUNS := workload partial idle
-POWER_CASES := 833_1667
+POWER_PERIODS := 833_1667
 .PHONY: power-ratio
 
 # Levels at the placed stage, with wires estimated from placement, or at the final stage with extracted SPEF
@@ -36,7 +36,7 @@ power_ratio_sets = $(foreach corner,$(POWER_CORNERS),--corner $(POWER_HEADER_$(c
 POWER_BENCH := tb/firebrat_tb.f $(filter-out $$FLOW_HOME/%,$(shell cat tb/firebrat_tb.f)) tests/power/power_tb.sv \
   tests/power/netlist.vlt tests/power/cell_models.py tests/power/routed_tile.py
 $(POWER_DIR)/activity.hash: STAMP_TEXT = $(POWER_RUNS) $(LIBS_TYPICAL)
-$(POWER_DIR)/activity.hash: tools/power_activity.sh $(POWER_BENCH) $(foreach run,$(POWER_RUNS),tests/cases/$(run)/$(POWER_CASES)/commands.hex) \
+$(POWER_DIR)/activity.hash: tools/power_activity.sh $(POWER_BENCH) $(foreach run,$(POWER_RUNS),tests/cases/$(run)/$(POWER_PERIODS)/commands.hex) \
   $(SRAM_MODEL) $(POWER_NETLIST_$(TOP)) $(POWER_NETLIST_$(TILE)) FORCE
 	$(stamp)
 $(POWER_DIR)/activity.log: $(POWER_DIR)/activity.hash
