@@ -103,6 +103,35 @@ power-causes:
 	  --base-top $(POWER_BASE)/$(TOP)/final.v --new $(POWER_DIR) --new-tile $(POWER_NETLIST_$(TILE)) \
 	  --new-top $(POWER_NETLIST_$(TOP)) --computing u_tile_0 u_tile_1
 
+# Leakage of every cell at SS in the idle run, by threshold voltage and unit, against an earlier build if one is named
+# The earlier build is read in place: make vt-plan VT_BASE=BUILD VT_BASE_TOP=TOP_FOLDER VT_BASE_POWER=POWER_FOLDER, where
+# its activity notes name their dumps from the root of its own checkout, the folder above BUILD. Its session reads this
+# checkout's constraints, whose clock periods move its clock power but not its leakage, the only figure taken from it.
+VT_RUN := idle
+VT_DIR := $(POWER_DIR)/ss
+VT_NAME ?= this build
+VT_BASE ?=
+VT_BASE_NAME ?= earlier build
+VT_BASE_TOP ?= $(TOP)
+VT_BASE_POWER ?= power
+vt_leakage = $(call power_session,ss) MACRO_LEFS="$(SRAM_LEF)" MACRO_LIBS="$(SRAM_LIB)" SDC=$(SDC_$(TOP)) TOP=$(TOP) TILE=$(TILE) \
+  SRAM=$(SRAM) TOP_NETLIST=$(1)/final.v TILE_NETLIST=$(2)/final.v TOP_SPEF=$(1)/final.spef TILE_SPEF=$(2)/final.spef \
+  RUN=$(VT_RUN) ACTIVITY_INFO=$(3)/$(VT_RUN).activity.txt ACTIVITY_ROOT=$(4) POWER_REPORT=$(5).rpt LEAKAGE_LIST=$(5).txt \
+  $(LAYOUT_RUN) flow/power_ratio.tcl > $(5).log 2>&1 || { tail -30 $(5).log; exit 1; }
+vt_build = --build "$(1)" $(2)/final.v $(3)/final.v $(4).txt $(4).rpt
+.PHONY: vt-plan
+vt-plan:
+	@test "$(POWER_STAGE)" = final || { echo "power: vt-plan reads the final netlists, so give POWER_STAGE=final"; exit 1; }
+	@grep -qx "netlists $(POWER_NETLIST_$(TOP)) $(POWER_NETLIST_$(TILE))" $(VT_DIR)/$(VT_RUN).power.rpt || \
+	  { echo "power: no SS $(VT_RUN) report of these netlists in $(VT_DIR), so make power-ratio POWER_STAGE=final first"; exit 1; }
+	@echo "power: leakage of each cell in run $(VT_RUN) at SS"
+	@$(call vt_leakage,$(TOP_DIR),$(TILE_DIR),$(POWER_DIR),.,$(VT_DIR)/$(VT_RUN).leakage)
+	$(if $(VT_BASE),@echo "power: leakage of each cell of $(VT_BASE) in run $(VT_RUN) at SS")
+	$(if $(VT_BASE),@$(call vt_leakage,$(VT_BASE)/$(VT_BASE_TOP),$(VT_BASE)/$(TILE),$(VT_BASE)/$(VT_BASE_POWER),$(VT_BASE)/..,$(VT_DIR)/base_$(VT_RUN).leakage))
+	python3 scripts/vt_plan.py --tile $(TILE) --top $(TOP) --liberty $(LIBS_SLOW) \
+	  $(if $(VT_BASE),$(call vt_build,$(VT_BASE_NAME),$(VT_BASE)/$(TILE),$(VT_BASE)/$(VT_BASE_TOP),$(VT_DIR)/base_$(VT_RUN).leakage)) \
+	  $(call vt_build,$(VT_NAME),$(TILE_DIR),$(TOP_DIR),$(VT_DIR)/$(VT_RUN).leakage)
+
 # Ratio check on broken report sets, each of which must fail with its exit code and for its own reason
 # Arguments: case, report sets, exit code, the line that gives the reason
 POWER_CASES := tests/cases
@@ -129,3 +158,20 @@ ci-power-ratio:
 	$(call power_ratio_case,a TT report among the SS ones,$(call POWER_SS_CASE,power_ss_idle_high/tt/idle.rpt),2,ERROR $(POWER_CASES)/power_ss_idle_high/tt/idle.rpt: corner 'TT'$(comma) expected SS)
 	$(call power_ratio_case,an SS report of another window,$(call POWER_SS_CASE,power_ss_other_activity/idle.rpt),2,ERROR SS idle: 'window_ns' is '700.0 5700.9' against '623.0 5623.9' in the TT report of the same load)
 	@echo "ci: the broken power reports failed as they should"
+
+# Threshold plan of a leakage list cut off inside a line, which must fail
+VT_CASE := tests/cases/vt_plan_truncated
+VT_CASE_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+.PHONY: ci-vt-plan
+ci-bad-inputs: ci-vt-plan
+ci-vt-plan:
+	@mkdir -p $(CI_OUT)
+	@echo "ci: threshold plan of a leakage list cut off inside a line, which must fail"
+	@python3 scripts/vt_plan.py --tile $(TILE) --top $(TOP) --liberty $(VT_CASE_LIBS) \
+	  --build truncated $(VT_CASE)/tile.v $(VT_CASE)/top.v $(VT_CASE)/idle.leakage.txt $(VT_CASE)/idle.leakage.rpt \
+	  > $(CI_OUT)/vt_plan.log 2>&1; status=$$?; \
+	  if [ $$status -ne 2 ]; then cat $(CI_OUT)/vt_plan.log; echo "ci: exit $$status, expected 2"; exit 1; fi
+	@grep -q "^vt: ERROR $(VT_CASE)/idle.leakage.txt line 7 is not level, group, cell, name and leakage" $(CI_OUT)/vt_plan.log \
+	  || { cat $(CI_OUT)/vt_plan.log; echo "ci: wrong reason"; exit 1; }
+	@echo "ci: the case failed as it should"

@@ -59,6 +59,10 @@ if {[llength $dumps] == 0} {
   exit 1
 }
 foreach {line copy dump} $dumps {
+  # Dumps named from another checkout's root are found below ACTIVITY_ROOT
+  if {[info exists ::env(ACTIVITY_ROOT)] && [file pathtype $dump] eq "relative"} {
+    set dump [file join $::env(ACTIVITY_ROOT) $dump]
+  }
   puts "power: activity of $copy in run $::env(RUN) from $dump"
   read_vcd -scope $scope $dump
 }
@@ -92,6 +96,11 @@ if {[info exists ::env(CELL_LIST)]} {
   set cell_list [open $::env(CELL_LIST) w]
   puts $cell_list "cells of run $::env(RUN): level, group, library cell, name, total power (W)"
 }
+set corner_name [join [lsort -unique [regexp -all -inline {(?:TT|SS|FF)(?=_nldm)} $::env(CORNER_LIBS)]]]
+if {[info exists ::env(LEAKAGE_LIST)]} {
+  set leakage_list [open $::env(LEAKAGE_LIST) w]
+  puts $leakage_list "leakage of run $::env(RUN) at $corner_name: level, group, library cell, name, leakage power (W)"
+}
 foreach instance [get_cells -hier -filter "is_hierarchical == 0" *] {
   set library_cell [get_lib_cells -quiet -of_objects $instance]
   if {$library_cell eq ""} {
@@ -124,6 +133,9 @@ foreach instance [get_cells -hier -filter "is_hierarchical == 0" *] {
   if {[info exists cell_list]} {
     puts $cell_list [format "%s %s %s %s %.6e" $level $group [get_name $library_cell] [get_full_name $instance] $total]
   }
+  if {[info exists leakage_list]} {
+    puts $leakage_list [format "%s %s %s %s %.6e" $level $group [get_name $library_cell] [get_full_name $instance] $leakage]
+  }
   if {$group eq "macro"} {
     set level_power($level,macro) [expr {$level_power($level,macro) + $total}]
     continue
@@ -154,6 +166,10 @@ foreach instance [get_cells -hier -filter "is_hierarchical == 0" *] {
 if {[info exists cell_list]} {
   close $cell_list
   puts "power: cells listed in $::env(CELL_LIST)"
+}
+if {[info exists leakage_list]} {
+  close $leakage_list
+  puts "power: leakage of each cell listed in $::env(LEAKAGE_LIST)"
 }
 
 # Count the pins with and without activity of their own in each level
@@ -189,7 +205,7 @@ puts "power: writing $report"
 set channel [open $report w]
 puts $channel "run $::env(RUN)"
 puts -nonewline $channel $activity_notes
-puts $channel "corner [join [lsort -unique [regexp -all -inline {(?:TT|SS|FF)(?=_nldm)} $::env(CORNER_LIBS)]]]"
+puts $channel "corner $corner_name"
 puts $channel "parasitics $::env(TOP_SPEF) $::env(TILE_SPEF)"
 puts $channel "sram_instances [llength $srams]"
 puts $channel "tile_instances [llength $tile_instances]"
