@@ -242,6 +242,7 @@ include flow/pictures.mk
 include flow/flat.mk
 include flow/signoff.mk
 include flow/power.mk
+include flow/crosstalk.mk
 include flow/handoff.mk
 include flow/base_source.mk
 include flow/spares.mk
