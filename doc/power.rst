@@ -11,7 +11,420 @@ limits and its own power targets.
 
 The figures are those of release 1.3 from run F8, one ``make signoff NUM_THREADS=8`` call on a clean
 clone of commit 8c61688, unless a table names another run. Release 1.2's figures come from run F7, the
-same call on commit e73b486. Each table names the command that gives it again.
+same call on commit e73b486, and the 1.2 GHz grade's from run F14. Each table names the command that
+gives it again.
+
+Release 1.5, the 1.2 GHz grade
+------------------------------
+
+Release 1.5 runs ``clk_core`` at 833 ps (1.2 GHz) and keeps everything else of release 1.4.1. Its
+figures below come from run F14, the grade's first trial (commit 783c3b1, with the 833 ps constraints
+and no other change), measured with ``make power-ratio POWER_STAGE=final NUM_THREADS=4``, whose
+activity comes from the testbench's 833 ps cases. Release 1.4.1's figures are those of run F13 at
+909 ps, as in the section on both corners. The windows span 436 ``clk_core`` cycles at full load
+(4,160.4 to 4,523.8 ns), 340 at partial load (3,965.4 to 4,248.7 ns) and 6,003 at idle (621.4 to
+5,622.3 ns), and every pin of both levels has activity of its own.
+
+.. list-table:: Release 1.5 against release 1.4.1, mW (runs F13 and F14, ``make power-ratio POWER_STAGE=final``)
+   :header-rows: 1
+
+   * - Figure
+     - F13, TT
+     - F14, TT
+     - F13, SS
+     - F14, SS
+     - Limit
+   * - Standard cells, full load
+     - 63.137
+     - 67.916
+     - 50.695
+     - 54.777
+     -
+   * - Standard cells, partial load
+     - 26.212
+     - 29.160
+     - 21.686
+     - 24.276
+     -
+   * - Standard cells, idle
+     - 5.889
+     - 6.602
+     - 5.660
+     - 6.447
+     -
+   * - Partial load against full load
+     - 41.5%
+     - 42.9%
+     - 42.8%
+     - 44.3%
+     - at most 45%
+   * - Idle against full load
+     - 9.3%
+     - 9.7%
+     - 11.2%
+     - 11.8%
+     - at most 15%
+   * - Headroom to the partial-load limit
+     - 2.200
+     - 1.402
+     - 1.127
+     - 0.374
+     -
+   * - Headroom to the idle limit
+     - 3.581
+     - 3.585
+     - 1.945
+     - 1.770
+     -
+   * - Leakage, full load
+     - 0.104 (0.2%)
+     - 0.135 (0.2%)
+     - 0.903 (1.8%)
+     - 1.112 (2.0%)
+     -
+   * - Leakage, partial load
+     - 0.117 (0.4%)
+     - 0.150 (0.5%)
+     - 1.028 (4.7%)
+     - 1.258 (5.2%)
+     -
+   * - Leakage, idle
+     - 0.123 (2.1%)
+     - 0.158 (2.4%)
+     - 1.089 (19.2%)
+     - 1.333 (20.7%)
+     -
+   * - Six SRAMs, full load (estimate, typical view)
+     - 6.796
+     - 7.092
+     - 6.796
+     - 7.092
+     -
+
+Both corners meet both limits, but partial load at SS reads 44.3% of full load, only 0.374 mW (0.7
+points) under its limit. The clock rate rose by 9.1%. Full load rose by 7.6% at TT and 8.1% at SS,
+while partial load rose by 11.2% and 11.9% and idle by 12.1% and 13.9%, so both ratios grew. Note that
+the partial-load ratio at SS is now the figure that any change of the grade must watch first.
+
+The next table splits the growth at SS by part of the array. The forwarding tiles and the computing
+tiles at partial load grew more than the clock rate, and leakage by 22% to 24%.
+
+.. list-table:: Power at SS by part of the array, mW (runs F13 and F14, level tables of ``workload.power.rpt`` and ``partial.power.rpt`` in ``build/power/ss``)
+   :header-rows: 1
+
+   * - Part
+     - Full, F13
+     - Full, F14
+     - Partial, F13
+     - Partial, F14
+     - Partial, change
+   * - Top's own cells
+     - 2.601
+     - 2.846
+     - 2.610
+     - 2.876
+     - +10.2%
+   * - Tiles 0 and 1
+     - 11.876
+     - 12.709
+     - 12.024
+     - 13.288
+     - +10.5%
+   * - Tiles 2 to 7
+     - 36.218
+     - 39.223
+     - 7.053
+     - 8.112
+     - +15.0%
+   * - Leakage of all cells, included above
+     - 0.903
+     - 1.112
+     - 1.028
+     - 1.258
+     - +22.4%
+
+A forwarding tile (``u_tile_2``) draws 1.338 mW at SS against 1.161 mW. Its clock power grew from
+0.448 to 0.505 mW (12.6%), its registers from 0.383 to 0.409 mW (7.0%), its logic from 0.204 to
+0.267 mW (31%) and its leakage from 0.126 to 0.156 mW (24%). Its leakage grew with the tile's
+threshold mix, which a later section gives. Why its logic draws more than the clock rate explains was
+not analysed.
+
+Energy per complex MAC
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the workload run all eight tiles run the CMAC kernel with ``DUAL`` set, and each takes one sample
+a cycle. The testbench prints this rate as ``lane_rate``, which is the count of samples in a tile's
+window times the 6 real MACs of a dual CMAC step, over the 6 lanes and the window's cycles. At 833 ps
+it reads 1.0000 (293 samples in 293 cycles in each of the windows of tiles 0, 3 and 7), and at 909 ps
+also 1.0000. Each sample is one complex MAC, so the energy per complex MAC is::
+
+  E = P_full / (N_tiles × r × f_core)
+
+with the full-load standard-cell power P_full, N_tiles = 8, the rate r = 1.000 complex MAC per tile
+and cycle, and f_core = 1 / 833 ps. The array then does 9.604 G complex MAC/s, against 8.801 G/s at
+909 ps. Each step also runs pair 2's real FIR tap, whose energy is included. One sixth of E is the
+energy per real MAC.
+
+.. list-table:: Energy per complex MAC, pJ (runs F13 and F14)
+   :header-rows: 1
+
+   * - Figure
+     - F13, TT
+     - F14, TT
+     - F13, SS
+     - F14, SS
+   * - Standard cells
+     - 7.174
+     - 7.072
+     - 5.760
+     - 5.704
+   * - Standard cells and SRAMs (estimate)
+     - 7.946
+     - 7.810
+     - 6.532
+     - 6.442
+
+The energy per complex MAC fell by 1.4% at TT and 1.0% at SS, because full-load power grew less than
+the clock rate. The SRAMs' share rests on their typical view and is an estimate.
+
+Cost of the threshold plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flops and clock gates are RVT, clock buffers and logic LVT, and timing repair may take SLVT. At
+833 ps repair took more LVT and SLVT cells. ``make vt-plan`` reports each cell's leakage at SS in the
+idle run, where leakage weighs most, and sums it with the cell counts by threshold voltage and by unit.
+With ``VT_BASE`` it also reads an earlier build in place and compares. A cell is counted in the unit
+that its name gives (``g_lane`` for the lanes, ``u_config`` for the configuration and so on). Cells
+that synthesis or layout named without a unit, about 70% of them, are counted in the unit that most of
+their loads belong to, following unnamed loads forward, and where no load has a unit, in the unit of
+their drivers. Clock tree buffers and spare cells are counted apart.
+
+.. list-table:: Whole array by threshold voltage at SS, idle run (runs F13 and F14, ``make vt-plan``)
+   :header-rows: 1
+
+   * - Threshold voltage
+     - Cells, F13
+     - Cells, F14
+     - Leakage, F13 (mW)
+     - Leakage, F14 (mW)
+     - Per cell, F14 (nW)
+   * - RVT
+     - 136,493 (87.0%)
+     - 130,847 (81.8%)
+     - 0.341 (31.3%)
+     - 0.324 (24.3%)
+     - 2.5
+   * - LVT
+     - 15,419 (9.8%)
+     - 21,773 (13.6%)
+     - 0.324 (29.8%)
+     - 0.409 (30.7%)
+     - 18.8
+   * - SLVT
+     - 4,973 (3.2%)
+     - 7,426 (4.6%)
+     - 0.425 (39.0%)
+     - 0.600 (45.0%)
+     - 80.7
+   * - All
+     - 156,885
+     - 160,046
+     - 1.089
+     - 1.333
+     -
+
+An SLVT cell leaks about 32 times as much as an RVT cell, so 4.6% of the cells give 45% of the
+leakage. Leakage at idle grew by 0.244 mW, all of it in the tiles (30.8 uW in each), while the top's own
+cells leak 2.8 uW less. The SLVT share stays far below its limit of 28% of cells. Without the growth of
+leakage, partial load at SS would read 44.1% and idle 11.4% of full load, so the threshold mix costs
+0.2 and 0.4 points of the two ratios.
+
+.. list-table:: One tile by unit at SS, idle run (runs F13 and F14, ``make vt-plan``, mean of the eight copies)
+   :header-rows: 1
+
+   * - Unit
+     - Cells, F13
+     - Cells, F14
+     - LVT, F13
+     - LVT, F14
+     - SLVT, F13
+     - SLVT, F14
+     - Leakage, F13 (uW)
+     - Leakage, F14 (uW)
+   * - Lanes
+     - 8,683
+     - 8,816
+     - 770
+     - 1,278
+     - 205
+     - 276
+     - 41.6
+     - 52.2
+   * - Readout
+     - 2,824
+     - 3,002
+     - 596
+     - 692
+     - 111
+     - 162
+     - 20.5
+     - 23.7
+   * - Link in
+     - 414
+     - 432
+     - 8
+     - 11
+     - 10
+     - 15
+     - 2.9
+     - 3.5
+   * - Link out
+     - 1,601
+     - 1,530
+     - 124
+     - 164
+     - 70
+     - 96
+     - 11.7
+     - 13.8
+   * - Local store
+     - 1,337
+     - 1,368
+     - 38
+     - 26
+     - 32
+     - 71
+     - 10.3
+     - 13.7
+   * - Sequencer
+     - 437
+     - 545
+     - 45
+     - 108
+     - 43
+     - 44
+     - 4.9
+     - 5.8
+   * - Configuration
+     - 2,988
+     - 2,968
+     - 61
+     - 149
+     - 114
+     - 228
+     - 19.2
+     - 29.0
+   * - Clock tree
+     - 206
+     - 210
+     - 206
+     - 210
+     - 0
+     - 0
+     - 16.6
+     - 16.8
+   * - Spare cells
+     - 255
+     - 255
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.2
+     - 0.2
+   * - Tile
+     - 18,745
+     - 19,126
+     - 1,848
+     - 2,638
+     - 585
+     - 892
+     - 127.9
+     - 158.7
+
+The lanes and the configuration carry two thirds of the tile's growth. The lanes took 508 more LVT
+and 71 more SLVT cells, and the configuration 88 more LVT and 114 more SLVT cells, most of them logic
+gates and repair buffers that synthesis and layout named without a unit. Which paths they serve was
+not analysed.
+
+.. list-table:: Top's own cells by unit at SS, idle run (runs F13 and F14, ``make vt-plan``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells, F13
+     - Cells, F14
+     - SLVT, F13
+     - SLVT, F14
+     - Leakage, F13 (uW)
+     - Leakage, F14 (uW)
+   * - Bridge
+     - 1,244
+     - 1,142
+     - 143
+     - 184
+     - 24.0
+     - 20.5
+   * - Feeder
+     - 753
+     - 818
+     - 83
+     - 44
+     - 8.4
+     - 5.2
+   * - Packer
+     - 1,746
+     - 1,765
+     - 54
+     - 39
+     - 9.7
+     - 9.0
+   * - Register block
+     - 824
+     - 844
+     - 2
+     - 6
+     - 2.3
+     - 2.9
+   * - Ingress writer
+     - 920
+     - 932
+     - 3
+     - 8
+     - 3.1
+     - 3.4
+   * - Egress reader
+     - 629
+     - 632
+     - 8
+     - 9
+     - 2.1
+     - 2.2
+   * - Clock tree
+     - 343
+     - 389
+     - 0
+     - 0
+     - 15.4
+     - 18.9
+   * - Spare cells and others
+     - 466
+     - 516
+     - 0
+     - 0
+     - 0.6
+     - 0.8
+   * - Top's own cells
+     - 6,925
+     - 7,038
+     - 293
+     - 290
+     - 65.7
+     - 62.9
+
+Run F13's top is release 1.4's ECO top and its tile release 1.3's. Its counts agree with the threshold
+table of release 1.3 below, and its leakage adds up to the 1.089 mW of the section on both corners.
+Note that the unit of an unnamed cell is an attribution, not a fact of the netlist. A buffer that
+feeds two units is counted in the one with more of its loads.
 
 Release 1.4
 -----------
@@ -1068,9 +1481,11 @@ Regenerating the figures
 Run these from the project's root on a routed build. ``make power-ratio`` took about 4 minutes with 8
 threads in run F8, at TT alone, and writes its reports under ``build/power`` and ``build/power/ss``. On
 run F11's build, whose activity was already made, the six sessions of both corners took 1 min 39 s with
-4 threads. ``make signoff`` runs ``make eco-power-ratio`` on the ECO top, and the gating and threshold
-scripts on the whole array, and writes their logs to ``build/own_checks_eco/power.log``, ``gated.log``
-and ``vt.log``.
+4 threads. On run F14's build the whole call, activity included, took 3 min 29 s with 4 threads, and
+``make vt-plan`` with an earlier build took 45 s. For the 1.2 GHz grade ``make signoff`` runs ``make
+power-ratio POWER_STAGE=final`` and the gating and threshold scripts on the whole array, and writes
+their logs to ``build/own_checks/power.log``, ``gated.log`` and ``vt.log``. Release 1.4.1's sign-off
+ran ``make eco-power-ratio`` on the ECO top and wrote them to ``build/own_checks_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -1079,6 +1494,12 @@ and ``vt.log``.
      - Command
    * - Both corners, release 1.4.1 ECO top
      - ``make eco-power-ratio NUM_THREADS=4``
+   * - Release 1.5 at both corners, energy per complex MAC
+     - ``make power-ratio POWER_STAGE=final NUM_THREADS=4``, and the ``lane_rate`` figure in
+       ``build/power/logs/workload.window.log``
+   * - Cost of the threshold plan
+     - ``make vt-plan POWER_STAGE=final VT_NAME=F14 VT_BASE=`` the earlier build ``VT_BASE_NAME=F13
+       VT_BASE_TOP=firebrat_eco VT_BASE_POWER=power_eco``, after ``make power-ratio POWER_STAGE=final``
    * - Power runs, pins annotated, power by level and instance, ratios, tile 2 by block, SRAM power
        from the typical view
      - ``make power-ratio POWER_STAGE=final NUM_THREADS=8``

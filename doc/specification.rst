@@ -1391,6 +1391,101 @@ flop run on the free-running ``clk_fab``, not behind the register groups' gate. 
 events and register accesses, and neither the arrival of the fourth egress region nor the cycles in
 which the regions stay full open it, so a gated flag would miss them and ``reg_irq`` would not follow it.
 
+Crosstalk
+---------
+
+The layout's timing and flat timing read every coupling capacitance of the extracted wires once, as
+a capacitance to ground. The extraction writes a coupling between two nets as a ``*CAP`` entry with
+two nodes in each net's section. In run F14 the tile's parasitics hold 62,382 couplings on 3,967 of
+its 19,862 nets, and summed over the nets they are 2.23 pF of the 14.94 pF of wire capacitance that the
+nets see (15%). The top's hold 138,054 couplings on 4,954 of its 7,801 nets, 10.55 pF of 27.48 pF
+(38%). The extraction keeps a coupling as such only above its threshold, so smaller ones stay counted
+once in every estimate below.
+
+``make crosstalk`` estimates what switching neighbours do to the worst paths. It lists the 50 worst
+setup paths at SS and the 50 worst hold paths at SS and at FF, one to an endpoint. The tile is timed
+alone with its own constraints and both corners in one session, as its final stage times it. The top
+is timed flat over the tile's netlist and parasitics, one corner a session, as flat timing does. Every
+net on a listed path is a victim, and where the path crosses a tile port, so is the top's net beyond
+it. For setup each victim's coupling is counted twice on the late side at SS, as if every neighbour
+switched against it. For hold it is not counted at all on the early side, as if every neighbour
+switched with it. Each listed path is then timed again through the same pins. A second estimate
+counts the coupling of every net outside the clock network in the same way and gives the worst slack
+and the failing endpoints of each check.
+
+.. list-table:: Crosstalk estimate (run F14, ``make crosstalk NUM_THREADS=4``, slack in ps)
+   :header-rows: 1
+
+   * - Level and check
+     - Nominal, worst
+     - Listed paths, worst
+     - Listed paths, largest change
+     - Every data net, worst
+     - Every data net, failing endpoints
+   * - Tile, setup at SS
+     - -11.53 (5 failing)
+     - -11.53
+     - -4.71
+     - -11.53
+     - 5
+   * - Tile, hold at SS
+     - 15.58
+     - 14.72
+     - -6.97
+     - 14.34
+     - 0
+   * - Tile, hold at FF
+     - 8.45
+     - 5.57
+     - -3.92
+     - 5.57
+     - 0
+   * - Top flat, setup at SS
+     - 7.71
+     - 7.71
+     - -2.20
+     - -106.66
+     - 36
+   * - Top flat, hold at SS
+     - 25.53
+     - 7.71
+     - -17.81
+     - 7.71
+     - 0
+   * - Top flat, hold at FF
+     - 3.49
+     - 3.49
+     - -1.32
+     - 3.49
+     - 0
+
+Hold holds in both levels. The largest change is on the top's ``scan_en`` tree, whose repeater nets
+carry more coupling than ground capacitance (7.0 and 7.8 fF against 6.0 and 5.3 fF), so its path to
+the bridge's ``read_data[30]`` register falls from 25.53 to 7.71 ps at SS. The tile's failing setup
+paths to its ``cfg_rdata`` ports have no coupling at all, so crosstalk does not add to them.
+
+Setup at the top is the exposure. The 36 endpoints that the second estimate fails are all on the
+configuration bus between the bridge and the tiles: the access address, data and write registers of
+tiles 1, 3, 4 and 5 (26 of them in tiles 4 and 5) and the gate enable of tile 4's access registers,
+and three of the bridge's read data registers. These paths lie outside the 50 worst. The path from
+the bridge's ``cfg_addr[3]`` to tile 4's ``access_addr[3]`` meets setup by 116.04 ps, and its four
+repeater nets of 20.8 to 35.9 fF grow to 35.1 to 57.0 fF, so it misses by 106.66 ps. On these nets
+the coupling is 1.7 to 3.0 times the ground capacitance, and each couples to 13 to 34 other nets,
+mostly other repeated nets in the channels and outputs of tile 4. The full change therefore needs many
+of them to switch against it in the same window.
+
+The estimate has these limits:
+
+* The factor of 2 stands for a neighbour that switches against the victim at the same time and as
+  fast. It ignores when each neighbour switches and how fast, so it overstates where the transitions
+  do not overlap, and it can understate where a strong neighbour drives a weak victim.
+* Couplings below the extraction's threshold stay counted once. The clock nets keep their coupling in
+  both estimates, so clock crosstalk is not estimated.
+* Glitches on quiet nets are not estimated.
+* The first estimate covers the listed paths alone. The second assumes that every neighbour of every
+  net switches against it at once, which no pattern does, so it bounds the change rather than
+  predicting it.
+
 Power
 -----
 
