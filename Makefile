@@ -243,6 +243,7 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/power.mk
 include flow/crosstalk.mk
+include flow/port_budgets.mk
 include flow/handoff.mk
 include flow/base_source.mk
 include flow/spares.mk
