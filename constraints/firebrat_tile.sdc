@@ -12,68 +12,70 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-# Each output carries the largest load that its port meets in the routed release 1.2 array, pin capacitance and wire,
-# with 20% for the next top's wiring. The budgets below come from release 1.1, whose noise cures had cut these nets short.
+# Each output carries the largest net that its port meets in a routed array, pin capacitance and wire, with 20% for the
+# next top's wiring. The read data and the stream take their nets from run F14 at 833 ps, the others from run F5.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 26.6 [get_ports {out_data[*]}]
+set_load 27.1 [get_ports {out_data[*]}]
 set_load 25.1 [get_ports out_valid]
 set_load 22.2 [get_ports in_credit]
-set_load 27.4 [get_ports {cfg_rdata[*]}]
+set_load 39.3 [get_ports {cfg_rdata[*]}]
 set_load 22.6 [get_ports sts_busy]
 set_load 16.5 [get_ports {scan_out[*]}]
 
 # Port budgets from the mean clock arrival
+# Every budget comes from the routed array of run F14 at 833 ps, timed flat with a 23 ps margin for the next top's tree.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # West link
-# Data from the neighbour's link registers reaches the tile no earlier than 29 ps after its mean clock arrival, so hold
-# is fixed against that, less the margins, and not against the mean itself.
-set_input_delay {*}$core_outside -max 395.8 [get_ports {in_data[*]}]
-set_input_delay {*}$core_outside -min 17.2 [get_ports {in_data[*]}]
-set_input_delay {*}$core_outside -max 368.2 [get_ports in_valid]
-set_input_delay {*}$core_outside -min 43.7 [get_ports in_valid]
+# Data from the neighbour's link registers reaches the tile no earlier than 36 ps after its mean clock arrival, so hold
+# is fixed against that, less the margin, and not against the mean itself.
+set_input_delay {*}$core_outside -max 334.0 [get_ports {in_data[*]}]
+set_input_delay {*}$core_outside -min 21.5 [get_ports {in_data[*]}]
+set_input_delay {*}$core_outside -max 315.4 [get_ports in_valid]
+set_input_delay {*}$core_outside -min 24.7 [get_ports in_valid]
 # The credit may leave up to 60 ps later than in the routed array and no earlier, as the neighbour's budget assumes.
-set_output_delay {*}$core_outside -max 568.0 [get_ports in_credit]
-set_output_delay {*}$core_outside -min -34.1 [get_ports in_credit]
+set_output_delay {*}$core_outside -max 523.8 [get_ports in_credit]
+set_output_delay {*}$core_outside -min -41.8 [get_ports in_credit]
 
 # East link
-# The stream may leave up to 60 ps later than in the routed array and no earlier, as the neighbour's budget assumes.
-set_output_delay {*}$core_outside -max 538.4 [get_ports {out_data[*]}]
-set_output_delay {*}$core_outside -min -29.5 [get_ports {out_data[*]}]
-set_output_delay {*}$core_outside -max 565.1 [get_ports out_valid]
-set_output_delay {*}$core_outside -min -40.2 [get_ports out_valid]
-set_input_delay {*}$core_outside -max 322.8 [get_ports out_credit]
-set_input_delay {*}$core_outside -min 22.3 [get_ports out_credit]
+# The stream may leave up to 60 ps later than in the routed array, as the neighbour's budget assumes. Valid may leave no
+# earlier, and the data about 20 ps later at the fast corner, so that the neighbour's entries hold with the margin.
+set_output_delay {*}$core_outside -max 507.4 [get_ports {out_data[*]}]
+set_output_delay {*}$core_outside -min -45.8 [get_ports {out_data[*]}]
+set_output_delay {*}$core_outside -max 525.6 [get_ports out_valid]
+set_output_delay {*}$core_outside -min -45.3 [get_ports out_valid]
+set_input_delay {*}$core_outside -max 289.3 [get_ports out_credit]
+set_input_delay {*}$core_outside -min 23.9 [get_ports out_credit]
 
 # Configuration and status
-set_input_delay {*}$core_outside -max 490.2 [get_ports {cfg_addr[*]}]
-set_input_delay {*}$core_outside -min 25.4 [get_ports {cfg_addr[*]}]
-set_input_delay {*}$core_outside -max 558.8 [get_ports {cfg_wdata[*]}]
-set_input_delay {*}$core_outside -min 29.0 [get_ports {cfg_wdata[*]}]
-set_input_delay {*}$core_outside -max 448.1 [get_ports cfg_valid]
-set_input_delay {*}$core_outside -min 47.8 [get_ports cfg_valid]
-set_input_delay {*}$core_outside -max 526.1 [get_ports cfg_write]
-set_input_delay {*}$core_outside -min 61.0 [get_ports cfg_write]
-set_output_delay {*}$core_outside -max 635.6 [get_ports {cfg_rdata[*]}]
-set_output_delay {*}$core_outside -min 38.1 [get_ports {cfg_rdata[*]}]
+set_input_delay {*}$core_outside -max 545.1 [get_ports {cfg_addr[*]}]
+set_input_delay {*}$core_outside -min 32.8 [get_ports {cfg_addr[*]}]
+set_input_delay {*}$core_outside -max 555.8 [get_ports {cfg_wdata[*]}]
+set_input_delay {*}$core_outside -min 25.4 [get_ports {cfg_wdata[*]}]
+set_input_delay {*}$core_outside -max 463.4 [get_ports cfg_valid]
+set_input_delay {*}$core_outside -min 62.2 [get_ports cfg_valid]
+set_input_delay {*}$core_outside -max 525.9 [get_ports cfg_write]
+set_input_delay {*}$core_outside -min 54.7 [get_ports cfg_write]
+set_output_delay {*}$core_outside -max 543.7 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$core_outside -min -14.1 [get_ports {cfg_rdata[*]}]
 # The register block's busy synchronizer takes sts_busy on clk_fab under the array's clk_core to clk_fab crossing bound
 # of one compute period. This budget is the top's share of that bound, not of the period, so it holds only while the
-# bound equals the period of clk_core above.
-set_output_delay {*}$core_outside -max 283.9 [get_ports sts_busy]
+# bound equals the period of clk_core above. The array checks no hold there, so -min keeps release 1.4.1's figure.
+set_output_delay {*}$core_outside -max 187.3 [get_ports sts_busy]
 set_output_delay {*}$core_outside -min 41.4 [get_ports sts_busy]
 
 # Reset and scan enable
 # Both reach every flop and clock gate through the top's buffer trees, so they arrive late in the period.
-set_input_delay {*}$core_outside -max 543.7 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 108.8 [get_ports rst_n]
-set_input_delay {*}$core_outside -max 386.0 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 46.8 [get_ports scan_en]
+set_input_delay {*}$core_outside -max 505.7 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 57.2 [get_ports rst_n]
+set_input_delay {*}$core_outside -max 375.6 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 48.4 [get_ports scan_en]
 
 # Scan chains
 # Every chain comes straight from the array's scan ports, whose own budgets count from the top's mean arrival. That is
 # earlier than this tile's, so a chain input can change just before the tile's mean.
-set_input_delay {*}$core_outside -max 462.4 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min -3.9 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 569.4 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 1.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max 477.7 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min -12.3 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 442.2 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 1.6 [get_ports {scan_out[*]}]

@@ -16,107 +16,107 @@ sdc = ["constraints/firebrat_tile.sdc"]
 name = "shift"
 sdc = ["constraints/firebrat_tile_shift.sdc"]
 
-# Port budgets, derived in the specification from the routed release 1.1 array
+# Port budgets, derived in the specification from the routed array of run F14 at 833 ps
 
 [[timing.port]]
 name = "in_data*"
 modes = ["func"]
-input_ns = [0.0172, 0.3958]
+input_ns = [0.0215, 0.334]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_valid"
 modes = ["func"]
-input_ns = [0.0437, 0.3682]
+input_ns = [0.0247, 0.3154]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_credit"
 modes = ["func"]
-output_ns = [-0.0341, 0.568]
+output_ns = [-0.0418, 0.5238]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 22.2
 
 [[timing.port]]
 name = "out_data*"
 modes = ["func"]
-output_ns = [-0.0295, 0.5384]
+output_ns = [-0.0458, 0.5074]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26.6
+load_ff = 27.1
 
 [[timing.port]]
 name = "out_valid"
 modes = ["func"]
-output_ns = [-0.0402, 0.5651]
+output_ns = [-0.0453, 0.5256]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 25.1
 
 [[timing.port]]
 name = "out_credit"
 modes = ["func"]
-input_ns = [0.0223, 0.3228]
+input_ns = [0.0239, 0.2893]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_addr*"
 modes = ["func"]
-input_ns = [0.0254, 0.4902]
+input_ns = [0.0328, 0.5451]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_wdata*"
 modes = ["func"]
-input_ns = [0.029, 0.5588]
+input_ns = [0.0254, 0.5558]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_valid"
 modes = ["func"]
-input_ns = [0.0478, 0.4481]
+input_ns = [0.0622, 0.4634]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_write"
 modes = ["func"]
-input_ns = [0.061, 0.5261]
+input_ns = [0.0547, 0.5259]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_rdata*"
 modes = ["func"]
-output_ns = [0.0381, 0.6356]
+output_ns = [-0.0141, 0.5437]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 27.4
+load_ff = 39.3
 
 [[timing.port]]
 name = "sts_busy"
 modes = ["func"]
-output_ns = [0.0414, 0.2839]
+output_ns = [0.0414, 0.1873]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 22.6
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.1088, 0.5437]
+input_ns = [0.0572, 0.5057]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0468, 0.386]
+input_ns = [0.0484, 0.3756]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.0039, 0.4624]
+input_ns = [-0.0123, 0.4777]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.001, 0.5694]
+output_ns = [0.0016, 0.4422]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 16.5
 
@@ -131,72 +131,72 @@ load_ff = 16.5
 [[timing.port]]
 name = "in_data*"
 modes = ["shift"]
-input_ns = [0.0172, 2.0]
+input_ns = [0.0215, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_valid"
 modes = ["shift"]
-input_ns = [0.0437, 2.0]
+input_ns = [0.0247, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_credit"
 modes = ["shift"]
-output_ns = [-0.0341, 2.0]
+output_ns = [-0.0418, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 22.2
 
 [[timing.port]]
 name = "out_data*"
 modes = ["shift"]
-output_ns = [-0.0295, 2.0]
+output_ns = [-0.0458, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 26.6
+load_ff = 27.1
 
 [[timing.port]]
 name = "out_valid"
 modes = ["shift"]
-output_ns = [-0.0402, 2.0]
+output_ns = [-0.0453, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 25.1
 
 [[timing.port]]
 name = "out_credit"
 modes = ["shift"]
-input_ns = [0.0223, 2.0]
+input_ns = [0.0239, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_addr*"
 modes = ["shift"]
-input_ns = [0.0254, 2.0]
+input_ns = [0.0328, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_wdata*"
 modes = ["shift"]
-input_ns = [0.029, 2.0]
+input_ns = [0.0254, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_valid"
 modes = ["shift"]
-input_ns = [0.0478, 2.0]
+input_ns = [0.0622, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_write"
 modes = ["shift"]
-input_ns = [0.061, 2.0]
+input_ns = [0.0547, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_rdata*"
 modes = ["shift"]
-output_ns = [0.0381, 2.0]
+output_ns = [-0.0141, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 27.4
+load_ff = 39.3
 
 [[timing.port]]
 name = "sts_busy"
@@ -208,19 +208,19 @@ load_ff = 22.6
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.1088, 2.0]
+input_ns = [0.0572, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.0039, 2.2124]
+input_ns = [-0.0123, 2.2277]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.001, 2.3194]
+output_ns = [0.0016, 2.1922]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 16.5
 
