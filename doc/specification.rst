@@ -736,27 +736,32 @@ shows.
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-The tile's port budgets come from the routed release 1.1 array (run F4, commit cd2ecf1), timed flat
-across both levels with their extracted wires, the functional constraints and 5% OCV, one corner a
-session. Every figure counts from the tile's own mean clock arrival, which lies between 365.3 and
-373.8 ps after the array's clock port at SS and between 216.6 and 227.0 ps at FF. The top's tree
-spreads its arrivals at the eight tile clock pins over 9.4 ps at SS and 11.2 ps at FF.
+The 1.2 GHz grade's tile port budgets come from its routed trial (run F14, commit 783c3b1), timed flat
+across both levels with their extracted wires, the functional constraints at 833 ps and 5% OCV, one
+corner a session. Every figure counts from the tile's own mean clock arrival, which lies between 329.6
+and 359.0 ps after the array's clock port at SS and between 187.9 and 211.8 ps at FF. Release 1.4.1's
+budgets came from run F4 at 909 ps by the same method. You can derive them again from a routed build
+with ``make port-budgets``, which writes the figures of each port, the budgets and the tables below,
+and stops on a report that is missing, cut short or unreadable.
 
 An input's ``-min`` is its earliest arrival at FF and its ``-max`` its latest at SS, over all eight
-tiles and every bit, taken at the first cell inside the tile. From that arrival the tile alone
-must subtract what it adds to its own budget there, namely the BUFx4 driving cell, the port wire and the
-derate on the reference register's latency (-8.4 to -4.0 ps at FF, +19.7 to +40.5 ps at SS). Each budget
-then has a margin of 12 ps for the respin's own top tree and channels, which is the FF spread rounded up,
-and is rounded outward to 0.1 ps. In the table below, the budget is thus the arrival less what the tile
-alone adds, less the margin for ``-min`` and plus it for ``-max``.
+tiles and every bit, taken at the first cell inside the tile. From that arrival the tile alone must
+subtract what it adds to its own budget there, namely the BUFx4 driving cell, the port wire and the
+derate on the reference register's latency. Each budget then has a margin for the next top's own tree
+and channels, and is rounded outward to 0.1 ps. The margin is the spread of the tree's arrivals at the
+eight tile clock pins at FF, rounded up. Run F14 spreads them over 22.7 ps at FF and 27.9 ps at SS,
+taken midway between early and late arrival as the means are, so the margin is 23 ps.
 
-The links between tiles have time to spare, so 60 ps of it goes to the sending tile. Its outputs
-may leave up to 60 ps later than in run F4 and no earlier, and the receiving tile's ``-max`` adds
-those 60 ps. An output's ``-max`` and ``-min`` are otherwise the required times at its driver from the
-capturing register's setup and hold through the top's wires, with the same margin. Inputs from
-the top and the array's scan ports have only the margin.
+The links between tiles have time to spare, so 60 ps of it goes to the sending tile. Its outputs may
+leave up to 60 ps later than in run F14, and the receiving tile's ``-max`` adds those 60 ps. The
+array's scan enable and chain budgets are 20% and 30% of the period (167 and 250 ps), and the arrivals
+of ``scan_en`` and ``scan_in`` carry them. In the table below, the launch clock is the launching
+register's clock arrival, and the clock to output is its clock-to-output delay, or for an array port its
+budget and driver from the top's reference register. The channel is the rest of the path up to the
+first cell inside the tile, through the sender's logic and output buffer and the top's wires. The
+arrival is their sum, with the share of on-chip variation in it given in parentheses.
 
-.. list-table:: Input budgets from run F4 (ps, from the tile's mean clock arrival)
+.. list-table:: Input budgets from run F14, commit 783c3b1, in ps from the tile's mean clock arrival
    :header-rows: 1
 
    * - Port
@@ -769,265 +774,258 @@ the top and the array's scan ports have only the margin.
      - Tile alone adds
      - Budget
    * - ``in_data``
-     - FF, tile 1
-     - ``u_tile_0/u_link_out.out_data[31]``
-     - -24.8
-     - 39.2
-     - 9.1
-     - +23.5 (13.1)
-     - -5.8
-     - ``-min 17.2``
+     - FF, tile 2
+     - ``u_tile_1/u_link_out.out_data[27]``
+     - -39.1
+     - 37.0
+     - 38.2
+     - +36.2 (13.0)
+     - -8.4
+     - ``-min 21.5``
    * -
-     - SS, tile 4
-     - ``u_tile_3/u_link_out.out_data[4]``
-     - +43.3
-     - 95.5
-     - 216.4
-     - +355.1 (34.4)
-     - +31.3
-     - ``-max 395.8``
+     - SS, tile 0
+     - ``u_ingress_feeder.out_data[20]``
+     - +45.0
+     - 135.3
+     - 90.8
+     - +271.1 (28.7)
+     - +20.1
+     - ``-max 334.0``
    * - ``in_valid``
-     - FF, tile 1
-     - ``u_tile_0/u_link_out.out_valid``
-     - -25.0
-     - 38.9
-     - 35.0
-     - +49.0 (14.4)
-     - -6.7
-     - ``-min 43.7``
+     - FF, tile 2
+     - ``u_tile_1/u_link_out.out_valid``
+     - -37.7
+     - 39.6
+     - 46.7
+     - +48.7 (13.7)
+     - +0.9
+     - ``-min 24.7``
    * -
      - SS, tile 4
      - ``u_tile_3/u_link_out.out_valid``
-     - +26.2
-     - 97.4
-     - 196.3
-     - +319.9 (32.8)
-     - +23.8
-     - ``-max 368.2``
+     - +15.9
+     - 99.1
+     - 157.4
+     - +272.3 (29.9)
+     - +40.0
+     - ``-max 315.4``
    * - ``out_credit``
-     - FF, tile 1
-     - ``u_tile_2/u_link_in.in_credit``
-     - -27.9
-     - 40.8
-     - 13.1
-     - +26.0 (13.2)
+     - FF, tile 5
+     - ``u_tile_6/u_link_in.in_credit``
+     - -33.9
+     - 35.0
+     - 37.5
+     - +38.6 (13.0)
      - -8.4
-     - ``-min 22.3``
+     - ``-min 23.9``
    * -
      - SS, tile 3
      - ``u_tile_4/u_link_in.in_credit``
-     - +12.3
-     - 101.0
-     - 157.3
-     - +270.7 (30.7)
-     - +19.9
-     - ``-max 322.8``
+     - +21.6
+     - 85.7
+     - 119.4
+     - +226.7 (27.7)
+     - +20.4
+     - ``-max 289.3``
    * - ``cfg_addr``
-     - FF, tile 7
+     - FF, tile 0
      - ``u_cfg_bridge.cfg_addr[3]``
-     - -17.2
-     - 34.9
-     - 11.4
-     - +29.2 (13.1)
-     - -8.3
+     - -14.0
+     - 41.1
+     - 20.4
+     - +47.5 (12.6)
+     - -8.4
+     - ``-min 32.8``
+   * -
+     - SS, tile 4
+     - ``u_cfg_bridge.cfg_addr[3]``
+     - +17.6
+     - 103.9
+     - 421.1
+     - +542.6 (42.8)
+     - +20.5
+     - ``-max 545.1``
+   * - ``cfg_wdata``
+     - FF, tile 0
+     - ``u_cfg_bridge.cfg_wdata[21]``
+     - -13.8
+     - 36.7
+     - 17.2
+     - +40.1 (12.2)
+     - -8.4
      - ``-min 25.4``
    * -
      - SS, tile 4
-     - ``u_cfg_bridge.cfg_addr[4]``
-     - +39.0
-     - 75.0
-     - 384.4
-     - +498.4 (41.3)
-     - +20.3
-     - ``-max 490.2``
-   * - ``cfg_wdata``
-     - FF, tile 7
-     - ``u_cfg_bridge.cfg_wdata[10]``
-     - -17.2
-     - 37.9
-     - 11.9
-     - +32.7 (13.3)
-     - -8.3
-     - ``-min 29.0``
+     - ``u_cfg_bridge.cfg_wdata[19]``
+     - +15.7
+     - 79.2
+     - 458.1
+     - +553.0 (43.3)
+     - +20.2
+     - ``-max 555.8``
+   * - ``cfg_valid``
+     - FF, tile 0
+     - ``u_cfg_bridge.cfg_valid[0]``
+     - -2.9
+     - 55.5
+     - 24.2
+     - +76.8 (14.1)
+     - -8.5
+     - ``-min 62.2``
    * -
      - SS, tile 4
-     - ``u_cfg_bridge.cfg_wdata[2]``
-     - +42.9
-     - 101.6
-     - 422.0
-     - +566.5 (44.5)
-     - +19.8
-     - ``-max 558.8``
-   * - ``cfg_valid``
-     - FF, tile 6
-     - ``u_cfg_bridge.cfg_valid[6]``
-     - -17.7
-     - 39.0
-     - 30.2
-     - +51.5 (14.5)
-     - -8.4
-     - ``-min 47.8``
-   * -
-     - SS, tile 3
-     - ``u_cfg_bridge.cfg_valid[3]``
-     - +30.8
-     - 80.6
-     - 344.3
-     - +455.8 (39.5)
-     - +19.7
-     - ``-max 448.1``
+     - ``u_cfg_bridge.cfg_valid[4]``
+     - +24.5
+     - 107.5
+     - 328.6
+     - +460.6 (38.9)
+     - +20.2
+     - ``-max 463.4``
    * - ``cfg_write``
      - FF, tile 7
      - ``u_cfg_bridge.cfg_write``
-     - -17.3
-     - 39.5
-     - 42.6
-     - +64.7 (14.9)
+     - -10.8
+     - 47.0
+     - 33.1
+     - +69.3 (13.5)
      - -8.4
-     - ``-min 61.0``
+     - ``-min 54.7``
    * -
      - SS, tile 4
      - ``u_cfg_bridge.cfg_write``
-     - +40.0
-     - 96.5
-     - 397.2
-     - +533.8 (42.9)
-     - +19.7
-     - ``-max 526.1``
+     - +17.6
+     - 116.1
+     - 389.5
+     - +523.2 (41.9)
+     - +20.3
+     - ``-max 525.9``
    * - ``rst_n``
      - FF, tile 7
      - ``u_core_reset.link_reset_n``
-     - -3.0
-     - 38.5
-     - 77.2
-     - +112.7 (17.5)
-     - -8.1
-     - ``-min 108.8``
+     - +6.9
+     - 41.3
+     - 23.8
+     - +72.0 (13.7)
+     - -8.3
+     - ``-min 57.2``
    * -
      - SS, tile 4
      - ``u_core_reset.link_reset_n``
-     - +56.6
-     - 91.9
-     - 403.6
-     - +552.1 (43.8)
-     - +20.5
-     - ``-max 543.7``
+     - +34.1
+     - 101.0
+     - 368.3
+     - +503.4 (40.9)
+     - +20.8
+     - ``-max 505.7``
    * - ``scan_en``
      - FF, tile 7
      - array port ``scan_en``, at its own budget from the top's reference register
-     - -14.8
-     - 1.1 (budget and driver)
-     - 66.5
-     - +52.9 (14.3)
-     - -6.0
-     - ``-min 46.8``
+     - -2.0
+     - 1.9 (budget and driver)
+     - 65.8
+     - +65.7 (13.3)
+     - -5.8
+     - ``-min 48.4``
    * -
-     - SS, tile 3
+     - SS, tile 5
      - array port ``scan_en``, at its own budget from the top's reference register
-     - +25.6
-     - 184.8 (budget and driver)
-     - 203.9
-     - +414.4 (37.5)
-     - +25.4
-     - ``-max 401.0``
+     - +18.7
+     - 172.1 (budget and driver)
+     - 188.0
+     - +378.8 (27.0)
+     - +26.2
+     - ``-max 375.6``
    * - ``scan_in``
-     - FF, tile 6
-     - array port ``scan_in[12]``, at its own budget from the top's reference register
-     - -19.0
-     - 0.5 (budget and driver)
-     - 22.7
-     - +4.2 (12.0)
-     - -4.0
-     - ``-min -3.9``
+     - FF, tile 2
+     - array port ``scan_in[4]``, at its own budget from the top's reference register
+     - -25.9
+     - 0.7 (budget and driver)
+     - 29.6
+     - +4.5 (11.4)
+     - -6.2
+     - ``-min -12.3``
    * -
      - SS, tile 0
      - array port ``scan_in[1]``, at its own budget from the top's reference register
-     - +34.0
-     - 274.3 (budget and driver)
-     - 205.5
-     - +513.9 (41.9)
-     - +40.5
-     - ``-max 485.4``
+     - +41.2
+     - 251.2 (budget and driver)
+     - 182.5
+     - +474.9 (26.5)
+     - +20.2
+     - ``-max 477.7``
 
-.. list-table:: Output budgets from run F4 and loads from run F5 (ps and fF)
+An output's ``-max`` and ``-min`` are the required times at its driver from the capturing register's
+setup and hold through the top's wires, each given as the output delay that it amounts to in the tile
+alone, over all eight tiles, with the same margin. A link output takes the larger ``-max`` and the
+smaller ``-min`` of that and of the delay that holds its own run F14 output to 60 ps later and no
+earlier, so that the receiving tile's budget holds. On ``out_data`` the capture side's ``-min`` with the
+margin is the tighter, so the stream's data must leave about 20 ps later at FF than in run F14.
+``sts_busy`` is checked in the array only under the clk_core to clk_fab crossing bound of one period,
+which sets its ``-max``, and without a hold check, so its ``-min`` keeps release 1.4.1's 41.4 ps.
+
+.. list-table:: Output budgets from run F14, commit 783c3b1, in ps from the tile's mean clock arrival, and loads in fF
    :header-rows: 1
 
    * - Port
      - Captured by
      - Capture side, as -max / -min
-     - Own run F4 output less 60 / 0 ps
+     - Own output, 60 ps later / no earlier
      - Budget
      - Load
    * - ``out_data``
-     - the next tile's link entries, or the egress packer after tile 7
-     - 367.7 / 25.2
-     - 614.3 / -29.4
-     - ``-max 614.4``, ``-min -29.5``
-     - 26.6 (22.14 at tile 3 bit 4 down the east side)
+     - ``u_tile_4/u_link_in.entry[87]``
+     - 186.2 / -22.7
+     - 507.4 / -25.7
+     - ``-max 507.4``, ``-min -45.8``
+     - 27.1 (22.51 at tile 3, ``out_data[16]``)
    * - ``out_valid``
-     - the next tile's entry clock gates
-     - 339.6 / 41.7
-     - 641.1 / -40.2
-     - ``-max 641.1``, ``-min -40.2``
-     - 25.1 (20.89 at tile 3)
+     - ``u_tile_4/u_config.u_arrival_high_gate.u_icg``
+     - 370.7 / 20.2
+     - 525.6 / -45.3
+     - ``-max 525.6``, ``-min -45.3``
+     - 25.1 (9.55 at tile 6, ``out_valid``)
    * - ``in_credit``
-     - the previous tile's credit register, or the ingress feeder
-     - 282.1 / 31.6
-     - 644.0 / -34.1
-     - ``-max 644.0``, ``-min -34.1``
-     - 22.2 (18.44 at tile 4)
+     - ``u_tile_3/u_link_out.credit_in``
+     - 160.9 / -6.3
+     - 523.7 / -41.8
+     - ``-max 523.8``, ``-min -41.8``
+     - 22.2 (18.27 at tile 4, ``in_credit``)
    * - ``cfg_rdata``
-     - the bridge's read data register
-     - 623.5 / 50.2
+     - ``u_cfg_bridge.read_data[0]``
+     - 520.6 / 8.9
      - not a link
-     - ``-max 635.6``, ``-min 38.1``
-     - 27.4 (22.76 at tile 5 bit 15)
+     - ``-max 543.7``, ``-min -14.1``
+     - 39.3 (32.75 at tile 7, ``cfg_rdata[30]``)
    * - ``sts_busy``
-     - the register block's busy synchronizer, bounded to one period
-     - 271.8 / 53.4
+     - ``u_reg_block.g_busy_sync[6].u_busy_sync.stage[0]``
+     - 164.2 / none
      - not a link
-     - ``-max 283.9``, ``-min 41.4``
-     - 22.6 (18.80 at tile 7)
+     - ``-max 187.3``, ``-min 41.4``
+     - 22.6 (14.11 at tile 7, ``sts_busy``)
    * - ``scan_out``
-     - the array's scan ports, or the tile's next chain
-     - 580.3 / 13.1
+     - array port ``scan_out[4]``
+     - 419.2 / 24.6
      - not a link
-     - ``-max 592.4``, ``-min 1.0``
-     - 16.5 (13.67 at tile 6 bit 0)
+     - ``-max 442.2``, ``-min 1.6``
+     - 16.5 (11.05 at tile 7, ``scan_out[1]``)
 
-Each required time is given as the output delay that it amounts to, over all eight tiles. A link
-output takes the larger ``-max`` and the smaller ``-min`` of that and of the delay that holds its own
-run F4 timing to 60 ps later and no earlier, so that the receiving tile's budget holds. The capture
-side's figures then have the 12 ps margin. Each output's load is its largest net in the routed
-release 1.2 array (run F5, commit 420529e: receivers' pin capacitance and wire) with 20% added for the
-next top's wiring, in place of 10 fF on every port. Run F4's nets can't serve here, because the router's
-noise cures had cut them short with a buffer near the tile pin, which release 1.2 no longer adds: the
-read data nets grew from 6.35 to 22.76 fF.
-
-Every output drives its net through a held buffer of its own, sized for the net that the routed array
-gives it. ``cfg_rdata`` and ``sts_busy`` run to the bridge in the south strip and take a BUFx6f.
-``out_data``, ``out_valid``, ``in_credit`` and ``scan_out`` end across a channel on the neighbouring
-tile's pins, at the ring's ends or at the array's scan ports, and take a BUFx4, whose input adds 0.51 fF
-to its flop's output against 1.12 fF for a BUFx6f. At SS a BUFx4 drives the 26.6 fF load of ``out_data``
-with a slew of about 103 ps, a third of the library's 320 ps limit. In run F8's top the largest nets,
-wire and sink pins together, are 22.9 fF on ``out_data`` and 17.8 fF on ``in_credit``, both at the
-ring's turn from tile 3 to tile 4, 15.1 fF on ``scan_out`` and 8.0 fF on ``out_valid``, and every link
-within a row stays under 5 fF. ``sts_busy`` reaches 17.5 fF, and ``cfg_rdata`` 27.7 fF at tile 7, which
-is 0.3 fF over its load above. Flat timing, which drives every net with its extracted wire, covers that
-difference.
+Each output's load is its largest net in a routed array (receivers' pin capacitance and wire, without
+the tile's own port wire) with 20% added for the next top's wiring. The read data nets reach 32.75 fF
+and the stream's 22.51 fF in run F14, beyond the nets of run F5 (commit 420529e) that release 1.4.1's
+loads came from, so those two loads are 39.3 and 27.1 fF. The other loads stay at run F5's nets with
+20%. Every output drives its net through a held buffer of its own, a BUFx6f on ``cfg_rdata`` and
+``sts_busy``, which run to the bridge in the south strip, and a BUFx4 on the links and chains.
 
 These budgets hold the links only while the top's tree keeps the eight tile clock pins within the
-12 ps margin of each other at FF. In run F8 the tree spreads them over 15.6 ps at FF, so a link whose
-receiving tile is clocked later than its sender can miss the receiver's ``-min`` at the tile pins by up
-to 3.6 ps. The top times each link through both tiles' views and repairs its hold in the channel where
-it misses (see Clocking). Each output budget also covers its port's
-worst bit only, so a link's ``-max`` and its sender's output budget add up only through flat timing.
-The flat check across both levels, which times every link with the real tree and wires, is therefore
-the judge of the links, not the tile's own sign-off.
+23 ps margin of each other at FF. Each output budget also covers its port's worst bit only, so a link's
+``-max`` and its sender's output budget add up only through flat timing. The flat check across both
+levels, which times every link with the real tree and wires, is therefore the judge of the links, not
+the tile's own sign-off.
 
 Scan shift keeps the functional earliest arrivals and hold requirements, since the same registers
-launch and capture. Its latest arrivals stay at 2000 ps, except the chains, which follow the
-array's shift budgets of 2000 ps through the top's buffers (``scan_in`` 2212.4, ``scan_out`` 2319.4).
+launch and capture. Its latest arrivals stay at 2000 ps, except the chains. A chain that starts or ends
+at an array port gains there the array's shift budget of 2000 ps over its functional one of 250 ps,
+which gives ``scan_in`` 2227.7 and ``scan_out`` 2192.2.
 
 Top
 ~~~
