@@ -146,6 +146,12 @@ set clock_roots_at_ports {}
 
 # Hold repair
 set hold_margin 5
+# Ends that extraction reads under 3 ps of hold after routing get a delay cell of their own, where setup has
+# 60 ps to give. The global-route estimate had read reg_addr[9] into the register block 5.2 ps better than
+# extraction at FF.
+set fix_hold_goal 3
+set fix_hold_setup_room 60
+set fix_hold_cell HB1xp67_ASAP7_75t_R
 # Delay cells for the hold repair after the tree. One of them gives the 30 to 45 ps that an input port needs
 # at FF under its budget, where four BUFx2 did in run F7. Global route keeps to full buffers, because delay
 # cells that it put on the SRAM read address nets ended up to 6 ps over the slew limit once extracted.

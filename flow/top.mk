@@ -59,13 +59,14 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).hash
 	@DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) STAGE_IN=$(3) STAGE_OUT=$(TOP_DIR)/$(1) SDC=$(SDC_$(TOP)) \
 	  LIBS_FAST="$(LIBS_FAST)" MACRO_LEFS="$(TOP_LATE_LEFS)" MACRO_LIBS="$(TOP_LATE_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_LATE_LIBS_FAST)" \
 	  $(LAYOUT_RUN) flow/$(2).tcl > $(TOP_DIR)/$(1).log 2>&1 || (tail -30 $(TOP_DIR)/$(1).log; exit 1)
-	@grep -h "^clock:\|^route:\|^final:\|^worst slack\|^tns\|GRT-0096\|GRT-0118" $(TOP_DIR)/$(1).log || true
+	@grep -h "^clock:\|^route:\|^fix:\|^final:\|^worst slack\|^tns\|GRT-0096\|GRT-0118" $(TOP_DIR)/$(1).log || true
 $(TOP_DIR)/$(1).def: $(TOP_DIR)/$(1).odb ;
 endef
 $(eval $(call top_late_stage,8_cts,clock_tree_top,$(TOP_DIR)/7_place.odb))
 $(eval $(call top_late_stage,9_groute,global_route_top,$(TOP_DIR)/8_cts.odb))
 $(eval $(call top_late_stage,10_droute,detail_route_top,$(TOP_DIR)/9_groute.odb))
-$(eval $(call top_late_stage,final,finish_top,$(TOP_DIR)/10_droute.odb))
+$(eval $(call top_late_stage,11_fix,fix_hold,$(TOP_DIR)/10_droute.odb))
+$(eval $(call top_late_stage,final,finish_top,$(TOP_DIR)/11_fix.odb))
 
 # Top GDS: the final DEF with the cells' layouts and the tile's GDS merged into its eight instances
 # The SRAM view has no layout, so its cell stays an empty abstract.

@@ -1,0 +1,78 @@
+# Last hold misses on the routed layout
+
+set ::clock_tree_built 1
+if {$::env(DESIGN) eq "firebrat"} {
+  source [file join [file dirname [info script]] open_top.tcl]
+} else {
+  set ::env(HOLD_LIBS) $::env(LIBS_FAST)
+  source [file join [file dirname [info script]] open.tcl]
+}
+set_propagated_clock [all_clocks]
+set reports $::env(STAGE_OUT)
+set block [ord::get_db_block]
+
+# Time the routed layout on its extracted wires at both corners
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+read_extracted $reports.before.spef
+report_worst_slack -min
+report_worst_slack -max
+
+# List the register and macro inputs whose hold is short of the goal at either corner
+# The estimates at global route read some ends a few ps better than extraction does, so these ends are mended
+# here by a delay cell in front of the pin, where setup has room for it.
+set misses [list]
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $fix_hold_goal] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[lsearch -exact -index 0 $misses $name] < 0} {
+    lappend misses [list $name [get_property $path slack]]
+  }
+}
+puts "fix: [llength $misses] ends under the hold goal of $fix_hold_goal ps"
+
+# Put a delay cell in front of each, beside its pin, where setup keeps the room that the cell takes
+set fixed [list]
+foreach miss $misses {
+  lassign $miss name slack
+  set pin [get_pins $name]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+  if {$setup < $fix_hold_setup_room} {
+    puts "fix: $name keeps its hold miss of [format %.2f $slack] ps, since setup has [format %.1f $setup] ps"
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  odb::dbWire_destroy [$net getWire]
+  set index [llength $fixed]
+  insert_buffer -buffer_cell $fix_hold_cell -load_pins $pin -buffer_name hold_fix_$index -net_name hold_fix_net_$index
+  lappend fixed [list $name $slack $setup [$net getName]]
+  puts "fix: $name hold [format %.2f $slack] ps, setup [format %.1f $setup] ps, delay cell hold_fix_$index"
+}
+
+# Legalize the cells among the fill, then route the opened nets again
+if {[llength $fixed] > 0} {
+  remove_fillers
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  set_routing_layers -signal $routing_layers -clock $clock_layers
+  global_route
+  detailed_route -output_drc $reports.drc.rpt -verbose 1
+  set markers 0
+  if {[file exists $reports.drc.rpt]} {
+    set markers [regexp -all -line {^violation type} [read [open $reports.drc.rpt]]]
+  }
+  puts "fix: $markers router violations left"
+  read_extracted $reports.after.spef
+}
+puts "fix: [llength $fixed] delay cells"
+report_worst_slack -min
+report_worst_slack -max
+
+source [file join [file dirname [info script]] save.tcl]
