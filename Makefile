@@ -244,6 +244,7 @@ include flow/signoff.mk
 include flow/power.mk
 include flow/crosstalk.mk
 include flow/port_budgets.mk
+include flow/pins.mk
 include flow/handoff.mk
 include flow/base_source.mk
 include flow/spares.mk
