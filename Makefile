@@ -114,6 +114,10 @@ $(eval $(call stage_template,$(TILE),5_stitch,scan_stitch,$(TILE_DIR)/4_gpl.odb)
 $(eval $(call stage_template,$(TILE),6_repair,repair,$(TILE_DIR)/5_stitch.odb))
 $(eval $(call stage_template,$(TILE),7_place,detail_place,$(TILE_DIR)/6_repair.odb))
 
+# Each floorplan places its pins from the level's pin file
+$(TILE_DIR)/1_floorplan.hash: flow/pin_file.tcl flow/pins/$(TILE).pins
+$(TOP_DIR)/1_floorplan.hash: flow/pin_file.tcl flow/pins/$(TOP).pins
+
 # Tile stages from the clock tree to the final layout, which repair hold at the fast corner too
 define late_stage_template
 $(BUILD)/$(1)/$(2).hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_FAST) $(CELL_LEFS)

@@ -39,14 +39,8 @@ set sram_mask_pins wmask_in
 set sram_mask_ties 3
 set sram_mask_tie_cell TIEHIx1_ASAP7_75t_R
 
-# Pins
-set edge_pin_layer M4
-set south_pin_layer M5
-set ingress_pins {ing_*}
-set egress_pins {egr_*}
-set south_pins {reg_* clk_fab rst_* scan_*}
-set register_pins {reg_*}
-set register_port_width 90.0
+# Pins, at release 1.4's places
+set pin_file pins/firebrat.pins
 
 # Power grid
 set rail_width 0.018

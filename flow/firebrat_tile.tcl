@@ -20,11 +20,8 @@ set die_step_y 0.064
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
 
-# Pins
-set edge_pin_layer M4
-set south_pin_layer M5
-set link_pin_step 0.192
-set south_pins {clk_core rst_n cfg_* sts_busy scan_*}
+# Pins, at release 1.3's places
+set pin_file pins/firebrat_tile.pins
 
 # Power grid
 set rail_width 0.018

@@ -41,39 +41,14 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Place link pins at equal heights on the west and east edges
-set link_pins [list]
-foreach west {in_valid in_credit} east {out_valid out_credit} {
-  lappend link_pins $west $east
+# Place every pin where the pin file holds it, so that the tile's pins stay put for the top
+# Take another pin file from PIN_FILE, which the bad-input tests use
+source [file join [file dirname [info script]] pin_file.tcl]
+set pin_path [file join [file dirname [info script]] $pin_file]
+if {[info exists ::env(PIN_FILE)]} {
+  set pin_path $::env(PIN_FILE)
 }
-set data_width [llength [get_ports in_data*]]
-for {set bit 0} {$bit < $data_width} {incr bit} {
-  lappend link_pins "in_data\[$bit\]" "out_data\[$bit\]"
-}
-set pair_count [expr {[llength $link_pins] / 2}]
-set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $edge_pin_layer]]
-set track_y [expr {double([lindex [$tracks getGridY] 0]) / $dbu}]
-set track_pitch [expr {double([lindex [$tracks getGridY] 1] - [lindex [$tracks getGridY] 0]) / $dbu}]
-set band_bottom [expr {$die_height / 2 - $pair_count * $link_pin_step / 2}]
-set band_bottom [expr {$track_y + round(($band_bottom - $track_y) / $track_pitch) * $track_pitch}]
-set index 0
-foreach {west east} $link_pins {
-  set y [expr {$band_bottom + $index * $link_pin_step}]
-  place_pin -pin_name $west -layer $edge_pin_layer -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name $east -layer $edge_pin_layer -location [list $die_width $y] -force_to_die_boundary
-  incr index
-}
-
-# Place configuration, clock, reset and scan pins on the south edge
-set south_ports [list]
-foreach pattern $south_pins {
-  foreach port [get_ports $pattern] {
-    lappend south_ports [get_full_name $port]
-  }
-}
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers $edge_pin_layer -ver_layers $south_pin_layer \
-  -exclude left:* -exclude right:* -exclude top:* -min_distance 2 -min_distance_in_tracks
+place_pin_file $pin_path
 
 # Insert well taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance

@@ -109,8 +109,6 @@ set channel_right [expr {$east_sram_x - $macro_halo}]
 # Hold the register block and the configuration bridge in the south strip, with the register port below the
 # strip's west end, beside the west column. With the port below the middle of the tile rows, the wires between
 # the west column, the tiles and the bridge overflowed the strip's few horizontal tracks.
-set register_left $tiles_left
-set register_right [expr {$tiles_left + $register_port_width}]
 set region_boxes [dict create \
   ingress_channel [list $channel_left $upper_row_y $channel_right [expr {$upper_row_y + $tile_height}]] \
   egress_channel [list $channel_left $lower_row_y $channel_right [expr {$lower_row_y + $tile_height}]] \
@@ -208,37 +206,14 @@ foreach box $channel_boxes {
 }
 puts "floorplan: [llength $channel_boxes] soft blockages over the tile channels"
 
-# Place ingress pins at the upper row's height and egress pins at the lower row's, on the west edge
-set ingress_ports [list]
-foreach port [get_ports $ingress_pins] {
-  lappend ingress_ports [get_full_name $port]
+# Place every pin where the pin file holds it, so that the top stays a drop-in for release 1.4's
+# Take another pin file from PIN_FILE, which the bad-input tests use
+source [file join [file dirname [info script]] pin_file.tcl]
+set pin_path [file join [file dirname [info script]] $pin_file]
+if {[info exists ::env(PIN_FILE)]} {
+  set pin_path $::env(PIN_FILE)
 }
-set egress_ports [list]
-foreach port [get_ports $egress_pins] {
-  lappend egress_ports [get_full_name $port]
-}
-set_io_pin_constraint -pin_names $ingress_ports -region left:$upper_row_y-[expr {$upper_row_y + $tile_height}]
-set_io_pin_constraint -pin_names $egress_ports -region left:$lower_row_y-[expr {$lower_row_y + $tile_height}]
-
-# Place the compute clock at the middle of the south edge, the other pins along it
-place_pin -pin_name clk_core -layer $south_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-# Place the register port below the register block's region
-set register_ports [list]
-foreach port [get_ports $register_pins] {
-  lappend register_ports [get_full_name $port]
-}
-set_io_pin_constraint -pin_names $register_ports -region bottom:$register_left-$register_right
-set south_ports [list]
-foreach pattern $south_pins {
-  foreach port [get_ports $pattern] {
-    if {[get_full_name $port] ni $register_ports} {
-      lappend south_ports [get_full_name $port]
-    }
-  }
-}
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers $edge_pin_layer -ver_layers $south_pin_layer \
-  -exclude right:* -exclude top:* -min_distance 2 -min_distance_in_tracks
+place_pin_file $pin_path
 
 # Share the SRAMs' write-mask ties
 # Repair gives every tied pin a cell of its own, 384 ties on the six masks, so each SRAM gets a few ties
