@@ -49,6 +49,9 @@ own-checks-tile:
 	@echo "own checks: tile floorplan and scan plan, on the placed tile"
 	@$(call own_check,floorplan,floorplan.log,python3 scripts/check_floorplan.py --level tile --def $(TILE_DIR)/7_place.def --settings flow/$(TILE).tcl)
 	@tail -1 $(OWN_OUT)/floorplan.log
+	@echo "own checks: tile pins against release 1.3's, from the pin file"
+	@$(call own_check,pins_tile,pins_tile.log,python3 scripts/check_pins.py flow/pins/$(TILE).pins $(TILE_DIR)/final.def)
+	@tail -1 $(OWN_OUT)/pins_tile.log
 
 own-checks-top:
 	@echo "own checks: crossing bounds of the array's constraints"
@@ -81,6 +84,9 @@ own-checks-top:
 	@echo "own checks: top floorplan and scan plan"
 	@$(call own_check,floorplan_top,floorplan_top.log,python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/final.def --settings flow/$(TOP).tcl $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS_DIR)/$(TILE).lef))
 	@tail -1 $(OWN_OUT)/floorplan_top.log
+	@echo "own checks: top pins against release 1.4's, from the pin file"
+	@$(call own_check,pins_top,pins_top.log,python3 scripts/check_pins.py flow/pins/$(TOP).pins $(TOP_DIR)/final.def)
+	@tail -1 $(OWN_OUT)/pins_top.log
 
 signoff: signoff-runs own-checks
 	@if [ -s $(OWN_OUT)/verdicts ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(OWN_OUT)/verdicts)"; exit 1; fi
