@@ -52,6 +52,9 @@ own-checks-tile:
 	@echo "own checks: tile pins against release 1.3's, from the pin file"
 	@$(call own_check,pins_tile,pins_tile.log,python3 scripts/check_pins.py flow/pins/$(TILE).pins $(TILE_DIR)/final.def)
 	@tail -1 $(OWN_OUT)/pins_tile.log
+	@echo "own checks: reach of every spare kind in the tile"
+	@$(call own_check,spares_tile,spares_tile.log,$(MAKE) --no-print-directory spare-reach-tile)
+	@tail -1 $(OWN_OUT)/spares_tile.log
 
 own-checks-top:
 	@echo "own checks: crossing bounds of the array's constraints"
@@ -87,6 +90,9 @@ own-checks-top:
 	@echo "own checks: top pins against release 1.4's, from the pin file"
 	@$(call own_check,pins_top,pins_top.log,python3 scripts/check_pins.py flow/pins/$(TOP).pins $(TOP_DIR)/final.def)
 	@tail -1 $(OWN_OUT)/pins_top.log
+	@echo "own checks: reach of every spare kind at the top, and in its south-west corner with a cluster used up"
+	@$(call own_check,spares_top,spares_top.log,$(MAKE) --no-print-directory spare-reach-top)
+	@tail -1 $(OWN_OUT)/spares_top.log
 
 signoff: signoff-runs own-checks
 	@if [ -s $(OWN_OUT)/verdicts ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(OWN_OUT)/verdicts)"; exit 1; fi

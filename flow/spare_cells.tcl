@@ -22,11 +22,17 @@ set spare_kit {
 # Reach is the largest Manhattan distance, in um, from any point of a level's core outside the macros
 # to the nearest cluster. Sites are chosen for the reach less an allowance, since legalization moves
 # the cells. Points are sampled, and candidate sites taken, on grids of the steps given in um.
+# The corner, from the core's south-west corner to the named macro's north-east corner grown by the
+# margin, is reached by two clusters, so that a change which uses up the nearest still finds every kind
+# within the reach there.
+# The top's allowance of 5 um keeps its reach 4 um inside the limit once legalized. With 3 um it read
+# 47.7 um in the channel between the rows, and the release 1.4 change, which used up the cluster at the
+# south-west corner, left nine kinds 69.5 to 74.5 um from points of that corner.
 set spare_levels {
   firebrat_tile {reach 22.0 allowance 2.0 clearance 1.0 row_width 3.0 sample_step 1.5 candidate_step 3.0
-    avoid_regions {}}
-  firebrat {reach 50.0 allowance 3.0 clearance 4.0 row_width 3.0 sample_step 1.5 candidate_step 3.0
-    avoid_regions {ingress_channel egress_channel}}
+    avoid_regions {} corner {}}
+  firebrat {reach 50.0 allowance 5.0 clearance 4.0 row_width 3.0 sample_step 1.5 candidate_step 3.0
+    avoid_regions {ingress_channel egress_channel} corner {u_tile_7 10.0}}
 }
 
 # Open the level when run on its own, to report
@@ -96,25 +102,58 @@ proc spare_samples {block dbu step} {
   return $points
 }
 
-# Largest distance from a sample point to its nearest site
-proc spare_largest_distance {points sites} {
+# Largest distance from a sample point to its nearest site, or with rank 2 to its second nearest
+proc spare_largest_distance {points sites {rank 1}} {
+  if {[llength $sites] < $rank} {
+    error "spare: [llength $sites] cluster sites, too few for rank $rank"
+  }
   set largest 0.0
   set where {}
   foreach point $points {
     lassign $point x y
-    set nearest -1
+    set distances [list]
     foreach site $sites {
-      set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
-      if {$nearest < 0 || $distance < $nearest} {
-        set nearest $distance
-      }
+      lappend distances [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
     }
+    set nearest [lindex [lsort -real $distances] [expr {$rank - 1}]]
     if {$nearest > $largest} {
       set largest $nearest
       set where $point
     }
   }
   return [list $largest $where]
+}
+
+# Corner box of a level, or nothing
+proc spare_corner_box {block dbu corner} {
+  if {[llength $corner] == 0} {
+    return {}
+  }
+  lassign $corner macro_name margin
+  set inst [$block findInst $macro_name]
+  if {$inst eq "NULL"} {
+    error "spare: no instance $macro_name for the corner"
+  }
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  return [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu + $margin}] [expr {double([$box yMax]) / $dbu + $margin}]]
+}
+
+# Sample points inside a box
+proc spare_points_in {points box} {
+  if {[llength $box] == 0} {
+    return {}
+  }
+  lassign $box x0 y0 x1 y1
+  set inside [list]
+  foreach point $points {
+    lassign $point x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend inside $point
+    }
+  }
+  return $inside
 }
 
 set spare_existing [spare_clusters $spare_block $spare_prefix]
@@ -190,49 +229,57 @@ if {[dict size $spare_existing] == 0} {
     lappend reached $indices
   }
 
-  # Take sites until every point is in reach
-  set open [lrepeat [llength $points] 1]
-  set open_count [llength $points]
-  set sites [list]
+  # Ask for one site within reach of each point, and two in the corner
+  set corner_box [spare_corner_box $spare_block $spare_dbu [dict get $spare_settings corner]]
+  set demand [list]
+  foreach point $points {
+    lappend demand [expr {[llength [spare_points_in [list $point] $corner_box]] ? 2 : 1}]
+  }
+
+  # Take sites until every point has the sites it asks for
+  set open $demand
+  set open_count [tcl::mathop::+ {*}$demand]
+  set chosen [list]
   while {$open_count > 0} {
     set best -1
     set best_count 0
     set index 0
     foreach indices $reached {
-      set count 0
-      foreach point $indices {
-        incr count [lindex $open $point]
-      }
-      if {$count > $best_count} {
-        set best $index
-        set best_count $count
+      if {$index ni $chosen} {
+        set count 0
+        foreach point $indices {
+          if {[lindex $open $point] > 0} {
+            incr count
+          }
+        }
+        if {$count > $best_count} {
+          set best $index
+          set best_count $count
+        }
       }
       incr index
     }
     if {$best < 0} {
       set beyond [list]
       foreach point $points flag $open {
-        if {$flag && [llength $beyond] < 5} {
+        if {$flag > 0 && [llength $beyond] < 5} {
           lappend beyond [format "(%.1f %.1f)" {*}$point]
         }
       }
-      error "spare: $open_count core points lie beyond $planned_reach um of every candidate site, such as [join $beyond]"
+      error "spare: core points lie beyond $planned_reach um of as many candidate sites as they need, such as [join $beyond]"
     }
-    lappend sites [lindex $candidates $best]
+    lappend chosen $best
     foreach point [lindex $reached $best] {
-      if {[lindex $open $point]} {
-        lset open $point 0
+      if {[lindex $open $point] > 0} {
+        lset open $point [expr {[lindex $open $point] - 1}]
         incr open_count -1
       }
     }
   }
 
-  # Drop each site whose points another site reaches too
+  # Drop each site whose points other sites reach as often as they ask
   set reach_count [lrepeat [llength $points] 0]
-  set chosen [list]
-  foreach site $sites {
-    set index [lsearch -exact $candidates $site]
-    lappend chosen $index
+  foreach index $chosen {
     foreach point [lindex $reached $index] {
       lset reach_count $point [expr {[lindex $reach_count $point] + 1}]
     }
@@ -241,7 +288,7 @@ if {[dict size $spare_existing] == 0} {
   foreach index $chosen {
     set needed 0
     foreach point [lindex $reached $index] {
-      if {[lindex $reach_count $point] == 1} {
+      if {[lindex $reach_count $point] <= [lindex $demand $point]} {
         set needed 1
         break
       }
@@ -254,7 +301,8 @@ if {[dict size $spare_existing] == 0} {
       }
     }
   }
-  puts [format "spare: %d cluster sites reach %d core points within %.1f um" [llength $sites] [llength $points] $planned_reach]
+  puts [format "spare: %d cluster sites reach %d core points within %.1f um, %d corner points twice" \
+    [llength $sites] [llength $points] $planned_reach [llength [spare_points_in $points $corner_box]]]
 
   # Find the group of the region that holds a site, so that the cluster's cells join it
   proc spare_region_group {block x y dbu} {
@@ -375,10 +423,22 @@ set leakage 0.0
 foreach cell [get_cells ${spare_prefix}*] {
   set leakage [expr {$leakage + [lindex [sta::instance_power $cell] 2]}]
 }
-lassign [spare_largest_distance [spare_samples $spare_block $spare_dbu 1.0] $sites] largest where
+set report_points [spare_samples $spare_block $spare_dbu 1.0]
+lassign [spare_largest_distance $report_points $sites] largest where
 puts [format "spare: %d clusters, %d cells, %.2f um2, leakage %.3g W" [dict size $spare_existing] \
   [llength [get_cells ${spare_prefix}*]] $area $leakage]
 puts [format "spare: largest distance to a cluster %.1f um, at %.1f %.1f, reach %.1f um" $largest {*}$where $spare_reach]
 if {$largest > $spare_reach} {
   error "spare: the clusters leave points beyond the reach"
+}
+
+# Report the corner's reach with the nearest cluster of each point used up
+set corner_box [spare_corner_box $spare_block $spare_dbu [dict get $spare_settings corner]]
+if {[llength $corner_box] > 0} {
+  lassign [spare_largest_distance [spare_points_in $report_points $corner_box] $sites 2] corner_largest corner_where
+  puts [format "spare: corner %.1f %.1f %.1f %.1f, largest distance to a second cluster %.1f um, at %.1f %.1f" \
+    {*}$corner_box $corner_largest {*}$corner_where]
+  if {$corner_largest > $spare_reach} {
+    error "spare: the corner leaves points beyond the reach once their nearest cluster is used up"
+  }
 }

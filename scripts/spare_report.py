@@ -15,7 +15,7 @@ def read_table(path):
     """Read the table of flow/spare_use.tcl: core, macros, spare cells and their pins."""
     level = None
     core = None
-    macros = []
+    macros = {}
     spares = {}
     pins = collections.defaultdict(list)
     try:
@@ -33,7 +33,7 @@ def read_table(path):
                 elif fields[0] == "core" and len(fields) == 5:
                     core = tuple(float(value) for value in fields[1:])
                 elif fields[0] == "macro" and len(fields) == 6:
-                    macros.append(tuple(float(value) for value in fields[2:]))
+                    macros[fields[1].replace("\\", "")] = tuple(float(value) for value in fields[2:])
                 elif fields[0] == "spare" and len(fields) == 6:
                     name, master, cluster, x, y = fields[1:]
                     spares[name] = {"master": master, "cluster": int(cluster), "x": float(x), "y": float(y)}
@@ -90,16 +90,23 @@ def sample_points(core, macros, step):
     return points
 
 
-def largest_distance(points, sites):
-    """Largest Manhattan distance from a point to its nearest site, and that point."""
+def largest_distance(points, sites, rank=1):
+    """Largest Manhattan distance from a point to its nearest site, or its second nearest with rank 2."""
     largest = -1.0
     where = None
     for x, y in points:
-        nearest = min(abs(x - site_x) + abs(y - site_y) for site_x, site_y in sites)
+        nearest = sorted(abs(x - site_x) + abs(y - site_y) for site_x, site_y in sites)[rank - 1]
         if nearest > largest:
             largest = nearest
             where = (x, y)
     return largest, where
+
+
+def corner_box(core, macros, name, margin):
+    """Box from the core's south-west corner to a macro's north-east corner grown by the margin."""
+    if name not in macros:
+        raise ReportError(f"no macro {name} for the corner")
+    return core[0], core[1], macros[name][2] + margin, macros[name][3] + margin
 
 
 def main():
@@ -107,12 +114,15 @@ def main():
     parser.add_argument("table", help="table written by flow/spare_use.tcl")
     parser.add_argument("--reach", type=float, required=True, help="largest distance to a spare of each kind, um")
     parser.add_argument("--step", type=float, default=1.0, help="grid step of the core's sample points, um")
+    parser.add_argument("--corner", nargs=2, metavar=("MACRO", "MARGIN"),
+                        help="also judge each kind with its nearest cluster used up, from the core's south-west "
+                             "corner to the macro's north-east corner grown by the margin in um")
     arguments = parser.parse_args()
 
     # Read the table
     level, core, macros, spares, pins = read_table(arguments.table)
     print(f"spare report: {level}, {len(spares)} spare cells in {len({s['cluster'] for s in spares.values()})} "
-          f"clusters, {len(macros)} macros")
+          f"clusters, {len(macros)} macros", flush=True)
 
     # Sort the spares into used and left
     kinds = collections.Counter()
@@ -159,7 +169,7 @@ def main():
         centres[spare["cluster"]].append((spare["x"], spare["y"]))
     sites = {cluster: (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
              for cluster, cells in centres.items()}
-    points = sample_points(core, macros, arguments.step)
+    points = sample_points(core, list(macros.values()), arguments.step)
     if not points:
         raise ReportError("no sample points in the core outside the macros")
     cache = {}
@@ -181,10 +191,31 @@ def main():
         if largest > arguments.reach:
             misses.append(label)
 
+    # Reach of each kind in the corner once the nearest cluster that holds it is used up
+    corner_text = ""
+    if arguments.corner:
+        box = corner_box(core, macros, arguments.corner[0], float(arguments.corner[1]))
+        corner_points = [(x, y) for x, y in points if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+        if not corner_points:
+            raise ReportError(f"no sample points in the corner {box}")
+        print(f"spare corner: {len(corner_points)} points from {box[0]:.1f} {box[1]:.1f} to {box[2]:.1f} {box[3]:.1f}")
+        for label, clusters in groups:
+            if len(clusters) < 2:
+                print(f"spare corner: {label:22} {len(clusters):3} clusters, none left once one is used up")
+                misses.append(f"{label} in the corner")
+                continue
+            largest, where = largest_distance(corner_points, [sites[c] for c in sorted(clusters)], rank=2)
+            verdict = "within" if largest <= arguments.reach else "BEYOND"
+            print(f"spare corner: {label:22} {len(clusters):3} clusters  nearest used up, largest distance "
+                  f"{largest:5.1f} um at {where[0]:.1f} {where[1]:.1f}, {verdict} {arguments.reach:.1f} um")
+            if largest > arguments.reach:
+                misses.append(f"{label} in the corner")
+        corner_text = ", and in the corner with the nearest cluster used up"
+
     if misses:
-        print(f"spare report: FAIL, {len(misses)} kinds beyond the reach: {', '.join(misses)}")
+        print(f"spare report: FAIL, {len(misses)} beyond the reach: {', '.join(misses)}")
         return 1
-    print(f"spare report: PASS, every kind within {arguments.reach:.1f} um")
+    print(f"spare report: PASS, every kind within {arguments.reach:.1f} um{corner_text}")
     return 0
 
 
