@@ -154,10 +154,11 @@ set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
 set route_hold_options {}
 
 # Global route
-# Global route holds back 15% of each layer's tracks. Held at a quarter, then a fifth, one gcell edge went a
+# Global route holds back 12% of each layer's tracks. Held at a quarter, a fifth, then 15%, one gcell edge went a
 # track over in the south strip's top row, at the east egress SRAM's pin edge or at the mouth of a tile channel,
-# with free tracks left there and 8% of the tracks used overall.
-set layer_adjustment 0.15
+# with free tracks left there and 8% of the tracks used overall. At 15% that edge was the mouth of the channel
+# between tiles 7 and 6, under the configuration broadcast, once the top had its 41 spare clusters.
+set layer_adjustment 0.12
 
 # Detailed route
 # SRAM signal pins lie on M4 at a 0.144 um pitch between the macro's supply stripes. Vias dropped onto them
