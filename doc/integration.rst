@@ -328,10 +328,12 @@ which leaves channels of 9.984 um between them.
      - M9
      - straps, see Power
 
-The top's floorplan fixes the edge of each pin, the height band of the ingress and egress groups, the
-90 um stretch of the register port, which starts at the west edge of the tiles, and the place of
-``clk_core``. The pin placer chooses the rest, and those places can move between layouts. Take exact
-places from the delivered LEF.
+Every signal pin of the top and of the tile is placed from a pin file in ``flow/pins/``, so the pins
+stay where they are from one layout to the next. The top's file holds the pins of the release 1.4
+top and the tile's file those of the release 1.3 tile, so the 1.2 GHz grade drops in for both.
+``scripts/pin_file.py`` writes a pin file from a routed DEF (``make pin-files``), the floorplan stops
+on any port that its file does not place, and ``scripts/check_pins.py`` holds each routed level to its
+file, pin by pin, in layer and box. The tables give the pins as the F8 layouts placed them.
 
 .. list-table:: Top pins moved since release 1.2 (F7 against F8)
    :header-rows: 1
@@ -400,7 +402,7 @@ places from the delivered LEF.
      - straps at a 5.4 um pitch
 
 Link pins are placed in pairs at equal heights, 0.192 um apart, so that facing tiles connect straight
-across a channel.
+across a channel. The pin file keeps them there.
 
 Every input port of the top other than ``clk_core`` and ``clk_fab`` drives exactly one buffer, placed
 beside its pin, and repair has resized or replaced a few of them. Each output is driven by a buffer or

@@ -725,7 +725,8 @@ Tile
 
 The tile is a 75.6 um square, frozen with the RTL. Its 73.44 um square core of 272 rows holds the
 cells at 58% utilization at the floorplan, inside 1.08 um margins. Link in is on the west edge and link out on the east edge, at the same heights,
-so facing tiles connect straight across a channel. Configuration, status, clock, reset and scan pins
+so facing tiles connect straight across a channel. Every pin stands where the release 1.3 tile has it,
+read from a pin file. Configuration, status, clock, reset and scan pins
 are on the south edge. The lanes and readout sit in the middle, the local store between link in and
 the lanes, and the sequencer and configuration along the south edge. The tile routes on M1 to M6.
 
@@ -1053,6 +1054,8 @@ Top
        south edge below the strip's west end, and the ``clk_``, ``rst_`` and ``scan_`` pins along the
        rest of the edge
 
+Every top pin stands where the release 1.4 top has it, read from a pin file.
+
 The SRAM pins are on one edge on M4, so the SRAMs are placed R0 or MY only. The top routes to M7,
 and M8 and M9 carry power. The top die is 397.440 by 181.440 um, frozen with the RTL.
 
@@ -1108,7 +1111,11 @@ a two-input mux.
      - 2
 
 The clusters are placed so that every point of a level's core outside its macros lies within a
-Manhattan distance of 22 um of a cluster's centre in the tile and 50 um at the top. At the top they
+Manhattan distance of 22 um of a cluster's centre in the tile and 50 um at the top. The top's sites
+are chosen for 45 um, which leaves room for legalization. Its south-west corner, from the core's
+corner to 10 um past the north-east corner of ``u_tile_7``, is reached by two clusters at every point,
+so that a change which uses up the nearest cluster there still finds every kind within 50 um. The
+release 1.4 change used up the one cluster of that corner and left nine kinds 69.5 to 74.5 um away. At the top they
 stand in the west column, the south strip, the channels between the tiles and the east margin, never
 over a tile or an SRAM. They stay out of the ingress and egress regions, whose logic crowds the SRAM
 pins. Those in the south strip join the group of the register block's region, because legalization keeps
