@@ -25,11 +25,13 @@ set spare_kit {
 # The corner, from the core's south-west corner to the named macro's north-east corner grown by the
 # margin, is reached by two clusters, so that a change which uses up the nearest still finds every kind
 # within the reach there.
+# The tile's clusters are planned for 30 um, 20 um inside the limit, since at 22 um its 17 clusters held the placed
+# grade tile 0.2 points over its utilization plan; 30 um takes 8 clusters.
 # The top's allowance of 5 um keeps its reach 4 um inside the limit once legalized. With 3 um it read
 # 47.7 um in the channel between the rows, and the release 1.4 change, which used up the cluster at the
 # south-west corner, left nine kinds 69.5 to 74.5 um from points of that corner.
 set spare_levels {
-  firebrat_tile {reach 22.0 allowance 2.0 clearance 1.0 row_width 3.0 sample_step 1.5 candidate_step 3.0
+  firebrat_tile {reach 30.0 allowance 2.0 clearance 1.0 row_width 3.0 sample_step 1.5 candidate_step 3.0
     avoid_regions {} corner {}}
   firebrat {reach 50.0 allowance 5.0 clearance 4.0 row_width 3.0 sample_step 1.5 candidate_step 3.0
     avoid_regions {ingress_channel egress_channel} corner {u_tile_7 10.0}}
