@@ -76,7 +76,7 @@ define run_stage
 	@$(5) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v STAGE_IN=$(3) STAGE_OUT=$(4) \
 	  SDC=$(SDC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
 	  $(LAYOUT_RUN) $(2) > $(4).log 2>&1 || (tail -30 $(4).log; exit 1)
-	@grep -h "^placed:\|^scan:\|^floorplan:\|^clock:\|^route:\|^final:\|^worst slack\|^tns" $(4).log || true
+	@grep -h "^placed:\|^scan:\|^floorplan:\|^clock:\|^route:\|^fix:\|^final:\|^worst slack\|^tns" $(4).log || true
 endef
 
 # Synthesis of a level
@@ -130,7 +130,8 @@ endef
 $(eval $(call late_stage_template,$(TILE),8_cts,clock_tree,$(TILE_DIR)/7_place.odb))
 $(eval $(call late_stage_template,$(TILE),9_groute,global_route,$(TILE_DIR)/8_cts.odb))
 $(eval $(call late_stage_template,$(TILE),10_droute,detail_route,$(TILE_DIR)/9_groute.odb))
-$(eval $(call late_stage_template,$(TILE),final,finish,$(TILE_DIR)/10_droute.odb))
+$(eval $(call late_stage_template,$(TILE),11_fix,fix_hold,$(TILE_DIR)/10_droute.odb))
+$(eval $(call late_stage_template,$(TILE),final,finish,$(TILE_DIR)/11_fix.odb))
 
 # Tile GDS: the final DEF with the cells' layouts, streamed by the platform's layer map
 KLAYOUT ?= klayout

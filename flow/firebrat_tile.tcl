@@ -83,6 +83,11 @@ set hold_margin 6
 # Repair aims 3 ps past the margin, since the estimates read hold up to 3 ps better than sign-off's extraction: with
 # repair held to the margin alone, the routed tile read +3.3 ps at FF in sign-off.
 set hold_estimate_allowance 3
+# Ends that extraction reads under 3 ps of hold after routing get a delay cell of their own, where setup has
+# 60 ps to give. A rebuilt grade tile read -1.4 ps at FF from scan_in[2] into a link entry.
+set fix_hold_goal 3
+set fix_hold_setup_room 60
+set fix_hold_cell HB1xp67_ASAP7_75t_R
 # Delay cells for the hold repair after the tree, where one gives the delay of several buffers
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
 # Options of the router's own for hold repair, from its settings file

@@ -4,7 +4,6 @@ set ::clock_tree_built 1
 if {$::env(DESIGN) eq "firebrat"} {
   source [file join [file dirname [info script]] open_top.tcl]
 } else {
-  set ::env(HOLD_LIBS) $::env(LIBS_FAST)
   source [file join [file dirname [info script]] open.tcl]
 }
 set_propagated_clock [all_clocks]
