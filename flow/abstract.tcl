@@ -20,6 +20,15 @@ if {$routed} {
 write_timing_model -library_name ${design}_$corner $::env(STAGE_OUT).lib
 puts "abstract: timing view $corner"
 
+# Write the mean insertion delay from the clock pin once, from the routed slow session
+# The views' clock tree paths give the earliest and latest flop alone, so the top lines the tile's flops up on this.
+if {$routed && $corner eq "ss"} {
+  set insertion [open [file dirname $::env(STAGE_OUT)]/${design}_ss.insertion w]
+  puts $insertion [format "clk_core %.1f" [mean_clock_arrival clk_core]]
+  close $insertion
+  puts "abstract: mean insertion delay at SS"
+}
+
 # Write the physical view once, from the slow session
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file dirname $::env(STAGE_OUT)]/$design.lef

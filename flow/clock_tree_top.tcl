@@ -191,8 +191,46 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Report where the tiles and the SRAM clock pins sit against the top's registers
 source [file join [file dirname [info script]] reports_top.tcl]
+
+# Delay each tile's clock pin until the tile's flops meet the top's registers on the mean at SS
+# The tree lines up the latest flop of each tile, as its timing view gives it, with the top's registers, so in flat
+# timing the tiles' flops came 20 to 49 ps ahead of the top's. That widened the skew, and it put the array's mean
+# arrival, from which the scan_en budget counts, as far ahead of the top's registers, whose scan_en hold then failed.
+set insertion_file [open $::env(TILE_INSERTION)]
+set tile_insertion [lindex [read $insertion_file] 1]
+close $insertion_file
+set register_arrivals [register_clock_arrivals clk_core slow]
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set tile_delays 0
+foreach pin [get_pins u_tile_*/clk_core] {
+  set tile [lindex [split [get_full_name $pin] /] 0]
+  set start [lindex [clock_arrival $pin slow] 1]
+  set arrival $start
+  set step $tile_clock_delay_guess
+  for {set count 0} {$count < $tile_clock_delay_most} {incr count} {
+    if {$register_mean - $arrival - $tile_insertion < $step / 2} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $tile_clock_delay_cell -load_pins $pin \
+      -buffer_name ${tile}_clock_delay_$count -net_name ${tile}_clock_delay_net_$count]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets ${tile}_clock_delay_net_$count]
+    incr tile_delays
+    estimate_parasitics -placement
+    set later [lindex [clock_arrival $pin slow] 1]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+  }
+  puts [format "clock: %s flops %.1f ps from the registers' mean, %d delay buffers, %.1f ps before" $tile \
+    [expr {$arrival + $tile_insertion - $register_mean}] $count [expr {$start + $tile_insertion - $register_mean}]]
+}
+if {$tile_delays > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Report where the tiles and the SRAM clock pins sit against the top's registers
 report_macro_clocks clock
 
 # Clock each SRAM ahead of the registers that write and address it

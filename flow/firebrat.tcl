@@ -117,6 +117,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
+# Cells that delay each tile's clock pin after the tree is built, and a first guess of the delay of one
+set tile_clock_delay_cell BUFx4_ASAP7_75t_L
+set tile_clock_delay_guess 20
+set tile_clock_delay_most 4
 # Give the non-default rule to the upper levels only. The nets into the tiles took it too by default,
 # and at the tiles' south pin rows its double spacing overflowed the gcells.
 set clock_ndr half

@@ -9,19 +9,25 @@ proc clock_arrival {pin corner} {
   return {}
 }
 
+# Read the clock arrivals at a clock's registers, leaving out macros and clock gates
+proc register_clock_arrivals {clock corner} {
+  set arrivals [list]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    lappend arrivals [lindex [clock_arrival $pin $corner] 1]
+  }
+  return $arrivals
+}
+
 # Report the registers' spread, and the tiles and SRAM clock pins against the registers
 proc report_macro_clocks {stage} {
   foreach corner {slow fast} {
     set means [dict create]
     foreach clock {clk_core clk_fab} {
-      set arrivals [list]
-      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [$pin instance]
-        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
-          continue
-        }
-        lappend arrivals [lindex [clock_arrival $pin $corner] 1]
-      }
+      set arrivals [register_clock_arrivals $clock $corner]
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       dict set means $clock $mean
       puts [format "%s: %s %s at %d registers, mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" $stage $corner $clock \

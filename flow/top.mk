@@ -44,7 +44,8 @@ TOP_VIEWS_DIR := $(if $(wildcard $(VIEWS_DIR)/$(TILE)_ss.lib),$(VIEWS_DIR),$(TIL
 TOP_LATE_LEFS := $(SRAM_LEF) $(TOP_VIEWS_DIR)/$(TILE).lef
 TOP_LATE_LIBS_SLOW := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ss.lib
 TOP_LATE_LIBS_FAST := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ff.lib
-TOP_LATE_VIEWS := $(TOP_LATE_LEFS) $(TOP_LATE_LIBS_SLOW) $(TOP_LATE_LIBS_FAST)
+TOP_TILE_INSERTION := $(TOP_VIEWS_DIR)/$(TILE)_ss.insertion
+TOP_LATE_VIEWS := $(TOP_LATE_LEFS) $(TOP_LATE_LIBS_SLOW) $(TOP_LATE_LIBS_FAST) $(TOP_TILE_INSERTION)
 TOP_LATE_COMMON := flow/open_top.tcl flow/save.tcl $(LAYOUT_PARTS) flow/reports_top.tcl flow/$(TOP).tcl $(SDC_$(TOP))
 
 # The tile's views are stamped by content, not made prerequisites, so that these stages never rebuild the tile.
@@ -56,7 +57,7 @@ $(TOP_DIR)/$(1).hash: flow/$(2).tcl $(TOP_LATE_COMMON) $(3) FORCE
 	$$(stamp)
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).hash
 	@echo "layout: $(1) of $(TOP) with views from $(TOP_VIEWS_DIR)"
-	@DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) STAGE_IN=$(3) STAGE_OUT=$(TOP_DIR)/$(1) SDC=$(SDC_$(TOP)) \
+	@DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) STAGE_IN=$(3) STAGE_OUT=$(TOP_DIR)/$(1) SDC=$(SDC_$(TOP)) TILE_INSERTION=$(TOP_TILE_INSERTION) \
 	  LIBS_FAST="$(LIBS_FAST)" MACRO_LEFS="$(TOP_LATE_LEFS)" MACRO_LIBS="$(TOP_LATE_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_LATE_LIBS_FAST)" \
 	  $(LAYOUT_RUN) flow/$(2).tcl > $(TOP_DIR)/$(1).log 2>&1 || (tail -30 $(TOP_DIR)/$(1).log; exit 1)
 	@grep -h "^clock:\|^route:\|^fix:\|^final:\|^worst slack\|^tns\|GRT-0096\|GRT-0118" $(TOP_DIR)/$(1).log || true
