@@ -15,8 +15,8 @@ STAGES = ["1_floorplan", "2_pdn", "3_scan", "4_gpl", "5_stitch", "6_repair", "7_
 NAME_KINDS = [
     ("endcap", r"^PHY_EDGE_ROW"),
     ("tap", r"^TAP_"),
-    ("clock tree buffer", r"^(clkbuf|clkload|clock_small|cts_|eco_clock_buffer)"),
-    ("hold buffer", r"^(eco_)?hold_?\d"),
+    ("clock tree buffer", r"^(clkbuf|clkload|clock_small|cts_|eco_clock_buffer|u_tile_\d+_clock_delay_)"),
+    ("hold buffer", r"^(eco_)?hold_?\d|^hold_fix_\d"),
     ("port buffer", r"^(port_buffer|input\d|output\d)"),
     ("electrical repair buffer", r"^(fanout|load_slew|max_cap|max_length|wire\d|split_load)"),
     ("setup repair cell", r"^(rebuffer|split\d|remap|clone|gate_clone|sizeup)"),
@@ -962,6 +962,7 @@ def breakdown(args):
     if not stages:
         raise ParseError(f"no stage DEF in {args.folder}")
     counts = {}
+    areas = {}
     masters = {}
     layouts = {}
     spares_used = {}
@@ -974,7 +975,13 @@ def breakdown(args):
         if original is None:
             original = set(layout.masters)
         in_use = layout.spares_in_use()
-        counts[stage] = collections.Counter(kind_of(n, m, blocks, original, in_use) for n, m in layout.masters.items())
+        counts[stage] = collections.Counter()
+        areas[stage] = collections.Counter()
+        for name, master in layout.masters.items():
+            kind = kind_of(name, master, blocks, original, in_use)
+            counts[stage][kind] += 1
+            width, height = sizes[master]
+            areas[stage][kind] += width * height
         spares_used[stage] = len(in_use)
         masters[stage] = collections.Counter(layout.masters.values())
         if stage in (trace, args.stitch):
@@ -988,6 +995,11 @@ def breakdown(args):
            - counts[stage]["macro"] for stage in stages]
     rows.append(["without taps, endcaps, fill, macros"] + own)
     print_table(f"cells by kind and stage in {args.folder}", rows, ["kind"] + stages)
+    rows = [[kind] + [f"{areas[stage][kind]:.1f}" for stage in stages] for kind in kinds]
+    own = [sum(areas[stage].values()) - areas[stage]["fill"] - areas[stage]["tap"] - areas[stage]["endcap"]
+           - areas[stage]["macro"] for stage in stages]
+    rows.append(["without taps, endcaps, fill, macros"] + [f"{value:.1f}" for value in own])
+    print_table(f"cell area in um2 by kind and stage in {args.folder}", rows, ["kind"] + stages)
 
     # Spare logic cells left and in use
     for stage in stages:
