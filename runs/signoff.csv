@@ -69,6 +69,43 @@ firebrat-eco,setup_slack_ns,0.078089
 firebrat-eco,synth_cells,4765
 firebrat-eco,timed_endpoints,11032
 firebrat-eco,wire_length_um,175271
+firebrat_1g2,bench_butterfly_rate,1
+firebrat_1g2,bench_consume_rate,1
+firebrat_1g2,bench_hop_latency,3
+firebrat_1g2,bench_idle_from_ns,621.4
+firebrat_1g2,bench_idle_to_ns,5622.3
+firebrat_1g2,bench_lane_rate,1
+firebrat_1g2,bench_partial_from_ns,3965.4
+firebrat_1g2,bench_partial_lane_rate,1
+firebrat_1g2,bench_partial_to_ns,4248.7
+firebrat_1g2,bench_ring_rate,1
+firebrat_1g2,bench_ring_rate_even128,0.999
+firebrat_1g2,bench_ring_rate_even2,0.999
+firebrat_1g2,bench_ring_rate_odd1,0.4995
+firebrat_1g2,bench_ring_rate_odd11,0.9237
+firebrat_1g2,bench_ring_rate_odd13,0.9308
+firebrat_1g2,bench_ring_rate_odd15,0.9394
+firebrat_1g2,bench_ring_rate_odd21,0.9542
+firebrat_1g2,bench_ring_rate_odd3,0.7546
+firebrat_1g2,bench_ring_rate_odd31,0.9685
+firebrat_1g2,bench_ring_rate_odd5,0.8347
+firebrat_1g2,bench_ring_rate_odd7,0.8749
+firebrat_1g2,bench_ring_rate_odd9,0.8991
+firebrat_1g2,bench_workload_from_ns,4160.4
+firebrat_1g2,bench_workload_to_ns,4523.8
+firebrat_1g2,cell_area_um2,1167.44
+firebrat_1g2,core_area_um2,70865.8
+firebrat_1g2,die_area_um2,72111.5
+firebrat_1g2,excepted_endpoints,2690
+firebrat_1g2,exceptions,18
+firebrat_1g2,hold_slack_ns,0.000579
+firebrat_1g2,max_delays_ns,2.5
+firebrat_1g2,period_ns,0.833
+firebrat_1g2,power_mw,68.7191
+firebrat_1g2,setup_slack_ns,0.038727
+firebrat_1g2,synth_cells,4657
+firebrat_1g2,timed_endpoints,11032
+firebrat_1g2,wire_length_um,175796
 firebrat_tile,bench_butterfly_rate,1
 firebrat_tile,bench_consume_rate,1
 firebrat_tile,bench_hop_latency,3
@@ -104,3 +141,40 @@ firebrat_tile,synth_cells,17359
 firebrat_tile,tile_aspect,1
 firebrat_tile,timed_endpoints,23922
 firebrat_tile,wire_length_um,89686.3
+firebrat_tile_1g2,bench_butterfly_rate,1
+firebrat_tile_1g2,bench_consume_rate,1
+firebrat_tile_1g2,bench_hop_latency,3
+firebrat_tile_1g2,bench_idle_from_ns,621.4
+firebrat_tile_1g2,bench_idle_to_ns,5622.3
+firebrat_tile_1g2,bench_lane_rate,1
+firebrat_tile_1g2,bench_partial_from_ns,3965.4
+firebrat_tile_1g2,bench_partial_lane_rate,1
+firebrat_tile_1g2,bench_partial_to_ns,4248.7
+firebrat_tile_1g2,bench_ring_rate,1
+firebrat_tile_1g2,bench_ring_rate_even128,0.999
+firebrat_tile_1g2,bench_ring_rate_even2,0.999
+firebrat_tile_1g2,bench_ring_rate_odd1,0.4995
+firebrat_tile_1g2,bench_ring_rate_odd11,0.9237
+firebrat_tile_1g2,bench_ring_rate_odd13,0.9308
+firebrat_tile_1g2,bench_ring_rate_odd15,0.9394
+firebrat_tile_1g2,bench_ring_rate_odd21,0.9542
+firebrat_tile_1g2,bench_ring_rate_odd3,0.7546
+firebrat_tile_1g2,bench_ring_rate_odd31,0.9685
+firebrat_tile_1g2,bench_ring_rate_odd5,0.8347
+firebrat_tile_1g2,bench_ring_rate_odd7,0.8749
+firebrat_tile_1g2,bench_ring_rate_odd9,0.8991
+firebrat_tile_1g2,bench_workload_from_ns,4160.4
+firebrat_tile_1g2,bench_workload_to_ns,4523.8
+firebrat_tile_1g2,cell_area_um2,3321.78
+firebrat_tile_1g2,core_area_um2,5393.43
+firebrat_tile_1g2,die_area_um2,5715.36
+firebrat_tile_1g2,excepted_endpoints,0
+firebrat_tile_1g2,exceptions,1
+firebrat_tile_1g2,hold_slack_ns,0.004843
+firebrat_tile_1g2,period_ns,0.833
+firebrat_tile_1g2,power_mw,6.05611
+firebrat_tile_1g2,setup_slack_ns,0.029965
+firebrat_tile_1g2,synth_cells,17695
+firebrat_tile_1g2,tile_aspect,1
+firebrat_tile_1g2,timed_endpoints,23922
+firebrat_tile_1g2,wire_length_um,91347.6
