@@ -525,7 +525,8 @@ back to its cause on run F7's build or sources. Release run F8 (commit 8c61688) 
        port budgets). This supersedes the held BUFx6f on every output that SR-3 and the release 1.2
        record give. The 78 input BUFx4 stay, because sign-off wants a buffer at every switching input,
        and BUFx2 there needed more hold buffers (trial L2). Open: ``cfg_rdata`` of tile 7 carries 27.7 fF
-       in run F8, 0.3 fF over the tile's budgeted load of 27.4 fF, which flat timing covers.
+       in run F8, 0.3 fF over the tile's budgeted load of 27.4 fF, which flat timing covers. Release 1.5
+       budgets 39.3 fF, run F14's largest read data net with 20%.
      - run F8: 154 port buffers a tile (33 BUFx6f, 119 BUFx4, one BUFx2, one BUFx3), tile sign-off's
        slack and electrical checks with the specification's output loads, flat check in both modes at
        SS and FF
@@ -736,3 +737,67 @@ F11) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which re
        if either corner misses.
      - F13's own check: both ratios met at both corners (run record of release 1.4.2, Power at both
        corners). ``make ci-bad-inputs`` holds three broken SS inputs
+   * - Q12
+     - At 833 ps the tile's port budgets were release 1.1's moved by the period. ``cfg_rdata``'s
+       ``-max`` is a capture-side figure that does not move with the period, so the tile's own share
+       of the read data path shrank by 76 ps and the routed tile missed it by 11.5 ps (run F14).
+     - moderate
+     - Every budget is derived again by release 1.2's method from the grade's routed trial, timed flat
+       at 833 ps one corner a session, by ``make port-budgets``, with a margin from the tile clock
+       pins' measured spread (23 ps) in place of 12 ps.
+     - F15: the tile's routed setup +16.5 ps in the flow's report and +30.0 ps in sign-off;
+       ``make ci-port-budgets`` demands that three broken report sets fail
+   * - Q13
+     - The top's tree lines up each tile's latest flop, as the tile's timing view gives it, with the
+       top's registers. The tiles' flops sat 23 to 49 ps ahead of the top's in flat timing, which
+       widened the skew to 94.4 ps and put the array's mean arrival, from which ``scan_en``'s budget
+       counts, 34 ps ahead of the top's registers: flat hold failed by 25.1 ps on ``scan_en`` into the
+       bridge (round G4).
+     - serious
+     - The routed tile's SS view session writes its mean insertion from the clock pin, and the top's
+       clock stage delays each tile's clock pin by held buffers until the tile's mean flop meets the
+       top registers' mean.
+     - F15: tiles within -11.9 to +10.5 ps of the top registers' mean, flat skew 71.0 ps, flat hold
+       +6.5 ps at SS and +7.6 ps at FF
+   * - Q14
+     - The global-route estimate read some hold ends up to 5.2 ps better than extraction after
+       routing: ``reg_addr[9]`` into the register block missed by 0.23 ps at FF (G1) and ``scan_in[2]``
+       into a tile link entry by 1.39 ps (G4).
+     - moderate
+     - A stage between detailed routing and the final stage extracts each level, gives every input
+       under 3 ps of hold a delay cell where setup has 60 ps to give, and routes the opened nets again.
+     - F15: one delay cell in the tile (-1.39 to +5.67 ps), none at the top; sign-off hold +4.8 ps at the
+       tile and +0.6 ps at the top
+   * - Q15
+     - The floorplans placed pins with the pin placer, so a respin moved them: F14 had 80 tile pins and
+       233 top pins away from release 1.3's and 1.4's places, and the grade's top would not have been a
+       drop-in.
+     - serious
+     - Both floorplans place every pin from a committed pin file written from run F13's DEFs, and an
+       own check fails on a moved, missing, extra or re-layered pin.
+     - F15's own checks: 157 tile pins and 262 top pins in place; ``make ci-pins`` demands that a pin
+       file and a DEF with one pin moved fail
+   * - Q16
+     - After release 1.4's change nine spare kinds lay 69.5 to 74.5 um from points of the top's
+       south-west corner, and the tile's 17 clusters held the grade's placed tile 0.2 points over its
+       utilization plan.
+     - moderate
+     - The top's sites are chosen for 45 um, and every point of the corner is reached by two clusters
+       (41 clusters). The tile's are planned for 30 um, 20 um inside the limit (8 clusters).
+     - F15: tile reach 28.8 um, top 45.7 um and 45.0 um in the corner with the nearest cluster used up;
+       placed tile 61.0%
+   * - Q17
+     - The crosstalk estimate, new for this grade, bounds the configuration broadcast under 0 when
+       every aggressor switches against every victim: F14 -106.7 ps on 36 ends, F15 -4.4 ps on one.
+     - minor
+     - Open. The bound assumes every neighbour switches at once against the victim and takes no
+       switching window. Nothing in the flow holds the broadcast's coupling, which follows its routing.
+     - ``make crosstalk`` on F15 (run record of release 1.5, Power, IR and crosstalk)
+   * - Q18
+     - The sign-off command reads the top's hold at SS as +0.6 ps on ``scan_en`` into the bridge's scan
+       enables, where the flow's own timing reads +6.2 ps. Its reference register for the ``scan_en``
+       budget, a packer link entry, is clocked 62 ps ahead of the bridge register with the derates.
+     - minor
+     - Open. The figure passes. A ``scan_en`` leg to the bridge timed against the bridge's own clock
+       branch would give it room.
+     - F15's sign-off report (``timing/func/SS/hold.rpt``)

@@ -26,6 +26,10 @@ overflow is left blank, because only the changed nets are routed again. F9a is a
 1.4.1's cases and F11 the release 1.4.1 run (``release_1_4_1.rst``), whose layouts equal F9a's byte for
 byte. F12 is a ``make signoff`` of release 1.4.2's folded sources and constraints, and F13 the release
 1.4.2 run (``release_1_4_2.rst``), whose layouts equal F11's byte for byte.
+Runs F14 and F15 and rounds G1 to G6 are the 1.2 GHz grade of release 1.5 (``release_1_5.rst``), at 833
+ps. F14 is the first trial, the 833 ps constraints alone, with ``make signoff`` on its layouts. G1 to G6
+are builds of both levels from synthesis, each with the change that the record names, and their figures
+are the flow's own final reports. F15 is the release run.
 
 .. list-table::
    :header-rows: 1
@@ -1053,3 +1057,135 @@ byte. F12 is a ``make signoff`` of release 1.4.2's folded sources and constraint
      - 1,145
      - 6,925
      - ``release_1_4_2.rst``
+   * - F14
+     - tile
+     - GDS, SIGNOFF PASS
+     - +13.2
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 3,330
+     - 19,126
+     - ``release_1_5.rst``
+   * - F14
+     - top
+     - GDS, SIGNOFF PASS (commit 2a60158 on 783c3b1's layouts, 28 min 44 s, the 833 ps constraints alone)
+     - +43.4
+     - 0
+     - +3.2
+     - 
+     - 0
+     - 1,125
+     - 7,038
+     - ``release_1_5.rst``
+   * - G1
+     - tile
+     - final (new tile port budgets)
+     - +4.7
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 
+     - 
+     - ``release_1_5.rst``
+   * - G1
+     - top
+     - final
+     - +39.7
+     - 0
+     - −0.2
+     - 
+     - 0
+     - 
+     - 
+     - ``release_1_5.rst``
+   * - G2
+     - tile
+     - final (pin files, top spare corner rule)
+     - −25.6
+     - −673
+     - +7.4
+     - 
+     - 0
+     - 
+     - 
+     - ``release_1_5.rst``
+   * - G2
+     - top
+     - final
+     - +54.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 
+     - 
+     - ``release_1_5.rst``
+   * - G3
+     - tile
+     - final (G1 and G2, fix stage at the top)
+     - +11.1
+     - 0
+     - +6.6
+     - 
+     - 0
+     - 
+     - 
+     - ``release_1_5.rst``
+   * - G3
+     - top
+     - final
+     - +34.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 
+     - 
+     - ``release_1_5.rst``
+   * - G4
+     - tile
+     - final (tile spares for 30 um)
+     - +16.5
+     - 0
+     - −1.4
+     - 
+     - 0
+     - 
+     - 
+     - ``release_1_5.rst``
+   * - G4
+     - top
+     - final
+     - +34.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 
+     - 
+     - ``release_1_5.rst``
+   * - F15
+     - tile
+     - GDS, SIGNOFF PASS (G5 and G6: tile clock delay buffers at the top, fix stage in the tile)
+     - +30.0
+     - 0
+     - +4.8
+     - 
+     - 0
+     - 3,322
+     - 18,966
+     - ``release_1_5.rst``
+   * - F15
+     - top
+     - GDS, SIGNOFF PASS (commit b225189, 35 min 57 s, clean clone, release run)
+     - +38.7
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 1,167
+     - 7,267
+     - ``release_1_5.rst``
