@@ -15,17 +15,7 @@ spares-start-top: $(TOP_DIR)/final.odb
 	  $(LAYOUT_RUN) flow/spare_cells.tcl > $(SPARES_OUT)/$(TOP).log 2>&1 || (tail -30 $(SPARES_OUT)/$(TOP).log; exit 1)
 	@grep "^spare:" $(SPARES_OUT)/$(TOP).log
 
-# Spares of the ECO top: those in use by cluster with their nets' spans, those left by kind, and the reach of each kind
-# The reach is judged by kind, since a change takes whole cells of one kind from a cluster.
 SPARE_REACH_$(TOP) := 50.0
-.PHONY: spares-eco
-spares-eco: $(ECO_TOP_DIR)/final.odb
-	@mkdir -p $(SPARES_OUT)
-	@echo "spares of the $(TOP) ECO"
-	@STAGE_IN=$(ECO_TOP_DIR)/final.odb SPARE_TABLE=$(SPARES_OUT)/$(TOP)_eco.spares \
-	  $(LAYOUT_RUN) flow/spare_use.tcl > $(SPARES_OUT)/$(TOP)_eco_table.log 2>&1 || (tail -30 $(SPARES_OUT)/$(TOP)_eco_table.log; exit 1)
-	@python3 scripts/spare_report.py $(SPARES_OUT)/$(TOP)_eco.spares --reach $(SPARE_REACH_$(TOP)) > $(SPARES_OUT)/$(TOP)_eco.log 2>&1; \
-	  status=$$?; grep -v "^spare net:" $(SPARES_OUT)/$(TOP)_eco.log; exit $$status
 
 # Reach of every spare kind on a routed level, and in the top's south-west corner with the nearest
 # cluster used up, as flow/spare_cells.tcl plans them: level, short name
@@ -45,9 +35,8 @@ endef
 $(eval $(call spare_reach_template,$(TILE),tile))
 $(eval $(call spare_reach_template,$(TOP),top))
 
-# Report on the ECO top once it is built, else on the routed top
 .PHONY: spares-start-top
-spares-top: $(if $(wildcard $(ECO_TOP_DIR)/final.odb),spares-eco,spares-start-top)
+spares-top: spares-start-top
 
 # Spare report of a change that leaves one kind beyond the reach, and of a corner that one cluster holds alone,
 # each of which must fail

@@ -44,7 +44,7 @@ TOP_VIEWS_DIR := $(if $(wildcard $(VIEWS_DIR)/$(TILE)_ss.lib),$(VIEWS_DIR),$(TIL
 TOP_LATE_LEFS := $(SRAM_LEF) $(TOP_VIEWS_DIR)/$(TILE).lef
 TOP_LATE_LIBS_SLOW := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ss.lib
 TOP_LATE_LIBS_FAST := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ff.lib
-TOP_TILE_INSERTION := $(TOP_VIEWS_DIR)/$(TILE)_ss.insertion
+TOP_TILE_INSERTION := $(if $(filter $(VIEWS_DIR),$(TOP_VIEWS_DIR)),$(VIEWS_DIR)/$(TILE)_ss.insertion)
 TOP_LATE_VIEWS := $(TOP_LATE_LEFS) $(TOP_LATE_LIBS_SLOW) $(TOP_LATE_LIBS_FAST) $(TOP_TILE_INSERTION)
 TOP_LATE_COMMON := flow/open_top.tcl flow/save.tcl $(LAYOUT_PARTS) flow/reports_top.tcl flow/$(TOP).tcl $(SDC_$(TOP))
 
