@@ -4,18 +4,90 @@ Firebrat-SST is an eight-tile systolic stream array for a small-cell radio baseb
 samples enter from the SoC fabric into four ingress SRAMs, travel around a ring of eight tiles at one
 sample per compute cycle, and leave through two egress SRAMs. Each tile forwards the stream, consumes
 it into six 16x16 multiply-accumulate lanes, or both, running a small kernel program (complex MAC, FIR
-tap, radix-2 butterfly, scale). It is hardened on ASAP7 at 1.1 GHz in two levels: `firebrat_tile`,
-built once and placed eight times, and the top `firebrat`, whose GDS holds the eight tile instances.
+tap, radix-2 butterfly, scale). It is hardened on ASAP7 in two levels: `firebrat_tile`, built once and placed eight times, and the top
+`firebrat`, whose GDS holds the eight tile instances. The block comes in two speed grades, which differ
+only in the compute clock: release 1.5 at 1.2 GHz, which this tree builds, and release 1.4.1 at 1.1 GHz.
 
-![The routed release 1.4 top: the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_eco_routed.png)
+![The routed 1.2 GHz top (run F15): the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_1g2_routed.png)
 
-**Status: signed off, release 1.4.2.** Run F13, `make signoff` on a clean clone of commit 45a3323,
-builds both release 1.3 levels to GDS from the release 1.3 sources that it derives, applies release
-1.4's metal-only change to the routed top, and gives SIGNOFF PASS at `firebrat_tile` and at the changed
-top (`firebrat-eco`), and every check of the project's own passes on the changed top. Its layouts are
-release 1.4.1's byte for byte. Two requirements stay open in `signoff/pending`: odd egress blocks
-shorter than 11 samples, which the fabric port cannot carry, and the spare cells' reach by kind after
-the change (see Open items).
+**Status: signed off, release 1.5, the 1.2 GHz grade.** Run F15, `make signoff` on a clean clone of
+commit b225189 with an empty build folder, builds both levels to GDS from `rtl/`, gives SIGNOFF PASS at
+`firebrat_tile_1g2` and `firebrat_1g2`, with `lock` passing, and every check of the project's own
+passes. The commits after b225189 change documents, records, pictures and a report script. One
+requirement stays open in `signoff/pending`: at 833 ps the fabric port carries 0.9994 samples per
+compute cycle, so long streams run at the port's bound (see Open items).
+
+## Products
+
+| Product | Release | `clk_core` | Built from | Limits | Sign-off configurations |
+|---|---|---|---|---|---|
+| 1.2 GHz grade | 1.5 | 833 ps | this tree, `make signoff` | `signoff/firebrat_tile_1g2.limits.toml`, `signoff/firebrat_1g2.limits.toml` | `signoff/firebrat_tile_1g2.toml`, `signoff/firebrat_1g2.toml` |
+| 1.1 GHz | 1.4.1 | 909 ps | commit 45a3323 (release 1.4.2), `make signoff` there | `signoff/firebrat_tile.limits.toml`, `signoff/firebrat.limits.toml` | `signoff/firebrat_tile.toml` and `signoff/firebrat_eco.toml` of that commit |
+
+Both pairs of limits are the specification's and stay in `signoff/` as they were locked. The 1.1 GHz
+layouts are release 1.4.1's, release 1.3's levels with the release 1.4 change in metal, and build from
+release 1.4.2's commit in a work tree of their own:
+
+    git worktree add ../firebrat-1.4.2 45a3323
+    cd ../firebrat-1.4.2 && make signoff
+
+## Release 1.5
+
+Release 1.5 respins both levels from release 1.4.2's sources at 833 ps, in the same outlines and with
+every pin where release 1.3 (tile) and release 1.4 (top) put it. No RTL changed, no ECO stage is left,
+and the locked testbench passes unchanged on the RTL and on both routed netlists.
+
+- The constraints write `clk_core` at 833 ps at both levels, and `make signoff` signs off the grade's
+  two configurations and runs every own check on the routed top.
+- The tile's port budgets are derived again from the grade's routed trial at 833 ps by release 1.2's
+  method (`make port-budgets`), with a 23 ps margin from the tile clock pins' spread.
+- Pin files hold every pin of both levels (`flow/pins/`), and an own check fails on a moved pin.
+- The top's clock stage delays each tile's clock pin until the tile's flops meet the top's registers
+  on the mean, which brings the flat skew to 71.0 ps and holds the `scan_en` hold in flat timing.
+- A stage after detailed routing mends the last hold misses on extracted wires at both levels.
+- Spare cells reach every point of each core, the top's south-west corner with its nearest cluster
+  used up included.
+- New reports: failing paths by class (`make path-classes`), leakage by threshold voltage and unit
+  (`make vt-plan`), and a crosstalk estimate from the extracted coupling (`make crosstalk`).
+
+The run record of release 1.5 (`runs/release_1_5.rst`) has the failing classes at 833 ps before and
+after, each fix with its cause and round, the clock root trials, the threshold plan, cells and area by
+kind, hold buffers by class, the clock trees, power, IR, crosstalk and what limits each level.
+
+### Release 1.5 targets
+
+Figures from run F15 on commit b225189 unless the row names another run. Timing is at SS 0.63 V 100 C
+with 5% OCV, and hold also at FF. Sign-off figures are the `signoff` command's, the others the
+project's own checks. Figures marked (estimate) rest on the SRAM's typical-only views.
+
+| Target | Limit | Release 1.4.1 (F13, 909 ps) | Release 1.5 (F15, 833 ps) | Source |
+|---|---|---|---|---|
+| Compute clock, setup at SS | 1.2 GHz (833 ps) | tile +42.6 ps, ECO top +78.1 ps, flat +35.0 ps at 909 ps | tile +30.0 ps, top +38.7 ps, flat +24.2 ps | sign-off; `scripts/flat_check.py` |
+| Fabric clock, setup at SS | 600 MHz | flat +411.4 ps | flat +553.9 ps | flat check |
+| Hold at SS and FF, both modes | no violation | tile +5.4 ps, top +4.2 ps, flat +0.9 ps | tile +4.8 ps (FF), top +0.6 ps (SS), flat +6.5 ps (SS) and +7.6 ps (FF) | sign-off; flat check |
+| Insertion delay, `clk_core` port to any flop | at most 595 ps | 403.7 to 471.5 ps | 404.3 to 475.3 ps | flat check |
+| Clock skew | at most 100 ps | 67.8 ps | 71.0 ps | flat check |
+| SLVT share of cells | at most 28% | 3.2% | 4.6% (7,335 of 158,995) | `scripts/vt_share.py` |
+| Flops behind clock gates | at least 90% | 97.4% | 97.4% (38,025 of 39,045) | `scripts/gated_share.py` |
+| Idle power at SS | at most 15% of full load | 11.2% | 11.5% (6.310 of 54.691 mW) | `make power-ratio` |
+| Partial-load power at SS | at most 45% of full load | 42.8% | 44.0% (24.058 of 54.691 mW) | `make power-ratio` |
+| Idle and partial load at TT | | 9.3%, 41.5% | 9.4%, 42.6% (67.601 mW full) | `make power-ratio` |
+| Static IR drop, tile share | at most 0.5% | 0.32% | 0.42% | sign-off |
+| Static IR drop, top share (estimate) | at most 2.5% | 1.09% | 1.11% | sign-off |
+| Ring throughput (`ring_rate`) | at least 1.0 | 1.000 | 1.000 where the port does not bound it | bench |
+| Odd blocks (`ring_rate_odd13` to `odd31`) | at the port's bound less 1% at 833 ps | 1.000 each (909 ps) | 0.9308, 0.9394, 0.9542, 0.9685 (goals 0.919 to 0.959) | bench |
+| `consume_rate`, `hop_latency`, `lane_rate` | at least 1.0, at most 4, at least 1.0 | 1.0, 3, 1.0 | 1.0, 3, 1.0 | bench |
+| Bench and gate-level runs | every run | 12 and 24 pass | 12 runs and 24 gate-level items pass at 833 ps | sign-off |
+| Coverage, lines and branches | at least 90% | tile 100%, 98.6%; top 99.097%, 97.609% | tile 100%, 98.62%; top 99.097%, 97.609% | sign-off |
+| Mutants caught, all and control | 85%, 70% | tile 30 of 30, 19 of 20; top 29 of 30, 19 of 20 | the same | sign-off |
+| Tile outline and utilization | 75.6 um square, 58 +- 3% | 61.0% placed | 61.0% placed, 62.1% routed | `scripts/check_floorplan.py`, sign-off |
+| Top die | at most 72,219 um2 | 72,111.5 um2 | 72,111.5 um2 | sign-off |
+| Cells, tile and top's own (spares included) | | 18,745, 6,925 | 18,966, 7,267 | `make cell-breakdown` |
+| Top pins at release 1.4's places, tile pins at release 1.3's | every pin | | 262 and 157 pins in place | `scripts/check_pins.py` |
+| Spare cells, every kind within 50 um | every point | 69.5 to 74.5 um in the top's south-west corner after the change | tile 28.8 um, top 45.7 um, corner 45.0 um with its nearest cluster used up | `make spares-tile spares-top` |
+| Scan shift, four-state reset, crossing bounds | pass | pass | pass | own checks |
+| Hand-off views and intake check | pass, broken copies fail | pass, 8 of 8 | pass, 8 of 8 (on F15's build) | `make handoff handoff-check handoff-check-cases` |
+| CI with four threads | | 17 min 38 s (45a3323) | CI_TIME | `.ci/run` |
 
 ## Release 1.4.2
 
@@ -193,7 +265,7 @@ work was found and removed at its cause:
 Release 1.3's figures are those of run F8, recorded with the causes, the rounds, the before-and-after
 figures and what stays open in `runs/release_1_3.rst`. The power guide gives the savings by cause.
 
-## Targets and results
+## Release 1.3 targets and results
 
 Every figure in this table comes from run F8 (commit 8c61688), the build of the release 1.3 levels
 that release 1.4 starts from. The metal-only change moves only the figures in the release 1.4 table above. Sign-off figures are the `signoff` command's, the
@@ -253,49 +325,49 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the `EGR_PAUSE` test on
-a reader that stops a word late (which must fail) and the bench at a period without cases (which must
-fail), the `EGR_FULL` cases on the release 1.3 RTL and on five wrong versions of the change (each must
-fail a case), the crossing-bound check on the constraints and on three bad pairs, the project's analysis
-scripts on broken inputs (each of which must fail), the unit benches of the lane, the tile and the top, the tile's flow through
-placement with checks of constraint coverage, supplies and macros, the equivalence check of that
-netlist against the RTL, `signoff run --early` on the placed tile and on the top's netlist, the
-floorplan and scan plan checks, and the reference model's tests. It took 17 minutes 38 seconds on this machine
-with four threads, on commit 45a3323.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels of the grade, the
+`EGR_PAUSE` test on a reader that stops a word late (which must fail) and the bench at a period without
+cases (which must fail), the `EGR_FULL` cases on the release 1.3 RTL and on five wrong versions of the
+change (each must fail a case), the crossing-bound check on the constraints and on three bad pairs, the
+project's analysis scripts on broken inputs (each of which must fail), the unit benches of the lane, the
+tile and the top, the tile's flow through placement with checks of constraint coverage, supplies and
+macros, the equivalence check of that netlist against the RTL, `signoff run --early` on the placed tile
+and on the top's netlist, the floorplan, pin and scan plan checks, and the reference model's tests. It
+took CI_TIME on this machine with four threads, on commit CI_COMMIT.
 
-`make signoff` rebuilds both release 1.3 levels to GDS from the copy that `make base-src` derives, then the release 1.4 change on the routed top
-(`make eco-synth eco-gds eco-paths eco-picture`), runs the sign-off command with `--record` on the tile
-and on the changed top, and runs every own check, those of the top on the changed top: flat timing in both modes at SS and FF with insertion delay and
-skew, the power ratios at TT and SS, the crossing bounds, the gated-flop and SLVT shares, scan shift through every chain, the four-state
-reset of the RTL and the synthesized and routed netlists, and the floorplan checks. Run F13 took 30
-minutes with eight threads.
+`make signoff` builds both levels of the grade to GDS from `rtl/`, runs the sign-off command with
+`--record` on `signoff/firebrat_tile_1g2.toml` and then on `signoff/firebrat_1g2.toml`, and runs every
+own check: scan shift through every chain, the four-state reset of the RTL and of the synthesized and
+routed netlists, the floorplans, the pins against their pin files and the spare cells' reach at both
+levels, and at the top the crossing bounds, flat timing in both modes at SS and FF with insertion delay
+and skew, the power ratios at TT and SS, and the gated-flop and SLVT shares. Run F15 took 36 minutes
+with eight threads.
 
 | Target | What it does |
 |---|---|
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make final-tile gds-tile views-tile` | the tile to GDS, and its routed views for the top |
 | `make final-top gds-top` | the top to GDS, with the tile's GDS merged in |
-| `make signoff` | both release 1.3 levels to GDS, the release 1.4 change on the routed top, the sign-off command on the tile and the changed top, and the project's own checks |
+| `make signoff` | both levels of the grade to GDS, the sign-off command on each, and the project's own checks |
 | `make flat-timing`, `make power-ratio`, `make ir-floorplan` | the flat timing, power-ratio and floorplan IR checks |
-| `make clock-root-trial` | the top's clock tree built again on a copy of the placed top with every clock gate farther than 100 um from its loads moved onto them, in `build/clock_root_trial/`, and both trees' root place, register arrival and `scan_en` hold |
+| `make path-classes` | failing setup and hold paths of both levels by class, at placement or with `CLASSES_STAGE=final` on extracted wires |
+| `make port-budgets` | the tile's port budgets derived from the routed array at the constraints' period, with the specification's tables |
+| `make pin-files PIN_SOURCE=BUILD` | the pin files of both levels written again from a build's final DEFs |
+| `make crosstalk` | the crosstalk estimate of the tile and of the array, from the extracted coupling |
+| `make vt-plan POWER_STAGE=final` | leakage at SS by threshold voltage and unit, against an earlier build with `VT_BASE=BUILD` |
+| `make clock-root-trial` | the top's clock tree built again on a copy of the placed top with every clock gate farther than 100 um from its loads moved onto them (`CLOCK_ROOTS_AT_PORTS=clk_core` moves the root to the port instead) |
 | `make power-cells`, `make power-causes POWER_BASE=DIR` | each cell's power in the power runs of a built array, and the change from an earlier build by cause (both with `POWER_STAGE=final`) |
-| `make cell-breakdown`, `make repeater-plan` | cells of both levels by kind, net class and hold link, and the top's repeater plan against its outcome |
-| `make eco-cell-breakdown` | the changed top's cells by kind, with the spares in use counted by function |
-| `make ci-eco-bench-bad` | the five `egress_full` cases on the released change (all pass), the release 1.3 RTL (all fail) and each wrong version in `tests/cases/egress_full_*.patch` (each fails one) |
-| `make spares-tile`, `make spares-top` | the spare cells of each level: count, area, leakage and largest distance; once the ECO top is built, `make spares-top` (or `make spares-eco`) lists its spares in use by cluster with the farthest pin of their nets, those left by kind, and each kind's reach against 50 um |
-| `make handoff`, `make handoff-collect`, `make handoff-check` | the hand-off views of the tile and of the ECO top in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
+| `make cell-breakdown`, `make repeater-plan` | cells and cell area of both levels by kind, net class and hold link, and the top's repeater plan against its outcome |
+| `make ci-eco-bench-bad` | the five `egress_full` cases on `rtl/` (all pass), the release 1.3 RTL (all fail) and each wrong version in `tests/cases/egress_full_*.patch` (each fails one) |
+| `make base-src`, `make base-record` | the release 1.3 sources, for the negative runs above: the patches in `eco/` taken out of a copy of `rtl/` and `model/` and held to `eco/release_1_3.sha256`, and that record written from release 1.3's commit |
+| `make spares-tile`, `make spares-top` | the spare cells of each level: count, area, leakage and reach, at the top also in its south-west corner with the nearest cluster used up |
+| `make handoff`, `make handoff-collect`, `make handoff-check` | the hand-off views of both levels in `build/handoff/`, the collection alone from built levels, and the intake check that they agree with each other |
 | `make handoff-check-cases` | the intake check on broken views, each of which must fail it |
-| `make handoff-frame` | the ECO top's LEF and pins against the routed top's, byte for byte (after `make views-top eco-views`) |
-| `make base-src`, `make base-record` | the release 1.3 sources that the routed levels are built from, the patches in `eco/` taken out of a copy of `rtl/` and `model/` and held to `eco/release_1_3.sha256`, and that record written from release 1.3's commit |
-| `make eco-synth` | synthesis of the changed top from `rtl/` |
 | `make ci-crossing-bounds` | the `clk_core` crossing bounds of both modes against the compute period, and three bad constraint pairs that must fail |
-| `make eco-rewire`, `make eco-route`, `make eco-gds`, `make eco-paths` | the metal-only change on the routed top: the spares rewired by `eco/spares.txt`, the changed nets routed and spliced, the GDS, and the change's own paths and clock arrivals |
-| `make eco-own-checks` | the project's own checks on the changed top |
-| `make eco-power-cells`, `make eco-power-causes` | each cell's power in the ECO top's power runs (after `make eco-power-ratio`), and its change from release 1.3's routed top by cause (after `make power-ratio power-cells POWER_STAGE=final`) |
 | `make equivalence-tile`, `make equivalence-top` | proves the placed netlist equal to the RTL |
 | `make model`, `make model-bad` | the three protocol models, and the egress model's seeded faults, each of which must fail (needs the `rumur` package, outside CI) |
 | `make doc-pictures` | the documents' pictures from the layout pictures (needs ImageMagick) |
-| `tools/bench.sh` | the twelve bench runs outside sign-off, or the runs named, `--period NS` for the `clk_core` period (0.909 by default, 0.833 for the compute grade), `--four-state` for the four-state simulator |
+| `tools/bench.sh` | the twelve bench runs outside sign-off, or the runs named, `--period NS` for the `clk_core` period (0.833 by default, 0.909 for release 1.4.1's cases), `--four-state` for the four-state simulator |
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when the content of its inputs
 changes. The copies of the constraints that the timing views read and the documents' pictures are
@@ -303,10 +375,7 @@ the exceptions: they go by file time.
 
 ## Earlier releases
 
-`make signoff` on this tree builds release 1.4, whose levels are release 1.3's with the top changed in
-metal. The release 1.3 top alone is `make final-top gds-top` here, or `make signoff` at its commit. Its
-sources are the copy that `make base-src` writes, since `rtl/` holds release 1.4's. Releases 1.0, 1.1 and 1.2 build from their own
-commits, each in a work tree of its own, with `make signoff` there.
+Each release builds from its own commit, in a work tree of its own, with `make signoff` there.
 
 | Release | Commit | Last built by |
 |---|---|---|
@@ -316,7 +385,8 @@ commits, each in a work tree of its own, with `make signoff` there.
 | 1.3 | b5b4576 | run F8, on commit 8c61688, which differs in documents, run records, the pictures and the added `make power-cells` and `make power-causes`, which change no layout |
 | 1.4 | 10ddbcb | run F9, on commit 98d859d, which differs only in documents and run records; run F9a on 10ddbcb itself |
 | 1.4.1 | 2f298b0 | run F11, on commit 4ca807e, which differs only in documents and run records |
-| 1.4.2 | this tree | run F13, on commit 45a3323, which differs only in documents and run records |
+| 1.4.2 | 45a3323 | run F13, on 45a3323 itself; the records follow up to commit 56497a4 |
+| 1.5 | this tree | run F15, on commit b225189, which differs in documents, run records, pictures and the cell breakdown's report |
 
     git worktree add ../firebrat-1.2 0f28d6d
     cd ../firebrat-1.2 && make signoff
@@ -325,7 +395,8 @@ In release 1.1, `make signoff` also applies the ECO: it builds the release 1.0 l
 sources with `make eco-src`, runs the ECO on the routed 1.0 top (`make eco-gds eco-picture`) and signs off
 the tile and both tops, with `make eco-own-checks` among the own checks. `make eco-frozen` then compares
 the frozen-layout exceptions of the build with the committed list, and `make handoff` collects the views
-of the release 1.1 top. That tree's README describes these steps.
+of the release 1.1 top. That tree's README describes these steps. Releases 1.4 to 1.4.2 apply the
+release 1.4 change to the routed release 1.3 top the same way, and their READMEs describe it.
 
     git worktree add ../firebrat-1.1 0649ec0
     cd ../firebrat-1.1 && make signoff && make eco-frozen
@@ -338,10 +409,10 @@ tag in your clone, make the tags yourself:
     git tag v1.2 0f28d6d
     git tag v1.3 b5b4576
     git tag v1.4 10ddbcb
-
     git tag v1.4.1 2f298b0
+    git tag v1.4.2 56497a4
 
-Release 1.4.2 is the commit that holds this README; tag it `v1.4.2` in your clone the same way.
+Release 1.5 is the commit that holds this README; tag it `v1.5` in your clone the same way.
 
 ## Tools
 
@@ -354,72 +425,68 @@ ASAP7 platform of the OpenROAD flow scripts. CI installs what it needs beyond th
 
 `signoff/pending` lists what is open, with its figure:
 
-- Odd egress blocks shorter than 11 samples need more words than the fabric port carries (0.6 words
-  per ns), so the array runs at the port's bound of 1.091 L / (L + 1) samples per `clk_core` cycle:
-  0.982 at 9 samples, 0.957 at 7, 0.915 at 5, 0.819 at 3 and 0.547 at 1 (bench run `forward`, run F8).
-  Blocks of 11 samples need exactly the port's rate and read 1.000 in the bench's window.
-- After the release 1.4 change, which uses 12 of spare cluster 0's 13 cells, nine kinds of spare lie
-  beyond the top's 50 um reach in its south-west corner: 69.5 um for INV, NAND2, NOR2, OAI21, AOI22 and
-  OAI22, 74.5 um for AO22, AOI21 and SDFH. Over any kind, and for BUFx2, the reach stays 47.6 um
-  (`make spares-top`). Metal alone cannot add a cluster, so the next base-layer release must place one.
+- At 833 ps the fabric port carries 2 x 833 / 1667 = 0.9994 samples per `clk_core` cycle, so a stream
+  that outlasts the egress regions runs at the port's bound: B L / (L + 1) with odd blocks of L samples
+  and B with even ones. The locked bench measures 0.9308, 0.9394, 0.9542 and 0.9685 with odd blocks of
+  13, 15, 21 and 31 samples, 0.9237 down to 0.4995 with 11 down to 1, and 0.999 with even blocks of 128
+  and 2 (run F15), while the ring itself sustains 1.000 where the port does not bound it. The fabric
+  clock is fixed, so no change inside the block can lift it. The grade's configuration holds the odd
+  lengths to the bound less 1%.
 
 Known weaknesses, written down and not pending:
 
-- At 833 ps only the functional bench has run on the RTL, at seed 1 and, for the two reset runs, seeds 1
-  to 8. The gate-level, four-state, coverage, mutant and power runs are at 909 ps only. With 2-sample
-  blocks, while the egress regions fill under a backlog, the port delivered 0.977 samples per cycle at
-  833 ps in a window of 306 cycles, below its bound of 0.9994, because each block end hands a region
-  over before it is full. From four full regions the same blocks reach 0.9990. No window holds the
-  transient (run record of release 1.4.2).
+- The top's hold at SS in sign-off is +0.6 ps on `scan_en` into the bridge's scan enables, where the
+  flow's own timing reads +6.2 ps. The sign-off session's reference register for the `scan_en` budget
+  is clocked 62 ps ahead of the bridge's registers with the derates (run record of release 1.5).
+- Partial load at SS reads 44.0% of full load against the 45% limit, the tightest power figure.
+- The crosstalk estimate's bound, with every aggressor switching against every victim at once, leaves
+  one end of the configuration broadcast at -4.4 ps in F15, where F14's routing of the same netlist had
+  36 ends down to -106.7 ps. Nothing in the flow holds the broadcast's coupling, the router's noise
+  cures stay off at the top, and the estimate takes no switching window.
+- The top's clock root stays 60.8 um west of its port. The routed trial on F14 with the root at the port
+  lowered the flat `scan_en` hold at SS from 25.5 to 3.6 ps. It was not made again on F15's tree, whose
+  tile clock delay buffers changed the balance.
+- The tile's clock tree came out between 175 and 206 ps of mean insertion in the rounds of the respin,
+  with placements that differ only slightly, and the top's tree follows it. F15's is 174.6 ps.
+- The tile port budgets' margin of 23 ps is the tile clock pins' spread at FF in F14. F15's spread is
+  24.3 ps. Flat timing, which times every link with the real tree, passes.
 - The crossing-bound check reads bounds given by `-from` and `-to` on ports and clocks. A bound written
   on pins or with `-through` alone would not be seen.
-- The top's clock tree came out about 50 ps later at SS than in release 1.2, with its root buffer 62 um
-  from the clock port. The cause is traced in `runs/release_1_4.rst` (the bridge's read-data clock gate
-  serves registers spread across the die) but not fixed, since a metal-only change cannot move cells.
-  Flat insertion is 470.8 ps against 430.1 ps, and the thinnest hold of the array, `scan_en` into the
-  bridge, is +0.5 ps at SS and +3.1 ps at FF in flat timing and +3.2 ps at FF in the top's sign-off
-  (`runs/release_1_3.rst`). The fix is in the flow, off. On a copy of the placed top it brings the root
-  20.7 um east of the port, but lowers the mean register arrival only from 441.5 to 436.4 ps and widens
-  its spread (`make clock-root-trial`, run F11), so a respin must route and check it first.
+- With 2-sample blocks, while the egress regions fill under a backlog, the port delivered 0.977 samples
+  per cycle at 833 ps in a window of 306 cycles, below its bound of 0.9994, because each block end hands
+  a region over before it is full. From four full regions the same blocks reach 0.999. No window holds
+  the transient (run record of release 1.4.2).
 - In a forwarding tile the FIFO entries' data pins still follow the stream (about 80 uW a tile at
-  placement); gating them per entry would cost up to 272 cells a tile.
-- During a core reset `EGR_STATUS` can read 0xF for a cycle or two, as in release 1.3. `EGR_FULL` is
-  masked by the core's reset flag, so it is not set then, but a read of `EGR_STATUS` still shows it.
-- The bench's `reg_irq` monitor leaves 2,549 of 58,368 cycles of `ownership`, 2,466 of 15,799 of
-  `reset_core` and 2,199 of 8,845 of `reset_fab` undecided (F11), mostly `EGR_FULL` between fills and
-  half returns that no read shows, and its bounds for the events of bits 0 to 4 are its own, since
-  the specification gives none. The set cycle is judged against the first cycle of `reg_irq`, so
-  `EGR_STATUS`, the flag and `reg_irq` moving together by a cycle would pass. Bit 5 meets only `DROP`
-  in one cycle, and the wrong versions run in the functional bench at one seed. The run record of
-  release 1.4.1 gives the detail.
-- Tile 7's `cfg_rdata[4]` net carries 27.7 fF against the tile budget's 27.4 fF. Flat timing, which
-  times the real net, passes.
-- No crosstalk analysis was run, and the router's noise cures are off at the top. The specification
-  (Top) names the nets where a glitch would matter most.
+  placement in release 1.3); gating them per entry would cost up to 272 cells a tile.
+- During a core reset `EGR_STATUS` can read 0xF for a cycle or two. `EGR_FULL` is masked by the core's
+  reset flag, so it is not set then, but a read of `EGR_STATUS` still shows it.
+- The bench's `reg_irq` monitor leaves some cycles of `ownership`, `reset_core` and `reset_fab`
+  undecided, mostly `EGR_FULL` between fills and half returns that no read shows, and its bounds for the
+  events of bits 0 to 4 are its own, since the specification gives none. The run record of release
+  1.4.1 gives the detail, measured at 909 ps.
 - The top's repeaters are measured against their plan by net class in the specification (Repeaters at
   the top), and several classes stay more than a quarter off their plan without being bound by their
   wire.
 - The SRAMs' views are typical only, so the SRAMs' power, the top's power and its IR drop are
   estimates. The wires are extracted at one RC corner.
-- The top's line coverage is 98.819% against release 1.2's 98.820%: the same lines stay unreached,
-  and the link FIFO's change removed a line that was reached. The other coverage figures rose.
-- Three mutants survive the bench, one in the tile's sequencer (90) and two in the tile's link output
-  (10 and 95 of the top's draw), with the reasoning that they change no port or register value in
-  `runs/closure_signoff.rst`.
+- Three mutants survive the bench, the same as in release 1.4.1: one in the tile's sequencer (90) and
+  two in the tile's link output (10 and 95 of the top's draw), with the reasoning that they change no
+  port or register value in `runs/closure_signoff.rst`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 1.4: `tile/`, `top/` and `common/` wrappers (clock gate, synchronizers, SRAM) |
-| `eco/` | release 1.4's patches of the RTL and model, which `make base-src` takes out to get release 1.3, the sha256 record of release 1.3's sources, and the netlist change on the spares |
+| `rtl/` | the RTL of releases 1.4 to 1.5: `tile/`, `top/` and `common/` wrappers (clock gate, synchronizers, SRAM) |
+| `eco/` | release 1.4's patches of the RTL and model, which `make base-src` takes out to get release 1.3 for the `EGR_FULL` cases' negative runs, and the sha256 record of release 1.3's sources |
 | `models/` | the simulation model of the SRAM macro |
 | `tb/`, `tests/` | the top-level bench, its generated cases, unit benches and check inputs |
 | `model/` | the bit-exact reference model and the protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts by stage, each level's settings, and the make includes of the checks |
+| `flow/` | layout scripts by stage, each level's settings and pin file, and the make includes of the checks |
 | `scripts/` | the project's own checks and CI steps |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | the grade's sign-off configurations, the specification's limits of both grades and the pending list |
+| `designs/` | the design descriptions of the grade's two levels, which its sign-off configurations name |
 | `doc/` | specification, interface specification, design review, integration notes, power analysis |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
