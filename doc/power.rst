@@ -18,81 +18,81 @@ Release 1.5, the 1.2 GHz grade
 ------------------------------
 
 Release 1.5 runs ``clk_core`` at 833 ps (1.2 GHz) and keeps everything else of release 1.4.1. Its
-figures below come from run F14, the grade's first trial (commit 783c3b1, with the 833 ps constraints
-and no other change), measured with ``make power-ratio POWER_STAGE=final NUM_THREADS=4``, whose
-activity comes from the testbench's 833 ps cases. Release 1.4.1's figures are those of run F13 at
-909 ps, as in the section on both corners. The windows span 436 ``clk_core`` cycles at full load
-(4,160.4 to 4,523.8 ns), 340 at partial load (3,965.4 to 4,248.7 ns) and 6,003 at idle (621.4 to
-5,622.3 ns), and every pin of both levels has activity of its own.
+figures below come from run F15, the release run (``make signoff NUM_THREADS=8`` on a clean clone of
+commit b225189), whose own checks run ``make power-ratio POWER_STAGE=final`` with activity from the
+testbench's 833 ps cases. Release 1.4.1's figures are those of run F13 at 909 ps, as in the section on
+both corners. The windows span 436 ``clk_core`` cycles at full load (4,160.4 to 4,523.8 ns), 340 at
+partial load (3,965.4 to 4,248.7 ns) and 6,003 at idle (621.4 to 5,622.3 ns), and every pin of both
+levels has activity of its own.
 
-.. list-table:: Release 1.5 against release 1.4.1, mW (runs F13 and F14, ``make power-ratio POWER_STAGE=final``)
+.. list-table:: Release 1.5 against release 1.4.1, mW (runs F13 and F15, ``make power-ratio POWER_STAGE=final``)
    :header-rows: 1
 
    * - Figure
      - F13, TT
-     - F14, TT
+     - F15, TT
      - F13, SS
-     - F14, SS
+     - F15, SS
      - Limit
    * - Standard cells, full load
      - 63.137
-     - 67.916
+     - 67.601
      - 50.695
-     - 54.777
+     - 54.691
      -
    * - Standard cells, partial load
      - 26.212
-     - 29.160
+     - 28.794
      - 21.686
-     - 24.276
+     - 24.058
      -
    * - Standard cells, idle
      - 5.889
-     - 6.602
+     - 6.371
      - 5.660
-     - 6.447
+     - 6.310
      -
    * - Partial load against full load
      - 41.5%
-     - 42.9%
+     - 42.6%
      - 42.8%
-     - 44.3%
+     - 44.0%
      - at most 45%
    * - Idle against full load
      - 9.3%
-     - 9.7%
+     - 9.4%
      - 11.2%
-     - 11.8%
+     - 11.5%
      - at most 15%
    * - Headroom to the partial-load limit
      - 2.200
-     - 1.402
+     - 1.626
      - 1.127
-     - 0.374
+     - 0.553
      -
    * - Headroom to the idle limit
      - 3.581
-     - 3.585
+     - 3.769
      - 1.945
-     - 1.770
+     - 1.894
      -
    * - Leakage, full load
      - 0.104 (0.2%)
-     - 0.135 (0.2%)
+     - 0.138 (0.2%)
      - 0.903 (1.8%)
-     - 1.112 (2.0%)
+     - 1.139 (2.1%)
      -
    * - Leakage, partial load
      - 0.117 (0.4%)
-     - 0.150 (0.5%)
+     - 0.158 (0.5%)
      - 1.028 (4.7%)
-     - 1.258 (5.2%)
+     - 1.310 (5.4%)
      -
    * - Leakage, idle
      - 0.123 (2.1%)
-     - 0.158 (2.4%)
+     - 0.166 (2.6%)
      - 1.089 (19.2%)
-     - 1.333 (20.7%)
+     - 1.393 (22.1%)
      -
    * - Six SRAMs, full load (estimate, typical view)
      - 6.796
@@ -101,62 +101,66 @@ activity comes from the testbench's 833 ps cases. Release 1.4.1's figures are th
      - 7.092
      -
 
-Both corners meet both limits, but partial load at SS reads 44.3% of full load, only 0.374 mW (0.7
-points) under its limit. The clock rate rose by 9.1%. Full load rose by 7.6% at TT and 8.1% at SS,
-while partial load rose by 11.2% and 11.9% and idle by 12.1% and 13.9%, so both ratios grew. Note that
-the partial-load ratio at SS is now the figure that any change of the grade must watch first.
+Both corners meet both limits. Partial load at SS is the nearest, at 44.0% of full load and 0.553 mW
+(1.0 point) under its limit. The clock rate rose by 9.1%. Full load rose by 7.1% at TT and 7.9% at SS,
+while partial load rose by 9.9% and 10.9% and idle by 8.2% and 11.5%, so both ratios grew. Note that
+the partial-load ratio at SS is the figure that any change of the grade must watch first.
 
-The next table splits the growth at SS by part of the array. The forwarding tiles and the computing
-tiles at partial load grew more than the clock rate, and leakage by 22% to 24%.
+Run F14, the grade's first trial (commit 783c3b1), read 44.3% and 11.8% at SS, only 0.374 mW under
+the partial-load limit. Of the 0.218 mW by which F15's partial load at SS is lower, 0.207 mW is clock
+power (6.132 against 6.339 mW), and F15's tile has 199 clock tree buffers where F14's had 210.
 
-.. list-table:: Power at SS by part of the array, mW (runs F13 and F14, level tables of ``workload.power.rpt`` and ``partial.power.rpt`` in ``build/power/ss``)
+The next table splits the growth at SS by part of the array. At partial load every part grew more than
+the clock rate, and leakage by 27.5%.
+
+.. list-table:: Power at SS by part of the array, mW (runs F13 and F15, level tables of ``workload.power.rpt`` and ``partial.power.rpt`` in ``build/power/ss``)
    :header-rows: 1
 
    * - Part
      - Full, F13
-     - Full, F14
+     - Full, F15
      - Partial, F13
-     - Partial, F14
+     - Partial, F15
      - Partial, change
    * - Top's own cells
      - 2.601
-     - 2.846
+     - 2.909
      - 2.610
-     - 2.876
-     - +10.2%
+     - 2.940
+     - +12.7%
    * - Tiles 0 and 1
      - 11.876
-     - 12.709
+     - 12.681
      - 12.024
-     - 13.288
-     - +10.5%
+     - 13.262
+     - +10.3%
    * - Tiles 2 to 7
      - 36.218
-     - 39.223
+     - 39.101
      - 7.053
-     - 8.112
-     - +15.0%
+     - 7.856
+     - +11.4%
    * - Leakage of all cells, included above
      - 0.903
-     - 1.112
+     - 1.139
      - 1.028
-     - 1.258
-     - +22.4%
+     - 1.310
+     - +27.5%
 
-A forwarding tile (``u_tile_2``) draws 1.338 mW at SS against 1.161 mW. Its clock power grew from
-0.448 to 0.505 mW (12.6%), its registers from 0.383 to 0.409 mW (7.0%), its logic from 0.204 to
-0.267 mW (31%) and its leakage from 0.126 to 0.156 mW (24%). Its leakage grew with the tile's
-threshold mix, which a later section gives. Why its logic draws more than the clock rate explains was
-not analysed.
+A forwarding tile (``u_tile_2``) draws 1.300 mW at SS against 1.161 mW. Its clock power grew from
+0.448 to 0.475 mW (5.9%), less than the clock rate, its registers from 0.383 to 0.413 mW (8.1%), its
+logic from 0.204 to 0.251 mW (23%) and its leakage from 0.126 to 0.161 mW (28%). Its leakage grew with
+the tile's threshold mix, which a later section gives. Why its logic draws more than the clock rate
+explains was not analysed.
 
 Energy per complex MAC
 ~~~~~~~~~~~~~~~~~~~~~~
 
 In the workload run all eight tiles run the CMAC kernel with ``DUAL`` set, and each takes one sample
 a cycle. The testbench prints this rate as ``lane_rate``, which is the count of samples in a tile's
-window times the 6 real MACs of a dual CMAC step, over the 6 lanes and the window's cycles. At 833 ps
-it reads 1.0000 (293 samples in 293 cycles in each of the windows of tiles 0, 3 and 7), and at 909 ps
-also 1.0000. Each sample is one complex MAC, so the energy per complex MAC is::
+window times the 6 real MACs of a dual CMAC step, over the 6 lanes and the window's cycles. In run F15
+at 833 ps it reads 1.0000 (293 samples in 293 cycles in each of the testbench's three windows), and at
+909 ps it also read 1.0000. Each sample is one complex MAC, so the energy per complex MAC is::
 
   E = P_full / (N_tiles × r × f_core)
 
@@ -165,26 +169,26 @@ and cycle, and f_core = 1 / 833 ps. The array then does 9.604 G complex MAC/s, a
 909 ps. Each step also runs pair 2's real FIR tap, whose energy is included. One sixth of E is the
 energy per real MAC.
 
-.. list-table:: Energy per complex MAC, pJ (runs F13 and F14)
+.. list-table:: Energy per complex MAC, pJ (runs F13 and F15)
    :header-rows: 1
 
    * - Figure
      - F13, TT
-     - F14, TT
+     - F15, TT
      - F13, SS
-     - F14, SS
+     - F15, SS
    * - Standard cells
      - 7.174
-     - 7.072
+     - 7.039
      - 5.760
-     - 5.704
+     - 5.695
    * - Standard cells and SRAMs (estimate)
      - 7.946
-     - 7.810
+     - 7.778
      - 6.532
-     - 6.442
+     - 6.433
 
-The energy per complex MAC fell by 1.4% at TT and 1.0% at SS, because full-load power grew less than
+The energy per complex MAC fell by 1.9% at TT and 1.1% at SS, because full-load power grew less than
 the clock rate. The SRAMs' share rests on their typical view and is an estimate.
 
 Cost of the threshold plan
@@ -199,232 +203,291 @@ that synthesis or layout named without a unit, about 70% of them, are counted in
 their loads belong to, following unnamed loads forward, and where no load has a unit, in the unit of
 their drivers. Clock tree buffers and spare cells are counted apart.
 
-.. list-table:: Whole array by threshold voltage at SS, idle run (runs F13 and F14, ``make vt-plan``)
+.. list-table:: Whole array by threshold voltage at SS, idle run (runs F13 and F15, ``make vt-plan``)
    :header-rows: 1
 
    * - Threshold voltage
      - Cells, F13
-     - Cells, F14
+     - Cells, F15
      - Leakage, F13 (mW)
-     - Leakage, F14 (mW)
-     - Per cell, F14 (nW)
+     - Leakage, F15 (mW)
+     - Per cell, F15 (nW)
    * - RVT
      - 136,493 (87.0%)
-     - 130,847 (81.8%)
+     - 128,995 (81.1%)
      - 0.341 (31.3%)
-     - 0.324 (24.3%)
+     - 0.324 (23.3%)
      - 2.5
    * - LVT
      - 15,419 (9.8%)
-     - 21,773 (13.6%)
+     - 22,665 (14.3%)
      - 0.324 (29.8%)
-     - 0.409 (30.7%)
-     - 18.8
+     - 0.431 (30.9%)
+     - 19.0
    * - SLVT
      - 4,973 (3.2%)
-     - 7,426 (4.6%)
+     - 7,335 (4.6%)
      - 0.425 (39.0%)
-     - 0.600 (45.0%)
-     - 80.7
+     - 0.638 (45.8%)
+     - 87.0
    * - All
      - 156,885
-     - 160,046
+     - 158,995
      - 1.089
-     - 1.333
+     - 1.393
      -
 
-An SLVT cell leaks about 32 times as much as an RVT cell, so 4.6% of the cells give 45% of the
-leakage. Leakage at idle grew by 0.244 mW, all of it in the tiles (30.8 uW in each), while the top's own
-cells leak 2.8 uW less. The SLVT share stays far below its limit of 28% of cells. Without the growth of
-leakage, partial load at SS would read 44.1% and idle 11.4% of full load, so the threshold mix costs
-0.2 and 0.4 points of the two ratios.
+An SLVT cell leaks about 35 times as much as an RVT cell, so 4.6% of the cells give 46% of the
+leakage. Leakage at idle grew by 0.304 mW, 35.8 uW in each tile and 17.0 uW in the top's own cells.
+The SLVT share stays far below its limit of 28% of cells.
 
-.. list-table:: One tile by unit at SS, idle run (runs F13 and F14, ``make vt-plan``, mean of the eight copies)
+With F13's leakage in place of F15's at each load, partial load at SS would read 43.7% and idle 11.0%
+of full load, against 44.0% and 11.5%. The growth of leakage therefore costs 0.3 points of the
+partial-load ratio and 0.5 points of the idle ratio at SS. At partial load it adds 0.282 mW, half of
+the 0.553 mW that remain under the limit.
+
+.. list-table:: One tile by unit at SS, idle run (runs F13 and F15, ``make vt-plan``, mean of the eight copies)
    :header-rows: 1
 
    * - Unit
      - Cells, F13
-     - Cells, F14
+     - Cells, F15
      - LVT, F13
-     - LVT, F14
+     - LVT, F15
      - SLVT, F13
-     - SLVT, F14
+     - SLVT, F15
      - Leakage, F13 (uW)
-     - Leakage, F14 (uW)
+     - Leakage, F15 (uW)
    * - Lanes
      - 8,683
-     - 8,816
+     - 8,789
      - 770
-     - 1,278
+     - 1,429
      - 205
-     - 276
-     - 41.6
-     - 52.2
+     - 332
+     - 41.59
+     - 59.76
    * - Readout
      - 2,824
-     - 3,002
+     - 2,990
      - 596
-     - 692
+     - 705
      - 111
-     - 162
-     - 20.5
-     - 23.7
+     - 184
+     - 20.53
+     - 27.09
    * - Link in
      - 414
-     - 432
+     - 423
      - 8
-     - 11
+     - 17
      - 10
-     - 15
-     - 2.9
-     - 3.5
+     - 14
+     - 2.94
+     - 3.70
    * - Link out
      - 1,601
-     - 1,530
+     - 1,674
      - 124
-     - 164
+     - 199
      - 70
-     - 96
-     - 11.7
-     - 13.8
+     - 128
+     - 11.67
+     - 18.34
    * - Local store
      - 1,337
-     - 1,368
+     - 1,332
      - 38
-     - 26
+     - 29
      - 32
-     - 71
-     - 10.3
-     - 13.7
+     - 39
+     - 10.32
+     - 11.98
    * - Sequencer
      - 437
-     - 545
+     - 438
      - 45
-     - 108
+     - 53
      - 43
-     - 44
-     - 4.9
-     - 5.8
+     - 37
+     - 4.85
+     - 4.59
    * - Configuration
      - 2,988
-     - 2,968
+     - 3,001
      - 61
-     - 149
+     - 111
      - 114
-     - 228
-     - 19.2
-     - 29.0
+     - 132
+     - 19.18
+     - 21.73
    * - Clock tree
      - 206
-     - 210
+     - 199
      - 206
-     - 210
+     - 199
      - 0
      - 0
-     - 16.6
-     - 16.8
+     - 16.59
+     - 16.43
    * - Spare cells
      - 255
-     - 255
+     - 120
      - 0
      - 0
      - 0
      - 0
-     - 0.2
-     - 0.2
+     - 0.24
+     - 0.11
    * - Tile
      - 18,745
-     - 19,126
+     - 18,966
      - 1,848
-     - 2,638
+     - 2,742
      - 585
-     - 892
-     - 127.9
-     - 158.7
+     - 866
+     - 127.91
+     - 163.74
 
-The lanes and the configuration carry two thirds of the tile's growth. The lanes took 508 more LVT
-and 71 more SLVT cells, and the configuration 88 more LVT and 114 more SLVT cells, most of them logic
-gates and repair buffers that synthesis and layout named without a unit. Which paths they serve was
-not analysed.
+The lanes carry half of the tile's growth (18.2 of 35.8 uW), with 659 more LVT and 127 more SLVT
+cells. The link output and the readout add 6.7 and 6.6 uW. Most of the added LVT and SLVT cells are
+logic gates that synthesis named without a unit (739 of the lanes' 786). Which paths they serve was not
+analysed.
 
-.. list-table:: Top's own cells by unit at SS, idle run (runs F13 and F14, ``make vt-plan``)
+.. list-table:: Top's own cells by unit at SS, idle run (runs F13 and F15, ``make vt-plan``)
    :header-rows: 1
 
    * - Unit
      - Cells, F13
-     - Cells, F14
+     - Cells, F15
      - SLVT, F13
-     - SLVT, F14
+     - SLVT, F15
      - Leakage, F13 (uW)
-     - Leakage, F14 (uW)
+     - Leakage, F15 (uW)
    * - Bridge
      - 1,244
-     - 1,142
+     - 1,258
      - 143
-     - 184
-     - 24.0
-     - 20.5
+     - 288
+     - 24.00
+     - 40.54
    * - Feeder
      - 753
-     - 818
+     - 759
      - 83
-     - 44
-     - 8.4
-     - 5.2
+     - 60
+     - 8.43
+     - 6.59
    * - Packer
      - 1,746
-     - 1,765
+     - 1,731
      - 54
-     - 39
-     - 9.7
-     - 9.0
+     - 33
+     - 9.72
+     - 8.25
    * - Register block
      - 824
-     - 844
+     - 834
      - 2
-     - 6
-     - 2.3
-     - 2.9
+     - 10
+     - 2.32
+     - 3.69
    * - Ingress writer
      - 920
-     - 932
+     - 926
      - 3
-     - 8
-     - 3.1
-     - 3.4
+     - 5
+     - 3.12
+     - 2.71
    * - Egress reader
      - 629
-     - 632
+     - 643
      - 8
-     - 9
-     - 2.1
-     - 2.2
+     - 8
+     - 2.14
+     - 2.16
    * - Clock tree
      - 343
-     - 389
+     - 393
      - 0
      - 0
-     - 15.4
-     - 18.9
+     - 15.38
+     - 17.72
    * - Spare cells and others
      - 466
-     - 516
+     - 723
      - 0
-     - 0
-     - 0.6
-     - 0.8
+     - 3
+     - 0.60
+     - 1.04
    * - Top's own cells
      - 6,925
-     - 7,038
+     - 7,267
      - 293
-     - 290
-     - 65.7
-     - 62.9
+     - 407
+     - 65.70
+     - 82.70
+
+The top's own cells leak 17.0 uW more, 16.5 uW of it in the bridge, whose SLVT cells grew from 143
+to 288. Of those 288, 227 are repair buffers (``rebuffer`` and ``load_slew`` cells). In run F14 the
+top's own cells leaked 2.8 uW less than in F13, with 184 SLVT cells in the bridge. Both runs lay out the
+same RTL, and which of the top's layout changes since F14 added the repair was not analysed.
 
 Run F13's top is release 1.4's ECO top and its tile release 1.3's. Its counts agree with the threshold
 table of release 1.3 below, and its leakage adds up to the 1.089 mW of the section on both corners.
 Note that the unit of an unnamed cell is an attribution, not a fact of the netlist. A buffer that
 feeds two units is counted in the one with more of its loads.
+
+Static IR drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's IR check of run F15 counts the grade's power. The tile's analysis takes the
+6.056 mW that the tile draws at TT over the sign-off's own workload run (7,139 ns at 833 ps), against
+5.638 mW in F13. The top's takes 68.72 mW against 64.75 mW, made of 2.81 mW in its own cells,
+48.45 mW for the eight tiles and 17.46 mW for the six SRAMs, which count 2 mW each on top of their
+typical view.
+
+.. list-table:: Static IR drop by level (runs F13 and F15, ``make signoff``)
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - VDD, F13
+     - VDD, F15
+     - VSS, F13
+     - VSS, F15
+     - Share used, F15
+   * - Tile
+     - 0.5%
+     - 0.28% (1.93 mV)
+     - 0.28% (1.99 mV)
+     - 0.32% (2.21 mV)
+     - 0.42% (2.93 mV)
+     - 84%
+   * - Top (estimate)
+     - 2.5%
+     - 1.09% (7.60 mV)
+     - 1.11% (7.77 mV)
+     - 0.86% (6.05 mV)
+     - 0.89% (6.21 mV)
+     - 44%
+   * - Sum
+     - 3%
+     - 1.36% (9.53 mV)
+     - 1.39% (9.76 mV)
+     - 1.18% (8.26 mV)
+     - 1.31% (9.14 mV)
+     - 46%
+
+Both levels stay inside their shares. The tile's worse rail is VSS, at 0.42% against 0.32%, while its
+power grew by 7.4%. Both of its worst points lie at the clock leaf buffer ``clkbuf_leaf_3_clk_core``,
+north of the tile's centre, and why the drop grew more than the power was not analysed. The top's worst
+VDD drop lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0, as in F13.
+
+Note that the tile's 6.056 mW averages its power over the whole workload run, while a tile draws 7.82
+to 8.18 mW at TT in the full-load window. If every current grew by the ratio of 8.18 to 6.056 mW, the
+drops would be about 0.57% in the tile, over its share of 0.5%, and 1.50% at the top, 2.06% together
+and inside the limit of 3%. That is arithmetic on these figures, not a measured drop.
 
 Release 1.4
 -----------
