@@ -1401,10 +1401,10 @@ Crosstalk
 
 The layout's timing and flat timing read every coupling capacitance of the extracted wires once, as
 a capacitance to ground. The extraction writes a coupling between two nets as a ``*CAP`` entry with
-two nodes in each net's section. In run F14 the tile's parasitics hold 62,382 couplings on 3,967 of
-its 19,862 nets, and summed over the nets they are 2.23 pF of the 14.94 pF of wire capacitance that the
-nets see (15%). The top's hold 138,054 couplings on 4,954 of its 7,801 nets, 10.55 pF of 27.48 pF
-(38%). The extraction keeps a coupling as such only above its threshold, so smaller ones stay counted
+two nodes in each net's section. In run F15 the tile's parasitics hold 64,544 couplings on 3,954 of
+its 19,840 nets, and summed over the nets they are 2.15 pF of the 14.74 pF of wire capacitance that the
+nets see (15%). The top's hold 134,300 couplings on 5,028 of its 7,848 nets, 11.08 pF of 28.07 pF
+(39%). The extraction keeps a coupling as such only above its threshold, so smaller ones stay counted
 once in every estimate below.
 
 ``make crosstalk`` estimates what switching neighbours do to the worst paths. It lists the 50 worst
@@ -1418,7 +1418,7 @@ switched with it. Each listed path is then timed again through the same pins. A 
 counts the coupling of every net outside the clock network in the same way and gives the worst slack
 and the failing endpoints of each check.
 
-.. list-table:: Crosstalk estimate (run F14, ``make crosstalk NUM_THREADS=4``, slack in ps)
+.. list-table:: Crosstalk estimate (run F15, ``make crosstalk``, slack in ps)
    :header-rows: 1
 
    * - Level and check
@@ -1428,56 +1428,70 @@ and the failing endpoints of each check.
      - Every data net, worst
      - Every data net, failing endpoints
    * - Tile, setup at SS
-     - -11.53 (5 failing)
-     - -11.53
-     - -4.71
-     - -11.53
-     - 5
+     - 16.52
+     - 15.74
+     - -5.79
+     - 15.74
+     - 0
    * - Tile, hold at SS
-     - 15.58
-     - 14.72
-     - -6.97
-     - 14.34
+     - 14.16
+     - 14.16
+     - -7.85
+     - 14.16
      - 0
    * - Tile, hold at FF
-     - 8.45
-     - 5.57
-     - -3.92
-     - 5.57
+     - 5.67
+     - 5.67
+     - -1.42
+     - 5.67
      - 0
    * - Top flat, setup at SS
-     - 7.71
-     - 7.71
-     - -2.20
-     - -106.66
-     - 36
+     - 24.23
+     - 23.25
+     - -4.87
+     - -4.35
+     - 1
    * - Top flat, hold at SS
-     - 25.53
-     - 7.71
-     - -17.81
-     - 7.71
+     - 6.47
+     - 2.72
+     - -6.98
+     - 1.27
      - 0
    * - Top flat, hold at FF
-     - 3.49
-     - 3.49
-     - -1.32
-     - 3.49
+     - 7.57
+     - 7.56
+     - -1.12
+     - 0.68
      - 0
 
-Hold holds in both levels. The largest change is on the top's ``scan_en`` tree, whose repeater nets
-carry more coupling than ground capacitance (7.0 and 7.8 fF against 6.0 and 5.3 fF), so its path to
-the bridge's ``read_data[30]`` register falls from 25.53 to 7.71 ps at SS. The tile's failing setup
-paths to its ``cfg_rdata`` ports have no coupling at all, so crosstalk does not add to them.
+The tile meets setup and hold in both estimates. Its worst setup path, from the link output's
+``out_data[18]`` register to its port, has 0.13 fF of coupling and loses 0.77 ps. Run F14's tile missed
+setup by 11.53 ps at its ``cfg_rdata`` ports, on paths without coupling, before the tile's port budgets
+were derived again for the grade.
 
-Setup at the top is the exposure. The 36 endpoints that the second estimate fails are all on the
-configuration bus between the bridge and the tiles: the access address, data and write registers of
-tiles 1, 3, 4 and 5 (26 of them in tiles 4 and 5) and the gate enable of tile 4's access registers,
-and three of the bridge's read data registers. These paths lie outside the 50 worst. The path from
-the bridge's ``cfg_addr[3]`` to tile 4's ``access_addr[3]`` meets setup by 116.04 ps, and its four
-repeater nets of 20.8 to 35.9 fF grow to 35.1 to 57.0 fF, so it misses by 106.66 ps. On these nets
-the coupling is 1.7 to 3.0 times the ground capacitance, and each couples to 13 to 34 other nets,
-mostly other repeated nets in the channels and outputs of tile 4. The full change therefore needs many
-of them to switch against it in the same window.
+Hold at the top is met, but with little to spare. The worst listed path at SS runs from ``scan_en``
+to the scan enable of the bridge's ``cfg_wdata[2]`` register. Three of its five nets carry 2.17 fF
+of coupling beside 10.66 fF to ground, so it falls from 6.47 to 2.72 ps, and the bound leaves 1.27 ps.
+Sign-off's own timing of the top, which reads the tiles through their timing views, gives this
+endpoint +0.6 ps, and a change of 3.75 ps there would leave it about 3 ps short. That is arithmetic on
+two different analyses, because the estimate was not run on sign-off's parasitics. At FF the bound's
+worst end is the egress reader's read address into egress SRAM 0 on ``clk_fab`` (0.68 ps).
+
+Setup at the top is the exposure. The bound fails one endpoint, tile 4's ``access_data[18]``
+register, which the configuration broadcast drives from the bridge's ``cfg_wdata[18]``. The path lies
+outside the 50 worst and meets setup by 168.75 ps with the coupling counted once. Its four repeater
+nets of 16.5 to 24.6 fF grow to 23.2 to 40.6 fF, so it misses by 4.35 ps. On these nets the coupling
+is 1.1 to 2.6 times the ground capacitance, and each couples to 7 to 19 other nets. The full change
+therefore needs many of them to switch against it in the same window.
+
+Run F14 bounded the same check at -106.66 ps with 36 failing endpoints, all on the configuration bus
+of tiles 1, 3, 4 and 5 and the bridge's read data. Both runs lay out the same RTL. F15's top was placed
+and routed again with other pins, spare clusters and clock stage, so the bus runs through other
+repeaters and routes. In F14 the worst access path, to tile 4's ``access_addr[3]``, met setup by
+116.04 ps, and its four repeater nets carried 14.3 to 21.1 fF of coupling (70 fF in all). In F15 the
+same endpoint meets setup by 210.60 ps, the worst of the 320 access registers by 162.48 ps, and the
+failing path's nets carry 6.7 to 16.4 fF (50 fF in all). The bound takes 173.10 ps from that path
+against 222.70 ps in F14, and from more slack. Which layout change moved the bus was not isolated.
 
 The estimate has these limits:
 
