@@ -11,7 +11,7 @@ limits and its own power targets.
 
 The figures are those of release 1.3 from run F8, one ``make signoff NUM_THREADS=8`` call on a clean
 clone of commit 8c61688, unless a table names another run. Release 1.2's figures come from run F7, the
-same call on commit e73b486, and the 1.2 GHz grade's from run F14. Each table names the command that
+same call on commit e73b486, and the 1.2 GHz grade's from run F15. Each table names the command that
 gives it again.
 
 Release 1.5, the 1.2 GHz grade
@@ -1556,12 +1556,12 @@ ran ``make eco-power-ratio`` on the ECO top and wrote them to ``build/own_checks
    * - Tables
      - Command
    * - Both corners, release 1.4.1 ECO top
-     - ``make eco-power-ratio NUM_THREADS=4``
+     - ``make eco-power-ratio NUM_THREADS=4`` at commit 45a3323
    * - Release 1.5 at both corners, energy per complex MAC
      - ``make power-ratio POWER_STAGE=final NUM_THREADS=4``, and the ``lane_rate`` figure in
        ``build/power/logs/workload.window.log``
    * - Cost of the threshold plan
-     - ``make vt-plan POWER_STAGE=final VT_NAME=F14 VT_BASE=`` the earlier build ``VT_BASE_NAME=F13
+     - ``make vt-plan POWER_STAGE=final VT_NAME=F15 VT_BASE=`` the earlier build ``VT_BASE_NAME=F13
        VT_BASE_TOP=firebrat_eco VT_BASE_POWER=power_eco``, after ``make power-ratio POWER_STAGE=final``
    * - Power runs, pins annotated, power by level and instance, ratios, tile 2 by block, SRAM power
        from the typical view
