@@ -439,6 +439,10 @@ Known weaknesses, written down and not pending:
   flow's own timing reads +6.2 ps. The sign-off session's reference register for the `scan_en` budget
   is clocked 62 ps ahead of the bridge's registers with the derates (run record of release 1.5).
 - Partial load at SS reads 44.0% of full load against the 45% limit, the tightest power figure.
+- The sign-off command's IR check takes the tile's mean power over its whole workload run (6.056 mW at
+  TT), and gives 0.42% against the tile's 0.5% share. In the full-load window a tile draws 7.82 to
+  8.18 mW at TT, and scaled by that the tile's drop would be about 0.57%. That is arithmetic, not an
+  analysis (power guide, Static IR drop of the grade).
 - The crosstalk estimate's bound, with every aggressor switching against every victim at once, leaves
   one end of the configuration broadcast at -4.4 ps in F15, where F14's routing of the same netlist had
   36 ends down to -106.7 ps. Nothing in the flow holds the broadcast's coupling, the router's noise
