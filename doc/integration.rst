@@ -8,28 +8,125 @@ place ``firebrat`` four times. Both levels are delivered, because the top's netl
 and the top's views are built on the tile's. What the block does at its ports and registers is given
 in the interface specification.
 
-You receive release 1.3, which recovers power and area on release 1.2. The tile's link FIFO and
-sequencer drop registers and clock pulses that did no work, the tile's clock tree needs fewer
-buffers, and hold repair at both levels pads only the paths that need it, with the library's delay
-cells where one does the work of several buffers. Function, ports, outlines and macro places are those
-of release 1.2, so your RTL and verification need no change, and the unchanged testbench passes on the
-new RTL. What you see change is the place of many pins along their edges, a later clock arrival at the
-tiles and at the top's registers, fewer cells, the tile's output drivers and views, and lower power.
-Release run F8, one ``make signoff NUM_THREADS=8`` on a clean clone of commit 8c61688, rebuilt both
-levels to GDS and gave SIGNOFF PASS at ``firebrat_tile`` and at ``firebrat``, and every check of the
-project's own passed on the routed databases. The design is signed off. One requirement is met only in
-part and stays open (see Known limits).
+You receive release 1.5, the 1.2 GHz speed grade. It runs ``clk_core`` at 833 ps and keeps the
+function, ports, registers, outlines, pins and macro places of release 1.4.1, so your RTL, software and
+verification need no change. What you see change is the clock arrival, the timing views and the scan
+port budgets that follow the period, held delay buffers in front of the tiles' clock pins, fewer spare
+clusters in the tile and more at the top, and higher power. Release run F15, one ``make signoff NUM_THREADS=8`` on a clean
+clone of commit b225189 with an empty build folder, rebuilt both levels to GDS and gave SIGNOFF PASS at
+``firebrat_tile`` and at ``firebrat`` with the grade's sign-off configurations, and every check of the
+project's own passed on the routed databases. The grade is signed off. The 1.1 GHz product stays
+release 1.4.1.
 
-Measured figures name their source in parentheses. (F8) is release run F8, read from its build and
-reports. (F7) is run F7, which built release 1.2.
+Measured figures name their source in parentheses. (F15) is release run F15, read from its build and
+reports. (F11) is run F11, which built release 1.4.1, and (F13) is run F13, which built the same
+layouts again from commit 45a3323. (F9) is run F9, which built release 1.4, (F8) run F8, which built
+release 1.3, and (F7) run F7, which built release 1.2.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is built from the RTL of release 1.4.1, in which the release 1.4 interrupt is part of the
+synthesized top instead of spare cells wired in metal. Both levels are laid out again for 833 ps. The
+views of the 1.1 GHz product come from commit 45a3323 (release 1.4.2, which changed no layout), whose
+``make handoff`` collects release 1.4.1's layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4.1
+     - Release 1.5
+     - What you do
+   * - ``clk_core``
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps). ``clk_fab`` stays at 600 MHz
+     - clock the array and your ``clk_core`` port flops at 833 ps
+   * - Function, ports, registers, outlines, macro places
+     - as the specifications give them
+     - unchanged
+     - nothing
+   * - Pins
+     - release 1.3's tile pins and release 1.4's top pins
+     - unchanged. Both levels place every pin from a pin file and check it on the routed layout, 157 of
+       157 tile pins and 262 of 262 top pins in place (F15)
+     - nothing
+   * - Tile views
+     - ``clk_core`` pin 4.67 fF, clock-tree arcs 136.5 to 236.7 ps at SS (F11)
+     - ``clk_core`` pin 6.00 fF, clock-tree arcs 138.7 to 236.3 ps at SS, port timing at 833 ps (F15)
+     - nothing, the top's views already read them
+   * - Tile port budgets
+     - derived from run F4 at 909 ps, ``cfg_rdata`` load 27.4 fF, ``out_data`` load 26.6 fF
+     - derived from run F14 at 833 ps, ``cfg_rdata`` load 39.3 fF, ``out_data`` load 27.1 fF (see
+       Port budgets)
+     - nothing, they reach you only through the tile's views
+   * - Top views
+     - ``clk_core`` pin 10.97 fF, ``clk_fab`` pin 6.35 fF, clock-tree arcs 335.0 to 490.0 ps on
+       ``clk_core`` and 298.9 to 433.2 ps on ``clk_fab`` at SS (F11)
+     - ``clk_core`` pin 11.36 fF, ``clk_fab`` pin 3.74 fF, clock-tree arcs 341.9 to 499.9 ps on
+       ``clk_core`` and 312.7 to 451.2 ps on ``clk_fab`` at SS, port timing at 833 ps (F15)
+     - take the new views, drive the clock pins for their loads, and balance to the new arcs
+   * - Top port budgets
+     - ``scan_en`` 182 ps, scan chains 0 to 16 273 ps, exceptions bounded at 909 ps
+     - ``scan_en`` 167 ps, scan chains 0 to 16 250 ps, exceptions bounded at 833 ps. The ``clk_fab``
+       budgets are unchanged
+     - drive ``scan_en`` and the scan ports to the new budgets (see Port budgets)
+   * - Clock
+     - flat insertion 403.7 to 471.5 ps at SS, skew 67.8 ps, the top's ``clk_core`` registers at
+       421.5 ps and its ``clk_fab`` registers at 350.2 ps on average (F11)
+     - 404.3 to 475.3 ps, skew 71.0 ps, the top's registers at 399.1 ps and 359.7 ps (F15)
+     - balance to the new insertion, and clock your ``clk_core`` port flops about 22 ps earlier and
+       your ``clk_fab`` port flops about 10 ps later (see Clocks)
+   * - Tile clock delay buffers
+     - none
+     - one or two held ``BUFx4_ASAP7_75t_L`` in front of each tile's ``clk_core`` pin in the top
+       netlist, named ``u_tile_N_clock_delay_M`` (two for tiles 0 to 3, one for tiles 4 to 7, F15)
+     - keep them through any netlist change, since they set each tile's clock arrival
+   * - Hold repair cells
+     - 51 in each tile and 280 at the top (F8)
+     - 114 in each tile and 243 at the top (F15), including the delay cells of the routed fix stage,
+       named ``hold_fix_`` and a number
+     - keep them through any netlist change, since each pads a hold path
+   * - Cells, spare cells included
+     - tile 18,745, top's own 6,925 (F8)
+     - tile 18,966, top's own 7,267 (F15)
+     - nothing
+   * - Spare cells
+     - tile 17 clusters, every point within 20.5 um (F8). Top 27 clusters, within 47.6 um, but nine
+       kinds 69.5 to 74.5 um away in the south-west corner after the release 1.4 change (F9)
+     - tile 8 clusters, within 28.8 um. Top 41 clusters, within 45.7 um, and within 45.0 um in the
+       south-west corner with its nearest cluster used up. Every spare is unused (F15)
+     - see Spare cells
+   * - Scan chains
+     - 18 chains, lengths and polarities as in Scan
+     - the same (F15)
+     - nothing
+   * - Standard-cell power, full load, idle and partial load against full load
+     - TT 63.137 mW, 9.3%, 41.5%. SS 50.695 mW, 11.2%, 42.8% (F13)
+     - TT 67.601 mW, 9.4%, 42.6%. SS 54.691 mW, 11.5%, 44.0% (F15)
+     - plan for the higher power (see Power)
+   * - Hand-off views
+     - ``make handoff`` at commit 45a3323
+     - ``make handoff`` on this tree, intake check passed on F15's build
+     - take the new views, and run the intake check on them
+
+The tile clock delay buffers line each tile's flops up with the top's registers on the mean, and
+Clocks gives their reason and the arrivals that they give.
+
+Both levels also have a routed fix stage after detailed routing. It times the layout on its extracted
+wires at SS and FF and puts a delay cell in front of every register or macro input whose hold slack is
+under 3 ps, where setup has at least 60 ps to give. In F15 it added one cell in the tile, on
+``scan_in[2]`` into ``u_link_in.entry[42]`` (-1.39 to +5.67 ps at FF), and none at the top.
 
 Changes in release 1.4
 ----------------------
 
-Release 1.4 adds one register bit to release 1.3 by a metal-only change on the routed top.
+Release 1.4 added one register bit to release 1.3 by a metal-only change on the routed top.
 ``IRQ_STATUS`` bit 5 ``EGR_FULL`` is set while the fabric owns all four egress regions, and
 ``IRQ_ENABLE`` bit 5 enables it onto ``reg_irq`` (interface specification, Top registers). Both reset
-to 0. Every other register, port and timing of the interface is release 1.3's.
+to 0. Every other register, port and timing of the interface is release 1.3's. Release 1.4.1's layouts
+are release 1.4's, and the make targets named in this section are those of commit 45a3323, which
+builds them.
 
 .. list-table::
    :header-rows: 1
@@ -53,12 +150,17 @@ to 0. Every other register, port and timing of the interface is release 1.3's.
      - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5
      - mask or handle the bit, since a full-word write of ``IRQ_ENABLE`` now reaches it
 
-The base layers are release 1.3's, so only the metal masks of the top differ. ``make handoff``
-collects the ECO top with the unchanged tile. Release run F9 covers the release, and the figures of
-the ECO top are in the run record of release 1.4.
+The base layers are release 1.3's, so only the metal masks of the top differ. At commit 45a3323,
+``make handoff`` collects the ECO top with the unchanged tile. Release run F9 covers the release, and
+the figures of the ECO top are in the run record of release 1.4.
 
 Changes from release 1.2
 ------------------------
+
+Release 1.3 recovered power and area on release 1.2. The tile's link FIFO and sequencer dropped
+registers and clock pulses that did no work, the tile's clock tree needed fewer buffers, and hold
+repair at both levels padded only the paths that needed it, with the library's delay cells where one
+does the work of several buffers. Release run F8 signed it off on commit 8c61688.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +231,8 @@ Hand-off views
 ``make handoff`` builds both levels to GDS, writes the top's timing views (``make views-top``) and
 collects the views of each level in a folder of its own under ``build/handoff/``, with a
 ``MANIFEST`` that names the commit and how each file was made. ``make handoff-collect`` collects them
-from levels that are already built. The views are not kept in the repository.
+from levels that are already built. On this tree they are release 1.5's views. Release 1.4.1's views
+come from ``make handoff`` at commit 45a3323. The views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +288,7 @@ The check lists each miss, and it fails when a view is missing or a comparison c
 the delivery before you use the views. ``make handoff-check-cases`` runs the check on broken copies of
 the views, each of which must fail it.
 
-.. list-table:: Intake check of the release 1.3 views (F8)
+.. list-table:: Intake check of the release 1.5 views (F15)
    :header-rows: 1
 
    * - Item
@@ -213,14 +316,17 @@ the views, each of which must fail it.
      - 1,042, none off by more than 5 ps
      - 620, none off by more than 5 ps
    * - Worst view against netlist difference
-     - 2.38 ps at SS (``scan_out[9]``), 2.44 ps at FF
-     - 0.79 ps at SS (``sts_busy``), 0.74 ps at FF
+     - 2.57 ps at SS (``scan_out[9]``), 2.57 ps at FF (``scan_out[15]``)
+     - 1.26 ps at SS (``sts_busy``), 1.04 ps at FF (``cfg_rdata[4]``)
+   * - Delivered functional SDC in a plain session at SS, worst setup and hold
+     - +46.2 ps, +0.6 ps
+     - +24.5 ps, +15.0 ps
    * - Verdict
      - PASS
      - PASS
 
-The figures above come from ``make handoff handoff-check`` on run F8's build, after its sign-off.
-``make handoff-check-cases`` then failed the check on each of its 8 broken copies, as it must (F8).
+The figures above come from ``make handoff handoff-check`` on run F15's build of commit b225189.
+``make handoff-check-cases`` then failed the check on each of its 8 broken copies, as it must (F15).
 
 Outline and pins
 ----------------
@@ -255,7 +361,7 @@ south edge holds the register block, the configuration bridge and the reset sync
 specification gives the reasons in its section Floorplan. The tiles in a row stand 85.584 um apart,
 which leaves channels of 9.984 um between them.
 
-.. list-table:: Macros inside the top, lower left corners (F8, as in releases 1.1 and 1.2)
+.. list-table:: Macros inside the top, lower left corners (F15, as in every release since 1.1)
    :header-rows: 1
 
    * - Instances
@@ -283,7 +389,7 @@ which leaves channels of 9.984 um between them.
      - 5.024, 31.360
      - 57.024
 
-.. list-table:: Top pins, pin centres (F8)
+.. list-table:: Top pins, pin centres (F8, kept exactly in F15)
    :header-rows: 1
 
    * - Pins
@@ -333,7 +439,9 @@ stay where they are from one layout to the next. The top's file holds the pins o
 top and the tile's file those of the release 1.3 tile, so the 1.2 GHz grade drops in for both.
 ``scripts/pin_file.py`` writes a pin file from a routed DEF (``make pin-files``), the floorplan stops
 on any port that its file does not place, and ``scripts/check_pins.py`` holds each routed level to its
-file, pin by pin, in layer and box. The tables give the pins as the F8 layouts placed them.
+file, pin by pin, in layer and box. No pin of either level has moved since release 1.4, and in F15
+the check found all 157 tile pins and all 262 top pins on their layers and boxes. The tables give the
+pins as the F8 layouts placed them.
 
 .. list-table:: Top pins moved since release 1.2 (F7 against F8)
    :header-rows: 1
@@ -375,7 +483,7 @@ file, pin by pin, in layer and box. The tables give the pins as the F8 layouts p
      - 0
      - x 198.732
 
-.. list-table:: Tile pins, pin centres (F8)
+.. list-table:: Tile pins, pin centres (F8, kept exactly in F15)
    :header-rows: 1
 
    * - Pins
@@ -411,7 +519,7 @@ short, so that the top's timing views and a flat timing session see the same por
 
 Inside the top, each tile output drives its net through a buffer of its own. A BUFx4 drives the
 links, the credit and the scan outputs, and a BUFx6f the read data and the busy bit, which run to the
-bridge in the south strip (F8).
+bridge in the south strip (F8, F15).
 
 Clocks
 ------
@@ -426,34 +534,40 @@ Clocks
      - Skew at SS
      - Limit
    * - ``clk_core``
-     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
      - tiles, ingress feeder, egress packer, core side of the SRAMs and the bridge
-     - 403.7 to 470.8 ps (F8)
-     - 67.1 ps (F8)
+     - 404.3 to 475.3 ps (F15)
+     - 71.0 ps (F15)
      - insertion 595 ps, skew 100 ps
    * - ``clk_fab``
      - 600 MHz (1,667 ps)
      - ingress writer, egress reader, register block, fabric side of the SRAMs and the bridge
-     - 323.7 to 365.0 ps (F8)
-     - 41.2 ps (F8)
+     - 329.2 to 381.5 ps (F15)
+     - 52.3 ps (F15)
      - none
 
-Release 1.2 read 360.9 to 430.1 ps and 69.3 ps of skew for ``clk_core``, and 367.8 to 403.8 ps for
-``clk_fab`` (F7).
+Release 1.4.1 read 403.7 to 471.5 ps and 67.8 ps of skew for ``clk_core`` at 909 ps (F11).
 
 ``clk_core`` enters at the middle of the south edge. A balanced trunk feeds one spine in the south strip
 for the lower row and one in the middle channel for the upper row, and the top's tree is balanced
 against the tile's internal insertion delay. The clock buffers of both levels are LVT. The insertion
 above counts from the ``clk_core`` pin to each of the array's flops, through the tiles, and was
 measured by the flat timing check (``make flat-timing``) on the late arrivals with 5% on-chip
-variation. The latest flop, a register of the configuration bridge, sits 124.2 ps inside the 595 ps
-limit (F8).
+variation. The latest flop, ``u_tile_6/u_config.ctrl_active[1]``, sits 119.7 ps inside the 595 ps
+limit, and the earliest is a synchronizer flop of the egress packer (F15).
 
-The ``clk_core`` insertion is about 40 ps longer than in release 1.2. The tree builder placed the
-root buffer about 62 um west of the pin, where release 1.2 had it 22 um east, and the whole top tree
-arrives later for it, while the tile's own tree is about 29 ps shorter. Balance your tree so that the
-array's flops line up with the neighbouring channel decoder's. The Liberty views give each corner's
-insertion as clock-tree path arcs on the clock pins, for a tool that balances on pin insertion.
+Each tile's ``clk_core`` pin is driven through one or two held delay buffers,
+``u_tile_N_clock_delay_M``, which the top's clock stage inserts after the tree is built. The tree
+builder balances each tile on the insertion that the tile's timing view gives, and the view's
+clock-tree arcs name only the earliest and latest flop, so without the buffers the tiles' flops come
+well ahead of the top's registers. The stage adds buffers until each tile's mean flop arrival is within
+about half a buffer's delay of the mean of the top's registers at SS, counting the tile's mean
+insertion from the pin. Tiles 0 to 3 have two buffers and tiles 4 to 7 one. At the clock stage, on
+the placed layout's estimated wires, they brought the tiles' mean flop arrivals from 32.1 to 57.0 ps
+ahead of the top's registers to between 11.9 ps ahead and 10.5 ps behind them (F15). Balance your tree
+so that the array's flops line up with the neighbouring channel decoder's. The Liberty views give each
+corner's insertion as clock-tree path arcs on the clock pins, for a tool that balances on pin
+insertion. Keep the delay buffers through any change of the top's netlist.
 
 .. list-table:: Parts of the ``clk_core`` insertion
    :header-rows: 1
@@ -461,37 +575,42 @@ insertion as clock-tree path arcs on the clock pins, for a tool that balances on
    * - Part
      - SS
      - FF
-   * - Port to the tiles' ``clk_core`` pins (F8)
-     - 224.1 to 249.8 ps
-     - 128.8 to 144.4 ps
-   * - Tile pin to the tile's flops, mean (F8)
-     - 170.5 ps
-     - 96.2 ps
-   * - Port to the top's own registers (F8)
-     - 405.2 to 436.5 ps, mean 420.5 ps
-     - 228.8 to 251.7 ps, mean 240.1 ps
-   * - Port to every flop of the array, flat (F8)
-     - 403.7 to 470.8 ps
-     - 230.2 to 269.0 ps
+   * - Port to the tiles' ``clk_core`` pins (F15)
+     - 229.4 to 261.4 ps
+     - 132.4 to 158.2 ps
+   * - Tile pin to the tile's flops, mean (F15)
+     - 175.7 ps
+     - 99.5 ps
+   * - Port to the top's own registers (F15)
+     - 378.8 to 426.0 ps, mean 399.1 ps
+     - 217.2 to 241.6 ps, mean 228.1 ps
+   * - Each tile's flops against the top's registers, means, flat (F15)
+     - -2.3 to +30.3 ps
+     - -1.7 to +26.3 ps
+   * - Port to every flop of the array, flat (F15)
+     - 404.3 to 475.3 ps
+     - 233.2 to 280.5 ps
 
 The first three rows come from each level's final stage, and the top's rows give the mean of the early
-and late arrival at each pin. The flat row counts late arrivals with both levels' extracted wires.
-The tiles' clock pins lie up to 25.7 ps apart at SS and 15.6 ps at FF, which is more than the tile's
-own port budgets allow for, so the top's hold repair covers the links between tiles, and the flat
-check is what times those links.
+and late arrival at each pin. The last two rows come from flat timing with both levels' extracted
+wires. The fourth row compares the mean of the early and late arrival over each tile's flops with the
+same mean over the top's registers, and tile 6, whose pin arrives latest, is the latest. The tiles'
+clock pins lie up to 32.0 ps apart at SS and 25.8 ps at FF, more than the 23 ps that the tile's own
+port budgets allow for, so the flat check is what times the links between tiles. The top's hold
+repair covers them in the channels, though none needed a cell in F15.
 
 The ``clk_core`` skew in the clock table is the spread of the late arrivals. With on-chip variation
-applied both ways (latest late arrival less earliest early arrival) it reads 124.9 ps at SS and
-69.8 ps at FF (F8). The 100 ps limit is read as the first, and the second is not judged.
+applied both ways (latest late arrival less earliest early arrival) it reads 122.0 ps at SS and
+79.2 ps at FF (F15). The 100 ps limit is read as the first, and the second is not judged.
 
 The ``clk_fab`` figures come from the top's final stage, as the mean of the early and late arrival at
-each of its 641 registers (F8). At FF they read 188.5 to 212.1 ps. ``clk_fab`` has no insertion limit,
-but your flops on the fabric ports must be clocked to match it (see Port budgets).
+each of its 643 registers (F15). At FF they read 190.0 to 215.7 ps. ``clk_fab`` has no insertion
+limit, but your flops on the fabric ports must be clocked to match it (see Port budgets).
 
 Each SRAM needs its inputs held for 50 ps after its clock edge. The write clock of each SRAM therefore
-arrives ahead of the registers that write it, by 27.9 to 55.0 ps at FF and 53.1 to 101.9 ps at SS
-(F8). The read clocks arrive with the registers, from 15.3 ps before to 2.2 ps after their mean at
-SS (F8). This lead is inside the block and needs nothing from you, but a chip-level tool that
+arrives ahead of the registers that write it, by 46.1 to 47.8 ps at FF and 83.0 to 88.2 ps at SS
+(F15). The read clocks arrive with the registers, from 4.9 ps before to 7.4 ps after their mean at SS
+(F15). This lead is inside the block and needs nothing from you, but a chip-level tool that
 rebalances the top's tree must keep it.
 
 The block is closed with 27 ps of setup uncertainty on ``clk_core``, 50 ps on ``clk_fab`` and 10 ps
@@ -502,15 +621,16 @@ level. Scan has no separate clock. In shift the tester drives both clock pins at
 Port budgets
 ------------
 
-The top's port budgets are the specification's and are unchanged since release 1.1. Each budget is
-the time outside the block, counted from the clock edge as it reaches the block's registers on
-average. The constraints take as reference the register whose clock arrives nearest the mean arrival
-of all registers on that clock, not the clock pin. Your flops at the other end of a port should
-therefore get their clock at about that time, at SS about 350 ps after the pin for ``clk_fab`` and
-about 421 ps for ``clk_core`` (F8). Release 1.2 had 393 ps and 372 ps (F7), so clock your ``clk_core``
-port flops about 49 ps later and your ``clk_fab`` port flops about 43 ps earlier than for release
-1.2. The minimum of each budget is 0 ps, which means that your data must not change before that edge.
-The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
+The top's port budgets are the specification's. The ``clk_fab`` budgets are unchanged since release
+1.1, and the ``clk_core`` budgets of the scan ports are shares of the compute period, so they are
+shorter at 833 ps. Each budget is the time outside the block, counted from the clock edge as it
+reaches the block's registers on average. The constraints take as reference the register whose clock
+arrives nearest the mean arrival of all registers on that clock, not the clock pin. Your flops at the
+other end of a port should therefore get their clock at about that time, at SS about 360 ps after the
+pin for ``clk_fab`` and about 399 ps for ``clk_core`` (F15). Release 1.4.1 had 350 ps and 421 ps
+(F11), so clock your ``clk_core`` port flops about 22 ps earlier and your ``clk_fab`` port flops
+about 10 ps later than for release 1.4.1. The minimum of each budget is 0 ps, which means that your
+data must not change before that edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -543,12 +663,12 @@ The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each 
    * - Scan enable
      - ``scan_en``
      - ``clk_core``
-     - 182 ps input delay
+     - 167 ps input delay (20% of the period)
      - held high
    * - Scan chains 0 to 16
      - ``scan_in[16:0]``, ``scan_out[16:0]``
      - ``clk_core``
-     - 273 ps each way
+     - 250 ps each way (30% of the period)
      - 2,000 ps each way
    * - Scan chain 17
      - ``scan_in[17]``, ``scan_out[17]``
@@ -560,8 +680,10 @@ The reset pins are asynchronous and have no budget outside the block. Inside, ea
 period of its clock up to its synchronizer. The handshakes on the register, ingress and egress
 ports are described in the interface specification.
 
-The tile's own port budgets are those of release 1.2. They come from the routed release 1.1 array,
-and each output carries the load that it met in the routed release 1.2 array, with 20% added. They
+The tile's own port budgets were derived again for the grade from the routed array of run F14
+(commit 783c3b1) at 833 ps, with a margin of 23 ps for the spread of the tile clock pins at FF. Each
+output carries the largest load that it met in a routed array with 20% added, so ``cfg_rdata`` now
+carries 39.3 fF in place of 27.4 fF and ``out_data`` 27.1 fF in place of 26.6 fF. The budgets
 matter to you only through the tile's views. The specification derives them in its section Tile port
 budgets.
 
@@ -570,9 +692,10 @@ Timing exceptions
 
 The delivered SDC files are written by the timing tool, which drops the comments of the project's
 constraints. The table gives every exception in them with its reason. The tile has none apart from
-the scan enable's case analysis in shift. The 909 ps bounds are one ``clk_core`` period in both modes,
+the scan enable's case analysis in shift. The 833 ps bounds are one ``clk_core`` period in both modes,
 and the 1,667 ps bounds one ``clk_fab`` period. The project's constraints write them from the periods,
-so a grade at another compute period gets its bounds at that period.
+so a grade at another compute period gets its bounds at that period. Release 1.4.1's constraints
+carry 909 ps in their place.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +703,7 @@ so a grade at another compute period gets its bounds at that period.
    * - Exception
      - Mode
      - Reason
-   * - ``set_max_delay 909 -ignore_clock_latency -from rst_core_n``
+   * - ``set_max_delay 833 -ignore_clock_latency -from rst_core_n``
      - both
      - The pin is asynchronous and enters a two-flop synchronizer in the ``clk_core`` domain. The bound
        keeps the wire to the synchronizer within one period, so the synchronizer's settling time is
@@ -594,7 +717,7 @@ so a grade at another compute period gets its bounds at that period.
    * - ``set_false_path -hold -from rst_fab_n``
      - both
      - As for ``rst_core_n``.
-   * - ``set_max_delay 909 -ignore_clock_latency -from clk_fab -to clk_core``
+   * - ``set_max_delay 833 -ignore_clock_latency -from clk_fab -to clk_core``
      - both
      - The clocks are asynchronous. Every path between them is a handshake toggle or reset flag into a
        synchronizer, or a bus held stable until a synchronized toggle qualifies it. One ``clk_core``
@@ -603,7 +726,7 @@ so a grade at another compute period gets its bounds at that period.
      - both
      - Hold between asynchronous clocks has no meaning. The held buses are stable for several cycles
        of the receiving clock before they are sampled.
-   * - ``set_max_delay 909 -ignore_clock_latency -from clk_core -to clk_fab``
+   * - ``set_max_delay 833 -ignore_clock_latency -from clk_core -to clk_fab``
      - both
      - As above, for toggles, reset flags, the tiles' busy bits, the egress region descriptors and the
        tiles' read data into the fabric domain.
@@ -631,9 +754,49 @@ tile keeps them. In release 1.0, whose top release 1.1 kept, they added one buff
 nets into or over the tiles and SRAMs, while none of those nets broke a slew, capacitance or fanout
 limit. Repair at the top now buffers only for the libraries' limits and for timing.
 
-No crosstalk or noise check has been run on either level or on the flat array. Neither the sign-off
-command nor any check of the project analyses it. A glitch matters most on nets that are not sampled
-at a clock edge:
+The sign-off command does not analyse crosstalk. ``make crosstalk`` estimates its effect on delay from
+the extracted coupling, and the specification, section Crosstalk, gives the method and its limits. For
+setup it counts each victim net's coupling twice on the late side at SS, and for hold not at all on
+the early side. It does so first on the nets of the 50 worst paths of each check, and then, as a
+bound, on every net outside the clock network.
+
+.. list-table:: Crosstalk estimate, worst slack in ps (F15, ``make crosstalk``)
+   :header-rows: 1
+
+   * - Level and check
+     - Nominal
+     - 50 worst paths
+     - Every data net
+   * - Tile, setup at SS
+     - +16.52
+     - +15.74
+     - +15.74
+   * - Tile, hold at SS
+     - +14.16
+     - +14.16
+     - +14.16
+   * - Tile, hold at FF
+     - +5.67
+     - +5.67
+     - +5.67
+   * - Array flat, setup at SS
+     - +24.23
+     - +23.25
+     - -4.35, one endpoint
+   * - Array flat, hold at SS
+     - +6.47
+     - +2.72
+     - +1.27
+   * - Array flat, hold at FF
+     - +7.57
+     - +7.56
+     - +0.68
+
+The one endpoint that the bound fails is ``u_tile_4/u_config.access_data[18]`` on the configuration
+broadcast, which would need every neighbour of its nets to switch against it in the same window. Run
+F14, the grade's first trial, had 36 such endpoints and a bound of -106.66 ps on the same bus.
+
+No noise analysis has been run. A glitch matters most on nets that are not sampled at a clock edge:
 
 * the nets from ``rst_core_n`` and ``rst_fab_n`` to their two-flop synchronizers
 * the first stages of the crossing synchronizers between ``clk_core`` and ``clk_fab``
@@ -698,7 +861,7 @@ The block has full scan with mux-D scan flops. Every flop other than the spare f
 on a chain, and ``scan_en`` drives the test enable of each clock gate, which opens all gates while it
 is high. Chain j runs from ``scan_in[j]`` to ``scan_out[j]``.
 
-.. list-table:: Scan chains (F8)
+.. list-table:: Scan chains (F15)
    :header-rows: 1
 
    * - Chains
@@ -724,7 +887,7 @@ is high. Chain j runs from ``scan_in[j]`` to ``scan_out[j]``.
    * - 17
      - ``clk_fab``
      - the top's fabric flops
-     - 639
+     - 641
      - inverting
    * - tile chains 0 to 3
      - ``clk_core``
@@ -732,9 +895,10 @@ is high. Chain j runs from ``scan_in[j]`` to ``scan_out[j]``.
      - 1,168, 1,168, 1,168, 1,169
      - three non-inverting, then inverting
 
-The chains hold 39,043 of the array's 39,206 scan flops. The other 163 are the spare flops, whose
-clocks are tied and which are on no chain (F8, ``scripts/scan_chains.py``). The scan shift simulation
-passed through all 18 chains of the top's routed netlist and all 4 of the tile's (F8).
+The chains hold 39,045 of the array's 39,150 scan flops. The other 105 are the spare flops, whose
+clocks are tied and which are on no chain (F15, ``scripts/scan_chains.py``). The scan shift simulation
+passed through all 18 chains of the top's routed netlist and all 4 of the tile's (F15). Release 1.3
+had 639 flops on chain 17, and release 1.4 put its two new flops on it.
 
 Shift at 200 MHz on both clocks with ``scan_en`` held high. One load of the longest chain takes 2,337
 cycles (11.7 us). No chain crosses between the two clocks, and their phase in shift is free. The
@@ -742,7 +906,7 @@ shift constraints hold ``scan_en`` at 1 and give each port 2,000 ps of the 5,000
 block.
 
 To capture, drop ``scan_en`` and clock the design. Capture is timed as functional mode, in which
-``scan_en`` is a ``clk_core`` input with 182 ps outside the block, and its paths into the ``clk_fab``
+``scan_en`` is a ``clk_core`` input with 167 ps outside the block, and its paths into the ``clk_fab``
 flops are bounded to one fabric period (1,667 ps).
 
 The ASAP7 scan flop has only an inverted output, and each flop inverts what it passes on. A chain
@@ -763,7 +927,7 @@ SDFHx1 scan flop and two TIELOx1. Each input is tied low through one of the clus
 and each output is open. The library has no mux cell, so the AO22 with a spare inverter on its select
 serves as a two-input mux.
 
-.. list-table:: Spare cells (F8)
+.. list-table:: Spare cells (F15)
    :header-rows: 1
 
    * - Level
@@ -771,18 +935,26 @@ serves as a two-input mux.
      - Cells
      - Where
    * - Tile, each
-     - 17
-     - 255
-     - spread over the core, every point within 22 um of a cluster
+     - 8
+     - 120
+     - spread over the core, every point within 28.8 um of a cluster
    * - Top's own
-     - 27
-     - 405
-     - west column, south strip, middle channel, north and east margins, every point outside the
-       tiles and SRAMs within 50 um of a cluster
+     - 41
+     - 615
+     - west column, south strip, middle channel, the channels between the tiles, and the north and
+       east margins. Every point outside the tiles and SRAMs lies within 45.7 um of a cluster, and
+       every point of the south-west corner within 45.0 um of a second cluster
    * - Array
-     - 163
-     - 2,445
+     - 105
+     - 1,575
      -
+
+Every spare is unused in release 1.5 (F15). The reach limit is 50 um at both levels. The tile's
+clusters are planned for 30 um, which needs 8 clusters in place of release 1.3's 17 (within 22 um),
+because the grade's repair leaves less room in the tile's core. The top's south-west corner, from the
+core's corner to 10 um past ``u_tile_7``, is reached by two clusters at every point, so that a change
+which uses up the nearest cluster there still finds every kind within the limit. The release 1.4
+change had used up the one cluster of that corner in release 1.4.1.
 
 No top cluster stands over a tile or an SRAM or in the ingress and egress logic channels. The spare
 gates and ties are held through repair, and the spare flops have their clocks tied low, so no tree
@@ -797,15 +969,15 @@ To use a spare in a metal-only change:
    Inputs that you don't use stay tied.
 3. For a flop, connect its clock to a leaf net whose arrival lies near the mean of the flops that it
    exchanges data with, and whose clock gate is open in every cycle in which the flop must load. Never
-   use a branch that feeds a tile clock pin, because it arrives 171 to 196 ps before the top's flops
-   at SS (F8). At the top, clusters in the tile channels and the east margin have no such leaf
-   nearby, so a flop there needs a longer clock wire. Where the flop must hold its value, build the
-   load enable from the cluster's AO22 as a mux. Its scan enable and scan input stay tied low unless
+   use a branch that feeds a tile clock pin or its delay buffers, because the pins' clock arrives
+   137.7 to 169.7 ps before the mean of the top's registers at SS (F15). At the top, clusters in the
+   tile channels and the east margin have no such leaf nearby, so a flop there needs a longer clock
+   wire. Where the flop must hold its value, build the load enable from the cluster's AO22 as a mux. Its scan enable and scan input stay tied low unless
    the change also puts it on a chain.
 4. Route only the nets that you changed, so that the base layers stay as they are.
 
-The project's ECO flow keeps every idle spare in place and out of its netlist patch, and counts a
-spare as logic once a change has used it.
+The ECO flow of release 1.4, at commit 45a3323, kept every idle spare in place and out of its netlist
+patch, and counted a spare as logic once a change had used it.
 
 Power
 -----
@@ -880,7 +1052,7 @@ Static IR drop is limited to 3% per rail for the array as a whole, counted from 
 The tile and the top share it, because their drops add. The drop in your package and bumps comes on
 top of it.
 
-.. list-table:: Static IR drop at 0.70 V (F8)
+.. list-table:: Static IR drop at 0.70 V (F15)
    :header-rows: 1
 
    * - Level
@@ -889,26 +1061,50 @@ top of it.
      - VSS
    * - tile
      - 0.5%
-     - 0.28% (1.93 mV)
-     - 0.32% (2.21 mV)
+     - 0.28% (1.99 mV)
+     - 0.42% (2.93 mV)
    * - top
      - 2.5%
-     - 1.09% (7.60 mV)
-     - 0.86% (6.05 mV)
+     - 1.11% (7.77 mV)
+     - 0.89% (6.21 mV)
    * - both
      - 3%
-     - 1.36% (9.54 mV)
-     - 1.18% (8.27 mV)
+     - 1.39% (9.76 mV)
+     - 1.31% (9.14 mV)
 
 The analysis counts each SRAM at 2 mW, so the top's figures are estimates. The top's worst VDD drop
-lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0. Release 1.2 read 1.34% and 1.10% for
-both levels together (F7).
+lies at ingress SRAM 0 and its worst VSS drop at egress SRAM 0. Release 1.3 read 1.36% and 1.18% for
+both levels together (F8).
 
-At full load (bench run ``workload``, TT corner) the array's standard cells draw 63.133 mW, of which
-each tile instance takes 7.373 to 7.545 mW and the top's own cells 3.187 mW (F8). The six SRAMs add
-6.796 mW, an estimate from their typical view (F8). Standard-cell power at idle is 9.3% of full load
-(5.886 mW) and at partial load 41.5% (26.208 mW), inside the specification's 15% and 45% (F8).
-Release 1.2 drew 64.964 mW at full load, 10.7% at idle and 44.3% at partial load (F7). The power
+Power is measured on the routed netlists with the testbench's activity at 833 ps, at TT 0.70 V 25 C
+and at SS 0.63 V 100 C, the corner of the specification's limits.
+
+.. list-table:: Standard-cell power of the array, mW (F15, ``make power-ratio POWER_STAGE=final``)
+   :header-rows: 1
+
+   * - Corner
+     - Full load
+     - Partial load
+     - Idle
+     - Partial against full (at most 45%)
+     - Idle against full (at most 15%)
+   * - TT
+     - 67.601
+     - 28.794
+     - 6.371
+     - 42.6%
+     - 9.4%
+   * - SS
+     - 54.691
+     - 24.058
+     - 6.310
+     - 44.0%
+     - 11.5%
+
+At full load at TT each tile instance takes 7.825 to 8.178 mW and the top's own cells 3.559 mW, and
+the six SRAMs add 7.092 mW, an estimate from their typical view (F15). Release 1.4.1 drew 63.137 mW
+at full load at TT, with 9.3% at idle and 41.5% at partial load, and 50.695 mW, 11.2% and 42.8% at SS
+(F13). The partial-load ratio at SS is the one nearest its limit, 0.553 mW under it. The power
 guide, Firebrat-SST power, gives the figures by level, block and load, with the gated-flop share and
 the threshold mix.
 
@@ -947,29 +1143,32 @@ For shift-mode timing, use the netlist with its SPEF and the shift constraints.
 Known limits
 ------------
 
-* The array sustains one sample per ``clk_core`` cycle with all even block lengths and with odd blocks
-  of 13 samples or more, measured at 1.000 with 13, 15, 21 and 31 samples (bench run ``forward``, F8).
-  Below 11 samples the egress port's 0.6 words per ns bound the rate to 1.091 L / (L + 1) samples per
-  cycle for blocks of L samples, measured 0.982 at 9 samples down to 0.547 at 1 (F8). Blocks of 11
-  samples need exactly the port's rate. This is the requirement that stays open. The specification
-  explains it in its section Egress.
-* No crosstalk or noise analysis has been run (see Crosstalk).
+* At 833 ps the egress port carries fewer samples than the ring. Its 0.6 words per ns bound the ring's
+  output to 0.9994 samples per ``clk_core`` cycle for even blocks and to 0.9994 L / (L + 1) for odd
+  blocks of L samples, once a stream has filled the four egress regions. The sign-off bench measured
+  0.999 with even blocks of 128 and of 2 samples, 0.9308, 0.9394, 0.9542 and 0.9685 with odd blocks of
+  13, 15, 21 and 31, and 0.9237, 0.8991, 0.8749, 0.8347, 0.7546 and 0.4995 with odd blocks of 11, 9,
+  7, 5, 3 and 1 (F15). No sample is lost, because the ring backs up to the feeder. Until the regions
+  fill, the ring runs at one sample per cycle. The specification explains the bound in its section
+  Egress.
+* Crosstalk is estimated for delay only, and its bound fails one endpoint of the configuration broadcast
+  by 4.35 ps (F15). No noise analysis has been run (see Crosstalk).
 * The six SRAMs have a typical view only, at 0.70 V 25 C. Their timing at SS and FF, their power and
   the top's IR drop are therefore estimates.
 * The wires are extracted at one RC corner, from the kit's only extraction rules, and that corner is
   used with all three cell corners. No slow or fast RC corner has been timed.
-* The tiles' clock pins lie up to 25.7 ps apart at SS (F8), more than the 12 ps that the tile's port
-  budgets leave for it. The tile's own sign-off therefore does not judge the links between tiles. The
-  flat check does, and the top's hold repair covers them in the channels, though none needed a cell
-  in F8. A change of the top's tree must be timed flat.
-* The array's worst hold in flat timing is +0.5 ps at SS and +3.1 ps at FF in functional mode (F8),
-  both from ``scan_en`` into a register of the configuration bridge. The bridge's registers are among
-  the array's latest ``clk_core`` flops, while the ``scan_en`` budget counts from a register near the
-  mean arrival. Keep ``scan_en`` from changing before that reference edge, as the budget's 0 ps minimum
-  requires.
+* The tiles' clock pins lie up to 32.0 ps apart at SS and 25.8 ps at FF (F15), more than the 23 ps
+  that the tile's port budgets leave for it. The tile's own sign-off therefore does not judge the
+  links between tiles. The flat check does, and the top's hold repair covers them in the channels,
+  though none needed a cell in F15. A change of the top's tree or of the tile clock delay buffers must
+  be timed flat.
+* The thinnest hold of the array is from ``scan_en`` into ``u_cfg_bridge.cfg_wdata[2]``: +0.6 ps at SS
+  and +3.9 ps at FF in the top's sign-off, which times the tiles by their views, and +6.5 ps at SS in
+  flat timing (F15). The ``scan_en`` budget counts from a register near the mean arrival. Keep
+  ``scan_en`` from changing before that reference edge, as the budget's 0 ps minimum requires.
 * DRC of the GDS shows markers only in the rule classes that the kit's stock blocks also break,
-  15,240 in 11 rules in the tile and 110,039 in 14 rules in the top (F8). The sign-off DRC ran on
+  15,247 in 11 rules in the tile and 109,920 in 14 rules in the top (F15). The sign-off DRC ran on
   36 of the tile's 64 windows and 152 of the top's 760.
-* Two mutants of the tile's link output survive the top's bench (F8), the same two as in releases 1.0,
-  1.1 and 1.2. Both were shown in release 1.0 to change no value at any port or register. The tile's
-  own bench leaves one control mutant of the sequencer alive (F8), the same one as in release 1.2.
+* Two mutants of the tile's link output survive the top's bench (F15), the same two as in F8. Both
+  were shown in release 1.0 to change no value at any port or register. The tile's own bench leaves
+  one control mutant of the sequencer alive (F15), the same one as in F8.
