@@ -20,22 +20,23 @@ Clocks and modes
    :header-rows: 1
 
    * - Clock
-     - Frequency
-     - Period
+     - Release 1.5, 1.2 GHz grade
+     - Release 1.4.1, 1.1 GHz
      - Serves
    * - ``clk_core``
-     - 1.1 GHz
-     - 909 ps
+     - 1.2 GHz, 833 ps
+     - 1.1 GHz, 909 ps
      - tiles, ingress feeder, egress packer, core side of the configuration bridge, SRAM read or write
        pins on the core side
    * - ``clk_fab``
-     - 600 MHz
-     - 1,667 ps
+     - 600 MHz, 1,667 ps
+     - 600 MHz, 1,667 ps
      - ingress writer, egress reader, register block, fabric side of the bridge, SRAM fabric pins
 
-The two clocks are asynchronous. The 1.2 GHz compute grade runs ``clk_core`` at 833 ps with
-``clk_fab`` and everything else unchanged, and the statements below that depend on the compute period
-name the period they hold at. Two modes are timed: ``func`` at the clock rates above, and
+The two clocks are asynchronous. This tree builds release 1.5, whose compute grade runs ``clk_core``
+at 833 ps with ``clk_fab`` and everything else unchanged. Release 1.4.1 is built from commit 45a3323
+(release 1.4.2, which changed no layout). The statements below that depend on the compute period name
+the period they hold at. Two modes are timed: ``func`` at the clock rates above, and
 ``shift`` (scan shift) with both clocks at 200 MHz. Timing is signed off at SS 0.63 V 100 C with
 5% on-chip variation, and hold also at FF. Setup uncertainty is 27 ps on ``clk_core`` and 50 ps on
 ``clk_fab``, and hold uncertainty is 10 ps.
@@ -710,12 +711,37 @@ Size
 
 The requirements estimate about 23,000 cells per tile as placed and about 12,000 of the top's own.
 With ``LANES`` = 4 the placed tile had 14,337 cells (run P1), so ``LANES`` = 6, the nearest to the
-estimate, is built. Routed, the six-lane tile has 18,745 cells (run F8), 255 of them spare cells, still
-below the estimate, and nothing is added to reach it. The top's own logic synthesizes to 4,663 cells and
-has 6,925 routed (run F8), 405 of them spare cells, against an estimate of 12,000, because its SRAM
-regions need little control. In release 1.0 it had 10,688, most of the difference being the buffers that
-the router's noise cures added on nets into or over the tiles and SRAMs. The table above comes from a
-rough synthesis of each setting, and the run records give the counts at each stage.
+estimate, is built. The table above comes from a rough synthesis of each setting.
+
+.. list-table:: Cells of release 1.5 (run F15), without taps, end caps, fill and macros
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Area at synthesis (um²)
+     - Cells routed
+     - Spare cells among them
+     - Area routed (um²)
+   * - Tile
+     - 17,695
+     - 2,826.1
+     - 18,966
+     - 120
+     - 3,321.8
+   * - Top's own
+     - 4,657
+     - 753.9
+     - 7,267
+     - 615
+     - 1,167.4
+
+Both levels stay below the estimates, and nothing is added to reach them. The top's own logic is
+small because its SRAM regions need little control. In release 1.0 it had 10,688 routed cells, most of
+the difference being the buffers that the router's noise cures added on nets into or over the tiles
+and SRAMs. Release 1.3 had 18,745 routed cells in the tile, 255 of them spare cells, and 6,925 of the
+top's own, 405 of them spare cells (run F8). ``make cell-breakdown`` counts the cells of a build by
+kind and stage, as ``scripts/cell_breakdown.py`` sorts them, and the synthesis figures are those of
+the synthesis report, with the tiles and SRAMs left out of the top's.
 
 Floorplan
 ---------
@@ -1111,16 +1137,19 @@ a two-input mux.
      - 2
 
 The clusters are placed so that every point of a level's core outside its macros lies within a
-Manhattan distance of 22 um of a cluster's centre in the tile and 50 um at the top. The top's sites
-are chosen for 45 um, which leaves room for legalization. Its south-west corner, from the core's
-corner to 10 um past the north-east corner of ``u_tile_7``, is reached by two clusters at every point,
-so that a change which uses up the nearest cluster there still finds every kind within 50 um. The
-release 1.4 change used up the one cluster of that corner and left nine kinds 69.5 to 74.5 um away. At the top they
-stand in the west column, the south strip, the channels between the tiles and the east margin, never
-over a tile or an SRAM. They stay out of the ingress and egress regions, whose logic crowds the SRAM
-pins. Those in the south strip join the group of the register block's region, because legalization keeps
-cells of other groups out of a region. The farthest points at the top lie in the narrow strip north of
-the upper tiles.
+Manhattan distance of 50 um of a cluster's centre, the reach limit at both levels. Sites are chosen
+for a planned reach less an allowance for legalization. The tile's clusters are planned for 30 um
+(sites for 28 um), which takes 8 clusters. Release 1.3 planned 22 um with 17 clusters, which held the
+placed tile of the 1.2 GHz grade over its utilization plan of 58 ± 3%. The top's sites are chosen for
+45 um. Its south-west corner, from the core's corner to 10 um past the north-east corner of
+``u_tile_7``, is reached by two clusters at every point, so that a change which uses up the nearest
+cluster there still finds every kind within 50 um. The release 1.4 change used up the one cluster of
+that corner and left nine kinds 69.5 to 74.5 um away. At the top the clusters stand in the west
+column, the south strip, the middle channel, the channels between the tiles and the north and east
+margins, never over a tile or an SRAM. They stay out of the ingress and egress regions, whose logic
+crowds the SRAM pins. Those in the south strip join the group of the register block's region, because
+legalization keeps cells of other groups out of a region. The farthest points at the top lie in the
+narrow strip north of the upper tiles.
 
 The spares are added right after the scan chains are stitched, so that no chain takes them. Their
 gates and tie cells are held (dont_touch) through repair, the clock tree, hold repair and fill. The
@@ -1142,27 +1171,29 @@ as logic.
      - Leakage at TT (nW)
      - Largest distance (um)
    * - Tile, each
-     - 17
-     - 255
-     - 28.0
-     - 24.8
-     - 20.5
+     - 8
+     - 120
+     - 13.18
+     - 11.7
+     - 28.8
    * - Top's own
-     - 27
-     - 405
-     - 44.5
-     - 39.5
-     - 47.6
+     - 41
+     - 615
+     - 67.55
+     - 59.9
+     - 45.7, and 45.0 in the south-west corner with its nearest cluster used up
    * - Array
-     - 163
-     - 2,445
-     - 268.6
-     - 238
+     - 105
+     - 1,575
+     - 172.99
+     - 153.5
      -
 
-These figures come from run F8's final layouts (``make spares-tile``, ``make spares-top``), and
-leakage is taken at the typical corner of the power sign-off. With its spares the tile is placed at
-61.0% utilization, of which the spares take 0.5 points.
+These figures come from run F15's final layouts (``make spares-tile``, ``make spares-top``), and
+leakage is taken at the typical corner of the power sign-off. The project's own checks in
+``make signoff`` judge every kind of spare against the 50 um limit on both routed levels, and at the
+top also in the corner with its nearest cluster used up. Run F15 passes both. With its spares the
+tile is placed at 61.0% utilization, of which the spares take 0.2 points (run F15).
 
 To use a spare in a metal-only change:
 
@@ -1173,48 +1204,44 @@ To use a spare in a metal-only change:
    Inputs that you don't use stay tied.
 3. For a flop, connect its clock to a leaf net whose arrival lies near the mean of the flops that it
    exchanges data with, and whose clock gate is open in every cycle in which the flop must load. Never
-   use a branch that feeds a tile clock pin: it arrives 171 to 196 ps before the mean of the top's
-   flops at SS in run F8.
+   use a branch that feeds a tile clock pin or its delay buffers, which arrive 137.7 to 169.7 ps
+   before the mean of the top's registers at SS in run F15.
    At the top, clusters in the tile channels and the east margin have no such leaf nearby, so a flop
    there needs a longer clock wire. Where the flop must hold its value, build the load enable from the
    cluster's AO22 as a multiplexer. Its scan enable and scan input stay tied low unless the change also
    puts it on a chain.
-4. Route only the nets that you changed, as the ECO flow does, so that the base layers stay as they are.
+4. Route only the nets that you changed, as the ECO flow of release 1.4 did, so that the base layers
+   stay as they are.
 
 Release 1.4 used the spares for the egress-full interrupt (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5).
 It took 12 of cluster 0's 13 cells (all but BUFx2) and 5 of cluster 17's (NOR2, AOI21, INV, AO22 and
-SDFH), both in the south strip beside the register block. The flag's flop is clocked from
+SDFH), both in the south strip beside the register block. The flag's flop was clocked from
 ``clknet_leaf_11_clk_fab``, which no gate closes, and enable bit 5's from the ``IRQ_ENABLE`` write
-gate. Both flops joined scan chain 17 through their spare scan inputs. After the change nine kinds lie
-beyond the 50 um reach in the top's south-west corner (run F9, ``make spares-top``), and metal alone
-cannot add a cluster there.
+gate. Both flops joined scan chain 17 through their spare scan inputs. After the change nine kinds lay
+beyond the 50 um reach in the top's south-west corner (run F9, ``make spares-top``), which the
+corner rule above now prevents. In release 1.5 the interrupt is synthesized with the rest of the top,
+and every spare of both levels is unused (run F15).
 
 Metal-only ECO flow
 ~~~~~~~~~~~~~~~~~~~
 
-A metal-only change starts from the routed top of the release that it changes, which ``make signoff``
-rebuilds from that release's sources. The change is written in three parts, all under ``eco/``: the
-RTL patch, the reference model's patch and the netlist patch ``spares.txt``, which lists each spare or
-design pin with the net that it joins and that net's driver. Once a change is released, its RTL and
-model patches are folded into ``rtl/`` and ``model/`` and kept under ``eco/`` as the means to get back
-to the base.
+Release 1.4's change was made by a metal-only ECO flow on the routed release 1.3 top. That flow, with
+its stages, checks and sign-off configuration, is kept at commit 45a3323, which builds release 1.4.1's
+layouts, and this tree does not hold it. A change there starts from the routed top of the release that
+it changes and is written in three parts under ``eco/``: the RTL patch, the reference model's patch
+and the netlist patch ``spares.txt``, which lists each spare or design pin with the net that it joins
+and that net's driver. The flow rewires the listed pins with every driver checked, routes only the
+changed nets with every other net held as fixed wiring, splices their wires into the routed layout,
+and fails if any other net differs. The ECO top's sign-off configuration has the same limits, and its
+``[frozen]`` table keeps the ports, pins, outline, placement, base layers, clock tree and power
+layers.
 
-1. ``make base-src`` copies ``rtl/`` and ``model/`` under ``build/base/src``, takes the RTL and model
-   patches out of the copy in reverse without fuzz, and compares every file with the sha256 record of
-   the base release (``eco/release_1_3.sha256``, written by ``make base-record`` from release 1.3's
-   commit). The base top is synthesized from that copy, and ``make eco-synth`` synthesizes the top from
-   ``rtl/``, which the ECO's sign-off compares the layout with.
-2. ``make eco-rewire`` connects the pins of ``spares.txt`` on the routed database. It fails when a
-   net's driver, before or after the patch, is not the one listed, or a pin or net is unknown.
-3. ``make eco-route`` routes only the changed nets on the signal layers, with every other net held as
-   fixed wiring, and splices their wires into the routed layout. The splice fails if any other net
-   differs from the start.
-4. ``make eco-gds`` writes the GDS, and ``make eco-paths`` reports the setup and hold slack at every
-   changed flop input and the clock arrival of the changed flops.
-
-The ECO top has its own sign-off configuration with the same limits, whose ``[frozen]`` table keeps
-the ports, pins, outline, placement, base layers, clock tree and the power layers, and excepts only the
-flops whose clock the change moves.
+Once released, a change's RTL and model patches are folded into ``rtl/`` and ``model/`` and kept
+under ``eco/`` as the means to get back to the base. This tree keeps release 1.4's patches for that
+purpose. ``make base-src`` copies ``rtl/`` and ``model/`` under ``build/base/src``, takes the patches
+out of the copy in reverse without fuzz, and compares every file with the sha256 record of release
+1.3 (``eco/release_1_3.sha256``, written by ``make base-record`` from release 1.3's commit). The
+egress-full cases must fail on that copy.
 
 
 Repeaters at the top
@@ -1349,10 +1376,66 @@ top's own compute flops and SRAM pins. The top's tree is balanced against each t
 insertion delay as its timing view gives it. The budget is 595 ps from the port to any flop, flat,
 with at most 100 ps of skew, so that the array balances with the neighbouring channel decoder on the
 chip's tree. The planned split is about 300 ps at the top and 230 ps inside the tile, which leaves
-65 ps. Run F8 gives 224.1 to 249.8 ps to the tile pins and 170.5 ps on average inside the tile at SS.
-Its flops lie 403.7 to 470.8 ps after the port in flat timing at SS, a skew of 67.1 ps, with the
-bridge's registers in the south strip the latest, so 124 ps of the budget stay unused.
+65 ps. Run F15 gives 229.4 to 261.4 ps to the tile pins and 175.7 ps on average inside the tile at SS.
+Its flops lie 404.3 to 475.3 ps after the port in flat timing at SS, a skew of 71.0 ps, with
+``u_tile_6/u_config.ctrl_active[1]`` the latest, so 119.7 ps of the budget stay unused.
 ``clk_fab`` serves only the west column and the south strip.
+
+Tile clock delay buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's timing view gives its insertion as clock-tree arcs to the earliest and the latest flop, and
+the tree builder lines up the latest with the top's registers. The tile's flops therefore sit ahead of
+the top's registers on average. That widens the skew, and it moves the array's mean arrival, from
+which the ``scan_en`` budget counts, ahead of the top's registers, which then see less hold on
+``scan_en``.
+
+After the tree is built, the top's clock stage therefore puts held delay buffers in front of each
+tile's ``clk_core`` pin, named ``u_tile_N_clock_delay_M``. It reads the tile's mean insertion from the
+pin at SS, which the routed tile's SS view session writes (``firebrat_tile_ss.insertion``, 156.6 ps in
+run F15, where the tile's final stage reads 175.7 ps), and adds one ``BUFx4_ASAP7_75t_L`` at a time
+until the tile's mean flop arrival lies less than half a buffer's delay ahead of the mean of the top's
+registers at SS, at most four. Each buffer adds about 26 ps at SS in run F15.
+
+.. list-table:: Each tile's mean flop arrival against the mean of the top's registers at SS, run F15 (ps)
+   :header-rows: 1
+
+   * - Tiles
+     - Delay buffers
+     - Before the buffers, clock stage
+     - After the buffers, clock stage
+     - Routed, flat timing
+   * - ``u_tile_0``, ``u_tile_1``
+     - 2
+     - -56.9, -57.0
+     - -5.7, -5.7
+     - -1.5, -1.3
+   * - ``u_tile_2``, ``u_tile_3``
+     - 2
+     - -39.8, -40.0
+     - +10.5, +10.2
+     - +11.1, +10.9
+   * - ``u_tile_4``, ``u_tile_5``
+     - 1
+     - -32.1, -38.0
+     - -5.7, -11.9
+     - +2.3, +9.2
+   * - ``u_tile_6``, ``u_tile_7``
+     - 1
+     - -37.8, -37.4
+     - -11.8, -11.0
+     - +30.3, -2.3
+
+The clock stage works on the placed layout's estimated wires, and its columns come from
+``build/firebrat/8_cts.log``. The routed column compares the mean of the early and late arrival over
+each tile's flops with the same mean over the top's registers in the flat timing of both routed levels
+(``build/flat/final-final/func_ss.insertion``). After routing, tile 6's pin arrives latest (261.4 ps at
+SS against 229.4 to 247.0 ps for the others), and its flops sit 30.3 ps after the top's registers. The
+flat skew is 71.0 ps, and the flat ``scan_en`` hold at SS reads +6.5 ps. The buffers are held through
+every later repair, and a netlist change must keep them.
+
+Inside the tile
+~~~~~~~~~~~~~~~
 
 Inside the tile, the tree is built from LVT buffers with at most 30 ps of skew, from the places of the
 registers alone. Its leaves take up to 64 registers within a 100 um span, which covers the core, so
@@ -1360,19 +1443,28 @@ that each clock gate's word hangs on one leaf. The widest words, such as the ker
 active registers, the local store's words and the readout's delay words, hold 31 to 41 registers spread
 over 45 to 68 um. A shorter span splits each of them into 5 to 9 leaves of 3 to 8 registers, each leaf a
 buffer, and the split changes as placement moves. A gate with 10 registers or fewer gets a held BUFx4
-ahead of the tree, which would otherwise leave it bare. In run F8 the tile's tree has 206 buffers (196
-built, 10 under small gates), and the tile's mean insertion delay is 170.5 ps at SS and 96.2 ps at FF.
+ahead of the tree, which would otherwise leave it bare. In run F15 the tile's tree has 199 buffers,
+10 of them under small gates, and the tile's mean insertion delay in its final stage is 175.7 ps at SS
+and 99.5 ps at FF.
+
+SRAM clocks
+~~~~~~~~~~~
 
 Each SRAM pin holds data for 50 ps after its clock edge, which a register's clock-to-output can't
 give at FF. After the tree is built, each SRAM write clock's gate therefore moves to the tree net
 that brings the SRAM's clock pin nearest 45 ps before the mean arrival of its clock's registers at FF.
 A move stays only if the SRAM's own arrival comes nearer that lead. The read clocks stay balanced
-with the registers, because leading them cost more hold buffers on the read paths than it saved.
+with the registers, because leading them cost more hold buffers on the read paths than it saved. In
+run F15 the write clocks lead by 46.1 to 47.8 ps at FF.
 
-In run F8 the tiles' clock pins lie 128.8 to 144.4 ps after the port at FF, 15.6 ps apart, more than
-the 12 ps that the tile budgets leave for it. Hold on the links between tiles is therefore judged at
-the top, which times each link through both tiles' views, and repaired there in the channel where it
-misses. In run F8 no link misses, and the top has no hold buffer on the tile links.
+Links and hold
+~~~~~~~~~~~~~~
+
+In run F15 the tiles' clock pins lie 132.4 to 158.2 ps after the port at FF, 25.8 ps apart, more
+than the 23 ps margin that the tile budgets leave for it. Hold on the links between tiles is
+therefore judged at the top, which times each link through both tiles' views, and repaired there in
+the channel where it misses. In run F15 no link misses, and the top has no hold buffer on the tile
+links.
 
 Hold is repaired at each level after the tree and again on the global routes, and only at the ends
 under that level's margin. The tile's margin is 6 ps, which keeps in hand what flat timing reads worse
@@ -1382,8 +1474,19 @@ the library's delay cells (HB1 to HB4xp67, RVT), one of which gives the delay of
 the 30 to 45 ps that an input port of the top needs at FF under its budget. They are barred in every
 other step, global route included. The port buffers keep their size through that repair, because a
 delay cell in their place drives the whole port net weakly and reads less delay on extracted wires than
-estimated. In run F8 the tile has 51 hold buffers, 40 of them delay cells, and the top 280, of which 245
-are delay cells and 197 stand behind the top's input ports, whose budgets start at the clock edge.
+estimated.
+
+A last fix stage, ``11_fix``, runs at both levels between detailed routing and the final stage,
+because the global-route estimates can still read a hold end a few ps better than extraction. It
+extracts the routed layout, times it at SS and FF, and puts an ``HB1xp67`` delay cell, named
+``hold_fix_`` and a number, in front of every register or macro input under 3 ps of hold where setup
+has at least 60 ps to give, then routes the opened nets again. In run F15 it mends ``scan_in[2]`` into
+``u_link_in.entry[42]`` in the tile (-1.39 to +5.67 ps at FF) and finds nothing to mend at the top. In
+all, the tile has 114 hold buffers, 92 of them delay cells, and the top 243, of which 224 are delay
+cells and 193 stand behind the top's input ports, whose budgets start at the clock edge (run F15).
+
+Clock gates
+~~~~~~~~~~~
 
 Every register group is gated by a ``clock_gate`` wrapper around an ASAP7 ICG. Its enable comes
 straight from a flop, because the token counters decide one cycle ahead, and a gate drives at most
