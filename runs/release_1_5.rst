@@ -382,7 +382,140 @@ of its plan (``scripts/check_floorplan.py``), and 62.1% routed.
 Hold buffers by class
 ---------------------
 
-HOLD_BY_CLASS
+Every hold cell of both builds was traced at FF (and at SS where SS binds) on extracted wires, in one
+corner a session. "Without cells" is the slack less the hold cells' delay, an approximation that leaves
+out load and slew changes. The tile repairs to 9 ps (margin 6 ps and 3 ps for the estimate), the top
+to 5 ps.
+
+.. list-table:: Tile hold buffers by the inputs behind them, release 1.3 (F13's build) against F15
+   :header-rows: 1
+
+   * - Class
+     - 1.3
+     - F15
+     - Cause
+   * - ``out_data`` outputs
+     - 0
+     - 37
+     - The ``-min`` budget went from -29.5 to -45.8 ps, 16.3 ps more to hold, and the launch flops' clock
+       came about 9 ps closer to the reference pin's. Without cells these ends read -3.8 to +7.2 ps,
+       against +23.4 to +31.3 ps in release 1.3. The launch flop is an SDFHx1 where release 1.3 had an
+       SDFHx4, so the path is slower, not faster.
+   * - Scan links
+     - 20
+     - 31
+     - The chains were stitched anew (500 of 4,669 links are common). Of the 141 links between
+       different clock gates, 34 capture more than 15 ps late against 21, and 30 read under 9 ps
+       without cells against 22. Clock to SI averages 42.3 ps against 41.7.
+   * - Other flop to flop
+     - 4
+     - 3
+     -
+   * - ``cfg_wdata``
+     - 16
+     - 31
+     - The ``-min`` budget went from 29.0 to 25.4 ps. Without cells all 31 ends read 5.3 to 8.7 ps,
+       under the 9 ps target, where release 1.3's read 9.3 to 12.3 and only half took a cell. The
+       capture clock did not move.
+   * - ``cfg_addr``
+     - 7
+     - 0
+     - The ``-min`` budget went from 25.4 to 32.8 ps, so every end reads 12.7 to 13.3 ps with no cell.
+   * - ``scan_*``
+     - 4
+     - 12
+     - The ``scan_in`` ``-min`` budget went from -3.9 to -12.3 ps, and SS binds: the ends need 30 to
+       67 ps there. Seven of the cells came from the clock stage's setup step, which may not use the
+       delay cells, so BUFx2 and BUFx4 of 12 to 19 ps stand where release 1.3 had one delay cell of 25
+       to 33 ps a port, and one from the fix stage.
+   * - ``in_*``
+     - 0
+     - 0
+     -
+   * - all
+     - 51
+     - 114
+     -
+
+.. list-table:: Top hold buffers by link, release 1.3 against F15
+   :header-rows: 1
+
+   * - Link
+     - 1.3
+     - F15
+     - Cause
+   * - Scan links
+     - 7
+     - 13
+     - Tile scan inputs fed from the top's ports went from 2 to 9 buffered. The tile clock delay
+       buffers clock tile 6 at 167.7 ps against 145.5 ps at FF, so ``scan_in[12]`` into tile 6 reads
+       2.0 ps without its cell (24.6 ps in release 1.3). The global-route estimate put the clock pins
+       of tiles 4 to 6 39 to 47 ps later than routed, which added cells to ends that read 18 to 29 ps
+       routed.
+   * - Configuration
+     - 9
+     - 7
+     - Five sit on ``u_cfg_bridge.read_data[0]``, where global-route setup repair sized the launch flop
+       up (clock to QN 63.7 to 34.9 ps) and the estimate put the capture clock 39 ps later than routed.
+       This is the one traced path where a faster cell mattered.
+   * - SRAM pins
+     - 29
+     - 15
+     - The egress read address reads -13.7 ps at worst without cells, against -21.8 ps, because capture
+       lands 31.0 ps after launch against 37.1 ps, and the global-route estimate added none (8 in release
+       1.3).
+   * - Top ports
+     - 197
+     - 193
+     - The budgets are the same. Not traced further.
+   * - Other
+     - 38
+     - 15
+     - Release 1.3's clock stage padded 22 ends of ``u_egress_packer.sample[*]`` that read 7.6 to 10 ps,
+       above the 5 ps margin. In F15 they capture 28.2 ps after the link entries against 43.2 ps and read
+       23.7 ps or more.
+   * - Tile links, crossings
+     - 0
+     - 0
+     -
+   * - all
+     - 280
+     - 243
+     -
+
+.. list-table:: Hold buffers by stage
+   :header-rows: 1
+
+   * - Level
+     - Placement
+     - Clock stage
+     - Global route
+     - Fix stage
+   * - Tile, release 1.3
+     - 0
+     - 40
+     - 11
+     - (none)
+   * - Tile, F15
+     - 2
+     - 102
+     - 9
+     - 1
+   * - Top, release 1.3
+     - 1
+     - 267
+     - 12
+     - (none)
+   * - Top, F15
+     - 0
+     - 234
+     - 9
+     - 0
+
+The faster cells of the grade explain almost none of the change. The tile's count follows its new
+``-min`` budgets and where the chains were stitched, and the top's follows the clock tree and the
+global-route estimate. The flat check and the tile's own sign-off judge the tile's output and input
+budgets against each other, and both pass.
 
 Insertion delay and skew
 ------------------------
