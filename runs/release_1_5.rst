@@ -7,7 +7,11 @@ requirement of release 1.4.1. Both levels are respun from ``rtl/`` with no ECO s
 ``make signoff NUM_THREADS=8`` on a clean clone of commit b225189 with an empty build folder, gave
 SIGNOFF PASS at ``firebrat_tile_1g2`` (27 checks) and ``firebrat_1g2`` (29 checks, ``lock`` and
 ``levels`` among them) in 35 minutes 57 seconds, and every own check passed. The commits after b225189
-change documents, records, pictures and the cell breakdown script's report, and no layout.
+change documents, records, pictures, the cell breakdown script's report and two make rules that build
+no layout. Run F16, the same call on a clean clone of commit 12177d0, the last of those changes outside
+the documents, passed the same way in 33 minutes 38 seconds. Its final DEFs, netlists and SPEF of both
+levels, both synthesized netlists and the tile's views are F15's byte for byte, and so is every figure
+of both sign-off reports.
 
 Release 1.4.1 stays the 1.1 GHz product. Its layouts build from release 1.4.2's commit 45a3323 with
 ``make signoff`` there, against ``signoff/firebrat_tile.limits.toml`` and ``signoff/firebrat.limits.toml``,
@@ -683,8 +687,6 @@ spacing rule on its nets), and the clock root on F15's tree.
 Not run
 -------
 
-- No second ``make signoff`` of the release commit. F15's commit differs from the release commit only
-  in documents, records, pictures and the breakdown script.
 - The clock root trial was routed on F14, not on F15.
 - The crosstalk estimate takes no switching windows or slews into account and leaves clock nets as
   they are.

@@ -29,7 +29,8 @@ byte. F12 is a ``make signoff`` of release 1.4.2's folded sources and constraint
 Runs F14 and F15 and rounds G1 to G6 are the 1.2 GHz grade of release 1.5 (``release_1_5.rst``), at 833
 ps. F14 is the first trial, the 833 ps constraints alone, with ``make signoff`` on its layouts. G1 to G6
 are builds of both levels from synthesis, each with the change that the record names, and their figures
-are the flow's own final reports. F15 is the release run.
+are the flow's own final reports. F15 is the release run, and F16 the same call on commit 12177d0, whose
+layouts and figures equal F15's.
 
 .. list-table::
    :header-rows: 1
@@ -1181,6 +1182,28 @@ are the flow's own final reports. F15 is the release run.
    * - F15
      - top
      - GDS, SIGNOFF PASS (commit b225189, 35 min 57 s, clean clone, release run)
+     - +38.7
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 1,167
+     - 7,267
+     - ``release_1_5.rst``
+   * - F16
+     - tile
+     - GDS, SIGNOFF PASS
+     - +30.0
+     - 0
+     - +4.8
+     - 
+     - 0
+     - 3,322
+     - 18,966
+     - ``release_1_5.rst``
+   * - F16
+     - top
+     - GDS, SIGNOFF PASS (commit 12177d0, 33 min 38 s, clean clone, layouts equal to F15's)
      - +38.7
      - 0
      - +0.6

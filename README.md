@@ -13,7 +13,9 @@ only in the compute clock: release 1.5 at 1.2 GHz, which this tree builds, and r
 **Status: signed off, release 1.5, the 1.2 GHz grade.** Run F15, `make signoff` on a clean clone of
 commit b225189 with an empty build folder, builds both levels to GDS from `rtl/`, gives SIGNOFF PASS at
 `firebrat_tile_1g2` and `firebrat_1g2`, with `lock` passing, and every check of the project's own
-passes. The commits after b225189 change documents, records, pictures and a report script. One
+passes. Run F16 repeated it on a clean clone of commit 12177d0, the release's last change outside the
+documents, in 33 minutes 38 seconds, with final DEFs, netlists, SPEF and every sign-off figure equal to
+F15's. One
 requirement stays open in `signoff/pending`: at 833 ps the fabric port carries 0.9994 samples per
 compute cycle, so long streams run at the port's bound (see Open items).
 
@@ -87,7 +89,7 @@ project's own checks. Figures marked (estimate) rest on the SRAM's typical-only 
 | Spare cells, every kind within 50 um | every point | 69.5 to 74.5 um in the top's south-west corner after the change | tile 28.8 um, top 45.7 um, corner 45.0 um with its nearest cluster used up | `make spares-tile spares-top` |
 | Scan shift, four-state reset, crossing bounds | pass | pass | pass | own checks |
 | Hand-off views and intake check | pass, broken copies fail | pass, 8 of 8 | pass, 8 of 8 (on F15's build) | `make handoff handoff-check handoff-check-cases` |
-| CI with four threads | | 17 min 38 s (45a3323) | CI_TIME | `.ci/run` |
+| CI with four threads | | 17 min 38 s (45a3323) | 19 min 51 s (12177d0, beside a whole sign-off run) | `.ci/run` |
 
 ## Release 1.4.2
 
@@ -333,7 +335,8 @@ project's analysis scripts on broken inputs (each of which must fail), the unit 
 tile and the top, the tile's flow through placement with checks of constraint coverage, supplies and
 macros, the equivalence check of that netlist against the RTL, `signoff run --early` on the placed tile
 and on the top's netlist, the floorplan, pin and scan plan checks, and the reference model's tests. It
-took CI_TIME on this machine with four threads, on commit CI_COMMIT.
+took 19 minutes 51 seconds on this machine with four threads, on commit 12177d0, while a whole sign-off
+run shared the machine.
 
 `make signoff` builds both levels of the grade to GDS from `rtl/`, runs the sign-off command with
 `--record` on `signoff/firebrat_tile_1g2.toml` and then on `signoff/firebrat_1g2.toml`, and runs every
@@ -386,7 +389,7 @@ Each release builds from its own commit, in a work tree of its own, with `make s
 | 1.4 | 10ddbcb | run F9, on commit 98d859d, which differs only in documents and run records; run F9a on 10ddbcb itself |
 | 1.4.1 | 2f298b0 | run F11, on commit 4ca807e, which differs only in documents and run records |
 | 1.4.2 | 45a3323 | run F13, on 45a3323 itself; the records follow up to commit 56497a4 |
-| 1.5 | this tree | run F15, on commit b225189, which differs in documents, run records, pictures and the cell breakdown's report |
+| 1.5 | this tree | run F15 on commit b225189, and run F16 on commit 12177d0, which differs from this tree only in documents and run records |
 
     git worktree add ../firebrat-1.2 0f28d6d
     cd ../firebrat-1.2 && make signoff
