@@ -230,7 +230,7 @@ tree's depth follows the placement more than either setting, and neither is in t
      - +24.2 / +6.5, +7.6
      - 475.3, 71.0
 
-G2's figures are a helper build of the pin and spare commits alone, and G3 and G4 the integrated
+G2's figures are a build of the pin and spare commits alone, and G3 and G4 the integrated
 builds. Their differences show how much the top's tree moves with small changes of the tile: G3's and
 G4's tiles differ only in the spare clusters, and their tile insertion in 24 ps.
 
