@@ -98,11 +98,18 @@ lef = "build/firebrat_tile/views/firebrat_tile.lef"
 gds = "build/firebrat_tile/final.gds"
 lib = { slow = "build/firebrat_tile/views/firebrat_tile_ss.lib", typical = "build/firebrat_tile/views/firebrat_tile_tt.lib", fast = "build/firebrat_tile/views/firebrat_tile_ff.lib" }
 
-# Power feed
+# Power and static IR at full load
+# Power, and so the drop, is taken over the workload run's lane-rate window, in which all eight tiles run the
+# complex MAC kernel at one MAC per lane per cycle. That is the bench's heaviest sustained load, well above the
+# mean of the whole run. SS (0.63 V, 100 C) is the corner of the specification's targets.
 # Bumps sit on a 50 um grid for each rail, VSS rows 25 um above VDD rows, with a pair over the ingress SRAMs.
 # Each bump feeds the crossings of its rail's M8 and M9 straps under its 16 um pad. The points below are
 # written by flow/ir_floorplan.tcl into build/firebrat/ir_floorplan/sources.toml and copied here.
 [power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+corner = "SS"
 sources.VDD = [
   ["M9", 20.0, 20.0], ["M9", 20.0, 28.0], ["M9", 28.0, 20.0], ["M9", 28.0, 28.0],
   ["M9", 20.0, 68.0], ["M9", 20.0, 76.0], ["M9", 28.0, 68.0], ["M9", 28.0, 76.0],

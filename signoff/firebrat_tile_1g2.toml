@@ -247,3 +247,13 @@ model = ["models/fakeregfile_128x64.v"]
 what = "unread_input"
 names = ["cfg_wdata[31]"]
 reason = "no tile register has a bit 31, so the bus's top bit is never stored"
+
+# Power and static IR at full load
+# Power, and so the drop, is taken over the workload run's lane-rate window, in which all eight tiles run the
+# complex MAC kernel at one MAC per lane per cycle. That is the bench's heaviest sustained load, well above the
+# mean of the whole run. SS (0.63 V, 100 C) is the corner of the specification's targets.
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+corner = "SS"
