@@ -10,6 +10,13 @@ VIEWER      ?= openroad
 # Layout runs
 LAYOUT_RUN = $(LAYOUT) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
+# Timer settings of the layout tool's own, read from the clock tree on
+export TIMING_PARTS := tools/timing_parts.tcl
+
+# Extraction of routed layouts for timing, by the open extractor that sign-off uses, since the layout tool's own read
+# the routed tile's worst setup 5.5 ps short of sign-off in run F15
+export EXTRACT_RUN = $(VIEWER) -no_init -no_splash -threads $(NUM_THREADS) -exit
+
 # Settings of the router's own, read by every layout session
 export LAYOUT_PARTS := tools/layout_parts.tcl
 
