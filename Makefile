@@ -98,6 +98,8 @@ $(eval $(call synth_template,$(TOP)))
 
 # Layout stages of a level: level, stage, script, input
 FLOW_COMMON := flow/open.tcl flow/save.tcl flow/spare_cells.tcl $(LAYOUT_PARTS)
+# Timing as sign-off reads it, from the clock tree on
+LATE_TIMING := flow/signoff_timing.tcl flow/extract.tcl $(TIMING_PARTS)
 define stage_template
 $(BUILD)/$(1)/$(2).hash: STAMP_TEXT = $(LIBS_SLOW) $(CELL_LEFS)
 $(BUILD)/$(1)/$(2).hash: flow/$(3).tcl $(FLOW_COMMON) flow/$(1).tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
@@ -121,7 +123,7 @@ $(TOP_DIR)/1_floorplan.hash: flow/pin_file.tcl flow/pins/$(TOP).pins
 # Tile stages from the clock tree to the final layout, which repair hold at the fast corner too
 define late_stage_template
 $(BUILD)/$(1)/$(2).hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_FAST) $(CELL_LEFS)
-$(BUILD)/$(1)/$(2).hash: flow/$(3).tcl $(FLOW_COMMON) flow/$(1).tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+$(BUILD)/$(1)/$(2).hash: flow/$(3).tcl $(FLOW_COMMON) $(LATE_TIMING) flow/$(1).tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call run_stage,$(1),flow/$(3).tcl,$(4),$(BUILD)/$(1)/$(2),HOLD_LIBS="$(LIBS_FAST)")
@@ -150,7 +152,7 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/gds.hash
 # Tile views for the top from the routed tile, one session a corner
 VIEWS_DIR := $(TILE_DIR)/views
 $(VIEWS_DIR)/views.hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(CELL_LEFS)
-$(VIEWS_DIR)/views.hash: flow/abstract.tcl $(FLOW_COMMON) flow/$(TILE).tcl $(SDC_$(TILE)) $(TILE_DIR)/final.odb FORCE
+$(VIEWS_DIR)/views.hash: flow/abstract.tcl $(FLOW_COMMON) $(LATE_TIMING) flow/$(TILE).tcl $(SDC_$(TILE)) $(TILE_DIR)/final.odb FORCE
 	$(stamp)
 define routed_view_template
 $(VIEWS_DIR)/$(TILE)_$(1).lib: $(VIEWS_DIR)/views.hash $(TILE_DIR)/abstract.sdc

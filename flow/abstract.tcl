@@ -9,8 +9,8 @@ set corner $::env(VIEW_CORNER)
 set_routing_layers -signal $routing_layers
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(STAGE_OUT).spef
+  source [file join [file dirname [info script]] signoff_timing.tcl]
+  extract_wires [file rootname $::env(STAGE_IN)].def $::env(STAGE_OUT).spef
   read_spef $::env(STAGE_OUT).spef
 } else {
   estimate_parasitics -placement

@@ -83,10 +83,12 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_timing \
   -sink_clustering_size $clock_leaf_registers -sink_clustering_max_diameter $clock_leaf_span
 
-# Time the ports against the tree
+# Time the ports against the tree on its estimated wires, as sign-off reads them
 set ::clock_tree_built 1
-read_sdc $sdc_file
+source [file join [file dirname [info script]] signoff_timing.tcl]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_signoff_constraints $sdc_file slow fast
 estimate_parasitics -placement
 report_clock_latency -scenes slow -digits 1
 puts [format "clock: mean insertion delay %.1f ps" [mean_clock_arrival clk_core slow]]

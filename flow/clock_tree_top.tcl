@@ -185,10 +185,12 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $plain_clock_nets SRAM clock nets routed without the non-default rule"
 
-# Time the ports against the tree
+# Time the ports against the tree on its estimated wires, as sign-off reads them
 set ::clock_tree_built 1
-read_sdc $sdc_file
+source [file join [file dirname [info script]] signoff_timing.tcl]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_signoff_constraints $sdc_file slow fast
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] reports_top.tcl]
@@ -396,6 +398,10 @@ estimate_parasitics -placement
 puts "clock: removed $removed_buffers tree buffers left without loads"
 puts "clock: $moved_gates SRAM clock gates moved up the tree, $sram_clock_lead ps ahead of the registers at the fast corner"
 report_macro_clocks clock
+
+# Read the constraints again on the tree as the moves left it
+read_signoff_constraints $sdc_file slow fast
+estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 set_opt_config -copy_registers off -close_reachable $close_reachable

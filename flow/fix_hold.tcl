@@ -10,27 +10,33 @@ set_propagated_clock [all_clocks]
 set reports $::env(STAGE_OUT)
 set block [ord::get_db_block]
 
-# Time the routed layout on its extracted wires at both corners
-proc read_extracted {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-read_extracted $reports.before.spef
+# Time the routed layout on its extracted wires at both corners, as sign-off reads them
+source [file join [file dirname [info script]] signoff_timing.tcl]
+set shift_sdc [file rootname $sdc_file]_shift.sdc
+write_def $reports.before.def
+read_signoff_wires $reports.before.def $reports.before.spef $sdc_file
 report_worst_slack -min
 report_worst_slack -max
 
-# List the register and macro inputs whose hold is short of the goal at either corner
+# List the register and macro inputs whose hold is short of the goal in either mode at either corner
 # The estimates at global route read some ends a few ps better than extraction does, so these ends are mended
 # here by a delay cell in front of the pin, where setup has room for it.
 set misses [list]
-foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $fix_hold_goal] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  if {[lsearch -exact -index 0 $misses $name] < 0} {
-    lappend misses [list $name [get_property $path slack]]
+foreach {mode sdc} [list shift $shift_sdc func $sdc_file] {
+  read_signoff_constraints $sdc slow fast
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports.before.spef
+  }
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $fix_hold_goal] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    set known [lsearch -exact -index 0 $misses $name]
+    if {$known < 0} {
+      lappend misses [list $name $slack $mode]
+    } elseif {$slack < [lindex $misses $known 1]} {
+      lset misses $known [list $name $slack $mode]
+    }
   }
 }
 puts "fix: [llength $misses] ends under the hold goal of $fix_hold_goal ps"
@@ -38,7 +44,7 @@ puts "fix: [llength $misses] ends under the hold goal of $fix_hold_goal ps"
 # Put a delay cell in front of each, beside its pin, where setup keeps the room that the cell takes
 set fixed [list]
 foreach miss $misses {
-  lassign $miss name slack
+  lassign $miss name slack mode
   set pin [get_pins $name]
   set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
   if {$setup < $fix_hold_setup_room} {
@@ -50,7 +56,7 @@ foreach miss $misses {
   set index [llength $fixed]
   insert_buffer -buffer_cell $fix_hold_cell -load_pins $pin -buffer_name hold_fix_$index -net_name hold_fix_net_$index
   lappend fixed [list $name $slack $setup [$net getName]]
-  puts "fix: $name hold [format %.2f $slack] ps, setup [format %.1f $setup] ps, delay cell hold_fix_$index"
+  puts "fix: $name hold [format %.2f $slack] ps in $mode mode, setup [format %.1f $setup] ps, delay cell hold_fix_$index"
 }
 
 # Legalize the cells among the fill, then route the opened nets again
@@ -68,7 +74,8 @@ if {[llength $fixed] > 0} {
     set markers [regexp -all -line {^violation type} [read [open $reports.drc.rpt]]]
   }
   puts "fix: $markers router violations left"
-  read_extracted $reports.after.spef
+  write_def $reports.after.def
+  read_signoff_wires $reports.after.def $reports.after.spef $sdc_file
 }
 puts "fix: [llength $fixed] delay cells"
 report_worst_slack -min

@@ -46,7 +46,7 @@ TOP_LATE_LIBS_SLOW := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ss.lib
 TOP_LATE_LIBS_FAST := $(SRAM_LIB) $(TOP_VIEWS_DIR)/$(TILE)_ff.lib
 TOP_TILE_INSERTION := $(if $(filter $(VIEWS_DIR),$(TOP_VIEWS_DIR)),$(VIEWS_DIR)/$(TILE)_ss.insertion)
 TOP_LATE_VIEWS := $(TOP_LATE_LEFS) $(TOP_LATE_LIBS_SLOW) $(TOP_LATE_LIBS_FAST) $(TOP_TILE_INSERTION)
-TOP_LATE_COMMON := flow/open_top.tcl flow/save.tcl $(LAYOUT_PARTS) flow/reports_top.tcl flow/$(TOP).tcl $(SDC_$(TOP))
+TOP_LATE_COMMON := flow/open_top.tcl flow/save.tcl $(LATE_TIMING) $(LAYOUT_PARTS) flow/reports_top.tcl flow/$(TOP).tcl $(SDC_$(TOP))
 
 # The tile's views are stamped by content, not made prerequisites, so that these stages never rebuild the tile.
 # The placement stages read the placed tile views: place the top against the routed ones before these stages,
@@ -109,7 +109,7 @@ signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png
 TOP_VIEWS_OUT := $(TOP_DIR)/views
 .PHONY: views-top
 $(TOP_VIEWS_OUT)/views.hash: STAMP_TEXT = $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST) $(CELL_LEFS) $(TOP_LATE_VIEWS)
-$(TOP_VIEWS_OUT)/views.hash: flow/abstract.tcl $(FLOW_COMMON) flow/$(TOP).tcl $(SDC_$(TOP)) $(TOP_DIR)/final.odb FORCE
+$(TOP_VIEWS_OUT)/views.hash: flow/abstract.tcl $(FLOW_COMMON) $(LATE_TIMING) flow/$(TOP).tcl $(SDC_$(TOP)) $(TOP_DIR)/final.odb FORCE
 	$(stamp)
 $(TOP_DIR)/abstract.sdc: $(SDC_$(TOP))
 	grep -v set_driving_cell $< > $@
