@@ -147,9 +147,9 @@ proc extract_wires {def spef} {
   set ::env(EXTRACT_DEF) $def
   set ::env(EXTRACT_SPEF) $spef
   file delete $spef
-  exec {*}$::env(EXTRACT_RUN) [file join $::signoff_timing_dir extract.tcl] > $spef.log 2>@1
-  if {![file exists $spef]} {
-    error "timing: no extraction of [file tail $def], see $spef.log"
+  if {[catch {exec {*}$::env(EXTRACT_RUN) [file join $::signoff_timing_dir extract.tcl] > $spef.log 2>@1}] ||
+      ![file exists $spef]} {
+    error "timing: the extraction of [file tail $def] failed, see $spef.log"
   }
   puts "timing: extracted [file tail $def] into [file tail $spef]"
 }
