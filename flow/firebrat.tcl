@@ -163,6 +163,12 @@ set route_hold_options {}
 # with free tracks left there and 8% of the tracks used overall. At 15% that edge was the mouth of the channel
 # between tiles 7 and 6, under the configuration broadcast, once the top had its 41 spare clusters.
 set layer_adjustment 0.12
+# Coupling rule, given to the configuration broadcast into the tile pins named here, the scan enable tree and
+# the SRAM address pins named here
+set coupling_rule coupling_space
+set coupling_spacing *2
+set coupling_tile_pins cfg_*
+set coupling_sram_pins *addr_in*
 
 # Detailed route
 # SRAM signal pins lie on M4 at a 0.144 um pitch between the macro's supply stripes. Vias dropped onto them

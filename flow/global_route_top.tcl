@@ -20,6 +20,8 @@ proc check_overflow {report} {
   }
 }
 
+source [file join [file dirname [info script]] routing_rules.tcl]
+
 # Route signals on M2 to M7 and clocks from M4, and stop on any overflow
 set reports $::env(STAGE_OUT)
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -40,6 +42,7 @@ repair_timing -hold -hold_margin $hold_margin {*}$route_hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion_repaired.rpt
 check_overflow $reports.congestion_repaired.rpt
+space_coupled_nets routed
 check_placement -verbose
 global_connect
 

@@ -65,6 +65,7 @@ $(TOP_DIR)/$(1).def: $(TOP_DIR)/$(1).odb ;
 endef
 $(eval $(call top_late_stage,8_cts,clock_tree_top,$(TOP_DIR)/7_place.odb))
 $(eval $(call top_late_stage,9_groute,global_route_top,$(TOP_DIR)/8_cts.odb))
+$(TOP_DIR)/9_groute.hash: flow/routing_rules.tcl
 $(eval $(call top_late_stage,10_droute,detail_route_top,$(TOP_DIR)/9_groute.odb))
 $(eval $(call top_late_stage,11_fix,fix_hold,$(TOP_DIR)/10_droute.odb))
 $(eval $(call top_late_stage,final,finish_top,$(TOP_DIR)/11_fix.odb))
