@@ -45,7 +45,8 @@ crosstalk-top:
 
 crosstalk: crosstalk-tile crosstalk-top
 
-# Crosstalk estimate from a SPEF cut off inside a net, and from one without coupling, each of which must fail
+# Crosstalk estimate from a SPEF cut off inside a net, from one without coupling, and a report whose bound is below
+# zero, each of which must fail
 # Arguments: case, the line that gives the reason
 define crosstalk_case
 @echo "ci: crosstalk estimate of tests/cases/crosstalk_$(1), which must fail"
@@ -60,4 +61,11 @@ ci-crosstalk:
 	@mkdir -p $(CI_OUT)
 	$(call crosstalk_case,truncated,crosstalk: ERROR tests/cases/crosstalk_truncated/tile.spef: net buffered from line 50 has no *END)
 	$(call crosstalk_case,uncoupled,crosstalk: ERROR tests/cases/crosstalk_uncoupled/tile.spef: no coupling capacitance between nets$(comma) so crosstalk cannot be estimated)
+	@echo "ci: crosstalk report of tests/cases/crosstalk_bound, whose bound is below 0 ps, which must fail"
+	@python3 scripts/crosstalk.py report --name "bound case" --paths tests/cases/crosstalk_bound/tile.paths \
+	  --victims tests/cases/crosstalk_bound/tile.victims --retimed tests/cases/crosstalk_bound/tile.retimed \
+	  > $(CI_OUT)/crosstalk_bound.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then cat $(CI_OUT)/crosstalk_bound.log; echo "ci: exit $$status, expected 1"; exit 1; fi
+	@grep -qxF "crosstalk: FAIL bound case: setup slow bound -1.80 ps with 1 failing endpoints" $(CI_OUT)/crosstalk_bound.log \
+	  || { cat $(CI_OUT)/crosstalk_bound.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: the broken crosstalk inputs failed as they should"

@@ -55,6 +55,9 @@ own-checks-tile:
 	@echo "own checks: reach of every spare kind in the tile"
 	@$(call own_check,spares_tile,spares_tile.log,$(MAKE) --no-print-directory spare-reach-tile)
 	@tail -1 $(OWN_OUT)/spares_tile.log
+	@echo "own checks: crosstalk bound of the tile's worst paths"
+	@$(call own_check,crosstalk_tile,crosstalk_tile.log,$(MAKE) --no-print-directory crosstalk-tile)
+	@grep "^crosstalk: \(FAIL\|.*every bound\)" $(OWN_OUT)/crosstalk_tile.log || tail -2 $(OWN_OUT)/crosstalk_tile.log
 
 own-checks-top:
 	@echo "own checks: crossing bounds of the array's constraints"
@@ -93,6 +96,9 @@ own-checks-top:
 	@echo "own checks: reach of every spare kind at the top, and in its south-west corner with a cluster used up"
 	@$(call own_check,spares_top,spares_top.log,$(MAKE) --no-print-directory spare-reach-top)
 	@tail -1 $(OWN_OUT)/spares_top.log
+	@echo "own checks: crosstalk bound of the array's worst paths, flat at SS and FF"
+	@$(call own_check,crosstalk_top,crosstalk_top.log,$(MAKE) --no-print-directory crosstalk-top)
+	@grep "^crosstalk: \(FAIL\|.*every bound\)" $(OWN_OUT)/crosstalk_top.log || tail -2 $(OWN_OUT)/crosstalk_top.log
 
 signoff: signoff-runs own-checks
 	@if [ -s $(OWN_OUT)/verdicts ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(OWN_OUT)/verdicts)"; exit 1; fi

@@ -393,6 +393,15 @@ def report(arguments):
         print(f"bound {CHECKS[key[0]]} {key[1]} nominal {worst[key][0]:.2f} ps ({worst[key][1]} failing), "
               f"every data net {bound[key][0]:.2f} ps ({bound[key][1]} failing), "
               f"change {bound[key][0] - worst[key][0]:+.2f} ps")
+
+    # Fail on any check whose bound falls below zero, which the routing rule for coupled nets must prevent
+    below = [key for key in sorted(bound) if bound[key][0] < 0.0]
+    for key in below:
+        print(f"crosstalk: FAIL {arguments.name}: {CHECKS[key[0]]} {key[1]} bound {bound[key][0]:.2f} ps "
+              f"with {bound[key][1]} failing endpoints")
+    if below:
+        return 1
+    print(f"crosstalk: {arguments.name}: every bound at or above 0 ps")
     print("CROSSTALK ESTIMATE DONE")
     return 0
 
