@@ -4,14 +4,28 @@
 $(TOP_DIR)/8_cts.hash: flow/clock_gate_place.tcl flow/clock_root_place.tcl
 $(TOP_DIR)/8_cts.hash: STAMP_TEXT += $(CLOCK_GATES_TO_LOADS) $(CLOCK_ROOTS_AT_PORTS)
 
-# Build the top's clock tree again with far clock gates moved to their loads, then compare it with the built tree
-# The trial reads the placed top and the built tree as they stand and never makes them, so build/firebrat
-# stays untouched. It fails where either is missing.
+# Build the top's clock tree again with far clock gates moved to their loads, and with the clk_core root at its port,
+# then compare both with the built tree
+# The trial reads the placed top, the built tree and the tile's views as they stand and never makes them, so
+# build/firebrat stays untouched. It fails where any is missing.
 ROOT_TRIAL_DIR := $(BUILD)/clock_root_trial
 ROOT_TRIAL_ENV = DESIGN=$(TOP) SDC=$(SDC_$(TOP)) LIBS_FAST="$(LIBS_FAST)" MACRO_LEFS="$(TOP_LATE_LEFS)" \
-  MACRO_LIBS="$(TOP_LATE_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_LATE_LIBS_FAST)"
+  MACRO_LIBS="$(TOP_LATE_LIBS_SLOW)" MACRO_LIBS_FAST="$(TOP_LATE_LIBS_FAST)" TILE_INSERTION=$(TOP_TILE_INSERTION)
 ROOT_TRIAL_REPORT := $(ROOT_TRIAL_DIR)/report.txt
+ROOT_TRIAL_gates := CLOCK_GATES_TO_LOADS=1
+ROOT_TRIAL_port := CLOCK_ROOTS_AT_PORTS=clk_core
 .PHONY: clock-root-trial
+
+# Build one trial tree on a copy of the placed top: name
+define root_trial
+	@mkdir -p $(ROOT_TRIAL_DIR)/$(1)
+	@cp $(TOP_DIR)/7_place.odb $(ROOT_TRIAL_DIR)/$(1)/7_place.odb
+	@echo "root: clock tree of $(TOP) with $(ROOT_TRIAL_$(1))"
+	@$(ROOT_TRIAL_ENV) BUILD_DIR=$(ROOT_TRIAL_DIR)/$(1) STAGE_IN=$(ROOT_TRIAL_DIR)/$(1)/7_place.odb \
+	  STAGE_OUT=$(ROOT_TRIAL_DIR)/$(1)/8_cts $(ROOT_TRIAL_$(1)) $(LAYOUT_RUN) flow/clock_tree_top.tcl \
+	  > $(ROOT_TRIAL_DIR)/$(1)/8_cts.log 2>&1 || (tail -30 $(ROOT_TRIAL_DIR)/$(1)/8_cts.log; exit 1)
+	@grep "^clock: moved" $(ROOT_TRIAL_DIR)/$(1)/8_cts.log
+endef
 
 # Measure one tree from its database, and add the lines of its own stage log: name, stage folder
 define root_report
@@ -28,17 +42,14 @@ define root_report
 	@grep "^clock: worst hold slack from scan_en at" $(2)/8_cts.log | sed "s/^clock: /root: $(1) stage log at its end, /" >> $(ROOT_TRIAL_REPORT)
 endef
 clock-root-trial:
-	@for file in $(TOP_DIR)/7_place.odb $(TOP_DIR)/8_cts.odb $(TOP_DIR)/8_cts.log; do \
-	  test -f $$file || { echo "root: $$file is missing, build the top first"; exit 1; }; \
+	@for file in $(TOP_DIR)/7_place.odb $(TOP_DIR)/8_cts.odb $(TOP_DIR)/8_cts.log $(TOP_TILE_INSERTION); do \
+	  test -f $$file || { echo "root: $$file is missing, build the top's clock tree first"; exit 1; }; \
 	done
+	@test -n "$(TOP_TILE_INSERTION)" || { echo "root: the top is placed against views other than $(VIEWS_DIR)"; exit 1; }
 	@rm -rf $(ROOT_TRIAL_DIR) && mkdir -p $(ROOT_TRIAL_DIR)
-	@cp $(TOP_DIR)/7_place.odb $(ROOT_TRIAL_DIR)/7_place.odb
-	@echo "root: clock tree of $(TOP) with the clock gates at their loads"
-	@$(ROOT_TRIAL_ENV) BUILD_DIR=$(ROOT_TRIAL_DIR) STAGE_IN=$(ROOT_TRIAL_DIR)/7_place.odb STAGE_OUT=$(ROOT_TRIAL_DIR)/8_cts \
-	  CLOCK_GATES_TO_LOADS=1 $(LAYOUT_RUN) flow/clock_tree_top.tcl > $(ROOT_TRIAL_DIR)/8_cts.log 2>&1 \
-	  || (tail -30 $(ROOT_TRIAL_DIR)/8_cts.log; exit 1)
-	@grep "^clock: moved" $(ROOT_TRIAL_DIR)/8_cts.log
-	@rm -f $(ROOT_TRIAL_REPORT)
+	$(call root_trial,gates)
+	$(call root_trial,port)
 	$(call root_report,built,$(TOP_DIR))
-	$(call root_report,trial,$(ROOT_TRIAL_DIR))
+	$(call root_report,gates,$(ROOT_TRIAL_DIR)/gates)
+	$(call root_report,port,$(ROOT_TRIAL_DIR)/port)
 	@cat $(ROOT_TRIAL_REPORT)
