@@ -150,6 +150,11 @@ set hold_margin 5
 set fix_hold_goal 3
 set fix_hold_setup_room 60
 set fix_hold_cell HB1xp67_ASAP7_75t_R
+# SRAM address pins are mended under a goal of 13 ps. Their nets run up to 40 um side by side over the SRAM
+# columns, and with the coupling rule's empty track the crosstalk estimate still took 7.6 ps off the hold of
+# an ingress SRAM read address at FF, below the 3 ps goal's reach.
+set fix_hold_coupled_pins {*addr_in*}
+set fix_hold_coupled_goal 13
 # Delay cells for the hold repair after the tree. One of them gives the 30 to 45 ps that an input port needs
 # at FF under its budget, where four BUFx2 did in run F7. Global route keeps to full buffers, because delay
 # cells that it put on the SRAM read address nets ended up to 6 ps over the slew limit once extracted.
@@ -163,12 +168,25 @@ set route_hold_options {}
 # with free tracks left there and 8% of the tracks used overall. At 15% that edge was the mouth of the channel
 # between tiles 7 and 6, under the configuration broadcast, once the top had its 41 spare clusters.
 set layer_adjustment 0.12
+# M6 holds back 8%. With the trunks of the coupling rule charged at global route, the same edge at the mouth of
+# the channel between tiles 7 and 6 went one M6 track over at 12% in the south strip's top row, where tile 7's
+# read data and scan output come down past the configuration broadcast; more rip-up iterations (100 against 50)
+# left it over, and M6 carries 12.5% of its tracks' demand over the whole top.
+set layer_adjustments {M6 0.08}
 # Coupling rule, given to the configuration broadcast into the tile pins named here, the scan enable tree and
 # the SRAM address pins named here
 set coupling_rule coupling_space
 set coupling_spacing *2
 set coupling_tile_pins cfg_*
 set coupling_sram_pins *addr_in*
+# and the logic of the configuration bridge's read mux, back from its read data registers. The mux gathers
+# the eight tiles' read data along the south strip, and with every neighbour switching against its long nets the
+# estimate took the bridge's read data setup at SS under 0 ps in this release's first round (-17.9 ps at
+# read_data[12]).
+set coupling_cone_registers {u_cfg_bridge.read_data*}
+# and the buffer trees from the compute clock's reset registers, which carry the link reset along the strip into
+# the ingress channel
+set coupling_reset_registers {u_core_reset.*reset*}
 
 # Detailed route
 # SRAM signal pins lie on M4 at a 0.144 um pitch between the macro's supply stripes. Vias dropped onto them

@@ -21,13 +21,28 @@ report_worst_slack -max
 # List the register and macro inputs whose hold is short of the goal in either mode at either corner
 # The estimates at global route read some ends a few ps better than extraction does, so these ends are mended
 # here by a delay cell in front of the pin, where setup has room for it.
+# Pins of a coupled class, where it has one, are held to a goal of their own.
+set coupled_pins {}
+if {[info exists fix_hold_coupled_pins]} {
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $sram_master"]] {
+    if {[get_property $pin direction] eq "input" && [string match $fix_hold_coupled_pins [get_property $pin lib_pin_name]]} {
+      lappend coupled_pins $pin
+    }
+  }
+  puts "fix: [llength $coupled_pins] SRAM pins held to the goal of $fix_hold_coupled_goal ps"
+}
 set misses [list]
 foreach {mode sdc} [list shift $shift_sdc func $sdc_file] {
   read_signoff_constraints $sdc slow fast
   foreach corner {slow fast} {
     read_spef -corner $corner $reports.before.spef
   }
-  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $fix_hold_goal] {
+  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $fix_hold_goal]
+  if {[llength $coupled_pins] > 0} {
+    lappend paths {*}[find_timing_paths -path_delay min -to $coupled_pins -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $fix_hold_coupled_goal]
+  }
+  foreach path $paths {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     set slack [get_property $path slack]
@@ -39,7 +54,7 @@ foreach {mode sdc} [list shift $shift_sdc func $sdc_file] {
     }
   }
 }
-puts "fix: [llength $misses] ends under the hold goal of $fix_hold_goal ps"
+puts "fix: [llength $misses] ends under their hold goal"
 
 # Put a delay cell in front of each, beside its pin, where setup keeps the room that the cell takes
 set fixed [list]
@@ -52,7 +67,10 @@ foreach miss $misses {
     continue
   }
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  odb::dbWire_destroy [$net getWire]
+  # A net with two pins under their goal loses its wire at the first
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   set index [llength $fixed]
   insert_buffer -buffer_cell $fix_hold_cell -load_pins $pin -buffer_name hold_fix_$index -net_name hold_fix_net_$index
   lappend fixed [list $name $slack $setup [$net getName]]

@@ -26,6 +26,9 @@ source [file join [file dirname [info script]] routing_rules.tcl]
 set reports $::env(STAGE_OUT)
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file delete $reports.congestion.rpt $reports.congestion_repaired.rpt
 global_route -congestion_report_file $reports.congestion.rpt -verbose
 check_overflow $reports.congestion.rpt

@@ -1,10 +1,12 @@
 # Routing rules for coupled nets
 
-# Space the configuration broadcast, the scan enable tree and the SRAM addresses
+# Space the configuration broadcast, the scan enable tree, the SRAM addresses, the bridge's read mux and the
+# compute reset's spread
 # These nets run tens of microns beside others along the south strip, the channels and the SRAM columns.
 # With every neighbour switching against them, the crosstalk estimate of run F15 moved the top's setup by
-# up to 173 ps on the configuration broadcast and its hold by up to 14 ps on the egress SRAM read address.
-# The rule keeps an empty track on each side of them.
+# up to 173 ps on the configuration broadcast and its hold by up to 14 ps on the egress SRAM read address,
+# and in this release's first round it took the read mux's setup to -17.9 ps and, with the mux spaced, the
+# link reset's setup into the ingress feeder to -11.5 ps. The rule keeps an empty track on each side of them.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule $coupling_rule] eq "NULL"} {
   create_ndr -name $coupling_rule -spacing $coupling_spacing
@@ -76,10 +78,49 @@ proc nets_ahead {net} {
   return $found
 }
 
+# Follow the data pins of the named registers back through logic to the registers, ports and blocks that
+# start their paths, and return the nets on the way
+proc nets_in_cone {pattern} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $found $net] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # Find the nets of each class: the configuration broadcast from the tiles' input pins, the addresses from the
 # SRAMs' pins and the scan enable tree from its port
 proc coupled_nets {} {
-  global coupling_tile_pins coupling_sram_pins sram_master scan_enable
+  global coupling_tile_pins coupling_sram_pins sram_master scan_enable coupling_cone_registers coupling_reset_registers
   set block [ord::get_db_block]
   set classes [dict create]
   foreach inst [$block getInsts] {
@@ -101,6 +142,23 @@ proc coupled_nets {} {
   }
   foreach net [nets_ahead [[$block findBTerm $scan_enable] getNet]] {
     dict set classes $net "scan enable"
+  }
+  foreach inst [$block getInsts] {
+    if {![string match $coupling_reset_registers [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach net [nets_ahead [$iterm getNet]] {
+          dict set classes $net "reset spread"
+        }
+      }
+    }
+  }
+  foreach net [nets_in_cone $coupling_cone_registers] {
+    if {![dict exists $classes $net]} {
+      dict set classes $net "configuration read mux"
+    }
   }
   return $classes
 }
@@ -128,6 +186,10 @@ proc space_coupled_nets {stage} {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set at_block 1
       }
+    }
+    # The read mux's nets at the tiles' pins keep the default rule
+    if {$at_block && $class eq "configuration read mux"} {
+      continue
     }
     if {$stage eq "routed" || !$at_block} {
       $net setNonDefaultRule $rule

@@ -11,6 +11,11 @@ import sys
 LINK_INPUTS = ("in_data", "in_valid", "out_credit")
 LINK_OUTPUTS = ("out_data", "out_valid", "in_credit")
 LINK_SHARE_PS = 60.0
+# The margin is the deriving build's spread of the tile clock pins at FF times this. The budgets change the tile,
+# and with it the top's tree: over the grade's routed arrays the spread went from 22.7 ps (run F14) to 24.3 ps
+# (run F15) and 35.5 to 36.9 ps (this release's first round), so the margin keeps a fifth in hand for the build that signs
+# off, whose own spread has to fall within it.
+MARGIN_SCALE = 1.2
 CHAINS = ("scan_in", "scan_out")
 
 # Order of the ports in the tables
@@ -388,9 +393,9 @@ def main():
         print(f"ports: {len(instances)} tiles, clk_core at {tile_ss['period']:.0f} ps, tile mean clock arrival "
               f"{tile_ss['means']['-']:.1f} ps at SS and {tile_ff['means']['-']:.1f} ps at FF alone")
 
-        # Margin from the spread of the tile clock pins
+        # Margin from the spread of the tile clock pins at FF, with a fifth more for the next build's tree
         spread_ss, spread_ff = spread(array_ss), spread(array_ff)
-        margin = float(math.ceil(spread_ff - 1e-6))
+        margin = float(math.ceil(spread_ff * MARGIN_SCALE - 1e-6))
         for corner, report in (("SS", array_ss), ("FF", array_ff)):
             means = report["means"].values()
             print(f"ports: tile means {min(means):.1f} to {max(means):.1f} ps at {corner}")
