@@ -16,107 +16,108 @@ sdc = ["constraints/firebrat_tile.sdc"]
 name = "shift"
 sdc = ["constraints/firebrat_tile_shift.sdc"]
 
-# Port budgets, derived in the specification from the routed array of run F14 at 833 ps
+# Port budgets, derived in the specification from the routed array of round H1 of release 1.5.1 at 833 ps, with a
+# 45 ps margin
 
 [[timing.port]]
 name = "in_data*"
 modes = ["func"]
-input_ns = [0.0215, 0.334]
+input_ns = [-0.0047, 0.3753]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_valid"
 modes = ["func"]
-input_ns = [0.0247, 0.3154]
+input_ns = [0.0031, 0.3302]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_credit"
 modes = ["func"]
-output_ns = [-0.0418, 0.5238]
+output_ns = [-0.0582, 0.5015]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 22.2
 
 [[timing.port]]
 name = "out_data*"
 modes = ["func"]
-output_ns = [-0.0458, 0.5074]
+output_ns = [-0.0447, 0.4623]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 27.1
+load_ff = 29.1
 
 [[timing.port]]
 name = "out_valid"
 modes = ["func"]
-output_ns = [-0.0453, 0.5256]
+output_ns = [-0.0404, 0.5137]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 25.1
 
 [[timing.port]]
 name = "out_credit"
 modes = ["func"]
-input_ns = [0.0239, 0.2893]
+input_ns = [-0.0089, 0.3456]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_addr*"
 modes = ["func"]
-input_ns = [0.0328, 0.5451]
+input_ns = [-0.0140, 0.4727]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_wdata*"
 modes = ["func"]
-input_ns = [0.0254, 0.5558]
+input_ns = [-0.0316, 0.4575]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_valid"
 modes = ["func"]
-input_ns = [0.0622, 0.4634]
+input_ns = [-0.0046, 0.4183]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_write"
 modes = ["func"]
-input_ns = [0.0547, 0.5259]
+input_ns = [0.0038, 0.3658]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_rdata*"
 modes = ["func"]
-output_ns = [-0.0141, 0.5437]
+output_ns = [-0.0163, 0.5935]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 39.3
 
 [[timing.port]]
 name = "sts_busy"
 modes = ["func"]
-output_ns = [0.0414, 0.1873]
+output_ns = [0.0414, 0.2408]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 22.6
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0572, 0.5057]
+input_ns = [0.0163, 0.5182]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0484, 0.3756]
+input_ns = [0.0276, 0.4296]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.0123, 0.4777]
+input_ns = [-0.0364, 0.4691]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0016, 0.4422]
+output_ns = [-0.0214, 0.4264]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 16.5
 
@@ -131,70 +132,70 @@ load_ff = 16.5
 [[timing.port]]
 name = "in_data*"
 modes = ["shift"]
-input_ns = [0.0215, 2.0]
+input_ns = [-0.0047, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_valid"
 modes = ["shift"]
-input_ns = [0.0247, 2.0]
+input_ns = [0.0031, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_credit"
 modes = ["shift"]
-output_ns = [-0.0418, 2.0]
+output_ns = [-0.0582, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 22.2
 
 [[timing.port]]
 name = "out_data*"
 modes = ["shift"]
-output_ns = [-0.0458, 2.0]
+output_ns = [-0.0447, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 27.1
+load_ff = 29.1
 
 [[timing.port]]
 name = "out_valid"
 modes = ["shift"]
-output_ns = [-0.0453, 2.0]
+output_ns = [-0.0404, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 25.1
 
 [[timing.port]]
 name = "out_credit"
 modes = ["shift"]
-input_ns = [0.0239, 2.0]
+input_ns = [-0.0089, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_addr*"
 modes = ["shift"]
-input_ns = [0.0328, 2.0]
+input_ns = [-0.0140, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_wdata*"
 modes = ["shift"]
-input_ns = [0.0254, 2.0]
+input_ns = [-0.0316, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_valid"
 modes = ["shift"]
-input_ns = [0.0622, 2.0]
+input_ns = [-0.0046, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_write"
 modes = ["shift"]
-input_ns = [0.0547, 2.0]
+input_ns = [0.0038, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_rdata*"
 modes = ["shift"]
-output_ns = [-0.0141, 2.0]
+output_ns = [-0.0163, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 39.3
 
@@ -208,19 +209,19 @@ load_ff = 22.6
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.0572, 2.0]
+input_ns = [0.0163, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.0123, 2.2277]
+input_ns = [-0.0364, 2.2191]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0016, 2.1922]
+output_ns = [-0.0214, 2.1764]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 16.5
 
