@@ -163,11 +163,13 @@ set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
 set route_hold_options {}
 
 # Global route
-# Global route holds back 12% of each layer's tracks. Held at a quarter, a fifth, then 15%, one gcell edge went a
+# Global route holds back 10% of each layer's tracks. Held at a quarter, a fifth, 15%, then 12%, one gcell edge went a
 # track over in the south strip's top row, at the east egress SRAM's pin edge or at the mouth of a tile channel,
 # with free tracks left there and 8% of the tracks used overall. At 15% that edge was the mouth of the channel
-# between tiles 7 and 6, under the configuration broadcast, once the top had its 41 spare clusters.
-set layer_adjustment 0.12
+# between tiles 7 and 6, under the configuration broadcast, once the top had its 41 spare clusters. At 12%, with
+# the compute reset's trees spaced as well, an edge at the same mouth went a track over once the repairs were
+# routed again, also with 50 rip-up iterations in place of 3.
+set layer_adjustment 0.10
 # M6 holds back 8%. With the trunks of the coupling rule charged at global route, the same edge at the mouth of
 # the channel between tiles 7 and 6 went one M6 track over at 12% in the south strip's top row, where tile 7's
 # read data and scan output come down past the configuration broadcast; more rip-up iterations (100 against 50)
