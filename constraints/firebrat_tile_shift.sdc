@@ -17,7 +17,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads, as in functional mode
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 27.1 [get_ports {out_data[*]}]
+set_load 29.1 [get_ports {out_data[*]}]
 set_load 25.1 [get_ports out_valid]
 set_load 22.2 [get_ports in_credit]
 set_load 39.3 [get_ports {cfg_rdata[*]}]
