@@ -801,3 +801,66 @@ F11) closes T1. Rows Q4 to Q7 are the points of the release 1.4 review, which re
      - Open. The figure passes. A ``scan_en`` leg to the bridge timed against the bridge's own clock
        branch would give it room.
      - F15's sign-off report (``timing/func/SS/hold.rpt``)
+
+Release 1.5.1 review
+--------------------
+
+Rows V1 to V5 are the five findings that release 1.5's records showed when read as a block owner reads
+a block before hand-off. Release 1.5.1 (run F18) answers them; its run record gives each finding's case,
+cause, fix and figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Static IR was judged at the whole workload run's mean power at TT (tile 6.056 mW, 0.419%), while
+       a tile draws 7.8 to 8.2 mW at TT when all eight compute, and the tile's VSS drop had grown from
+       0.32% to 0.42% for 7.4% more power without a trace.
+     - major
+     - Both grade configurations take power and IR from the locked bench's full-load window at SS
+       (commit e6699eb). The worst point is three LVT clock buffers on one 5.4 um VSS rail span among
+       the lane 2 accumulators; a strap pitch of 3.6 um was measured and kept in hand.
+     - sign-off ``power`` and ``ir`` of run F18 at SS; TT figures from ``--only power,ir`` runs on
+       configuration copies (run record, Static IR at full load)
+   * - V2
+     - Three timers disagreed on one database: tile setup +16.5 ps in the flow, +30.0 ps in sign-off,
+       +24.5 ps from the views; top hold at SS +6.2 ps in the flow against +0.6 ps in sign-off on
+       ``scan_en`` into the bridge. Repairs aimed at the flow's figures.
+     - major
+     - The stages after the tree read constraints on loaded wires with sign-off's reference register
+       at each corner, outputs from its arrival on the check's side, extracted wires, joined inputs one
+       by one, both modes (commits a9f6b10, 3c6fcbb, a88bb1f).
+     - correlation tables of run F18 in the run record; sign-off hold of both levels at least +3 ps
+   * - V3
+     - Nothing held the configuration broadcast's coupling: crosstalk bound -4.4 ps in F15, 36 ends to
+       -106.7 ps in F14 on the same netlist.
+     - major
+     - Non-default rule ``coupling_space`` (double spacing) by query on the broadcast, the scan enable
+       tree, the SRAM addresses, the bridge's read mux and the compute reset's spread; SRAM address
+       hold goal of 13 ps in the fix stage; global route holds back 10% (M6 8%) (commits da7bacf,
+       e4e13cd, 865e700). The bound is an own check of ``make signoff`` (commit c9abe7e).
+     - ``make crosstalk``: round H1e holds every bound at or above 0; run F18 holds the tile and
+       the flat hold, and misses the flat setup at SS by 10.51 ps on the scan enable of tile 1's
+       clock gates (open); CI's ``crosstalk_bound`` case must fail
+   * - V4
+     - The tile's budgets and tree did not converge: margin 23 ps against F15's 24.3 ps spread; tile
+       mean insertion 175 to 206 ps over rounds with small placement changes.
+     - moderate
+     - Budgets derived again from round H1c with a margin of 1.2 times the deriving build's FF spread
+       (45 ps). The tree's depth traced to the builder's choice of one branching level at the root
+       net; three builder settings tried, none taken.
+     - run record (Convergence of the tile's tree and budgets); F18's spread against the margin.
+       Open: the tree's level choice
+   * - V5
+     - The README held every release's notes (39,371 characters) and reached building and testing after
+       320 lines.
+     - minor
+     - Short README (10,374 characters) and ``doc/release_notes.rst`` with the earlier releases' notes
+       (commit 999f19f).
+     - reading the README

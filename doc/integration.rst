@@ -8,20 +8,68 @@ place ``firebrat`` four times. Both levels are delivered, because the top's netl
 and the top's views are built on the tile's. What the block does at its ports and registers is given
 in the interface specification.
 
-You receive release 1.5, the 1.2 GHz speed grade. It runs ``clk_core`` at 833 ps and keeps the
+You receive release 1.5.1, the 1.2 GHz speed grade judged at its worst case. It respins release 1.5
+(section Changes in release 1.5.1), which runs ``clk_core`` at 833 ps and keeps the
 function, ports, registers, outlines, pins and macro places of release 1.4.1, so your RTL, software and
 verification need no change. What you see change is the clock arrival, the timing views and the scan
 port budgets that follow the period, held delay buffers in front of the tiles' clock pins, fewer spare
 clusters in the tile and more at the top, and higher power. Release run F15, one ``make signoff NUM_THREADS=8`` on a clean
 clone of commit b225189 with an empty build folder, rebuilt both levels to GDS and gave SIGNOFF PASS at
 ``firebrat_tile`` and at ``firebrat`` with the grade's sign-off configurations, and every check of the
-project's own passed on the routed databases. The grade is signed off. The 1.1 GHz product stays
-release 1.4.1.
+project's own passed on the routed databases. Release run F18 of release 1.5.1, the same call on a
+clean clone of commit 0432ac6, gave SIGNOFF PASS at both grade configurations, and every own check passed except the crosstalk bound of the flat top at SS (section Changes in release 1.5.1). The 1.1 GHz product stays release 1.4.1. The sections after
+the changes give release 1.5's figures (F15) where they do not name F18.
 
 Measured figures name their source in parentheses. (F15) is release run F15, read from its build and
 reports. (F11) is run F11, which built release 1.4.1, and (F13) is run F13, which built the same
 layouts again from commit 45a3323. (F9) is run F9, which built release 1.4, (F8) run F8, which built
 release 1.3, and (F7) run F7, which built release 1.2.
+
+Changes in release 1.5.1
+------------------------
+
+Release 1.5.1 respins both levels of the 1.2 GHz grade from the same RTL, outlines, pins and macro
+places (release run F18, ``make signoff NUM_THREADS=8`` on a clean clone of commit 0432ac6). Ports,
+registers, function and pins are release 1.5's, so nothing in your RTL, software, floorplan or pin
+plan changes. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.5.1
+     - What you do
+   * - Timing views
+     - written per corner from the flow's own reading of the routed layout; the flow read the tile's
+       setup 13.5 ps below sign-off and the top's hold 5.6 ps above it
+     - the same files, from layouts whose flow timing agrees with sign-off within 2 ps per mode and
+       corner (run record of release 1.5.1); sign-off hold of both levels at least +3 ps
+     - replace the views; rerun your timing on the new ``firebrat_*.lib`` and SPEF
+   * - Tile port budgets
+     - from run F14 with a 23 ps margin
+     - from round H1c with a 45 ps margin, 1.2 times the spread of the tile clock pins at FF
+       (specification, Tile port budgets)
+     - nothing, unless you rebuild the top around the tile; then keep the eight tile clock pins within
+       45 ps of each other at FF
+   * - Power and static IR
+     - judged at the whole workload run's mean at TT (tile 6.056 mW, top 68.72 mW)
+     - judged in the full-load window at SS: tile 6.452 mW, top 73.60 mW (estimate); at TT in
+       the same window tile not run, top not run
+     - size the supply for the full-load figures; the drops inside the macro are VSS 0.389% (2.45 mV), VDD 0.374% (2.35 mV) (tile)
+       and VDD 1.414% (8.91 mV), VSS 1.219% (7.68 mV) (top), within 3% per rail together
+   * - Routing rule
+     - none on the top's coupled nets
+     - the configuration broadcast, the scan enable tree, the SRAM addresses, the bridge's read mux
+       and the compute reset's spread are routed with ``coupling_space`` (double spacing), and every
+       SRAM address pin has at least 13 ps of hold at FF
+     - keep the rule on these nets in any ECO inside the macro; in F18 the crosstalk bound holds in
+       the tile and for hold, and misses setup at SS by 10.51 ps on the scan enable of tile 1's
+       clock gates (known limit)
+   * - Top's clock
+     - F15's tree
+     - F18's tree, tile clock delay buffers as F18's clock stage placed them
+     - read the insertion delay from the new views
 
 Changes in release 1.5
 ----------------------

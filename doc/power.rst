@@ -14,6 +14,84 @@ clone of commit 8c61688, unless a table names another run. Release 1.2's figures
 same call on commit e73b486, and the 1.2 GHz grade's from run F15. Each table names the command that
 gives it again.
 
+Release 1.5.1: static IR at full load
+-------------------------------------
+
+From release 1.5.1 the sign-off command takes power, and so static IR, in the locked bench's
+full-load window (the workload run from ``workload_from_ns`` to ``workload_to_ns``, 4,160.4 to
+4,523.8 ns, in which all eight tiles compute) at SS 0.63 V 100 C, the corner of the targets. Release 1.5
+took the whole run's mean at TT. The TT figures below come from copies of the two sign-off
+configurations with the corner set to TT, run with ``--only power,ir`` into folders of their own.
+
+.. list-table:: Power and static IR drop in the full-load window
+   :header-rows: 1
+
+   * - Level and build
+     - Corner
+     - Power
+     - Worst drop (share of the supply)
+     - Share of the level's limit
+   * - Tile, F15's layout
+     - SS
+     - 6.330 mW
+     - VSS 0.459% (2.89 mV), VDD 0.317%
+     - 92% of 0.5%
+   * - Tile, F15's layout
+     - TT
+     - 7.817 mW
+     - VSS 0.469%
+     - 94%
+   * - Tile, round H1
+     - SS
+     - 6.380 mW
+     - VSS 0.398% (2.51 mV), VDD 0.355% (2.24 mV)
+     - 80%
+   * - Tile, round H1
+     - TT
+     - 7.886 mW
+     - 0.407% (2.85 mV)
+     - 81%
+   * - Tile, F18
+     - SS
+     - 6.452 mW
+     - VSS 0.389% (2.45 mV), VDD 0.374% (2.35 mV)
+     - 78%
+   * - Tile, F18
+     - TT
+     - not run
+     - not run on F18's layout
+     - 
+   * - Top (estimate), F15's layout
+     - SS
+     - 72.59 mW
+     - VDD 1.414% (8.91 mV), VSS 1.221%
+     - 57% of 2.5%
+   * - Top (estimate), F15's layout
+     - TT
+     - 85.12 mW
+     - 1.167%
+     - 47%
+   * - Top (estimate), F18
+     - SS
+     - 73.60 mW
+     - VDD 1.414% (8.91 mV), VSS 1.219% (7.68 mV)
+     - 57%
+   * - Top (estimate), F18
+     - TT
+     - not run
+     - not run on F18's layout
+     - 
+
+The tile's worst point stays at the clock leaf buffer ``clkbuf_leaf_3_clk_core`` (36.18, 57.24), north
+of the tile's centre. 84% of its drop lies in the M1 and M2 rails and the V1 cuts: three LVT clock
+buffers (the gated root ``BUFx16f``, a ``BUFx4`` and the leaf ``BUFx12``) share one 5.4 um VSS rail span
+between the M5 straps at x 33.78 and 39.18 um, among the lane 2 accumulators at 2.8 times the tile's
+mean power density, and draw 87 uA there (release 1.4.1: 68.5 uA). That local current grew faster than
+the tile's power. With the M5 straps at a 3.6 um pitch, a what-if on F15's placement read 0.294%
+(1.85 mV) on VSS and 0.230% on VDD, at 5.9% of M5's routing resource and no overflow; it is kept in
+hand while the tile stays inside its share. The top's worst drop lies at ingress SRAM 0, whose 2 mW
+count on top of its typical view, as in release 1.5.
+
 Release 1.5, the 1.2 GHz grade
 ------------------------------
 

@@ -2,8 +2,31 @@ Firebrat-SST release notes
 ==========================
 
 Each release of Firebrat-SST is a commit of the main branch and builds from that commit with
-``make signoff``. Releases 1.0 to 1.4.2 run ``clk_core`` at 909 ps (1.1 GHz), and release 1.5 is the
-1.2 GHz grade at 833 ps. The newest release comes first.
+``make signoff``. Releases 1.0 to 1.4.2 run ``clk_core`` at 909 ps (1.1 GHz), and releases 1.5 and 1.5.1
+are the 1.2 GHz grade at 833 ps. The newest release comes first.
+
+Release 1.5.1, the grade judged at its worst case
+-------------------------------------------------
+
+Release 1.5.1 respins both levels of the grade with five fixes from a review of release 1.5's records.
+Run F18, ``make signoff`` on a clean clone of commit 0432ac6 with an empty build folder, gives SIGNOFF
+PASS at ``firebrat_tile_1g2`` and ``firebrat_1g2`` with ``lock`` passing. Every own check passes except
+the crosstalk bound of the flat top at SS, -10.51 ps on the scan enable of tile 1's clock gates, which
+stays open.
+
+- Static IR and power are judged in the locked bench's full-load window at SS (tile 0.389% at 6.452 mW,
+  top 1.414% at 73.60 mW, estimate).
+- The flow's stages after the clock tree time the layout as sign-off does; flow and sign-off agree
+  within 1.1 ps on every mode, corner and check at both levels, and sign-off's hold is at least +7.7 ps.
+- A routing rule spaces the configuration broadcast, the scan enable tree, the SRAM addresses, the
+  bridge's read mux and the compute reset's spread; the crosstalk bound is an own check.
+- The tile's port budgets are derived again from round H1c with a margin of 1.2 times the tile clock
+  pins' spread at FF (45 ps); F18's spread is 6.6 ps.
+- The README is short, and the earlier releases' notes are here.
+
+The run record of release 1.5.1 (``runs/release_1_5_1.rst``) has each finding's case, cause, fix and
+figures, the correlation tables, the routing rule and its cost, the tree trace, the budgets and the
+root trial.
 
 Release 1.5, the 1.2 GHz grade
 ------------------------------
@@ -709,8 +732,11 @@ Each release builds from its own commit, in a work tree of its own, with ``make 
      - 45a3323
      - run F13, on 45a3323 itself; the records follow up to commit 56497a4
    * - 1.5
+     - 3a44d7f
+     - run F15 on commit b225189, and run F16 on commit 12177d0, which differ from 3a44d7f only in documents and run records
+   * - 1.5.1
      - this tree
-     - run F15 on commit b225189, and run F16 on commit 12177d0, which differs from this tree only in documents and run records
+     - run F18 on commit 0432ac6, which differs from this tree only in documents and run records
 
 Release 1.2, for example, builds with::
 
@@ -737,5 +763,6 @@ tag in your clone, make the tags yourself::
     git tag v1.4 10ddbcb
     git tag v1.4.1 2f298b0
     git tag v1.4.2 56497a4
+    git tag v1.5 3a44d7f
 
-Release 1.5 is the commit that holds these notes; tag it ``v1.5`` in your clone the same way.
+Release 1.5.1 is the commit that holds these notes; tag it ``v1.5.1`` in your clone the same way.

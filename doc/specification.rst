@@ -763,32 +763,38 @@ shows.
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-The 1.2 GHz grade's tile port budgets come from its routed trial (run F14, commit 783c3b1), timed flat
-across both levels with their extracted wires, the functional constraints at 833 ps and 5% OCV, one
-corner a session. Every figure counts from the tile's own mean clock arrival, which lies between 329.6
-and 359.0 ps after the array's clock port at SS and between 187.9 and 211.8 ps at FF. Release 1.4.1's
-budgets came from run F4 at 909 ps by the same method. You can derive them again from a routed build
-with ``make port-budgets``, which writes the figures of each port, the budgets and the tables below,
-and stops on a report that is missing, cut short or unreadable.
+The grade's tile port budgets of release 1.5.1 come from round H1c's routed array (the tile of release
+1.5's budgets built with release 1.5.1's flow, and its top with the coupling rule on the broadcast, the
+scan enable tree, the SRAM addresses and the bridge's read mux), timed flat across both levels with
+their extracted wires, the functional constraints at 833 ps and 5% OCV, one corner a session. Every
+figure counts from the tile's own mean clock arrival. Release 1.5's budgets came from run F14 (commit
+783c3b1) by the same method, and release 1.4.1's from run F4 at 909 ps. You can derive them again from
+a routed build with ``make port-budgets``, which writes the figures of each port, the budgets and the
+tables below, and stops on a report that is missing, cut short or unreadable.
 
 An input's ``-min`` is its earliest arrival at FF and its ``-max`` its latest at SS, over all eight
 tiles and every bit, taken at the first cell inside the tile. From that arrival the tile alone must
 subtract what it adds to its own budget there, namely the BUFx4 driving cell, the port wire and the
 derate on the reference register's latency. Each budget then has a margin for the next top's own tree
-and channels, and is rounded outward to 0.1 ps. The margin is the spread of the tree's arrivals at the
-eight tile clock pins at FF, rounded up. Run F14 spreads them over 22.7 ps at FF and 27.9 ps at SS,
-taken midway between early and late arrival as the means are, so the margin is 23 ps.
+and channels, and is rounded outward to 0.1 ps.
+
+**Margin rule.** The margin is 1.2 times the spread of the deriving array's eight tile clock pins at
+FF, taken midway between early and late arrival as the means are, rounded up. The budgets change the
+tile, and so the top's tree and the spread of the build that signs off, which must fall within the
+margin. Over the grade's routed arrays the spread at FF was 22.7 ps (run F14), 24.3 ps (run F15),
+35.5 ps (round H1b) and 36.9 ps (round H1c, 41.7 ps at SS), so the margin is 45 ps. Release 1.5's rule
+was the spread itself, 23 ps from run F14, which run F15's 24.3 ps exceeded.
 
 The links between tiles have time to spare, so 60 ps of it goes to the sending tile. Its outputs may
-leave up to 60 ps later than in run F14, and the receiving tile's ``-max`` adds those 60 ps. The
-array's scan enable and chain budgets are 20% and 30% of the period (167 and 250 ps), and the arrivals
-of ``scan_en`` and ``scan_in`` carry them. In the table below, the launch clock is the launching
-register's clock arrival, and the clock to output is its clock-to-output delay, or for an array port its
-budget and driver from the top's reference register. The channel is the rest of the path up to the
-first cell inside the tile, through the sender's logic and output buffer and the top's wires. The
-arrival is their sum, with the share of on-chip variation in it given in parentheses.
+leave up to 60 ps later than in the deriving array, and the receiving tile's ``-max`` adds those 60 ps.
+The array's scan enable and chain budgets are 20% and 30% of the period (167 and 250 ps), and the
+arrivals of ``scan_en`` and ``scan_in`` carry them. In the tables below, the launch clock is the
+launching register's clock arrival, and the clock to output is its clock-to-output delay, or for an
+array port its budget and driver from the top's reference register. The channel is the rest of the
+path up to the first cell inside the tile, through the sender's logic and output buffer and the top's
+wires. The arrival is their sum, with the share of on-chip variation in it given in parentheses.
 
-.. list-table:: Input budgets from run F14, commit 783c3b1, in ps from the tile's mean clock arrival
+.. list-table:: Input budgets from round H1c of release 1.5.1, in ps from the tile's mean clock arrival
    :header-rows: 1
 
    * - Port
@@ -801,196 +807,187 @@ arrival is their sum, with the share of on-chip variation in it given in parenth
      - Tile alone adds
      - Budget
    * - ``in_data``
-     - FF, tile 2
-     - ``u_tile_1/u_link_out.out_data[27]``
-     - -39.1
-     - 37.0
-     - 38.2
-     - +36.2 (13.0)
-     - -8.4
-     - ``-min 21.5``
+     - FF, tile 0
+     - ``u_ingress_feeder.out_data[33]``
+     - -21.0
+     - 40.6
+     - 11.3
+     - +30.9 (14.0)
+     - -9.4
+     - ``-min -4.7``
    * -
-     - SS, tile 0
-     - ``u_ingress_feeder.out_data[20]``
-     - +45.0
-     - 135.3
-     - 90.8
-     - +271.1 (28.7)
-     - +20.1
-     - ``-max 334.0``
+     - SS, tile 6
+     - ``u_tile_5/u_link_out.out_data[13]``
+     - +76.3
+     - 94.4
+     - 120.3
+     - +291.0 (33.6)
+     - +20.8
+     - ``-max 375.3``
    * - ``in_valid``
-     - FF, tile 2
-     - ``u_tile_1/u_link_out.out_valid``
-     - -37.7
-     - 39.6
-     - 46.7
-     - +48.7 (13.7)
-     - +0.9
-     - ``-min 24.7``
+     - FF, tile 5
+     - ``u_tile_4/u_link_out.out_valid``
+     - -36.6
+     - 37.2
+     - 38.1
+     - +38.7 (16.1)
+     - -9.4
+     - ``-min 3.1``
    * -
-     - SS, tile 4
-     - ``u_tile_3/u_link_out.out_valid``
-     - +15.9
-     - 99.1
-     - 157.4
-     - +272.3 (29.9)
-     - +40.0
-     - ``-max 315.4``
+     - SS, tile 6
+     - ``u_tile_5/u_link_out.out_valid``
+     - +65.0
+     - 92.2
+     - 88.6
+     - +245.8 (31.4)
+     - +20.7
+     - ``-max 330.2``
    * - ``out_credit``
      - FF, tile 5
      - ``u_tile_6/u_link_in.in_credit``
-     - -33.9
-     - 35.0
-     - 37.5
-     - +38.6 (13.0)
-     - -8.4
-     - ``-min 23.9``
+     - -54.5
+     - 40.2
+     - 41.2
+     - +26.9 (15.5)
+     - -9.2
+     - ``-min -8.9``
    * -
      - SS, tile 3
      - ``u_tile_4/u_link_in.in_credit``
-     - +21.6
-     - 85.7
-     - 119.4
-     - +226.7 (27.7)
-     - +20.4
-     - ``-max 289.3``
+     - +32.5
+     - 101.5
+     - 127.6
+     - +261.7 (32.6)
+     - +21.1
+     - ``-max 345.6``
    * - ``cfg_addr``
-     - FF, tile 0
-     - ``u_cfg_bridge.cfg_addr[3]``
-     - -14.0
-     - 41.1
-     - 20.4
-     - +47.5 (12.6)
-     - -8.4
-     - ``-min 32.8``
+     - FF, tile 7
+     - ``u_cfg_bridge.cfg_addr[0]``
+     - -46.3
+     - 42.5
+     - 25.4
+     - +21.6 (14.1)
+     - -9.4
+     - ``-min -14.0``
    * -
      - SS, tile 4
-     - ``u_cfg_bridge.cfg_addr[3]``
-     - +17.6
-     - 103.9
-     - 421.1
-     - +542.6 (42.8)
-     - +20.5
-     - ``-max 545.1``
+     - ``u_cfg_bridge.cfg_addr[1]``
+     - -7.2
+     - 124.7
+     - 331.1
+     - +448.6 (41.9)
+     - +21.0
+     - ``-max 472.7``
    * - ``cfg_wdata``
-     - FF, tile 0
-     - ``u_cfg_bridge.cfg_wdata[21]``
-     - -13.8
-     - 36.7
-     - 17.2
-     - +40.1 (12.2)
-     - -8.4
-     - ``-min 25.4``
+     - FF, tile 7
+     - ``u_cfg_bridge.cfg_wdata[29]``
+     - -46.5
+     - 34.3
+     - 16.2
+     - +4.0 (13.1)
+     - -9.4
+     - ``-min -31.6``
    * -
-     - SS, tile 4
-     - ``u_cfg_bridge.cfg_wdata[19]``
-     - +15.7
-     - 79.2
-     - 458.1
-     - +553.0 (43.3)
-     - +20.2
-     - ``-max 555.8``
+     - SS, tile 3
+     - ``u_cfg_bridge.cfg_wdata[8]``
+     - +2.0
+     - 105.6
+     - 325.7
+     - +433.3 (40.8)
+     - +20.8
+     - ``-max 457.5``
    * - ``cfg_valid``
-     - FF, tile 0
-     - ``u_cfg_bridge.cfg_valid[0]``
-     - -2.9
-     - 55.5
-     - 24.2
-     - +76.8 (14.1)
-     - -8.5
-     - ``-min 62.2``
+     - FF, tile 7
+     - ``u_cfg_bridge.cfg_valid[7]``
+     - -39.2
+     - 49.9
+     - 20.3
+     - +31.0 (14.6)
+     - -9.4
+     - ``-min -4.6``
    * -
-     - SS, tile 4
-     - ``u_cfg_bridge.cfg_valid[4]``
-     - +24.5
-     - 107.5
-     - 328.6
-     - +460.6 (38.9)
-     - +20.2
-     - ``-max 463.4``
+     - SS, tile 2
+     - ``u_cfg_bridge.cfg_valid[2]``
+     - +3.3
+     - 142.2
+     - 248.5
+     - +394.0 (39.0)
+     - +20.7
+     - ``-max 418.3``
    * - ``cfg_write``
      - FF, tile 7
      - ``u_cfg_bridge.cfg_write``
-     - -10.8
-     - 47.0
-     - 33.1
-     - +69.3 (13.5)
-     - -8.4
-     - ``-min 54.7``
+     - -47.1
+     - 39.4
+     - 47.1
+     - +39.4 (15.0)
+     - -9.4
+     - ``-min 3.8``
    * -
      - SS, tile 4
      - ``u_cfg_bridge.cfg_write``
-     - +17.6
-     - 116.1
-     - 389.5
-     - +523.2 (41.9)
-     - +20.3
-     - ``-max 525.9``
+     - -8.3
+     - 94.3
+     - 255.5
+     - +341.5 (36.8)
+     - +20.7
+     - ``-max 365.8``
    * - ``rst_n``
      - FF, tile 7
      - ``u_core_reset.link_reset_n``
-     - +6.9
-     - 41.3
-     - 23.8
-     - +72.0 (13.7)
-     - -8.3
-     - ``-min 57.2``
+     - -33.2
+     - 32.6
+     - 52.5
+     - +52.0 (15.7)
+     - -9.4
+     - ``-min 16.3``
    * -
-     - SS, tile 4
+     - SS, tile 3
      - ``u_core_reset.link_reset_n``
-     - +34.1
-     - 101.0
-     - 368.3
-     - +503.4 (40.9)
+     - -5.0
+     - 76.8
+     - 422.1
+     - +493.9 (43.6)
      - +20.8
-     - ``-max 505.7``
+     - ``-max 518.2``
    * - ``scan_en``
-     - FF, tile 7
+     - FF, tile 6
      - array port ``scan_en``, at its own budget from the top's reference register
-     - -2.0
-     - 1.9 (budget and driver)
-     - 65.8
-     - +65.7 (13.3)
-     - -5.8
-     - ``-min 48.4``
+     - -4.5
+     - 3.0 (budget and driver)
+     - 71.1
+     - +69.6 (15.8)
+     - -3.1
+     - ``-min 27.6``
    * -
-     - SS, tile 5
+     - SS, tile 7
      - array port ``scan_en``, at its own budget from the top's reference register
-     - +18.7
-     - 172.1 (budget and driver)
-     - 188.0
-     - +378.8 (27.0)
      - +26.2
-     - ``-max 375.6``
+     - 174.7 (budget and driver)
+     - 216.8
+     - +417.7 (32.6)
+     - +33.2
+     - ``-max 429.6``
    * - ``scan_in``
-     - FF, tile 2
-     - array port ``scan_in[4]``, at its own budget from the top's reference register
-     - -25.9
-     - 0.7 (budget and driver)
-     - 29.6
-     - +4.5 (11.4)
-     - -6.2
-     - ``-min -12.3``
+     - FF, tile 7
+     - array port ``scan_in[15]``, at its own budget from the top's reference register
+     - -18.8
+     - 0.5 (budget and driver)
+     - 17.6
+     - -0.7 (12.9)
+     - -9.4
+     - ``-min -36.4``
    * -
-     - SS, tile 0
-     - array port ``scan_in[1]``, at its own budget from the top's reference register
-     - +41.2
-     - 251.2 (budget and driver)
-     - 182.5
-     - +474.9 (26.5)
-     - +20.2
-     - ``-max 477.7``
+     - SS, tile 2
+     - array port ``scan_in[5]``, at its own budget from the top's reference register
+     - +35.8
+     - 251.3 (budget and driver)
+     - 157.6
+     - +444.7 (29.5)
+     - +20.7
+     - ``-max 469.1``
 
-An output's ``-max`` and ``-min`` are the required times at its driver from the capturing register's
-setup and hold through the top's wires, each given as the output delay that it amounts to in the tile
-alone, over all eight tiles, with the same margin. A link output takes the larger ``-max`` and the
-smaller ``-min`` of that and of the delay that holds its own run F14 output to 60 ps later and no
-earlier, so that the receiving tile's budget holds. On ``out_data`` the capture side's ``-min`` with the
-margin is the tighter, so the stream's data must leave about 20 ps later at FF than in run F14.
-``sts_busy`` is checked in the array only under the clk_core to clk_fab crossing bound of one period,
-which sets its ``-max``, and without a hold check, so its ``-min`` keeps release 1.4.1's 41.4 ps.
-
-.. list-table:: Output budgets from run F14, commit 783c3b1, in ps from the tile's mean clock arrival, and loads in fF
+.. list-table:: Output budgets from round H1c of release 1.5.1, in ps from the tile's mean clock arrival, and loads in fF
    :header-rows: 1
 
    * - Port
@@ -1000,51 +997,51 @@ which sets its ``-max``, and without a hold check, so its ``-min`` keeps release
      - Budget
      - Load
    * - ``out_data``
-     - ``u_tile_4/u_link_in.entry[87]``
-     - 186.2 / -22.7
-     - 507.4 / -25.7
-     - ``-max 507.4``, ``-min -45.8``
-     - 27.1 (22.51 at tile 3, ``out_data[16]``)
+     - ``u_tile_4/u_link_in.entry[123]``
+     - 166.2 / 0.4
+     - 462.2 / -33.7
+     - ``-max 462.3``, ``-min -44.7``
+     - 29.1 (24.23 at tile 3, ``out_data[30]``)
    * - ``out_valid``
-     - ``u_tile_4/u_config.u_arrival_high_gate.u_icg``
-     - 370.7 / 20.2
-     - 525.6 / -45.3
-     - ``-max 525.6``, ``-min -45.3``
-     - 25.1 (9.55 at tile 6, ``out_valid``)
+     - ``u_tile_6/u_link_in.g_entry[7].u_entry_gate.u_icg``
+     - 321.4 / 34.3
+     - 513.7 / -40.4
+     - ``-max 513.7``, ``-min -40.4``
+     - 25.1 (15.87 at tile 3, ``out_valid``)
    * - ``in_credit``
      - ``u_tile_3/u_link_out.credit_in``
-     - 160.9 / -6.3
-     - 523.7 / -41.8
-     - ``-max 523.8``, ``-min -41.8``
-     - 22.2 (18.27 at tile 4, ``in_credit``)
+     - 172.1 / -13.1
+     - 501.5 / -46.8
+     - ``-max 501.5``, ``-min -58.2``
+     - 22.2 (16.57 at tile 4, ``in_credit``)
    * - ``cfg_rdata``
      - ``u_cfg_bridge.read_data[0]``
-     - 520.6 / 8.9
+     - 548.5 / 28.7
      - not a link
-     - ``-max 543.7``, ``-min -14.1``
-     - 39.3 (32.75 at tile 7, ``cfg_rdata[30]``)
+     - ``-max 593.5``, ``-min -16.3``
+     - 39.3 (24.90 at tile 7, ``cfg_rdata[4]``)
    * - ``sts_busy``
-     - ``u_reg_block.g_busy_sync[6].u_busy_sync.stage[0]``
-     - 164.2 / none
+     - ``u_reg_block.g_busy_sync[5].u_busy_sync.stage[0]``
+     - 195.7 / none
      - not a link
-     - ``-max 187.3``, ``-min 41.4``
-     - 22.6 (14.11 at tile 7, ``sts_busy``)
+     - ``-max 240.8``, ``-min 41.4``
+     - 22.6 (11.18 at tile 7, ``sts_busy``)
    * - ``scan_out``
-     - array port ``scan_out[4]``
-     - 419.2 / 24.6
+     - array port ``scan_out[10]``
+     - 381.4 / 23.7
      - not a link
-     - ``-max 442.2``, ``-min 1.6``
-     - 16.5 (11.05 at tile 7, ``scan_out[1]``)
+     - ``-max 426.4``, ``-min -21.4``
+     - 16.5 (11.55 at tile 6, ``scan_out[0]``)
 
 Each output's load is its largest net in a routed array (receivers' pin capacitance and wire, without
-the tile's own port wire) with 20% added for the next top's wiring. The read data nets reach 32.75 fF
-and the stream's 22.51 fF in run F14, beyond the nets of run F5 (commit 420529e) that release 1.4.1's
-loads came from, so those two loads are 39.3 and 27.1 fF. The other loads stay at run F5's nets with
-20%. Every output drives its net through a held buffer of its own, a BUFx6f on ``cfg_rdata`` and
+the tile's own port wire) with 20% added for the next top's wiring, or the load that an earlier array
+gave where that is larger. Round H1c's stream nets reach 24.23 fF, so the stream's load is 29.1 fF; the
+read data keep run F14's 39.3 fF (H1c's largest net 24.90 fF) and the others run F5's (commit 420529e).
+Every output drives its net through a held buffer of its own, a BUFx6f on ``cfg_rdata`` and
 ``sts_busy``, which run to the bridge in the south strip, and a BUFx4 on the links and chains.
 
 These budgets hold the links only while the top's tree keeps the eight tile clock pins within the
-23 ps margin of each other at FF. Each output budget also covers its port's worst bit only, so a link's
+45 ps margin of each other at FF. Each output budget also covers its port's worst bit only, so a link's
 ``-max`` and its sender's output budget add up only through flat timing. The flat check across both
 levels, which times every link with the real tree and wires, is therefore the judge of the links, not
 the tile's own sign-off.
@@ -1052,7 +1049,8 @@ the tile's own sign-off.
 Scan shift keeps the functional earliest arrivals and hold requirements, since the same registers
 launch and capture. Its latest arrivals stay at 2000 ps, except the chains. A chain that starts or ends
 at an array port gains there the array's shift budget of 2000 ps over its functional one of 250 ps,
-which gives ``scan_in`` 2227.7 and ``scan_out`` 2192.2.
+which gives ``scan_in`` 2219.1 and ``scan_out`` 2176.4. ``sts_busy`` keeps its ``-min`` of 41.4 ps in
+both modes, since the array checks no hold on it.
 
 Top
 ~~~
@@ -1608,6 +1606,48 @@ The estimate has these limits:
   net switches against it at once, which no pattern does, so it bounds the change rather than
   predicting it.
 
+Routing rule for coupled nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5.1 the top routes the net classes whose crosstalk bound read under +5 ps in some
+round with the non-default rule ``coupling_space``: the default width at twice the spacing, so that an
+empty track lies on each side of the wire. The flow finds the nets by query (``flow/routing_rules.tcl``,
+settings in ``flow/firebrat.tcl``):
+
+* the configuration broadcast, back through repeaters from every tile ``cfg_*`` input pin (F15:
+  -4.35 ps, setup at SS);
+* the scan enable tree, forward through repeaters from ``scan_en`` (F15: +1.99 ps, setup at SS, and
+  +1.27 ps, hold at SS);
+* the SRAM addresses, back through repeaters from every SRAM ``*addr_in*`` pin (F15: +0.68 ps, hold at
+  FF);
+* the bridge's read mux, back through logic from the ``u_cfg_bridge.read_data`` registers, without the
+  nets at the tiles' read data pins (round H1b: -17.94 ps, setup at SS);
+* the compute reset's spread, forward through repeaters from the ``u_core_reset`` reset registers
+  (round H1c: -11.47 ps, setup at SS).
+
+Nets that touch no block pin take the rule before global route, so that global route charges their
+tracks. Nets at tile or SRAM pins take it once the repairs are routed again: global route charges a
+spaced wire on every layer, and the gcell rows at the tiles' pin edges have only part of their tracks.
+The detailed router keeps the spacing within their global routes, except next to pins, where it writes
+the wire as taper. Global route holds back 10% of each layer's tracks and 8% of M6's; at 12% one edge
+at the mouth of the channel between tiles 7 and 6 went a track over. The SRAM address nets run up to
+40 um side by side over the SRAM columns, so the fix stage also gives every SRAM address pin under 13 ps
+of hold at either corner in either mode a delay cell, since the rule alone left up to 7.6 ps of
+coupling there. ``make signoff`` fails when the bound of any check of either level is under 0 ps.
+
+Timing in the flow
+------------------
+
+From release 1.5.1 the stages after the clock tree time the layout as sign-off does, so that their
+repairs aim at sign-off's figures. Each session reads the constraints again once loads and parasitics
+are in place, counts the port budgets from the reference register that sign-off chooses at each corner,
+counts an output's budget from that register's arrival on the side of the check, takes routed wires
+from OpenROAD's extraction with the platform's via resistance, times a gate's joined inputs one by one,
+lists hold in both modes, and reports each mode and corner alone. The flow's final figures and
+sign-off's agree within 2 ps on worst setup and worst hold for each mode and corner at both levels,
+except where the run record states a difference and its cause. The fix stage's hold goal of 3 ps
+therefore holds as sign-off reads it.
+
 Power
 -----
 
@@ -1618,6 +1658,13 @@ limited to 3% per rail, shared as 0.5% inside the tile and 2.5% at the top becau
 Feed points are the SoC's bumps on a 50 um grid, each spread over the M9 straps under its pad. Each
 SRAM counts 2 mW, so the four ingress SRAMs put 8 mW (about 3.4 W/mm²) in the north-west corner. A VDD
 and a VSS bump sit over that group.
+
+The static IR drop is judged in the locked bench's full-load window, the workload run between
+``workload_from_ns`` and ``workload_to_ns``, in which all eight tiles compute, at SS 0.63 V 100 C, the
+corner of the targets. Release 1.5 judged it at the whole run's mean at TT, which lies about a fifth
+below the full load. The tile's worst point lies in its M1 and M2 rails where clock buffers share a
+rail span between M5 straps (see the run record of release 1.5.1); an M5 strap pitch of 3.6 um in place
+of 5.4 um takes that drop down by a third, at 6% of M5's routing resource, and is kept in hand.
 
 Flops and clock gates use RVT, clock buffers and logic LVT, and SLVT only where timing repair needs
 it, with a swap back by slack. With RVT clock buffers the latest flop sat 648 ps after the port, past

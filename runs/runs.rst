@@ -31,6 +31,11 @@ ps. F14 is the first trial, the 833 ps constraints alone, with ``make signoff`` 
 are builds of both levels from synthesis, each with the change that the record names, and their figures
 are the flow's own final reports. F15 is the release run, and F16 the same call on commit 12177d0, whose
 layouts and figures equal F15's.
+Rounds H1a to H1e and runs F17 and F18 are release 1.5.1 (``release_1_5_1.rst``). Round H1 is the tile
+of release 1.5.1's flow with release 1.5's port budgets, and H1a to H1e its top with the successive steps
+of the routing rule for coupled nets; their figures are the flow's own final reports, hold at FF, with
+the crosstalk bound in the stage column. F17 stopped after the tile's sign-off, and F18 is the release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1212,3 +1217,102 @@ layouts and figures equal F15's.
      - 1,167
      - 7,267
      - ``release_1_5.rst``
+   * - H1
+     - tile
+     - GDS, flow's final report (release 1.5 budgets, release 1.5.1 flow); crosstalk bound +8.73 setup, +4.24 hold at FF
+     - +28.1
+     - 0
+     - +4.4
+     - 
+     - 0
+     - 
+     - 18,986
+     - ``release_1_5_1.rst``
+   * - H1a
+     - top
+     - GDS; rule given after global route: 266 nets gave up its spacing; bound at FF -0.84
+     - +98.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 
+     - 7,187
+     - ``release_1_5_1.rst``
+   * - H1b
+     - top
+     - GDS; trunks spaced from the start, M6 8%, SRAM address hold goal; bound at SS -17.94
+     - +99.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 
+     - 7,196
+     - ``release_1_5_1.rst``
+   * - H1c
+     - top
+     - GDS; read mux spaced; bound at SS -11.47; port budgets derived
+     - +72.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 
+     - 7,202
+     - ``release_1_5_1.rst``
+   * - H1d
+     - top
+     - global route, stopped: reset spread spaced, one edge over after repair
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - 
+     - ``release_1_5_1.rst``
+   * - H1e
+     - top
+     - GDS; 10% held back (commit 865e700's flow); every bound at or above 0 (+8.65 setup at SS, +2.22 hold at FF)
+     - +76.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 
+     - 7,191
+     - ``release_1_5_1.rst``
+   * - F17
+     - tile
+     - tile sign-off FAIL (``sdc``: shift mode's stream load 27.1 fF), stopped
+     - +22.3
+     - 0
+     - +7.7
+     - 
+     - 0
+     - 
+     - 
+     - ``release_1_5_1.rst``
+   * - F18
+     - tile
+     - GDS, SIGNOFF PASS; crosstalk bound +10.43 setup, +3.32 hold at FF
+     - +22.3
+     - 0
+     - +7.7
+     - 
+     - 0
+     - 3,336.9
+     - 19,077
+     - ``release_1_5_1.rst``
+   * - F18
+     - top
+     - GDS, SIGNOFF PASS (commit 0432ac6, 37 min 12 s, clean clone, release run); own check crosstalk FAIL, flat setup bound -10.51 at SS
+     - +22.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 1,182.5
+     - 7,350
+     - ``release_1_5_1.rst``

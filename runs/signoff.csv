@@ -93,19 +93,19 @@ firebrat_1g2,bench_ring_rate_odd7,0.8749
 firebrat_1g2,bench_ring_rate_odd9,0.8991
 firebrat_1g2,bench_workload_from_ns,4160.4
 firebrat_1g2,bench_workload_to_ns,4523.8
-firebrat_1g2,cell_area_um2,1167.44
+firebrat_1g2,cell_area_um2,1182.5
 firebrat_1g2,core_area_um2,70865.8
 firebrat_1g2,die_area_um2,72111.5
 firebrat_1g2,excepted_endpoints,2690
 firebrat_1g2,exceptions,18
-firebrat_1g2,hold_slack_ns,0.000579
+firebrat_1g2,hold_slack_ns,0.009131
 firebrat_1g2,max_delays_ns,2.5
 firebrat_1g2,period_ns,0.833
-firebrat_1g2,power_mw,68.7191
-firebrat_1g2,setup_slack_ns,0.038727
-firebrat_1g2,synth_cells,4657
+firebrat_1g2,power_mw,73.6006
+firebrat_1g2,setup_slack_ns,0.022558
+firebrat_1g2,synth_cells,4677
 firebrat_1g2,timed_endpoints,11032
-firebrat_1g2,wire_length_um,175796
+firebrat_1g2,wire_length_um,194341
 firebrat_tile,bench_butterfly_rate,1
 firebrat_tile,bench_consume_rate,1
 firebrat_tile,bench_hop_latency,3
@@ -165,16 +165,16 @@ firebrat_tile_1g2,bench_ring_rate_odd7,0.8749
 firebrat_tile_1g2,bench_ring_rate_odd9,0.8991
 firebrat_tile_1g2,bench_workload_from_ns,4160.4
 firebrat_tile_1g2,bench_workload_to_ns,4523.8
-firebrat_tile_1g2,cell_area_um2,3321.78
+firebrat_tile_1g2,cell_area_um2,3336.91
 firebrat_tile_1g2,core_area_um2,5393.43
 firebrat_tile_1g2,die_area_um2,5715.36
 firebrat_tile_1g2,excepted_endpoints,0
 firebrat_tile_1g2,exceptions,1
-firebrat_tile_1g2,hold_slack_ns,0.004843
+firebrat_tile_1g2,hold_slack_ns,0.007731
 firebrat_tile_1g2,period_ns,0.833
-firebrat_tile_1g2,power_mw,6.05611
-firebrat_tile_1g2,setup_slack_ns,0.029965
-firebrat_tile_1g2,synth_cells,17695
+firebrat_tile_1g2,power_mw,6.45202
+firebrat_tile_1g2,setup_slack_ns,0.022284
+firebrat_tile_1g2,synth_cells,17407
 firebrat_tile_1g2,tile_aspect,1
 firebrat_tile_1g2,timed_endpoints,23922
-firebrat_tile_1g2,wire_length_um,91347.6
+firebrat_tile_1g2,wire_length_um,89670.4

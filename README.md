@@ -6,21 +6,22 @@ compute cycle, and leave through two egress SRAMs. Each tile forwards the stream
 16x16 multiply-accumulate lanes, or both, running a small kernel program (complex MAC, FIR tap, radix-2
 butterfly, scale). It is hardened on ASAP7 in two levels: `firebrat_tile`, built once and placed eight
 times, and the top `firebrat`, whose GDS holds the eight tile instances. Two speed grades differ only in
-the compute clock: release 1.5 at 1.2 GHz, which this tree builds, and release 1.4.1 at 1.1 GHz.
+the compute clock: release 1.5.1 at 1.2 GHz, which this tree builds, and release 1.4.1 at 1.1 GHz.
 
-![The routed 1.2 GHz top (run F15): the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_1g2_routed.png)
+![The routed 1.2 GHz top (run F18): the SRAM column on the west, tiles 0 to 3 above and 7 to 4 below](doc/pictures/firebrat_1g2_routed.png)
 
-**Status: signed off, release 1.5, the 1.2 GHz grade.** Run F15, `make signoff` on a clean clone of
-commit b225189 with an empty build folder, gives SIGNOFF PASS at `firebrat_tile_1g2` and
-`firebrat_1g2` with `lock` passing, and every own check passes. One requirement stays open in
-`signoff/pending` (see Open items). Each release's notes and targets are in the
+**Status: release 1.5.1, the 1.2 GHz grade, signed off by the `signoff` command with one own check
+open.** Run F18, `make signoff` on a clean clone of commit 0432ac6 with an empty build folder, gives
+SIGNOFF PASS at `firebrat_tile_1g2` and `firebrat_1g2` with `lock` passing. Every own check passes
+except the crosstalk bound of the flat top at SS (see Open items), so `make signoff` ends failed. One
+requirement stays in `signoff/pending`. Each release's notes are in the
 [release notes](doc/release_notes.rst).
 
 ## Products
 
 | Product | Release | `clk_core` | Built from | Limits | Sign-off configurations |
 |---|---|---|---|---|---|
-| 1.2 GHz grade | 1.5 | 833 ps | this tree, `make signoff` | `signoff/firebrat_tile_1g2.limits.toml`, `signoff/firebrat_1g2.limits.toml` | `signoff/firebrat_tile_1g2.toml`, `signoff/firebrat_1g2.toml` |
+| 1.2 GHz grade | 1.5.1 | 833 ps | this tree, `make signoff` | `signoff/firebrat_tile_1g2.limits.toml`, `signoff/firebrat_1g2.limits.toml` | `signoff/firebrat_tile_1g2.toml`, `signoff/firebrat_1g2.toml` |
 | 1.1 GHz | 1.4.1 | 909 ps | commit 45a3323 (release 1.4.2), `make signoff` there | `signoff/firebrat_tile.limits.toml`, `signoff/firebrat.limits.toml` | `signoff/firebrat_tile.toml` and `signoff/firebrat_eco.toml` of that commit |
 
 Both pairs of limits are the specification's and stay in `signoff/` as they were locked. The 1.1 GHz
@@ -30,40 +31,33 @@ release 1.4.2's commit in a work tree of their own:
     git worktree add ../firebrat-1.4.2 45a3323
     cd ../firebrat-1.4.2 && make signoff
 
-## Release 1.5 targets
+## Release 1.5.1 targets
 
-Figures come from run F15 on commit b225189 unless the row names another run. Timing is at SS 0.63 V
-100 C with 5% OCV, and hold also at FF. Sign-off figures are the `signoff` command's, the others the
-project's own checks. Figures marked (estimate) rest on the SRAM's typical-only views.
+Figures come from run F18 on commit 0432ac6. Timing is at SS 0.63 V 100 C with 5% OCV, hold also at
+FF. Sign-off figures are the `signoff` command's, the others the project's own checks. (estimate): the
+SRAM has typical-only views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS | 1.2 GHz (833 ps) | tile +30.0 ps, top +38.7 ps, flat +24.2 ps | sign-off, flat check |
-| Fabric clock, setup at SS | 600 MHz | flat +553.9 ps | flat check |
-| Hold at SS and FF, both modes | no violation | tile +4.8 ps (FF), top +0.6 ps (SS), flat +6.5 ps (SS) and +7.6 ps (FF) | sign-off, flat check |
-| Insertion delay, `clk_core` port to any flop | at most 595 ps | 404.3 to 475.3 ps | flat check |
-| Clock skew | at most 100 ps | 71.0 ps | flat check |
-| SLVT share of cells | at most 28% | 4.6% (7,335 of 158,995) | `scripts/vt_share.py` |
+| Compute clock, setup at SS | 1.2 GHz (833 ps) | tile +22.3 ps, top +22.6 ps, flat +13.9 ps | sign-off, flat check |
+| Fabric clock, setup at SS | 600 MHz | flat +426.0 ps | flat check |
+| Hold at SS and FF, both modes | no violation | tile +7.7 ps (FF), top +9.1, flat +20.7 ps (SS), +7.7 ps (FF) | sign-off, flat check |
+| Insertion delay, `clk_core` port to any flop | at most 595 ps | 466.9 to 519.6 ps | flat check |
+| Clock skew | at most 100 ps | 52.8 ps | flat check |
+| Crosstalk bound, every data net | own: at least 0 ps | **miss**: flat setup at SS -10.51 ps (25 ends, scan enable of tile 1's clock gates); tile and flat hold pass | `make crosstalk` |
+| SLVT share of cells | at most 28% | 5.46% (8,730 of 159,952) | `scripts/vt_share.py` |
 | Flops behind clock gates | at least 90% | 97.4% (38,025 of 39,045) | `scripts/gated_share.py` |
-| Idle power at SS | at most 15% of full load | 11.5% (6.310 of 54.691 mW) | `make power-ratio` |
-| Partial-load power at SS | at most 45% of full load | 44.0% (24.058 of 54.691 mW) | `make power-ratio` |
-| Idle and partial load at TT | | 9.4%, 42.6% (67.601 mW full) | `make power-ratio` |
-| Static IR drop, tile share | at most 0.5% | 0.42% | sign-off |
-| Static IR drop, top share (estimate) | at most 2.5% | 1.11% | sign-off |
-| Ring throughput (`ring_rate`) | at least 1.0 | 1.000 where the port does not bound it | bench |
-| Odd blocks (`ring_rate_odd13` to `odd31`) | the port's bound less 1% | 0.9308, 0.9394, 0.9542, 0.9685 (goals 0.919 to 0.959) | bench |
+| Idle, partial-load power at SS | at most 15%, 45% of full load | 12.4%, 44.8% (55.109 mW full); TT 10.1%, 43.4% | `make power-ratio` |
+| Static IR drop, full-load window at SS | tile 0.5%, top 2.5% | tile 0.389% (6.452 mW), top VDD 1.414% (8.91 mV), VSS 1.219% (7.68 mV) | sign-off |
+| Ring throughput, odd blocks | 1.0; port's bound less 1% | 1.000; 0.9308 to 0.9685 (goals 0.919 to 0.959) | bench |
 | `consume_rate`, `hop_latency`, `lane_rate` | at least 1.0, at most 4, at least 1.0 | 1.0, 3, 1.0 | bench |
-| Bench and gate-level runs | every run | 12 runs and 24 gate-level items pass | sign-off |
-| Coverage, lines and branches | at least 90% | tile 100%, 98.62%; top 99.097%, 97.609% | sign-off |
-| Mutants caught, all and control | 85%, 70% | tile 30 of 30, 19 of 20; top 29 of 30, 19 of 20 | sign-off |
-| Tile outline and utilization | 75.6 um square, 58 +- 3% | 61.0% placed, 62.1% routed | `scripts/check_floorplan.py`, sign-off |
+| Bench, gate-level runs, coverage, mutants | every run; 90%; 85%, 70% | pass; tile 100%, 98.62%, top 99.097%, 97.609%; tile 30/30, 19/20, top 29/30, 19/20 | sign-off |
+| Tile outline and utilization | 75.6 um square, 58 +- 3% | 60.5% placed, 62.4% routed | `scripts/check_floorplan.py`, sign-off |
 | Top die | at most 72,219 um2 | 72,111.5 um2 | sign-off |
-| Cells, tile and top's own (spares included) | | 18,966, 7,267 | `make cell-breakdown` |
-| Pins at their places (top 1.4, tile 1.3) | every pin | 262 and 157 | `scripts/check_pins.py` |
-| Spare cells, every kind within 50 um | every point | tile 28.8 um, top 45.7 um, corner 45.0 um with its nearest cluster used up | `make spares-tile spares-top` |
+| Pins at their places, spares within 50 um | every pin, every point | 157 and 262 pins; every spare kind | own checks |
 | Scan shift, four-state reset, crossing bounds | pass | pass | own checks |
-| Hand-off views and intake check | pass, broken copies fail | pass, 8 of 8 (F15's build) | `make handoff handoff-check handoff-check-cases` |
-| CI with four threads | | 19 min 51 s (12177d0, beside a whole sign-off run) | `.ci/run` |
+| Hand-off views and intake check | pass, broken copies fail | pass, 8 of 8 | `make handoff handoff-check handoff-check-cases` |
+| CI with four threads | | 22 min 35 s (0432ac6, beside run F18) | `.ci/run` |
 
 ## Building and testing
 
@@ -80,7 +74,7 @@ and its equivalence, `signoff run --early` on both levels, the floorplan, pin an
 reference model's tests.
 
 `make signoff` builds both levels to GDS from `rtl/`, runs the sign-off command with `--record` on
-each configuration, and runs every own check. Run F15 took 36 minutes with eight threads.
+each configuration, and runs every own check. Run F18 took 37 minutes with eight threads.
 
 | Command | What it does |
 |---|---|
@@ -112,16 +106,17 @@ file time.
 `signoff/pending` holds one item. At 833 ps the fabric port carries 2 x 833 / 1667 = 0.9994 samples
 per `clk_core` cycle, so a stream that outlasts the egress regions runs at the port's bound (B L / (L +
 1) with odd blocks of L samples). The locked bench measures 0.9308 to 0.9685 with odd blocks of 13 to
-31 samples, 0.9237 down to 0.4995 with 11 down to 1, and 0.999 with even blocks (run F15). The fabric
+31 samples, 0.9237 down to 0.4995 with 11 down to 1, and 0.999 with even blocks (run F18). The fabric
 clock is fixed, so no change inside the block can lift it.
 
-The release notes list release 1.5's known weaknesses with their causes. The main ones:
+Open in release 1.5.1, with causes in its run record:
 
-- Sign-off reads the top's hold at SS as +0.6 ps on `scan_en` into the bridge, the flow +6.2 ps.
-- Static IR is judged on the tile's mean workload power (6.056 mW at TT), not at full load.
-- One end of the configuration broadcast reads -4.4 ps in the crosstalk bound.
-- The tile tree's mean insertion moved between 175 and 206 ps over the rounds, and F15's tile clock
-  pins spread 24.3 ps against the port budgets' 23 ps margin.
+- Crosstalk bound, flat top at SS: -10.51 ps on 25 scan enable pins of tile 1's clock gates (F18). The
+  top pads `scan_en` into tile 1 with 113 ps of hold buffers for the tile's new scan enable budget,
+  and the tile's own scan enable tree is unspaced. Round H1e held every bound at or above 0.
+- The tile tree's depth follows small placement changes (mean insertion 185.4 ps in round H1, 211.1 ps
+  in F18 at the clock stage); three tree builder settings were tried, none holds it.
+- TT power and IR of F18's layouts in the full-load window were not run.
 
 ## Layout of the repository
 
