@@ -349,6 +349,11 @@ placement's estimate at SS.
      - 178.1 to 199.7 ps
      - 4 (3,976), 5 (691), 6 (6)
      - 15: 9 leaf buffers, 2 clock gates, 4 others
+   * - F18
+     - 211.1 ps
+     - 198.3 to 219.6 ps
+     - 4 (114), 5 (4,553), 6 (6)
+     - 10: 5 branch buffers, 3 leaf buffers, 2 clock gates
 
 **Cause.** The depth is set at the root net, the net from the tile's clock port to the leaf buffers
 that drive the 143 clock gates. In F14 and G4 the root drives 15 or 16 children directly, and most
@@ -363,7 +368,7 @@ from (41.6, 30.8) in G4 to (55.7, 33.2) in G3. F15's and H1's tiles have G4's pl
 185.4 ps). ``BUFx16f`` in the buffer list gives 209.9 ps on G3 and 203.5 ps on G4, deeper trees on
 both (five to seven levels). The builder chooses its own levels (``-sink_clustering_levels`` and
 ``-num_static_layers`` have no effect in this tool), so none of these is in the flow, and the tree's
-level choice stays a weakness: the range of the mean over this release's rounds is 185.4 ps (round H1) to 211.1 ps (F18) at the clock stage, 174.3 to 196.1 ps on the routed tile (F18's tile took G3's deeper tree again after its budgets changed).
+level choice stays a weakness: the range of the mean over this release's rounds is 185.4 ps (round H1) to 211.1 ps (F18) at the clock stage, 174.3 to 196.1 ps on the routed tile (F18's tile, traced the same way, has G3's extra branching level again after its budgets changed).
 
 **Budgets.** ``make port-budgets`` on round H1c's routed array (SS and FF, both modes) gave the tile
 clock pins' spread 41.7 ps at SS and 36.9 ps at FF (F14 22.7 ps, F15 24.3 ps, H1b 35.5 ps). The margin
