@@ -73,10 +73,10 @@ other inputs in that cycle. The block takes the inputs in the cycle in which a t
 ``reg_req`` after that cycle and wait for ``reg_ack``. Only one transfer is in progress at a time,
 so two register requests never meet.
 
-A top register answers two cycles after the transfer starts. A read of it returns the value that the
-register holds in the cycle before the one in which ``reg_ack`` is high, and a write takes effect at
-the end of that cycle. A tile register or a ``COMMIT`` write crosses to ``clk_core`` and back and
-answers within about 12 ``clk_fab`` cycles.
+A top register other than ``COMMIT`` answers two cycles after the transfer starts. A read of it
+returns the value that the register holds in the cycle before the one in which ``reg_ack`` is high,
+and a write takes effect at the end of that cycle. A tile register access and a ``COMMIT`` read or
+write cross to ``clk_core`` and back and answer within about 12 ``clk_fab`` cycles.
 
 Ingress port
 ~~~~~~~~~~~~
@@ -89,7 +89,8 @@ A frame of F = ``FRAME_LEN`` samples starts at word 0 of the next half. It fills
 that half and, when F is more than 512, (F − 512)/2 words of the following half. Halves are used
 alternately, starting with half 0 after reset. You must write each half in ascending address order.
 The write to the last word that the frame uses in a half hands the half to the core. The writer
-finds that word from ``FRAME_LEN`` as it stands at each write, and the frame registers are captured
+finds the last word of a frame's first half from ``FRAME_LEN`` as it stands at each write, and that of
+its second half from the ``FRAME_LEN`` captured with the first half. The frame registers are captured
 with the frame's first half. Change them only after that handover and before the next frame's first
 write.
 
@@ -145,7 +146,7 @@ Top registers
      - ``FRAME_LEN``
      - RW
      - 1024
-     - bits 10 to 0, samples in a frame, even, 2 to 1024
+     - bits 10 to 0, samples in a frame, even, 2 to 1024, more than ``FILL_LEN``
    * - 0x003
      - ``BLOCK_LEN``
      - RW
@@ -213,9 +214,11 @@ Top registers
      - ``reg_err``, no effect
 
 An access marked "needs the core" answers ``reg_err`` with no effect while the fabric sees the core in
-reset. The one exception is a read of ``COMMIT``, which then returns 0 without an error. A write to a
-read-only register, and a write of a length outside its range to ``FRAME_LEN``, ``BLOCK_LEN`` or
-``FILL_LEN``, answers ``reg_err`` with no effect.
+reset. The one exception is a read of ``COMMIT``, which then returns 0 without an error. An access that
+is already crossing when the fabric sees the core enter reset answers ``reg_err`` or normally, and the
+core's reset clears whatever it wrote. A write to a read-only register, and a write of a length outside
+its range to ``FRAME_LEN``, ``BLOCK_LEN`` or ``FILL_LEN``, answers ``reg_err`` with no effect. A
+length write is judged on the whole 32-bit word, so one with a bit above bit 10 set is out of range.
 
 ``IRQ_STATUS.EGR_BLOCK`` is set when a word with ``egr_last`` leaves the port, once for each block
 end. A region that a reset returns raises no ``EGR_BLOCK``. ``IRQ_STATUS.EGR_ABORT`` is set when the
@@ -246,6 +249,15 @@ A write that clears the bit while all four regions stay owned leaves it set, so 
 
 Bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is new in release 1.4, a metal-only change on the routed
 release 1.3 top. In release 1.3 bit 5 reads 0 in both registers and a write to it has no effect.
+
+Events set their ``IRQ_STATUS`` bits at these ``clk_fab`` edges:
+
+* ``DROP`` is set, and ``DROPS`` counts, at the third edge after the edge that samples the dropped
+  write.
+* ``EGR_BLOCK`` is set at the second edge after the edge that puts the word with ``egr_last`` on the
+  port.
+* ``ING_HALF0`` and ``ING_HALF1`` are set at the third edge after the one from which ``ING_STATUS``
+  shows the half returned.
 
 Collisions in the top registers:
 
@@ -291,12 +303,14 @@ Tile ports
      - in
      - 1 each
      - south
-     - ``rst_n`` is synchronous and active low
+     - ``rst_n`` is synchronous, active low and registered once: the tile takes no sample or access at
+       the first ``clk_core`` edge at which ``rst_n`` is high, and takes them from the second
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 7, 32
      - south
-     - ``cfg_valid`` is a one-cycle pulse per access
+     - ``cfg_valid`` is a one-cycle pulse per access. Accesses may follow each other in consecutive
+       cycles
    * - ``cfg_rdata``, ``sts_busy``
      - out
      - 32, 1
@@ -311,7 +325,8 @@ Tile ports
 A link sender starts with 8 credits after reset and sends only with a credit. A write into a full FIFO
 is a protocol error. The tile registers each access before it decodes it. A write reaches its register two cycles after
 ``cfg_valid``, and ``cfg_rdata`` holds the value of a read from the second cycle after its
-``cfg_valid`` until the next read. ``sts_busy`` is high while a sample is in the FIFO, a step is in flight or a
+``cfg_valid`` until the next read. A read returns the registers as they stand after the edge that
+samples its ``cfg_valid``. ``sts_busy`` is high while a sample is in the FIFO, a step is in flight or a
 result is queued.
 
 Tile registers
@@ -411,8 +426,11 @@ between two reads is the tile's output rate.
 
 Collisions in the tile registers:
 
-* A write and a CMT pop in the same cycle: the commit copies the shadow set as it was before the write,
-  and ``PENDING`` stays set for the next commit.
+* A write and a CMT marker: a write reaches its register at the second ``clk_core`` edge after the one
+  that samples its ``cfg_valid``. A CMT marker is committed at the edge that raises its ``in_credit``
+  pulse in consume and both mode, and at the next edge in forward mode. A write that reaches its
+  register at the commit's edge or later stays in the shadow set, with ``PENDING`` set, for the next
+  commit.
 * A saturation in the cycle of a write that clears ``STATUS.SAT``: the bit stays set.
 * A read of a counter in the cycle in which it changes returns the value before the change.
 

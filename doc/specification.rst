@@ -129,7 +129,8 @@ Modes
 ``CTRL.MODE`` selects what the tile does with the sample at the head of its FIFO.
 
 * In forward mode every sample goes east unchanged. A forwarding tile adds two cycles: the FIFO write
-  and the output register.
+  and the output register. After it forwards a CMT marker the tile waits one cycle while the commit
+  applies, so samples that follow the marker without a gap add three cycles.
 * In consume mode DATA and EOB samples are consumed by the kernel, one step each, and the results go
   east.
 * In both mode DATA and EOB samples are consumed and also forwarded. The decision is made in the
@@ -291,7 +292,8 @@ the accumulator and the product at 41 bits. When bits 40 and 39 of the sum diffe
 accumulator has wrapped. The accumulator keeps bits 39 to 0, and the lane's wrap count steps up for a
 positive wrap (bit 40 clear) or down for a negative one. The true lane value is acc + wrap·2^40. The
 wrap count is 4 bits, signed, and saturates at +7 and −7, so that the lane value always fits the 44
-bits that the readout takes.
+bits that the readout takes. A lane holds its exact sum while its wrap count stays within ±7. A
+longer sum, more than about 7,000 full-scale products in one lane, gives an unspecified result.
 
 A full-scale complex MAC adds up to 2^30 per cycle to a lane, so a 40-bit accumulator wraps after 512
 samples. A 3:2 row drops its top carry, so the overflow test is made on the 41-bit sum, not on the
@@ -310,7 +312,8 @@ The local store has two banks of 16 words. The kernel reads the active bank whil
 the other. A tile with ``CTRL.FILL_EN`` takes FILL samples at addresses 0, 1, 2 and on, up to 16 in a
 fill run, and forwards any further ones. The fill run ends at the first DATA, EOB or CMT sample that
 the tile pops after it has taken at least one FILL. The banks then swap and the fill address returns
-to zero. The feeder puts FILL samples only at the start of a frame, so a swap never falls inside a
+to zero. In consume and both mode the banks swap, and ``STATUS.BANK`` changes, as soon as that sample
+is at the head of the FIFO, which can be before it pops. The feeder puts FILL samples only at the start of a frame, so a swap never falls inside a
 block. When several tiles have ``FILL_EN`` set, the first 16 FILL samples of a frame go to the first
 of them, the next 16 to the next, and so on. After reset both banks are zero and bank 0 is active.
 
@@ -655,7 +658,7 @@ B L / (L + 1), and a window of even blocks to B. It must reach 1 where that boun
 still reaches 1, and otherwise the bound less 1%, rounded down to the thousandth. Every odd length is
 measured from four full regions, and so is each even length of the ring windows that the port bounds
 by this rule (none at 909 ps, 128 and 2 at 833 ps). The ring's own rate of one sample per cycle per hop
-is measured where neither port bounds it. Each ring window lies inside one ingress half, which the
+is measured where neither port bounds it. Each ``ring_rate`` window lies inside one ingress half, which the
 feeder reads without a wait, unless the fabric writes a half faster than the feeder drains one (at
 909 ps). Where the port carries fewer samples than the ring at the window's block length (every
 length at 833 ps), the window is in the first frame of the stream, while the egress regions have room.
@@ -675,12 +678,14 @@ Watchdogs count ``clk_fab`` cycles and grow where ``clk_core`` is slower against
      - 1, windows of 600 cycles
      - 1, windows of 259 cycles
    * - ``ring_rate_oddL``
-     - tile 7's output with odd blocks of L samples after four full regions are released
+     - tile 7's output with odd blocks of L samples, from the cycle in which the 256 held words have
+       left, for at least 1,000 cycles and until the swing of tile 7's count within one region, F (R −
+       F) / R samples with F samples filling a region in R cycles, is at most 0.8% of the window's count
      - 1 for L of 13 to 31, and 0.990, 0.972, 0.945, 0.900, 0.810, 0.540 for L of 11, 9, 7, 5, 3, 1
      - 0.919, 0.928, 0.945, 0.959 for L of 13, 15, 21, 31, and 0.907, 0.891, 0.866, 0.825, 0.742,
        0.495 for L of 11, 9, 7, 5, 3, 1
    * - ``ring_rate_evenL``
-     - tile 7's output with even blocks of L samples after four full regions are released
+     - tile 7's output with even blocks of L samples, in a window found as for ``ring_rate_oddL``
      - not measured, since the port does not bound them
      - 0.990 for L of 128 and 2
    * - ``consume_rate``, ``lane_rate``, ``partial_lane_rate``, ``butterfly_rate``
