@@ -5,7 +5,7 @@ CI_PLACED_TILE ?= $(BUILD)/$(TILE)/7_place.def
 CI_SYNTH_TOP ?= $(BUILD)/$(TOP)/synth.v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-bench-bad ci-eco-bench-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top \
+.PHONY: ci ci-signoff ci-bench-bad ci-eco-bench-bad ci-egress-abort-bad ci-flow ci-early ci-floorplan ci-model ci-unit check-placed-tile check-placed-top \
   ci-crossing-bounds
 
 # Bench and design checks of both levels of the grade
@@ -68,7 +68,7 @@ ci-floorplan: ci-flow
 # Unit benches of the lane, the tile and the top, each failing on any failed check
 # The top bench runs again from a random start for each order of the power-up pins.
 UNIT_BENCHES := tile_lane_tb:tests/unit/tile_lane_verilator.f tile_smoke_tb:tests/unit/tile_smoke_tb.f \
-  top_smoke_tb:tests/unit/top_smoke_tb.f
+  top_smoke_tb:tests/unit/top_smoke_tb.f egress_abort_tb:tests/unit/egress_abort_tb.f
 UNIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 UNIT_POWER_UP_ORDERS := 0 1 2
 ci-unit:
@@ -147,6 +147,39 @@ ci-eco-bench-bad:
 	  --bench-list tb/firebrat_tb.f --flow-home $(FLOW_HOME) --out $(ECO_BAD_DIR) --threads $(NUM_THREADS) \
 	  --period-ns 0.909 --cases $(ECO_FULL_CASES) --patches $(ECO_BAD_PATCHES)
 
+# Egress abort bench on an abort rule that ignores the word on the port in the first cycle of a core reset,
+# which must fail on EGR_ABORT after cuts whose last word has no egr_last, and on nothing else
+# It took 45 to 52 s with NUM_THREADS=4, about 35 s of it in building the bench.
+ABORT_BAD_DIR := $(CI_OUT)/egress_abort_bad
+ABORT_BAD_PATCH := tests/cases/egress_abort_late.patch
+ABORT_BAD_MATCH := FAIL cut [0-9]+ after [0-9]+ words, last word with(out)? egr_last: EGR_ABORT (set|clear)$$
+ci-egress-abort-bad:
+	@echo "ci: egress abort bench on a copy with $(ABORT_BAD_PATCH)"
+	@rm -rf $(ABORT_BAD_DIR)
+	@mkdir -p $(ABORT_BAD_DIR)/tests/unit
+	@cp -r rtl models $(ABORT_BAD_DIR)/
+	@cp tests/unit/egress_abort_tb.sv tests/unit/egress_abort_tb.f $(ABORT_BAD_DIR)/tests/unit/
+	@patch -p1 -s --no-backup-if-mismatch -d $(ABORT_BAD_DIR) < $(ABORT_BAD_PATCH)
+
+# Build the bench as ci-unit does
+	@echo "ci: building the egress abort bench on the unmended abort rule"
+	@cd $(ABORT_BAD_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique -j $(NUM_THREADS) \
+	  --top-module egress_abort_tb -Mdir obj -o egress_abort_tb $(UNIT_CELLS) -f tests/unit/egress_abort_tb.f \
+	  > build.log 2>&1 || { tail -20 build.log; echo "ci: the egress abort bench did not build"; exit 1; }
+
+# Run it and demand the old fault's signature, and no other failure
+	@echo "ci: running the egress abort bench, which must fail on EGR_ABORT"
+	@cd $(ABORT_BAD_DIR) && obj/egress_abort_tb > run.log 2>&1 || true
+	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(ABORT_BAD_DIR)/run.log \
+	  || { tail -20 $(ABORT_BAD_DIR)/run.log; echo "ci: the run gave no verdict"; exit 1; }
+	@if grep -q "^[0-9]* passed, 0 failed$$" $(ABORT_BAD_DIR)/run.log; then \
+	  echo "ci: the bench passed the unmended abort rule"; exit 1; fi
+	@grep -E "FAIL cut .* without egr_last: EGR_ABORT clear$$" $(ABORT_BAD_DIR)/run.log \
+	  || { tail -20 $(ABORT_BAD_DIR)/run.log; echo "ci: no cut inside a block read EGR_ABORT clear"; exit 1; }
+	@if grep "FAIL" $(ABORT_BAD_DIR)/run.log | grep -v -E "$(ABORT_BAD_MATCH)"; then \
+	  echo "ci: the run failed for another reason as well"; exit 1; fi
+	@echo "ci: the unmended abort rule failed on EGR_ABORT, as it should"
+
 # Crossing bounds of the array's constraints, then hand-written bad pairs in tests/cases
 # Each bad pair must fail on exactly one line, its own, so that a check which fails for another reason stops the target.
 define crossing_bad_case
@@ -214,5 +247,5 @@ ci-bad-inputs:
 	  || { cat $(CI_OUT)/causes_spare.log; echo "ci: wrong reason"; exit 1; }
 	@echo "ci: the broken inputs failed as they should"
 
-ci: ci-signoff ci-bench-bad ci-eco-bench-bad ci-bad-inputs ci-crossing-bounds ci-unit ci-flow ci-early ci-floorplan ci-model
+ci: ci-signoff ci-bench-bad ci-eco-bench-bad ci-egress-abort-bad ci-bad-inputs ci-crossing-bounds ci-unit ci-flow ci-early ci-floorplan ci-model
 	@echo "ci: all steps passed"

@@ -245,7 +245,9 @@ module reg_block #(
       block_open <= !egress_word_last;
   end
 
-  assign abort_event = block_open && core_in_reset;
+  // Judge the word on the port in the reset's first cycle too, because the reader's own reset takes that
+  // word off the port only at the next edge and block_open does not hold it yet
+  assign abort_event = core_in_reset && (egress_word ? !egress_word_last : block_open);
 
   // Collect events
   assign events = {abort_event, egress_block_event, ingress_returned_event, drop_event};
