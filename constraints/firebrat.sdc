@@ -81,8 +81,9 @@ set_false_path -hold -from [get_ports rst_fab_n]
 # Bound them to one compute period. Request and acknowledge toggles enter three-flop synchronizers, one flop deeper than
 # the two-flop ones of the reset pins, reset flags and their acknowledges. Held buses are sampled only after a synchronized toggle.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
-# Drop their hold checks, since the two clocks are asynchronous.
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+# Drop the hold checks of paths that start at a register, since the two clocks are asynchronous. Input ports whose
+# delay is given on clk_fab keep theirs.
+set_false_path -hold -from [all_registers -clock clk_fab -clock_pins] -to [get_clocks clk_core]
 
 # Scan enable into the fabric flops
 # Bound it to one fabric period from its compute-clock arrival. In functional mode it is a static level, so the crossing
@@ -93,5 +94,6 @@ set_max_delay $fabric_period -ignore_clock_latency -from [get_ports scan_en] -to
 # Bound them to one compute period. Request and acknowledge toggles enter three-flop synchronizers, and the reset pins, reset
 # flags, their acknowledges and the tiles' busy bits two-flop ones. Egress descriptors and tile read data are held until a synchronized toggle.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
-# Drop their hold checks, since the two clocks are asynchronous.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# Drop the hold checks of paths that start at a register, since the two clocks are asynchronous. Input ports whose
+# delay is given on clk_core keep theirs: scan_en is a static level into the clk_fab flops and clock gates and must hold there.
+set_false_path -hold -from [all_registers -clock clk_core -clock_pins] -to [get_clocks clk_fab]

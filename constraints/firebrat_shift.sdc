@@ -72,11 +72,13 @@ set_false_path -hold -from [get_ports rst_fab_n]
 # Crossings from the fabric clock to the compute clock
 # Bound them as in functional mode. The clocks stay asynchronous in shift, and the chains never cross between them.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
-# Drop their hold checks, since the two clocks are asynchronous.
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+# Drop the hold checks of paths that start at a register, since the two clocks are asynchronous. Input ports whose
+# delay is given on clk_fab keep theirs.
+set_false_path -hold -from [all_registers -clock clk_fab -clock_pins] -to [get_clocks clk_core]
 
 # Crossings from the compute clock to the fabric clock
 # Bound them as in functional mode.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
-# Drop their hold checks, since the two clocks are asynchronous.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# Drop the hold checks of paths that start at a register, since the two clocks are asynchronous. Input ports whose
+# delay is given on clk_core keep theirs.
+set_false_path -hold -from [all_registers -clock clk_core -clock_pins] -to [get_clocks clk_fab]

@@ -66,6 +66,23 @@ proc all_stub {kind args} {
   return [list $kind *]
 }
 
+# Registers as the clocks that they are clocked by, so that an exception from them ends at those clocks
+proc all_registers_stub {args} {
+  global clocks
+  lassign [parse_options all_registers $args {-clock_pins -data_pins -output_pins -level_sensitive -edge_triggered} \
+    {-clock -rise_clock -fall_clock -cells}] options values
+  if {[llength $values] || ![dict exists $options -clock]} {
+    error "all_registers takes -clock CLOCK and pin options here, not '$args'"
+  }
+  set names [dict get $options -clock]
+  foreach name $names {
+    if {![dict exists $clocks $name]} {
+      error "all_registers: no clock $name has been created"
+    }
+  }
+  return [list register_clocks $names]
+}
+
 # Record an SDC command with the line that it starts on
 proc record {name args} {
   global records line
@@ -136,6 +153,7 @@ proc read_constraints {path} {
   interp alias $child get_lib_cells {} query lib_cells
   interp alias $child all_inputs {} all_stub inputs
   interp alias $child all_outputs {} all_stub outputs
+  interp alias $child all_registers {} all_registers_stub
   interp alias $child source {} source_stub $child
 
   set command ""
@@ -197,10 +215,11 @@ proc bounded_paths {options} {
   if {"rst_core_n" in [names_of $from ports]} {
     lappend kinds "rst_core_n"
   }
-  if {"clk_fab" in [names_of $from clocks] && "clk_core" in [names_of $to clocks]} {
+  set from_clocks [concat [names_of $from clocks] [names_of $from register_clocks]]
+  if {"clk_fab" in $from_clocks && "clk_core" in [names_of $to clocks]} {
     lappend kinds "clk_fab to clk_core"
   }
-  if {"clk_core" in [names_of $from clocks] && "clk_fab" in [names_of $to clocks]} {
+  if {"clk_core" in $from_clocks && "clk_fab" in [names_of $to clocks]} {
     lappend kinds "clk_core to clk_fab"
   }
   return $kinds

@@ -197,6 +197,7 @@ ci-crossing-bounds:
 	$(call crossing_bad_case,stale,shift line +16: clk_core to clk_fab +909 ps)
 	$(call crossing_bad_case,missing,shift: no set_max_delay bounds clk_fab to clk_core)
 	$(call crossing_bad_case,unread,read .*_shift.sdc line 13: invalid command name "set_clock_groups")
+	$(call crossing_bad_case,registers,func line 26: set_false_path from clk_core to clk_fab removes the bound)
 	@echo "ci: the bad constraints failed as they should"
 
 # Reference model tests
