@@ -53,6 +53,8 @@ define handoff_level
 	@$(PYTHON_EXE) scripts/handoff_sdc.py --level $(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
 	  --spef $(HANDOFF_DIR)/$(1)/$(1)_ss.spef --corner ss --corner-libs "$(LIBS_SLOW)" --macro-libs "$(HANDOFF_SDC_MACROS_$(1))" \
 	  --constraints constraints --out $(HANDOFF_DIR)/$(1) --work $(HANDOFF_SDC_DIR)/$(1) --sta $(STA) --jobs $(HANDOFF_SESSIONS)
+	@$(PYTHON_EXE) scripts/handoff_signoff_figures.py --report $(SIGNOFF_OUT)/$(1)_$(GRADE)/report.json --root . \
+	  --out $(HANDOFF_DIR)/$(1)/$(1)_signoff.tsv
 	@[ -n "$(HANDOFF_COMMIT)" ] || { echo "handoff: the source folder is no git work tree, so no commit can be named"; exit 1; }
 	@{ echo "$(1) hand-off views, source commit $(HANDOFF_COMMIT)"; \
 	  $(call handoff_changes,$(HANDOFF_RECORDS),Records that differ from commit $(HANDOFF_COMMIT) (no view is made from them)); \
@@ -73,6 +75,8 @@ define handoff_level
 	  echo "Both SDC files were written in an SS session that read $(1).v and $(1)_ss.spef$(HANDOFF_SDC_MACRO_NOTE_$(1)) with the project's constraints, and were read back in a plain OpenSTA session with the same figures. They source and read no file."; \
 	  echo "The SS session resolved the clock-arrival-dependent values: each port budget counts from the clock pin of the register whose SS arrival is nearest the mean SS arrival of its clock, named by -reference_pin. The arrival at that pin is timed at every corner, but the register is not chosen again at TT or FF, where it can lie a few picoseconds off that corner's mean."; \
 	  echo "Both SDC files are valid only for the routed database that these views came with."; \
+	  echo "In shift mode the SS session resolved the port budgets before it held scan_en at 1, so that the mean clock arrival counts the registers behind clock gates, as sign-off counts them."; \
+	  echo "$(1)_signoff.tsv: worst setup and hold slack by mode and corner from the sign-off run of this database (scripts/handoff_signoff_figures.py), which make handoff-check compares with the views read back at SS and FF"; \
 	} > $(HANDOFF_DIR)/$(1)/MANIFEST
 endef
 

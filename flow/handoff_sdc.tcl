@@ -13,16 +13,42 @@ link_design $design
 read_spef $::env(SPEF)
 
 # Read the constraints
-# The project's constraints measure the clock arrival at the registers only once the tree is built.
+# The project's constraints measure the clock arrival at the registers only once the tree is built. While they are
+# resolved, case analysis waits until the port budgets are set: OpenSTA passes no rising edge through a clock gate whose
+# test enable is held at 1, so in shift mode the mean clock arrival, and the register nearest it, would be found among
+# the ungated registers alone, where sign-off finds them among all.
 if {$::env(RESOLVE)} {
   set ::clock_tree_built 1
+  set held_cases {}
+  rename ::set_case_analysis ::project_set_case_analysis
+  proc ::set_case_analysis {args} {
+    lappend ::held_cases $args
+  }
 }
 read_sdc $::env(SDC)
+if {$::env(RESOLVE)} {
+  rename ::set_case_analysis {}
+  rename ::project_set_case_analysis ::set_case_analysis
+  foreach case $held_cases {
+    set_case_analysis {*}$case
+  }
+}
 
 # Write them back with every value resolved
 if {[info exists ::env(SDC_OUT)]} {
   write_sdc -no_timestamp -digits 4 $::env(SDC_OUT)
   puts "handoff: wrote $::env(SDC_OUT)"
+}
+
+# Hold the scan enable at the registers and the blocks instead of the port, so that clock gates pass the clock
+# OpenSTA would leave every register behind a clock gate untimed in shift mode, which sign-off times.
+if {[info exists ::env(OPEN_CLOCK_GATES)] && $::env(OPEN_CLOCK_GATES)} {
+  set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name=~SDF*"] -filter "lib_pin_name==SE"]
+  set enables [concat $enables [get_pins -quiet */scan_en]]
+  set held_enables [lmap pin $enables { expr {[sta::pin_sim_logic_value $pin] eq "1" ? $pin : [continue]} }]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $held_enables
+  puts "handoff: scan_en held at [llength $held_enables] register and block pins instead of its port"
 }
 
 # Record the figures that the constraints decide

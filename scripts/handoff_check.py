@@ -30,6 +30,9 @@ TOLERANCE_PS = 5.0
 # A port delay's reference pin in a written SDC
 REFERENCE_PIN = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
 
+# The views read back must give sign-off's worst slacks within this, in each mode and at each timing corner
+SIGNOFF_TOLERANCE_PS = 2.0
+
 # Commands whose arguments name files
 FILE_COMMANDS = {"source", "read_sdc", "open", "load", "exec", "cd", "glob", "file", "package", "read_liberty",
                  "read_verilog", "read_spef", "read_lef", "read_def", "read_db", "read_vcd", "read_saif"}
@@ -595,19 +598,23 @@ def outside_references(path, root):
     return found
 
 
-# Read each level's constraints of both modes in a plain session
-def read_constraints(arguments, level, mode):
+# Read each level's constraints of one mode in a plain session at one corner
+# In shift mode the scan enable is held at the registers rather than at the port, so that the clock gates pass the
+# clock as sign-off times them.
+def read_constraints(arguments, level, mode, corner):
     handoff = Path(arguments.handoff).resolve()
     folder = handoff / level
     work = Path(arguments.work).resolve()
     name = f"{level}{mode}"
-    figures = work / f"{name}_read.txt"
-    log = work / f"{name}_read.log"
+    figures = work / f"{name}_{corner}_read.txt"
+    log = work / f"{name}_{corner}_read.log"
     figures.unlink(missing_ok=True)
-    macro_libs = [str(folder.parent / TILE / f"{TILE}_ss.lib"), arguments.sram_lib] if level == TOP else []
-    environment = dict(os.environ, DESIGN=level, CORNER_LIBS=arguments.libs_ss, MACRO_LIBS=" ".join(macro_libs),
-                       NETLIST=str(folder / f"{level}.v"), SPEF=str(folder / f"{level}_ss.spef"), SDC=str(folder / f"{name}.sdc"),
-                       RESOLVE="0", FIGURES=str(figures))
+    corner_libs = {"ss": arguments.libs_ss, "ff": arguments.libs_ff}[corner]
+    macro_libs = [str(folder.parent / TILE / f"{TILE}_{corner}.lib"), arguments.sram_lib] if level == TOP else []
+    environment = dict(os.environ, DESIGN=level, CORNER_LIBS=corner_libs, MACRO_LIBS=" ".join(macro_libs),
+                       NETLIST=str(folder / f"{level}.v"), SPEF=str(folder / f"{level}_{corner}.spef"),
+                       SDC=str(folder / f"{name}.sdc"), RESOLVE="0", FIGURES=str(figures),
+                       OPEN_CLOCK_GATES="1" if mode == "_shift" else "0")
     environment.pop("SDC_OUT", None)
     started = time.time()
     with open(log, "w") as output:
@@ -626,10 +633,27 @@ def read_constraints(arguments, level, mode):
     return slacks, time.time() - started
 
 
-# Check that each SDC reads no file outside the hand-off folder, and reads in a plain session
+# Read a level's sign-off figures: worst slack in ps by mode, corner and check
+def read_signoff_figures(path):
+    figures = {}
+    rows = [line for line in path.read_text().splitlines() if line and not line.startswith("#")]
+    if not rows or rows[0].split("\t") != ["mode", "corner", "check", "slack_ps"]:
+        raise ValueError(f"{path.name} has no header line")
+    for line in rows[1:]:
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise ValueError(f"{path.name}: cannot read '{line}'")
+        mode, corner, check, slack = fields
+        figures[(mode, corner, check)] = float(slack)
+    return figures
+
+
+# Check that each SDC reads no file outside the hand-off folder, reads in a plain session, and gives sign-off's worst
+# slacks with the netlist and SPEF in both modes at each timing corner
 def check_constraints(arguments, findings):
     root = Path(arguments.handoff).resolve()
     jobs = []
+    signoff = {}
     for level in arguments.levels:
         section = f"constraints {level}"
         for mode in MODES:
@@ -638,20 +662,42 @@ def check_constraints(arguments, findings):
             for line, words, verdict in references:
                 findings.miss(section, f"{name} line {line}: {words} {verdict}")
             say(f"constraints: {level}/{name} reads {len(references)} files outside the hand-off folder")
-            jobs.append((level, mode))
+            for corner in arguments.corners:
+                jobs.append((level, mode, corner))
+        try:
+            signoff[level] = read_signoff_figures(root / level / f"{level}_signoff.tsv")
+        except Exception as error:
+            findings.miss(section, f"no sign-off figures to compare with: {error}")
 
-    # Read them in plain sessions at SS
+    # Read them in plain sessions at each timing corner
+    say(f"constraints: worst slacks against sign-off's, tolerance {SIGNOFF_TOLERANCE_PS:.1f} ps")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.sessions) as pool:
         futures = {pool.submit(read_constraints, arguments, *job): job for job in jobs}
         for future in concurrent.futures.as_completed(futures):
-            level, mode = futures[future]
+            level, mode, corner = futures[future]
+            section = f"constraints {level}"
             try:
                 slacks, seconds = future.result()
             except Exception as error:
-                findings.miss(f"constraints {level}", str(error))
+                findings.miss(section, str(error))
                 continue
-            say(f"constraints: {level}{mode}.sdc read in a plain session at SS in {seconds:.0f} s, "
-                f"worst setup slack {float(slacks['max']):.1f} ps, hold {float(slacks['min']):.1f} ps")
+            say(f"constraints: {level}{mode}.sdc read in a plain session at {corner.upper()} in {seconds:.0f} s")
+            for side, check in (("max", "setup"), ("min", "hold")):
+                ours = float(slacks[side])
+                key = ("shift" if mode else "func", corner, check)
+                if level not in signoff:
+                    continue
+                if key not in signoff[level]:
+                    findings.miss(section, f"{level}_signoff.tsv has no {' '.join(key)} figure")
+                    continue
+                theirs = signoff[level][key]
+                difference = ours - theirs
+                verdict = "" if abs(difference) <= SIGNOFF_TOLERANCE_PS else "  MISS"
+                say(f"  {key[0]:5s} {corner.upper()} {check:5s} views {ours:9.2f} ps, sign-off {theirs:9.2f} ps, "
+                    f"difference {difference:6.2f} ps{verdict}")
+                if verdict:
+                    findings.miss(section, f"{key[0]} {check} at {corner.upper()}: the views read {ours:.2f} ps, "
+                                           f"sign-off {theirs:.2f} ps")
 
 
 # Compare each port figure of the netlist with the view's, by level and corner
@@ -755,7 +801,8 @@ def main():
     folder = Path(arguments.handoff)
     expected = []
     for level in LEVELS:
-        names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_physical.v", f"{level}.sdc", f"{level}_shift.sdc"]
+        names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_physical.v", f"{level}.sdc", f"{level}_shift.sdc",
+                 f"{level}_signoff.tsv"]
         names += [f"{level}_{corner}.{kind}" for corner in VIEW_CORNERS for kind in ("lib", "spef")]
         expected += [f"{level}/{name}" for name in names]
     absent = [name for name in expected if not (folder / name).is_file()]

@@ -21,11 +21,12 @@ def say(text):
 
 
 # Run one timing session and return its log
-def run_session(arguments, name, sdc, resolve, figures, written=None):
+def run_session(arguments, name, sdc, resolve, figures, written=None, open_gates=False):
     log = Path(arguments.work) / f"{name}.log"
     environment = dict(os.environ, DESIGN=arguments.level, CORNER_LIBS=arguments.corner_libs,
                        MACRO_LIBS=arguments.macro_libs, NETLIST=arguments.netlist, SPEF=arguments.spef,
-                       SDC=str(sdc), RESOLVE="1" if resolve else "0", FIGURES=str(figures))
+                       SDC=str(sdc), RESOLVE="1" if resolve else "0", FIGURES=str(figures),
+                       OPEN_CLOCK_GATES="1" if open_gates else "0")
     environment.pop("SDC_OUT", None)
     if written:
         environment["SDC_OUT"] = str(written)
@@ -54,7 +55,9 @@ def resolve_mode(arguments, mode, suffix, title):
 
     # Time the project's constraints and write them out
     say(f"handoff sdc: {name}, project constraints at {arguments.corner.upper()}")
-    run_session(arguments, f"{name}_project", source, True, work / f"{name}_project.txt", written)
+    # Shift mode's figures are read with the clock gates open, as sign-off reads them
+    open_gates = suffix == "_shift"
+    run_session(arguments, f"{name}_project", source, True, work / f"{name}_project.txt", written, open_gates)
 
     # Give the file a title
     body = written.read_text()
@@ -68,7 +71,7 @@ def resolve_mode(arguments, mode, suffix, title):
 
     # Read the written file in a plain session and compare every figure
     say(f"handoff sdc: {name}, written constraints in a plain session")
-    run_session(arguments, f"{name}_shipped", shipped, False, work / f"{name}_shipped.txt")
+    run_session(arguments, f"{name}_shipped", shipped, False, work / f"{name}_shipped.txt", open_gates=open_gates)
     # Leave out the warning on clocks without a common period. The timer gives it once for each search
     # that crosses between the clocks, and the project's session searches also while it reads the constraints.
     project = (work / f"{name}_project.txt").read_text().splitlines()

@@ -109,6 +109,16 @@ def outside_sdc(folder):
     return "replaced the tile's SDC with one that sources the sign-off installation's file and reads a file beside the folder"
 
 
+def move_shift_reference(folder):
+    path = folder / TILE / f"{TILE}_shift.sdc"
+    text, count = re.subn(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin [get_pins {rst_local_n$_DFF_P_/CLK}]",
+                          path.read_text())
+    if not count:
+        raise ValueError("the tile's shift SDC has no reference pin")
+    path.write_text(text)
+    return f"moved the {count} port delays of the tile's shift SDC onto the clock pin of rst_local_n, a register far from the mean arrival"
+
+
 def remove_top_lef(folder):
     (folder / TOP / f"{TOP}.lef").unlink()
     return "removed the top's LEF"
@@ -130,6 +140,8 @@ CASES = [
      "firebrat/firebrat.lef is missing"),
     ("sdc_outside", (TILE, f"{TILE}.sdc"), outside_sdc, ["--only", "constraints", "--levels", TILE],
      "firebrat_tile.sdc line 8: source /opt/signoff/sdc.tcl reads a file outside the hand-off folder"),
+    ("shift_reference_moved", (TILE, f"{TILE}_shift.sdc"), move_shift_reference,
+     ["--only", "constraints", "--levels", TILE, "--corners", "ss"], "shift setup at SS: the views read"),
 ]
 
 
