@@ -80,6 +80,9 @@ define run_stage
 endef
 
 # Synthesis of a level
+# Synthesis reads the constraints without their hold false paths, since it times setup alone. With the crossings'
+# hold false paths written from the registers, it mapped the top to 5,273 cells against 4,685, with 35 ps less slack
+# by its own estimate, and that top overflowed global route at the mouth of the channel between tiles 7 and 6.
 define synth_template
 $(BUILD)/$(1)/synth.hash: STAMP_TEXT = $(SYNTH_LIBS) $(BLACKBOXES_$(1)) $(SYNTH_EFFORT)
 $(BUILD)/$(1)/synth.hash: tools/synth.tcl $(RTL_$(1)) $(SDC_$(1)) $(SYNTH_LIBS_$(1)) FORCE
@@ -87,8 +90,9 @@ $(BUILD)/$(1)/synth.hash: tools/synth.tcl $(RTL_$(1)) $(SDC_$(1)) $(SYNTH_LIBS_$
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	@echo "synthesis of $(1)"
 	@printf '%s\n' $(RTL_$(1)) > $(BUILD)/$(1)/rtl.list
+	@grep -v '^set_false_path -hold' $(SDC_$(1)) > $(BUILD)/$(1)/synth.sdc
 	@LIBS_SLOW="$(SYNTH_LIBS)" DESIGN=$(1) OUT=$(BUILD)/$(1) RTL_LIST=$(BUILD)/$(1)/rtl.list BLACKBOXES="$(BLACKBOXES_$(1))" \
-	  SDC=$(SDC_$(1)) SDC_DIR=/opt/signoff MACRO_LIBS="$(SYNTH_LIBS_$(1))" \
+	  SDC=$(BUILD)/$(1)/synth.sdc SDC_DIR=/opt/signoff MACRO_LIBS="$(SYNTH_LIBS_$(1))" \
 	  NUM_THREADS=$(NUM_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -30 $(BUILD)/$(1)/synth.log; exit 1)
 	@grep "FLOW-040" $(BUILD)/$(1)/synth.log
