@@ -25,8 +25,14 @@ HANDOFF_FLOORPLAN_DEF := $(TOP_DIR)/final.def
 
 # Views that the constraints' session reads below each level
 HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
-HANDOFF_SDC_MACROS_$(TOP) = $(HANDOFF_DIR)/$(TILE)/$(TILE)_ss.lib $(SRAM_LIB)
-HANDOFF_SDC_MACRO_NOTE_$(TOP) := , $(TILE)_ss.lib and the kit's SRAM view
+# CORNER stands for each corner in turn
+HANDOFF_SDC_MACROS_$(TOP) = $(HANDOFF_DIR)/$(TILE)/$(TILE)_CORNER.lib $(SRAM_LIB)
+HANDOFF_SDC_MACRO_NOTE_$(TOP) := , $(TILE)_CORNER.lib and the kit's SRAM view
+# The constraints' session keeps a database of the cells' and blocks' layouts, so that the sign-off helper finds
+# the blocks and leaves them out of the mean clock arrival, as sign-off does
+HANDOFF_SDC_TIMER ?= openroad
+HANDOFF_SDC_LEFS_$(TILE) = $(TECH_LEF) $(CELL_LEFS)
+HANDOFF_SDC_LEFS_$(TOP) = $(TECH_LEF) $(CELL_LEFS) $(HANDOFF_DIR)/$(TILE)/$(TILE).lef $(SRAM_LEF)
 
 # Source of the views: the commit, and the files of the work tree that differ from it
 # The sign-off command's --record rewrites runs/signoff.csv and make doc-pictures the pictures in doc/. Both are
@@ -50,9 +56,16 @@ define handoff_level
 	done
 	@cp $(HANDOFF_LAYOUT_$(1))/final.v $(HANDOFF_DIR)/$(1)/$(1)_physical.v
 	@$(PYTHON_EXE) scripts/logic_netlist.py $(HANDOFF_LAYOUT_$(1))/final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	@$(PYTHON_EXE) scripts/handoff_sdc.py --level $(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
-	  --spef $(HANDOFF_DIR)/$(1)/$(1)_ss.spef --corner ss --corner-libs "$(LIBS_SLOW)" --macro-libs "$(HANDOFF_SDC_MACROS_$(1))" \
-	  --constraints constraints --out $(HANDOFF_DIR)/$(1) --work $(HANDOFF_SDC_DIR)/$(1) --sta $(STA) --jobs $(HANDOFF_SESSIONS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in ss) libs="$(LIBS_SLOW)";; tt) libs="$(LIBS_TYPICAL)";; ff) libs="$(LIBS_FAST)";; esac; \
+	  macros=$$(echo "$(HANDOFF_SDC_MACROS_$(1))" | sed "s/CORNER/$$corner/g"); \
+	  spef=$(SIGNOFF_OUT)/$(1)_$(GRADE)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	  [ -f $$spef ] || { echo "handoff: $$spef is missing, so this database has no sign-off run"; exit 1; }; \
+	  $(PYTHON_EXE) scripts/handoff_sdc.py --level $(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
+	    --spef $$spef --corner $$corner --corner-libs "$$libs" --macro-libs "$$macros" --lefs "$(HANDOFF_SDC_LEFS_$(1))" \
+	    --constraints constraints --out $(HANDOFF_DIR)/$(1) --work $(HANDOFF_SDC_DIR)/$(1)/$$corner --sta $(HANDOFF_SDC_TIMER) \
+	    --jobs $(HANDOFF_SESSIONS) || exit 1; \
+	done
 	@$(PYTHON_EXE) scripts/handoff_signoff_figures.py --report $(SIGNOFF_OUT)/$(1)_$(GRADE)/report.json --root . \
 	  --out $(HANDOFF_DIR)/$(1)/$(1)_signoff.tsv
 	@[ -n "$(HANDOFF_COMMIT)" ] || { echo "handoff: the source folder is no git work tree, so no commit can be named"; exit 1; }
@@ -70,12 +83,14 @@ define handoff_level
 	  done; \
 	  echo "$(1)_physical.v: routed netlist with fill, decap and tap cells ($(HANDOFF_FINISH_$(1)))"; \
 	  echo "$(1).v: routed netlist without fill, decap and tap cells, tie cells kept (scripts/logic_netlist.py)"; \
-	  echo "$(1).sdc: functional mode constraints (constraints/$(1).sdc), written by write_sdc with every value resolved (scripts/handoff_sdc.py)"; \
-	  echo "$(1)_shift.sdc: scan shift mode constraints (constraints/$(1)_shift.sdc), written the same way"; \
-	  echo "Both SDC files were written in an SS session that read $(1).v and $(1)_ss.spef$(HANDOFF_SDC_MACRO_NOTE_$(1)) with the project's constraints, and were read back in a plain OpenSTA session with the same figures. They source and read no file."; \
-	  echo "The SS session resolved the clock-arrival-dependent values: each port budget counts from the clock pin of the register whose SS arrival is nearest the mean SS arrival of its clock, named by -reference_pin. The arrival at that pin is timed at every corner, but the register is not chosen again at TT or FF, where it can lie a few picoseconds off that corner's mean."; \
-	  echo "Both SDC files are valid only for the routed database that these views came with."; \
-	  echo "In shift mode the SS session resolved the port budgets before it held scan_en at 1, so that the mean clock arrival counts the registers behind clock gates, as sign-off counts them."; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "$(1)_$$corner.sdc: functional mode constraints (constraints/$(1).sdc) for the $$corner corner, written by write_sdc with every value resolved (scripts/handoff_sdc.py)"; \
+	    echo "$(1)_shift_$$corner.sdc: scan shift mode constraints (constraints/$(1)_shift.sdc) for the $$corner corner, written the same way"; \
+	  done; \
+	  echo "Each corner's SDC files were written in a session of that corner that read $(1).v, the sign-off run's extraction of this database at that corner$(HANDOFF_SDC_MACRO_NOTE_$(1)) with the project's constraints, and were read back in the same kind of session with the same figures. They source and read no file."; \
+	  echo "Each session resolved the clock-arrival-dependent values at its corner: each port budget counts from the clock pin of the register whose arrival is nearest the mean arrival of its clock at that corner, named by -reference_pin, as sign-off chooses it at each corner. Time each corner with its own files."; \
+	  echo "The SDC files are valid only for the routed database that these views came with."; \
+	  echo "In shift mode each session resolved the port budgets before it held scan_en at 1, so that the mean clock arrival counts the registers behind clock gates, as sign-off counts them."; \
 	  echo "$(1)_signoff.tsv: worst setup and hold slack by mode and corner from the sign-off run of this database (scripts/handoff_signoff_figures.py), which make handoff-check compares with the views read back at SS and FF"; \
 	} > $(HANDOFF_DIR)/$(1)/MANIFEST
 endef

@@ -2,6 +2,15 @@
 
 set design $::env(DESIGN)
 
+# Read the layouts of the kit's cells and the blocks below this level, where the session keeps a database
+# The sign-off helper leaves the blocks out of the mean clock arrival only when it finds them among the database's
+# masters, as sign-off does. In a plain timer the top's mean counted the SRAMs and tiles, and named another register.
+if {[info exists ::env(LEFS)] && $::env(LEFS) ne ""} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+}
+
 # Read the kit's cells and the views below this level
 foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib

@@ -432,7 +432,7 @@ def run_session(arguments, level, corner, kind):
     figures.unlink(missing_ok=True)
     corner_libs = {"ss": arguments.libs_ss, "ff": arguments.libs_ff}[corner]
     macro_libs = [str(handoff / TILE / f"{TILE}_{corner}.lib"), arguments.sram_lib] if level == TOP else []
-    environment = dict(os.environ, DESIGN=level, CORNER=corner, CORNER_LIBS=corner_libs, SDC=str(folder / f"{level}.sdc"),
+    environment = dict(os.environ, DESIGN=level, CORNER=corner, CORNER_LIBS=corner_libs, SDC=str(folder / f"{level}_{corner}.sdc"),
                        PORT_TIMING=str(figures))
     if kind == "netlist":
         environment.update(NETLIST=str(folder / f"{level}.v"), SPEF=str(folder / f"{level}_{corner}.spef"),
@@ -447,10 +447,10 @@ def run_session(arguments, level, corner, kind):
         # Drop the reference pins, which lie inside the view
         # A port figure counts from its path's own start, so the reference of an input delay does not move it.
         view_sdc = work / f"{level}_{corner}_view.sdc"
-        text, count = REFERENCE_PIN.subn("", (folder / f"{level}.sdc").read_text())
+        text, count = REFERENCE_PIN.subn("", (folder / f"{level}_{corner}.sdc").read_text())
         view_sdc.write_text(text)
         environment.update(SDC=str(view_sdc))
-        say(f"timing: {level} {corner} view session reads {level}.sdc without its {count} reference pins")
+        say(f"timing: {level} {corner} view session reads {level}_{corner}.sdc without its {count} reference pins")
     started = time.time()
     with open(log, "w") as output:
         status = subprocess.run([arguments.sta, "-no_init", "-threads", "1", "-exit", arguments.timing_script], env=environment,
@@ -613,7 +613,7 @@ def read_constraints(arguments, level, mode, corner):
     macro_libs = [str(folder.parent / TILE / f"{TILE}_{corner}.lib"), arguments.sram_lib] if level == TOP else []
     environment = dict(os.environ, DESIGN=level, CORNER_LIBS=corner_libs, MACRO_LIBS=" ".join(macro_libs),
                        NETLIST=str(folder / f"{level}.v"), SPEF=str(folder / f"{level}_{corner}.spef"),
-                       SDC=str(folder / f"{name}.sdc"), RESOLVE="0", FIGURES=str(figures),
+                       SDC=str(folder / f"{name}_{corner}.sdc"), RESOLVE="0", FIGURES=str(figures),
                        OPEN_CLOCK_GATES="1" if mode == "_shift" else "0")
     environment.pop("SDC_OUT", None)
     started = time.time()
@@ -625,11 +625,11 @@ def read_constraints(arguments, level, mode, corner):
     problems = [line for line in text.splitlines() if line.startswith(("Error", "[ERROR"))
                 or (line.startswith("Warning") and ".lib" not in line)]
     if status != 0 or problems or not figures.exists():
-        raise RuntimeError(f"{name}.sdc did not read in a plain session (exit {status}): {problems[:3]}, see {log}")
+        raise RuntimeError(f"{name}_{corner}.sdc did not read in a plain session (exit {status}): {problems[:3]}, see {log}")
     report = figures.read_text()
     slacks = dict(re.findall(r"^worst slack (max|min) (-?\d+\.\d+)$", report, re.MULTILINE))
     if set(slacks) != {"max", "min"}:
-        raise RuntimeError(f"{name}.sdc: the plain session gave no worst slacks, see {figures}")
+        raise RuntimeError(f"{name}_{corner}.sdc: the plain session gave no worst slacks, see {figures}")
     return slacks, time.time() - started
 
 
@@ -657,11 +657,12 @@ def check_constraints(arguments, findings):
     for level in arguments.levels:
         section = f"constraints {level}"
         for mode in MODES:
-            name = f"{level}{mode}.sdc"
-            references = outside_references(root / level / name, root)
-            for line, words, verdict in references:
-                findings.miss(section, f"{name} line {line}: {words} {verdict}")
-            say(f"constraints: {level}/{name} reads {len(references)} files outside the hand-off folder")
+            for corner in VIEW_CORNERS:
+                name = f"{level}{mode}_{corner}.sdc"
+                references = outside_references(root / level / name, root)
+                for line, words, verdict in references:
+                    findings.miss(section, f"{name} line {line}: {words} {verdict}")
+                say(f"constraints: {level}/{name} reads {len(references)} files outside the hand-off folder")
             for corner in arguments.corners:
                 jobs.append((level, mode, corner))
         try:
@@ -681,7 +682,7 @@ def check_constraints(arguments, findings):
             except Exception as error:
                 findings.miss(section, str(error))
                 continue
-            say(f"constraints: {level}{mode}.sdc read in a plain session at {corner.upper()} in {seconds:.0f} s")
+            say(f"constraints: {level}{mode}_{corner}.sdc read in a plain session at {corner.upper()} in {seconds:.0f} s")
             for side, check in (("max", "setup"), ("min", "hold")):
                 ours = float(slacks[side])
                 key = ("shift" if mode else "func", corner, check)
@@ -801,8 +802,8 @@ def main():
     folder = Path(arguments.handoff)
     expected = []
     for level in LEVELS:
-        names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_physical.v", f"{level}.sdc", f"{level}_shift.sdc",
-                 f"{level}_signoff.tsv"]
+        names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_physical.v", f"{level}_signoff.tsv"]
+        names += [f"{level}{mode}_{corner}.sdc" for mode in MODES for corner in VIEW_CORNERS]
         names += [f"{level}_{corner}.{kind}" for corner in VIEW_CORNERS for kind in ("lib", "spef")]
         expected += [f"{level}/{name}" for name in names]
     absent = [name for name in expected if not (folder / name).is_file()]

@@ -24,7 +24,7 @@ def say(text):
 def run_session(arguments, name, sdc, resolve, figures, written=None, open_gates=False):
     log = Path(arguments.work) / f"{name}.log"
     environment = dict(os.environ, DESIGN=arguments.level, CORNER_LIBS=arguments.corner_libs,
-                       MACRO_LIBS=arguments.macro_libs, NETLIST=arguments.netlist, SPEF=arguments.spef,
+                       MACRO_LIBS=arguments.macro_libs, LEFS=arguments.lefs, NETLIST=arguments.netlist, SPEF=arguments.spef,
                        SDC=str(sdc), RESOLVE="1" if resolve else "0", FIGURES=str(figures),
                        OPEN_CLOCK_GATES="1" if open_gates else "0")
     environment.pop("SDC_OUT", None)
@@ -48,8 +48,8 @@ def run_session(arguments, name, sdc, resolve, figures, written=None, open_gates
 def resolve_mode(arguments, mode, suffix, title):
     started = time.time()
     work = Path(arguments.work)
-    name = f"{arguments.level}{suffix}"
-    source = Path(arguments.constraints) / f"{name}.sdc"
+    name = f"{arguments.level}{suffix}_{arguments.corner}"
+    source = Path(arguments.constraints) / f"{arguments.level}{suffix}.sdc"
     shipped = Path(arguments.out) / f"{name}.sdc"
     written = work / f"{name}.written.sdc"
 
@@ -61,12 +61,12 @@ def resolve_mode(arguments, mode, suffix, title):
 
     # Give the file a title
     body = written.read_text()
-    header = [f"# {arguments.level} constraints, {title}",
-              f"# Written by write_sdc from the project's constraints in an {arguments.corner.upper()} session of "
+    header = [f"# {arguments.level} constraints, {title}, {arguments.corner.upper()}",
+              f"# Written by write_sdc from the project's constraints in a session at {arguments.corner.upper()} of "
               f"{Path(arguments.netlist).name} with {Path(arguments.spef).name}.",
               "# Port delays count from the clock arrival at the register pin named by -reference_pin, the one "
               f"nearest the mean arrival at {arguments.corner.upper()}.",
-              "# Valid for the routed database that this folder came with.", ""]
+              f"# Valid at {arguments.corner.upper()} for the routed database that this folder came with.", ""]
     shipped.write_text("\n".join(header) + "\n" + body)
 
     # Read the written file in a plain session and compare every figure
@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--corner", default="ss", help="the corner of the session")
     parser.add_argument("--corner-libs", required=True, help="the kit's Liberty files at that corner")
     parser.add_argument("--macro-libs", default="", help="the macros' Liberty files at that corner")
+    parser.add_argument("--lefs", default="", help="technology, cell and block LEFs, for a timer that keeps a database")
     parser.add_argument("--constraints", required=True, help="the project's constraints folder")
     parser.add_argument("--out", required=True, help="the level's hand-off folder")
     parser.add_argument("--work", required=True, help="a folder for the sessions' files")
@@ -151,7 +152,7 @@ def main():
     # Ship neither file when one fails
     if failed:
         for _, suffix, _ in MODES:
-            (Path(arguments.out) / f"{arguments.level}{suffix}.sdc").unlink(missing_ok=True)
+            (Path(arguments.out) / f"{arguments.level}{suffix}_{arguments.corner}.sdc").unlink(missing_ok=True)
     say(f"handoff sdc: {arguments.level} " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

@@ -105,18 +105,18 @@ def move_gds_tile(folder):
 
 
 def outside_sdc(folder):
-    shutil.copyfile(CASES_FOLDER / "handoff_sdc_outside.sdc", folder / TILE / f"{TILE}.sdc")
-    return "replaced the tile's SDC with one that sources the sign-off installation's file and reads a file beside the folder"
+    shutil.copyfile(CASES_FOLDER / "handoff_sdc_outside.sdc", folder / TILE / f"{TILE}_ss.sdc")
+    return "replaced the tile's SS SDC with one that sources the sign-off installation's file and reads a file beside the folder"
 
 
 def move_shift_reference(folder):
-    path = folder / TILE / f"{TILE}_shift.sdc"
+    path = folder / TILE / f"{TILE}_shift_ss.sdc"
     text, count = re.subn(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin [get_pins {rst_local_n$_DFF_P_/CLK}]",
                           path.read_text())
     if not count:
-        raise ValueError("the tile's shift SDC has no reference pin")
+        raise ValueError("the tile's SS shift SDC has no reference pin")
     path.write_text(text)
-    return f"moved the {count} port delays of the tile's shift SDC onto the clock pin of rst_local_n, a register far from the mean arrival"
+    return f"moved the {count} port delays of the tile's SS shift SDC onto the clock pin of rst_local_n, a register far from the mean arrival"
 
 
 def remove_top_lef(folder):
@@ -138,9 +138,9 @@ CASES = [
      ["--only", "timing", "--levels", TILE, "--corners", "ss"], "loaded nets of firebrat_tile_ss.spef have no parasitics"),
     ("top_lef_missing", None, remove_top_lef, ["--only", "views"],
      "firebrat/firebrat.lef is missing"),
-    ("sdc_outside", (TILE, f"{TILE}.sdc"), outside_sdc, ["--only", "constraints", "--levels", TILE],
-     "firebrat_tile.sdc line 8: source /opt/signoff/sdc.tcl reads a file outside the hand-off folder"),
-    ("shift_reference_moved", (TILE, f"{TILE}_shift.sdc"), move_shift_reference,
+    ("sdc_outside", (TILE, f"{TILE}_ss.sdc"), outside_sdc, ["--only", "constraints", "--levels", TILE],
+     "firebrat_tile_ss.sdc line 8: source /opt/signoff/sdc.tcl reads a file outside the hand-off folder"),
+    ("shift_reference_moved", (TILE, f"{TILE}_shift_ss.sdc"), move_shift_reference,
      ["--only", "constraints", "--levels", TILE, "--corners", "ss"], "shift setup at SS: the views read"),
 ]
 
