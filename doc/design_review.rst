@@ -864,3 +864,54 @@ cause, fix and figures before and after.
      - Short README (10,374 characters) and ``doc/release_notes.rst`` with the earlier releases' notes
        (commit 999f19f).
      - reading the README
+
+Release 1.5.2 review
+--------------------
+
+Rows W1 to W3 are the faults of release 1.5.1 that needed the RTL, the constraints or the hand-off flow.
+Release 1.5.2 mends them and respins both levels; its run record gives each fault's case, cause, fix and
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A core reset that cuts a block on the egress port left ``EGR_ABORT`` clear when the last word on
+       the port had no ``egr_last``, and set it after most words that ended a block. With ``BLOCK_LEN``
+       3 and 24 cuts in mid-stream, 10 to 14 cuts a run read the flag wrong.
+     - serious
+     - The register block judged the abort from ``block_open``, a register one word behind the port,
+       while the egress reader's reset takes its last word off the port only at the next edge. The
+       abort now takes the word on the port in the fabric's first reset cycle into the decision
+       (commit c0320e4).
+     - unit bench ``egress_abort_tb`` (48 cuts, 375 checks) in ``make ci-unit``; on the old rule
+       ``make ci-egress-abort-bad`` must fail on ``EGR_ABORT``
+   * - W2
+     - The functional constraints' hold false path from ``clk_core`` to ``clk_fab`` also matched
+       ``scan_en``, an input timed on ``clk_core``, so its hold into every ``clk_fab`` flop and clock
+       gate was checked in no mode, in sign-off or in the delivered SDC.
+     - major
+     - The crossings' hold false paths start at the registers of their clock, so ``scan_en`` keeps its
+       hold check into the fabric domain (commit 5c73d65). Synthesis reads the constraints without
+       their hold exceptions (commit acc7266).
+     - sign-off ``slack`` at SS and FF; ``make ci-crossing-bounds`` with a bad pair whose false path from
+       the registers drops the bound
+   * - W3
+     - The shift mode hand-off views, read back, disagreed with sign-off (top hold +52.1 against
+       +20.7 ps, tile setup +2646.2 against +2451.2 ps) and were never compared at FF; the intake check
+       compared port figures in functional mode only.
+     - major
+     - OpenSTA passes no rising edge through a clock gate whose test enable is held, so the constraints'
+       session chose another reference register in shift mode and the read-back left the gated
+       registers untimed. Budgets are resolved before the case analysis, the read-back holds the scan
+       enable at the registers, constraints are written for each corner as sign-off resolves them, and
+       the intake check compares both modes at SS and FF with sign-off's figures within 2 ps (commits
+       12996de, b28001c).
+     - ``make handoff-check`` on the release run's views; ``make handoff-check-cases`` with a shift SDC
+       whose budgets count from another register

@@ -8,22 +8,59 @@ place ``firebrat`` four times. Both levels are delivered, because the top's netl
 and the top's views are built on the tile's. What the block does at its ports and registers is given
 in the interface specification.
 
-You receive release 1.5.1, the 1.2 GHz speed grade judged at its worst case. It respins release 1.5
-(section Changes in release 1.5.1), which runs ``clk_core`` at 833 ps and keeps the
-function, ports, registers, outlines, pins and macro places of release 1.4.1, so your RTL, software and
-verification need no change. What you see change is the clock arrival, the timing views and the scan
-port budgets that follow the period, held delay buffers in front of the tiles' clock pins, fewer spare
-clusters in the tile and more at the top, and higher power. Release run F15, one ``make signoff NUM_THREADS=8`` on a clean
-clone of commit b225189 with an empty build folder, rebuilt both levels to GDS and gave SIGNOFF PASS at
-``firebrat_tile`` and at ``firebrat`` with the grade's sign-off configurations, and every check of the
-project's own passed on the routed databases. Release run F18 of release 1.5.1, the same call on a
-clean clone of commit 0432ac6, gave SIGNOFF PASS at both grade configurations, and every own check passed except the crosstalk bound of the flat top at SS (section Changes in release 1.5.1). The 1.1 GHz product stays release 1.4.1. The sections after
-the changes give release 1.5's figures (F15) where they do not name F18.
+You receive release 1.5.2, the 1.2 GHz speed grade. It respins release 1.5.1 with three mends (section
+Changes in release 1.5.2): ``EGR_ABORT`` after a core reset, the hold check of ``scan_en`` into the
+fabric domain, and hand-off constraints that agree with sign-off in both modes at every corner. The
+grade runs ``clk_core`` at 833 ps and keeps the function, ports, registers, outlines, pins and macro
+places of release 1.4.1, so your RTL and verification need no change; software that reads
+``EGR_ABORT`` after a core reset now gets the flag that the interface specification gives. Release run
+F22, one ``make signoff NUM_THREADS=8`` on a clean clone of commit f716f6e with an empty build folder,
+rebuilt both levels to GDS and gave SIGNOFF PASS at ``firebrat_tile`` and at ``firebrat`` with the
+grade's sign-off configurations, and every own check passed except the crosstalk bound of the flat top
+at SS (-2.19 ps on one end). The 1.1 GHz product stays release 1.4.1, without the ``EGR_ABORT`` mend.
+The sections after the changes give release 1.5's figures (F15) where they name no later run.
 
 Measured figures name their source in parentheses. (F15) is release run F15, read from its build and
 reports. (F11) is run F11, which built release 1.4.1, and (F13) is run F13, which built the same
 layouts again from commit 45a3323. (F9) is run F9, which built release 1.4, (F8) run F8, which built
 release 1.3, and (F7) run F7, which built release 1.2.
+
+Changes in release 1.5.2
+------------------------
+
+Release 1.5.2 respins the top from the mended RTL (run F22). The tile's RTL, constraints and layout are
+release 1.5.1's, and its views are equal to F18's. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5.1
+     - Release 1.5.2
+     - What you do
+   * - ``EGR_ABORT``
+     - decided from the word before the last one on the port, so a cut after a word without
+       ``egr_last`` could leave it clear
+     - set exactly when the last word that left the port before the core reset has no ``egr_last``
+     - nothing; software that discards a cut block now sees every one
+   * - Hold of ``scan_en`` into the ``clk_fab`` flops and clock gates
+     - unchecked in every mode (the crossings' hold false path matched it)
+     - checked in functional mode, worst +35.8 ps at SS and +23.6 ps at FF (F22)
+     - drive ``scan_en`` as before; your timing now sees this check in the delivered SDC
+   * - Hand-off SDC
+     - one SDC per mode, resolved at SS; shift mode and FF read back up to 31 ps from sign-off
+     - one SDC per mode and corner (``_ss``, ``_tt``, ``_ff``), resolved as sign-off resolves them;
+       every worst setup and hold at SS and FF reads sign-off's figure
+     - time each corner with its own SDC files; read shift mode with ``scan_en`` held at the
+       registers if your timer passes no clock through a held clock gate (see Hand-off views)
+   * - Top layout
+     - F18: setup +22.6 ps at SS, hold +9.1 ps at FF, flat skew 52.8 ps
+     - F22: setup +65.4 ps, hold +10.1 ps, flat insertion 445.4 to 536.4 ps, skew 91.0 ps
+     - take the new views and balance to the new insertion
+   * - Power and static IR at SS
+     - top 73.60 mW, VDD 1.414%
+     - top 73.73 mW, VDD 1.417%, VSS 1.225% (estimate); full load 55.239 mW standard cells
+     - nothing
 
 Changes in release 1.5.1
 ------------------------
@@ -310,71 +347,73 @@ come from ``make handoff`` at commit 45a3323. The views are not kept in the repo
      - ``firebrat_tile_ss.spef``, ``firebrat_tile_tt.spef``, ``firebrat_tile_ff.spef``
      - extracted wires, one file for each Liberty view
    * - SDC
-     - ``firebrat.sdc``, ``firebrat_shift.sdc``
-     - ``firebrat_tile.sdc``, ``firebrat_tile_shift.sdc``
-     - functional and scan-shift constraints, with every value resolved
+     - ``firebrat_ss.sdc``, ``firebrat_shift_ss.sdc``, the same for ``tt`` and ``ff``
+     - ``firebrat_tile_ss.sdc``, ``firebrat_tile_shift_ss.sdc``, the same for ``tt`` and ``ff``
+     - functional and scan-shift constraints of each corner, with every value resolved
+   * - Sign-off figures
+     - ``firebrat_signoff.tsv``
+     - ``firebrat_tile_signoff.tsv``
+     - worst setup and hold slack by mode and corner from the sign-off run of this database
 
 Timing is closed at SS with 5% on-chip variation, and hold also at FF. The top's Liberty views
 read the tile's view of the same corner.
 
-The SDC files are written from the project's constraints in an SS timing session that reads the
-routed netlist and its SPEF. They source no file and read in any SDC timing tool as delivered. Each
-port budget counts from the clock arrival at one register, the one whose SS arrival is nearest the
-mean arrival of its clock, and the files name that register's clock pin with ``-reference_pin``.
-The files therefore hold only for the routed database that they came with. Your timing tool times the
-arrival at that pin at every corner, but the register is not chosen again at TT or FF, where it can
-lie a few picoseconds off that corner's mean.
+The SDC files of each corner are written from the project's constraints in a timing session of that
+corner that reads the routed netlist, the layouts of the cells and blocks, and the sign-off run's
+extraction. They source no file and read in any SDC timing tool as delivered. Each port budget counts
+from the clock arrival at one register, the one whose arrival at that corner is nearest the mean
+arrival of its clock over the registers outside the blocks, and the files name that register's clock
+pin with ``-reference_pin``. Sign-off chooses the same register at each corner. The files therefore
+hold only for the routed database that they came with, and you time each corner with its own files.
+In shift mode ``scan_en`` is held at 1 by case analysis. A timer that then passes no clock through a
+clock gate (OpenSTA does so) leaves the registers behind the gates untimed, and sign-off times them:
+read shift mode in such a timer with ``scan_en`` held at the registers' SE pins and the tiles'
+``scan_en`` pins instead of its port, as the intake check does.
 
 ``make handoff-check`` is the intake check of a delivery. It compares the views of each level with
 each other and with the routed layout. It checks that the Liberty views, LEF and netlists name the
 same pins and supplies, that each GDS has the LEF's outline and a labelled shape on each LEF pin, and
-that the top's GDS holds the eight tiles and six SRAMs where the routed DEF places them. It also times
-the routed netlist with its SPEF and the delivered functional SDC at SS and FF, and requires each
-Liberty view's port figures to agree within 5 ps. Each SDC file must read no file outside the
-delivery, and must read in a plain timing session without an error or a warning on the constraints.
-The check lists each miss, and it fails when a view is missing or a comparison cannot run. Run it on
-the delivery before you use the views. ``make handoff-check-cases`` runs the check on broken copies of
-the views, each of which must fail it.
+that the top's GDS holds the eight tiles and six SRAMs where the routed DEF places them. It times the
+routed netlist with its SPEF and the delivered functional SDC at SS and FF, and requires each Liberty
+view's port figures to agree within 5 ps. It reads both modes' SDC with the netlist and SPEF at SS and
+FF and requires the worst setup and hold slack of each to agree with the sign-off figures in
+``_signoff.tsv`` within 2 ps. Each SDC file must read no file outside the delivery, and must read in a
+plain timing session without an error or a warning on the constraints. The check lists each miss, and
+it fails when a view is missing or a comparison cannot run. Run it on the delivery before you use the
+views. ``make handoff-check-cases`` runs the check on broken copies of the views, each of which must
+fail it.
 
-.. list-table:: Intake check of the release 1.5 views (F15)
+.. list-table:: Intake check of the release 1.5.2 views (F22)
    :header-rows: 1
 
    * - Item
      - Top
      - Tile
    * - Views present
-     - 12 of 12
-     - 12 of 12
+     - 17 of 17
+     - 17 of 17
    * - Liberty views and netlists against the LEF
      - 262 of 262 pins agree
      - 157 of 157 pins agree
-   * - LEF pins on their GDS labels and shapes
-     - 264 of 264
-     - 159 of 159
-   * - GDS outline against the LEF
+   * - GDS outline against the LEF, macros where the DEF places them
+     - equal, 8 tiles and 6 SRAMs
      - equal
-     - equal
-   * - Macros in the GDS where the DEF places them
-     - 8 tiles and 6 SRAMs
-     - none
    * - SDC files reading files outside the delivery
      - none
      - none
    * - Port figures compared at SS and FF
-     - 1,042, none off by more than 5 ps
-     - 620, none off by more than 5 ps
-   * - Worst view against netlist difference
-     - 2.57 ps at SS (``scan_out[9]``), 2.57 ps at FF (``scan_out[15]``)
-     - 1.26 ps at SS (``sts_busy``), 1.04 ps at FF (``cfg_rdata[4]``)
-   * - Delivered functional SDC in a plain session at SS, worst setup and hold
-     - +46.2 ps, +0.6 ps
-     - +24.5 ps, +15.0 ps
+     - 1,044, none off by more than 5 ps; worst 2.06 ps at SS (``egr_data[21]``)
+     - 620, none off by more than 5 ps; worst 1.93 ps at SS (``sts_busy``)
+   * - Worst setup and hold, both modes at SS and FF, against sign-off
+     - 8 of 8 equal to sign-off's within 0.01 ps
+     - 8 of 8 equal to sign-off's within 0.01 ps
    * - Verdict
      - PASS
      - PASS
 
-The figures above come from ``make handoff handoff-check`` on run F15's build of commit b225189.
-``make handoff-check-cases`` then failed the check on each of its 8 broken copies, as it must (F15).
+The figures above come from ``make handoff handoff-check`` on run F22's build, collected at commit
+b28001c. ``make handoff-check-cases`` then failed the check on each of its 9 broken copies, as it
+must (F22).
 
 Outline and pins
 ----------------
@@ -770,17 +809,19 @@ carry 909 ps in their place.
      - The clocks are asynchronous. Every path between them is a handshake toggle or reset flag into a
        synchronizer, or a bus held stable until a synchronized toggle qualifies it. One ``clk_core``
        period bounds the skew between the bits of a held bus and keeps each toggle's wire short.
-   * - ``set_false_path -hold -from clk_fab -to clk_core``
+   * - ``set_false_path -hold -from`` the ``clk_fab`` registers' clock pins ``-to clk_core``
      - both
      - Hold between asynchronous clocks has no meaning. The held buses are stable for several cycles
-       of the receiving clock before they are sampled.
+       of the receiving clock before they are sampled. The files list the registers' clock pins, the
+       SRAMs' and tiles' among them. Ports keep their hold checks.
    * - ``set_max_delay 833 -ignore_clock_latency -from clk_core -to clk_fab``
      - both
      - As above, for toggles, reset flags, the tiles' busy bits, the egress region descriptors and the
        tiles' read data into the fabric domain.
-   * - ``set_false_path -hold -from clk_core -to clk_fab``
+   * - ``set_false_path -hold -from`` the ``clk_core`` registers' clock pins ``-to clk_fab``
      - both
-     - As above.
+     - As above. ``scan_en``, timed on ``clk_core``, keeps its hold check into the ``clk_fab`` flops and
+       clock gates in functional mode.
    * - ``set_max_delay 1667 -ignore_clock_latency -from scan_en -to clk_fab``
      - functional
      - ``scan_en`` is timed on ``clk_core`` and is a static level in functional mode. Into fabric flops it

@@ -2,8 +2,28 @@ Firebrat-SST release notes
 ==========================
 
 Each release of Firebrat-SST is a commit of the main branch and builds from that commit with
-``make signoff``. Releases 1.0 to 1.4.2 run ``clk_core`` at 909 ps (1.1 GHz), and releases 1.5 and 1.5.1
+``make signoff``. Releases 1.0 to 1.4.2 run ``clk_core`` at 909 ps (1.1 GHz), and releases 1.5 to 1.5.2
 are the 1.2 GHz grade at 833 ps. The newest release comes first.
+
+Release 1.5.2, three faults of release 1.5.1 mended
+---------------------------------------------------
+
+Release 1.5.2 respins the top of the grade with three mends, and the tile's layout stays release
+1.5.1's. Run F22, ``make signoff`` on a clean clone of commit f716f6e with an empty build folder, gives
+SIGNOFF PASS at ``firebrat_tile_1g2`` and ``firebrat_1g2`` with ``lock`` passing. Every own check passes
+except the crosstalk bound of the flat top at SS, -2.19 ps on the configuration broadcast into tile 3,
+which stays open.
+
+- ``EGR_ABORT`` is set exactly when the last word that left the egress port before a core reset has no
+  ``egr_last``. A unit bench cuts a stream 48 times and fails on the old rule. Releases 1.5.1 and
+  earlier, the 1.1 GHz product among them, do not carry this mend.
+- ``scan_en`` keeps its hold check into the fabric domain in functional mode, in sign-off and in the
+  delivered constraints (+35.8 ps at SS).
+- The hand-off constraints are written for each corner and agree with sign-off in both modes at SS and
+  FF, and the intake check compares them.
+
+The run record of release 1.5.2 (``runs/release_1_5_2.rst``) has each fault's case, cause, fix and
+figures, and the rounds that brought the respun top through global route.
 
 Release 1.5.1, the grade judged at its worst case
 -------------------------------------------------

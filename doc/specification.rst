@@ -520,7 +520,9 @@ broadcast, by a one-cycle ``cfg_valid``. Nothing else crosses, apart from the re
 tiles' busy bits, which are synchronized bit by bit.
 
 Every crossing between the two clocks, in either direction, and the compute reset pin ``rst_core_n`` are
-bounded to one compute period, with their hold checks dropped. The constraints of both modes write these
+bounded to one compute period. The hold checks of the reset pins and of crossing paths that start at a
+register are dropped. ``scan_en``, an input timed on ``clk_core``, keeps its hold check into the
+``clk_fab`` flops and clock gates in functional mode. The constraints of both modes write these
 bounds from the functional compute period, and ``make ci-crossing-bounds``, which also runs among the own
 checks of ``make signoff``, fails when any of them is missing or differs from that period.
 

@@ -36,6 +36,12 @@ of release 1.5.1's flow with release 1.5's port budgets, and H1a to H1e its top 
 of the routing rule for coupled nets; their figures are the flow's own final reports, hold at FF, with
 the crosstalk bound in the stage column. F17 stopped after the tile's sign-off, and F18 is the release
 run.
+Runs F19 to F22 and rounds J1 to J7 are release 1.5.2 (``release_1_5_2.rst``). F19 is release 1.5.1
+built again, equal to F18. F20 stopped at the top's global route, and J1 to J7 are trials on its top
+from the floorplan, judged at global route; their rows give the overflow after the first route, or
+before and after the repairs, and the synthesized cell count where it changed. F21 and F22 are whole
+``make signoff`` runs of commits acc7266 and f716f6e with equal layouts, F22 the release run. Their
+tile rows would repeat F18's and are left out.
 
 .. list-table::
    :header-rows: 1
@@ -1316,3 +1322,124 @@ run.
      - 1,182.5
      - 7,350
      - ``release_1_5_1.rst``
+   * - F19
+     - top
+     - GDS, SIGNOFF PASS (commit 0a92c36, clean clone); layouts and figures equal to F18's; crosstalk FAIL -10.51
+     - +22.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 1,182.5
+     - 7,350
+     - ``release_1_5_2.rst``
+   * - F20
+     - top
+     - global route, stopped (commit 5c73d65; synthesis 5,273 cells)
+     - 
+     - 
+     - 
+     - 3
+     - 
+     - 
+     - 
+     - ``release_1_5_2.rst``
+   * - J1
+     - top
+     - global route: soft blockages at the lower channels' mouths
+     - 
+     - 
+     - 
+     - 10
+     - 
+     - 
+     - 
+     - ``release_1_5_2.rst``
+   * - J2
+     - top
+     - global route: routability-driven placement, placement unchanged
+     - 
+     - 
+     - 
+     - 3
+     - 
+     - 
+     - 
+     - ``release_1_5_2.rst``
+   * - J3
+     - top
+     - global route: 5% region adjustment at the mouths
+     - 
+     - 
+     - 
+     - 26
+     - 
+     - 
+     - 
+     - ``release_1_5_2.rst``
+   * - J4
+     - top
+     - global route: read mux unspaced (probe)
+     - 
+     - 
+     - 
+     - 0, 0
+     - 
+     - 
+     - 
+     - ``release_1_5_2.rst``
+   * - J5
+     - top
+     - global route: read mux nets under 10 um unspaced, whole route again after the update
+     - 
+     - 
+     - 
+     - 0, 1
+     - 
+     - 
+     - 
+     - ``release_1_5_2.rst``
+   * - J6
+     - top
+     - detailed route: read mux spaced after global route; 1,064 nets gave up the rule, stopped
+     - 
+     - 
+     - 
+     - 0, 0
+     - 0
+     - 
+     - 
+     - ``release_1_5_2.rst``
+   * - J7
+     - top
+     - global route: synthesis without hold exceptions (4,685 cells)
+     - 
+     - 
+     - 
+     - 0, 0
+     - 
+     - 
+     - 
+     - ``release_1_5_2.rst``
+   * - F21
+     - top
+     - GDS, SIGNOFF PASS (commit acc7266, clean clone, lock not applicable there); crosstalk FAIL -2.19
+     - +65.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 1,186.6
+     - 7,419
+     - ``release_1_5_2.rst``
+   * - F22
+     - top
+     - GDS, SIGNOFF PASS (commit f716f6e, 31 min 20 s, clean clone, release run); own check crosstalk FAIL, flat setup bound -2.19 at SS
+     - +65.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 1,186.6
+     - 7,419
+     - ``release_1_5_2.rst``

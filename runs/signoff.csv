@@ -93,19 +93,19 @@ firebrat_1g2,bench_ring_rate_odd7,0.8749
 firebrat_1g2,bench_ring_rate_odd9,0.8991
 firebrat_1g2,bench_workload_from_ns,4160.4
 firebrat_1g2,bench_workload_to_ns,4523.8
-firebrat_1g2,cell_area_um2,1182.5
+firebrat_1g2,cell_area_um2,1186.61
 firebrat_1g2,core_area_um2,70865.8
 firebrat_1g2,die_area_um2,72111.5
-firebrat_1g2,excepted_endpoints,2690
+firebrat_1g2,excepted_endpoints,2016
 firebrat_1g2,exceptions,18
-firebrat_1g2,hold_slack_ns,0.009131
+firebrat_1g2,hold_slack_ns,0.010093
 firebrat_1g2,max_delays_ns,2.5
 firebrat_1g2,period_ns,0.833
-firebrat_1g2,power_mw,73.6006
-firebrat_1g2,setup_slack_ns,0.022558
-firebrat_1g2,synth_cells,4677
+firebrat_1g2,power_mw,73.7293
+firebrat_1g2,setup_slack_ns,0.065432
+firebrat_1g2,synth_cells,4671
 firebrat_1g2,timed_endpoints,11032
-firebrat_1g2,wire_length_um,194341
+firebrat_1g2,wire_length_um,191442
 firebrat_tile,bench_butterfly_rate,1
 firebrat_tile,bench_consume_rate,1
 firebrat_tile,bench_hop_latency,3
