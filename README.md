@@ -74,7 +74,7 @@ packages:
     make ci
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the bench, the
-`EGR_FULL` cases, the crossing bounds and the analysis scripts on bad inputs that must fail
+`EGR_FULL` cases, the `EGR_ABORT` bench on the old rule, the crossing bounds and the analysis scripts on bad inputs that must fail
 (`make base-src` gives release 1.3's RTL for them), the unit benches, the tile's flow through placement
 and its equivalence, `signoff run --early` on both levels, the floorplan, pin and scan checks, and the
 reference model's tests.
