@@ -63,7 +63,7 @@ SRAM has typical-only views.
 | Pins at their places, spares within 50 um | every pin, every point | 157 and 262 pins; every spare kind | own checks |
 | Scan shift, four-state reset, crossing bounds | pass | pass | own checks |
 | Hand-off views and intake check | pass, broken copies fail | pass, every worst slack of both modes at SS and FF equal to sign-off's; 9 of 9 broken copies fail | `make handoff handoff-check handoff-check-cases` |
-| CI with four threads | | 20 min 29 s (f716f6e, beside run F21) | `.ci/run` |
+| CI with four threads | | 19 min 31 s (b6ace95) | `.ci/run` |
 
 ## Building and testing
 
