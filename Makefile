@@ -261,3 +261,9 @@ include flow/base_source.mk
 include flow/spares.mk
 include flow/reports.mk
 include flow/path_classes.mk
+
+# Rate of tile 7's output in a long stream of even blocks at 833 ps, inside and across ingress halves:
+# the top bench with scripts/ring_window_probe.sv bound into it, on a case of twelve frames per length
+.PHONY: ring-window-probe
+ring-window-probe:
+	python3 scripts/ring_window_probe.py --out $(BUILD)/ring_window_probe --threads $(NUM_THREADS)
