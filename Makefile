@@ -262,8 +262,9 @@ include flow/spares.mk
 include flow/reports.mk
 include flow/path_classes.mk
 
-# Rate of tile 7's output in a long stream of even blocks at 833 ps, inside and across ingress halves:
-# the top bench with scripts/ring_window_probe.sv bound into it, on a case of twelve frames per length
+# Rate of tile 7's output with even blocks at 833 ps, inside and across ingress halves: the top bench with
+# scripts/ring_window_probe.sv bound into it, on the forward case's ring_rate_evenL windows and on a case
+# of twelve frames per length
 .PHONY: ring-window-probe
 ring-window-probe:
 	python3 scripts/ring_window_probe.py --out $(BUILD)/ring_window_probe --threads $(NUM_THREADS)
