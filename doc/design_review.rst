@@ -871,6 +871,8 @@ Release 1.5.2 review
 Rows W1 to W3 are the faults of release 1.5.1 that needed the RTL, the constraints or the hand-off flow.
 Release 1.5.2 mends them and respins both levels; its run record gives each fault's case, cause, fix and
 figures.
+Row W4 is a statement of release 1.5.2's specification that a longer window disproves; the documents
+change and the design does not (run record Rate of even blocks across ingress halves at 833 ps).
 
 .. list-table::
    :header-rows: 1
@@ -915,3 +917,16 @@ figures.
        12996de, b28001c).
      - ``make handoff-check`` on the release run's views; ``make handoff-check-cases`` with a shift SDC
        whose budgets count from another register
+   * - W4
+     - The specification gave ``ring_rate_evenL`` the window of ``ring_rate_oddL``, at least 1,000 cycles
+       from the cycle in which the held words have left. At 833 ps a long stream of even blocks runs at
+       about 0.97 across ingress halves, below the minimum of 0.990, in windows of 2,000 cycles.
+     - moderate
+     - The specification (Ingress, Egress, Testbench) gives ``ring_rate_evenL`` the 1,000 cycles that the
+       bench measures, which hold one half boundary whose wait the samples standing in the ring cover,
+       states that 0.990 holds there and in any window inside one ingress half, and gives the long
+       stream's rate; the integration guide, release notes, README and pending row say the same.
+     - run K1 (``make ring-window-probe``): the bench's ``ring_rate_even128`` and ``even2`` windows
+       hold one feeder wait of 25 cycles, covered by 40 standing samples, and read 0.9990; in a
+       stream of twelve frames, 1.000 in every 300-cycle window inside one half, 0.973 to 0.986 in
+       2,000-cycle windows, 0.977 over 23 halves

@@ -1235,11 +1235,16 @@ Known limits
 * At 833 ps the egress port carries fewer samples than the ring. Its 0.6 words per ns bound the ring's
   output to 0.9994 samples per ``clk_core`` cycle for even blocks and to 0.9994 L / (L + 1) for odd
   blocks of L samples, once a stream has filled the four egress regions. The sign-off bench measured
-  0.999 with even blocks of 128 and of 2 samples, 0.9308, 0.9394, 0.9542 and 0.9685 with odd blocks of
-  13, 15, 21 and 31, and 0.9237, 0.8991, 0.8749, 0.8347, 0.7546 and 0.4995 with odd blocks of 11, 9,
-  7, 5, 3 and 1 (F15). No sample is lost, because the ring backs up to the feeder. Until the regions
-  fill, the ring runs at one sample per cycle. The specification explains the bound in its section
-  Egress.
+  0.9308, 0.9394, 0.9542 and 0.9685 with odd blocks of 13, 15, 21 and 31, and 0.9237, 0.8991, 0.8749,
+  0.8347, 0.7546 and 0.4995 with odd blocks of 11, 9, 7, 5, 3 and 1 (F15). No sample is lost, because
+  the ring backs up to the feeder. With even blocks of 128 and of 2 samples it measured 0.999 in the
+  1,000 cycles after the words held in four full regions have left. The ingress side holds a long
+  stream lower: the fabric writes an ingress half no faster than the feeder drains one and starts a
+  half only once it has returned, so the feeder waits at each half boundary, and a long stream of even
+  blocks runs at about 0.97 (0.977 with a fabric that polls ``ING_STATUS`` back to back, run K1) and
+  does not fill the regions. Inside an ingress half, while the regions have room, the ring runs at one
+  sample per cycle. The specification explains the bound in its section Egress and the feeder's waits
+  in its section Ingress.
 * Crosstalk is estimated for delay only, and its bound fails one endpoint of the configuration broadcast
   by 4.35 ps (F15). No noise analysis has been run (see Crosstalk).
 * The six SRAMs have a typical view only, at 0.70 V 25 C. Their timing at SS and FF, their power and

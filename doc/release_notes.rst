@@ -230,12 +230,16 @@ Open items and known weaknesses
 In release 1.5, ``signoff/pending`` lists what is open, with its figure:
 
 - At 833 ps the fabric port carries 2 x 833 / 1667 = 0.9994 samples per ``clk_core`` cycle, so a stream
-  that outlasts the egress regions runs at the port's bound: B L / (L + 1) with odd blocks of L samples
-  and B with even ones. The locked bench measures 0.9308, 0.9394, 0.9542 and 0.9685 with odd blocks of
-  13, 15, 21 and 31 samples, 0.9237 down to 0.4995 with 11 down to 1, and 0.999 with even blocks of 128
-  and 2 (run F15), while the ring itself sustains 1.000 where the port does not bound it. The fabric
-  clock is fixed, so no change inside the block can lift it. The grade's configuration holds the odd
-  lengths to the bound less 1%.
+  of odd blocks of L samples that outlasts the egress regions runs at the port's bound, B L / (L + 1).
+  The locked bench measures 0.9308, 0.9394, 0.9542 and 0.9685 with odd blocks of 13, 15, 21 and 31
+  samples and 0.9237 down to 0.4995 with 11 down to 1 (run F15), while the ring itself sustains 1.000
+  where the port does not bound it. With even blocks of 128 and 2 it measures 0.999 in the 1,000 cycles
+  after the words held in four full egress regions have left, where the samples standing in the ring
+  cover the feeder's wait at the one ingress half boundary inside. Across ingress halves the feeder also
+  waits for each half, so a long stream of even blocks runs at about 0.97 (0.977 in run K1, on
+  release 1.5.2's design, whose RTL differs from release 1.5's in the register block alone). The
+  fabric clock is fixed, so no change inside the block can lift the port's bound. The grade's
+  configuration holds the odd lengths to the bound less 1%.
 
 Known weaknesses, written down and not pending:
 
@@ -262,8 +266,10 @@ Known weaknesses, written down and not pending:
   on pins or with ``-through`` alone would not be seen.
 - With 2-sample blocks, while the egress regions fill under a backlog, the port delivered 0.977 samples
   per cycle at 833 ps in a window of 306 cycles, below its bound of 0.9994, because each block end hands
-  a region over before it is full. From four full regions the same blocks reach 0.999. No window holds
-  the transient (run record of release 1.4.2).
+  a region over before it is full. From four full regions the same blocks reach 0.999 in the 1,000
+  cycles after the held words have left, and about 0.97 in a long stream, where the feeder waits at
+  each ingress half boundary (0.977 in run K1). No window holds the transient (run record of release
+  1.4.2).
 - In a forwarding tile the FIFO entries' data pins still follow the stream (about 80 uW a tile at
   placement in release 1.3); gating them per entry would cost up to 272 cells a tile.
 - During a core reset ``EGR_STATUS`` can read 0xF for a cycle or two. ``EGR_FULL`` is masked by the core's

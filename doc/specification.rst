@@ -386,9 +386,12 @@ is lost or sent twice, because the feeder reads only halves that the fabric has 
 returns each one once, after its last sample. In the testbench's consume run at 833 ps, whose
 writer reads ``ING_STATUS`` before each half of its back-to-back frames, the feeder's output waits 14
 ``clk_core`` cycles at the boundary inside a frame and 22 to 23 between frames, so the stream averages
-about 0.966 samples per cycle. The drop rule still matters at 833 ps. A half returns a synchronizer round trip after the
-feeder has sent its last sample, so a fabric that writes without waiting for the return loses its
-first writes.
+about 0.966 samples per cycle. In a long stream of even blocks behind four full egress regions, with a
+writer that reads ``ING_STATUS`` at each frame and polls it back to back before each half, the feeder
+waits 8 or 9 cycles inside a frame and 18 or 19 between frames, and tile 7's output averages 0.977
+samples per cycle over 23 whole halves (run K1). The drop rule still matters at 833 ps. A half
+returns a synchronizer round trip after the feeder has sent its last sample, so a fabric that writes
+without waiting for the return loses its first writes.
 
 The feeder tags samples by their index k in the frame. The first ``FILL_LEN`` samples are FILL. After
 them, every ``BLOCK_LEN``-th data sample and the frame's last sample are EOB, and the others DATA.
@@ -464,7 +467,8 @@ results per block, lowers the average of samples per word.
      - 0.9994
    * - Even lengths
      - sustained (0.55 of the port's 0.6 words per ns)
-     - bound to 0.9994
+     - bound to 0.9994. Across ingress halves the feeder also waits for each half, so a long stream of
+       even blocks runs at about 0.97 (0.977 in run K1)
    * - Odd lengths of 13 and more
      - sustained (13 samples need 0.592 words per ns)
      - bound to 0.9994 L / (L + 1), 0.928 for 13 and 0.968 for 31
@@ -477,22 +481,27 @@ results per block, lowers the average of samples per word.
 
 At 909 ps the array therefore sustains one sample per ``clk_core`` cycle with every even block length
 and every odd length of 13 and more. At 833 ps the port bounds every stream that lasts long enough to
-fill the four regions, and the packer is then the side that waits. After a full region it writes on
-only once the next region is back, and meanwhile it stops taking samples, so tile 7 runs out of
-credits and the ring backs up, hop by hop, to the feeder, which stops reading. No sample is lost or
-sent twice. The ring's output stalls in bursts of a few cycles, one at each region that the packer
-waits for, and runs at the port's bound on average. With the four regions empty at the start, the
-ring still runs at one sample per cycle until the backlog, which grows by the difference between the
-two rates, has filled them. With blocks of 41 samples that takes about 20,000 cycles.
+fill the four regions, and the packer is then the side that waits. A long stream of odd blocks of 13 to 31
+samples does fill them, because the port's bound for it (0.928 to 0.968) lies below the feeder's pace
+across ingress halves (0.977 in run K1, see Ingress). A long stream of even blocks does not in run K1:
+the port's 0.9994 lies above that pace, so regions that start full drain and the feeder's waits bound
+the stream. After a full region the packer writes on only once the next region is back, and meanwhile it
+stops taking samples, so tile 7 runs out of credits and the ring backs up, hop by hop, to the feeder,
+which stops reading. No sample is lost or sent twice. The ring's output stalls in bursts of a few
+cycles, one at each region that the packer waits for, and runs at the port's bound on average. With the
+four regions empty at the start, the ring runs at the feeder's pace until the backlog, which grows by
+the difference between that pace and the port's bound, has filled them.
 
-With very short blocks the handovers cost more than that at 833 ps. Each block end hands the open
-region over as soon as the next region is back, so under a backlog the regions leave less than full
-and the reader waits a few cycles for each one to cross. With the forward case's window for blocks of
-2 samples in the second frame of a stream, where the 909 ps case has it, the 833 ps run counted 299
-samples in 306 cycles (0.977), with 14 cycles of packer stall and 8 ``clk_fab`` cycles of reader idle
-in the window. Streamed from four full regions, the same blocks run at the port's bound: the 833 ps
-case's window of 2-sample blocks (``ring_rate_even2``) reads 0.999. The testbench holds the windows
-from full regions to their minimums and holds no window to the figure of 0.977.
+With very short blocks the handovers cost more than that at 833 ps. Each block end hands the open region
+over as soon as the next region is back, so under a backlog the regions leave less than full and the
+reader waits a few cycles for each one to cross. With the forward case's window for blocks of 2 samples
+in the second frame of a stream, where the 909 ps case has it, the 833 ps run counted 299 samples in 306
+cycles (0.977), with 14 cycles of packer stall and 8 ``clk_fab`` cycles of reader idle in the window.
+Streamed from four full regions, the same blocks run at the port's bound while samples stand in the
+ring: the 833 ps case's window of 2-sample blocks (``ring_rate_even2``), the 1,000 cycles after the held
+words have left, reads 0.999. Over a longer stream they run at the feeder's pace across ingress halves,
+0.977 over 23 halves in run K1. The testbench holds the windows from full regions to their minimums and
+holds no window to the transient's figure of 0.977 or to the long stream's.
 
 Release 1.0 used the two SRAMs as two halves of 128 words and spent two fabric cycles starting each
 half, so the round trip after a full half was not hidden with odd blocks shorter than 39 samples. The
@@ -664,6 +673,14 @@ is measured where neither port bounds it. Each ``ring_rate`` window lies inside 
 feeder reads without a wait, unless the fabric writes a half faster than the feeder drains one (at
 909 ps). Where the port carries fewer samples than the ring at the window's block length (every
 length at 833 ps), the window is in the first frame of the stream, while the egress regions have room.
+A ``ring_rate_evenL`` window does not lie inside one ingress half. It opens in the cycle in which the 256
+held words have left and lasts 1,000 cycles, which hold one half boundary (in run K1 the feeder waits 25
+``clk_core`` cycles there). The samples that stand in the ring when the window opens, 40 in run K1, cover
+that wait, so tile 7 keeps to the port's bound. From the same cycle on, tile 7's output reads 1.000 in
+every window inside one ingress half, so 0.990 holds in those windows and in the testbench's. It does not
+hold in longer windows, which cross more half boundaries with nothing to cover the feeder's waits: in run
+K1 windows of 2,000 cycles read 0.973 to 0.986. Before the held words have left, the port bounds the ring
+while the packer waits for regions.
 Watchdogs count ``clk_fab`` cycles and grow where ``clk_core`` is slower against ``clk_fab`` than at
 909 ps.
 
@@ -687,7 +704,10 @@ Watchdogs count ``clk_fab`` cycles and grow where ``clk_core`` is slower against
      - 0.919, 0.928, 0.945, 0.959 for L of 13, 15, 21, 31, and 0.907, 0.891, 0.866, 0.825, 0.742,
        0.495 for L of 11, 9, 7, 5, 3, 1
    * - ``ring_rate_evenL``
-     - tile 7's output with even blocks of L samples, in a window found as for ``ring_rate_oddL``
+     - tile 7's output with even blocks of L samples after four full regions are released, in the
+       1,000 cycles from the cycle in which the 256 held words have left, which hold one ingress half
+       boundary; from that cycle on, 0.990 also holds in any window inside one ingress half, and not
+       across several halves
      - not measured, since the port does not bound them
      - 0.990 for L of 128 and 2
    * - ``consume_rate``, ``lane_rate``, ``partial_lane_rate``, ``butterfly_rate``

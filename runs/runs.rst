@@ -42,6 +42,8 @@ from the floorplan, judged at global route; their rows give the overflow after t
 before and after the repairs, and the synthesized cell count where it changed. F21 and F22 are whole
 ``make signoff`` runs of commits acc7266 and f716f6e with equal layouts, F22 the release run. Their
 tile rows would repeat F18's and are left out.
+Run K1 is a bench run, not a layout run, and has no row: the rate of even blocks across ingress halves
+at 833 ps (record Rate of even blocks across ingress halves at 833 ps, run K1).
 
 .. list-table::
    :header-rows: 1

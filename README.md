@@ -101,6 +101,7 @@ each configuration, and runs every own check. Run F22 took 31 minutes with eight
 | `make equivalence-tile equivalence-top` | the placed netlist proved equal to the RTL |
 | `make model model-bad` | the protocol models and their seeded faults (needs `rumur`, outside CI) |
 | `make doc-pictures` | the documents' pictures (needs ImageMagick) |
+| `make ring-window-probe` | tile 7's rate with even blocks at 833 ps in the bench's windows and in a long stream, inside and across ingress halves |
 | `tools/bench.sh` | bench runs outside sign-off (`--period` 0.833 by default or 0.909, `--four-state`) |
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when the content of its inputs
@@ -110,10 +111,14 @@ file time.
 ## Open items
 
 `signoff/pending` holds one item. At 833 ps the fabric port carries 2 x 833 / 1667 = 0.9994 samples
-per `clk_core` cycle, so a stream that outlasts the egress regions runs at the port's bound (B L / (L +
-1) with odd blocks of L samples). The locked bench measures 0.9308 to 0.9685 with odd blocks of 13 to
-31 samples, 0.9237 down to 0.4995 with 11 down to 1, and 0.999 with even blocks (run F22). The fabric
-clock is fixed, so no change inside the block can lift it.
+per `clk_core` cycle, so a stream of odd blocks of L samples that outlasts the egress regions runs at
+the port's bound, B L / (L + 1). The locked bench measures 0.9308 to 0.9685 with odd blocks of 13 to 31
+samples and 0.9237 down to 0.4995 with 11 down to 1 (run F22). With even blocks it measures 0.999 in
+the 1,000 cycles after the words held in four full egress regions have left, where the samples
+standing in the ring cover the feeder's wait at the one ingress half boundary inside. Across ingress
+halves the feeder also waits for each half, so a long stream of even blocks runs at about 0.97 (0.977
+over 23 halves in run K1, `make ring-window-probe`). The fabric clock is fixed, so no change inside the
+block can lift the port's bound.
 
 Open in release 1.5.2, with causes in the run records:
 
