@@ -6,7 +6,9 @@ TILE := firebrat_tile
 TOP := firebrat
 # Speed grade that main builds and signs off, its compute period in the constraints
 GRADE := 1g2
+# Exported, because the benches' file lists name the cell models under ${FLOW_HOME}
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
